@@ -1,0 +1,308 @@
+Interface
+=========
+
+Subsystem ports
+---------------
+
+The subsystem ``fexp_subsystem`` runs on the core clock. Its register bus runs
+on the divided clock, which the subsystem exports. In the ASIC build
+``reg_clk`` is the core clock divided by two and ``reg_ce`` is tied high. In
+the FPGA build ``reg_clk`` is the core clock and ``reg_ce`` is high in every
+second cycle. The register bus master must use the same pair.
+
+=================  =====  ======  ============================================
+Port               Dir    Width   Description
+=================  =====  ======  ============================================
+``clk``            in     1       core clock
+``rst_n``          in     1       core reset, asynchronous assert, synchronous
+                                  release
+``job_valid``      in     1       job beat valid
+``job_ready``      out    1       job beat accepted when both are high
+``job_data``       in     64      job beat
+``job_last``       in     1       last beat of a job (beat 72)
+``res_valid``      out    1       result beat valid
+``res_ready``      in     1       result beat accepted when both are high
+``res_data``       out    64      result beat
+``res_last``       out    1       last beat of a result (beat 72)
+``reg_clk``        out    1       register bus clock
+``reg_ce``         out    1       register bus clock enable
+``psel``           in     1       APB select
+``penable``        in     1       APB enable
+``pwrite``         in     1       APB write
+``paddr``          in     12      APB byte address (bits 1:0 ignored)
+``pwdata``         in     32      APB write data
+``prdata``         out    32      APB read data
+``pready``         out    1       APB ready
+``pslverr``        out    1       APB error: the access was refused
+``trace_valid``    out    1       trace record valid
+``trace_data``     out    32      trace record (engine trace record format)
+=================  =====  ======  ============================================
+
+Only whole jobs are presented on the job port. ``job_ready`` is low while the
+subsystem is in reset.
+
+Job stream
+~~~~~~~~~~
+
+A job is 73 beats. Beat 0 holds the tag in bits 15 to 0 and zeros elsewhere.
+Beats ``1 + 6*k`` to ``6 + 6*k`` hold limb ``k``, least significant 64 bits
+first. Each limb is a canonical integer of at most 384 bits.
+
+Result stream
+~~~~~~~~~~~~~
+
+A result is 73 beats. Beat 0 holds the tag (bits 15:0), the status (bits
+31:16) and the cycle count (bits 63:32). Beats 1 to 72 hold the 12 result limbs
+in the same order as the job. The limbs are zero when the error code is not
+zero.
+
+======  =========  =====================================================
+Bits    Field      Meaning
+======  =========  =====================================================
+0       pass       the result equals one in Fp12
+1       replay     set by the bridge when it sends a result again
+3:2     context    context that ran the job
+7:4     error      error code, see below
+15:8    image      microprogram image ID at the time the job started
+======  =========  =====================================================
+
+=====  ==============  ===========================================  ============
+Code   Name            Cause                                        Cycle count
+=====  ==============  ===========================================  ============
+0      OK              job finished                                 ``3*(m1-m0+1)``
+1      LIMB_RANGE      a limb is not below p                        0
+2      ZERO_ELEMENT    every limb is zero                           0
+3      NO_IMAGE        load mode, or no image marked valid          0
+4      CYCLE_LIMIT     the cycle limit was exceeded                 ``3*(m1-m0+1)``
+5      ILLEGAL_WORD    an illegal operation or control code         ``3*(m1-m0+1)``
+6      STACK_FAULT     return stack overflow or underflow           ``3*(m1-m0+1)``
+7      INV_ZERO        an INV of zero was executed                  ``3*(m1-m0+1)``
+8      CORE_RESET      the core was reset before the job answered   0
+=====  ==============  ===========================================  ============
+
+Codes 1 to 3 are found at intake and the job never runs. When a limb fails
+the range check and every limb is zero cannot both hold, LIMB_RANGE takes
+precedence over NO_IMAGE, and NO_IMAGE over ZERO_ELEMENT. Code 8 is produced by
+the bridge.
+
+Intake and read-out
+~~~~~~~~~~~~~~~~~~~
+
+The intake accepts a job only while a context is idle and takes the lowest
+numbered idle context. It writes the limbs into store words 0 to 11 while it
+checks them. A job that fails a check frees its context without running and
+queues an error result. A good job starts its context in the cycle after its
+last beat is written.
+
+Results leave in completion order. A context whose result is queued holds its
+store until the last beat of that result has been accepted, and it is idle
+from the next cycle.
+
+Register map
+------------
+
+The subsystem decodes byte addresses 0x000 to 0x7FF. Unused addresses read as
+zero and ignore writes. Writes marked "load mode" are refused with
+``pslverr`` outside load mode and have no effect.
+
+========  ==============  ======  ==============================================
+Address   Name            Access  Contents
+========  ==============  ======  ==============================================
+0x000     ID              RO      0x4E460001
+0x004     CONTROL         RW      bit 0 LOAD, bit 1 VALID (see below)
+0x008     STATUS          RO      bit 0 load mode, bit 1 image valid, bits 4:2
+                                  context busy, bit 5 intake busy
+0x00C     IMAGE_ID        RW      bits 7:0, load mode
+0x010     CYCLE_LIMIT     RW      cycle limit, load mode, reset value
+                                  0xFFFFFFFF
+0x014     UPROG_ADDR      RW      bits 11:0, load mode, incremented after
+                                  each committed word
+0x018     UPROG_DATA0     WO      staged word bits 31:0, load mode
+0x01C     UPROG_DATA1     WO      staged word bits 63:32, load mode
+0x020     UPROG_DATA2     WO      staged word bits 71:64, load mode; the
+                                  write commits the whole staged word
+0x040     CTX0_STATUS     RO      bits 1:0 state (0 idle, 1 loading, 2 running,
+                                  3 result queued), bits 31:16 tag
+0x044     CTX1_STATUS     RO      as CTX0_STATUS
+0x048     CTX2_STATUS     RO      as CTX0_STATUS
+0x050     JOBS_ACCEPTED   RO      jobs taken by the intake
+0x054     JOBS_PASSED     RO      jobs finished with the pass flag set
+0x058     JOBS_REJECTED   RO      jobs answered with codes 1 to 3
+0x05C     JOBS_ABORTED    RO      jobs answered with codes 4 to 7
+0x060     PARITY_ERRORS   RO      zero (parity is a later release)
+========  ==============  ======  ==============================================
+
+Writing CONTROL with LOAD = 1 enters load mode and clears image valid. It is
+refused with ``pslverr`` unless every context is idle and the intake is idle.
+Writing CONTROL with LOAD = 0 leaves load mode and sets image valid to the
+written VALID bit. Writing CONTROL outside load mode with LOAD = 0 has no
+effect. Every counter is 32 bits, wraps, and is cleared by the core reset only.
+
+Prototype registers
+~~~~~~~~~~~~~~~~~~~
+
+Byte addresses 0x800 to 0xFFF belong to the prototype image and are answered
+by the bridge without crossing to the core.
+
+========  ===============  ======  ===========================================
+Address   Name             Access  Contents
+========  ===============  ======  ===========================================
+0x800     LINK_STATUS      RO      bit 0 core reset seen since the last read
+                                   (cleared by the read), bit 1 bridge clock
+                                   lost since the last read (cleared by the
+                                   read)
+0x804     CLOCK_LOSSES     RO      count of declared bridge clock losses
+0x808     CORE_RESETS      RO      count of core resets seen by the bridge
+0x80C     FRAME_ERRORS     RO      count of dropped frames
+0x810     TRACE_CONTROL    RW      bit 0 capture enable
+0x814     TRACE_DROPPED    RO      trace records dropped
+0x818     RESET_REQUEST    WO      bit 0 core, bit 1 SDRAM, bit 2 bridge: the
+                                   reset sequencer resets the selected
+                                   domains alone for 64 oscillator cycles
+========  ===============  ======  ===========================================
+
+Register reads have no side effects apart from LINK_STATUS. The counters are
+cleared only by the oscillator-domain reset.
+
+Prototype pins
+--------------
+
+==================  =====  =====  ===============================================
+Pin                 Dir    Width  Description
+==================  =====  =====  ===============================================
+``clk_osc``         in     1      25 MHz oscillator
+``usb_clk``         in     1      bridge clock, 100 MHz, from the bridge chip
+``usb_data``        inout  32     bridge data
+``usb_be``          inout  4      bridge byte enables (always 0xF here)
+``usb_rxf_n``       in     1      bridge has a word for the FPGA
+``usb_txe_n``       in     1      bridge can take a word from the FPGA
+``usb_rd_n``        out    1      read strobe
+``usb_wr_n``        out    1      write strobe
+``usb_oe_n``        out    1      bridge drives the data bus
+``usb_siwu_n``      out    1      send immediate, held high
+``usb_reset_n``     out    1      bridge chip reset, held high after power-on
+``usb_wakeup_n``    in     1      bridge wake-up, unused
+``sdram_clk``       out    1      SDRAM clock (forwarded through an ODDRX1F)
+``sdram_cke``       out    1      clock enable
+``sdram_cs_n``      out    1      chip select
+``sdram_ras_n``     out    1      row address strobe
+``sdram_cas_n``     out    1      column address strobe
+``sdram_we_n``      out    1      write enable
+``sdram_a``         out    13     address
+``sdram_ba``        out    2      bank address
+``sdram_dqm``       out    4      data masks
+``sdram_dq``        inout  32     data
+==================  =====  =====  ===============================================
+
+Every pin is LVCMOS33. Until the SDRAM controller is built, the SDRAM pins are
+held inactive (CKE low, CS_N high, the other commands high, DQ not driven).
+
+Bridge pin protocol
+~~~~~~~~~~~~~~~~~~~
+
+Every bridge signal is sampled and driven on the rising edge of ``usb_clk``.
+A word moves from the bridge chip to the FPGA at a rising edge where
+``usb_oe_n``, ``usb_rd_n`` and ``usb_rxf_n`` are all low. The chip presents its
+next word on ``usb_data`` while ``usb_rxf_n`` is low and ``usb_oe_n`` has been
+low since the previous edge, and it advances after each transfer. A word moves
+from the FPGA to the chip at a rising edge where ``usb_wr_n`` and ``usb_txe_n``
+are both low. A word presented with ``usb_wr_n`` low at an edge where
+``usb_txe_n`` is high is not taken and must be presented again. The FPGA drives
+``usb_data`` only while ``usb_oe_n`` is high, and one edge passes with
+neither side driving between the two directions.
+
+Host protocol
+-------------
+
+The bridge carries 32-bit words. A frame starts with a header word followed by
+a fixed number of payload words set by its type.
+
+=========  ========  ======================================================
+Bits       Field     Meaning
+=========  ========  ======================================================
+31:28      sync      0xA
+27:24      type      frame type
+23:8       tag       16-bit tag
+7:0        crc       CRC-8 (polynomial 0x07, initial value 0, no
+                     reflection) over bits 31:8, most significant byte
+                     first
+=========  ========  ======================================================
+
+Host to device:
+
+=====  ===========  ========  ===============================================
+Type   Name         Payload   Contents
+=====  ===========  ========  ===============================================
+0x1    JOB          144       12 limbs, 12 words each, least significant
+                              word first
+0x2    REG_WRITE    2         address, data
+0x3    REG_READ     1         address
+0x4    TRACE_READ   2         start word address, chunk count
+=====  ===========  ========  ===============================================
+
+Device to host:
+
+=====  =============  ========  ==============================================
+Type   Name           Payload   Contents
+=====  =============  ========  ==============================================
+0x8    RESULT         146       status (bits 15:0), cycle count, 144 limb words
+0x9    REG_DATA       2         bit 31 error, bits 11:0 address; data
+0xA    TRACE_DATA     257       start word address, 256 trace words
+0xB    ERROR          1         bits 7:0 reason
+0xC    LINK_RESTART   1         bits 7:0 reason (1 power-on, 2 clock loss,
+                                3 bridge reset)
+=====  =============  ========  ==============================================
+
+Every REG_WRITE and REG_READ is answered by one REG_DATA frame with the same
+tag. For a write the data word echoes the written value. The RESULT tag is the
+job's tag.
+
+The host sends the idle word 0x00000000 when it has nothing to send. The
+parser has two states. In the *synchronized* state it skips idle words between
+frames, and any other word that is not a valid header (wrong sync, wrong CRC
+or an unknown type) is a framing error. In the *resynchronizing* state it
+discards every word until it has seen 160 consecutive idle words, which is
+longer than any payload. After a framing error the parser sends an ERROR frame
+(reason 1 bad header) and resynchronizes. After the bridge reset or a clock
+loss it sends LINK_RESTART and resynchronizes. The host must send at least 160
+idle words after it receives ERROR or LINK_RESTART.
+
+Results are sent in completion order. Tags must not repeat within 32,768
+jobs. After LINK_RESTART the bridge first sends again, whole and with the
+replay flag set, every result that had not been released, then resumes normal
+order. A result is released when its last word has been written to the bridge
+pins and that acknowledgement has reached the core.
+
+When the core is reset alone, the bridge answers every job it had passed to
+the core and not yet seen answered with a RESULT of code CORE_RESET, and sets
+LINK_STATUS bit 0.
+
+Trace storage format
+--------------------
+
+Trace in SDRAM is a stream of 16-bit halfwords, the lower halfword of each
+32-bit SDRAM word first. Cycle deltas count core cycles from the previous
+record of any kind.
+
+==============  ===========  ===================================================
+First halfword  Halfwords    Meaning
+==============  ===========  ===================================================
+``0 cc d13``    1            issue of context ``cc`` at the next address, delta
+                             ``d`` (13 bits)
+``10 cc a12``   2            issue of context ``cc`` at address ``a``; second
+                             halfword is the delta (16 bits)
+``1100 x12``    4            timestamp: the next three halfwords are core cycle
+                             bits 15:0, 31:16 and 47:32
+``1101 cc k2``  2            job event of context ``cc``: ``k`` 0 start, 1 end;
+  ``x8``                     second halfword is the tag; the event's time is
+                             the last timestamp plus the deltas since, and its
+                             own delta is 0 (a timestamp precedes it)
+``1110 x12``    3            gap: the next two halfwords are the count of
+                             dropped records, low half first
+``1111 x12``    1            pad
+==============  ===========  ===================================================
+
+A timestamp follows every gap and precedes every job event. A timestamp is
+also written before an issue whose delta does not fit 16 bits. The first issue
+record of each context after a gap or a capture reset is always in the long
+form.

@@ -1,0 +1,268 @@
+Microarchitecture
+=================
+
+The engine is a barrel processor with three job contexts. A global phase
+counter runs 0, 1, 2, 0 and so on, one step per core cycle, and is cleared by
+reset. Context ``c`` issues in the core cycles where the phase equals ``c``.
+The three core cycles that start at an issue cycle of context ``c`` form one
+slot of that context, and slots are numbered per context. All timing in this
+chapter is given in slots of one context unless core cycles are named.
+
+Every shared unit is itself a three-stage barrel. An operation of context
+``c`` enters a unit only in core cycles of one fixed residue modulo 3, so each
+unit behaves as three private units, one per context, and one context can
+never delay another.
+
+Microinstruction format
+-----------------------
+
+A microprogram word is 72 bits. Bits 69 to 0 carry the instruction and bits 71
+and 70 are reserved (written as zero, later used for parity). Bit 69 selects
+the kind of word.
+
+Operation word (bit 69 = 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An operation word carries two operations, op0 in bits 33 to 0 and op1 in bits
+67 to 34. Bit 68 is zero. Each operation has four fields.
+
+========  =========  ========================
+Bits      Field      Meaning
+========  =========  ========================
+33:30     opcode     operation, see below
+29:20     dst        destination operand
+19:10     src_a      source A operand
+9:0       src_b      source B operand
+========  =========  ========================
+
+(op1 uses the same layout shifted up by 34 bits.)
+
+An operand field ``o`` is decoded as follows.
+
+=============  ===========================================================
+``o[9:7]``     Operand
+=============  ===========================================================
+``0xx``        store word ``o[8:0]`` of the context's own store
+``100``        store word ``(base0 + o[6:0]) mod 512``
+``101``        store word ``(base1 + o[6:0]) mod 512``
+``110``        store word ``(base2 + o[6:0]) mod 512``
+``111``        constant ROM word ``o[6:0]``, legal in ``src_b`` only
+=============  ===========================================================
+
+======  ======  =====  ===================================  ======  ======  =====
+Code    Name    Class  Result                               Reads   Writes  Notes
+======  ======  =====  ===================================  ======  ======  =====
+0x0     NOP     none   nothing                              none    none
+0x1     MUL     mul    dst = A*B*2^-391 mod p               A, B    dst
+0x2     MULI    mul    dst = INV*B*2^-391 mod p             INV, B  dst     src_a ignored
+0x3     INV     inv    INV = A^-1 * 2^762 mod p             A       INV     INV = 0 if A = 0
+0x4     ADD     add    dst = (A + B) mod p                  A, B    dst
+0x5     SUB     add    dst = (A - B) mod p                  A, B    dst
+0x6     NEG     add    dst = (-A) mod p                     A       dst
+0x7     DBL     add    dst = 2A mod p                       A       dst
+0x8     SEL     add    dst = FLAG ? B : A                   A, B,   dst
+                                                            FLAG
+0x9     TZ      add    FLAG = (A == 0)                      A       FLAG
+0xA     TZA     add    FLAG = FLAG and (A == 0)             A,      FLAG
+                                                            FLAG
+0xB     MOV     add    dst = A                              A       dst
+======  ======  =====  ===================================  ======  ======  =====
+
+Codes 0xC to 0xF are illegal. ``INV`` is the per-context inverter result
+register and ``FLAG`` the per-context condition bit. Every source is a value
+below p and every result is fully reduced below p. A NOP slot leaves its other
+fields zero.
+
+A word must satisfy these rules, which the assembler enforces:
+
+* at most one operation of class mul or inv;
+* at most one ROM operand in the whole word;
+* neither operation names the other's destination in any field, the two
+  destinations differ, and at most one of the two operations reads or writes
+  FLAG;
+* the two operations may be in either order, and a word with op0 = NOP and
+  op1 = NOP is legal.
+
+Control word (bit 69 = 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==========  =========================================================
+Bits     Field       Meaning
+=======  ==========  =========================================================
+68:65    cop         control operation
+64:53    target      microprogram address for JMP, CALL and DJNZ
+52       counter     loop counter (0 or 1) for LOOP and DJNZ
+51:40    count       value loaded by LOOP
+39:37    base mask   bit ``k`` set writes base ``k`` when the word issues
+36:28    base2       new value of base 2
+27:19    base1       new value of base 1
+18:10    base0       new value of base 0
+9:0      reserved    zero
+=======  ==========  =========================================================
+
+=====  ======  ===========================================================
+cop    Name    Action
+=====  ======  ===========================================================
+0x0    JMP     ``pc = target``
+0x1    CALL    push ``pc + 1`` on the return stack, ``pc = target``
+0x2    RET     pop ``pc`` from the return stack
+0x3    LOOP    ``counter[k] = count``, ``pc = pc + 1``
+0x4    DJNZ    ``counter[k] = counter[k] - 1``, then ``pc = target`` if the
+               new value is not zero, else ``pc = pc + 1``
+0x5    END     job finished, see `Issue rules`_
+0x6    SETB    ``pc = pc + 1`` (only the base writes act)
+=====  ======  ===========================================================
+
+Codes 0x7 to 0xF are illegal. The base writes of any control word take effect
+when the word issues. The return stack holds four entries per context. A CALL
+with four entries held, or a RET with none, is a stack fault. Loop counters are
+12 bits wide and wrap from 0 to 4,095 on decrement. The program counter is 12
+bits wide, and the job starts at address 0 with empty stack, zero counters and
+zero bases.
+
+Unit latencies
+--------------
+
+An operation that issues in slot ``m`` occupies a unit of its class for this
+context and writes its result in a fixed later slot. A value written in slot
+``w`` can be read by an operation that issues in slot ``w`` (it is forwarded)
+or later.
+
+=====  ============================  ===================  ===============
+Class  Units                         Occupancy (slots)    Write slot
+=====  ============================  ===================  ===============
+mul    4 multiplier lanes            52 (m to m+51)       m + 53
+add    4 add lanes                   2 (m to m+1)         m + 3
+inv    1 inverter                    762 (m to m+761)     m + 763
+=====  ============================  ===================  ===============
+
+TZ and TZA write FLAG in slot ``m + 3``. Each unit is a three-stage barrel, so
+"a lane is free for context ``c``" refers to that lane's share for ``c``. The
+occupancy is the same for every operation of a class, so which free lane is
+taken never changes the schedule. The engine takes the lowest-numbered free
+lane.
+
+Issue rules
+-----------
+
+In each slot ``m`` of a running context, the word at ``pc`` is examined and
+issues whole or waits whole. A write is *pending* in slot ``m`` when it is
+scheduled for a slot later than ``m``.
+
+An operation word issues in slot ``m`` when all of the following hold:
+
+#. no store word read by an operation of the word, and no destination of the
+   word, has a pending write;
+#. if the word reads or writes INV, INV has no pending write;
+#. if the word reads or writes FLAG, FLAG has no pending write;
+#. for a mul-class operation, one of the four multiplier lanes is free; for an
+   INV, the inverter is free;
+#. for each add-class operation, a distinct add lane is free;
+#. no store write slot receives more than three writes.
+
+Rule 6 can never fail with the latencies above, because one slot receives at
+most two add-class writes (issued three slots before) and one mul-class write
+(issued 53 slots before). The issue model checks it as an invariant and the
+engine has fixed write positions: op0's add result, op1's add result and the
+mul result use the first, second and third cycle of the write slot.
+
+A control word other than END always issues in its slot. END issues in slot
+``m`` when the context has no write scheduled for slot ``m`` or later and its
+inverter share is free. When END issues the job is finished.
+
+An illegal operation or control code, or a stack fault, aborts the job in the
+slot where the word is examined, and nothing of that word issues. A job also
+aborts in the first slot ``m`` with ``3 * (m - m0 + 1) > cycle_limit``, where
+``m0`` is the job's first slot, without examining the word. An INV of zero
+does not abort. It writes zero and makes the job end with the inverse-of-zero
+error status.
+
+Cycle count
+~~~~~~~~~~~
+
+A job's first slot ``m0`` is the first slot in which its context examines a
+word. Its last slot ``m1`` is the slot in which END issues or in which it
+aborts. The reported cycle count is ``3 * (m1 - m0 + 1)``. Loading the job
+into the store before ``m0`` and reading the result out after ``m1`` are not
+counted, because they depend on the host stream.
+
+Store, ROM and microprogram store
+---------------------------------
+
+Each context has a store of 512 words of 396 bits. Data bit ``i`` of a value
+is stored at bit ``i + floor(i / 32)`` of the word, so every group of 32 data
+bits is followed by one reserved bit (bits 32, 65, ..., 395). The reserved bits
+are written as zero and ignored on read.
+
+The constant ROM has 512 words in the same layout, of which words 0 to 127 can
+be addressed by a ``src_b`` operand. Its contents are generated by the model
+(`ROM map`_).
+
+The microprogram store holds 4,096 words of 72 bits. It is written over the
+register bus in load mode only.
+
+At the start of a job, store words 0 to 11 hold the canonical input limbs
+(limb ``k`` in word ``k``). At END the program leaves the canonical result in
+words 0 to 11. The result read-out sets the pass flag when word 0 is 1 and
+words 1 to 11 are 0.
+
+Limb order
+~~~~~~~~~~
+
+An Fp12 element is ``c0 + c1*w`` with ``ci = b0 + b1*v + b2*v^2`` in Fp6 and
+``bj = a0 + a1*u`` in Fp2. Limb ``k = 6*i + 2*j + l`` holds coefficient ``a_l``
+of ``b_j`` of ``c_i``.
+
+ROM map
+~~~~~~~
+
+========  ==========  ==============================================
+Word      Name        Value (Montgomery form unless stated)
+========  ==========  ==============================================
+0         ZERO        0
+1         ONE         2^391 mod p, the Montgomery form of 1
+2         ONE_RAW     1 (canonical), used to leave Montgomery form
+3         R2          2^782 mod p, used to enter Montgomery form
+4         INV_CORR    2^411 mod p (canonical), the inverter correction
+5-127     FROB...     Frobenius coefficients and other constants, as
+                      listed by the generator's ROM table
+========  ==========  ==============================================
+
+``MULI dst, INV_CORR`` turns ``INV = (xR)^-1 * 2^762`` into ``x^-1 * R``
+because ``2^762 * 2^411 * 2^-391 = R^2``.
+
+Engine timing contracts
+-----------------------
+
+The units have fixed latencies in core cycles. A unit that starts an operation
+in core cycle ``t`` for context ``c`` serves that context again only in cycles
+congruent to ``t`` modulo 3.
+
+======================  =======================  ==========================
+Unit                    Result after start       New start, same residue
+======================  =======================  ==========================
+multiplier lane         156 cycles               156 cycles
+add lane                6 cycles                 6 cycles
+inverter                2,286 cycles             2,286 cycles
+======================  =======================  ==========================
+
+The engine places the start of every operation of a word issued in core cycle
+``T`` at ``T + 3`` and arranges operand reads, forwarding and write-back so that
+the slot-level rules above hold exactly.
+
+Trace records
+~~~~~~~~~~~~~
+
+The engine emits at most one 32-bit record per core cycle, always in a cycle of
+the context it describes.
+
+==========  =============================================  ===================
+``[31:30]``  Fields                                         When
+==========  =============================================  ===================
+00           ``[29:28]`` context, ``[27:16]`` pc            a word issues (slot m)
+01           ``[29:28]`` context, ``[15:0]`` tag            slot ``m0 - 1``
+10           ``[29:28]`` context, ``[27:24]`` error code,   slot ``m1 + 1``
+             ``[15:0]`` tag
+==========  =============================================  ===================
+
+Records are emitted in the context's issue cycle of the stated slot.
