@@ -238,6 +238,8 @@ Type   Name         Payload   Contents
 0x2    REG_WRITE    2         address, data
 0x3    REG_READ     1         address
 0x4    TRACE_READ   2         start word address, chunk count
+0x5    LINK_ACK     0         acknowledges ERROR or LINK_RESTART; the tag
+                              field carries its restart number
 =====  ===========  ========  ===============================================
 
 Device to host:
@@ -248,10 +250,17 @@ Type   Name           Payload   Contents
 0x8    RESULT         146       status (bits 15:0), cycle count, 144 limb words
 0x9    REG_DATA       2         bit 31 error, bits 11:0 address; data
 0xA    TRACE_DATA     257       start word address, 256 trace words
-0xB    ERROR          1         bits 7:0 reason
-0xC    LINK_RESTART   1         bits 7:0 reason (1 power-on, 2 clock loss,
-                                3 bridge reset)
+0xB    ERROR          1         restart word
+0xC    LINK_RESTART   1         restart word
 =====  =============  ========  ==============================================
+
+The restart word of ERROR and LINK_RESTART holds the reason in bits 7:0, the
+restart number in bits 14:8, a flag in bit 15 that is set when a job frame has
+been committed since power-on, and the tag of the last committed job frame in
+bits 31:16. ERROR reasons are 1 (bad header), 2 (trace unavailable) and 3
+(unexpected LINK_ACK). LINK_RESTART reasons are 1 (power-on), 2 (clock loss)
+and 3 (bridge reset). The restart number counts every ERROR and LINK_RESTART
+modulo 128.
 
 Every REG_WRITE and REG_READ is answered by one REG_DATA frame with the same
 tag. For a write the data word echoes the written value. The RESULT tag is the
@@ -262,10 +271,21 @@ parser has two states. In the *synchronized* state it skips idle words between
 frames, and any other word that is not a valid header (wrong sync, wrong CRC
 or an unknown type) is a framing error. In the *resynchronizing* state it
 discards every word until it has seen 160 consecutive idle words, which is
-longer than any payload. After a framing error the parser sends an ERROR frame
-(reason 1 bad header) and resynchronizes. After the bridge reset or a clock
-loss it sends LINK_RESTART and resynchronizes. The host must send at least 160
-idle words after it receives ERROR or LINK_RESTART.
+longer than any payload, followed by a LINK_ACK header that carries the
+current restart number. Any other word after the idle run starts the count
+again. After a framing error the parser sends ERROR and resynchronizes. After
+the bridge reset or a clock loss it sends LINK_RESTART and resynchronizes.
+
+On ERROR or LINK_RESTART the host sends at least 160 idle words and then
+LINK_ACK with the restart number. It then sends again, in their first order
+and with their own tags, every job it had sent after the last committed job
+that the restart word names, and every register request not yet answered.
+Frames that the host sent before its LINK_ACK and that were not committed
+are discarded. The acknowledgement is needed because a job sent after the
+link restarted but before the host saw LINK_RESTART would otherwise be
+committed and then sent again (the host link model in Murphi finds this case).
+A REG_WRITE to UPROG_DATA2 is not idempotent, so a host that loses the answer
+to one restarts the image load from CONTROL.
 
 Results are sent in completion order. Tags must not repeat within 32,768
 jobs. After LINK_RESTART the bridge first sends again, whole and with the
@@ -275,7 +295,11 @@ pins and that acknowledgement has reached the core.
 
 When the core is reset alone, the bridge answers every job it had passed to
 the core and not yet seen answered with a RESULT of code CORE_RESET, and sets
-LINK_STATUS bit 0.
+LINK_STATUS bit 0. The bridge takes this list before the job FIFO, which is
+reset as a unit with the core, accepts the next frame, so a job committed after
+the reset is never answered with CORE_RESET. The list is cleared only by the
+oscillator-domain reset, and a core reset that happens while the bridge clock
+is stopped is held until the bridge has sent these answers.
 
 Trace storage format
 --------------------

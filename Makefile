@@ -1,0 +1,74 @@
+# nandina-fexp build and test
+PYTHON ?= python3
+MODEL = PYTHONPATH=model $(PYTHON)
+CACHED = $(PYTHON) tools/cached.py
+RTL = rtl/core rtl/asic rtl/fpga
+SEEDS ?= 1 2 3 4
+
+.PHONY: test lint model-test images rom-check unit engine-test subsys-test sim-top pins synth pack mutants \
+        pnr ooc full model release clean
+
+# continuous integration
+test: lint model-test images rom-check unit engine-test subsys-test sim-top pins synth pack mutants
+
+lint:
+	$(CACHED) lint --in $(RTL) tools/lint.sh -- sh tools/lint.sh
+
+model-test:
+	$(MODEL) -m unittest discover -s model/tests -t model
+
+images:
+	$(CACHED) images --in model/fexp --out build/ucode/full.hex -- \
+	  sh -c '$(MODEL) -m fexp.ucode --out build/ucode'
+
+rom-check:
+	$(MODEL) -m fexp.cli rom --out build/model/rom_init.hex
+	cmp build/model/rom_init.hex rtl/core/rom_init.hex
+
+unit:
+	$(CACHED) unit-mul --in rtl/core tb/unit/mul_lane -- sh tb/unit/mul_lane/run.sh
+	$(CACHED) unit-add --in rtl/core tb/unit/add_lane -- sh tb/unit/add_lane/run.sh
+	$(CACHED) unit-inv --in rtl/core tb/unit/inverter -- sh tb/unit/inverter/run.sh
+
+engine-test: images
+	$(CACHED) engine-test --in rtl/core rtl/asic tb/engine model/fexp build/ucode -- sh tb/engine/run.sh
+
+subsys-test:
+	$(CACHED) subsys-test --in rtl/core rtl/asic tb/subsys -- sh tb/subsys/run.sh
+
+sim-top: images
+	$(CACHED) sim-top --in $(RTL) tb/top model/fexp tests/cases build/ucode -- sh tb/top/run.sh
+
+pins:
+	$(PYTHON) tools/check_pins.py fpga/nandina_fexp.lpf rtl/fpga/nandina_fexp_top.sv
+
+synth:
+	$(CACHED) synth --in rtl/core rtl/fpga fpga/flow/synth.sh tools/unit_utilization.py \
+	  --out build/synth/top.json -- sh fpga/flow/synth.sh build/synth
+
+pack: synth
+	$(CACHED) pack --in build/synth/top.json fpga/nandina_fexp.lpf fpga/flow/pack.sh -- \
+	  sh fpga/flow/pack.sh build/synth
+
+mutants:
+	$(PYTHON) tools/mutants.py run tests/mutants.tsv
+
+# full-size runs, outside continuous integration
+pnr: synth
+	for seed in $(SEEDS); do sh fpga/flow/pnr.sh build/synth $$seed > build/synth/pnr-$$seed.out 2>&1 & done; \
+	  wait; status=0; for seed in $(SEEDS); do echo "seed $$seed"; cat build/synth/pnr-$$seed.out; \
+	  grep -q "timing: met" build/synth/pnr-$$seed.out || status=1; done; exit $$status
+
+ooc:
+	sh fpga/flow/ooc_all.sh build/ooc
+
+full: images
+	sh tb/top/run.sh full
+
+model:
+	sh formal/murphi/run.sh build/murphi
+
+release: test pnr ooc full model
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,8 @@
+#!/bin/sh
+# usage: pack.sh OUTDIR (after synth.sh OUTDIR)
+set -eu
+out=$1
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+  --json "$out/top.json" --lpf fpga/nandina_fexp.lpf \
+  --pack-only --log "$out/pack.log" --report "$out/pack-report.json"
+python3 tools/report_figures.py "$out/pack-report.json" --pack

@@ -1,0 +1,21 @@
+#!/bin/sh
+# usage: pnr.sh OUTDIR SEED (after synth.sh OUTDIR)
+set -eu
+out=$1
+seed=$2
+run="$out/seed$seed"
+mkdir -p "$run"
+
+status=0
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+  --json "$out/top.json" --lpf fpga/nandina_fexp.lpf \
+  --placer static --seed "$seed" \
+  --textcfg "$run/top.config" --report "$run/report.json" \
+  --log "$run/pnr.log" || status=$?
+
+python3 tools/report_figures.py "$run/report.json" --log "$run/pnr.log" > "$run/figures.txt" || status=1
+cat "$run/figures.txt"
+if [ "$status" -eq 0 ]; then
+  ecppack --compress "$run/top.config" "$run/top.bit"
+fi
+exit "$status"

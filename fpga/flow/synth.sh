@@ -1,0 +1,19 @@
+#!/bin/sh
+# usage: synth.sh OUTDIR
+set -eu
+out=$1
+mkdir -p "$out"
+
+files="rtl/core/fexp_pkg.sv $(ls rtl/core/*.sv | grep -v fexp_pkg.sv) $(ls rtl/fpga/wrappers/*.sv) $(ls rtl/fpga/*.sv)"
+
+yosys -q -l "$out/synth.log" -p "
+  read_slang -D SYNTHESIS --top nandina_fexp_top $files
+  synth_ecp5 -top nandina_fexp_top -nowidelut -noflatten
+  tee -q -o $out/hierarchy.json stat -json
+  flatten
+  opt_clean
+  tee -q -o $out/utilization.txt stat
+  write_json $out/top.json
+"
+python3 tools/unit_utilization.py "$out/hierarchy.json" > "$out/units.txt"
+cat "$out/units.txt"

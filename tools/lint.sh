@@ -1,0 +1,14 @@
+#!/bin/sh
+# lint both builds: the subsystem with its ASIC wrappers and the prototype with its FPGA wrappers
+set -eu
+
+core="rtl/core/fexp_pkg.sv $(ls rtl/core/*.sv | grep -v fexp_pkg.sv)"
+asic=$(ls rtl/asic/*.sv)
+fpga="$(ls rtl/fpga/wrappers/*.sv) $(ls rtl/fpga/*.sv)"
+
+verilator --lint-only -Wall --top-module fexp_subsystem $core $asic
+verilator --lint-only -Wall -DSYNTHESIS --top-module nandina_fexp_top $core $fpga
+
+yosys -q -p "read_slang --top fexp_subsystem $core $asic"
+yosys -q -p "read_slang -D SYNTHESIS --top nandina_fexp_top $core $fpga"
+echo "lint: clean"

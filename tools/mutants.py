@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+"""usage: mutants.py draw TABLE COUNT SEED CHECK FILE...
+       mutants.py run TABLE [ID...]"""
+import concurrent.futures
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+# fixed operator list: name, pattern, replacement
+OPERATORS = [
+    ("compare-flip", r"(?<![<>=!])<(?![<=])", ">="),
+    ("compare-flip", r"(?<![<>=!-])>(?![>=])", "<="),
+    ("equal-flip", r"==", "!="),
+    ("equal-flip", r"!=", "=="),
+    ("add-to-sub", r"(?<![+'])\+(?![+:])", "-"),
+    ("sub-to-add", r"(?<![-'])-(?![-:>])", "+"),
+    ("and-to-or", r"(?<!&)&(?!&)", "|"),
+    ("or-to-and", r"(?<!\|)\|(?!\|)", "&"),
+    ("logic-and-to-or", r"&&", "||"),
+    ("logic-or-to-and", r"\|\|", "&&"),
+    ("invert-condition", r"\bif \((.*)\)", r"if (!(\1))"),
+    ("constant-plus-one", r"(?<![\w'.])(\d+)(?![\w'.])", None),
+    ("site-change", r'SITE "([A-Z]+)(\d+)"', None),
+    ("io-type-change", r"IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS25"),
+    ("frequency-halve", r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([\d.]+) MHZ", None),
+]
+HEADER = "id\tfile\toperator\toccurrence\tline\tcheck\tstatus"
+COPY = ["Makefile", "model", "rtl", "fpga", "tb", "tests", "tools", "formal"]
+
+
+def replacement(name, match):
+    if name == "constant-plus-one":
+        return str(int(match.group(1)) + 1)
+    if name == "site-change":
+        return f'SITE "{match.group(1)}{int(match.group(2)) + 1}"'
+    if name == "frequency-halve":
+        return f"FREQUENCY {match.group(1)} {match.group(2)} {float(match.group(3)) / 2:g} MHZ"
+    return match.expand(dict((op[0], op[2]) for op in OPERATORS)[name])
+
+
+def mutate_line(text, operator, occurrence):
+    for name, pattern, template in OPERATORS:
+        if name != operator:
+            continue
+        matches = list(re.finditer(pattern, text))
+        if occurrence < len(matches):
+            match = matches[occurrence]
+            if template is None:
+                new = replacement(name, match)
+            else:
+                new = match.expand(template)
+            return text[:match.start()] + new + text[match.end():]
+    return None
+
+
+def code_part(line):
+    return line.split("//")[0].split("#")[0] if not line.lstrip().startswith(("LOCATE", "IOBUF", "FREQUENCY")) \
+        else line
+
+
+def read_table(path):
+    rows = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != HEADER:
+        sys.exit(f"mutants: {path} has no header")
+    for line in lines[1:]:
+        if line.strip():
+            fields = line.split("\t")
+            if len(fields) != 7:
+                sys.exit(f"mutants: bad row: {line}")
+            rows.append(dict(zip(HEADER.split("\t"), fields)))
+    return rows
+
+
+def draw(table, count, seed, check, files):
+    rows = read_table(table) if os.path.exists(table) else []
+    generator = random.Random(seed)
+    candidates = []
+    for path in files:
+        with open(path) as handle:
+            for text in handle.read().splitlines():
+                code = code_part(text)
+                if not code.strip() or code.strip().startswith(("import", "package", "module", "parameter")):
+                    continue
+                for name, pattern, _ in OPERATORS:
+                    hits = len(re.findall(pattern, code))
+                    for occurrence in range(hits):
+                        candidates.append((path, name, occurrence, text.strip()))
+    taken = {(row["file"], row["line"], row["operator"], row["occurrence"]) for row in rows}
+    generator.shuffle(candidates)
+    added = 0
+    fresh = not os.path.exists(table) or os.path.getsize(table) == 0
+    with open(table, "a") as handle:
+        if fresh:
+            handle.write(HEADER + "\n")
+        for path, name, occurrence, text in candidates:
+            key = (path, text, name, str(occurrence))
+            if key in taken or mutate_line(text, name, occurrence) in (None, text):
+                continue
+            number = len(rows) + added + 1
+            handle.write(f"m{number:02d}\t{path}\t{name}\t{occurrence}\t{text}\t{check}\tdrawn\n")
+            taken.add(key)
+            added += 1
+            if added == count:
+                break
+    print(f"mutants: drew {added} rows into {table}")
+
+
+def run_one(row, root):
+    work = os.path.join(root, "build", "mutants", row["id"])
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    for item in COPY:
+        source = os.path.join(root, item)
+        if os.path.isdir(source):
+            shutil.copytree(source, os.path.join(work, item), symlinks=True)
+        elif os.path.exists(source):
+            shutil.copy2(source, work)
+    os.makedirs(os.path.join(work, "build"))
+    images = os.path.join(root, "build", "ucode")
+    if os.path.isdir(images):
+        shutil.copytree(images, os.path.join(work, "build", "ucode"))
+
+    target = os.path.join(work, row["file"])
+    with open(target) as handle:
+        lines = handle.read().split("\n")
+    found = [index for index, text in enumerate(lines) if text.strip() == row["line"]]
+    if len(found) != 1:
+        return row, "unapplied", f"line found {len(found)} times"
+    index = found[0]
+    new = mutate_line(lines[index], row["operator"], int(row["occurrence"]))
+    if new is None or new == lines[index]:
+        return row, "unapplied", "operator does not apply"
+    lines[index] = new
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines))
+
+    with open(os.path.join(work, "mutant.log"), "w") as log:
+        result = subprocess.run(row["check"], shell=True, cwd=work, stdout=log, stderr=subprocess.STDOUT,
+                                timeout=1500)
+    return row, "killed" if result.returncode != 0 else "SURVIVED", new.strip()
+
+
+def run(table, only):
+    root = os.getcwd()
+    rows = [row for row in read_table(table) if row["status"] != "equivalent" and (not only or row["id"] in only)]
+    if len(rows) < 3:
+        sys.exit("mutants: fewer than three faults to plant")
+    failed = False
+    workers = int(os.environ.get("MUTANT_JOBS", "4"))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        for row, verdict, detail in pool.map(lambda item: run_one(item, root), rows):
+            print(f"{row['id']} {row['file']} {row['operator']}: {verdict} ({detail})")
+            failed |= verdict != "killed"
+    equivalent = [row["id"] for row in read_table(table) if row["status"] == "equivalent"]
+    if equivalent:
+        print("listed as equivalent, not run: " + " ".join(equivalent))
+    print("mutants: " + ("a planted fault was not caught" if failed else "every planted fault was caught"))
+    return 1 if failed else 0
+
+
+def main(argv):
+    if len(argv) >= 6 and argv[0] == "draw":
+        draw(argv[1], int(argv[2]), int(argv[3]), argv[4], argv[5:])
+        return 0
+    if len(argv) >= 2 and argv[0] == "run":
+        return run(argv[1], argv[2:])
+    sys.exit(__doc__)
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
