@@ -10,11 +10,12 @@ status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$out/top.json" --lpf fpga/nandina_fexp.lpf \
   --placer static --seed "$seed" \
-  --textcfg "$run/top.config" --report "$run/report.json" \
+  --textcfg "$run/top.config" --report "$run/report.json" --write "$run/routed.json" \
   --log "$run/pnr.log" || status=$?
 
 python3 tools/report_figures.py "$run/report.json" --log "$run/pnr.log" > "$run/figures.txt" || status=1
 cat "$run/figures.txt"
+python3 tools/placement_png.py "$run/routed.json" "$run/placement.png" || status=1
 if [ "$status" -eq 0 ]; then
   ecppack --compress "$run/top.config" "$run/top.bit"
 fi
