@@ -1,0 +1,216 @@
+import argparse
+import random
+import sys
+import time
+
+from . import asm, field, interp, issue, rom, selftest, trace, vectors
+
+
+def parse_limbs(texts):
+    return [int(t, 16) for t in texts]
+
+
+def command_rom(args):
+    rom.write_hex(args.out)
+    print(f"wrote {args.out} ({rom.WORDS} words)")
+
+
+def command_asm(args):
+    image = asm.assemble_file(args.source)
+    out = args.out or args.source.rsplit(".", 1)[0] + ".hex"
+    image.write(out)
+    print(f"wrote {out} and {asm.sidecar_path(out)} ({len(image.words)} words)")
+
+
+def load(path):
+    if path.endswith(".asm"):
+        return asm.assemble_file(path)
+    return asm.load_image(path)
+
+
+def print_figures(sched):
+    figures = sched.figures()
+    figures["error"] = interp.ERROR_NAMES[figures["error"]]
+    for key, value in figures.items():
+        print(f"{key:10} {value}")
+
+
+def command_issue(args):
+    image = load(args.image)
+    started = time.time()
+    sched = issue.schedule(image)
+    print_figures(sched)
+    print(f"{'model_s':10} {time.time() - started:.1f}")
+    if args.log:
+        with open(args.log, "w") as out:
+            for offset, pc in sched.log:
+                out.write(f"{offset} {pc:03x}\n")
+
+
+def command_run(args):
+    image = load(args.image)
+    if args.random is not None:
+        f = field.random_element(random.Random(args.random))
+        limbs = field.to_limbs(f)
+    else:
+        limbs = parse_limbs(args.limbs)
+    result = interp.run_job(image, limbs)
+    print(f"error      {interp.ERROR_NAMES[result.error]}")
+    print(f"status     {result.status:04x}")
+    print(f"cycles     {result.cycles}")
+    print(f"words      {result.words}")
+    print(f"pass       {int(result.pass_flag)}")
+    for k, limb in enumerate(result.limbs):
+        print(f"out{k:<7} {limb:096x}")
+    if args.check:
+        expected = field.to_limbs(field.final_exp_reference(field.from_limbs(limbs)))
+        same = result.limbs == expected
+        print(f"reference  {'match' if same else 'MISMATCH'}")
+        if not same:
+            return 1
+    return 0
+
+
+def command_vectors(args):
+    count = vectors.write(args.cases, args.out, args.image_dir or ["build/ucode"], args.check)
+    print(f"wrote {args.out} ({count} jobs)")
+
+
+def command_trace(args):
+    image = load(args.image)
+    sched = issue.schedule(image)
+    jobs = issue.back_to_back(sched, args.jobs)
+    log, records = issue.records(jobs)
+    halfwords = trace.encode(records)
+    megabytes, _, span = trace.rate(sched, args.jobs)
+    print(f"records    {len(records)}")
+    print(f"halfwords  {len(halfwords)}")
+    print(f"cycles     {span}")
+    print(f"rate_MBps  {megabytes:.2f}")
+    if args.words:
+        with open(args.words, "w") as out:
+            out.writelines(f"{word:08x}\n" for word in trace.to_words(halfwords))
+    if args.log:
+        write_global_log(args.log, log)
+
+
+def write_global_log(path, log):
+    with open(path, "w") as out:
+        out.writelines(f"{cycle} {context} {pc:03x}\n" for cycle, context, pc in log)
+
+
+def command_contexts(args):
+    sched = issue.schedule(load(args.image))
+    jobs = []
+    for text in args.job:
+        fields = [int(value, 0) for value in text.split(":")]
+        if not 2 <= len(fields) <= 4:
+            raise ValueError(f"--job {text}: expected CONTEXT:START[:TAG[:ERROR]]")
+        context, start, tag, error = (fields + [len(jobs), interp.OK])[:4]
+        jobs.append(issue.Job(context, start, tag, sched, error))
+    log, records = issue.records(jobs)
+    print(f"issues     {len(log)}")
+    print(f"records    {len(records)}")
+    if args.log:
+        write_global_log(args.log, log)
+    if args.records:
+        with open(args.records, "w") as out:
+            out.writelines(f"{cycle} {record:08x}\n" for cycle, record in records)
+
+
+def command_trace_decode(args):
+    with open(args.words) as src:
+        words = [int(line.split("//")[0], 16) for line in src if line.split("//")[0].strip()]
+    decoded = trace.decode(trace.from_words(words))
+    write_global_log(args.log, decoded.issues)
+    print(f"issues     {len(decoded.issues)}")
+    print(f"events     {len(decoded.events)}")
+    print(f"dropped    {decoded.dropped}")
+    if args.expect:
+        with open(args.expect) as src:
+            expected = [(int(c), int(k), int(a, 16)) for c, k, a in (line.split() for line in src if line.strip())]
+        problems = trace.compare(decoded, expected)
+        for problem in problems[:20]:
+            print(problem)
+        print(f"compare    {'match' if not problems else 'MISMATCH'}")
+        return 1 if problems else 0
+    return 0
+
+
+def command_selftest(args):
+    try:
+        selftest.run()
+    except Exception as error:
+        print(f"selftest failed: {error}", file=sys.stderr)
+        return 1
+    print("selftest passed")
+    return 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="fexp.cli")
+    sub = parser.add_subparsers(dest="command", required=True)
+
+    p_rom = sub.add_parser("rom", help="write the constant ROM image")
+    p_rom.add_argument("--out", required=True)
+    p_rom.set_defaults(func=command_rom)
+
+    p_asm = sub.add_parser("asm", help="assemble a microprogram")
+    p_asm.add_argument("source")
+    p_asm.add_argument("--out")
+    p_asm.set_defaults(func=command_asm)
+
+    p_issue = sub.add_parser("issue", help="issue schedule and figures of one job")
+    p_issue.add_argument("--image", required=True)
+    p_issue.add_argument("--log")
+    p_issue.set_defaults(func=command_issue)
+
+    p_run = sub.add_parser("run", help="run one job through the interpreter")
+    p_run.add_argument("--image", required=True)
+    p_run.add_argument("--random", type=int, metavar="SEED")
+    p_run.add_argument("--check", action="store_true", help="compare with the reference exponentiation")
+    p_run.add_argument("limbs", nargs="*")
+    p_run.set_defaults(func=command_run)
+
+    p_vec = sub.add_parser("vectors", help="write a testbench vector file from cases files")
+    p_vec.add_argument("--cases", action="append", required=True)
+    p_vec.add_argument("--out", required=True)
+    p_vec.add_argument("--image-dir", action="append", help="where image names are looked up (build/ucode)")
+    p_vec.add_argument("--check", action="store_true",
+                       help="compare every finished job with the reference exponentiation (full-program cases only)")
+    p_vec.set_defaults(func=command_vectors)
+
+    p_trace = sub.add_parser("trace", help="trace stream and rate of three contexts back to back")
+    p_trace.add_argument("--image", required=True)
+    p_trace.add_argument("--jobs", type=int, default=2, help="jobs per context")
+    p_trace.add_argument("--words", help="write the SDRAM word image")
+    p_trace.add_argument("--log", help="write the global issue log")
+    p_trace.set_defaults(func=command_trace)
+
+    p_ctx = sub.add_parser("contexts", help="global issue log and engine trace records of several jobs")
+    p_ctx.add_argument("--image", required=True)
+    p_ctx.add_argument("--job", action="append", required=True, metavar="CONTEXT:START[:TAG[:ERROR]]",
+                       help="START is the core cycle of the job's first slot")
+    p_ctx.add_argument("--log", help="global issue log (cycle context pc)")
+    p_ctx.add_argument("--records", help="engine trace records (cycle record)")
+    p_ctx.set_defaults(func=command_contexts)
+
+    p_dec = sub.add_parser("trace-decode", help="decode a captured SDRAM word image")
+    p_dec.add_argument("--words", required=True)
+    p_dec.add_argument("--log", required=True, help="decoded issue log (cycle context pc)")
+    p_dec.add_argument("--expect", help="issue log to compare with")
+    p_dec.set_defaults(func=command_trace_decode)
+
+    p_self = sub.add_parser("selftest", help="quick self-checks of the model")
+    p_self.set_defaults(func=command_selftest)
+
+    args = parser.parse_args(argv)
+    try:
+        return args.func(args) or 0
+    except (asm.AsmError, interp.ModelError, OSError, ValueError, KeyError) as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
