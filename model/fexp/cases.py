@@ -1,0 +1,227 @@
+import argparse
+import json
+import os
+import random
+import sys
+
+from . import field
+from .field import Fp2, Fp6, Fp12, p, r
+
+GENERATOR = "python3 -m fexp.cases"
+SEED = 20261225
+SUBGROUP_ORDER = p**4 - p**2 + 1
+EASY_EXPONENT = (p**6 - 1) * (p**2 + 1)
+
+
+def limbs_hex(limbs):
+    return ["%096x" % limb for limb in limbs]
+
+
+def random_fp12(rng):
+    return field.random_element(rng)
+
+
+def embed(rng, slots):
+    limbs = [0] * 12
+    for k in slots:
+        limbs[k] = rng.randrange(1, p)
+    return limbs
+
+
+# polynomials over fp2, lowest coefficient first
+
+def poly_trim(a):
+    while a and a[-1] == Fp2():
+        a = a[:-1]
+    return a
+
+
+def poly_mul(a, b):
+    out = [Fp2() for _ in range(len(a) + len(b) - 1)]
+    for i, x in enumerate(a):
+        for j, y in enumerate(b):
+            out[i + j] = out[i + j] + x * y
+    return poly_trim(out)
+
+
+def poly_mod(a, m):
+    a = list(a)
+    lead_inv = m[-1].inverse()
+    while len(a) >= len(m):
+        factor = a[-1] * lead_inv
+        shift = len(a) - len(m)
+        for i, c in enumerate(m):
+            a[shift + i] = a[shift + i] - factor * c
+        a = poly_trim(a[:-1])
+    return poly_trim(a)
+
+
+def poly_gcd(a, b):
+    while b:
+        a, b = b, poly_mod(a, b)
+    return a
+
+
+def interpolate(points):
+    result = [Fp2()]
+    for i, (xi, yi) in enumerate(points):
+        basis, scale = [Fp2(1)], Fp2(1)
+        for j, (xj, _) in enumerate(points):
+            if j != i:
+                basis = poly_mul(basis, [-xj, Fp2(1)])
+                scale = scale * (xi - xj)
+        term = [c * (yi * scale.inverse()) for c in basis]
+        result = [(result[k] if k < len(result) else Fp2()) + (term[k] if k < len(term) else Fp2())
+                  for k in range(max(len(result), len(term)))]
+    return poly_trim(result)
+
+
+def poly_eval(a, x):
+    acc = Fp2()
+    for c in reversed(a):
+        acc = acc * x + c
+    return acc
+
+
+def torus_point(t):
+    w = Fp12(Fp6(), Fp6(Fp2(1)))
+    z = (Fp12(t) + w) * (Fp12(t) - w).inverse()
+    return z.frobenius(2) * z
+
+
+def subgroup_element_with_g2_zero(rng):
+    """y in the cyclotomic subgroup with c1.b0 = 0, from y = z^(p^2+1), z = (t+w)/(t-w)."""
+    v = Fp6(Fp2(), Fp2(1))
+    for _ in range(200):
+        t1, t2 = Fp2(rng.randrange(p), rng.randrange(p)), Fp2(rng.randrange(p), rng.randrange(p))
+
+        # c1.b0 of y times the fp2 norm of its fp6 denominator is a polynomial of degree 12 in t0
+        def scaled(t0):
+            t = Fp6(t0, t1, t2)
+            den = Fp12(t * t - v)
+            return torus_point(t).c1.c0 * fp6_norm((den.frobenius(2) * den).c0)
+
+        poly = interpolate([(Fp2(k + 2, 1), scaled(Fp2(k + 2, 1))) for k in range(13)])
+        probe = Fp2(rng.randrange(p), rng.randrange(p))
+        if poly_eval(poly, probe) != scaled(probe):
+            raise RuntimeError("interpolation degree too low")
+        roots = poly_gcd(poly, poly_sub(fp2_poly_pow_x(poly, p * p), [Fp2(), Fp2(1)]))
+        if len(roots) != 2:
+            continue
+        y = torus_point(Fp6(-(roots[0] * roots[1].inverse()), t1, t2))
+        if y.c1.c0 == Fp2() and y.c0.c2 != Fp2() and in_subgroup(y):
+            return y
+    raise RuntimeError("no subgroup element with g2 = 0 found")
+
+
+def fp6_norm(a):
+    """Norm from fp6 to fp2, the denominator of a^-1."""
+    t0 = a.c0 * a.c0 - (a.c1 * a.c2).mul_by_xi()
+    t1 = (a.c2 * a.c2).mul_by_xi() - a.c0 * a.c1
+    t2 = a.c1 * a.c1 - a.c0 * a.c2
+    return a.c0 * t0 + (a.c2 * t1 + a.c1 * t2).mul_by_xi()
+
+
+def poly_sub(a, b):
+    n = max(len(a), len(b))
+    return poly_trim([(a[k] if k < len(a) else Fp2()) - (b[k] if k < len(b) else Fp2()) for k in range(n)])
+
+
+def fp2_poly_pow_x(modulus, e):
+    result = [Fp2(1)]
+    for bit in bin(e)[2:]:
+        result = poly_mod(poly_mul(result, result), modulus)
+        if bit == "1":
+            result = poly_mod([Fp2()] + result, modulus)
+    return result
+
+
+def in_subgroup(y):
+    return y.frobenius(2).frobenius(2) * y == y.frobenius(2)
+
+
+def preimage_of_power(y, squarings):
+    """f in the subgroup whose easy part m has m^(2^squarings) = y."""
+    exponent = pow(EASY_EXPONENT * pow(2, squarings), -1, SUBGROUP_ORDER)
+    return y ** exponent
+
+
+class Writer:
+    def __init__(self, directory):
+        self.directory = directory
+        self.tag = 0x100
+        self.files = []
+
+    def job(self, limbs, note):
+        self.tag += 1
+        return {"tag": self.tag, "limbs": limbs_hex(limbs), "note": note}
+
+    def write(self, name, image, jobs):
+        path = os.path.join(self.directory, name + ".json")
+        with open(path, "w") as handle:
+            json.dump({"generator": GENERATOR, "image": image, "jobs": jobs}, handle, indent=1)
+            handle.write("\n")
+        self.files.append(path)
+
+
+def generate(directory):
+    os.makedirs(directory, exist_ok=True)
+    rng = random.Random(SEED)
+    out = Writer(directory)
+
+    y16 = subgroup_element_with_g2_zero(rng)
+    branch_full = field.to_limbs(preimage_of_power(y16, 16))
+    branch_csq = field.to_limbs(preimage_of_power(y16, 8))
+
+    jobs = [out.job(field.to_limbs(random_fp12(rng)), "random") for _ in range(24)]
+    out.write("full_random", "full", jobs)
+
+    jobs = [out.job(field.to_limbs(random_fp12(rng) ** r), "r-th power, passes") for _ in range(3)]
+    jobs.append(out.job([1] + [0] * 11, "one, passes, every decompression takes the g2 = g3 = 0 branch"))
+    jobs.append(out.job(embed(rng, [0]), "element of Fp, passes"))
+    jobs.append(out.job(embed(rng, [0, 1]), "element of Fp2, passes"))
+    jobs.append(out.job(embed(rng, [0, 1, 8, 9]), "element of Fp4 = Fp2(w^3), passes"))
+    jobs.append(out.job(embed(rng, range(6)), "element of Fp6, passes"))
+    jobs.append(out.job(branch_full, "first exponentiation saves f^(2^16) with g2 = 0, g3 != 0"))
+    out.write("full_special", "full", jobs)
+
+    jobs = [out.job([p] + [0] * 11, "limb 0 equals p, LIMB_RANGE"),
+            out.job([1] * 11 + [2**384 - 1], "limb 11 is 2^384-1, LIMB_RANGE"),
+            out.job([0] * 12, "zero element, ZERO_ELEMENT")]
+    out.write("full_malformed", "full", jobs)
+
+    # continuous integration set
+    out.write("ci_full", "full", [out.job(field.to_limbs(random_fp12(rng)), "random"),
+                                  out.job(field.to_limbs(random_fp12(rng) ** r), "r-th power, passes")])
+    out.write("ci_fp12mul", "fp12mul", [out.job(field.to_limbs(random_fp12(rng)), "random"),
+                                        out.job([1] + [0] * 11, "one"),
+                                        out.job(embed(rng, [0, 1]), "element of Fp2")])
+    out.write("ci_inv", "inv", [out.job([rng.randrange(1, p)] + [rng.randrange(p) for _ in range(11)], "random"),
+                                out.job([1] + [rng.randrange(p) for _ in range(11)], "limb 0 is one"),
+                                out.job([0] + [rng.randrange(1, p) for _ in range(11)], "limb 0 is zero, INV_ZERO")])
+    out.write("ci_csq", "csq", [out.job(field.to_limbs(random_fp12(rng)), "random, g2 != 0"),
+                                out.job(branch_csq, "m^(2^8) has g2 = 0, g3 != 0"),
+                                out.job([1] + [0] * 11, "one, g2 = g3 = 0")])
+    out.write("ci_loop", "loop", [out.job(field.to_limbs(random_fp12(rng)), "never ends, CYCLE_LIMIT")])
+    out.write("ci_bad", "bad", [out.job(field.to_limbs(random_fp12(rng)), "word 1 illegal, ILLEGAL_WORD")])
+    return out.files
+
+
+def load(path):
+    with open(path) as handle:
+        data = json.load(handle)
+    return data["image"], [(job["tag"], [int(limb, 16) for limb in job["limbs"]], job["note"])
+                           for job in data["jobs"]]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog=GENERATOR)
+    parser.add_argument("--out", default="tests/cases")
+    args = parser.parse_args(argv)
+    for path in generate(args.out):
+        print(path)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
