@@ -1,0 +1,76 @@
+#!/bin/sh
+# usage: tools/ooc_timing.sh TOP FREQ_MHZ OUTDIR FILE...   (SEED=N picks the nextpnr seed, default 1)
+set -eu
+
+if [ $# -lt 4 ]; then
+  echo "usage: $0 TOP FREQ_MHZ OUTDIR FILE..." >&2
+  exit 2
+fi
+top=$1
+freq=$2
+out=$3
+shift 3
+seed=${SEED:-1}
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+package="$root/rtl/core/fexp_pkg.sv"
+sources=""
+for file in "$@"; do
+  [ -f "$file" ] || { echo "ooc_timing: missing source $file" >&2; exit 1; }
+  case $(basename "$file") in
+    fexp_pkg.sv) ;;
+    *) sources="$sources $file" ;;
+  esac
+done
+
+mkdir -p "$out"
+rm -f "$out/$top.json" "$out/report.json" "$out/nextpnr.log"
+
+yosys -q -l "$out/yosys.log" -p "read_slang $package $sources; synth_ecp5 -top $top -nowidelut -json $out/$top.json" || {
+  echo "ooc_timing: synthesis failed, see $out/yosys.log" >&2
+  exit 1
+}
+
+pnr=0
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq "$freq" --placer static \
+  --json "$out/$top.json" --report "$out/report.json" --seed "$seed" \
+  --log "$out/nextpnr.log" --quiet || pnr=$?
+
+python3 - "$out" "$top" "$freq" "$seed" "$pnr" <<'EOF'
+import json
+import os
+import re
+import sys
+
+out, top, freq, seed, pnr = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4], int(sys.argv[5])
+failed = pnr != 0
+
+log = open(os.path.join(out, "nextpnr.log")).read() if os.path.exists(os.path.join(out, "nextpnr.log")) else ""
+logged = re.findall(r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz", log)
+
+path = os.path.join(out, "report.json")
+if os.path.exists(path):
+    report = json.load(open(path))
+    used = report["utilization"]
+    print(f"{top} seed {seed} at {freq:g} MHz")
+    for cell, name in (("TRELLIS_COMB", "LUT4"), ("TRELLIS_FF", "TRELLIS_FF"),
+                       ("MULT18X18D", "MULT18X18D"), ("DP16KD", "DP16KD")):
+        entry = used.get(cell, {"used": 0, "available": 0})
+        print(f"  {name:<11} {entry['used']:>6} / {entry['available']}")
+    clocks = report.get("fmax", {})
+    if not clocks:
+        print("ooc_timing: no clock in the report", file=sys.stderr)
+        failed = True
+    for clock, figures in clocks.items():
+        achieved = figures["achieved"]
+        verdict = "met" if achieved >= freq else "MISSED"
+        print(f"  Fmax {clock}: {achieved:.2f} MHz ({verdict})")
+        failed |= achieved < freq
+else:
+    print(f"ooc_timing: no report from nextpnr (exit {pnr}), see {out}/nextpnr.log", file=sys.stderr)
+    for clock, achieved in logged[-1:]:
+        print(f"  last logged Fmax {clock}: {achieved} MHz")
+    failed = True
+
+sys.exit(1 if failed else 0)
+EOF
