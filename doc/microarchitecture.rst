@@ -266,3 +266,64 @@ the context it describes.
 ==========  =============================================  ===================
 
 Records are emitted in the context's issue cycle of the stated slot.
+
+Inverter
+--------
+
+The inverter gives ``INV = A^-1 * 2^762 mod p`` in exactly 762 steps, one
+per slot of its context, whatever the value of A. Its occupancy and write slot
+are therefore the fixed ones of `Unit latencies`_. It runs Kaliski's almost
+inverse from u = p, v = A, r = 0 and s = 1, and each step takes one of these
+cases:
+
+=====================  =================  ===========================
+Case                   u, v               r, s
+=====================  =================  ===========================
+u even                 u = u/2            s = 2s
+u odd, v even          v = v/2            r = 2r
+both odd, u >= v       u = (u - v)/2      r = r + s, s = 2s
+both odd, u < v        v = (v - u)/2      s = r + s, r = 2r
+=====================  =================  ===========================
+
+After k steps p = u*s + v*r and ``A*s = v * 2^k mod p``. Because p is prime
+and 0 < A < p, u and v stay positive and coprime, and the step that reaches
+(u, v) = (1, 1) leaves ``s = A^-1 * 2^k mod p`` with 0 < s < p. That step
+also loads r with the constant -(p+1)/2 in two's complement, and from then on
+u and v are held and every step doubles s modulo p. The sum
+t = r + s = s - (p+1)/2 is negative exactly when 2s < p, so a doubling step
+takes s = 2s when t is negative and s = 2t + 1 = 2s - p otherwise. The
+doubling uses the adder and shifts of the main phase and needs no other
+datapath. Every step of either phase adds one to the power of two, so after
+the 762 steps s is the result, fully reduced below p.
+
+The product u*v starts at p*A < 2^762 and every step of the main phase at
+least halves one factor. The product is at least 2 until (u, v) = (1, 1), so
+that pair is reached within 761 steps and the last step of every inversion
+is a doubling. The output is therefore resolved only for the two doubling
+choices. A zero operand gives v = 0 at the first step, which is the only step
+at which v can be zero. The inverter then flags zero and enters the doubling
+phase with s = 0, so INV is written as 0.
+
+The datapath keeps v as w = -v - d with a one-bit d, so one adder forms
+e = u + w + d = u - v for both subtractions and its sign picks the case. Each
+stage of the three-stage ring owns a 128-bit slice, bits 128k to 128k+127 in
+stage k, and the three contexts occupy the three stages at once. A step of one
+context passes through the stages in its slot. Each stage first applies the
+previous step's choice to its slice and then forms its slices of e and t, and
+carries and shift edges move on with the context. The sign of e is known only
+at the end of stage 2, so the choice for the next step is made there. The
+switch to the doubling phase is derived from the low two bits of u and v
+alone, because for u, v < 4 the sign of u - v follows from them, and the sign
+of e then enters only the last LUT of each choice bit.
+
+The invariants, the 761-step bound and the doubling are argued above and have
+not been checked formally. That the RTL performs this algorithm (the slice
+carries, the w encoding and the early switch) is shown only by simulation.
+``tb/unit/inverter/run.sh`` runs 120 operands against ``A^-1 * 2^762 mod p``
+on three contexts, at the minimum start spacing and with random gaps, once
+with the clock enable dropped only between inversions and once also during
+them. The operands include 0, 1, 2, 3, 5, p-1, p-2, (p+1)/2, 2^200, 2^380,
+2^380+1, the twelve of 300 random operands with the longest main phase, and
+random values. The longest main phase in that set is 760 steps, so no operand
+that needs the full 761 steps has been run. The engine testbench runs the
+``inv`` and ``csq`` programs, which include inversions.
