@@ -5,11 +5,14 @@ CACHED = $(PYTHON) tools/cached.py
 RTL = rtl/core rtl/asic rtl/fpga
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint model-test images rom-check unit engine-test subsys-test sim-top pins synth pack mutants \
+.PHONY: test docs lint model-test images rom-check unit engine-test subsys-test sim-top pins synth pack mutants \
         pnr ooc full model release clean
 
 # continuous integration
-test: lint model-test images rom-check unit engine-test subsys-test sim-top pins synth pack mutants
+test: docs lint model-test images rom-check unit engine-test subsys-test sim-top pins synth pack mutants
+
+docs:
+	$(PYTHON) tools/check_docs.py doc/*.rst
 
 lint:
 	$(CACHED) lint --in $(RTL) tools/lint.sh -- sh tools/lint.sh
@@ -40,14 +43,14 @@ sim-top: images
 	$(CACHED) sim-top --in $(RTL) tb/top model/fexp tests/cases build/ucode -- sh tb/top/run.sh
 
 pins:
-	$(PYTHON) tools/check_pins.py fpga/nandina_fexp.lpf rtl/fpga/nandina_fexp_top.sv
+	$(PYTHON) tools/check_pins.py --top rtl/fpga/nandina_fexp_top.sv fpga/pins.lpf fpga/timing.lpf
 
 synth:
 	$(CACHED) synth --in rtl/core rtl/fpga fpga/flow/synth.sh tools/unit_utilization.py \
 	  --out build/synth/top.json -- sh fpga/flow/synth.sh build/synth
 
 pack: synth
-	$(CACHED) pack --in build/synth/top.json fpga/nandina_fexp.lpf fpga/flow/pack.sh -- \
+	$(CACHED) pack --in build/synth/top.json fpga/pins.lpf fpga/timing.lpf fpga/flow/pack.sh -- \
 	  sh fpga/flow/pack.sh build/synth
 
 mutants:

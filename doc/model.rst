@@ -83,8 +83,8 @@ A source file holds one statement per line, and ``;`` starts a comment.
 =======================================  ====================================
 Statement                                Meaning
 =======================================  ====================================
-``.image id=0x01 limit=0xFFFFFFFF        image ID, cycle limit and name, once,
-name=full``                              before anything else
+``.image id=0x01 name=full``             image ID, cycle limit (``limit=``)
+                                         and name, once, before anything else
 ``label:``                               address of the next word; a word may
                                          follow on the same line
 ``MUL r12, r0, #R2 | ADD b0+3, b1, r7``  one operation word, op0 before the

@@ -8,7 +8,7 @@ mkdir -p "$run"
 
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-  --json "$out/top.json" --lpf fpga/nandina_fexp.lpf \
+  --json "$out/top.json" --lpf fpga/pins.lpf --lpf fpga/timing.lpf \
   --placer static --seed "$seed" \
   --textcfg "$run/top.config" --report "$run/report.json" --write "$run/routed.json" \
   --log "$run/pnr.log" || status=$?

@@ -4,10 +4,10 @@ set -eu
 out=$1
 mkdir -p "$out"
 
-files="rtl/core/fexp_pkg.sv $(ls rtl/core/*.sv | grep -v fexp_pkg.sv) $(ls rtl/fpga/wrappers/*.sv) $(ls rtl/fpga/*.sv)"
+files="rtl/core/fexp_pkg.sv $(ls rtl/core/*.sv | grep -v fexp_pkg.sv | tr "\n" " ") $(ls rtl/fpga/wrappers/*.sv | tr "\n" " ") $(ls rtl/fpga/*.sv | tr "\n" " ")"
 
 yosys -q -l "$out/synth.log" -p "
-  read_slang -D SYNTHESIS --top nandina_fexp_top $files
+  read_slang -D SYNTHESIS --keep-hierarchy --top nandina_fexp_top $files
   synth_ecp5 -top nandina_fexp_top -nowidelut -noflatten
   tee -q -o $out/hierarchy.json stat -json
   flatten
