@@ -80,9 +80,9 @@ Code   Name            Cause                                        Cycle count
 8      CORE_RESET      the core was reset before the job answered   0
 =====  ==============  ===========================================  ============
 
-Codes 1 to 3 are found at intake and the job never runs. When a limb fails
-the range check and every limb is zero cannot both hold, LIMB_RANGE takes
-precedence over NO_IMAGE, and NO_IMAGE over ZERO_ELEMENT. Code 8 is produced by
+Codes 1 to 3 are found at intake and the job never runs. When more than one
+of them applies, LIMB_RANGE takes precedence over NO_IMAGE, and NO_IMAGE over
+ZERO_ELEMENT. Code 8 is produced by
 the bridge.
 
 Intake and read-out

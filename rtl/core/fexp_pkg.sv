@@ -1,5 +1,8 @@
 package fexp_pkg;
 
+  // shared constants: each build uses only some of them
+  /* verilator lint_off UNUSEDPARAM */
+
   // field
   localparam int unsigned FP_BITS = 384;
   localparam logic [383:0] P = 384'h1a0111ea397fe69a4b1ba7b6434bacd764774b84f38512bf6730d2a0f6b0f6241eabfffeb153ffffb9feffffffffaaab;
@@ -63,6 +66,8 @@ package fexp_pkg;
   localparam logic [3:0] ERR_STACK_FAULT  = 4'd6;
   localparam logic [3:0] ERR_INV_ZERO     = 4'd7;
   localparam logic [3:0] ERR_CORE_RESET   = 4'd8;
+
+  /* verilator lint_on UNUSEDPARAM */
 
   // store word layout: one reserved bit after every 32 data bits
   function automatic logic [STORE_BITS-1:0] to_store(input logic [FP_BITS-1:0] value);
