@@ -256,14 +256,14 @@ Trace records
 The engine emits at most one 32-bit record per core cycle, always in a cycle of
 the context it describes.
 
-==========  =============================================  ===================
+===========  =============================================  ======================
 ``[31:30]``  Fields                                         When
-==========  =============================================  ===================
+===========  =============================================  ======================
 00           ``[29:28]`` context, ``[27:16]`` pc            a word issues (slot m)
 01           ``[29:28]`` context, ``[15:0]`` tag            slot ``m0 - 1``
 10           ``[29:28]`` context, ``[27:24]`` error code,   slot ``m1 + 1``
              ``[15:0]`` tag
-==========  =============================================  ===================
+===========  =============================================  ======================
 
 Records are emitted in the context's issue cycle of the stated slot.
 

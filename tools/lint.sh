@@ -2,9 +2,9 @@
 # lint both builds: the subsystem with its ASIC wrappers and the prototype with its FPGA wrappers
 set -eu
 
-core="rtl/core/fexp_pkg.sv $(ls rtl/core/*.sv | grep -v fexp_pkg.sv)"
-asic=$(ls rtl/asic/*.sv)
-fpga="$(ls rtl/fpga/wrappers/*.sv) $(ls rtl/fpga/*.sv)"
+core="rtl/core/fexp_pkg.sv $(ls rtl/core/*.sv | grep -v fexp_pkg.sv | tr "\n" " ")"
+asic=$(ls rtl/asic/*.sv | tr "\n" " ")
+fpga="$(ls rtl/fpga/wrappers/*.sv | tr "\n" " ") $(ls rtl/fpga/*.sv | tr "\n" " ")"
 
 verilator --lint-only -Wall --top-module fexp_subsystem $core $asic
 verilator --lint-only -Wall -DSYNTHESIS --top-module nandina_fexp_top $core $fpga
