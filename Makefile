@@ -17,8 +17,10 @@ docs:
 lint:
 	$(CACHED) lint --in $(RTL) tools/lint.sh -- sh tools/lint.sh
 
-model-test:
-	$(MODEL) -m unittest discover -s model/tests -t model
+model-test: images
+	$(MODEL) -m unittest discover -s model/tests
+	$(MODEL) -m fexp.cli selftest
+	$(MODEL) -m fexp.ucode.check --quick
 
 images:
 	$(CACHED) images --in model/fexp --out build/ucode/full.hex -- \
