@@ -1,0 +1,308 @@
+Engine
+======
+
+The engine (``fexp_engine``) holds the microprogram store, the sequencer with
+its scoreboard, the three context stores, the constant ROM, the operand and
+write-back steering, the four multiplier lanes, the four add lanes and the
+inverter behind its clock gate. A phase counter runs 0, 1, 2 from reset, and
+every pipeline stage of the sequencer works on a different context in each
+cycle, so the hardware of one stage is shared by the three contexts without
+any arbitration. The engine implements the slot-level rules of the
+Microarchitecture manual (sections Issue rules and Unit latencies) exactly, so
+a job's cycle count and issue sequence equal those of the issue model.
+
+=====================  ===============================================
+File                   Contents
+=====================  ===============================================
+``fexp_engine.sv``     top level, lanes, ROM and inverter clock gate
+``fexp_sequencer.sv``  microprogram store, fetch, decode, hazard
+                       check, issue, context state, trace and job end
+``fexp_store.sv``      three context stores and their port steering
+``fexp_operand.sv``    operand reads, forwarding, INV registers, unit
+                       starts
+``fexp_writeback.sv``  result selection, write positions, forwarding
+                       sources
+=====================  ===============================================
+
+Ports
+-----
+
+==================  =====  ======  ==============================================
+Port                Dir    Width   Description
+==================  =====  ======  ==============================================
+``clk``             in     1       core clock
+``rst_n``           in     1       asynchronous reset, active low
+``ctx_start``       in     3       start the job of an idle context from pc 0;
+                                   at most one bit per cycle
+``start_tag``       in     16      tag of the started job, with ``ctx_start``
+``ctx_done``        out    3       the job of this context has ended
+``done_error``      out    4       error code, with ``ctx_done``
+``done_cycles``     out    32      ``3*(m1-m0+1)``, with ``ctx_done``
+``cycle_limit``     in     32      cycle limit of every job
+``ext_we``          in     1       store write for an idle context
+``ext_wctx``        in     2       context of the write
+``ext_waddr``       in     9       store word
+``ext_wdata``       in     384     value
+``ext_re``          in     1       store read for an idle context
+``ext_rctx``        in     2       context of the read
+``ext_raddr``       in     9       store word
+``ext_rdata``       out    384     value, in the cycle after ``ext_re``
+``uprog_we``        in     1       microprogram write, only while no context runs
+``uprog_waddr``     in     12      microprogram address
+``uprog_wdata``     in     72      microprogram word
+``trace_valid``     out    1       trace record valid
+``trace_data``      out    32      engine trace record
+==================  =====  ======  ==============================================
+
+A context is idle from reset and from the cycle after its ``ctx_done`` until
+its next ``ctx_start``. The store port and the start are only used for an idle
+context. A read returns the store word that the last landed write left.
+
+Job start and end
+-----------------
+
+Context ``c`` issues in the cycles whose phase is ``c``. When ``ctx_start[c]``
+is high in cycle ``t``, the start record is emitted in cycle
+``S = t + 1 + ((c - t - 1) mod 3)``, which is the first issue cycle of ``c``
+after ``t``. That is slot ``m0 - 1``, and slot ``m`` of the job has its issue
+cycle at ``S + 3*(m - m0 + 1)``. The first word is fetched in cycle ``S``.
+
+A job that issues END in slot ``m1`` emits the end record and pulses
+``ctx_done`` in the next issue cycle of its context, ``S + 3*(m1 - m0 + 2)``.
+A job that aborts in slot ``m1`` (cycle limit, illegal word or stack fault)
+issues nothing in that slot or later and emits its end record in the same
+cycle, ``S + 3*(m1 - m0 + 2)``. It pulses ``ctx_done`` only in the first issue
+cycle, from that one on, in which no write of the context is scheduled for the
+current slot or later. That is at most 53
+slots after ``m1`` while multiplications are in flight and at most 763 slots
+after ``m1`` while an inversion runs. ``done_error`` and ``done_cycles`` are
+valid only with ``ctx_done``, which has at most one bit set because each bit is
+pulsed in its own context's cycle.
+
+Pipeline
+--------
+
+The table follows one word of context ``c`` that issues in slot ``m`` at core
+cycle ``T``. Cycles ``T``, ``T+1`` and ``T+2`` form slot ``m``.
+
+==========  ==================================================================
+Cycle       Step
+==========  ==================================================================
+``T-3``     microprogram store addressed with the word's pc (issue cycle of
+            slot ``m-1``, or the start record cycle)
+``T-2``     word read, base-relative operands resolved against the context's
+            bases, result registered
+``T-1``     hazard check against the context's in-flight writes, lane choice,
+            cycle limit, legality, stack fault, next pc, result registered
+``T``       issue: context state updated, trace record, next word addressed,
+            group 0 operands addressed in the store
+``T+1``     group 1 operands and the ROM word addressed, group 0 data held
+``T+2``     operand registers loaded, with forwarding
+``T+3``     every unit of the word started
+``T+9``     add-class results leave their lanes (slot ``m+3``)
+``T+159``   multiplier results leave their lanes (slot ``m+53``)
+``T+2289``  inverter result (slot ``m+763``)
+==========  ==================================================================
+
+Every result of a slot ``w`` arrives in its first cycle ``Tw``. The first
+add-class result of the word that issued in ``w-3`` is written to the store at
+``Tw``, its second add-class result at ``Tw+1`` and the multiplication result
+at ``Tw+2``, each at the clock edge that ends the cycle. When both operations
+of a word are add-class, the first is op0, so a later write position still
+wins when both name the same word through different operand fields. FLAG and the INV
+register are written at ``Tw``. The first result goes from its lane to the
+store without a register, because a write at ``Tw+3`` would collide with the
+reads of slot ``w+1``.
+
+Because the state that the check in ``T-1`` reads changes only at the issue
+edges of the context itself, the check sees exactly the state of slot ``m``.
+A word that waits is fetched again from the same pc, so a word is ready in
+every issue cycle, including right after a jump or a wait.
+
+Read groups and lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The two operations of a word are read as two groups. Group 0 is the first
+add-class operation of the word, and group 1 is the other operation, so a
+multiplication, MULI or INV is always in group 1. The multiplier lanes and the
+inverter therefore take the group 1 operand bus without a selector.
+
+Add-class operations take the lowest free add lane, the first operation
+first. An add lane is busy only in the slot after the one in which it was
+taken, so at most two add lanes are busy in any slot. Lane 0 can then only be
+taken by the first operation and lane 3 only by the second, and only lanes 1
+and 2 have a selector between the two groups. The multiplier lane is the
+lowest one whose 52-slot occupancy has ended.
+
+Forwarding
+~~~~~~~~~~
+
+A write that lands in slot ``m`` is not pending for a word examined in slot
+``m``, so its value is forwarded. Group 0 is read at the edge that ends ``T``,
+where the first write of the slot lands at the same edge and the other two
+land later, so its addresses are compared with all three writes of the slot.
+Group 1 is read at the edge that ends ``T+1``, after the first write, so it
+is compared with the second and third. The three values are held in the
+write-back pipeline until ``T+2``, when the operand registers are loaded.
+
+A store read of the word written at the same edge returns an undefined value
+in both the SRAM model and the FPGA wrapper. The engine never uses such a
+value, and synthesis therefore adds no bypass logic to the EBR.
+
+The INV registers form a ring of three that rotates with the phase, so the
+register of the current context is always at one position and no selector by
+context is needed. MULI reads it at ``T+2``.
+
+Scoreboard
+----------
+
+Each context keeps its in-flight writes instead of a flag per store word.
+The table holds the add-class destinations issued in the last three slots (two
+per slot, with their lane and whether they write FLAG), the destination and a
+52-slot countdown of each multiplier lane, the multiplication that lands in
+the current slot, a 762-slot inverter countdown and a flag for the INV write
+that lands in the current slot. All of it ages at the context's own issue
+edges.
+
+==========================  ================================================
+Condition in slot ``m``     Table entries
+==========================  ================================================
+store word pending          add destinations of slots ``m-1`` and ``m-2``,
+                            destination of a lane with nonzero countdown
+FLAG pending                FLAG writes of slots ``m-1`` and ``m-2``
+INV pending                 inverter countdown nonzero
+multiplier lane free        countdown below 2
+inverter free               countdown below 2
+add lane free               not taken in slot ``m-1``
+nothing scheduled           every entry empty, including the add writes of
+                            slot ``m-3`` and the landing multiplication and
+                            INV write
+==========================  ================================================
+
+A context has at most eight store writes pending at a time (two add-class
+operations in each of two slots and one per multiplier lane), so the table
+holds the same information as 512 pending flags. Comparing six operand
+addresses with eight entries costs far less than reading six of 512 flags and
+updating five of them per slot.
+
+Job state (bases, loop counters, return stack, FLAG, cycle count, tag, error
+and the table) sits in a ring of three registers that rotates with the phase,
+so the issue stage always works on position 0, the check on position 1 and the
+decode on position 2.
+
+Stores
+------
+
+Each context store is two banks of 512 words of 396 bits (``sram_1r1w``),
+written together and read separately. A context's store reads its group 0
+operands in its issue cycle and group 1 one cycle later, so two of the three
+stores deliver data in each cycle and each operand bus selects among the
+three. The write port of a store takes, in each cycle, the write position of
+its context (first, second or third write of the slot) or the external write.
+The external read uses bank A.
+
+The ROM (``rom_512x396``) is read once per cycle at most, in ``T+1`` of the
+word that names a ROM operand. Its contents are loaded from the file given by
+the ``ROM_INIT`` parameter (``rtl/core/rom_init.hex``).
+
+The microprogram store (4,096 words of 72 bits) is read in every cycle for the
+context of the phase. It is written through ``uprog_we`` only while no context
+runs, and a word written during a job would change the running program.
+
+Wrappers
+--------
+
+=================  ======================================  ==========================================
+Module             ASIC build (``rtl/asic``)               FPGA build (``rtl/fpga/wrappers``)
+=================  ======================================  ==========================================
+``sram_1r1w``      1R1W macro model, registered read,      inferred DP16KD, 512 x 36
+                   undefined on a same-edge collision      pseudo-dual-port, 11 per 512 x 396 bank
+                                                           and 16 for the 4,096 x 72 store
+``rom_512x396``    ROM model loaded by ``$readmemh``       11 DP16KD with initial contents
+``clk_gate``       latch-based clock gate, enable output   clock passed through, enable output
+                   tied high                               follows ``enable``
+``clk_div2``       toggle flop as divided clock, enable    core clock passed through, enable high in
+                   output tied high                        the cycle before each rising edge of the
+                                                           divided clock
+=================  ======================================  ==========================================
+
+The inverter runs on the output pair of ``clk_gate``, whose enable is high
+from the start of an inversion of any context through the cycle of its
+result. The inverter must use both the clock and the enable, so no gated
+clock reaches a clock net in the FPGA build.
+
+Resources
+---------
+
+Yosys ``synth_ecp5 -nowidelut`` with the FPGA wrappers, run on the engine with
+the lanes and the inverter as black boxes (``tb/engine/synth_check.sh``) and
+on each submodule alone:
+
+=====================  ======  =====  ======  ========================
+Part                   LUT4    FF     DP16KD  Budget (LUT, EBR)
+=====================  ======  =====  ======  ========================
+``fexp_sequencer``     1,537   1,324  16      3,000 and 16
+``fexp_store``         7,546   2      66      5,500 and 66, with the
+``fexp_operand``       7,032   3,598          steering
+``fexp_writeback``     2,690   2,364
+ROM                                   11      300 and 11
+Engine                 18,785  7,288  93      8,800 and 93
+=====================  ======  =====  ======  ========================
+
+The engine also uses 167 CCU2C. With the multiplier lanes, add lanes and
+inverter of ``rtl/core`` included, the same run gives 44,339 LUT4, 50,968 FF,
+3,872 CCU2C, 96 MULT18X18D and 93 DP16KD.
+
+The EBR counts match the budget (11 DP16KD per store bank, 16 for the
+microprogram store, 11 for the ROM). The engine exceeds its LUT budget of
+8,800 by about 10,000, all of it in the steering, which is mostly 384-bit
+selectors: the three-way store
+selection on four operand buses and on the external read (3,800), the
+four-way write selection of each store (3,600), forwarding into four operand
+registers (about 4,000), the group selectors of add lanes 1 and 2 (1,500) and
+the selection of results from the lanes (2,700).
+
+Verification
+------------
+
+``tb/engine/run.sh`` builds a Verilator testbench (``tb_engine.sv``) with the
+lanes from ``rtl/core`` where they exist and the behavioural models of
+``tb/engine/models`` otherwise, and runs every case. A case is an image, loaded
+through the microprogram port, and a list of jobs, loaded through the external
+port into one context or all three with different start cycles and start
+phases, two rounds per context for the random programs. The cases are the
+generator's short programs from ``build/ucode`` (except the full program), a
+few directed programs (forwarding from every write position, inverse of zero,
+illegal codes, stack overflow and underflow, the cycle limit with an inversion
+in flight) and seeded random programs with loops, calls and base-relative
+operands over 16 store words. Half of the random cases first start a job in
+context 1 and reset the engine in its middle, so the later jobs also show that
+a reset leaves no state behind. Every case runs once with the ASIC models of
+the wrappers and once with the FPGA wrappers.
+
+For every job, ``compare.py`` checks the store words 0 to 15 after
+``ctx_done`` against the interpreter, ``done_error`` and ``done_cycles``
+against the issue model, and every trace record against the issue log shifted
+to the job's start record. It also checks the start record's cycle relative
+to ``ctx_start``, the cycle of ``ctx_done`` (including the wait for writes
+after an abort) and that every record lies in its context's cycles. A local
+slot-level reference (``reference.py``) is run as well and must agree with the
+model. The script exits non-zero on any difference, a missing record or word,
+or a testbench that does not finish.
+
+========================  ===================================================
+Variable                  Effect on ``run.sh``
+========================  ===================================================
+``ENGINE_WRAPPERS=asic``  ASIC models only (``fpga`` for the FPGA wrappers
+                          only, both by default)
+``ENGINE_MODELS=1``       behavioural lane and inverter models even where
+                          ``rtl/core`` has the units
+``ENGINE_RTL=dir``        engine sources from ``dir`` (for a planted bug)
+``ENGINE_SEEDS=n``        number of random programs (default 8)
+``ENGINE_BUILD=dir``      build folder (default ``build/engine``)
+========================  ===================================================
+
+``tb/engine/synth_check.sh`` synthesizes the engine alone in the FPGA build,
+fails unless every store bank maps to 11 DP16KD, the microprogram store to 16
+and the ROM to 11, and fails unless the inverter's clock pin is on the core
+clock net.

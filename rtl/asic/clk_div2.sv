@@ -1,0 +1,19 @@
+module clk_div2 (
+  input  logic clk,
+  input  logic rst_n,
+  output logic divided_clk,
+  output logic clock_enable
+);
+
+  logic toggle;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      toggle <= 1'b0;
+    else
+      toggle <= !toggle;
+
+  assign divided_clk = toggle;
+  assign clock_enable = 1'b1;
+
+endmodule

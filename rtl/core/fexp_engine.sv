@@ -1,0 +1,260 @@
+module fexp_engine
+  import fexp_pkg::*;
+#(
+  parameter string ROM_INIT = "rtl/core/rom_init.hex"
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic [2:0]     ctx_start,
+  input  logic [15:0]    start_tag,
+  output logic [2:0]     ctx_done,
+  output logic [3:0]     done_error,
+  output logic [31:0]    done_cycles,
+  input  logic [31:0]    cycle_limit,
+  input  logic           ext_we,
+  input  logic [1:0]     ext_wctx,
+  input  logic [8:0]     ext_waddr,
+  input  logic [383:0]   ext_wdata,
+  input  logic           ext_re,
+  input  logic [1:0]     ext_rctx,
+  input  logic [8:0]     ext_raddr,
+  output logic [383:0]   ext_rdata,
+  input  logic           uprog_we,
+  input  logic [11:0]    uprog_waddr,
+  input  logic [71:0]    uprog_wdata,
+  output logic           trace_valid,
+  output logic [31:0]    trace_data
+);
+
+  logic [1:0]                         phase;
+  logic                               issue_valid;
+  logic [1:0][8:0]                    issue_addr_a, issue_addr_b;
+  logic [1:0]                         issue_inv_a, issue_rom_b;
+  logic [6:0]                         issue_rom_addr;
+  logic [1:0][3:0]                    issue_opcode;
+  logic [1:0]                         issue_add;
+  logic [1:0][1:0]                    issue_add_lane;
+  logic                               issue_mul, issue_inv;
+  logic [1:0]                         issue_mul_lane;
+  logic [1:0]                         land_add_we;
+  logic [1:0][8:0]                    land_add_addr;
+  logic [1:0][1:0]                    land_add_lane;
+  logic                               land_mul_we;
+  logic [8:0]                         land_mul_addr;
+  logic [1:0]                         land_mul_lane;
+  logic                               flag, inv_busy, job_start;
+
+  logic                               read0_enable, read1_enable;
+  logic [8:0]                         read0_addr_a, read0_addr_b, read1_addr_a, read1_addr_b;
+  logic [FP_BITS-1:0]                 data0_a, data0_b, data1_a, data1_b;
+  logic                               rom_enable;
+  logic [8:0]                         rom_addr;
+  logic [STORE_BITS-1:0]              rom_data;
+  logic [2:0]                         write_enable;
+  logic [2:0][8:0]                    write_addr;
+  logic [2:0][FP_BITS-1:0]            write_data;
+  logic [2:0]                         forward_valid;
+  logic [2:0][8:0]                    forward_addr;
+  logic [2:0][FP_BITS-1:0]            forward_data;
+
+  logic [MUL_LANES-1:0]               mul_start;
+  // the schedule fixes when each result lands, so done is not looked at
+  /* verilator lint_off UNUSEDSIGNAL */ logic [MUL_LANES-1:0] mul_done; logic [ADD_LANES-1:0] add_done; /* verilator lint_on UNUSEDSIGNAL */
+  logic [FP_BITS-1:0]                 mul_a, mul_b;
+  logic [MUL_LANES-1:0][FP_BITS-1:0]  mul_result;
+  logic [ADD_LANES-1:0]               add_start, add_flag_out;
+  logic [ADD_LANES-1:0][3:0]          add_op;
+  logic [ADD_LANES-1:0][FP_BITS-1:0]  add_a, add_b, add_result;
+  logic                               add_flag_in;
+  logic                               inv_start, inv_done, inv_zero;
+  logic [FP_BITS-1:0]                 inv_result;
+  logic                               inv_clk, inv_ce;
+
+  fexp_sequencer u_sequencer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ctx_start      (ctx_start),
+    .start_tag      (start_tag),
+    .cycle_limit    (cycle_limit),
+    .uprog_we       (uprog_we),
+    .uprog_waddr    (uprog_waddr),
+    .uprog_wdata    (uprog_wdata),
+    .add_flag       (add_flag_out),
+    .inv_done       (inv_done),
+    .inv_zero       (inv_zero),
+    .phase          (phase),
+    .issue_valid    (issue_valid),
+    .issue_addr_a   (issue_addr_a),
+    .issue_addr_b   (issue_addr_b),
+    .issue_inv_a    (issue_inv_a),
+    .issue_rom_b    (issue_rom_b),
+    .issue_rom_addr (issue_rom_addr),
+    .issue_opcode   (issue_opcode),
+    .issue_add      (issue_add),
+    .issue_add_lane (issue_add_lane),
+    .issue_mul      (issue_mul),
+    .issue_mul_lane (issue_mul_lane),
+    .issue_inv      (issue_inv),
+    .land_add_we    (land_add_we),
+    .land_add_addr  (land_add_addr),
+    .land_add_lane  (land_add_lane),
+    .land_mul_we    (land_mul_we),
+    .land_mul_addr  (land_mul_addr),
+    .land_mul_lane  (land_mul_lane),
+    .flag           (flag),
+    .inv_busy       (inv_busy),
+    .job_start      (job_start),
+    .ctx_done       (ctx_done),
+    .done_error     (done_error),
+    .done_cycles    (done_cycles),
+    .trace_valid    (trace_valid),
+    .trace_data     (trace_data)
+  );
+
+  fexp_store u_store (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .phase         (phase),
+    .read0_enable  (read0_enable),
+    .read0_addr_a  (read0_addr_a),
+    .read0_addr_b  (read0_addr_b),
+    .read1_enable  (read1_enable),
+    .read1_addr_a  (read1_addr_a),
+    .read1_addr_b  (read1_addr_b),
+    .data0_a       (data0_a),
+    .data0_b       (data0_b),
+    .data1_a       (data1_a),
+    .data1_b       (data1_b),
+    .write_enable  (write_enable),
+    .write_addr    (write_addr),
+    .write_data    (write_data),
+    .ext_we        (ext_we),
+    .ext_wctx      (ext_wctx),
+    .ext_waddr     (ext_waddr),
+    .ext_wdata     (ext_wdata),
+    .ext_re        (ext_re),
+    .ext_rctx      (ext_rctx),
+    .ext_raddr     (ext_raddr),
+    .ext_rdata     (ext_rdata)
+  );
+
+  rom_512x396 #(.INIT_FILE(ROM_INIT)) u_rom (
+    .clk         (clk),
+    .read_enable (rom_enable),
+    .read_addr   (rom_addr),
+    .read_data   (rom_data)
+  );
+
+  fexp_operand u_operand (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .issue_valid    (issue_valid),
+    .issue_addr_a   (issue_addr_a),
+    .issue_addr_b   (issue_addr_b),
+    .issue_inv_a    (issue_inv_a),
+    .issue_rom_b    (issue_rom_b),
+    .issue_rom_addr (issue_rom_addr),
+    .issue_opcode   (issue_opcode),
+    .issue_add      (issue_add),
+    .issue_add_lane (issue_add_lane),
+    .issue_mul      (issue_mul),
+    .issue_mul_lane (issue_mul_lane),
+    .issue_inv      (issue_inv),
+    .read0_enable   (read0_enable),
+    .read0_addr_a   (read0_addr_a),
+    .read0_addr_b   (read0_addr_b),
+    .read1_enable   (read1_enable),
+    .read1_addr_a   (read1_addr_a),
+    .read1_addr_b   (read1_addr_b),
+    .data0_a        (data0_a),
+    .data0_b        (data0_b),
+    .data1_a        (data1_a),
+    .data1_b        (data1_b),
+    .rom_enable     (rom_enable),
+    .rom_addr       (rom_addr),
+    .rom_data       (rom_data),
+    .forward_valid  (forward_valid),
+    .forward_addr   (forward_addr),
+    .forward_data   (forward_data),
+    .inv_done       (inv_done),
+    .inv_result     (inv_result),
+    .job_start      (job_start),
+    .flag           (flag),
+    .mul_start      (mul_start),
+    .mul_a          (mul_a),
+    .mul_b          (mul_b),
+    .inv_start      (inv_start),
+    .add_start      (add_start),
+    .add_op         (add_op),
+    .add_a          (add_a),
+    .add_b          (add_b),
+    .add_flag       (add_flag_in)
+  );
+
+  fexp_writeback u_writeback (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .add_we        (land_add_we),
+    .add_addr      (land_add_addr),
+    .add_lane      (land_add_lane),
+    .mul_we        (land_mul_we),
+    .mul_addr      (land_mul_addr),
+    .mul_lane      (land_mul_lane),
+    .add_result    (add_result),
+    .mul_result    (mul_result),
+    .write_enable  (write_enable),
+    .write_addr    (write_addr),
+    .write_data    (write_data),
+    .forward_valid (forward_valid),
+    .forward_addr  (forward_addr),
+    .forward_data  (forward_data)
+  );
+
+  // lanes
+  for (genvar lane = 0; lane < MUL_LANES; lane++) begin : g_mul
+    mul_lane u_mul (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .start  (mul_start[lane]),
+      .a      (mul_a),
+      .b      (mul_b),
+      .done   (mul_done[lane]),
+      .result (mul_result[lane])
+    );
+  end
+
+  for (genvar lane = 0; lane < ADD_LANES; lane++) begin : g_add
+    add_lane u_add (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .start    (add_start[lane]),
+      .op       (add_op[lane]),
+      .a        (add_a[lane]),
+      .b        (add_b[lane]),
+      .flag_in  (add_flag_in),
+      .done     (add_done[lane]),
+      .result   (add_result[lane]),
+      .flag_out (add_flag_out[lane])
+    );
+  end
+
+  // inverter behind its clock gate, running only while an inversion is in flight
+  clk_gate u_inv_gate (
+    .clk          (clk),
+    .enable       (inv_busy),
+    .gated_clk    (inv_clk),
+    .clock_enable (inv_ce)
+  );
+
+  inverter u_inverter (
+    .clk    (inv_clk),
+    .ce     (inv_ce),
+    .rst_n  (rst_n),
+    .start  (inv_start),
+    .a      (mul_a),
+    .done   (inv_done),
+    .result (inv_result),
+    .zero   (inv_zero)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+module rom_512x396 #(
+  parameter string INIT_FILE = "rtl/core/rom_init.hex"
+) (
+  input  logic         clk,
+  input  logic         read_enable,
+  input  logic [8:0]   read_addr,
+  output logic [395:0] read_data
+);
+
+  (* ram_style = "block" *)
+  logic [395:0] memory [512];
+
+  // EBR initial contents
+  initial $readmemh(INIT_FILE, memory);
+
+  always_ff @(posedge clk)
+    if (read_enable)
+      read_data <= memory[read_addr];
+
+endmodule
