@@ -46,6 +46,11 @@ sim-top: images
 
 pins:
 	$(PYTHON) tools/check_pins.py --top rtl/fpga/nandina_fexp_top.sv fpga/pins.lpf fpga/timing.lpf
+	mkdir -p build/pins
+	$(PYTHON) tools/pinplan.py --out build/pins/pins.lpf
+	cmp build/pins/pins.lpf fpga/pins.lpf
+	grep -qx 'FREQUENCY PORT "clk_osc" 25 MHZ;' fpga/timing.lpf
+	grep -qx 'FREQUENCY PORT "usb_clk" 100 MHZ;' fpga/timing.lpf
 
 synth:
 	$(CACHED) synth --in rtl/core rtl/fpga fpga/flow/synth.sh tools/unit_utilization.py \
@@ -68,7 +73,7 @@ ooc:
 	sh fpga/flow/ooc_all.sh build/ooc
 
 full: images
-	sh tb/top/run.sh full
+	sh tb/engine/full.sh
 
 model:
 	sh formal/murphi/run.sh build/murphi

@@ -15,6 +15,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ucode", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--only", nargs="*", help="import just these images, the full program included")
     args = parser.parse_args()
     paths = sorted(glob.glob(os.path.join(args.ucode, "*.hex")))
     if not paths:
@@ -23,7 +24,7 @@ def main():
     count = 0
     for path in paths:
         name = os.path.splitext(os.path.basename(path))[0]
-        if name in SKIP:
+        if (args.only and name not in args.only) or (not args.only and name in SKIP):
             continue
         with open(os.path.splitext(path)[0] + ".json") as f:
             meta = json.load(f)

@@ -25,8 +25,13 @@ for unit in mul_lane add_lane inverter; do
 done
 
 rm -rf "$build/cases"
-python3 tb/engine/programs.py --out "$build/cases" --seeds "${ENGINE_SEEDS:-8}"
-python3 tb/engine/import_ucode.py --ucode build/ucode --out "$build/cases"
+# ENGINE_IMAGES=full runs just the full program, outside continuous integration
+if [ -n "${ENGINE_IMAGES:-}" ]; then
+  python3 tb/engine/import_ucode.py --ucode build/ucode --out "$build/cases" --only $ENGINE_IMAGES
+else
+  python3 tb/engine/programs.py --out "$build/cases" --seeds "${ENGINE_SEEDS:-8}"
+  python3 tb/engine/import_ucode.py --ucode build/ucode --out "$build/cases"
+fi
 
 # every case with the ASIC models and with the FPGA wrappers, unless ENGINE_WRAPPERS names one
 pass=0

@@ -1,0 +1,33 @@
+# Full program on the engine RTL, one and three contexts
+
+Run with `make full` (which calls `tb/engine/full.sh`) on the tree of commit 3beab64 plus the
+full-run scripts committed with this record. The engine RTL ran the full microprogram image
+(`build/ucode/full.hex`, 3,291 words) with the real multiplier lanes, add lanes and inverter, once
+with the ASIC wrapper models and once with the FPGA wrappers. Verilator 5.046.
+
+| Case | Jobs | Issued words | Cycle count per job | Model cycle count | Trace records | Result against the model | Result against direct exponentiation |
+|---|---|---|---|---|---|---|---|
+| one context (context 1) | 1 | 28,655 | 315,015 | 315,015 | equal | equal | equal |
+| three contexts, starts at cycles 4130, 4133, 4136 | 3 | 85,965 | 315,015 each | 315,015 | equal | equal | equal |
+
+Each of the four runs (two cases, two wrapper sets) passed. Every trace record's cycle and
+program address equals the model's issue log shifted to the job's start record, so the three
+overlapping jobs ran exactly the schedule the model predicts for one job alone. The results were
+also compared with `fexp.field.final_exp_reference`, which raises the input directly to
+(p^12-1)/r (`tb/engine/reference_check.py`).
+
+Lines from the three-context log (ASIC wrappers):
+
+    start 4130 1 1494
+    start 4133 0 1493
+    start 4136 2 1495
+    done 319150 1 0 315015
+    done 319152 0 0 315015
+    done 319157 2 0 315015
+
+`make full` took 2 min 12 s of wall time. At 315,015 cycles per job and 50 MHz, three contexts
+give 476 jobs per second against the 200 required.
+
+What this run does not show: the jobs entered through the engine's store port, not through the
+bridge, intake and read-out, so the host path is not part of it. The top-level testbench carries
+the host path with the short programs.
