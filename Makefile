@@ -60,7 +60,7 @@ pack: synth
 	$(CACHED) pack --in build/synth/top.json fpga/pins.lpf fpga/timing.lpf fpga/flow/pack.sh -- \
 	  sh fpga/flow/pack.sh build/synth
 
-mutants:
+mutants: images
 	$(PYTHON) tools/mutants.py run tests/mutants.tsv
 
 # full-size runs, outside continuous integration

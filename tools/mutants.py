@@ -27,7 +27,7 @@ OPERATORS = [
     ("io-type-change", r"IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS25"),
     ("frequency-halve", r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([\d.]+) MHZ", None),
 ]
-HEADER = "id\tfile\toperator\toccurrence\tline\tcheck\tstatus"
+HEADER = "id\tfile\toperator\toccurrence\tline\tinstance\tcheck\tstatus"
 COPY = ["Makefile", "model", "rtl", "fpga", "tb", "tests", "tools", "formal"]
 
 
@@ -70,7 +70,7 @@ def read_table(path):
     for line in lines[1:]:
         if line.strip():
             fields = line.split("\t")
-            if len(fields) != 7:
+            if len(fields) != 8:
                 sys.exit(f"mutants: bad row: {line}")
             rows.append(dict(zip(HEADER.split("\t"), fields)))
     return rows
@@ -81,28 +81,31 @@ def draw(table, count, seed, check, files):
     generator = random.Random(seed)
     candidates = []
     for path in files:
+        seen = {}
         with open(path) as handle:
             for text in handle.read().splitlines():
+                instance = seen.get(text.strip(), 0)
+                seen[text.strip()] = instance + 1
                 code = code_part(text)
                 if not code.strip() or code.strip().startswith(("import", "package", "module", "parameter")):
                     continue
                 for name, pattern, _ in OPERATORS:
                     hits = len(re.findall(pattern, code))
                     for occurrence in range(hits):
-                        candidates.append((path, name, occurrence, text.strip()))
-    taken = {(row["file"], row["line"], row["operator"], row["occurrence"]) for row in rows}
+                        candidates.append((path, name, occurrence, text.strip(), instance))
+    taken = {(row["file"], row["line"], row["instance"], row["operator"], row["occurrence"]) for row in rows}
     generator.shuffle(candidates)
     added = 0
     fresh = not os.path.exists(table) or os.path.getsize(table) == 0
     with open(table, "a") as handle:
         if fresh:
             handle.write(HEADER + "\n")
-        for path, name, occurrence, text in candidates:
-            key = (path, text, name, str(occurrence))
+        for path, name, occurrence, text, instance in candidates:
+            key = (path, text, str(instance), name, str(occurrence))
             if key in taken or mutate_line(text, name, occurrence) in (None, text):
                 continue
             number = len(rows) + added + 1
-            handle.write(f"m{number:02d}\t{path}\t{name}\t{occurrence}\t{text}\t{check}\tdrawn\n")
+            handle.write(f"m{number:02d}\t{path}\t{name}\t{occurrence}\t{text}\t{instance}\t{check}\tdrawn\n")
             taken.add(key)
             added += 1
             if added == count:
@@ -129,9 +132,9 @@ def run_one(row, root):
     with open(target) as handle:
         lines = handle.read().split("\n")
     found = [index for index, text in enumerate(lines) if text.strip() == row["line"]]
-    if len(found) != 1:
+    if int(row["instance"]) >= len(found):
         return row, "unapplied", f"line found {len(found)} times"
-    index = found[0]
+    index = found[int(row["instance"])]
     new = mutate_line(lines[index], row["operator"], int(row["occurrence"]))
     if new is None or new == lines[index]:
         return row, "unapplied", "operator does not apply"
@@ -148,7 +151,7 @@ def run_one(row, root):
 def run(table, only):
     root = os.getcwd()
     rows = [row for row in read_table(table) if row["status"] != "equivalent" and (not only or row["id"] in only)]
-    if len(rows) < 3:
+    if len(rows) < (1 if only else 3):
         sys.exit("mutants: fewer than three faults to plant")
     failed = False
     workers = int(os.environ.get("MUTANT_JOBS", "4"))
