@@ -1,0 +1,381 @@
+Prototype image
+===============
+
+The prototype image ``nandina_fexp_top`` places the subsystem on an LFE5U-85F
+(grade 7, CABGA554) between a 32-bit synchronous USB FIFO bridge on the left
+edge and a 32-bit SDR SDRAM on the right edge. The subsystem source is the ASIC
+source. Everything the FPGA needs around it lives in ``rtl/fpga``: the PLL,
+the reset sequencer, the bridge clock monitor, the bridge pin interface, the
+frame parser and builder, the crossing buffers, the record of unanswered jobs,
+the register bus master and the prototype registers. The SDRAM controller is
+not built yet, so the SDRAM pins are held inactive and a trace sink counts the
+records that the subsystem offers.
+
+A job enters as a JOB frame on the bridge pins, is checked and written into the
+job buffer by the parser in the bridge clock domain, and becomes visible to the
+core clock domain only when its last word has arrived. The core side presents
+it to the subsystem's job port. The result leaves the subsystem into the result
+buffer, crosses back whole, and is sent by the builder as a RESULT frame. It
+stays in the result buffer until its last word has been written to the pins,
+so a result cut by a link failure is sent again. Register requests below 0x800
+cross to the core and are carried out by the APB master. Prototype registers
+(0x800 to 0xFFF) are answered in the bridge domain.
+
+Clocks
+------
+
+=============  =========================  ==========  ===============================================
+Clock          Source                     Frequency   Logic
+=============  =========================  ==========  ===============================================
+``clk_osc``    pin H25 (PCLKT3_0)         25 MHz      power-on reset, reset sequencer, clock monitor
+``clk_core``   PLL, CLKOP                 50 MHz      subsystem, core side of the crossing buffers
+``reg_clk``    subsystem port             50 MHz      register bus master (with ``reg_ce``)
+``clk_sdram``  PLL, CLKOS                 100 MHz     SDRAM pins, forwarded through an ODDRX1F
+``usb_clk``    pin H2 (PCLKT6_0), no PLL  100 MHz     bridge pins, parser, builder, prototype registers
+=============  =========================  ==========  ===============================================
+
+The PLL (``pll_core``, EHXPLLL) divides its 600 MHz VCO by 12 and 6. Its
+feedback is CLKOP. ``reg_clk`` is the core clock in this build, passed through
+the subsystem, so the register master and the register buffers are written
+against ``reg_clk`` and ``reg_ce`` exactly as the subsystem exports them. No
+other clock is derived in the fabric, and no path carries a multicycle or
+false-path exception. The constraints in ``fpga/timing.lpf`` give the two
+input frequencies, and nextpnr derives the PLL outputs.
+
+Resets
+------
+
+The prototype has no reset pin. A 4-bit counter without reset, which relies on
+the flip-flops starting at zero after configuration, holds the oscillator
+domain in reset for its first 15 cycles. Every other reset is made by the
+reset sequencer in the oscillator domain from registered outputs and is
+applied through a two-flop synchronizer in the target domain (asynchronous
+assert, synchronous release).
+
+===================  ==============================  ====================================================
+Reset                Asserted by                     Effect
+===================  ==============================  ====================================================
+oscillator domain    power-on                        everything, including the records kept through
+                                                     bridge resets
+core                 PLL unlocked, RESET_REQUEST     subsystem, core side of every buffer to and from
+                     bit 0 (64 oscillator cycles)    the core (each reset as a unit), register master
+SDRAM                PLL unlocked, RESET_REQUEST     SDRAM pin registers only, since no controller is
+                     bit 1 (64 oscillator cycles)    built
+bridge               clock declared lost,            pin interface, parser, builder, register answer
+                     RESET_REQUEST bit 2 (64         buffer; the job and register request buffers roll
+                     oscillator cycles)              back to their last whole frame and the result
+                                                     buffer sends again what was not released
+===================  ==============================  ====================================================
+
+Two resets are kept in the bridge domain. ``rst_bridge_n`` is the bridge reset
+above. ``keep_bridge_n`` is the oscillator-domain reset alone, and it clears
+the state that must outlive a bridge reset: the write side of the job and
+register request buffers, the read side of the result buffer with its release
+count, the record of unanswered tags, the counters and LINK_STATUS, and the
+TRACE_CONTROL register. The core domain keeps ``keep_core_n`` in the same way
+for the trace drop counter.
+
+Bridge reset while the clock runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An asynchronous reset that lands while the clock runs can corrupt a kept
+register whose next value depends on reset logic (a commit strobe falling in
+the setup window of the frame count). The sequencer therefore asserts a
+requested bridge reset only after a request and acknowledge:
+
+#. The sequencer raises ``quiesce_request``.
+#. The bridge synchronizes it. The parser stops taking words and the builder
+   starts no new frame but completes the one it is sending.
+#. When the builder is idle, ``freeze`` is set. It stops every update of kept
+   state and is the acknowledge.
+#. The sequencer asserts the bridge reset and lowers ``quiesce_request`` once
+   the reset output is asserted, so ``freeze`` falls only while the reset
+   holds the bridge logic still.
+
+A reset for clock loss is asserted without the acknowledge, because the
+monitor has found the clock stopped. If the clock is lost during the
+handshake, the request is dropped and the loss takes over. A requested bridge
+reset waits for a frame that the host does not drain.
+
+Bridge clock monitor
+~~~~~~~~~~~~~~~~~~~~
+
+A 4-bit counter in the bridge domain, cleared only by ``keep_bridge_n``,
+toggles a bit every 16 bridge cycles (every 160 ns at 100 MHz). The oscillator
+domain synchronizes the bit and counts cycles since its last edge. The clock
+is declared lost after 25 oscillator cycles (1 us) without an edge. It is
+declared alive after 2,500 further cycles (100 us) in which no such gap
+occurs. The monitor starts in the lost state, so the bridge leaves its
+power-on reset 100 us after the bridge clock starts. A bridge clock slower
+than about 16 MHz is seen as lost.
+
+Core reset events
+~~~~~~~~~~~~~~~~~
+
+Every core reset that does not come from power-on raises ``core_event`` in the
+oscillator domain. It stays high until the bridge acknowledges it, and further
+core resets before that are merged into it. On seeing the event (also after a
+bridge reset or clock loss, because the event waits), the record of
+unanswered tags waits until the read side of the result buffer has taken part
+in its unit reset, so that no result already on its way can follow an error
+answer for the same tag. It then marks every entry. The builder sends a RESULT
+with code CORE_RESET for each marked entry, and only when none is left is the
+event acknowledged. While an event is handled the parser holds back job
+headers, so no later job is marked.
+
+The record holds 16 entries of tags passed to the core and not yet answered
+on the pins. An entry is added when a JOB frame is committed to the job
+buffer and removed when the last word of a RESULT with its tag has been
+written to the pins. It is cleared only by the oscillator-domain reset and is
+frozen with the other kept state. A job frame cut by a core reset while the
+parser writes it is added already marked, so it is answered as well. At most
+4 jobs wait in the job buffer, 3 in the subsystem and 4 in the result buffer,
+so 11 entries suffice, and the parser waits at a job header if the record is
+full. The free entry and the next entry to answer are found by isolating the
+lowest bit with a carry and are registered, which is safe because only the
+parser allocates (at most once in 145 words) and the builder waits one cycle
+after each removal.
+
+Clock domain crossings
+----------------------
+
+Every crossing is between asynchronous clocks and uses one of the methods
+below. Synchronizer flip-flops carry the ``async_reg`` attribute.
+
+=================================  ===============  ===============  =================================================
+Signal or path                     From             To               Method
+=================================  ===============  ===============  =================================================
+job buffer                         bridge           core             frame buffer, Gray count of whole frames
+register requests                  bridge           reg_clk          frame buffer of single-word frames
+result buffer (results)            core             bridge           frame buffer, Gray count of whole frames
+result buffer (releases)           bridge           core             Gray count of released frames
+register answers                   reg_clk          bridge           frame buffer of single-word frames
+buffer reset request, acknowledge  either side      other side       two-flop synchronizer per level, four-phase
+clock alive toggle                 bridge           oscillator       two-flop synchronizer, edge timeout
+domain resets                      oscillator       every domain     asynchronous assert, two-flop release
+PLL lock                           PLL              oscillator       two-flop synchronizer
+RESET_REQUEST                      bridge           oscillator       level with held domain bits, four-phase
+quiesce request, acknowledge       oscillator       bridge           two-flop synchronizer, four-phase
+core reset event, acknowledge      oscillator       bridge           two-flop synchronizer, four-phase
+link restart reason                oscillator       bridge           two-flop synchronizer, steady during the reset
+TRACE_CONTROL capture enable       bridge           core             two-flop synchronizer of a level
+trace records dropped              core             bridge           32-bit Gray counter, two-flop synchronizer
+=================================  ===============  ===============  =================================================
+
+Routed delays of these paths are not bounded by a constraint, because the
+constraint file has no form for a maximum delay between clocks that nextpnr
+applies. nextpnr reports the longest routed path between each pair of clocks,
+and those figures are compared by hand with the period of the receiving clock.
+
+Frame buffers
+~~~~~~~~~~~~~
+
+Every crossing buffer is one module, ``frame_fifo``, divided into slots of
+one frame each (4 slots of 128 beats for jobs and results, 8 slots of one word
+for register traffic). The writer publishes a count of committed frames and
+the reader a count of released frames, both Gray coded, so each steps by one
+bit. A partly written frame is never visible, and the reader derives its read
+limit from the frame count and the fixed frame length. Publishing a word
+pointer once per frame instead would change several Gray bits at once (a jump
+from 0 to 145 changes five) and could be sampled as a value that never
+existed.
+
+The writer reserves a whole slot when it starts a frame, so it never waits in
+the middle of one. A frame is always written from the first beat of its slot.
+``wr_hold`` discards the frame being written (roll back) without touching the
+committed count. The read side keeps a send position and, for the result
+buffer, a separate release count: ``rd_hold`` moves the send position back to
+the oldest frame not released, and the frames that had been started and not
+released are flagged for the replay bit.
+
+Each side has a request and an acknowledge. A reset on one side sets its
+request, the other side answers with its acknowledge, the request is dropped
+once the acknowledge is seen, and the acknowledge is dropped once the request
+has gone. Both sides clear their counts and their synchronized copies
+whenever a request or acknowledge is up, and each shows full to its writer
+and empty to its reader until all four levels are low. The result buffer's
+reader may hold its acknowledge until the frame it is sending is complete, so
+the builder never sends half a frame because of a core reset.
+
+The write side of the job and register request buffers and the read side of
+the result buffer are reset by ``keep_bridge_n``, so a bridge reset or clock
+loss does not reset them as units. It rolls the job and register request
+buffers back to their last whole frame and makes the result buffer send again
+what was not released. The register answer buffer is reset as a unit by the
+bridge reset, so answers lost with the link are not sent again.
+
+Bridge pin interface
+--------------------
+
+Every bridge signal is registered in the I/O logic (IFS1P3BX, OFS1P3BX and
+the tristate register of a BB), through the wrappers ``io_in_reg``,
+``io_out_reg`` and ``io_bidir_reg``. Fabric copies of the strobes show what is
+on the pins and what the last edge sampled, so a transfer is recognized
+exactly one cycle after the edge at which it happened.
+
+In the read direction ``usb_oe_n`` is low and ``usb_rd_n`` is low while the
+eight-word receive buffer holds four words or fewer, which leaves room for the
+words already requested. In the write direction each word is presented for one
+edge, and the next word follows only after the outcome of that edge is known,
+so a word refused with ``usb_txe_n`` high is presented again and words never
+pass each other. A word takes four or five cycles, about 80 Mbyte/s, against
+the 0.12 Mbyte/s that 200 results per second need. The bus turns round at a
+frame boundary of the builder, with one edge at which neither side drives in
+each direction.
+
+Host protocol
+-------------
+
+The parser checks sync, type and CRC-8 as a word enters its input register.
+It starts in the resynchronizing state and leaves it after 160 consecutive
+idle words. A word that is neither idle nor a valid header, in the
+synchronized state, counts in FRAME_ERRORS, queues an ERROR frame (reason 1)
+and returns it to the resynchronizing state. The rest of a broken frame, even
+a word that looks like a header, is discarded there. TRACE_READ is answered
+with ERROR reason 2 while the SDRAM controller is not built.
+
+The builder sends, in this order of priority: LINK_RESTART after every bridge
+reset (reason 1 power-on, 2 clock loss, 3 RESET_REQUEST), ERROR frames,
+REG_DATA for prototype registers, REG_DATA from the core, CORE_RESET results
+and results. A frame is started only when it is wholly held (the result
+buffer publishes whole frames). CLOCK_LOSSES counts the LINK_RESTART frames
+with reason 2.
+
+Pin and bank plan
+-----------------
+
+``tools/pinplan.py`` writes ``fpga/pins.lpf`` from the Trellis iodb and the
+port list of the top module. It hands out plain I/O pins (no clock, PLL, VREF
+or configuration function) in order of tile row. ``tools/check_pins.py`` checks
+the result against the iodb.
+
+==========================  ============  =====  ======================  ==============
+Interface                   Banks         Pins   Clock pin               Standard
+==========================  ============  =====  ======================  ==============
+USB FIFO bridge             7 (23), 6     45     ``usb_clk`` H2          LVCMOS33
+                            (22)                 (PCLKT6_0)
+SDRAM                       2 (23), 3     57     forwarded, no input     LVCMOS33
+                            (34)
+oscillator                  3             1      ``clk_osc`` H25         LVCMOS33
+                                                 (PCLKT3_0)
+==========================  ============  =====  ======================  ==============
+
+The bridge takes tile rows 11 to 77 of the left edge and the SDRAM rows 11 to
+89 of the right edge. VCCIO of banks 2, 3, 6 and 7 is 3.3 V. The oscillator
+pin is a primary clock input because it clocks fabric logic directly, and the
+PLL takes its input from the primary clock network. That the PLL input can be
+reached from this pin with acceptable jitter is an assumption (A) to be
+checked against the device's clocking guide; a dedicated GPLL input pin is the
+alternative.
+
+Floorplan
+---------
+
+No placement constraints are written yet. The intent is: the bridge pin
+interface, parser, builder and prototype registers at the left edge next to
+banks 6 and 7; the job, result and register buffers in EBR rows 70 and 82 with
+the microprogram store and the trace buffer; the SDRAM controller at the right
+edge next to banks 2 and 3. The subsystem takes DSP rows 10 and 34 and EBR
+rows 22 and 46 as its own floorplan states.
+
+Interface timing budgets
+------------------------
+
+Figures marked (A) are assumptions taken as typical datasheet values. They
+must be replaced by the figures of the parts fitted, and none of them has been
+measured.
+
+Bridge, read direction (10 ns period):
+
+=======================================================  ==============
+Item                                                     Value
+=======================================================  ==============
+bridge chip clock to data out (A)                        1.0 to 7.0 ns
+board skew between clock and data (A)                    0.5 ns
+FPGA clock insertion, PCLK pin to I/O register (A)       2.5 to 4.5 ns
+I/O register setup and hold at the pin (A)               0.5 ns, 0.5 ns
+setup margin: 10 + 2.5 - 7.0 - 0.5 - 0.5                 4.5 ns
+hold margin: 1.0 + 0.5 - 4.5 - 0.5                       -3.5 ns
+=======================================================  ==============
+
+With these figures capture on the rising edge without an input delay fails
+hold, because the insertion delay without a PLL lies near the chip's output
+valid window. The fixed input delay of the I/O logic (DELAYG, about 25 ps a
+tap (A)) must add at least 3.5 ns, leaving 1.0 ns of setup. The delay is not
+yet instantiated in ``io_in_reg``: it is set once the chip's figures are
+fixed.
+
+Bridge, write direction:
+
+=======================================================  ==============
+Item                                                     Value
+=======================================================  ==============
+FPGA clock to output from the I/O register (A)           4.5 to 7.5 ns
+(insertion included)
+board skew (A)                                           0.5 ns
+bridge chip setup and hold (A)                           1.0 ns, 0.0 ns
+setup margin: 10 - 7.5 - 0.5 - 1.0                       1.0 ns
+hold margin: 4.5 - 0.5 - 0.0                             4.0 ns
+=======================================================  ==============
+
+SDRAM: no budget is derived yet, because the controller, and with it the
+phase of the forwarded clock, is not designed. The figures it will use are a
+100 MHz part with 1.5 ns setup, 0.8 ns hold and 6.0 ns clock to data out at
+CAS latency 2 (A), and an FPGA output skew between the forwarded clock and the
+command registers under 0.5 ns (A).
+
+Verification
+------------
+
+``tb/fpga_unit/run.sh`` builds and runs every unit testbench with Verilator
+and exits non-zero on any failure:
+
+=====================  ===========================================================
+Testbench              What it checks
+=====================  ===========================================================
+``tb_crc``             the header CRC against 2,008 vectors from a table-driven
+                       model
+``tb_frame_fifo``      job buffer configuration with drifting clocks, random
+                       stalls, 74 one-sided resets in mid traffic and 31
+                       roll-backs: every frame whole and in order, no stale
+                       frame, full and empty during resets
+``tb_frame_fifo``      result buffer configuration with releases and 38 rewinds:
+(replay)               the frames not released come again in order, flagged
+                       exactly when they had been started
+``tb_frame_parser``    311 events and 5 record entries: jobs, register reads and
+                       writes to both ranges, TRACE_READ, bad CRC, sync and
+                       type, a broken frame holding a header-like word, a job
+                       one word short, a job cut by a core reset
+``tb_top_smoke``       the top level with a host model of the bridge chip and the
+                       subsystem stand-in: power-on LINK_RESTART, jobs and
+                       registers, ERROR and resynchronization, clock loss with a
+                       replayed result, core reset with CORE_RESET results and
+                       LINK_STATUS, core reset by a PLL lock loss while a result
+                       waits half sent (it completes whole), requested bridge
+                       reset
+``tb_top_smoke``       the same top level with the subsystem itself and no
+(subsystem)            microprogram image: ID and STATUS reads, and a job with
+                       limbs not below p answered with LIMB_RANGE
+``tb_top_xcheck``      Icarus, four-state: no unknown value on any output pin
+                       (or on written data) from 3 us to 123 us after power-on
+=====================  ===========================================================
+
+``tb/fpga_unit/synth.sh`` synthesizes the image with the stand-in subsystem
+and places and routes it (seed 1). It is not a substitute for the top-level
+testbench, which runs the real subsystem against the model. With the stand-in
+the image uses 4 DP16KD, 1,578 fabric flip-flops and 4,036 LUTs, and 199
+flip-flops are packed into 100 IOLOGIC sites (every bridge and SDRAM pin
+except the two clock inputs and ``usb_wakeup_n``).
+
+====  ===========  ============  =============  ===========
+Seed  ``usb_clk``  ``clk_core``  ``clk_sdram``  ``clk_osc``
+====  ===========  ============  =============  ===========
+1     99.6 MHz     115.5 MHz     129.3 MHz      174.7 MHz
+2     99.8 MHz     124.7 MHz     127.5 MHz      181.8 MHz
+3     103.9 MHz    136.2 MHz     114.4 MHz      179.4 MHz
+====  ===========  ============  =============  ===========
+
+The bridge domain misses 100 MHz by under 0.5 % on seeds 1 and 2 and meets it
+on seed 3. Its critical paths run from the record of unanswered tags and the
+parser's take decision into the builder. The longest routed cross-domain path
+is 2.8 ns.

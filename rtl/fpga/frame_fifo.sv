@@ -1,0 +1,219 @@
+module frame_fifo #(
+  parameter int WIDTH       = 65,
+  parameter int SLOT_BITS   = 2,
+  parameter int BEAT_BITS   = 7,
+  parameter int FRAME_BEATS = 73,
+  parameter bit REPLAY      = 1'b0,
+  parameter bit DEFER       = 1'b0
+) (
+  // write side
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_freeze,
+  input  logic             wr_hold,
+  input  logic             wr_start,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  input  logic             wr_commit,
+  output logic             wr_ready,
+  output logic             wr_open,
+  output logic             wr_lost,
+
+  // read side
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  input  logic             rd_freeze,
+  input  logic             rd_hold,
+  input  logic             rd_next,
+  input  logic             rd_release,
+  input  logic             rd_busy,
+  output logic             rd_valid,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_first,
+  output logic             rd_last,
+  output logic             rd_replay,
+  output logic             rd_closed
+);
+
+  localparam int COUNT_BITS = SLOT_BITS + 1;
+  localparam int SLOTS      = 1 << SLOT_BITS;
+  localparam int ADDR_BITS  = SLOT_BITS + BEAT_BITS;
+  localparam logic [BEAT_BITS-1:0] LAST_BEAT = BEAT_BITS'(FRAME_BEATS - 1);
+
+  function automatic logic [COUNT_BITS-1:0] to_gray(input logic [COUNT_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [ADDR_BITS-1:0] address(input logic [SLOT_BITS-1:0] slot,
+                                                   input logic [BEAT_BITS-1:0] beat);
+    return {slot, beat};
+  endfunction
+
+  logic [WIDTH-1:0] memory [2**ADDR_BITS];
+
+  // published frame counts, gray coded
+  logic [COUNT_BITS-1:0] wr_gray, rd_gray;
+
+  // reset handshake, one request and one acknowledge per side
+  logic wr_request, wr_ack, rd_request, rd_ack;
+  logic wr_sees_request, wr_sees_ack, rd_sees_request, rd_sees_ack;
+
+  sync_bit #(.RESET_VALUE(1'b1)) sync_rd_request (
+    .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_request), .q(wr_sees_request));
+  sync_bit #(.RESET_VALUE(1'b0)) sync_rd_ack (
+    .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_ack), .q(wr_sees_ack));
+  sync_bit #(.RESET_VALUE(1'b1)) sync_wr_request (
+    .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_request), .q(rd_sees_request));
+  sync_bit #(.RESET_VALUE(1'b0)) sync_wr_ack (
+    .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_ack), .q(rd_sees_ack));
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_request <= 1'b1;
+      wr_ack     <= 1'b0;
+    end else begin
+      wr_request <= wr_request & ~wr_sees_ack;
+      wr_ack     <= wr_sees_request;
+    end
+  end
+
+  // the reader may finish the frame it is sending before it acknowledges
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_request <= 1'b1;
+      rd_ack     <= 1'b0;
+    end else begin
+      rd_request <= rd_request & ~rd_sees_ack;
+      if (!rd_freeze) rd_ack <= rd_sees_request & (rd_ack | ~(DEFER & rd_busy));
+    end
+  end
+
+  // write side
+  logic                  wr_clear;
+  logic [COUNT_BITS-1:0] wr_frames, wr_released;
+  logic [BEAT_BITS-1:0]  wr_beat;
+  logic                  wr_free;
+  logic [BEAT_BITS-1:0]  write_beat;
+
+  assign wr_clear = wr_request | wr_ack | wr_sees_request | wr_sees_ack;
+  assign wr_open  = ~wr_clear;
+
+  gray_sync #(.WIDTH(COUNT_BITS)) sync_released (
+    .clk(wr_clk), .rst_n(wr_rst_n), .clear(wr_clear), .gray(rd_gray), .binary(wr_released));
+
+  assign wr_free  = (wr_frames - wr_released) != COUNT_BITS'(SLOTS);
+  assign wr_ready = wr_open & ~wr_hold & wr_free;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_frames <= '0;
+      wr_gray   <= '0;
+      wr_beat   <= '0;
+      wr_lost   <= 1'b0;
+    end else if (wr_clear) begin
+      wr_frames <= '0;
+      wr_gray   <= '0;
+      wr_beat   <= '0;
+      wr_lost   <= 1'b1;
+    end else if (!wr_freeze) begin
+      if (wr_hold) begin
+        wr_beat <= '0;
+      end else begin
+        if (wr_start) wr_lost <= 1'b0;
+        if (wr_commit && wr_free) begin
+          wr_frames <= wr_frames + 1'b1;
+          wr_gray   <= to_gray(wr_frames + 1'b1);
+          wr_beat   <= '0;
+        end else if (wr_en) begin
+          wr_beat <= write_beat + 1'b1;
+        end
+      end
+    end
+  end
+
+  // a frame always starts at the first beat of its slot
+  assign write_beat = wr_start ? '0 : wr_beat;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_en && wr_open && !wr_hold && !wr_freeze)
+      memory[address(wr_frames[SLOT_BITS-1:0], write_beat)] <= wr_data;
+  end
+
+  // read side
+  logic                  rd_clear, rd_open;
+  logic [COUNT_BITS-1:0] rd_frames, rd_send, rd_written;
+  logic [COUNT_BITS-1:0] send_next, release_next, replay_next;
+  logic [COUNT_BITS-1:0] replay_count;
+  logic [BEAT_BITS-1:0]  rd_beat, beat_next;
+
+  assign rd_clear  = rd_request | rd_ack;
+  assign rd_open   = ~rd_request & ~rd_ack & ~rd_sees_request & ~rd_sees_ack;
+  assign rd_closed = ~rd_open;
+
+  gray_sync #(.WIDTH(COUNT_BITS)) sync_written (
+    .clk(rd_clk), .rst_n(rd_rst_n), .clear(rd_clear), .gray(wr_gray), .binary(rd_written));
+
+  assign rd_valid  = rd_open & ~rd_hold & (rd_send != rd_written);
+  assign rd_first  = rd_beat == '0;
+  assign rd_last   = rd_beat == LAST_BEAT;
+  assign rd_replay = REPLAY && replay_count != '0;
+
+  // next send position, release count and replay count
+  always_comb begin
+    send_next    = rd_send;
+    beat_next    = rd_beat;
+    release_next = rd_frames;
+    replay_next  = replay_count;
+    if (rd_clear) begin
+      send_next    = '0;
+      beat_next    = '0;
+      release_next = '0;
+      replay_next  = '0;
+    end else if (!rd_freeze) begin
+      if (REPLAY && rd_hold) begin
+        // frames started and not released are sent again, flagged
+        send_next   = rd_frames;
+        beat_next   = '0;
+        replay_next = (rd_send - rd_frames) +
+                      ((rd_beat != '0 && replay_count == '0) ? COUNT_BITS'(1) : replay_count);
+      end else begin
+        if (rd_next) begin
+          if (rd_last) begin
+            send_next = rd_send + 1'b1;
+            beat_next = '0;
+            if (replay_count != '0) replay_next = replay_count - 1'b1;
+          end else begin
+            beat_next = rd_beat + 1'b1;
+          end
+        end
+        if (REPLAY) begin
+          if (rd_release) release_next = rd_frames + 1'b1;
+        end else begin
+          release_next = send_next;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_send      <= '0;
+      rd_beat      <= '0;
+      rd_frames    <= '0;
+      rd_gray      <= '0;
+      replay_count <= '0;
+    end else begin
+      rd_send      <= send_next;
+      rd_beat      <= beat_next;
+      rd_frames    <= release_next;
+      rd_gray      <= to_gray(release_next);
+      replay_count <= replay_next;
+    end
+  end
+
+  // the data register always holds the word at the next send position
+  always_ff @(posedge rd_clk) begin
+    rd_data <= memory[address(send_next[SLOT_BITS-1:0], beat_next)];
+  end
+
+endmodule

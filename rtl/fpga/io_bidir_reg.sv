@@ -1,0 +1,44 @@
+module io_bidir_reg (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  input  logic drive,
+  output logic q,
+  inout  wire  pad
+);
+
+  logic pad_in;
+
+`ifdef SYNTHESIS
+`ifndef VERILATOR
+  logic out_q, tristate_q;
+
+  OFS1P3BX launch   (.D(d),      .SP(1'b1), .SCLK(clk), .PD(~rst_n), .Q(out_q));
+  OFS1P3BX tristate (.D(~drive), .SP(1'b1), .SCLK(clk), .PD(~rst_n), .Q(tristate_q));
+  BB       buffer   (.I(out_q), .T(tristate_q), .O(pad_in), .B(pad));
+  IFS1P3BX capture  (.D(pad_in), .SP(1'b1), .SCLK(clk), .PD(~rst_n), .Q(q));
+`define IO_BIDIR_REG_DONE
+`endif
+`endif
+
+`ifndef IO_BIDIR_REG_DONE
+  logic out_q, drive_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_q   <= 1'b1;
+      drive_q <= 1'b0;
+      q       <= 1'b1;
+    end else begin
+      out_q   <= d;
+      drive_q <= drive;
+      q       <= pad_in;
+    end
+  end
+
+  assign pad    = drive_q ? out_q : 1'bz;
+  assign pad_in = pad;
+`endif
+`undef IO_BIDIR_REG_DONE
+
+endmodule

@@ -1,0 +1,31 @@
+module io_in_reg #(
+  parameter logic RESET_VALUE = 1'b1
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic pad,
+  output logic q
+);
+
+`ifdef SYNTHESIS
+`ifndef VERILATOR
+  generate
+    if (RESET_VALUE) begin : g_set
+      IFS1P3BX capture (.D(pad), .SP(1'b1), .SCLK(clk), .PD(~rst_n), .Q(q));
+    end else begin : g_clear
+      IFS1P3DX capture (.D(pad), .SP(1'b1), .SCLK(clk), .CD(~rst_n), .Q(q));
+    end
+  endgenerate
+`define IO_IN_REG_DONE
+`endif
+`endif
+
+`ifndef IO_IN_REG_DONE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) q <= RESET_VALUE;
+    else        q <= pad;
+  end
+`endif
+`undef IO_IN_REG_DONE
+
+endmodule

@@ -1,0 +1,128 @@
+module proto_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        keep_rst_n,
+  input  logic        freeze,
+
+  // accesses to 0x800-0xFFF: {write, address, data, tag}
+  input  logic        push,
+  input  logic [60:0] request,
+  output logic        ready,
+
+  // answer: {tag, error, address, data}
+  output logic        answer_valid,
+  output logic [60:0] answer,
+  input  logic        answer_taken,
+
+  // events
+  input  logic        frame_error,
+  input  logic        restart_sent,
+  input  logic [1:0]  restart_reason,
+  input  logic        core_reset_seen,
+  input  logic [31:0] trace_dropped_gray,
+
+  output logic        trace_enable,
+
+  // RESET_REQUEST to the reset sequencer
+  output logic        reset_valid,
+  output logic [2:0]  reset_domains,
+  input  logic        reset_ack
+);
+
+  localparam logic [1:0] REASON_CLOCK = 2'd2;
+
+  // accesses are decoded a cycle after they arrive
+  logic        pending;
+  logic [60:0] held;
+  logic        write;
+  logic [11:0] address;
+  logic [31:0] data;
+  logic [15:0] tag;
+
+  assign {write, address, data, tag} = held;
+
+  // counters and status, kept through bridge resets
+  logic [1:0]  link_status;
+  logic [31:0] clock_losses, core_resets, frame_errors;
+  logic [31:0] trace_dropped;
+  logic        read_status, clock_lost;
+
+  assign read_status = pending && !write && address == 12'h800;
+  assign clock_lost  = restart_sent && restart_reason == REASON_CLOCK;
+
+  gray_sync #(.WIDTH(32)) sync_dropped (
+    .clk(clk), .rst_n(keep_rst_n), .clear(1'b0), .gray(trace_dropped_gray), .binary(trace_dropped));
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      link_status  <= '0;
+      clock_losses <= '0;
+      core_resets  <= '0;
+      frame_errors <= '0;
+      trace_enable <= 1'b0;
+    end else if (!freeze) begin
+      if (read_status) link_status <= '0;
+      if (core_reset_seen) begin
+        link_status[0] <= 1'b1;
+        core_resets    <= core_resets + 1'b1;
+      end
+      if (clock_lost) begin
+        link_status[1] <= 1'b1;
+        clock_losses   <= clock_losses + 1'b1;
+      end
+      if (frame_error) frame_errors <= frame_errors + 1'b1;
+      if (pending && write && address == 12'h810) trace_enable <= data[0];
+    end
+  end
+
+  // read data
+  logic [31:0] read_data;
+
+  always_comb begin
+    case (address)
+      12'h800: read_data = {30'h0, link_status};
+      12'h804: read_data = clock_losses;
+      12'h808: read_data = core_resets;
+      12'h80C: read_data = frame_errors;
+      12'h810: read_data = {31'h0, trace_enable};
+      12'h814: read_data = trace_dropped;
+      default: read_data = '0;
+    endcase
+  end
+
+  // answer slot and reset request
+  logic reset_ack_seen;
+
+  sync_bit sync_reset_ack (.clk(clk), .rst_n(rst_n), .d(reset_ack), .q(reset_ack_seen));
+
+  assign ready = !pending && !answer_valid && !(reset_valid || reset_ack_seen);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending       <= 1'b0;
+      held          <= '0;
+      answer_valid  <= 1'b0;
+      answer        <= '0;
+      reset_valid   <= 1'b0;
+      reset_domains <= '0;
+    end else begin
+      if (push) begin
+        pending <= 1'b1;
+        held    <= request;
+      end else begin
+        pending <= 1'b0;
+      end
+      if (answer_taken) answer_valid <= 1'b0;
+      if (pending) begin
+        answer_valid <= 1'b1;
+        answer       <= {tag, 1'b0, address, write ? data : read_data};
+        if (write && address == 12'h818 && data[2:0] != '0) begin
+          reset_valid   <= 1'b1;
+          reset_domains <= data[2:0];
+        end
+      end
+      if (reset_valid && reset_ack_seen) reset_valid <= 1'b0;
+    end
+  end
+
+endmodule

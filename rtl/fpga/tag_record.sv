@@ -1,0 +1,129 @@
+module tag_record #(
+  parameter int ENTRIES = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        freeze,
+
+  // jobs passed to the core
+  input  logic        add,
+  input  logic        add_marked,
+  input  logic [15:0] add_tag,
+  output logic        room,
+
+  // results written to the pins
+  input  logic        remove,
+  input  logic [15:0] remove_tag,
+
+  // core reset event from the oscillator domain
+  input  logic        core_event,
+  output logic        core_event_ack,
+  input  logic        results_closed,
+  output logic        hold,
+  output logic        event_seen,
+
+  // jobs owed a CORE_RESET result
+  output logic        answer_valid,
+  output logic [15:0] answer_tag
+);
+
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+
+  logic [ENTRIES-1:0] valid, marked;
+  logic [15:0]        tags [ENTRIES];
+
+  // free and marked entries: lowest one isolated with a carry, then or-encoded
+  logic [INDEX_BITS-1:0] free_index, free_slot, answer_index;
+  logic [ENTRIES-1:0]    free_onehot, answer_set, answer_onehot;
+  logic                  any_free, any_marked;
+
+  assign free_onehot   = ~valid & (valid + 1'b1);
+  assign answer_set    = valid & marked;
+  assign answer_onehot = answer_set & (~answer_set + 1'b1);
+  assign any_free      = ~&valid;
+  assign any_marked    = |answer_set;
+
+  always_comb begin
+    free_index   = '0;
+    answer_index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (free_onehot[i])   free_index   = free_index | INDEX_BITS'(i);
+      if (answer_onehot[i]) answer_index = answer_index | INDEX_BITS'(i);
+    end
+  end
+
+  // registered for timing: only the parser allocates, at most one job in 145 words,
+  // and the builder waits a cycle after each removal before it looks again
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room         <= 1'b0;
+      free_slot    <= '0;
+      answer_valid <= 1'b0;
+      answer_tag   <= '0;
+    end else begin
+      room         <= any_free;
+      free_slot    <= free_index;
+      answer_valid <= any_marked;
+      answer_tag   <= tags[answer_index];
+    end
+  end
+
+  // core reset handling
+  typedef enum logic [1:0] {IDLE, WAIT, ANSWER, ACK} state_e;
+  state_e state;
+  logic   event_sync, mark_all;
+
+  sync_bit sync_event (.clk(clk), .rst_n(rst_n), .d(core_event), .q(event_sync));
+
+  // results already in the pins' path are sent before the marking, so no job gets two answers
+  assign mark_all   = state == WAIT && results_closed;
+  assign hold       = state != IDLE;
+  assign event_seen = state == IDLE && event_sync && !freeze;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      core_event_ack <= 1'b0;
+    end else if (!freeze) begin
+      case (state)
+        IDLE:    if (event_sync) state <= WAIT;
+        WAIT:    if (results_closed) state <= ANSWER;
+        ANSWER:  if (!any_marked) begin
+                   state          <= ACK;
+                   core_event_ack <= 1'b1;
+                 end
+        ACK:     if (!event_sync) begin
+                   state          <= IDLE;
+                   core_event_ack <= 1'b0;
+                 end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // entries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid  <= '0;
+      marked <= '0;
+    end else if (!freeze) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (remove && valid[i] && tags[i] == remove_tag) begin
+          valid[i]  <= 1'b0;
+          marked[i] <= 1'b0;
+        end else if (mark_all && valid[i]) begin
+          marked[i] <= 1'b1;
+        end
+      end
+      if (add && room) begin
+        valid[free_slot]  <= 1'b1;
+        marked[free_slot] <= add_marked;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (add && room && !freeze) tags[free_slot] <= add_tag;
+  end
+
+endmodule

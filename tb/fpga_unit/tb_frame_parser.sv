@@ -1,0 +1,215 @@
+module tb_frame_parser;
+
+  logic clk = 0, rst_n = 0;
+  always #5 clk = ~clk;
+
+  logic        rx_valid, rx_ready;
+  logic [31:0] rx_data;
+  logic        job_ready, job_lost, job_start, job_write, job_commit;
+  logic [64:0] job_data;
+  logic        record_add, record_marked;
+  logic [15:0] record_tag;
+  logic        core_reg_ready, core_reg_push, local_reg_ready, local_reg_push;
+  logic [60:0] reg_request;
+  logic        error_ready, error_push, frame_error;
+  logic [7:0]  error_reason;
+  logic [15:0] error_tag;
+
+  frame_parser dut (
+    .clk(clk), .rst_n(rst_n), .freeze(1'b0),
+    .rx_valid(rx_valid), .rx_data(rx_data), .rx_ready(rx_ready),
+    .job_ready(job_ready), .job_lost(job_lost), .job_start(job_start), .job_write(job_write),
+    .job_data(job_data), .job_commit(job_commit),
+    .record_room(1'b1), .record_hold(1'b0), .record_add(record_add),
+    .record_marked(record_marked), .record_tag(record_tag),
+    .core_reg_ready(core_reg_ready), .core_reg_push(core_reg_push),
+    .local_reg_ready(local_reg_ready), .local_reg_push(local_reg_push), .reg_request(reg_request),
+    .error_ready(error_ready), .error_push(error_push), .error_reason(error_reason),
+    .error_tag(error_tag), .frame_error(frame_error));
+
+  int errors = 0;
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 10) $display("%t FAIL: %s", $time, text);
+  endtask
+
+  function automatic logic [7:0] crc8(input logic [23:0] data);
+    logic [7:0] value = 0;
+    for (int i = 23; i >= 0; i--)
+      value = (value[7] ^ data[i]) ? ({value[6:0], 1'b0} ^ 8'h07) : {value[6:0], 1'b0};
+    return value;
+  endfunction
+
+  function automatic logic [31:0] header(input logic [3:0] kind, input logic [15:0] tag);
+    return {4'hA, kind, tag, crc8({4'hA, kind, tag})};
+  endfunction
+
+  // stimulus and expected events
+  logic [31:0] words [$];
+  string       expected [$];
+  string       observed [$];
+  string       expected_records [$];
+  string       observed_records [$];
+
+  task automatic idle(input int count);
+    repeat (count) words.push_back(32'h0);
+  endtask
+
+  task automatic job(input logic [15:0] tag, input bit lost);
+    logic [31:0] payload [144];
+    words.push_back(header(4'h1, tag));
+    for (int i = 0; i < 144; i++) begin
+      payload[i] = $urandom;
+      words.push_back(payload[i]);
+    end
+    if (!lost) begin
+      expected.push_back($sformatf("beat %016h last 0", {48'h0, tag}));
+      for (int i = 0; i < 72; i++)
+        expected.push_back($sformatf("beat %016h last %0d", {payload[2*i+1], payload[2*i]}, i == 71));
+      expected.push_back($sformatf("commit"));
+    end
+    expected_records.push_back($sformatf("record %04h marked %0d", tag, lost));
+  endtask
+
+  task automatic reg_write(input logic [15:0] tag, input logic [11:0] address, input logic [31:0] data);
+    words.push_back(header(4'h2, tag));
+    words.push_back({20'h0, address});
+    words.push_back(data);
+    if (address[11]) expected.push_back($sformatf("local %015h", {1'b1, address, data, tag}));
+    else             expected.push_back($sformatf("core %015h", {1'b1, address, data, tag}));
+  endtask
+
+  task automatic reg_read(input logic [15:0] tag, input logic [11:0] address);
+    words.push_back(header(4'h3, tag));
+    words.push_back({20'h0, address});
+    if (address[11]) expected.push_back($sformatf("local %015h", {1'b0, address, 32'h0, tag}));
+    else             expected.push_back($sformatf("core %015h", {1'b0, address, 32'h0, tag}));
+  endtask
+
+  task automatic bad_header(input logic [31:0] word);
+    words.push_back(word);
+    expected.push_back("frame error");
+    expected.push_back("error 01 tag 0000");
+  endtask
+
+  // monitor
+  always @(posedge clk) if (rst_n) begin
+    // beats of the job cut by a reset land in a cleared buffer and are not compared
+    if (job_write && !(job_start ? dut.word[23:8] == 16'h0BAD : current_tag == 16'h0BAD))
+      observed.push_back($sformatf("beat %016h last %0d", job_data[63:0], job_data[64]));
+    if (job_commit) observed.push_back("commit");
+    if (record_add) observed_records.push_back($sformatf("record %04h marked %0d", record_tag, record_marked));
+    if (core_reg_push) observed.push_back($sformatf("core %015h", reg_request));
+    if (local_reg_push) observed.push_back($sformatf("local %015h", reg_request));
+    if (frame_error) observed.push_back("frame error");
+    if (error_push) observed.push_back($sformatf("error %02h tag %04h", error_reason, error_tag));
+  end
+
+  // downstream readiness stalls at random
+  always @(negedge clk) begin
+    job_ready       <= ($urandom % 4) != 0;
+    core_reg_ready  <= ($urandom % 3) != 0;
+    local_reg_ready <= ($urandom % 3) != 0;
+    error_ready     <= 1'b1;
+  end
+
+  // cut the job tagged 16'h0BAD by a core reset in its middle
+  int taken = 0;
+  logic [15:0] current_tag;
+  always @(posedge clk) if (rst_n && dut.take && dut.word_good && dut.state == dut.HEADER)
+    current_tag <= dut.word[23:8];
+  always @(negedge clk) job_lost <= dut.state == dut.JOB && current_tag == 16'h0BAD && dut.count > 8'd40;
+
+  initial begin
+    rx_valid = 0;
+    rx_data  = 0;
+
+    idle(160);
+    job(16'h1234, 0);
+    reg_write(16'h0001, 12'h00C, 32'hCAFE0001);
+    reg_read(16'h0002, 12'h804);
+    reg_write(16'h0003, 12'h818, 32'h0);
+    reg_read(16'h0004, 12'h000);
+    words.push_back(header(4'h4, 16'h0005));
+    words.push_back(32'h100);
+    words.push_back(32'h2);
+    expected.push_back("error 02 tag 0005");
+    idle(3);
+    job(16'h1235, 0);
+
+    // bad crc, then the rest of a broken frame holding a word that looks like a header
+    bad_header(header(4'h1, 16'h7777) ^ 32'h1);
+    idle(20);
+    words.push_back(header(4'h2, 16'h6666));
+    words.push_back(32'h00C);
+    words.push_back(32'h5);
+    idle(159);
+    words.push_back(32'h9);
+    idle(160);
+    reg_write(16'h0010, 12'h010, 32'h12345678);
+
+    // wrong sync and unknown type
+    begin
+      logic [31:0] wrong_sync;
+      wrong_sync = header(4'h1, 16'h1);
+      wrong_sync[31:28] = 4'h5;
+      bad_header(wrong_sync);
+    end
+    idle(160);
+    bad_header({4'hA, 4'h7, 16'h4444, crc8({4'hA, 4'h7, 16'h4444})});
+    idle(160);
+
+    // a job one word short swallows the next header, and the parser resynchronizes
+    words.push_back(header(4'h1, 16'h2001));
+    for (int i = 0; i < 143; i++) words.push_back(32'hFFFF0000 + i);
+    words.push_back(header(4'h3, 16'h2002));
+    begin
+      expected.push_back($sformatf("beat %016h last 0", 64'h2001));
+      for (int i = 0; i < 71; i++)
+        expected.push_back($sformatf("beat %016h last 0", {32'hFFFF0000 + 2*i+1, 32'hFFFF0000 + 2*i}));
+      expected.push_back($sformatf("beat %016h last 1", {header(4'h3, 16'h2002), 32'hFFFF0000 + 142}));
+      expected.push_back("commit");
+      expected_records.push_back("record 2001 marked 0");
+    end
+    bad_header(32'h00000800);
+    idle(160);
+
+    job(16'h0BAD, 1);
+    job(16'h1236, 0);
+    reg_read(16'h0011, 12'h8FC);
+
+    #20 rst_n = 1;
+    while (words.size() > 0) begin
+      @(negedge clk);
+      if (($urandom % 5) == 0) begin
+        rx_valid = 0;
+        continue;
+      end
+      rx_valid = 1;
+      rx_data  = words[0];
+      #1;
+      if (rx_ready) void'(words.pop_front());
+    end
+    @(negedge clk);
+    rx_valid = 0;
+    repeat (20) @(posedge clk);
+
+    if (observed.size() != expected.size())
+      fail($sformatf("%0d events seen, %0d expected", observed.size(), expected.size()));
+    for (int i = 0; i < expected.size() && i < observed.size(); i++)
+      if (observed[i] != expected[i]) begin
+        fail($sformatf("event %0d: saw '%s', expected '%s'", i, observed[i], expected[i]));
+        for (int j = i - 3; j < i + 4 && j < observed.size(); j++) $display("  seen %0d: %s | expected %s", j, observed[j], j < expected.size() ? expected[j] : "-");
+        break;
+      end
+    if (observed_records.size() != expected_records.size())
+      fail($sformatf("%0d record entries, %0d expected", observed_records.size(), expected_records.size()));
+    foreach (expected_records[i])
+      if (i < observed_records.size() && observed_records[i] != expected_records[i])
+        fail($sformatf("record entry %0d: '%s', expected '%s'", i, observed_records[i], expected_records[i]));
+    if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
+    $display("PASS: %0d parser events, %0d record entries", expected.size(), expected_records.size());
+    $finish;
+  end
+
+endmodule
