@@ -1,0 +1,312 @@
+Verification
+============
+
+Verification has two layers. Unit tests check the Python model against the
+specification, with expectations worked out by hand or recomputed with plain
+integer arithmetic. A self-checking top-level testbench then drives the pins of
+``nandina_fexp_top`` and compares everything the image sends back with results
+that the model writes into vector files.
+
+Model unit tests
+----------------
+
+The tests live in ``model/tests`` and use the Python standard library only.
+
+.. code-block:: sh
+
+   PYTHONPATH=model python3 -m unittest discover -s model/tests
+
+``schoolbook.py`` holds the independent arithmetic that the tests compare the
+model with: Fp12 taken as Fp2[w]/(w^6 - (1+u)), multiplied term by term, and a
+bitwise CRC-8. Timing, encodings and halfword streams are written into the
+tests as literal numbers, worked out from the rules of the Microarchitecture
+manual.
+
+=====================  ==============================================================
+Class                  What is checked
+=====================  ==============================================================
+field.Constants        p, r and x, r = x^4 - x^2 + 1, the final exponent, and the
+                       hard-part identity (p^4-p^2+1)/r = ((x-1)^2/3)(x+p)(x^2+p^2-1)+1
+field.Tower            u^2 = -1, v^3 = 1+u, w^2 = v, limb order, 20 random products
+                       and one 71-bit power against the schoolbook field, ring laws,
+                       inverses
+field.Frobenius        f^(p^k) for k = 1, 2, 3 against powering, the sixth power is
+                       the conjugate, the gamma constants
+field.Montgomery       R = 2^391, conversions, the inverter result A^-1 * 2^762
+field.Reference        result 1 for an r-th power, an Fp6 element and one, a random
+                       element gives an r-th root of unity other than 1, and the
+                       split easy and hard parts agree with direct exponentiation
+rom.RomMap             words 0 to 4, the 30 Frobenius words, zero words 35 to 511,
+                       and the INV_CORR identity
+rom.StoreLayout        one zero reserved bit after every 32 data bits
+rom.RomHexFile         ``rtl/core/rom_init.hex`` matches the ROM table
+isa.Encoding           hand-encoded operation and control words, every field of
+                       both operations, operand decoding with bases modulo 512
+isa.WordRules          two mul-class operations, two ROM operands, ROM outside
+                       src_b, a field naming the other destination, equal
+                       destinations, two FLAG users, reserved bits, codes 0xC to
+                       0xF and 0x7 to 0xF
+asm.Syntax             every statement form, labels, comments, ROM names, base
+                       offsets, the hex and JSON output
+asm.Errors             28 malformed lines, each reported with its line number
+interp.AddClass        every add-class opcode and NOP, FLAG through TZ, TZA and SEL
+interp.MulClass        Montgomery products in and out of Montgomery form, the
+                       inversion chain, INV of zero, reads before writes in a
+                       dual-issue word
+interp.Control         LOOP and DJNZ (also the wrap from 0 to 4,095), bases, CALL
+                       and RET four deep, stack overflow and underflow, illegal
+                       operation and control codes
+interp.RunJob          intake precedence, pass flag, status word
+issue.Hazards          a MUL and its dependent ADD 53 slots apart, forwarding in the
+                       write slot, write after write, no wait on write after read,
+                       hazards through a base, FLAG, a word waiting whole
+issue.Lanes            the fifth MUL waits 52 slots for a lane, dual issue, the
+                       inverter occupancy and write slot
+issue.Control          END alone (3 cycles), END waiting for writes and for the
+                       inverter, loops, stack fault slot, illegal word slot
+issue.CycleLimit       the abort slot for limits 30, 159, 161, 162, 173 and 174, and
+                       an image that never ends
+issue.ThreeContexts    engine trace records of one job and of two interleaved jobs
+trace.Encoder          the halfword stream of one job, delta limits at 8,191 and
+                       65,535, a 48-bit timestamp, drops with gap and timestamp, the
+                       long form in every context after a drop, packing into words
+trace.Decoder          round trips, a short delta above 4,095, malformed streams,
+                       three contexts back to back with 40 records dropped
+frames.Crc             CRC-8 check value 0xF4 of "123456789" and five header words
+frames.Lengths         payload lengths, job and result frames, register frames,
+                       subsystem beats
+frames.Parser          idle words, resynchronization after 160 idle words (159 are
+                       not enough), a short job taking the next header as its last
+                       word
+=====================  ==============================================================
+
+``model/tests/planted.py`` copies the model under ``build/verif/plant``,
+changes one line for each test class above (26 faults, one per class), runs
+that class and fails unless the class fails.
+
+Top-level testbench
+-------------------
+
+The testbench in ``tb/top`` is written in SystemVerilog for Verilator 5
+(``--binary --timing``). ``tb/top/run.sh`` writes the vector file with the
+model, builds the testbench with the design and runs the scenarios named on its
+command line, or the CI set when none is named. Its exit code is the verdict,
+and each scenario prints one ``SCENARIO <name> PASS`` or ``FAIL`` line.
+
+.. code-block:: sh
+
+   tb/top/run.sh                      # CI set
+   tb/top/run.sh malformed clock_stop
+   CXX_OPT=-Os CASES=ci_full TB_ARGS="+job_timeout_us=30000 +timeout_us=40000" \
+       tb/top/run.sh jobs             # two full-program jobs, outside CI
+
+The script assembles the images with ``python3 -m fexp.ucode`` and writes the
+vector file from the case files ``tests/cases/ci_fp12mul.json``, ``ci_inv``,
+``ci_csq``, ``ci_loop`` and ``ci_bad``. The CI build uses g++ at -O0, because
+the design takes more than four minutes to compile at -Os. The simulation then
+runs at about 30 us of simulated time per second, against about 110 us at -Os.
+``RTL_OVERRIDE`` names a folder of design files that replace those of the same
+name, which is how design faults are planted.
+
+Environment
+~~~~~~~~~~~
+
+========================  =====================================================
+Part                      Behaviour
+========================  =====================================================
+oscillator                25 MHz, 35 ppm slow
+``pll_core``              simulation model of the same ports, outputs at twice
+                          and four times the measured oscillator frequency,
+                          ``locked`` after 100 oscillator cycles
+bridge clock              100 MHz, 310 ppm fast, with a random walk of up to
+                          150 ppm either side every 2,000 cycles, and can be
+                          stopped low
+bridge chip               receive and transmit queues on the pins, following
+                          the Bridge pin protocol; data is presented only after
+                          ``usb_oe_n`` has been low for an edge
+stalls                    ``usb_rxf_n`` and ``usb_txe_n`` are forced high for 1 to
+                          24 cycles at random (20 % to 40 % of the time in the
+                          scenarios that use them)
+host                      frame encoder with CRC-8, idle words whenever nothing
+                          is queued, 170 idle words after every ERROR and
+                          LINK_RESTART, a tag sequence that does not repeat
+vectors                   ``image``, ``job``, ``in`` and ``out`` lines from
+                          ``python3 -m fexp.cli vectors``
+========================  =====================================================
+
+The chip model fails the run when a word is read at the first edge of
+``usb_oe_n`` low, or when ``usb_wr_n`` is low without ``usb_oe_n`` having been
+high for the two edges before. The host fails the run on a header with a bad
+CRC or sync, a frame type it does not expect, a RESULT or REG_DATA with a tag it
+did not send, a second answer without the replay flag, a replay before any
+link restart, and any mismatch of status, cycle count or limb. The context
+field of the status (bits 3:2) is not compared, because it depends on which
+context was free, but it must not be 3.
+
+Loading an image writes CONTROL with LOAD, IMAGE_ID, CYCLE_LIMIT, UPROG_ADDR,
+then UPROG_DATA0 to UPROG_DATA2 for each word, and CONTROL with VALID. UPROG_ADDR,
+STATUS, IMAGE_ID and CYCLE_LIMIT are read back afterwards. Every REG_DATA is
+checked for its address, its error bit and, for a write, the echoed value.
+
+Scenarios
+~~~~~~~~~
+
+=============  ===========================================  ======================
+Scenario       Checks                                       Covers
+=============  ===========================================  ======================
+selftest       host model against a pin-level loopback      host model only
+               (``bridge_loopback.sv``) with stalls, CRC-8
+               check value and header words, 60 frames of
+               every type echoed back unchanged
+jobs           every image of the CI cases (fp12mul, inv,   cycle counts equal to
+               csq, loop, bad), up to five jobs in flight,  the model schedule,
+               20 % stalls, results, counters and idle      malformed operands,
+               contexts after each image                    findings 7 and 8
+malformed      limb equal to p, limb 2^384-1 and the zero   review finding 4,
+               element rejected, a bad CRC, a bad sync, an  operand rejection
+               unknown type, a short job that takes the
+               next header as its last word, a long
+               REG_READ and a REG_WRITE with a bad CRC,
+               all between good jobs at 40 % stalls; every
+               good job passes, FRAME_ERRORS rises by 6,
+               no other register changes
+load_busy      CONTROL LOAD and every load-mode register    review finding 7
+               refused with the error bit while a job
+               runs, nothing changes, the job passes
+no_image       jobs before any image, in load mode and      review finding 7,
+               after leaving it without VALID answered      intake precedence
+               NO_IMAGE, LIMB_RANGE ahead of NO_IMAGE,
+               NO_IMAGE ahead of ZERO_ELEMENT
+cycle_limit    the image that never ends, aborted with      review finding 7
+               CYCLE_LIMIT at the model's cycle count
+reset_core     core reset alone through RESET_REQUEST with  review finding 2,
+               five jobs in flight and 20 % stalls, 40      resets
+               reads and 5 jobs spread over the following
+               10 us; every job answered once (result,
+               CORE_RESET or NO_IMAGE), every answered
+               read correct, LINK_STATUS bit 0 and
+               CORE_RESETS, image invalid afterwards, then
+               a reload and two good jobs
+reset_sdram    SDRAM reset alone while jobs run, 40 reads   review findings 2
+               spread over 10 us; results keep flowing and  and 5 in part
+               every read is answered
+reset_bridge   bridge reset alone while jobs run;           review findings 1,
+               LINK_RESTART with reason 3, every job        2 and 6
+               answered once or replayed with the flag
+clock_stop     bridge clock stopped for 4 us while jobs     review findings 1,
+               run, inside a RESULT frame (after 60         3 and 6
+               words), inside a JOB frame with a complete
+               job queued behind three busy contexts, and
+               inside a REG_DATA frame; LINK_RESTART with
+               reason 2 each time, the cut result sent
+               again whole with the replay flag, the
+               queued job runs, the cut job leaves no
+               trace, answered reads are correct,
+               CLOCK_LOSSES rises by 4
+=============  ===========================================  ======================
+
+The build defines ``TOP_PROBES``, which reads a few signals inside the top
+(``parser``, ``rst_core_n``, ``rst_bridge_n``, ``job_valid``, ``job_ready_core``,
+``res_valid``, ``psel``, ``reg_ce``). It fails the run when the subsystem job or
+result port is active while the core is in reset, and it reports how many
+cycles pass between the end of a core or bridge reset and the first transfer
+behind it. A rename of these signals breaks the build, and so fails the run.
+
+Every scenario except ``selftest`` starts by waiting for LINK_RESTART with
+reason 1 (power-on) and reading ID, and checks that ``usb_reset_n`` and
+``usb_siwu_n`` are high and the SDRAM pins inactive. It ends with 50 us of
+quiet in which a stray frame would fail it, and fails if any job stays
+unanswered. A scenario stops at 30 errors.
+
+Status
+------
+
+The status below is that of the runs listed. The design was changing while
+they were made, so a rerun of ``tb/top/run.sh`` is the current verdict.
+
+The model tests (105 tests in 12 files) all pass, in about 4 s. The planted
+faults of ``model/tests/planted.py`` (27, one for each test class) are all
+caught.
+
+``tb/top/run.sh`` was run on the CI set with the design files present at the
+time. The build took 45 s and the whole run 4 min 2 s of wall time, with three
+scenarios at a time.
+
+=============  ========  ==========================================================
+Scenario       Status    Figures from the run
+=============  ========  ==========================================================
+selftest       passing   60 frames of every type echoed unchanged
+jobs           passing   11 results (8 OK, 1 CYCLE_LIMIT, 1 ILLEGAL_WORD,
+                         1 INV_ZERO) with the model's status, cycle count and
+                         limbs
+malformed      passing   9 results (5 OK, 3 LIMB_RANGE, 1 ZERO_ELEMENT), 6 ERROR
+                         frames, FRAME_ERRORS up by 6
+load_busy      passing   7 refused writes, 2 OK results
+no_image       passing   6 results (4 NO_IMAGE, 1 LIMB_RANGE, 1 OK)
+cycle_limit    passing   1 result, CYCLE_LIMIT after 3,003 cycles
+reset_core     passing   12 results (2 OK, 5 NO_IMAGE, 5 CORE_RESET), first
+                         register access 1,991 core cycles after the reset ended
+reset_sdram    passing   5 results (4 OK, 1 INV_ZERO), 40 reads answered
+reset_bridge   passing   5 results, LINK_RESTART reason 3, first word read 19
+                         bridge cycles after the reset ended
+clock_stop     passing   9 results (8 OK, 1 INV_ZERO), 4 LINK_RESTART frames
+                         with reason 2, 1 replay
+=============  ========  ==========================================================
+
+The two full-program jobs of ``ci_full`` (a random element and an r-th power)
+were run once in the jobs scenario with the -Os build. Both results, both
+status words (one with the pass flag) and both cycle counts (315,015) equal the
+model's. The image load took 2.6 ms and the run 9.1 ms of simulated time, 84 s
+of wall time after a build of 7.5 min.
+
+Earlier runs on earlier versions of the design failed, and the failures were
+in the design: LINK_RESTART carried reason 0 instead of 1 or 2, and in one
+version the result path sent the same four stale results again and again
+(tags that were never sent, then repeats without the replay flag).
+
+The checks were seen to fail on planted faults with the final testbench, each
+fault built from a copy of one design file given through ``RTL_OVERRIDE``, or
+set by a testbench flag:
+
+=====================================================  =============  ==========
+Fault                                                  Scenario       Outcome
+=====================================================  =============  ==========
+parser accepts every frame type                        malformed      fails, 2
+                                                                      errors
+frame builder never sets the replay flag               clock_stop     fails, 1
+                                                                      error
+intake range check never fires                         malformed      fails, 3
+                                                                      errors
+host header CRC off by one bit (``PLANT=1``)           selftest       fails
+one expected result bit flipped (``PLANT=2``)          jobs           fails
+=====================================================  =============  ==========
+
+The malformed scenario also caught a fault in the testbench itself. The host
+first inserted its idle run as soon as an ERROR arrived, which could be inside
+a frame it was still sending, and the rest of that frame then caused further
+framing errors. The idle run now waits for the end of the frame.
+
+Known gaps
+----------
+
+* The SDRAM pins are checked only for their inactive levels. Trace capture,
+  TRACE_READ, the trace FIFO overflow of review finding 12 and the comparison
+  of decoded trace with the issue log are not tested at the top level, because
+  the SDRAM controller is not built.
+* Review finding 5 (SDRAM reset during a trace read) is not tested.
+* The host never reuses a tag. Reuse is allowed only after 32,768 jobs, which
+  is far beyond a simulation of this speed, so the tag-reuse case of review
+  finding 6 is not tested.
+* An access in the first cycle after a reset ends is not reached from the pins.
+  Requests are held at the ports during the core reset, but the bridge then
+  answers the lost jobs before it takes new frames, and the first register
+  access reaches the subsystem 1,991 core cycles after the release. The SDRAM
+  domain has nothing to access until its controller is built. A test at the
+  subsystem ports would be needed for the first cycle itself.
+* Verilator is two-state, so the testbench cannot see a floating or contended
+  data bus. Bus turnaround is checked through ``usb_oe_n`` and ``usb_wr_n``
+  only.
+* The command line and the microprogram generator have no model tests here.
+  Full-program jobs are not in the CI set and were run once.
+* The expected results come from the same model that the unit tests check, so
+  a fault shared by the model and the design in an untested corner would pass.

@@ -1,0 +1,39 @@
+// simulation model of the ECP5 PLL: clk_core = 2 x clk_in, clk_sdram = 4 x clk_in
+module pll_core (
+  input  logic clk_in,
+  output logic clk_core,
+  output logic clk_sdram,
+  output logic locked
+);
+
+  realtime last_edge;
+  realtime period = 40.0;
+  int edges;
+
+  initial begin
+    clk_core = 1'b0;
+    clk_sdram = 1'b0;
+    locked = 1'b0;
+  end
+
+  // track the reference period so both outputs follow the oscillator drift
+  always @(posedge clk_in) begin
+    if (edges > 0)
+      period = $realtime - last_edge;
+    last_edge = $realtime;
+    edges = edges + 1;
+    if (edges == 100)
+      locked = 1'b1;
+  end
+
+  initial begin
+    #1.3;
+    forever #(period / 4.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #1.3;
+    forever #(period / 8.0) clk_sdram = ~clk_sdram;
+  end
+
+endmodule

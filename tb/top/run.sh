@@ -1,0 +1,104 @@
+#!/bin/sh
+# usage: tb/top/run.sh [scenario...]   (no scenario: the CI set)
+# environment: CASES (case file names), CASE_DIR (default tests/cases), PLANT (testbench fault, 0 none),
+# RTL_OVERRIDE (folder of design files that replace those of the same name, for planted faults),
+# TB_ARGS (further plusargs, for example +job_timeout_us=30000 +timeout_us=60000 for full-program jobs),
+# CXX_OPT (g++ optimization of the model, default -O0)
+set -u
+
+cd "$(dirname "$0")/../.."
+root=$(pwd)
+build=${BUILD_DIR:-$root/build/verif/top}
+mkdir -p "$build"
+
+ci="selftest jobs malformed load_busy no_image cycle_limit reset_core reset_sdram reset_bridge clock_stop"
+scenarios=${*:-$ci}
+cases=${CASES:-ci_fp12mul ci_inv ci_csq ci_loop ci_bad}
+case_dir=${CASE_DIR:-tests/cases}
+plant=${PLANT:-0}
+failed=0
+
+# g++ needs over four minutes for the design at -Os, so CI builds at -O0 (under a
+# minute) and runs about ten times slower; CXX_OPT=-Os suits full-program jobs
+cxx_opt=${CXX_OPT:--O0}
+verilate() {
+  verilator --binary --timing --timescale 1ns/1fs -O2 -j 3 -MAKEFLAGS "OPT_FAST=$cxx_opt OPT_SLOW=-O0" \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN \
+    --top-module tb_top "$@"
+}
+
+# host model against the pin-level loopback
+case " $scenarios " in *" selftest "*)
+  if verilate -DLOOPBACK -Mdir "$build/loopback" -o tb_loopback \
+      tb/top/tb_top.sv tb/top/bridge_loopback.sv tb/top/pll_core.sv >"$build/loopback.log" 2>&1; then
+    "$build/loopback/tb_loopback" +scenario=selftest +plant="$plant" >"$build/selftest.log" 2>&1
+    grep -q "^SCENARIO selftest PASS" "$build/selftest.log" || failed=$((failed + 1))
+    grep "^SCENARIO" "$build/selftest.log" || echo "SCENARIO selftest FAIL (no verdict, see $build/selftest.log)"
+  else
+    echo "SCENARIO selftest FAIL (build, see $build/loopback.log)"
+    failed=$((failed + 1))
+  fi
+esac
+
+others=$(echo "$scenarios" | tr ' ' '\n' | grep -v '^selftest$' | tr '\n' ' ')
+if [ -z "$(echo "$others" | tr -d ' ')" ]; then
+  exit $((failed > 0))
+fi
+
+# images from the generator and expected results from the model
+vectors=$build/vectors.vec
+case_args=""
+for name in $cases; do case_args="$case_args --cases $case_dir/$name.json"; done
+if ! PYTHONPATH=model python3 -m fexp.ucode --out "$build/ucode" >"$build/vectors.log" 2>&1 ||
+    ! PYTHONPATH=model python3 -m fexp.cli vectors $case_args --out "$vectors" \
+    --image-dir "$build/ucode" >>"$build/vectors.log" 2>&1; then
+  echo "vector generation failed, see $build/vectors.log"
+  for name in $others; do echo "SCENARIO $name FAIL (no vectors)"; done
+  exit 1
+fi
+
+# the design with the simulation PLL
+design="rtl/core/fexp_pkg.sv $(ls rtl/core/*.sv | grep -v fexp_pkg.sv) rtl/fpga/wrappers/*.sv
+  $(ls rtl/fpga/*.sv | grep -v pll_core.sv)"
+sources=""
+for file in $design; do
+  if [ -n "${RTL_OVERRIDE:-}" ] && [ -f "$RTL_OVERRIDE/$(basename "$file")" ]; then
+    echo "using $RTL_OVERRIDE/$(basename "$file")"
+    file=$RTL_OVERRIDE/$(basename "$file")
+  fi
+  sources="$sources $file"
+done
+if [ ! -f rtl/fpga/nandina_fexp_top.sv ] || ! verilate -DTOP_PROBES -Mdir "$build/top" -o tb_top \
+    $sources tb/top/pll_core.sv tb/top/tb_top.sv >"$build/top.log" 2>&1; then
+  echo "top-level build failed, see $build/top.log"
+  for name in $others; do echo "SCENARIO $name FAIL (build)"; done
+  exit 1
+fi
+
+run_one() {
+  name=$1
+  timeout 600 "$build/top/tb_top" +scenario="$name" +vec="$vectors" +plant="$plant" ${TB_ARGS:-} \
+    >"$build/$name.log" 2>&1
+  grep "^SCENARIO" "$build/$name.log" || echo "SCENARIO $name FAIL (no verdict, see $build/$name.log)"
+}
+
+# three scenarios at a time
+pids=""
+count=0
+for name in $others; do
+  run_one "$name" &
+  pids="$pids $!"
+  count=$((count + 1))
+  if [ $count -ge 3 ]; then
+    wait $pids
+    pids=""
+    count=0
+  fi
+done
+wait $pids
+
+for name in $others; do
+  grep -q "^SCENARIO $name PASS" "$build/$name.log" || failed=$((failed + 1))
+done
+echo "$failed scenario(s) failed"
+exit $((failed > 0))

@@ -1,0 +1,1415 @@
+module tb_top;
+
+  localparam logic [31:0] SUBSYSTEM_ID = 32'h4E460001;
+  localparam int IDLE_RUN = 170;
+  localparam int CHIP_DEPTH = 64;
+  localparam int LIMB_BITS = 384;
+
+  localparam logic [3:0] T_JOB = 4'h1;
+  localparam logic [3:0] T_REG_WRITE = 4'h2;
+  localparam logic [3:0] T_REG_READ = 4'h3;
+  localparam logic [3:0] T_TRACE_READ = 4'h4;
+  localparam logic [3:0] T_RESULT = 4'h8;
+  localparam logic [3:0] T_REG_DATA = 4'h9;
+  localparam logic [3:0] T_TRACE_DATA = 4'hA;
+  localparam logic [3:0] T_ERROR = 4'hB;
+  localparam logic [3:0] T_LINK_RESTART = 4'hC;
+
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_CONTROL = 12'h004;
+  localparam logic [11:0] A_STATUS = 12'h008;
+  localparam logic [11:0] A_IMAGE_ID = 12'h00C;
+  localparam logic [11:0] A_CYCLE_LIMIT = 12'h010;
+  localparam logic [11:0] A_UPROG_ADDR = 12'h014;
+  localparam logic [11:0] A_UPROG_DATA0 = 12'h018;
+  localparam logic [11:0] A_UPROG_DATA1 = 12'h01C;
+  localparam logic [11:0] A_UPROG_DATA2 = 12'h020;
+  localparam logic [11:0] A_CTX0_STATUS = 12'h040;
+  localparam logic [11:0] A_JOBS_ACCEPTED = 12'h050;
+  localparam logic [11:0] A_JOBS_PASSED = 12'h054;
+  localparam logic [11:0] A_JOBS_REJECTED = 12'h058;
+  localparam logic [11:0] A_JOBS_ABORTED = 12'h05C;
+  localparam logic [11:0] A_PARITY_ERRORS = 12'h060;
+  localparam logic [11:0] A_LINK_STATUS = 12'h800;
+  localparam logic [11:0] A_CLOCK_LOSSES = 12'h804;
+  localparam logic [11:0] A_CORE_RESETS = 12'h808;
+  localparam logic [11:0] A_FRAME_ERRORS = 12'h80C;
+  localparam logic [11:0] A_TRACE_CONTROL = 12'h810;
+  localparam logic [11:0] A_RESET_REQUEST = 12'h818;
+
+  localparam logic [383:0] P = 384'h1a0111ea397fe69a4b1ba7b6434bacd764774b84f38512bf6730d2a0f6b0f6241eabfffeb153ffffb9feffffffffaaab;
+
+  // job expectation flags
+  localparam int ALLOW_CORE_RESET = 1;
+  localparam int ALLOW_NO_IMAGE = 2;
+  localparam int EXPECT_NONE = 4;
+
+  typedef logic [12*LIMB_BITS-1:0] element_t;
+
+  string scenario;
+  int errors;
+  int plant;
+
+  // frame helpers
+
+  function automatic logic [7:0] crc8_bytes(input logic [7:0] data[$]);
+    logic [7:0] crc;
+    crc = 8'h00;
+    foreach (data[i]) begin
+      crc = crc ^ data[i];
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        crc = crc[7] ? {crc[6:0], 1'b0} ^ 8'h07 : {crc[6:0], 1'b0};
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [7:0] crc8(input logic [23:0] value);
+    logic [7:0] bytes[$];
+    bytes = '{value[23:16], value[15:8], value[7:0]};
+    return crc8_bytes(bytes);
+  endfunction
+
+  function automatic logic [31:0] header(input logic [3:0] kind, input logic [15:0] tag);
+    logic [7:0] crc;
+    crc = crc8({4'hA, kind, tag});
+    // planted encoder fault for the host model's own check
+    if (plant == 1)
+      crc = crc ^ 8'h01;
+    return {4'hA, kind, tag, crc};
+  endfunction
+
+  function automatic int payload_length(input logic [3:0] kind);
+    case (kind)
+      T_JOB: return 144;
+      T_REG_WRITE: return 2;
+      T_REG_READ: return 1;
+      T_TRACE_READ: return 2;
+      T_RESULT: return 146;
+      T_REG_DATA: return 2;
+      T_TRACE_DATA: return 257;
+      T_ERROR: return 1;
+      T_LINK_RESTART: return 1;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic bit header_valid(input logic [31:0] word);
+    return word[31:28] == 4'hA && word[7:0] == crc8(word[31:8]) && payload_length(word[27:24]) > 0;
+  endfunction
+
+  task automatic fail(input string what);
+    errors++;
+    $display("%t ERROR %s", $time, what);
+    $fflush();
+    if (errors >= 30) begin
+      $display("SCENARIO %s FAIL errors=%0d (stopped at the error limit)", scenario, errors);
+      $finish;
+    end
+  endtask
+
+  // clocks
+
+  logic clk_osc = 1'b0;
+  logic usb_clk = 1'b0;
+  real osc_ppm = -35.0;
+  real usb_ppm = 310.0;
+  real usb_wander = 0.0;
+  bit usb_clk_run = 1'b1;
+  longint usb_edges;
+
+  initial forever #(20.0 * (1.0 + osc_ppm * 1.0e-6)) clk_osc = ~clk_osc;
+
+  // the bridge clock drifts a few hundred ppm and wanders against the oscillator
+  initial forever begin
+    #(5.0 * (1.0 + (usb_ppm + usb_wander) * 1.0e-6));
+    if (usb_clk_run || usb_clk)
+      usb_clk = ~usb_clk;
+  end
+
+  always @(posedge usb_clk) begin
+    usb_edges++;
+    if (usb_edges % 2000 == 0) begin
+      usb_wander = usb_wander + real'($urandom_range(40)) - 20.0;
+      if (usb_wander > 150.0)
+        usb_wander = 150.0;
+      if (usb_wander < -150.0)
+        usb_wander = -150.0;
+    end
+  end
+
+  // pins
+
+  wire [31:0] usb_data;
+  wire [3:0] usb_be;
+  logic usb_rxf_n = 1'b1;
+  logic usb_txe_n = 1'b1;
+  wire usb_rd_n;
+  wire usb_wr_n;
+  wire usb_oe_n;
+  wire usb_siwu_n;
+  wire usb_reset_n;
+  logic usb_wakeup_n = 1'b1;
+  wire sdram_clk;
+  wire sdram_cke;
+  wire sdram_cs_n;
+  wire sdram_ras_n;
+  wire sdram_cas_n;
+  wire sdram_we_n;
+  wire [12:0] sdram_a;
+  wire [1:0] sdram_ba;
+  wire [3:0] sdram_dqm;
+  wire [31:0] sdram_dq;
+
+`ifdef LOOPBACK
+  bridge_loopback dut (
+    .usb_clk, .usb_data, .usb_be, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n
+  );
+  assign usb_siwu_n = 1'b1;
+  assign usb_reset_n = 1'b1;
+  assign sdram_cke = 1'b0;
+  assign sdram_cs_n = 1'b1;
+  assign sdram_ras_n = 1'b1;
+  assign sdram_cas_n = 1'b1;
+  assign sdram_we_n = 1'b1;
+`else
+  nandina_fexp_top dut (.*);
+`endif
+
+  // bridge chip
+
+  logic [31:0] chip_rx[$];
+  logic [31:0] chip_tx[$];
+  logic chip_drive = 1'b0;
+  logic [31:0] chip_word = '0;
+  logic [2:0] oe_history = '1;
+  bit rx_stall;
+  bit tx_stall;
+  longint words_in;
+  longint words_out;
+
+  assign usb_data = chip_drive ? chip_word : 'z;
+  assign usb_be = chip_drive ? 4'hF : 'z;
+
+  always @(posedge usb_clk) begin
+    if (!usb_oe_n && !usb_rd_n && !usb_rxf_n) begin
+      if (oe_history[0])
+        fail("read transfer at the first edge of usb_oe_n low");
+      void'(chip_rx.pop_front());
+      words_in++;
+    end
+    if (!usb_wr_n && !usb_txe_n) begin
+      chip_tx.push_back(usb_data);
+      words_out++;
+    end
+    // flops reach their reset values only at the first edge in simulation
+    if (usb_edges > 2 && !usb_wr_n && !(usb_oe_n && oe_history[1:0] == 2'b11))
+      fail("usb_wr_n low without a turnaround edge after usb_oe_n");
+    oe_history = {oe_history[1:0], usb_oe_n};
+
+    usb_rxf_n <= !(chip_rx.size() > 0 && !rx_stall);
+    usb_txe_n <= tx_stall;
+    chip_drive <= !usb_oe_n;
+    chip_word <= chip_rx.size() > 0 ? chip_rx[0] : 32'h0BAD0BAD;
+  end
+
+  // stalls on both directions
+  int stall_percent;
+  int rx_stall_left;
+  int tx_stall_left;
+
+  always @(posedge usb_clk) begin
+    if (rx_stall_left > 0)
+      rx_stall_left--;
+    else if (stall_percent > 0 && $urandom_range(799) < stall_percent)
+      rx_stall_left = $urandom_range(24, 1);
+    if (tx_stall_left > 0)
+      tx_stall_left--;
+    else if (stall_percent > 0 && $urandom_range(799) < stall_percent)
+      tx_stall_left = $urandom_range(24, 1);
+    rx_stall = rx_stall_left > 0;
+    tx_stall = tx_stall_left > 0;
+  end
+
+  // host transmit side
+
+  logic [31:0] host_out[$];
+  int idle_debt;
+  logic [15:0] next_tag;
+
+  bit host_out_first[$];
+
+  // the idle run owed after ERROR or LINK_RESTART waits for the end of the frame being sent,
+  // because idles inside a frame would make its remainder look like a new framing error
+  always @(posedge usb_clk) begin
+    if (chip_rx.size() < CHIP_DEPTH) begin
+      if (idle_debt > 0 && (host_out.size() == 0 || host_out_first[0])) begin
+        chip_rx.push_back(32'h0);
+        idle_debt--;
+      end else if (host_out.size() > 0) begin
+        chip_rx.push_back(host_out.pop_front());
+        void'(host_out_first.pop_front());
+      end else if (chip_rx.size() < 2)
+        chip_rx.push_back(32'h0);
+    end
+  end
+
+  task automatic host_send(input logic [31:0] words[$]);
+    foreach (words[i]) begin
+      host_out.push_back(words[i]);
+      host_out_first.push_back(i == 0);
+    end
+  endtask
+
+  function automatic logic [15:0] new_tag();
+    new_tag = next_tag;
+    next_tag = next_tag + 16'd1;
+  endfunction
+
+  task automatic send_frame(input logic [3:0] kind, input logic [15:0] tag, input logic [31:0] payload[$]);
+    logic [31:0] words[$];
+    words = payload;
+    words.push_front(header(kind, tag));
+    host_send(words);
+  endtask
+
+  function automatic void job_payload(input element_t limbs, output logic [31:0] payload[$]);
+    payload = {};
+    for (int i = 0; i < 144; i++)
+      payload.push_back(limbs[i*32 +: 32]);
+  endfunction
+
+  // expectations
+
+  logic [15:0] job_status[int];
+  int unsigned job_cycles[int];
+  element_t job_limbs[int];
+  int job_flags[int];
+  int job_answers[int];
+  logic [15:0] job_first_status[int];
+
+  logic [11:0] reg_addr[int];
+  bit reg_write_kind[int];
+  logic [31:0] reg_wdata[int];
+  int reg_expect_error[int];
+  bit reg_may_drop[int];
+  bit reg_done[int];
+  logic [31:0] reg_rdata[int];
+  bit reg_error[int];
+
+  int expected_errors;
+  int errors_seen;
+  int restarts_seen;
+  int restart_reason;
+  bit restart_expected;
+  bit rx_sniff;
+  int tally_results;
+  int tally_passed;
+  int tally_rejected;
+  int tally_aborted;
+  int tally_code[16];
+  int tally_replays;
+
+  // host receive side
+
+  logic [31:0] rx_frame[$];
+  int rx_need;
+  bit selftest;
+  logic [31:0] echo_words[$];
+  logic [3:0] stop_clock_type;
+  int stop_clock_at_word;
+
+  task automatic handle_result(input logic [31:0] frame[$]);
+    int tag;
+    logic [15:0] status;
+    logic [31:0] cycles;
+    element_t limbs;
+    bit replay;
+    bit normal;
+    bit core_reset;
+    bit no_image;
+    tag = int'(frame[0][23:8]);
+    status = frame[1][15:0];
+    cycles = frame[2];
+    for (int i = 0; i < 144; i++)
+      limbs[i*32 +: 32] = frame[3 + i];
+    replay = status[1];
+
+    if (!job_status.exists(tag)) begin
+      fail($sformatf("RESULT with unknown tag %04h status %04h", tag, status));
+      return;
+    end
+    if ((job_flags[tag] & EXPECT_NONE) != 0) begin
+      fail($sformatf("RESULT for tag %04h, whose frame should have left no trace", tag));
+      return;
+    end
+    if (status[3:2] == 2'd3)
+      fail($sformatf("tag %04h: context field is 3", tag));
+    if (job_answers[tag] > 0) begin
+      if (!replay)
+        fail($sformatf("tag %04h answered twice without the replay flag", tag));
+      else if ((status | 16'h0002) != (job_first_status[tag] | 16'h0002))
+        fail($sformatf("tag %04h replay status %04h differs from %04h", tag, status, job_first_status[tag]));
+      job_answers[tag]++;
+      tally_replays++;
+      return;
+    end
+    if (replay && restarts_seen == 0)
+      fail($sformatf("tag %04h has the replay flag errors_before any link restart", tag));
+
+    normal = (status & 16'hFFF1) == (job_status[tag] & 16'hFFF1) && cycles == job_cycles[tag]
+             && limbs == job_limbs[tag];
+    core_reset = (job_flags[tag] & ALLOW_CORE_RESET) != 0 && status[7:4] == 4'd8 && !status[0]
+                 && cycles == 0 && limbs == '0;
+    no_image = (job_flags[tag] & ALLOW_NO_IMAGE) != 0 && status[7:4] == 4'd3 && !status[0]
+               && cycles == 0 && limbs == '0;
+    if (!(normal || core_reset || no_image)) begin
+      fail($sformatf("tag %04h: status %04h cycles %0d, expected status %04h cycles %0d%s", tag, status,
+                     cycles, job_status[tag], job_cycles[tag], limbs == job_limbs[tag] ? "" : ", limbs differ"));
+      for (int k = 0; k < 12; k++)
+        if (limbs[k*LIMB_BITS +: LIMB_BITS] != job_limbs[tag][k*LIMB_BITS +: LIMB_BITS])
+          $display("    limb %0d got %h expected %h", k, limbs[k*LIMB_BITS +: LIMB_BITS],
+                   job_limbs[tag][k*LIMB_BITS +: LIMB_BITS]);
+    end
+    job_answers[tag] = 1;
+    job_first_status[tag] = status;
+    tally_results++;
+    tally_code[status[7:4]]++;
+    if (replay)
+      tally_replays++;
+    if (status[0])
+      tally_passed++;
+    if (status[7:4] >= 4'd1 && status[7:4] <= 4'd3)
+      tally_rejected++;
+    if (status[7:4] >= 4'd4 && status[7:4] <= 4'd7)
+      tally_aborted++;
+  endtask
+
+  task automatic handle_reg_data(input logic [31:0] frame[$]);
+    int tag;
+    tag = int'(frame[0][23:8]);
+    if (!reg_addr.exists(tag)) begin
+      fail($sformatf("REG_DATA with unknown tag %04h", tag));
+      return;
+    end
+    if (reg_done.exists(tag)) begin
+      fail($sformatf("REG_DATA tag %04h answered twice", tag));
+      return;
+    end
+    if (frame[1][11:0] != reg_addr[tag] || frame[1][30:12] != '0)
+      fail($sformatf("REG_DATA tag %04h carries address word %08h for %03h", tag, frame[1], reg_addr[tag]));
+    if (reg_expect_error[tag] != 2 && frame[1][31] != reg_expect_error[tag][0])
+      fail($sformatf("REG_DATA tag %04h address %03h error bit %0d, expected %0d", tag, reg_addr[tag],
+                     frame[1][31], reg_expect_error[tag]));
+    if (reg_write_kind[tag] && frame[2] != reg_wdata[tag])
+      fail($sformatf("REG_DATA tag %04h write echo %08h, written %08h", tag, frame[2], reg_wdata[tag]));
+    reg_done[tag] = 1'b1;
+    reg_rdata[tag] = frame[2];
+    reg_error[tag] = frame[1][31];
+  endtask
+
+  task automatic handle_frame(input logic [31:0] frame[$]);
+    logic [3:0] kind;
+    kind = frame[0][27:24];
+    if (selftest) begin
+      foreach (frame[i])
+        echo_words.push_back(frame[i]);
+      return;
+    end
+    case (kind)
+      T_RESULT: handle_result(frame);
+      T_REG_DATA: handle_reg_data(frame);
+      T_ERROR: begin
+        errors_seen++;
+        if (expected_errors == 0)
+          fail($sformatf("unexpected ERROR frame, reason %0d", frame[1][7:0]));
+        else
+          expected_errors--;
+        if (frame[1][7:0] != 8'd1)
+          fail($sformatf("ERROR frame reason %0d, expected 1", frame[1][7:0]));
+        idle_debt = IDLE_RUN;
+      end
+      T_LINK_RESTART: begin
+        restarts_seen++;
+        restart_reason = int'(frame[1][7:0]);
+        $display("%t LINK_RESTART reason %0d", $time, restart_reason);
+        if (!restart_expected)
+          fail("unexpected LINK_RESTART");
+        restart_expected = 1'b0;
+        idle_debt = IDLE_RUN;
+      end
+      default: fail($sformatf("unexpected frame type %h from the device", kind));
+    endcase
+  endtask
+
+  task automatic rx_word(input logic [31:0] word);
+    if (rx_frame.size() == 0) begin
+      if (word == 32'h0)
+        return;
+      if (!header_valid(word) || (!selftest && !word[27])) begin
+        fail($sformatf("device sent %08h where a header was due", word));
+        return;
+      end
+      rx_frame.push_back(word);
+      rx_need = payload_length(word[27:24]);
+      return;
+    end
+    // a bridge reset may cut a frame, so the restart header is looked for inside frames
+    if (rx_sniff && header_valid(word) && word[27:24] == T_LINK_RESTART) begin
+      $display("%t frame of type %h cut after %0d words", $time, rx_frame[0][27:24], rx_frame.size());
+      rx_frame = {word};
+      rx_need = 1;
+      return;
+    end
+    rx_frame.push_back(word);
+    if (stop_clock_at_word > 0 && rx_frame[0][27:24] == stop_clock_type
+        && rx_frame.size() == stop_clock_at_word) begin
+      usb_clk_run = 1'b0;
+      stop_clock_at_word = 0;
+      $display("%t bridge clock stopped inside a frame of type %h", $time, stop_clock_type);
+    end
+    if (rx_frame.size() == rx_need + 1) begin
+      handle_frame(rx_frame);
+      rx_frame = {};
+    end
+  endtask
+
+`ifdef TOP_PROBES
+  // internal names of the top, used only to measure traffic around resets
+  always @(posedge usb_clk)
+    if (dut.parser.take && dut.parser.frame_error)
+      $display("%t parser framing error, %0d words in", $time, words_in);
+
+  int core_cycles_since_release = -1;
+  bit core_access_seen;
+  bit core_was_reset;
+
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_core_n) begin
+      core_was_reset = 1'b1;
+      core_cycles_since_release = 0;
+      core_access_seen = 1'b0;
+      if (dut.job_ready_core || dut.res_valid)
+        fail("subsystem job or result port active while the core is in reset");
+    end else if (core_cycles_since_release >= 0 && !core_access_seen) begin
+      if (core_cycles_since_release == 0)
+        $display("%t core reset released", $time);
+      core_cycles_since_release++;
+      if ((dut.psel && dut.reg_ce) || (dut.job_valid && dut.job_ready_core)) begin
+        core_access_seen = 1'b1;
+        $display("%t core reset released: first %s after %0d core cycles", $time,
+                 dut.psel ? "register access" : "job beat", core_cycles_since_release);
+      end
+    end
+  end
+
+  int bridge_cycles_since_release = -1;
+  longint bridge_words_at_release;
+
+  always @(posedge usb_clk) begin
+    if (!dut.rst_bridge_n)
+      bridge_cycles_since_release = 0;
+    else if (bridge_cycles_since_release == 0)
+      bridge_words_at_release = words_in;
+    if (dut.rst_bridge_n && bridge_cycles_since_release >= 0) begin
+      bridge_cycles_since_release++;
+      if (words_in != bridge_words_at_release) begin
+        $display("%t bridge reset released: first word read after %0d bridge cycles", $time,
+                 bridge_cycles_since_release);
+        bridge_cycles_since_release = -1;
+      end
+    end
+  end
+`endif
+
+  always @(posedge usb_clk)
+    while (chip_tx.size() > 0)
+      rx_word(chip_tx.pop_front());
+
+  // waiting
+
+  task automatic wait_us(input real microseconds);
+    #(microseconds * 1000.0);
+  endtask
+
+  function automatic int jobs_open();
+    int open;
+    open = 0;
+    foreach (job_status[tag])
+      if ((job_flags[tag] & EXPECT_NONE) == 0 && job_answers[tag] == 0)
+        open++;
+    return open;
+  endfunction
+
+  task automatic wait_jobs(input int limit, input real timeout_us);
+    realtime deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while (jobs_open() > limit && $realtime < deadline)
+      @(posedge clk_osc);
+    if (jobs_open() > limit)
+      fail($sformatf("%0d jobs unanswered after %0.0f us", jobs_open(), timeout_us));
+  endtask
+
+  task automatic wait_reg(input int tag, input real timeout_us);
+    realtime deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while (!reg_done.exists(tag) && $realtime < deadline)
+      @(posedge clk_osc);
+    if (!reg_done.exists(tag))
+      fail($sformatf("no REG_DATA for tag %04h (address %03h)", tag, reg_addr[tag]));
+  endtask
+
+  task automatic wait_regs(input real timeout_us);
+    realtime deadline;
+    bit open;
+    deadline = $realtime + timeout_us * 1000.0;
+    do begin
+      open = 1'b0;
+      foreach (reg_addr[tag])
+        if (!reg_done.exists(tag) && !reg_may_drop[tag])
+          open = 1'b1;
+      if (open)
+        @(posedge clk_osc);
+    end while (open && $realtime < deadline);
+    foreach (reg_addr[tag])
+      if (!reg_done.exists(tag) && !reg_may_drop[tag])
+        fail($sformatf("no REG_DATA for tag %04h (address %03h)", tag, reg_addr[tag]));
+  endtask
+
+  task automatic wait_errors(input int count, input real timeout_us);
+    realtime deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while (errors_seen < count && $realtime < deadline)
+      @(posedge clk_osc);
+    if (errors_seen < count)
+      fail($sformatf("%0d ERROR frames seen, %0d expected", errors_seen, count));
+  endtask
+
+  task automatic wait_restart(input int count, input int reason, input real timeout_us);
+    realtime deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while (restarts_seen < count && $realtime < deadline)
+      @(posedge clk_osc);
+    if (restarts_seen < count)
+      fail($sformatf("no LINK_RESTART within %0.0f us", timeout_us));
+    else if (restart_reason != reason)
+      fail($sformatf("LINK_RESTART reason %0d, expected %0d", restart_reason, reason));
+    while (idle_debt > 0)
+      @(posedge clk_osc);
+  endtask
+
+  // register access
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input int expect_error = 0,
+                           input bit may_drop = 1'b0);
+    logic [15:0] tag;
+    tag = new_tag();
+    reg_addr[int'(tag)] = addr;
+    reg_write_kind[int'(tag)] = 1'b1;
+    reg_wdata[int'(tag)] = data;
+    reg_expect_error[int'(tag)] = expect_error;
+    reg_may_drop[int'(tag)] = may_drop;
+    send_frame(T_REG_WRITE, tag, '{{20'h0, addr}, data});
+  endtask
+
+  task automatic reg_read_send(input logic [11:0] addr, output int tag, input int expect_error = 0,
+                               input bit may_drop = 1'b0);
+    tag = int'(new_tag());
+    reg_addr[tag] = addr;
+    reg_write_kind[tag] = 1'b0;
+    reg_expect_error[tag] = expect_error;
+    reg_may_drop[tag] = may_drop;
+    send_frame(T_REG_READ, 16'(tag), '{{20'h0, addr}});
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    int tag;
+    reg_read_send(addr, tag);
+    wait_reg(tag, 500.0);
+    data = reg_done.exists(tag) ? reg_rdata[tag] : 32'hXXXXXXXX;
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value,
+                            input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", addr, data, value, mask));
+  endtask
+
+  // vectors
+
+  typedef struct {
+    string path;
+    logic [7:0] id;
+    logic [31:0] limit;
+    int words;
+    int first;
+    int count;
+  } image_t;
+
+  image_t images[$];
+  logic [15:0] vec_status[$];
+  int unsigned vec_cycles[$];
+  element_t vec_in[$];
+  element_t vec_out[$];
+  logic [7:0] current_image;
+
+  task automatic parse_limbs(input string line, input string keyword, output element_t value);
+    logic [383:0] limb[12];
+    string word;
+    int count;
+    count = $sscanf(line, "%s %h %h %h %h %h %h %h %h %h %h %h %h", word, limb[0], limb[1], limb[2], limb[3],
+                    limb[4], limb[5], limb[6], limb[7], limb[8], limb[9], limb[10], limb[11]);
+    if (count != 13 || word != keyword)
+      fail($sformatf("unparsed vector line: %s", line));
+    for (int k = 0; k < 12; k++)
+      value[k*LIMB_BITS +: LIMB_BITS] = limb[k];
+  endtask
+
+  task automatic read_vectors(input string path);
+    int fd;
+    int count;
+    string line;
+    string word;
+    image_t image;
+    logic [15:0] tag;
+    logic [15:0] status;
+    int unsigned cycles;
+    element_t value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open vector file %s", path));
+      return;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() < 2 || line[0] == "#" || line[0] == "/")
+        continue;
+      void'($sscanf(line, "%s", word));
+      if (word == "image") begin
+        count = $sscanf(line, "image %s %h %h %d", image.path, image.id, image.limit, image.words);
+        if (count != 4)
+          fail($sformatf("unparsed vector line: %s", line));
+        image.first = vec_status.size();
+        image.count = 0;
+        images.push_back(image);
+      end else if (word == "job") begin
+        count = $sscanf(line, "job %h %h %d", tag, status, cycles);
+        if (count != 3 || images.size() == 0)
+          fail($sformatf("unparsed vector line: %s", line));
+        vec_status.push_back(status);
+        vec_cycles.push_back(cycles);
+        images[images.size() - 1].count++;
+      end else if (word == "in") begin
+        parse_limbs(line, "in", value);
+        vec_in.push_back(value);
+      end else if (word == "out") begin
+        parse_limbs(line, "out", value);
+        vec_out.push_back(value);
+      end else
+        fail($sformatf("unparsed vector line: %s", line));
+    end
+    $fclose(fd);
+    if (vec_in.size() != vec_status.size() || vec_out.size() != vec_status.size())
+      fail("vector file has jobs without in or out lines");
+    if (images.size() == 0)
+      fail($sformatf("no image in vector file %s", path));
+    $display("%t read %0d images and %0d jobs from %s", $time, images.size(), vec_status.size(), path);
+  endtask
+
+  logic [71:0] image_words[4096];
+
+  task automatic load_image(input int index);
+    image_t image;
+    int fd;
+    logic [31:0] data;
+    image = images[index];
+    fd = $fopen(image.path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open image %s", image.path));
+      return;
+    end
+    $fclose(fd);
+    for (int i = 0; i < 4096; i++)
+      image_words[i] = 'x;
+    $readmemh(image.path, image_words);
+    reg_write(A_CONTROL, 32'h1);
+    reg_write(A_IMAGE_ID, {24'h0, image.id});
+    reg_write(A_CYCLE_LIMIT, image.limit);
+    reg_write(A_UPROG_ADDR, 32'h0);
+    for (int i = 0; i < image.words; i++) begin
+      if ($isunknown(image_words[i]))
+        fail($sformatf("image %s has no word %0d", image.path, i));
+      reg_write(A_UPROG_DATA0, image_words[i][31:0]);
+      reg_write(A_UPROG_DATA1, image_words[i][63:32]);
+      reg_write(A_UPROG_DATA2, {24'h0, image_words[i][71:64]});
+      // keep the register queue short
+      if (i % 32 == 31)
+        wait_regs(2000.0);
+    end
+    reg_expect(A_UPROG_ADDR, 32'(image.words), 32'h00000FFF);
+    reg_write(A_CONTROL, 32'h2);
+    wait_regs(2000.0);
+    reg_expect(A_STATUS, 32'h2, 32'h3);
+    reg_expect(A_IMAGE_ID, {24'h0, image.id}, 32'hFF);
+    reg_expect(A_CYCLE_LIMIT, image.limit);
+    current_image = image.id;
+    $display("%t loaded image %s (id %02h, %0d words)", $time, image.path, image.id, image.words);
+  endtask
+
+  task automatic send_job(input element_t limbs, input logic [15:0] status, input int unsigned cycles,
+                          input element_t result, input int flags, output int tag);
+    logic [31:0] payload[$];
+    tag = int'(new_tag());
+    job_status[tag] = status;
+    job_cycles[tag] = cycles;
+    job_limbs[tag] = result;
+    // planted fault: a wrong expectation must be caught
+    if (plant == 2)
+      job_limbs[tag][7] = !result[7];
+    job_flags[tag] = flags;
+    job_answers[tag] = 0;
+    job_payload(limbs, payload);
+    send_frame(T_JOB, 16'(tag), payload);
+  endtask
+
+  task automatic send_vector(input int index, input int flags, output int tag);
+    send_job(vec_in[index], vec_status[index], vec_cycles[index], vec_out[index], flags, tag);
+  endtask
+
+  function automatic logic [15:0] rejected_status(input logic [3:0] code);
+    return {current_image, code, 4'h0};
+  endfunction
+
+  // several jobs in flight, up to the given count
+  task automatic run_image_jobs(input int index, input int in_flight);
+    int tag;
+    for (int i = 0; i < images[index].count; i++) begin
+      wait_jobs(in_flight - 1, job_timeout_us);
+      send_vector(images[index].first + i, 0, tag);
+    end
+    wait_jobs(0, job_timeout_us);
+  endtask
+
+  // the shortest image whose first job ends OK keeps the load short
+  function automatic int first_ok_image();
+    int best;
+    best = -1;
+    foreach (images[i])
+      if (images[i].count > 0 && vec_status[images[i].first][7:4] == 4'd0
+          && (best < 0 || images[i].words < images[best].words))
+        best = i;
+    return best;
+  endfunction
+
+  task automatic check_counters(input int accepted);
+    reg_expect(A_JOBS_ACCEPTED, 32'(accepted));
+    reg_expect(A_JOBS_PASSED, 32'(tally_passed));
+    reg_expect(A_JOBS_REJECTED, 32'(tally_rejected));
+    reg_expect(A_JOBS_ABORTED, 32'(tally_aborted));
+  endtask
+
+  task automatic check_contexts_idle();
+    for (int c = 0; c < 3; c++)
+      reg_expect(A_CTX0_STATUS + 12'(4 * c), 32'h0, 32'h3);
+    reg_expect(A_STATUS, 32'h0, 32'h3C);
+  endtask
+
+  task automatic wait_context_running(input real timeout_us);
+    logic [31:0] data;
+    realtime deadline;
+    bit running;
+    deadline = $realtime + timeout_us * 1000.0;
+    running = 1'b0;
+    while (!running && $realtime < deadline) begin
+      for (int c = 0; c < 3; c++) begin
+        reg_read(A_CTX0_STATUS + 12'(4 * c), data);
+        if (data[1:0] == 2'd2)
+          running = 1'b1;
+      end
+    end
+    if (!running)
+      fail("no context reached the running state");
+  endtask
+
+  // snapshot of the registers that framing errors must not touch
+  logic [11:0] snapshot_addr[$] = '{A_CONTROL, A_STATUS, A_IMAGE_ID, A_CYCLE_LIMIT, A_UPROG_ADDR,
+                                    A_PARITY_ERRORS, A_TRACE_CONTROL, A_CLOCK_LOSSES, A_CORE_RESETS};
+  logic [31:0] snapshot_data[$];
+
+  task automatic take_snapshot();
+    logic [31:0] data;
+    snapshot_data = {};
+    foreach (snapshot_addr[i]) begin
+      reg_read(snapshot_addr[i], data);
+      snapshot_data.push_back(data);
+    end
+  endtask
+
+  task automatic compare_snapshot();
+    foreach (snapshot_addr[i])
+      reg_expect(snapshot_addr[i], snapshot_data[i]);
+  endtask
+
+  // scenarios
+
+  string vec_path;
+
+  task automatic need_vectors();
+    if (!$value$plusargs("vec=%s", vec_path))
+      fail("no +vec= vector file given");
+    else
+      read_vectors(vec_path);
+  endtask
+
+  task automatic power_on();
+    logic [31:0] data;
+    restart_expected = 1'b1;
+    wait_restart(1, 1, 1000.0);
+    reg_expect(A_ID, SUBSYSTEM_ID);
+    if (usb_reset_n !== 1'b1 || usb_siwu_n !== 1'b1)
+      fail("usb_reset_n or usb_siwu_n not held high");
+    if (sdram_cke !== 1'b0 || sdram_cs_n !== 1'b1 || sdram_ras_n !== 1'b1 || sdram_cas_n !== 1'b1
+        || sdram_we_n !== 1'b1)
+      fail("SDRAM pins not held inactive");
+    reg_read(A_LINK_STATUS, data);
+  endtask
+
+  task automatic scenario_selftest();
+    logic [31:0] sent[$];
+    logic [31:0] payload[$];
+    logic [7:0] check[$];
+    int length;
+    logic [3:0] kinds[9] = '{T_JOB, T_REG_WRITE, T_REG_READ, T_TRACE_READ, T_RESULT, T_REG_DATA, T_TRACE_DATA,
+                             T_ERROR, T_LINK_RESTART};
+    selftest = 1'b1;
+    check = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+    if (crc8_bytes(check) != 8'hF4)
+      fail($sformatf("CRC-8 of 123456789 is %02h, expected F4", crc8_bytes(check)));
+    if (header(T_JOB, 16'h0000) != 32'hA1000023 || header(T_REG_WRITE, 16'h1234) != 32'hA212346F
+        || header(T_REG_READ, 16'hFFFF) != 32'hA3FFFFD1 || header(T_RESULT, 16'hBEEF) != 32'hA8BEEF03
+        || header(T_LINK_RESTART, 16'h0001) != 32'hAC0001B5)
+      fail("header encoder disagrees with the known values");
+    if (header_valid(32'hA1000022) || header_valid(32'h51000023) || header_valid(32'hA7000000 | crc8(24'hA70000)))
+      fail("header check accepted a bad header");
+
+    for (int n = 0; n < 60; n++) begin
+      logic [3:0] kind;
+      logic [15:0] tag;
+      kind = kinds[$urandom_range(8)];
+      tag = new_tag();
+      length = payload_length(kind);
+      payload = {};
+      for (int i = 0; i < length; i++)
+        payload.push_back($urandom() | 32'h1);
+      send_frame(kind, tag, payload);
+      sent.push_back(header(kind, tag));
+      foreach (payload[i])
+        sent.push_back(payload[i]);
+    end
+    begin
+      realtime deadline;
+      deadline = $realtime + 2000000.0;
+      while (echo_words.size() < sent.size() && $realtime < deadline)
+        @(posedge clk_osc);
+    end
+    if (echo_words.size() != sent.size())
+      fail($sformatf("loopback returned %0d words in frames, %0d sent", echo_words.size(), sent.size()));
+    else
+      foreach (sent[i])
+        if (echo_words[i] != sent[i]) begin
+          fail($sformatf("loopback word %0d is %08h, sent %08h", i, echo_words[i], sent[i]));
+          break;
+        end
+    $display("%t loopback: %0d words in, %0d words out", $time, words_in, words_out);
+  endtask
+
+  task automatic scenario_jobs(input bit cycle_limit_only);
+    int accepted;
+    int ran;
+    power_on();
+    need_vectors();
+    foreach (images[i]) begin
+      bit has_limit;
+      has_limit = 1'b0;
+      for (int j = 0; j < images[i].count; j++)
+        if (vec_status[images[i].first + j][7:4] == 4'd4)
+          has_limit = 1'b1;
+      if (cycle_limit_only && !has_limit)
+        continue;
+      load_image(i);
+      run_image_jobs(i, 5);
+      accepted += images[i].count;
+      ran++;
+      check_contexts_idle();
+      check_counters(accepted);
+    end
+    if (ran == 0)
+      fail("no image block selected from the vector file");
+  endtask
+
+  task automatic inject(input logic [31:0] words[$]);
+    int errors_before;
+    $display("%t inject %0d words from %08h, %0d words in so far", $time, words.size(), words[0], words_in + chip_rx.size() + host_out.size());
+    errors_before = errors_seen;
+    expected_errors++;
+    host_send(words);
+    repeat (IDLE_RUN)
+      host_send('{32'h0});
+    wait_errors(errors_before + 1, 2000.0);
+    while (idle_debt > 0 || host_out.size() > 0)
+      @(posedge clk_osc);
+  endtask
+
+  task automatic scenario_malformed();
+    int image;
+    int tag;
+    int good;
+    int short_tag;
+    int lost_tag;
+    int accepted;
+    int reg_tag;
+    logic [31:0] frame_errors;
+    logic [31:0] payload[$];
+    logic [31:0] words[$];
+    element_t value;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    good = images[image].first;
+    load_image(image);
+    take_snapshot();
+    reg_read(A_FRAME_ERRORS, frame_errors);
+    stall_percent = 40;
+
+    send_vector(good, 0, tag);
+
+    value = vec_in[good];
+    value[5*LIMB_BITS +: LIMB_BITS] = P;
+    send_job(value, rejected_status(4'd1), 0, '0, 0, tag);
+    value[5*LIMB_BITS +: LIMB_BITS] = '1;
+    send_job(value, rejected_status(4'd1), 0, '0, 0, tag);
+    send_job('0, rejected_status(4'd2), 0, '0, 0, tag);
+    accepted = 4;
+
+    // bad CRC on a job header
+    job_payload(vec_in[good], payload);
+    words = {header(T_JOB, new_tag()) ^ 32'h1};
+    foreach (payload[i])
+      words.push_back(payload[i]);
+    inject(words);
+
+    send_vector(good, 0, tag);
+    accepted++;
+
+    // bad sync between good jobs
+    inject('{32'h51000023});
+    send_vector(good, 0, tag);
+    accepted++;
+
+    // unknown type with a good CRC
+    inject('{{8'hA5, 16'h0042, crc8(24'hA50042)}});
+
+    // short job: the next header is taken as its last word, so the job fails the range check
+    job_payload(vec_in[good], payload);
+    short_tag = int'(new_tag());
+    words = {header(T_JOB, 16'(short_tag))};
+    for (int i = 0; i < 143; i++)
+      words.push_back(payload[i]);
+    job_status[short_tag] = rejected_status(4'd1);
+    job_cycles[short_tag] = 0;
+    job_limbs[short_tag] = '0;
+    job_flags[short_tag] = 0;
+    job_answers[short_tag] = 0;
+    lost_tag = int'(new_tag());
+    words.push_back(header(T_JOB, 16'(lost_tag)));
+    foreach (payload[i])
+      words.push_back(payload[i]);
+    job_status[lost_tag] = 0;
+    job_flags[lost_tag] = EXPECT_NONE;
+    job_answers[lost_tag] = 0;
+    if (header_valid(payload[0]))
+      fail("first payload word of the good job is a valid header, pick another vector");
+    inject(words);
+    accepted++;
+
+    // long register read and a write with a bad CRC
+    reg_tag = int'(new_tag());
+    reg_addr[reg_tag] = A_ID;
+    reg_write_kind[reg_tag] = 1'b0;
+    reg_expect_error[reg_tag] = 0;
+    reg_may_drop[reg_tag] = 1'b0;
+    inject('{header(T_REG_READ, 16'(reg_tag)), 32'h0, 32'h12345678});
+    inject('{header(T_REG_WRITE, new_tag()) ^ 32'h80, {20'h0, A_TRACE_CONTROL}, 32'h1});
+
+    send_vector(good, 0, tag);
+    send_vector(good, 0, tag);
+    accepted += 2;
+
+    wait_jobs(0, job_timeout_us);
+    wait_regs(1000.0);
+    if (reg_done.exists(reg_tag) && reg_rdata[reg_tag] != SUBSYSTEM_ID)
+      fail("long register read returned a wrong ID");
+    stall_percent = 0;
+    compare_snapshot();
+    reg_expect(A_FRAME_ERRORS, frame_errors + 32'd6);
+    check_counters(accepted);
+    check_contexts_idle();
+  endtask
+
+  task automatic scenario_load_busy();
+    int image;
+    int tag;
+    logic [31:0] data;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+    send_vector(images[image].first, 0, tag);
+    wait_context_running(2000.0);
+    reg_write(A_CONTROL, 32'h1, 1);
+    reg_write(A_IMAGE_ID, 32'h5A, 1);
+    reg_write(A_CYCLE_LIMIT, 32'h10, 1);
+    reg_write(A_UPROG_ADDR, 32'h7, 1);
+    reg_write(A_UPROG_DATA0, 32'hFFFFFFFF, 1);
+    reg_write(A_UPROG_DATA1, 32'hFFFFFFFF, 1);
+    reg_write(A_UPROG_DATA2, 32'hFF, 1);
+    reg_write(A_CONTROL, 32'h0, 2);
+    wait_regs(1000.0);
+    reg_read(A_STATUS, data);
+    if (data[1:0] != 2'b10)
+      fail($sformatf("STATUS %08h after a refused load, expected image valid and not in load mode", data));
+    if (jobs_open() == 0)
+      fail("the job ended errors_before the load attempts were answered");
+    reg_expect(A_IMAGE_ID, {24'h0, images[image].id}, 32'hFF);
+    reg_expect(A_CYCLE_LIMIT, images[image].limit);
+    reg_expect(A_UPROG_ADDR, 32'(images[image].words), 32'hFFF);
+    wait_jobs(0, job_timeout_us);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    check_counters(2);
+  endtask
+
+  task automatic scenario_no_image();
+    int image;
+    int tag;
+    logic [31:0] data;
+    element_t value;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    reg_expect(A_STATUS, 32'h0, 32'h3);
+    reg_read(A_IMAGE_ID, data);
+    current_image = data[7:0];
+    send_vector(images[image].first, 0, tag);
+    job_status[tag] = rejected_status(4'd3);
+    job_cycles[tag] = 0;
+    job_limbs[tag] = '0;
+    value = vec_in[images[image].first];
+    value[0 +: LIMB_BITS] = P;
+    send_job(value, rejected_status(4'd1), 0, '0, 0, tag);
+    send_job('0, rejected_status(4'd3), 0, '0, 0, tag);
+    wait_jobs(0, 2000.0);
+
+    // load mode, then leaving it without VALID
+    reg_write(A_CONTROL, 32'h1);
+    wait_regs(500.0);
+    reg_expect(A_STATUS, 32'h1, 32'h3);
+    send_job(vec_in[images[image].first], rejected_status(4'd3), 0, '0, 0, tag);
+    wait_jobs(0, 2000.0);
+    reg_write(A_CONTROL, 32'h0);
+    wait_regs(500.0);
+    reg_expect(A_STATUS, 32'h0, 32'h3);
+    send_job(vec_in[images[image].first], rejected_status(4'd3), 0, '0, 0, tag);
+    wait_jobs(0, 2000.0);
+
+    load_image(image);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    check_counters(6);
+  endtask
+
+  task automatic scenario_reset_core();
+    int image;
+    int tag;
+    logic [31:0] data;
+    logic [31:0] resets;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+    reg_read(A_CORE_RESETS, resets);
+    reg_read(A_LINK_STATUS, data);
+    stall_percent = 20;
+    for (int i = 0; i < 5; i++)
+      send_vector(images[image].first + i % images[image].count, ALLOW_CORE_RESET, tag);
+    wait_context_running(2000.0);
+
+    // reads and jobs spread over the reset, so that some wait at the port when it ends
+    $display("%t reset request %0h", $time, 32'h1);
+    reg_write(A_RESET_REQUEST, 32'h1);
+    for (int i = 0; i < 40; i++) begin
+      reg_read_send(i % 2 ? A_STATUS : A_ID, tag, 0, 1'b1);
+      if (i % 8 == 4)
+        send_vector(images[image].first, ALLOW_CORE_RESET | ALLOW_NO_IMAGE, tag);
+      wait_us(0.25);
+    end
+    wait_jobs(0, job_timeout_us);
+    wait_regs(1000.0);
+    foreach (reg_addr[t])
+      if (reg_done.exists(t) && reg_addr[t] == A_ID && reg_rdata[t] != SUBSYSTEM_ID)
+        fail($sformatf("ID read near the core reset returned %08h", reg_rdata[t]));
+
+    reg_expect(A_LINK_STATUS, 32'h1, 32'h1);
+    reg_expect(A_LINK_STATUS, 32'h0, 32'h1);
+    reg_expect(A_CORE_RESETS, resets + 32'd1);
+    reg_expect(A_STATUS, 32'h0, 32'h3F);
+    stall_percent = 0;
+
+    load_image(image);
+    tally_passed = 0;
+    tally_rejected = 0;
+    tally_aborted = 0;
+    reg_read(A_JOBS_ACCEPTED, data);
+    send_vector(images[image].first, 0, tag);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    reg_expect(A_JOBS_ACCEPTED, data + 32'd2);
+  endtask
+
+  task automatic scenario_reset_sdram();
+    int image;
+    int tag;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+    reg_write(A_TRACE_CONTROL, 32'h1);
+    stall_percent = 20;
+    for (int i = 0; i < 4; i++)
+      send_vector(images[image].first + i % images[image].count, 0, tag);
+    wait_context_running(2000.0);
+    $display("%t reset request %0h", $time, 32'h2);
+    reg_write(A_RESET_REQUEST, 32'h2);
+    for (int i = 0; i < 40; i++) begin
+      reg_read_send(A_ID, tag);
+      wait_us(0.25);
+    end
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    wait_regs(1000.0);
+    foreach (reg_addr[t])
+      if (reg_addr[t] == A_ID && reg_rdata[t] != SUBSYSTEM_ID)
+        fail($sformatf("ID read near the SDRAM reset returned %08h", reg_rdata[t]));
+    reg_expect(A_LINK_STATUS, 32'h0, 32'h3);
+    check_counters(5);
+  endtask
+
+  task automatic scenario_reset_bridge();
+    int image;
+    int tag;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+    stall_percent = 20;
+    for (int i = 0; i < 4; i++)
+      send_vector(images[image].first + i % images[image].count, 0, tag);
+    wait_context_running(2000.0);
+    rx_sniff = 1'b1;
+    restart_expected = 1'b1;
+    $display("%t reset request %0h", $time, 32'h4);
+    reg_write(A_RESET_REQUEST, 32'h4, 0, 1'b1);
+    wait_restart(2, 3, 2000.0);
+    rx_frame = {};
+    reg_expect(A_ID, SUBSYSTEM_ID);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    rx_sniff = 1'b0;
+    check_counters(5);
+  endtask
+
+  task automatic stop_bridge_clock(input real microseconds);
+    $display("%t bridge clock stopped for %0.1f us", $time, microseconds);
+    usb_clk_run = 1'b0;
+    wait_us(microseconds);
+    rx_frame = {};
+    restart_expected = 1'b1;
+    usb_clk_run = 1'b1;
+  endtask
+
+  task automatic scenario_clock_stop();
+    int image;
+    int tag;
+    int restarts;
+    logic [31:0] losses;
+    logic [31:0] payload[$];
+    longint start;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+    reg_read(A_CLOCK_LOSSES, losses);
+    reg_expect(A_LINK_STATUS, 32'h0, 32'h2);
+    restarts = restarts_seen;
+
+    // mid-run
+    for (int i = 0; i < 3; i++)
+      send_vector(images[image].first + i % images[image].count, 0, tag);
+    wait_context_running(2000.0);
+    wait_us(5.0);
+    stop_bridge_clock(4.0);
+    wait_restart(++restarts, 2, 2000.0);
+    wait_jobs(0, job_timeout_us);
+    reg_expect(A_LINK_STATUS, 32'h2, 32'h2);
+    reg_expect(A_CLOCK_LOSSES, losses + 32'd1);
+
+    // mid-result: the result must come again whole with the replay flag
+    send_vector(images[image].first, 0, tag);
+    stop_clock_type = T_RESULT;
+    stop_clock_at_word = 60;
+    while (usb_clk_run)
+      @(posedge clk_osc);
+    rx_frame = {};
+    wait_us(4.0);
+    restart_expected = 1'b1;
+    usb_clk_run = 1'b1;
+    wait_restart(++restarts, 2, 2000.0);
+    wait_jobs(0, job_timeout_us);
+    if (job_answers[tag] == 0 || !job_first_status[tag][1])
+      fail($sformatf("tag %04h cut inside its RESULT was not replayed with the flag", tag));
+
+    // mid-intake with a complete job queued behind three busy contexts: the queued job runs
+    // and the partial one leaves no trace
+    wait_us(20.0);
+    for (int i = 0; i < 4; i++)
+      send_vector(images[image].first, 0, tag);
+    wait_context_running(2000.0);
+    job_payload(vec_in[images[image].first], payload);
+    tag = int'(new_tag());
+    job_status[tag] = 0;
+    job_flags[tag] = EXPECT_NONE;
+    job_answers[tag] = 0;
+    start = words_in;
+    send_frame(T_JOB, 16'(tag), payload);
+    while (words_in < start + 60)
+      @(posedge usb_clk);
+    stop_bridge_clock(4.0);
+    wait_restart(++restarts, 2, 2000.0);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+
+    // mid-register-read: lost answers are not sent again, later reads work
+    for (int i = 0; i < 3; i++)
+      reg_read_send(A_ID, tag, 0, 1'b1);
+    stop_clock_type = T_REG_DATA;
+    stop_clock_at_word = 2;
+    while (usb_clk_run)
+      @(posedge clk_osc);
+    rx_frame = {};
+    wait_us(4.0);
+    restart_expected = 1'b1;
+    usb_clk_run = 1'b1;
+    wait_restart(++restarts, 2, 2000.0);
+    wait_regs(100.0);
+    foreach (reg_addr[t])
+      if (reg_done.exists(t) && reg_addr[t] == A_ID && reg_rdata[t] != SUBSYSTEM_ID)
+        fail($sformatf("ID read around a clock stop returned %08h", reg_rdata[t]));
+    reg_expect(A_ID, SUBSYSTEM_ID);
+    reg_expect(A_CLOCK_LOSSES, losses + 32'd4);
+  endtask
+
+  // main
+
+  real timeout_us;
+  real job_timeout_us;
+
+  task automatic report();
+    string codes;
+    codes = "";
+    for (int code = 0; code < 16; code++)
+      if (tally_code[code] > 0)
+        codes = {codes, $sformatf(" code%0d=%0d", code, tally_code[code])};
+    $display("%t results:%s, replays %0d, ERROR frames %0d, LINK_RESTART frames %0d", $time, codes,
+             tally_replays, errors_seen, restarts_seen);
+    if (errors == 0)
+      $display("SCENARIO %s PASS results=%0d", scenario, tally_results);
+    else
+      $display("SCENARIO %s FAIL errors=%0d", scenario, errors);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("timeout_us=%f", timeout_us))
+      timeout_us = 10000.0;
+    wait_us(timeout_us);
+    fail($sformatf("scenario timed out after %0.0f us", timeout_us));
+    report();
+    $finish;
+  end
+
+  initial begin
+    $timeformat(-6, 3, " us", 12);
+    if (!$value$plusargs("scenario=%s", scenario))
+      scenario = "selftest";
+    if (!$value$plusargs("plant=%d", plant))
+      plant = 0;
+    if (!$value$plusargs("job_timeout_us=%f", job_timeout_us))
+      job_timeout_us = 3000.0;
+    next_tag = 16'($urandom());
+    case (scenario)
+      "selftest": begin
+        stall_percent = 30;
+        scenario_selftest();
+      end
+      "jobs": begin
+        stall_percent = 20;
+        scenario_jobs(1'b0);
+      end
+      "cycle_limit": scenario_jobs(1'b1);
+      "malformed": scenario_malformed();
+      "load_busy": scenario_load_busy();
+      "no_image": scenario_no_image();
+      "reset_core": scenario_reset_core();
+      "reset_sdram": scenario_reset_sdram();
+      "reset_bridge": scenario_reset_bridge();
+      "clock_stop": scenario_clock_stop();
+      default: fail($sformatf("unknown scenario %s", scenario));
+    endcase
+
+    // stray frames show up here
+    wait_us(50.0);
+    foreach (job_status[tag])
+      if ((job_flags[tag] & EXPECT_NONE) == 0 && job_answers[tag] == 0)
+        fail($sformatf("tag %04h never answered", tag));
+    report();
+    $finish;
+  end
+
+endmodule
