@@ -45,7 +45,7 @@ fpga-unit:
 	$(CACHED) fpga-unit --in rtl/core rtl/fpga tb/fpga_unit -- sh tb/fpga_unit/run.sh
 
 sim-top: images
-	$(CACHED) sim-top --in $(RTL) tb/top model/fexp tests/cases build/ucode -- sh tb/top/run.sh
+	$(CACHED) sim-top --in $(RTL) tb/top model/fexp tests/cases build/ucode -- sh tb/top/run.sh $(SCENARIO)
 
 pins:
 	$(PYTHON) tools/check_pins.py --top rtl/fpga/nandina_fexp_top.sv fpga/pins.lpf fpga/timing.lpf
@@ -77,6 +77,8 @@ ooc:
 
 full: images
 	sh tb/engine/full.sh
+	BUILD_DIR=$(CURDIR)/build/full-top CXX_OPT=-Os CASES=ci_full \
+	  TB_ARGS="+job_timeout_us=30000 +timeout_us=40000" sh tb/top/run.sh jobs
 
 model:
 	sh formal/murphi/run.sh build/murphi
