@@ -27,28 +27,30 @@ Review of the architecture
      - critical
      - No PLL on the bridge clock, toggle counter reset only at power-on,
        monitor in the oscillator domain, release after 100 us of toggles.
-     - ``clockloss``
+     - ``clock_stop``
    * - 2
      - A core-alone reset cleared one side of the result FIFO, and the bridge
        read 724 stale words as results.
      - critical
      - Every crossing FIFO resets as a unit by request and acknowledge, with
        full and empty held until both sides release.
-     - ``resets``
+     - ``reset_core``, ``reset_sdram``, ``reset_bridge``, and the crossing
+       buffer unit tests (``tb/fpga_unit``)
    * - 3
      - Clock loss cut a job in the middle, or flushed a whole queued job and
        posted register writes.
      - major
      - Bridge-to-core FIFOs publish whole frames and roll back to the last
        committed frame on clock loss.
-     - ``clockloss``
+     - ``clock_stop`` (a cut job leaves no trace, a complete job queued
+       behind busy contexts runs)
    * - 4
      - A frame one word short turned limbs into headers, and register writes
        decoded from limb data corrupted the microprogram.
      - critical
      - Header with sync, type, tag and CRC-8, fixed lengths, error frame and
        resynchronization, link restart before any replay.
-     - ``framing``
+     - ``malformed``
    * - 5
      - An SDRAM-alone reset during a trace read left the frame builder waiting
        inside a frame, and results stopped behind it.
@@ -63,7 +65,7 @@ Review of the architecture
      - major
      - Replay flag in the status, tags used as a sequence that does not repeat
        within 32,768 jobs.
-     - ``clockloss``, host link model (``make model``)
+     - ``clock_stop``, ``restart_race``, host link model (``make model``)
    * - 7
      - Loading the microprogram while jobs ran tore words and could hold a
        context for ever.
@@ -71,14 +73,15 @@ Review of the architecture
      - Load mode only with every context idle, staged 72-bit words, jobs
        rejected until the image is valid, image ID in every status, per-job
        cycle limit.
-     - ``load``, ``cyclelimit``
+     - ``load_busy``, ``no_image``, ``cycle_limit``
    * - 8
      - The inverter's correction multiplication needed a lane that the issue
        rules had already given away, so model and RTL diverged.
      - major
      - Raw inverse left in a per-context register tracked by the scoreboard,
        followed by an ordinary MULI.
-     - ``make engine-test`` (``inv`` program), full-program runs (``make full``)
+     - ``make engine-test`` (``inv`` program), ``jobs`` (``inv`` and ``csq``
+       images), full-program runs (``make full``)
    * - 9
      - Add-class, issue and trace budgets were about 1.8 times low.
      - minor
@@ -126,14 +129,15 @@ Later cases against the plan
      - A Gray-coded count of committed frames crosses instead. It steps by
        one, and the core derives its read limit from it and the fixed frame
        lengths.
-     - Unit test of the job FIFO (``tb/fpga_unit``)
+     - Crossing buffer unit test (``tb/fpga_unit``). Simulation cannot show
+       a torn pointer, so the argument rests on the count stepping by one.
    * - 14
      - After a bridge reset or a bad header, the rest of a broken job can hold
        a word that passes as a header, so payload is executed as a command.
      - major
      - Resynchronization discards every word until 160 idle words and a
        LINK_ACK with the current restart number.
-     - ``framing``, ``clockloss``
+     - ``malformed``, ``clock_stop``, parser unit test (``tb/fpga_unit``)
    * - 15
      - An asynchronous bridge reset while the clock runs can corrupt the
        committed pointer that must survive it.
@@ -141,15 +145,15 @@ Later cases against the plan
      - While the bridge clock runs, commits are stopped through a synchronized
        request and acknowledge before the reset asserts. Only a declared clock
        loss asserts it without the acknowledge.
-     - ``resets``
+     - ``reset_bridge``
    * - 16
      - A core reset after or during a bridge reset loses the record of
        unanswered jobs, and the host waits for ever.
      - major
      - The record is cleared only by the oscillator-domain reset, and a core
        reset event is held until the bridge has sent the error results.
-     - ``resets``, host link model (planted faults "record cleared by bridge
-       reset" and "no core-reset answers")
+     - ``reset_core``, ``bridge_then_core``, host link model (planted faults
+       "record cleared by bridge reset" and "no core-reset answers")
    * - 17
      - Parity on four operand buses and three write-back buses needs about 924
        LUTs, over a tenth of the store unit.
