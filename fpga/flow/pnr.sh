@@ -1,15 +1,16 @@
 #!/bin/sh
-# usage: pnr.sh OUTDIR SEED (after synth.sh OUTDIR)
+# usage: pnr.sh OUTDIR SEED [ROUTER] (after synth.sh OUTDIR)
 set -eu
 out=$1
 seed=$2
+router=${3:-router2}
 run="$out/seed$seed"
 mkdir -p "$run"
 
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$out/top.json" --lpf fpga/pins.lpf --lpf fpga/timing.lpf \
-  --placer static --seed "$seed" \
+  --placer static --router "$router" --seed "$seed" \
   --textcfg "$run/top.config" --report "$run/report.json" --write "$run/routed.json" \
   --log "$run/pnr.log" || status=$?
 
