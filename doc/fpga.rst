@@ -71,8 +71,9 @@ Two resets are kept in the bridge domain. ``rst_bridge_n`` is the bridge reset
 above. ``keep_bridge_n`` is the oscillator-domain reset alone, and it clears
 the state that must outlive a bridge reset: the write side of the job and
 register request buffers, the read side of the result buffer with its release
-count, the record of unanswered tags, the counters and LINK_STATUS, and the
-TRACE_CONTROL register. The core domain keeps ``keep_core_n`` in the same way
+count, the record of unanswered tags, the restart number and the tag of the
+last committed job, the counters and LINK_STATUS, and the TRACE_CONTROL
+register. The core domain keeps ``keep_core_n`` in the same way
 for the trace drop counter.
 
 Bridge reset while the clock runs
@@ -227,12 +228,33 @@ Host protocol
 -------------
 
 The parser checks sync, type and CRC-8 as a word enters its input register.
-It starts in the resynchronizing state and leaves it after 160 consecutive
-idle words. A word that is neither idle nor a valid header, in the
-synchronized state, counts in FRAME_ERRORS, queues an ERROR frame (reason 1)
-and returns it to the resynchronizing state. The rest of a broken frame, even
-a word that looks like a header, is discarded there. TRACE_READ is answered
-with ERROR reason 2 while the SDRAM controller is not built.
+It starts in the resynchronizing state. There it counts consecutive idle
+words, saturating at 160, and leaves the state only on a LINK_ACK header
+whose tag equals the current restart number and that follows a full count.
+Any other non-idle word, including a LINK_ACK with another number, clears the
+count. In the synchronized state a word that is neither idle nor a valid
+header counts in FRAME_ERRORS, queues an ERROR frame (reason 1) and returns
+the parser to the resynchronizing state. A LINK_ACK there is treated the same
+way with reason 3. The rest of a broken frame, even a word that looks like a
+header, is discarded while the parser resynchronizes. TRACE_READ is answered
+with ERROR reason 2 while the SDRAM controller is not built, and the parser
+resynchronizes after it as well, since the host answers every ERROR with
+LINK_ACK. The parser waits at a word that needs an ERROR frame until the
+builder can take one, so no ERROR is lost.
+
+The parser also keeps the upper 24 bits of the restart word. The restart
+number steps when an ERROR frame is queued and once after every bridge reset,
+in the first cycle after the release in which ``freeze`` is low. The last
+committed tag is written when the last word of a job frame is taken, also for
+a job cut by a core reset, because that job is answered with CORE_RESET and
+must not be sent again. These registers are reset by ``keep_bridge_n`` and
+frozen with the other kept state. The builder copies them into the payload
+register when it starts ERROR or LINK_RESTART, which is always after the step,
+and it holds LINK_RESTART back until the number has stepped for the current
+bridge reset. The copy keeps the restart word out of the multiplexer that
+feeds the data pins from the result buffer, which is the critical path of the
+bridge domain. Note that two bridge resets
+in quick succession step the number twice but send one LINK_RESTART.
 
 The builder sends, in this order of priority: LINK_RESTART after every bridge
 reset (reason 1 power-on, 2 clock loss, 3 RESET_REQUEST), ERROR frames,
@@ -342,13 +364,20 @@ Testbench              What it checks
 ``tb_frame_fifo``      result buffer configuration with releases and 38 rewinds:
 (replay)               the frames not released come again in order, flagged
                        exactly when they had been started
-``tb_frame_parser``    311 events and 5 record entries: jobs, register reads and
+``tb_frame_parser``    405 events and 6 record entries: jobs, register reads and
                        writes to both ranges, TRACE_READ, bad CRC, sync and
                        type, a broken frame holding a header-like word, a job
-                       one word short, a job cut by a core reset
+                       one word short, a job cut by a core reset; ways out of
+                       resynchronization (159 idle words, a wrong restart
+                       number, a bad LINK_ACK CRC, a header-like word or a
+                       stray word after the idle run), LINK_ACK while
+                       synchronized, the restart number and last committed
+                       tag after every event, two bridge resets alone (one
+                       behind ``freeze``)
 ``tb_top_smoke``       the top level with a host model of the bridge chip and the
                        subsystem stand-in: power-on LINK_RESTART, jobs and
-                       registers, ERROR and resynchronization, clock loss with a
+                       registers, ERROR and resynchronization with LINK_ACK,
+                       every restart word compared whole, clock loss with a
                        replayed result, core reset with CORE_RESET results and
                        LINK_STATUS, core reset by a PLL lock loss while a result
                        waits half sent (it completes whole), requested bridge
@@ -363,19 +392,22 @@ Testbench              What it checks
 ``tb/fpga_unit/synth.sh`` synthesizes the image with the stand-in subsystem
 and places and routes it (seed 1). It is not a substitute for the top-level
 testbench, which runs the real subsystem against the model. With the stand-in
-the image uses 4 DP16KD, 1,578 fabric flip-flops and 4,036 LUTs, and 199
+the image uses 4 DP16KD, 1,622 fabric flip-flops and 3,940 LUTs, and 199
 flip-flops are packed into 100 IOLOGIC sites (every bridge and SDRAM pin
 except the two clock inputs and ``usb_wakeup_n``).
 
 ====  ===========  ============  =============  ===========
 Seed  ``usb_clk``  ``clk_core``  ``clk_sdram``  ``clk_osc``
 ====  ===========  ============  =============  ===========
-1     99.6 MHz     115.5 MHz     129.3 MHz      174.7 MHz
-2     99.8 MHz     124.7 MHz     127.5 MHz      181.8 MHz
-3     103.9 MHz    136.2 MHz     114.4 MHz      179.4 MHz
+1     96.2 MHz     119.3 MHz     126.1 MHz      212.8 MHz
+2     101.0 MHz    124.2 MHz     119.2 MHz      198.1 MHz
+3     100.9 MHz    130.2 MHz     114.4 MHz      199.5 MHz
 ====  ===========  ============  =============  ===========
 
-The bridge domain misses 100 MHz by under 0.5 % on seeds 1 and 2 and meets it
-on seed 3. Its critical paths run from the record of unanswered tags and the
-parser's take decision into the builder. The longest routed cross-domain path
+The bridge domain misses 100 MHz by 3.8 % on seed 1 and meets it on seeds 2
+and 3. Before the restart word and LINK_ACK were added it reached 99.6, 99.8
+and 103.9 MHz on the same seeds. Its critical paths run from the record of
+unanswered tags, the parser's take decision and the register request buffer's
+ready into the builder and the parser's kept registers, and from the result
+buffer's read port through the builder's data multiplexer to the pins. The longest routed cross-domain path
 is 2.8 ns.

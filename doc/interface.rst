@@ -288,9 +288,12 @@ A REG_WRITE to UPROG_DATA2 is not idempotent, so a host that loses the answer
 to one restarts the image load from CONTROL.
 
 Results are sent in completion order. Tags must not repeat within 32,768
-jobs. After LINK_RESTART the bridge first sends again, whole and with the
-replay flag set, every result that had not been released, then resumes normal
-order. A result is released when its last word has been written to the bridge
+jobs. After LINK_RESTART the bridge first sends, whole and in completion order,
+every result that had not been released, then resumes normal order. The replay
+flag is set on each of these results whose sending had started before the
+restart, whether or not its last word reached the pins. A result that had not
+started is sent without the flag, because no part of it can have reached the
+host. A result is released when its last word has been written to the bridge
 pins and that acknowledgement has reached the core.
 
 When the core is reset alone, the bridge answers every job it had passed to

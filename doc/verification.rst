@@ -72,12 +72,17 @@ trace.Encoder          the halfword stream of one job, delta limits at 8,191 and
                        long form in every context after a drop, packing into words
 trace.Decoder          round trips, a short delta above 4,095, malformed streams,
                        three contexts back to back with 40 records dropped
-frames.Crc             CRC-8 check value 0xF4 of "123456789" and five header words
+frames.Crc             CRC-8 check value 0xF4 of "123456789" and seven header words,
+                       two of them LINK_ACK
 frames.Lengths         payload lengths, job and result frames, register frames,
-                       subsystem beats
-frames.Parser          idle words, resynchronization after 160 idle words (159 are
-                       not enough), a short job taking the next header as its last
-                       word
+                       subsystem beats, restart words and the ERROR, LINK_RESTART
+                       and LINK_ACK frames
+frames.Parser          idle words, resynchronization only on 160 idle words and a
+                       LINK_ACK with the current restart number (159 idle words, a
+                       wrong number, a bad CRC, a header or a stray word after the
+                       run are not enough), LINK_ACK while synchronized, the number
+                       wrapping at 128, a short job taking the next header as its
+                       last word
 =====================  ==============================================================
 
 ``model/tests/planted.py`` copies the model under ``build/verif/plant``,
@@ -128,8 +133,16 @@ stalls                    ``usb_rxf_n`` and ``usb_txe_n`` are forced high for 1 
                           24 cycles at random (20 % to 40 % of the time in the
                           scenarios that use them)
 host                      frame encoder with CRC-8, idle words whenever nothing
-                          is queued, 170 idle words after every ERROR and
-                          LINK_RESTART, a tag sequence that does not repeat
+                          is queued, a tag sequence that does not repeat. On
+                          ERROR or LINK_RESTART it finishes the frame it is
+                          sending, then sends 170 idle words, LINK_ACK with the
+                          restart number, and again every job after the last
+                          committed one and every unanswered register request,
+                          in their first order. It does not send RESET_REQUEST
+                          again, and a lost UPROG_DATA2 answer restarts the
+                          image load from CONTROL
+host receive latency      the chip takes every word the device writes, and the
+                          host can be made to read them later
 vectors                   ``image``, ``job``, ``in`` and ``out`` lines from
                           ``python3 -m fexp.cli vectors``
 ========================  =====================================================
@@ -139,7 +152,12 @@ The chip model fails the run when a word is read at the first edge of
 high for the two edges before. The host fails the run on a header with a bad
 CRC or sync, a frame type it does not expect, a RESULT or REG_DATA with a tag it
 did not send, a second answer without the replay flag, a replay before any
-link restart, and any mismatch of status, cycle count or limb. The context
+link restart, and any mismatch of status, cycle count or limb. A REG_DATA for
+a request that was sent twice may come twice. The host also fails the run on a
+restart number that does not step by one from the last ERROR or LINK_RESTART,
+a restart word naming a tag that was never committed, a clear committed flag
+after results have come, and a job already answered that comes after the last
+committed job. The context
 field of the status (bits 3:2) is not compared, because it depends on which
 context was free, but it must not be 3.
 
@@ -151,59 +169,78 @@ checked for its address, its error bit and, for a write, the echoed value.
 Scenarios
 ~~~~~~~~~
 
-=============  ===========================================  ======================
-Scenario       Checks                                       Covers
-=============  ===========================================  ======================
-selftest       host model against a pin-level loopback      host model only
-               (``bridge_loopback.sv``) with stalls, CRC-8
-               check value and header words, 60 frames of
-               every type echoed back unchanged
-jobs           every image of the CI cases (fp12mul, inv,   cycle counts equal to
-               csq, loop, bad), up to five jobs in flight,  the model schedule,
-               20 % stalls, results, counters and idle      malformed operands,
-               contexts after each image                    findings 7 and 8
-malformed      limb equal to p, limb 2^384-1 and the zero   review finding 4,
-               element rejected, a bad CRC, a bad sync, an  operand rejection
-               unknown type, a short job that takes the
-               next header as its last word, a long
-               REG_READ and a REG_WRITE with a bad CRC,
-               all between good jobs at 40 % stalls; every
-               good job passes, FRAME_ERRORS rises by 6,
-               no other register changes
-load_busy      CONTROL LOAD and every load-mode register    review finding 7
-               refused with the error bit while a job
-               runs, nothing changes, the job passes
-no_image       jobs before any image, in load mode and      review finding 7,
-               after leaving it without VALID answered      intake precedence
-               NO_IMAGE, LIMB_RANGE ahead of NO_IMAGE,
-               NO_IMAGE ahead of ZERO_ELEMENT
-cycle_limit    the image that never ends, aborted with      review finding 7
-               CYCLE_LIMIT at the model's cycle count
-reset_core     core reset alone through RESET_REQUEST with  review finding 2,
-               five jobs in flight and 20 % stalls, 40      resets
-               reads and 5 jobs spread over the following
-               10 us; every job answered once (result,
-               CORE_RESET or NO_IMAGE), every answered
-               read correct, LINK_STATUS bit 0 and
-               CORE_RESETS, image invalid afterwards, then
-               a reload and two good jobs
-reset_sdram    SDRAM reset alone while jobs run, 40 reads   review findings 2
-               spread over 10 us; results keep flowing and  and 5 in part
-               every read is answered
-reset_bridge   bridge reset alone while jobs run;           review findings 1,
-               LINK_RESTART with reason 3, every job        2 and 6
-               answered once or replayed with the flag
-clock_stop     bridge clock stopped for 4 us while jobs     review findings 1,
-               run, inside a RESULT frame (after 60         3 and 6
-               words), inside a JOB frame with a complete
-               job queued behind three busy contexts, and
-               inside a REG_DATA frame; LINK_RESTART with
-               reason 2 each time, the cut result sent
-               again whole with the replay flag, the
-               queued job runs, the cut job leaves no
-               trace, answered reads are correct,
-               CLOCK_LOSSES rises by 4
-=============  ===========================================  ======================
+================  ===========================================  ======================
+Scenario          Checks                                       Covers
+================  ===========================================  ======================
+selftest          host model against a pin-level loopback      host model only
+                  (``bridge_loopback.sv``) with stalls, CRC-8
+                  check value and header words, 60 frames of
+                  every type echoed back unchanged
+jobs              every image of the CI cases (fp12mul, inv,   cycle counts equal to
+                  csq, loop, bad), up to five jobs in flight,  the model schedule,
+                  20 % stalls, results, counters and idle      malformed operands,
+                  contexts after each image                    findings 7 and 8
+malformed         limb equal to p, limb 2^384-1 and the zero   review finding 4,
+                  element rejected, a bad CRC, a bad sync, an  operand rejection
+                  unknown type, LINK_ACK while synchronized
+                  (ERROR reason 3), a short job that takes
+                  the next header as its last word, a long
+                  REG_READ and a REG_WRITE with a bad CRC,
+                  all between good jobs at 40 % stalls; every
+                  good job passes, FRAME_ERRORS rises by 7,
+                  no other register changes
+load_busy         CONTROL LOAD and every load-mode register    review finding 7
+                  refused with the error bit while a job
+                  runs, nothing changes, the job passes
+no_image          jobs before any image, in load mode and      review finding 7,
+                  after leaving it without VALID answered      intake precedence
+                  NO_IMAGE, LIMB_RANGE ahead of NO_IMAGE,
+                  NO_IMAGE ahead of ZERO_ELEMENT
+cycle_limit       the image that never ends, aborted with      review finding 7
+                  CYCLE_LIMIT at the model's cycle count
+reset_core        core reset alone through RESET_REQUEST with  review finding 2,
+                  five jobs in flight and 20 % stalls, 40      resets
+                  reads and 5 jobs spread over the following
+                  10 us; every job answered once (result,
+                  CORE_RESET or NO_IMAGE), every answered
+                  read correct, LINK_STATUS bit 0 and
+                  CORE_RESETS, image invalid afterwards, then
+                  a reload and two good jobs
+reset_sdram       SDRAM reset alone while jobs run, 40 reads   review findings 2
+                  spread over 10 us; results keep flowing and  and 5 in part
+                  every read is answered
+reset_bridge      bridge reset alone while jobs run;           review findings 1,
+                  LINK_RESTART with reason 3, every job        2 and 6
+                  answered once or replayed with the flag
+clock_stop        bridge clock stopped for 4 us while jobs     review findings 1,
+                  run, inside a RESULT frame (after 60         3 and 6
+                  words), inside a JOB frame with a complete
+                  job queued behind three busy contexts, and
+                  inside a REG_DATA frame; LINK_RESTART with
+                  reason 2 each time, the cut result sent
+                  again whole with the replay flag, the
+                  queued job runs, the cut job is sent again
+                  after LINK_ACK and answered once, answered
+                  reads are correct, CLOCK_LOSSES rises by 4
+restart_race      bridge clock stopped for 4 us while two      the host link model's
+                  jobs run, the host reading nothing from the  counterexample
+                  chip until the device has read 170 idle
+                  words and a new job whose first copy holds
+                  a limb equal to p; the first copy is
+                  dropped, the restart word names the last
+                  job before it, the copy sent after LINK_ACK
+                  is the one answered, JOBS_ACCEPTED counts
+                  each job once and JOBS_REJECTED stays 0
+bridge_then_core  four jobs in flight at 20 % stalls, then     review findings 1 and
+                  RESET_REQUEST for the core and the bridge    2, resets
+                  clock stopped for 6 us as soon as the
+                  request is taken, so the core reset falls
+                  inside the stop; every job answered once
+                  (result or CORE_RESET), LINK_STATUS bits 0
+                  and 1, CORE_RESETS and CLOCK_LOSSES up by
+                  one, image invalid, then a reload and a
+                  good job
+================  ===========================================  ======================
 
 The build defines ``TOP_PROBES``, which reads a few signals inside the top
 (``parser``, ``rst_core_n``, ``rst_bridge_n``, ``job_valid``, ``job_ready_core``,
@@ -224,34 +261,41 @@ Status
 The status below is that of the runs listed. The design was changing while
 they were made, so a rerun of ``tb/top/run.sh`` is the current verdict.
 
-The model tests (105 tests in 12 files) all pass, in about 4 s. The planted
+The model tests (108 tests in 12 files) all pass, in about 4 s. The planted
 faults of ``model/tests/planted.py`` (27, one for each test class) are all
 caught.
 
 ``tb/top/run.sh`` was run on the CI set with the design files present at the
-time. The build took 45 s and the whole run 4 min 2 s of wall time, with three
-scenarios at a time.
+time. The build took 54 s and the whole run 3 min 41 s of wall time. The
+script runs the scenarios in three lanes, each taking every third scenario in
+turn, and the lane holding ``jobs`` takes the longest.
 
-=============  ========  ==========================================================
-Scenario       Status    Figures from the run
-=============  ========  ==========================================================
-selftest       passing   60 frames of every type echoed unchanged
-jobs           passing   11 results (8 OK, 1 CYCLE_LIMIT, 1 ILLEGAL_WORD,
-                         1 INV_ZERO) with the model's status, cycle count and
-                         limbs
-malformed      passing   9 results (5 OK, 3 LIMB_RANGE, 1 ZERO_ELEMENT), 6 ERROR
-                         frames, FRAME_ERRORS up by 6
-load_busy      passing   7 refused writes, 2 OK results
-no_image       passing   6 results (4 NO_IMAGE, 1 LIMB_RANGE, 1 OK)
-cycle_limit    passing   1 result, CYCLE_LIMIT after 3,003 cycles
-reset_core     passing   12 results (2 OK, 5 NO_IMAGE, 5 CORE_RESET), first
-                         register access 1,991 core cycles after the reset ended
-reset_sdram    passing   5 results (4 OK, 1 INV_ZERO), 40 reads answered
-reset_bridge   passing   5 results, LINK_RESTART reason 3, first word read 19
-                         bridge cycles after the reset ended
-clock_stop     passing   9 results (8 OK, 1 INV_ZERO), 4 LINK_RESTART frames
-                         with reason 2, 1 replay
-=============  ========  ==========================================================
+================  ========  ==========================================================
+Scenario          Status    Figures from the run
+================  ========  ==========================================================
+selftest          passing   60 frames of every type echoed unchanged
+jobs              passing   11 results (8 OK, 1 CYCLE_LIMIT, 1 ILLEGAL_WORD,
+                            1 INV_ZERO) with the model's status, cycle count and
+                            limbs
+malformed         passing   9 results (5 OK, 3 LIMB_RANGE, 1 ZERO_ELEMENT), 7 ERROR
+                            frames (one with reason 3), FRAME_ERRORS up by 7
+load_busy         passing   7 refused writes, 2 OK results
+no_image          passing   6 results (4 NO_IMAGE, 1 LIMB_RANGE, 1 OK)
+cycle_limit       passing   1 result, CYCLE_LIMIT after 3,003 cycles
+reset_core        passing   12 results (2 OK, 5 NO_IMAGE, 5 CORE_RESET), first
+                            register access 1,991 core cycles after the reset ended
+reset_sdram       passing   5 results (4 OK, 1 INV_ZERO), 40 reads answered
+reset_bridge      passing   5 results, LINK_RESTART reason 3, first word read 4
+                            bridge cycles after the reset ended
+clock_stop        passing   10 results (9 OK, 1 INV_ZERO), 4 LINK_RESTART frames
+                            with reason 2, 1 replay, the cut job and the cut reads
+                            sent again after LINK_ACK
+restart_race      passing   4 OK results, the first copy dropped and the copy sent
+                            after LINK_ACK answered, JOBS_ACCEPTED 4
+bridge_then_core  passing   5 results (4 CORE_RESET, 1 OK after the reload), core
+                            reset released while the bridge clock was stopped,
+                            first register access 6,509 core cycles after it
+================  ========  ==========================================================
 
 The two full-program jobs of ``ci_full`` (a random element and an r-th power)
 were run once in the jobs scenario with the -Os build. Both results, both
@@ -264,22 +308,32 @@ in the design: LINK_RESTART carried reason 0 instead of 1 or 2, and in one
 version the result path sent the same four stale results again and again
 (tags that were never sent, then repeats without the replay flag).
 
-The checks were seen to fail on planted faults with the final testbench, each
-fault built from a copy of one design file given through ``RTL_OVERRIDE``, or
-set by a testbench flag:
+The checks were seen to fail on planted faults, each fault built from a copy
+of one design file given through ``RTL_OVERRIDE``, or set by a testbench flag.
+Every row except the intake range check was run with the present host model,
+which sends LINK_ACK:
 
-=====================================================  =============  ==========
-Fault                                                  Scenario       Outcome
-=====================================================  =============  ==========
-parser accepts every frame type                        malformed      fails, 2
-                                                                      errors
-frame builder never sets the replay flag               clock_stop     fails, 1
-                                                                      error
-intake range check never fires                         malformed      fails, 3
-                                                                      errors
-host header CRC off by one bit (``PLANT=1``)           selftest       fails
-one expected result bit flipped (``PLANT=2``)          jobs           fails
-=====================================================  =============  ==========
+=====================================================  ================  ==========
+Fault                                                  Scenario          Outcome
+=====================================================  ================  ==========
+parser accepts every frame type                        malformed         fails, 2
+                                                                         errors
+frame builder never sets the replay flag               clock_stop        fails, 1
+                                                                         error
+parser leaves resynchronization after the idle run     restart_race      fails, 3
+alone and ignores LINK_ACK                                               errors
+frame builder sends the reason alone as restart word   restart_race      fails at
+                                                                         the error
+                                                                         limit
+parser writes the last committed tag at the job        clock_stop        fails, 3
+header                                                                   errors
+record of unanswered tags reset by the bridge reset    bridge_then_core  fails, 7
+(top level)                                                              errors
+intake range check never fires                         malformed         fails, 3
+                                                                         errors
+host header CRC off by one bit (``PLANT=1``)           selftest          fails
+one expected result bit flipped (``PLANT=2``)          jobs              fails
+=====================================================  ================  ==========
 
 The malformed scenario also caught a fault in the testbench itself. The host
 first inserted its idle run as soon as an ERROR arrived, which could be inside
@@ -303,6 +357,14 @@ Known gaps
   access reaches the subsystem 1,991 core cycles after the release. The SDRAM
   domain has nothing to access until its controller is built. A test at the
   subsystem ports would be needed for the first cycle itself.
+* The restart race is reproduced by holding back the host's reading of words
+  that the chip has already taken, which stands for the latency of the host's
+  own receive path. No scenario restarts the link during an image load, so the
+  host's reload after a lost UPROG_DATA2 answer is not exercised, and no
+  scenario has two bridge resets close enough to share one LINK_RESTART.
+* The host never sends RESET_REQUEST again after a restart, because a second
+  bridge reset would restart the link once more. The Interface manual does
+  not yet list RESET_REQUEST beside UPROG_DATA2.
 * Verilator is two-state, so the testbench cannot see a floating or contended
   data bus. Bus turnaround is checked through ``usb_oe_n`` and ``usb_wr_n``
   only.

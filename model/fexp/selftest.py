@@ -261,8 +261,9 @@ def frame_checks():
     check(frames.check_header(word ^ 1) is None and frames.check_header(word ^ 1 << 28) is None, "bad header")
     check(len(frames.job_frame(1, [0] * 12)) == 145 and len(frames.result_frame(1, 0, 0, [0] * 12)) == 147, "lengths")
     check(len(frames.job_beats(1, [0] * 12)) == 73, "job beats")
-    items, _ = frames.parse(frames.job_frame(2, [p] * 12) + [1] + [0] * 160 + frames.reg_read_frame(3, 8))
-    check([getattr(i, "tag", i) for i in items] == [2, ("error", 145), 3], "parser resync")
+    items, _ = frames.parse(frames.job_frame(2, [p] * 12) + [1] + [0] * 160 + frames.link_ack_frame(2)
+                            + frames.reg_read_frame(3, 8))
+    check([getattr(i, "tag", i) for i in items] == [2, ("error", 145, 1), 3], "parser resync")
 
 
 def run(verbose=print):

@@ -8,6 +8,10 @@ module frame_builder (
   output logic        restart_sent,
   output logic [1:0]  restart_sent_reason,
 
+  // restart word bits 31:8 from the parser, and its step for this bridge reset
+  input  logic [23:0] link_state,
+  input  logic        link_counted,
+
   // error frames
   input  logic        error_push,
   input  logic [7:0]  error_reason,
@@ -189,19 +193,20 @@ module frame_builder (
 
       if (kind == NONE) begin
         word <= '0;
-        if (freeze) begin
+        if (freeze || (restart_pending && !link_counted)) begin
           kind <= NONE;
+        // the restart word is taken here, after the parser has stepped the number
         end else if (restart_pending) begin
           kind             <= RESTART;
           frame_type       <= TYPE_RESTART;
           tag              <= '0;
-          small_payload[0] <= {24'h0, 6'h0, restart_reason};
+          small_payload[0] <= {link_state, 6'h0, restart_reason};
           restart_pending  <= 1'b0;
         end else if (error_pending) begin
           kind             <= ERROR;
           frame_type       <= TYPE_ERROR;
           tag              <= error_tag_held;
-          small_payload[0] <= {24'h0, error_held};
+          small_payload[0] <= {link_state, error_held};
           error_pending    <= 1'b0;
         end else if (local_valid || core_valid) begin
           kind             <= REGISTER;

@@ -4,6 +4,8 @@ module frame_parser #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        freeze,
+  input  logic        keep_rst_n,
+  input  logic        keep_freeze,
 
   input  logic        rx_valid,
   input  logic [31:0] rx_data,
@@ -36,7 +38,11 @@ module frame_parser #(
   output logic        error_push,
   output logic [7:0]  error_reason,
   output logic [15:0] error_tag,
-  output logic        frame_error
+  output logic        frame_error,
+
+  // restart word bits 31:8: {last committed tag, committed flag, restart number}
+  output logic [23:0] link_state,
+  output logic        link_counted
 );
 
   localparam logic [3:0] SYNC        = 4'hA;
@@ -44,8 +50,10 @@ module frame_parser #(
   localparam logic [3:0] TYPE_WRITE  = 4'h2;
   localparam logic [3:0] TYPE_READ   = 4'h3;
   localparam logic [3:0] TYPE_TRACE  = 4'h4;
+  localparam logic [3:0] TYPE_ACK    = 4'h5;
   localparam logic [7:0] BAD_HEADER  = 8'd1;
   localparam logic [7:0] NO_TRACE    = 8'd2;
+  localparam logic [7:0] STRAY_ACK   = 8'd3;
 
   typedef enum logic [2:0] {
     RESYNC, HEADER, JOB, REG_ADDRESS, REG_DATA, TRACE
@@ -68,7 +76,8 @@ module frame_parser #(
   header_crc check (.data(rx_data[31:8]), .crc(crc));
 
   assign known_type = rx_data[27:24] == TYPE_JOB || rx_data[27:24] == TYPE_WRITE ||
-                      rx_data[27:24] == TYPE_READ || rx_data[27:24] == TYPE_TRACE;
+                      rx_data[27:24] == TYPE_READ || rx_data[27:24] == TYPE_TRACE ||
+                      rx_data[27:24] == TYPE_ACK;
   assign rx_ready   = rx_valid && (!held || take);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,18 +96,34 @@ module frame_parser #(
     end
   end
 
-  // a word is taken only when everything it needs is free
-  logic job_header, can_take, frame_done, to_core;
-  logic add_next, marked_next;
+  // kept through bridge resets, under the same freeze as the buffers
+  logic [6:0]  restart_number;
+  logic        committed;
+  logic [15:0] committed_tag;
+  logic        running, counted, restart_event;
 
-  assign job_header = word_good && word[27:24] == TYPE_JOB;
-  assign frame_done = count == 8'd143;
-  assign to_core    = !address[11];
+  assign link_state   = {committed_tag, committed, restart_number};
+  assign link_counted = counted;
+
+  // a word is taken only when everything it needs is free
+  logic job_header, ack_header, header_error, can_take, frame_done, to_core;
+  logic add_next, marked_next, ack_match;
+
+  assign job_header   = word_good && word[27:24] == TYPE_JOB;
+  assign ack_header   = word_good && word[27:24] == TYPE_ACK;
+  assign header_error = (!word_good && !word_idle) || ack_header;
+  assign ack_match    = ack_header && word[23:8] == {9'h0, restart_number} &&
+                        count == 8'(RESYNC_IDLES);
+  assign frame_done   = count == 8'd143;
+  assign to_core      = !address[11];
 
   always_comb begin
     can_take = 1'b1;
     case (state)
-      HEADER:   if (job_header) can_take = job_ready && record_room && !record_hold;
+      HEADER: begin
+        if (job_header)   can_take = job_ready && record_room && !record_hold;
+        if (header_error) can_take = error_ready;
+      end
       REG_DATA: can_take = to_core ? core_reg_ready : local_reg_ready;
       REG_ADDRESS:
         if (frame_type == TYPE_READ) can_take = word[11] ? local_reg_ready : core_reg_ready;
@@ -129,14 +154,15 @@ module frame_parser #(
     if (take) begin
       case (state)
         HEADER: begin
-          if (word_good && word[27:24] == TYPE_JOB) begin
+          if (job_header) begin
             job_start = 1'b1;
             job_write = 1'b1;
             job_data  = {1'b0, 48'h0, word[23:8]};
-          end else if (!word_idle && !word_good) begin
-            frame_error = 1'b1;
-            error_push  = error_ready;
-            error_tag   = '0;
+          end else if (header_error) begin
+            frame_error  = 1'b1;
+            error_push   = 1'b1;
+            error_reason = ack_header ? STRAY_ACK : BAD_HEADER;
+            error_tag    = '0;
           end
         end
         JOB: begin
@@ -187,6 +213,35 @@ module frame_parser #(
     end
   end
 
+  // restart number and last committed job
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      counted <= 1'b0;
+    end else begin
+      running <= 1'b1;
+      if (running && !keep_freeze) counted <= 1'b1;
+    end
+  end
+
+  // the count steps once per bridge reset and once per ERROR frame queued
+  assign restart_event = (running && !counted) || error_push;
+
+  // a job cut by a core reset counts as committed, because it is answered with CORE_RESET
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      restart_number <= '0;
+      committed      <= 1'b0;
+      committed_tag  <= '0;
+    end else if (!keep_freeze) begin
+      if (restart_event) restart_number <= restart_number + 1'b1;
+      if (add_next) begin
+        committed     <= 1'b1;
+        committed_tag <= tag;
+      end
+    end
+  end
+
   // frame state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,14 +253,20 @@ module frame_parser #(
       address    <= '0;
     end else if (take) begin
       case (state)
+        // idle words saturate the count, and only the expected LINK_ACK may follow them
         RESYNC: begin
-          if (!word_idle)                             count <= '0;
-          else if (count == 8'(RESYNC_IDLES - 1))   state <= HEADER;
-          else                                      count <= count + 1'b1;
+          if (word_idle) begin
+            if (count != 8'(RESYNC_IDLES)) count <= count + 1'b1;
+          end else begin
+            count <= '0;
+            if (ack_match) state <= HEADER;
+          end
         end
         HEADER: begin
           count <= '0;
-          if (word_good) begin
+          if (header_error) begin
+            state <= RESYNC;
+          end else if (word_good) begin
             frame_type <= word[27:24];
             tag        <= word[23:8];
             case (word[27:24])
@@ -213,8 +274,6 @@ module frame_parser #(
               TYPE_TRACE: state <= TRACE;
               default:    state <= REG_ADDRESS;
             endcase
-          end else if (!word_idle) begin
-            state <= RESYNC;
           end
         end
         JOB: begin
@@ -228,9 +287,14 @@ module frame_parser #(
           else                          state <= HEADER;
         end
         REG_DATA: state <= HEADER;
+        // every ERROR asks the host for LINK_ACK, so the parser resynchronizes here as well
         TRACE: begin
-          count <= count + 1'b1;
-          if (count == 8'd1) state <= HEADER;
+          if (count == 8'd1) begin
+            count <= '0;
+            state <= RESYNC;
+          end else begin
+            count <= count + 1'b1;
+          end
         end
         default: state <= RESYNC;
       endcase

@@ -114,9 +114,12 @@ module nandina_fexp_top #(
   logic        error_ready, error_push, frame_error;
   logic [7:0]  error_reason;
   logic [15:0] error_tag;
+  logic [23:0] link_state;
+  logic        link_counted;
 
   frame_parser parser (
     .clk(clk_bridge), .rst_n(rst_bridge_n), .freeze(quiesce),
+    .keep_rst_n(keep_bridge_n), .keep_freeze(freeze),
     .rx_valid(rx_valid), .rx_data(rx_data), .rx_ready(rx_ready),
     .job_ready(job_ready), .job_lost(job_lost), .job_start(job_start), .job_write(job_write),
     .job_data(job_word_in), .job_commit(job_commit),
@@ -125,7 +128,8 @@ module nandina_fexp_top #(
     .core_reg_ready(core_reg_ready), .core_reg_push(core_reg_push),
     .local_reg_ready(local_reg_ready), .local_reg_push(local_reg_push), .reg_request(reg_request),
     .error_ready(error_ready), .error_push(error_push), .error_reason(error_reason),
-    .error_tag(error_tag), .frame_error(frame_error));
+    .error_tag(error_tag), .frame_error(frame_error),
+    .link_state(link_state), .link_counted(link_counted));
 
   // verilator lint_off PINCONNECTEMPTY
   // each buffer uses only some of its status outputs
@@ -222,6 +226,7 @@ module nandina_fexp_top #(
     .clk(clk_bridge), .rst_n(rst_bridge_n), .freeze(quiesce), .idle(builder_idle),
     .restart_reason(restart_reason_bridge), .restart_sent(restart_sent),
     .restart_sent_reason(restart_sent_reason),
+    .link_state(link_state), .link_counted(link_counted),
     .error_push(error_push), .error_reason(error_reason), .error_tag(error_tag),
     .error_ready(error_ready),
     .local_valid(local_answer_valid), .local_answer(local_answer), .local_taken(local_answer_taken),

@@ -1,6 +1,7 @@
 module tb_frame_parser;
 
-  logic clk = 0, rst_n = 0;
+  logic clk = 0, rst_n = 0, keep_rst_n = 0;
+  logic freeze = 0, keep_freeze = 0;
   always #5 clk = ~clk;
 
   logic        rx_valid, rx_ready;
@@ -14,9 +15,11 @@ module tb_frame_parser;
   logic        error_ready, error_push, frame_error;
   logic [7:0]  error_reason;
   logic [15:0] error_tag;
+  logic [23:0] link_state;
+  logic        link_counted;
 
   frame_parser dut (
-    .clk(clk), .rst_n(rst_n), .freeze(1'b0),
+    .clk(clk), .rst_n(rst_n), .freeze(freeze), .keep_rst_n(keep_rst_n), .keep_freeze(keep_freeze),
     .rx_valid(rx_valid), .rx_data(rx_data), .rx_ready(rx_ready),
     .job_ready(job_ready), .job_lost(job_lost), .job_start(job_start), .job_write(job_write),
     .job_data(job_data), .job_commit(job_commit),
@@ -25,7 +28,8 @@ module tb_frame_parser;
     .core_reg_ready(core_reg_ready), .core_reg_push(core_reg_push),
     .local_reg_ready(local_reg_ready), .local_reg_push(local_reg_push), .reg_request(reg_request),
     .error_ready(error_ready), .error_push(error_push), .error_reason(error_reason),
-    .error_tag(error_tag), .frame_error(frame_error));
+    .error_tag(error_tag), .frame_error(frame_error),
+    .link_state(link_state), .link_counted(link_counted));
 
   int errors = 0;
   task automatic fail(input string text);
@@ -68,6 +72,7 @@ module tb_frame_parser;
         expected.push_back($sformatf("beat %016h last %0d", {payload[2*i+1], payload[2*i]}, i == 71));
       expected.push_back($sformatf("commit"));
     end
+    commit_event(tag);
     expected_records.push_back($sformatf("record %04h marked %0d", tag, lost));
   endtask
 
@@ -86,14 +91,52 @@ module tb_frame_parser;
     else             expected.push_back($sformatf("core %015h", {1'b0, address, 32'h0, tag}));
   endtask
 
+  // restart number and last committed job that the parser should hold
+  int          number = 0;
+  bit          committed = 0;
+  logic [15:0] committed_tag = '0;
+
+  function automatic string link_event();
+    return $sformatf("link %02h %0d %04h", number, committed, committed_tag);
+  endfunction
+
+  task automatic restart_event();
+    number = (number + 1) % 128;
+    expected.push_back(link_event());
+  endtask
+
+  task automatic commit_event(input logic [15:0] tag);
+    committed     = 1;
+    committed_tag = tag;
+    expected.push_back(link_event());
+  endtask
+
   task automatic bad_header(input logic [31:0] word);
     words.push_back(word);
     expected.push_back("frame error");
     expected.push_back("error 01 tag 0000");
+    restart_event();
+  endtask
+
+  task automatic link_ack(input int restart);
+    words.push_back(header(4'h5, 16'(restart)));
+  endtask
+
+  // idle run and LINK_ACK that end the resynchronizing state
+  task automatic resync(input int idles = 160);
+    idle(idles);
+    link_ack(number);
   endtask
 
   // monitor
-  always @(posedge clk) if (rst_n) begin
+  logic [23:0] link_seen = '0;
+
+  always @(posedge clk) begin
+    if (keep_rst_n && link_state != link_seen) begin
+      observed.push_back($sformatf("link %02h %0d %04h", link_state[6:0], link_state[7], link_state[23:8]));
+      link_seen = link_state;
+    end
+    if (rst_n) begin
     // beats of the job cut by a reset land in a cleared buffer and are not compared
     if (job_write && !(job_start ? dut.word[23:8] == 16'h0BAD : current_tag == 16'h0BAD))
       observed.push_back($sformatf("beat %016h last %0d", job_data[63:0], job_data[64]));
@@ -103,6 +146,7 @@ module tb_frame_parser;
     if (local_reg_push) observed.push_back($sformatf("local %015h", reg_request));
     if (frame_error) observed.push_back("frame error");
     if (error_push) observed.push_back($sformatf("error %02h tag %04h", error_reason, error_tag));
+    end
   end
 
   // downstream readiness stalls at random
@@ -110,7 +154,7 @@ module tb_frame_parser;
     job_ready       <= ($urandom % 4) != 0;
     core_reg_ready  <= ($urandom % 3) != 0;
     local_reg_ready <= ($urandom % 3) != 0;
-    error_ready     <= 1'b1;
+    error_ready     <= ($urandom % 3) != 0;
   end
 
   // cut the job tagged 16'h0BAD by a core reset in its middle
@@ -120,65 +164,7 @@ module tb_frame_parser;
     current_tag <= dut.word[23:8];
   always @(negedge clk) job_lost <= dut.state == dut.JOB && current_tag == 16'h0BAD && dut.count > 8'd40;
 
-  initial begin
-    rx_valid = 0;
-    rx_data  = 0;
-
-    idle(160);
-    job(16'h1234, 0);
-    reg_write(16'h0001, 12'h00C, 32'hCAFE0001);
-    reg_read(16'h0002, 12'h804);
-    reg_write(16'h0003, 12'h818, 32'h0);
-    reg_read(16'h0004, 12'h000);
-    words.push_back(header(4'h4, 16'h0005));
-    words.push_back(32'h100);
-    words.push_back(32'h2);
-    expected.push_back("error 02 tag 0005");
-    idle(3);
-    job(16'h1235, 0);
-
-    // bad crc, then the rest of a broken frame holding a word that looks like a header
-    bad_header(header(4'h1, 16'h7777) ^ 32'h1);
-    idle(20);
-    words.push_back(header(4'h2, 16'h6666));
-    words.push_back(32'h00C);
-    words.push_back(32'h5);
-    idle(159);
-    words.push_back(32'h9);
-    idle(160);
-    reg_write(16'h0010, 12'h010, 32'h12345678);
-
-    // wrong sync and unknown type
-    begin
-      logic [31:0] wrong_sync;
-      wrong_sync = header(4'h1, 16'h1);
-      wrong_sync[31:28] = 4'h5;
-      bad_header(wrong_sync);
-    end
-    idle(160);
-    bad_header({4'hA, 4'h7, 16'h4444, crc8({4'hA, 4'h7, 16'h4444})});
-    idle(160);
-
-    // a job one word short swallows the next header, and the parser resynchronizes
-    words.push_back(header(4'h1, 16'h2001));
-    for (int i = 0; i < 143; i++) words.push_back(32'hFFFF0000 + i);
-    words.push_back(header(4'h3, 16'h2002));
-    begin
-      expected.push_back($sformatf("beat %016h last 0", 64'h2001));
-      for (int i = 0; i < 71; i++)
-        expected.push_back($sformatf("beat %016h last 0", {32'hFFFF0000 + 2*i+1, 32'hFFFF0000 + 2*i}));
-      expected.push_back($sformatf("beat %016h last 1", {header(4'h3, 16'h2002), 32'hFFFF0000 + 142}));
-      expected.push_back("commit");
-      expected_records.push_back("record 2001 marked 0");
-    end
-    bad_header(32'h00000800);
-    idle(160);
-
-    job(16'h0BAD, 1);
-    job(16'h1236, 0);
-    reg_read(16'h0011, 12'h8FC);
-
-    #20 rst_n = 1;
+  task automatic feed();
     while (words.size() > 0) begin
       @(negedge clk);
       if (($urandom % 5) == 0) begin
@@ -193,6 +179,139 @@ module tb_frame_parser;
     @(negedge clk);
     rx_valid = 0;
     repeat (20) @(posedge clk);
+  endtask
+
+  // bridge reset alone: the kept state survives and the restart number steps once
+  task automatic bridge_reset(input int frozen_cycles);
+    @(negedge clk);
+    if (frozen_cycles > 0) begin
+      freeze      = 1;
+      keep_freeze = 1;
+    end
+    rst_n = 0;
+    repeat (5) @(negedge clk);
+    rst_n = 1;
+    if (frozen_cycles > 0) begin
+      repeat (frozen_cycles) @(negedge clk);
+      if (link_counted) fail("link_counted set while frozen");
+      observed.push_back("freeze lifted");
+      expected.push_back("freeze lifted");
+      freeze      = 0;
+      keep_freeze = 0;
+    end
+    restart_event();
+    repeat (4) @(negedge clk);
+    if (!link_counted) fail("link_counted not set after a bridge reset");
+  endtask
+
+  initial begin
+    rx_valid = 0;
+    rx_data  = 0;
+    restart_event();
+
+    // wrong ways out of the resynchronizing state, each followed by a frame that must be dropped
+    idle(159);
+    link_ack(1);
+    reg_read(16'h0100, 12'h000);
+    void'(expected.pop_back());
+    idle(160);
+    link_ack(0);
+    link_ack(1);
+    idle(160);
+    link_ack(2);
+    idle(160);
+    words.push_back(header(4'h3, 16'h0101));
+    idle(10);
+    link_ack(1);
+    idle(100);
+    words.push_back(32'h1);
+    idle(60);
+    link_ack(1);
+    idle(160);
+    words.push_back(header(4'h5, 16'h0001) ^ 32'h1);
+    link_ack(1);
+    resync(200);
+
+    // trace unavailable before any job: committed flag still clear
+    words.push_back(header(4'h4, 16'h0005));
+    words.push_back(32'h100);
+    words.push_back(32'h2);
+    expected.push_back("error 02 tag 0005");
+    restart_event();
+    resync();
+
+    job(16'h1234, 0);
+    reg_write(16'h0001, 12'h00C, 32'hCAFE0001);
+    reg_read(16'h0002, 12'h804);
+    reg_write(16'h0003, 12'h818, 32'h0);
+    reg_read(16'h0004, 12'h000);
+    idle(3);
+    job(16'h1235, 0);
+
+    // bad crc, then the rest of a broken frame holding a word that looks like a header
+    bad_header(header(4'h1, 16'h7777) ^ 32'h1);
+    idle(20);
+    words.push_back(header(4'h2, 16'h6666));
+    words.push_back(32'h00C);
+    words.push_back(32'h5);
+    idle(159);
+    words.push_back(32'h9);
+    resync();
+    reg_write(16'h0010, 12'h010, 32'h12345678);
+
+    // wrong sync and unknown type
+    begin
+      logic [31:0] wrong_sync;
+      wrong_sync = header(4'h1, 16'h1);
+      wrong_sync[31:28] = 4'h5;
+      bad_header(wrong_sync);
+    end
+    resync();
+    bad_header({4'hA, 4'h7, 16'h4444, crc8({4'hA, 4'h7, 16'h4444})});
+    resync();
+
+    // LINK_ACK while synchronized, even with the current number
+    link_ack(number);
+    expected.push_back("frame error");
+    expected.push_back("error 03 tag 0000");
+    restart_event();
+    resync(161);
+    reg_read(16'h0012, 12'h004);
+
+    // a job one word short swallows the next header, and the parser resynchronizes
+    words.push_back(header(4'h1, 16'h2001));
+    for (int i = 0; i < 143; i++) words.push_back(32'hFFFF0000 + i);
+    words.push_back(header(4'h3, 16'h2002));
+    begin
+      expected.push_back($sformatf("beat %016h last 0", 64'h2001));
+      for (int i = 0; i < 71; i++)
+        expected.push_back($sformatf("beat %016h last 0", {32'hFFFF0000 + 2*i+1, 32'hFFFF0000 + 2*i}));
+      expected.push_back($sformatf("beat %016h last 1", {header(4'h3, 16'h2002), 32'hFFFF0000 + 142}));
+      expected.push_back("commit");
+      commit_event(16'h2001);
+      expected_records.push_back("record 2001 marked 0");
+    end
+    bad_header(32'h00000800);
+    resync();
+
+    job(16'h0BAD, 1);
+    job(16'h1236, 0);
+    reg_read(16'h0011, 12'h8FC);
+
+    #20;
+    rst_n      = 1;
+    keep_rst_n = 1;
+    feed();
+
+    // bridge reset, then the same behind a freeze
+    bridge_reset(0);
+    resync();
+    job(16'h1237, 0);
+    feed();
+    bridge_reset(50);
+    resync();
+    reg_read(16'h0013, 12'h800);
+    feed();
 
     if (observed.size() != expected.size())
       fail($sformatf("%0d events seen, %0d expected", observed.size(), expected.size()));

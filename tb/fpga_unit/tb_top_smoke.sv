@@ -148,16 +148,23 @@ module tb_top_smoke;
     if (frames.size() < count) fail($sformatf("%0d frames after %0t, %0d expected", frames.size(), limit, count));
   endtask
 
-  task automatic expect_restart(input logic [7:0] reason);
+  // the restart word is checked whole, then acknowledged after an idle run
+  task automatic acknowledge(input logic [31:0] word);
+    send_idle(200);
+    to_device.push_back(header(4'h5, {9'h0, word[14:8]}));
+  endtask
+
+  task automatic expect_restart(input logic [31:0] word);
     frame_t frame;
     if (frames.size() == 0) begin
       fail("no LINK_RESTART");
       return;
     end
     frame = frames.pop_front();
-    if (frame.kind != 4'hC || frame.payload[0][7:0] != reason)
-      fail($sformatf("frame type %h payload %08h, LINK_RESTART reason %0d expected",
-                     frame.kind, frame.payload[0], reason));
+    if (frame.kind != 4'hC || frame.payload[0] != word)
+      fail($sformatf("frame type %h payload %08h, LINK_RESTART %08h expected",
+                     frame.kind, frame.payload[0], word));
+    acknowledge(frame.payload[0]);
   endtask
 
   task automatic expect_register(input logic [15:0] tag, input logic [11:0] address,
@@ -210,8 +217,7 @@ module tb_top_smoke;
   initial begin
     // power-on: the link restarts once the bridge clock has run for 100 us
     wait_frames(1, 200us);
-    expect_restart(8'd1);
-    send_idle(200);
+    expect_restart(32'h00000101);
 
 `ifdef REAL_SUBSYSTEM
     // the subsystem itself, with no microprogram image: ports and register bus only
@@ -254,15 +260,19 @@ module tb_top_smoke;
       foreach (frames[i]) $display("  frame type %h tag %04h word0 %08h", frames[i].kind, frames[i].tag, frames[i].payload[0]);
     end
 
-    // a bad header gives an ERROR frame and the parser waits for 160 idle words
+    // a bad header gives an ERROR frame, and the parser waits for idle words and LINK_ACK
     to_device.push_back(32'hA1000000);
     to_device.push_back(header(4'h3, 16'h0EEE));
     to_device.push_back(32'h000);
-    send_idle(170);
+    wait_frames(1, 50us);
+    if (frames.size() > 0 && frames[0].kind == 4'hB && frames[0].payload[0] == 32'h01028201) begin
+      acknowledge(frames[0].payload[0]);
+      void'(frames.pop_front());
+    end else begin
+      fail("no ERROR frame with restart word 01028201 after a bad header");
+    end
     send_register(16'h0006, 0, 12'h80C, 0);
-    wait_frames(2, 50us);
-    if (frames.size() > 0 && frames[0].kind == 4'hB && frames[0].payload[0][7:0] == 8'd1) void'(frames.pop_front());
-    else fail("no ERROR frame after a bad header");
+    wait_frames(1, 50us);
     expect_register(16'h0006, 12'h80C, 32'h1, 0);
 
     // bridge clock stops while results wait at the host: they come again flagged
@@ -277,8 +287,7 @@ module tb_top_smoke;
     usb_clock_on = 1;
     host_full = 0;
     wait_frames(1, 300us);
-    expect_restart(8'd2);
-    send_idle(200);
+    expect_restart(32'h02018302);
     send_register(16'h0007, 0, 12'h800, 0);
     send_register(16'h0008, 0, 12'h804, 0);
     wait_frames(4, 100us);
@@ -330,8 +339,7 @@ module tb_top_smoke;
     wait_frames(1, 300us);
     while (frames.size() > 0 && frames[0].kind == 4'h9) void'(frames.pop_front());
     wait_frames(1, 300us);
-    expect_restart(8'd3);
-    send_idle(200);
+    expect_restart(32'h05018403);
     send_job(16'h0400);
     wait_frames(1, 100us);
     expect_result(16'h0400, 16'h0001);

@@ -11,7 +11,8 @@ root=$(pwd)
 build=${BUILD_DIR:-$root/build/verif/top}
 mkdir -p "$build"
 
-ci="selftest jobs malformed load_busy no_image cycle_limit reset_core reset_sdram reset_bridge clock_stop"
+ci="selftest jobs malformed load_busy no_image cycle_limit reset_core reset_sdram reset_bridge clock_stop
+  restart_race bridge_then_core"
 scenarios=${*:-$ci}
 cases=${CASES:-ci_fp12mul ci_inv ci_csq ci_loop ci_bad}
 case_dir=${CASE_DIR:-tests/cases}
@@ -82,20 +83,18 @@ run_one() {
   grep "^SCENARIO" "$build/$name.log" || echo "SCENARIO $name FAIL (no verdict, see $build/$name.log)"
 }
 
-# three scenarios at a time
-pids=""
-count=0
-for name in $others; do
-  run_one "$name" &
-  pids="$pids $!"
-  count=$((count + 1))
-  if [ $count -ge 3 ]; then
-    wait $pids
-    pids=""
-    count=0
-  fi
-done
-wait $pids
+# three lanes, each running every third scenario in turn
+lane() {
+  index=0
+  for name in $others; do
+    [ $((index % 3)) -eq "$1" ] && run_one "$name"
+    index=$((index + 1))
+  done
+}
+lane 0 &
+lane 1 &
+lane 2 &
+wait
 
 for name in $others; do
   grep -q "^SCENARIO $name PASS" "$build/$name.log" || failed=$((failed + 1))

@@ -9,6 +9,7 @@ module tb_top;
   localparam logic [3:0] T_REG_WRITE = 4'h2;
   localparam logic [3:0] T_REG_READ = 4'h3;
   localparam logic [3:0] T_TRACE_READ = 4'h4;
+  localparam logic [3:0] T_LINK_ACK = 4'h5;
   localparam logic [3:0] T_RESULT = 4'h8;
   localparam logic [3:0] T_REG_DATA = 4'h9;
   localparam logic [3:0] T_TRACE_DATA = 4'hA;
@@ -84,6 +85,7 @@ module tb_top;
       T_REG_WRITE: return 2;
       T_REG_READ: return 1;
       T_TRACE_READ: return 2;
+      T_LINK_ACK: return 0;
       T_RESULT: return 146;
       T_REG_DATA: return 2;
       T_TRACE_DATA: return 257;
@@ -94,7 +96,7 @@ module tb_top;
   endfunction
 
   function automatic bit header_valid(input logic [31:0] word);
-    return word[31:28] == 4'hA && word[7:0] == crc8(word[31:8]) && payload_length(word[27:24]) > 0;
+    return word[31:28] == 4'hA && word[7:0] == crc8(word[31:8]) && payload_length(word[27:24]) >= 0;
   endfunction
 
   task automatic fail(input string what);
@@ -184,6 +186,8 @@ module tb_top;
   logic [2:0] oe_history = '1;
   bit rx_stall;
   bit tx_stall;
+  bit rx_hold;
+  bit core_reset_while_stopped;
   longint words_in;
   longint words_out;
 
@@ -232,33 +236,75 @@ module tb_top;
 
   // host transmit side
 
-  logic [31:0] host_out[$];
-  int idle_debt;
-  logic [15:0] next_tag;
+  // every frame the host queues is kept by number until it is known to be committed or answered,
+  // so that it can be sent again after ERROR or LINK_RESTART
+  typedef logic [31:0] words_t[$];
 
-  bit host_out_first[$];
+  words_t frame_words[int];
+  words_t frame_first_copy[int];
+  logic [3:0] frame_kind[int];
+  int frame_tag[int];
+  bit frame_resend[int];
+  int frame_count;
+  int new_frames[$];
+  int replay_frames[$];
+  int sent_log[$];
+  words_t current;
+  int idle_debt;
+  bit ack_pending;
+  logic [6:0] ack_number;
+  logic [15:0] next_tag;
+  bit image_load_cut;
+  int frames_resent;
+  bit tag_resent[int];
+  logic [31:0] last_restart_word;
+
+  function automatic bit host_busy();
+    return current.size() > 0 || new_frames.size() > 0 || replay_frames.size() > 0 || idle_debt > 0
+           || ack_pending;
+  endfunction
 
   // the idle run owed after ERROR or LINK_RESTART waits for the end of the frame being sent,
   // because idles inside a frame would make its remainder look like a new framing error
   always @(posedge usb_clk) begin
     if (chip_rx.size() < CHIP_DEPTH) begin
-      if (idle_debt > 0 && (host_out.size() == 0 || host_out_first[0])) begin
+      if (current.size() > 0)
+        chip_rx.push_back(current.pop_front());
+      else if (idle_debt > 0) begin
         chip_rx.push_back(32'h0);
         idle_debt--;
-      end else if (host_out.size() > 0) begin
-        chip_rx.push_back(host_out.pop_front());
-        void'(host_out_first.pop_front());
+      end else if (ack_pending) begin
+        chip_rx.push_back(header(T_LINK_ACK, {9'h0, ack_number}));
+        ack_pending = 1'b0;
+        plan_replay();
+      end else if (replay_frames.size() > 0) begin
+        current = frame_words[replay_frames[0]];
+        tag_resent[frame_tag[replay_frames[0]]] = 1'b1;
+        void'(replay_frames.pop_front());
+        chip_rx.push_back(current.pop_front());
+        frames_resent++;
+      end else if (new_frames.size() > 0) begin
+        current = frame_first_copy.exists(new_frames[0]) ? frame_first_copy[new_frames[0]]
+                                                          : frame_words[new_frames[0]];
+        sent_log.push_back(new_frames[0]);
+        void'(new_frames.pop_front());
+        chip_rx.push_back(current.pop_front());
       end else if (chip_rx.size() < 2)
         chip_rx.push_back(32'h0);
     end
   end
 
-  task automatic host_send(input logic [31:0] words[$]);
-    foreach (words[i]) begin
-      host_out.push_back(words[i]);
-      host_out_first.push_back(i == 0);
-    end
-  endtask
+  function automatic int queue_frame(input logic [3:0] kind, input int tag, input logic [31:0] words[$],
+                                     input bit resend);
+    int id;
+    id = frame_count++;
+    frame_words[id] = words;
+    frame_kind[id] = kind;
+    frame_tag[id] = tag;
+    frame_resend[id] = resend;
+    new_frames.push_back(id);
+    return id;
+  endfunction
 
   function automatic logic [15:0] new_tag();
     new_tag = next_tag;
@@ -269,7 +315,7 @@ module tb_top;
     logic [31:0] words[$];
     words = payload;
     words.push_front(header(kind, tag));
-    host_send(words);
+    void'(queue_frame(kind, int'(tag), words, 1'b1));
   endtask
 
   function automatic void job_payload(input element_t limbs, output logic [31:0] payload[$]);
@@ -297,7 +343,11 @@ module tb_top;
   bit reg_error[int];
 
   int expected_errors;
+  int expected_reason = 1;
   int errors_seen;
+  int restart_number = 0;
+  bit reg_resent[int];
+  bit reg_repeat_seen[int];
   int restarts_seen;
   int restart_reason;
   bit restart_expected;
@@ -391,8 +441,13 @@ module tb_top;
       fail($sformatf("REG_DATA with unknown tag %04h", tag));
       return;
     end
+    // a request sent again may be answered for both copies
     if (reg_done.exists(tag)) begin
-      fail($sformatf("REG_DATA tag %04h answered twice", tag));
+      if (!reg_resent.exists(tag) || reg_repeat_seen.exists(tag))
+        fail($sformatf("REG_DATA tag %04h answered twice", tag));
+      else if (frame[1][11:0] != reg_addr[tag])
+        fail($sformatf("second REG_DATA tag %04h carries address word %08h", tag, frame[1]));
+      reg_repeat_seen[tag] = 1'b1;
       return;
     end
     if (frame[1][11:0] != reg_addr[tag] || frame[1][30:12] != '0)
@@ -406,6 +461,70 @@ module tb_top;
     reg_rdata[tag] = frame[2];
     reg_error[tag] = frame[1][31];
   endtask
+
+  // restart word: check it, drop the jobs it names as committed, and owe the idle run and LINK_ACK
+  task automatic restart_word(input logic [31:0] word);
+    int last;
+    int new_log[$];
+    $display("%t restart word %08h: number %0d, committed %0d, last tag %04h", $time, word, word[14:8],
+             word[15], word[31:16]);
+    if (int'(word[14:8]) != (restart_number + 1) % 128)
+      fail($sformatf("restart number %0d, expected %0d", word[14:8], (restart_number + 1) % 128));
+    restart_number = int'(word[14:8]);
+    last_restart_word = word;
+    if (word[15] && (!job_status.exists(int'(word[31:16])) || (job_flags[int'(word[31:16])] & EXPECT_NONE) != 0))
+      fail($sformatf("restart word names tag %04h, which was never committed", word[31:16]));
+    if (!word[15] && tally_results > 0)
+      fail("restart word says no job was committed, but results came");
+
+    last = -1;
+    if (word[15])
+      foreach (sent_log[i])
+        if (frame_kind[sent_log[i]] == T_JOB && frame_tag[sent_log[i]] == int'(word[31:16]))
+          last = i;
+    foreach (sent_log[i]) begin
+      int id;
+      id = sent_log[i];
+      if (frame_kind[id] == T_JOB) begin
+        if (i <= last)
+          continue;
+        if (job_answers.exists(frame_tag[id]) && job_answers[frame_tag[id]] > 0)
+          fail($sformatf("tag %04h was answered but comes after the last committed job", frame_tag[id]));
+        new_log.push_back(id);
+      end else if ((frame_kind[id] == T_REG_READ || frame_kind[id] == T_REG_WRITE)
+                   && !reg_done.exists(frame_tag[id]))
+        new_log.push_back(id);
+    end
+    sent_log = new_log;
+    replay_frames = {};
+    idle_debt = IDLE_RUN;
+    ack_pending = 1'b1;
+    ack_number = word[14:8];
+  endtask
+
+  // after LINK_ACK: jobs after the last committed one and unanswered register requests, in their
+  // first order; RESET_REQUEST and UPROG_DATA2 are not sent again
+  function automatic void plan_replay();
+    foreach (sent_log[i]) begin
+      int id;
+      id = sent_log[i];
+      if (frame_kind[id] == T_JOB) begin
+        if (frame_resend[id])
+          replay_frames.push_back(id);
+      end else if (!reg_done.exists(frame_tag[id])) begin
+        if (frame_resend[id]) begin
+          replay_frames.push_back(id);
+          reg_resent[frame_tag[id]] = 1'b1;
+        end else begin
+          reg_may_drop[frame_tag[id]] = 1'b1;
+          if (reg_addr[frame_tag[id]] == A_UPROG_DATA2)
+            image_load_cut = 1'b1;
+        end
+      end
+    end
+    if (replay_frames.size() > 0)
+      $display("%t LINK_ACK %0d sent, %0d frames to send again", $time, ack_number, replay_frames.size());
+  endfunction
 
   task automatic handle_frame(input logic [31:0] frame[$]);
     logic [3:0] kind;
@@ -424,9 +543,9 @@ module tb_top;
           fail($sformatf("unexpected ERROR frame, reason %0d", frame[1][7:0]));
         else
           expected_errors--;
-        if (frame[1][7:0] != 8'd1)
-          fail($sformatf("ERROR frame reason %0d, expected 1", frame[1][7:0]));
-        idle_debt = IDLE_RUN;
+        if (frame[1][7:0] != 8'(expected_reason))
+          fail($sformatf("ERROR frame reason %0d, expected %0d", frame[1][7:0], expected_reason));
+        restart_word(frame[1]);
       end
       T_LINK_RESTART: begin
         restarts_seen++;
@@ -435,7 +554,7 @@ module tb_top;
         if (!restart_expected)
           fail("unexpected LINK_RESTART");
         restart_expected = 1'b0;
-        idle_debt = IDLE_RUN;
+        restart_word(frame[1]);
       end
       default: fail($sformatf("unexpected frame type %h from the device", kind));
     endcase
@@ -451,6 +570,10 @@ module tb_top;
       end
       rx_frame.push_back(word);
       rx_need = payload_length(word[27:24]);
+      if (rx_need == 0) begin
+        handle_frame(rx_frame);
+        rx_frame = {};
+      end
       return;
     end
     // a bridge reset may cut a frame, so the restart header is looked for inside frames
@@ -502,6 +625,10 @@ module tb_top;
     end
   end
 
+  always @(negedge dut.rst_core_n)
+    if (!usb_clk_run)
+      core_reset_while_stopped = 1'b1;
+
   int bridge_cycles_since_release = -1;
   longint bridge_words_at_release;
 
@@ -521,8 +648,10 @@ module tb_top;
   end
 `endif
 
+  // rx_hold stands for the latency of the host's own receive path: the chip takes every word,
+  // and the host reads them later
   always @(posedge usb_clk)
-    while (chip_tx.size() > 0)
+    while (chip_tx.size() > 0 && !rx_hold)
       rx_word(chip_tx.pop_front());
 
   // waiting
@@ -593,7 +722,7 @@ module tb_top;
       fail($sformatf("no LINK_RESTART within %0.0f us", timeout_us));
     else if (restart_reason != reason)
       fail($sformatf("LINK_RESTART reason %0d, expected %0d", restart_reason, reason));
-    while (idle_debt > 0)
+    while (idle_debt > 0 || ack_pending)
       @(posedge clk_osc);
   endtask
 
@@ -608,7 +737,9 @@ module tb_top;
     reg_wdata[int'(tag)] = data;
     reg_expect_error[int'(tag)] = expect_error;
     reg_may_drop[int'(tag)] = may_drop;
-    send_frame(T_REG_WRITE, tag, '{{20'h0, addr}, data});
+    // neither a reset request nor a microprogram word write may be repeated
+    void'(queue_frame(T_REG_WRITE, int'(tag), '{header(T_REG_WRITE, tag), {20'h0, addr}, data},
+                      addr != A_RESET_REQUEST && addr != A_UPROG_DATA2));
   endtask
 
   task automatic reg_read_send(input logic [11:0] addr, output int tag, input int expect_error = 0,
@@ -718,20 +849,7 @@ module tb_top;
 
   logic [71:0] image_words[4096];
 
-  task automatic load_image(input int index);
-    image_t image;
-    int fd;
-    logic [31:0] data;
-    image = images[index];
-    fd = $fopen(image.path, "r");
-    if (fd == 0) begin
-      fail($sformatf("cannot open image %s", image.path));
-      return;
-    end
-    $fclose(fd);
-    for (int i = 0; i < 4096; i++)
-      image_words[i] = 'x;
-    $readmemh(image.path, image_words);
+  task automatic load_image_words(input image_t image);
     reg_write(A_CONTROL, 32'h1);
     reg_write(A_IMAGE_ID, {24'h0, image.id});
     reg_write(A_CYCLE_LIMIT, image.limit);
@@ -746,7 +864,34 @@ module tb_top;
       if (i % 32 == 31)
         wait_regs(2000.0);
     end
-    reg_expect(A_UPROG_ADDR, 32'(image.words), 32'h00000FFF);
+    wait_regs(2000.0);
+    if (!image_load_cut)
+      reg_expect(A_UPROG_ADDR, 32'(image.words), 32'h00000FFF);
+  endtask
+
+  // a lost answer to a microprogram word write restarts the load from CONTROL
+  task automatic load_image(input int index);
+    image_t image;
+    int fd;
+    image = images[index];
+    fd = $fopen(image.path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open image %s", image.path));
+      return;
+    end
+    $fclose(fd);
+    for (int i = 0; i < 4096; i++)
+      image_words[i] = 'x;
+    $readmemh(image.path, image_words);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      image_load_cut = 1'b0;
+      load_image_words(image);
+      if (!image_load_cut)
+        break;
+      $display("%t image load cut by a link restart, loading again", $time);
+    end
+    if (image_load_cut)
+      fail("image load cut by a link restart three times");
     reg_write(A_CONTROL, 32'h2);
     wait_regs(2000.0);
     reg_expect(A_STATUS, 32'h2, 32'h3);
@@ -879,8 +1024,8 @@ module tb_top;
     logic [31:0] payload[$];
     logic [7:0] check[$];
     int length;
-    logic [3:0] kinds[9] = '{T_JOB, T_REG_WRITE, T_REG_READ, T_TRACE_READ, T_RESULT, T_REG_DATA, T_TRACE_DATA,
-                             T_ERROR, T_LINK_RESTART};
+    logic [3:0] kinds[10] = '{T_JOB, T_REG_WRITE, T_REG_READ, T_TRACE_READ, T_LINK_ACK, T_RESULT, T_REG_DATA,
+                              T_TRACE_DATA, T_ERROR, T_LINK_RESTART};
     selftest = 1'b1;
     check = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
     if (crc8_bytes(check) != 8'hF4)
@@ -895,7 +1040,7 @@ module tb_top;
     for (int n = 0; n < 60; n++) begin
       logic [3:0] kind;
       logic [15:0] tag;
-      kind = kinds[$urandom_range(8)];
+      kind = kinds[$urandom_range(9)];
       tag = new_tag();
       length = payload_length(kind);
       payload = {};
@@ -947,17 +1092,21 @@ module tb_top;
       fail("no image block selected from the vector file");
   endtask
 
-  task automatic inject(input logic [31:0] words[$]);
+  // corrupted words go out as one frame that is never sent again; a chunk that starts with a
+  // good job header is kept in the log so that the restart word can name it
+  task automatic inject(input logic [31:0] words[$], input int reason = 1);
     int errors_before;
-    $display("%t inject %0d words from %08h, %0d words in so far", $time, words.size(), words[0], words_in + chip_rx.size() + host_out.size());
+    logic [3:0] kind;
+    $display("%t inject %0d words from %08h, %0d words in so far", $time, words.size(), words[0], words_in);
     errors_before = errors_seen;
     expected_errors++;
-    host_send(words);
-    repeat (IDLE_RUN)
-      host_send('{32'h0});
+    expected_reason = reason;
+    kind = header_valid(words[0]) && words[0][27:24] == T_JOB ? T_JOB : 4'h0;
+    void'(queue_frame(kind, int'(words[0][23:8]), words, 1'b0));
     wait_errors(errors_before + 1, 2000.0);
-    while (idle_debt > 0 || host_out.size() > 0)
+    while (host_busy())
       @(posedge clk_osc);
+    expected_reason = 1;
   endtask
 
   task automatic scenario_malformed();
@@ -1010,8 +1159,9 @@ module tb_top;
     send_vector(good, 0, tag);
     accepted++;
 
-    // unknown type with a good CRC
-    inject('{{8'hA5, 16'h0042, crc8(24'hA50042)}});
+    // unknown type with a good CRC, and LINK_ACK while synchronized
+    inject('{{8'hA6, 16'h0042, crc8(24'hA60042)}});
+    inject('{header(T_LINK_ACK, 16'(restart_number))}, 3);
 
     // short job: the next header is taken as its last word, so the job fails the range check
     job_payload(vec_in[good], payload);
@@ -1055,7 +1205,7 @@ module tb_top;
       fail("long register read returned a wrong ID");
     stall_percent = 0;
     compare_snapshot();
-    reg_expect(A_FRAME_ERRORS, frame_errors + 32'd6);
+    reg_expect(A_FRAME_ERRORS, frame_errors + 32'd7);
     check_counters(accepted);
     check_contexts_idle();
   endtask
@@ -1264,6 +1414,7 @@ module tb_top;
   task automatic scenario_clock_stop();
     int image;
     int tag;
+    int cut_tag;
     int restarts;
     logic [31:0] losses;
     logic [31:0] payload[$];
@@ -1306,23 +1457,23 @@ module tb_top;
     if (job_answers[tag] == 0 || !job_first_status[tag][1])
       fail($sformatf("tag %04h cut inside its RESULT was not replayed with the flag", tag));
 
-    // mid-intake with a complete job queued behind three busy contexts: the queued job runs
-    // and the partial one leaves no trace
+    // mid-intake with a complete job queued behind three busy contexts: the queued job runs,
+    // the partial one is rolled back, and the host's second copy is answered once
     wait_us(20.0);
     for (int i = 0; i < 4; i++)
       send_vector(images[image].first, 0, tag);
     wait_context_running(2000.0);
-    job_payload(vec_in[images[image].first], payload);
-    tag = int'(new_tag());
-    job_status[tag] = 0;
-    job_flags[tag] = EXPECT_NONE;
-    job_answers[tag] = 0;
     start = words_in;
-    send_frame(T_JOB, 16'(tag), payload);
+    send_vector(images[image].first, 0, tag);
+    cut_tag = tag;
     while (words_in < start + 60)
       @(posedge usb_clk);
     stop_bridge_clock(4.0);
     wait_restart(++restarts, 2, 2000.0);
+    while (host_busy())
+      @(posedge clk_osc);
+    if (!tag_resent.exists(cut_tag))
+      fail($sformatf("tag %04h cut by the clock stop was not sent again", cut_tag));
     send_vector(images[image].first, 0, tag);
     wait_jobs(0, job_timeout_us);
 
@@ -1344,6 +1495,113 @@ module tb_top;
         fail($sformatf("ID read around a clock stop returned %08h", reg_rdata[t]));
     reg_expect(A_ID, SUBSYSTEM_ID);
     reg_expect(A_CLOCK_LOSSES, losses + 32'd4);
+  endtask
+
+  // the host model's counterexample: a job sent after the link restarted, but before the host saw
+  // LINK_RESTART, must be dropped, and only the copy sent after LINK_ACK may run
+  task automatic scenario_restart_race();
+    int image;
+    int tag;
+    int race_tag;
+    int last_tag;
+    int id;
+    longint start;
+    element_t value;
+    logic [31:0] payload[$];
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+    for (int i = 0; i < 2; i++)
+      send_vector(images[image].first + i % images[image].count, 0, tag);
+    last_tag = tag;
+    wait_context_running(2000.0);
+
+    // nothing the device sends reaches the host until the first copy has been read
+    rx_hold = 1'b1;
+    stop_bridge_clock(4.0);
+    start = words_in;
+    while (words_in == start)
+      @(posedge usb_clk);
+    start = words_in;
+    while (words_in < start + IDLE_RUN)
+      @(posedge usb_clk);
+
+    // the first copy carries a limb equal to p, so running it would give LIMB_RANGE
+    send_vector(images[image].first, 0, race_tag);
+    id = frame_count - 1;
+    value = vec_in[images[image].first];
+    value[5*LIMB_BITS +: LIMB_BITS] = P;
+    job_payload(value, payload);
+    payload.push_front(header(T_JOB, 16'(race_tag)));
+    frame_first_copy[id] = payload;
+    start = words_in;
+    while (words_in < start + 145 + 40)
+      @(posedge usb_clk);
+    $display("%t first copy of tag %04h read, host starts to listen", $time, race_tag);
+    rx_hold = 1'b0;
+
+    wait_restart(2, 2, 2000.0);
+    if (last_restart_word[15:0] != 16'h8202 || last_restart_word[31:16] != 16'(last_tag))
+      fail($sformatf("restart word %08h, expected last committed tag %04h", last_restart_word, last_tag));
+    wait_jobs(0, job_timeout_us);
+    if (!tag_resent.exists(race_tag))
+      fail($sformatf("tag %04h was not sent again after LINK_ACK", race_tag));
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    check_counters(4);
+  endtask
+
+  // core reset while the bridge clock is stopped: every job gets one answer once the clock returns
+  task automatic scenario_bridge_then_core();
+    int image;
+    int tag;
+    logic [31:0] resets;
+    logic [31:0] losses;
+    logic [31:0] data;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+    reg_read(A_CORE_RESETS, resets);
+    reg_read(A_CLOCK_LOSSES, losses);
+    reg_read(A_LINK_STATUS, data);
+    stall_percent = 20;
+    for (int i = 0; i < 4; i++)
+      send_vector(images[image].first + i % images[image].count, ALLOW_CORE_RESET, tag);
+    wait_context_running(2000.0);
+    stall_percent = 0;
+
+    // the request reaches the reset sequencer and the clock stops at once, so the core
+    // reset lands while the link is down and its answer is lost
+    reg_write(A_RESET_REQUEST, 32'h1, 0, 1'b1);
+`ifdef TOP_PROBES
+    wait (dut.reset_valid);
+`endif
+    stop_bridge_clock(6.0);
+`ifdef TOP_PROBES
+    if (!core_reset_while_stopped)
+      fail("the core reset did not happen while the bridge clock was stopped");
+`endif
+    wait_restart(2, 2, 2000.0);
+    wait_jobs(0, job_timeout_us);
+    wait_regs(1000.0);
+    reg_expect(A_LINK_STATUS, 32'h3, 32'h3);
+    reg_expect(A_CORE_RESETS, resets + 32'd1);
+    reg_expect(A_CLOCK_LOSSES, losses + 32'd1);
+    reg_expect(A_STATUS, 32'h0, 32'h3);
+
+    load_image(image);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
   endtask
 
   // main
@@ -1400,6 +1658,8 @@ module tb_top;
       "reset_sdram": scenario_reset_sdram();
       "reset_bridge": scenario_reset_bridge();
       "clock_stop": scenario_clock_stop();
+      "restart_race": scenario_restart_race();
+      "bridge_then_core": scenario_bridge_then_core();
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase
 
