@@ -27,6 +27,7 @@ images:
 	  sh -c '$(MODEL) -m fexp.ucode --out build/ucode'
 
 rom-check:
+	mkdir -p build/model
 	$(MODEL) -m fexp.cli rom --out build/model/rom_init.hex
 	cmp build/model/rom_init.hex rtl/core/rom_init.hex
 
