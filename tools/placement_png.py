@@ -9,17 +9,15 @@ import zlib
 SCALE = 4
 # first match wins: (name fragment, colour)
 UNITS = [
-    ("mul_lane", (220, 60, 50)),
-    ("add_lane", (240, 150, 40)),
-    ("inverter", (150, 80, 200)),
-    ("store", (40, 120, 220)),
-    ("operand", (40, 120, 220)),
-    ("writeback", (40, 120, 220)),
-    ("sequencer", (30, 170, 90)),
-    ("rom", (120, 200, 200)),
-    ("intake", (200, 200, 40)),
-    ("readout", (200, 200, 40)),
-    ("regs", (200, 200, 40)),
+    ("g_mul", (220, 60, 50)),
+    ("g_add", (240, 150, 40)),
+    ("u_inverter", (150, 80, 200)),
+    ("u_store", (40, 120, 220)),
+    ("u_operand", (90, 170, 240)),
+    ("u_writeback", (20, 70, 140)),
+    ("u_sequencer", (30, 170, 90)),
+    ("u_rom", (120, 200, 200)),
+    ("subsystem.", (200, 200, 40)),
     ("", (140, 140, 140)),
 ]
 
