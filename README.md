@@ -67,4 +67,46 @@ and trace capture are not built, and parity is a later release.
 
 ## Known issues
 
-KNOWN-ISSUES-PLACEHOLDER
+1. **The whole image does not route or meet timing yet.** The first place and
+   route (`runs/pnr-first-full.md`) stalled in routing on every seed with
+   router1 and router2. The placer's estimate is 33.4 MHz for the core clock
+   (50 MHz needed), 43.8 MHz for the bridge clock and 61.6 MHz for the SDRAM
+   clock (100 MHz each). Every unit closes alone, so the cause is distance and
+   congestion: the operand and write-back steering spreads across the die. A
+   floorplan script and a smaller steering are the next steps. Crossing delays
+   are therefore bounded only by the placement estimate, and hold is unchecked.
+2. **Utilization is over the estimates.** 58,917 logic cells (70 %) against
+   44,300 estimated. The stores with their steering take 18,102 LUT4 against
+   5,500, the add lanes 2,339 each against 1,500 and the inverter 5,202 against
+   4,500 (`runs/pnr-first-full.md`, `runs/ooc-add-inv.md`).
+3. **The SDRAM controller and trace capture are not built.** The SDRAM pins are
+   held inactive, the engine's trace records are counted and dropped, and
+   TRACE_READ is answered with ERROR reason 2. Review rows 5, 12 and 18 are
+   covered only by the model's trace codec, and the trace rate is the model's
+   figure.
+4. **Parity is not built.** Review row 17 stays open: parity on four operand
+   buses and three write-back buses needs about 924 LUT4, more than a tenth of
+   the affected units.
+5. **Bridge input hold.** With the assumed bridge-chip figures of the FPGA
+   manual, capture on the rising edge without an input delay fails hold by
+   3.5 ns. No DELAYG is instantiated yet.
+6. **A reset's first-cycle access is not reached from the pins.** After a core
+   reset the bridge first answers the lost jobs, so the first register access
+   comes about 2,000 core cycles after release. The subsystem testbench and the
+   crossing buffer unit tests make the first-cycle access at their own ports.
+7. **Protocol model scope.** The host link model leaves out framing errors,
+   register frames and trace readback, and the cycle-level model of the result
+   release pipeline was not written (`doc/formal.rst`).
+8. **Bridge corner cases.** Register requests lost in a core reset get no
+   REG_DATA. A requested bridge reset waits for the frame in progress and
+   waits for ever if the host never drains it. A bridge clock slower than
+   about 16 MHz is seen as lost. The restart of an image load after a lost
+   UPROG_DATA2 answer has no test.
+9. **Arguments without proofs.** The inverter's bound of 761 steps before the
+   doubling phase is argued in the Microarchitecture manual, and the longest
+   simulated operand needed 760. The multiplier lane's digit bounds are argued
+   and simulated. The register-bus relation between the divided and the core
+   clock is synchronous by construction and was not timed.
+10. **Testbench reach.** The top-level testbench reads a few signals inside the
+    top, so renaming them breaks its build. The engine does not check the
+    assembler's word rules at run time.
