@@ -138,6 +138,31 @@ Writing CONTROL with LOAD = 0 leaves load mode and sets image valid to the
 written VALID bit. Writing CONTROL outside load mode with LOAD = 0 has no
 effect. Every counter is 32 bits, wraps, and is cleared by the core reset only.
 
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+============================================  =====================================================
+Requests                                      Outcome
+============================================  =====================================================
+CONTROL LOAD while a job is being received    refused with ``pslverr``, because the intake is busy
+or a context is busy                          from beat 0 of a job to its verdict
+A job whose beats arrive while load mode      load mode and image valid are sampled in the intake's
+is entered or left                            verdict cycle, so the job runs if a valid image is in
+                                              place at its last beat, else it is answered NO_IMAGE
+A register write and a context allocation     independent: no register that the intake reads can
+in the same cycle                             change outside load mode, and load mode cannot be
+                                              entered while the intake is busy
+Two contexts finishing in the same cycle      impossible, since a context finishes only in its own
+                                              issue cycle
+An engine completion and an intake            the engine's result is queued first
+rejection in the same cycle
+A result and a register answer ready for      the frame builder starts LINK_RESTART first, then
+the bridge together                           ERROR, then register answers and results in turn, and
+                                              never interleaves the words of two frames
+Trace data and a result queued together       not built yet. Trace data must never overtake a
+                                              result already queued
+============================================  =====================================================
+
 Prototype registers
 ~~~~~~~~~~~~~~~~~~~
 
