@@ -6,7 +6,7 @@ RTL = rtl/core rtl/asic rtl/fpga
 SEEDS ?= 1 2 3 4
 
 .PHONY: test docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sim-top pins synth pack mutants \
-        pnr ooc full model release clean
+        pnr ooc full model coverage xcheck gate release clean
 
 # continuous integration
 test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sim-top pins synth pack mutants
@@ -84,7 +84,16 @@ full: images
 model:
 	sh formal/murphi/run.sh build/murphi
 
-release: test pnr ooc full model
+coverage: images
+	sh tb/coverage/run.sh
+
+xcheck:
+	sh tb/xcheck/run.sh
+
+gate: images
+	sh tb/gate/run.sh
+
+release: test pnr ooc full model coverage xcheck gate
 
 clean:
 	rm -rf build/*
