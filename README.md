@@ -58,6 +58,8 @@ wrote it.
 | Malformed operands rejected, other contexts unaffected | limb equal to p, limb 2^384-1, zero element | `make sim-top` (`malformed`), `make subsys-test` |
 | Bridge clock stop mid-job, resume without reconfiguration | replay with the flag, every job answered once | `make sim-top` (`clock_stop`, `reset_bridge`) |
 | Every port has its pin and I/O standard | 103 pins, bridge in banks 6 and 7, SDRAM in banks 2 and 3 | `make pins` |
+| Testbenches cover 90 % of the RTL's lines | 96.0 % of 1,704 lines, the store left out | `runs/release-checks.md`, `make coverage` |
+| Smoke test on the synthesized netlist | one fp12mul job with the model's result (and all nine CI scenarios on an earlier netlist) | `runs/release-checks.md`, `make gate` |
 | Unit timing out of context at 67 MHz | multiplier lane 111 to 118 MHz, add lane 79 to 81 MHz, inverter 76 to 79 MHz | `runs/ooc-mul-lane.md`, `runs/ooc-add-inv.md` |
 
 ### Open
@@ -107,6 +109,12 @@ and trace capture are not built, and parity is a later release.
    simulated operand needed 760. The multiplier lane's digit bounds are argued
    and simulated. The register-bus relation between the divided and the core
    clock is synchronous by construction and was not timed.
-10. **Testbench reach.** The top-level testbench reads a few signals inside the
+10. **Four-state run and coverage gaps.** Icarus cannot read the subsystem RTL
+    (assignment patterns with member names, `inside`, automatic variables in
+    `always_comb`), so the four-state run after reset passes only with the
+    subsystem rewritten by Yosys, and `make xcheck` fails for the RTL variant.
+    With line coverage on, Verilator 5.046 builds a model whose store reads
+    return zero, so `fexp_store.sv` is left out of the coverage figure.
+11. **Testbench reach.** The top-level testbench reads a few signals inside the
     top, so renaming them breaks its build. The engine does not check the
     assembler's word rules at run time.
