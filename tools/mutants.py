@@ -64,7 +64,7 @@ def code_part(line):
 def read_table(path):
     rows = []
     with open(path) as handle:
-        lines = handle.read().splitlines()
+        lines = [line for line in handle.read().splitlines() if not line.startswith("#")]
     if not lines or lines[0] != HEADER:
         sys.exit(f"mutants: {path} has no header")
     for line in lines[1:]:
@@ -99,7 +99,7 @@ def draw(table, count, seed, check, files):
     fresh = not os.path.exists(table) or os.path.getsize(table) == 0
     with open(table, "a") as handle:
         if fresh:
-            handle.write(HEADER + "\n")
+            handle.write("# drawn by tools/mutants.py draw; rows are only added\n" + HEADER + "\n")
         for path, name, occurrence, text, instance in candidates:
             key = (path, text, str(instance), name, str(occurrence))
             if key in taken or mutate_line(text, name, occurrence) in (None, text):

@@ -12,7 +12,7 @@ by direct exponentiation and gives each job's cycle count, which the RTL must
 match exactly. The prototype image takes jobs over a 32-bit synchronous USB
 FIFO bridge.
 
-The manuals are in `doc/`, starting with `doc/index.rst`.
+The manuals are in `doc/`, starting with the index page.
 
 ## Building and testing
 
@@ -98,7 +98,7 @@ and trace capture are not built, and parity is a later release.
    crossing buffer unit tests make the first-cycle access at their own ports.
 7. **Protocol model scope.** The host link model leaves out framing errors,
    register frames and trace readback, and the cycle-level model of the result
-   release pipeline was not written (`doc/formal.rst`).
+   release pipeline was not written (the Protocol model manual).
 8. **Bridge corner cases.** Register requests lost in a core reset get no
    REG_DATA. A requested bridge reset waits for the frame in progress and
    waits for ever if the host never drains it. A bridge clock slower than
