@@ -20,5 +20,8 @@ From the testbench log:
 
 Simulated time was 9.06 ms, 71.9 s of simulation after an 8-minute build at `-Os`. The expected
 limbs come from the model's interpreter, which equals direct exponentiation by (p^12-1)/r on these
-inputs (`python3 -m fexp.ucode.check`). The run was not repeated after the LINK_ACK change, whose
-CI scenarios pass with the short programs.
+inputs (`python3 -m fexp.ucode.check`).
+
+The whole of `make full` was run again on commit ecdbeac, after the LINK_ACK change to the bridge
+and the host model. The engine runs (one and three contexts, both wrapper sets) and the two jobs
+through the bridge pins passed again with the same cycle counts, in 17 min 30 s of wall time.
