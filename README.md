@@ -32,9 +32,12 @@ Full-size runs are outside `make test`:
 | Target | What it does |
 |---|---|
 | `make pnr` | place and route of the whole image on four seeds side by side |
-| `make ooc` | out-of-context timing of the lanes and the inverter |
+| `make ooc` | out-of-context timing of the lanes, the inverter, the sequencer and the operand steering |
 | `make full` | full-length final exponentiations in Verilator |
 | `make model` | the Murphi model of the host link (needs the `rumur` package) |
+| `make coverage` | line coverage of the testbenches, at least 90 % |
+| `make xcheck` | four-state run after reset in Icarus |
+| `make gate` | smoke test of the synthesized netlist |
 | `make release` | all of the above from a clean checkout |
 
 Tools: Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Icarus
@@ -42,9 +45,9 @@ Verilog, Python 3 (standard library and docutils) and Rumur.
 
 ## Status
 
-Figures below come from the runs recorded in `runs/`, on the commits those
-records name. The tree of this README is the last commit of the session that
-wrote it.
+Figures below come from the runs recorded in `runs/`, each of which names the
+commit it ran on. `.ci/run` passed on a clean clone of commit e4d7b42 in 11
+minutes.
 
 ### Met
 
@@ -52,7 +55,7 @@ wrote it.
 |---|---|---|
 | Result equals direct exponentiation by (p^12-1)/r | every case in `tests/cases` in the model; the full program on the engine RTL in one and three contexts, and two full-program jobs through the bridge pins | `runs/model-figures.md`, `runs/full-program-engine.md`, `make full` |
 | RTL cycle count equals the model's schedule | 315,015 cycles per full-program job in one and three contexts, every trace record at the model's cycle; every short program in the CI testbenches | `runs/full-program-engine.md`, `make engine-test`, `make sim-top` |
-| 200 jobs per second with three contexts | 476 jobs per second at 50 MHz (315,015 cycles per job against the 750,000-cycle limit and the 450,000-cycle design budget) | `runs/model-figures.md` |
+| 200 jobs per second with three contexts | 476 jobs per second at 50 MHz (315,015 cycles per job against the 750,000-cycle limit and the 450,000-cycle design budget), once the image meets 50 MHz, which it does not yet | `runs/model-figures.md` |
 | Program size | 3,291 of 4,096 microprogram words | `runs/model-figures.md` |
 | Trace rate under 100 MB/s | 27.5 MB/s with three contexts back to back (model only) | `runs/model-figures.md` |
 | Malformed operands rejected, other contexts unaffected | limb equal to p, limb 2^384-1, zero element | `make sim-top` (`malformed`), `make subsys-test` |
@@ -60,7 +63,7 @@ wrote it.
 | Every port has its pin and I/O standard | 103 pins, bridge in banks 6 and 7, SDRAM in banks 2 and 3 | `make pins` |
 | Testbenches cover 90 % of the RTL's lines | 96.0 % of 1,704 lines, the store left out | `runs/release-checks.md`, `make coverage` |
 | Smoke test on the synthesized netlist | one fp12mul job with the model's result (and all nine CI scenarios on an earlier netlist) | `runs/release-checks.md`, `make gate` |
-| Unit timing out of context at 67 MHz | multiplier lane 111 to 118 MHz, add lane 79 to 81 MHz, inverter 76 to 79 MHz | `runs/ooc-mul-lane.md`, `runs/ooc-add-inv.md` |
+| Unit timing out of context at 67 MHz | multiplier lane 111 to 118 MHz, add lane 79 to 81 MHz, inverter 76 to 79 MHz, sequencer 86 to 88 MHz, operand steering 119 to 131 MHz | `runs/ooc-sweep.md`, `runs/ooc-mul-lane.md`, `runs/ooc-add-inv.md` |
 
 ### Open
 
