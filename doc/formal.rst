@@ -38,15 +38,20 @@ Results
 The model has 45,510 reachable states and passes in under a second. Four
 planted faults, listed in ``formal/murphi/planted.txt``, are each caught:
 
-==============================  ============================================
-Fault                           Finding
-==============================  ============================================
-replay flag not set             result for a tag that is not outstanding
-restart without LINK_ACK        acknowledgement while synchronized
-record cleared by bridge reset  deadlock (a job lost in a core reset is
+==============================  ==========================================  ====================
+Fault                           Finding                                     Testbench scenario
+==============================  ==========================================  ====================
+replay flag not set             result for a tag that is not outstanding    ``clock_stop``
+restart without LINK_ACK        acknowledgement while synchronized          ``restart_race``
+record cleared by bridge reset  deadlock (a job lost in a core reset is     ``bridge_then_core``
                                 never answered)
-no core-reset answers           deadlock
-==============================  ============================================
+no core-reset answers           deadlock                                    ``reset_core``
+==============================  ==========================================  ====================
+
+Each counterexample is a scenario of the top-level testbench. The first three
+were seen to fail with the matching fault planted in the RTL. For the fourth,
+a copy of the RTL without the tag record's marking failed the prototype's own
+smoke test, and ``reset_core`` was not run against it.
 
 Writing the model forced two decisions that are now in the Interface manual.
 First, the host needs to know which jobs were committed before a restart, so
