@@ -1,16 +1,18 @@
 #!/bin/sh
-# usage: pnr.sh OUTDIR SEED [ROUTER] (after synth.sh OUTDIR)
+# usage: pnr.sh OUTDIR SEED [ROUTER] (after synth.sh OUTDIR); FLOORPLAN=1 adds the floorplan
 set -eu
 out=$1
 seed=$2
 router=${3:-router2}
 run="$out/seed$seed"
+floorplan=""
+if [ "${FLOORPLAN:-0}" = 1 ]; then floorplan="--pre-place fpga/flow/floorplan.py"; fi
 mkdir -p "$run"
 
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$out/top.json" --lpf fpga/pins.lpf --lpf fpga/timing.lpf \
-  --placer static --router "$router" --seed "$seed" \
+  --placer static --router "$router" --seed "$seed" $floorplan \
   --textcfg "$run/top.config" --report "$run/report.json" --write "$run/routed.json" \
   --log "$run/pnr.log" || status=$?
 

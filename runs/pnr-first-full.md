@@ -75,6 +75,21 @@ stand-in subsystem, miss here because their few registers are pulled towards the
 crossing buffers, far from their pins. With 70 % of the logic cells used, router1 and router2 both
 stall on the same overused regions.
 
+## Floorplan attempt
+
+A first floorplan (`fpga/flow/floorplan.py`, run through `FLOORPLAN=1 fpga/flow/pnr.sh`) put each
+multiplier lane in a quarter of the upper half of the die (63 by 21 tiles around DSP rows 10 and
+34), the stores with their steering in the band of rows 12 to 56, the bridge logic at the left
+edge beside its pins and the SDRAM logic at the right edge. Seeds 1 (router2) and 2 (router1)
+were run on the same netlist. Neither got past placement: the static placer ended its spreading
+with 15.5 % of the logic cells and 16 to 18 % of the flip-flops still overlapping (7.6 % and
+4.3 % without the floorplan), and the strict legalisation that follows had not finished after
+25 minutes, when both runs were stopped. Each lane needs 7,135 flip-flops in about 1,260 logic
+tiles, 71 % of their flip-flops, and its registers fall into many control sets, so the regions
+are too tight. The next floorplan gives each lane a taller region and leaves the steering band
+unconstrained where it overlaps the lanes. `FLOORPLAN=1` stays off by default until a floorplan
+routes.
+
 ## Next
 
 1. Floorplan as the architecture intends: lanes 0 and 1 on DSP row 10, lanes 2 and 3 on row 34,
