@@ -38,14 +38,14 @@ and the write path selects among eight lane results, on 384 bits each.
 
 ## Placement and routing
 
-| Seed | Router | Outcome after about 2 hours |
+| Seed | Router | Outcome |
 |---|---|---|
 | 1 | router1 | stopped by hand after 77 min with about 182,000 of 265,490 arcs unrouted |
 | 2 | router1 | stopped by hand after 77 min with about 177,000 arcs unrouted |
-| 3 | router1 | about 184,000 arcs unrouted after 97 min of routing |
-| 4 | router1 | about 108,000 arcs unrouted after 102 min of routing |
-| 1 | router2 | 43,000 overused wires after 9 iterations, not converging |
-| 2 | router2 | 46,000 overused wires after 9 iterations, not converging |
+| 3 | router1 | about 173,000 arcs unrouted after 168 min of routing, still running when this record was written |
+| 4 | router1 | about 69,000 arcs unrouted after 173 min of routing, still running when this record was written |
+| 1 | router2 | 43,000 overused wires after 9 iterations, 47,000 after 11, stopped by hand |
+| 2 | router2 | 46,000 overused wires after 9 iterations, 50,000 after 11, stopped by hand |
 
 Static placement took about 4 minutes and the simulated-annealing refinement that follows it
 about 19 minutes per seed. The placer's timing estimate (seed 1, before routing):
