@@ -46,7 +46,7 @@ Verilog, Python 3 (standard library and docutils) and Rumur.
 ## Status
 
 Figures below come from the runs recorded in `runs/`, each of which names the
-commit it ran on. `.ci/run` passed on a clean clone of commit e4d7b42 in 11
+commit it ran on. `.ci/run` passed on a clean clone of commit 9aef3cf in 9
 minutes.
 
 ### Met
