@@ -159,8 +159,9 @@ rejection in the same cycle
 A result and a register answer ready for      the frame builder starts LINK_RESTART first, then
 the bridge together                           ERROR, then register answers and results in turn, and
                                               never interleaves the words of two frames
-Trace data and a result queued together       not built yet. Trace data must never overtake a
-                                              result already queued
+Trace data and a result queued together       the result is sent first: TRACE_DATA has the lowest
+                                              priority of the frame builder, so trace data never
+                                              overtakes a result already queued
 ============================================  =====================================================
 
 Prototype registers
@@ -179,11 +180,17 @@ Address   Name             Access  Contents
 0x804     CLOCK_LOSSES     RO      count of declared bridge clock losses
 0x808     CORE_RESETS      RO      count of core resets seen by the bridge
 0x80C     FRAME_ERRORS     RO      count of dropped frames
-0x810     TRACE_CONTROL    RW      bit 0 capture enable
-0x814     TRACE_DROPPED    RO      trace records dropped
+0x810     TRACE_CONTROL    RW      bit 0 capture enable, bit 1 stop when full
+                                   (0 wrap), bit 2 hold, bits 12:8 ring size
+                                   as log2 of words (see Trace capture)
+0x814     TRACE_DROPPED    RO      trace records dropped since the last
+                                   capture start
 0x818     RESET_REQUEST    WO      bit 0 core, bit 1 SDRAM, bit 2 bridge: the
                                    reset sequencer resets the selected
                                    domains alone for 64 oscillator cycles
+0x81C     TRACE_STATUS     RO      bits 23:0 write pointer in words, bit 24
+                                   wrapped, bit 25 full, bit 26 cut, bit 27
+                                   SDRAM ready
 ========  ===============  ======  ===========================================
 
 Register reads have no side effects apart from LINK_STATUS. The counters are
@@ -219,8 +226,10 @@ Pin                 Dir    Width  Description
 ``sdram_dq``        inout  32     data
 ==================  =====  =====  ===============================================
 
-Every pin is LVCMOS33. Until the SDRAM controller is built, the SDRAM pins are
-held inactive (CKE low, CS_N high, the other commands high, DQ not driven).
+Every pin is LVCMOS33. The SDRAM is a 512 Mbit part organized as 16M x 32
+(4 banks, 8,192 rows, 512 columns). While the SDRAM domain is in reset its pins
+are held inactive (CKE low, CS_N high, the other commands high, DQ not
+driven).
 
 Bridge pin protocol
 ~~~~~~~~~~~~~~~~~~~
@@ -274,7 +283,7 @@ Type   Name           Payload   Contents
 =====  =============  ========  ==============================================
 0x8    RESULT         146       status (bits 15:0), cycle count, 144 limb words
 0x9    REG_DATA       2         bit 31 error, bits 11:0 address; data
-0xA    TRACE_DATA     257       start word address, 256 trace words
+0xA    TRACE_DATA     257       chunk word address, 256 trace words
 0xB    ERROR          1         restart word
 0xC    LINK_RESTART   1         restart word
 =====  =============  ========  ==============================================
@@ -282,8 +291,8 @@ Type   Name           Payload   Contents
 The restart word of ERROR and LINK_RESTART holds the reason in bits 7:0, the
 restart number in bits 14:8, a flag in bit 15 that is set when a job frame has
 been committed since power-on, and the tag of the last committed job frame in
-bits 31:16. ERROR reasons are 1 (bad header), 2 (trace unavailable) and 3
-(unexpected LINK_ACK). LINK_RESTART reasons are 1 (power-on), 2 (clock loss)
+bits 31:16. ERROR reasons are 1 (bad header), 2 (trace unavailable), 3
+(unexpected LINK_ACK) and 4 (trace read cut by an SDRAM reset). LINK_RESTART reasons are 1 (power-on), 2 (clock loss)
 and 3 (bridge reset). The restart number counts every ERROR and LINK_RESTART
 modulo 128.
 
@@ -329,12 +338,73 @@ the reset is never answered with CORE_RESET. The list is cleared only by the
 oscillator-domain reset, and a core reset that happens while the bridge clock
 is stopped is held until the bridge has sent these answers.
 
+Trace capture
+-------------
+
+The engine offers at most one trace record per core cycle (the engine trace
+record format of the Microarchitecture manual) and never waits for the
+capture. While capture is enabled, the trace encoder in the core domain turns
+every record into 16-bit halfwords, packs them into frames of 8 words and
+passes the frames through the trace buffer (1,024 frames, 8,192 words) to the
+SDRAM domain, where the ring writer stores them in a ring at word address 0 of
+the SDRAM. A record that finds no room is dropped whole and counted, and the
+schedule is never touched. The host reads the ring back over the bridge with
+TRACE_READ in chunks of 256 words.
+
+TRACE_CONTROL
+~~~~~~~~~~~~~
+
+=====  ==========  ==========================================================
+Bits   Field       Meaning
+=====  ==========  ==========================================================
+0      ENABLE      capture enable. A change from 0 to 1 starts a capture
+1      STOP        1: stop when the ring is full. 0: wrap and overwrite the
+                   oldest chunk
+2      HOLD        the ring writer takes no frames from the trace buffer while
+                   set, so the buffer fills and records are dropped (the way
+                   an overflow is forced for test)
+12:8   SIZE        ring size is 2^SIZE words. Values below 8 act as 8 and
+                   values above 24 as 24
+=====  ==========  ==========================================================
+
+TRACE_CONTROL is reset by the oscillator-domain reset only and reads back as
+written. STOP and SIZE are sampled by the ring writer at a capture start, so a
+change takes effect at the next start.
+
+A capture start clears TRACE_DROPPED, the write pointer and the wrapped,
+full and cut flags. The encoder then clears its record of each context's
+address and writes a timestamp of the start cycle as the first record of the
+new stream. The first frame of a stream carries a start mark through the
+trace buffer, so frames of an earlier capture still in the buffer land before
+the ring writer moves its pointer back to 0. Writing ENABLE = 0 ends the
+capture: the encoder takes no further records and pads its last frame, which
+is written to the ring like any other.
+
+TRACE_STATUS
+~~~~~~~~~~~~
+
+=====  ==========  ==========================================================
+Bits   Field       Meaning
+=====  ==========  ==========================================================
+23:0   POINTER     words written to the ring since the capture start, modulo
+                   the ring size (a multiple of 8)
+24     WRAPPED     the pointer has wrapped at least once (wrap mode)
+25     FULL        the ring is full and capture has stopped (stop mode)
+26     CUT         the capture was ended by a core reset
+27     READY       the SDRAM is initialized and its domain out of reset
+=====  ==========  ==========================================================
+
+POINTER moves when a frame's last word has been written to the SDRAM, so
+every word below it can be read back. The status crosses from the SDRAM domain
+and may be a few cycles old.
+
 Trace storage format
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Trace in SDRAM is a stream of 16-bit halfwords, the lower halfword of each
 32-bit SDRAM word first. Cycle deltas count core cycles from the previous
-record of any kind.
+record of any kind. The core cycle count is 0 in the first cycle after the
+core reset is released, which is also cycle 0 of the issue log below.
 
 ==============  ===========  ===================================================
 First halfword  Halfwords    Meaning
@@ -354,7 +424,94 @@ First halfword  Halfwords    Meaning
 ``1111 x12``    1            pad
 ==============  ===========  ===================================================
 
-A timestamp follows every gap and precedes every job event. A timestamp is
-also written before an issue whose delta does not fit 16 bits. The first issue
-record of each context after a gap or a capture reset is always in the long
-form.
+The stream obeys these rules, so that a decoder can start at any chunk:
+
+- A timestamp follows every gap and precedes every job event. A timestamp is
+  also written before an issue whose delta does not fit 16 bits.
+- No record is split across a chunk boundary (every 256 words, counted from
+  the capture start). A record that does not fit the rest of a chunk is
+  preceded by pads up to the boundary. The first record of every chunk is a
+  timestamp, or a gap followed by a timestamp.
+- The first issue record of each context after a capture start, after a gap
+  and in every chunk is in the long form.
+- When a frame is partly filled and no record has been offered for 64 core
+  cycles, or capture ends, the frame is filled with pads and passed on, so
+  trace reaches the SDRAM within about 100 core cycles of the last record.
+
+Records dropped while the trace buffer is full are counted. The next record
+that finds room is preceded by a gap record with the count and a timestamp.
+In stop mode no gap is written after the ring fills, and the drops show only
+in TRACE_DROPPED.
+
+Reading the ring
+~~~~~~~~~~~~~~~~
+
+TRACE_READ carries a start word address (bits 7:0 ignored, so a read starts at
+a chunk boundary) and a chunk count. The bridge answers with one TRACE_DATA
+frame per chunk, in address order, each carrying the chunk's word address and
+its 256 words as they stand in the SDRAM at the time of the read. Addresses
+are taken modulo 2^24. A TRACE_DATA frame is started only when the whole chunk
+is in the readback buffer, so a reset on the SDRAM side never leaves a frame
+half sent. TRACE_DATA has the lowest priority of the frame builder.
+
+While capture is enabled, reads take at most every second burst of the
+SDRAM, so readback gets at most half of the bandwidth and capture at least
+half. The host reads only chunks that lie wholly below POINTER (and, once
+WRAPPED is set, the chunks from the first chunk boundary above POINTER to the
+end of the ring, which are the oldest). Reading a chunk that capture is
+writing gives a mixture of old and new words.
+
+A TRACE_READ is answered with ERROR reason 2 when READY is clear, when the
+chunk count is zero or when an earlier TRACE_READ still has chunks to send.
+If the SDRAM domain is reset while chunks remain, the frame being sent is
+completed, the rest of the read is dropped and ERROR reason 4 is sent. A
+TRACE_READ cut by a bridge reset or a clock loss is not resumed. After
+LINK_ACK the host sends it again for the chunks it did not receive.
+
+Resets and trace
+~~~~~~~~~~~~~~~~
+
+=====================  ============================================================
+Reset                  Effect on trace
+=====================  ============================================================
+oscillator domain      everything, TRACE_CONTROL cleared, capture off
+core alone             the encoder and the core side of the trace buffer are reset,
+                       and the frames in the buffer are lost. The ring writer ends
+                       the capture and sets CUT, and POINTER and WRAPPED keep their
+                       values, so the trace written before the reset can be read.
+                       Its last record may be incomplete. A new capture needs
+                       ENABLE written to 0 and then 1
+SDRAM alone            the ring contents, POINTER and the flags are lost, READY
+                       is clear until the SDRAM is initialized again, and records
+                       offered meanwhile are dropped and counted. If capture is
+                       still enabled, the encoder then starts a new stream at
+                       word 0 as for a capture start, except that TRACE_DROPPED
+                       keeps counting and the stream begins with a gap record of
+                       the records dropped during the reset. A read in progress is
+                       answered as above
+bridge alone           TRACE_CONTROL and the capture are unaffected. The readback
+                       buffer is reset as a unit with the bridge and the read in
+                       progress is dropped
+=====================  ============================================================
+
+Issue log
+~~~~~~~~~
+
+Simulation writes the engine's records, and the trace decoder of the model
+writes what it decodes, in one text format, one record per line:
+
+=============================  ==============================================
+Line                           Record
+=============================  ==============================================
+``<cycle> issue <c> <pc>``     a word issues in context ``c`` at address
+                               ``pc`` (three hexadecimal digits)
+``<cycle> start <c> <tag>``    job start record (tag in four hexadecimal
+                               digits)
+``<cycle> end <c> <tag>``      job end record
+``gap <count>``                ``count`` records were dropped here (decoder
+                               only)
+=============================  ==============================================
+
+``<cycle>`` is the decimal core cycle count defined above. The decoded log of a
+capture equals the issue log of the same span record for record, except that
+each ``gap`` line stands for exactly ``count`` records of the issue log.
