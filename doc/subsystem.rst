@@ -110,10 +110,12 @@ Bits    Source
 ======  ===========================================================
 
 Every beat is held stable while ``res_valid`` is high and ``res_ready`` is low.
-The read-out uses a cycle to pick the next context, 13 cycles for the scan and
-two cycles to fetch each limb. With an empty queue and no back-pressure, the
-last beat of a good result is accepted 111 cycles after the ``ctx_done``
-cycle, and the last beat of an error result 74 cycles after the intake's
+The read-out uses a cycle to pick the next context, 14 cycles for the scan and
+two cycles to fetch each limb. The scan compares each word in two cycles, 32-bit
+groups first, because the store's read path already takes most of a core cycle
+(it was the core clock's worst path in the routed image). With an empty queue
+and no back-pressure, the last beat of a good result is accepted 112 cycles
+after the ``ctx_done`` cycle, and the last beat of an error result 74 cycles after the intake's
 verdict cycle.
 
 Register target

@@ -105,11 +105,24 @@ module fexp_readout import fexp_pkg::*; (
     end
   end
 
-  // pass flag: word 0 is one, words 1 to 11 are zero
-  logic scan_check;
-  logic word_pass;
-  assign scan_check = state_q == SCAN && word_q != 4'd0;
-  assign word_pass  = ext_rdata == (word_q == 4'd1 ? 384'd1 : 384'd0);
+  // pass flag: word 0 is one, words 1 to 11 are zero. The compare is split over two
+  // cycles, 32-bit groups first, because the store read already takes most of a cycle.
+  logic        scan_check, check_q;
+  logic [11:0] group_match_q;
+  logic [383:0] expected;
+  assign scan_check = state_q == SCAN && word_q != 4'd0 && word_q != 4'd13;
+  assign expected   = word_q == 4'd1 ? 384'd1 : 384'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_q       <= 1'b0;
+      group_match_q <= '0;
+    end else begin
+      check_q <= scan_check;
+      for (int group = 0; group < 12; group++)
+        group_match_q[group] <= ext_rdata[32*group +: 32] == expected[32*group +: 32];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,8 +148,8 @@ module fexp_readout import fexp_pkg::*; (
           end
         end
         SCAN: begin
-          if (scan_check && !word_pass) pass_q <= 1'b0;
-          if (word_q == 4'd12) begin
+          if (check_q && !(&group_match_q)) pass_q <= 1'b0;
+          if (word_q == 4'd13) begin
             word_q  <= '0;
             state_q <= HEADER;
           end else begin
@@ -176,7 +189,7 @@ module fexp_readout import fexp_pkg::*; (
   end
 
   // store reads
-  assign ext_re    = (state_q == SCAN && word_q != 4'd12) || state_q == FETCH;
+  assign ext_re    = (state_q == SCAN && word_q < 4'd12) || state_q == FETCH;
   assign ext_rctx  = ctx_q;
   assign ext_raddr = {5'd0, word_q};
 

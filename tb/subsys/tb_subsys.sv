@@ -723,7 +723,7 @@ module tb_subsys;
     $display("timing: next beat 0 %0d cycles after a last beat, good result last beat %0d cycles after ctx_done, error result %0d after the verdict",
              mark_next_first - mark_last_beat, mark_good_last - mark_done, mark_bad_last - mark_verdict);
     if (mark_next_first - mark_last_beat != 3) fail("beat 0 of a following job not three cycles after the last beat");
-    if (mark_good_last - mark_done != 111) fail("good result read-out is not 111 cycles");
+    if (mark_good_last - mark_done != 112) fail("good result read-out is not 112 cycles");
     if (mark_bad_last - mark_verdict != 74) fail("error result read-out is not 74 cycles");
 
     // trace pass-through
