@@ -33,7 +33,7 @@ module add_lane import fexp_pkg::*; (
   // forms x + y, the second adds -p after an add or +p after a subtract, and
   // the end of the second pass keeps one of the two sums.
 
-  control_t control [3];
+  control_t [2:0] control;
   logic [383:0] x [3];
   logic [383:0] y [2];
 
@@ -72,10 +72,11 @@ module add_lane import fexp_pkg::*; (
         y_select = Y_A;
         corr_in  = CORR_ADD;
       end
-      OP_SEL: begin
-        x_select = flag_in ? X_ZERO : X_A;
-        y_select = flag_in ? Y_B : Y_ZERO;
-      end
+      OP_SEL:
+        if (flag_in) begin
+          x_select = X_ZERO;
+          y_select = Y_B;
+        end
       // 2^384 - a carries out of 384 bits only when a is zero
       OP_TZ: begin
         x_select = X_NOT_A;
@@ -174,12 +175,18 @@ module add_lane import fexp_pkg::*; (
       control[1] <= '0;
       control[2] <= '0;
     end else begin
-      if (entry_ring)
-        control[0] <= '{valid: 1'b1, second: 1'b1, corr: control[2].corr, carry: carry0,
-                        overflow: control[2].overflow, keep: 1'b0, flag: control[2].flag};
-      else
-        control[0] <= '{valid: entry_new, second: 1'b0, corr: corr_in, carry: carry0,
-                        overflow: 1'b0, keep: keep_in, flag: 1'b0};
+      if (entry_ring) begin
+        control[0]        <= control[2];
+        control[0].second <= 1'b1;
+        control[0].carry  <= carry0;
+        control[0].keep   <= 1'b0;
+      end else begin
+        control[0]       <= '0;
+        control[0].valid <= entry_new;
+        control[0].corr  <= corr_in;
+        control[0].carry <= carry0;
+        control[0].keep  <= keep_in;
+      end
 
       control[1]       <= control[0];
       control[1].carry <= carry1;

@@ -80,20 +80,20 @@ module fexp_operand
   logic [1:0][FP_BITS-1:0] operand_a, operand_b, next_a, next_b;
   logic [2:0][FP_BITS-1:0] inv_ring;
 
-  assign issued = '{
-    valid:    issue_valid,
-    addr_a:   issue_addr_a,
-    addr_b:   issue_addr_b,
-    inv_a:    issue_inv_a,
-    rom_b:    issue_rom_b,
-    rom_addr: issue_rom_addr,
-    opcode:   issue_opcode,
-    add:      issue_add,
-    add_lane: issue_add_lane,
-    mul:      issue_mul,
-    mul_lane: issue_mul_lane,
-    inv:      issue_inv
-  };
+  always_comb begin
+    issued.valid    = issue_valid;
+    issued.addr_a   = issue_addr_a;
+    issued.addr_b   = issue_addr_b;
+    issued.inv_a    = issue_inv_a;
+    issued.rom_b    = issue_rom_b;
+    issued.rom_addr = issue_rom_addr;
+    issued.opcode   = issue_opcode;
+    issued.add      = issue_add;
+    issued.add_lane = issue_add_lane;
+    issued.mul      = issue_mul;
+    issued.mul_lane = issue_mul_lane;
+    issued.inv      = issue_inv;
+  end
 
   // reads: group 0 in the issue cycle, group 1 and the ROM one cycle later
   assign read0_enable = issued.valid;
@@ -139,15 +139,13 @@ module fexp_operand
         rom1    <= stage1.rom_b[1];
       end
 
-    always_comb begin
-      for (int k = 1; k < 3; k++) begin
-        written[k] = forward_data[k][LSB +: COLUMN_BITS];
-        hit0_a[k] = live0_a && forward_valid[k] && forward_addr[k] == stage2.addr_a[0];
-        hit0_b[k] = live0_b && forward_valid[k] && forward_addr[k] == stage2.addr_b[0];
-      end
-      hit1_a = live1_a && forward_valid[2] && forward_addr[2] == stage2.addr_a[1];
-      hit1_b = live1_b && forward_valid[2] && forward_addr[2] == stage2.addr_b[1];
+    for (genvar k = 1; k < 3; k++) begin : g_position
+      assign written[k] = forward_data[k][LSB +: COLUMN_BITS];
+      assign hit0_a[k] = live0_a && forward_valid[k] && forward_addr[k] == stage2.addr_a[0];
+      assign hit0_b[k] = live0_b && forward_valid[k] && forward_addr[k] == stage2.addr_b[0];
     end
+    assign hit1_a = live1_a && forward_valid[2] && forward_addr[2] == stage2.addr_a[1];
+    assign hit1_b = live1_b && forward_valid[2] && forward_addr[2] == stage2.addr_b[1];
 
     assign next_a[0][LSB +: COLUMN_BITS] = hit0_a[2] ? written[2] : hit0_a[1] ? written[1] :
                                            hold_a[LSB +: COLUMN_BITS];
@@ -196,14 +194,16 @@ module fexp_operand
 
     add_start = '0;
     add_flag = flag;
-    for (int lane = 0; lane < ADD_LANES; lane++) begin
-      add_op[lane] = stage3.opcode[lane / 2];
-      add_a[lane] = operand_a[lane / 2];
-      add_b[lane] = operand_b[lane / 2];
-    end
-    for (int g = 0; g < 2; g++)
-      if (stage3.valid && stage3.add[g])
-        add_start[stage3.add_lane[g]] = 1'b1;
+    if (stage3.valid && stage3.add[0])
+      add_start[stage3.add_lane[0]] = 1'b1;
+    if (stage3.valid && stage3.add[1])
+      add_start[stage3.add_lane[1]] = 1'b1;
+  end
+
+  for (genvar lane = 0; lane < ADD_LANES; lane++) begin : g_add_lane
+    assign add_op[lane] = stage3.opcode[lane / 2];
+    assign add_a[lane] = operand_a[lane / 2];
+    assign add_b[lane] = operand_b[lane / 2];
   end
 
 endmodule

@@ -145,7 +145,10 @@ module fexp_readout import fexp_pkg::*; (
         end
         HEADER: if (accept) begin
           zeros_q <= '0;
-          state_q <= error_q[ctx_q] == ERR_OK ? FETCH : ZEROS;
+          if (error_q[ctx_q] == ERR_OK)
+            state_q <= FETCH;
+          else
+            state_q <= ZEROS;
         end
         FETCH: state_q <= LOAD;
         LOAD: begin

@@ -159,8 +159,12 @@ module fexp_regs import fexp_pkg::*; (
   logic load_only;
   logic refused;
   always_comb begin
-    load_only = request_addr_q inside {A_IMAGE_ID, A_CYCLE_LIMIT, A_UPROG_ADDR,
-                                       A_UPROG_DATA0, A_UPROG_DATA1, A_UPROG_DATA2};
+    case (request_addr_q)
+      A_IMAGE_ID, A_CYCLE_LIMIT, A_UPROG_ADDR, A_UPROG_DATA0, A_UPROG_DATA1, A_UPROG_DATA2:
+        load_only = 1'b1;
+      default:
+        load_only = 1'b0;
+    endcase
     refused = 1'b0;
     if (request_write_q) begin
       if (load_only && !load_mode) refused = 1'b1;
@@ -231,10 +235,13 @@ module fexp_regs import fexp_pkg::*; (
       if (job_taken) accepted_q <= accepted_q + 32'd1;
       if (job_answered) begin
         if (answer_pass) passed_q <= passed_q + 32'd1;
-        if (answer_error inside {ERR_LIMB_RANGE, ERR_ZERO_ELEMENT, ERR_NO_IMAGE})
-          rejected_q <= rejected_q + 32'd1;
-        if (answer_error inside {ERR_CYCLE_LIMIT, ERR_ILLEGAL_WORD, ERR_STACK_FAULT, ERR_INV_ZERO})
-          aborted_q <= aborted_q + 32'd1;
+        case (answer_error)
+          ERR_LIMB_RANGE, ERR_ZERO_ELEMENT, ERR_NO_IMAGE:
+            rejected_q <= rejected_q + 32'd1;
+          ERR_CYCLE_LIMIT, ERR_ILLEGAL_WORD, ERR_STACK_FAULT, ERR_INV_ZERO:
+            aborted_q <= aborted_q + 32'd1;
+          default: ;
+        endcase
       end
     end
   end

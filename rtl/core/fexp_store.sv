@@ -163,40 +163,42 @@ module fexp_store
 
     // Each copy is a flip-flop of its own with keep, because Yosys merges equal flip-flops and
     // would put the select back on one net of several thousand loads.
-    (* keep *) always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        for (int r = 0; r < 4; r++) begin
+    for (genvar r = 0; r < 4; r++) begin : g_read_code
+      (* keep *) always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
           read_low[r][j]         <= r >= 2;
           read_high_first[r][j]  <= r < 2;
           read_high_second[r][j] <= r < 2;
-        end
-        ext_low[j]         <= 1'b0;
-        ext_high_first[j]  <= 1'b0;
-        ext_high_second[j] <= 1'b0;
-        for (int c = 0; c < 3; c++) begin
-          write_low[c][j]         <= behind(2'd0, c) == 2'd1;
-          write_high_first[c][j]  <= behind(2'd0, c) == 2'd2;
-          write_high_second[c][j] <= behind(2'd0, c) == 2'd2;
-        end
-      end else begin
-        for (int r = 0; r < 4; r++) begin
+        end else begin
           read_low[r][j]         <= read_code[r][0];
           read_high_first[r][j]  <= read_code[r][1];
           read_high_second[r][j] <= read_code[r][1];
         end
-        if (ext_re) begin
-          ext_low[j]         <= ext_read_code[0];
-          ext_high_first[j]  <= ext_read_code[1];
-          ext_high_second[j] <= ext_read_code[1];
-        end
-        for (int c = 0; c < 3; c++) begin
+    end
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        ext_low[j]         <= 1'b0;
+        ext_high_first[j]  <= 1'b0;
+        ext_high_second[j] <= 1'b0;
+      end else if (ext_re) begin
+        ext_low[j]         <= ext_read_code[0];
+        ext_high_first[j]  <= ext_read_code[1];
+        ext_high_second[j] <= ext_read_code[1];
+      end
+
+    for (genvar c = 0; c < 3; c++) begin : g_write
+      (* keep *) always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+          write_low[c][j]         <= behind(2'd0, c) == 2'd1;
+          write_high_first[c][j]  <= behind(2'd0, c) == 2'd2;
+          write_high_second[c][j] <= behind(2'd0, c) == 2'd2;
+        end else begin
           write_low[c][j]         <= write_code[c][0];
           write_high_first[c][j]  <= write_code[c][1];
           write_high_second[c][j] <= write_code[c][1];
         end
-      end
 
-    for (genvar c = 0; c < 3; c++) begin : g_write
       assign bank_wdata[c][LSB +: COLUMN_BITS] = choose(write_high_first[c][j], write_high_second[c][j],
         write_low[c][j], position_word[0][LSB +: COLUMN_BITS], position_word[1][LSB +: COLUMN_BITS],
         position_word[2][LSB +: COLUMN_BITS], ext_pending_word[LSB +: COLUMN_BITS]);

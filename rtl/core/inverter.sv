@@ -49,7 +49,7 @@ module inverter import fexp_pkg::*; (
     logic       t_edge;
   } control_t;
 
-  control_t     control [3];
+  control_t [2:0] control;
   logic [383:0] u [3];
   logic [383:0] w [3];
   logic [383:0] r [3];
@@ -81,7 +81,7 @@ module inverter import fexp_pkg::*; (
   end
 
   // slice resolution and sums, one slice per stage
-  control_t     from [3];
+  control_t [2:0] from;
   logic [383:0] u_in [3], w_in [3], r_in [3], s_in [3], e_in [3], t_in [3];
   logic [S-1:0] a_slice [3];
   logic [S-1:0] u_new [3], w_new [3], r_new [3], s_new [3], e_new [3], t_new [3];
@@ -105,8 +105,9 @@ module inverter import fexp_pkg::*; (
 
     for (int k = 0; k < 3; k++) begin
       for (int j = 0; j < S; j++) begin
-        automatic int  i = k * S + j;
-        automatic logic u_up, w_up, e_up, r_down, s_down, t_down;
+        int   i;
+        logic u_up, w_up, e_up, r_down, s_down, t_down;
+        i      = k * S + j;
         u_up   = i == 383 ? 1'b0 : u_in[k][(i + 1) % 384];
         w_up   = i == 383 ? w_in[k][383] : w_in[k][(i + 1) % 384];
         e_up   = i == 383 ? e_in[k][383] : e_in[k][(i + 1) % 384];
@@ -189,25 +190,23 @@ module inverter import fexp_pkg::*; (
 
     decided        = control[1];
     decided.last   = control[1].step == 10'(LAST_STEP);
-    decided.choice = '{
-      u_keep:      !main || u_odd && (!v_odd || e_sign),
-      u_shift:     main && !u_odd,
-      u_diff:      main && both_odd && !e_sign,
-      u_init:      1'b0,
-      w_keep:      !main || !u_odd || both_odd && !e_sign,
-      w_shift:     main && u_odd && !v_odd,
-      w_diff:      main && both_odd && e_sign,
-      w_init:      1'b0,
-      r_keep:      !main || !u_odd && !enter,
-      r_shift:     main && !enter && u_odd && (!v_odd || e_sign),
-      r_sum:       main && !enter && both_odd && !e_sign,
-      r_half:      enter,
-      s_keep:      main && !enter_zero && u_odd && !v_odd,
-      s_shift:     main ? !enter_zero && (!u_odd || both_odd && !e_sign) : t_sign,
-      s_sum:       main && !enter_zero && both_odd && e_sign,
-      s_sum_shift: !main && !t_sign,
-      s_one:       1'b0
-    };
+    decided.choice.u_keep      = !main || u_odd && (!v_odd || e_sign);
+    decided.choice.u_shift     = main && !u_odd;
+    decided.choice.u_diff      = main && both_odd && !e_sign;
+    decided.choice.u_init      = 1'b0;
+    decided.choice.w_keep      = !main || !u_odd || both_odd && !e_sign;
+    decided.choice.w_shift     = main && u_odd && !v_odd;
+    decided.choice.w_diff      = main && both_odd && e_sign;
+    decided.choice.w_init      = 1'b0;
+    decided.choice.r_keep      = !main || !u_odd && !enter;
+    decided.choice.r_shift     = main && !enter && u_odd && (!v_odd || e_sign);
+    decided.choice.r_sum       = main && !enter && both_odd && !e_sign;
+    decided.choice.r_half      = enter;
+    decided.choice.s_keep      = main && !enter_zero && u_odd && !v_odd;
+    decided.choice.s_shift     = main ? !enter_zero && (!u_odd || both_odd && !e_sign) : t_sign;
+    decided.choice.s_sum       = main && !enter_zero && both_odd && e_sign;
+    decided.choice.s_sum_shift = !main && !t_sign;
+    decided.choice.s_one       = 1'b0;
     decided.delta = control[1].delta && !(main && both_odd && e_sign);
     decided.post  = control[1].post || enter;
     decided.zero  = control[1].zero || enter_zero;

@@ -1,5 +1,5 @@
 module rom_512x396 #(
-  parameter string INIT_FILE = "rtl/core/rom_init.hex"
+  parameter INIT_FILE = "rtl/core/rom_init.hex"
 ) (
   input  logic         clk,
   input  logic         read_enable,
