@@ -12,7 +12,6 @@ minimum=${MINIMUM:-90}
 mkdir -p "$out"
 rm -f "$out"/*.dat "$out/compiled.txt"
 failed=0
-config=tb/coverage/coverage.vlt
 
 # every design file that goes into an instrumented build
 compiled() {
@@ -51,7 +50,7 @@ case " $parts " in *" top "*)
   if ! verilator --binary --timing --timescale 1ns/1fs -O2 -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
       -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN --coverage-line \
       --top-module tb_top -DTOP_PROBES -Mdir "$out/top" -o tb_top \
-      $config $sources tb/top/pll_core.sv tb/top/tb_top.sv >"$out/top.log" 2>&1; then
+      $sources tb/top/pll_core.sv tb/top/tb_top.sv >"$out/top.log" 2>&1; then
     echo "top: build failed, see $out/top.log"
     exit 1
   fi
@@ -107,7 +106,7 @@ case " $parts " in *" engine "*)
       rtl/core/add_lane.sv rtl/core/inverter.sv"
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -O3 --coverage-line \
         --top-module tb_engine -DROM_INIT="\"$root/$rom\"" -Mdir "$obj" -o Vtb_engine \
-        $config $engine tb/engine/tb_engine.sv >"$out/engine_$kind.log" 2>&1; then
+        $engine tb/engine/tb_engine.sv >"$out/engine_$kind.log" 2>&1; then
       echo "engine $kind: build failed, see $out/engine_$kind.log"
       exit 1
     fi
@@ -165,7 +164,6 @@ python3 tools/coverage_report.py "$out/merged.dat" --minimum "$minimum" --uncove
   --compiled "$out/compiled.txt" \
   --no-points rtl/fpga/pll_core.sv="replaced by the testbench PLL model in every simulation" \
   --no-points rtl/fpga/ecp5_cells.sv="synthesis only" \
-  --no-points rtl/core/fexp_store.sv="not instrumented, see tb/coverage/coverage.vlt" \
   >"$out/report.txt"
 report=$?
 cat "$out/report.txt"
