@@ -169,3 +169,29 @@ Later cases against the plan
        takes the long form with its address. The encoder sits where drops are
        known.
      - Model unit tests of the trace codec. The capture RTL is not built yet.
+   * - 19
+     - The four-state run after reset simulated the subsystem as Yosys had
+       rewritten it, because Icarus 13 could not read the RTL, so an unknown
+       value that the rewrite hid or added went unchecked.
+     - major
+     - The constructs Icarus cannot read were recoded, each module proved
+       equal to its previous version. Only the sequencer, whose context
+       record needs variable indices before member selects, still goes
+       through Yosys.
+     - ``make xcheck``
+   * - 20
+     - With line coverage on, an earlier store read wrong data, because
+       Verilator evaluated a function call in the index of a wide select after
+       the select, and the store was left out of the coverage figure.
+     - minor
+     - The present store has no such index, and the store is counted again.
+       An index of this kind is computed into a net first.
+     - ``make coverage``
+   * - 21
+     - The store's forward of an external write to an external read of the
+       same word in the next cycle had no test, because the subsystem never
+       makes that access.
+     - minor
+     - Directed test at the store's ports, which fails on a copy of the store
+       without the forward.
+     - Store unit test (``tb/unit/store``, ``make unit``)

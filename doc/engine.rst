@@ -389,6 +389,30 @@ Variable                  Effect on ``run.sh``
 ``ENGINE_BUILD=dir``      build folder (default ``build/engine``)
 ========================  ===================================================
 
+``tb/unit/store/run.sh`` (in ``make unit``) tests the store alone at its
+ports, once with each wrapper set, while its own contexts are idle. It writes
+every word it reads through the external port first and then, in nine rounds
+that start each context in each phase, checks these external reads:
+
+=====================================  ======================================
+Read                                   Expected data
+=====================================  ======================================
+in the cycle after a write of the      the written value (forwarded from the
+same word and context                  landed register)
+in the cycle of the write              the word before the write
+two cycles after the write             the written value, from the bank
+after two writes of one word back to   each read sees the write of the cycle
+back, one read after each              before it
+same word of another context, or       that word, unchanged
+another word of the same context, in
+the cycle after a write
+=====================================  ======================================
+
+Of its 105 reads, 27 are forwarded. A copy of the store whose external read
+select ignores the pending write (``ext_read_code`` always the read context)
+fails exactly those 27 reads with both wrapper sets. The argument is a store
+file that replaces ``rtl/core/fexp_store.sv``.
+
 ``tb/engine/synth_check.sh`` synthesizes the engine alone in the FPGA build,
 fails unless every store bank maps to 11 DP16KD, the microprogram store to 16
 and the ROM to 11, and fails unless the inverter's clock pin is on the core

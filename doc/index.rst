@@ -25,6 +25,7 @@ FPGA                   clocks, crossings, resets, pins and floorplan of the
 Model                  the Python model, assembler, interpreter, issue model
                        and trace codec
 Protocol model         the Murphi model of the host link
-Verification           model unit tests and the top-level testbench
+Verification           model unit tests, the top-level testbench, the
+                       four-state run and line coverage
 Design review          failing cases found against the plan and their fixes
 =====================  =======================================================

@@ -5,7 +5,9 @@ Verification has two layers. Unit tests check the Python model against the
 specification, with expectations worked out by hand or recomputed with plain
 integer arithmetic. A self-checking top-level testbench then drives the pins of
 ``nandina_fexp_top`` and compares everything the image sends back with results
-that the model writes into vector files.
+that the model writes into vector files. Two further checks run at a release,
+outside CI: a four-state run after reset in Icarus and the line coverage of
+the testbenches.
 
 Model unit tests
 ----------------
@@ -372,3 +374,92 @@ Known gaps
   Full-program jobs are not in the CI set and were run once.
 * The expected results come from the same model that the unit tests check, so
   a fault shared by the model and the design in an untested corner would pass.
+
+Four-state run
+--------------
+
+``make xcheck`` (``tb/xcheck/run.sh``) simulates ``nandina_fexp_top`` in
+Icarus Verilog 13, where every flip-flop without a reset or an initial value
+starts unknown. The testbench ``tb/xcheck/tb_xcheck.sv`` runs the oscillator
+and bridge clocks, waits until every reset is released and the PLL model is
+locked, and then plays the host: idle words, LINK_ACK with the restart number
+of the power-on LINK_RESTART, a register read of ID and one job before any
+image is loaded. For 40 us after the release it samples at every falling edge
+of the bridge and core clocks, and it fails on an unknown or floating value on
+any output pin, on a reset, on 53 bits of control signals in the top level
+(handshakes of every crossing buffer, the register bus, the parser state and
+the builder kind), on a last flag while its valid is set, and on a
+bidirectional bus that is driven to an unknown value. It also fails unless the
+device answers with LINK_RESTART, REG_DATA and RESULT and sends no other
+frame.
+
+Every file of ``rtl/core``, ``rtl/fpga/wrappers`` and ``rtl/fpga`` is
+simulated as written, without ``SYNTHESIS``, except ``fexp_sequencer.sv``.
+Icarus 13 accepts a variable index only as the last select of a packed
+variable, never before a member select or a further index, and the
+sequencer's context record is a packed struct of packed arrays that is indexed
+by loop variables throughout. The script therefore elaborates the sequencer
+alone with ``read_slang``, keeps ``sram_1r1w`` as a black box so that the
+microprogram store is the wrapper's RTL, and writes it back as plain Verilog.
+Icarus reports 210 constant selects in ``always_comb`` processes whose
+sensitivity it widens to the whole variable. The script accepts these and
+fails on any other limitation or error that Icarus reports.
+
+The rest of the subsystem RTL avoids the constructs that Icarus 13 cannot
+read, so new code should too:
+
+* assignment patterns with member names, and positional patterns assigned to
+  an element of a packed array,
+* ``inside``, and the conditional operator between two enum values,
+* ``automatic`` declarations inside procedural blocks,
+* unpacked arrays of structs,
+* a loop variable or signal as an index before a member select or a further
+  index (a generate loop makes the index a constant),
+* a ``string`` parameter set from another parameter.
+
+The last run, on commit 6420057, passed with 6,018 samples in 25 s. The check
+was seen to fail on copies of design files given through ``RTL_OVERRIDE``:
+
+===========================================  ====================================
+Fault                                        Outcome
+===========================================  ====================================
+``phase_q`` not reset in the sequencer       fails, unknown control at every
+                                             sample
+``response_q`` not reset in the register     fails, no REG_DATA from the device
+target
+``state_q`` not reset in the read-out        passes (see below)
+===========================================  ====================================
+
+The third fault is not visible in a four-state simulation. The unknown state
+matches no arm of the ``case``, the ``default`` arm loads IDLE at the first
+edge after the reset, and nothing else depends on it before then.
+
+Line coverage
+-------------
+
+``make coverage`` (``tb/coverage/run.sh``) builds its own copies of the
+top-level, engine and subsystem testbenches with ``--coverage-line``, using
+the sources and options of their own scripts, and runs the CI scenarios
+except ``selftest``, the engine cases with both wrapper sets and both
+subsystem flavours. ``verilator_coverage`` merges the coverage files, and
+``tools/coverage_report.py`` counts lines per RTL file. A line counts as
+covered when every line and branch point on it was reached. Points are kept
+per instance path, so a line that two builds compile is covered only when it
+was reached in both. The check fails below 90 %, on a testbench failure, on a
+line of the coverage file it cannot parse, and on an RTL file that is in no
+instrumented build without a stated reason.
+
+The last run, on commit 532db71, passed with 96.5 % of 1,819 lines covered
+(98.7 % reached at least in part), with the store's 92 lines all covered. The
+store's external forward is exercised only by its own unit test, which is not
+one of the instrumented builds. Its line still counts as covered, because the
+compare is made in every cycle, with or without a read, and both outcomes
+occur while the engine testbench loads jobs.
+
+Verilator 5.046 with ``--coverage-line`` evaluates a function call that is
+the index of a wide packed select after the select itself, so the select
+returns the element that the previous evaluation chose. A 3 x 100-bit packed
+array indexed by a one-line function with a conditional shows it. An earlier
+store indexed its bank outputs by ``behind(phase, 1)`` in this way and read
+wrong data in every instrumented build, so it was left out of the figure
+until its rewrite. Such an index is computed into a net of its own first.

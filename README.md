@@ -58,11 +58,11 @@ minutes.
 | 200 jobs per second with three contexts | 476 jobs per second at 50 MHz (315,015 cycles per job against the 750,000-cycle limit and the 450,000-cycle design budget); the routed image meets 50 MHz on one seed | `runs/model-figures.md` |
 | Program size | 3,291 of 4,096 microprogram words | `runs/model-figures.md` |
 | Trace rate under 100 MB/s | 27.5 MB/s with three contexts back to back (model only) | `runs/model-figures.md` |
-| Four-state run after reset | 6,018 samples without an unknown value, subsystem through Yosys, on commit a397287 | `make xcheck` (`runs/release-checks.md`) |
+| Four-state run after reset | 6,018 samples without an unknown value, every file as written except the sequencer (through Yosys), on commit 6420057 | `make xcheck` (`runs/rtl-xcheck-and-store.md`) |
 | Malformed operands rejected, other contexts unaffected | limb equal to p, limb 2^384-1, zero element | `make sim-top` (`malformed`), `make subsys-test` |
 | Bridge clock stop mid-job, resume without reconfiguration | replay with the flag, every job answered once | `make sim-top` (`clock_stop`, `reset_bridge`) |
 | Every port has its pin and I/O standard | 103 pins, bridge in banks 6 and 7, SDRAM in banks 2 and 3 | `make pins` |
-| Testbenches cover 90 % of the RTL's lines | 96.3 % of 1,709 lines on commit dbb7fe8, the store left out | `make coverage` (the method is in `runs/release-checks.md`) |
+| Testbenches cover 90 % of the RTL's lines | 96.5 % of 1,819 lines on commit 532db71, the store included | `make coverage` (the method is in the Verification manual) |
 | Smoke test on the synthesized netlist | one fp12mul job with the model's result on commit b96a6a1 (and all nine CI scenarios on an earlier netlist) | `runs/release-checks.md`, `make gate` |
 | Whole image placed and routed, core and SDRAM clocks | core clock 55.0 MHz (50 needed), SDRAM clock 102.1 MHz (100), one seed, netlist of b96a6a1 with the floorplan of dbb7fe8 | `runs/pnr-floorplan.md` (run T1), `make pnr` |
 | Unit timing out of context at 67 MHz | multiplier lane (`mul_array`) 96 to 104 MHz, shared resolve 112 to 117 MHz, add lane 79 to 81 MHz, inverter 76 to 79 MHz, sequencer 86 to 88 MHz, operand steering 173 to 174 MHz | `runs/ooc-mul-lane.md`, `runs/steering.md`, `runs/ooc-sweep.md`, `runs/ooc-add-inv.md` |
@@ -125,19 +125,22 @@ release.
    simulated operand needed 760. The multiplier lane's digit bounds are argued
    and simulated. The register-bus relation between the divided and the core
    clock is synchronous by construction and was not timed.
-10. **Four-state run and coverage gaps.** Icarus cannot read the subsystem RTL
-    (assignment patterns with member names, `inside`, automatic variables in
-    `always_comb`), so the four-state run after reset passes only with the
-    subsystem rewritten by Yosys, and `make xcheck` fails for the RTL variant.
-    With line coverage on, Verilator 5.046 builds a model whose store reads
-    return zero, so `fexp_store.sv` is left out of the coverage figure.
+10. **Four-state run and coverage reach.** Icarus 13 takes a variable index
+    only as the last select of a packed variable, and the sequencer's context
+    record is indexed that way throughout, so the four-state run simulates the
+    sequencer as Yosys elaborates it. Every other file runs as written. The
+    run lasts 40 us after the reset release with one register read and one
+    rejected job, and it cannot see an unknown state that a `case` default
+    clears at the first edge. Line coverage counts the store, but the store's
+    external forward is exercised only by the store's unit test, which is not
+    an instrumented build, although its line counts as covered.
 11. **Testbench reach.** The top-level testbench reads a few signals inside the
     top, so renaming them breaks its build. The engine does not check the
     assembler's word rules at run time.
-12. **Store corner and flattened synthesis.** The store forwards an external
-    write to an external read of the same word in the next cycle, but no
-    committed test makes that access, which the ports never make in normal
-    use. Flattened, Yosys reports the store's write ports as non-transparent
+12. **Store corner and flattened synthesis.** The store's forward of an
+    external write to an external read of the same word in the next cycle is
+    tested only at the store's ports (`tb/unit/store`), because the subsystem
+    never makes that access. Flattened, Yosys reports the store's write ports as non-transparent
     and adds 3,526 flip-flops of read-first emulation (`tb/engine/synth_check.sh`
     and the out-of-context script); the image flow synthesizes the store as a
     module of its own and is not affected (`runs/steering.md`).
