@@ -49,14 +49,15 @@ bit. The order of elements in those packed vectors is not used anywhere else.
 | `fexp_operand` | 10,420 |
 | `fexp_store` | 10,621 |
 | `add_lane` | 4,268 |
-| `inverter` | 44,565 |
+| `inverter` | 19,979 |
 
-Each took under a minute except the inverter, which took 52 minutes.
+Each took under a minute except the inverter, which took 9 minutes.
 
-The inverter row comes from a first version of the script that also passed `-inames` to
-`equiv_make`, which pairs internal nets as well and proves more cells. That option makes spurious
-pairs in the other modules, so the committed script leaves it out. A copy of the read-out in which
-both transitions to FETCH go to ZEROS instead fails with two unproven cells of `state_q`.
+A first version of the script also passed `-inames` to `equiv_make`, which pairs internal nets as
+well. It proved the inverter with 44,565 cells in 52 minutes, but in the register target and the
+operand unit it paired nets that are not meant to be equal and could not prove them, so the
+committed script leaves it out. A copy of the read-out in which both transitions to FETCH go to
+ZEROS instead fails with two unproven cells of `state_q`.
 
 With the recoded files, `make lint unit engine-test subsys-test fpga-unit sim-top synth` passed on
 the working tree of b4908b0. The engine testbench passed all 68 cases, so every job's cycle count
@@ -176,6 +177,12 @@ exactly those reads. The collision read of the wrapper is undefined, and Verilat
     store asic: FAIL: 27 of 105 reads wrong
     FAIL read in the cycle after the write: limb 0 0000000000000000, expected 0101001900c30f69
     store fpga: FAIL: 27 of 105 reads wrong
+
+## Last runs
+
+`make test` passed on 0007247 in 5 min 49 s, with every target whose inputs had not changed since
+the runs above taken from its cache, the store test run anew and the four planted faults of
+`tests/mutants.tsv` caught. `make xcheck` passed again on the same commit (6,018 samples, 28 s).
 
 ## Not run
 
