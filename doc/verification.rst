@@ -394,7 +394,8 @@ device answers with LINK_RESTART, REG_DATA and RESULT and sends no other
 frame.
 
 Every file of ``rtl/core``, ``rtl/fpga/wrappers`` and ``rtl/fpga`` is
-simulated as written, without ``SYNTHESIS``, except ``fexp_sequencer.sv``.
+simulated as written, without ``SYNTHESIS``, except ``pll_core.sv``, which the
+testbench's PLL model replaces, and ``fexp_sequencer.sv``.
 Icarus 13 accepts a variable index only as the last select of a packed
 variable, never before a member select or a further index, and the
 sequencer's context record is a packed struct of packed arrays that is indexed
