@@ -1,14 +1,17 @@
--- host link: jobs, results, acknowledgements, clock loss and return,
--- link restart with its acknowledgement, and core reset
+-- host link: jobs, results, acknowledgements, register requests and answers,
+-- clock loss and return, a requested bridge reset, link restart with its
+-- acknowledgement, and core reset
 
 const
   NCTX: 2;
   NTAG: 2;
   NJOB: 3;
-  WIRE: 10;
+  NREG: 2;
+  WIRE: 20;
   DQ: 3;
   RBUF: 2;
   FIFO: 2;
+  RQ: 1;
   LOSSES: 2;
   CORE_RESETS: 1;
 
@@ -16,20 +19,30 @@ type
   ctx_t: 0..NCTX-1;
   job_t: 0..NJOB-1;
   jobx_t: -1..NJOB-1;
+  reg_t: 0..NREG-1;
   restart_t: 0..3;
   host_state_t: enum { H_NEW, H_OUT, H_DONE };
-  wire_kind_t: enum { W_JOB, W_ACK };
-  wire_t: record kind: wire_kind_t; job: job_t; restart: restart_t; end;
-  dq_kind_t: enum { D_RESULT, D_RESTART };
+  wire_kind_t: enum { W_JOB, W_REG, W_RESET, W_ACK };
+  wire_t: record kind: wire_kind_t; job: job_t; reg: reg_t; restart: restart_t; end;
+  dq_kind_t: enum { D_RESULT, D_REG, D_RESTART };
   dq_t: record kind: dq_kind_t; job: job_t; replay: boolean; failed: boolean;
-                restart: restart_t; last: jobx_t; end;
+                reg: reg_t; lost: boolean; restart: restart_t; last: jobx_t; end;
   slot_t: record valid: boolean; job: job_t; sent: boolean; replay: boolean; end;
   ctx_state_t: record busy: boolean; job: job_t; end;
+  -- the frame the builder is sending, which reaches the pins whole or not at all
+  frame_t: record busy: boolean; kind: dq_kind_t; job: job_t; replay: boolean; failed: boolean;
+                  reg: reg_t; lost: boolean; end;
 
 var
   -- host
   host: array [job_t] of host_state_t;
   next_job: 0..NJOB;
+  host_reg: array [reg_t] of host_state_t;
+  next_reg: 0..NREG;
+  reg_resent: array [reg_t] of boolean;
+  reset_sent: boolean;
+  host_paused: boolean;
+  pause_used: boolean;
 
   -- host to bridge chip and pins, in order
   wire: array [0..WIRE-1] of wire_t;
@@ -42,15 +55,24 @@ var
   last_committed: jobx_t;
   unanswered: array [job_t] of boolean;   -- cleared by power-on only
   losses: 0..LOSSES;
+  quiescing: boolean;
+  builder: frame_t;
+  recorded: array [reg_t] of boolean;     -- core-bound requests not yet answered, lost with the link
+  reg_lost: array [reg_t] of boolean;
 
   -- bridge to core job fifo, whole frames only
   jobs: array [0..FIFO-1] of job_t;
   job_count: 0..FIFO;
 
+  -- bridge to core register requests, kept through bridge resets
+  requests: array [0..RQ-1] of reg_t;
+  request_count: 0..RQ;
+
   -- core domain
   context: array [ctx_t] of ctx_state_t;
   buffer: array [0..RBUF-1] of slot_t;
   core_resets: 0..CORE_RESETS;
+  core_event: boolean;
   error_pending: array [job_t] of boolean;
 
   -- core to bridge result fifo and acknowledgements back
@@ -58,6 +80,10 @@ var
   result_count: 0..FIFO;
   acks: array [0..FIFO-1] of job_t;
   ack_count: 0..FIFO;
+
+  -- core to bridge register answers, lost with the link
+  answers: array [0..RQ-1] of reg_t;
+  answer_count: 0..RQ;
 
   -- bridge chip and pins to host, in order
   dq: array [0..DQ-1] of dq_t;
@@ -91,6 +117,9 @@ begin
   for i := 0 to RBUF-1 do
     if buffer[i].valid then if tag(buffer[i].job) = t then return true; endif; endif;
   endfor;
+  if builder.busy & builder.kind = D_RESULT then
+    if tag(builder.job) = t then return true; endif;
+  endif;
   for i := 0 to DQ-1 do
     if i < dq_count & dq[i].kind = D_RESULT then
       if tag(dq[i].job) = t then return true; endif;
@@ -102,12 +131,19 @@ begin
   return false;
 end;
 
-procedure wire_push(kind: wire_kind_t; j: job_t; n: restart_t);
+-- while a core reset is handled the parser holds back job headers
+function record_hold(): boolean;
+begin
+  return core_event | exists j: job_t do error_pending[j] endexists;
+end;
+
+procedure wire_push(kind: wire_kind_t; j: job_t; r: reg_t; n: restart_t);
 begin
   if wire_count = WIRE then error "wire overflow"; endif;
   wire[wire_count].kind := kind;
-  wire[wire_count].job := j;
-  wire[wire_count].restart := n;
+  if kind = W_JOB then wire[wire_count].job := j; endif;
+  if kind = W_REG then wire[wire_count].reg := r; endif;
+  if kind = W_ACK then wire[wire_count].restart := n; endif;
   wire_count := wire_count + 1;
 end;
 
@@ -120,21 +156,6 @@ begin
   undefine wire[wire_count];
 end;
 
-procedure dq_push(kind: dq_kind_t; j: job_t; replay: boolean; err: boolean; n: restart_t; last: jobx_t);
-begin
-  if dq_count = DQ then error "pin queue overflow"; endif;
-  dq[dq_count].kind := kind;
-  if kind = D_RESULT then
-    dq[dq_count].job := j;
-    dq[dq_count].replay := replay;
-    dq[dq_count].failed := err;
-  else
-    dq[dq_count].restart := n;
-    dq[dq_count].last := last;
-  endif;
-  dq_count := dq_count + 1;
-end;
-
 procedure dq_pop();
 begin
   for i := 0 to DQ-2 do
@@ -144,6 +165,30 @@ begin
   undefine dq[dq_count];
 end;
 
+procedure builder_clear();
+begin
+  builder.busy := false;
+  undefine builder.kind; undefine builder.job; undefine builder.replay; undefine builder.failed;
+  undefine builder.reg; undefine builder.lost;
+end;
+
+procedure builder_result(j: job_t; replay: boolean; failed: boolean);
+begin
+  builder.busy := true;
+  builder.kind := D_RESULT;
+  builder.job := j;
+  builder.replay := replay;
+  builder.failed := failed;
+end;
+
+procedure builder_reg(r: reg_t; lost: boolean);
+begin
+  builder.busy := true;
+  builder.kind := D_REG;
+  builder.reg := r;
+  builder.lost := lost;
+end;
+
 procedure reset_result_crossings();
 begin
   for i := 0 to FIFO-1 do undefine results[i]; undefine acks[i]; endfor;
@@ -151,10 +196,31 @@ begin
   ack_count := 0;
 end;
 
+-- bridge reset, from clock loss or from RESET_REQUEST: the frame being sent is cut, the
+-- answers and the record of core-bound requests are lost, and the requests survive
+procedure bridge_reset();
+begin
+  clock_up := false;
+  synchronized := false;
+  quiescing := false;
+  builder_clear();
+  reset_result_crossings();
+  for i := 0 to RQ-1 do undefine answers[i]; endfor;
+  answer_count := 0;
+  for r: reg_t do recorded[r] := false; reg_lost[r] := false; endfor;
+end;
+
 startstate
 begin
   for j: job_t do host[j] := H_NEW; unanswered[j] := false; error_pending[j] := false; endfor;
   next_job := 0;
+  for r: reg_t do
+    host_reg[r] := H_NEW; reg_resent[r] := false; recorded[r] := false; reg_lost[r] := false;
+  endfor;
+  next_reg := 0;
+  reset_sent := false;
+  host_paused := false;
+  pause_used := false;
   undefine wire;
   wire_count := 0;
   clock_up := true;
@@ -162,18 +228,26 @@ begin
   restart := 0;
   last_committed := -1;
   losses := 0;
+  quiescing := false;
+  undefine builder;
+  builder.busy := false;
   undefine jobs;
   job_count := 0;
+  undefine requests;
+  request_count := 0;
   for c: ctx_t do context[c].busy := false; undefine context[c].job; endfor;
   for i := 0 to RBUF-1 do
     buffer[i].valid := false;
     undefine buffer[i].job; undefine buffer[i].sent; undefine buffer[i].replay;
   endfor;
   core_resets := 0;
+  core_event := false;
   undefine results;
   undefine acks;
   result_count := 0;
   ack_count := 0;
+  undefine answers;
+  answer_count := 0;
   undefine dq;
   dq_count := 0;
 end;
@@ -185,21 +259,65 @@ rule "host sends a job"
 ==>
 begin
   host[next_job] := H_OUT;
-  wire_push(W_JOB, next_job, 0);
+  wire_push(W_JOB, next_job, 0, 0);
   next_job := next_job + 1;
 end;
 
+rule "host sends a register request"
+  next_reg < NREG & wire_count < 2
+==>
+begin
+  host_reg[next_reg] := H_OUT;
+  wire_push(W_REG, 0, next_reg, 0);
+  next_reg := next_reg + 1;
+end;
+
+-- RESET_REQUEST is not sent again after a restart, and its own answer is not awaited
+rule "host requests a bridge reset"
+  !reset_sent & wire_count < 2
+==>
+begin
+  reset_sent := true;
+  wire_push(W_RESET, 0, 0, 0);
+end;
+
+-- a host that stops reading once the bridge is quiescing reads again only after the reset
+rule "host stops reading"
+  quiescing & !pause_used
+==>
+begin
+  host_paused := true;
+  pause_used := true;
+end;
+
+rule "host reads again"
+  host_paused & !quiescing
+==>
+begin
+  host_paused := false;
+end;
+
 rule "host receives"
-  dq_count > 0
+  dq_count > 0 & !host_paused
 ==>
 var t: 0..NTAG-1; owner: jobx_t;
 begin
   if dq[0].kind = D_RESTART then
     -- idle run, acknowledgement, then every outstanding job after the last committed one
-    wire_push(W_ACK, 0, dq[0].restart);
+    -- and every register request not yet answered
+    wire_push(W_ACK, 0, 0, dq[0].restart);
     for j: job_t do
-      if host[j] = H_OUT & j > dq[0].last then wire_push(W_JOB, j, 0); endif;
+      if host[j] = H_OUT & j > dq[0].last then wire_push(W_JOB, j, 0, 0); endif;
     endfor;
+    for r: reg_t do
+      if host_reg[r] = H_OUT then wire_push(W_REG, 0, r, 0); reg_resent[r] := true; endif;
+    endfor;
+  elsif dq[0].kind = D_REG then
+    if host_reg[dq[0].reg] = H_NEW then error "answer to a register request never sent"; endif;
+    if host_reg[dq[0].reg] = H_DONE & !reg_resent[dq[0].reg] then
+      error "register request answered twice";
+    endif;
+    host_reg[dq[0].reg] := H_DONE;
   else
     t := tag(dq[0].job);
     owner := -1;
@@ -219,17 +337,28 @@ end;
 -- bridge parser
 
 rule "bridge takes a word"
-  clock_up & wire_count > 0 & (wire[0].kind = W_ACK | !synchronized | job_count < FIFO)
+  clock_up & !quiescing & wire_count > 0 &
+  (wire[0].kind = W_ACK | !synchronized |
+   (wire[0].kind = W_JOB & job_count < FIFO & !record_hold()) | (wire[0].kind = W_REG & request_count < RQ) |
+   wire[0].kind = W_RESET)
 ==>
 begin
   if wire[0].kind = W_ACK then
     if synchronized then error "acknowledgement while synchronized"; endif;
     if wire[0].restart = restart then synchronized := true; endif;
   elsif synchronized then
-    jobs[job_count] := wire[0].job;
-    job_count := job_count + 1;
-    last_committed := wire[0].job;
-    unanswered[wire[0].job] := true;
+    if wire[0].kind = W_JOB then
+      jobs[job_count] := wire[0].job;
+      job_count := job_count + 1;
+      last_committed := wire[0].job;
+      unanswered[wire[0].job] := true;
+    elsif wire[0].kind = W_REG then
+      requests[request_count] := wire[0].reg;
+      request_count := request_count + 1;
+      recorded[wire[0].reg] := true;
+    else
+      quiescing := true;
+    endif;
   endif;
   wire_pop();
 end;
@@ -238,10 +367,16 @@ rule "bridge clock stops"
   clock_up & losses < LOSSES
 ==>
 begin
-  clock_up := false;
   losses := losses + 1;
-  synchronized := false;
-  reset_result_crossings();
+  bridge_reset();
+end;
+
+-- the sequencer asserts a requested reset once the builder has finished its frame
+rule "requested bridge reset asserts"
+  clock_up & quiescing & !builder.busy
+==>
+begin
+  bridge_reset();
 end;
 
 rule "bridge clock returns"
@@ -250,14 +385,19 @@ rule "bridge clock returns"
 begin
   clock_up := true;
   restart := (restart + 1) % 4;
-  dq_push(D_RESTART, 0, false, false, restart, last_committed);
+  dq[dq_count].kind := D_RESTART;
+  dq[dq_count].restart := restart;
+  dq[dq_count].last := last_committed;
+  dq_count := dq_count + 1;
   for i := 0 to RBUF-1 do
     if buffer[i].valid then buffer[i].sent := false; buffer[i].replay := true; endif;
   endfor;
 end;
 
-rule "bridge sends a result"
-  clock_up & result_count > 0 & dq_count < DQ & ack_count < FIFO
+-- frame builder: a frame is started from one source and later reaches the pins whole
+
+rule "builder starts a result"
+  clock_up & !quiescing & !builder.busy & result_count > 0
 ==>
 var j: job_t; replay: boolean;
 begin
@@ -266,10 +406,7 @@ begin
   for i := 0 to RBUF-1 do
     if buffer[i].valid then if buffer[i].job = j then replay := buffer[i].replay; endif; endif;
   endfor;
-  dq_push(D_RESULT, j, replay, false, 0, -1);
-  unanswered[j] := false;
-  acks[ack_count] := j;
-  ack_count := ack_count + 1;
+  builder_result(j, replay, false);
   for i := 0 to FIFO-2 do
     if i + 1 < result_count then results[i] := results[i+1]; endif;
   endfor;
@@ -278,15 +415,51 @@ begin
 end;
 
 ruleset j: job_t do
-  rule "bridge answers a job lost in a core reset"
-    clock_up & error_pending[j] & dq_count < DQ
+  rule "builder starts the answer of a job lost in a core reset"
+    clock_up & !quiescing & !builder.busy & error_pending[j]
   ==>
   begin
-    dq_push(D_RESULT, j, false, true, 0, -1);
-    error_pending[j] := false;
-    unanswered[j] := false;
+    builder_result(j, false, true);
   end;
 endruleset;
+
+rule "builder starts a register answer"
+  clock_up & !quiescing & !builder.busy & answer_count > 0
+==>
+begin
+  builder_reg(answers[0], false);
+  recorded[answers[0]] := false;
+  for i: 0..RQ-1 do
+    if i + 1 < answer_count then answers[i] := answers[i+1]; endif;
+  endfor;
+  answer_count := answer_count - 1;
+  undefine answers[answer_count];
+end;
+
+-- a result is released and its tag leaves the record only when its last word is on the pins
+rule "builder finishes its frame"
+  clock_up & builder.busy & dq_count < DQ & (builder.kind = D_REG | builder.failed | ack_count < FIFO)
+==>
+begin
+  dq[dq_count].kind := builder.kind;
+  if builder.kind = D_RESULT then
+    dq[dq_count].job := builder.job;
+    dq[dq_count].replay := builder.replay;
+    dq[dq_count].failed := builder.failed;
+    unanswered[builder.job] := false;
+    if builder.failed then
+      error_pending[builder.job] := false;
+    else
+      acks[ack_count] := builder.job;
+      ack_count := ack_count + 1;
+    endif;
+  else
+    dq[dq_count].reg := builder.reg;
+    dq[dq_count].lost := builder.lost;
+  endif;
+  dq_count := dq_count + 1;
+  builder_clear();
+end;
 
 -- core
 
@@ -352,15 +525,26 @@ begin
   undefine acks[ack_count];
 end;
 
+-- the register master takes a request only when the answer buffer has room
+rule "register master carries out a request"
+  request_count > 0 & answer_count < RQ & clock_up
+==>
+begin
+  answers[answer_count] := requests[0];
+  answer_count := answer_count + 1;
+  for i: 0..RQ-1 do
+    if i + 1 < request_count then requests[i] := requests[i+1]; endif;
+  endfor;
+  request_count := request_count - 1;
+  undefine requests[request_count];
+end;
+
 rule "core reset alone"
   core_resets < CORE_RESETS
 ==>
 begin
   core_resets := core_resets + 1;
-  -- the bridge takes its list before the job fifo lets it commit again
-  for j: job_t do
-    if unanswered[j] then error_pending[j] := true; endif;
-  endfor;
+  core_event := true;
   undefine jobs;
   job_count := 0;
   for c: ctx_t do context[c].busy := false; undefine context[c].job; endfor;
@@ -369,10 +553,27 @@ begin
     undefine buffer[i].job; undefine buffer[i].sent; undefine buffer[i].replay;
   endfor;
   reset_result_crossings();
+  undefine requests;
+  request_count := 0;
+  undefine answers;
+  answer_count := 0;
+end;
+
+-- the record marks its jobs once the result being sent has reached the pins, so that no
+-- result already on its way follows an error answer for the same tag
+rule "record marks the jobs lost in a core reset"
+  core_event & clock_up & !(builder.busy & builder.kind = D_RESULT & !builder.failed)
+==>
+begin
+  core_event := false;
+  for j: job_t do
+    if unanswered[j] then error_pending[j] := true; endif;
+  endfor;
 end;
 
 rule "finished"
-  next_job = NJOB & forall j: job_t do host[j] = H_DONE endforall
+  next_job = NJOB & forall j: job_t do host[j] = H_DONE endforall &
+  next_reg = NREG & forall r: reg_t do host_reg[r] = H_DONE endforall
 ==>
 begin
 end;
