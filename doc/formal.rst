@@ -1,20 +1,34 @@
 Protocol model
 ==============
 
-The host link's replay rule and the ownership of job contexts are checked with
-a Murphi model (``formal/murphi/host_link.m``), run by ``make model`` with
-Rumur. The model is at the smallest size at which requests collide: two
-contexts, two tags, three jobs, a result buffer of two entries, crossing FIFOs
-of two words, two bridge clock losses and one core reset.
+The host link's replay rule, the ownership of job contexts, the answers to
+register requests and the bounded bridge reset are checked with a Murphi model
+(``formal/murphi/host_link.m``), run by ``make model`` with Rumur. The model is
+at the smallest size at which requests collide: two contexts, two tags, three
+jobs, one register request, a result buffer of two entries, crossing FIFOs of
+two words for jobs and results and of one word for register traffic, three
+frames in the bridge chip towards the host, one bridge clock loss, one
+requested bridge reset and one core reset.
 
 Each job is a message that moves from the host over the bridge pins, is
 committed whole into the job FIFO, is taken by a context, finishes into the
-result buffer, crosses to the bridge, is written to the pins and is
-acknowledged back to the core, which releases it. A clock loss resets the
-bridge domain and both result crossings, and the clock's return sends
-LINK_RESTART and marks every unreleased result for replay. A core reset clears
-the contexts, the job FIFO, the result buffer and the crossings, and the bridge
-answers the jobs on its unanswered list with CORE_RESET.
+result buffer, crosses to the bridge, is sent by the frame builder and is
+acknowledged back to the core, which releases it. A register request is
+committed into the request FIFO and into the bridge's record of core-bound
+requests, carried out by the register master into the answer FIFO, and sent by
+the builder as REG_DATA. The builder holds one frame at a time, and the frame
+reaches the host whole or not at all.
+
+A clock loss resets the bridge domain, both result crossings, the answer FIFO
+and the record of core-bound requests, and cuts the frame in progress. The
+clock's return sends LINK_RESTART and marks every unreleased result for
+replay. A RESET_REQUEST for the bridge stops the parser, and the reset is
+asserted once the builder has finished its frame, or when the quiesce time-out
+expires. The host may stop reading once the bridge quiesces, and then reads
+again only after the reset. A core reset clears the contexts, the job FIFO,
+the result buffer and every crossing. The bridge then answers the jobs on its
+unanswered list with CORE_RESET, once the result it is sending has reached the
+pins, and the register requests on its record with REG_DATA marked as lost.
 
 Checks
 ------
@@ -22,11 +36,13 @@ Checks
 * The host takes every result as the answer of exactly the job that owns the
   tag (a ghost job number travels with each message), and a result for a tag
   that is not outstanding is an error unless it has the replay flag.
+* A REG_DATA for a request that the host never sent is an error, and so is a
+  second REG_DATA for a request that the host did not send again.
 * An acknowledgement that arrives while the parser is synchronized is an error.
 * A job is never held by two contexts, nor by a context and the result buffer.
-* Every state has an enabled rule until every job has been answered
-  (deadlock detection ``stuck``, with a final rule that is enabled only when
-  all jobs are answered).
+* Every state has an enabled rule until every job and every register request
+  has been answered (deadlock detection ``stuck``, with a final rule that is
+  enabled only when all are answered).
 
 The host reuses a tag as soon as no copy of an older job with that tag is held
 anywhere. This stands for the rule that tags do not repeat within 32,768 jobs,
@@ -35,8 +51,10 @@ which is far more than the jobs the device can hold.
 Results
 -------
 
-The model has 45,510 reachable states and passes in under a second. Four
-planted faults, listed in ``formal/murphi/planted.txt``, are each caught:
+The model has 3,983,071 reachable states and passes in 7 s on 15 threads
+(65 s of processor time), on the commit that added its last two planted
+faults. Six planted faults, listed in ``formal/murphi/planted.txt``, are each
+caught:
 
 ==============================  ==========================================  ====================
 Fault                           Finding                                     Testbench scenario
@@ -46,12 +64,17 @@ restart without LINK_ACK        acknowledgement while synchronized          ``re
 record cleared by bridge reset  deadlock (a job lost in a core reset is     ``bridge_then_core``
                                 never answered)
 no core-reset answers           deadlock                                    ``reset_core``
+no lost register answers        deadlock (a register request lost in a      ``register_reset``
+                                core reset is never answered)
+no quiesce time-out             deadlock (a requested bridge reset waits    ``reset_undrained``
+                                for a frame the host does not drain)
 ==============================  ==========================================  ====================
 
 Each counterexample is a scenario of the top-level testbench. The first three
 were seen to fail with the matching fault planted in the RTL. For the fourth,
 a copy of the RTL without the tag record's marking failed the prototype's own
-smoke test, and ``reset_core`` was not run against it.
+smoke test, and ``reset_core`` was not run against it. The last two were
+found by the model before the design had the fix, as described below.
 
 Writing the model forced two decisions that are now in the Interface manual.
 First, the host needs to know which jobs were committed before a restart, so
@@ -60,12 +83,51 @@ the host sent after the link restarted but before it saw LINK_RESTART could be
 committed and then sent again, so the parser leaves the resynchronizing state
 only on a LINK_ACK that carries the current restart number.
 
+Register requests and the requested bridge reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register frames and the bridge reset request were first added without
+the fixes (commit 528a788), with two register requests and two clock losses.
+The model stopped at the first deadlock below in 1 s, and with the core reset
+taken out it stopped at the second in 4 s. Each fix was then modelled.
+Removing a fix again, as the last two planted faults do, gives the same kind
+of deadlock on the present model.
+
+*A register request lost in a core reset.* Both clock losses happen first,
+and the host's RESET_REQUEST is discarded while the parser resynchronizes.
+The host then sends two jobs and two register requests. The first request is
+carried out and answered, the second is committed to the request FIFO, and the core is reset
+before the register master takes it. The reset clears the crossing, the
+bridge answers the lost job with CORE_RESET, and nothing answers the register
+request. No restart is left to make the host send it again, so no rule is
+enabled. The fix is a record of the core-bound requests in the bridge. A
+request enters it when it is committed to the request FIFO and leaves it when
+the builder takes its answer. A core reset marks every request still on the
+record, and the builder answers each with REG_DATA marked as lost.
+
+*A requested bridge reset behind a frame that is not drained.* The bridge
+chip holds three frames for the host (a result and the answers to both
+register requests), and the builder has started the result of the second
+job. The parser takes RESET_REQUEST with bit 2, so the bridge quiesces and
+waits for the builder, and the host stops reading. The builder cannot finish,
+the reset is never asserted, and the host waits for the reset. The fix is a
+time-out in the reset sequencer after which the frame in progress is cut as a
+clock loss would cut it and the reset goes ahead. The model lets the time-out
+fire at any point while the builder holds a frame, so it also covers a host
+that reads too slowly.
+
 What the model leaves out
 -------------------------
 
 Frames are committed atomically, so partial frames appear only as frames that
-were never committed. Framing errors and the ERROR frame, register frames,
-trace readback and the SDRAM reset are not modelled. The result buffer and the
-crossing FIFOs are modelled as queues, not as pointers, so Gray coding and the
-unit reset handshake are not covered here. A second, cycle-level model of the
-result release pipeline was not written.
+were never committed, and a frame cut on the way to the host never reaches
+it. Framing errors and the ERROR frame, trace readback and the SDRAM reset are
+not modelled. There is one register request, since two only add an order that
+the host does not depend on (it matches answers by tag), and RESET_REQUEST is
+not answered. With two register requests and two clock losses the fixed model
+passed as well, with 79,536,646 states in 155 s on 15 threads (25 minutes of
+processor time), which is too long for ``make model``. The result buffer and
+the crossing FIFOs are modelled as queues, not as pointers, so Gray coding
+and the unit reset handshake are not covered here. The record of core-bound
+requests is modelled as a set, not as the first-in first-out queue of the RTL.
+A second, cycle-level model of the result release pipeline was not written.

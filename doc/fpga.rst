@@ -6,8 +6,8 @@ The prototype image ``nandina_fexp_top`` places the subsystem on an LFE5U-85F
 edge and a 32-bit SDR SDRAM on the right edge. The subsystem source is the ASIC
 source. Everything the FPGA needs around it lives in ``rtl/fpga``: the PLL,
 the reset sequencer, the bridge clock monitor, the bridge pin interface, the
-frame parser and builder, the crossing buffers, the record of unanswered jobs,
-the register bus master and the prototype registers. The SDRAM controller is
+frame parser and builder, the crossing buffers, the records of unanswered jobs
+and register requests, the register bus master and the prototype registers. The SDRAM controller is
 not built yet, so the SDRAM pins are held inactive and a trace sink counts the
 records that the subsystem offers.
 
@@ -62,9 +62,10 @@ core                 PLL unlocked, RESET_REQUEST     subsystem, core side of eve
 SDRAM                PLL unlocked, RESET_REQUEST     SDRAM pin registers only, since no controller is
                      bit 1 (64 oscillator cycles)    built
 bridge               clock declared lost,            pin interface, parser, builder, register answer
-                     RESET_REQUEST bit 2 (64         buffer; the job and register request buffers roll
-                     oscillator cycles)              back to their last whole frame and the result
-                                                     buffer sends again what was not released
+                     RESET_REQUEST bit 2 (64         buffer, record of register requests; the job and
+                     oscillator cycles, after the    register request buffers roll back to their last
+                     quiesce below)                  whole frame and the result buffer sends again
+                                                     what was not released
 ===================  ==============================  ====================================================
 
 Two resets are kept in the bridge domain. ``rst_bridge_n`` is the bridge reset
@@ -93,10 +94,30 @@ requested bridge reset only after a request and acknowledge:
    the reset output is asserted, so ``freeze`` falls only while the reset
    holds the bridge logic still.
 
+If the acknowledge has not come 4,096 oscillator cycles after the sequencer
+took the request, because the host does not take the frame in progress, the
+sequencer raises ``quiesce_force`` beside the request. The bridge then sets
+``freeze`` at once, inside the frame, and offers no further word to the pins.
+The frame is lost as in a clock loss. A result is sent again with the replay
+flag, a CORE_RESET result stays on the record and is sent again, and REG_DATA,
+ERROR and LINK_RESTART frames are lost with the link. The kept state is still
+frozen before the reset asserts, so the time-out gives up only the frame. The
+reset asserts about five oscillator cycles after the time-out (two flops into
+the bridge, the freeze register and two flops back), 4,101 cycles after the
+request in simulation.
+
+The time-out follows from the longest frame and the slowest bridge clock that
+the monitor does not declare lost. TRACE_DATA, the longest frame, has 258
+words, and a word takes at most five bridge cycles at the pins, so a frame
+needs at most 1,290 bridge cycles. At 16 MHz that is 81 us, or 2,016
+oscillator cycles. Twice that leaves room for pauses of the bridge chip, and
+the next power of two, 4,096 cycles (164 us), fits a 12-bit counter. At
+100 MHz the longest frame takes 13 us, so a host that reads at any rate that
+the bridge supports never sees its frame cut.
+
 A reset for clock loss is asserted without the acknowledge, because the
 monitor has found the clock stopped. If the clock is lost during the
-handshake, the request is dropped and the loss takes over. A requested bridge
-reset waits for a frame that the host does not drain.
+handshake, the request is dropped and the loss takes over.
 
 Bridge clock monitor
 ~~~~~~~~~~~~~~~~~~~~
@@ -137,6 +158,39 @@ lowest bit with a carry and are registered, which is safe because only the
 parser allocates (at most once in 145 words) and the builder waits one cycle
 after each removal.
 
+Register requests lost in a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``request_record`` keeps the tag and address of every register request below
+0x800 from the cycle in which the parser commits it to the request buffer
+until the builder takes its answer from the answer buffer. Requests and
+answers keep their order through both buffers and the register master, so
+the record is a queue of 16 entries, and an answer that the builder takes
+removes the head of the queue when the tags match.
+
+When the write side of the request buffer and the read side of the answer
+buffer are both closed, a core reset is in progress on their far side, and
+every request in either buffer or in the master is lost. The record then
+counts every entry it holds as lost, and the builder answers them in order,
+with the error and lost bits, ahead of any REG_DATA from the core. No request
+can enter while the request buffer is closed, and no answer from before the
+reset can leave the answer buffer once it is closed, so the count is exact. An
+answer taken in the cycle before the closure is removed in the cycle in which
+the count is taken, and the count leaves it out. Both buffers stay closed from
+a few bridge cycles after the reset asserts until their handshakes end, so
+the closures always overlap.
+
+The record is in the bridge reset domain, so a bridge reset or clock loss
+empties it. The host then sends again every register request that is not
+answered. An answer that still comes for a request that was taken off the
+record this way does not match the head and leaves the record unchanged.
+
+The parser waits at a register request below 0x800 while the record holds 15
+entries. The fill level it sees is registered, and one entry is kept for the
+request that can enter before it is updated. The record fills only when lost
+requests wait for their answers while new ones arrive, or when the builder
+leaves the answer buffer full and the request buffer holds seven more.
+
 Clock domain crossings
 ----------------------
 
@@ -157,6 +211,7 @@ domain resets                      oscillator       every domain     asynchronou
 PLL lock                           PLL              oscillator       two-flop synchronizer
 RESET_REQUEST                      bridge           oscillator       level with held domain bits, four-phase
 quiesce request, acknowledge       oscillator       bridge           two-flop synchronizer, four-phase
+quiesce force                      oscillator       bridge           two-flop synchronizer of a level
 core reset event, acknowledge      oscillator       bridge           two-flop synchronizer, four-phase
 link restart reason                oscillator       bridge           two-flop synchronizer, steady during the reset
 TRACE_CONTROL capture enable       bridge           core             two-flop synchronizer of a level
@@ -258,8 +313,8 @@ in quick succession step the number twice but send one LINK_RESTART.
 
 The builder sends, in this order of priority: LINK_RESTART after every bridge
 reset (reason 1 power-on, 2 clock loss, 3 RESET_REQUEST), ERROR frames,
-REG_DATA for prototype registers, REG_DATA from the core, CORE_RESET results
-and results. A frame is started only when it is wholly held (the result
+REG_DATA for prototype registers, REG_DATA for requests lost in a core reset,
+REG_DATA from the core, CORE_RESET results and results. A frame is started only when it is wholly held (the result
 buffer publishes whole frames). CLOCK_LOSSES counts the LINK_RESTART frames
 with reason 2.
 

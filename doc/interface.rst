@@ -161,6 +161,12 @@ the bridge together                           ERROR, then register answers and r
                                               never interleaves the words of two frames
 Trace data and a result queued together       not built yet. Trace data must never overtake a
                                               result already queued
+A register request below 0x800 and a core     answered once: by the subsystem if the bridge started
+reset                                         its REG_DATA before the reset closed the crossing
+                                              buffers, otherwise by the bridge as lost
+RESET_REQUEST bit 2 and a frame that the      the frame is cut 4,096 oscillator cycles after the
+host does not take                            request reaches the reset sequencer, and the reset
+                                              goes ahead
 ============================================  =====================================================
 
 Prototype registers
@@ -184,6 +190,8 @@ Address   Name             Access  Contents
 0x818     RESET_REQUEST    WO      bit 0 core, bit 1 SDRAM, bit 2 bridge: the
                                    reset sequencer resets the selected
                                    domains alone for 64 oscillator cycles
+                                   (a bridge reset first waits for the frame
+                                   being sent, see Host protocol)
 ========  ===============  ======  ===========================================
 
 Register reads have no side effects apart from LINK_STATUS. The counters are
@@ -273,7 +281,8 @@ Device to host:
 Type   Name           Payload   Contents
 =====  =============  ========  ==============================================
 0x8    RESULT         146       status (bits 15:0), cycle count, 144 limb words
-0x9    REG_DATA       2         bit 31 error, bits 11:0 address; data
+0x9    REG_DATA       2         bit 31 error, bit 30 lost, bits 11:0
+                                address; data
 0xA    TRACE_DATA     257       start word address, 256 trace words
 0xB    ERROR          1         restart word
 0xC    LINK_RESTART   1         restart word
@@ -288,7 +297,9 @@ and 3 (bridge reset). The restart number counts every ERROR and LINK_RESTART
 modulo 128.
 
 Every REG_WRITE and REG_READ is answered by one REG_DATA frame with the same
-tag. For a write the data word echoes the written value. The RESULT tag is the
+tag. For a write the data word echoes the written value. The error bit is set
+when the subsystem refused the access with ``pslverr``, and together with the
+lost bit when a core reset lost the request (see below). The RESULT tag is the
 job's tag.
 
 The host sends the idle word 0x00000000 when it has nothing to send. The
@@ -328,6 +339,31 @@ reset as a unit with the core, accepts the next frame, so a job committed after
 the reset is never answered with CORE_RESET. The list is cleared only by the
 oscillator-domain reset, and a core reset that happens while the bridge clock
 is stopped is held until the bridge has sent these answers.
+
+Register requests below 0x800 are treated in the same spirit. The bridge
+keeps each one from the moment it passes the request to the core until it
+starts the REG_DATA that answers it. When the core is reset alone, every
+request still kept is answered by the bridge with REG_DATA that has the error
+and lost bits set, the request's address and a zero data word. These answers
+follow the order of the requests and go out ahead of any answer from the core.
+Such a request may or may not have been carried out before the reset, but the
+reset returns every register below 0x800 to its reset value and clears image
+valid, so the host treats it as not carried out. A request that reaches the
+bridge after the reset has closed the crossing buffers waits there and is
+carried out after the reset, and is never answered as lost. A bridge reset or
+clock loss drops what the bridge keeps, because the host then sends again
+every register request that is not answered.
+
+A bridge reset requested through RESET_REQUEST waits until the frame builder
+has finished the frame it is sending, so that a host that reads sees no frame
+cut. If that frame is not finished 4,096 oscillator cycles (164 us) after the
+request reaches the reset sequencer, because the host does not take it, the
+frame is cut as a clock loss would cut it and the reset goes ahead. The
+LINK_RESTART that follows carries reason 3. A result cut this way is sent
+again with the replay flag, and a cut REG_DATA is lost with the link. Note
+that the bridge reads no word from the host while it is sending a frame, so a
+RESET_REQUEST that the host sends after it has stopped reading may never
+arrive.
 
 Trace storage format
 --------------------

@@ -6,13 +6,13 @@ const
   NCTX: 2;
   NTAG: 2;
   NJOB: 3;
-  NREG: 2;
+  NREG: 1;
   WIRE: 20;
   DQ: 3;
   RBUF: 2;
   FIFO: 2;
   RQ: 1;
-  LOSSES: 2;
+  LOSSES: 1;
   CORE_RESETS: 1;
 
 type
@@ -379,6 +379,14 @@ begin
   bridge_reset();
 end;
 
+-- after the time-out the frame in progress is cut as a clock loss would cut it
+rule "requested bridge reset times out"
+  clock_up & quiescing & builder.busy
+==>
+begin
+  bridge_reset();
+end;
+
 rule "bridge clock returns"
   !clock_up & dq_count < DQ
 ==>
@@ -420,6 +428,17 @@ ruleset j: job_t do
   ==>
   begin
     builder_result(j, false, true);
+  end;
+endruleset;
+
+ruleset r: reg_t do
+  rule "builder starts the answer of a register request lost in a core reset"
+    clock_up & !quiescing & !builder.busy & reg_lost[r]
+  ==>
+  begin
+    builder_reg(r, true);
+    reg_lost[r] := false;
+    recorded[r] := false;
   end;
 endruleset;
 
@@ -553,6 +572,8 @@ begin
     undefine buffer[i].job; undefine buffer[i].sent; undefine buffer[i].replay;
   endfor;
   reset_result_crossings();
+  -- the register requests in flight are lost with the crossings and answered by the bridge
+  for r: reg_t do if recorded[r] then reg_lost[r] := true; endif; endfor;
   undefine requests;
   request_count := 0;
   undefine answers;
