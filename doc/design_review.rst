@@ -169,3 +169,22 @@ Later cases against the plan
        takes the long form with its address. The encoder sits where drops are
        known.
      - Model unit tests of the trace codec. The capture RTL is not built yet.
+   * - 19
+     - A register request that the bridge has passed to the core gets no
+       REG_DATA when the core is reset alone, because the request and answer
+       buffers are reset as units with the core, and the host waits for ever.
+     - major
+     - The bridge keeps every core-bound request until it takes the answer,
+       and when a core reset closes both buffers it answers every request
+       still kept with REG_DATA carrying the error and lost bits.
+     - ``register_reset``, ``reset_core``, host link model (planted fault "no
+       lost register answers")
+   * - 20
+     - A requested bridge reset waits for the builder to finish its frame, so
+       it waits for ever when the host never takes that frame.
+     - major
+     - After 4,096 oscillator cycles the reset sequencer forces the freeze,
+       the frame is cut as in a clock loss and the reset goes ahead with the
+       kept state frozen.
+     - ``reset_undrained``, host link model (planted fault "no quiesce
+       time-out")

@@ -198,14 +198,15 @@ no_image          jobs before any image, in load mode and      review finding 7,
                   NO_IMAGE ahead of ZERO_ELEMENT
 cycle_limit       the image that never ends, aborted with      review finding 7
                   CYCLE_LIMIT at the model's cycle count
-reset_core        core reset alone through RESET_REQUEST with  review finding 2,
-                  five jobs in flight and 20 % stalls, 40      resets
+reset_core        core reset alone through RESET_REQUEST with  review findings 2
+                  five jobs in flight and 20 % stalls, 40      and 19, resets
                   reads and 5 jobs spread over the following
                   10 us; every job answered once (result,
-                  CORE_RESET or NO_IMAGE), every answered
-                  read correct, LINK_STATUS bit 0 and
-                  CORE_RESETS, image invalid afterwards, then
-                  a reload and two good jobs
+                  CORE_RESET or NO_IMAGE), every read
+                  answered, correct or marked lost,
+                  LINK_STATUS bit 0 and CORE_RESETS, image
+                  invalid afterwards, then a reload and two
+                  good jobs
 reset_sdram       SDRAM reset alone while jobs run, 40 reads   review findings 2
                   spread over 10 us; results keep flowing and  and 5 in part
                   every read is answered
@@ -240,14 +241,38 @@ bridge_then_core  four jobs in flight at 20 % stalls, then     review findings 1
                   and 1, CORE_RESETS and CLOCK_LOSSES up by
                   one, image invalid, then a reload and a
                   good job
+register_reset    two jobs in flight, then three core resets   review finding 19,
+                  through RESET_REQUEST, each among 12 reads   the host link model's
+                  and refused IMAGE_ID writes sent back to     counterexample
+                  back; every request answered, by the
+                  subsystem or with the error and lost bits
+                  and a zero data word, at least one of each,
+                  no request sent after the resets marked
+                  lost, CORE_RESETS up by three
+reset_undrained   four jobs in flight, RESET_REQUEST for the   review finding 20,
+                  bridge, and the host stops reading after     the host link model's
+                  the header of its answer; the bridge reset   counterexample
+                  asserts 4,096 to 4,104 oscillator cycles
+                  after the sequencer takes the request, with
+                  the builder inside a frame, LINK_RESTART
+                  reason 3 follows once the host reads again,
+                  every job answered once or replayed
+load_restart      the bridge clock stopped inside the answer   the Interface manual's
+                  to the first UPROG_DATA2 write of an image   rule for a lost
+                  load; the host restarts the load from        UPROG_DATA2 answer
+                  CONTROL, and the image's jobs give the
+                  model's results and cycle counts
 ================  ===========================================  ======================
 
-The build defines ``TOP_PROBES``, which reads a few signals inside the top
-(``parser``, ``rst_core_n``, ``rst_bridge_n``, ``job_valid``, ``job_ready_core``,
-``res_valid``, ``psel``, ``reg_ce``). It fails the run when the subsystem job or
-result port is active while the core is in reset, and it reports how many
-cycles pass between the end of a core or bridge reset and the first transfer
-behind it. A rename of these signals breaks the build, and so fails the run.
+The build defines ``TOP_PROBES``, which reads signals inside the top
+(``parser``, ``rst_core_n``, ``rst_bridge_n``, ``bridge_rst_src_n``,
+``job_valid``, ``job_ready_core``, ``res_valid``, ``psel``, ``reg_ce``,
+``request_valid``, ``core_answer_valid``, ``register_record``, ``freeze``,
+``cut``, ``builder_idle`` and the sequencer's ``request_start``). It fails the
+run when the subsystem job or result port is active while the core is in
+reset, and it reports how many cycles pass between the end of a core or bridge
+reset and the first transfer behind it. A rename of these signals breaks the
+build, and so fails the run.
 
 Every scenario except ``selftest`` starts by waiting for LINK_RESTART with
 reason 1 (power-on) and reading ID, and checks that ``usb_reset_n`` and
@@ -357,11 +382,14 @@ Known gaps
   access reaches the subsystem 1,991 core cycles after the release. The SDRAM
   domain has nothing to access until its controller is built. A test at the
   subsystem ports would be needed for the first cycle itself.
+* ``reset_undrained`` cuts the answer to the reset request itself. No scenario
+  cuts a RESULT with the quiesce time-out, because the bridge reads no
+  RESET_REQUEST while it sends a frame, so the request has to arrive before
+  the frame starts, which the host cannot arrange.
 * The restart race is reproduced by holding back the host's reading of words
   that the chip has already taken, which stands for the latency of the host's
-  own receive path. No scenario restarts the link during an image load, so the
-  host's reload after a lost UPROG_DATA2 answer is not exercised, and no
-  scenario has two bridge resets close enough to share one LINK_RESTART.
+  own receive path. No scenario has two bridge resets close enough to share
+  one LINK_RESTART.
 * The host never sends RESET_REQUEST again after a restart, because a second
   bridge reset would restart the link once more. The Interface manual does
   not yet list RESET_REQUEST beside UPROG_DATA2.

@@ -26,6 +26,12 @@ module frame_builder (
   input  logic [60:0] core_answer,
   output logic        core_taken,
 
+  // register requests lost in a core reset
+  input  logic        lost_valid,
+  input  logic [15:0] lost_tag,
+  input  logic [11:0] lost_address,
+  output logic        lost_taken,
+
   // CORE_RESET results
   input  logic        answer_valid,
   input  logic [15:0] answer_tag,
@@ -61,8 +67,8 @@ module frame_builder (
   } kind_e;
 
   kind_e       kind;
-  logic        advance, take_local, take_core;
-  logic        done, start_result, start_local, start_core;
+  logic        advance, take_local, take_core, take_lost;
+  logic        done, start_result, start_local, start_core, start_lost;
   logic [7:0]  word;
   logic [3:0]  frame_type;
   logic [15:0] tag;
@@ -133,8 +139,9 @@ module frame_builder (
   assign result_busy = kind == RESULT;
 
 
-  assign start_result = !restart_pending && !error_pending && !local_valid && !core_valid &&
-                        !(answer_valid && !recent) && result_valid && !freeze && !advance;
+  assign start_result = !restart_pending && !error_pending && !local_valid && !lost_valid &&
+                        !core_valid && !(answer_valid && !recent) && result_valid && !freeze &&
+                        !advance;
   assign done = tx_taken && word == last_word;
 
   // buffer reads are issued a cycle late to keep them off the read address path
@@ -144,17 +151,20 @@ module frame_builder (
       advance    <= 1'b0;
       take_local <= 1'b0;
       take_core  <= 1'b0;
+      take_lost  <= 1'b0;
     end else begin
       advance    <= (kind == RESULT && tx_taken && word >= 8'd4 && !word[0]) ||
                     (kind == NONE && start_result);
       take_local <= kind == NONE && start_local;
       take_core  <= kind == NONE && start_core;
+      take_lost  <= kind == NONE && start_lost;
     end
   end
 
   assign result_next = advance;
   assign local_taken = take_local;
   assign core_taken  = take_core;
+  assign lost_taken  = take_lost;
 
   always_comb begin
     result_release = 1'b0;
@@ -168,7 +178,9 @@ module frame_builder (
 
   // frame choice, in priority order
   assign start_local = !freeze && !restart_pending && !error_pending && local_valid;
-  assign start_core  = !freeze && !restart_pending && !error_pending && !local_valid && core_valid;
+  assign start_lost  = !freeze && !restart_pending && !error_pending && !local_valid && lost_valid;
+  assign start_core  = !freeze && !restart_pending && !error_pending && !local_valid &&
+                       !lost_valid && core_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,13 +220,26 @@ module frame_builder (
           tag              <= error_tag_held;
           small_payload[0] <= {link_state, error_held};
           error_pending    <= 1'b0;
-        end else if (local_valid || core_valid) begin
+        end else if (local_valid) begin
           kind             <= REGISTER;
           frame_type       <= TYPE_REG_DATA;
-          tag              <= local_valid ? local_answer[60:45] : core_answer[60:45];
-          small_payload[0] <= local_valid ? {local_answer[44], 19'h0, local_answer[43:32]}
-                                          : {core_answer[44], 19'h0, core_answer[43:32]};
-          small_payload[1] <= local_valid ? local_answer[31:0] : core_answer[31:0];
+          tag              <= local_answer[60:45];
+          small_payload[0] <= {local_answer[44], 19'h0, local_answer[43:32]};
+          small_payload[1] <= local_answer[31:0];
+        // answered with the error and lost bits ahead of the core's own answers, which come
+        // only from requests passed in after the reset
+        end else if (lost_valid) begin
+          kind             <= REGISTER;
+          frame_type       <= TYPE_REG_DATA;
+          tag              <= lost_tag;
+          small_payload[0] <= {2'b11, 18'h0, lost_address};
+          small_payload[1] <= '0;
+        end else if (core_valid) begin
+          kind             <= REGISTER;
+          frame_type       <= TYPE_REG_DATA;
+          tag              <= core_answer[60:45];
+          small_payload[0] <= {core_answer[44], 19'h0, core_answer[43:32]};
+          small_payload[1] <= core_answer[31:0];
         end else if (answer_valid && !recent) begin
           kind       <= CORE_RESET;
           frame_type <= TYPE_RESULT;

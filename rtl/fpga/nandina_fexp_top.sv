@@ -36,7 +36,7 @@ module nandina_fexp_top #(
   // oscillator domain
   logic power_on_n, rst_osc_n, bridge_alive;
   logic core_rst_src_n, sdram_rst_src_n, bridge_rst_src_n;
-  logic quiesce_request, quiesce_ack, core_event, core_event_ack;
+  logic quiesce_request, quiesce_force, quiesce_ack, core_event, core_event_ack;
   logic reset_valid, reset_ack;
   logic [2:0] reset_domains;
   logic [1:0] restart_reason;
@@ -48,7 +48,7 @@ module nandina_fexp_top #(
     .clk_osc(clk_osc), .rst_osc_n(rst_osc_n), .pll_locked(pll_locked),
     .bridge_alive(bridge_alive),
     .request_valid(reset_valid), .request_domains(reset_domains), .request_ack(reset_ack),
-    .quiesce_request(quiesce_request), .quiesce_ack(quiesce_ack),
+    .quiesce_request(quiesce_request), .quiesce_force(quiesce_force), .quiesce_ack(quiesce_ack),
     .core_event(core_event), .core_event_ack(core_event_ack),
     .core_rst_n(core_rst_src_n), .sdram_rst_n(sdram_rst_src_n), .bridge_rst_n(bridge_rst_src_n),
     .restart_reason(restart_reason));
@@ -71,14 +71,16 @@ module nandina_fexp_top #(
     .clk_osc(clk_osc), .rst_osc_n(rst_osc_n), .alive(bridge_alive));
 
   // ahead of a bridge reset the parser stops, the builder completes its frame, and then
-  // every state that outlives the reset is frozen
-  logic quiesce, freeze, builder_idle;
+  // every state that outlives the reset is frozen; after the sequencer's time-out the
+  // frame is given up and the pins take no further word of it
+  logic quiesce, cut, freeze, builder_idle;
 
   sync_bit sync_quiesce (.clk(clk_bridge), .rst_n(keep_bridge_n), .d(quiesce_request), .q(quiesce));
+  sync_bit sync_cut     (.clk(clk_bridge), .rst_n(keep_bridge_n), .d(quiesce_force),   .q(cut));
 
   always_ff @(posedge clk_bridge or negedge keep_bridge_n) begin
     if (!keep_bridge_n) freeze <= 1'b0;
-    else                freeze <= quiesce && (freeze || builder_idle);
+    else                freeze <= quiesce && (freeze || builder_idle || cut);
   end
 
   assign quiesce_ack = freeze;
@@ -92,8 +94,10 @@ module nandina_fexp_top #(
                          .q(restart_reason_bridge[1]));
 
   // bridge pins
-  logic        rx_valid, rx_ready, tx_frame, tx_valid, tx_taken;
+  logic        rx_valid, rx_ready, tx_frame, tx_valid, tx_offered, tx_taken;
   logic [31:0] rx_data, tx_data;
+
+  assign tx_valid = tx_offered && !freeze;
 
   bridge_pins pins (
     .clk(clk_bridge), .rst_n(rst_bridge_n),
@@ -110,6 +114,7 @@ module nandina_fexp_top #(
   logic        record_room, record_hold, record_add, record_marked;
   logic [15:0] record_tag;
   logic        core_reg_ready, core_reg_push, local_reg_ready, local_reg_push;
+  logic        request_room, request_ready;
   logic [60:0] reg_request;
   logic        error_ready, error_push, frame_error;
   logic [7:0]  error_reason;
@@ -125,7 +130,7 @@ module nandina_fexp_top #(
     .job_data(job_word_in), .job_commit(job_commit),
     .record_room(record_room), .record_hold(record_hold), .record_add(record_add),
     .record_marked(record_marked), .record_tag(record_tag),
-    .core_reg_ready(core_reg_ready), .core_reg_push(core_reg_push),
+    .core_reg_ready(request_ready), .core_reg_push(core_reg_push),
     .local_reg_ready(local_reg_ready), .local_reg_push(local_reg_push), .reg_request(reg_request),
     .error_ready(error_ready), .error_push(error_push), .error_reason(error_reason),
     .error_tag(error_tag), .frame_error(frame_error),
@@ -148,20 +153,22 @@ module nandina_fexp_top #(
     .rd_replay(), .rd_closed());
 
   // bridge to core: register requests
-  logic        request_valid, request_next;
+  logic        request_valid, request_next, requests_open;
   logic [60:0] request_word;
+
+  assign request_ready = core_reg_ready && request_room;
 
   frame_fifo #(.WIDTH(61), .SLOT_BITS(3), .BEAT_BITS(1), .FRAME_BEATS(1)) request_buffer (
     .wr_clk(clk_bridge), .wr_rst_n(keep_bridge_n), .wr_freeze(freeze), .wr_hold(!rst_bridge_n),
     .wr_start(core_reg_push), .wr_en(core_reg_push), .wr_data(reg_request),
-    .wr_commit(core_reg_push), .wr_ready(core_reg_ready), .wr_open(), .wr_lost(),
+    .wr_commit(core_reg_push), .wr_ready(core_reg_ready), .wr_open(requests_open), .wr_lost(),
     .rd_clk(reg_clk), .rd_rst_n(rst_reg_n), .rd_freeze(1'b0), .rd_hold(1'b0),
     .rd_next(request_next), .rd_release(1'b0), .rd_busy(1'b0),
     .rd_valid(request_valid), .rd_data(request_word), .rd_first(), .rd_last(),
     .rd_replay(), .rd_closed());
 
   // core to bridge: register answers, lost with the link
-  logic        answer_ready, answer_push, core_answer_valid, core_answer_taken;
+  logic        answer_ready, answer_push, core_answer_valid, core_answer_taken, answers_closed;
   logic [60:0] answer_word, core_answer;
 
   frame_fifo #(.WIDTH(61), .SLOT_BITS(3), .BEAT_BITS(1), .FRAME_BEATS(1)) answer_buffer (
@@ -171,7 +178,7 @@ module nandina_fexp_top #(
     .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n), .rd_freeze(1'b0), .rd_hold(1'b0),
     .rd_next(core_answer_taken), .rd_release(1'b0), .rd_busy(1'b0),
     .rd_valid(core_answer_valid), .rd_data(core_answer), .rd_first(), .rd_last(),
-    .rd_replay(), .rd_closed());
+    .rd_replay(), .rd_closed(answers_closed));
 
   // core to bridge: results, held until released and sent again after a link restart
   logic        result_slot_ready, result_open, result_lost, result_start, result_write;
@@ -206,6 +213,21 @@ module nandina_fexp_top #(
     .hold(record_hold), .event_seen(core_reset_seen),
     .answer_valid(answer_valid), .answer_tag(answer_tag));
 
+  // register requests passed to the core and not answered, answered by the bridge when a
+  // core reset loses them
+  logic        lost_valid, lost_taken;
+  logic [15:0] lost_tag;
+  logic [11:0] lost_address;
+
+  request_record register_record (
+    .clk(clk_bridge), .rst_n(rst_bridge_n),
+    .push(core_reg_push), .push_tag(reg_request[15:0]), .push_address(reg_request[59:48]),
+    .room(request_room),
+    .core_taken(core_answer_taken), .core_tag(core_answer[60:45]),
+    .core_closed(!requests_open && answers_closed),
+    .lost_valid(lost_valid), .lost_tag(lost_tag), .lost_address(lost_address),
+    .lost_taken(lost_taken));
+
   // prototype registers
   logic        local_answer_valid, local_answer_taken, restart_sent, trace_enable;
   logic [60:0] local_answer;
@@ -231,11 +253,13 @@ module nandina_fexp_top #(
     .error_ready(error_ready),
     .local_valid(local_answer_valid), .local_answer(local_answer), .local_taken(local_answer_taken),
     .core_valid(core_answer_valid), .core_answer(core_answer), .core_taken(core_answer_taken),
+    .lost_valid(lost_valid), .lost_tag(lost_tag), .lost_address(lost_address),
+    .lost_taken(lost_taken),
     .answer_valid(answer_valid), .answer_tag(answer_tag),
     .result_valid(result_valid), .result_data(result_word_out), .result_replay(result_replay),
     .result_next(result_next), .result_release(result_release), .result_busy(result_busy),
     .remove(remove), .remove_tag(remove_tag),
-    .tx_frame(tx_frame), .tx_valid(tx_valid), .tx_data(tx_data), .tx_taken(tx_taken));
+    .tx_frame(tx_frame), .tx_valid(tx_offered), .tx_data(tx_data), .tx_taken(tx_taken));
 
   // core domain
   logic        job_valid, job_ready_core, job_last, res_valid, res_ready, res_last;

@@ -1,5 +1,6 @@
 module reset_sequencer #(
-  parameter int PULSE_CYCLES = 64
+  parameter int PULSE_CYCLES   = 64,
+  parameter int QUIESCE_CYCLES = 4096
 ) (
   input  logic       clk_osc,
   input  logic       rst_osc_n,
@@ -13,6 +14,7 @@ module reset_sequencer #(
 
   // bridge stops its commits before a reset while its clock runs
   output logic       quiesce_request,
+  output logic       quiesce_force,
   input  logic       quiesce_ack,
 
   // core reset event, held until the bridge has answered the lost jobs
@@ -48,18 +50,22 @@ module reset_sequencer #(
   assign request_start = (request_seen && !request_ack) ? request_domains : 3'b000;
 
   // pulse timers
-  localparam int TIMER_BITS = $clog2(PULSE_CYCLES + 1);
+  localparam int TIMER_BITS   = $clog2(PULSE_CYCLES + 1);
+  localparam int QUIESCE_BITS = $clog2(QUIESCE_CYCLES + 1);
 
-  logic [TIMER_BITS-1:0] core_timer, sdram_timer, bridge_timer;
-  logic                  bridge_pending, was_alive;
+  logic [TIMER_BITS-1:0]   core_timer, sdram_timer, bridge_timer;
+  logic [QUIESCE_BITS-1:0] quiesce_timer;
+  logic                    bridge_pending, was_alive;
 
   always_ff @(posedge clk_osc or negedge rst_osc_n) begin
     if (!rst_osc_n) begin
       core_timer      <= '0;
       sdram_timer     <= '0;
       bridge_timer    <= '0;
+      quiesce_timer   <= '0;
       bridge_pending  <= 1'b0;
       quiesce_request <= 1'b0;
+      quiesce_force   <= 1'b0;
       was_alive       <= 1'b0;
       restart_reason  <= REASON_POWER_ON;
     end else begin
@@ -73,20 +79,32 @@ module reset_sequencer #(
 
       // a running bridge clock is reset only after the bridge has stopped its commits
       if (!bridge_alive) begin
+        quiesce_timer   <= '0;
         bridge_pending  <= 1'b0;
         quiesce_request <= 1'b0;
+        quiesce_force   <= 1'b0;
         if (was_alive) restart_reason <= REASON_CLOCK;
       end else if (request_start[2] || bridge_pending) begin
         bridge_pending  <= 1'b1;
         quiesce_request <= 1'b1;
+
+        // a frame that the host does not take is cut after the time-out, as a clock loss
+        // cuts it, but the kept state is still frozen before the reset asserts
+        if (quiesce_timer == QUIESCE_BITS'(QUIESCE_CYCLES)) quiesce_force <= 1'b1;
+        else                                                quiesce_timer <= quiesce_timer + 1'b1;
+
         if (quiesce_seen) begin
+          quiesce_timer  <= '0;
           bridge_pending <= 1'b0;
           bridge_timer   <= TIMER_BITS'(PULSE_CYCLES);
           restart_reason <= REASON_REQUEST;
         end
       end else begin
         // the freeze is lifted only once the reset is asserted
-        if (bridge_held) quiesce_request <= 1'b0;
+        if (bridge_held) begin
+          quiesce_request <= 1'b0;
+          quiesce_force   <= 1'b0;
+        end
         if (bridge_timer != '0) bridge_timer <= bridge_timer - 1'b1;
       end
     end

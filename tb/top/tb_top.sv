@@ -4,6 +4,7 @@ module tb_top;
   localparam int IDLE_RUN = 170;
   localparam int CHIP_DEPTH = 64;
   localparam int LIMB_BITS = 384;
+  localparam int QUIESCE_CYCLES = 4096;
 
   localparam logic [3:0] T_JOB = 4'h1;
   localparam logic [3:0] T_REG_WRITE = 4'h2;
@@ -119,7 +120,12 @@ module tb_top;
   bit usb_clk_run = 1'b1;
   longint usb_edges;
 
+  longint osc_cycles;
+
   initial forever #(20.0 * (1.0 + osc_ppm * 1.0e-6)) clk_osc = ~clk_osc;
+
+  always @(posedge clk_osc)
+    osc_cycles++;
 
   // the bridge clock drifts a few hundred ppm and wanders against the oscillator
   initial forever begin
@@ -186,6 +192,7 @@ module tb_top;
   logic [2:0] oe_history = '1;
   bit rx_stall;
   bit tx_stall;
+  bit tx_block;
   bit rx_hold;
   bit core_reset_while_stopped;
   longint words_in;
@@ -211,7 +218,7 @@ module tb_top;
     oe_history = {oe_history[1:0], usb_oe_n};
 
     usb_rxf_n <= !(chip_rx.size() > 0 && !rx_stall);
-    usb_txe_n <= tx_stall;
+    usb_txe_n <= tx_stall || tx_block;
     chip_drive <= !usb_oe_n;
     chip_word <= chip_rx.size() > 0 ? chip_rx[0] : 32'h0BAD0BAD;
   end
@@ -341,6 +348,10 @@ module tb_top;
   bit reg_done[int];
   logic [31:0] reg_rdata[int];
   bit reg_error[int];
+  bit reg_allow_lost[int];
+  bit reg_lost[int];
+  bit lost_window;
+  int lost_answers;
 
   int expected_errors;
   int expected_reason = 1;
@@ -367,6 +378,9 @@ module tb_top;
   logic [31:0] echo_words[$];
   logic [3:0] stop_clock_type;
   int stop_clock_at_word;
+  logic [11:0] stop_clock_address;
+  bit stop_clock_by_address;
+  int block_tag = -1;
 
   task automatic handle_result(input logic [31:0] frame[$]);
     int tag;
@@ -448,6 +462,20 @@ module tb_top;
       else if (frame[1][11:0] != reg_addr[tag])
         fail($sformatf("second REG_DATA tag %04h carries address word %08h", tag, frame[1]));
       reg_repeat_seen[tag] = 1'b1;
+      return;
+    end
+    // a request lost in a core reset carries the error and lost bits and no data
+    if (frame[1][30]) begin
+      if (!reg_allow_lost[tag])
+        fail($sformatf("REG_DATA tag %04h address %03h marked lost in a core reset", tag, reg_addr[tag]));
+      if (frame[1][11:0] != reg_addr[tag] || frame[1][29:12] != '0 || !frame[1][31] || frame[2] != '0)
+        fail($sformatf("lost REG_DATA tag %04h carries %08h %08h for %03h", tag, frame[1], frame[2],
+                       reg_addr[tag]));
+      reg_done[tag] = 1'b1;
+      reg_lost[tag] = 1'b1;
+      reg_rdata[tag] = frame[2];
+      reg_error[tag] = 1'b1;
+      lost_answers++;
       return;
     end
     if (frame[1][11:0] != reg_addr[tag] || frame[1][30:12] != '0)
@@ -570,6 +598,11 @@ module tb_top;
       end
       rx_frame.push_back(word);
       rx_need = payload_length(word[27:24]);
+      if (int'(word[23:8]) == block_tag && word[27:24] == T_REG_DATA) begin
+        tx_block = 1'b1;
+        block_tag = -1;
+        $display("%t host stops reading after the header of REG_DATA tag %04h", $time, word[23:8]);
+      end
       if (rx_need == 0) begin
         handle_frame(rx_frame);
         rx_frame = {};
@@ -585,7 +618,8 @@ module tb_top;
     end
     rx_frame.push_back(word);
     if (stop_clock_at_word > 0 && rx_frame[0][27:24] == stop_clock_type
-        && rx_frame.size() == stop_clock_at_word) begin
+        && rx_frame.size() == stop_clock_at_word
+        && (!stop_clock_by_address || reg_addr[int'(rx_frame[0][23:8])] == stop_clock_address)) begin
       usb_clk_run = 1'b0;
       stop_clock_at_word = 0;
       $display("%t bridge clock stopped inside a frame of type %h", $time, stop_clock_type);
@@ -625,9 +659,19 @@ module tb_top;
     end
   end
 
-  always @(negedge dut.rst_core_n)
+  always @(negedge dut.rst_core_n) begin
     if (!usb_clk_run)
       core_reset_while_stopped = 1'b1;
+    $display("%t core reset: register master %0s, request buffer %0s, answer buffer %0s, %0d requests held",
+             $time, dut.psel ? "busy" : "idle", dut.request_valid ? "holds one" : "empty",
+             dut.core_answer_valid ? "holds one" : "empty",
+             dut.register_record.tail - dut.register_record.head);
+  end
+
+  bit frame_cut_at_freeze;
+
+  always @(posedge dut.freeze)
+    frame_cut_at_freeze = dut.cut && !dut.builder_idle;
 
   int bridge_cycles_since_release = -1;
   longint bridge_words_at_release;
@@ -737,6 +781,7 @@ module tb_top;
     reg_wdata[int'(tag)] = data;
     reg_expect_error[int'(tag)] = expect_error;
     reg_may_drop[int'(tag)] = may_drop;
+    reg_allow_lost[int'(tag)] = lost_window && !addr[11];
     // neither a reset request nor a microprogram word write may be repeated
     void'(queue_frame(T_REG_WRITE, int'(tag), '{header(T_REG_WRITE, tag), {20'h0, addr}, data},
                       addr != A_RESET_REQUEST && addr != A_UPROG_DATA2));
@@ -749,6 +794,7 @@ module tb_top;
     reg_write_kind[tag] = 1'b0;
     reg_expect_error[tag] = expect_error;
     reg_may_drop[tag] = may_drop;
+    reg_allow_lost[tag] = lost_window && !addr[11];
     send_frame(T_REG_READ, 16'(tag), '{{20'h0, addr}});
   endtask
 
@@ -869,6 +915,8 @@ module tb_top;
       reg_expect(A_UPROG_ADDR, 32'(image.words), 32'h00000FFF);
   endtask
 
+  int load_attempts;
+
   // a lost answer to a microprogram word write restarts the load from CONTROL
   task automatic load_image(input int index);
     image_t image;
@@ -885,6 +933,7 @@ module tb_top;
     $readmemh(image.path, image_words);
     for (int attempt = 0; attempt < 3; attempt++) begin
       image_load_cut = 1'b0;
+      load_attempts = attempt + 1;
       load_image_words(image);
       if (!image_load_cut)
         break;
@@ -1313,16 +1362,18 @@ module tb_top;
     // reads and jobs spread over the reset, so that some wait at the port when it ends
     $display("%t reset request %0h", $time, 32'h1);
     reg_write(A_RESET_REQUEST, 32'h1);
+    lost_window = 1'b1;
     for (int i = 0; i < 40; i++) begin
-      reg_read_send(i % 2 ? A_STATUS : A_ID, tag, 0, 1'b1);
+      reg_read_send(i % 2 ? A_STATUS : A_ID, tag);
       if (i % 8 == 4)
         send_vector(images[image].first, ALLOW_CORE_RESET | ALLOW_NO_IMAGE, tag);
       wait_us(0.25);
     end
+    lost_window = 1'b0;
     wait_jobs(0, job_timeout_us);
     wait_regs(1000.0);
     foreach (reg_addr[t])
-      if (reg_done.exists(t) && reg_addr[t] == A_ID && reg_rdata[t] != SUBSYSTEM_ID)
+      if (reg_done.exists(t) && !reg_lost.exists(t) && reg_addr[t] == A_ID && reg_rdata[t] != SUBSYSTEM_ID)
         fail($sformatf("ID read near the core reset returned %08h", reg_rdata[t]));
 
     reg_expect(A_LINK_STATUS, 32'h1, 32'h1);
@@ -1604,6 +1655,164 @@ module tb_top;
     wait_jobs(0, job_timeout_us);
   endtask
 
+  // register requests in flight when a core reset hits: every one is answered, by the
+  // subsystem or by the bridge with the error and lost bits
+  task automatic scenario_register_reset();
+    int image;
+    int tag;
+    int window_first;
+    int answered;
+    logic [31:0] resets;
+    logic [31:0] data;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+    reg_read(A_CORE_RESETS, resets);
+    reg_read(A_LINK_STATUS, data);
+    for (int i = 0; i < 2; i++)
+      send_vector(images[image].first + i % images[image].count, ALLOW_CORE_RESET, tag);
+    wait_context_running(2000.0);
+
+    // reads and refused writes back to back, with the reset request at three places among
+    // them, so that requests wait in the request buffer, in the master and as answers
+    window_first = int'(next_tag);
+    lost_window = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 12; i++) begin
+        if (i == 2 + 3 * round) begin
+          $display("%t reset request %0h among register traffic", $time, 32'h1);
+          reg_write(A_RESET_REQUEST, 32'h1);
+        end
+        case (i % 3)
+          0: reg_read_send(A_ID, tag);
+          1: reg_read_send(A_STATUS, tag);
+          default: reg_write(A_IMAGE_ID, 32'(i), 1);
+        endcase
+      end
+      wait_regs(1000.0);
+      wait_us(5.0);
+    end
+    lost_window = 1'b0;
+    wait_jobs(0, job_timeout_us);
+
+    answered = 0;
+    foreach (reg_addr[t])
+      if (t >= window_first && reg_done.exists(t) && !reg_lost.exists(t)) begin
+        answered++;
+        if (reg_addr[t] == A_ID && reg_rdata[t] != SUBSYSTEM_ID)
+          fail($sformatf("ID read near the core reset returned %08h", reg_rdata[t]));
+      end
+    $display("%t %0d requests answered by the subsystem, %0d marked lost in the core reset", $time,
+             answered, lost_answers);
+    if (lost_answers == 0)
+      fail("no register request was in flight when the core reset hit");
+    if (answered == 0)
+      fail("no register request around the core reset was carried out");
+    reg_expect(A_LINK_STATUS, 32'h1, 32'h1);
+    reg_expect(A_CORE_RESETS, resets + 32'd3);
+    reg_expect(A_STATUS, 32'h0, 32'h3);
+
+    // after the resets nothing is marked lost
+    load_image(image);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+  endtask
+
+  // a requested bridge reset while the host does not read: the frame in progress is cut after
+  // the quiesce time-out, the link restarts and every job is answered once or replayed
+  task automatic scenario_reset_undrained();
+    int image;
+    int tag;
+    int reset_tag;
+    longint start_cycle;
+    longint cycles;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+    for (int i = 0; i < 4; i++)
+      send_vector(images[image].first + i % images[image].count, 0, tag);
+    wait_context_running(2000.0);
+
+    rx_sniff = 1'b1;
+    restart_expected = 1'b1;
+    reset_tag = int'(next_tag);
+    block_tag = reset_tag;
+    $display("%t reset request %0h, host stops reading at its answer", $time, 32'h4);
+    reg_write(A_RESET_REQUEST, 32'h4, 0, 1'b1);
+`ifdef TOP_PROBES
+    wait (dut.sequencer.request_start[2]);
+    start_cycle = osc_cycles;
+    while (dut.bridge_rst_src_n && osc_cycles < start_cycle + 2 * QUIESCE_CYCLES)
+      @(posedge clk_osc);
+    cycles = osc_cycles - start_cycle;
+    $display("%t bridge reset asserted %0d oscillator cycles after the request, builder %0s", $time, cycles,
+             frame_cut_at_freeze ? "cut inside a frame" : "idle");
+    if (cycles < longint'(QUIESCE_CYCLES) || cycles > longint'(QUIESCE_CYCLES) + 8)
+      fail($sformatf("bridge reset %0d oscillator cycles after the request, the time-out is %0d", cycles,
+                     QUIESCE_CYCLES));
+    if (!frame_cut_at_freeze)
+      fail("the builder was not inside a frame when the quiesce timed out");
+`else
+    wait_us(200.0);
+`endif
+    tx_block = 1'b0;
+    wait_restart(2, 3, 2000.0);
+    rx_frame = {};
+    reg_expect(A_ID, SUBSYSTEM_ID);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    rx_sniff = 1'b0;
+    check_counters(5);
+  endtask
+
+  // an image load cut by a clock stop inside the answer of an UPROG_DATA2 write: the host
+  // restarts the load from CONTROL and the jobs then give the model's results and cycles
+  task automatic scenario_load_restart();
+    int image;
+    int losses_before;
+    logic [31:0] losses;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    reg_read(A_CLOCK_LOSSES, losses);
+    stop_clock_type = T_REG_DATA;
+    stop_clock_at_word = 2;
+    stop_clock_address = A_UPROG_DATA2;
+    stop_clock_by_address = 1'b1;
+    fork
+      begin
+        while (usb_clk_run)
+          @(posedge clk_osc);
+        rx_frame = {};
+        wait_us(4.0);
+        restart_expected = 1'b1;
+        usb_clk_run = 1'b1;
+      end
+    join_none
+    load_image(image);
+    stop_clock_by_address = 1'b0;
+    if (load_attempts < 2)
+      fail("the image load was not cut and restarted");
+    reg_expect(A_CLOCK_LOSSES, losses + 32'd1);
+    run_image_jobs(image, 3);
+    check_counters(images[image].count);
+    check_contexts_idle();
+  endtask
+
   // main
 
   real timeout_us;
@@ -1660,6 +1869,9 @@ module tb_top;
       "clock_stop": scenario_clock_stop();
       "restart_race": scenario_restart_race();
       "bridge_then_core": scenario_bridge_then_core();
+      "register_reset": scenario_register_reset();
+      "reset_undrained": scenario_reset_undrained();
+      "load_restart": scenario_load_restart();
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase
 

@@ -112,14 +112,15 @@ release.
    reset the bridge first answers the lost jobs, so the first register access
    comes about 2,000 core cycles after release. The subsystem testbench and the
    crossing buffer unit tests make the first-cycle access at their own ports.
-7. **Protocol model scope.** The host link model leaves out framing errors,
-   register frames and trace readback, and the cycle-level model of the result
-   release pipeline was not written (the Protocol model manual).
-8. **Bridge corner cases.** Register requests lost in a core reset get no
-   REG_DATA. A requested bridge reset waits for the frame in progress and
-   waits for ever if the host never drains it. A bridge clock slower than
-   about 16 MHz is seen as lost. The restart of an image load after a lost
-   UPROG_DATA2 answer has no test.
+7. **Protocol model scope.** The host link model leaves out framing errors and
+   trace readback, holds one register request and one clock loss, and the
+   cycle-level model of the result release pipeline was not written (the
+   Protocol model manual).
+8. **Bridge corner cases.** A bridge clock slower than about 16 MHz is seen as
+   lost. The bridge reads nothing while it sends a frame, so a RESET_REQUEST
+   that the host sends after it has stopped reading in the middle of a frame
+   waits until the host reads again. The quiesce time-out has been seen to cut
+   a REG_DATA frame only, not a RESULT.
 9. **Arguments without proofs.** The inverter's bound of 761 steps before the
    doubling phase is argued in the Microarchitecture manual, and the longest
    simulated operand needed 760. The multiplier lane's digit bounds are argued
