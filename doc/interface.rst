@@ -365,6 +365,91 @@ that the bridge reads no word from the host while it is sending a frame, so a
 RESET_REQUEST that the host sends after it has stopped reading may never
 arrive.
 
+First transfer after a reset
+----------------------------
+
+While the logic behind a port is in reset, the port accepts no transfer. The
+table gives, for each port and each reset of one domain, the first cycle in
+which the port takes a transfer once the reset has ended. Cycles are counted
+in the port's clock. Cycle 1 ends at the first edge of that clock that samples
+the synchronized reset high, and a transfer in cycle n is taken at the edge
+that ends cycle n. The figures include the unit reset handshake of the
+crossing buffers and hold for a bridge clock at twice the core clock (100 and
+50 MHz). After a core reset ``reg_ce`` is high in the odd cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Reset
+     - Port
+     - First transfer
+   * - core
+     - subsystem job port
+     - ``job_ready`` is high from cycle 2, and the core side of the job buffer
+       opens in cycle 7. No job can wait in the buffer through the reset,
+       because the buffer is reset as a unit and its jobs are answered with
+       CORE_RESET. A job whose words wait in the bridge chip, and then
+       arrive without a stall, is written from cycle 5, and its beat 0 is
+       presented and taken in cycle 79.
+   * - core
+     - subsystem register port
+     - The core sides of the request and answer buffers open in cycle 7. A
+       request that waits at the bridge is presented to the master in cycle 7,
+       the master starts at that bus edge, and the subsystem sees the setup
+       phase at the bus edge that ends cycle 9.
+   * - core
+     - subsystem result port
+     - ``res_ready`` is high from cycle 7. No result can be offered so early.
+   * - core
+     - bridge pins
+     - Not reset. Words are still read, and a job header or a register
+       request below 0x800 waits in the parser until the crossing buffers
+       open. A job header also waits until the bridge has answered the jobs
+       that the reset lost.
+   * - bridge
+     - bridge pins, read
+     - A word waiting in the chip is read in cycle 3 (``usb_oe_n`` low from
+       cycle 2, ``usb_rd_n`` low from cycle 3).
+   * - bridge
+     - bridge pins, write
+     - The header of LINK_RESTART is presented in cycle 8 and taken in that
+       cycle when ``usb_txe_n`` is low.
+   * - bridge
+     - subsystem register port
+     - The answer buffer is reset as a unit with the bridge, and the master
+       starts no transfer until its core side opens, in core cycle 5 or 6
+       counted from the first core edge that samples the bridge reset
+       released (the phase of the two clocks decides). A request waiting in the
+       request buffer is started at the first bus edge from then on, and its
+       setup phase is seen at the next bus edge, in core cycle 7, 8 or 9.
+   * - bridge
+     - subsystem job and result ports
+     - Not affected. The bridge sides of the job and result buffers are kept
+       through a bridge reset.
+   * - oscillator
+     - bridge pins
+     - As for the bridge reset, counted from the release of the bridge reset,
+       which comes 100 us after the bridge clock starts.
+   * - oscillator
+     - subsystem ports
+     - As for the core reset, counted from the release of the core reset
+       once the PLL has locked. The answer buffer, both of whose sides were
+       reset, opens only after the bridge reset, in core cycle 7 or 8 counted
+       as for the bridge reset. No job or request can reach these ports before
+       the link has restarted, about 100 us later.
+   * - SDRAM
+     - trace and SDRAM pins
+     - Specified with the SDRAM controller and trace capture, which are not
+       built yet.
+
+A figure that depends on a crossing assumes that the synchronizer samples its
+input at the first receiving edge after the input changed. In hardware an
+edge of the sending clock that falls within the synchronizer's window can
+delay a figure by one cycle of the receiving clock, so the first register
+access after a core reset may come in cycle 11 and the first job beat in
+cycle 80.
+
 Trace storage format
 --------------------
 

@@ -262,17 +262,44 @@ load_restart      the bridge clock stopped inside the answer   the Interface man
                   load; the host restarts the load from        UPROG_DATA2 answer
                   CONTROL, and the image's jobs give the
                   model's results and cycle counts
+first_core        after the oscillator reset, the core sides   first transfer after
+                  of the job, result and request buffers open  a reset
+                  in cycle 7 and ``job_ready`` rises in cycle
+                  2; then two core resets, with a register
+                  read and then a job sent while the core is
+                  in reset: both buffers of each path open in
+                  cycle 7, the read is presented in cycle 7
+                  and its setup phase seen in cycle 9, and
+                  beat 0 of the job is presented and taken in
+                  cycle 79 (answered NO_IMAGE); then a reload
+                  and a good job
+first_bridge      after the oscillator reset and after a       first transfer after
+                  requested bridge reset, a waiting word read  a reset
+                  in cycle 3 and LINK_RESTART presented and
+                  taken in cycle 8, and the answer buffer
+                  open in core cycle 7 or 8 after power-on;
+                  eight reads ahead of the request leave one
+                  waiting in the request buffer, and its
+                  setup phase is seen at the second bus edge
+                  after the answer buffer opens (core cycle 5
+                  or 6); every read correct
 ================  ===========================================  ======================
 
-The build defines ``TOP_PROBES``, which reads signals inside the top
-(``parser``, ``rst_core_n``, ``rst_bridge_n``, ``bridge_rst_src_n``,
-``job_valid``, ``job_ready_core``, ``res_valid``, ``psel``, ``reg_ce``,
-``request_valid``, ``core_answer_valid``, ``register_record``, ``freeze``,
-``cut``, ``builder_idle`` and the sequencer's ``request_start``). It fails the
-run when the subsystem job or result port is active while the core is in
-reset, and it reports how many cycles pass between the end of a core or bridge
-reset and the first transfer behind it. A rename of these signals breaks the
-build, and so fails the run.
+The build defines ``TOP_PROBES``, which reads signals inside the top: the
+resets ``rst_core_n``, ``rst_bridge_n`` and ``bridge_rst_src_n``, the
+subsystem port signals ``job_valid``, ``job_ready_core``, ``res_valid``,
+``psel`` and ``reg_ce``, the parser's held word, the open flags of the four
+crossing buffers' core sides (``job_buffer.rd_open``, ``result_open``,
+``request_buffer.rd_open``, ``answer_buffer.wr_open``, ``answer_ready``),
+``request_valid``, ``core_answer_valid``, the fill level of
+``register_record``, ``freeze``, ``cut``, ``builder_idle`` and the sequencer's
+``request_start``. It fails the run when the subsystem job or result port is
+active while the core is in reset. After every core or bridge reset it counts
+cycles in the port's clock as the Interface manual does (First transfer after
+a reset) and records the first transfer at each port, which ``first_core`` and
+``first_bridge`` compare with the manual's figures. The access itself always
+enters at the bridge pins. A rename of these signals breaks the build, and so
+fails the run.
 
 Every scenario except ``selftest`` starts by waiting for LINK_RESTART with
 reason 1 (power-on) and reading ID, and checks that ``usb_reset_n`` and
@@ -376,12 +403,14 @@ Known gaps
 * The host never reuses a tag. Reuse is allowed only after 32,768 jobs, which
   is far beyond a simulation of this speed, so the tag-reuse case of review
   finding 6 is not tested.
-* An access in the first cycle after a reset ends is not reached from the pins.
-  Requests are held at the ports during the core reset, but the bridge then
-  answers the lost jobs before it takes new frames, and the first register
-  access reaches the subsystem 1,991 core cycles after the release. The SDRAM
-  domain has nothing to access until its controller is built. A test at the
-  subsystem ports would be needed for the first cycle itself.
+* The first transfer after a reset is checked at the bridge pins and at the
+  subsystem's job and register ports, but not at the result port, where no
+  result can exist so soon, nor at the subsystem ports after the oscillator
+  reset, because the link needs 100 us to come up. The SDRAM domain has
+  nothing to access until its controller is built. The figures hold for
+  synchronizers that resolve at the first edge, and a late resolution in
+  hardware is not simulated. The register port after a bridge reset is
+  checked at the one phase of the two clocks that the run reaches.
 * ``reset_undrained`` cuts the answer to the reset request itself. No scenario
   cuts a RESULT with the quiesce time-out, because the bridge reads no
   RESET_REQUEST while it sends a frame, so the request has to arrive before

@@ -12,7 +12,7 @@ build=${BUILD_DIR:-$root/build/verif/top}
 mkdir -p "$build"
 
 ci="selftest jobs malformed load_busy no_image cycle_limit reset_core reset_sdram reset_bridge clock_stop
-  restart_race bridge_then_core register_reset reset_undrained load_restart"
+  restart_race bridge_then_core register_reset reset_undrained load_restart first_core first_bridge"
 scenarios=${*:-$ci}
 cases=${CASES:-ci_fp12mul ci_inv ci_csq ci_loop ci_bad}
 case_dir=${CASE_DIR:-tests/cases}

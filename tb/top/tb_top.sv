@@ -6,6 +6,14 @@ module tb_top;
   localparam int LIMB_BITS = 384;
   localparam int QUIESCE_CYCLES = 4096;
 
+  // first transfers after a reset (the Interface manual, First transfer after a reset)
+  localparam int PIN_READ_CYCLE = 3;
+  localparam int PIN_WRITE_CYCLE = 8;
+  localparam int JOB_READY_CYCLE = 2;
+  localparam int CORE_OPEN_CYCLE = 7;
+  localparam int CORE_SETUP_CYCLE = 9;
+  localparam int CORE_BEAT_CYCLE = 79;
+
   localparam logic [3:0] T_JOB = 4'h1;
   localparam logic [3:0] T_REG_WRITE = 4'h2;
   localparam logic [3:0] T_REG_READ = 4'h3;
@@ -673,23 +681,124 @@ module tb_top;
   always @(posedge dut.freeze)
     frame_cut_at_freeze = dut.cut && !dut.builder_idle;
 
-  int bridge_cycles_since_release = -1;
-  longint bridge_words_at_release;
+  // first transfer at each port after a reset, in cycles of the port's clock: cycle 1 ends at
+  // the first edge that samples the released reset high, and a transfer in cycle n is sampled
+  // at the edge that ends it
+  int core_cycle = -1;
+  int core_setup_cycle;
+  int core_offer_cycle;
+  int core_beat_cycle;
+  int core_ready_cycle;
+  int core_open_cycle[4];
+  int core_request_cycle;
+  bit core_word_held;
 
-  always @(posedge usb_clk) begin
-    if (!dut.rst_bridge_n)
-      bridge_cycles_since_release = 0;
-    else if (bridge_cycles_since_release == 0)
-      bridge_words_at_release = words_in;
-    if (dut.rst_bridge_n && bridge_cycles_since_release >= 0) begin
-      bridge_cycles_since_release++;
-      if (words_in != bridge_words_at_release) begin
-        $display("%t bridge reset released: first word read after %0d bridge cycles", $time,
-                 bridge_cycles_since_release);
-        bridge_cycles_since_release = -1;
-      end
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_core_n) begin
+      core_cycle = 0;
+      core_setup_cycle = 0;
+      core_offer_cycle = 0;
+      core_beat_cycle = 0;
+      core_ready_cycle = 0;
+      core_open_cycle = '{0, 0, 0, 0};
+      core_request_cycle = 0;
+    end else if (core_cycle >= 0 && core_cycle < 100000) begin
+      core_cycle++;
+      if (core_cycle == 1)
+        core_word_held = dut.parser.held && !dut.parser.take;
+      if (core_setup_cycle == 0 && dut.psel && dut.reg_ce)
+        core_setup_cycle = core_cycle;
+      if (core_ready_cycle == 0 && dut.job_ready_core)
+        core_ready_cycle = core_cycle;
+      if (core_offer_cycle == 0 && dut.job_valid)
+        core_offer_cycle = core_cycle;
+      if (core_beat_cycle == 0 && dut.job_valid && dut.job_ready_core)
+        core_beat_cycle = core_cycle;
+      // core sides of the job, result, request and answer buffers
+      foreach (core_open_cycle[i])
+        if (core_open_cycle[i] == 0 && (i == 0 ? dut.job_buffer.rd_open : i == 1 ? dut.result_open :
+                                        i == 2 ? dut.request_buffer.rd_open : dut.answer_buffer.wr_open))
+          core_open_cycle[i] = core_cycle;
+      if (core_request_cycle == 0 && dut.request_valid)
+        core_request_cycle = core_cycle;
     end
   end
+
+  // the register port after a bridge reset, in core cycles from the first core edge that
+  // samples the bridge reset released
+  int link_cycle = -1;
+  int link_setup_cycle;
+  int link_open_cycle;
+  bit link_open_bus;
+  bit link_request_waiting;
+
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_bridge_n) begin
+      link_cycle = 0;
+      link_setup_cycle = 0;
+      link_open_cycle = 0;
+    end else if (link_cycle >= 0 && link_cycle < 100000) begin
+      link_cycle++;
+      if (link_cycle == 1)
+        link_request_waiting = dut.request_valid;
+      if (link_open_cycle == 0 && dut.answer_ready) begin
+        link_open_cycle = link_cycle;
+        link_open_bus = dut.reg_ce;
+      end
+      if (link_setup_cycle == 0 && dut.psel && dut.reg_ce)
+        link_setup_cycle = link_cycle;
+    end
+  end
+
+  int pin_cycle = -1;
+  int pin_read_cycle;
+  int pin_write_cycle;
+  bit pin_word_waiting;
+  bit pin_write_taken;
+
+  always @(posedge usb_clk) begin
+    if (!dut.rst_bridge_n) begin
+      pin_cycle = 0;
+      pin_read_cycle = 0;
+      pin_write_cycle = 0;
+      pin_word_waiting = 1'b1;
+    end else if (pin_cycle >= 0 && pin_cycle < 100000) begin
+      pin_cycle++;
+      if (pin_read_cycle == 0) begin
+        pin_word_waiting &= !usb_rxf_n;
+        if (!usb_oe_n && !usb_rd_n && !usb_rxf_n)
+          pin_read_cycle = pin_cycle;
+      end
+      if (pin_write_cycle == 0 && !usb_wr_n) begin
+        pin_write_cycle = pin_cycle;
+        pin_write_taken = !usb_txe_n;
+      end
+      if (pin_cycle == 40)
+        $display("%t bridge reset released: word read in cycle %0d (waiting %0d), written in cycle %0d (taken %0d)",
+                 $time, pin_read_cycle, pin_word_waiting, pin_write_cycle, pin_write_taken);
+    end
+  end
+
+  // the core sides of all four crossing buffers open together after a core reset
+  task automatic check_core_open();
+    foreach (core_open_cycle[i])
+      if (core_open_cycle[i] != CORE_OPEN_CYCLE)
+        fail($sformatf("core side of the %0s buffer open in cycle %0d after the core reset, expected %0d",
+                       i == 0 ? "job" : i == 1 ? "result" : i == 2 ? "request" : "answer", core_open_cycle[i],
+                       CORE_OPEN_CYCLE));
+  endtask
+
+  // a word waiting at the chip is read, and LINK_RESTART is written, in the first cycle that
+  // the pin interface allows, and not a cycle earlier
+  task automatic check_pin_cycles(input string after);
+    if (!pin_word_waiting || pin_read_cycle != PIN_READ_CYCLE)
+      fail($sformatf("after the %0s the first word was read in cycle %0d%0s, expected cycle %0d", after,
+                     pin_read_cycle, pin_word_waiting ? "" : " with none waiting", PIN_READ_CYCLE));
+    if (!pin_write_taken || pin_write_cycle != PIN_WRITE_CYCLE)
+      fail($sformatf("after the %0s the first word was written in cycle %0d%0s, expected cycle %0d", after,
+                     pin_write_cycle, pin_write_taken ? "" : " and not taken", PIN_WRITE_CYCLE));
+  endtask
+
 `endif
 
   // rx_hold stands for the latency of the host's own receive path: the chip takes every word,
@@ -1813,6 +1922,136 @@ module tb_top;
     check_contexts_idle();
   endtask
 
+  // first transfers after a core reset: a register read, and after a second reset a job, wait
+  // at the pins while the core is in reset, and each reaches the subsystem in the first cycle
+  // that the crossing buffers allow
+  task automatic scenario_first_core();
+`ifdef TOP_PROBES
+    int image;
+    int good;
+    int tag;
+    power_on();
+    // after the oscillator reset the answer buffer waits for the bridge as well
+    if (core_open_cycle[0] != CORE_OPEN_CYCLE || core_open_cycle[1] != CORE_OPEN_CYCLE
+        || core_open_cycle[2] != CORE_OPEN_CYCLE || core_ready_cycle != JOB_READY_CYCLE)
+      fail($sformatf("after power-on the buffers opened in cycles %0d, %0d and %0d, job_ready in cycle %0d",
+                     core_open_cycle[0], core_open_cycle[1], core_open_cycle[2], core_ready_cycle));
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    good = images[image].first;
+    load_image(image);
+    send_vector(good, 0, tag);
+    wait_jobs(0, job_timeout_us);
+
+    // nothing is left to answer with CORE_RESET, so the bridge holds no request back
+    reg_write(A_RESET_REQUEST, 32'h1);
+    wait (!dut.rst_core_n);
+    reg_read_send(A_ID, tag);
+    wait (dut.rst_core_n);
+    wait_reg(tag, 500.0);
+    $display("%t first read: waiting %0d, buffer open in cycle %0d, presented in cycle %0d, setup seen in cycle %0d",
+             $time, core_word_held, core_open_cycle[2], core_request_cycle, core_setup_cycle);
+    if (!core_word_held)
+      fail("the register read was not waiting at the bridge when the core reset ended");
+    check_core_open();
+    if (core_request_cycle != CORE_OPEN_CYCLE)
+      fail($sformatf("request presented in cycle %0d, expected %0d", core_request_cycle, CORE_OPEN_CYCLE));
+    if (core_setup_cycle != CORE_SETUP_CYCLE)
+      fail($sformatf("first setup phase seen in cycle %0d, expected %0d", core_setup_cycle, CORE_SETUP_CYCLE));
+    if (reg_done.exists(tag) && reg_rdata[tag] != SUBSYSTEM_ID)
+      fail($sformatf("first ID read after the core reset returned %08h", reg_rdata[tag]));
+
+    // the image is gone with the reset, so the job is answered NO_IMAGE with image ID 0
+    wait_us(10.0);
+    reg_write(A_RESET_REQUEST, 32'h1);
+    wait (!dut.rst_core_n);
+    send_job(vec_in[good], 16'h0030, 0, '0, 0, tag);
+    wait (dut.rst_core_n);
+    wait_jobs(0, job_timeout_us);
+    $display("%t first job: waiting %0d, job_ready in cycle %0d, buffer open in cycle %0d, beat 0 in cycle %0d/%0d",
+             $time, core_word_held, core_ready_cycle, core_open_cycle[0], core_offer_cycle, core_beat_cycle);
+    if (!core_word_held)
+      fail("the job was not waiting at the bridge when the core reset ended");
+    check_core_open();
+    if (core_ready_cycle != JOB_READY_CYCLE)
+      fail($sformatf("job_ready rose in cycle %0d, expected %0d", core_ready_cycle, JOB_READY_CYCLE));
+    if (core_offer_cycle != CORE_BEAT_CYCLE || core_beat_cycle != CORE_BEAT_CYCLE)
+      fail($sformatf("beat 0 offered in cycle %0d and taken in cycle %0d, expected %0d", core_offer_cycle,
+                     core_beat_cycle, CORE_BEAT_CYCLE));
+
+    current_image = 8'h00;
+    load_image(image);
+    send_vector(good, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    check_counters(2);
+`else
+    fail("first_core needs the TOP_PROBES build");
+`endif
+  endtask
+
+  // first transfers after a bridge reset: a word read and a word written at the pins after the
+  // oscillator reset and after a requested bridge reset, and a register read waiting in the
+  // request buffer while the answer buffer is reset with the bridge
+  task automatic scenario_first_bridge();
+`ifdef TOP_PROBES
+    int image;
+    int tag;
+    int expected;
+    power_on();
+    check_pin_cycles("oscillator reset");
+    // both sides of the answer buffer were reset, so its handshake takes longer
+    if (link_open_cycle < 7 || link_open_cycle > 8)
+      fail($sformatf("answer buffer opened in core cycle %0d after the power-on bridge reset, expected 7 or 8",
+                     link_open_cycle));
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+
+    // eight reads ahead of the reset request, so that some are still in the request buffer
+    // when the bridge reset closes the answer buffer
+    for (int i = 0; i < 8; i++)
+      reg_read_send(A_ID, tag);
+    rx_sniff = 1'b1;
+    restart_expected = 1'b1;
+    reg_write(A_RESET_REQUEST, 32'h4, 0, 1'b1);
+    wait_restart(2, 3, 2000.0);
+    rx_frame = {};
+    rx_sniff = 1'b0;
+    check_pin_cycles("requested bridge reset");
+
+    // the master starts at the first bus edge once the answer buffer is open, and the subsystem
+    // sees the setup phase at the next bus edge
+    expected = link_open_cycle + (link_open_bus ? 0 : 1) + 2;
+    $display("%t register port: waiting %0d, answer buffer open in cycle %0d (bus edge %0d), setup seen in cycle %0d",
+             $time, link_request_waiting, link_open_cycle, link_open_bus, link_setup_cycle);
+    if (!link_request_waiting)
+      fail("no register request was waiting in the request buffer when the bridge reset ended");
+    if (link_open_cycle < 5 || link_open_cycle > 6)
+      fail($sformatf("answer buffer opened in core cycle %0d after the bridge reset, expected 5 or 6",
+                     link_open_cycle));
+    if (link_setup_cycle != expected)
+      fail($sformatf("first setup phase seen in core cycle %0d, expected %0d", link_setup_cycle, expected));
+    wait_regs(1000.0);
+    foreach (reg_addr[t])
+      if (reg_done.exists(t) && reg_addr[t] == A_ID && reg_rdata[t] != SUBSYSTEM_ID)
+        fail($sformatf("ID read around the bridge reset returned %08h", reg_rdata[t]));
+    reg_expect(A_ID, SUBSYSTEM_ID);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    check_counters(1);
+`else
+    fail("first_bridge needs the TOP_PROBES build");
+`endif
+  endtask
+
   // main
 
   real timeout_us;
@@ -1824,8 +2063,8 @@ module tb_top;
     for (int code = 0; code < 16; code++)
       if (tally_code[code] > 0)
         codes = {codes, $sformatf(" code%0d=%0d", code, tally_code[code])};
-    $display("%t results:%s, replays %0d, ERROR frames %0d, LINK_RESTART frames %0d", $time, codes,
-             tally_replays, errors_seen, restarts_seen);
+    $display("%t results:%s, replays %0d, ERROR frames %0d, LINK_RESTART frames %0d, lost REG_DATA %0d", $time,
+             codes, tally_replays, errors_seen, restarts_seen, lost_answers);
     if (errors == 0)
       $display("SCENARIO %s PASS results=%0d", scenario, tally_results);
     else
@@ -1872,6 +2111,8 @@ module tb_top;
       "register_reset": scenario_register_reset();
       "reset_undrained": scenario_reset_undrained();
       "load_restart": scenario_load_restart();
+      "first_core": scenario_first_core();
+      "first_bridge": scenario_first_bridge();
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase
 

@@ -108,10 +108,15 @@ release.
    the 59 taps nextpnr writes for the mode are the setting the data sheet
    describes is not stated in any Lattice document read
    (`runs/bridge-input-hold.md`).
-6. **A reset's first-cycle access is not reached from the pins.** After a core
-   reset the bridge first answers the lost jobs, so the first register access
-   comes about 2,000 core cycles after release. The subsystem testbench and the
-   crossing buffer unit tests make the first-cycle access at their own ports.
+6. **A reset's first transfer is checked only where the pins can reach it.**
+   The top-level testbench makes the first transfer after a core, bridge and
+   oscillator reset at the bridge pins, and after a core and bridge reset at
+   the subsystem's job and register ports, in the cycles that the Interface
+   manual gives (`first_core`, `first_bridge`). The result port is not reached
+   in its first cycle, because no result can exist so soon, nor are the
+   subsystem ports after the oscillator reset, because the link needs 100 us
+   to come up. The figures assume synchronizers that resolve at the first edge.
+   The SDRAM reset has nothing to access until the controller is built.
 7. **Protocol model scope.** The host link model leaves out framing errors and
    trace readback, holds one register request and one clock loss, and the
    cycle-level model of the result release pipeline was not written (the
