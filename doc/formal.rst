@@ -52,8 +52,8 @@ Results
 -------
 
 The model has 3,983,071 reachable states and passes in 7 s on 15 threads
-(65 s of processor time), on the commit that added its last two planted
-faults. Six planted faults, listed in ``formal/murphi/planted.txt``, are each
+(65 s of processor time), on commit f2a9a48, which added its last two planted
+faults. ``make model`` with the six planted faults took 58 s there. Six planted faults, listed in ``formal/murphi/planted.txt``, are each
 caught:
 
 ==============================  ==========================================  ====================
@@ -96,8 +96,8 @@ of deadlock on the present model.
 *A register request lost in a core reset.* Both clock losses happen first,
 and the host's RESET_REQUEST is discarded while the parser resynchronizes.
 The host then sends two jobs and two register requests. The first request is
-carried out and answered, the second is committed to the request FIFO, and the core is reset
-before the register master takes it. The reset clears the crossing, the
+carried out and answered, the second is committed to the request FIFO, and
+the core is reset before the register master takes it. The reset clears the crossing, the
 bridge answers the lost job with CORE_RESET, and nothing answers the register
 request. No restart is left to make the host send it again, so no rule is
 enabled. The fix is a record of the core-bound requests in the bridge. A

@@ -103,17 +103,17 @@ flag, a CORE_RESET result stays on the record and is sent again, and REG_DATA,
 ERROR and LINK_RESTART frames are lost with the link. The kept state is still
 frozen before the reset asserts, so the time-out gives up only the frame. The
 reset asserts about five oscillator cycles after the time-out (two flops into
-the bridge, the freeze register and two flops back), 4,101 cycles after the
-request in simulation.
+the bridge, the freeze register and two flops back). The ``reset_undrained``
+scenario measured 4,101 cycles from the request to the reset on commit
+c28c235.
 
 The time-out follows from the longest frame and the slowest bridge clock that
 the monitor does not declare lost. TRACE_DATA, the longest frame, has 258
 words, and a word takes at most five bridge cycles at the pins, so a frame
 needs at most 1,290 bridge cycles. At 16 MHz that is 81 us, or 2,016
 oscillator cycles. Twice that leaves room for pauses of the bridge chip, and
-the next power of two, 4,096 cycles (164 us), fits a 12-bit counter. At
-100 MHz the longest frame takes 13 us, so a host that reads at any rate that
-the bridge supports never sees its frame cut.
+the next power of two is 4,096 cycles (164 us). At 100 MHz the longest frame
+takes 13 us, so a host that keeps reading has more than ten times that.
 
 A reset for clock loss is asserted without the acknowledge, because the
 monitor has found the clock stopped. If the clock is lost during the

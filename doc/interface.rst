@@ -362,8 +362,8 @@ frame is cut as a clock loss would cut it and the reset goes ahead. The
 LINK_RESTART that follows carries reason 3. A result cut this way is sent
 again with the replay flag, and a cut REG_DATA is lost with the link. Note
 that the bridge reads no word from the host while it is sending a frame, so a
-RESET_REQUEST that the host sends after it has stopped reading may never
-arrive.
+RESET_REQUEST that the host sends after it has stopped reading in the middle
+of a frame is read only once the host reads again.
 
 First transfer after a reset
 ----------------------------
@@ -396,8 +396,8 @@ crossing buffers and hold for a bridge clock at twice the core clock (100 and
      - subsystem register port
      - The core sides of the request and answer buffers open in cycle 7. A
        request that waits at the bridge is presented to the master in cycle 7,
-       the master starts at that bus edge, and the subsystem sees the setup
-       phase at the bus edge that ends cycle 9.
+       the master starts the transfer at the bus edge that ends cycle 7, and
+       the subsystem sees the setup phase at the bus edge that ends cycle 9.
    * - core
      - subsystem result port
      - ``res_ready`` is high from cycle 7. No result can be offered so early.

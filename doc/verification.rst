@@ -317,10 +317,14 @@ The model tests (108 tests in 12 files) all pass, in about 4 s. The planted
 faults of ``model/tests/planted.py`` (27, one for each test class) are all
 caught.
 
-``tb/top/run.sh`` was run on the CI set with the design files present at the
-time. The build took 54 s and the whole run 3 min 41 s of wall time. The
-script runs the scenarios in three lanes, each taking every third scenario in
-turn, and the lane holding ``jobs`` takes the longest.
+``tb/top/run.sh`` was last run on the CI set within ``make test`` on commit
+0f87098, and all 17 scenarios passed. On a shared machine with a load average
+near 20 the scenarios took 3 min 21 s of wall time after the build. The script
+runs them in three lanes, each taking every third scenario in turn, and the
+lane holding ``jobs`` (149 s) takes the longest. Each of the five scenarios
+added on that branch ran in 8 to 15 s. The figures below come from that run,
+and the earlier rows did not change from the run before it, which had a build
+of 54 s and a whole run of 3 min 41 s.
 
 ================  ========  ==========================================================
 Scenario          Status    Figures from the run
@@ -334,11 +338,13 @@ malformed         passing   9 results (5 OK, 3 LIMB_RANGE, 1 ZERO_ELEMENT), 7 ER
 load_busy         passing   7 refused writes, 2 OK results
 no_image          passing   6 results (4 NO_IMAGE, 1 LIMB_RANGE, 1 OK)
 cycle_limit       passing   1 result, CYCLE_LIMIT after 3,003 cycles
-reset_core        passing   12 results (2 OK, 5 NO_IMAGE, 5 CORE_RESET), first
-                            register access 1,991 core cycles after the reset ended
+reset_core        passing   12 results (2 OK, 5 NO_IMAGE, 5 CORE_RESET), one read
+                            answered as lost, first register access 1,987 core
+                            cycles after the reset ended (the CORE_RESET answers go
+                            first)
 reset_sdram       passing   5 results (4 OK, 1 INV_ZERO), 40 reads answered
-reset_bridge      passing   5 results, LINK_RESTART reason 3, first word read 4
-                            bridge cycles after the reset ended
+reset_bridge      passing   5 results, LINK_RESTART reason 3, first word read in
+                            bridge cycle 3 after the reset ended
 clock_stop        passing   10 results (9 OK, 1 INV_ZERO), 4 LINK_RESTART frames
                             with reason 2, 1 replay, the cut job and the cut reads
                             sent again after LINK_ACK
@@ -347,6 +353,22 @@ restart_race      passing   4 OK results, the first copy dropped and the copy se
 bridge_then_core  passing   5 results (4 CORE_RESET, 1 OK after the reload), core
                             reset released while the bridge clock was stopped,
                             first register access 6,509 core cycles after it
+register_reset    passing   3 results (1 OK, 2 CORE_RESET), 36 core-bound requests
+                            around three core resets, 19 answered as lost and 17
+                            by the subsystem; 4, 7 and 9 requests were held when
+                            the resets hit
+reset_undrained   passing   5 results (4 OK, 1 INV_ZERO), bridge reset 4,101
+                            oscillator cycles after the request with the builder
+                            inside a REG_DATA frame, LINK_RESTART reason 3
+load_restart      passing   image load cut once and loaded again, 3 results (2 OK,
+                            1 INV_ZERO) with the model's status and cycle counts
+first_core        passing   register read presented in cycle 7, setup phase seen in
+                            cycle 9; job beat 0 presented and taken in cycle 79;
+                            every core-side buffer open in cycle 7
+first_bridge      passing   word read in cycle 3 and written in cycle 8 after
+                            power-on and after the requested reset; answer buffer
+                            open in core cycle 5 (not at a bus edge), setup phase
+                            seen in cycle 8
 ================  ========  ==========================================================
 
 The two full-program jobs of ``ci_full`` (a random element and an r-th power)
@@ -385,7 +407,25 @@ intake range check never fires                         malformed         fails, 
                                                                          errors
 host header CRC off by one bit (``PLANT=1``)           selftest          fails
 one expected result bit flipped (``PLANT=2``)          jobs              fails
+record of register requests never marks them lost      register_reset,   fails at
+(top level, ``core_closed`` tied low)                  reset_core        the error
+                                                                         limit
+reset sequencer without the quiesce time-out           reset_undrained   fails, 2
+                                                                         errors
+CONTROL LOAD refused in load mode                      load_restart      fails, 1
+(``fexp_regs``)                                                          error
+``usb_rd_n`` lowered a cycle late (``bridge_pins``)    first_bridge      fails, 2
+                                                                         errors
+read side of a crossing buffer opens before the        first_core        fails, 5
+acknowledge has dropped (``frame_fifo``)                                 errors
+register master starts one bus edge late               first_core,       fails, 1
+(``reg_master``)                                       first_bridge      error each
 =====================================================  ================  ==========
+
+The last six rows were run on the design of commit c28c235, the first three
+of them with its testbench and the last three with the testbench of commit
+0f87098. The crossing buffer fault passes ``first_bridge``, which checks only
+the write side of the answer buffer.
 
 The malformed scenario also caught a fault in the testbench itself. The host
 first inserted its idle run as soon as an ERROR arrived, which could be inside

@@ -792,11 +792,11 @@ module tb_top;
   // the pin interface allows, and not a cycle earlier
   task automatic check_pin_cycles(input string after);
     if (!pin_word_waiting || pin_read_cycle != PIN_READ_CYCLE)
-      fail($sformatf("after the %0s the first word was read in cycle %0d%0s, expected cycle %0d", after,
-                     pin_read_cycle, pin_word_waiting ? "" : " with none waiting", PIN_READ_CYCLE));
+      fail($sformatf("after the %0s the first word was read in cycle %0d (waiting %0d), expected cycle %0d",
+                     after, pin_read_cycle, pin_word_waiting, PIN_READ_CYCLE));
     if (!pin_write_taken || pin_write_cycle != PIN_WRITE_CYCLE)
-      fail($sformatf("after the %0s the first word was written in cycle %0d%0s, expected cycle %0d", after,
-                     pin_write_cycle, pin_write_taken ? "" : " and not taken", PIN_WRITE_CYCLE));
+      fail($sformatf("after the %0s the first word was written in cycle %0d (taken %0d), expected cycle %0d",
+                     after, pin_write_cycle, pin_write_taken, PIN_WRITE_CYCLE));
   endtask
 
 `endif

@@ -47,7 +47,8 @@ Verilog, Python 3 (standard library and docutils) and Rumur.
 
 Figures below come from the runs recorded in `runs/`, each of which names the
 commit it ran on. `.ci/run` passed on a clean clone of commit 6530ced in 9
-minutes.
+minutes. `make test` passed on commit 0f87098 in 19 minutes, run without `-j`
+on a shared machine.
 
 ### Met
 
