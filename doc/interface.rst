@@ -162,6 +162,12 @@ the bridge together                           ERROR, then register answers and r
 Trace data and a result queued together       the result is sent first: TRACE_DATA has the lowest
                                               priority of the frame builder, so trace data never
                                               overtakes a result already queued
+A register request below 0x800 and a core     answered once: by the subsystem if the bridge started
+reset                                         its REG_DATA before the reset closed the crossing
+                                              buffers, otherwise by the bridge as lost
+RESET_REQUEST bit 2 and a frame that the      the frame is cut 4,096 oscillator cycles after the
+host does not take                            request reaches the reset sequencer, and the reset
+                                              goes ahead
 ============================================  =====================================================
 
 Prototype registers
@@ -188,6 +194,8 @@ Address   Name             Access  Contents
 0x818     RESET_REQUEST    WO      bit 0 core, bit 1 SDRAM, bit 2 bridge: the
                                    reset sequencer resets the selected
                                    domains alone for 64 oscillator cycles
+                                   (a bridge reset first waits for the frame
+                                   being sent, see Host protocol)
 0x81C     TRACE_STATUS     RO      bits 23:0 write pointer in words, bit 24
                                    wrapped, bit 25 full, bit 26 cut, bit 27
                                    SDRAM ready
@@ -282,7 +290,8 @@ Device to host:
 Type   Name           Payload   Contents
 =====  =============  ========  ==============================================
 0x8    RESULT         146       status (bits 15:0), cycle count, 144 limb words
-0x9    REG_DATA       2         bit 31 error, bits 11:0 address; data
+0x9    REG_DATA       2         bit 31 error, bit 30 lost, bits 11:0
+                                address; data
 0xA    TRACE_DATA     257       chunk word address, 256 trace words
 0xB    ERROR          1         restart word
 0xC    LINK_RESTART   1         restart word
@@ -297,7 +306,9 @@ and 3 (bridge reset). The restart number counts every ERROR and LINK_RESTART
 modulo 128.
 
 Every REG_WRITE and REG_READ is answered by one REG_DATA frame with the same
-tag. For a write the data word echoes the written value. The RESULT tag is the
+tag. For a write the data word echoes the written value. The error bit is set
+when the subsystem refused the access with ``pslverr``, and together with the
+lost bit when a core reset lost the request (see below). The RESULT tag is the
 job's tag.
 
 The host sends the idle word 0x00000000 when it has nothing to send. The
@@ -337,6 +348,116 @@ reset as a unit with the core, accepts the next frame, so a job committed after
 the reset is never answered with CORE_RESET. The list is cleared only by the
 oscillator-domain reset, and a core reset that happens while the bridge clock
 is stopped is held until the bridge has sent these answers.
+
+Register requests below 0x800 are treated in the same spirit. The bridge
+keeps each one from the moment it passes the request to the core until it
+starts the REG_DATA that answers it. When the core is reset alone, every
+request still kept is answered by the bridge with REG_DATA that has the error
+and lost bits set, the request's address and a zero data word. These answers
+follow the order of the requests and go out ahead of any answer from the core.
+Such a request may or may not have been carried out before the reset, but the
+reset returns every register below 0x800 to its reset value and clears image
+valid, so the host treats it as not carried out. A request that reaches the
+bridge after the reset has closed the crossing buffers waits there and is
+carried out after the reset, and is never answered as lost. A bridge reset or
+clock loss drops what the bridge keeps, because the host then sends again
+every register request that is not answered.
+
+A bridge reset requested through RESET_REQUEST waits until the frame builder
+has finished the frame it is sending, so that a host that reads sees no frame
+cut. If that frame is not finished 4,096 oscillator cycles (164 us) after the
+request reaches the reset sequencer, because the host does not take it, the
+frame is cut as a clock loss would cut it and the reset goes ahead. The
+LINK_RESTART that follows carries reason 3. A result cut this way is sent
+again with the replay flag, and a cut REG_DATA is lost with the link. Note
+that the bridge reads no word from the host while it is sending a frame, so a
+RESET_REQUEST that the host sends after it has stopped reading in the middle
+of a frame is read only once the host reads again.
+
+First transfer after a reset
+----------------------------
+
+While the logic behind a port is in reset, the port accepts no transfer. The
+table gives, for each port and each reset of one domain, the first cycle in
+which the port takes a transfer once the reset has ended. Cycles are counted
+in the port's clock. Cycle 1 ends at the first edge of that clock that samples
+the synchronized reset high, and a transfer in cycle n is taken at the edge
+that ends cycle n. The figures include the unit reset handshake of the
+crossing buffers and hold for a bridge clock at twice the core clock (100 and
+50 MHz). After a core reset ``reg_ce`` is high in the odd cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Reset
+     - Port
+     - First transfer
+   * - core
+     - subsystem job port
+     - ``job_ready`` is high from cycle 2, and the core side of the job buffer
+       opens in cycle 7. No job can wait in the buffer through the reset,
+       because the buffer is reset as a unit and its jobs are answered with
+       CORE_RESET. A job whose words wait in the bridge chip, and then
+       arrive without a stall, is written from cycle 5, and its beat 0 is
+       presented and taken in cycle 79.
+   * - core
+     - subsystem register port
+     - The core sides of the request and answer buffers open in cycle 7. A
+       request that waits at the bridge is presented to the master in cycle 7,
+       the master starts the transfer at the bus edge that ends cycle 7, and
+       the subsystem sees the setup phase at the bus edge that ends cycle 9.
+   * - core
+     - subsystem result port
+     - ``res_ready`` is high from cycle 7. No result can be offered so early.
+   * - core
+     - bridge pins
+     - Not reset. Words are still read, and a job header or a register
+       request below 0x800 waits in the parser until the crossing buffers
+       open. A job header also waits until the bridge has answered the jobs
+       that the reset lost.
+   * - bridge
+     - bridge pins, read
+     - A word waiting in the chip is read in cycle 3 (``usb_oe_n`` low from
+       cycle 2, ``usb_rd_n`` low from cycle 3).
+   * - bridge
+     - bridge pins, write
+     - The header of LINK_RESTART is presented in cycle 8 and taken in that
+       cycle when ``usb_txe_n`` is low.
+   * - bridge
+     - subsystem register port
+     - The answer buffer is reset as a unit with the bridge, and the master
+       starts no transfer until its core side opens, in core cycle 5 or 6
+       counted from the first core edge that samples the bridge reset
+       released (the phase of the two clocks decides). A request waiting in the
+       request buffer is started at the first bus edge from then on, and its
+       setup phase is seen at the next bus edge, in core cycle 7, 8 or 9.
+   * - bridge
+     - subsystem job and result ports
+     - Not affected. The bridge sides of the job and result buffers are kept
+       through a bridge reset.
+   * - oscillator
+     - bridge pins
+     - As for the bridge reset, counted from the release of the bridge reset,
+       which comes 100 us after the bridge clock starts.
+   * - oscillator
+     - subsystem ports
+     - As for the core reset, counted from the release of the core reset
+       once the PLL has locked. The answer buffer, both of whose sides were
+       reset, opens only after the bridge reset, in core cycle 7 or 8 counted
+       as for the bridge reset. No job or request can reach these ports before
+       the link has restarted, about 100 us later.
+   * - SDRAM
+     - trace and SDRAM pins
+     - Specified with the SDRAM controller and trace capture, which are not
+       built yet.
+
+A figure that depends on a crossing assumes that the synchronizer samples its
+input at the first receiving edge after the input changed. In hardware an
+edge of the sending clock that falls within the synchronizer's window can
+delay a figure by one cycle of the receiving clock, so the first register
+access after a core reset may come in cycle 11 and the first job beat in
+cycle 80.
 
 Trace capture
 -------------

@@ -200,14 +200,15 @@ no_image          jobs before any image, in load mode and      review finding 7,
                   NO_IMAGE ahead of ZERO_ELEMENT
 cycle_limit       the image that never ends, aborted with      review finding 7
                   CYCLE_LIMIT at the model's cycle count
-reset_core        core reset alone through RESET_REQUEST with  review finding 2,
-                  five jobs in flight and 20 % stalls, 40      resets
+reset_core        core reset alone through RESET_REQUEST with  review findings 2
+                  five jobs in flight and 20 % stalls, 40      and 19, resets
                   reads and 5 jobs spread over the following
                   10 us; every job answered once (result,
-                  CORE_RESET or NO_IMAGE), every answered
-                  read correct, LINK_STATUS bit 0 and
-                  CORE_RESETS, image invalid afterwards, then
-                  a reload and two good jobs
+                  CORE_RESET or NO_IMAGE), every read
+                  answered, correct or marked lost,
+                  LINK_STATUS bit 0 and CORE_RESETS, image
+                  invalid afterwards, then a reload and two
+                  good jobs
 reset_sdram       SDRAM reset alone while jobs run, 40 reads   review findings 2
                   spread over 10 us; results keep flowing and  and 5 in part
                   every read is answered
@@ -242,14 +243,65 @@ bridge_then_core  four jobs in flight at 20 % stalls, then     review findings 1
                   and 1, CORE_RESETS and CLOCK_LOSSES up by
                   one, image invalid, then a reload and a
                   good job
+register_reset    two jobs in flight, then three core resets   review finding 19,
+                  through RESET_REQUEST, each among 12 reads   the host link model's
+                  and refused IMAGE_ID writes sent back to     counterexample
+                  back; every request answered, by the
+                  subsystem or with the error and lost bits
+                  and a zero data word, at least one of each,
+                  no request sent after the resets marked
+                  lost, CORE_RESETS up by three
+reset_undrained   four jobs in flight, RESET_REQUEST for the   review finding 20,
+                  bridge, and the host stops reading after     the host link model's
+                  the header of its answer; the bridge reset   counterexample
+                  asserts 4,096 to 4,104 oscillator cycles
+                  after the sequencer takes the request, with
+                  the builder inside a frame, LINK_RESTART
+                  reason 3 follows once the host reads again,
+                  every job answered once or replayed
+load_restart      the bridge clock stopped inside the answer   the Interface manual's
+                  to the first UPROG_DATA2 write of an image   rule for a lost
+                  load; the host restarts the load from        UPROG_DATA2 answer
+                  CONTROL, and the image's jobs give the
+                  model's results and cycle counts
+first_core        after the oscillator reset, the core sides   first transfer after
+                  of the job, result and request buffers open  a reset
+                  in cycle 7 and ``job_ready`` rises in cycle
+                  2; then two core resets, with a register
+                  read and then a job sent while the core is
+                  in reset: both buffers of each path open in
+                  cycle 7, the read is presented in cycle 7
+                  and its setup phase seen in cycle 9, and
+                  beat 0 of the job is presented and taken in
+                  cycle 79 (answered NO_IMAGE); then a reload
+                  and a good job
+first_bridge      after the oscillator reset and after a       first transfer after
+                  requested bridge reset, a waiting word read  a reset
+                  in cycle 3 and LINK_RESTART presented and
+                  taken in cycle 8, and the answer buffer
+                  open in core cycle 7 or 8 after power-on;
+                  eight reads ahead of the request leave one
+                  waiting in the request buffer, and its
+                  setup phase is seen at the second bus edge
+                  after the answer buffer opens (core cycle 5
+                  or 6); every read correct
 ================  ===========================================  ======================
 
-The build defines ``TOP_PROBES``, which reads a few signals inside the top
-(``parser``, ``rst_core_n``, ``rst_bridge_n``, ``job_valid``, ``job_ready_core``,
-``res_valid``, ``psel``, ``reg_ce``). It fails the run when the subsystem job or
-result port is active while the core is in reset, and it reports how many
-cycles pass between the end of a core or bridge reset and the first transfer
-behind it. A rename of these signals breaks the build, and so fails the run.
+The build defines ``TOP_PROBES``, which reads signals inside the top: the
+resets ``rst_core_n``, ``rst_bridge_n`` and ``bridge_rst_src_n``, the
+subsystem port signals ``job_valid``, ``job_ready_core``, ``res_valid``,
+``psel`` and ``reg_ce``, the parser's held word, the open flags of the four
+crossing buffers' core sides (``job_buffer.rd_open``, ``result_open``,
+``request_buffer.rd_open``, ``answer_buffer.wr_open``, ``answer_ready``),
+``request_valid``, ``core_answer_valid``, the fill level of
+``register_record``, ``freeze``, ``cut``, ``builder_idle`` and the sequencer's
+``request_start``. It fails the run when the subsystem job or result port is
+active while the core is in reset. After every core or bridge reset it counts
+cycles in the port's clock as the Interface manual does (First transfer after
+a reset) and records the first transfer at each port, which ``first_core`` and
+``first_bridge`` compare with the manual's figures. The access itself always
+enters at the bridge pins. A rename of these signals breaks the build, and so
+fails the run.
 
 Every scenario except ``selftest`` starts by waiting for LINK_RESTART with
 reason 1 (power-on) and reading ID, and checks that ``usb_reset_n`` and
@@ -267,10 +319,14 @@ The model tests (108 tests in 12 files) all pass, in about 4 s. The planted
 faults of ``model/tests/planted.py`` (27, one for each test class) are all
 caught.
 
-``tb/top/run.sh`` was run on the CI set with the design files present at the
-time. The build took 54 s and the whole run 3 min 41 s of wall time. The
-script runs the scenarios in three lanes, each taking every third scenario in
-turn, and the lane holding ``jobs`` takes the longest.
+``tb/top/run.sh`` was last run on the CI set within ``make test`` on commit
+0f87098, and all 17 scenarios passed. On a shared machine with a load average
+near 20 the scenarios took 3 min 21 s of wall time after the build. The script
+runs them in three lanes, each taking every third scenario in turn, and the
+lane holding ``jobs`` (149 s) takes the longest. Each of the five scenarios
+added on that branch ran in 8 to 15 s. The figures below come from that run,
+and the earlier rows did not change from the run before it, which had a build
+of 54 s and a whole run of 3 min 41 s.
 
 ================  ========  ==========================================================
 Scenario          Status    Figures from the run
@@ -284,11 +340,13 @@ malformed         passing   9 results (5 OK, 3 LIMB_RANGE, 1 ZERO_ELEMENT), 7 ER
 load_busy         passing   7 refused writes, 2 OK results
 no_image          passing   6 results (4 NO_IMAGE, 1 LIMB_RANGE, 1 OK)
 cycle_limit       passing   1 result, CYCLE_LIMIT after 3,003 cycles
-reset_core        passing   12 results (2 OK, 5 NO_IMAGE, 5 CORE_RESET), first
-                            register access 1,991 core cycles after the reset ended
+reset_core        passing   12 results (2 OK, 5 NO_IMAGE, 5 CORE_RESET), one read
+                            answered as lost, first register access 1,987 core
+                            cycles after the reset ended (the CORE_RESET answers go
+                            first)
 reset_sdram       passing   5 results (4 OK, 1 INV_ZERO), 40 reads answered
-reset_bridge      passing   5 results, LINK_RESTART reason 3, first word read 4
-                            bridge cycles after the reset ended
+reset_bridge      passing   5 results, LINK_RESTART reason 3, first word read in
+                            bridge cycle 3 after the reset ended
 clock_stop        passing   10 results (9 OK, 1 INV_ZERO), 4 LINK_RESTART frames
                             with reason 2, 1 replay, the cut job and the cut reads
                             sent again after LINK_ACK
@@ -297,6 +355,22 @@ restart_race      passing   4 OK results, the first copy dropped and the copy se
 bridge_then_core  passing   5 results (4 CORE_RESET, 1 OK after the reload), core
                             reset released while the bridge clock was stopped,
                             first register access 6,509 core cycles after it
+register_reset    passing   3 results (1 OK, 2 CORE_RESET), 36 core-bound requests
+                            around three core resets, 19 answered as lost and 17
+                            by the subsystem; 4, 7 and 9 requests were held when
+                            the resets hit
+reset_undrained   passing   5 results (4 OK, 1 INV_ZERO), bridge reset 4,101
+                            oscillator cycles after the request with the builder
+                            inside a REG_DATA frame, LINK_RESTART reason 3
+load_restart      passing   image load cut once and loaded again, 3 results (2 OK,
+                            1 INV_ZERO) with the model's status and cycle counts
+first_core        passing   register read presented in cycle 7, setup phase seen in
+                            cycle 9; job beat 0 presented and taken in cycle 79;
+                            every core-side buffer open in cycle 7
+first_bridge      passing   word read in cycle 3 and written in cycle 8 after
+                            power-on and after the requested reset; answer buffer
+                            open in core cycle 5 (not at a bus edge), setup phase
+                            seen in cycle 8
 ================  ========  ==========================================================
 
 The two full-program jobs of ``ci_full`` (a random element and an r-th power)
@@ -335,7 +409,25 @@ intake range check never fires                         malformed         fails, 
                                                                          errors
 host header CRC off by one bit (``PLANT=1``)           selftest          fails
 one expected result bit flipped (``PLANT=2``)          jobs              fails
+record of register requests never marks them lost      register_reset,   fails at
+(top level, ``core_closed`` tied low)                  reset_core        the error
+                                                                         limit
+reset sequencer without the quiesce time-out           reset_undrained   fails, 2
+                                                                         errors
+CONTROL LOAD refused in load mode                      load_restart      fails, 1
+(``fexp_regs``)                                                          error
+``usb_rd_n`` lowered a cycle late (``bridge_pins``)    first_bridge      fails, 2
+                                                                         errors
+read side of a crossing buffer opens before the        first_core        fails, 5
+acknowledge has dropped (``frame_fifo``)                                 errors
+register master starts one bus edge late               first_core,       fails, 1
+(``reg_master``)                                       first_bridge      error each
 =====================================================  ================  ==========
+
+The last six rows were run on the design of commit c28c235, the first three
+of them with its testbench and the last three with the testbench of commit
+0f87098. The crossing buffer fault passes ``first_bridge``, which checks only
+the write side of the answer buffer.
 
 The malformed scenario also caught a fault in the testbench itself. The host
 first inserted its idle run as soon as an ERROR arrived, which could be inside
@@ -353,17 +445,22 @@ Known gaps
 * The host never reuses a tag. Reuse is allowed only after 32,768 jobs, which
   is far beyond a simulation of this speed, so the tag-reuse case of review
   finding 6 is not tested.
-* An access in the first cycle after a reset ends is not reached from the pins.
-  Requests are held at the ports during the core reset, but the bridge then
-  answers the lost jobs before it takes new frames, and the first register
-  access reaches the subsystem 1,991 core cycles after the release. The SDRAM
-  domain has nothing to access until its controller is built. A test at the
-  subsystem ports would be needed for the first cycle itself.
+* The first transfer after a reset is checked at the bridge pins and at the
+  subsystem's job and register ports, but not at the result port, where no
+  result can exist so soon, nor at the subsystem ports after the oscillator
+  reset, because the link needs 100 us to come up. The SDRAM domain has
+  nothing to access until its controller is built. The figures hold for
+  synchronizers that resolve at the first edge, and a late resolution in
+  hardware is not simulated. The register port after a bridge reset is
+  checked at the one phase of the two clocks that the run reaches.
+* ``reset_undrained`` cuts the answer to the reset request itself. No scenario
+  cuts a RESULT with the quiesce time-out, because the bridge reads no
+  RESET_REQUEST while it sends a frame, so the request has to arrive before
+  the frame starts, which the host cannot arrange.
 * The restart race is reproduced by holding back the host's reading of words
   that the chip has already taken, which stands for the latency of the host's
-  own receive path. No scenario restarts the link during an image load, so the
-  host's reload after a lost UPROG_DATA2 answer is not exercised, and no
-  scenario has two bridge resets close enough to share one LINK_RESTART.
+  own receive path. No scenario has two bridge resets close enough to share
+  one LINK_RESTART.
 * The host never sends RESET_REQUEST again after a restart, because a second
   bridge reset would restart the link once more. The Interface manual does
   not yet list RESET_REQUEST beside UPROG_DATA2.

@@ -4,6 +4,15 @@ module tb_top;
   localparam int IDLE_RUN = 170;
   localparam int CHIP_DEPTH = 64;
   localparam int LIMB_BITS = 384;
+  localparam int QUIESCE_CYCLES = 4096;
+
+  // first transfers after a reset (the Interface manual, First transfer after a reset)
+  localparam int PIN_READ_CYCLE = 3;
+  localparam int PIN_WRITE_CYCLE = 8;
+  localparam int JOB_READY_CYCLE = 2;
+  localparam int CORE_OPEN_CYCLE = 7;
+  localparam int CORE_SETUP_CYCLE = 9;
+  localparam int CORE_BEAT_CYCLE = 79;
 
   localparam logic [3:0] T_JOB = 4'h1;
   localparam logic [3:0] T_REG_WRITE = 4'h2;
@@ -119,7 +128,12 @@ module tb_top;
   bit usb_clk_run = 1'b1;
   longint usb_edges;
 
+  longint osc_cycles;
+
   initial forever #(20.0 * (1.0 + osc_ppm * 1.0e-6)) clk_osc = ~clk_osc;
+
+  always @(posedge clk_osc)
+    osc_cycles++;
 
   // the bridge clock drifts a few hundred ppm and wanders against the oscillator
   initial forever begin
@@ -186,6 +200,7 @@ module tb_top;
   logic [2:0] oe_history = '1;
   bit rx_stall;
   bit tx_stall;
+  bit tx_block;
   bit rx_hold;
   bit core_reset_while_stopped;
   longint words_in;
@@ -211,7 +226,7 @@ module tb_top;
     oe_history = {oe_history[1:0], usb_oe_n};
 
     usb_rxf_n <= !(chip_rx.size() > 0 && !rx_stall);
-    usb_txe_n <= tx_stall;
+    usb_txe_n <= tx_stall || tx_block;
     chip_drive <= !usb_oe_n;
     chip_word <= chip_rx.size() > 0 ? chip_rx[0] : 32'h0BAD0BAD;
   end
@@ -341,6 +356,10 @@ module tb_top;
   bit reg_done[int];
   logic [31:0] reg_rdata[int];
   bit reg_error[int];
+  bit reg_allow_lost[int];
+  bit reg_lost[int];
+  bit lost_window;
+  int lost_answers;
 
   int expected_errors;
   int expected_reason = 1;
@@ -367,6 +386,9 @@ module tb_top;
   logic [31:0] echo_words[$];
   logic [3:0] stop_clock_type;
   int stop_clock_at_word;
+  logic [11:0] stop_clock_address;
+  bit stop_clock_by_address;
+  int block_tag = -1;
 
   task automatic handle_result(input logic [31:0] frame[$]);
     int tag;
@@ -448,6 +470,20 @@ module tb_top;
       else if (frame[1][11:0] != reg_addr[tag])
         fail($sformatf("second REG_DATA tag %04h carries address word %08h", tag, frame[1]));
       reg_repeat_seen[tag] = 1'b1;
+      return;
+    end
+    // a request lost in a core reset carries the error and lost bits and no data
+    if (frame[1][30]) begin
+      if (!reg_allow_lost[tag])
+        fail($sformatf("REG_DATA tag %04h address %03h marked lost in a core reset", tag, reg_addr[tag]));
+      if (frame[1][11:0] != reg_addr[tag] || frame[1][29:12] != '0 || !frame[1][31] || frame[2] != '0)
+        fail($sformatf("lost REG_DATA tag %04h carries %08h %08h for %03h", tag, frame[1], frame[2],
+                       reg_addr[tag]));
+      reg_done[tag] = 1'b1;
+      reg_lost[tag] = 1'b1;
+      reg_rdata[tag] = frame[2];
+      reg_error[tag] = 1'b1;
+      lost_answers++;
       return;
     end
     if (frame[1][11:0] != reg_addr[tag] || frame[1][30:12] != '0)
@@ -570,6 +606,11 @@ module tb_top;
       end
       rx_frame.push_back(word);
       rx_need = payload_length(word[27:24]);
+      if (int'(word[23:8]) == block_tag && word[27:24] == T_REG_DATA) begin
+        tx_block = 1'b1;
+        block_tag = -1;
+        $display("%t host stops reading after the header of REG_DATA tag %04h", $time, word[23:8]);
+      end
       if (rx_need == 0) begin
         handle_frame(rx_frame);
         rx_frame = {};
@@ -585,7 +626,8 @@ module tb_top;
     end
     rx_frame.push_back(word);
     if (stop_clock_at_word > 0 && rx_frame[0][27:24] == stop_clock_type
-        && rx_frame.size() == stop_clock_at_word) begin
+        && rx_frame.size() == stop_clock_at_word
+        && (!stop_clock_by_address || reg_addr[int'(rx_frame[0][23:8])] == stop_clock_address)) begin
       usb_clk_run = 1'b0;
       stop_clock_at_word = 0;
       $display("%t bridge clock stopped inside a frame of type %h", $time, stop_clock_type);
@@ -625,27 +667,138 @@ module tb_top;
     end
   end
 
-  always @(negedge dut.rst_core_n)
+  always @(negedge dut.rst_core_n) begin
     if (!usb_clk_run)
       core_reset_while_stopped = 1'b1;
+    $display("%t core reset: register master %0s, request buffer %0s, answer buffer %0s, %0d requests held",
+             $time, dut.psel ? "busy" : "idle", dut.request_valid ? "holds one" : "empty",
+             dut.core_answer_valid ? "holds one" : "empty",
+             dut.register_record.tail - dut.register_record.head);
+  end
 
-  int bridge_cycles_since_release = -1;
-  longint bridge_words_at_release;
+  bit frame_cut_at_freeze;
 
-  always @(posedge usb_clk) begin
-    if (!dut.rst_bridge_n)
-      bridge_cycles_since_release = 0;
-    else if (bridge_cycles_since_release == 0)
-      bridge_words_at_release = words_in;
-    if (dut.rst_bridge_n && bridge_cycles_since_release >= 0) begin
-      bridge_cycles_since_release++;
-      if (words_in != bridge_words_at_release) begin
-        $display("%t bridge reset released: first word read after %0d bridge cycles", $time,
-                 bridge_cycles_since_release);
-        bridge_cycles_since_release = -1;
-      end
+  always @(posedge dut.freeze)
+    frame_cut_at_freeze = dut.cut && !dut.builder_idle;
+
+  // first transfer at each port after a reset, in cycles of the port's clock: cycle 1 ends at
+  // the first edge that samples the released reset high, and a transfer in cycle n is sampled
+  // at the edge that ends it
+  int core_cycle = -1;
+  int core_setup_cycle;
+  int core_offer_cycle;
+  int core_beat_cycle;
+  int core_ready_cycle;
+  int core_open_cycle[4];
+  int core_request_cycle;
+  bit core_word_held;
+
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_core_n) begin
+      core_cycle = 0;
+      core_setup_cycle = 0;
+      core_offer_cycle = 0;
+      core_beat_cycle = 0;
+      core_ready_cycle = 0;
+      core_open_cycle = '{0, 0, 0, 0};
+      core_request_cycle = 0;
+    end else if (core_cycle >= 0 && core_cycle < 100000) begin
+      core_cycle++;
+      if (core_cycle == 1)
+        core_word_held = dut.parser.held && !dut.parser.take;
+      if (core_setup_cycle == 0 && dut.psel && dut.reg_ce)
+        core_setup_cycle = core_cycle;
+      if (core_ready_cycle == 0 && dut.job_ready_core)
+        core_ready_cycle = core_cycle;
+      if (core_offer_cycle == 0 && dut.job_valid)
+        core_offer_cycle = core_cycle;
+      if (core_beat_cycle == 0 && dut.job_valid && dut.job_ready_core)
+        core_beat_cycle = core_cycle;
+      // core sides of the job, result, request and answer buffers
+      foreach (core_open_cycle[i])
+        if (core_open_cycle[i] == 0 && (i == 0 ? dut.job_buffer.rd_open : i == 1 ? dut.result_open :
+                                        i == 2 ? dut.request_buffer.rd_open : dut.answer_buffer.wr_open))
+          core_open_cycle[i] = core_cycle;
+      if (core_request_cycle == 0 && dut.request_valid)
+        core_request_cycle = core_cycle;
     end
   end
+
+  // the register port after a bridge reset, in core cycles from the first core edge that
+  // samples the bridge reset released
+  int link_cycle = -1;
+  int link_setup_cycle;
+  int link_open_cycle;
+  bit link_open_bus;
+  bit link_request_waiting;
+
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_bridge_n) begin
+      link_cycle = 0;
+      link_setup_cycle = 0;
+      link_open_cycle = 0;
+    end else if (link_cycle >= 0 && link_cycle < 100000) begin
+      link_cycle++;
+      if (link_cycle == 1)
+        link_request_waiting = dut.request_valid;
+      if (link_open_cycle == 0 && dut.answer_ready) begin
+        link_open_cycle = link_cycle;
+        link_open_bus = dut.reg_ce;
+      end
+      if (link_setup_cycle == 0 && dut.psel && dut.reg_ce)
+        link_setup_cycle = link_cycle;
+    end
+  end
+
+  int pin_cycle = -1;
+  int pin_read_cycle;
+  int pin_write_cycle;
+  bit pin_word_waiting;
+  bit pin_write_taken;
+
+  always @(posedge usb_clk) begin
+    if (!dut.rst_bridge_n) begin
+      pin_cycle = 0;
+      pin_read_cycle = 0;
+      pin_write_cycle = 0;
+      pin_word_waiting = 1'b1;
+    end else if (pin_cycle >= 0 && pin_cycle < 100000) begin
+      pin_cycle++;
+      if (pin_read_cycle == 0) begin
+        pin_word_waiting &= !usb_rxf_n;
+        if (!usb_oe_n && !usb_rd_n && !usb_rxf_n)
+          pin_read_cycle = pin_cycle;
+      end
+      if (pin_write_cycle == 0 && !usb_wr_n) begin
+        pin_write_cycle = pin_cycle;
+        pin_write_taken = !usb_txe_n;
+      end
+      if (pin_cycle == 40)
+        $display("%t bridge reset released: word read in cycle %0d (waiting %0d), written in cycle %0d (taken %0d)",
+                 $time, pin_read_cycle, pin_word_waiting, pin_write_cycle, pin_write_taken);
+    end
+  end
+
+  // the core sides of all four crossing buffers open together after a core reset
+  task automatic check_core_open();
+    foreach (core_open_cycle[i])
+      if (core_open_cycle[i] != CORE_OPEN_CYCLE)
+        fail($sformatf("core side of the %0s buffer open in cycle %0d after the core reset, expected %0d",
+                       i == 0 ? "job" : i == 1 ? "result" : i == 2 ? "request" : "answer", core_open_cycle[i],
+                       CORE_OPEN_CYCLE));
+  endtask
+
+  // a word waiting at the chip is read, and LINK_RESTART is written, in the first cycle that
+  // the pin interface allows, and not a cycle earlier
+  task automatic check_pin_cycles(input string after);
+    if (!pin_word_waiting || pin_read_cycle != PIN_READ_CYCLE)
+      fail($sformatf("after the %0s the first word was read in cycle %0d (waiting %0d), expected cycle %0d",
+                     after, pin_read_cycle, pin_word_waiting, PIN_READ_CYCLE));
+    if (!pin_write_taken || pin_write_cycle != PIN_WRITE_CYCLE)
+      fail($sformatf("after the %0s the first word was written in cycle %0d (taken %0d), expected cycle %0d",
+                     after, pin_write_cycle, pin_write_taken, PIN_WRITE_CYCLE));
+  endtask
+
 `endif
 
   // rx_hold stands for the latency of the host's own receive path: the chip takes every word,
@@ -737,6 +890,7 @@ module tb_top;
     reg_wdata[int'(tag)] = data;
     reg_expect_error[int'(tag)] = expect_error;
     reg_may_drop[int'(tag)] = may_drop;
+    reg_allow_lost[int'(tag)] = lost_window && !addr[11];
     // neither a reset request nor a microprogram word write may be repeated
     void'(queue_frame(T_REG_WRITE, int'(tag), '{header(T_REG_WRITE, tag), {20'h0, addr}, data},
                       addr != A_RESET_REQUEST && addr != A_UPROG_DATA2));
@@ -749,6 +903,7 @@ module tb_top;
     reg_write_kind[tag] = 1'b0;
     reg_expect_error[tag] = expect_error;
     reg_may_drop[tag] = may_drop;
+    reg_allow_lost[tag] = lost_window && !addr[11];
     send_frame(T_REG_READ, 16'(tag), '{{20'h0, addr}});
   endtask
 
@@ -869,6 +1024,8 @@ module tb_top;
       reg_expect(A_UPROG_ADDR, 32'(image.words), 32'h00000FFF);
   endtask
 
+  int load_attempts;
+
   // a lost answer to a microprogram word write restarts the load from CONTROL
   task automatic load_image(input int index);
     image_t image;
@@ -885,6 +1042,7 @@ module tb_top;
     $readmemh(image.path, image_words);
     for (int attempt = 0; attempt < 3; attempt++) begin
       image_load_cut = 1'b0;
+      load_attempts = attempt + 1;
       load_image_words(image);
       if (!image_load_cut)
         break;
@@ -1313,16 +1471,18 @@ module tb_top;
     // reads and jobs spread over the reset, so that some wait at the port when it ends
     $display("%t reset request %0h", $time, 32'h1);
     reg_write(A_RESET_REQUEST, 32'h1);
+    lost_window = 1'b1;
     for (int i = 0; i < 40; i++) begin
-      reg_read_send(i % 2 ? A_STATUS : A_ID, tag, 0, 1'b1);
+      reg_read_send(i % 2 ? A_STATUS : A_ID, tag);
       if (i % 8 == 4)
         send_vector(images[image].first, ALLOW_CORE_RESET | ALLOW_NO_IMAGE, tag);
       wait_us(0.25);
     end
+    lost_window = 1'b0;
     wait_jobs(0, job_timeout_us);
     wait_regs(1000.0);
     foreach (reg_addr[t])
-      if (reg_done.exists(t) && reg_addr[t] == A_ID && reg_rdata[t] != SUBSYSTEM_ID)
+      if (reg_done.exists(t) && !reg_lost.exists(t) && reg_addr[t] == A_ID && reg_rdata[t] != SUBSYSTEM_ID)
         fail($sformatf("ID read near the core reset returned %08h", reg_rdata[t]));
 
     reg_expect(A_LINK_STATUS, 32'h1, 32'h1);
@@ -1604,6 +1764,294 @@ module tb_top;
     wait_jobs(0, job_timeout_us);
   endtask
 
+  // register requests in flight when a core reset hits: every one is answered, by the
+  // subsystem or by the bridge with the error and lost bits
+  task automatic scenario_register_reset();
+    int image;
+    int tag;
+    int window_first;
+    int answered;
+    logic [31:0] resets;
+    logic [31:0] data;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+    reg_read(A_CORE_RESETS, resets);
+    reg_read(A_LINK_STATUS, data);
+    for (int i = 0; i < 2; i++)
+      send_vector(images[image].first + i % images[image].count, ALLOW_CORE_RESET, tag);
+    wait_context_running(2000.0);
+
+    // reads and refused writes back to back, with the reset request at three places among
+    // them, so that requests wait in the request buffer, in the master and as answers
+    window_first = int'(next_tag);
+    lost_window = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 12; i++) begin
+        if (i == 2 + 3 * round) begin
+          $display("%t reset request %0h among register traffic", $time, 32'h1);
+          reg_write(A_RESET_REQUEST, 32'h1);
+        end
+        case (i % 3)
+          0: reg_read_send(A_ID, tag);
+          1: reg_read_send(A_STATUS, tag);
+          default: reg_write(A_IMAGE_ID, 32'(i), 1);
+        endcase
+      end
+      wait_regs(1000.0);
+      wait_us(5.0);
+    end
+    lost_window = 1'b0;
+    wait_jobs(0, job_timeout_us);
+
+    answered = 0;
+    foreach (reg_addr[t])
+      if (t >= window_first && reg_done.exists(t) && !reg_lost.exists(t)) begin
+        answered++;
+        if (reg_addr[t] == A_ID && reg_rdata[t] != SUBSYSTEM_ID)
+          fail($sformatf("ID read near the core reset returned %08h", reg_rdata[t]));
+      end
+    $display("%t %0d requests answered by the subsystem, %0d marked lost in the core reset", $time,
+             answered, lost_answers);
+    if (lost_answers == 0)
+      fail("no register request was in flight when the core reset hit");
+    if (answered == 0)
+      fail("no register request around the core reset was carried out");
+    reg_expect(A_LINK_STATUS, 32'h1, 32'h1);
+    reg_expect(A_CORE_RESETS, resets + 32'd3);
+    reg_expect(A_STATUS, 32'h0, 32'h3);
+
+    // after the resets nothing is marked lost
+    load_image(image);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+  endtask
+
+  // a requested bridge reset while the host does not read: the frame in progress is cut after
+  // the quiesce time-out, the link restarts and every job is answered once or replayed
+  task automatic scenario_reset_undrained();
+    int image;
+    int tag;
+    int reset_tag;
+    longint start_cycle;
+    longint cycles;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+    for (int i = 0; i < 4; i++)
+      send_vector(images[image].first + i % images[image].count, 0, tag);
+    wait_context_running(2000.0);
+
+    rx_sniff = 1'b1;
+    restart_expected = 1'b1;
+    reset_tag = int'(next_tag);
+    block_tag = reset_tag;
+    $display("%t reset request %0h, host stops reading at its answer", $time, 32'h4);
+    reg_write(A_RESET_REQUEST, 32'h4, 0, 1'b1);
+`ifdef TOP_PROBES
+    wait (dut.sequencer.request_start[2]);
+    start_cycle = osc_cycles;
+    while (dut.bridge_rst_src_n && osc_cycles < start_cycle + 2 * QUIESCE_CYCLES)
+      @(posedge clk_osc);
+    cycles = osc_cycles - start_cycle;
+    $display("%t bridge reset asserted %0d oscillator cycles after the request, builder %0s", $time, cycles,
+             frame_cut_at_freeze ? "cut inside a frame" : "idle");
+    if (cycles < longint'(QUIESCE_CYCLES) || cycles > longint'(QUIESCE_CYCLES) + 8)
+      fail($sformatf("bridge reset %0d oscillator cycles after the request, the time-out is %0d", cycles,
+                     QUIESCE_CYCLES));
+    if (!frame_cut_at_freeze)
+      fail("the builder was not inside a frame when the quiesce timed out");
+`else
+    wait_us(200.0);
+`endif
+    tx_block = 1'b0;
+    wait_restart(2, 3, 2000.0);
+    rx_frame = {};
+    reg_expect(A_ID, SUBSYSTEM_ID);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    rx_sniff = 1'b0;
+    check_counters(5);
+  endtask
+
+  // an image load cut by a clock stop inside the answer of an UPROG_DATA2 write: the host
+  // restarts the load from CONTROL and the jobs then give the model's results and cycles
+  task automatic scenario_load_restart();
+    int image;
+    int losses_before;
+    logic [31:0] losses;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    reg_read(A_CLOCK_LOSSES, losses);
+    stop_clock_type = T_REG_DATA;
+    stop_clock_at_word = 2;
+    stop_clock_address = A_UPROG_DATA2;
+    stop_clock_by_address = 1'b1;
+    fork
+      begin
+        while (usb_clk_run)
+          @(posedge clk_osc);
+        rx_frame = {};
+        wait_us(4.0);
+        restart_expected = 1'b1;
+        usb_clk_run = 1'b1;
+      end
+    join_none
+    load_image(image);
+    stop_clock_by_address = 1'b0;
+    if (load_attempts < 2)
+      fail("the image load was not cut and restarted");
+    reg_expect(A_CLOCK_LOSSES, losses + 32'd1);
+    run_image_jobs(image, 3);
+    check_counters(images[image].count);
+    check_contexts_idle();
+  endtask
+
+  // first transfers after a core reset: a register read, and after a second reset a job, wait
+  // at the pins while the core is in reset, and each reaches the subsystem in the first cycle
+  // that the crossing buffers allow
+  task automatic scenario_first_core();
+`ifdef TOP_PROBES
+    int image;
+    int good;
+    int tag;
+    power_on();
+    // after the oscillator reset the answer buffer waits for the bridge as well
+    if (core_open_cycle[0] != CORE_OPEN_CYCLE || core_open_cycle[1] != CORE_OPEN_CYCLE
+        || core_open_cycle[2] != CORE_OPEN_CYCLE || core_ready_cycle != JOB_READY_CYCLE)
+      fail($sformatf("after power-on the buffers opened in cycles %0d, %0d and %0d, job_ready in cycle %0d",
+                     core_open_cycle[0], core_open_cycle[1], core_open_cycle[2], core_ready_cycle));
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    good = images[image].first;
+    load_image(image);
+    send_vector(good, 0, tag);
+    wait_jobs(0, job_timeout_us);
+
+    // nothing is left to answer with CORE_RESET, so the bridge holds no request back
+    reg_write(A_RESET_REQUEST, 32'h1);
+    wait (!dut.rst_core_n);
+    reg_read_send(A_ID, tag);
+    wait (dut.rst_core_n);
+    wait_reg(tag, 500.0);
+    $display("%t first read: waiting %0d, buffer open in cycle %0d, presented in cycle %0d, setup seen in cycle %0d",
+             $time, core_word_held, core_open_cycle[2], core_request_cycle, core_setup_cycle);
+    if (!core_word_held)
+      fail("the register read was not waiting at the bridge when the core reset ended");
+    check_core_open();
+    if (core_request_cycle != CORE_OPEN_CYCLE)
+      fail($sformatf("request presented in cycle %0d, expected %0d", core_request_cycle, CORE_OPEN_CYCLE));
+    if (core_setup_cycle != CORE_SETUP_CYCLE)
+      fail($sformatf("first setup phase seen in cycle %0d, expected %0d", core_setup_cycle, CORE_SETUP_CYCLE));
+    if (reg_done.exists(tag) && reg_rdata[tag] != SUBSYSTEM_ID)
+      fail($sformatf("first ID read after the core reset returned %08h", reg_rdata[tag]));
+
+    // the image is gone with the reset, so the job is answered NO_IMAGE with image ID 0
+    wait_us(10.0);
+    reg_write(A_RESET_REQUEST, 32'h1);
+    wait (!dut.rst_core_n);
+    send_job(vec_in[good], 16'h0030, 0, '0, 0, tag);
+    wait (dut.rst_core_n);
+    wait_jobs(0, job_timeout_us);
+    $display("%t first job: waiting %0d, job_ready in cycle %0d, buffer open in cycle %0d, beat 0 in cycle %0d/%0d",
+             $time, core_word_held, core_ready_cycle, core_open_cycle[0], core_offer_cycle, core_beat_cycle);
+    if (!core_word_held)
+      fail("the job was not waiting at the bridge when the core reset ended");
+    check_core_open();
+    if (core_ready_cycle != JOB_READY_CYCLE)
+      fail($sformatf("job_ready rose in cycle %0d, expected %0d", core_ready_cycle, JOB_READY_CYCLE));
+    if (core_offer_cycle != CORE_BEAT_CYCLE || core_beat_cycle != CORE_BEAT_CYCLE)
+      fail($sformatf("beat 0 offered in cycle %0d and taken in cycle %0d, expected %0d", core_offer_cycle,
+                     core_beat_cycle, CORE_BEAT_CYCLE));
+
+    current_image = 8'h00;
+    load_image(image);
+    send_vector(good, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    check_counters(2);
+`else
+    fail("first_core needs the TOP_PROBES build");
+`endif
+  endtask
+
+  // first transfers after a bridge reset: a word read and a word written at the pins after the
+  // oscillator reset and after a requested bridge reset, and a register read waiting in the
+  // request buffer while the answer buffer is reset with the bridge
+  task automatic scenario_first_bridge();
+`ifdef TOP_PROBES
+    int image;
+    int tag;
+    int expected;
+    power_on();
+    check_pin_cycles("oscillator reset");
+    // both sides of the answer buffer were reset, so its handshake takes longer
+    if (link_open_cycle < 7 || link_open_cycle > 8)
+      fail($sformatf("answer buffer opened in core cycle %0d after the power-on bridge reset, expected 7 or 8",
+                     link_open_cycle));
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+
+    // eight reads ahead of the reset request, so that some are still in the request buffer
+    // when the bridge reset closes the answer buffer
+    for (int i = 0; i < 8; i++)
+      reg_read_send(A_ID, tag);
+    rx_sniff = 1'b1;
+    restart_expected = 1'b1;
+    reg_write(A_RESET_REQUEST, 32'h4, 0, 1'b1);
+    wait_restart(2, 3, 2000.0);
+    rx_frame = {};
+    rx_sniff = 1'b0;
+    check_pin_cycles("requested bridge reset");
+
+    // the master starts at the first bus edge once the answer buffer is open, and the subsystem
+    // sees the setup phase at the next bus edge
+    expected = link_open_cycle + (link_open_bus ? 0 : 1) + 2;
+    $display("%t register port: waiting %0d, answer buffer open in cycle %0d (bus edge %0d), setup seen in cycle %0d",
+             $time, link_request_waiting, link_open_cycle, link_open_bus, link_setup_cycle);
+    if (!link_request_waiting)
+      fail("no register request was waiting in the request buffer when the bridge reset ended");
+    if (link_open_cycle < 5 || link_open_cycle > 6)
+      fail($sformatf("answer buffer opened in core cycle %0d after the bridge reset, expected 5 or 6",
+                     link_open_cycle));
+    if (link_setup_cycle != expected)
+      fail($sformatf("first setup phase seen in core cycle %0d, expected %0d", link_setup_cycle, expected));
+    wait_regs(1000.0);
+    foreach (reg_addr[t])
+      if (reg_done.exists(t) && reg_addr[t] == A_ID && reg_rdata[t] != SUBSYSTEM_ID)
+        fail($sformatf("ID read around the bridge reset returned %08h", reg_rdata[t]));
+    reg_expect(A_ID, SUBSYSTEM_ID);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    check_counters(1);
+`else
+    fail("first_bridge needs the TOP_PROBES build");
+`endif
+  endtask
+
   // main
 
   real timeout_us;
@@ -1615,8 +2063,8 @@ module tb_top;
     for (int code = 0; code < 16; code++)
       if (tally_code[code] > 0)
         codes = {codes, $sformatf(" code%0d=%0d", code, tally_code[code])};
-    $display("%t results:%s, replays %0d, ERROR frames %0d, LINK_RESTART frames %0d", $time, codes,
-             tally_replays, errors_seen, restarts_seen);
+    $display("%t results:%s, replays %0d, ERROR frames %0d, LINK_RESTART frames %0d, lost REG_DATA %0d", $time,
+             codes, tally_replays, errors_seen, restarts_seen, lost_answers);
     if (errors == 0)
       $display("SCENARIO %s PASS results=%0d", scenario, tally_results);
     else
@@ -1660,6 +2108,11 @@ module tb_top;
       "clock_stop": scenario_clock_stop();
       "restart_race": scenario_restart_race();
       "bridge_then_core": scenario_bridge_then_core();
+      "register_reset": scenario_register_reset();
+      "reset_undrained": scenario_reset_undrained();
+      "load_restart": scenario_load_restart();
+      "first_core": scenario_first_core();
+      "first_bridge": scenario_first_bridge();
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase
 

@@ -47,7 +47,8 @@ Verilog, Python 3 (standard library and docutils) and Rumur.
 
 Figures below come from the runs recorded in `runs/`, each of which names the
 commit it ran on. `.ci/run` passed on a clean clone of commit 6530ced in 9
-minutes.
+minutes. `make test` passed on commit 0f87098 in 19 minutes, run without `-j`
+on a shared machine.
 
 ### Met
 
@@ -108,18 +109,24 @@ release.
    the 59 taps nextpnr writes for the mode are the setting the data sheet
    describes is not stated in any Lattice document read
    (`runs/bridge-input-hold.md`).
-6. **A reset's first-cycle access is not reached from the pins.** After a core
-   reset the bridge first answers the lost jobs, so the first register access
-   comes about 2,000 core cycles after release. The subsystem testbench and the
-   crossing buffer unit tests make the first-cycle access at their own ports.
-7. **Protocol model scope.** The host link model leaves out framing errors,
-   register frames and trace readback, and the cycle-level model of the result
-   release pipeline was not written (the Protocol model manual).
-8. **Bridge corner cases.** Register requests lost in a core reset get no
-   REG_DATA. A requested bridge reset waits for the frame in progress and
-   waits for ever if the host never drains it. A bridge clock slower than
-   about 16 MHz is seen as lost. The restart of an image load after a lost
-   UPROG_DATA2 answer has no test.
+6. **A reset's first transfer is checked only where the pins can reach it.**
+   The top-level testbench makes the first transfer after a core, bridge and
+   oscillator reset at the bridge pins, and after a core and bridge reset at
+   the subsystem's job and register ports, in the cycles that the Interface
+   manual gives (`first_core`, `first_bridge`). The result port is not reached
+   in its first cycle, because no result can exist so soon, nor are the
+   subsystem ports after the oscillator reset, because the link needs 100 us
+   to come up. The figures assume synchronizers that resolve at the first edge.
+   The SDRAM reset has nothing to access until the controller is built.
+7. **Protocol model scope.** The host link model leaves out framing errors and
+   trace readback, holds one register request and one clock loss, and the
+   cycle-level model of the result release pipeline was not written (the
+   Protocol model manual).
+8. **Bridge corner cases.** A bridge clock slower than about 16 MHz is seen as
+   lost. The bridge reads nothing while it sends a frame, so a RESET_REQUEST
+   that the host sends after it has stopped reading in the middle of a frame
+   waits until the host reads again. The quiesce time-out has been seen to cut
+   a REG_DATA frame only, not a RESULT.
 9. **Arguments without proofs.** The inverter's bound of 761 steps before the
    doubling phase is argued in the Microarchitecture manual, and the longest
    simulated operand needed 760. The multiplier lane's digit bounds are argued
