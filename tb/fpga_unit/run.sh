@@ -1,11 +1,26 @@
 #!/bin/sh
-# unit tests of the prototype's bridge logic; RTL_DIR selects a scratch copy of rtl/fpga
+# unit tests of the prototype's FPGA logic; RTL_DIR selects a scratch copy of rtl/fpga
+# usage: run.sh [TEST...]   (crc fifo parser encoder top xcheck; none runs them all)
 set -u
 cd "$(dirname "$0")/../.."
 rtl=${RTL_DIR:-rtl/fpga}
 out=${OUT_DIR:-build/fpga/unit}
 mkdir -p $out
 status=0
+only=" $* "
+plusargs=""
+for name in "$@"; do
+  case $name in
+    crc|fifo|parser|encoder|top|xcheck) ;;
+    *) echo "run.sh: no test named $name"; exit 2 ;;
+  esac
+done
+
+want() {
+  [ "$only" = "  " ] && return 0
+  case "$only" in *" $1 "*) return 0 ;; esac
+  return 1
+}
 
 run() {
   name=$1; shift
@@ -13,7 +28,7 @@ run() {
        --top-module "$@" > $out/$name.build.log 2>&1; then
     echo "$name: BUILD FAILED (see $out/$name.build.log)"; status=1; return
   fi
-  if timeout 600 $out/$name/V$1 > $out/$name.log 2>&1 && grep -q "^PASS" $out/$name.log; then
+  if timeout 600 $out/$name/V$1 $plusargs > $out/$name.log 2>&1 && grep -q "^PASS" $out/$name.log; then
     echo "$name: $(grep -h '^PASS' $out/$name.log | head -1)"
   else
     echo "$name: FAIL"; grep -h "FAIL\|Error\|error" $out/$name.log | head -5; status=1
@@ -21,24 +36,43 @@ run() {
 }
 
 # the crc testbench reads its vectors from build/fpga/unit
-mkdir -p build/fpga/unit
-python3 tb/fpga_unit/crc_vectors.py build/fpga/unit/crc_vectors.txt || status=1
-run crc tb_crc tb/fpga_unit/tb_crc.sv $rtl/header_crc.sv
-run fifo tb_frame_fifo tb/fpga_unit/tb_frame_fifo.sv $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv
-run fifo_replay tb_frame_fifo -DREPLAY_MODE tb/fpga_unit/tb_frame_fifo.sv $rtl/frame_fifo.sv \
-    $rtl/sync_bit.sv $rtl/gray_sync.sv
-run parser tb_frame_parser tb/fpga_unit/tb_frame_parser.sv $rtl/frame_parser.sv $rtl/header_crc.sv
-top_rtl=$(ls $rtl/*.sv | grep -v pll_core.sv)
-run top tb_top_smoke tb/fpga_unit/tb_top_smoke.sv tb/fpga_unit/pll_core_model.sv \
-    tb/fpga_unit/fexp_subsystem_stub.sv $top_rtl
+if want crc; then
+  mkdir -p build/fpga/unit
+  python3 tb/fpga_unit/crc_vectors.py build/fpga/unit/crc_vectors.txt || status=1
+  run crc tb_crc tb/fpga_unit/tb_crc.sv $rtl/header_crc.sv
+fi
+if want fifo; then
+  run fifo tb_frame_fifo tb/fpga_unit/tb_frame_fifo.sv $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv
+  run fifo_replay tb_frame_fifo -DREPLAY_MODE tb/fpga_unit/tb_frame_fifo.sv $rtl/frame_fifo.sv \
+      $rtl/sync_bit.sv $rtl/gray_sync.sv
+fi
+want parser && run parser tb_frame_parser tb/fpga_unit/tb_frame_parser.sv $rtl/frame_parser.sv $rtl/header_crc.sv
 
-# the same top level with the subsystem itself, where it builds
-core="rtl/core/fexp_pkg.sv $(ls rtl/core/*.sv | grep -v fexp_pkg.sv)"
-run top_subsystem tb_top_smoke -DREAL_SUBSYSTEM tb/fpga_unit/tb_top_smoke.sv \
-    tb/fpga_unit/pll_core_model.sv $core rtl/fpga/wrappers/*.sv $top_rtl
+# the encoder's stream is decoded again by the model's trace decoder
+if want encoder; then
+  rm -f $out/encoder_words.txt $out/encoder_decoded.txt
+  plusargs="+words=$out/encoder_words.txt +decoded=$out/encoder_decoded.txt"
+  run encoder tb_trace_encoder tb/fpga_unit/tb_trace_encoder.sv $rtl/trace_encoder.sv $rtl/frame_fifo.sv \
+      $rtl/sync_bit.sv $rtl/gray_sync.sv
+  plusargs=""
+  python3 tb/fpga_unit/trace_check.py $out/encoder_words.txt $out/encoder_decoded.txt || status=1
+fi
+
+top_rtl=$(ls $rtl/*.sv | grep -v pll_core.sv)
+if want top; then
+  run top tb_top_smoke tb/fpga_unit/tb_top_smoke.sv tb/fpga_unit/pll_core_model.sv \
+      tb/fpga_unit/fexp_subsystem_stub.sv $top_rtl
+
+  # the same top level with the subsystem itself, where it builds
+  core="rtl/core/fexp_pkg.sv $(ls rtl/core/*.sv | grep -v fexp_pkg.sv)"
+  run top_subsystem tb_top_smoke -DREAL_SUBSYSTEM tb/fpga_unit/tb_top_smoke.sv \
+      tb/fpga_unit/pll_core_model.sv $core rtl/fpga/wrappers/*.sv $top_rtl
+fi
 
 # four-state run with Icarus: no unknown output pin after reset
-if iverilog -g2012 -o $out/xcheck.vvp -s tb_top_xcheck tb/fpga_unit/tb_top_xcheck.sv \
+if ! want xcheck; then
+  :
+elif iverilog -g2012 -o $out/xcheck.vvp -s tb_top_xcheck tb/fpga_unit/tb_top_xcheck.sv \
      tb/fpga_unit/pll_core_model.sv tb/fpga_unit/fexp_subsystem_stub.sv $top_rtl \
      > $out/xcheck.build.log 2>&1 &&
    timeout 600 vvp -n $out/xcheck.vvp > $out/xcheck.log 2>&1 && grep -q "^PASS" $out/xcheck.log; then
