@@ -467,7 +467,7 @@ module tb_trace_encoder;
   endtask
 
   // ends the capture, lets every frame out and checks the drop count
-  task automatic stop_capture();
+  task automatic stop_capture(input int most_dropped_permille = 1000);
     int k = current;
     int silent;
     idle(10);
@@ -490,6 +490,8 @@ module tb_trace_encoder;
       if (longint'(dropped) < counted || longint'(dropped) > counted + capture_slack[k])
         fail($sformatf("capture %0d: TRACE_DROPPED %0d, gaps %0d, %0d records at the end, %0d lost in resets",
                        k, dropped, capture_gaps[k], tail, capture_slack[k]));
+      if (longint'(dropped) * 1000 > longint'(capture_end[k] - capture_first[k]) * most_dropped_permille)
+        fail($sformatf("capture %0d dropped %0d of %0d records", k, dropped, capture_end[k] - capture_first[k]));
       seen_capture_checks++;
       if (verbose) $display("capture %0d: %0d records, %0d dropped, %0d streams", k,
                             capture_end[k] - capture_first[k], dropped, capture_streams[k]);
@@ -598,7 +600,9 @@ module tb_trace_encoder;
     delta_limits();
     traffic(2000, 60, 10, 90);
     flush_check();
-    stop_capture();
+
+    // after an overflow the queue must recover, so a burst with a free reader loses few records
+    stop_capture(50);
 
     // a held reader fills the buffer, so records are dropped and gaps follow
     start_capture();
