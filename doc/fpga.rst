@@ -263,6 +263,155 @@ and results. A frame is started only when it is wholly held (the result
 buffer publishes whole frames). CLOCK_LOSSES counts the LINK_RESTART frames
 with reason 2.
 
+Trace encoder
+-------------
+
+``trace_encoder`` turns the engine's trace records into the halfword stream of
+the Interface manual (Trace capture) and writes it into the trace buffer, a
+``frame_fifo`` of 1,024 slots of eight 33-bit words. It runs on ``clk_core``
+and has no ready towards the engine. Every record is kept whole or dropped
+whole in the cycle after it is offered.
+
+==================  =====  =====  ==================================================
+Port                Dir    Width  Description
+==================  =====  =====  ==================================================
+``clk``             in     1      core clock
+``rst_n``           in     1      core reset (``rst_core_n``)
+``keep_rst_n``      in     1      oscillator-domain reset (``keep_core_n``), for
+                                  TRACE_DROPPED only
+``capture_enable``  in     1      TRACE_CONTROL ENABLE, a level from the bridge
+                                  domain, synchronized inside
+``trace_valid``     in     1      engine trace record valid
+``trace_data``      in     32     engine trace record
+``buffer_ready``    in     1      trace buffer ``wr_ready``
+``buffer_open``     in     1      trace buffer ``wr_open``
+``buffer_start``    out    1      trace buffer ``wr_start``, with the first word of
+                                  a frame
+``buffer_write``    out    1      trace buffer ``wr_en``
+``buffer_commit``   out    1      trace buffer ``wr_commit``, with the eighth word
+``buffer_data``     out    33     stream word, lower halfword first, and the start
+                                  mark in bit 32
+``dropped_gray``    out    32     TRACE_DROPPED, Gray coded
+==================  =====  =====  ==================================================
+
+A record passes five stages:
+
+#. The input register holds the record. The 48-bit cycle counter belongs to
+   this stage, so it runs one behind the core cycle count and gives each
+   registered record the cycle in which it was offered.
+#. The front end decides whether the record is kept and pushes one entry into
+   a queue of 32 entries in distributed RAM. An entry holds the record, its
+   cycle, its delta from the previous record kept (a counter of cycles that
+   saturates at 2^16), whether an issue is at the next address of its context
+   with no gap or start since, and the count of records dropped before it. The
+   first entry of a stream is a start entry with the start cycle and the
+   record of that cycle, if there is one.
+#. The planner takes one entry per cycle. It keeps the stream's place in its
+   chunk (the halfwords left and the contexts that have had a long issue in
+   the chunk), chooses the short or long form and whether a timestamp is
+   needed. A group that would cross the chunk boundary is moved into the next
+   chunk behind pads, where it begins with a timestamp and takes the long form.
+   When the queue is empty, the planner fills a partly written frame with pads
+   once no record has been offered for 64 cycles, and at the end of a capture.
+#. The serializer sends the planned group in pieces of at most two halfwords
+   per cycle and packs them into a word register.
+#. The frame writer reserves a slot when ``buffer_ready`` is high and no frame
+   is open, and moves the word register into it. A frame therefore never waits
+   for room after its first word. The next slot can be reserved only in the
+   cycle after the commit has reached the buffer, so frames written back to
+   back take nine cycles.
+
+============================  =========  ============================
+Piece                         Halfwords  Serializer cycles
+============================  =========  ============================
+pads                          1 to 15    one for every two pads
+gap                           3          2
+timestamp                     4          2
+short issue                   1          1
+long issue or job event       2          1
+============================  =========  ============================
+
+Staging depth
+~~~~~~~~~~~~~
+
+The queue is the encoder's whole staging. An entry holds a record with all that
+it can expand to, at most 17 halfwords (8 pads before a chunk boundary, a gap,
+a timestamp and a long issue), so a record that finds one entry free is kept
+whole and the engine is never held.
+
+The serializer takes one cycle for a record and falls behind the engine only
+by the extra cycles of the table above: two for a timestamp, two for a gap, up
+to four for pads, and one per frame when a word leaves in every cycle. At the
+engine's peak of one record per cycle the queue fills by these extra cycles
+alone, and 32 entries absorb any of the following at that rate:
+
+- short issues, which cost at most seven extra cycles per chunk of 512
+  halfwords (timestamp, pads and one frame), for about four chunks or 2,000
+  records;
+- long issues, which lose one cycle in nine, for about 250 records;
+- job events, which take three cycles each, for 16 in consecutive cycles.
+
+The engine averages about 0.2 records per cycle and gives two job events per
+job and context. The encoder has not been run on the trace of the full
+program. In the unit testbench a burst of 3,000 cycles with a record in every
+cycle (four contexts, 85 % at the next address, 0.5 % job events) and a reader
+that never stalls loses 55 of the 5,398 records of its capture
+(the trace encoder run record).
+
+Drop rule
+~~~~~~~~~
+
+While capture is on, a record is dropped and counted when
+
+- the trace buffer is closed by an SDRAM-side unit reset, or has not reopened
+  since,
+- the queue is full, or
+- the queue has been full since the last record kept and is not yet half
+  empty.
+
+The third case is there because a record kept between single drops carries a
+gap and a timestamp, five serializer cycles in all. Without it an overloaded
+queue never recovers and most records are lost (942 of the 5,398 records in
+the burst above). Each drop adds one to TRACE_DROPPED and to the count that
+the next entry kept carries into its gap record.
+
+Starts, ends and resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A capture start is the rising edge of the synchronized enable. It clears
+TRACE_DROPPED and discards the queue, the planned group, the serializer and
+any partly written frame, and the start entry is pushed in the same cycle. A
+discarded frame is overwritten from its first beat, because ``buffer_start``
+sends the write back to beat 0. If the trace buffer is closed, the start entry
+waits until it opens, and records offered meanwhile are dropped and counted.
+
+When ``buffer_open`` falls, the encoder discards its contents in the same way.
+When it rises again during a capture, a start entry is pushed with the count
+of records dropped meanwhile and of any earlier drops not yet reported, which
+becomes the gap at the head of the new stream. TRACE_DROPPED is not cleared.
+
+Writing ENABLE = 0 stops the front end. The queue drains, and the last frame is
+filled with pads and committed.
+
+The synchronizer of the enable and the register that detects its edge leave
+reset high. After a core reset the encoder therefore starts a capture only
+once it has seen the enable low and then high again.
+
+TRACE_DROPPED and its Gray register are reset by ``keep_rst_n`` alone. The
+drop and start strobes are registered once in that reset domain before they
+reach the counter, because a core reset can change them at any moment, and a
+kept register whose next value depends on logic in reset could otherwise take
+a wrong value.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+Out of context at 67 MHz (``tools/ooc_timing.sh``, commit 523bc04) the encoder
+uses 1,254 LUT4, 248 of them as distributed RAM for the queue, and 464
+flip-flops. It reaches 112.0, 109.1, 110.7 and 104.5 MHz on seeds 1 to 4. The
+worst path runs from the queue's read pointer through the queue and the
+planner into the group register (the trace encoder run record).
+
 Pin and bank plan
 -----------------
 
@@ -454,6 +603,15 @@ Testbench              What it checks
                        synchronized, the restart number and last committed
                        tag after every event, two bridge resets alone (one
                        behind ``freeze``)
+``tb_trace_encoder``   the trace encoder with a trace buffer and a reader that
+                       runs free, stalls or holds: random record streams with
+                       bursts, idle stretches, deltas at both limits and job
+                       events, each stream decoded with the storage format
+                       rules and matched record for record against the records
+                       offered, gap counts, TRACE_DROPPED, start marks, capture
+                       starts and ends, SDRAM-side and core resets, and every
+                       record out within 100 cycles of going quiet; the model's
+                       trace decoder decodes the same words again
 ``tb_top_smoke``       the top level with a host model of the bridge chip and the
                        subsystem stand-in: power-on LINK_RESTART, jobs and
                        registers, ERROR and resynchronization with LINK_ACK,

@@ -378,7 +378,12 @@ new stream. The first frame of a stream carries a start mark through the
 trace buffer, so frames of an earlier capture still in the buffer land before
 the ring writer moves its pointer back to 0. Writing ENABLE = 0 ends the
 capture: the encoder takes no further records and pads its last frame, which
-is written to the ring like any other.
+is written to the ring like any other. A capture start that comes before that
+frame has been passed to the trace buffer discards it, with any records still
+waiting in the encoder, because the new stream restarts the ring at word 0.
+The clear of TRACE_DROPPED changes several bits of its Gray code at once, so a
+read within a few core cycles of a capture start can return a value that the
+counter never held.
 
 TRACE_STATUS
 ~~~~~~~~~~~~
@@ -438,10 +443,13 @@ The stream obeys these rules, so that a decoder can start at any chunk:
   cycles, or capture ends, the frame is filled with pads and passed on, so
   trace reaches the SDRAM within about 100 core cycles of the last record.
 
-Records dropped while the trace buffer is full are counted. The next record
-that finds room is preceded by a gap record with the count and a timestamp.
-In stop mode no gap is written after the ring fills, and the drops show only
-in TRACE_DROPPED.
+Records are dropped while the trace buffer and the encoder's queue are full.
+After such a drop the encoder takes no record until half of its queue is free
+again, so that a long overflow gives one gap record and not a gap record for
+each record kept between drops. Every dropped record is counted, and the next
+record kept is preceded by a gap record with the count and a timestamp. In stop
+mode no gap is written after the ring fills, and the drops show only in
+TRACE_DROPPED.
 
 Reading the ring
 ~~~~~~~~~~~~~~~~
@@ -483,11 +491,14 @@ core alone             the encoder and the core side of the trace buffer are res
                        ENABLE written to 0 and then 1
 SDRAM alone            the ring contents, POINTER and the flags are lost, READY
                        is clear until the SDRAM is initialized again, and records
-                       offered meanwhile are dropped and counted. If capture is
+                       offered meanwhile are dropped and counted. Records that
+                       were waiting in the encoder or in the trace buffer are
+                       lost with the ring and are not counted. If capture is
                        still enabled, the encoder then starts a new stream at
                        word 0 as for a capture start, except that TRACE_DROPPED
                        keeps counting and the stream begins with a gap record of
-                       the records dropped during the reset. A read in progress is
+                       the records dropped during the reset, together with any
+                       earlier drops not yet reported. A read in progress is
                        answered as above
 bridge alone           TRACE_CONTROL and the capture are unaffected. The readback
                        buffer is reset as a unit with the bridge and the read in
