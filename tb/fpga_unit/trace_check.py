@@ -2,11 +2,11 @@
 """usage: trace_check.py WORDS DECODED
 
 Decodes every stream that the encoder testbench captured with the model's trace decoder and compares the
-result with the testbench's own decoding."""
+result with the testbench's own decoding. MODEL_DIR names another copy of the model."""
 import os
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
+sys.path.insert(0, os.environ.get("MODEL_DIR", os.path.join(os.path.dirname(__file__), "..", "..", "model")))
 from fexp import trace  # noqa: E402
 
 
@@ -42,6 +42,11 @@ def read_logs(path):
 
 def model_log(halfwords):
     decoded = trace.decode(halfwords)
+    if hasattr(decoded, "entries"):
+        # the decoder that checks the chunk rules keeps gaps in their place
+        if decoded.problems or decoded.incomplete:
+            raise ValueError("; ".join(decoded.problems + [decoded.incomplete or ""]).strip("; "))
+        return [trace.format_entry(entry) for entry in decoded.entries], True
     records = [(cycle, f"{cycle} issue {context} {pc:03x}") for cycle, context, pc in decoded.issues]
     records += [(cycle, f"{cycle} {kind} {context} {tag:04x}") for cycle, context, kind, tag in decoded.events]
     records.sort(key=lambda item: item[0])
@@ -54,7 +59,7 @@ def model_log(halfwords):
             lines.append(f"gap {gaps.pop(0)[1]}")
         lines.append(text)
     lines += [f"gap {count}" for _, count in gaps]
-    return lines
+    return lines, False
 
 
 def keyed(lines):
@@ -80,10 +85,10 @@ def main(argv):
     records = 0
     for number, (halfwords, expected) in enumerate(zip(streams, logs)):
         try:
-            got = model_log(halfwords)
-        except trace.DecodeError as error:
+            got, exact = model_log(halfwords)
+        except ValueError as error:
             sys.exit(f"trace_check: stream {number}: {error}")
-        if keyed(got) != keyed(expected):
+        if (got != expected) if exact else (keyed(got) != keyed(expected)):
             for line_number, (mine, theirs) in enumerate(zip(got, expected)):
                 if mine != theirs:
                     sys.exit(f"trace_check: stream {number} line {line_number}: model '{mine}', "

@@ -47,7 +47,9 @@ On commit 523bc04 the testbench offered 267,708 records in 22 captures. 200,592 
 context and address or tag, 55,177 were dropped and counted in gaps, and the rest were lost in SDRAM-side
 and core resets, where no count is kept. The 36 streams held 17,697 frames and crossed 573 chunk
 boundaries. Every check held, and the model's trace decoder gave the same 201,095 lines from the captured
-words. The run takes about 3 s after an 80 s build.
+words. The run takes about 3 s after an 80 s build. The same words were also decoded by the model's next
+trace decoder, which checks the chunk rules, from a copy outside this checkout named with `MODEL_DIR`: it
+reported no rule broken and gave the same lines, gaps in the same places.
 
 | Case | Count |
 |---|---|
@@ -69,7 +71,7 @@ half empty, and the same burst loses 55.
 ## Planted faults
 
 Each fault was planted in a copy of `rtl/fpga` given through `RTL_DIR` and run with the testbench of commit
-58f5b24 (the encoder source of 523bc04).
+1c8c5f0, whose encoder source is that of 523bc04. Every run failed.
 
 | Fault | First failure |
 |---|---|
