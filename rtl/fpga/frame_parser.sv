@@ -40,6 +40,17 @@ module frame_parser #(
   output logic [15:0] error_tag,
   output logic        frame_error,
 
+  // trace reads
+  input  logic        trace_available,
+  input  logic        trace_busy,
+  output logic        trace_read,
+  output logic [15:0] trace_read_tag,
+  output logic [15:0] trace_chunk,
+  output logic [31:0] trace_count,
+  input  logic        trace_cut,
+  input  logic [15:0] trace_tag,
+  output logic        trace_cut_taken,
+
   // restart word bits 31:8: {last committed tag, committed flag, restart number}
   output logic [23:0] link_state,
   output logic        link_counted
@@ -54,6 +65,7 @@ module frame_parser #(
   localparam logic [7:0] BAD_HEADER  = 8'd1;
   localparam logic [7:0] NO_TRACE    = 8'd2;
   localparam logic [7:0] STRAY_ACK   = 8'd3;
+  localparam logic [7:0] TRACE_CUT   = 8'd4;
 
   typedef enum logic [2:0] {
     RESYNC, HEADER, JOB, REG_ADDRESS, REG_DATA, TRACE
@@ -107,7 +119,7 @@ module frame_parser #(
 
   // a word is taken only when everything it needs is free
   logic job_header, ack_header, header_error, can_take, frame_done, to_core;
-  logic add_next, marked_next, ack_match;
+  logic add_next, marked_next, ack_match, trace_accept;
 
   assign job_header   = word_good && word[27:24] == TYPE_JOB;
   assign ack_header   = word_good && word[27:24] == TYPE_ACK;
@@ -116,6 +128,7 @@ module frame_parser #(
                         count == 8'(RESYNC_IDLES);
   assign frame_done   = count == 8'd143;
   assign to_core      = !address[11];
+  assign trace_accept = trace_available && !trace_busy && !word_idle;
 
   always_comb begin
     can_take = 1'b1;
@@ -127,12 +140,21 @@ module frame_parser #(
       REG_DATA: can_take = to_core ? core_reg_ready : local_reg_ready;
       REG_ADDRESS:
         if (frame_type == TYPE_READ) can_take = word[11] ? local_reg_ready : core_reg_ready;
-      TRACE:    if (count == 8'd1) can_take = error_ready;
+      TRACE:    if (count == 8'd1) can_take = trace_accept || error_ready;
       default:  can_take = 1'b1;
     endcase
   end
 
   assign take = held && can_take && !freeze;
+
+  // a read cut by an sdram reset asks for LINK_ACK like any ERROR. The frame being received
+  // is dropped, and the host sends it again after LINK_ACK. The ERROR waits only where the
+  // word held could queue an ERROR of its own or change the frame state.
+  logic cut_blocked, cut_push;
+
+  assign cut_blocked = held && ((state == HEADER && !word_idle) || (state == TRACE && count == 8'd1));
+  assign cut_push    = trace_cut && error_ready && !freeze && !cut_blocked;
+  assign trace_cut_taken = cut_push;
 
   // outputs
 
@@ -146,10 +168,11 @@ module frame_parser #(
     core_reg_push  = 1'b0;
     local_reg_push = 1'b0;
     reg_request    = '0;
-    error_push     = 1'b0;
-    error_reason   = BAD_HEADER;
-    error_tag      = tag;
+    error_push     = cut_push;
+    error_reason   = cut_push ? TRACE_CUT : BAD_HEADER;
+    error_tag      = cut_push ? trace_tag : tag;
     frame_error    = 1'b0;
+    trace_read     = 1'b0;
 
     if (take) begin
       case (state)
@@ -191,7 +214,8 @@ module frame_parser #(
         end
         TRACE: begin
           if (count == 8'd1) begin
-            error_push   = 1'b1;
+            trace_read   = trace_accept;
+            error_push   = !trace_accept;
             error_reason = NO_TRACE;
           end
         end
@@ -251,6 +275,9 @@ module frame_parser #(
       tag        <= '0;
       low_word   <= '0;
       address    <= '0;
+    end else if (cut_push) begin
+      count <= '0;
+      state <= RESYNC;
     end else if (take) begin
       case (state)
         // idle words saturate the count, and only the expected LINK_ACK may follow them
@@ -287,18 +314,24 @@ module frame_parser #(
           else                          state <= HEADER;
         end
         REG_DATA: state <= HEADER;
-        // every ERROR asks the host for LINK_ACK, so the parser resynchronizes here as well
+        // every ERROR asks the host for LINK_ACK, so the parser resynchronizes after a refusal
         TRACE: begin
           if (count == 8'd1) begin
             count <= '0;
-            state <= RESYNC;
+            if (trace_accept) state <= HEADER;
+            else              state <= RESYNC;
           end else begin
-            count <= count + 1'b1;
+            low_word <= word;
+            count    <= count + 1'b1;
           end
         end
         default: state <= RESYNC;
       endcase
     end
   end
+
+  assign trace_read_tag = tag;
+  assign trace_chunk    = low_word[23:8];
+  assign trace_count    = word;
 
 endmodule

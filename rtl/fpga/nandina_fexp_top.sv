@@ -117,6 +117,14 @@ module nandina_fexp_top #(
   logic [23:0] link_state;
   logic        link_counted;
 
+  // no trace readback without the sdram controller
+  logic        trace_read, trace_cut_taken;
+  logic [15:0] trace_read_tag, trace_chunk;
+  logic [31:0] trace_count;
+  logic        trace_unused;
+
+  assign trace_unused = trace_read | trace_cut_taken | ^trace_read_tag | ^trace_chunk | ^trace_count;
+
   frame_parser parser (
     .clk(clk_bridge), .rst_n(rst_bridge_n), .freeze(quiesce),
     .keep_rst_n(keep_bridge_n), .keep_freeze(freeze),
@@ -129,6 +137,9 @@ module nandina_fexp_top #(
     .local_reg_ready(local_reg_ready), .local_reg_push(local_reg_push), .reg_request(reg_request),
     .error_ready(error_ready), .error_push(error_push), .error_reason(error_reason),
     .error_tag(error_tag), .frame_error(frame_error),
+    .trace_available(1'b0), .trace_busy(1'b0), .trace_read(trace_read),
+    .trace_read_tag(trace_read_tag), .trace_chunk(trace_chunk), .trace_count(trace_count),
+    .trace_cut(1'b0), .trace_tag(16'h0), .trace_cut_taken(trace_cut_taken),
     .link_state(link_state), .link_counted(link_counted));
 
   // verilator lint_off PINCONNECTEMPTY

@@ -17,6 +17,10 @@ module tb_frame_parser;
   logic [15:0] error_tag;
   logic [23:0] link_state;
   logic        link_counted;
+  logic        trace_available = 0, trace_busy = 0, trace_cut = 0;
+  logic        trace_read, trace_cut_taken;
+  logic [15:0] trace_read_tag, trace_chunk, trace_tag = '0;
+  logic [31:0] trace_count;
 
   frame_parser dut (
     .clk(clk), .rst_n(rst_n), .freeze(freeze), .keep_rst_n(keep_rst_n), .keep_freeze(keep_freeze),
@@ -29,6 +33,9 @@ module tb_frame_parser;
     .local_reg_ready(local_reg_ready), .local_reg_push(local_reg_push), .reg_request(reg_request),
     .error_ready(error_ready), .error_push(error_push), .error_reason(error_reason),
     .error_tag(error_tag), .frame_error(frame_error),
+    .trace_available(trace_available), .trace_busy(trace_busy), .trace_read(trace_read),
+    .trace_read_tag(trace_read_tag), .trace_chunk(trace_chunk), .trace_count(trace_count),
+    .trace_cut(trace_cut), .trace_tag(trace_tag), .trace_cut_taken(trace_cut_taken),
     .link_state(link_state), .link_counted(link_counted));
 
   int errors = 0;
@@ -118,6 +125,47 @@ module tb_frame_parser;
     restart_event();
   endtask
 
+  task automatic trace_read_frame(input logic [15:0] tag, input logic [31:0] address,
+                                  input logic [31:0] count);
+    words.push_back(header(4'h4, tag));
+    words.push_back(address);
+    words.push_back(count);
+  endtask
+
+  // the tracker's cut: the parser queues ERROR reason 4 and resynchronizes
+  task automatic cut_read(input logic [15:0] tag);
+    trace_tag = tag;
+    trace_cut = 1;
+    expected.push_back($sformatf("error 04 tag %04h", tag));
+    restart_event();
+  endtask
+
+  // cuts placed at a point of the frame being received
+  typedef enum {CUT_NONE, CUT_IN_JOB, CUT_AT_COUNT} cut_point_e;
+  cut_point_e cut_point = CUT_NONE;
+
+  always @(negedge clk) begin
+    if (cut_point == CUT_IN_JOB && dut.state == dut.JOB && dut.count == 8'd40) begin
+      cut_point = CUT_NONE;
+      cut_read(16'h0028);
+    end
+    if (cut_point == CUT_AT_COUNT && dut.state == dut.TRACE && dut.count == 8'd1 && dut.held) begin
+      cut_point = CUT_NONE;
+      trace_busy = 1;
+      cut_read(16'h002B);
+    end
+  end
+
+  task automatic wait_cut();
+    int cycles = 0;
+    while (trace_cut && cycles < 2000) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (trace_cut) fail("cut never taken");
+    trace_busy = 0;
+  endtask
+
   task automatic link_ack(input int restart);
     words.push_back(header(4'h5, 16'(restart)));
   endtask
@@ -138,7 +186,8 @@ module tb_frame_parser;
     end
     if (rst_n) begin
     // beats of the job cut by a reset land in a cleared buffer and are not compared
-    if (job_write && !(job_start ? dut.word[23:8] == 16'h0BAD : current_tag == 16'h0BAD))
+    if (job_write && !(job_start ? dut.word[23:8] inside {16'h0BAD, 16'h0CCC}
+                                 : current_tag inside {16'h0BAD, 16'h0CCC}))
       observed.push_back($sformatf("beat %016h last %0d", job_data[63:0], job_data[64]));
     if (job_commit) observed.push_back("commit");
     if (record_add) observed_records.push_back($sformatf("record %04h marked %0d", record_tag, record_marked));
@@ -146,6 +195,12 @@ module tb_frame_parser;
     if (local_reg_push) observed.push_back($sformatf("local %015h", reg_request));
     if (frame_error) observed.push_back("frame error");
     if (error_push) observed.push_back($sformatf("error %02h tag %04h", error_reason, error_tag));
+    if (trace_read)
+      observed.push_back($sformatf("trace read tag %04h chunk %04h count %08h", trace_read_tag,
+                                   trace_chunk, trace_count));
+    if (trace_read && (!trace_available || trace_busy)) fail("TRACE_READ taken while unavailable or busy");
+    if (trace_cut_taken && !trace_cut) fail("cut taken with none pending");
+    if (trace_cut_taken) trace_cut <= 0;
     end
   end
 
@@ -311,6 +366,71 @@ module tb_frame_parser;
     bridge_reset(50);
     resync();
     reg_read(16'h0013, 12'h800);
+    feed();
+
+    // TRACE_READ taken while the sdram side is ready and no read is outstanding, without
+    // resynchronization; refused for a zero count and while a read is outstanding
+    trace_available = 1;
+    trace_read_frame(16'h0020, 32'hA5123456, 32'h3);
+    expected.push_back("trace read tag 0020 chunk 1234 count 00000003");
+    reg_read(16'h0021, 12'h004);
+    trace_read_frame(16'h0022, 32'h0, 32'hFFFFFFFF);
+    expected.push_back("trace read tag 0022 chunk 0000 count ffffffff");
+    trace_read_frame(16'h0023, 32'h100, 32'h0);
+    expected.push_back("error 02 tag 0023");
+    restart_event();
+    resync();
+    feed();
+    trace_busy = 1;
+    trace_read_frame(16'h0024, 32'h100, 32'h1);
+    expected.push_back("error 02 tag 0024");
+    restart_event();
+    resync();
+    reg_read(16'h0025, 12'h008);
+    feed();
+    trace_busy = 0;
+
+    // a cut read between frames
+    cut_read(16'h0026);
+    if (cut_point != CUT_NONE) fail("cut point never reached");
+    wait_cut();
+    resync();
+    reg_read(16'h0027, 12'h00C);
+    feed();
+
+    // a cut read in the middle of a job: the job is dropped and sent again after LINK_ACK
+    cut_point = CUT_IN_JOB;
+    words.push_back(header(4'h1, 16'h0CCC));
+    for (int i = 0; i < 144; i++) words.push_back(32'hC0000000 + i);
+    feed();
+    if (cut_point != CUT_NONE) fail("cut point never reached");
+    wait_cut();
+    resync();
+    job(16'h1238, 0);
+    feed();
+
+    // a cut read while resynchronizing after a framing error: two numbers step
+    bad_header(header(4'h2, 16'h5555) ^ 32'h100);
+    idle(60);
+    feed();
+    cut_read(16'h0029);
+    if (cut_point != CUT_NONE) fail("cut point never reached");
+    wait_cut();
+    resync();
+    reg_read(16'h002A, 12'h010);
+    feed();
+
+    // the cut arrives while the count of a TRACE_READ is held: the read is refused first
+    // (the tracker is busy while a cut is pending) and ERROR reason 4 follows
+    cut_point = CUT_AT_COUNT;
+    trace_read_frame(16'h002C, 32'h0, 32'h2);
+    expected.push_back("error 02 tag 002c");
+    restart_event();
+    feed();
+    if (cut_point != CUT_NONE) fail("cut point never reached");
+    wait_cut();
+    resync();
+    reg_read(16'h002D, 12'h014);
     feed();
 
     if (observed.size() != expected.size())
