@@ -222,6 +222,8 @@ module nandina_fexp_top #(
   logic [60:0] local_answer;
   logic [1:0]  restart_sent_reason;
   logic [31:0] trace_dropped_gray;
+  logic        trace_stop, trace_hold, trace_ready_seen;
+  logic [4:0]  trace_size;
 
   proto_regs registers (
     .clk(clk_bridge), .rst_n(rst_bridge_n), .keep_rst_n(keep_bridge_n), .freeze(freeze),
@@ -229,8 +231,15 @@ module nandina_fexp_top #(
     .answer_valid(local_answer_valid), .answer(local_answer), .answer_taken(local_answer_taken),
     .frame_error(frame_error), .restart_sent(restart_sent), .restart_reason(restart_sent_reason),
     .core_reset_seen(core_reset_seen), .trace_dropped_gray(trace_dropped_gray),
-    .trace_enable(trace_enable),
+    .trace_enable(trace_enable), .trace_stop(trace_stop), .trace_hold(trace_hold),
+    .trace_size(trace_size), .trace_pointer_gray(21'h0),
+    .trace_wrapped(1'b0), .trace_full(1'b0), .trace_cut(1'b0),
+    .trace_ready(1'b0), .trace_ready_seen(trace_ready_seen),
     .reset_valid(reset_valid), .reset_domains(reset_domains), .reset_ack(reset_ack));
+
+  logic control_unused;
+
+  assign control_unused = trace_stop | trace_hold | ^trace_size | trace_ready_seen;
 
   // frame builder
   frame_builder builder (

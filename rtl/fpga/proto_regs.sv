@@ -21,7 +21,17 @@ module proto_regs (
   input  logic        core_reset_seen,
   input  logic [31:0] trace_dropped_gray,
 
+  // trace capture: TRACE_CONTROL out, TRACE_STATUS in from the sdram domain
   output logic        trace_enable,
+  output logic        trace_stop,
+  output logic        trace_hold,
+  output logic [4:0]  trace_size,
+  input  logic [20:0] trace_pointer_gray,
+  input  logic        trace_wrapped,
+  input  logic        trace_full,
+  input  logic        trace_cut,
+  input  logic        trace_ready,
+  output logic        trace_ready_seen,
 
   // RESET_REQUEST to the reset sequencer
   output logic        reset_valid,
@@ -44,14 +54,41 @@ module proto_regs (
   // counters and status, kept through bridge resets
   logic [1:0]  link_status;
   logic [31:0] clock_losses, core_resets, frame_errors;
-  logic [31:0] trace_dropped;
   logic        read_status, clock_lost;
 
   assign read_status = pending && !write && address == 12'h800;
   assign clock_lost  = restart_sent && restart_reason == REASON_CLOCK;
 
+  // trace counts cross as gray codes
+  logic [31:0] dropped_now, dropped_last, trace_dropped;
+  logic [20:0] pointer_now, pointer_last, trace_pointer;
+  logic        wrapped_seen, full_seen, cut_seen;
+
   gray_sync #(.WIDTH(32)) sync_dropped (
-    .clk(clk), .rst_n(keep_rst_n), .clear(1'b0), .gray(trace_dropped_gray), .binary(trace_dropped));
+    .clk(clk), .rst_n(keep_rst_n), .clear(1'b0), .gray(trace_dropped_gray), .binary(dropped_now));
+  gray_sync #(.WIDTH(21)) sync_pointer (
+    .clk(clk), .rst_n(keep_rst_n), .clear(1'b0), .gray(trace_pointer_gray), .binary(pointer_now));
+
+  sync_bit sync_wrapped (.clk(clk), .rst_n(keep_rst_n), .d(trace_wrapped), .q(wrapped_seen));
+  sync_bit sync_full    (.clk(clk), .rst_n(keep_rst_n), .d(trace_full),    .q(full_seen));
+  sync_bit sync_cut     (.clk(clk), .rst_n(keep_rst_n), .d(trace_cut),     .q(cut_seen));
+  sync_bit sync_ready   (.clk(clk), .rst_n(keep_rst_n), .d(trace_ready),   .q(trace_ready_seen));
+
+  // a count that returns to zero at a capture start changes several bits at once, so a
+  // value is taken only when two samples in a row agree
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      dropped_last  <= '0;
+      trace_dropped <= '0;
+      pointer_last  <= '0;
+      trace_pointer <= '0;
+    end else begin
+      dropped_last <= dropped_now;
+      pointer_last <= pointer_now;
+      if (dropped_now == dropped_last) trace_dropped <= dropped_now;
+      if (pointer_now == pointer_last) trace_pointer <= pointer_now;
+    end
+  end
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
@@ -60,6 +97,9 @@ module proto_regs (
       core_resets  <= '0;
       frame_errors <= '0;
       trace_enable <= 1'b0;
+      trace_stop   <= 1'b0;
+      trace_hold   <= 1'b0;
+      trace_size   <= '0;
     end else if (!freeze) begin
       if (read_status) link_status <= '0;
       if (core_reset_seen) begin
@@ -71,7 +111,12 @@ module proto_regs (
         clock_losses   <= clock_losses + 1'b1;
       end
       if (frame_error) frame_errors <= frame_errors + 1'b1;
-      if (pending && write && address == 12'h810) trace_enable <= data[0];
+      if (pending && write && address == 12'h810) begin
+        trace_enable <= data[0];
+        trace_stop   <= data[1];
+        trace_hold   <= data[2];
+        trace_size   <= data[12:8];
+      end
     end
   end
 
@@ -84,8 +129,10 @@ module proto_regs (
       12'h804: read_data = clock_losses;
       12'h808: read_data = core_resets;
       12'h80C: read_data = frame_errors;
-      12'h810: read_data = {31'h0, trace_enable};
+      12'h810: read_data = {19'h0, trace_size, 5'h0, trace_hold, trace_stop, trace_enable};
       12'h814: read_data = trace_dropped;
+      12'h81C: read_data = {4'h0, trace_ready_seen, cut_seen, full_seen, wrapped_seen,
+                            trace_pointer, 3'h0};
       default: read_data = '0;
     endcase
   end
