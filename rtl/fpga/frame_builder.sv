@@ -38,6 +38,14 @@ module frame_builder (
   output logic        result_release,
   output logic        result_busy,
 
+  // readback buffer, frames of one chunk
+  input  logic        trace_valid,
+  input  logic [31:0] trace_data,
+  input  logic [15:0] trace_tag,
+  output logic        trace_next,
+  output logic        trace_busy,
+  output logic        trace_started,
+
   // record
   output logic        remove,
   output logic [15:0] remove_tag,
@@ -52,23 +60,22 @@ module frame_builder (
 
   localparam logic [3:0] TYPE_RESULT   = 4'h8;
   localparam logic [3:0] TYPE_REG_DATA = 4'h9;
+  localparam logic [3:0] TYPE_TRACE    = 4'hA;
   localparam logic [3:0] TYPE_ERROR    = 4'hB;
   localparam logic [3:0] TYPE_RESTART  = 4'hC;
   localparam logic [15:0] STATUS_CORE_RESET = 16'h0080;
 
   typedef enum logic [2:0] {
-    NONE, RESTART, ERROR, REGISTER, CORE_RESET, RESULT
+    NONE, RESTART, ERROR, REGISTER, CORE_RESET, RESULT, TRACE
   } kind_e;
 
   kind_e       kind;
   logic        advance, take_local, take_core;
-  logic        done, start_result, start_local, start_core;
-  logic [7:0]  word;
+  logic        done, start_result, start_local, start_core, start_trace;
+  logic [8:0]  word;
   logic [3:0]  frame_type;
   logic [15:0] tag;
-  logic [63:16] first;
   logic [31:0] small_payload [2];
-  logic        replay;
 
   // pending single-word frames
   logic       restart_pending;
@@ -80,37 +87,55 @@ module frame_builder (
 
   // header and frame length
   logic [7:0]  crc;
-  logic [7:0]  last_word;
+  logic [8:0]  last_word;
 
   header_crc make_crc (.data({4'hA, frame_type, tag}), .crc(crc));
 
   always_comb begin
     case (kind)
-      REGISTER:              last_word = 8'd2;
-      CORE_RESET, RESULT:    last_word = 8'd146;
-      default:               last_word = 8'd1;
+      REGISTER:              last_word = 9'd2;
+      CORE_RESET, RESULT:    last_word = 9'd146;
+      TRACE:                 last_word = 9'd257;
+      default:               last_word = 9'd1;
     endcase
   end
 
-  // word to send, registered: it settles in the cycle after a change of word or beat
+  // word to send, registered: it settles in the cycle after a change of word or beat.
+  // The sources are chosen by one-hot selects registered with the word, so the buffer data
+  // pass a single and-or level on their way to the pins.
   logic [31:0] next_data;
   logic        changed, recent;
+  logic        select_header, select_first, select_second, select_low, select_high, select_trace;
 
   always_comb begin
-    next_data = '0;
-    if (word == '0) begin
-      next_data = {4'hA, frame_type, tag, crc};
+    next_data = ({32{select_header}} & {4'hA, frame_type, tag, crc}) |
+                ({32{select_first}}  & small_payload[0]) |
+                ({32{select_second}} & small_payload[1]) |
+                ({32{select_low}}    & result_data[31:0]) |
+                ({32{select_high}}   & result_data[63:32]) |
+                ({32{select_trace}}  & trace_data);
+  end
+
+  // selects for the word of the next cycle, within the frame of this one
+  logic [8:0] word_next;
+
+  assign word_next = kind == NONE || done ? '0 : word + 9'(tx_taken);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_header <= 1'b1;
+      select_first  <= 1'b0;
+      select_second <= 1'b0;
+      select_low    <= 1'b0;
+      select_high   <= 1'b0;
+      select_trace  <= 1'b0;
     end else begin
-      case (kind)
-        RESTART, ERROR, REGISTER: next_data = small_payload[word[1:0] == 2'd2];
-        CORE_RESET:               next_data = word == 8'd1 ? {16'h0, STATUS_CORE_RESET} : 32'h0;
-        RESULT: begin
-          if (word == 8'd1)      next_data = {16'h0, first[31:16] | {14'h0, replay, 1'b0}};
-          else if (word == 8'd2) next_data = first[63:32];
-          else                   next_data = word[0] ? result_data[31:0] : result_data[63:32];
-        end
-        default: next_data = '0;
-      endcase
+      select_header <= word_next == '0;
+      select_first  <= word_next == 9'd1 && kind != TRACE;
+      select_second <= word_next == 9'd2 && kind != TRACE && kind != CORE_RESET;
+      select_low    <= word_next >= 9'd3 && word_next[0] && kind == RESULT;
+      select_high   <= word_next >= 9'd4 && !word_next[0] && kind == RESULT;
+      select_trace  <= word_next != '0 && kind == TRACE;
     end
   end
 
@@ -131,28 +156,39 @@ module frame_builder (
   end
   assign idle        = kind == NONE;
   assign result_busy = kind == RESULT;
+  assign trace_busy  = kind == TRACE;
 
 
   assign start_result = !restart_pending && !error_pending && !local_valid && !core_valid &&
                         !(answer_valid && !recent) && result_valid && !freeze && !advance;
   assign done = tx_taken && word == last_word;
 
+  // trace data go last, and only when no other frame waits
+  assign start_trace = !restart_pending && !error_pending && !local_valid && !core_valid &&
+                       !answer_valid && !result_valid && trace_valid && !freeze && !advance;
+
   // buffer reads are issued a cycle late to keep them off the read address path
+  logic trace_turn;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       advance    <= 1'b0;
+      trace_turn <= 1'b0;
       take_local <= 1'b0;
       take_core  <= 1'b0;
     end else begin
-      advance    <= (kind == RESULT && tx_taken && word >= 8'd4 && !word[0]) ||
+      advance    <= (kind == RESULT && tx_taken && word >= 9'd4 && !word[0]) ||
+                    (kind == TRACE && tx_taken && word != '0) ||
                     (kind == NONE && start_result);
+      trace_turn <= kind == TRACE;
       take_local <= kind == NONE && start_local;
       take_core  <= kind == NONE && start_core;
     end
   end
 
-  assign result_next = advance;
+  assign result_next   = advance && !trace_turn;
+  assign trace_next    = advance && trace_turn;
+  assign trace_started = kind == NONE && start_trace;
   assign local_taken = take_local;
   assign core_taken  = take_core;
 
@@ -176,8 +212,6 @@ module frame_builder (
       word            <= '0;
       frame_type      <= '0;
       tag             <= '0;
-      first           <= '0;
-      replay          <= 1'b0;
       small_payload[0] <= '0;
       small_payload[1] <= '0;
       restart_pending <= 1'b1;
@@ -216,15 +250,20 @@ module frame_builder (
                                           : {core_answer[44], 19'h0, core_answer[43:32]};
           small_payload[1] <= local_valid ? local_answer[31:0] : core_answer[31:0];
         end else if (answer_valid && !recent) begin
-          kind       <= CORE_RESET;
-          frame_type <= TYPE_RESULT;
-          tag        <= answer_tag;
+          kind             <= CORE_RESET;
+          frame_type       <= TYPE_RESULT;
+          tag              <= answer_tag;
+          small_payload[0] <= {16'h0, STATUS_CORE_RESET};
         end else if (result_valid && !advance) begin
-          kind       <= RESULT;
-          frame_type <= TYPE_RESULT;
-          tag        <= result_data[15:0];
-          first      <= result_data[63:16];
-          replay     <= result_replay;
+          kind             <= RESULT;
+          frame_type       <= TYPE_RESULT;
+          tag              <= result_data[15:0];
+          small_payload[0] <= {16'h0, result_data[31:16] | {14'h0, result_replay, 1'b0}};
+          small_payload[1] <= result_data[63:32];
+        end else if (start_trace) begin
+          kind       <= TRACE;
+          frame_type <= TYPE_TRACE;
+          tag        <= trace_tag;
         end
       end else if (tx_taken) begin
         if (word == last_word) begin

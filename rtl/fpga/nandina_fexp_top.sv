@@ -242,6 +242,10 @@ module nandina_fexp_top #(
   assign control_unused = trace_stop | trace_hold | ^trace_size | trace_ready_seen;
 
   // frame builder
+  logic readback_next, readback_busy, readback_started, readback_unused;
+
+  assign readback_unused = readback_next | readback_busy | readback_started;
+
   frame_builder builder (
     .clk(clk_bridge), .rst_n(rst_bridge_n), .freeze(quiesce), .idle(builder_idle),
     .restart_reason(restart_reason_bridge), .restart_sent(restart_sent),
@@ -254,6 +258,8 @@ module nandina_fexp_top #(
     .answer_valid(answer_valid), .answer_tag(answer_tag),
     .result_valid(result_valid), .result_data(result_word_out), .result_replay(result_replay),
     .result_next(result_next), .result_release(result_release), .result_busy(result_busy),
+    .trace_valid(1'b0), .trace_data(32'h0), .trace_tag(16'h0), .trace_next(readback_next),
+    .trace_busy(readback_busy), .trace_started(readback_started),
     .remove(remove), .remove_tag(remove_tag),
     .tx_frame(tx_frame), .tx_valid(tx_valid), .tx_data(tx_data), .tx_taken(tx_taken));
 
