@@ -24,9 +24,9 @@ module gray_sync #(
     end
   end
 
+  // each bit is its own reduction, because the tools map a running xor as a chain
   always_comb begin
-    binary[WIDTH-1] = stage1[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) binary[i] = binary[i+1] ^ stage1[i];
+    for (int i = 0; i < WIDTH; i++) binary[i] = ^(stage1 >> i);
   end
 
 endmodule
