@@ -158,6 +158,20 @@ module frame_parser #(
 
   // outputs
 
+  // the reason and tag follow from the state alone, which keeps the take decision out of them
+  always_comb begin
+    if (cut_push) begin
+      error_reason = TRACE_CUT;
+      error_tag    = trace_tag;
+    end else if (state == TRACE) begin
+      error_reason = NO_TRACE;
+      error_tag    = tag;
+    end else begin
+      error_reason = ack_header ? STRAY_ACK : BAD_HEADER;
+      error_tag    = '0;
+    end
+  end
+
   always_comb begin
     job_start      = 1'b0;
     job_write      = 1'b0;
@@ -169,8 +183,6 @@ module frame_parser #(
     local_reg_push = 1'b0;
     reg_request    = '0;
     error_push     = cut_push;
-    error_reason   = cut_push ? TRACE_CUT : BAD_HEADER;
-    error_tag      = cut_push ? trace_tag : tag;
     frame_error    = 1'b0;
     trace_read     = 1'b0;
 
@@ -182,10 +194,8 @@ module frame_parser #(
             job_write = 1'b1;
             job_data  = {1'b0, 48'h0, word[23:8]};
           end else if (header_error) begin
-            frame_error  = 1'b1;
-            error_push   = 1'b1;
-            error_reason = ack_header ? STRAY_ACK : BAD_HEADER;
-            error_tag    = '0;
+            frame_error = 1'b1;
+            error_push  = 1'b1;
           end
         end
         JOB: begin
@@ -214,9 +224,8 @@ module frame_parser #(
         end
         TRACE: begin
           if (count == 8'd1) begin
-            trace_read   = trace_accept;
-            error_push   = !trace_accept;
-            error_reason = NO_TRACE;
+            trace_read = trace_accept;
+            error_push = !trace_accept;
           end
         end
         default: ;
