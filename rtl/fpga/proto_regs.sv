@@ -60,8 +60,8 @@ module proto_regs (
   assign clock_lost  = restart_sent && restart_reason == REASON_CLOCK;
 
   // trace counts cross as gray codes
-  logic [31:0] dropped_now, dropped_last, trace_dropped;
-  logic [20:0] pointer_now, pointer_last, trace_pointer;
+  logic [31:0] dropped_now, dropped_sample, dropped_last, trace_dropped;
+  logic [20:0] pointer_now, pointer_sample, pointer_last, trace_pointer;
   logic        wrapped_seen, full_seen, cut_seen;
 
   gray_sync #(.WIDTH(32)) sync_dropped (
@@ -78,15 +78,19 @@ module proto_regs (
   // value is taken only when two samples in a row agree
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
-      dropped_last  <= '0;
-      trace_dropped <= '0;
-      pointer_last  <= '0;
-      trace_pointer <= '0;
+      dropped_sample <= '0;
+      dropped_last   <= '0;
+      trace_dropped  <= '0;
+      pointer_sample <= '0;
+      pointer_last   <= '0;
+      trace_pointer  <= '0;
     end else begin
-      dropped_last <= dropped_now;
-      pointer_last <= pointer_now;
-      if (dropped_now == dropped_last) trace_dropped <= dropped_now;
-      if (pointer_now == pointer_last) trace_pointer <= pointer_now;
+      dropped_sample <= dropped_now;
+      dropped_last   <= dropped_sample;
+      pointer_sample <= pointer_now;
+      pointer_last   <= pointer_sample;
+      if (dropped_sample == dropped_last) trace_dropped <= dropped_sample;
+      if (pointer_sample == pointer_last) trace_pointer <= pointer_sample;
     end
   end
 
