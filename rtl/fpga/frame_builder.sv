@@ -163,9 +163,19 @@ module frame_builder (
                         !(answer_valid && !recent) && result_valid && !freeze && !advance;
   assign done = tx_taken && word == last_word;
 
-  // trace data go last, and only when no other frame waits
+  // trace data go last, and only when no other frame waits. The pins receive only between
+  // frames, so a pause after each TRACE_DATA frame lets the host's frames in during a long read.
+  logic [4:0] trace_pause;
+
   assign start_trace = !restart_pending && !error_pending && !local_valid && !core_valid &&
-                       !answer_valid && !result_valid && trace_valid && !freeze && !advance;
+                       !answer_valid && !result_valid && trace_valid && !freeze && !advance &&
+                       trace_pause == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                     trace_pause <= '0;
+    else if (done && kind == TRACE) trace_pause <= '1;
+    else if (trace_pause != '0)     trace_pause <= trace_pause - 1'b1;
+  end
 
   // buffer reads are issued a cycle late to keep them off the read address path
   logic trace_turn;
