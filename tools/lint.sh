@@ -8,7 +8,10 @@ fpga="$(ls rtl/fpga/wrappers/*.sv | tr "\n" " ") $(ls rtl/fpga/*.sv | tr "\n" " 
 
 verilator --lint-only -Wall --top-module fexp_subsystem $core $asic
 verilator --lint-only -Wall -DSYNTHESIS --top-module nandina_fexp_top $core $fpga
+verilator --lint-only -Wall --top-module trace_store $fpga
+verilator --lint-only -Wall -DSYNTHESIS --top-module trace_store $fpga
 
 yosys -q -p "read_slang --top fexp_subsystem $core $asic"
 yosys -q -p "read_slang -D SYNTHESIS --top nandina_fexp_top $core $fpga"
+yosys -q -p "read_slang -D SYNTHESIS --top trace_store $fpga"
 echo "lint: clean"

@@ -27,11 +27,12 @@ module nandina_fexp_top #(
 );
 
   // clocks
-  logic clk_core, clk_sdram, clk_bridge, pll_locked, reg_clk, reg_ce;
+  logic clk_core, clk_sdram, clk_forward, clk_bridge, pll_locked, reg_clk, reg_ce;
 
   assign clk_bridge = usb_clk;
 
-  pll_core pll (.clk_in(clk_osc), .clk_core(clk_core), .clk_sdram(clk_sdram), .locked(pll_locked));
+  pll_core pll (.clk_in(clk_osc), .clk_core(clk_core), .clk_sdram(clk_sdram), .clk_forward(clk_forward),
+                .locked(pll_locked));
 
   // oscillator domain
   logic power_on_n, rst_osc_n, bridge_alive;
@@ -278,7 +279,7 @@ module nandina_fexp_top #(
 
   // sdram domain
   sdram_idle sdram (
-    .clk(clk_sdram), .rst_n(rst_sdram_n),
+    .clk(clk_sdram), .clk_forward(clk_forward), .rst_n(rst_sdram_n),
     .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
     .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
     .sdram_a(sdram_a), .sdram_ba(sdram_ba), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq));

@@ -2,14 +2,16 @@ module pll_core (
   input  logic clk_in,
   output logic clk_core,
   output logic clk_sdram,
+  output logic clk_forward,
   output logic locked
 );
 
 `ifdef SYNTHESIS
 `ifndef VERILATOR
-  // 25 MHz in, vco 600 MHz, 50 MHz on CLKOP (also the feedback) and 100 MHz on CLKOS
+  // 25 MHz in, vco 600 MHz, 50 MHz on CLKOP (also the feedback) and 100 MHz on CLKOS. CLKOS2 drives
+  // the SDRAM clock pin 4 1/8 vco cycles (6.875 ns) behind CLKOS, the phase the SDRAM budget picks
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "50", FREQUENCY_PIN_CLKOS = "100",
-     ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1",
+     FREQUENCY_PIN_CLKOS2 = "100", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1",
      MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"),
@@ -18,6 +20,7 @@ module pll_core (
     .DPHASE_SOURCE("DISABLED"),
     .OUTDIVIDER_MUXA("DIVA"),
     .OUTDIVIDER_MUXB("DIVB"),
+    .OUTDIVIDER_MUXC("DIVC"),
     .CLKI_DIV(1),
     .CLKOP_ENABLE("ENABLED"),
     .CLKOP_DIV(12),
@@ -27,6 +30,10 @@ module pll_core (
     .CLKOS_DIV(6),
     .CLKOS_CPHASE(5),
     .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"),
+    .CLKOS2_DIV(6),
+    .CLKOS2_CPHASE(9),
+    .CLKOS2_FPHASE(1),
     .FEEDBK_PATH("CLKOP"),
     .CLKFB_DIV(2)
   ) pll (
@@ -35,6 +42,7 @@ module pll_core (
     .CLKI(clk_in),
     .CLKOP(clk_core),
     .CLKOS(clk_sdram),
+    .CLKOS2(clk_forward),
     .CLKFB(clk_core),
     .PHASESEL0(1'b0),
     .PHASESEL1(1'b0),
@@ -44,6 +52,7 @@ module pll_core (
     .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0),
     .ENCLKOS(1'b0),
+    .ENCLKOS2(1'b0),
     .LOCK(locked)
   );
 `define PLL_CORE_DONE
@@ -52,9 +61,10 @@ module pll_core (
 
 `ifndef PLL_CORE_DONE
   // lint stand-in only: simulations compile their own pll_core model instead
-  assign clk_core  = clk_in;
-  assign clk_sdram = clk_in;
-  assign locked    = 1'b1;
+  assign clk_core    = clk_in;
+  assign clk_sdram   = clk_in;
+  assign clk_forward = clk_in;
+  assign locked      = 1'b1;
 `endif
 `undef PLL_CORE_DONE
 

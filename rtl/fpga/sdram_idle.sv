@@ -1,5 +1,6 @@
 module sdram_idle (
   input  logic        clk,
+  input  logic        clk_forward,
   input  logic        rst_n,
   output logic        sdram_clk,
   output logic        sdram_cke,
@@ -14,7 +15,7 @@ module sdram_idle (
 );
 
   // clock forwarded, CKE low, every command deselected, DQ not driven
-  io_ddr_out pin_clk (.clk(clk), .rst_n(rst_n), .d_rise(1'b1), .d_fall(1'b0), .pad(sdram_clk));
+  io_ddr_out pin_clk (.clk(clk_forward), .rst_n(1'b1), .d_rise(1'b1), .d_fall(1'b0), .pad(sdram_clk));
 
   io_out_reg #(.RESET_VALUE(1'b0)) pin_cke (.clk(clk), .rst_n(rst_n), .d(1'b0), .pad(sdram_cke));
   io_out_reg pin_cs  (.clk(clk), .rst_n(rst_n), .d(1'b1), .pad(sdram_cs_n));

@@ -4,11 +4,12 @@ module pll_core (
   input  logic clk_in,
   output logic clk_core,
   output logic clk_sdram,
+  output logic clk_forward,
   output logic locked
 );
 
-  // free-running model: 50 and 100 MHz, lock 2 us after start; a testbench can
-  // set unlock to take the lock away
+  // free-running model: 50 and 100 MHz, the SDRAM pin clock 6.875 ns behind, lock 2 us after start;
+  // a testbench can set unlock to take the lock away
   logic input_seen = 1'b0;
   logic lock_state = 1'b0;
   bit   unlock = 1'b0;
@@ -18,11 +19,23 @@ module pll_core (
   initial begin
     clk_core  = 1'b0;
     clk_sdram = 1'b0;
+    clk_forward = 1'b0;
     #2us lock_state = 1'b1;
   end
 
   always #10ns clk_core = ~clk_core;
   always #5ns  clk_sdram = ~clk_sdram;
+  always @(clk_sdram) forward_later(clk_sdram);
   always @(posedge clk_in) input_seen <= 1'b1;
+
+  // a transport delay: Verilator loses edges of an intra-assignment delay longer than the pulse
+  task automatic forward_later(input logic level);
+    fork
+      begin
+        #6.875ns;
+        clk_forward = level;
+      end
+    join_none
+  endtask
 
 endmodule

@@ -28,6 +28,25 @@ run fifo tb_frame_fifo tb/fpga_unit/tb_frame_fifo.sv $rtl/frame_fifo.sv $rtl/syn
 run fifo_replay tb_frame_fifo -DREPLAY_MODE tb/fpga_unit/tb_frame_fifo.sv $rtl/frame_fifo.sv \
     $rtl/sync_bit.sv $rtl/gray_sync.sv
 run parser tb_frame_parser tb/fpga_unit/tb_frame_parser.sv $rtl/frame_parser.sv $rtl/header_crc.sv
+
+# trace store against the SDRAM part model, at the nominal board delays and at both corners
+run trace_store tb_trace_store tb/fpga_unit/tb_trace_store.sv tb/fpga_unit/sdram_part.sv $rtl/trace_store.sv \
+    $rtl/sdram_ctrl.sv $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv $rtl/reset_sync.sv $rtl/io_out_reg.sv \
+    $rtl/io_bidir_reg.sv $rtl/io_ddr_out.sv
+for corner in fast slow; do
+  case $corner in
+    fast) board="+out_delay=2.2 +back_delay=0.2 +clock_skew=-0.5" ;;
+    slow) board="+out_delay=5.2 +back_delay=0.7 +clock_skew=0.5" ;;
+  esac
+  if [ -x $out/trace_store/Vtb_trace_store ] &&
+     timeout 600 $out/trace_store/Vtb_trace_store $board > $out/trace_store_$corner.log 2>&1 &&
+     grep -q "^PASS" $out/trace_store_$corner.log; then
+    echo "trace_store $corner board: $(grep -h '^PASS' $out/trace_store_$corner.log | head -1)"
+  else
+    echo "trace_store $corner board: FAIL"; grep -h "FAIL\|Error\|error" $out/trace_store_$corner.log | head -5; status=1
+  fi
+done
+
 top_rtl=$(ls $rtl/*.sv | grep -v pll_core.sv)
 run top tb_top_smoke tb/fpga_unit/tb_top_smoke.sv tb/fpga_unit/pll_core_model.sv \
     tb/fpga_unit/fexp_subsystem_stub.sv $top_rtl

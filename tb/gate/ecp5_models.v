@@ -385,9 +385,8 @@ module EHXPLLL (
   parameter PLLRST_ENA = "DISABLED";
   parameter INTFB_WAKE = "DISABLED";
 
-  pll_core model (.clk_in(CLKI), .clk_core(CLKOP), .clk_sdram(CLKOS), .locked(LOCK));
+  pll_core model (.clk_in(CLKI), .clk_core(CLKOP), .clk_sdram(CLKOS), .clk_forward(CLKOS2), .locked(LOCK));
 
-  assign CLKOS2 = 1'b0;
   assign CLKOS3 = 1'b0;
   assign INTLOCK = LOCK;
   assign REFCLK = CLKI;

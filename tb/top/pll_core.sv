@@ -1,8 +1,10 @@
-// simulation model of the ECP5 PLL: clk_core = 2 x clk_in, clk_sdram = 4 x clk_in
+// simulation model of the ECP5 PLL: clk_core = 2 x clk_in, clk_sdram = 4 x clk_in, clk_forward =
+// clk_sdram delayed by 247.5 degrees
 module pll_core (
   input  logic clk_in,
   output logic clk_core,
   output logic clk_sdram,
+  output logic clk_forward,
   output logic locked
 );
 
@@ -13,6 +15,7 @@ module pll_core (
   initial begin
     clk_core = 1'b0;
     clk_sdram = 1'b0;
+    clk_forward = 1'b0;
     locked = 1'b0;
   end
 
@@ -35,5 +38,17 @@ module pll_core (
     #1.3;
     forever #(period / 8.0) clk_sdram = ~clk_sdram;
   end
+
+  // a transport delay: Verilator loses edges of an intra-assignment delay longer than the pulse
+  task automatic forward_later(input logic level, input realtime delay);
+    fork
+      begin
+        #(delay);
+        clk_forward = level;
+      end
+    join_none
+  endtask
+
+  always @(clk_sdram) forward_later(clk_sdram, period * 0.171875);
 
 endmodule

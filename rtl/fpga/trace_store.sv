@@ -1,0 +1,286 @@
+module trace_store #(
+  parameter int INIT_CYCLES    = 20100,
+  parameter int REFRESH_CYCLES = 780,
+  parameter int ACCESS_BURSTS  = 4
+) (
+  input  logic        clk,
+  input  logic        clk_forward,
+  input  logic        rst_n,
+
+  // TRACE_CONTROL levels from the bridge domain
+  input  logic        stop_when_full,
+  input  logic        hold,
+  input  logic [4:0]  size_log2,
+
+  // trace buffer read side
+  input  logic        frame_valid,
+  input  logic [32:0] frame_data,
+  input  logic        frame_first,
+  input  logic        frame_last,
+  input  logic        frame_closed,
+  output logic        frame_next,
+
+  // readback requests
+  input  logic        request_valid,
+  input  logic [15:0] request_chunk,
+  output logic        request_next,
+
+  // readback buffer write side
+  input  logic        chunk_ready,
+  input  logic        chunk_open,
+  output logic        chunk_start,
+  output logic        chunk_write,
+  output logic        chunk_commit,
+  output logic [31:0] chunk_data,
+
+  // status levels for TRACE_STATUS
+  output logic [20:0] pointer_gray,
+  output logic        wrapped,
+  output logic        full,
+  output logic        cut,
+  output logic        ready,
+
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [12:0] sdram_a,
+  output logic [1:0]  sdram_ba,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq
+);
+
+  // control levels
+  logic       hold_sync, stop_sync;
+  logic [4:0] size_sync;
+
+  sync_bit sync_hold (.clk(clk), .rst_n(rst_n), .d(hold), .q(hold_sync));
+  sync_bit sync_stop (.clk(clk), .rst_n(rst_n), .d(stop_when_full), .q(stop_sync));
+  for (genvar i = 0; i < 5; i++) begin : g_size
+    sync_bit sync (.clk(clk), .rst_n(rst_n), .d(size_log2[i]), .q(size_sync[i]));
+  end
+
+  // controller
+  logic        request_ready, command_valid, command_write;
+  logic [20:0] command_burst;
+  logic        write_take, write_mask, read_valid, memory_ready;
+  logic [31:0] read_data;
+
+  sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .REFRESH_CYCLES(REFRESH_CYCLES)) controller (
+    .clk(clk), .clk_forward(clk_forward), .rst_n(rst_n),
+    .request_valid(command_valid), .request_write(command_write), .request_burst(command_burst),
+    .request_ready(request_ready),
+    .write_take(write_take), .write_data(frame_data[31:0]), .write_mask(write_mask),
+    .read_valid(read_valid), .read_data(read_data),
+    .ready(memory_ready),
+    .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+    .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+    .sdram_a(sdram_a), .sdram_ba(sdram_ba), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq));
+
+  // accesses alternate while both sides have work
+  typedef enum logic [1:0] {ACCESS_NONE, ACCESS_READ, ACCESS_WRITE} access_t;
+
+  access_t    access;
+  logic [2:0] access_count;
+  logic       last_read;
+  logic       write_wanted, read_wanted, write_push, read_push;
+
+  // ring writer
+  typedef enum logic [1:0] {FRAME_IDLE, FRAME_WRITE, FRAME_DISCARD} frame_state_t;
+
+  frame_state_t frame_state;
+  logic        capturing, stop_mode, frames_opened, frame_cut;
+  logic [20:0] frames, frame_mask, frames_next;
+  logic [2:0]  beat_count;
+  logic        frame_here, frame_start, frame_kept;
+
+  assign frame_here  = frame_state == FRAME_IDLE && frame_valid && frame_first && !hold_sync &&
+                       memory_ready;
+  assign frame_start = frame_data[32];
+  assign frame_kept  = frame_start || capturing;
+
+  assign write_wanted = frame_here && frame_kept;
+  assign write_push   = access == ACCESS_WRITE && write_wanted && request_ready;
+  assign write_mask   = frame_cut || !frame_valid;
+  assign frames_next  = (frames + 1'b1) & frame_mask;
+
+  always_comb begin
+    frame_next = 1'b0;
+    case (frame_state)
+      FRAME_IDLE:    frame_next = frame_here && !frame_kept;
+      FRAME_WRITE:   frame_next = write_take;
+      FRAME_DISCARD: frame_next = 1'b1;
+      default:       frame_next = 1'b0;
+    endcase
+  end
+
+  // ring of 2^size words, from 2^8 to 2^24
+  function automatic logic [20:0] ring_mask(input logic [4:0] size);
+    logic [4:0] bits;
+    bits = size < 5'd8 ? 5'd8 : size > 5'd24 ? 5'd24 : size;
+    return 21'((22'(1) << (bits - 5'd3)) - 1'b1);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_state   <= FRAME_IDLE;
+      capturing     <= 1'b0;
+      stop_mode     <= 1'b0;
+      frames_opened <= 1'b0;
+      frame_cut     <= 1'b0;
+      frames        <= '0;
+      frame_mask    <= '1;
+      beat_count    <= '0;
+      pointer_gray  <= '0;
+      wrapped       <= 1'b0;
+      full          <= 1'b0;
+      cut           <= 1'b0;
+    end else begin
+      // a core reset closes the buffer without our own reset
+      if (!frame_closed) frames_opened <= 1'b1;
+      if (frames_opened && frame_closed) begin
+        frames_opened <= 1'b0;
+        capturing     <= 1'b0;
+        cut           <= 1'b1;
+        if (frame_state == FRAME_WRITE) frame_cut <= 1'b1;
+      end
+
+      case (frame_state)
+        FRAME_IDLE: begin
+          if (write_push) begin
+            frame_state <= FRAME_WRITE;
+            beat_count  <= '0;
+            frame_cut   <= 1'b0;
+            if (frame_start) begin
+              capturing    <= 1'b1;
+              stop_mode    <= stop_sync;
+              frame_mask   <= ring_mask(size_sync);
+              frames       <= '0;
+              pointer_gray <= '0;
+              wrapped      <= 1'b0;
+              full         <= 1'b0;
+              cut          <= 1'b0;
+            end
+          end else if (frame_here && !frame_kept) begin
+            frame_state <= FRAME_DISCARD;
+          end
+        end
+        FRAME_WRITE: if (write_take) begin
+          beat_count <= beat_count + 1'b1;
+          if (beat_count == 3'd7) begin
+            frame_state <= FRAME_IDLE;
+            if (!frame_cut && !(frames_opened && frame_closed)) begin
+              frames       <= frames_next;
+              pointer_gray <= frames_next ^ (frames_next >> 1);
+              if (frames_next == '0) begin
+                if (stop_mode) begin
+                  full      <= 1'b1;
+                  capturing <= 1'b0;
+                end else begin
+                  wrapped <= 1'b1;
+                end
+              end
+            end
+          end
+        end
+        FRAME_DISCARD: if (frame_last || frame_closed) frame_state <= FRAME_IDLE;
+        default: frame_state <= FRAME_IDLE;
+      endcase
+    end
+  end
+
+  // readback: one chunk at a time, 32 bursts into a frame of 257 words
+  typedef enum logic [1:0] {READ_IDLE, READ_ACTIVE, READ_DRAIN} read_state_t;
+
+  read_state_t read_state;
+  logic [15:0] chunk;
+  logic [5:0]  bursts_asked;
+  logic [8:0]  beats_back;
+  logic        chunk_begin;
+
+  assign chunk_begin  = read_state == READ_IDLE && memory_ready && request_valid && chunk_ready;
+  assign read_wanted  = read_state == READ_ACTIVE && chunk_open && !bursts_asked[5];
+  assign read_push    = access == ACCESS_READ && read_wanted && request_ready;
+  assign request_next = chunk_begin;
+  assign chunk_start  = chunk_begin;
+  assign chunk_write  = chunk_begin || (read_state == READ_ACTIVE && read_valid);
+  assign chunk_commit = read_state == READ_ACTIVE && read_valid && beats_back == 9'd255;
+  assign chunk_data   = chunk_begin ? {8'h00, request_chunk, 8'h00} : read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_state   <= READ_IDLE;
+      chunk        <= '0;
+      bursts_asked <= '0;
+      beats_back   <= '0;
+    end else begin
+      if (read_push) bursts_asked <= bursts_asked + 1'b1;
+      if (read_valid) beats_back <= beats_back + 1'b1;
+      case (read_state)
+        READ_IDLE: if (chunk_begin) begin
+          read_state   <= READ_ACTIVE;
+          chunk        <= request_chunk;
+          bursts_asked <= '0;
+          beats_back   <= '0;
+        end
+        READ_ACTIVE: begin
+          if (chunk_commit) read_state <= READ_IDLE;
+          else if (!chunk_open) read_state <= READ_DRAIN;
+        end
+        READ_DRAIN: begin
+          // bursts already asked for still return their data, which is dropped
+          if (beats_back + 9'(read_valid) == {bursts_asked, 3'b000})
+            read_state <= READ_IDLE;
+        end
+        default: read_state <= READ_IDLE;
+      endcase
+    end
+  end
+
+  // access arbiter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access       <= ACCESS_NONE;
+      access_count <= '0;
+      last_read    <= 1'b0;
+    end else begin
+      case (access)
+        // after a read, a frame still being written counts as waiting
+        ACCESS_NONE: begin
+          access_count <= '0;
+          if (write_wanted && (last_read || !read_wanted)) access <= ACCESS_WRITE;
+          else if (read_wanted && !(last_read && frame_state == FRAME_WRITE)) access <= ACCESS_READ;
+        end
+        ACCESS_READ: begin
+          if (read_push) access_count <= access_count + 1'b1;
+          if ((read_push && access_count == 3'(ACCESS_BURSTS - 1)) || !read_wanted) begin
+            access    <= ACCESS_NONE;
+            last_read <= 1'b1;
+          end
+        end
+        ACCESS_WRITE: begin
+          if (write_push) access_count <= access_count + 1'b1;
+          if ((write_push && access_count == 3'(ACCESS_BURSTS - 1)) ||
+              (frame_state != FRAME_WRITE && !write_wanted)) begin
+            access    <= ACCESS_NONE;
+            last_read <= 1'b0;
+          end
+        end
+        default: access <= ACCESS_NONE;
+      endcase
+    end
+  end
+
+  assign command_valid = write_push || read_push;
+  assign command_write = access == ACCESS_WRITE;
+  assign command_burst = access == ACCESS_WRITE ? (frame_start ? '0 : frames) :
+                                                  {chunk, bursts_asked[4:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) ready <= 1'b0;
+    else        ready <= memory_ready;
+  end
+
+endmodule
