@@ -119,7 +119,7 @@ module frame_parser #(
 
   // a word is taken only when everything it needs is free
   logic job_header, ack_header, header_error, can_take, frame_done, to_core;
-  logic add_next, marked_next, ack_match, trace_accept;
+  logic add_next, marked_next, ack_match, trace_accept, read_next;
 
   assign job_header   = word_good && word[27:24] == TYPE_JOB;
   assign ack_header   = word_good && word[27:24] == TYPE_ACK;
@@ -184,7 +184,7 @@ module frame_parser #(
     reg_request    = '0;
     error_push     = cut_push;
     frame_error    = 1'b0;
-    trace_read     = 1'b0;
+    read_next      = 1'b0;
 
     if (take) begin
       case (state)
@@ -224,7 +224,7 @@ module frame_parser #(
         end
         TRACE: begin
           if (count == 8'd1) begin
-            trace_read = trace_accept;
+            read_next  = trace_accept;
             error_push = !trace_accept;
           end
         end
@@ -339,8 +339,19 @@ module frame_parser #(
     end
   end
 
+  // the read is passed on a cycle after its count word, which keeps the reader's loads off the
+  // take decision; the tag and address registers change only at a later header or frame word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_read  <= 1'b0;
+      trace_count <= '0;
+    end else begin
+      trace_read  <= read_next;
+      trace_count <= word;
+    end
+  end
+
   assign trace_read_tag = tag;
   assign trace_chunk    = low_word[23:8];
-  assign trace_count    = word;
 
 endmodule
