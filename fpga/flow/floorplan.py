@@ -12,8 +12,9 @@ STORE_COLUMNS = 11
 MUL_ROWS = {0: (10, 0), 1: (10, 1), 2: (58, 0), 3: (58, 1)}
 
 REGIONS = [
-    ("bridge", (2, 47, 24, 92), ["pins.", "parser.", "builder.", "record.", "registers.", "monitor."]),
-    ("sdram", (102, 47, 124, 92), ["sdram.", "trace."]),
+    ("bridge", (2, 47, 24, 92), ["pins.", "parser.", "builder.", "record.", "registers.", "monitor.",
+                                 "reader."]),
+    ("sdram", (102, 47, 124, 92), ["store."]),
 ]
 
 sites = {}

@@ -118,13 +118,9 @@ module nandina_fexp_top #(
   logic [23:0] link_state;
   logic        link_counted;
 
-  // no trace readback without the sdram controller
-  logic        trace_read, trace_cut_taken;
-  logic [15:0] trace_read_tag, trace_chunk;
+  logic        trace_available, trace_reading, trace_read, trace_cut, trace_cut_taken;
+  logic [15:0] trace_read_tag, trace_chunk, trace_tag;
   logic [31:0] trace_count;
-  logic        trace_unused;
-
-  assign trace_unused = trace_read | trace_cut_taken | ^trace_read_tag | ^trace_chunk | ^trace_count;
 
   frame_parser parser (
     .clk(clk_bridge), .rst_n(rst_bridge_n), .freeze(quiesce),
@@ -138,9 +134,9 @@ module nandina_fexp_top #(
     .local_reg_ready(local_reg_ready), .local_reg_push(local_reg_push), .reg_request(reg_request),
     .error_ready(error_ready), .error_push(error_push), .error_reason(error_reason),
     .error_tag(error_tag), .frame_error(frame_error),
-    .trace_available(1'b0), .trace_busy(1'b0), .trace_read(trace_read),
+    .trace_available(trace_available), .trace_busy(trace_reading), .trace_read(trace_read),
     .trace_read_tag(trace_read_tag), .trace_chunk(trace_chunk), .trace_count(trace_count),
-    .trace_cut(1'b0), .trace_tag(16'h0), .trace_cut_taken(trace_cut_taken),
+    .trace_cut(trace_cut), .trace_tag(trace_tag), .trace_cut_taken(trace_cut_taken),
     .link_state(link_state), .link_counted(link_counted));
 
   // verilator lint_off PINCONNECTEMPTY
@@ -203,6 +199,54 @@ module nandina_fexp_top #(
     .rd_valid(result_valid), .rd_data(result_word_out), .rd_first(), .rd_last(),
     .rd_replay(result_replay), .rd_closed(results_closed));
 
+  // core to sdram: trace frames of 8 words, bit 32 of the first word marks a new stream
+  logic        trace_buffer_ready, trace_buffer_open, trace_buffer_start, trace_buffer_write;
+  logic        trace_buffer_commit;
+  logic [32:0] trace_buffer_in, trace_frame_word;
+  logic        trace_frame_valid, trace_frame_first, trace_frame_last, trace_frame_closed;
+  logic        trace_frame_next;
+
+  frame_fifo #(.WIDTH(33), .SLOT_BITS(10), .BEAT_BITS(3), .FRAME_BEATS(8)) trace_buffer (
+    .wr_clk(clk_core), .wr_rst_n(rst_core_n), .wr_freeze(1'b0), .wr_hold(1'b0),
+    .wr_start(trace_buffer_start), .wr_en(trace_buffer_write), .wr_data(trace_buffer_in),
+    .wr_commit(trace_buffer_commit), .wr_ready(trace_buffer_ready), .wr_open(trace_buffer_open),
+    .wr_lost(),
+    .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n), .rd_freeze(1'b0), .rd_hold(1'b0),
+    .rd_next(trace_frame_next), .rd_release(1'b0), .rd_busy(1'b0),
+    .rd_valid(trace_frame_valid), .rd_data(trace_frame_word), .rd_first(trace_frame_first),
+    .rd_last(trace_frame_last), .rd_replay(), .rd_closed(trace_frame_closed));
+
+  // bridge to sdram: readback requests, one chunk number each
+  logic        chunk_request_ready, chunk_request_open, chunk_request_push;
+  logic        chunk_request_valid, chunk_request_next;
+  logic [15:0] chunk_request, chunk_request_out;
+
+  frame_fifo #(.WIDTH(16), .SLOT_BITS(3), .BEAT_BITS(1), .FRAME_BEATS(1)) readback_request_buffer (
+    .wr_clk(clk_bridge), .wr_rst_n(rst_bridge_n), .wr_freeze(1'b0), .wr_hold(1'b0),
+    .wr_start(chunk_request_push), .wr_en(chunk_request_push), .wr_data(chunk_request),
+    .wr_commit(chunk_request_push), .wr_ready(chunk_request_ready), .wr_open(chunk_request_open),
+    .wr_lost(),
+    .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n), .rd_freeze(1'b0), .rd_hold(1'b0),
+    .rd_next(chunk_request_next), .rd_release(1'b0), .rd_busy(1'b0),
+    .rd_valid(chunk_request_valid), .rd_data(chunk_request_out), .rd_first(), .rd_last(),
+    .rd_replay(), .rd_closed());
+
+  // sdram to bridge: a chunk per frame, its word address first. The builder completes the
+  // frame it is sending before this buffer takes part in a reset of the sdram side.
+  logic        chunk_ready, chunk_open, chunk_start, chunk_write, chunk_commit;
+  logic [31:0] chunk_data, readback_word;
+  logic        readback_valid, readback_next, readback_busy, readback_closed;
+
+  frame_fifo #(.WIDTH(32), .SLOT_BITS(1), .BEAT_BITS(9), .FRAME_BEATS(257), .DEFER(1'b1))
+  readback_buffer (
+    .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n), .wr_freeze(1'b0), .wr_hold(1'b0),
+    .wr_start(chunk_start), .wr_en(chunk_write), .wr_data(chunk_data), .wr_commit(chunk_commit),
+    .wr_ready(chunk_ready), .wr_open(chunk_open), .wr_lost(),
+    .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n), .rd_freeze(1'b0), .rd_hold(1'b0),
+    .rd_next(readback_next), .rd_release(1'b0), .rd_busy(readback_busy),
+    .rd_valid(readback_valid), .rd_data(readback_word), .rd_first(), .rd_last(),
+    .rd_replay(), .rd_closed(readback_closed));
+
   // verilator lint_on PINCONNECTEMPTY
 
   // unanswered tags
@@ -225,6 +269,8 @@ module nandina_fexp_top #(
   logic [31:0] trace_dropped_gray;
   logic        trace_stop, trace_hold, trace_ready_seen;
   logic [4:0]  trace_size;
+  logic [20:0] trace_pointer_gray;
+  logic        trace_wrapped, trace_full, trace_core_cut, trace_sdram_ready;
 
   proto_regs registers (
     .clk(clk_bridge), .rst_n(rst_bridge_n), .keep_rst_n(keep_bridge_n), .freeze(freeze),
@@ -233,20 +279,26 @@ module nandina_fexp_top #(
     .frame_error(frame_error), .restart_sent(restart_sent), .restart_reason(restart_sent_reason),
     .core_reset_seen(core_reset_seen), .trace_dropped_gray(trace_dropped_gray),
     .trace_enable(trace_enable), .trace_stop(trace_stop), .trace_hold(trace_hold),
-    .trace_size(trace_size), .trace_pointer_gray(21'h0),
-    .trace_wrapped(1'b0), .trace_full(1'b0), .trace_cut(1'b0),
-    .trace_ready(1'b0), .trace_ready_seen(trace_ready_seen),
+    .trace_size(trace_size), .trace_pointer_gray(trace_pointer_gray),
+    .trace_wrapped(trace_wrapped), .trace_full(trace_full), .trace_cut(trace_core_cut),
+    .trace_ready(trace_sdram_ready), .trace_ready_seen(trace_ready_seen),
     .reset_valid(reset_valid), .reset_domains(reset_domains), .reset_ack(reset_ack));
 
-  logic control_unused;
+  // trace reads
+  logic readback_active, readback_started;
 
-  assign control_unused = trace_stop | trace_hold | ^trace_size | trace_ready_seen;
+  trace_reader reader (
+    .clk(clk_bridge), .rst_n(rst_bridge_n),
+    .read(trace_read), .read_tag(trace_read_tag), .read_chunk(trace_chunk),
+    .read_count(trace_count), .sdram_ready(trace_ready_seen),
+    .available(trace_available), .busy(trace_reading),
+    .request_ready(chunk_request_ready), .request_open(chunk_request_open),
+    .request_push(chunk_request_push), .request_chunk(chunk_request),
+    .readback_closed(readback_closed),
+    .frame_started(readback_started), .active(readback_active), .tag(trace_tag),
+    .cut(trace_cut), .cut_taken(trace_cut_taken));
 
   // frame builder
-  logic readback_next, readback_busy, readback_started, readback_unused;
-
-  assign readback_unused = readback_next | readback_busy | readback_started;
-
   frame_builder builder (
     .clk(clk_bridge), .rst_n(rst_bridge_n), .freeze(quiesce), .idle(builder_idle),
     .restart_reason(restart_reason_bridge), .restart_sent(restart_sent),
@@ -259,8 +311,9 @@ module nandina_fexp_top #(
     .answer_valid(answer_valid), .answer_tag(answer_tag),
     .result_valid(result_valid), .result_data(result_word_out), .result_replay(result_replay),
     .result_next(result_next), .result_release(result_release), .result_busy(result_busy),
-    .trace_valid(1'b0), .trace_data(32'h0), .trace_tag(16'h0), .trace_next(readback_next),
-    .trace_busy(readback_busy), .trace_started(readback_started),
+    .trace_valid(readback_valid && readback_active), .trace_data(readback_word),
+    .trace_tag(trace_tag), .trace_next(readback_next), .trace_busy(readback_busy),
+    .trace_started(readback_started),
     .remove(remove), .remove_tag(remove_tag),
     .tx_frame(tx_frame), .tx_valid(tx_valid), .tx_data(tx_data), .tx_taken(tx_taken));
 
@@ -299,13 +352,26 @@ module nandina_fexp_top #(
     .psel(psel), .penable(penable), .pwrite(pwrite), .paddr(paddr), .pwdata(pwdata),
     .prdata(prdata), .pready(pready), .pslverr(pslverr));
 
-  trace_sink trace (
-    .clk(clk_core), .keep_rst_n(keep_core_n), .capture_enable(trace_enable),
-    .trace_valid(trace_valid), .trace_data(trace_data), .dropped_gray(trace_dropped_gray));
+  trace_encoder encoder (
+    .clk(clk_core), .rst_n(rst_core_n), .keep_rst_n(keep_core_n), .capture_enable(trace_enable),
+    .trace_valid(trace_valid), .trace_data(trace_data),
+    .buffer_ready(trace_buffer_ready), .buffer_open(trace_buffer_open),
+    .buffer_start(trace_buffer_start), .buffer_write(trace_buffer_write),
+    .buffer_commit(trace_buffer_commit), .buffer_data(trace_buffer_in),
+    .dropped_gray(trace_dropped_gray));
 
   // sdram domain
-  sdram_idle sdram (
+  trace_store store (
     .clk(clk_sdram), .clk_forward(clk_forward), .rst_n(rst_sdram_n),
+    .stop_when_full(trace_stop), .hold(trace_hold), .size_log2(trace_size),
+    .frame_valid(trace_frame_valid), .frame_data(trace_frame_word), .frame_first(trace_frame_first),
+    .frame_last(trace_frame_last), .frame_closed(trace_frame_closed), .frame_next(trace_frame_next),
+    .request_valid(chunk_request_valid), .request_chunk(chunk_request_out),
+    .request_next(chunk_request_next),
+    .chunk_ready(chunk_ready), .chunk_open(chunk_open), .chunk_start(chunk_start),
+    .chunk_write(chunk_write), .chunk_commit(chunk_commit), .chunk_data(chunk_data),
+    .pointer_gray(trace_pointer_gray), .wrapped(trace_wrapped), .full(trace_full),
+    .cut(trace_core_cut), .ready(trace_sdram_ready),
     .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
     .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
     .sdram_a(sdram_a), .sdram_ba(sdram_ba), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq));

@@ -1,6 +1,6 @@
 #!/bin/sh
 # unit tests of the prototype's FPGA logic; RTL_DIR selects a scratch copy of rtl/fpga
-# usage: run.sh [TEST...]   (crc fifo parser encoder store top xcheck; none runs them all)
+# usage: run.sh [TEST...]   (crc fifo parser encoder store top subsystem xcheck; none runs them all)
 set -u
 cd "$(dirname "$0")/../.."
 rtl=${RTL_DIR:-rtl/fpga}
@@ -11,7 +11,7 @@ only=" $* "
 plusargs=""
 for name in "$@"; do
   case $name in
-    crc|fifo|parser|encoder|store|top|xcheck) ;;
+    crc|fifo|parser|encoder|store|top|subsystem|xcheck) ;;
     *) echo "run.sh: no test named $name"; exit 2 ;;
   esac
 done
@@ -79,14 +79,14 @@ if want encoder; then
 fi
 
 top_rtl=$(ls $rtl/*.sv | grep -v pll_core.sv)
-if want top; then
-  run top tb_top_smoke tb/fpga_unit/tb_top_smoke.sv tb/fpga_unit/pll_core_model.sv \
-      tb/fpga_unit/fexp_subsystem_stub.sv $top_rtl
+want top && run top tb_top_smoke tb/fpga_unit/tb_top_smoke.sv tb/fpga_unit/pll_core_model.sv \
+    tb/fpga_unit/sdram_part.sv tb/fpga_unit/fexp_subsystem_stub.sv $top_rtl
 
-  # the same top level with the subsystem itself, where it builds
+# the same top level with the subsystem itself, where it builds
+if want subsystem; then
   core="rtl/core/fexp_pkg.sv $(ls rtl/core/*.sv | grep -v fexp_pkg.sv)"
   run top_subsystem tb_top_smoke -DREAL_SUBSYSTEM tb/fpga_unit/tb_top_smoke.sv \
-      tb/fpga_unit/pll_core_model.sv $core rtl/fpga/wrappers/*.sv $top_rtl
+      tb/fpga_unit/pll_core_model.sv tb/fpga_unit/sdram_part.sv $core rtl/fpga/wrappers/*.sv $top_rtl
 fi
 
 # four-state run with Icarus: no unknown output pin after reset

@@ -10,7 +10,8 @@ rtl="rtl/fpga/ecp5_cells.sv rtl/fpga/header_crc.sv rtl/fpga/sync_bit.sv rtl/fpga
      rtl/fpga/power_on_reset.sv rtl/fpga/pll_core.sv rtl/fpga/reset_sequencer.sv
      rtl/fpga/bridge_clock_monitor.sv rtl/fpga/bridge_pins.sv rtl/fpga/frame_parser.sv
      rtl/fpga/frame_builder.sv rtl/fpga/frame_fifo.sv rtl/fpga/tag_record.sv rtl/fpga/proto_regs.sv
-     rtl/fpga/core_ports.sv rtl/fpga/reg_master.sv rtl/fpga/trace_sink.sv rtl/fpga/sdram_idle.sv
+     rtl/fpga/core_ports.sv rtl/fpga/reg_master.sv rtl/fpga/trace_reader.sv rtl/fpga/trace_encoder.sv
+     rtl/fpga/trace_store.sv rtl/fpga/sdram_ctrl.sv
      rtl/fpga/nandina_fexp_top.sv"
 
 yosys -q -l $out/synth.log -p "

@@ -34,11 +34,65 @@ module tb_top_smoke;
     .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
     .sdram_a(sdram_a), .sdram_ba(sdram_ba), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq));
 
+  // sdram part behind the board's nominal delays: every line to the part 3.7 ns, dq back 0.45 ns
+  logic        part_clk, part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n;
+  logic [12:0] part_a;
+  logic [1:0]  part_ba;
+  logic [3:0]  part_dqm;
+  wire  [31:0] part_dq;
+  logic        part_driving, fpga_driving;
+  logic [31:0] to_part, to_fpga;
+  logic        to_part_on = 0, to_fpga_on = 0;
+
+  // transport delays, because Verilator loses edges of an intra-assignment delay longer than a pulse
+  task automatic later_to_part(input logic [23:0] lines, input logic [31:0] data, input logic drive);
+    fork
+      begin
+        #3.7ns;
+        {part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n, part_a, part_ba, part_dqm} = lines;
+        to_part    = data;
+        to_part_on = drive;
+      end
+    join_none
+  endtask
+
+  task automatic later_clock(input logic level);
+    fork begin #3.7ns; part_clk = level; end join_none
+  endtask
+
+  task automatic later_to_fpga(input logic [31:0] data, input logic drive);
+    fork
+      begin
+        #0.45ns;
+        to_fpga    = data;
+        to_fpga_on = drive;
+      end
+    join_none
+  endtask
+
+  assign fpga_driving = dut.store.controller.g_dq[0].pin.drive_q;
+
+  always @(sdram_clk) later_clock(sdram_clk);
+  always @(sdram_cke or sdram_cs_n or sdram_ras_n or sdram_cas_n or sdram_we_n or sdram_a or sdram_ba
+           or sdram_dqm or sdram_dq or fpga_driving)
+    later_to_part({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_a, sdram_ba, sdram_dqm},
+                  sdram_dq, fpga_driving);
+  always @(part_dq or part_driving) later_to_fpga(part_dq, part_driving);
+
+  assign part_dq  = to_part_on ? to_part : 32'hz;
+  assign sdram_dq = to_fpga_on ? to_fpga : 32'hz;
+
+  sdram_part part (
+    .clk(part_clk), .cke(part_cke), .cs_n(part_cs_n), .ras_n(part_ras_n), .cas_n(part_cas_n),
+    .we_n(part_we_n), .ba(part_ba), .a(part_a), .dqm(part_dqm), .dq(part_dq), .driving(part_driving));
+
   int errors = 0;
   function automatic void fail(input string text);
     errors++;
     if (errors <= 20) $display("%t FAIL: %s", $time, text);
   endfunction
+
+  always @(posedge sdram_clk) if (to_part_on && to_fpga_on) fail("both ends drive DQ");
 
   function automatic logic [7:0] crc8(input logic [23:0] data);
     logic [7:0] value = 0;
@@ -213,6 +267,93 @@ module tb_top_smoke;
     else if (seen[15:0] != status) fail($sformatf("RESULT %04h status %04h, expected %04h", tag, seen, status));
   endtask
 
+  // trace readback
+  task automatic read_register(input logic [15:0] tag, input logic [11:0] address,
+                               output logic [31:0] data);
+    int index = -1;
+    time start;
+    send_register(tag, 0, address, 0);
+    start = $time;
+    while (index < 0 && $time - start < 50us) begin
+      @(posedge clk_osc);
+      foreach (frames[i]) if (frames[i].kind == 4'h9 && frames[i].tag == tag && index < 0) index = i;
+    end
+    data = 'x;
+    if (index < 0) begin
+      fail($sformatf("no REG_DATA for tag %04h", tag));
+      return;
+    end
+    data = frames[index].payload[1];
+    frames.delete(index);
+  endtask
+
+  logic [15:0] status_tag = 16'h0800;
+
+  task automatic wait_trace_ready(input time limit);
+    logic [31:0] status;
+    time start;
+    start = $time;
+    do begin
+      read_register(status_tag, 12'h81C, status);
+      status_tag++;
+      if (!status[27]) #10us;
+    end while (!status[27] && $time - start < limit);
+    if (!status[27]) fail($sformatf("TRACE_STATUS %08h, READY not set after %0t", status, limit));
+  endtask
+
+  task automatic send_trace_read(input logic [15:0] tag, input logic [31:0] address,
+                                 input logic [31:0] count);
+    to_device.push_back(header(4'h4, tag));
+    to_device.push_back(address);
+    to_device.push_back(count);
+  endtask
+
+  int          trace_frames = 0;
+  logic [31:0] ring_status, ring_first;
+
+  // takes the TRACE_DATA frames of one read in order and checks their addresses
+  task automatic expect_trace(input logic [15:0] tag, input logic [23:0] address, input int count,
+                              ref logic [31:0] words [$]);
+    int index;
+    for (int chunk = 0; chunk < count; chunk++) begin
+      index = -1;
+      foreach (frames[i]) if (frames[i].kind == 4'hA && frames[i].tag == tag && index < 0) index = i;
+      if (index < 0) begin
+        fail($sformatf("TRACE_DATA %0d of %0d for tag %04h missing", chunk + 1, count, tag));
+        return;
+      end
+      if (frames[index].payload[0] != {8'h0, address[23:8] + 16'(chunk), 8'h0})
+        fail($sformatf("TRACE_DATA tag %04h chunk %0d at %08h, expected %06h", tag, chunk,
+                       frames[index].payload[0], {address[23:8] + 16'(chunk), 8'h0}));
+      for (int i = 1; i < 257; i++) words.push_back(frames[index].payload[i]);
+      frames.delete(index);
+      trace_frames++;
+    end
+    foreach (frames[i]) if (frames[i].kind == 4'hA && frames[i].tag == tag)
+      fail($sformatf("more than %0d TRACE_DATA frames for tag %04h", count, tag));
+  endtask
+
+  // the frames of a cut read: the first chunks in order, as many as were sent
+  function automatic int count_trace(input logic [15:0] tag);
+    int count = 0;
+    foreach (frames[i]) if (frames[i].kind == 4'hA && frames[i].tag == tag) count++;
+    return count;
+  endfunction
+
+  task automatic expect_error(input logic [7:0] reason, input logic [15:0] tag);
+    int index = -1;
+    foreach (frames[i]) if (frames[i].kind == 4'hB && index < 0) index = i;
+    if (index < 0) begin
+      fail($sformatf("no ERROR reason %0d for tag %04h", reason, tag));
+      return;
+    end
+    if (frames[index].payload[0][7:0] != reason || frames[index].tag != tag)
+      fail($sformatf("ERROR tag %04h word %08h, reason %0d tag %04h expected", frames[index].tag,
+                     frames[index].payload[0], reason, tag));
+    acknowledge(frames[index].payload[0]);
+    frames.delete(index);
+  endtask
+
   // scenario
   initial begin
     // power-on: the link restarts once the bridge clock has run for 100 us
@@ -231,6 +372,7 @@ module tb_top_smoke;
     // random limbs are not below p, and LIMB_RANGE comes before NO_IMAGE
     expect_result(16'h0100, 16'h0010);
     if (frames.size() != 0) fail($sformatf("%0d unexpected frames", frames.size()));
+    if (part.violations != 0) fail($sformatf("%0d SDRAM rule violations", part.violations));
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
     $display("PASS: top-level smoke test with the subsystem");
     $finish;
@@ -348,14 +490,87 @@ module tb_top_smoke;
     wait_frames(1, 100us);
     expect_result(16'h0400, 16'h0001);
 
-    if (frames.size() != 0) fail($sformatf("%0d unexpected frames at the end", frames.size()));
+    // a short capture of one job into a ring of 4,096 words, which starts with a timestamp
+    begin
+      logic [31:0] first [$], second [$], unused [$];
+      logic [31:0] status;
+      int          sent;
+      wait_trace_ready(400us);
+      send_register(16'h0010, 1, 12'h810, 32'h0);
+      send_register(16'h0012, 1, 12'h810, 32'h00000C01);
+      send_job(16'h0410);
+      wait_frames(3, 100us);
+      expect_register(16'h0010, 12'h810, 32'h0, 0);
+      expect_register(16'h0012, 12'h810, 32'h00000C01, 0);
+      expect_result(16'h0410, 16'h0001);
+      send_register(16'h0013, 1, 12'h810, 32'h00000C00);
+      wait_frames(1, 50us);
+      expect_register(16'h0013, 12'h810, 32'h00000C00, 0);
+      #10us;
+      read_register(16'h0014, 12'h81C, status);
+      if (status[27:24] != 4'b1000 || status[23:0] == '0 || status[2:0] != '0)
+        fail($sformatf("TRACE_STATUS %08h after a capture", status));
+
+      // read back with capture off: addresses wrap modulo 2^24, and a second read of the same
+      // chunks gives the same words
+      send_trace_read(16'h0700, 32'h00FFFF80, 32'd3);
+      wait_frames(3, 100us);
+      expect_trace(16'h0700, 24'hFFFF00, 3, first);
+      send_trace_read(16'h0701, 32'h7FFFFF00, 32'd3);
+      wait_frames(3, 100us);
+      expect_trace(16'h0701, 24'hFFFF00, 3, second);
+      if (first != second) fail("two reads of the same chunks differ");
+      if (first.size() == 768 && first[256][15:12] != 4'hC)
+        fail($sformatf("ring word 0 is %08h, not a timestamp", first[256]));
+      ring_status = status;
+      ring_first  = first.size() == 768 ? first[256] : 'x;
+
+      // refused: a zero count, and a read while another has chunks to send
+      send_trace_read(16'h0702, 32'h0, 32'd0);
+      wait_frames(1, 50us);
+      expect_error(8'd2, 16'h0702);
+      host_full = 1;
+      send_trace_read(16'h0703, 32'h200, 32'd2);
+      send_trace_read(16'h0704, 32'h0, 32'd1);
+      #20us;
+      host_full = 0;
+      wait_frames(3, 100us);
+      expect_error(8'd2, 16'h0704);
+      expect_trace(16'h0703, 24'h000200, 2, unused);
+
+      // an sdram reset while chunks remain: the frame being sent completes, ERROR reason 4
+      // follows and the rest of the read is dropped
+      host_full = 1;
+      send_trace_read(16'h0705, 32'h1000, 32'd6);
+      #20us;
+      send_register(16'h0011, 1, 12'h818, 32'h2);
+      #20us;
+      host_full = 0;
+      wait_frames(3, 100us);
+      sent = count_trace(16'h0705);
+      if (sent < 1 || sent > 5) fail($sformatf("%0d TRACE_DATA frames of 6 before the cut", sent));
+      expect_trace(16'h0705, 24'h001000, sent, unused);
+      expect_error(8'd4, 16'h0705);
+      expect_register(16'h0011, 12'h818, 32'h2, 0);
+      wait_trace_ready(400us);
+      send_trace_read(16'h0706, 32'h0, 32'd1);
+      wait_frames(1, 100us);
+      expect_trace(16'h0706, 24'h000000, 1, unused);
+    end
+
+    if (frames.size() != 0) begin
+      fail($sformatf("%0d unexpected frames at the end", frames.size()));
+      foreach (frames[i]) $display("  frame type %h tag %04h word0 %08h", frames[i].kind, frames[i].tag, frames[i].payload[0]);
+    end
+    if (part.violations != 0) fail($sformatf("%0d SDRAM rule violations", part.violations));
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
-    $display("PASS: top-level smoke test");
+    $display("PASS: top-level smoke test, %0d TRACE_DATA frames, TRACE_STATUS %08h and ring word 0 %08h after the capture, ended at %0t",
+             trace_frames, ring_status, ring_first, $time);
     $finish;
   end
 
   initial begin
-    #3ms;
+    #5ms;
     $fatal(1, "FAIL: time-out");
   end
 

@@ -1013,9 +1013,6 @@ module tb_top;
     reg_expect(A_ID, SUBSYSTEM_ID);
     if (usb_reset_n !== 1'b1 || usb_siwu_n !== 1'b1)
       fail("usb_reset_n or usb_siwu_n not held high");
-    if (sdram_cke !== 1'b0 || sdram_cs_n !== 1'b1 || sdram_ras_n !== 1'b1 || sdram_cas_n !== 1'b1
-        || sdram_we_n !== 1'b1)
-      fail("SDRAM pins not held inactive");
     reg_read(A_LINK_STATUS, data);
   endtask
 

@@ -1,0 +1,91 @@
+module trace_reader (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // TRACE_READ from the parser
+  input  logic        read,
+  input  logic [15:0] read_tag,
+  input  logic [15:0] read_chunk,
+  input  logic [31:0] read_count,
+  input  logic        sdram_ready,
+  output logic        available,
+  output logic        busy,
+
+  // readback request buffer, write side
+  input  logic        request_ready,
+  input  logic        request_open,
+  output logic        request_push,
+  output logic [15:0] request_chunk,
+
+  // readback buffer, read side
+  input  logic        readback_closed,
+
+  // frame builder
+  input  logic        frame_started,
+  output logic        active,
+  output logic [15:0] tag,
+
+  // read cut by an sdram reset, until the parser queues its ERROR
+  output logic        cut,
+  input  logic        cut_taken
+);
+
+  logic [31:0] to_request, to_send;
+  logic        requesting, closing, active_next, cut_next;
+
+  assign request_push = requesting && request_ready;
+
+  // either buffer closing means the sdram side was reset and lost the requests
+  assign closing = active && (readback_closed || !request_open);
+
+  // a chunk counts as sent once its frame has started, since that frame always completes
+  always_comb begin
+    active_next = active;
+    cut_next    = cut && !cut_taken;
+    if (closing) begin
+      active_next = 1'b0;
+      cut_next    = 1'b1;
+    end else if (read) begin
+      active_next = 1'b1;
+    end else if (frame_started && to_send == 32'd1) begin
+      active_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      available     <= 1'b0;
+      busy          <= 1'b0;
+      active        <= 1'b0;
+      cut           <= 1'b0;
+      requesting    <= 1'b0;
+      tag           <= '0;
+      request_chunk <= '0;
+      to_request    <= '0;
+      to_send       <= '0;
+    end else begin
+      available <= sdram_ready && request_open && !readback_closed;
+      busy      <= active_next || cut_next;
+      active    <= active_next;
+      cut       <= cut_next;
+
+      if (closing) begin
+        requesting <= 1'b0;
+      end else if (read) begin
+        requesting    <= 1'b1;
+        tag           <= read_tag;
+        request_chunk <= read_chunk;
+        to_request    <= read_count;
+        to_send       <= read_count;
+      end else begin
+        if (request_push) begin
+          request_chunk <= request_chunk + 1'b1;
+          to_request    <= to_request - 1'b1;
+          if (to_request == 32'd1) requesting <= 1'b0;
+        end
+        if (frame_started) to_send <= to_send - 1'b1;
+      end
+    end
+  end
+
+endmodule
