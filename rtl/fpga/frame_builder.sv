@@ -103,9 +103,13 @@ module frame_builder (
   // word to send, registered: it settles in the cycle after a change of word or beat.
   // The sources are chosen by one-hot selects registered with the word, so the buffer data
   // pass a single and-or level on their way to the pins.
-  logic [31:0] next_data;
-  logic        changed, recent;
+  logic [31:0] next_data, trace_word;
+  logic        changed, settle, recent;
   logic        select_header, select_first, select_second, select_low, select_high, select_trace;
+
+  // the readback buffer may be placed far from the builder, so its words are registered once
+  // more here and a trace word settles a cycle later than the others
+  always_ff @(posedge clk) trace_word <= trace_data;
 
   always_comb begin
     next_data = ({32{select_header}} & {4'hA, frame_type, tag, crc}) |
@@ -113,7 +117,7 @@ module frame_builder (
                 ({32{select_second}} & small_payload[1]) |
                 ({32{select_low}}    & result_data[31:0]) |
                 ({32{select_high}}   & result_data[63:32]) |
-                ({32{select_trace}}  & trace_data);
+                ({32{select_trace}}  & trace_word);
   end
 
   // selects for the word of the next cycle, within the frame of this one
@@ -141,16 +145,18 @@ module frame_builder (
 
   // no frame starts while a bridge reset is pending, and the frame in progress completes
   assign tx_frame    = kind != NONE;
-  assign tx_valid    = kind != NONE && !advance && !changed;
+  assign tx_valid    = kind != NONE && !advance && !changed && !settle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_data <= '0;
       changed <= 1'b1;
+      settle  <= 1'b0;
       recent  <= 1'b0;
     end else begin
       tx_data <= next_data;
       changed <= kind == NONE || tx_taken || advance;
+      settle  <= changed && kind == TRACE;
       recent  <= done;
     end
   end

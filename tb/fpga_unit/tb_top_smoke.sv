@@ -421,6 +421,22 @@ module tb_top_smoke;
     wait_frames(1, 50us);
     expect_register(16'h0006, 12'h80C, 32'h1, 0);
 
+    // a prototype register answer and an ERROR waiting together: both are sent
+    send_register(16'h000F, 0, 12'h804, 0);
+    to_device.push_back(32'hA1000000);
+    wait_frames(2, 50us);
+    begin
+      int index = -1;
+      foreach (frames[i]) if (frames[i].kind == 4'hB && index < 0) index = i;
+      if (index >= 0 && frames[index].payload[0] == 32'h01028301) begin
+        acknowledge(frames[index].payload[0]);
+        frames.delete(index);
+      end else begin
+        fail("no ERROR frame with restart word 01028301 beside a register answer");
+      end
+    end
+    expect_register(16'h000F, 12'h804, 32'h0, 0);
+
     // bridge clock stops while results wait at the host: they come again flagged
     host_full = 1;
     send_job(16'h0200);
@@ -433,7 +449,7 @@ module tb_top_smoke;
     usb_clock_on = 1;
     host_full = 0;
     wait_frames(1, 300us);
-    expect_restart(32'h02018302);
+    expect_restart(32'h02018402);
     send_register(16'h0007, 0, 12'h800, 0);
     send_register(16'h0008, 0, 12'h804, 0);
     wait_frames(4, 100us);
@@ -485,7 +501,7 @@ module tb_top_smoke;
     wait_frames(1, 300us);
     while (frames.size() > 0 && frames[0].kind == 4'h9) void'(frames.pop_front());
     wait_frames(1, 300us);
-    expect_restart(32'h05018403);
+    expect_restart(32'h05018503);
     send_job(16'h0400);
     wait_frames(1, 100us);
     expect_result(16'h0400, 16'h0001);
