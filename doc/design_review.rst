@@ -57,8 +57,10 @@ Review of the architecture
      - major
      - Trace data in 256-word chunks, frames started only when wholly buffered,
        an interrupted read answered by an error frame.
-     - Not built yet: the SDRAM controller and trace readback come after the
-       first image.
+     - ``tb_top_smoke`` in ``make fpga-unit`` (an SDRAM reset during a read
+       of six chunks: the chunks sent come first and whole, then ERROR
+       reason 4, with the stand-in subsystem). The top-level scenario with
+       jobs running is not written yet.
    * - 6
      - A replayed result was taken as the answer to a new job that reused its
        tag.

@@ -7,9 +7,8 @@ edge and a 32-bit SDR SDRAM on the right edge. The subsystem source is the ASIC
 source. Everything the FPGA needs around it lives in ``rtl/fpga``: the PLL,
 the reset sequencer, the bridge clock monitor, the bridge pin interface, the
 frame parser and builder, the crossing buffers, the record of unanswered jobs,
-the register bus master and the prototype registers. The SDRAM controller is
-not built yet, so the SDRAM pins are held inactive and a trace sink counts the
-records that the subsystem offers.
+the register bus master, the prototype registers, the trace encoder, the
+trace store with its SDRAM controller and the trace reader.
 
 A job enters as a JOB frame on the bridge pins, is checked and written into the
 job buffer by the parser in the bridge clock domain, and becomes visible to the
@@ -20,6 +19,14 @@ stays in the result buffer until its last word has been written to the pins,
 so a result cut by a link failure is sent again. Register requests below 0x800
 cross to the core and are carried out by the APB master. Prototype registers
 (0x800 to 0xFFF) are answered in the bridge domain.
+
+The engine's trace records go to the trace encoder in the core domain, which
+packs them into frames of 8 words in the trace buffer. The trace store in the
+SDRAM domain writes these frames into the ring in the SDRAM. A TRACE_READ is
+taken by the parser and held by the trace reader in the bridge domain, which
+pushes one chunk number per chunk into the readback request buffer. The trace
+store reads each chunk into the readback buffer, its word address first, and
+the builder sends it as a TRACE_DATA frame once it is whole.
 
 Clocks
 ------
@@ -58,13 +65,19 @@ Reset                Asserted by                     Effect
 oscillator domain    power-on                        everything, including the records kept through
                                                      bridge resets
 core                 PLL unlocked, RESET_REQUEST     subsystem, core side of every buffer to and from
-                     bit 0 (64 oscillator cycles)    the core (each reset as a unit), register master
-SDRAM                PLL unlocked, RESET_REQUEST     SDRAM pin registers only, since no controller is
-                     bit 1 (64 oscillator cycles)    built
+                     bit 0 (64 oscillator cycles)    the core (each reset as a unit), register master,
+                                                     trace encoder
+SDRAM                PLL unlocked, RESET_REQUEST     SDRAM controller and trace store with their pin
+                     bit 1 (64 oscillator cycles)    registers, SDRAM side of the trace buffer, the
+                                                     readback request buffer and the readback buffer
+                                                     (each reset as a unit)
 bridge               clock declared lost,            pin interface, parser, builder, register answer
-                     RESET_REQUEST bit 2 (64         buffer; the job and register request buffers roll
-                     oscillator cycles)              back to their last whole frame and the result
-                                                     buffer sends again what was not released
+                     RESET_REQUEST bit 2 (64         buffer, trace reader, bridge side of the readback
+                     oscillator cycles)              request and readback buffers (each reset as a
+                                                     unit, so a read in progress is dropped); the job
+                                                     and register request buffers roll back to their
+                                                     last whole frame and the result buffer sends
+                                                     again what was not released
 ===================  ==============================  ====================================================
 
 Two resets are kept in the bridge domain. ``rst_bridge_n`` is the bridge reset
@@ -160,8 +173,32 @@ quiesce request, acknowledge       oscillator       bridge           two-flop sy
 core reset event, acknowledge      oscillator       bridge           two-flop synchronizer, four-phase
 link restart reason                oscillator       bridge           two-flop synchronizer, steady during the reset
 TRACE_CONTROL capture enable       bridge           core             two-flop synchronizer of a level
-trace records dropped              core             bridge           32-bit Gray counter, two-flop synchronizer
+trace records dropped              core             bridge           32-bit Gray counter, two-flop synchronizer,
+                                                                     taken when two samples agree
+trace buffer                       core             SDRAM            frame buffer, Gray count of whole frames
+readback requests                  bridge           SDRAM            frame buffer of single-word frames
+readback buffer                    SDRAM            bridge           frame buffer, Gray count of whole frames
+TRACE_CONTROL STOP, HOLD, SIZE     bridge           SDRAM            two-flop synchronizer per bit, STOP and SIZE
+                                                                     sampled at a start mark
+TRACE_STATUS POINTER               SDRAM            bridge           21-bit Gray counter, two-flop synchronizer,
+                                                                     taken when two samples agree
+TRACE_STATUS WRAPPED, FULL, CUT,   SDRAM            bridge           two-flop synchronizer of a level each
+READY
 =================================  ===============  ===============  =================================================
+
+A Gray count steps by one bit, except where it returns to zero at a capture
+start or a reset of its own domain, where several bits change at once. The
+prototype registers therefore take the decoded TRACE_DROPPED and POINTER
+only when two successive samples agree. A bit that changes near an edge is
+seen at that edge or the next, so a mixed value lasts one sample at most.
+
+SIZE has five bits and is sampled by the trace store at the start mark of a
+stream. The mark is the first word of a frame that the encoder writes after
+it has seen ENABLE rise through its own synchronizer, filled a frame, and
+passed it through the trace buffer's Gray count to the SDRAM side. That takes
+far longer than the SDRAM-side synchronizers need to settle after a write of
+TRACE_CONTROL, which sets SIZE and ENABLE together, so the store never samples
+a value that mixes the old and new SIZE.
 
 Routed delays of these paths are not bounded by a constraint, because the
 constraint file has no form for a maximum delay between clocks that nextpnr
@@ -173,7 +210,8 @@ Frame buffers
 
 Every crossing buffer is one module, ``frame_fifo``, divided into slots of
 one frame each (4 slots of 128 beats for jobs and results, 8 slots of one word
-for register traffic). The writer publishes a count of committed frames and
+for register traffic and readback requests, 1,024 slots of 8 beats for trace
+and 2 slots of 512 beats for readback chunks of 257 words). The writer publishes a count of committed frames and
 the reader a count of released frames, both Gray coded, so each steps by one
 bit. A partly written frame is never visible, and the reader derives its read
 limit from the frame count and the fixed frame length. Publishing a word
@@ -194,16 +232,18 @@ request, the other side answers with its acknowledge, the request is dropped
 once the acknowledge is seen, and the acknowledge is dropped once the request
 has gone. Both sides clear their counts and their synchronized copies
 whenever a request or acknowledge is up, and each shows full to its writer
-and empty to its reader until all four levels are low. The result buffer's
-reader may hold its acknowledge until the frame it is sending is complete, so
-the builder never sends half a frame because of a core reset.
+and empty to its reader until all four levels are low. The readers of the
+result buffer and of the readback buffer may hold their acknowledge until the
+frame they are sending is complete, so the builder never sends half a frame
+because of a core or SDRAM reset.
 
 The write side of the job and register request buffers and the read side of
 the result buffer are reset by ``keep_bridge_n``, so a bridge reset or clock
 loss does not reset them as units. It rolls the job and register request
 buffers back to their last whole frame and makes the result buffer send again
-what was not released. The register answer buffer is reset as a unit by the
-bridge reset, so answers lost with the link are not sent again.
+what was not released. The register answer buffer, the readback request
+buffer and the readback buffer are reset as units by the bridge reset, so
+answers and trace reads lost with the link are not sent again.
 
 Bridge pin interface
 --------------------
@@ -236,11 +276,9 @@ count. In the synchronized state a word that is neither idle nor a valid
 header counts in FRAME_ERRORS, queues an ERROR frame (reason 1) and returns
 the parser to the resynchronizing state. A LINK_ACK there is treated the same
 way with reason 3. The rest of a broken frame, even a word that looks like a
-header, is discarded while the parser resynchronizes. TRACE_READ is answered
-with ERROR reason 2 while the SDRAM controller is not built, and the parser
-resynchronizes after it as well, since the host answers every ERROR with
-LINK_ACK. The parser waits at a word that needs an ERROR frame until the
-builder can take one, so no ERROR is lost.
+header, is discarded while the parser resynchronizes. The parser waits at a
+word that needs an ERROR frame until the builder can take one, so no ERROR is
+lost.
 
 The parser also keeps the upper 24 bits of the restart word. The restart
 number steps when an ERROR frame is queued and once after every bridge reset,
@@ -251,17 +289,69 @@ must not be sent again. These registers are reset by ``keep_bridge_n`` and
 frozen with the other kept state. The builder copies them into the payload
 register when it starts ERROR or LINK_RESTART, which is always after the step,
 and it holds LINK_RESTART back until the number has stepped for the current
-bridge reset. The copy keeps the restart word out of the multiplexer that
-feeds the data pins from the result buffer, which is the critical path of the
-bridge domain. Note that two bridge resets
-in quick succession step the number twice but send one LINK_RESTART.
+bridge reset. Note that two bridge resets in quick succession step the
+number twice but send one LINK_RESTART.
 
 The builder sends, in this order of priority: LINK_RESTART after every bridge
 reset (reason 1 power-on, 2 clock loss, 3 RESET_REQUEST), ERROR frames,
-REG_DATA for prototype registers, REG_DATA from the core, CORE_RESET results
-and results. A frame is started only when it is wholly held (the result
-buffer publishes whole frames). CLOCK_LOSSES counts the LINK_RESTART frames
+REG_DATA for prototype registers, REG_DATA from the core, CORE_RESET results,
+results and TRACE_DATA. A frame is started only when it is wholly held (the
+result and readback buffers publish whole frames), and TRACE_DATA only when
+no frame of any other kind waits. CLOCK_LOSSES counts the LINK_RESTART frames
 with reason 2.
+
+The word for the data pins is registered. It is an and-or of six sources (the
+header, the two small payload registers, the two halves of the result buffer
+word and the readback buffer word) under one-hot selects that are registered
+together with the word count, so a buffer's read data pass one level of logic
+on their way to the pin registers. The readback buffer's word is registered
+once more in the fabric before that level, because its block RAM can be
+placed away from the bridge logic and its output is slow, so a trace word
+settles one cycle after the others. The status and cycle words of a result
+are loaded into the small payload registers when the result starts, as the
+restart word is for ERROR and LINK_RESTART.
+
+Trace reads
+~~~~~~~~~~~
+
+The parser takes a TRACE_READ at its chunk count word when the trace reader
+shows the trace side available (READY through its synchronizer, and both
+readback buffers open) and no read outstanding, and the count is not zero.
+It then stays synchronized. Otherwise it queues ERROR reason 2 with the
+read's tag and resynchronizes, since the host answers every ERROR with
+LINK_ACK. Both conditions are registers of the reader, and the zero test is
+the idle flag of the input register, so the take decision gains one input.
+The parser hands the read to the reader one cycle later from a register, with
+the count copied beside it, so the reader's counters do not load from the take
+decision. The tag and address registers still hold the read in that cycle,
+because they change only when a later word is taken.
+
+The trace reader (``trace_reader``) holds one read: its tag, the next chunk
+number, the chunks still to request and the chunks whose frame has not
+started. It pushes chunk numbers into the readback request buffer while that
+has room, and it counts a chunk as sent when the builder starts its frame,
+because a started frame always completes. The builder starts TRACE_DATA only
+while a read is active, with the reader's tag.
+
+When either readback buffer closes while a read is active, the SDRAM side has
+been reset and the requests are lost. The reader drops the read and raises
+``cut`` until the parser has queued ERROR reason 4 with the read's tag. The
+parser queues it when the builder can take an ERROR, except while it holds a
+header word or the count word of a TRACE_READ, whose own handling could
+queue an ERROR or change the frame state in the same cycle. It then
+resynchronizes and drops the frame it was receiving, which the host sends
+again after LINK_ACK. The builder completes the TRACE_DATA frame it is
+sending before the ERROR, because the readback buffer holds its reset
+acknowledge while that frame is sent. The reader counts as busy while
+``cut`` is raised, so a TRACE_READ that arrives in that time is refused.
+
+The pins take words from the host only between frames, and the chunks of a
+long read would otherwise follow each other without a gap. The builder
+therefore waits 32 bridge cycles after each TRACE_DATA frame before it starts
+the next one. The pins turn the bus round in three cycles and read for the
+rest. A chunk took 1,730 to 1,830 bridge cycles in the smoke test, whose host
+refuses one word in six, so the pause costs about 2 % of a readback rate of
+about 57 Mbyte/s.
 
 Trace encoder
 -------------
@@ -463,8 +553,8 @@ multiplier lanes 0 and 1          DSP row 10, interleaved: lane 0 takes the
 multiplier lanes 2 and 3          DSP row 58, interleaved in the same way
 bridge pins, parser, builder,     region x 2 to 24, y 47 to 92, beside
 tag record, prototype registers,  banks 6 and 7
-clock monitor
-SDRAM logic and trace sink        region x 102 to 124, y 47 to 92, beside
+clock monitor, trace reader
+SDRAM controller, trace store     region x 102 to 124, y 47 to 92, beside
                                   banks 2 and 3
 ================================  ==========================================
 
@@ -483,8 +573,10 @@ The flow raises the margin from 3 to 8 tiles (``fpga/flow/pnr.sh``), because
 nets at the full EBR and DSP rows need wider detours. With the default margin
 the router kept trading the same wires there and did not converge.
 
-The microprogram store and the bridge buffers are left to the placer, which
-puts them in EBR rows 70 and 82 and row 22.
+The microprogram store and the crossing buffers are left to the placer. Before
+the trace and readback buffers were added, it put the store and the bridge
+buffers in EBR rows 70 and 82 and row 22. The whole image has not been placed
+with the trace buffers yet.
 
 Interface timing budgets
 ------------------------
@@ -593,16 +685,21 @@ Testbench              What it checks
 ``tb_frame_fifo``      result buffer configuration with releases and 38 rewinds:
 (replay)               the frames not released come again in order, flagged
                        exactly when they had been started
-``tb_frame_parser``    405 events and 6 record entries: jobs, register reads and
-                       writes to both ranges, TRACE_READ, bad CRC, sync and
-                       type, a broken frame holding a header-like word, a job
-                       one word short, a job cut by a core reset; ways out of
+``tb_frame_parser``    504 events and 7 record entries: jobs, register reads and
+                       writes to both ranges, bad CRC, sync and type, a broken
+                       frame holding a header-like word, a job one word short,
+                       a job cut by a core reset; ways out of
                        resynchronization (159 idle words, a wrong restart
                        number, a bad LINK_ACK CRC, a header-like word or a
                        stray word after the idle run), LINK_ACK while
                        synchronized, the restart number and last committed
                        tag after every event, two bridge resets alone (one
-                       behind ``freeze``)
+                       behind ``freeze``); TRACE_READ taken without
+                       resynchronization, and refused with reason 2 while
+                       unavailable, for a zero count and while a read is
+                       outstanding; a cut read (reason 4) between frames,
+                       inside a job, while resynchronizing and while the count
+                       word of a TRACE_READ is held
 ``tb_trace_encoder``   the trace encoder with a trace buffer and a reader that
                        runs free, stalls or holds: random record streams with
                        bursts, idle stretches, deltas at both limits and job
@@ -619,7 +716,19 @@ Testbench              What it checks
                        replayed result, core reset with CORE_RESET results and
                        LINK_STATUS, core reset by a PLL lock loss while a result
                        waits half sent (it completes whole), requested bridge
-                       reset
+                       reset, a prototype register answer waiting beside an
+                       ERROR (both sent); with the SDRAM part model of
+                       ``sdram_part.sv``
+                       behind the nominal board delays: every TRACE_CONTROL
+                       field read back, a capture of one job into a ring of
+                       4,096 words (TRACE_STATUS READY and a nonzero POINTER,
+                       ring word 0 a timestamp), two reads of three chunks
+                       across the 2^24 wrap with equal words, a zero count
+                       and a read while another is outstanding refused with
+                       reason 2, an SDRAM reset during a read of six chunks
+                       (the chunks sent are the first ones in order, then
+                       ERROR reason 4), a read after READY returns, and no
+                       SDRAM rule broken
 ``tb_top_smoke``       the same top level with the subsystem itself and no
 (subsystem)            microprogram image: ID and STATUS reads, and a job with
                        limbs not below p answered with LIMB_RANGE
@@ -629,23 +738,28 @@ Testbench              What it checks
 
 ``tb/fpga_unit/synth.sh`` synthesizes the image with the stand-in subsystem
 and places and routes it (seed 1). It is not a substitute for the top-level
-testbench, which runs the real subsystem against the model. With the stand-in
-the image uses 4 DP16KD, 1,622 fabric flip-flops and 3,940 LUTs, and 199
-flip-flops are packed into 100 IOLOGIC sites (every bridge and SDRAM pin
-except the two clock inputs and ``usb_wakeup_n``).
+testbench, which runs the real subsystem against the model. On commit 1bcd0e7
+the image uses 22 DP16KD (16 for the trace buffer and 2 for the readback
+buffer), 4,378 LUT4 and 3,044 flip-flops (Yosys statistics), and 100 IOLOGIC
+sites (every bridge and SDRAM pin except the two clock inputs and
+``usb_wakeup_n``). Seeds 2 and 3 were placed and routed from the same netlist.
 
 ====  ===========  ============  =============  ===========
 Seed  ``usb_clk``  ``clk_core``  ``clk_sdram``  ``clk_osc``
 ====  ===========  ============  =============  ===========
-1     96.2 MHz     119.3 MHz     126.1 MHz      212.8 MHz
-2     101.0 MHz    124.2 MHz     119.2 MHz      198.1 MHz
-3     100.9 MHz    130.2 MHz     114.4 MHz      199.5 MHz
+1     76.0 MHz     111.8 MHz     79.5 MHz       165.0 MHz
+2     78.9 MHz     115.5 MHz     74.5 MHz       155.5 MHz
+3     73.0 MHz     125.4 MHz     78.9 MHz       157.0 MHz
 ====  ===========  ============  =============  ===========
 
-The bridge domain misses 100 MHz by 3.8 % on seed 1 and meets it on seeds 2
-and 3. Before the restart word and LINK_ACK were added it reached 99.6, 99.8
-and 103.9 MHz on the same seeds. Its critical paths run from the record of
-unanswered tags, the parser's take decision and the register request buffer's
-ready into the builder and the parser's kept registers, and from the result
-buffer's read port through the builder's data multiplexer to the pins. The longest routed cross-domain path
-is 2.8 ns.
+The bridge and SDRAM domains miss 100 MHz on every seed. On commit 3d6ca34,
+before trace capture was wired, seed 1 reached 104.8 MHz for the bridge clock
+and 121.0 MHz for the SDRAM clock. The bridge domain's worst path is the
+parser's take decision into its input register, with about 10.5 ns of routing,
+because this flow has no floorplan and the placer puts the take logic near the
+middle of the die. The SDRAM domain's worst path starts at the trace buffer's
+block RAM output (5.05 ns) and runs through the trace store's control logic.
+The bridge domain alone out of context reaches 101 to 105 MHz on four seeds,
+against 133 MHz wanted, and its worst paths there are the parser's take
+decision and the record of unanswered tags (the trace readback run record).
+The longest routed cross-domain path is 3.7 ns.

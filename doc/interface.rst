@@ -367,8 +367,8 @@ Bits   Field       Meaning
                    values above 24 as 24
 =====  ==========  ==========================================================
 
-TRACE_CONTROL is reset by the oscillator-domain reset only and reads back as
-written. STOP and SIZE are sampled by the ring writer at a capture start, so a
+TRACE_CONTROL is reset by the oscillator-domain reset only. Its four fields
+read back as written and the other bits read as zero. STOP and SIZE are sampled by the ring writer at a capture start, so a
 change takes effect at the next start.
 
 A capture start clears TRACE_DROPPED, the write pointer and the wrapped,
@@ -455,12 +455,16 @@ Reading the ring
 ~~~~~~~~~~~~~~~~
 
 TRACE_READ carries a start word address (bits 7:0 ignored, so a read starts at
-a chunk boundary) and a chunk count. The bridge answers with one TRACE_DATA
-frame per chunk, in address order, each carrying the chunk's word address and
-its 256 words as they stand in the SDRAM at the time of the read. Addresses
-are taken modulo 2^24. A TRACE_DATA frame is started only when the whole chunk
-is in the readback buffer, so a reset on the SDRAM side never leaves a frame
-half sent. TRACE_DATA has the lowest priority of the frame builder.
+a chunk boundary) and a chunk count, which is the whole 32-bit word. The
+bridge answers with one TRACE_DATA frame per chunk, in address order, each
+carrying the tag of the TRACE_READ, the chunk's word address and its 256 words
+as they stand in the SDRAM at the time of the read. Addresses are taken modulo
+2^24, so a count above 65,536 reads chunks again. A TRACE_DATA frame is started
+only when the whole chunk is in the readback buffer, so a reset on the SDRAM
+side never leaves a frame half sent. TRACE_DATA has the lowest priority of the
+frame builder. The bridge takes words from the host only between the frames it
+sends, so it waits 32 bridge cycles after every TRACE_DATA frame before it
+starts the next one, and the host's frames get in during a long read.
 
 While capture is enabled, reads take at most every second burst of the
 SDRAM, so readback gets at most half of the bandwidth and capture at least
@@ -471,10 +475,15 @@ writing gives a mixture of old and new words.
 
 A TRACE_READ is answered with ERROR reason 2 when READY is clear, when the
 chunk count is zero or when an earlier TRACE_READ still has chunks to send.
-If the SDRAM domain is reset while chunks remain, the frame being sent is
-completed, the rest of the read is dropped and ERROR reason 4 is sent. A
-TRACE_READ cut by a bridge reset or a clock loss is not resumed. After
-LINK_ACK the host sends it again for the chunks it did not receive.
+A chunk remains until its TRACE_DATA frame has started, because a started
+frame is always completed. If the SDRAM domain is reset while chunks remain,
+the frame being sent is completed, the rest of the read is dropped and ERROR
+reason 4 is sent. Both ERROR frames carry the tag of the TRACE_READ. Like
+every ERROR, they put the parser in the resynchronizing state, so frames that
+the host sent after the TRACE_READ and that were not committed are discarded
+and sent again after LINK_ACK. A TRACE_READ cut by a bridge reset or a clock
+loss is not resumed. After LINK_ACK the host sends it again for the chunks it
+did not receive.
 
 Resets and trace
 ~~~~~~~~~~~~~~~~

@@ -251,7 +251,9 @@ behind it. A rename of these signals breaks the build, and so fails the run.
 
 Every scenario except ``selftest`` starts by waiting for LINK_RESTART with
 reason 1 (power-on) and reading ID, and checks that ``usb_reset_n`` and
-``usb_siwu_n`` are high and the SDRAM pins inactive. It ends with 50 us of
+``usb_siwu_n`` are high. Nothing is connected to the SDRAM pins, which the
+controller starts to drive once the SDRAM domain leaves its power-on reset. It
+ends with 50 us of
 quiet in which a stray frame would fail it, and fails if any job stays
 unanswered. A scenario stops at 30 errors.
 
@@ -343,11 +345,13 @@ framing errors. The idle run now waits for the end of the frame.
 Known gaps
 ----------
 
-* The SDRAM pins are checked only for their inactive levels. Trace capture,
+* The top-level testbench has no SDRAM model on its pins. Trace capture,
   TRACE_READ, the trace FIFO overflow of review finding 12 and the comparison
-  of decoded trace with the issue log are not tested at the top level, because
-  the SDRAM controller is not built.
-* Review finding 5 (SDRAM reset during a trace read) is not tested.
+  of decoded trace with the issue log are not tested at the top level. The
+  smoke test of the FPGA manual runs one short capture and the readback cases
+  with the stand-in subsystem.
+* Review finding 5 (SDRAM reset during a trace read) is tested only in the
+  smoke test, without jobs running.
 * The host never reuses a tag. Reuse is allowed only after 32,768 jobs, which
   is far beyond a simulation of this speed, so the tag-reuse case of review
   finding 6 is not tested.

@@ -70,8 +70,8 @@ minutes.
 ### Open
 
 See Known issues. The routed image misses the bridge clock (82.9 of 100 MHz),
-the SDRAM controller and trace capture are not built, and parity is a later
-release.
+trace capture is wired but not yet verified at the top level, and parity is a
+later release.
 
 ## Known issues
 
@@ -91,11 +91,14 @@ release.
    44,300 estimated on commit b96a6a1. The stores with their steering take
    11,973 LUT4 against 5,500, the add lanes 2,339 each against 1,500 and the
    inverter 5,204 against 4,500 (`runs/pnr-floorplan.md`).
-3. **The SDRAM controller and trace capture are not built.** The SDRAM pins are
-   held inactive, the engine's trace records are counted and dropped, and
-   TRACE_READ is answered with ERROR reason 2. Review rows 5, 12 and 18 are
-   covered only by the model's trace codec, and the trace rate is the model's
-   figure.
+3. **Trace capture is not yet verified at the top level.** The trace encoder,
+   the trace store with its SDRAM controller and the readback path are wired
+   into the image and pass their unit testbenches and the smoke test with the
+   stand-in subsystem (one short capture, reads, refusals and a read cut by an
+   SDRAM reset). The top-level trace scenarios against the model and the whole
+   image placed and routed with the trace buffers have not been run. Review
+   rows 5, 12 and 18 are covered by those unit tests and the model's trace
+   codec, and the trace rate is the model's figure.
 4. **Parity is not built.** Review row 17 stays open: parity on four operand
    buses and three write-back buses needs about 924 LUT4, more than a tenth of
    the affected units.
