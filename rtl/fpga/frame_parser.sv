@@ -40,6 +40,17 @@ module frame_parser #(
   output logic [15:0] error_tag,
   output logic        frame_error,
 
+  // trace reads
+  input  logic        trace_available,
+  input  logic        trace_busy,
+  output logic        trace_read,
+  output logic [15:0] trace_read_tag,
+  output logic [15:0] trace_chunk,
+  output logic [31:0] trace_count,
+  input  logic        trace_cut,
+  input  logic [15:0] trace_tag,
+  output logic        trace_cut_taken,
+
   // restart word bits 31:8: {last committed tag, committed flag, restart number}
   output logic [23:0] link_state,
   output logic        link_counted
@@ -54,6 +65,7 @@ module frame_parser #(
   localparam logic [7:0] BAD_HEADER  = 8'd1;
   localparam logic [7:0] NO_TRACE    = 8'd2;
   localparam logic [7:0] STRAY_ACK   = 8'd3;
+  localparam logic [7:0] TRACE_CUT   = 8'd4;
 
   typedef enum logic [2:0] {
     RESYNC, HEADER, JOB, REG_ADDRESS, REG_DATA, TRACE
@@ -107,7 +119,7 @@ module frame_parser #(
 
   // a word is taken only when everything it needs is free
   logic job_header, ack_header, header_error, can_take, frame_done, to_core;
-  logic add_next, marked_next, ack_match;
+  logic add_next, marked_next, ack_match, trace_accept, read_next;
 
   assign job_header   = word_good && word[27:24] == TYPE_JOB;
   assign ack_header   = word_good && word[27:24] == TYPE_ACK;
@@ -116,6 +128,7 @@ module frame_parser #(
                         count == 8'(RESYNC_IDLES);
   assign frame_done   = count == 8'd143;
   assign to_core      = !address[11];
+  assign trace_accept = trace_available && !trace_busy && !word_idle;
 
   always_comb begin
     can_take = 1'b1;
@@ -127,14 +140,37 @@ module frame_parser #(
       REG_DATA: can_take = to_core ? core_reg_ready : local_reg_ready;
       REG_ADDRESS:
         if (frame_type == TYPE_READ) can_take = word[11] ? local_reg_ready : core_reg_ready;
-      TRACE:    if (count == 8'd1) can_take = error_ready;
+      TRACE:    if (count == 8'd1) can_take = trace_accept || error_ready;
       default:  can_take = 1'b1;
     endcase
   end
 
   assign take = held && can_take && !freeze;
 
+  // a read cut by an sdram reset asks for LINK_ACK like any ERROR. The frame being received
+  // is dropped, and the host sends it again after LINK_ACK. The ERROR waits only where the
+  // word held could queue an ERROR of its own or change the frame state.
+  logic cut_blocked, cut_push;
+
+  assign cut_blocked = held && ((state == HEADER && !word_idle) || (state == TRACE && count == 8'd1));
+  assign cut_push    = trace_cut && error_ready && !freeze && !cut_blocked;
+  assign trace_cut_taken = cut_push;
+
   // outputs
+
+  // the reason and tag follow from the state alone, which keeps the take decision out of them
+  always_comb begin
+    if (cut_push) begin
+      error_reason = TRACE_CUT;
+      error_tag    = trace_tag;
+    end else if (state == TRACE) begin
+      error_reason = NO_TRACE;
+      error_tag    = tag;
+    end else begin
+      error_reason = ack_header ? STRAY_ACK : BAD_HEADER;
+      error_tag    = '0;
+    end
+  end
 
   always_comb begin
     job_start      = 1'b0;
@@ -146,10 +182,9 @@ module frame_parser #(
     core_reg_push  = 1'b0;
     local_reg_push = 1'b0;
     reg_request    = '0;
-    error_push     = 1'b0;
-    error_reason   = BAD_HEADER;
-    error_tag      = tag;
+    error_push     = cut_push;
     frame_error    = 1'b0;
+    read_next      = 1'b0;
 
     if (take) begin
       case (state)
@@ -159,10 +194,8 @@ module frame_parser #(
             job_write = 1'b1;
             job_data  = {1'b0, 48'h0, word[23:8]};
           end else if (header_error) begin
-            frame_error  = 1'b1;
-            error_push   = 1'b1;
-            error_reason = ack_header ? STRAY_ACK : BAD_HEADER;
-            error_tag    = '0;
+            frame_error = 1'b1;
+            error_push  = 1'b1;
           end
         end
         JOB: begin
@@ -191,8 +224,8 @@ module frame_parser #(
         end
         TRACE: begin
           if (count == 8'd1) begin
-            error_push   = 1'b1;
-            error_reason = NO_TRACE;
+            read_next  = trace_accept;
+            error_push = !trace_accept;
           end
         end
         default: ;
@@ -251,6 +284,9 @@ module frame_parser #(
       tag        <= '0;
       low_word   <= '0;
       address    <= '0;
+    end else if (cut_push) begin
+      count <= '0;
+      state <= RESYNC;
     end else if (take) begin
       case (state)
         // idle words saturate the count, and only the expected LINK_ACK may follow them
@@ -287,18 +323,35 @@ module frame_parser #(
           else                          state <= HEADER;
         end
         REG_DATA: state <= HEADER;
-        // every ERROR asks the host for LINK_ACK, so the parser resynchronizes here as well
+        // every ERROR asks the host for LINK_ACK, so the parser resynchronizes after a refusal
         TRACE: begin
           if (count == 8'd1) begin
             count <= '0;
-            state <= RESYNC;
+            if (trace_accept) state <= HEADER;
+            else              state <= RESYNC;
           end else begin
-            count <= count + 1'b1;
+            low_word <= word;
+            count    <= count + 1'b1;
           end
         end
         default: state <= RESYNC;
       endcase
     end
   end
+
+  // the read is passed on a cycle after its count word, which keeps the reader's loads off the
+  // take decision; the tag and address registers change only at a later header or frame word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_read  <= 1'b0;
+      trace_count <= '0;
+    end else begin
+      trace_read  <= read_next;
+      trace_count <= word;
+    end
+  end
+
+  assign trace_read_tag = tag;
+  assign trace_chunk    = low_word[23:8];
 
 endmodule

@@ -1,6 +1,6 @@
 #!/bin/sh
 # unit tests of the prototype's FPGA logic; RTL_DIR selects a scratch copy of rtl/fpga
-# usage: run.sh [TEST...]   (crc fifo parser encoder top xcheck; none runs them all)
+# usage: run.sh [TEST...]   (crc fifo parser encoder store top subsystem xcheck; none runs them all)
 set -u
 cd "$(dirname "$0")/../.."
 rtl=${RTL_DIR:-rtl/fpga}
@@ -11,7 +11,7 @@ only=" $* "
 plusargs=""
 for name in "$@"; do
   case $name in
-    crc|fifo|parser|encoder|top|xcheck) ;;
+    crc|fifo|parser|encoder|store|top|subsystem|xcheck) ;;
     *) echo "run.sh: no test named $name"; exit 2 ;;
   esac
 done
@@ -48,6 +48,26 @@ if want fifo; then
 fi
 want parser && run parser tb_frame_parser tb/fpga_unit/tb_frame_parser.sv $rtl/frame_parser.sv $rtl/header_crc.sv
 
+# trace store against the SDRAM part model, at the nominal board delays and at both corners
+if want store; then
+  run trace_store tb_trace_store tb/fpga_unit/tb_trace_store.sv tb/fpga_unit/sdram_part.sv $rtl/trace_store.sv \
+      $rtl/sdram_ctrl.sv $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv $rtl/reset_sync.sv $rtl/io_out_reg.sv \
+      $rtl/io_bidir_reg.sv $rtl/io_ddr_out.sv
+  for corner in fast slow; do
+    case $corner in
+      fast) board="+out_delay=2.2 +back_delay=0.2 +clock_skew=-0.5" ;;
+      slow) board="+out_delay=5.2 +back_delay=0.7 +clock_skew=0.5" ;;
+    esac
+    if [ -x $out/trace_store/Vtb_trace_store ] &&
+       timeout 600 $out/trace_store/Vtb_trace_store $board > $out/trace_store_$corner.log 2>&1 &&
+       grep -q "^PASS" $out/trace_store_$corner.log; then
+      echo "trace_store $corner board: $(grep -h '^PASS' $out/trace_store_$corner.log | head -1)"
+    else
+      echo "trace_store $corner board: FAIL"; grep -h "FAIL\|Error\|error" $out/trace_store_$corner.log | head -5; status=1
+    fi
+  done
+fi
+
 # the encoder's stream is decoded again by the model's trace decoder
 if want encoder; then
   rm -f $out/encoder_words.txt $out/encoder_decoded.txt
@@ -59,14 +79,14 @@ if want encoder; then
 fi
 
 top_rtl=$(ls $rtl/*.sv | grep -v pll_core.sv)
-if want top; then
-  run top tb_top_smoke tb/fpga_unit/tb_top_smoke.sv tb/fpga_unit/pll_core_model.sv \
-      tb/fpga_unit/fexp_subsystem_stub.sv $top_rtl
+want top && run top tb_top_smoke tb/fpga_unit/tb_top_smoke.sv tb/fpga_unit/pll_core_model.sv \
+    tb/fpga_unit/sdram_part.sv tb/fpga_unit/fexp_subsystem_stub.sv $top_rtl
 
-  # the same top level with the subsystem itself, where it builds
+# the same top level with the subsystem itself, where it builds
+if want subsystem; then
   core="rtl/core/fexp_pkg.sv $(ls rtl/core/*.sv | grep -v fexp_pkg.sv)"
   run top_subsystem tb_top_smoke -DREAL_SUBSYSTEM tb/fpga_unit/tb_top_smoke.sv \
-      tb/fpga_unit/pll_core_model.sv $core rtl/fpga/wrappers/*.sv $top_rtl
+      tb/fpga_unit/pll_core_model.sv tb/fpga_unit/sdram_part.sv $core rtl/fpga/wrappers/*.sv $top_rtl
 fi
 
 # four-state run with Icarus: no unknown output pin after reset
