@@ -28,8 +28,9 @@ done
 mkdir -p "$out"
 rm -f "$out/$top.json" "$out/report.json" "$out/nextpnr.log"
 
-# SYNTHESIS as in the image flow, so that the FPGA wrappers take their primitives
-yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $package $cells $sources; synth_ecp5 -top $top -nowidelut -json $out/$top.json" || {
+# SYNTHESIS as in the image flow, so that the FPGA wrappers take their primitives; OUT_OF_CONTEXT turns
+# the pin registers into fabric flip-flops, since a run without I/O sites cannot place I/O logic
+yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS -D OUT_OF_CONTEXT $package $cells $sources; synth_ecp5 -top $top -nowidelut -json $out/$top.json" || {
   echo "ooc_timing: synthesis failed, see $out/yosys.log" >&2
   exit 1
 }

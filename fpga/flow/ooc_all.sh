@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: ooc_all.sh OUTDIR
-# every datapath unit alone at 67 MHz on two seeds, all runs side by side
+# every datapath unit alone at 67 MHz on two seeds, and the SDRAM controller with the trace store at
+# 133 MHz on four, all runs side by side
 set -eu
 out=$1
 mkdir -p "$out"
@@ -13,6 +14,12 @@ for unit in mul_array mul_resolve add_lane inverter fexp_sequencer fexp_operand;
       $wrappers > "$out/$unit-$seed.txt" 2>&1 &
   done
 done
+store="rtl/fpga/trace_store.sv rtl/fpga/sdram_ctrl.sv rtl/fpga/sync_bit.sv rtl/fpga/io_out_reg.sv
+  rtl/fpga/io_bidir_reg.sv rtl/fpga/io_ddr_out.sv"
+for seed in 1 2 3 4; do
+  SEED=$seed sh tools/ooc_timing.sh trace_store 133 "$out/trace_store-$seed" $store \
+    > "$out/trace_store-$seed.txt" 2>&1 &
+done
 wait
 
 status=0
@@ -22,5 +29,10 @@ for unit in mul_array mul_resolve add_lane inverter fexp_sequencer fexp_operand;
     echo "$unit seed $seed: $result"
     echo "$result" | grep -q "(met)" || status=1
   done
+done
+for seed in 1 2 3 4; do
+  result=$(grep "Fmax" "$out/trace_store-$seed.txt" || echo "no result")
+  echo "trace_store seed $seed: $result"
+  echo "$result" | grep -q "(met)" || status=1
 done
 exit $status

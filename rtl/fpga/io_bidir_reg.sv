@@ -13,6 +13,7 @@ module io_bidir_reg #(
 
 `ifdef SYNTHESIS
 `ifndef VERILATOR
+`ifndef OUT_OF_CONTEXT
   logic out_q, tristate_q, pad_delayed;
 
   OFS1P3BX launch   (.D(d),      .SP(1'b1), .SCLK(clk), .PD(~rst_n), .Q(out_q));
@@ -31,6 +32,7 @@ module io_bidir_reg #(
 `define IO_BIDIR_REG_DONE
 `endif
 `endif
+`endif
 
 `ifndef IO_BIDIR_REG_DONE
   logic out_q, drive_q;
@@ -47,8 +49,14 @@ module io_bidir_reg #(
     end
   end
 
+`ifdef OUT_OF_CONTEXT
+  // placement without I/O sites: no tristate buffer
+  assign pad    = drive_q & out_q;
+  assign pad_in = pad;
+`else
   assign pad    = drive_q ? out_q : 1'bz;
   assign pad_in = pad;
+`endif
 `endif
 `undef IO_BIDIR_REG_DONE
 

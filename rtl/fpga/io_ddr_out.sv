@@ -8,8 +8,10 @@ module io_ddr_out (
 
 `ifdef SYNTHESIS
 `ifndef VERILATOR
+`ifndef OUT_OF_CONTEXT
   ODDRX1F launch (.SCLK(clk), .RST(~rst_n), .D0(d_rise), .D1(d_fall), .Q(pad));
 `define IO_DDR_OUT_DONE
+`endif
 `endif
 `endif
 
@@ -26,8 +28,13 @@ module io_ddr_out (
     end
   end
 
+`ifdef OUT_OF_CONTEXT
+  // placement without I/O sites: no clock in the data path
+  assign pad = rise_q ^ fall_q;
+`else
   // behavioural model only: the clock selects the half-cycle value
   assign pad = clk ? rise_q : fall_q;
+`endif
 `endif
 `undef IO_DDR_OUT_DONE
 

@@ -10,6 +10,7 @@ module io_in_reg #(
 
 `ifdef SYNTHESIS
 `ifndef VERILATOR
+`ifndef OUT_OF_CONTEXT
   logic pad_delayed;
 
   generate
@@ -26,6 +27,7 @@ module io_in_reg #(
     end
   endgenerate
 `define IO_IN_REG_DONE
+`endif
 `endif
 `endif
 

@@ -9,6 +9,7 @@ module io_out_reg #(
 
 `ifdef SYNTHESIS
 `ifndef VERILATOR
+`ifndef OUT_OF_CONTEXT
   generate
     if (RESET_VALUE) begin : g_set
       OFS1P3BX launch (.D(d), .SP(1'b1), .SCLK(clk), .PD(~rst_n), .Q(pad));
@@ -17,6 +18,7 @@ module io_out_reg #(
     end
   endgenerate
 `define IO_OUT_REG_DONE
+`endif
 `endif
 `endif
 

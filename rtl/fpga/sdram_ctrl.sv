@@ -52,9 +52,9 @@ module sdram_ctrl #(
   localparam logic [12:0] MODE = 13'h033;
 
   // beat 0 of a READ is in the input registers 4 edges after the command leaves its register, so it
-  // reaches read_data 7 cycles after the cycle that decides the command
+  // reaches read_data 6 cycles after command_q holds the READ
   localparam int CAPTURE_EDGE = 4;
-  localparam int READ_DELAY   = CAPTURE_EDGE + 3;
+  localparam int READ_DELAY   = CAPTURE_EDGE + 2;
 
   typedef enum logic [3:0] {
     COMMAND_MODE      = 4'b0000,
@@ -77,14 +77,14 @@ module sdram_ctrl #(
   logic [2:0]  idle_wait;
 
   // bank state
-  logic [3:0]  bank_open;
-  logic [12:0] bank_row [4];
-  logic [1:0]  rcd_wait [4];
-  logic [3:0]  precharge_wait [4];
-  logic [1:0]  activate_wait [4];
-  logic [1:0]  rrd_wait;
-  logic [2:0]  read_wait;
-  logic [3:0]  write_wait;
+  logic [3:0]        bank_open;
+  logic [3:0][12:0]  bank_row;
+  logic [3:0][1:0]   rcd_wait;
+  logic [3:0][3:0]   precharge_wait;
+  logic [3:0][1:0]   activate_wait;
+  logic [1:0]        rrd_wait;
+  logic [2:0]        read_wait;
+  logic [3:0]        write_wait;
 
   // refresh timer
   logic [9:0]  refresh_timer;
@@ -98,11 +98,16 @@ module sdram_ctrl #(
 
   assign request_ready = ~slot_full;
 
-  // command decision
-  command_t    command;
-  logic        precharge_all;
+  // a command is decided from registered state only, and its effects on that state land one cycle
+  // later from command_q; no command follows in that cycle, which costs nothing because every
+  // spacing the part asks for is at least two cycles
+  command_t    command, command_q;
+  logic        precharge_all, precharge_all_q;
+  logic        issued_last;
   logic        banks_quiet, banks_rested;
-  logic        slot_hit;
+  logic        slot_open, slot_hit;
+
+  assign issued_last = command_q[2:0] != 3'b111;
 
   always_comb begin
     banks_quiet  = 1'b1;
@@ -113,46 +118,44 @@ module sdram_ctrl #(
     end
   end
 
-  assign slot_hit = bank_open[slot_bank] && bank_row[slot_bank] == slot_row;
-
   always_comb begin
     command       = COMMAND_NOP;
     precharge_all = 1'b0;
-    case (phase)
-      INIT_PRECHARGE: begin
-        command       = COMMAND_PRECHARGE;
-        precharge_all = 1'b1;
-      end
-      INIT_REFRESH: if (idle_wait == '0) command = COMMAND_REFRESH;
-      INIT_MODE:    if (idle_wait == '0) command = COMMAND_MODE;
-      RUN: begin
-        if (idle_wait != '0) begin
-          command = COMMAND_NOP;
-        end else if (refresh_due) begin
-          if (bank_open != '0) begin
-            if (banks_quiet) begin
-              command       = COMMAND_PRECHARGE;
-              precharge_all = 1'b1;
+    if (!issued_last && idle_wait == '0) begin
+      case (phase)
+        INIT_PRECHARGE: begin
+          command       = COMMAND_PRECHARGE;
+          precharge_all = 1'b1;
+        end
+        INIT_REFRESH: command = COMMAND_REFRESH;
+        INIT_MODE:    command = COMMAND_MODE;
+        RUN: begin
+          if (refresh_due) begin
+            if (bank_open != '0) begin
+              if (banks_quiet) begin
+                command       = COMMAND_PRECHARGE;
+                precharge_all = 1'b1;
+              end
+            end else if (banks_rested) begin
+              command = COMMAND_REFRESH;
             end
-          end else if (banks_rested) begin
-            command = COMMAND_REFRESH;
-          end
-        end else if (slot_full) begin
-          if (!bank_open[slot_bank]) begin
-            if (activate_wait[slot_bank] == '0 && rrd_wait == '0) command = COMMAND_ACTIVATE;
-          end else if (!slot_hit) begin
-            if (precharge_wait[slot_bank] == '0) command = COMMAND_PRECHARGE;
-          end else if (rcd_wait[slot_bank] == '0) begin
-            if (slot_write && write_wait == '0) command = COMMAND_WRITE;
-            if (!slot_write && read_wait == '0) command = COMMAND_READ;
+          end else if (slot_full) begin
+            if (!slot_open) begin
+              if (activate_wait[slot_bank] == '0 && rrd_wait == '0) command = COMMAND_ACTIVATE;
+            end else if (!slot_hit) begin
+              if (precharge_wait[slot_bank] == '0) command = COMMAND_PRECHARGE;
+            end else if (rcd_wait[slot_bank] == '0) begin
+              if (slot_write && write_wait == '0) command = COMMAND_WRITE;
+              if (!slot_write && read_wait == '0) command = COMMAND_READ;
+            end
           end
         end
-      end
-      default: command = COMMAND_NOP;
-    endcase
+        default: command = COMMAND_NOP;
+      endcase
+    end
   end
 
-  // sequencer and timers
+  // timers count down from the cycle after command_q, so each holds the spacing less two
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase          <= POWER_UP;
@@ -160,6 +163,9 @@ module sdram_ctrl #(
       refreshes_left <= 4'(INIT_REFRESHES);
       idle_wait      <= '0;
       bank_open      <= '0;
+      rcd_wait       <= '0;
+      precharge_wait <= '0;
+      activate_wait  <= '0;
       rrd_wait       <= '0;
       read_wait      <= '0;
       write_wait     <= '0;
@@ -167,11 +173,6 @@ module sdram_ctrl #(
       refresh_due    <= 1'b0;
       slot_full      <= 1'b0;
       ready          <= 1'b0;
-      for (int b = 0; b < 4; b++) begin
-        rcd_wait[b]       <= '0;
-        precharge_wait[b] <= '0;
-        activate_wait[b]  <= '0;
-      end
     end else begin
       if (idle_wait != '0) idle_wait <= idle_wait - 1'b1;
       if (rrd_wait != '0) rrd_wait <= rrd_wait - 1'b1;
@@ -183,82 +184,100 @@ module sdram_ctrl #(
         if (activate_wait[b] != '0) activate_wait[b] <= activate_wait[b] - 1'b1;
       end
 
-      // initialization
-      case (phase)
-        POWER_UP: begin
-          if (init_wait == '0) phase <= INIT_PRECHARGE;
-          else init_wait <= init_wait - 1'b1;
-        end
-        INIT_PRECHARGE: begin
-          idle_wait <= 3'(T_RP - 1);
-          phase     <= INIT_REFRESH;
-        end
-        INIT_REFRESH: if (command == COMMAND_REFRESH) begin
-          idle_wait      <= 3'(T_RFC - 1);
-          refreshes_left <= refreshes_left - 1'b1;
-          if (refreshes_left == 4'd1) phase <= INIT_MODE;
-        end
-        INIT_MODE: if (command == COMMAND_MODE) begin
-          idle_wait <= 3'(T_MRD - 1);
+      if (phase == POWER_UP) begin
+        if (init_wait == '0) phase <= INIT_PRECHARGE;
+        else init_wait <= init_wait - 1'b1;
+      end
+
+      // refresh timer runs free, so refreshes keep the average interval whatever the traffic
+      if (phase == RUN) begin
+        if (refresh_timer == 10'(REFRESH_CYCLES - 1)) refresh_timer <= '0;
+        else refresh_timer <= refresh_timer + 1'b1;
+      end
+
+      case (command_q)
+        COMMAND_MODE: begin
+          idle_wait <= 3'(T_MRD - 2);
           phase     <= RUN;
           ready     <= 1'b1;
+        end
+        COMMAND_REFRESH: begin
+          idle_wait   <= 3'(T_RFC - 2);
+          refresh_due <= 1'b0;
+          if (phase == INIT_REFRESH) begin
+            refreshes_left <= refreshes_left - 1'b1;
+            if (refreshes_left == 4'd1) phase <= INIT_MODE;
+          end
+        end
+        COMMAND_PRECHARGE: begin
+          if (phase == INIT_PRECHARGE) phase <= INIT_REFRESH;
+          for (int b = 0; b < 4; b++) begin
+            if (precharge_all_q || 2'(b) == slot_bank) begin
+              bank_open[b]     <= 1'b0;
+              activate_wait[b] <= 2'(T_RP - 2);
+            end
+          end
+        end
+        COMMAND_ACTIVATE: begin
+          bank_open[slot_bank]      <= 1'b1;
+          rcd_wait[slot_bank]       <= 2'(T_RCD - 2);
+          precharge_wait[slot_bank] <= 4'(T_RAS - 2);
+          rrd_wait                  <= 2'(T_RRD - 2);
+        end
+        COMMAND_READ: begin
+          precharge_wait[slot_bank] <= 4'(BURST - 2);
+          read_wait                 <= 3'(BURST - 2);
+          write_wait                <= 4'(READ_TO_WRITE - 2);
+          slot_full                 <= 1'b0;
+        end
+        COMMAND_WRITE: begin
+          precharge_wait[slot_bank] <= 4'(WRITE_TO_PRECHARGE - 2);
+          read_wait                 <= 3'(BURST - 2);
+          write_wait                <= 4'(BURST - 2);
+          slot_full                 <= 1'b0;
         end
         default: ;
       endcase
 
-      // refresh timer runs free, so refreshes keep the average interval whatever the traffic
-      if (phase == RUN) begin
-        if (refresh_timer == 10'(REFRESH_CYCLES - 1)) begin
-          refresh_timer <= '0;
-          refresh_due   <= 1'b1;
-        end else begin
-          refresh_timer <= refresh_timer + 1'b1;
-        end
-      end
-
-      // commands of the run phase
-      if (phase == RUN) begin
-        case (command)
-          COMMAND_REFRESH: begin
-            refresh_due <= 1'b0;
-            idle_wait   <= 3'(T_RFC - 1);
-          end
-          COMMAND_PRECHARGE: begin
-            for (int b = 0; b < 4; b++) begin
-              if (precharge_all || 2'(b) == slot_bank) begin
-                bank_open[b]     <= 1'b0;
-                activate_wait[b] <= 2'(T_RP - 1);
-              end
-            end
-          end
-          COMMAND_ACTIVATE: begin
-            bank_open[slot_bank]      <= 1'b1;
-            rcd_wait[slot_bank]       <= 2'(T_RCD - 1);
-            precharge_wait[slot_bank] <= 4'(T_RAS - 1);
-            rrd_wait                  <= 2'(T_RRD - 1);
-          end
-          COMMAND_READ: begin
-            precharge_wait[slot_bank] <= 4'(BURST - 1);
-            read_wait                 <= 3'(BURST - 1);
-            write_wait                <= 4'(READ_TO_WRITE - 1);
-            slot_full                 <= 1'b0;
-          end
-          COMMAND_WRITE: begin
-            precharge_wait[slot_bank] <= 4'(WRITE_TO_PRECHARGE - 1);
-            read_wait                 <= 3'(BURST - 1);
-            write_wait                <= 4'(BURST - 1);
-            slot_full                 <= 1'b0;
-          end
-          default: ;
-        endcase
-      end
-
+      if (phase == RUN && refresh_timer == 10'(REFRESH_CYCLES - 1)) refresh_due <= 1'b1;
       if (request_valid && !slot_full) slot_full <= 1'b1;
     end
   end
 
+  // the slot's bank state is kept in two flags, found when the request is taken and changed by the
+  // slot's own ACTIVATE and PRECHARGE, so that no row compare lies on the command path; a request
+  // can only be taken with the slot empty, when the one other change is a PRECHARGE ALL
+  logic [12:0] load_row;
+  logic [1:0]  load_bank;
+  logic [3:0]  load_hit;
+  logic        closing_all;
+
+  assign load_row    = request_burst[20:8];
+  assign load_bank   = request_burst[7:6];
+  assign closing_all = command_q == COMMAND_PRECHARGE && precharge_all_q;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) load_hit[b] = bank_open[b] && bank_row[b] == load_row;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_open <= 1'b0;
+      slot_hit  <= 1'b0;
+    end else if (request_valid && !slot_full) begin
+      slot_open <= bank_open[load_bank] && !closing_all;
+      slot_hit  <= load_hit[load_bank] && !closing_all;
+    end else if (command_q == COMMAND_ACTIVATE) begin
+      slot_open <= 1'b1;
+      slot_hit  <= 1'b1;
+    end else if (command_q == COMMAND_PRECHARGE) begin
+      slot_open <= 1'b0;
+      slot_hit  <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (phase == RUN && command == COMMAND_ACTIVATE) bank_row[slot_bank] <= slot_row;
+    if (command_q == COMMAND_ACTIVATE) bank_row[slot_bank] <= slot_row;
     if (request_valid && !slot_full) begin
       slot_write  <= request_write;
       slot_row    <= request_burst[20:8];
@@ -269,7 +288,6 @@ module sdram_ctrl #(
 
   // command register ahead of the pins; it takes the reset, and the pin registers follow at the next
   // edge, so that a reset never changes an SDRAM input inside its setup and hold window
-  command_t    command_q;
   logic [12:0] address_q;
   logic [1:0]  bank_q;
   logic        cke_q, mask_all_q;
@@ -278,41 +296,38 @@ module sdram_ctrl #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_q    <= COMMAND_DESELECT;
-      address_q    <= '0;
-      bank_q       <= '0;
-      cke_q        <= 1'b0;
-      mask_all_q   <= 1'b1;
-      write_count  <= '0;
-      write_active <= 1'b0;
+      command_q       <= COMMAND_DESELECT;
+      precharge_all_q <= 1'b0;
+      address_q       <= '0;
+      bank_q          <= '0;
+      cke_q           <= 1'b0;
+      mask_all_q      <= 1'b1;
+      write_count     <= '0;
     end else begin
-      command_q  <= command;
-      cke_q      <= 1'b1;
-      mask_all_q <= phase != RUN;
-      case (command)
-        COMMAND_MODE:      address_q <= MODE;
-        COMMAND_ACTIVATE:  address_q <= slot_row;
-        COMMAND_PRECHARGE: address_q <= {2'b00, precharge_all, 10'b0};
-        default:           address_q <= {4'b0000, slot_column, 3'b000};
-      endcase
-      bank_q <= command == COMMAND_MODE ? 2'b00 : slot_bank;
+      command_q       <= command;
+      precharge_all_q <= precharge_all;
+      cke_q           <= 1'b1;
+      mask_all_q      <= phase != RUN;
+
+      // the address follows from the phase and the slot state alone, not from the decided command;
+      // A10 is high for PRECHARGE ALL and low for a bank PRECHARGE, READ and WRITE
+      if (phase == INIT_MODE) address_q <= MODE;
+      else if (phase != RUN || refresh_due) address_q <= 13'h0400;
+      else if (!slot_open) address_q <= slot_row;
+      else address_q <= {4'b0000, slot_column, 3'b000};
+      bank_q <= phase == INIT_MODE ? 2'b00 : slot_bank;
 
       // the data of a write leaves with its command
-      if (command == COMMAND_WRITE) begin
-        write_active <= 1'b1;
-        write_count  <= 3'(BURST - 1);
-      end else if (write_count != '0) begin
-        write_count <= write_count - 1'b1;
-      end else begin
-        write_active <= 1'b0;
-      end
+      if (command_q == COMMAND_WRITE) write_count <= 3'(BURST - 1);
+      else if (write_count != '0) write_count <= write_count - 1'b1;
     end
   end
 
-  assign write_take = write_active;
+  assign write_active = command_q == COMMAND_WRITE || write_count != '0;
+  assign write_take   = write_active;
 
   // read beats come back after the capture delay
-  logic [3:0]            read_count;
+  logic [2:0]            read_count;
   logic [READ_DELAY-1:0] read_beats;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -320,9 +335,9 @@ module sdram_ctrl #(
       read_count <= '0;
       read_beats <= '0;
     end else begin
-      if (command == COMMAND_READ) read_count <= 4'(BURST);
+      if (command_q == COMMAND_READ) read_count <= 3'(BURST - 1);
       else if (read_count != '0) read_count <= read_count - 1'b1;
-      read_beats <= {read_beats[READ_DELAY-2:0], command == COMMAND_READ || read_count > 4'd1};
+      read_beats <= {read_beats[READ_DELAY-2:0], command_q == COMMAND_READ || read_count != '0};
     end
   end
 

@@ -52,6 +52,12 @@ module trace_store #(
   inout  wire  [31:0] sdram_dq
 );
 
+  function automatic logic [20:0] ring_mask(input logic [4:0] size);
+    logic [4:0] bits;
+    bits = size < 5'd8 ? 5'd8 : size > 5'd24 ? 5'd24 : size;
+    return 21'((22'(1) << (bits - 5'd3)) - 1'b1);
+  endfunction
+
   // control levels
   logic       hold_sync, stop_sync;
   logic [4:0] size_sync;
@@ -60,6 +66,14 @@ module trace_store #(
   sync_bit sync_stop (.clk(clk), .rst_n(rst_n), .d(stop_when_full), .q(stop_sync));
   for (genvar i = 0; i < 5; i++) begin : g_size
     sync_bit sync (.clk(clk), .rst_n(rst_n), .d(size_log2[i]), .q(size_sync[i]));
+  end
+
+  // ring of 2^size words, from 2^8 to 2^24, as a mask of frame numbers
+  logic [20:0] size_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) size_mask <= '1;
+    else        size_mask <= ring_mask(size_sync);
   end
 
   // controller
@@ -94,7 +108,7 @@ module trace_store #(
   logic        capturing, stop_mode, frames_opened, frame_cut;
   logic [20:0] frames, frame_mask, frames_next;
   logic [2:0]  beat_count;
-  logic        frame_here, frame_start, frame_kept;
+  logic        frame_here, frame_start, frame_kept, ring_end;
 
   assign frame_here  = frame_state == FRAME_IDLE && frame_valid && frame_first && !hold_sync &&
                        memory_ready;
@@ -104,7 +118,8 @@ module trace_store #(
   assign write_wanted = frame_here && frame_kept;
   assign write_push   = access == ACCESS_WRITE && write_wanted && request_ready;
   assign write_mask   = frame_cut || !frame_valid;
-  assign frames_next  = (frames + 1'b1) & frame_mask;
+  assign ring_end     = frames == frame_mask;
+  assign frames_next  = ring_end ? '0 : frames + 1'b1;
 
   always_comb begin
     frame_next = 1'b0;
@@ -115,13 +130,6 @@ module trace_store #(
       default:       frame_next = 1'b0;
     endcase
   end
-
-  // ring of 2^size words, from 2^8 to 2^24
-  function automatic logic [20:0] ring_mask(input logic [4:0] size);
-    logic [4:0] bits;
-    bits = size < 5'd8 ? 5'd8 : size > 5'd24 ? 5'd24 : size;
-    return 21'((22'(1) << (bits - 5'd3)) - 1'b1);
-  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,7 +164,7 @@ module trace_store #(
             if (frame_start) begin
               capturing    <= 1'b1;
               stop_mode    <= stop_sync;
-              frame_mask   <= ring_mask(size_sync);
+              frame_mask   <= size_mask;
               frames       <= '0;
               pointer_gray <= '0;
               wrapped      <= 1'b0;
@@ -174,7 +182,7 @@ module trace_store #(
             if (!frame_cut && !(frames_opened && frame_closed)) begin
               frames       <= frames_next;
               pointer_gray <= frames_next ^ (frames_next >> 1);
-              if (frames_next == '0) begin
+              if (ring_end) begin
                 if (stop_mode) begin
                   full      <= 1'b1;
                   capturing <= 1'b0;

@@ -185,11 +185,11 @@ module tb_trace_store #(
     .we_n(part_we_n), .ba(part_ba), .a(part_a), .dqm(part_dqm), .dq(part_dq), .driving(part_driving));
 
   // refresh interval at the part, from the first refresh after CKE rises; the bound is the one the
-  // FPGA manual derives, 790 cycles in steady state and 797 after the initialization
+  // FPGA manual derives, 790 cycles in steady state and 798 after the initialization
   realtime last_refresh = 0, longest_refresh = 0;
   bit      refresh_armed = 0;
   int      refresh_count = 0;
-  realtime refresh_bound = 7970.0;
+  realtime refresh_bound = 7980.0;
 
   always @(posedge part_clk) begin
     if (!part_cke) begin
@@ -197,13 +197,16 @@ module tb_trace_store #(
     end else if (!part_cs_n && !part_ras_n && !part_cas_n && part_we_n) begin
       if (refresh_armed) begin
         if ($realtime - last_refresh > longest_refresh) longest_refresh = $realtime - last_refresh;
+        if ($realtime - last_refresh > refresh_bound + 0.5)
+          fail($sformatf("refresh interval of %.0f ns", $realtime - last_refresh));
         refresh_count++;
       end
       refresh_armed = 1;
       last_refresh = $realtime;
-    end
-    if (refresh_armed && $realtime - last_refresh > refresh_bound + 1.0)
+    end else if (refresh_armed && $realtime - last_refresh > refresh_bound + 0.5) begin
       fail($sformatf("no refresh for %.0f ns", $realtime - last_refresh));
+      refresh_armed = 0;
+    end
   end
 
   // core side: frames of 8 words through the trace buffer, the stand-in for the encoder
