@@ -127,7 +127,7 @@ module sdram_ctrl #(
           command       = COMMAND_PRECHARGE;
           precharge_all = 1'b1;
         end
-        INIT_REFRESH: command = COMMAND_REFRESH;
+        INIT_REFRESH: if (banks_rested) command = COMMAND_REFRESH;
         INIT_MODE:    command = COMMAND_MODE;
         RUN: begin
           if (refresh_due) begin

@@ -30,7 +30,9 @@ run fifo_replay tb_frame_fifo -DREPLAY_MODE tb/fpga_unit/tb_frame_fifo.sv $rtl/f
 run parser tb_frame_parser tb/fpga_unit/tb_frame_parser.sv $rtl/frame_parser.sv $rtl/header_crc.sv
 
 # trace store against the SDRAM part model, at the nominal board delays and at both corners
-run trace_store tb_trace_store tb/fpga_unit/tb_trace_store.sv tb/fpga_unit/sdram_part.sv $rtl/trace_store.sv \
+run trace_store tb_trace_store --timescale 1ns/1ps tb/fpga_unit/tb_trace_store.sv tb/fpga_unit/sdram_board.sv \
+    tb/sdram/sdram_model.sv \
+    $rtl/trace_store.sv \
     $rtl/sdram_ctrl.sv $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv $rtl/reset_sync.sv $rtl/io_out_reg.sv \
     $rtl/io_bidir_reg.sv $rtl/io_ddr_out.sv
 for corner in fast slow; do

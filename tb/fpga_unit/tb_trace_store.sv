@@ -4,19 +4,6 @@ module tb_trace_store #(
   parameter int ACCESS_BURSTS = 4
 );
 
-  // board delays: FPGA clock to pad plus trace, and the trace back (the budget's nominal figures
-  // unless +out_delay, +back_delay or +clock_skew say otherwise)
-  realtime out_delay  = 3.7;
-  realtime back_delay = 0.45;
-  realtime clock_skew = 0.0;
-
-  initial begin
-    if ($value$plusargs("out_delay=%f", out_delay)) ;
-    if ($value$plusargs("back_delay=%f", back_delay)) ;
-    if ($value$plusargs("clock_skew=%f", clock_skew)) ;
-    $display("board: out %.2f ns, back %.2f ns, clock skew %.2f ns", out_delay, back_delay, clock_skew);
-  end
-
   // clocks
   logic clk_sdram = 0, clk_forward = 0, clk_core = 0, clk_bridge = 0;
   real  core_half = 10.0, bridge_half = 4.9;
@@ -126,63 +113,26 @@ module tb_trace_store #(
     .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
     .sdram_a(sdram_a), .sdram_ba(sdram_ba), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq));
 
-  // board: every line to the part delayed alike, DQ delayed in the direction that drives it
+  // board and part
   logic        part_clk, part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n;
   logic [12:0] part_a;
   logic [1:0]  part_ba;
   logic [3:0]  part_dqm;
   wire  [31:0] part_dq;
-  logic        part_driving, fpga_driving;
-  logic [31:0] to_part, to_fpga;
-  logic        to_part_on = 0, to_fpga_on = 0;
 
-  task automatic later_to_part(input logic [23:0] lines, input logic [31:0] data, input logic drive);
-    fork
-      begin
-        #(out_delay);
-        {part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n, part_a, part_ba, part_dqm} = lines;
-        to_part = data;
-        to_part_on = drive;
-      end
-    join_none
-  endtask
+  sdram_board board (
+    .fpga_clk(sdram_clk), .fpga_cke(sdram_cke), .fpga_cs_n(sdram_cs_n), .fpga_ras_n(sdram_ras_n),
+    .fpga_cas_n(sdram_cas_n), .fpga_we_n(sdram_we_n), .fpga_a(sdram_a), .fpga_ba(sdram_ba),
+    .fpga_dqm(sdram_dqm), .fpga_dq(sdram_dq), .fpga_drive(dut.controller.g_dq[0].pin.drive_q),
+    .part_clk(part_clk), .part_cke(part_cke), .part_cs_n(part_cs_n), .part_ras_n(part_ras_n),
+    .part_cas_n(part_cas_n), .part_we_n(part_we_n), .part_a(part_a), .part_ba(part_ba),
+    .part_dqm(part_dqm), .part_dq(part_dq), .part_drive(part.drive_enable != 4'h0));
 
-  task automatic later_clock(input logic level);
-    fork
-      begin
-        #(out_delay + clock_skew);
-        part_clk = level;
-      end
-    join_none
-  endtask
-
-  task automatic later_to_fpga(input logic [31:0] data, input logic drive);
-    fork
-      begin
-        #(back_delay);
-        to_fpga = data;
-        to_fpga_on = drive;
-      end
-    join_none
-  endtask
-
-  assign fpga_driving = dut.controller.g_dq[0].pin.drive_q;
-
-  always @(sdram_clk) later_clock(sdram_clk);
-  always @(sdram_cke or sdram_cs_n or sdram_ras_n or sdram_cas_n or sdram_we_n or sdram_a or sdram_ba
-           or sdram_dqm or sdram_dq or fpga_driving)
-    later_to_part({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_a, sdram_ba, sdram_dqm},
-                  sdram_dq, fpga_driving);
-  always @(part_dq or part_driving) later_to_fpga(part_dq, part_driving);
-
-  assign part_dq  = to_part_on ? to_part : 32'hz;
-  assign sdram_dq = to_fpga_on ? to_fpga : 32'hz;
-
-  always @(posedge clk_sdram) if (to_part_on && to_fpga_on) fail("both ends drive DQ");
-
-  sdram_part part (
+  // the part drops its contents when CKE falls, because the controller drops CKE only in its reset
+  // and initializes the part again after it
+  sdram_model #(.CKE_LOW_RESETS(1'b1)) part (
     .clk(part_clk), .cke(part_cke), .cs_n(part_cs_n), .ras_n(part_ras_n), .cas_n(part_cas_n),
-    .we_n(part_we_n), .ba(part_ba), .a(part_a), .dqm(part_dqm), .dq(part_dq), .driving(part_driving));
+    .we_n(part_we_n), .a(part_a), .ba(part_ba), .dqm(part_dqm), .dq(part_dq));
 
   // refresh interval at the part, from the first refresh after CKE rises; the bound is the one the
   // FPGA manual derives, 790 cycles in steady state and 798 after the initialization
@@ -666,6 +616,7 @@ module tb_trace_store #(
 
     #2000;
     if (part.violations != 0) fail($sformatf("%0d SDRAM rule violations", part.violations));
+    if (board.contentions != 0) fail($sformatf("both ends drove DQ at %0d edges", board.contentions));
     if (refresh_count < 100) fail("too few refreshes seen");
     if (errors == 0)
       $display("PASS trace_store: %0d frames stored, %0d chunks read, %0d words compared, %0d refreshes, longest interval %.0f ns, capture %.0f MB/s alone, %.0f MB/s with %.0f MB/s readback",
