@@ -43,7 +43,7 @@ subsys-test:
 	$(CACHED) subsys-test --in rtl/core rtl/asic tb/subsys -- sh tb/subsys/run.sh
 
 fpga-unit:
-	$(CACHED) fpga-unit --in rtl/core rtl/fpga tb/fpga_unit -- sh tb/fpga_unit/run.sh
+	$(CACHED) fpga-unit --in rtl/core rtl/fpga tb/fpga_unit tb/sdram -- sh tb/fpga_unit/run.sh
 
 sim-top: images
 	$(CACHED) sim-top --in $(RTL) tb/top model/fexp tests/cases build/ucode -- sh tb/top/run.sh $(SCENARIO)

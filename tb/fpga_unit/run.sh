@@ -1,14 +1,23 @@
 #!/bin/sh
-# unit tests of the prototype's bridge logic; RTL_DIR selects a scratch copy of rtl/fpga
+# unit tests of the prototype's bridge and SDRAM logic; RTL_DIR selects a scratch copy of rtl/fpga,
+# and names on the command line (crc fifo fifo_replay parser trace_store top top_subsystem xcheck)
+# select some of the testbenches
 set -u
 cd "$(dirname "$0")/../.."
 rtl=${RTL_DIR:-rtl/fpga}
 out=${OUT_DIR:-build/fpga/unit}
 mkdir -p $out
 status=0
+selected=${*:-crc fifo fifo_replay parser trace_store top top_subsystem xcheck}
+
+chosen() {
+  case " $selected " in *" $1 "*) return 0 ;; esac
+  return 1
+}
 
 run() {
   name=$1; shift
+  chosen $name || return 0
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 --Mdir $out/$name \
        --top-module "$@" > $out/$name.build.log 2>&1; then
     echo "$name: BUILD FAILED (see $out/$name.build.log)"; status=1; return
@@ -31,11 +40,10 @@ run parser tb_frame_parser tb/fpga_unit/tb_frame_parser.sv $rtl/frame_parser.sv 
 
 # trace store against the SDRAM part model, at the nominal board delays and at both corners
 run trace_store tb_trace_store --timescale 1ns/1ps tb/fpga_unit/tb_trace_store.sv tb/fpga_unit/sdram_board.sv \
-    tb/sdram/sdram_model.sv \
-    $rtl/trace_store.sv \
-    $rtl/sdram_ctrl.sv $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv $rtl/reset_sync.sv $rtl/io_out_reg.sv \
-    $rtl/io_bidir_reg.sv $rtl/io_ddr_out.sv
+    tb/sdram/sdram_model.sv $rtl/trace_store.sv $rtl/sdram_ctrl.sv $rtl/frame_fifo.sv $rtl/sync_bit.sv \
+    $rtl/gray_sync.sv $rtl/reset_sync.sv $rtl/io_out_reg.sv $rtl/io_bidir_reg.sv $rtl/io_ddr_out.sv
 for corner in fast slow; do
+  chosen trace_store || break
   case $corner in
     fast) board="+out_delay=2.2 +back_delay=0.2 +clock_skew=-0.5" ;;
     slow) board="+out_delay=5.2 +back_delay=0.7 +clock_skew=0.5" ;;
@@ -59,7 +67,9 @@ run top_subsystem tb_top_smoke -DREAL_SUBSYSTEM tb/fpga_unit/tb_top_smoke.sv \
     tb/fpga_unit/pll_core_model.sv $core rtl/fpga/wrappers/*.sv $top_rtl
 
 # four-state run with Icarus: no unknown output pin after reset
-if iverilog -g2012 -o $out/xcheck.vvp -s tb_top_xcheck tb/fpga_unit/tb_top_xcheck.sv \
+if ! chosen xcheck; then
+  :
+elif iverilog -g2012 -o $out/xcheck.vvp -s tb_top_xcheck tb/fpga_unit/tb_top_xcheck.sv \
      tb/fpga_unit/pll_core_model.sv tb/fpga_unit/fexp_subsystem_stub.sv $top_rtl \
      > $out/xcheck.build.log 2>&1 &&
    timeout 600 vvp -n $out/xcheck.vvp > $out/xcheck.log 2>&1 && grep -q "^PASS" $out/xcheck.log; then
