@@ -104,7 +104,7 @@ def draw(table, count, seed, check, files):
             key = (path, text, str(instance), name, str(occurrence))
             if key in taken or mutate_line(text, name, occurrence) in (None, text):
                 continue
-            number = len(rows) + added + 1
+            number = max([int(row["id"][1:]) for row in rows] + [0]) + added + 1
             handle.write(f"m{number:02d}\t{path}\t{name}\t{occurrence}\t{text}\t{instance}\t{check}\tdrawn\n")
             taken.add(key)
             added += 1
