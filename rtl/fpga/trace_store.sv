@@ -255,11 +255,14 @@ module trace_store #(
       last_read    <= 1'b0;
     end else begin
       case (access)
-        // after a read, a frame still being written counts as waiting
+        // a frame still being written counts as waiting, so that writes go on without a gap after
+        // four frames and a read never comes twice while frames wait
         ACCESS_NONE: begin
           access_count <= '0;
-          if (write_wanted && (last_read || !read_wanted)) access <= ACCESS_WRITE;
-          else if (read_wanted && !(last_read && frame_state == FRAME_WRITE)) access <= ACCESS_READ;
+          if ((write_wanted || frame_state == FRAME_WRITE) && (last_read || !read_wanted))
+            access <= ACCESS_WRITE;
+          else if (read_wanted && !(last_read && frame_state == FRAME_WRITE))
+            access <= ACCESS_READ;
         end
         ACCESS_READ: begin
           if (read_push) access_count <= access_count + 1'b1;
