@@ -57,8 +57,10 @@ Review of the architecture
      - major
      - Trace data in 256-word chunks, frames started only when wholly buffered,
        an interrupted read answered by an error frame.
-     - Not built yet: the SDRAM controller and trace readback come after the
-       first image.
+     - The SDRAM side at unit level: ``tb_trace_store`` resets the SDRAM
+       domain during a read and checks that the frame begun on the bridge side
+       is completed and nothing stale follows. The top-level scenario with
+       ERROR reason 4 is not built yet.
    * - 6
      - A replayed result was taken as the answer to a new job that reused its
        tag.
@@ -169,3 +171,23 @@ Later cases against the plan
        takes the long form with its address. The encoder sits where drops are
        known.
      - Model unit tests of the trace codec. The capture RTL is not built yet.
+   * - 19
+     - Readback that takes every second 8-word burst, while capture writes the
+       same bank in another row, makes each burst pay a PRECHARGE and an
+       ACTIVE: 16 words in 25 cycles, 256 MB/s, against the 280 MB/s of capture
+       and readback together that the requirements expect.
+     - major
+     - Reads and writes take turns in accesses of up to four bursts, which
+       moves 64 words in 79 cycles, 319 MB/s after refresh. The Interface
+       manual states the rule.
+     - ``tb_trace_store``, worst shared case: 320.0 MB/s, and 254.0 MB/s with
+       single-burst turns (``runs/sdram-unit.md``)
+   * - 20
+     - For records after a full ring to be counted as drops in stop mode, the
+       ring writer would have to stop taking frames at FULL. A new capture's
+       start mark then waits behind up to 1,024 frames of the stopped capture,
+       which nothing removes, and capture never starts again.
+     - major
+     - After FULL the ring writer takes frames and discards them until the next
+       start mark. Those records are not counted in TRACE_DROPPED.
+     - ``tb_trace_store``, stop mode followed by a new capture

@@ -7,9 +7,11 @@ edge and a 32-bit SDR SDRAM on the right edge. The subsystem source is the ASIC
 source. Everything the FPGA needs around it lives in ``rtl/fpga``: the PLL,
 the reset sequencer, the bridge clock monitor, the bridge pin interface, the
 frame parser and builder, the crossing buffers, the record of unanswered jobs,
-the register bus master and the prototype registers. The SDRAM controller is
-not built yet, so the SDRAM pins are held inactive and a trace sink counts the
-records that the subsystem offers.
+the register bus master and the prototype registers. The SDRAM controller and
+the trace store are built and tested as a unit (see SDRAM controller and trace
+store). Until the top level wires them with the trace encoder and the trace
+buffers, the SDRAM pins are held inactive and a trace sink counts the records
+that the subsystem offers.
 
 A job enters as a JOB frame on the bridge pins, is checked and written into the
 job buffer by the parser in the bridge clock domain, and becomes visible to the
@@ -24,18 +26,26 @@ cross to the core and are carried out by the APB master. Prototype registers
 Clocks
 ------
 
-=============  =========================  ==========  ===============================================
-Clock          Source                     Frequency   Logic
-=============  =========================  ==========  ===============================================
-``clk_osc``    pin H25 (PCLKT3_0)         25 MHz      power-on reset, reset sequencer, clock monitor
-``clk_core``   PLL, CLKOP                 50 MHz      subsystem, core side of the crossing buffers
-``reg_clk``    subsystem port             50 MHz      register bus master (with ``reg_ce``)
-``clk_sdram``  PLL, CLKOS                 100 MHz     SDRAM pins, forwarded through an ODDRX1F
-``usb_clk``    pin H2 (PCLKT6_0), no PLL  100 MHz     bridge pins, parser, builder, prototype registers
-=============  =========================  ==========  ===============================================
+===============  =========================  ==========  ===============================================
+Clock            Source                     Frequency   Logic
+===============  =========================  ==========  ===============================================
+``clk_osc``      pin H25 (PCLKT3_0)         25 MHz      power-on reset, reset sequencer, clock monitor
+``clk_core``     PLL, CLKOP                 50 MHz      subsystem, core side of the crossing buffers
+``reg_clk``      subsystem port             50 MHz      register bus master (with ``reg_ce``)
+``clk_sdram``    PLL, CLKOS                 100 MHz     SDRAM controller, trace store, SDRAM pins
+``clk_forward``  PLL, CLKOS2                100 MHz     the SDRAM clock pin alone, through an ODDRX1F
+``usb_clk``      pin H2 (PCLKT6_0), no PLL  100 MHz     bridge pins, parser, builder, prototype registers
+===============  =========================  ==========  ===============================================
 
-The PLL (``pll_core``, EHXPLLL) divides its 600 MHz VCO by 12 and 6. Its
-feedback is CLKOP. ``reg_clk`` is the core clock in this build, passed through
+The PLL (``pll_core``, EHXPLLL) divides its 600 MHz VCO by 12, 6 and 6. Its
+feedback is CLKOP. CLKOS2 has CPHASE 9 and FPHASE 1 against CPHASE 5 and
+FPHASE 0 of CLKOS, so ``clk_forward`` lags ``clk_sdram`` by 4 1/8 VCO cycles
+(6.875 ns, 247.5 degrees), the phase that the SDRAM budget picks. That a
+larger CPHASE delays the output is an assumption (A) taken from the Trellis
+PLL calculator, which writes a positive phase shift as a larger CPHASE, and
+no Lattice document read states the direction. ``clk_forward`` drives only an
+ODDRX1F with constant inputs, so no path crosses between it and
+``clk_sdram``. ``reg_clk`` is the core clock in this build, passed through
 the subsystem, so the register master and the register buffers are written
 against ``reg_clk`` and ``reg_ce`` exactly as the subsystem exports them. No
 other clock is derived in the fabric, and no path carries a multicycle or
@@ -263,6 +273,270 @@ and results. A frame is started only when it is wholly held (the result
 buffer publishes whole frames). CLOCK_LOSSES counts the LINK_RESTART frames
 with reason 2.
 
+SDRAM controller and trace store
+--------------------------------
+
+``trace_store`` is the SDRAM domain of trace capture. Its ring writer takes the
+8-word frames of the trace buffer and writes them into a ring at word address 0
+of the SDRAM. Its readback reader turns the chunk numbers of the readback
+request buffer into 257-word frames of the readback buffer. ``sdram_ctrl``
+inside it initializes and refreshes the part, keeps the state of the four
+banks, spaces the commands and drives every SDRAM pin. Both run on
+``clk_sdram``, and only the SDRAM clock pin runs on ``clk_forward``.
+
+==================  =====  =====  ===================================================
+Port                Dir    Width  Description
+==================  =====  =====  ===================================================
+``clk``             in     1      ``clk_sdram``
+``clk_forward``     in     1      ``clk_forward``, for the SDRAM clock pin
+``rst_n``           in     1      ``rst_sdram_n``
+``stop_when_full``  in     1      TRACE_CONTROL bit 1, a level from the bridge domain
+``hold``            in     1      TRACE_CONTROL bit 2, a level from the bridge domain
+``size_log2``       in     5      TRACE_CONTROL bits 12:8, levels from the bridge
+                                  domain
+``frame_valid``     in     1      trace buffer ``rd_valid``
+``frame_data``      in     33     trace buffer ``rd_data``, bit 32 of the first word
+                                  is the start mark
+``frame_first``     in     1      trace buffer ``rd_first``
+``frame_last``      in     1      trace buffer ``rd_last``
+``frame_closed``    in     1      trace buffer ``rd_closed``
+``frame_next``      out    1      trace buffer ``rd_next``
+``request_valid``   in     1      request buffer ``rd_valid``
+``request_chunk``   in     16     request buffer ``rd_data``, word address bits 23:8
+``request_next``    out    1      request buffer ``rd_next``
+``chunk_ready``     in     1      readback buffer ``wr_ready``
+``chunk_open``      in     1      readback buffer ``wr_open``
+``chunk_start``     out    1      readback buffer ``wr_start``
+``chunk_write``     out    1      readback buffer ``wr_en``
+``chunk_commit``    out    1      readback buffer ``wr_commit``
+``chunk_data``      out    32     readback buffer ``wr_data``
+``pointer_gray``    out    21     frames written since the capture start, modulo
+                                  2^(SIZE-3), Gray coded (POINTER is 8 times the
+                                  binary value)
+``wrapped``         out    1      TRACE_STATUS bit 24
+``full``            out    1      TRACE_STATUS bit 25
+``cut``             out    1      TRACE_STATUS bit 26
+``ready``           out    1      TRACE_STATUS bit 27
+``sdram_*``         -      57     the SDRAM pins of the top level
+==================  =====  =====  ===================================================
+
+The three control levels pass through a two-flop synchronizer each. STOP and
+SIZE are sampled only at a start mark, which reaches the SDRAM domain through
+the core domain and the trace buffer long after the levels have settled, so
+the bits of SIZE cannot be sampled from two different writes. The status
+outputs are registers, and the bridge synchronizes each bit.
+
+Address map and commands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word address is split into row (bits 23:11), bank (bits 10:9) and column
+(bits 8:0). The 512 words of a row of one bank are consecutive, and the next
+512 words lie in the next bank, so the ring moves to a new row in a bank that
+it has not just written. Every access is a burst of 8 words, which is one frame
+of the trace buffer or a 32nd of a chunk, and a chunk lies within one row of
+one bank. The mode register is loaded with 0x033: bursts of 8 for reads and
+writes, sequential, CAS latency 3. CAS latency 3 gives the wider read window
+(see the SDRAM budget) and costs one cycle only where a write follows a read.
+
+Each bank keeps its row open until a request needs another row of the same bank
+or a refresh closes every bank. A request waits in a slot of one entry. The
+next command is decided from registered state alone, and a command register
+carries it to the pin registers. Its effect on the bank state and the timers
+is taken from the command register one cycle later, and no command is decided
+in that cycle. Every spacing the part asks for is at least two cycles, so this
+costs nothing, and it keeps the row compare and the timer updates off the path
+into the command register. The slot also holds the open and hit state of its
+bank in two flags, found when the request is taken and changed by its own
+ACTIVE and PRECHARGE and by PRECHARGE ALL, so the command decision needs no row
+compare either.
+
+=====================  =================  ======  ==========================================
+From                   To                 Cycles  Reason (part figures (A))
+=====================  =================  ======  ==========================================
+ACTIVE                 READ or WRITE      2       tRCD 18 ns
+ACTIVE                 PRECHARGE          5       tRAS 42 ns
+PRECHARGE              ACTIVE             2       tRP 18 ns
+ACTIVE                 ACTIVE, same bank  7       tRAS and tRP, which cover tRC 60 ns
+ACTIVE                 ACTIVE, other      2       tRRD 12 ns
+WRITE                  PRECHARGE          9       8 beats, then tWR of 2 cycles
+READ                   PRECHARGE          8       the whole burst is read out
+READ or WRITE          READ               8       no burst is cut
+WRITE                  WRITE              8       no burst is cut
+READ                   WRITE              12      CAS latency 3, 8 beats and one cycle in
+                                                  which neither end drives DQ
+AUTO REFRESH           any                6       tRFC 60 ns
+LOAD MODE REGISTER     any                2       tMRD 2 cycles
+=====================  =================  ======  ==========================================
+
+The words of a write leave with its command, one per cycle, from the trace
+buffer's read register into the DQ output registers. Beat 0 of a read is in the
+DQ input registers at the fourth edge after the READ leaves its register and
+reaches the ring writer or the readback buffer two cycles later. DQM is low in
+operation. It is high in reset and during the initialization, and on the beats
+of a frame cut by a core reset, so that those words are not written.
+
+Initialization and refresh
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``rst_n`` is released, CKE rises together with a NOP and the controller
+waits 20,100 cycles (201 us, which keeps 0.5 % above the part's 200 us for
+the clock's tolerance). It then issues PRECHARGE ALL, eight AUTO REFRESH
+commands (enough for parts that ask for two and for those that ask for eight)
+and LOAD MODE REGISTER, and sets READY with the mode register load.
+
+A timer that runs freely in operation asks for a refresh every 780 cycles
+(7.80 us). The part needs 8,192 refreshes in 64 ms, one every 7.8125 us (A), and
+the timer gives 8,205. A pending refresh comes before the slot. The controller
+closes every bank with PRECHARGE ALL as soon as the spacings after the last
+command allow and issues AUTO REFRESH two cycles later. The longest wait
+follows a WRITE decided in the cycle before the request is seen: PRECHARGE ALL
+comes 9 cycles after the WRITE and AUTO REFRESH 2 cycles after that, 10 cycles
+after the request. A refresh therefore lands 0 to 10 cycles after its request,
+and two refreshes in operation lie 770 to 790 cycles apart. The first interval
+after the initialization is counted from the last of the eight initial
+refreshes, which comes 6 cycles before the mode register load, and the timer
+starts 2 cycles after that load, so it is at most 798 cycles.
+
+The longest refresh interval is thus 7.98 us, whatever the write and read
+traffic. The part allows eight refreshes postponed, an interval of
+9 x 7.8125 = 70.3 us (A), so no refresh is ever postponed past that limit, and
+no row stays open longer than one interval (tRAS at most 100 us (A)). The unit
+testbench fails on any interval above 7.98 us at the part's pins, and the
+SDRAM model checks the count of refreshes owed.
+
+Ring writer
+~~~~~~~~~~~
+
+The ring writer takes a frame when it is whole in the trace buffer, READY is
+set and HOLD is clear. A frame whose first word carries the start mark begins
+a capture. STOP and SIZE are sampled (SIZE below 8 acts as 8, above 24 as 24),
+the frame count and WRAPPED, FULL and CUT are cleared, and the frame is written
+at word 0. While a capture runs, each frame is written at 8 times the frame
+count, and the count steps when the frame's last word has left for the SDRAM.
+The count wraps at 2^(SIZE-3) frames. In wrap mode the wrap sets WRAPPED, and
+in stop mode it sets FULL and ends the capture, so POINTER then reads 0 and
+the whole ring is valid. Frames that arrive while no capture runs are read
+from the buffer and discarded, so the frames of a stopped or cut capture never
+hold up the next one.
+
+The read side of the trace buffer shows closed from the ring writer's own reset
+until the buffer's unit reset is complete. A closing after it has been open
+comes from a reset of the core side, and it sets CUT and ends the capture.
+POINTER and WRAPPED keep their values. A frame that is being written at that
+moment is completed with its remaining words masked by DQM and is not counted.
+
+``pointer_gray`` is the Gray code of the frame count, so during a capture it
+changes one bit per frame. At a capture start it falls to zero from any value,
+and a TRACE_STATUS read within a few cycles of a start can show a pointer that
+was never written.
+
+Readback
+~~~~~~~~
+
+The reader takes a chunk number when READY is set and the readback buffer has
+a free slot. It writes the chunk's word address as beat 0, asks for the
+chunk's 32 bursts, writes their words as beats 1 to 256 and commits the frame
+with the last word. When the readback buffer closes (a bridge reset, which
+resets the request buffer as well), the chunk is dropped. No further burst is
+asked for, and the words of the bursts already asked for are read and thrown
+away before the next chunk is taken. A chunk number that is in the request
+buffer before READY is set waits for it.
+
+Reads and writes take turns in accesses of up to four bursts. A read access
+asks for up to 32 words of the current chunk, and a write access writes up to
+four frames. While a frame waits to be written, including a frame whose
+writing has begun, a read access is followed by a write access. When only one
+side has work it keeps the SDRAM. Frames held back by HOLD do not wait in this
+sense.
+
+Bandwidth
+~~~~~~~~~
+
+Capture alone: the first word of a frame is visible in the trace buffer only
+when the last word of the frame before has been taken, and its request then
+passes the slot, so a WRITE is decided every 10 cycles, 8 words per 100 ns or
+320 MB/s. A row change costs 4 cycles every 64 frames and a refresh 9 cycles
+every 780, together 1.8 %, which leaves 314 MB/s.
+
+With readback, the worst case has reads and writes in the same bank and in
+different rows, so that every turn changes the row. Counted from the first
+WRITE of a write access, the WRITEs come at cycles 0, 10, 20 and 30,
+PRECHARGE at 39 (the last WRITE plus 9), ACTIVE at 41 and the READs at 43, 51,
+59 and 67. PRECHARGE follows at 75 (the last READ plus 8), ACTIVE at 77 and
+the next WRITE at 79 (the ACTIVE plus 2 and the last READ plus 12). That is 64
+words in 79 cycles, 324 MB/s, half each way, and 319 MB/s after refresh. Where
+the two rows lie in different banks the turns need no PRECHARGE or ACTIVE and
+the figure is higher.
+
+Strict turns of single bursts would give, in the same case, a WRITE at 0,
+PRECHARGE at 9, ACTIVE at 11, READ at 13, PRECHARGE at 21, ACTIVE at 23 and the
+next WRITE at 25, 16 words in 25 cycles or 256 MB/s. That is below the
+280 MB/s of capture and readback together that the requirements expect, so
+accesses of four bursts are used (Design review, row 19).
+
+=====================================  ==========  ==========  ===================
+Case                                   Derived     Measured    Requirement
+=====================================  ==========  ==========  ===================
+capture alone                          314 MB/s    315.2 MB/s  200 MB/s peak
+capture and readback, worst case       319 MB/s    320.0 MB/s  280 MB/s
+capture share of that                  160 MB/s    160.0 MB/s  at least half
+strict turns of single bursts          252 MB/s    254.0 MB/s  280 MB/s (missed)
+readback alone                         400 MB/s    not run     above the bridge's
+                                                               80 MB/s
+=====================================  ==========  ==========  ===================
+
+The measured figures come from the unit testbench on commit 133f9e5
+(``runs/sdram-unit.md``). One 32-bit record per core cycle is 200 MB/s, below
+the 315 MB/s of capture alone. While readback runs in the worst case, capture
+keeps 160 MB/s, so during a peak the trace buffer fills at 40 MB/s and its
+32 kbyte last 0.8 ms before records are dropped. Readback alone is limited by
+the bridge, not by the SDRAM. The testbench fails below 300 MB/s for capture
+alone and below 310 MB/s for the worst shared case, so that a slower command
+spacing is caught as well as a missed requirement.
+
+Pins and resets
+~~~~~~~~~~~~~~~
+
+Every SDRAM pin is registered in the I/O logic. CKE, the commands, the address,
+the bank and DQM go through ``io_out_reg``, DQ through ``io_bidir_reg`` (its
+output, tristate and input registers), and the clock through ``io_ddr_out``
+(ODDRX1F, D0 high and D1 low) on ``clk_forward``. The pin registers have no
+reset. They are fed by fabric registers that take the asynchronous reset, so a
+reset changes the pins at the next clock edge and never inside the part's setup
+and hold window. From that edge on CKE is low, CS_N, RAS_N, CAS_N, WE_N and DQM
+are high, DQ is not driven, and the clock keeps running. After the reset the
+controller initializes the part again, and the part's contents are lost.
+
+The read capture edge is set for the pin delays of the budget. With no delay at
+all the data of a beat ends 0.6 ns before the capture edge, so a simulation
+that joins the image's pins to an SDRAM model directly reads wrong words.
+``tb/fpga_unit/sdram_board.sv`` delays every line by the budget's nominal
+figures (3.7 ns to the part, 0.45 ns back) and belongs between the pins and
+the model in any testbench. The model must also take CKE low as a loss of
+state (``CKE_LOW_RESETS``), since the controller drops CKE only in its reset.
+
+Synthesis of commit 133f9e5 gives the unit the figures below. The trace
+buffer, the request buffer and the readback buffer are ``frame_fifo`` instances
+of the top level, each synthesized alone here in its configuration, and the
+trace encoder is not counted.
+
+===========================================  ======  ======  ====
+Part                                         LUT4    FF      EBR
+===========================================  ======  ======  ====
+``trace_store`` with ``sdram_ctrl``          598     500     0
+of which ``sdram_ctrl``                      300     347     0
+of which I/O logic flip-flops                        120
+trace buffer (1,024 frames of 8 x 33 bits)   280     106     16
+readback request buffer                      73      60      0
+readback buffer (2 frames of 257 x 32 bits)  83      44      2
+total without the encoder                    1,034   710     18
+estimate for the unit                        4,500           16
+===========================================  ======  ======  ====
+
+The unit leaves 3,466 LUT4 of its estimate to the encoder. It uses 18 EBR
+against the estimate's 16, because the estimate counts the trace buffer alone
+and the readback buffer adds 2.
+
 Pin and bank plan
 -----------------
 
@@ -420,11 +694,97 @@ setup margin: 10 - 7.5 - 0.5 - 1.0                       1.0 ns
 hold margin: 4.5 - 0.5 - 0.0                             4.0 ns
 =======================================================  ==============
 
-SDRAM: no budget is derived yet, because the controller, and with it the
-phase of the forwarded clock, is not designed. The figures it will use are a
-100 MHz part with 1.5 ns setup, 0.8 ns hold and 6.0 ns clock to data out at
-CAS latency 2 (A), and an FPGA output skew between the forwarded clock and the
-command registers under 0.5 ns (A).
+SDRAM (10 ns period). Commands, address and write data leave I/O registers
+on the rising edge of ``clk_sdram``. The SDRAM clock leaves an ODDRX1F on
+``clk_forward``, which lags ``clk_sdram`` by 6.875 ns, and read data is
+captured in the DQ input registers on ``clk_sdram``. Every FPGA figure below
+is referred to the clock at the I/O logic, so the clock network's insertion
+delay, which is the same for every SDRAM pin, drops out.
+
+=======================================================  ==================
+Item                                                     Value
+=======================================================  ==================
+FPGA clock to pad, output register or ODDRX1F, LVCMOS33  2.0 to 4.5 ns
+into the SDRAM's load (A)
+skew between the clock pin and any other SDRAM output    0.5 ns
+(A)
+phase error of CLKOS2 against CLKOS (A)                  0.1 ns
+board trace, each way (A)                                0.2 to 0.7 ns
+board skew between the clock and a command or data line  0.5 ns
+(A)
+FPGA input register setup and hold at the pad (A)        1.0 ns, 1.0 ns
+SDRAM input setup and hold, tIS and tIH (A)              1.5 ns, 0.8 ns
+SDRAM clock to data out at CAS latency 3 and 2, tAC (A)  5.4 ns, 6.0 ns
+SDRAM data out hold, tOH (A)                             2.5 ns
+SDRAM data out to high impedance, tHZ (A)                5.4 ns
+=======================================================  ==================
+
+The SDRAM figures are those of a -6 or -7 speed grade 16M x 32 part at
+100 MHz, and the board figures stand for 3 to 10 cm of trace. The FPGA figures
+were not read from the grade 7 column of the ECP5 data sheet, whose external
+switching table refers its figures to the clock input pin, and they must be
+replaced by those of the device and board fitted. nextpnr-ecp5 does not time
+this interface, since the LPF carries no input or output constraints, so the
+budget is a hand calculation.
+
+Commands, address and write data at the SDRAM, with the SDRAM's rising edge
+6.875 ns after the edge that launches them:
+
+=======================================================  ==============
+Item                                                     Value
+=======================================================  ==============
+setup margin: 6.875 - 0.5 - 0.5 - 0.1 - 1.5              4.275 ns
+hold margin: 10 - 6.875 - 0.5 - 0.5 - 0.1 - 0.8          1.225 ns
+=======================================================  ==============
+
+Read data at the FPGA, captured at the fourth ``clk_sdram`` edge after the
+READ leaves its register (40 ns). The part takes the READ at its edge
+6.875 ns plus the clock's way out after the launch, and beat 0 is valid from
+tAC after its second edge after that to tOH after its third. Both ends of the
+window move with the clock's way out and the data's way back:
+
+=======================================================  ==============
+Item                                                     Value
+=======================================================  ==============
+window opens, latest: 6.875 + 4.5 + 0.7 + 20 + 5.4 +     38.275 ns
+0.7 + 0.1
+window closes, earliest: 6.875 + 2.0 + 0.2 + 30 + 2.5 +  41.675 ns
+0.2 - 0.1
+setup margin: 40 - 1.0 - 38.275                          0.725 ns
+hold margin: 41.675 - 40 - 1.0                           0.675 ns
+=======================================================  ==============
+
+The phase and the CAS latency were chosen together from the figures above:
+
+=============================  ===================  ===================
+Choice                         Commands at the      Read data at the
+                               SDRAM (setup, hold)  FPGA (setup, hold)
+=============================  ===================  ===================
+clock with the commands        7.4 ns, -1.9 ns      not usable
+(0 ns), CAS latency 3
+clock inverted (5.0 ns, 0.25   2.25 ns, 2.95 ns     2.45 ns, -1.35 ns
+ns of duty error (A)), CAS
+latency 3, fourth edge
+CLKOS2 at 6.875 ns, CAS        4.275 ns, 1.225 ns   0.125 ns, 0.675 ns
+latency 2, third edge
+CLKOS2 at 6.875 ns, CAS        4.275 ns, 1.225 ns   0.725 ns, 0.675 ns
+latency 3, fourth edge
+=============================  ===================  ===================
+
+The read window is 10 + tOH - tAC wide at the part, 7.1 ns at CAS latency 3
+against 6.5 ns at CAS latency 2, and the spread of the FPGA's clock to pad
+and of the board takes 3.5 ns of it on the way out and back, so CAS latency 3
+leaves the larger margin. 6.875 ns is the CLKOS2 setting (steps of 1/8 of a
+VCO cycle, 0.208 ns) that balances the setup and hold of the read data, and it
+leaves the commands more than a nanosecond either side.
+
+Bus turnaround. After a READ the part drives DQ until tHZ after the edge of
+the last beat, 117.5 ns after the READ leaves its register at the latest
+(6.875 + 4.5 + 0.7 + 100 + 5.4). The WRITE that may follow 12 cycles later
+drives its first word from 122.2 ns at the earliest (120 + 2.0 + 0.2), 4.7 ns
+after. After a WRITE the FPGA stops driving at the edge after its last beat,
+two cycles before the part can drive the data of a READ that follows.
+
 
 Verification
 ------------
@@ -467,7 +827,30 @@ Testbench              What it checks
                        limbs not below p answered with LIMB_RANGE
 ``tb_top_xcheck``      Icarus, four-state: no unknown value on any output pin
                        (or on written data) from 3 us to 123 us after power-on
+``tb_trace_store``     the trace store through the three crossing buffers, against
+                       the SDRAM model of ``tb/sdram`` behind the board of
+                       ``sdram_board``: READY after the power-up wait, wrap mode
+                       with 1,300 frames at a random pace and six HOLD pulses,
+                       stop mode, SIZE 3 and 31, capture alone and the worst
+                       shared case against the derived bandwidth, a core reset
+                       with a read in progress (CUT, POINTER kept, later frames
+                       dropped), SDRAM resets during writes and during a read, a
+                       bridge reset during a read, and a frame and a chunk
+                       request in the first cycle after the buffers open. Every
+                       word read back must equal the word written, every refresh
+                       interval must be at most 7.98 us, and the model must see
+                       no broken rule
+``tb_trace_store``     the same at two corners of the board: 2.2 ns out, 0.2 ns
+(corners)              back and the clock 0.5 ns early, and 5.2 ns out, 0.7 ns
+                       back and the clock 0.5 ns late
 =====================  ===========================================================
+
+Eight planted faults in ``sdram_ctrl`` and ``trace_store`` (rows m05 to m08 and
+m12 to m15 of ``tests/mutants.tsv``) must each make ``tb_trace_store`` fail.
+Rows m09 and m10 only widen a register or an input whose values already fit,
+and they are listed as equivalent. A widened timer is not equivalent in
+general, because a size cast of a signed constant such as ``4'(10)`` is signed
+and extends its sign into a wider register, which row m13 shows.
 
 ``tb/fpga_unit/synth.sh`` synthesizes the image with the stand-in subsystem
 and places and routes it (seed 1). It is not a substitute for the top-level

@@ -227,9 +227,10 @@ Pin                 Dir    Width  Description
 ==================  =====  =====  ===============================================
 
 Every pin is LVCMOS33. The SDRAM is a 512 Mbit part organized as 16M x 32
-(4 banks, 8,192 rows, 512 columns). While the SDRAM domain is in reset its pins
-are held inactive (CKE low, CS_N high, the other commands high, DQ not
-driven).
+(4 banks, 8,192 rows, 512 columns). From the first SDRAM clock edge of a reset
+of the SDRAM domain its pins are held inactive (CKE low, CS_N high, the other
+commands and DQM high, DQ not driven), and ``sdram_clk`` keeps running. After
+the reset the SDRAM is initialized again.
 
 Bridge pin protocol
 ~~~~~~~~~~~~~~~~~~~
@@ -395,8 +396,12 @@ Bits   Field       Meaning
 =====  ==========  ==========================================================
 
 POINTER moves when a frame's last word has been written to the SDRAM, so
-every word below it can be read back. The status crosses from the SDRAM domain
-and may be a few cycles old.
+every word below it can be read back. When FULL is set the whole ring holds the
+capture and POINTER reads 0. READY is set about 202 us after the SDRAM domain
+leaves its reset, when the SDRAM has been initialized. The status crosses from
+the SDRAM domain and may be a few cycles old. POINTER changes one bit at a time
+while a capture runs, but it falls to 0 from any value at a capture start, so a
+read within a few cycles of a start can show a value that was never written.
 
 Trace storage format
 ~~~~~~~~~~~~~~~~~~~~
@@ -440,8 +445,10 @@ The stream obeys these rules, so that a decoder can start at any chunk:
 
 Records dropped while the trace buffer is full are counted. The next record
 that finds room is preceded by a gap record with the count and a timestamp.
-In stop mode no gap is written after the ring fills, and the drops show only
-in TRACE_DROPPED.
+In stop mode the ring writer goes on taking frames from the trace buffer after
+the ring fills and discards them until the next start mark, so that a stopped
+capture never holds up the next one. The records of those frames are not
+dropped for lack of room, and TRACE_DROPPED does not count them.
 
 Reading the ring
 ~~~~~~~~~~~~~~~~
@@ -454,9 +461,10 @@ are taken modulo 2^24. A TRACE_DATA frame is started only when the whole chunk
 is in the readback buffer, so a reset on the SDRAM side never leaves a frame
 half sent. TRACE_DATA has the lowest priority of the frame builder.
 
-While capture is enabled, reads take at most every second burst of the
-SDRAM, so readback gets at most half of the bandwidth and capture at least
-half. The host reads only chunks that lie wholly below POINTER (and, once
+While a capture runs and a frame waits to be written, reads and writes take
+turns in accesses of up to four 8-word bursts, so readback gets at most half
+of the SDRAM and capture at least half. Frames held back by HOLD do not wait in
+this sense. The host reads only chunks that lie wholly below POINTER (and, once
 WRAPPED is set, the chunks from the first chunk boundary above POINTER to the
 end of the ring, which are the oldest). Reading a chunk that capture is
 writing gives a mixture of old and new words.
