@@ -69,8 +69,8 @@ oscillator domain    power-on                        everything, including the r
                                                      bridge resets
 core                 PLL unlocked, RESET_REQUEST     subsystem, core side of every buffer to and from
                      bit 0 (64 oscillator cycles)    the core (each reset as a unit), register master
-SDRAM                PLL unlocked, RESET_REQUEST     SDRAM pin registers only, since no controller is
-                     bit 1 (64 oscillator cycles)    built
+SDRAM                PLL unlocked, RESET_REQUEST     SDRAM pin registers only, until the top level
+                     bit 1 (64 oscillator cycles)    takes the trace store
 bridge               clock declared lost,            pin interface, parser, builder, register answer
                      RESET_REQUEST bit 2 (64         buffer; the job and register request buffers roll
                      oscillator cycles)              back to their last whole frame and the result
@@ -247,7 +247,7 @@ header counts in FRAME_ERRORS, queues an ERROR frame (reason 1) and returns
 the parser to the resynchronizing state. A LINK_ACK there is treated the same
 way with reason 3. The rest of a broken frame, even a word that looks like a
 header, is discarded while the parser resynchronizes. TRACE_READ is answered
-with ERROR reason 2 while the SDRAM controller is not built, and the parser
+with ERROR reason 2 while trace readback is not wired in, and the parser
 resynchronizes after it as well, since the host answers every ERROR with
 LINK_ACK. The parser waits at a word that needs an ERROR frame until the
 builder can take one, so no ERROR is lost.

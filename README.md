@@ -66,12 +66,13 @@ minutes.
 | Smoke test on the synthesized netlist | one fp12mul job with the model's result on commit b96a6a1 (and all nine CI scenarios on an earlier netlist) | `runs/release-checks.md`, `make gate` |
 | Whole image placed and routed, core and SDRAM clocks | core clock 55.0 MHz (50 needed), SDRAM clock 102.1 MHz (100), one seed, netlist of b96a6a1 with the floorplan of dbb7fe8 | `runs/pnr-floorplan.md` (run T1), `make pnr` |
 | Unit timing out of context at 67 MHz | multiplier lane (`mul_array`) 96 to 104 MHz, shared resolve 112 to 117 MHz, add lane 79 to 81 MHz, inverter 76 to 79 MHz, sequencer 86 to 88 MHz, operand steering 173 to 174 MHz | `runs/ooc-mul-lane.md`, `runs/steering.md`, `runs/ooc-sweep.md`, `runs/ooc-add-inv.md` |
+| SDRAM controller and trace store out of context at 133 MHz | 139.2 to 153.3 MHz on four seeds, commit 133f9e5 | `runs/sdram-unit.md`, `make ooc` |
+| Trace capture bandwidth (unit) | 315 MB/s of capture alone (200 MB/s peak needed), 320 MB/s of capture and readback together with every turn changing the row (280 MB/s), commit 133f9e5 | `runs/sdram-unit.md`, `make fpga-unit` |
 
 ### Open
 
 See Known issues. The routed image misses the bridge clock (82.9 of 100 MHz),
-the SDRAM controller and trace capture are not built, and parity is a later
-release.
+trace capture is not wired into the top level, and parity is a later release.
 
 ## Known issues
 
@@ -91,11 +92,18 @@ release.
    44,300 estimated on commit b96a6a1. The stores with their steering take
    11,973 LUT4 against 5,500, the add lanes 2,339 each against 1,500 and the
    inverter 5,204 against 4,500 (`runs/pnr-floorplan.md`).
-3. **The SDRAM controller and trace capture are not built.** The SDRAM pins are
-   held inactive, the engine's trace records are counted and dropped, and
-   TRACE_READ is answered with ERROR reason 2. Review rows 5, 12 and 18 are
-   covered only by the model's trace codec, and the trace rate is the model's
-   figure.
+3. **Trace capture is not wired into the top level.** The SDRAM controller
+   and trace store pass their unit testbench against the SDRAM model
+   (`runs/sdram-unit.md`), but the top level still holds the SDRAM pins
+   inactive, counts and drops the engine's trace records, and answers
+   TRACE_READ with ERROR reason 2. Review rows 5, 12 and 18 are covered only by
+   the model's trace codec and the unit testbench, and the trace rate is the
+   model's figure. The SDRAM timing budget is a hand calculation on assumed
+   FPGA and board figures with 0.725 ns of setup and 0.675 ns of hold on the
+   read data, and a simulation must put the board delays of
+   `tb/fpga_unit/sdram_board.sv` between the pins and the SDRAM model, because
+   the read capture edge misses the data without them. The unit uses 18 EBR
+   against its estimate of 16 (the FPGA manual).
 4. **Parity is not built.** Review row 17 stays open: parity on four operand
    buses and three write-back buses needs about 924 LUT4, more than a tenth of
    the affected units.
