@@ -278,7 +278,16 @@ module sdram_ctrl #(
 
   always_ff @(posedge clk) begin
     if (command_q == COMMAND_ACTIVATE) bank_row[slot_bank] <= slot_row;
-    if (request_valid && !slot_full) begin
+  end
+
+  // the slot takes the reset, because its bank and column reach the pins before the first request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_write  <= 1'b0;
+      slot_row    <= '0;
+      slot_bank   <= '0;
+      slot_column <= '0;
+    end else if (request_valid && !slot_full) begin
       slot_write  <= request_write;
       slot_row    <= request_burst[20:8];
       slot_bank   <= request_burst[7:6];

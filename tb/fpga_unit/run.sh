@@ -1,14 +1,20 @@
 #!/bin/sh
 # unit tests of the prototype's bridge and SDRAM logic; RTL_DIR selects a scratch copy of rtl/fpga,
-# and names on the command line (crc fifo fifo_replay parser trace_store top top_subsystem xcheck)
-# select some of the testbenches
+# and names on the command line (crc fifo fifo_replay parser store top top_subsystem xcheck) select
+# some of the testbenches
 set -u
 cd "$(dirname "$0")/../.."
 rtl=${RTL_DIR:-rtl/fpga}
 out=${OUT_DIR:-build/fpga/unit}
 mkdir -p $out
 status=0
-selected=${*:-crc fifo fifo_replay parser trace_store top top_subsystem xcheck}
+selected=${*:-crc fifo fifo_replay parser store top top_subsystem xcheck}
+for name in $selected; do
+  case $name in
+    crc|fifo|fifo_replay|parser|store|top|top_subsystem|xcheck) ;;
+    *) echo "run.sh: no testbench named $name"; exit 2 ;;
+  esac
+done
 
 chosen() {
   case " $selected " in *" $1 "*) return 0 ;; esac
@@ -17,7 +23,7 @@ chosen() {
 
 run() {
   name=$1; shift
-  chosen $name || return 0
+  chosen ${name#trace_} || return 0
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 --Mdir $out/$name \
        --top-module "$@" > $out/$name.build.log 2>&1; then
     echo "$name: BUILD FAILED (see $out/$name.build.log)"; status=1; return
@@ -43,7 +49,7 @@ run trace_store tb_trace_store --timescale 1ns/1ps tb/fpga_unit/tb_trace_store.s
     tb/sdram/sdram_model.sv $rtl/trace_store.sv $rtl/sdram_ctrl.sv $rtl/frame_fifo.sv $rtl/sync_bit.sv \
     $rtl/gray_sync.sv $rtl/reset_sync.sv $rtl/io_out_reg.sv $rtl/io_bidir_reg.sv $rtl/io_ddr_out.sv
 for corner in fast slow; do
-  chosen trace_store || break
+  chosen store || break
   case $corner in
     fast) board="+out_delay=2.2 +back_delay=0.2 +clock_skew=-0.5" ;;
     slow) board="+out_delay=5.2 +back_delay=0.7 +clock_skew=0.5" ;;
