@@ -485,7 +485,7 @@ readback alone                         400 MB/s    not run     above the bridge'
                                                                80 MB/s
 =====================================  ==========  ==========  ===================
 
-The measured figures come from the unit testbench on commit 133f9e5
+The measured figures come from the unit testbench on commit 109f603
 (``runs/sdram-unit.md``). One 32-bit record per core cycle is 200 MB/s, below
 the 315 MB/s of capture alone. While readback runs in the worst case, capture
 keeps 160 MB/s, so during a peak the trace buffer fills at 40 MB/s and its
@@ -515,7 +515,7 @@ figures (3.7 ns to the part, 0.45 ns back) and belongs between the pins and
 the model in any testbench. The model must also take CKE low as a loss of
 state (``CKE_LOW_RESETS``), since the controller drops CKE only in its reset.
 
-Synthesis of commit 133f9e5 gives the unit the figures below. The trace
+Synthesis of commit 109f603 gives the unit the figures below. The trace
 buffer, the request buffer and the readback buffer are ``frame_fifo`` instances
 of the top level, each synthesized alone here in its configuration, and the
 trace encoder is not counted.
@@ -523,17 +523,17 @@ trace encoder is not counted.
 ===========================================  ======  ======  ====
 Part                                         LUT4    FF      EBR
 ===========================================  ======  ======  ====
-``trace_store`` with ``sdram_ctrl``          598     500     0
-of which ``sdram_ctrl``                      300     347     0
+``trace_store`` with ``sdram_ctrl``          605     500     0
+of which ``sdram_ctrl``                      303     347     0
 of which I/O logic flip-flops                        120
 trace buffer (1,024 frames of 8 x 33 bits)   280     106     16
 readback request buffer                      73      60      0
 readback buffer (2 frames of 257 x 32 bits)  83      44      2
-total without the encoder                    1,034   710     18
+total without the encoder                    1,041   710     18
 estimate for the unit                        4,500           16
 ===========================================  ======  ======  ====
 
-The unit leaves 3,466 LUT4 of its estimate to the encoder. It uses 18 EBR
+The unit leaves 3,459 LUT4 of its estimate to the encoder. It uses 18 EBR
 against the estimate's 16, because the estimate counts the trace buffer alone
 and the readback buffer adds 2.
 

@@ -66,8 +66,8 @@ minutes.
 | Smoke test on the synthesized netlist | one fp12mul job with the model's result on commit b96a6a1 (and all nine CI scenarios on an earlier netlist) | `runs/release-checks.md`, `make gate` |
 | Whole image placed and routed, core and SDRAM clocks | core clock 55.0 MHz (50 needed), SDRAM clock 102.1 MHz (100), one seed, netlist of b96a6a1 with the floorplan of dbb7fe8 | `runs/pnr-floorplan.md` (run T1), `make pnr` |
 | Unit timing out of context at 67 MHz | multiplier lane (`mul_array`) 96 to 104 MHz, shared resolve 112 to 117 MHz, add lane 79 to 81 MHz, inverter 76 to 79 MHz, sequencer 86 to 88 MHz, operand steering 173 to 174 MHz | `runs/ooc-mul-lane.md`, `runs/steering.md`, `runs/ooc-sweep.md`, `runs/ooc-add-inv.md` |
-| SDRAM controller and trace store out of context at 133 MHz | 139.2 to 153.3 MHz on four seeds, commit 133f9e5 | `runs/sdram-unit.md`, `make ooc` |
-| Trace capture bandwidth (unit) | 315 MB/s of capture alone (200 MB/s peak needed), 320 MB/s of capture and readback together with every turn changing the row (280 MB/s), commit 133f9e5 | `runs/sdram-unit.md`, `make fpga-unit` |
+| SDRAM controller and trace store out of context at 133 MHz | 143.9 to 152.3 MHz on four seeds, commit 109f603 | `runs/sdram-unit.md`, `make ooc` |
+| Trace capture bandwidth (unit) | 315 MB/s of capture alone (200 MB/s peak needed), 320 MB/s of capture and readback together with every turn changing the row (280 MB/s), commit 109f603 | `runs/sdram-unit.md`, `make fpga-unit` |
 
 ### Open
 

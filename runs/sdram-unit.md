@@ -1,14 +1,15 @@
 # SDRAM controller and trace store as a unit
 
-Every figure below comes from commit 133f9e5, whose RTL is unchanged in 8b5072c. The unit is
-`trace_store` with `sdram_ctrl` inside it. It is not wired into the top level yet, so nothing here
+Every figure below comes from commit 109f603 unless it names another. The unit is `trace_store`
+with `sdram_ctrl` inside it. It is not wired into the top level yet, so nothing here
 comes from a routed image.
 
 ## Unit testbench
 
-`sh tb/fpga_unit/run.sh trace_store` built `tb_trace_store` with the SDRAM model of `tb/sdram`
-(taken unchanged from the verification branch) and ran it at the nominal board delays and at both
-corners, 77 s of wall time in all.
+`sh tb/fpga_unit/run.sh store` built `tb_trace_store` with the SDRAM model of `tb/sdram` (taken
+unchanged from the verification branch) and ran it at the nominal board delays and at both
+corners. That took 14 s of wall time with the build already made, and 77 s with a fresh build on
+commit 133f9e5, which gave the same figures.
 
 ```
 trace_store: PASS trace_store: 8409 frames stored, 110 chunks read, 27996 words compared, 283 refreshes, longest interval 7950 ns, capture 315 MB/s alone, 160 MB/s with 160 MB/s readback
@@ -28,9 +29,9 @@ testbench (commit e3a5787) reached it exactly.
 | Run | Capture alone | Capture and readback, worst case | Verdict |
 |---|---|---|---|
 | commit 052f964, before the arbiter kept writing after four frames | 307.2 MB/s | 160.0 + 160.0 MB/s | pass |
-| commit 133f9e5 | 315.2 MB/s | 160.0 + 160.0 MB/s | pass |
-| 133f9e5 with `-GACCESS_BURSTS=1`, turns of single bursts | 315.2 MB/s | 128.8 + 125.2 = 254.0 MB/s | fails, below 280 MB/s |
-| 133f9e5 with `+out_delay=0 +back_delay=0`, no board | | | fails, all 27,996 compared words wrong |
+| commit 109f603 | 315.2 MB/s | 160.0 + 160.0 MB/s | pass |
+| 109f603 with `-GACCESS_BURSTS=1`, turns of single bursts | 315.2 MB/s | 128.8 + 125.2 = 254.0 MB/s | fails, below 280 MB/s |
+| 109f603 with `+out_delay=0 +back_delay=0`, no board | | | fails, all 27,996 compared words wrong |
 
 The single-burst run is the failing case of Design review row 19. The run without a board reads
 the model's inverted filler, because with no pin delay the data of a beat ends 0.6 ns before the
@@ -54,23 +55,25 @@ arbiter counts it now.
 ## Out-of-context timing
 
 The trace store lines of `fpga/flow/ooc_all.sh` ran `tools/ooc_timing.sh trace_store 133` on four
-seeds side by side, 63 s of wall time. `OUT_OF_CONTEXT` turns the pin registers into fabric
+seeds side by side, 37 s of wall time. `OUT_OF_CONTEXT` turns the pin registers into fabric
 flip-flops, since a run without I/O sites cannot place I/O logic.
 
 | Seed | LUT4 | FF | Fmax |
 |---|---|---|---|
-| 1 | 660 | 466 | 147.71 MHz |
-| 2 | 660 | 466 | 153.26 MHz |
-| 3 | 660 | 466 | 139.22 MHz |
-| 4 | 660 | 466 | 152.72 MHz |
+| 1 | 669 | 466 | 152.28 MHz |
+| 2 | 669 | 466 | 151.88 MHz |
+| 3 | 669 | 466 | 151.70 MHz |
+| 4 | 669 | 466 | 143.95 MHz |
 
 ```
-Info: Max frequency for clock 'clk': 139.22 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk': 143.95 MHz (PASS at 133.00 MHz)
 ```
 
-The worst path of seed 3 runs from the SIZE synchronizer through the clamp and the shift into
-the registered ring mask, 7.18 ns with 2.81 ns of logic. The steps that led there were run on the
-working tree between commits 6d579e5 and f72f72f and were not committed one by one:
+On every seed the worst path runs from the SIZE synchronizer through the clamp and the shift into
+the registered ring mask, with 2.9 to 3.0 ns of logic. On commit 133f9e5, before the slot took
+the reset, the seeds gave 147.71, 153.26, 139.22 and 152.72 MHz. The steps that led to this
+design were run on the working tree between commits 6d579e5 and f72f72f and were not committed
+one by one:
 
 | Design | Fmax, seeds 1 to 4 | Worst path |
 |---|---|---|
@@ -87,12 +90,12 @@ working tree between commits 6d579e5 and f72f72f and were not committed one by o
 
 | Part | LUT4 | FF | EBR |
 |---|---|---|---|
-| `trace_store` with `sdram_ctrl` | 598 | 500 | 0 |
-| `sdram_ctrl` | 300 | 347 | 0 |
+| `trace_store` with `sdram_ctrl` | 605 | 500 | 0 |
+| `sdram_ctrl` | 303 | 347 | 0 |
 | trace buffer, `frame_fifo` of 1,024 frames of 8 x 33 bits | 280 | 106 | 16 |
 | readback request buffer | 73 | 60 | 0 |
 | readback buffer, 2 frames of 257 x 32 bits | 83 | 44 | 2 |
-| total without the encoder | 1,034 | 710 | 18 |
+| total without the encoder | 1,041 | 710 | 18 |
 | estimate for the SDRAM controller and trace capture | 4,500 | | 16 |
 
 120 of the 500 flip-flops of `trace_store` are pin registers that nextpnr packs into the I/O
@@ -100,8 +103,9 @@ logic. The EBR count is 2 over the estimate, which counts the trace buffer alone
 
 ## Planted faults
 
-`python3 tools/mutants.py run tests/mutants.tsv m05 m06 m07 m08 m12 m13 m14 m15` caught all eight
-faults, each by a failing `tb_trace_store`: a refresh interval over the bound (m05), words read
+`python3 tools/mutants.py run tests/mutants.tsv m05 m06 m07 m08 m12 m13 m14 m15`, each row
+checked by `sh tb/fpga_unit/run.sh store`, caught all eight faults, each by a failing
+`tb_trace_store`: a refresh interval over the bound (m05), words read
 back wrong (m06, m15), an SDRAM rule broken in the model (m07), the worst shared case below
 310 MB/s (m08, m13), readback above half (m14) and a time-out with writes starved (m12). The
 first draw also had m09 and m10, which only widen a register or an input whose values already
