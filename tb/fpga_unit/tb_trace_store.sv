@@ -203,6 +203,9 @@ module tb_trace_store #(
   longint      frames_stored = 0;
   int          last_seq_taken = 0;
   int          starts_taken = 0;
+  bit          reset_since_take = 0;
+
+  always @(posedge clk_sdram) if (!rst_sdram_n || !rst_core_n) reset_since_take = 1;
 
   function automatic int ring_frames(input logic [4:0] size);
     int bits;
@@ -229,6 +232,19 @@ module tb_trace_store #(
           if (frame_data[2:0] != 3'd0) fail("frame taken from its middle");
           if (seq <= last_seq_taken) fail($sformatf("frame %0d taken after %0d", seq, last_seq_taken));
           last_seq_taken = seq;
+          // frames are lost only to a reset, and a start mark is taken as it was written
+          while (committed.size() > 0 && (committed[0] < 0 ? -committed[0] : committed[0]) < seq) begin
+            if (!reset_since_take)
+              fail($sformatf("frame %0d lost without a reset", committed[0] < 0 ? -committed[0] : committed[0]));
+            void'(committed.pop_front());
+          end
+          if (committed.size() == 0 || (committed[0] < 0 ? -committed[0] : committed[0]) != seq)
+            fail($sformatf("frame %0d taken but never written", seq));
+          else if ((committed[0] < 0) != frame_data[32])
+            fail($sformatf("start mark of frame %0d changed", seq));
+          else
+            void'(committed.pop_front());
+          reset_since_take = 0;
           if (frame_data[32]) begin
             starts_taken++;
             ref_capturing = 1; ref_frames = 0; ref_ring = ring_frames(size_log2); ref_stop = stop_when_full;
