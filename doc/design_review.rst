@@ -59,8 +59,9 @@ Review of the architecture
        an interrupted read answered by an error frame.
      - ``tb_top_smoke`` in ``make fpga-unit`` (an SDRAM reset during a read
        of six chunks: the chunks sent come first and whole, then ERROR
-       reason 4, with the stand-in subsystem). The top-level scenario with
-       jobs running is not written yet.
+       reason 4, with the stand-in subsystem) and ``tb_trace_store`` (the
+       frame begun on the bridge side is completed and nothing stale
+       follows). The top-level scenario with jobs running is not written yet.
    * - 6
      - A replayed result was taken as the answer to a new job that reused its
        tag.
@@ -216,3 +217,23 @@ Later cases against the plan
        kept state frozen.
      - ``reset_undrained``, host link model (planted fault "no quiesce
        time-out")
+   * - 24
+     - Readback that takes every second 8-word burst, while capture writes the
+       same bank in another row, makes each burst pay a PRECHARGE and an
+       ACTIVE: 16 words in 25 cycles, 256 MB/s, against the 280 MB/s of capture
+       and readback together that the requirements expect.
+     - major
+     - Reads and writes take turns in accesses of up to four bursts, which
+       moves 64 words in 79 cycles, 319 MB/s after refresh. The Interface
+       manual states the rule.
+     - ``tb_trace_store``, worst shared case: 320.0 MB/s, and 254.0 MB/s with
+       single-burst turns (``runs/sdram-unit.md``)
+   * - 25
+     - For records after a full ring to be counted as drops in stop mode, the
+       ring writer would have to stop taking frames at FULL. A new capture's
+       start mark then waits behind up to 1,024 frames of the stopped capture,
+       which nothing removes, and capture never starts again.
+     - major
+     - After FULL the ring writer takes frames and discards them until the next
+       start mark. Those records are not counted in TRACE_DROPPED.
+     - ``tb_trace_store``, stop mode followed by a new capture

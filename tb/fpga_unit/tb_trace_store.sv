@@ -4,19 +4,6 @@ module tb_trace_store #(
   parameter int ACCESS_BURSTS = 4
 );
 
-  // board delays: FPGA clock to pad plus trace, and the trace back (the budget's nominal figures
-  // unless +out_delay, +back_delay or +clock_skew say otherwise)
-  realtime out_delay  = 3.7;
-  realtime back_delay = 0.45;
-  realtime clock_skew = 0.0;
-
-  initial begin
-    if ($value$plusargs("out_delay=%f", out_delay)) ;
-    if ($value$plusargs("back_delay=%f", back_delay)) ;
-    if ($value$plusargs("clock_skew=%f", clock_skew)) ;
-    $display("board: out %.2f ns, back %.2f ns, clock skew %.2f ns", out_delay, back_delay, clock_skew);
-  end
-
   // clocks
   logic clk_sdram = 0, clk_forward = 0, clk_core = 0, clk_bridge = 0;
   real  core_half = 10.0, bridge_half = 4.9;
@@ -126,70 +113,33 @@ module tb_trace_store #(
     .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
     .sdram_a(sdram_a), .sdram_ba(sdram_ba), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq));
 
-  // board: every line to the part delayed alike, DQ delayed in the direction that drives it
+  // board and part
   logic        part_clk, part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n;
   logic [12:0] part_a;
   logic [1:0]  part_ba;
   logic [3:0]  part_dqm;
   wire  [31:0] part_dq;
-  logic        part_driving, fpga_driving;
-  logic [31:0] to_part, to_fpga;
-  logic        to_part_on = 0, to_fpga_on = 0;
 
-  task automatic later_to_part(input logic [23:0] lines, input logic [31:0] data, input logic drive);
-    fork
-      begin
-        #(out_delay);
-        {part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n, part_a, part_ba, part_dqm} = lines;
-        to_part = data;
-        to_part_on = drive;
-      end
-    join_none
-  endtask
+  sdram_board board (
+    .fpga_clk(sdram_clk), .fpga_cke(sdram_cke), .fpga_cs_n(sdram_cs_n), .fpga_ras_n(sdram_ras_n),
+    .fpga_cas_n(sdram_cas_n), .fpga_we_n(sdram_we_n), .fpga_a(sdram_a), .fpga_ba(sdram_ba),
+    .fpga_dqm(sdram_dqm), .fpga_dq(sdram_dq), .fpga_drive(dut.controller.g_dq[0].pin.drive_q),
+    .part_clk(part_clk), .part_cke(part_cke), .part_cs_n(part_cs_n), .part_ras_n(part_ras_n),
+    .part_cas_n(part_cas_n), .part_we_n(part_we_n), .part_a(part_a), .part_ba(part_ba),
+    .part_dqm(part_dqm), .part_dq(part_dq), .part_drive(part.drive_enable != 4'h0));
 
-  task automatic later_clock(input logic level);
-    fork
-      begin
-        #(out_delay + clock_skew);
-        part_clk = level;
-      end
-    join_none
-  endtask
-
-  task automatic later_to_fpga(input logic [31:0] data, input logic drive);
-    fork
-      begin
-        #(back_delay);
-        to_fpga = data;
-        to_fpga_on = drive;
-      end
-    join_none
-  endtask
-
-  assign fpga_driving = dut.controller.g_dq[0].pin.drive_q;
-
-  always @(sdram_clk) later_clock(sdram_clk);
-  always @(sdram_cke or sdram_cs_n or sdram_ras_n or sdram_cas_n or sdram_we_n or sdram_a or sdram_ba
-           or sdram_dqm or sdram_dq or fpga_driving)
-    later_to_part({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_a, sdram_ba, sdram_dqm},
-                  sdram_dq, fpga_driving);
-  always @(part_dq or part_driving) later_to_fpga(part_dq, part_driving);
-
-  assign part_dq  = to_part_on ? to_part : 32'hz;
-  assign sdram_dq = to_fpga_on ? to_fpga : 32'hz;
-
-  always @(posedge clk_sdram) if (to_part_on && to_fpga_on) fail("both ends drive DQ");
-
-  sdram_part part (
+  // the part drops its contents when CKE falls, because the controller drops CKE only in its reset
+  // and initializes the part again after it
+  sdram_model #(.CKE_LOW_RESETS(1'b1)) part (
     .clk(part_clk), .cke(part_cke), .cs_n(part_cs_n), .ras_n(part_ras_n), .cas_n(part_cas_n),
-    .we_n(part_we_n), .ba(part_ba), .a(part_a), .dqm(part_dqm), .dq(part_dq), .driving(part_driving));
+    .we_n(part_we_n), .a(part_a), .ba(part_ba), .dqm(part_dqm), .dq(part_dq));
 
   // refresh interval at the part, from the first refresh after CKE rises; the bound is the one the
-  // FPGA manual derives, 790 cycles in steady state and 797 after the initialization
+  // FPGA manual derives, 790 cycles in steady state and 798 after the initialization
   realtime last_refresh = 0, longest_refresh = 0;
   bit      refresh_armed = 0;
   int      refresh_count = 0;
-  realtime refresh_bound = 7970.0;
+  realtime refresh_bound = 7980.0;
 
   always @(posedge part_clk) begin
     if (!part_cke) begin
@@ -197,13 +147,16 @@ module tb_trace_store #(
     end else if (!part_cs_n && !part_ras_n && !part_cas_n && part_we_n) begin
       if (refresh_armed) begin
         if ($realtime - last_refresh > longest_refresh) longest_refresh = $realtime - last_refresh;
+        if ($realtime - last_refresh > refresh_bound + 0.5)
+          fail($sformatf("refresh interval of %.0f ns", $realtime - last_refresh));
         refresh_count++;
       end
       refresh_armed = 1;
       last_refresh = $realtime;
-    end
-    if (refresh_armed && $realtime - last_refresh > refresh_bound + 1.0)
+    end else if (refresh_armed && $realtime - last_refresh > refresh_bound + 0.5) begin
       fail($sformatf("no refresh for %.0f ns", $realtime - last_refresh));
+      refresh_armed = 0;
+    end
   end
 
   // core side: frames of 8 words through the trace buffer, the stand-in for the encoder
@@ -250,6 +203,9 @@ module tb_trace_store #(
   longint      frames_stored = 0;
   int          last_seq_taken = 0;
   int          starts_taken = 0;
+  bit          reset_since_take = 0;
+
+  always @(posedge clk_sdram) if (!rst_sdram_n || !rst_core_n) reset_since_take = 1;
 
   function automatic int ring_frames(input logic [4:0] size);
     int bits;
@@ -276,6 +232,19 @@ module tb_trace_store #(
           if (frame_data[2:0] != 3'd0) fail("frame taken from its middle");
           if (seq <= last_seq_taken) fail($sformatf("frame %0d taken after %0d", seq, last_seq_taken));
           last_seq_taken = seq;
+          // frames are lost only to a reset, and a start mark is taken as it was written
+          while (committed.size() > 0 && (committed[0] < 0 ? -committed[0] : committed[0]) < seq) begin
+            if (!reset_since_take)
+              fail($sformatf("frame %0d lost without a reset", committed[0] < 0 ? -committed[0] : committed[0]));
+            void'(committed.pop_front());
+          end
+          if (committed.size() == 0 || (committed[0] < 0 ? -committed[0] : committed[0]) != seq)
+            fail($sformatf("frame %0d taken but never written", seq));
+          else if ((committed[0] < 0) != frame_data[32])
+            fail($sformatf("start mark of frame %0d changed", seq));
+          else
+            void'(committed.pop_front());
+          reset_since_take = 0;
           if (frame_data[32]) begin
             starts_taken++;
             ref_capturing = 1; ref_frames = 0; ref_ring = ring_frames(size_log2); ref_stop = stop_when_full;
@@ -541,7 +510,8 @@ module tb_trace_store #(
     hold = 0;
     #300;
     measure("capture alone", 20000, capture_alone, read_alone);
-    if (capture_alone < 200.0) fail("capture below 200 MB/s");
+    // the requirement is 200 MB/s; below 300 MB/s the design misses its own derived figure
+    if (capture_alone < 300.0) fail("capture alone below the derived 300 MB/s");
     frames_wanted = 0;
     wait_frames_done(2000);
 
@@ -557,7 +527,8 @@ module tb_trace_store #(
     #300;
     measure("capture with readback", 40000, capture_shared, read_shared);
     feeding = 0;
-    if (capture_shared + read_shared < 280.0) fail("capture and readback together below 280 MB/s");
+    // the requirement is 280 MB/s; below 310 MB/s the design misses its own derived figure
+    if (capture_shared + read_shared < 310.0) fail("capture and readback together below the derived 310 MB/s");
     if (capture_shared < read_shared) fail("readback took more than half");
     frames_wanted = 0;
     wait_reads(500);
@@ -663,6 +634,7 @@ module tb_trace_store #(
 
     #2000;
     if (part.violations != 0) fail($sformatf("%0d SDRAM rule violations", part.violations));
+    if (board.contentions != 0) fail($sformatf("both ends drove DQ at %0d edges", board.contentions));
     if (refresh_count < 100) fail("too few refreshes seen");
     if (errors == 0)
       $display("PASS trace_store: %0d frames stored, %0d chunks read, %0d words compared, %0d refreshes, longest interval %.0f ns, capture %.0f MB/s alone, %.0f MB/s with %.0f MB/s readback",
