@@ -293,9 +293,9 @@ Module             ASIC build (``rtl/asic``)               FPGA build (``rtl/fpg
                    undefined on a same-edge collision      pseudo-dual-port, 11 per 512 x 396 bank
                                                            and 16 for the 4,096 x 72 store
 ``rom_512x396``    ROM model loaded by ``$readmemh``       11 DP16KD with initial contents
-``clk_gate``       latch-based clock gate, enable output   clock passed through, enable output
-                   tied high                               follows ``enable`` through a DCCA onto
-                                                           a global network
+``clk_gate``       enable registered, then a latch-based   clock passed through, ``COPIES``
+                   clock gate; enable outputs tied high    registered copies of the enable, kept
+                                                           apart in synthesis
 ``clk_div2``       toggle flop as divided clock, enable    core clock passed through, enable high in
                    output tied high                        the cycle before each rising edge of the
                                                            divided clock
@@ -304,12 +304,17 @@ Module             ASIC build (``rtl/asic``)               FPGA build (``rtl/fpg
                                                            CLK0, operands zero-extended to 18 bits
 =================  ======================================  ==========================================
 
-The inverter runs on the output pair of ``clk_gate``, whose enable is high
-from the start of an inversion of any context through the cycle of its
-result. The inverter must use both the clock and the enable, so no gated
-clock reaches a clock net in the FPGA build. The enable drives the clock
-enable of every inverter flip-flop (7,402), so the FPGA wrapper puts it on a
-global network through a DCCA rather than on the general routing.
+The inverter runs on the outputs of ``clk_gate``, whose enable is high from
+the start of an inversion of any context through the cycle of its result. The
+inverter must use both the clock and the enables, so no gated clock reaches a
+clock net in the FPGA build. The sequencer gives the enable one cycle early
+(``inv_busy_next``) and both wrappers register it, so the registered enable
+equals the value the sequencer's ring implies in the same cycle. The enable
+drives every inverter flip-flop (7,402). The FPGA wrapper therefore keeps
+``INV_ENABLES`` (4) copies and drives each over routing that nextpnr times
+(the FPGA manual, Global networks). One copy serves each 128-bit slice of the
+data ring, 2,304 to 2,560 flip-flops, and one the control ring of 106
+flip-flops and ``done``.
 
 Resources
 ---------

@@ -43,7 +43,7 @@ module fexp_engine
   logic [8:0]                         land_mul_addr;
   // the finish pulse of the lane picks its result, so the landing lane is not looked at
   /* verilator lint_off UNUSEDSIGNAL */ logic [1:0] land_mul_lane; /* verilator lint_on UNUSEDSIGNAL */
-  logic                               flag, inv_busy, job_start;
+  logic                               flag, inv_busy_next, job_start;
 
   logic                               read0_enable, read1_enable;
   logic [8:0]                         read0_addr_a, read0_addr_b, read1_addr_a, read1_addr_b;
@@ -72,7 +72,8 @@ module fexp_engine
   logic                               add_flag_in;
   logic                               inv_start, inv_done, inv_zero;
   logic [FP_BITS-1:0]                 inv_result;
-  logic                               inv_clk, inv_ce;
+  logic                               inv_clk;
+  logic [INV_ENABLES-1:0]             inv_ce;
 
   fexp_sequencer u_sequencer (
     .clk            (clk),
@@ -106,7 +107,7 @@ module fexp_engine
     .land_mul_addr  (land_mul_addr),
     .land_mul_lane  (land_mul_lane),
     .flag           (flag),
-    .inv_busy       (inv_busy),
+    .inv_busy_next  (inv_busy_next),
     .job_start      (job_start),
     .ctx_done       (ctx_done),
     .done_error     (done_error),
@@ -254,9 +255,10 @@ module fexp_engine
   end
 
   // inverter behind its clock gate, running only while an inversion is in flight
-  clk_gate u_inv_gate (
+  clk_gate #(.COPIES(INV_ENABLES)) u_inv_gate (
     .clk          (clk),
-    .enable       (inv_busy),
+    .rst_n        (rst_n),
+    .enable_next  (inv_busy_next),
     .gated_clk    (inv_clk),
     .clock_enable (inv_ce)
   );

@@ -28,6 +28,8 @@ package fexp_pkg;
   localparam int unsigned INV_STEPS = 762;
   localparam int unsigned MUL_LANES = 4;
   localparam int unsigned ADD_LANES = 4;
+  // inverter clock enables: one per 128-bit slice of its data ring and one for its control
+  localparam int unsigned INV_ENABLES = 4;
 
   // operation codes
   typedef enum logic [3:0] {

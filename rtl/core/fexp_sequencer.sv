@@ -40,7 +40,7 @@ module fexp_sequencer
   output logic [1:0]            land_mul_lane,
 
   output logic                  flag,
-  output logic                  inv_busy,
+  output logic                  inv_busy_next,
   output logic                  job_start,
 
   output logic [2:0]            ctx_done,
@@ -524,10 +524,11 @@ module fexp_sequencer
   assign flag = ring[0].flag;
   assign job_start = start_now;
 
+  // an inversion in flight in the ring as it stands after this edge; the clock gate registers it
   always_comb begin
-    inv_busy = 1'b0;
-    for (int c = 0; c < 3; c++)
-      inv_busy |= ring[c].inv_count != '0 || ring[c].inv_land;
+    inv_busy_next = updated.inv_count != '0 || updated.inv_land;
+    for (int c = 1; c < 3; c++)
+      inv_busy_next |= ring[c].inv_count != '0 || ring[c].inv_land;
   end
 
   // job end and trace

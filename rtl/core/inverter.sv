@@ -1,6 +1,6 @@
 module inverter import fexp_pkg::*; (
   input  logic         clk,
-  input  logic         ce,
+  input  logic [INV_ENABLES-1:0] ce,
   input  logic         rst_n,
   input  logic         start,
   input  logic [383:0] a,
@@ -219,7 +219,7 @@ module inverter import fexp_pkg::*; (
       control[0] <= '0;
       control[1] <= '0;
       control[2] <= '0;
-    end else if (ce) begin
+    end else if (ce[3]) begin
       control[0]         <= entering;
       control[0].u_odd   <= u_new[0][0];
       control[0].v_odd   <= w_new[0][0] ^ entering.delta;
@@ -247,26 +247,23 @@ module inverter import fexp_pkg::*; (
     end
   end
 
-  // data ring
+  // data ring, one enable per slice: stage k takes the new values of its own slice
   always_ff @(posedge clk) begin
-    if (ce) begin
-      a_high <= a[383:128];
-      a_top  <= a_high[383:256];
-      for (int k = 0; k < 3; k++) begin
-        u[k] <= u_in[k];
-        w[k] <= w_in[k];
-        r[k] <= r_in[k];
-        s[k] <= s_in[k];
-        e[k] <= e_in[k];
-        t[k] <= t_in[k];
-        u[k][k*S +: S] <= u_new[k];
-        w[k][k*S +: S] <= w_new[k];
-        r[k][k*S +: S] <= r_new[k];
-        s[k][k*S +: S] <= s_new[k];
-        e[k][k*S +: S] <= e_new[k];
-        t[k][k*S +: S] <= t_new[k];
-      end
+    if (ce[1]) a_high[2*S-1:S] <= a[2*S-1:S];
+    if (ce[2]) begin
+      a_high[383:2*S] <= a[383:2*S];
+      a_top           <= a_high[383:2*S];
     end
+    for (int j = 0; j < 3; j++)
+      if (ce[j])
+        for (int k = 0; k < 3; k++) begin
+          u[k][j*S +: S] <= j == k ? u_new[k] : u_in[k][j*S +: S];
+          w[k][j*S +: S] <= j == k ? w_new[k] : w_in[k][j*S +: S];
+          r[k][j*S +: S] <= j == k ? r_new[k] : r_in[k][j*S +: S];
+          s[k][j*S +: S] <= j == k ? s_new[k] : s_in[k][j*S +: S];
+          e[k][j*S +: S] <= j == k ? e_new[k] : e_in[k][j*S +: S];
+          t[k][j*S +: S] <= j == k ? t_new[k] : t_in[k][j*S +: S];
+        end
   end
 
   // Each step at least halves u * v < 2^762, so (1, 1) is reached within 761
@@ -275,7 +272,7 @@ module inverter import fexp_pkg::*; (
   assign result = {s[2][382:0], 1'b0} & {384{control[2].choice.s_shift}}
                 | {t[2][382:0], 1'b1} & {384{control[2].choice.s_sum_shift}};
 
-  assign done = ce && control[2].active && control[2].last;
+  assign done = ce[3] && control[2].active && control[2].last;
   assign zero = control[2].zero;
 
 endmodule

@@ -30,10 +30,6 @@ module DELAYG #(parameter string DEL_MODE = "USER_DEFINED") (input logic A, outp
 endmodule
 
 (* blackbox *)
-module DCCA (input logic CLKI, input logic CE, output logic CLKO);
-endmodule
-
-(* blackbox *)
 module ODDRX1F (input logic SCLK, input logic RST, input logic D0, input logic D1, output logic Q);
 endmodule
 

@@ -13,7 +13,8 @@ endmodule
                                 input logic flag_in, output logic done, output logic [383:0] result,
                                 output logic flag_out);
 endmodule
-(* blackbox *) module inverter (input logic clk, ce, rst_n, start, input logic [383:0] a, output logic done,
+(* blackbox *) module inverter (input logic clk, input logic [3:0] ce, input logic rst_n, start,
+                                input logic [383:0] a, output logic done,
                                 output logic [383:0] result, output logic zero);
 endmodule
 SV

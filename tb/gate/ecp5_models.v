@@ -332,16 +332,6 @@ module DELAYG (
 
 endmodule
 
-module DCCA (
-  input CLKI,
-  input CE,
-  output CLKO
-);
-
-  assign CLKO = CLKI & CE;
-
-endmodule
-
 // the PLL is replaced by the top-level testbench's model of pll_core
 module EHXPLLL (
   input CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG, STDBY, PLLWAKESYNC, RST,

@@ -3,7 +3,7 @@ module inverter
   import fexp_pkg::*;
 (
   input  logic         clk,
-  input  logic         ce,
+  input  logic [INV_ENABLES-1:0] ce,
   input  logic         rst_n,
   input  logic         start,
   input  logic [383:0] a,
@@ -59,6 +59,11 @@ module inverter
       end
   end
 
+  // the copies of the clock enable come from one register each and must agree
+  always_ff @(posedge clk)
+    if (rst_n && ce != '0 && ce != '1)
+      $fatal(1, "inverter model: clock enable copies differ (%b)", ce);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       now <= '0;
@@ -68,7 +73,7 @@ module inverter
         value[i] <= '0;
         is_zero[i] <= 1'b0;
       end
-    end else if (ce) begin
+    end else if (ce[0]) begin
       automatic logic placed = 1'b0;
       now <= now + 1;
       for (int i = 0; i < ENTRIES; i++) begin

@@ -101,7 +101,7 @@ int main(int argc, char** argv) {
 
   auto* unit = new Vinverter;
   unit->clk = 0;
-  unit->ce = 1;
+  unit->ce = 0xf;
   unit->rst_n = 0;
   unit->start = 0;
   unit->eval();
@@ -130,7 +130,7 @@ int main(int argc, char** argv) {
       hold--;
       (due.empty() ? idle_low : busy_low)++;
     }
-    unit->ce = ce;
+    unit->ce = ce ? 0xf : 0;
 
     bool starting = ce && next < starts.size() && starts[next].cycle == enabled;
     if (starting) {
