@@ -6,10 +6,12 @@ RTL = rtl/core rtl/asic rtl/fpga
 SEEDS ?= 1 2 3 4
 
 .PHONY: test docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sim-top pins synth pack mutants \
+        report-check \
         pnr ooc full model coverage xcheck gate release clean
 
 # continuous integration
-test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sim-top pins synth pack mutants
+test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sim-top pins synth pack mutants \
+      report-check
 
 docs:
 	$(PYTHON) tools/check_docs.py doc/*.rst
@@ -66,6 +68,9 @@ pack: synth
 
 mutants: images
 	$(PYTHON) tools/mutants.py run tests/mutants.tsv
+
+report-check:
+	sh tools/report_check.sh build/report_check
 
 # full-size runs, outside continuous integration
 pnr: synth

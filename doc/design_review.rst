@@ -169,3 +169,37 @@ Later cases against the plan
        takes the long form with its address. The encoder sits where drops are
        known.
      - Model unit tests of the trace codec. The capture RTL is not built yet.
+   * - 19
+     - nextpnr prints its hold count only when it is not zero, and the report
+       step counted a missing line as no violation, so a run in which hold was
+       never analysed passed as clean.
+     - major
+     - The step takes the post-route timing report of nextpnr 0.11.1 as the
+       evidence that hold was analysed, and fails without it, on any hold
+       violation and on another tool version (the FPGA manual, Hold analysis).
+     - ``make report-check``: a design whose capture clock runs through a LUT
+       far from its flip-flops has a hold violation of -7.49 ns and fails, a
+       clean one passes, and a cut log and a missing log fail
+   * - 20
+     - The routed crossing delays were compared with the periods by hand, the
+       figure quoted for run T1 (7.49 ns) was the placer's estimate, and the
+       released-frame counts of the job, register request and register answer
+       buffers were missing from the crossing table.
+     - major
+     - The report step checks every row of the crossing table against the
+       arrival times of the detailed report and fails on a missing row, an
+       unfound crossing or a delay over its bound. The three counts are rows.
+     - ``make report-check`` (a crossing routed across the die fails, a
+       removed row and a row with absent cells fail); ``make docs`` for the
+       manual's table; the stub image and run T1 in the timing checks record
+   * - 21
+     - The inverter's clock enable ran on a global network through a DCCA, and
+       nextpnr gives both the DCCA and the global net no delay, so the path to
+       7,402 enable inputs was timed as ending at the DCCA.
+     - major
+     - The sequencer forms the enable one cycle early and the clock gate
+       wrapper registers it, in four copies on ordinary routing in the FPGA
+       build. The registered enable equals the former one in every cycle.
+     - ``make unit``, ``make engine-test`` (the inverter model fails when the
+       copies differ), ``make subsys-test``, ``make sim-top``; out-of-context
+       timing of the inverter behind its clock gate

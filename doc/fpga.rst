@@ -141,32 +141,158 @@ Clock domain crossings
 ----------------------
 
 Every crossing is between asynchronous clocks and uses one of the methods
-below. Synchronizer flip-flops carry the ``async_reg`` attribute.
+below. Synchronizer flip-flops carry the ``async_reg`` attribute. The table is
+kept in ``fpga/crossings.toml``, which also names the receiving cells of each
+crossing, and ``tools/check_docs.py`` fails when the two differ. A new
+crossing is one more row there and here.
 
-=================================  ===============  ===============  =================================================
-Signal or path                     From             To               Method
-=================================  ===============  ===============  =================================================
-job buffer                         bridge           core             frame buffer, Gray count of whole frames
-register requests                  bridge           reg_clk          frame buffer of single-word frames
-result buffer (results)            core             bridge           frame buffer, Gray count of whole frames
-result buffer (releases)           bridge           core             Gray count of released frames
-register answers                   reg_clk          bridge           frame buffer of single-word frames
-buffer reset request, acknowledge  either side      other side       two-flop synchronizer per level, four-phase
-clock alive toggle                 bridge           oscillator       two-flop synchronizer, edge timeout
-domain resets                      oscillator       every domain     asynchronous assert, two-flop release
-PLL lock                           PLL              oscillator       two-flop synchronizer
-RESET_REQUEST                      bridge           oscillator       level with held domain bits, four-phase
-quiesce request, acknowledge       oscillator       bridge           two-flop synchronizer, four-phase
-core reset event, acknowledge      oscillator       bridge           two-flop synchronizer, four-phase
-link restart reason                oscillator       bridge           two-flop synchronizer, steady during the reset
-TRACE_CONTROL capture enable       bridge           core             two-flop synchronizer of a level
-trace records dropped              core             bridge           32-bit Gray counter, two-flop synchronizer
-=================================  ===============  ===============  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 40 20
 
-Routed delays of these paths are not bounded by a constraint, because the
-constraint file has no form for a maximum delay between clocks that nextpnr
-applies. nextpnr reports the longest routed path between each pair of clocks,
-and those figures are compared by hand with the period of the receiving clock.
+   * - Signal or path
+     - From
+     - To
+     - Method
+     - Bound
+   * - job buffer
+     - bridge
+     - core
+     - frame buffer, Gray count of whole frames
+     - shorter period, 10 ns
+   * - job buffer (releases)
+     - core
+     - bridge
+     - Gray count of released frames
+     - shorter period, 10 ns
+   * - register requests
+     - bridge
+     - reg_clk
+     - frame buffer of single-word frames
+     - shorter period, 10 ns
+   * - register requests (releases)
+     - reg_clk
+     - bridge
+     - Gray count of released frames
+     - shorter period, 10 ns
+   * - result buffer (results)
+     - core
+     - bridge
+     - frame buffer, Gray count of whole frames
+     - shorter period, 10 ns
+   * - result buffer (releases)
+     - bridge
+     - core
+     - Gray count of released frames
+     - shorter period, 10 ns
+   * - register answers
+     - reg_clk
+     - bridge
+     - frame buffer of single-word frames
+     - shorter period, 10 ns
+   * - register answers (releases)
+     - bridge
+     - reg_clk
+     - Gray count of released frames
+     - shorter period, 10 ns
+   * - buffer reset request, acknowledge
+     - either side
+     - other side
+     - two-flop synchronizer per level, four-phase
+     - receiving period, 20 ns, 10 ns
+   * - clock alive toggle
+     - bridge
+     - oscillator
+     - two-flop synchronizer, edge timeout
+     - receiving period, 40 ns
+   * - domain resets
+     - oscillator
+     - every domain
+     - asynchronous assert, two-flop release
+     - receiving period, 20 ns, 10 ns
+   * - PLL lock
+     - PLL
+     - oscillator
+     - two-flop synchronizer
+     - not timed
+   * - RESET_REQUEST
+     - bridge
+     - oscillator
+     - level with held domain bits, four-phase
+     - receiving period, 40 ns, 10 ns
+   * - quiesce request, acknowledge
+     - oscillator
+     - bridge
+     - two-flop synchronizer, four-phase
+     - receiving period, 10 ns, 40 ns
+   * - core reset event, acknowledge
+     - oscillator
+     - bridge
+     - two-flop synchronizer, four-phase
+     - receiving period, 10 ns, 40 ns
+   * - link restart reason
+     - oscillator
+     - bridge
+     - two-flop synchronizer, steady during the reset
+     - receiving period, 10 ns
+   * - TRACE_CONTROL capture enable
+     - bridge
+     - core
+     - two-flop synchronizer of a level
+     - receiving period, 20 ns
+   * - trace records dropped
+     - core
+     - bridge
+     - 32-bit Gray counter, two-flop synchronizer
+     - shorter period, 10 ns
+
+Every frame buffer sends its count of released frames back to the writer, so
+each buffer crosses in both directions. The reset handshake of the four
+buffers is one row.
+
+Bounds on the routed delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No constraint limits these paths, because the constraint file has no form for
+a maximum delay between clocks that nextpnr applies. The place and route
+report step (``tools/report_figures.py``) checks instead that the routed
+delay into the first flip-flop of each crossing stays under the bound of its
+row. The delay is the arrival time that nextpnr reports at that flip-flop's
+input, clock to output of the sending register included. A flip-flop's setup
+on its M input is 0 ns in nextpnr's ECP5 model.
+
+Shorter period. A Gray count changes by one bit at a time, at most once per
+cycle of its own clock. If every bit arrives within the shorter of the two
+periods, no two changes fall into one sampling window of the receiving
+flip-flops, so the receiver reads either the old or the new count. Every
+Gray count crosses to or from ``usb_clk``, so the bound is 10 ns.
+
+Receiving period. A single synchronized level has no skew between bits, and
+its delay only adds latency. Within one period of the receiving clock it
+reaches the first flip-flop by the next edge, so the latency of each
+four-phase handshake stays at the two or three receiving cycles that its
+design assumes. The held bits of RESET_REQUEST and the link restart reason are
+steady from before their synchronized level changes until after it has been
+acted on, and within the same bound they have settled at the first edge at
+which that level can be seen. The domain resets are released through two flops
+in the receiving domain, and their reset inputs must see the release within
+one of its periods as well.
+
+Not timed. The PLL's LOCK output has no timing arc in nextpnr's ECP5 model,
+so there is no routed delay to bound. The level changes only when the PLL
+gains or loses lock and is then steady for many microseconds. The report
+step only checks that the synchronizer cells exist.
+
+The report step fails on a row whose cells it cannot find or that no other
+clock reaches, and on any flip-flop reached from another clock that no row
+claims. A row names the instance of its receiving flip-flops
+(``job_buffer.sync_written.``), because the hierarchical synthesis of the
+image flow keeps the instance path at the front of every cell name, while
+the rest of the name is made up by synthesis. Where an input is reached from
+its own clock as well, as at a Gray synchronizer whose clear is
+combined with the count, nextpnr does not say which arrival belongs to which
+clock, and the largest one is taken. That figure is never below the crossing's
+own.
 
 Frame buffers
 ~~~~~~~~~~~~~
@@ -336,6 +462,112 @@ the router kept trading the same wires there and did not converge.
 
 The microprogram store and the bridge buffers are left to the placer, which
 puts them in EBR rows 70 and 82 and row 22.
+
+Place and route report
+----------------------
+
+``fpga/flow/pnr.sh`` runs nextpnr-ecp5 with ``--report`` and
+``--detailed-timing-report`` and writes the output of ``nextpnr-ecp5
+--version`` beside its log. ``tools/report_figures.py`` reads the three, and
+the run passes only if every check holds. Any input that is missing or does not
+parse fails the run.
+
+==========  ========================================  ==================================================
+Check       Read from                                 Fails when
+==========  ========================================  ==================================================
+Fmax        ``fmax`` of the report                    a clock misses its constraint
+Hold        the log after routing, the tool version   a hold violation is listed, the post-route timing
+                                                      report is incomplete, or the version is not 0.11.1
+Crossings   ``detailed_net_timings`` of the report,   a crossing exceeds its bound, a row is not found,
+            ``fpga/crossings.toml``                   a flip-flop reached from another clock is not
+                                                      listed, or a clock's constraint differs from the
+                                                      table
+==========  ========================================  ==================================================
+
+The figures of a run come from its own report. Loaded back into nextpnr 0.11.1
+and timed again, the routed netlist of run T1 gave the same crossing delays
+but 47.8 MHz for the core clock instead of the 55.0 MHz of its own report
+(the timing checks record), so a second analysis is no substitute.
+
+Hold analysis
+~~~~~~~~~~~~~
+
+nextpnr 0.11.1 analyses hold once, in the timing analysis at the end of
+routing. router1 ends with a call of ``timing_analysis`` that prints the
+critical paths, the Fmax lines and the slack histogram (nextpnr 0.11.1 source,
+common/route/router1.cc, function ``router1``), and router2 hands over to
+router1 when it finishes (common/route/router2.cc, ``Router2::operator()``).
+``timing_analysis`` clears ``setup_only`` and sets ``with_clock_skew``
+(common/kernel/timing.cc, function ``timing_analysis``), and
+``TimingAnalyser::build_crit_path_reports`` collects the hold violations
+through ``get_min_delay_violations`` in the pass that builds the critical
+paths.
+
+Every register input of a ``TRELLIS_FF`` (DI, M, CE, LSR) is checked against
+the setup and hold of the speed grade's timing database
+(ecp5/arch.cc, ``Arch::getPortClockingInfo``), and an I/O logic register
+against a fixed 0 ns hold. Only paths within one clock or between related
+clocks are checked, a related clock being one derived from another through
+logic. Paths between unrelated clocks and paths from pins are not. The PLL
+has no timing arcs, so its outputs are unrelated clocks to nextpnr. The
+routed delay of the clock into the launching and the capturing flip-flop
+enters the check, but a net on a global network has none
+(common/kernel/context.cc, ``Context::getNetinfoRouteDelay``). All four
+clocks of the image run on global networks, so hold comes down to clock to
+output and data routing against the flip-flop's hold time.
+
+Note that the hold check uses the minimum cell delays of the database but the
+same routing delay as the setup check. ``TimingAnalyser::get_route_delays``
+stores one figure per connection, the sum of the maximum pip delays, as both
+the minimum and the maximum. The hold slack is therefore optimistic by the
+difference between the maximum and the minimum routing delay, which nextpnr
+does not report.
+
+A clean analysis prints nothing about hold. With violations,
+``log_crit_paths`` prints ``N Hold/min time violations (showing 10 worst
+paths)`` and up to ten paths, each headed ``Hold/min time violation for
+clock`` or ``for path``, as errors, and nextpnr exits with status 1
+(common/kernel/timing_log.cc). The same function prints the critical path of
+every clock in the same call, and ``log_fmax`` the Fmax lines and the slack
+histogram after it. The JSON report holds no hold figure
+(common/kernel/report.cc, ``Context::writeJsonReport``), and no option of
+common/kernel/command.cc forces hold output.
+
+The report step therefore takes the part of the log after the last
+``Routing complete.`` as its evidence and requires in it a critical path
+report, a Fmax line for every clock of the report and the slack histogram. A
+hold summary there fails the run, and so does a hold path without one. The
+argument rests on the source of 0.11.1, so any other version fails until its
+source has been read again.
+
+Global networks
+~~~~~~~~~~~~~~~
+
+nextpnr's ECP5 model gives a net on a global network no delay at all. When
+globals are promoted, a net driven by a DCCA, one placed in the netlist
+included, gets the attribute ``ECP5_IS_GLOBAL`` (ecp5/globals.cc,
+``Ecp5GlobalRouter::insert_dcc``), which ``Arch::assignArchInfo``
+(ecp5/pack.cc) turns into ``is_global``. ``Context::getNetinfoRouteDelay``
+returns 0 for every sink of such a net, and ``Arch::getCellDelay`` gives the
+DCCA's CLKI to CLKO arc 0 ns (ecp5/arch.cc). A data signal on a global
+network is therefore timed as if it reached every sink the moment it entered
+the DCCA.
+
+The inverter's clock enable was carried that way, so its path was timed
+optimistically by the delay of the DCCA and the global network, for which
+nextpnr has no figure. In run T1 every one of the 7,402 inverter enable inputs
+has the same arrival, 9.25 ns, which is the sequencer's decode and the route
+to the DCCA. The enable now travels on ordinary routing. The sequencer forms
+it one cycle early (``inv_busy_next``, from its ring as it stands after the
+edge), and the clock gate wrapper registers it. The FPGA wrapper keeps four
+copies, one for each 128-bit slice of the inverter's data ring and one for
+its control, and each drives its part over routing that nextpnr times. The
+ASIC wrapper registers the enable ahead of its latch-based gate. The
+registered enable equals the former one in every cycle, so the schedule and
+the cycle counts do not change.
+
+The clocks themselves stay on global networks with the same model, which is
+why the bridge input budget below is worked out by hand.
 
 Interface timing budgets
 ------------------------

@@ -13,14 +13,18 @@ mkdir -p "$run"
 # full EBR and DSP rows need wider detours, without which router2 keeps trading the same wires
 python3 fpga/flow/settings.py "$out/top.json" "$run/input.json" router2/bbMargin/x=8 router2/bbMargin/y=8
 
+# the report step reads hold from the log of this nextpnr release and the crossings from the
+# per-endpoint arrival times of the detailed report
+nextpnr-ecp5 --version > "$run/nextpnr-version.txt" 2>&1
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$run/input.json" --lpf fpga/pins.lpf --lpf fpga/timing.lpf \
   --placer static --router "$router" --seed "$seed" $floorplan \
-  --textcfg "$run/top.config" --report "$run/report.json" --write "$run/routed.json" \
-  --log "$run/pnr.log" || status=$?
+  --textcfg "$run/top.config" --report "$run/report.json" --detailed-timing-report \
+  --write "$run/routed.json" --log "$run/pnr.log" || status=$?
 
-python3 tools/report_figures.py "$run/report.json" --log "$run/pnr.log" > "$run/figures.txt" || status=1
+python3 tools/report_figures.py "$run/report.json" --log "$run/pnr.log" \
+  --tool-version "$run/nextpnr-version.txt" --crossings fpga/crossings.toml > "$run/figures.txt" 2>&1 || status=1
 cat "$run/figures.txt"
 python3 tools/placement_png.py "$run/routed.json" "$run/placement.png" || status=1
 if [ "$status" -eq 0 ]; then
