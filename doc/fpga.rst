@@ -258,8 +258,9 @@ a maximum delay between clocks that nextpnr applies. The place and route
 report step (``tools/report_figures.py``) checks instead that the routed
 delay into the first flip-flop of each crossing stays under the bound of its
 row. The delay is the arrival time that nextpnr reports at that flip-flop's
-input, clock to output of the sending register included. A flip-flop's setup
-on its M input is 0 ns in nextpnr's ECP5 model.
+input, clock to output of the sending register included. The setup time of
+the receiving flip-flop is not added. nextpnr gives it as 0 ns for the
+flip-flop inputs of this design.
 
 Shorter period. A Gray count changes by one bit at a time, at most once per
 cycle of its own clock. If every bit arrives within the shorter of the two
@@ -287,9 +288,10 @@ The report step fails on a row whose cells it cannot find or that no other
 clock reaches, and on any flip-flop reached from another clock that no row
 claims. A row names the instance of its receiving flip-flops
 (``job_buffer.sync_written.``), because the hierarchical synthesis of the
-image flow keeps the instance path at the front of every cell name, while
-the rest of the name is made up by synthesis. Where an input is reached from
-its own clock as well, as at a Gray synchronizer whose clear is
+image flow puts the instance path at the front of the cell names, while the
+rest of a name is made up by synthesis. A flip-flop that a name places in the
+wrong row is checked against that row's clocks and bound. Where an input is
+reached from its own clock as well, as at a Gray synchronizer whose clear is
 combined with the count, nextpnr does not say which arrival belongs to which
 clock, and the largest one is taken. That figure is never below the crossing's
 own.
@@ -489,6 +491,27 @@ and timed again, the routed netlist of run T1 gave the same crossing delays
 but 47.8 MHz for the core clock instead of the 55.0 MHz of its own report
 (the timing checks record), so a second analysis is no substitute.
 
+``make report-check`` (``tools/report_check.sh``) shows each check failing.
+It routes ``tests/cases/report_check.sv``, a Gray count and two levels between
+a 250 MHz and a 25 MHz clock, with the crossing table
+``tests/cases/report_check.toml``, and runs the report step on each case.
+
+===================================================  ========  ==========================
+Case                                                 Expected  Message
+===================================================  ========  ==========================
+the design as routed                                 pass
+a copy of the fast clock through a LUT placed far    fail      hold violation
+from the flip-flops it clocks
+the Gray count's synchronizer placed far from its    fail      delay over 4 ns
+source
+the log cut before routing completed                 fail      no ``Routing complete.``
+the log without its critical path reports            fail      no critical path report
+another nextpnr version, or no log                   fail      version, missing log
+a row naming absent cells, a row left out, a row     fail      not found, unlisted,
+with its direction reversed                                    wrong clock
+a report without ``detailed_net_timings``            fail      no detailed timing
+===================================================  ========  ==========================
+
 Hold analysis
 ~~~~~~~~~~~~~
 
@@ -521,7 +544,10 @@ same routing delay as the setup check. ``TimingAnalyser::get_route_delays``
 stores one figure per connection, the sum of the maximum pip delays, as both
 the minimum and the maximum. The hold slack is therefore optimistic by the
 difference between the maximum and the minimum routing delay, which nextpnr
-does not report.
+does not report. Between related clocks it also adds the cell delay from the
+common clock source to the capturing clock to the data path, in both checks
+(``TimingAnalyser::compute_slack``), which is the optimistic direction for hold
+when the capturing clock is the later one. The image has no related clocks.
 
 A clean analysis prints nothing about hold. With violations,
 ``log_crit_paths`` prints ``N Hold/min time violations (showing 10 worst

@@ -20,8 +20,8 @@ Engine                 sequencer, scoreboard, stores, operand and write-back
                        steering, wrappers
 Subsystem              context table, job intake, result read-out and
                        register target
-FPGA                   clocks, crossings, resets, pins and floorplan of the
-                       prototype image
+FPGA                   clocks, crossings, resets, pins, floorplan and the
+                       place and route report checks of the prototype image
 Model                  the Python model, assembler, interpreter, issue model
                        and trace codec
 Protocol model         the Murphi model of the host link

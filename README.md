@@ -23,8 +23,10 @@ The test command is
 It checks the manuals, lints both builds, runs the model's unit tests,
 generates the microprogram images, runs the unit, engine, subsystem and
 top-level testbenches against the model, checks the pin plan, synthesizes the
-whole prototype and packs it for the device, and plants faults in copies of
-the design to show the checks catch them. `.ci/run` installs what it needs and
+whole prototype and packs it for the device, plants faults in copies of the
+design to show the checks catch them, and routes small designs to show that
+the place and route report step fails on a hold violation, a crossing over its
+bound and missing evidence. `.ci/run` installs what it needs and
 calls it.
 
 Full-size runs are outside `make test`:
@@ -65,7 +67,8 @@ minutes.
 | Testbenches cover 90 % of the RTL's lines | 96.3 % of 1,709 lines on commit dbb7fe8, the store left out | `make coverage` (the method is in `runs/release-checks.md`) |
 | Smoke test on the synthesized netlist | one fp12mul job with the model's result on commit b96a6a1 (and all nine CI scenarios on an earlier netlist) | `runs/release-checks.md`, `make gate` |
 | Whole image placed and routed, core and SDRAM clocks | core clock 55.0 MHz (50 needed), SDRAM clock 102.1 MHz (100), one seed, netlist of b96a6a1 with the floorplan of dbb7fe8 | `runs/pnr-floorplan.md` (run T1), `make pnr` |
-| Unit timing out of context at 67 MHz | multiplier lane (`mul_array`) 96 to 104 MHz, shared resolve 112 to 117 MHz, add lane 79 to 81 MHz, inverter 76 to 79 MHz, sequencer 86 to 88 MHz, operand steering 173 to 174 MHz | `runs/ooc-mul-lane.md`, `runs/steering.md`, `runs/ooc-sweep.md`, `runs/ooc-add-inv.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 18 rows of the crossing table, each within its bound (worst 5.02 ns of 10 ns) on the routing of run T1 timed again, and on the top level around the subsystem stand-in on commit 6ff787b; the PLL lock has no timing arc | `runs/timing-checks.md`, `make report-check` |
+| Unit timing out of context at 67 MHz | multiplier lane (`mul_array`) 96 to 104 MHz, shared resolve 112 to 117 MHz, add lane 79 to 81 MHz, inverter 80 to 83 MHz alone and 76 to 83 MHz behind its clock gate (a1396e9), sequencer 86 to 88 MHz, operand steering 173 to 174 MHz | `runs/ooc-mul-lane.md`, `runs/steering.md`, `runs/ooc-sweep.md`, `runs/ooc-add-inv.md`, `runs/timing-checks.md` |
 
 ### Open
 
@@ -83,10 +86,12 @@ release.
    worst path decodes the request buffer's synchronized Gray count and
    compares it in one cycle, with 9 of its 12 ns in routing. The core clock
    keeps 1.8 ns of slack, not the third of margin its units have out of
-   context. Only one seed has been routed (over an hour each), router2 does not
-   converge on this design, and nextpnr printed no hold analysis, so hold is
-   unchecked (the report script counts the missing hold line as zero). The
-   largest crossing delay is 7.49 ns, bridge to core.
+   context. Only one seed has been routed (over an hour each) and router2 does
+   not converge on this design. nextpnr's hold analysis ran with no violation,
+   though it takes the maximum routing delay for the minimum, and every
+   crossing is within its bound, the largest 5.02 ns of 10 ns, core to bridge
+   (`runs/timing-checks.md`). T1 was routed before the inverter enable left
+   the global network.
 2. **Utilization is over the estimates.** 50,964 logic cells (61 %) against
    44,300 estimated on commit b96a6a1. The stores with their steering take
    11,973 LUT4 against 5,500, the add lanes 2,339 each against 1,500 and the
@@ -141,9 +146,9 @@ release.
     and adds 3,526 flip-flops of read-first emulation (`tb/engine/synth_check.sh`
     and the out-of-context script); the image flow synthesizes the store as a
     module of its own and is not affected (`runs/steering.md`).
-13. **Global enable timing.** The inverter's clock enable runs on a global
-    network through a DCCA. A nextpnr pull request thread read for the bridge
-    budget says that its ECP5 timing model gives global clock nets no delay.
-    If that holds for this net too, the path from the sequencer through the
-    DCCA to the inverter flip-flops is timed optimistically. This was not
-    checked.
+13. **Clock skew and hold margins are not modelled.** nextpnr gives the
+    global networks no delay, so skew within a clock is not analysed, and its
+    hold check uses the maximum routing delays. The inverter enable, which
+    this model had timed as ending at its DCCA, now runs on four registered
+    copies over timed routing (`runs/timing-checks.md`). The PLL lock crossing
+    has no timing arc and no bound.

@@ -121,10 +121,13 @@ count and compares it in the same cycle that enables its Gray register, and the 
 from the bridge region, so 9 ns of the 12 ns are routing. The core path is the external read of
 the store into the read-out unit; it meets 50 MHz with 1.8 ns to spare but not the third of
 margin that the units keep out of context. The SDRAM path is the synchronized reset reaching the
-far I/O registers. The largest crossing delay is 7.49 ns (bridge to core).
+far I/O registers. The largest routed crossing delay is 5.02 ns (core to
+bridge). The 7.49 ns first given here was the placer's estimate, which the
+report script of the time took from the log (`runs/timing-checks.md`).
 
-nextpnr 0.11.1 printed no hold analysis for this run, so hold is not checked; the report script
-counts a missing hold line as zero, which is a weakness of the script. Run T5 (seed 5) had 3,410
+nextpnr 0.11.1 printed no hold line for this run. The report script then counted a missing hold
+line as zero. The post-route timing report in the log shows that hold was analysed with no
+violation (`runs/timing-checks.md`). Run T5 (seed 5) had 3,410
 arcs left when this record was written. `fpga/flow/pnr.sh` now uses router1 by default, since
 router2 turned back on every seed.
 
