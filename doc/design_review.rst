@@ -202,4 +202,4 @@ Later cases against the plan
        build. The registered enable equals the former one in every cycle.
      - ``make unit``, ``make engine-test`` (the inverter model fails when the
        copies differ), ``make subsys-test``, ``make sim-top``; out-of-context
-       timing of the inverter behind its clock gate
+       timing of the inverter behind its clock gate; run E1 of the whole image

@@ -66,32 +66,36 @@ minutes.
 | Every port has its pin and I/O standard | 103 pins, bridge in banks 6 and 7, SDRAM in banks 2 and 3 | `make pins` |
 | Testbenches cover 90 % of the RTL's lines | 96.3 % of 1,709 lines on commit dbb7fe8, the store left out | `make coverage` (the method is in `runs/release-checks.md`) |
 | Smoke test on the synthesized netlist | one fp12mul job with the model's result on commit b96a6a1 (and all nine CI scenarios on an earlier netlist) | `runs/release-checks.md`, `make gate` |
-| Whole image placed and routed, core and SDRAM clocks | core clock 55.0 MHz (50 needed), SDRAM clock 102.1 MHz (100), one seed, netlist of b96a6a1 with the floorplan of dbb7fe8 | `runs/pnr-floorplan.md` (run T1), `make pnr` |
+| Whole image placed and routed, core clock | core clock 55.9 MHz (50 needed) on run E1 (netlist and flow of 6ff787b, seed 1) and 55.0 MHz on run T1 (b96a6a1); hold analysed with no violation in both | `runs/timing-checks.md` (run E1), `runs/pnr-floorplan.md` (run T1), `make pnr` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 18 rows of the crossing table, each within its bound (worst 5.02 ns of 10 ns) on the routing of run T1 timed again, and on the top level around the subsystem stand-in on commit 6ff787b; the PLL lock has no timing arc | `runs/timing-checks.md`, `make report-check` |
 | Unit timing out of context at 67 MHz | multiplier lane (`mul_array`) 96 to 104 MHz, shared resolve 112 to 117 MHz, add lane 79 to 81 MHz, inverter 80 to 83 MHz alone and 76 to 83 MHz behind its clock gate (a1396e9), sequencer 86 to 88 MHz, operand steering 173 to 174 MHz | `runs/ooc-mul-lane.md`, `runs/steering.md`, `runs/ooc-sweep.md`, `runs/ooc-add-inv.md`, `runs/timing-checks.md` |
 
 ### Open
 
-See Known issues. The routed image misses the bridge clock (82.9 of 100 MHz),
-the SDRAM controller and trace capture are not built, and parity is a later
-release.
+See Known issues. The routed image misses the bridge clock (82.0 of 100 MHz)
+and, in its last run, the SDRAM clock (97.0 of 100 MHz), the SDRAM controller
+and trace capture are not built, and parity is a later release.
 
 ## Known issues
 
-1. **The bridge clock misses in the routed image.** The first complete place
-   and route (`runs/pnr-floorplan.md`, run T1: netlist of commit b96a6a1, the
-   floorplan and router1 of the flow since dbb7fe8, seed 1) meets the core
-   clock at 55.0 MHz (50 MHz), the SDRAM clock at 102.1 MHz and the
-   oscillator clock, but the bridge clock reaches 82.9 MHz of 100 MHz. Its
-   worst path decodes the request buffer's synchronized Gray count and
-   compares it in one cycle, with 9 of its 12 ns in routing. The core clock
-   keeps 1.8 ns of slack, not the third of margin its units have out of
-   context. Only one seed has been routed (over an hour each) and router2 does
-   not converge on this design. nextpnr's hold analysis ran with no violation,
-   though it takes the maximum routing delay for the minimum, and every
-   crossing is within its bound, the largest 5.02 ns of 10 ns, core to bridge
-   (`runs/timing-checks.md`). T1 was routed before the inverter enable left
-   the global network.
+1. **The bridge clock misses in the routed image, and the SDRAM clock in its
+   last run.** The first complete place and route (`runs/pnr-floorplan.md`,
+   run T1: netlist of commit b96a6a1, the floorplan and router1 of the flow
+   since dbb7fe8, seed 1) meets the core clock at 55.0 MHz (50 MHz), the SDRAM
+   clock at 102.1 MHz and the oscillator clock, but the bridge clock reaches
+   82.9 MHz of 100 MHz. The bridge clock's worst path decodes a crossing
+   buffer's synchronized Gray count and compares it in one cycle, with 9 of
+   its 12 ns in routing. Run E1 (netlist and flow of 6ff787b, seed 1,
+   `runs/timing-checks.md`) gives 55.9 MHz for the core clock, 82.0 MHz for the
+   bridge clock and 97.0 MHz for the SDRAM clock, which misses by 0.3 ns
+   because the SDRAM reset synchronizer was placed at the left edge, 102
+   columns from the SDRAM pins, outside the floorplan's SDRAM region. The core
+   clock keeps 1.8 and 2.1 ns of slack, not the third of margin its units have
+   out of context. One seed has been routed for each netlist (over an hour
+   each) and router2 does not converge on this design. nextpnr's hold analysis
+   ran with no violation in both runs, though it takes the maximum routing
+   delay for the minimum, and every crossing is within its bound, the largest
+   about 5 ns of 10 ns (`runs/timing-checks.md`).
 2. **Utilization is over the estimates.** 50,964 logic cells (61 %) against
    44,300 estimated on commit b96a6a1. The stores with their steering take
    11,973 LUT4 against 5,500, the add lanes 2,339 each against 1,500 and the

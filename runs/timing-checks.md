@@ -171,6 +171,40 @@ reaches 87.40 and 92.37 MHz on seeds 1 and 2 with 2,002 LUT4 and 1,323
 flip-flops (the sweep of `runs/ooc-sweep.md` had 88.43 and 85.65 MHz on an
 older commit).
 
+## Whole image with the registered enable (run E1)
+
+After these checks the whole image was placed and routed once with the
+registered enable: `make synth` and `fpga/flow/pnr.sh build/synth 1`
+(floorplan F4, router1, seed 1) on the netlist and flow of commit 6ff787b. It
+routed 229,644 arcs in 639,292 router iterations, 98 min of routing on a
+machine shared with other jobs (T1 routed 225,534 arcs in 624,626 iterations
+and 68.7 min). The report step, from `build/synth/seed1/figures.txt`:
+
+    $glbnet$clk_core                      55.94       50.00  met
+    $glbnet$clk_sdram                     97.03      100.00  MISSED
+    $glbnet$usb_clk$TRELLIS_IO_IN         82.04      100.00  MISSED
+    hold: analysed after routing (nextpnr-0.11.1), 0 violations
+    trace records dropped                 32      4.88     10.00  met
+    timing: NOT met
+
+| Figure | T1 (b96a6a1) | E1 (6ff787b) |
+|---|---|---|
+| clk_core | 55.02 MHz | 55.94 MHz |
+| clk_sdram | 102.05 MHz | 97.03 MHz, missed |
+| usb_clk | 82.90 MHz, missed | 82.04 MHz, missed |
+| clk_osc | 246.18 MHz | 233.43 MHz |
+| hold | not shown by the old step | analysed, 0 violations |
+| crossings | worst 5.02 of 10 ns (timed again) | every row met, worst 5.05 of 10 ns (result buffer releases) |
+| global networks | 5, one of them the inverter enable | 4, the clocks only |
+| inverter enable | 9.25 ns to the DCCA, then 0 ns | 0.93 to 8.53 ns to the enable inputs, from copies whose inputs arrive after 7.67 to 8.15 ns |
+
+The SDRAM clock now misses by 0.31 ns. Its worst path is the one T1 had with
+0.2 ns to spare: the synchronized SDRAM reset (`sync_sdram`) reaching the I/O
+register of `sdram_ras_n`, 9.54 ns of it routing. The synchronizer was placed
+at (22,93), at the left edge, 102 columns from the SDRAM pins, because the
+floorplan's SDRAM region takes the cells under `sdram.` and `trace.` but not
+`sync_sdram.`. Adding that prefix is the likely fix. It has not been run.
+
 ## Not checked
 
 - The hold analysis uses the maximum routing delay for the minimum, so its
@@ -181,8 +215,7 @@ older commit).
 - Where a receiving flip-flop is reached from its own clock too, the largest
   arrival is taken, so a failure there may be an internal path of the
   receiving clock; none came close to its bound.
-- The whole image had not been routed with the registered enable copies when
-  this record was written, so their routing in the image and its effect on
-  congestion are not shown.
+- Only seed 1 of the whole image was routed with the registered enable, and
+  the congestion it adds or removes was not measured.
 - `make test` passed on the working tree of these commits, with the manual
   and record changes not yet committed.
