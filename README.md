@@ -23,8 +23,10 @@ The test command is
 It checks the manuals, lints both builds, runs the model's unit tests,
 generates the microprogram images, runs the unit, engine, subsystem and
 top-level testbenches against the model, checks the pin plan, synthesizes the
-whole prototype and packs it for the device, and plants faults in copies of
-the design to show the checks catch them. `.ci/run` installs what it needs and
+whole prototype and packs it for the device, plants faults in copies of the
+design to show the checks catch them, and routes small designs to show that
+the place and route report step fails on a hold violation, a crossing over its
+bound and missing evidence. `.ci/run` installs what it needs and
 calls it.
 
 Full-size runs are outside `make test`:
@@ -78,18 +80,24 @@ later release.
 
 ## Known issues
 
-1. **The bridge clock misses in the routed image.** The first complete place
-   and route (`runs/pnr-floorplan.md`, run T1: netlist of commit b96a6a1, the
-   floorplan and router1 of the flow since dbb7fe8, seed 1) meets the core
-   clock at 55.0 MHz (50 MHz), the SDRAM clock at 102.1 MHz and the
-   oscillator clock, but the bridge clock reaches 82.9 MHz of 100 MHz. Its
-   worst path decodes the request buffer's synchronized Gray count and
-   compares it in one cycle, with 9 of its 12 ns in routing. The core clock
-   keeps 1.8 ns of slack, not the third of margin its units have out of
-   context. Only one seed has been routed (over an hour each), router2 does not
-   converge on this design, and nextpnr printed no hold analysis, so hold is
-   unchecked (the report script counts the missing hold line as zero). The
-   largest crossing delay is 7.49 ns, bridge to core.
+1. **The bridge clock misses in the routed image, and the SDRAM clock in its
+   last run.** The first complete place and route (`runs/pnr-floorplan.md`,
+   run T1: netlist of commit b96a6a1, the floorplan and router1 of the flow
+   since dbb7fe8, seed 1) meets the core clock at 55.0 MHz (50 MHz), the SDRAM
+   clock at 102.1 MHz and the oscillator clock, but the bridge clock reaches
+   82.9 MHz of 100 MHz. The bridge clock's worst path decodes a crossing
+   buffer's synchronized Gray count and compares it in one cycle, with 9 of
+   its 12 ns in routing. Run E1 (netlist and flow of 6ff787b, seed 1,
+   `runs/timing-checks.md`) gives 55.9 MHz for the core clock, 82.0 MHz for the
+   bridge clock and 97.0 MHz for the SDRAM clock, which misses by 0.3 ns
+   because the SDRAM reset synchronizer was placed at the left edge, 102
+   columns from the SDRAM pins, outside the floorplan's SDRAM region. The core
+   clock keeps 1.8 and 2.1 ns of slack, not the third of margin its units have
+   out of context. One seed has been routed for each netlist (over an hour
+   each) and router2 does not converge on this design. nextpnr's hold analysis
+   ran with no violation in both runs, though it takes the maximum routing
+   delay for the minimum, and every crossing is within its bound, the largest
+   about 5 ns of 10 ns (`runs/timing-checks.md`).
 2. **Utilization is over the estimates.** 50,964 logic cells (61 %) against
    44,300 estimated on commit b96a6a1. The stores with their steering take
    11,973 LUT4 against 5,500, the add lanes 2,339 each against 1,500 and the
@@ -156,9 +164,9 @@ later release.
     and adds 3,526 flip-flops of read-first emulation (`tb/engine/synth_check.sh`
     and the out-of-context script); the image flow synthesizes the store as a
     module of its own and is not affected (`runs/steering.md`).
-13. **Global enable timing.** The inverter's clock enable runs on a global
-    network through a DCCA. A nextpnr pull request thread read for the bridge
-    budget says that its ECP5 timing model gives global clock nets no delay.
-    If that holds for this net too, the path from the sequencer through the
-    DCCA to the inverter flip-flops is timed optimistically. This was not
-    checked.
+13. **Clock skew and hold margins are not modelled.** nextpnr gives the
+    global networks no delay, so skew within a clock is not analysed, and its
+    hold check uses the maximum routing delays. The inverter enable, which
+    this model had timed as ending at its DCCA, now runs on four registered
+    copies over timed routing (`runs/timing-checks.md`). The PLL lock crossing
+    has no timing arc and no bound.
