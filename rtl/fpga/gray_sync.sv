@@ -10,23 +10,29 @@ module gray_sync #(
 
   (* async_reg = "true" *) logic [WIDTH-1:0] stage0;
   (* async_reg = "true" *) logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] decoded;
 
+  always_comb begin
+    decoded[WIDTH-1] = stage1[WIDTH-1];
+    for (int i = WIDTH - 2; i >= 0; i--) decoded[i] = decoded[i+1] ^ stage1[i];
+  end
+
+  // the decode is registered to keep it out of the compare that follows; the count it gives
+  // lags by one more cycle, which only understates what the far side has done
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage0 <= '0;
       stage1 <= '0;
+      binary <= '0;
     end else if (clear) begin
       stage0 <= '0;
       stage1 <= '0;
+      binary <= '0;
     end else begin
       stage0 <= gray;
       stage1 <= stage0;
+      binary <= decoded;
     end
-  end
-
-  always_comb begin
-    binary[WIDTH-1] = stage1[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) binary[i] = binary[i+1] ^ stage1[i];
   end
 
 endmodule

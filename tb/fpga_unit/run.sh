@@ -24,9 +24,11 @@ run() {
 mkdir -p build/fpga/unit
 python3 tb/fpga_unit/crc_vectors.py build/fpga/unit/crc_vectors.txt || status=1
 run crc tb_crc tb/fpga_unit/tb_crc.sv $rtl/header_crc.sv
-run fifo tb_frame_fifo tb/fpga_unit/tb_frame_fifo.sv $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv
-run fifo_replay tb_frame_fifo -DREPLAY_MODE tb/fpga_unit/tb_frame_fifo.sv $rtl/frame_fifo.sv \
-    $rtl/sync_bit.sv $rtl/gray_sync.sv
+# nanosecond units with picosecond precision, so the clocks drift in steps of 0.1 ns
+run fifo tb_frame_fifo --timescale 1ns/1ps tb/fpga_unit/tb_frame_fifo.sv $rtl/frame_fifo.sv $rtl/sync_bit.sv \
+    $rtl/gray_sync.sv
+run fifo_replay tb_frame_fifo --timescale 1ns/1ps -DREPLAY_MODE tb/fpga_unit/tb_frame_fifo.sv \
+    $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv
 run parser tb_frame_parser tb/fpga_unit/tb_frame_parser.sv $rtl/frame_parser.sv $rtl/header_crc.sv
 top_rtl=$(ls $rtl/*.sv | grep -v pll_core.sv)
 run top tb_top_smoke tb/fpga_unit/tb_top_smoke.sv tb/fpga_unit/pll_core_model.sv \

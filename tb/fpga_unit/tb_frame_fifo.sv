@@ -92,12 +92,64 @@ module tb_frame_fifo;
   always @(negedge wr_clk) if (!wr_rst_n) #1 if (!wr_rst_n && wr_ready) fail("wr_ready while the writer is reset");
   always @(negedge rd_clk) if (!rd_rst_n) #1 if (!rd_rst_n && rd_valid) fail("rd_valid while the reader is reset");
 
+  // synchronized counts only understate: the writer never sees more room, the reader never
+  // more frames, than there are
+  localparam int SLOTS = 4;
+  localparam logic [2:0] FULL = 3'(SLOTS);
+  int  stale_checks = 0;
+
+  // each side is checked while it is open and the far side's counts are not being cleared
+  task automatic check_counts();
+    logic [2:0] used_seen, used_true, ready_seen, ready_true;
+    used_seen  = dut.wr_frames - dut.wr_released;
+    used_true  = dut.wr_frames - dut.rd_frames;
+    ready_seen = dut.rd_written - dut.rd_send;
+    ready_true = dut.wr_frames - dut.rd_send;
+    if (wr_open && !dut.rd_request && !dut.rd_ack) begin
+      stale_checks++;
+      if (used_seen > FULL || used_seen < used_true)
+        fail($sformatf("writer sees %0d of %0d slots used, %0d are", used_seen, SLOTS, used_true));
+    end
+    if (!rd_closed && !dut.wr_request && !dut.wr_ack) begin
+      stale_checks++;
+      if (ready_true > FULL || ready_seen > ready_true)
+        fail($sformatf("reader sees %0d frames, %0d are written", ready_seen, ready_true));
+    end
+  endtask
+
+  always @(negedge wr_clk) check_counts();
+  always @(negedge rd_clk) check_counts();
+
+  // a count reaches the far side's decoded register at the third edge after the change (two
+  // synchronizer stages, then the decode); the check reads it at the fourth
+  int wr_edges = 0, rd_edges = 0, late = 0;
+  logic [2:0] last_wr_gray = '0, last_rd_gray = '0;
+
+  always @(posedge rd_clk) begin
+    if (dut.wr_gray != last_wr_gray) begin
+      last_wr_gray = dut.wr_gray;
+      rd_edges = 0;
+    end
+    rd_edges++;
+    if (rd_edges == 4 && wr_open && !rd_closed && dut.rd_written != dut.wr_frames) late++;
+  end
+
+  always @(posedge wr_clk) begin
+    if (dut.rd_gray != last_rd_gray) begin
+      last_rd_gray = dut.rd_gray;
+      wr_edges = 0;
+    end
+    wr_edges++;
+    if (wr_edges == 4 && wr_open && !rd_closed && dut.wr_released != dut.rd_frames) late++;
+  end
+
   // reader
   int  expect_next = 1;      // next frame expected, or any later one after a reset
   int  released = 1;         // oldest frame not yet released
   int  started = 1;          // frames below this were started at least once
   bit  reset_gap = 0;
   int  current = -1;
+  int  current_resets = 0;   // resets before the current frame started
   int  beat_seen = 0;
   int  pending_release [$];
 
@@ -137,6 +189,7 @@ module tb_frame_fifo;
               fail($sformatf("frame %0d read, %0d expected", s, expect_next));
           end
           current = s;
+          current_resets = resets;
           beat_seen = 0;
           rd_busy = 1;
           if (s + 1 > started) started = s + 1;
@@ -151,7 +204,8 @@ module tb_frame_fifo;
           frames_read++;
           if ($test$plusargs("trace")) $display("%t frame %0d read", $time, s);
           expect_next = s + 1;
-          reset_gap = 0;
+          // a frame read across a far-side reset leaves the frames behind it lost
+          if (current_resets == resets) reset_gap = 0;
           current = -1;
           rd_busy = 0;
           if (REPLAY) pending_release.push_back(s);
@@ -160,7 +214,13 @@ module tb_frame_fifo;
     end
   end
 
-  // disturbances
+  // disturbances: holds are requested between edges and change just after a rising edge, so
+  // the dut and the testbench see them from the same edge on
+  logic wr_hold_next = 0, rd_hold_next = 0;
+
+  always @(posedge wr_clk) wr_hold <= wr_hold_next;
+  always @(posedge rd_clk) rd_hold <= rd_hold_next;
+
   initial begin
     #100;
     wr_rst_n = 1;
@@ -170,39 +230,39 @@ module tb_frame_fifo;
       #($urandom_range(2000, 9000));
       choice = $urandom % 10;
       if (!REPLAY && choice < 2) begin
-        // one side alone reset in mid traffic
+        // one side alone reset in mid traffic, released between its edges as by a reset synchronizer
         if (choice == 0) wr_rst_n = 0; else rd_rst_n = 0;
         if ($test$plusargs("trace")) $display("%t reset %0d", $time, choice);
         resets++;
         reset_gap = 1;
         #($urandom_range(20, 400));
-        wr_rst_n = 1;
-        rd_rst_n = 1;
+        if (choice == 0) @(negedge wr_clk) wr_rst_n = 1;
+        else             @(negedge rd_clk) rd_rst_n = 1;
       end else if (choice == 2) begin
-        @(posedge wr_clk);
-        wr_hold <= 1;
+        @(negedge wr_clk) wr_hold_next = 1;
         rollbacks++;
         if ($test$plusargs("trace")) $display("%t rollback", $time);
         repeat ($urandom_range(1, 6)) @(posedge wr_clk);
-        wr_hold <= 0;
+        @(negedge wr_clk) wr_hold_next = 0;
       end else if (REPLAY && choice == 3) begin
         // link restart: everything not released is sent again
-        @(posedge rd_clk);
-        rd_hold <= 1;
+        @(negedge rd_clk) rd_hold_next = 1;
         rewinds++;
         repeat ($urandom_range(1, 6)) @(posedge rd_clk);
         expect_next = released;
         pending_release.delete();
-        rd_hold <= 0;
+        @(negedge rd_clk) rd_hold_next = 0;
       end
     end
     stop = 1;
     #20000;
     if (frames_read < 200) fail($sformatf("only %0d frames read", frames_read));
     if (REPLAY && replays_seen == 0) fail("no replayed frame seen");
+    if (late != 0) fail($sformatf("%0d counts seen late by the far side", late));
+    if (stale_checks == 0) fail("synchronized counts never checked");
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
-    $display("PASS: frames written %0d read %0d, resets %0d, rollbacks %0d, rewinds %0d, replays %0d",
-             frames_written, frames_read, resets, rollbacks, rewinds, replays_seen);
+    $display("PASS: frames written %0d read %0d, resets %0d, rollbacks %0d, rewinds %0d, replays %0d, %0d count checks",
+             frames_written, frames_read, resets, rollbacks, rewinds, replays_seen, stale_checks);
     $finish;
   end
 
