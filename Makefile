@@ -6,7 +6,7 @@ RTL = rtl/core rtl/asic rtl/fpga
 SEEDS ?= 1 2 3 4
 
 .PHONY: test docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sim-top pins synth pack mutants \
-        pnr ooc full model coverage xcheck gate release clean
+        pnr ooc ooc-bridge full model coverage xcheck gate release clean
 
 # continuous integration
 test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sim-top pins synth pack mutants
@@ -75,6 +75,9 @@ pnr: synth
 
 ooc:
 	sh fpga/flow/ooc_all.sh build/ooc
+
+ooc-bridge:
+	sh fpga/flow/ooc_all.sh build/ooc bridge
 
 full: images
 	sh tb/engine/full.sh

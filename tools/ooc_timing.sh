@@ -1,5 +1,7 @@
 #!/bin/sh
-# usage: tools/ooc_timing.sh TOP FREQ_MHZ OUTDIR FILE...   (SEED=N picks the nextpnr seed, default 1)
+# usage: tools/ooc_timing.sh TOP FREQ_MHZ OUTDIR FILE...   (SEED=N picks the nextpnr seed, default 1;
+#        CLOCKS="NAME=MHZ ..." gives those clock ports their own targets; HIERARCHY=keep maps each
+#        module alone and flattens afterwards, as the image flow does)
 set -eu
 
 if [ $# -lt 4 ]; then
@@ -26,26 +28,42 @@ for file in "$@"; do
 done
 
 mkdir -p "$out"
-rm -f "$out/$top.json" "$out/report.json" "$out/nextpnr.log"
+rm -f "$out/$top.json" "$out/report.json" "$out/nextpnr.log" "$out/clocks.py"
 
-# SYNTHESIS as in the image flow, so that the FPGA wrappers take their primitives
-yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $package $cells $sources; synth_ecp5 -top $top -nowidelut -json $out/$top.json" || {
+# SYNTHESIS as in the image flow, so that the FPGA wrappers take their primitives; without i/o
+# buffers the i/o registers stay in the fabric and a pad's tristate becomes logic
+map="synth_ecp5 -top $top -nowidelut -json $out/$top.json"
+if [ "${HIERARCHY:-}" = keep ]; then
+  map="synth_ecp5 -top $top -nowidelut -noflatten; flatten; opt_clean; write_json $out/$top.json"
+fi
+yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS -D OUT_OF_CONTEXT $package $cells $sources
+  hierarchy -top $top; proc; tribuf -formal
+  $map" || {
   echo "ooc_timing: synthesis failed, see $out/yosys.log" >&2
   exit 1
 }
 
+clocks=""
+if [ -n "${CLOCKS:-}" ]; then
+  for clock in $CLOCKS; do
+    echo "ctx.addClock(\"${clock%%=*}\", ${clock#*=})" >> "$out/clocks.py"
+  done
+  clocks="--pre-pack $out/clocks.py"
+fi
+
 pnr=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq "$freq" --placer static \
-  --json "$out/$top.json" --report "$out/report.json" --seed "$seed" \
+  --json "$out/$top.json" --report "$out/report.json" --seed "$seed" $clocks \
   --log "$out/nextpnr.log" --quiet || pnr=$?
 
-python3 - "$out" "$top" "$freq" "$seed" "$pnr" <<'EOF'
+python3 - "$out" "$top" "$freq" "$seed" "$pnr" "${CLOCKS:-}" <<'EOF'
 import json
 import os
 import re
 import sys
 
 out, top, freq, seed, pnr = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4], int(sys.argv[5])
+named = [item.split("=")[0] for item in sys.argv[6].split()]
 failed = pnr != 0
 
 log = open(os.path.join(out, "nextpnr.log")).read() if os.path.exists(os.path.join(out, "nextpnr.log")) else ""
@@ -65,10 +83,14 @@ if os.path.exists(path):
         print("ooc_timing: no clock in the report", file=sys.stderr)
         failed = True
     for clock, figures in clocks.items():
-        achieved = figures["achieved"]
-        verdict = "met" if achieved >= freq else "MISSED"
-        print(f"  Fmax {clock}: {achieved:.2f} MHz ({verdict})")
-        failed |= achieved < freq
+        achieved, target = figures["achieved"], figures["constraint"]
+        verdict = "met" if achieved >= target else "MISSED"
+        print(f"  Fmax {clock}: {achieved:.2f} MHz of {target:g} ({verdict})")
+        failed |= achieved < target
+    for clock in named:
+        if clock not in clocks:
+            print(f"ooc_timing: clock {clock} is not in the report", file=sys.stderr)
+            failed = True
 else:
     print(f"ooc_timing: no report from nextpnr (exit {pnr}), see {out}/nextpnr.log", file=sys.stderr)
     for clock, achieved in logged[-1:]:

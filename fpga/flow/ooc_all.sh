@@ -1,26 +1,54 @@
 #!/bin/sh
-# usage: ooc_all.sh OUTDIR
-# every datapath unit alone at 67 MHz on two seeds, all runs side by side
+# usage: ooc_all.sh OUTDIR [GROUP]   (GROUP datapath or bridge, both by default)
+# the datapath units alone at 67 MHz on two seeds, and the bridge domain at 133 MHz on four seeds
+# with the far sides of its buffers at 67 MHz, all runs side by side
 set -eu
 out=$1
+group=${2:-all}
 mkdir -p "$out"
+rm -f "$out"/*.rc
+runs=""
+
 wrappers="rtl/fpga/wrappers/sram_1r1w.sv rtl/fpga/wrappers/rom_512x396.sv rtl/fpga/wrappers/clk_gate.sv
   rtl/fpga/wrappers/mul17x17_reg.sv"
 
-for unit in mul_array mul_resolve add_lane inverter fexp_sequencer fexp_operand; do
-  for seed in 1 2; do
-    SEED=$seed sh tools/ooc_timing.sh $unit 67 "$out/$unit-$seed" rtl/core/fexp_pkg.sv rtl/core/$unit.sv \
-      $wrappers > "$out/$unit-$seed.txt" 2>&1 &
+if [ "$group" = all ] || [ "$group" = datapath ]; then
+  for unit in mul_array mul_resolve add_lane inverter fexp_sequencer fexp_operand; do
+    for seed in 1 2; do
+      (SEED=$seed sh tools/ooc_timing.sh $unit 67 "$out/$unit-$seed" rtl/core/fexp_pkg.sv rtl/core/$unit.sv \
+        $wrappers > "$out/$unit-$seed.txt" 2>&1; echo $? > "$out/$unit-$seed.rc") &
+      runs="$runs $unit-$seed"
+    done
   done
-done
+fi
+
+# the bridge side as wired in the top; the core and register clocks are the far sides
+bridge="rtl/fpga/sync_bit.sv rtl/fpga/gray_sync.sv rtl/fpga/header_crc.sv rtl/fpga/io_in_reg.sv
+  rtl/fpga/io_out_reg.sv rtl/fpga/io_bidir_reg.sv rtl/fpga/bridge_pins.sv rtl/fpga/frame_parser.sv
+  rtl/fpga/frame_builder.sv rtl/fpga/frame_fifo.sv rtl/fpga/tag_record.sv rtl/fpga/proto_regs.sv
+  fpga/flow/bridge_ooc.sv"
+
+if [ "$group" = all ] || [ "$group" = bridge ]; then
+  for seed in 1 2 3 4; do
+    (CLOCKS="usb_clk=133.33 clk_core=66.67 reg_clk=66.67" HIERARCHY=keep SEED=$seed \
+      sh tools/ooc_timing.sh bridge_ooc 133.33 "$out/bridge-$seed" $bridge > "$out/bridge-$seed.txt" 2>&1
+     echo $? > "$out/bridge-$seed.rc") &
+    runs="$runs bridge-$seed"
+  done
+fi
+
+if [ -z "$runs" ]; then
+  echo "ooc_all: unknown group $group" >&2
+  exit 2
+fi
 wait
 
 status=0
-for unit in mul_array mul_resolve add_lane inverter fexp_sequencer fexp_operand; do
-  for seed in 1 2; do
-    result=$(grep "Fmax" "$out/$unit-$seed.txt" || echo "no result")
-    echo "$unit seed $seed: $result"
-    echo "$result" | grep -q "(met)" || status=1
-  done
+for run in $runs; do
+  result=$(grep "Fmax" "$out/$run.txt" | tr -s " " || true)
+  [ -n "$result" ] || result="no result"
+  echo "$run: $result" | tr "\n" " "
+  echo
+  [ "$(cat "$out/$run.rc" 2>/dev/null)" = 0 ] || status=1
 done
 exit $status

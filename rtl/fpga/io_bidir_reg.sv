@@ -11,8 +11,10 @@ module io_bidir_reg #(
 
   logic pad_in;
 
+  // out of context there are no i/o sites, so the registers are left in the fabric
 `ifdef SYNTHESIS
 `ifndef VERILATOR
+`ifndef OUT_OF_CONTEXT
   logic out_q, tristate_q, pad_delayed;
 
   OFS1P3BX launch   (.D(d),      .SP(1'b1), .SCLK(clk), .PD(~rst_n), .Q(out_q));
@@ -29,6 +31,7 @@ module io_bidir_reg #(
 
   IFS1P3BX capture  (.D(pad_delayed), .SP(1'b1), .SCLK(clk), .PD(~rst_n), .Q(q));
 `define IO_BIDIR_REG_DONE
+`endif
 `endif
 `endif
 

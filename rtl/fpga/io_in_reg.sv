@@ -8,8 +8,10 @@ module io_in_reg #(
   output logic q
 );
 
+  // out of context there are no i/o sites, so the registers are left in the fabric
 `ifdef SYNTHESIS
 `ifndef VERILATOR
+`ifndef OUT_OF_CONTEXT
   logic pad_delayed;
 
   generate
@@ -26,6 +28,7 @@ module io_in_reg #(
     end
   endgenerate
 `define IO_IN_REG_DONE
+`endif
 `endif
 `endif
 

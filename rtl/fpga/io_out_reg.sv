@@ -7,8 +7,10 @@ module io_out_reg #(
   output logic pad
 );
 
+  // out of context there are no i/o sites, so the registers are left in the fabric
 `ifdef SYNTHESIS
 `ifndef VERILATOR
+`ifndef OUT_OF_CONTEXT
   generate
     if (RESET_VALUE) begin : g_set
       OFS1P3BX launch (.D(d), .SP(1'b1), .SCLK(clk), .PD(~rst_n), .Q(pad));
@@ -17,6 +19,7 @@ module io_out_reg #(
     end
   endgenerate
 `define IO_OUT_REG_DONE
+`endif
 `endif
 `endif
 
