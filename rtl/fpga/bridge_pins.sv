@@ -87,11 +87,21 @@ module bridge_pins (
   logic [2:0]  head, tail;
   logic [3:0]  count;
   logic        pop, room;
+  logic [31:0] head_word;
 
   assign rx_valid = count != '0;
-  assign rx_data  = buffer[head];
-  assign pop      = rx_valid && rx_ready;
+  assign rx_data  = head_word;
+  // the parser raises rx_ready only with rx_valid (checked in its testbench)
+  assign pop      = rx_ready;
   assign room     = count <= 4'd4;
+
+  // the parser's take decision arrives late, so every next value is worked out for both
+  // outcomes and pop only picks one; keep stops synthesis from merging pop into the halves
+  (* keep *) logic [3:0]  count_kept, count_popped;
+  (* keep *) logic [31:0] word_kept, word_popped;
+
+  assign count_kept   = count + 4'(received);
+  assign count_popped = count + 4'(received) - 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,13 +111,20 @@ module bridge_pins (
     end else begin
       if (received) tail <= tail + 1'b1;
       if (pop)      head <= head + 1'b1;
-      count <= count + 4'(received) - 4'(pop);
+      count <= pop ? count_popped : count_kept;
     end
   end
 
   always_ff @(posedge clk) begin
     if (received) buffer[tail] <= data_in;
   end
+
+  // the word at the head is kept in a register, so the parser's header check starts at a
+  // flip-flop; the next word comes from the buffer, or from the pins when the buffer runs empty
+  assign word_kept   = count == 4'd0 ? data_in : head_word;
+  assign word_popped = count == 4'd1 ? data_in : buffer[head + 3'd1];
+
+  always_ff @(posedge clk) head_word <= pop ? word_popped : word_kept;
 
   // bus direction, one edge with neither side driving at each turn
   logic present;

@@ -76,7 +76,23 @@ module frame_builder (
   logic [7:0] error_held;
   logic [15:0] error_tag_held;
 
-  assign error_ready = !error_pending;
+  // an error is taken a cycle after the parser raises it, which keeps the parser's take
+  // decision out of the frame choice; error_ready is low in that cycle as well
+  logic        error_arrived;
+  logic [7:0]  error_reason_in;
+  logic [15:0] error_tag_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) error_arrived <= 1'b0;
+    else        error_arrived <= error_push;
+  end
+
+  always_ff @(posedge clk) begin
+    error_reason_in <= error_reason;
+    error_tag_in    <= error_tag;
+  end
+
+  assign error_ready = !error_pending && !error_arrived;
 
   // header and frame length
   logic [7:0]  crc;
@@ -92,9 +108,12 @@ module frame_builder (
     endcase
   end
 
-  // word to send, registered: it settles in the cycle after a change of word or beat
+  // word to send, registered: it settles in the cycle after a change of word, and two cycles
+  // after a change of beat, because the beat is registered once more on its way from the
+  // buffer; a result starts from that copy as well, so not in the two cycles after a read
   logic [31:0] next_data;
-  logic        changed, recent;
+  logic [63:0] result_held;
+  logic        changed, recent, advanced;
 
   always_comb begin
     next_data = '0;
@@ -107,7 +126,7 @@ module frame_builder (
         RESULT: begin
           if (word == 8'd1)      next_data = {16'h0, first[31:16] | {14'h0, replay, 1'b0}};
           else if (word == 8'd2) next_data = first[63:32];
-          else                   next_data = word[0] ? result_data[31:0] : result_data[63:32];
+          else                   next_data = word[0] ? result_held[31:0] : result_held[63:32];
         end
         default: next_data = '0;
       endcase
@@ -120,21 +139,26 @@ module frame_builder (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_data <= '0;
-      changed <= 1'b1;
-      recent  <= 1'b0;
+      tx_data  <= '0;
+      changed  <= 1'b1;
+      recent   <= 1'b0;
+      advanced <= 1'b0;
     end else begin
-      tx_data <= next_data;
-      changed <= kind == NONE || tx_taken || advance;
-      recent  <= done;
+      tx_data  <= next_data;
+      changed  <= kind == NONE || tx_taken || advance || advanced;
+      recent   <= done;
+      advanced <= advance;
     end
   end
+
+  always_ff @(posedge clk) result_held <= result_data;
+
   assign idle        = kind == NONE;
   assign result_busy = kind == RESULT;
 
 
   assign start_result = !restart_pending && !error_pending && !local_valid && !core_valid &&
-                        !(answer_valid && !recent) && result_valid && !freeze && !advance;
+                        !(answer_valid && !recent) && result_valid && !freeze && !advance && !advanced;
   assign done = tx_taken && word == last_word;
 
   // buffer reads are issued a cycle late to keep them off the read address path
@@ -185,10 +209,10 @@ module frame_builder (
       error_held      <= '0;
       error_tag_held  <= '0;
     end else begin
-      if (error_push && !error_pending) begin
+      if (error_arrived && !error_pending) begin
         error_pending  <= 1'b1;
-        error_held     <= error_reason;
-        error_tag_held <= error_tag;
+        error_held     <= error_reason_in;
+        error_tag_held <= error_tag_in;
       end
 
       if (kind == NONE) begin
@@ -219,11 +243,11 @@ module frame_builder (
           kind       <= CORE_RESET;
           frame_type <= TYPE_RESULT;
           tag        <= answer_tag;
-        end else if (result_valid && !advance) begin
+        end else if (result_valid && !advance && !advanced) begin
           kind       <= RESULT;
           frame_type <= TYPE_RESULT;
-          tag        <= result_data[15:0];
-          first      <= result_data[63:16];
+          tag        <= result_held[15:0];
+          first      <= result_held[63:16];
           replay     <= result_replay;
         end
       end else if (tx_taken) begin

@@ -101,18 +101,36 @@ module frame_fifo #(
   gray_sync #(.WIDTH(COUNT_BITS)) sync_released (
     .clk(wr_clk), .rst_n(wr_rst_n), .clear(wr_clear), .gray(rd_gray), .binary(wr_released));
 
-  assign wr_free  = (wr_frames - wr_released) != COUNT_BITS'(SLOTS);
-  assign wr_ready = wr_open & ~wr_hold & wr_free;
+  // room and ready are registered from the next frame count and the released count decoded now,
+  // which is a cycle older when they are used, so they can only understate the room; both
+  // outcomes of a commit are worked out ahead, and the commit only picks one
+  logic wr_accept, wr_step, room_kept, room_stepped;
+
+  assign wr_accept    = !wr_clear && !wr_freeze && !wr_hold;
+  assign wr_step      = wr_accept && wr_commit && wr_free;
+  assign room_kept    = (wr_frames - wr_released) != COUNT_BITS'(SLOTS);
+  assign room_stepped = (wr_frames + 1'b1 - wr_released) != COUNT_BITS'(SLOTS);
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_free  <= 1'b1;
+      wr_ready <= 1'b0;
+    end else if (wr_clear) begin
+      wr_free  <= 1'b1;
+      wr_ready <= 1'b0;
+    end else begin
+      wr_free  <= wr_step ? room_stepped : room_kept;
+      wr_ready <= !wr_hold && (wr_step ? room_stepped : room_kept);
+    end
+  end
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_frames <= '0;
-      wr_gray   <= '0;
       wr_beat   <= '0;
       wr_lost   <= 1'b0;
     end else if (wr_clear) begin
       wr_frames <= '0;
-      wr_gray   <= '0;
       wr_beat   <= '0;
       wr_lost   <= 1'b1;
     end else if (!wr_freeze) begin
@@ -120,12 +138,11 @@ module frame_fifo #(
         wr_beat <= '0;
       end else begin
         if (wr_start) wr_lost <= 1'b0;
-        if (wr_commit && wr_free) begin
+        if (wr_step) begin
           wr_frames <= wr_frames + 1'b1;
-          wr_gray   <= to_gray(wr_frames + 1'b1);
           wr_beat   <= '0;
         end else if (wr_en) begin
-          wr_beat <= write_beat + 1'b1;
+          wr_beat <= wr_start ? BEAT_BITS'(1) : wr_beat + 1'b1;
         end
       end
     end
@@ -134,9 +151,26 @@ module frame_fifo #(
   // a frame always starts at the first beat of its slot
   assign write_beat = wr_start ? '0 : wr_beat;
 
+  // the memory is written a cycle after the port, and the count is published in that same
+  // cycle, so a reader never sees a frame whose last word is not yet stored
+  logic                 write_pending;
+  logic [ADDR_BITS-1:0] write_address;
+  logic [WIDTH-1:0]     write_data;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      write_pending <= 1'b0;
+      wr_gray       <= '0;
+    end else begin
+      write_pending <= wr_en && wr_open && !wr_hold && !wr_freeze;
+      wr_gray       <= wr_clear ? '0 : to_gray(wr_frames);
+    end
+  end
+
   always_ff @(posedge wr_clk) begin
-    if (wr_en && wr_open && !wr_hold && !wr_freeze)
-      memory[address(wr_frames[SLOT_BITS-1:0], write_beat)] <= wr_data;
+    write_address <= address(wr_frames[SLOT_BITS-1:0], write_beat);
+    write_data    <= wr_data;
+    if (write_pending) memory[write_address] <= write_data;
   end
 
   // read side

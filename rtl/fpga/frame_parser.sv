@@ -68,13 +68,14 @@ module frame_parser #(
 
   // header check on the way into the input register, to keep the crc off the take path
   logic [7:0]  crc;
-  logic        known_type;
-  logic        held, word_idle, word_good;
+  logic        known_type, header_valid;
+  logic        held, word_idle, word_good, word_job, word_ack;
   logic [31:0] word;
   logic        take;
 
   header_crc check (.data(rx_data[31:8]), .crc(crc));
 
+  assign header_valid = rx_data[31:28] == SYNC && rx_data[7:0] == crc;
   assign known_type = rx_data[27:24] == TYPE_JOB || rx_data[27:24] == TYPE_WRITE ||
                       rx_data[27:24] == TYPE_READ || rx_data[27:24] == TYPE_TRACE ||
                       rx_data[27:24] == TYPE_ACK;
@@ -86,11 +87,15 @@ module frame_parser #(
       word      <= '0;
       word_idle <= 1'b0;
       word_good <= 1'b0;
+      word_job  <= 1'b0;
+      word_ack  <= 1'b0;
     end else if (rx_ready) begin
       held      <= 1'b1;
       word      <= rx_data;
       word_idle <= rx_data == '0;
-      word_good <= rx_data[31:28] == SYNC && rx_data[7:0] == crc && known_type;
+      word_good <= header_valid && known_type;
+      word_job  <= header_valid && rx_data[27:24] == TYPE_JOB;
+      word_ack  <= header_valid && rx_data[27:24] == TYPE_ACK;
     end else if (take) begin
       held <= 1'b0;
     end
@@ -109,8 +114,8 @@ module frame_parser #(
   logic job_header, ack_header, header_error, can_take, frame_done, to_core;
   logic add_next, marked_next, ack_match;
 
-  assign job_header   = word_good && word[27:24] == TYPE_JOB;
-  assign ack_header   = word_good && word[27:24] == TYPE_ACK;
+  assign job_header   = word_job;
+  assign ack_header   = word_ack;
   assign header_error = (!word_good && !word_idle) || ack_header;
   assign ack_match    = ack_header && word[23:8] == {9'h0, restart_number} &&
                         count == 8'(RESYNC_IDLES);
@@ -134,21 +139,22 @@ module frame_parser #(
 
   assign take = held && can_take && !freeze;
 
-  // outputs
+  // outputs; the data do not wait for the take decision, since only the strobes use it
+  assign job_data     = state == HEADER ? {1'b0, 48'h0, word[23:8]} : {frame_done, word, low_word};
+  assign reg_request  = state == REG_DATA ? {1'b1, address, word, tag}
+                                          : {1'b0, word[11:0], 32'h0, tag};
+  assign error_reason = state == TRACE ? NO_TRACE : ack_header ? STRAY_ACK : BAD_HEADER;
+  assign error_tag    = state == TRACE ? tag : '0;
 
   always_comb begin
     job_start      = 1'b0;
     job_write      = 1'b0;
     job_commit     = 1'b0;
-    job_data       = '0;
     add_next       = 1'b0;
     marked_next    = 1'b0;
     core_reg_push  = 1'b0;
     local_reg_push = 1'b0;
-    reg_request    = '0;
     error_push     = 1'b0;
-    error_reason   = BAD_HEADER;
-    error_tag      = tag;
     frame_error    = 1'b0;
 
     if (take) begin
@@ -157,19 +163,13 @@ module frame_parser #(
           if (job_header) begin
             job_start = 1'b1;
             job_write = 1'b1;
-            job_data  = {1'b0, 48'h0, word[23:8]};
           end else if (header_error) begin
             frame_error  = 1'b1;
             error_push   = 1'b1;
-            error_reason = ack_header ? STRAY_ACK : BAD_HEADER;
-            error_tag    = '0;
           end
         end
         JOB: begin
-          if (count[0] && !job_lost) begin
-            job_write = 1'b1;
-            job_data  = {frame_done, word, low_word};
-          end
+          if (count[0] && !job_lost) job_write = 1'b1;
           if (frame_done) begin
             // a job cut by a core reset is answered like the jobs it lost
             job_commit    = !job_lost;
@@ -179,20 +179,17 @@ module frame_parser #(
         end
         REG_ADDRESS: begin
           if (frame_type == TYPE_READ) begin
-            reg_request    = {1'b0, word[11:0], 32'h0, tag};
             core_reg_push  = !word[11];
             local_reg_push = word[11];
           end
         end
         REG_DATA: begin
-          reg_request    = {1'b1, address, word, tag};
           core_reg_push  = to_core;
           local_reg_push = !to_core;
         end
         TRACE: begin
           if (count == 8'd1) begin
             error_push   = 1'b1;
-            error_reason = NO_TRACE;
           end
         end
         default: ;

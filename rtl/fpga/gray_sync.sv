@@ -12,9 +12,10 @@ module gray_sync #(
   (* async_reg = "true" *) logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] decoded;
 
+  // prefix form, so a wide count decodes in log2(WIDTH) levels instead of a chain
   always_comb begin
-    decoded[WIDTH-1] = stage1[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) decoded[i] = decoded[i+1] ^ stage1[i];
+    decoded = stage1;
+    for (int shift = 1; shift < WIDTH; shift *= 2) decoded = decoded ^ (decoded >> shift);
   end
 
   // the decode is registered to keep it out of the compare that follows; the count it gives

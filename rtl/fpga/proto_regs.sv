@@ -45,13 +45,25 @@ module proto_regs (
   logic [1:0]  link_status;
   logic [31:0] clock_losses, core_resets, frame_errors;
   logic [31:0] trace_dropped;
-  logic        read_status, clock_lost;
+  logic        read_status, clock_lost, frame_error_seen;
+  logic [5:0]  select;
 
-  assign read_status = pending && !write && address == 12'h800;
-  assign clock_lost  = restart_sent && restart_reason == REASON_CLOCK;
+  assign read_status = pending && !write && select[0];
 
   gray_sync #(.WIDTH(32)) sync_dropped (
     .clk(clk), .rst_n(keep_rst_n), .clear(1'b0), .gray(trace_dropped_gray), .binary(trace_dropped));
+
+  // events are counted a cycle late, to keep the counters off the parser's and the builder's
+  // decision paths
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      frame_error_seen <= 1'b0;
+      clock_lost       <= 1'b0;
+    end else begin
+      frame_error_seen <= frame_error;
+      clock_lost       <= restart_sent && restart_reason == REASON_CLOCK;
+    end
+  end
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
@@ -70,32 +82,35 @@ module proto_regs (
         link_status[1] <= 1'b1;
         clock_losses   <= clock_losses + 1'b1;
       end
-      if (frame_error) frame_errors <= frame_errors + 1'b1;
-      if (pending && write && address == 12'h810) trace_enable <= data[0];
+      if (frame_error_seen) frame_errors <= frame_errors + 1'b1;
+      if (pending && write && select[4]) trace_enable <= data[0];
     end
   end
 
-  // read data
+  // read data, selected by a register decoded as the access arrives
   logic [31:0] read_data;
 
-  always_comb begin
-    case (address)
-      12'h800: read_data = {30'h0, link_status};
-      12'h804: read_data = clock_losses;
-      12'h808: read_data = core_resets;
-      12'h80C: read_data = frame_errors;
-      12'h810: read_data = {31'h0, trace_enable};
-      12'h814: read_data = trace_dropped;
-      default: read_data = '0;
-    endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)    select <= '0;
+    else if (push) for (int i = 0; i < 6; i++) select[i] <= request[59:48] == 12'h800 + 12'(4 * i);
   end
+
+  assign read_data = ({32{select[0]}} & {30'h0, link_status}) | ({32{select[1]}} & clock_losses) |
+                     ({32{select[2]}} & core_resets) | ({32{select[3]}} & frame_errors) |
+                     ({32{select[4]}} & {31'h0, trace_enable}) | ({32{select[5]}} & trace_dropped);
 
   // answer slot and reset request
   logic reset_ack_seen;
 
   sync_bit sync_reset_ack (.clk(clk), .rst_n(rst_n), .d(reset_ack), .q(reset_ack_seen));
 
-  assign ready = !pending && !answer_valid && !(reset_valid || reset_ack_seen);
+  // ready is registered from the next pending and answer state; it sees the reset request
+  // and its acknowledge a cycle late, which only delays the next access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) ready <= 1'b0;
+    else        ready <= !push && !pending && !(answer_valid && !answer_taken) &&
+                         !(reset_valid || reset_ack_seen);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

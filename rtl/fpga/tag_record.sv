@@ -52,19 +52,35 @@ module tag_record #(
     end
   end
 
-  // registered for timing: only the parser allocates, at most one job in 145 words,
-  // and the builder waits a cycle after each removal before it looks again
+  // registered for timing: only the parser allocates, at most one job in 145 words. A
+  // removal reaches the entries a cycle after the builder asks for it, the next answer is
+  // found in the cycle after that and its tag read in the next, so answer_valid is held low
+  // for the three cycles after a removal, until every stage shows the entries without it
+  logic [INDEX_BITS-1:0] answer_slot;
+  logic                  answer_pending, removing, removed;
+  logic [15:0]           removing_tag;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      room         <= 1'b0;
-      free_slot    <= '0;
-      answer_valid <= 1'b0;
-      answer_tag   <= '0;
+      room           <= 1'b0;
+      free_slot      <= '0;
+      answer_pending <= 1'b0;
+      answer_slot    <= '0;
+      removing       <= 1'b0;
+      removing_tag   <= '0;
+      removed        <= 1'b0;
+      answer_valid   <= 1'b0;
+      answer_tag     <= '0;
     end else begin
-      room         <= any_free;
-      free_slot    <= free_index;
-      answer_valid <= any_marked;
-      answer_tag   <= tags[answer_index];
+      room           <= any_free;
+      free_slot      <= free_index;
+      answer_pending <= any_marked;
+      answer_slot    <= answer_index;
+      removing       <= remove;
+      removing_tag   <= remove_tag;
+      removed        <= removing;
+      answer_valid   <= answer_pending && !remove && !removing && !removed;
+      answer_tag     <= tags[answer_slot];
     end
   end
 
@@ -77,8 +93,13 @@ module tag_record #(
 
   // results already in the pins' path are sent before the marking, so no job gets two answers
   assign mark_all   = state == WAIT && results_closed;
-  assign hold       = state != IDLE;
   assign event_seen = state == IDLE && event_sync && !freeze;
+
+  // hold is state != IDLE, registered from the next state because it feeds the parser's take
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)       hold <= 1'b0;
+    else if (!freeze) hold <= state == IDLE ? event_sync : !(state == ACK && !event_sync);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,7 +129,7 @@ module tag_record #(
       marked <= '0;
     end else if (!freeze) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (remove && valid[i] && tags[i] == remove_tag) begin
+        if (removing && valid[i] && tags[i] == removing_tag) begin
           valid[i]  <= 1'b0;
           marked[i] <= 1'b0;
         end else if (mark_all && valid[i]) begin

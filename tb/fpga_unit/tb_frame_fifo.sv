@@ -109,11 +109,13 @@ module tb_frame_fifo;
       stale_checks++;
       if (used_seen > FULL || used_seen < used_true)
         fail($sformatf("writer sees %0d of %0d slots used, %0d are", used_seen, SLOTS, used_true));
+      if ((dut.wr_free || wr_ready) && used_true == FULL) fail("writer sees room in a full buffer");
     end
     if (!rd_closed && !dut.wr_request && !dut.wr_ack) begin
       stale_checks++;
       if (ready_true > FULL || ready_seen > ready_true)
         fail($sformatf("reader sees %0d frames, %0d are written", ready_seen, ready_true));
+      if (rd_valid && ready_true == 0) fail("reader sees a frame in an empty buffer");
     end
   endtask
 

@@ -128,6 +128,9 @@ module tb_frame_parser;
     link_ack(number);
   endtask
 
+  // the pin buffer pops on rx_ready alone
+  always @(negedge clk) if (rx_ready && !rx_valid) fail("rx_ready without rx_valid");
+
   // monitor
   logic [23:0] link_seen = '0;
 

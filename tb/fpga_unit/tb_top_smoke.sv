@@ -79,6 +79,15 @@ module tb_top_smoke;
   // no two drivers on the data bus
   always @(posedge usb_clk) if (!usb_oe_n && dut.pins.g_data[0].pin.drive_q) fail("bus driven by both sides");
 
+  // registered flags in the bridge domain: the record's hold is exact, the registers' ready
+  // may only be late
+  always @(negedge usb_clk) begin
+    if (dut.record.hold != (dut.record.state != dut.record.IDLE)) fail("record hold differs from its state");
+    if (dut.registers.ready && (dut.registers.pending || dut.registers.answer_valid ||
+                                dut.registers.reset_valid || dut.registers.reset_ack_seen))
+      fail("register target ready while busy");
+  end
+
   // received frames
   typedef struct {
     logic [3:0]  kind;
