@@ -11,9 +11,24 @@
 STORE_COLUMNS = 11
 MUL_ROWS = {0: (10, 0), 1: (10, 1), 2: (58, 0), 3: (58, 1)}
 
+# region, box, cells by name, the clock of its side of a crossing buffer, and the edge it sits on
 REGIONS = [
-    ("bridge", (2, 47, 24, 92), ["pins.", "parser.", "builder.", "record.", "registers.", "monitor."]),
-    ("sdram", (102, 47, 124, 92), ["sdram.", "trace."]),
+    ("bridge", (2, 47, 24, 92), ["pins.", "parser.", "builder.", "record.", "registers.", "monitor."],
+     "usb_clk", "left"),
+    ("sdram", (102, 47, 124, 92), ["sdram.", "trace."], "clk_sdram", "right"),
+]
+
+# crossing buffers: the side clocked by the region's clock goes in that region with the buffer's
+# distributed memory, and the block RAMs take the EBR row given, from the first site counted from
+# the region's edge. Row 46 starts with store column 0 at the left edge, so the bridge buffers use
+# row 70. Kept free for the buffers still to come: row 82 from the left edge for the trace
+# readback buffer (SDRAM to bridge), and rows 70 and 82 from the right edge for the trace buffer
+# (core to SDRAM), whose SDRAM side goes in the sdram region.
+CROSSINGS = [
+    ("job_buffer", "bridge", (70, 0)),
+    ("result_buffer", "bridge", (70, 2)),
+    ("request_buffer", "bridge", None),
+    ("answer_buffer", "bridge", None),
 ]
 
 sites = {}
@@ -29,12 +44,13 @@ placed = {}
 
 
 def pin(cell_name, kind, row, index):
-    if cell_name not in placed.values() and cell_name in cells:
-        bel = sites[(kind, row)][index][1]
-        ctx.cells[cell_name].setAttr("BEL", bel)
-        placed[bel] = cell_name
-    else:
+    bel = sites[(kind, row)][index][1]
+    if cell_name not in cells or cell_name in placed.values():
         raise RuntimeError(f"floorplan: cell {cell_name} missing or placed twice")
+    if bel in placed:
+        raise RuntimeError(f"floorplan: {cell_name} and {placed[bel]} both on {bel}")
+    ctx.cells[cell_name].setAttr("BEL", bel)
+    placed[bel] = cell_name
 
 
 cells = {}
@@ -65,19 +81,95 @@ unplaced = [name for name, kind in cells.items()
             if kind == "MULT18X18D" and name not in placed.values()]
 if unplaced:
     raise RuntimeError(f"floorplan: multipliers without a site: {unplaced[:4]}")
+
+# crossing buffer block RAMs, in name order along the row from the region's edge
+edges = {name: edge for name, _, _, _, edge in REGIONS}
+for buffer, region, ebr in CROSSINGS:
+    memories = sorted(name for name, kind in cells.items()
+                      if kind == "DP16KD" and name.startswith(buffer + "."))
+    if ebr is None:
+        if memories:
+            raise RuntimeError(f"floorplan: {buffer} has block RAMs {memories[:2]} but no row")
+        continue
+    if not memories:
+        raise RuntimeError(f"floorplan: {buffer} has no block RAM")
+    row, first = ebr
+    for offset, name in enumerate(memories):
+        index = first + offset
+        pin(name, "DP16KD", row, index if edges[region] == "left" else -1 - index)
 print(f"floorplan: {len(placed)} memories and multipliers pinned")
 
+
+# one side of a crossing buffer: its flip-flops on that side's clock, its distributed memory,
+# the logic that feeds them, logic whose every load is already on that side, and carry chains
+# that continue from it. The nextpnr containers are walked with plain loops, because their
+# iterators cannot be taken again inside a comprehension.
+def wiring(cell_name):
+    drivers, loads = {}, []
+    for entry in ctx.cells[cell_name].ports:
+        net = entry.second.net
+        if net is None:
+            continue
+        source = net.driver.cell
+        if source is not None and source.name == cell_name:
+            for user in net.users:
+                if user.cell is not None:
+                    loads.append(user.cell.name)
+        else:
+            drivers[str(entry.first)] = (source.name if source is not None else None, net.name)
+    return drivers, loads
+
+
+def side_cells(buffer, clock, prefixes):
+    members = {name: kind for name, kind in cells.items() if name.startswith(buffer + ".")}
+    links = {name: wiring(name) for name in members}
+    side = set()
+    for name, kind in members.items():
+        drivers, _ = links[name]
+        if kind == "TRELLIS_FF" and clock in drivers.get("CLK", (None, ""))[1]:
+            side.add(name)
+        elif ".memory." in name and kind in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+            side.add(name)
+
+    def on_side(load):
+        return load in side or any(load.startswith(prefix) for prefix in prefixes)
+
+    changed = True
+    while changed:
+        changed = False
+        for name, kind in members.items():
+            if name in side or kind != "TRELLIS_COMB":
+                continue
+            drivers, loads = links[name]
+            chained = drivers.get("FCI", (None, ""))[0] in side
+            if chained or any(load in side for load in loads) or (loads and all(map(on_side, loads))):
+                side.add(name)
+                changed = True
+    return side
+
+
 # regions
-for name, (x0, y0, x1, y1), _ in REGIONS:
+for name, (x0, y0, x1, y1), _, _, _ in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-counts = {name: 0 for name, _, _ in REGIONS}
+counts = {name: 0 for name, _, _, _, _ in REGIONS}
 for cell_name in cells:
-    for name, _, prefixes in REGIONS:
+    for name, _, prefixes, _, _ in REGIONS:
         if any(cell_name.startswith(prefix) for prefix in prefixes):
             ctx.constrainCellToRegion(cell_name, name)
             counts[name] += 1
             break
+
+regions = {name: (prefixes, clock) for name, _, prefixes, clock, _ in REGIONS}
+for buffer, region, _ in CROSSINGS:
+    prefixes, clock = regions[region]
+    side = side_cells(buffer, clock, prefixes)
+    if not any(cells[name] == "TRELLIS_FF" for name in side):
+        raise RuntimeError(f"floorplan: {buffer} has no flip-flop on {clock}")
+    for cell_name in side:
+        ctx.constrainCellToRegion(cell_name, region)
+    counts[region] += len(side)
+    print(f"floorplan: {len(side)} cells of {buffer} in region {region}")
 
 for name, count in counts.items():
     print(f"floorplan: {count} cells in region {name}")
