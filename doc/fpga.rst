@@ -133,9 +133,13 @@ parser writes it is added already marked, so it is answered as well. At most
 4 jobs wait in the job buffer, 3 in the subsystem and 4 in the result buffer,
 so 11 entries suffice, and the parser waits at a job header if the record is
 full. The free entry and the next entry to answer are found by isolating the
-lowest bit with a carry and are registered, which is safe because only the
-parser allocates (at most once in 145 words) and the builder waits one cycle
-after each removal.
+lowest bit with a carry and are registered, which is safe for the free entry
+because only the parser allocates (at most once in 145 words). A removal
+reaches the entries a cycle after the builder asks for it, the next entry to
+answer is found in the cycle after that and its tag read in the next, so
+``answer_valid`` is held low for the three cycles after every removal.
+``hold`` is registered from the next state of the event handshake and equals
+``state != IDLE`` at every edge, which ``tb_top_smoke`` checks.
 
 Clock domain crossings
 ----------------------
@@ -181,6 +185,68 @@ pointer once per frame instead would change several Gray bits at once (a jump
 from 0 to 145 changes five) and could be sampled as a value that never
 existed.
 
+Each side decodes the other side's synchronized Gray count into a register,
+behind the two synchronizer stages, so the compares that give full and empty
+start at a flip-flop. The writer stores each word in memory a cycle after its
+port presents it and publishes the committed count in that same cycle, so no
+frame becomes visible before its last word is stored. Its room and ready
+outputs are registered once more, from the next frame count.
+
+=========================  ======================================  ==============================
+Change                     Seen as                                 Edge of the receiving clock
+=========================  ======================================  ==============================
+commit, at a writer edge   published count                         next writer edge
+published count            reader's frame count, ``rd_valid``      third
+release, at a reader edge  writer's released count                 third
+writer's released count    ``wr_ready`` and room                   next writer edge
+=========================  ======================================  ==============================
+
+An edge is added when the first synchronizer stage resolves late. The
+registered decode adds one edge on each side, and the later publication and
+the registered ready one writer cycle each, against a buffer that decodes and
+compares in the cycle of the synchronizer output.
+
+The counts step only forward between unit resets, and each side compares its
+own count with an older value of the other side's. The writer therefore sees
+at least as many slots in use as there are, and the reader at most as many
+frames as have been committed. A stale count can delay a transfer, but it
+never lets the writer reuse a slot that is not released or the reader start a
+frame that is not committed. The decode register is cleared together with the
+synchronizer stages, so after a unit reset neither side starts from a count
+of the other side's earlier life. ``tb_frame_fifo`` checks both inequalities
+and the edges above at every edge of either clock.
+
+The depths are set by what must wait in each buffer (the jobs of the tag
+record arithmetic below and bursts of register traffic), not by the round
+trip, which stays far below the time one frame takes on the slower side. The
+round trip runs from the slower side finishing a slot until that slot comes
+back to it filled again, each crossing taken at its bound of one period per
+edge and one more for a late first stage.
+
+=================  ===============  ==============================  ===========  ======  =====
+Buffer             Slower side      Round trip                      Frame        Slots   Slots
+                                                                    time         needed  built
+=================  ===============  ==============================  ===========  ======  =====
+job                either side,     release seen 50 ns, commit      1,450 ns     2       4
+                   145 words or 73  seen 90 ns
+                   beats
+result             bridge pins,     release seen 100 ns, frame      5,880 ns     2       4
+                   147 words of     written 1,460 ns, commit seen
+                   4 cycles or      60 ns
+                   more
+register requests  register         release seen 50 ns, next push   120 ns       3       8
+                   master, 3        10 ns, commit seen 90 ns, next
+                   enabled cycles   transfer started 40 ns
+                   per transfer
+register answers   builder,         release seen 100 ns, next       120 ns       4       8
+                   REG_DATA of 3    transfer 120 ns, commit seen
+                   words            60 ns
+=================  ===============  ==============================  ===========  ======  =====
+
+A buffer never stalls its slower side when its slots cover one slot in use
+and the round trip divided by the frame time, rounded up, so every depth
+covers the round trip with room to spare.
+
 The writer reserves a whole slot when it starts a frame, so it never waits in
 the middle of one. A frame is always written from the first beat of its slot.
 ``wr_hold`` discards the frame being written (roll back) without touching the
@@ -216,11 +282,13 @@ exactly one cycle after the edge at which it happened.
 
 In the read direction ``usb_oe_n`` is low and ``usb_rd_n`` is low while the
 eight-word receive buffer holds four words or fewer, which leaves room for the
-words already requested. In the write direction each word is presented for one
-edge, and the next word follows only after the outcome of that edge is known,
-so a word refused with ``usb_txe_n`` high is presented again and words never
-pass each other. A word takes four or five cycles, about 80 Mbyte/s, against
-the 0.12 Mbyte/s that 200 results per second need. The bus turns round at a
+words already requested. The word at the head of the buffer is also held in a
+register, so the parser's header check starts at a flip-flop. In the write
+direction each word is presented for one edge, and the next word follows only
+after the outcome of that edge is known, so a word refused with ``usb_txe_n``
+high is presented again and words never pass each other. A word takes four or
+five cycles, and one more when it opens a new 64-bit beat of a result, about
+70 Mbyte/s, against the 0.12 Mbyte/s that 200 results per second need. The bus turns round at a
 frame boundary of the builder, with one edge at which neither side drives in
 each direction.
 
@@ -252,9 +320,14 @@ frozen with the other kept state. The builder copies them into the payload
 register when it starts ERROR or LINK_RESTART, which is always after the step,
 and it holds LINK_RESTART back until the number has stepped for the current
 bridge reset. The copy keeps the restart word out of the multiplexer that
-feeds the data pins from the result buffer, which is the critical path of the
-bridge domain. Note that two bridge resets
-in quick succession step the number twice but send one LINK_RESTART.
+feeds the data pins. The result buffer's words reach that multiplexer through
+a register behind the block RAM's read port, whose clock-to-output delay alone
+is over half of a 133 MHz period, so a new beat settles a cycle later and a
+result frame starts no earlier than two cycles after a read. The builder takes
+an ERROR a cycle after the parser queues it, which keeps the parser's take
+decision out of the frame choice, and holds ``error_ready`` low in that cycle.
+Note that two bridge resets in quick succession step the number twice but send
+one LINK_RESTART.
 
 The builder sends, in this order of priority: LINK_RESTART after every bridge
 reset (reason 1 power-on, 2 clock loss, 3 RESET_REQUEST), ERROR frames,
@@ -315,6 +388,11 @@ multiplier lanes 2 and 3          DSP row 58, interleaved in the same way
 bridge pins, parser, builder,     region x 2 to 24, y 47 to 92, beside
 tag record, prototype registers,  banks 6 and 7
 clock monitor
+bridge side of every crossing     the bridge region
+buffer, and the buffers'
+distributed memory
+job and result buffer block RAMs  EBR row 70, the four sites at the left
+                                  edge (x 4 to 10), job buffer first
 SDRAM logic and trace sink        region x 102 to 124, y 47 to 92, beside
                                   banks 2 and 3
 ================================  ==========================================
@@ -334,8 +412,16 @@ The flow raises the margin from 3 to 8 tiles (``fpga/flow/pnr.sh``), because
 nets at the full EBR and DSP rows need wider detours. With the default margin
 the router kept trading the same wires there and did not converge.
 
-The microprogram store and the bridge buffers are left to the placer, which
-puts them in EBR rows 70 and 82 and row 22.
+The bridge side of a crossing buffer is found by clock: its flip-flops on
+``usb_clk``, the logic that feeds them or only feeds the bridge, and carry
+chains that continue from them. The far side is left to the placer. Row 46
+begins with store column 0 at the left edge, so the bridge buffers' block
+RAMs take row 70, the nearest free row to the bridge pins. The table of
+crossing buffers in the floorplan script keeps row 82 at the left edge for
+the trace readback buffer (SDRAM to bridge) and rows 70 and 82 at the right
+edge for the trace buffer (core to SDRAM), whose SDRAM side will go in the
+SDRAM region. The microprogram store is left to the placer, which puts it in
+EBR rows 70 and 82 and row 22.
 
 Interface timing budgets
 ------------------------
@@ -438,12 +524,17 @@ Testbench              What it checks
 ``tb_crc``             the header CRC against 2,008 vectors from a table-driven
                        model
 ``tb_frame_fifo``      job buffer configuration with drifting clocks, random
-                       stalls, 74 one-sided resets in mid traffic and 31
+                       stalls, 62 one-sided resets in mid traffic and 38
                        roll-backs: every frame whole and in order, no stale
-                       frame, full and empty during resets
-``tb_frame_fifo``      result buffer configuration with releases and 38 rewinds:
+                       frame, full and empty during resets; at every edge of
+                       either clock the writer sees no more room and the
+                       reader no more frames than there are, and each count
+                       reaches the far side's decoded register by the third
+                       edge
+``tb_frame_fifo``      result buffer configuration with releases and 39 rewinds:
 (replay)               the frames not released come again in order, flagged
-                       exactly when they had been started
+                       exactly when they had been started; the same count
+                       checks
 ``tb_frame_parser``    405 events and 6 record entries: jobs, register reads and
                        writes to both ranges, TRACE_READ, bad CRC, sync and
                        type, a broken frame holding a header-like word, a job
@@ -453,7 +544,8 @@ Testbench              What it checks
                        stray word after the idle run), LINK_ACK while
                        synchronized, the restart number and last committed
                        tag after every event, two bridge resets alone (one
-                       behind ``freeze``)
+                       behind ``freeze``); ``rx_ready`` never without
+                       ``rx_valid``, on which the pin buffer's pop relies
 ``tb_top_smoke``       the top level with a host model of the bridge chip and the
                        subsystem stand-in: power-on LINK_RESTART, jobs and
                        registers, ERROR and resynchronization with LINK_ACK,
@@ -461,7 +553,8 @@ Testbench              What it checks
                        replayed result, core reset with CORE_RESET results and
                        LINK_STATUS, core reset by a PLL lock loss while a result
                        waits half sent (it completes whole), requested bridge
-                       reset
+                       reset; the record's registered ``hold`` equals its state
+                       test and the register target is never ready while busy
 ``tb_top_smoke``       the same top level with the subsystem itself and no
 (subsystem)            microprogram image: ID and STATUS reads, and a job with
                        limbs not below p answered with LIMB_RANGE
