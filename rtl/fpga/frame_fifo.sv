@@ -58,10 +58,24 @@ module frame_fifo #(
   logic wr_request, wr_ack, rd_request, rd_ack;
   logic wr_sees_request, wr_sees_ack, rd_sees_request, rd_sees_ack;
 
-  sync_bit #(.RESET_VALUE(1'b1)) sync_rd_request (
-    .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_request), .q(wr_sees_request));
-  sync_bit #(.RESET_VALUE(1'b0)) sync_rd_ack (
-    .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_ack), .q(wr_sees_ack));
+  // the reader's levels are synchronized here, because their first stage tells the registered
+  // ready a cycle ahead that a level is about to rise
+  (* async_reg = "true" *) logic [1:0] request_stages;
+  (* async_reg = "true" *) logic [1:0] ack_stages;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      request_stages <= 2'b11;
+      ack_stages     <= 2'b00;
+    end else begin
+      request_stages <= {request_stages[0], rd_request};
+      ack_stages     <= {ack_stages[0], rd_ack};
+    end
+  end
+
+  assign wr_sees_request = request_stages[1];
+  assign wr_sees_ack     = ack_stages[1];
+
   sync_bit #(.RESET_VALUE(1'b1)) sync_wr_request (
     .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_request), .q(rd_sees_request));
   sync_bit #(.RESET_VALUE(1'b0)) sync_wr_ack (
@@ -103,24 +117,25 @@ module frame_fifo #(
 
   // room and ready are registered from the next frame count and the released count decoded now,
   // which is a cycle older when they are used, so they can only understate the room; both
-  // outcomes of a commit are worked out ahead, and the commit only picks one
-  logic wr_accept, wr_step, room_kept, room_stepped;
+  // outcomes of a commit are worked out ahead, and the commit only picks one. Ready also
+  // takes the next value of the four levels, so it falls in the cycle the buffer closes.
+  logic wr_accept, wr_step, room_kept, room_stepped, room_next, clear_next;
 
   assign wr_accept    = !wr_clear && !wr_freeze && !wr_hold;
   assign wr_step      = wr_accept && wr_commit && wr_free;
   assign room_kept    = (wr_frames - wr_released) != COUNT_BITS'(SLOTS);
   assign room_stepped = (wr_frames + 1'b1 - wr_released) != COUNT_BITS'(SLOTS);
+  assign room_next    = wr_clear || (wr_step ? room_stepped : room_kept);
+  assign clear_next   = (wr_request && !wr_sees_ack) || wr_sees_request || request_stages[0] ||
+                        ack_stages[0];
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_free  <= 1'b1;
       wr_ready <= 1'b0;
-    end else if (wr_clear) begin
-      wr_free  <= 1'b1;
-      wr_ready <= 1'b0;
     end else begin
-      wr_free  <= wr_step ? room_stepped : room_kept;
-      wr_ready <= !wr_hold && (wr_step ? room_stepped : room_kept);
+      wr_free  <= room_next;
+      wr_ready <= !clear_next && !wr_hold && room_next;
     end
   end
 

@@ -92,6 +92,10 @@ module tb_frame_fifo;
   always @(negedge wr_clk) if (!wr_rst_n) #1 if (!wr_rst_n && wr_ready) fail("wr_ready while the writer is reset");
   always @(negedge rd_clk) if (!rd_rst_n) #1 if (!rd_rst_n && rd_valid) fail("rd_valid while the reader is reset");
 
+  // full and empty while any of the four reset levels is up
+  always @(negedge wr_clk) if (wr_ready && !wr_open) fail("wr_ready while the buffer is closed");
+  always @(negedge rd_clk) if (rd_valid && rd_closed) fail("rd_valid while the buffer is closed");
+
   // synchronized counts only understate: the writer never sees more room, the reader never
   // more frames, than there are
   localparam int SLOTS = 4;
