@@ -190,7 +190,10 @@ behind the two synchronizer stages, so the compares that give full and empty
 start at a flip-flop. The writer stores each word in memory a cycle after its
 port presents it and publishes the committed count in that same cycle, so no
 frame becomes visible before its last word is stored. Its room and ready
-outputs are registered once more, from the next frame count.
+outputs are registered once more, from the next frame count, and ready also
+from the next value of the four reset levels, which the write side takes from
+the first stage of its own synchronizers, so ready falls in the cycle in which
+the buffer closes.
 
 =========================  ======================================  ==============================
 Change                     Seen as                                 Edge of the receiving clock
@@ -524,14 +527,15 @@ Testbench              What it checks
 ``tb_crc``             the header CRC against 2,008 vectors from a table-driven
                        model
 ``tb_frame_fifo``      job buffer configuration with drifting clocks, random
-                       stalls, 62 one-sided resets in mid traffic and 38
+                       stalls, 79 one-sided resets in mid traffic and 32
                        roll-backs: every frame whole and in order, no stale
-                       frame, full and empty during resets; at every edge of
+                       frame, full and empty during resets and while any
+                       reset level is up; at every edge of
                        either clock the writer sees no more room and the
                        reader no more frames than there are, and each count
                        reaches the far side's decoded register by the third
                        edge
-``tb_frame_fifo``      result buffer configuration with releases and 39 rewinds:
+``tb_frame_fifo``      result buffer configuration with releases and 42 rewinds:
 (replay)               the frames not released come again in order, flagged
                        exactly when they had been started; the same count
                        checks
