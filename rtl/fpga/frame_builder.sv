@@ -89,7 +89,23 @@ module frame_builder (
   logic [7:0] error_held;
   logic [15:0] error_tag_held;
 
-  assign error_ready = !error_pending;
+  // an error is taken a cycle after the parser raises it, which keeps the parser's take
+  // decision out of the frame choice; error_ready is low in that cycle as well
+  logic        error_arrived;
+  logic [7:0]  error_reason_in;
+  logic [15:0] error_tag_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) error_arrived <= 1'b0;
+    else        error_arrived <= error_push;
+  end
+
+  always_ff @(posedge clk) begin
+    error_reason_in <= error_reason;
+    error_tag_in    <= error_tag;
+  end
+
+  assign error_ready = !error_pending && !error_arrived;
 
   // header and frame length
   logic [7:0]  crc;
@@ -247,10 +263,10 @@ module frame_builder (
       error_held      <= '0;
       error_tag_held  <= '0;
     end else begin
-      if (error_push && !error_pending) begin
+      if (error_arrived && !error_pending) begin
         error_pending  <= 1'b1;
-        error_held     <= error_reason;
-        error_tag_held <= error_tag;
+        error_held     <= error_reason_in;
+        error_tag_held <= error_tag_in;
       end
 
       if (kind == NONE) begin

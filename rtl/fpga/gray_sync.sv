@@ -10,23 +10,30 @@ module gray_sync #(
 
   (* async_reg = "true" *) logic [WIDTH-1:0] stage0;
   (* async_reg = "true" *) logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] decoded;
 
+  // prefix form, so a wide count decodes in log2(WIDTH) levels instead of a chain
+  always_comb begin
+    decoded = stage1;
+    for (int shift = 1; shift < WIDTH; shift *= 2) decoded = decoded ^ (decoded >> shift);
+  end
+
+  // the decode is registered to keep it out of the compare that follows; the count it gives
+  // lags by one more cycle, which only understates what the far side has done
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage0 <= '0;
       stage1 <= '0;
+      binary <= '0;
     end else if (clear) begin
       stage0 <= '0;
       stage1 <= '0;
+      binary <= '0;
     end else begin
       stage0 <= gray;
       stage1 <= stage0;
+      binary <= decoded;
     end
-  end
-
-  // each bit is its own reduction, because the tools map a running xor as a chain
-  always_comb begin
-    for (int i = 0; i < WIDTH; i++) binary[i] = ^(stage1 >> i);
   end
 
 endmodule

@@ -11,6 +11,7 @@ module io_bidir_reg #(
 
   logic pad_in;
 
+  // out of context there are no i/o sites, so the registers are left in the fabric
 `ifdef SYNTHESIS
 `ifndef VERILATOR
 `ifndef OUT_OF_CONTEXT

@@ -8,6 +8,7 @@ module io_in_reg #(
   output logic q
 );
 
+  // out of context there are no i/o sites, so the registers are left in the fabric
 `ifdef SYNTHESIS
 `ifndef VERILATOR
 `ifndef OUT_OF_CONTEXT

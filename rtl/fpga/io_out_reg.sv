@@ -7,6 +7,7 @@ module io_out_reg #(
   output logic pad
 );
 
+  // out of context there are no i/o sites, so the registers are left in the fabric
 `ifdef SYNTHESIS
 `ifndef VERILATOR
 `ifndef OUT_OF_CONTEXT

@@ -42,9 +42,11 @@ if want crc; then
   run crc tb_crc tb/fpga_unit/tb_crc.sv $rtl/header_crc.sv
 fi
 if want fifo; then
-  run fifo tb_frame_fifo tb/fpga_unit/tb_frame_fifo.sv $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv
-  run fifo_replay tb_frame_fifo -DREPLAY_MODE tb/fpga_unit/tb_frame_fifo.sv $rtl/frame_fifo.sv \
-      $rtl/sync_bit.sv $rtl/gray_sync.sv
+  # nanosecond units with picosecond precision, so the clocks drift in steps of 0.1 ns
+  run fifo tb_frame_fifo --timescale 1ns/1ps tb/fpga_unit/tb_frame_fifo.sv $rtl/frame_fifo.sv $rtl/sync_bit.sv \
+      $rtl/gray_sync.sv
+  run fifo_replay tb_frame_fifo --timescale 1ns/1ps -DREPLAY_MODE tb/fpga_unit/tb_frame_fifo.sv \
+      $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv
 fi
 want parser && run parser tb_frame_parser tb/fpga_unit/tb_frame_parser.sv $rtl/frame_parser.sv $rtl/header_crc.sv
 
