@@ -145,8 +145,8 @@ module proto_regs (
   end
 
   // RESET_REQUEST at 0x818 reads as zero
-  logic reset_request_read;
-  assign reset_request_read = select[6];
+  logic select_unused;
+  assign select_unused = select[6];
 
   assign read_data = ({32{select[0]}} & {30'h0, link_status}) | ({32{select[1]}} & clock_losses) |
                      ({32{select[2]}} & core_resets) | ({32{select[3]}} & frame_errors) |
