@@ -895,7 +895,8 @@ READ or WRITE          READ               8       no burst is cut
 WRITE                  WRITE              8       no burst is cut
 READ                   WRITE              12      CAS latency 3, 8 beats and one cycle in
                                                   which neither end drives DQ
-AUTO REFRESH           any                6       tRFC 60 ns
+AUTO REFRESH           any                7       tRFC 60 ns, and a cycle more so that
+                                                  a fast clock still leaves 60 ns
 LOAD MODE REGISTER     any                2       tMRD 2 cycles
 =====================  =================  ======  ==========================================
 
@@ -925,10 +926,10 @@ comes 9 cycles after the WRITE and AUTO REFRESH 2 cycles after that, 10 cycles
 after the request. A refresh therefore lands 0 to 10 cycles after its request,
 and two refreshes in operation lie 770 to 790 cycles apart. The first interval
 after the initialization is counted from the last of the eight initial
-refreshes, which comes 6 cycles before the mode register load, and the timer
-starts 2 cycles after that load, so it is at most 798 cycles.
+refreshes, which comes 7 cycles before the mode register load, and the timer
+starts 2 cycles after that load, so it is at most 799 cycles.
 
-The longest refresh interval is thus 7.98 us, whatever the write and read
+The longest refresh interval is thus 7.99 us, whatever the write and read
 traffic. The part allows eight refreshes postponed, an interval of
 9 x 7.8125 = 70.3 us (A), so no refresh is ever postponed past that limit, and
 no row stays open longer than one interval (tRAS at most 100 us (A)). The unit

@@ -401,13 +401,15 @@ crossing buffers and hold for a bridge clock at twice the core clock (100 and
        because the buffer is reset as a unit and its jobs are answered with
        CORE_RESET. A job whose words wait in the bridge chip, and then
        arrive without a stall, is written from cycle 5, and its beat 0 is
-       presented and taken in cycle 79.
+       presented and taken in cycle 81.
    * - core
      - subsystem register port
      - The core sides of the request and answer buffers open in cycle 7. A
-       request that waits at the bridge is presented to the master in cycle 7,
-       the master starts the transfer at the bus edge that ends cycle 7, and
-       the subsystem sees the setup phase at the bus edge that ends cycle 9.
+       request that waits at the bridge is presented to the master in cycle 9,
+       two cycles later, because the buffer's decoded count of written frames
+       is registered, the master starts the transfer at the bus edge that ends
+       cycle 9, and the subsystem sees the setup phase at the bus edge that
+       ends cycle 11.
    * - core
      - subsystem result port
      - ``res_ready`` is high from cycle 7. No result can be offered so early.
@@ -457,8 +459,8 @@ A figure that depends on a crossing assumes that the synchronizer samples its
 input at the first receiving edge after the input changed. In hardware an
 edge of the sending clock that falls within the synchronizer's window can
 delay a figure by one cycle of the receiving clock, so the first register
-access after a core reset may come in cycle 11 and the first job beat in
-cycle 80.
+access after a core reset may come in cycle 13 and the first job beat in
+cycle 82.
 
 Trace capture
 -------------

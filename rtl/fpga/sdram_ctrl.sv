@@ -33,12 +33,13 @@ module sdram_ctrl #(
   inout  wire  [31:0] sdram_dq
 );
 
-  // part timing in cycles of 10 ns
+  // part timing in cycles of 10 ns; tRFC is exactly 60 ns, so it gets a seventh cycle to stay
+  // legal with a clock that runs a little fast
   localparam int T_RP   = 2;
   localparam int T_RCD  = 2;
   localparam int T_RAS  = 5;
   localparam int T_RRD  = 2;
-  localparam int T_RFC  = 6;
+  localparam int T_RFC  = 7;
   localparam int T_MRD  = 2;
   localparam int T_WR   = 2;
   localparam int BURST  = 8;

@@ -52,9 +52,12 @@ module trace_reader (
     end
   end
 
+  // taken from registers without one of its own, so that a read is accepted from the first
+  // cycle in which TRACE_STATUS shows READY
+  assign available = sdram_ready && request_open && !readback_closed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      available     <= 1'b0;
       busy          <= 1'b0;
       active        <= 1'b0;
       cut           <= 1'b0;
@@ -64,7 +67,6 @@ module trace_reader (
       to_request    <= '0;
       to_send       <= '0;
     end else begin
-      available <= sdram_ready && request_open && !readback_closed;
       busy      <= active_next || cut_next;
       active    <= active_next;
       cut       <= cut_next;

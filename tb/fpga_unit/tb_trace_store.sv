@@ -135,11 +135,11 @@ module tb_trace_store #(
     .we_n(part_we_n), .a(part_a), .ba(part_ba), .dqm(part_dqm), .dq(part_dq));
 
   // refresh interval at the part, from the first refresh after CKE rises; the bound is the one the
-  // FPGA manual derives, 790 cycles in steady state and 798 after the initialization
+  // FPGA manual derives, 790 cycles in steady state and 799 after the initialization
   realtime last_refresh = 0, longest_refresh = 0;
   bit      refresh_armed = 0;
   int      refresh_count = 0;
-  realtime refresh_bound = 7980.0;
+  realtime refresh_bound = 7990.0;
 
   always @(posedge part_clk) begin
     if (!part_cke) begin

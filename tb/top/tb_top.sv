@@ -11,8 +11,9 @@ module tb_top;
   localparam int PIN_WRITE_CYCLE = 8;
   localparam int JOB_READY_CYCLE = 2;
   localparam int CORE_OPEN_CYCLE = 7;
-  localparam int CORE_SETUP_CYCLE = 9;
-  localparam int CORE_BEAT_CYCLE = 79;
+  localparam int CORE_REQUEST_CYCLE = 9;
+  localparam int CORE_SETUP_CYCLE = 11;
+  localparam int CORE_BEAT_CYCLE = 81;
 
   localparam logic [3:0] T_JOB = 4'h1;
   localparam logic [3:0] T_REG_WRITE = 4'h2;
@@ -1955,8 +1956,8 @@ module tb_top;
     if (!core_word_held)
       fail("the register read was not waiting at the bridge when the core reset ended");
     check_core_open();
-    if (core_request_cycle != CORE_OPEN_CYCLE)
-      fail($sformatf("request presented in cycle %0d, expected %0d", core_request_cycle, CORE_OPEN_CYCLE));
+    if (core_request_cycle != CORE_REQUEST_CYCLE)
+      fail($sformatf("request presented in cycle %0d, expected %0d", core_request_cycle, CORE_REQUEST_CYCLE));
     if (core_setup_cycle != CORE_SETUP_CYCLE)
       fail($sformatf("first setup phase seen in cycle %0d, expected %0d", core_setup_cycle, CORE_SETUP_CYCLE));
     if (reg_done.exists(tag) && reg_rdata[tag] != SUBSYSTEM_ID)
