@@ -5,11 +5,13 @@ CACHED = $(PYTHON) tools/cached.py
 RTL = rtl/core rtl/asic rtl/fpga
 SEEDS ?= 1 2 3 4
 
-.PHONY: test docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sim-top pins synth pack mutants \
+.PHONY: test docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins synth \
+        pack mutants \
         pnr ooc full model coverage xcheck gate release clean
 
 # continuous integration
-test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sim-top pins synth pack mutants
+test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins synth pack \
+      mutants
 
 docs:
 	$(PYTHON) tools/check_docs.py doc/*.rst
@@ -44,6 +46,9 @@ subsys-test:
 
 fpga-unit:
 	$(CACHED) fpga-unit --in rtl/core rtl/fpga tb/fpga_unit -- sh tb/fpga_unit/run.sh
+
+sdram-model:
+	$(CACHED) sdram-model --in tb/sdram -- sh tb/sdram/run.sh
 
 sim-top: images
 	$(CACHED) sim-top --in $(RTL) tb/top model/fexp tests/cases build/ucode -- sh tb/top/run.sh $(SCENARIO)

@@ -255,6 +255,147 @@ reason 1 (power-on) and reading ID, and checks that ``usb_reset_n`` and
 quiet in which a stray frame would fail it, and fails if any job stays
 unanswered. A scenario stops at 30 errors.
 
+SDRAM model
+-----------
+
+``tb/sdram/sdram_model.sv`` stands for the 512 Mbit part (16M x 32, 4 banks of
+8,192 rows and 512 columns) on the SDRAM pins. It samples the pins at every
+rising edge of ``sdram_clk``, keeps the state of each bank, stores written
+words sparsely (keyed by bank, row and column) and drives read data back on
+``sdram_dq``. A word never written since the last loss of state reads as
+0xDEADDEAD. It counts every broken rule in ``violations``, prints
+``sdram_model ERROR <rule>: <detail>`` and stops the run with ``$fatal`` once
+``STOP_AFTER`` violations have been seen (1 by default, 0 never stops, so that
+a testbench can check the count itself).
+
+The figures are parameters. Their defaults come from the usual -6 and -7 data
+sheets of this part and are assumptions (A):
+
+=================  ===========  ==================================================
+Figure             Default      Rule checked
+=================  ===========  ==================================================
+tRCD               18 ns (A)    ACTIVE to READ or WRITE in the same bank
+tRP                18 ns (A)    PRECHARGE (or the start of an auto precharge) to
+                                ACTIVE, AUTO REFRESH or LOAD MODE REGISTER
+tRAS               42 ns (A)    ACTIVE to PRECHARGE in the same bank
+tRAS max           100 us (A)   longest time a row stays open
+tRC                60 ns (A)    ACTIVE to ACTIVE in the same bank
+tRRD               12 ns (A)    ACTIVE to ACTIVE in different banks
+tWR                2 cycles     last write data to PRECHARGE of that bank
+                   (A)
+tRFC               60 ns (A)    AUTO REFRESH to any command
+tMRD               2 cycles     LOAD MODE REGISTER to any command
+                   (A)
+refresh            7.8125 us    one AUTO REFRESH owed per interval, at most 8
+                   (A)          owed, and at most 8 counted ahead
+power-up           200 us (A)   clock running and CKE high with only NOP or
+                                DESELECT, then PRECHARGE ALL, two AUTO REFRESH
+                                and LOAD MODE REGISTER before any ACTIVE
+tCK                10 ns at     shortest clock period
+                   CL2, 7 ns
+                   at CL3 (A)
+tAC                6.0 ns at    read data valid after the edge before the one at
+                   CL2, 5.4 ns  which the controller samples it
+                   at CL3 (A)
+tOH                2.5 ns (A)   read data held after the sampling edge
+tIS, tIH           1.5 ns,      setup and hold of every input at every edge, and
+                   0.8 ns (A)   of DQ at write edges (``CHECK_INPUT_TIMING``)
+=================  ===========  ==================================================
+
+The mode register accepts burst lengths 1, 2, 4 and 8, sequential bursts, CAS
+latency 2 or 3 and single-location writes (A9). Other codes, BA not zero and
+set reserved bits are violations. A READ or WRITE to an idle bank, an ACTIVE
+to an open bank, AUTO REFRESH or LOAD MODE REGISTER with a bank open or a
+burst running, and any command to a bank in its auto precharge burst are
+violations of bank state. A READ, WRITE, PRECHARGE or BURST TERMINATE cuts a
+running burst as the data sheets describe: read data stops CL - 1 edges after
+a PRECHARGE or BURST TERMINATE, and write data at the cutting edge is not
+stored. An auto precharge starts at the first edge that an explicit PRECHARGE
+could have used, delayed to meet tRAS.
+
+Read data for the edge k is driven from tOH after edge k - 1, first inverted
+and then, from tAC after edge k - 1, with its value, until tOH after edge k.
+DQM masks write data at its own edge and read data two edges later. A WRITE
+edge at which read data is still driven is a contention violation, so the
+controller must mask the read data at that edge with DQM.
+
+CKE low at an edge with every burst finished enters power-down, and the
+following edges carry no command until CKE is high again. The exit edge must
+carry NOP or DESELECT. The refresh check keeps running through power-down.
+Self refresh and clock suspend are not modelled and are reported. A gap of more
+than 100 ns between clock edges is taken as a loss of the part's state, which
+is what an SDRAM-domain reset does at the pins (the forwarded clock stops). The
+model then clears its contents, drops the mode register and waits for the
+power-up sequence again, and it counts the loss in ``state_losses``.
+
+Inputs are sampled as they stood before the edge's own time step, so a pin
+that the controller changes at the edge is read at its old value whatever
+order the simulator runs the two processes in. With ``CHECK_INPUT_TIMING`` set
+such a change is a setup or hold violation. The check is made in simulated
+time, so it holds the forwarded clock's phase against the zero-delay outputs
+of the simulation and says nothing about the board's delays, which belong to
+the SDRAM timing budget of the FPGA manual.
+
+At the end of the run the model prints its counts of edges, commands, read and
+write beats, reads of unwritten words, losses of state and violations. The
+plusarg ``+sdram_log=FILE`` writes every command other than NOP and DESELECT
+with its time and edge number.
+
+Model testbench
+~~~~~~~~~~~~~~~
+
+``tb/sdram/tb_sdram_model.sv`` drives the model from a directed controller that
+changes the pins half a cycle ahead of each edge and checks every read beat
+against its own copy of the memory. The legal sequence runs the power-up,
+bursts of 8 at CAS latency 2 with masked write lanes, a burst that wraps in its
+block, seamless and interrupted reads, auto precharge in both directions,
+BURST TERMINATE, a WRITE that interrupts a read behind a DQM mask, the
+minimum ACTIVE, PRECHARGE and ACTIVE spacing, eight refreshes postponed and
+caught up, eight refreshes ahead and a row then held open for 90 us, bursts of
+4 at CAS latency 3, single-location writes, power-down, and a stopped clock
+followed by a new power-up in which every earlier word reads as unwritten.
+
+``tb/sdram/run.sh`` (``make sdram-model``) builds it twice and passes only if
+the legal sequence passes and each planted controller fault below stops the
+run with the rule named. Each fault changes one step of the legal sequence.
+tRC cannot be broken alone with these figures, because tRAS and tRP already
+add up to 60 ns, so its fault runs the legal sequence against a model built
+with tRC set to 80 ns.
+
+===============  =============================================  ==============
+Fault            Change                                         First error
+===============  =============================================  ==============
+trcd             READ one cycle after ACTIVE                    tRCD
+trp              ACTIVE one cycle after PRECHARGE ALL           tRP
+tras             PRECHARGE two cycles after ACTIVE              tRAS
+trc              ACTIVE, PRECHARGE, ACTIVE 70 ns apart, tRC     tRC
+                 of 80 ns
+trrd             ACTIVE to two banks one cycle apart            tRRD
+twr              PRECHARGE the cycle after the last write beat  tWR
+trfc             ACTIVE one cycle after AUTO REFRESH            tRFC
+tmrd             ACTIVE one cycle after LOAD MODE REGISTER      tMRD
+tras_max         row held open for 100.5 us                     tRAS max
+tck              9 ns clock period at CAS latency 2             tCK
+hold             address changed 0.5 ns after an edge           hold
+setup            address changed 1 ns before an edge            setup
+refresh          no refresh for 80 us                           refresh
+init_wait        PRECHARGE ALL after 150 us                     init
+init_order       ACTIVE before PRECHARGE ALL                    init
+init_refresh     one power-up refresh                           init
+mode_bad         burst length code 7 (full page)                mode register
+cl_bad           CAS latency code 1                             mode register
+read_idle        READ to an idle bank                           bank state
+act_open         ACTIVE to an open bank                         bank state
+refresh_open     AUTO REFRESH with a bank open                  bank state
+precharge_auto   PRECHARGE during an auto precharge burst       bank state
+suspend          CKE low during a read burst                    power-down
+self_refresh     AUTO REFRESH with CKE low                      power-down
+contention       WRITE behind a read without the DQM mask       contention
+cke_exit         ACTIVE at the CKE exit edge                    power-down
+data             the testbench expects one bit flipped          read data
+                                                                (testbench)
+===============  =============================================  ==============
+
 Status
 ------
 

@@ -1,0 +1,82 @@
+#!/bin/sh
+# SDRAM model against a directed controller: the legal sequence must pass and every planted
+# controller fault must stop the run with the rule it breaks
+set -u
+cd "$(dirname "$0")/../.."
+out=${OUT_DIR:-build/sdram}
+mkdir -p $out
+status=0
+
+build() {
+  name=$1; shift
+  rm -rf $out/$name
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $out/$name --top-module tb_sdram_model "$@" \
+       tb/sdram/tb_sdram_model.sv tb/sdram/sdram_model.sv > $out/$name.build.log 2>&1; then
+    echo "$name: BUILD FAILED (see $out/$name.build.log)"
+    status=1
+  fi
+}
+
+build plain &
+build strict_rc -DSTRICT_RC &
+wait
+
+# legal sequence
+if [ -x $out/plain/Vtb_sdram_model ] && timeout 120 $out/plain/Vtb_sdram_model > $out/legal.log 2>&1 &&
+   grep -q "^PASS" $out/legal.log && ! grep -q "ERROR" $out/legal.log; then
+  echo "legal: $(grep '^PASS' $out/legal.log)"
+else
+  echo "legal: FAIL (see $out/legal.log)"; grep "ERROR\|FAIL" $out/legal.log | head -5; status=1
+fi
+
+# planted faults: fault name, build, the rule of the first error
+while read -r fault binary rule; do
+  log=$out/fault_$fault.log
+  if [ ! -x $out/$binary/Vtb_sdram_model ]; then
+    echo "fault $fault: FAIL (no build)"; status=1; continue
+  fi
+  timeout 120 $out/$binary/Vtb_sdram_model +fault=$fault > $log 2>&1
+  code=$?
+  first=$(grep -m1 "ERROR" $log | sed 's/.* ERROR //')
+  case "$first" in
+    "$rule"*)
+      if [ $code -ne 0 ] && ! grep -q "^PASS" $log; then
+        echo "fault $fault: caught, $first"
+      else
+        echo "fault $fault: FAIL (error reported but the run passed, exit $code)"; status=1
+      fi ;;
+    *)
+      echo "fault $fault: FAIL (expected $rule, got '${first:-no error}', exit $code)"; status=1 ;;
+  esac
+done <<EOF
+trcd plain tRCD:
+trp plain tRP:
+tras plain tRAS:
+trc strict_rc tRC:
+trrd plain tRRD:
+twr plain tWR:
+trfc plain tRFC:
+tmrd plain tMRD:
+tras_max plain tRAS max:
+tck plain tCK:
+hold plain hold:
+setup plain setup:
+refresh plain refresh:
+init_wait plain init:
+init_order plain init:
+init_refresh plain init:
+mode_bad plain mode register:
+cl_bad plain mode register:
+read_idle plain bank state:
+act_open plain bank state:
+refresh_open plain bank state:
+precharge_auto plain bank state:
+suspend plain power-down:
+self_refresh plain power-down:
+contention plain contention:
+cke_exit plain power-down:
+data plain read data
+EOF
+
+exit $status
