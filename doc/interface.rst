@@ -374,7 +374,8 @@ change takes effect at the next start.
 A capture start clears TRACE_DROPPED, the write pointer and the wrapped,
 full and cut flags. The encoder then clears its record of each context's
 address and writes a timestamp of the start cycle as the first record of the
-new stream. The first frame of a stream carries a start mark through the
+new stream. The stream holds every record offered from the start cycle on,
+the record of the start cycle itself included. The first frame of a stream carries a start mark through the
 trace buffer, so frames of an earlier capture still in the buffer land before
 the ring writer moves its pointer back to 0. Writing ENABLE = 0 ends the
 capture: the encoder takes no further records and pads its last frame, which
@@ -426,8 +427,9 @@ First halfword  Halfwords    Meaning
 
 The stream obeys these rules, so that a decoder can start at any chunk:
 
-- A timestamp follows every gap and precedes every job event. A timestamp is
-  also written before an issue whose delta does not fit 16 bits.
+- A timestamp follows every gap, and one is written directly before every job
+  event. A timestamp is also written before an issue whose delta does not fit
+  16 bits.
 - No record is split across a chunk boundary (every 256 words, counted from
   the capture start). A record that does not fit the rest of a chunk is
   preceded by pads up to the boundary. The first record of every chunk is a
@@ -440,8 +442,9 @@ The stream obeys these rules, so that a decoder can start at any chunk:
 
 Records dropped while the trace buffer is full are counted. The next record
 that finds room is preceded by a gap record with the count and a timestamp.
-In stop mode no gap is written after the ring fills, and the drops show only
-in TRACE_DROPPED.
+Records dropped after the last one that found room before the capture ends
+are not written as a gap, and in stop mode no gap is written after the ring
+fills. Such drops show only in TRACE_DROPPED.
 
 Reading the ring
 ~~~~~~~~~~~~~~~~
@@ -458,7 +461,9 @@ While capture is enabled, reads take at most every second burst of the
 SDRAM, so readback gets at most half of the bandwidth and capture at least
 half. The host reads only chunks that lie wholly below POINTER (and, once
 WRAPPED is set, the chunks from the first chunk boundary above POINTER to the
-end of the ring, which are the oldest). Reading a chunk that capture is
+end of the ring, which are the oldest). The chunk that holds POINTER is left
+out even when POINTER lies on its boundary, because capture may be writing
+it. Reading a chunk that capture is
 writing gives a mixture of old and new words.
 
 A TRACE_READ is answered with ERROR reason 2 when READY is clear, when the
@@ -512,6 +517,11 @@ Line                           Record
                                only)
 =============================  ==============================================
 
-``<cycle>`` is the decimal core cycle count defined above. The decoded log of a
-capture equals the issue log of the same span record for record, except that
-each ``gap`` line stands for exactly ``count`` records of the issue log.
+``<cycle>`` is the decimal core cycle count defined above. Lines that begin
+with ``#`` are comments. The decoder writes ``# from <cycle>`` with its first
+timestamp, and ``# incomplete <where>`` when the stream ends inside a record
+(a capture cut by a core reset). The decoded log of a capture equals the issue
+log of the same span record for record, except that each ``gap`` line stands
+for exactly ``count`` records of the issue log. The span begins with the
+first record at or after the first timestamp (less the records of a gap that
+comes before it) and ends with the last decoded record.

@@ -182,28 +182,59 @@ for jobs named as ``CONTEXT:START[:TAG[:ERROR]]`` and writes the global log
 (``--log``) and the records (``--records``, ``<cycle> <record hex>`` per
 line).
 
-``trace.encode`` turns the records into the halfword stream of the Interface
-manual, section Trace storage format. The caller names the records that are
-dropped. The encoder makes these choices where the format leaves them open:
+``trace.encode`` turns the records into the halfword stream of one capture,
+following the Interface manual, section Trace storage format. The caller
+gives the start cycle, the records that find no room (by index), the count of
+a leading gap for a stream begun after an SDRAM reset, and the end cycle. The
+encoder makes these choices where the format leaves them open:
 
-* the time before the first record is core cycle 0, so the first record
-  normally carries a timestamp because its delta does not fit 16 bits;
-* the timestamp after a gap and before a job event holds the cycle of the
-  record that follows it, whose delta is then 0;
-* the end event does not carry the error code;
-* pad halfwords appear only to fill the last 32-bit word.
+* every timestamp holds the cycle of the record that follows it, which then
+  has delta 0, except the first of a stream, which holds the start cycle;
+* records are placed one at a time, so a gap can end one chunk and its
+  timestamp open the next, and a timestamp that fills a chunk before a job
+  event is repeated at the start of the next chunk;
+* a frame is padded when the next record comes more than 64 cycles after
+  the last one offered (kept or dropped), and at the end;
+* the end event does not carry the error code.
 
-``trace.decode`` rebuilds the issue log from halfwords, and ``trace.compare``
-accepts a decoded log when every decoded issue is in the expected log and the
-number of missing issues is at most the dropped count. ``trace.rate`` gives
-the stream rate in MB/s (10^6 bytes per second) at the 50 MHz core clock with
-three contexts back to back. It leaves out the intake and read-out time
-between jobs, so it is an upper bound for the image.
+``trace.decode`` reads halfwords from a chunk boundary and gives the entries of
+the issue log, gaps included, and the cycle of the first timestamp. It resets
+its time and its record of each context's address at every chunk, and lists as
+problems a chunk that opens with anything but a timestamp or a gap, a record
+split across a chunk boundary, a short issue before its context's long form, a
+gap without a timestamp after it, a job event without a timestamp just before
+it, a timestamp that goes back and an unknown job event. The rest of a chunk
+with a problem is skipped. A stream that ends inside a record is noted as
+incomplete, which is the normal end of a capture cut by a core reset.
+``trace.decode_ring`` first puts a ring dump in capture order with
+``trace.ring_addresses``.
+
+``trace.compare`` matches decoded entries against an issue log, record for
+record, with each gap taking exactly its count of log records. The span of the
+log begins at the first record at or after the stream's first timestamp, less
+the records of a leading gap, and must end with the last decoded record unless
+a tail is allowed. At a mismatch it moves on by cycle, so that a missing, extra
+or changed record is reported as such. ``trace.rate`` gives the stream rate in
+MB/s (10^6 bytes per second) at the 50 MHz core clock with three contexts back
+to back. It leaves out the intake and read-out time between jobs, so it is an
+upper bound for the image.
 
 ``cli trace --image X.hex`` prints the rate and can write the SDRAM word image
-(``--words``, one 32-bit word per line) and the global issue log (``--log``,
-``<cycle> <context> <pc hex>`` per line). ``cli trace-decode --words W --log
-L --expect E`` decodes a captured word image and compares it with a log.
+(``--words``, one 32-bit word per line) and the issue log (``--log``).
+``cli contexts`` writes the issue log of jobs named one by one.
+
+``cli trace-decode --dump D --out L`` decodes a dump and writes the issue log
+format, with the comment ``# from <cycle>`` first and ``# incomplete <where>``
+last when the stream is cut. The dump holds one hexadecimal word per line in
+address order from a chunk boundary, or with ``--frames`` the words that the
+device sent, of which the TRACE_DATA frames are used. ``--pointer``,
+``--wrapped`` and ``--size-log2`` take POINTER, WRAPPED and SIZE and decode the
+ring as the Interface manual says to read it. The command fails on any
+problem. ``cli trace-compare DECODED LOG`` fails unless the two match, and
+``--allow-tail`` accepts log records after the end of the trace (a capture
+that a core reset cut, or one still running). ``--from CYCLE`` sets the start
+of the span instead of the stream's first timestamp. Both commands exit with 2
+on a line they cannot read.
 
 Frames
 ------

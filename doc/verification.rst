@@ -69,9 +69,21 @@ issue.CycleLimit       the abort slot for limits 30, 159, 161, 162, 173 and 174,
 issue.ThreeContexts    engine trace records of one job and of two interleaved jobs
 trace.Encoder          the halfword stream of one job, delta limits at 8,191 and
                        65,535, a 48-bit timestamp, drops with gap and timestamp, the
-                       long form in every context after a drop, packing into words
-trace.Decoder          round trips, a short delta above 4,095, malformed streams,
-                       three contexts back to back with 40 records dropped
+                       long form in every context after a drop, the idle pad after
+                       64 cycles and not after 63, start cycle, leading gap and end,
+                       a chunk filled exactly, a record that does not fit, a job
+                       event whose timestamp ends a chunk, packing into words
+trace.Decoder          round trips over several chunks with 40 records dropped, a
+                       chunk decoded alone, each rule break found, decoding going
+                       on in the next chunk, a record cut at the end
+trace.Ring             capture order of a ring dump, a wrapped ring decoding to a
+                       suffix of the issue log, words not read
+trace.Compare          a match with three gaps, a gap one too large or too small,
+                       a missing, changed or extra record, a tail, a leading gap,
+                       an explicit start, gap lines in the issue log
+trace.Commands         ``trace-decode`` and ``trace-compare`` on a word dump, on
+                       TRACE_DATA frames of a wrapped ring and on a cut stream, a
+                       mismatch, a rule break and lines that cannot be read
 frames.Crc             CRC-8 check value 0xF4 of "123456789" and seven header words,
                        two of them LINK_ACK
 frames.Lengths         payload lengths, job and result frames, register frames,
@@ -86,7 +98,7 @@ frames.Parser          idle words, resynchronization only on 160 idle words and 
 =====================  ==============================================================
 
 ``model/tests/planted.py`` copies the model under ``build/verif/plant``,
-changes one line for each test class above (26 faults, one per class), runs
+changes one line for each test class above (30 faults, one per class), runs
 that class and fails unless the class fails.
 
 Top-level testbench

@@ -3,7 +3,7 @@ import random
 import sys
 import time
 
-from . import asm, field, interp, issue, rom, selftest, trace, vectors
+from . import asm, field, frames, interp, issue, rom, selftest, trace, vectors
 
 
 def parse_limbs(texts):
@@ -80,7 +80,7 @@ def command_trace(args):
     image = load(args.image)
     sched = issue.schedule(image)
     jobs = issue.back_to_back(sched, args.jobs)
-    log, records = issue.records(jobs)
+    _, records = issue.records(jobs)
     halfwords = trace.encode(records)
     megabytes, _, span = trace.rate(sched, args.jobs)
     print(f"records    {len(records)}")
@@ -91,12 +91,7 @@ def command_trace(args):
         with open(args.words, "w") as out:
             out.writelines(f"{word:08x}\n" for word in trace.to_words(halfwords))
     if args.log:
-        write_global_log(args.log, log)
-
-
-def write_global_log(path, log):
-    with open(path, "w") as out:
-        out.writelines(f"{cycle} {context} {pc:03x}\n" for cycle, context, pc in log)
+        trace.write_log(args.log, trace.log_entries(records))
 
 
 def command_contexts(args):
@@ -112,29 +107,96 @@ def command_contexts(args):
     print(f"issues     {len(log)}")
     print(f"records    {len(records)}")
     if args.log:
-        write_global_log(args.log, log)
+        trace.write_log(args.log, trace.log_entries(records))
     if args.records:
         with open(args.records, "w") as out:
             out.writelines(f"{cycle} {record:08x}\n" for cycle, record in records)
 
 
+def read_words(path):
+    words = []
+    with open(path) as src:
+        for number, line in enumerate(src, 1):
+            text = line.split("//")[0].split("#")[0].strip()
+            if text:
+                try:
+                    words.append(int(text, 16))
+                except ValueError:
+                    raise ValueError(f"{path}:{number}: not a hexadecimal word: {line.strip()!r}") from None
+    return words
+
+
+def read_chunks(words):
+    """Word address to word, from a device-to-host word stream holding TRACE_DATA frames."""
+    memory = {}
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == frames.IDLE:
+            index += 1
+            continue
+        header = frames.check_header(word, frames.DEVICE_TO_HOST)
+        if header is None:
+            raise ValueError(f"word {index}: {word:08x} is not a frame header")
+        length = frames.DEVICE_TO_HOST[header[0]]
+        payload = words[index + 1:index + 1 + length]
+        if len(payload) < length:
+            raise ValueError(f"word {index}: frame cut after {len(payload)} of {length} payload words")
+        if header[0] == frames.TRACE_DATA:
+            address = payload[0] & 0xFFFFFF
+            for offset, value in enumerate(payload[1:]):
+                memory[(address + offset) & 0xFFFFFF] = value
+        index += 1 + length
+    return memory
+
+
 def command_trace_decode(args):
-    with open(args.words) as src:
-        words = [int(line.split("//")[0], 16) for line in src if line.split("//")[0].strip()]
-    decoded = trace.decode(trace.from_words(words))
-    write_global_log(args.log, decoded.issues)
-    print(f"issues     {len(decoded.issues)}")
-    print(f"events     {len(decoded.events)}")
-    print(f"dropped    {decoded.dropped}")
-    if args.expect:
-        with open(args.expect) as src:
-            expected = [(int(c), int(k), int(a, 16)) for c, k, a in (line.split() for line in src if line.strip())]
-        problems = trace.compare(decoded, expected)
-        for problem in problems[:20]:
-            print(problem)
-        print(f"compare    {'match' if not problems else 'MISMATCH'}")
-        return 1 if problems else 0
-    return 0
+    words = read_words(args.dump)
+    memory = read_chunks(words) if args.frames else dict(enumerate(words))
+    if args.pointer is None:
+        if args.wrapped:
+            raise ValueError("--wrapped needs --pointer")
+        base = min(memory, default=0)
+        if base % trace.CHUNK_WORDS:
+            raise ValueError(f"the dump starts at word {base:#x}, which is not a chunk boundary")
+        addresses = list(range(base, max(memory, default=-1) + 1))
+        missing = [address for address in addresses if address not in memory]
+        if missing:
+            raise ValueError(f"{len(missing)} words missing from the dump, the first at {missing[0]:#x}")
+        stream = trace.decode(trace.from_words([memory[address] for address in addresses]), base)
+    else:
+        size = 1 << min(max(args.size_log2, 8), 24)
+        stream = trace.decode_ring(memory, size, args.pointer, args.wrapped)
+    trace.write_log(args.out, stream.entries, stream.notes())
+    records = len(stream.entries) - stream.gaps
+    print(f"chunks     {stream.chunks}")
+    print(f"records    {records}")
+    print(f"gaps       {stream.gaps}")
+    print(f"dropped    {stream.dropped}")
+    print(f"from       {stream.start}")
+    if stream.incomplete:
+        print(f"incomplete {stream.incomplete}")
+    for problem in stream.problems[:20]:
+        print(f"problem    {problem}")
+    print(f"decode     {'clean' if not stream.problems else 'FAILED'}")
+    return 1 if stream.problems else 0
+
+
+def command_trace_compare(args):
+    decoded, notes = trace.read_log(args.decoded)
+    log, _ = trace.read_log(args.log)
+    decoded_start = int(notes["from"]) if "from" in notes else None
+    result = trace.compare(decoded, log, args.start, args.allow_tail, decoded_start)
+    print(f"matched    {result.matched}")
+    print(f"gaps       {result.gaps}")
+    print(f"dropped    {result.dropped}")
+    print(f"tail       {result.tail}")
+    if "incomplete" in notes:
+        print(f"incomplete {notes['incomplete']}")
+    for problem in result.problems[:20]:
+        print(f"problem    {problem}")
+    print(f"compare    {'match' if not result.problems else 'MISMATCH'}")
+    return 1 if result.problems else 0
 
 
 def command_selftest(args):
@@ -184,22 +246,33 @@ def main(argv=None):
     p_trace.add_argument("--image", required=True)
     p_trace.add_argument("--jobs", type=int, default=2, help="jobs per context")
     p_trace.add_argument("--words", help="write the SDRAM word image")
-    p_trace.add_argument("--log", help="write the global issue log")
+    p_trace.add_argument("--log", help="write the issue log")
     p_trace.set_defaults(func=command_trace)
 
     p_ctx = sub.add_parser("contexts", help="global issue log and engine trace records of several jobs")
     p_ctx.add_argument("--image", required=True)
     p_ctx.add_argument("--job", action="append", required=True, metavar="CONTEXT:START[:TAG[:ERROR]]",
                        help="START is the core cycle of the job's first slot")
-    p_ctx.add_argument("--log", help="global issue log (cycle context pc)")
+    p_ctx.add_argument("--log", help="issue log")
     p_ctx.add_argument("--records", help="engine trace records (cycle record)")
     p_ctx.set_defaults(func=command_contexts)
 
-    p_dec = sub.add_parser("trace-decode", help="decode a captured SDRAM word image")
-    p_dec.add_argument("--words", required=True)
-    p_dec.add_argument("--log", required=True, help="decoded issue log (cycle context pc)")
-    p_dec.add_argument("--expect", help="issue log to compare with")
+    p_dec = sub.add_parser("trace-decode", help="decode a trace ring dump into the issue log format")
+    p_dec.add_argument("--dump", required=True, help="one hexadecimal word per line, in address order from 0")
+    p_dec.add_argument("--frames", action="store_true", help="the dump is a device-to-host word stream of frames")
+    p_dec.add_argument("--pointer", type=lambda text: int(text, 0), help="POINTER of TRACE_STATUS, in words")
+    p_dec.add_argument("--wrapped", action="store_true", help="WRAPPED of TRACE_STATUS")
+    p_dec.add_argument("--size-log2", type=int, default=24, help="SIZE of TRACE_CONTROL")
+    p_dec.add_argument("--out", required=True, help="decoded issue log")
     p_dec.set_defaults(func=command_trace_decode)
+
+    p_cmp = sub.add_parser("trace-compare", help="match a decoded trace against the issue log")
+    p_cmp.add_argument("decoded")
+    p_cmp.add_argument("log")
+    p_cmp.add_argument("--from", dest="start", type=int, help="core cycle at which the span begins")
+    p_cmp.add_argument("--allow-tail", action="store_true",
+                       help="accept log records after the end of the trace (cut or running capture)")
+    p_cmp.set_defaults(func=command_trace_compare)
 
     p_self = sub.add_parser("selftest", help="quick self-checks of the model")
     p_self.set_defaults(func=command_selftest)

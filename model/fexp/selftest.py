@@ -239,19 +239,21 @@ def stepped_checks(rng):
 def trace_checks(sched):
     jobs = issue.back_to_back(sched, 2)
     log, records = issue.records(jobs)
-    stream = trace.encode(records)
-    decoded = trace.decode(trace.from_words(trace.to_words(stream)))
-    check(decoded.issues == log and not trace.compare(decoded, log), "trace round trip")
-    check(len(decoded.events) == 12, "job events")
+    entries = trace.log_entries(records)
+    stream = trace.decode(trace.from_words(trace.to_words(trace.encode(records))))
+    check(stream.entries == entries and not stream.problems, "trace round trip")
+    check(sum(entry.kind != "issue" for entry in stream.entries) == 12, "job events")
     dropped = {3, 4, 40}
-    stream = trace.encode(records, dropped)
-    decoded = trace.decode(stream)
-    check(decoded.dropped == 3 and not trace.compare(decoded, log), "trace with drops")
-    check(len(decoded.issues) == len(log) - sum(records[i][1] >> 30 == 0 for i in dropped), "issues after drops")
+    stream = trace.decode(trace.encode(records, dropped))
+    result = trace.compare(stream.entries, entries, decoded_start=stream.start)
+    check(stream.dropped == 3 and not result.problems, "trace with drops")
+    check(len(stream.issues) == len(log) - sum(records[i][1] >> 30 == 0 for i in dropped), "issues after drops")
     late = [(5, 0 << 28 | 1 << 16), (8, 0 << 28 | 2 << 16), (8 + 70000, 0 << 28 | 3 << 16)]
-    stream = trace.encode(late)
-    check(stream == [0x8000 | 1, 5, 3, 0xC000, 70008 & 0xFFFF, 1, 0, 0], f"delta overflow {stream}")
-    check(trace.decode(stream).issues == [(5, 0, 1), (8, 0, 2), (70008, 0, 3)], "delta overflow decode")
+    halfwords = trace.encode(late)
+    pad = trace.PAD_HALFWORD
+    expected = [0xC000, 0, 0, 0, 0x8001, 5, 3] + [pad] * 9 + [0xC000, 70008 & 0xFFFF, 1, 0, 0] + [pad] * 11
+    check(halfwords == expected, f"delta overflow {halfwords}")
+    check(trace.decode(halfwords).issues == [(5, 0, 1), (8, 0, 2), (70008, 0, 3)], "delta overflow decode")
 
 
 def frame_checks():
