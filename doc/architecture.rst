@@ -226,7 +226,7 @@ the link restarts. The core, the SDRAM and the bridge domains can each be reset
 alone. A core reset aborts every job, and the bridge answers each job that it
 had passed to the core with CORE_RESET. The FPGA manual lists the crossings,
 their bounds and the reset sequence, and the Interface manual gives the host
-protocol. The trace of three contexts back to back averages 27.53 MB/s
+protocol. The trace of three contexts back to back averages 32.00 MB/s
 against a budget of 100 MB/s (run record "Full-program figures from the
 model").
 

@@ -414,9 +414,9 @@ Status
 The status below is that of the runs listed. The design was changing while
 they were made, so a rerun of ``tb/top/run.sh`` is the current verdict.
 
-The model tests (108 tests in 12 files) all pass, in about 4 s. The planted
-faults of ``model/tests/planted.py`` (27, one for each test class) are all
-caught.
+The model tests (132 tests) all pass on commit 2512dfe, in about 4 s. The
+planted faults of ``model/tests/planted.py`` (30, one for each test class) are
+all caught on the same commit.
 
 ``tb/top/run.sh`` was run on the CI set with the design files present at the
 time. The build took 54 s and the whole run 3 min 41 s of wall time. The

@@ -57,7 +57,7 @@ minutes.
 | RTL cycle count equals the model's schedule | 315,015 cycles per full-program job in one and three contexts, every trace record at the model's cycle, last run on commit dbb7fe8; every short program in the CI testbenches | `runs/full-program-engine.md`, `make engine-test`, `make sim-top` |
 | 200 jobs per second with three contexts | 476 jobs per second at 50 MHz (315,015 cycles per job against the 750,000-cycle limit and the 450,000-cycle design budget); the routed image meets 50 MHz on one seed | `runs/model-figures.md` |
 | Program size | 3,291 of 4,096 microprogram words | `runs/model-figures.md` |
-| Trace rate under 100 MB/s | 27.5 MB/s with three contexts back to back (model only) | `runs/model-figures.md` |
+| Trace rate under 100 MB/s | 32.0 MB/s with three contexts back to back (model only, commit 2512dfe) | `runs/model-figures.md` |
 | Four-state run after reset | 6,018 samples without an unknown value, subsystem through Yosys, on commit a397287 | `make xcheck` (`runs/release-checks.md`) |
 | Malformed operands rejected, other contexts unaffected | limb equal to p, limb 2^384-1, zero element | `make sim-top` (`malformed`), `make subsys-test` |
 | Bridge clock stop mid-job, resume without reconfiguration | replay with the flag, every job answered once | `make sim-top` (`clock_stop`, `reset_bridge`) |

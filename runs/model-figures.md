@@ -15,7 +15,7 @@ has no data-dependent branch, so every job of the image takes the same cycle cou
 | Cycles per job | 315,015 | 450,000 (750,000 hard) | `python3 -m fexp.cli issue` (`cycles`) |
 | Multiplier lane use | 92.8 % | | same (`mul_use`) |
 | Add lane use | 16.7 % | | same (`add_use`) |
-| Trace rate, three contexts back to back | 27.53 MB/s | 100 MB/s | `python3 -m fexp.cli trace --image build/ucode/full.hex` (two jobs per context, 173,460 halfwords in 630,042 cycles) |
+| Trace rate, three contexts back to back | 32.00 MB/s | 100 MB/s | `python3 -m fexp.cli trace --image build/ucode/full.hex` on commit 2512dfe (two jobs per context, 201,632 halfwords in 630,042 cycles) |
 
 Every figure meets its budget. At 315,015 cycles a context finishes 158.7 jobs per second at
 50 MHz, so three contexts give 476 jobs per second against the 200 required. The lane-bound floor
@@ -32,6 +32,27 @@ The short test programs, from the same command:
 | `bad` (0x06) | 3 | 6 (aborted at word 1) | | | |
 
 The `loop` and `bad` counts come from `python3 -m fexp.cli vectors` over `tests/cases/ci_*.json`.
+
+## Trace rate under the chunk rules
+
+The trace rate was 27.53 MB/s (173,460 halfwords) with the first encoder, which wrote records back
+to back with no chunk structure. Commit 2512dfe brought the encoder to the storage rules of the
+Interface manual: a timestamp and the long form of every context at the start of each 256-word
+chunk, no record across a chunk boundary, and a frame padded after 64 idle cycles and at the end.
+The same two jobs per context then give 201,632 halfwords, 16 % more, and 32.00 MB/s.
+
+| Record | Halfwords on 2512dfe |
+|---|---|
+| short issue | 169,310 |
+| long issue | 5,240 |
+| timestamp | 1,620 |
+| job event | 24 |
+| pad | 25,438 |
+| total | 201,632 |
+
+All but about 700 of the pads fill frames at the 3,552 runs of more than 64 cycles without a
+record. The others end chunks before a record that did not fit. The 394 chunks of the stream each decode alone with `fexp.trace.decode`, and the decoded log of
+the whole stream equals the issue log record for record.
 
 ## Where the slots go
 
