@@ -51,7 +51,8 @@ sdram-model:
 	$(CACHED) sdram-model --in tb/sdram -- sh tb/sdram/run.sh
 
 sim-top: images
-	$(CACHED) sim-top --in $(RTL) tb/top model/fexp tests/cases build/ucode -- sh tb/top/run.sh $(SCENARIO)
+	$(CACHED) sim-top --in $(RTL) tb/top tb/sdram/sdram_model.sv model/fexp tests/cases build/ucode -- \
+	  sh tb/top/run.sh $(SCENARIO)
 
 pins:
 	$(PYTHON) tools/check_pins.py --top rtl/fpga/nandina_fexp_top.sv fpga/pins.lpf fpga/timing.lpf

@@ -263,7 +263,10 @@ behind it. A rename of these signals breaks the build, and so fails the run.
 
 Every scenario except ``selftest`` starts by waiting for LINK_RESTART with
 reason 1 (power-on) and reading ID, and checks that ``usb_reset_n`` and
-``usb_siwu_n`` are high and the SDRAM pins inactive. It ends with 50 us of
+``usb_siwu_n`` are high. The SDRAM model of ``tb/sdram`` sits on the SDRAM
+pins, and a scenario fails on any SDRAM rule it reports. The SDRAM pins are
+checked for their inactive levels at every ``clk_sdram`` edge of an SDRAM
+reset, from its second edge on. It ends with 50 us of
 quiet in which a stray frame would fail it, and fails if any job stays
 unanswered. A scenario stops at 30 errors.
 

@@ -154,8 +154,8 @@ def command_trace_decode(args):
     words = read_words(args.dump)
     memory = read_chunks(words) if args.frames else dict(enumerate(words))
     if args.pointer is None:
-        if args.wrapped:
-            raise ValueError("--wrapped needs --pointer")
+        if args.wrapped or args.full:
+            raise ValueError("--wrapped and --full need --pointer")
         base = min(memory, default=0)
         if base % trace.CHUNK_WORDS:
             raise ValueError(f"the dump starts at word {base:#x}, which is not a chunk boundary")
@@ -166,7 +166,7 @@ def command_trace_decode(args):
         stream = trace.decode(trace.from_words([memory[address] for address in addresses]), base)
     else:
         size = 1 << min(max(args.size_log2, 8), 24)
-        stream = trace.decode_ring(memory, size, args.pointer, args.wrapped)
+        stream = trace.decode_ring(memory, size, args.pointer, args.wrapped, args.full)
     trace.write_log(args.out, stream.entries, stream.notes())
     records = len(stream.entries) - stream.gaps
     print(f"chunks     {stream.chunks}")
@@ -187,6 +187,8 @@ def command_trace_compare(args):
     log, _ = trace.read_log(args.log)
     decoded_start = int(notes["from"]) if "from" in notes else None
     result = trace.compare(decoded, log, args.start, args.allow_tail, decoded_start)
+    if args.dropped is not None and args.dropped != result.dropped:
+        result.problems.append(f"the gaps stand for {result.dropped} records, TRACE_DROPPED is {args.dropped}")
     print(f"matched    {result.matched}")
     print(f"gaps       {result.gaps}")
     print(f"dropped    {result.dropped}")
@@ -262,6 +264,7 @@ def main(argv=None):
     p_dec.add_argument("--frames", action="store_true", help="the dump is a device-to-host word stream of frames")
     p_dec.add_argument("--pointer", type=lambda text: int(text, 0), help="POINTER of TRACE_STATUS, in words")
     p_dec.add_argument("--wrapped", action="store_true", help="WRAPPED of TRACE_STATUS")
+    p_dec.add_argument("--full", action="store_true", help="FULL of TRACE_STATUS: the whole ring from word 0")
     p_dec.add_argument("--size-log2", type=int, default=24, help="SIZE of TRACE_CONTROL")
     p_dec.add_argument("--out", required=True, help="decoded issue log")
     p_dec.set_defaults(func=command_trace_decode)
@@ -272,6 +275,7 @@ def main(argv=None):
     p_cmp.add_argument("--from", dest="start", type=int, help="core cycle at which the span begins")
     p_cmp.add_argument("--allow-tail", action="store_true",
                        help="accept log records after the end of the trace (cut or running capture)")
+    p_cmp.add_argument("--dropped", type=int, help="TRACE_DROPPED, which the gaps must add up to")
     p_cmp.set_defaults(func=command_trace_compare)
 
     p_self = sub.add_parser("selftest", help="quick self-checks of the model")

@@ -339,20 +339,23 @@ def decode(halfwords, base_word=0):
     return stream
 
 
-def ring_addresses(size, pointer, wrapped):
+def ring_addresses(size, pointer, wrapped, full=False):
     """Word addresses of a ring dump in capture order: below the pointer, and once wrapped first the
-    oldest chunks, from the first chunk boundary above the pointer to the end of the ring."""
+    oldest chunks, from the first chunk boundary above the pointer to the end of the ring. A full ring
+    (stop mode) holds one lap from word 0."""
     if size % CHUNK_WORDS or not 0 <= pointer < size:
         raise ValueError(f"pointer {pointer} does not lie in a ring of {size} words")
+    if full:
+        return list(range(size))
     if not wrapped:
         return list(range(pointer))
     first = (pointer // CHUNK_WORDS + 1) * CHUNK_WORDS
     return list(range(first, size)) + list(range(pointer))
 
 
-def decode_ring(words, size, pointer, wrapped):
+def decode_ring(words, size, pointer, wrapped, full=False):
     """Decode a ring dump given as a mapping (or list) from word address to word."""
-    addresses = ring_addresses(size, pointer, wrapped)
+    addresses = ring_addresses(size, pointer, wrapped, full)
     missing = [address for address in addresses if address not in words] if isinstance(words, dict) else \
         [address for address in addresses if address >= len(words)]
     if missing:

@@ -215,6 +215,7 @@ class Ring(unittest.TestCase):
         self.assertEqual(trace.ring_addresses(1024, 0x208, True), list(range(0x300, 0x400)) + list(range(0x208)))
         self.assertEqual(trace.ring_addresses(1024, 0x200, True), list(range(0x300, 0x400)) + list(range(0x200)))
         self.assertEqual(trace.ring_addresses(1024, 0x308, True), list(range(0x308)))
+        self.assertEqual(trace.ring_addresses(256, 0, False, True), list(range(256)))
         with self.assertRaises(ValueError):
             trace.ring_addresses(1024, 1024, False)
 
@@ -331,8 +332,11 @@ class Commands(unittest.TestCase):
         code, out = self.run_cli("trace-decode", "--dump", dump, "--out", self.path("decoded.log"))
         self.assertEqual(code, 0, out)
         self.assertIn("dropped    2", out)
-        code, out = self.run_cli("trace-compare", self.path("decoded.log"), self.log)
+        code, out = self.run_cli("trace-compare", self.path("decoded.log"), self.log, "--dropped", "2")
         self.assertEqual(code, 0, out)
+        code, out = self.run_cli("trace-compare", self.path("decoded.log"), self.log, "--dropped", "3")
+        self.assertEqual(code, 1, out)
+        self.assertIn("TRACE_DROPPED is 3", out)
         with open(self.path("decoded.log")) as handle:
             self.assertEqual(handle.readline(), "# from 0\n")
 
@@ -352,6 +356,14 @@ class Commands(unittest.TestCase):
                                  "--size-log2", str(size_log2), "--out", self.path("wrap.log"))
         self.assertEqual(code, 0, out)
         self.assertEqual(self.run_cli("trace-compare", self.path("wrap.log"), self.log)[0], 0)
+
+    def test_full_ring(self):
+        dump = self.write_words("full.hex", self.words[:256])
+        options = ["--pointer", "0", "--full", "--size-log2", "8", "--out", self.path("full.log")]
+        self.assertEqual(self.run_cli("trace-decode", "--dump", dump, *options)[0], 0)
+        self.assertEqual(self.run_cli("trace-compare", self.path("full.log"), self.log)[0], 1)
+        self.assertEqual(self.run_cli("trace-compare", self.path("full.log"), self.log, "--allow-tail")[0], 0)
+        self.assertEqual(self.run_cli("trace-decode", "--dump", dump, *options[2:])[0], 2)
 
     def test_mismatch_fails(self):
         dump = self.write_words("dump.hex", self.words)

@@ -70,30 +70,34 @@ for file in $design; do
   sources="$sources $file"
 done
 if [ ! -f rtl/fpga/nandina_fexp_top.sv ] || ! verilate -DTOP_PROBES -Mdir "$build/top" -o tb_top \
-    $sources tb/top/pll_core.sv tb/top/tb_top.sv >"$build/top.log" 2>&1; then
+    $sources tb/top/pll_core.sv tb/sdram/sdram_model.sv tb/top/tb_top.sv >"$build/top.log" 2>&1; then
   echo "top-level build failed, see $build/top.log"
   for name in $others; do echo "SCENARIO $name FAIL (build)"; done
   exit 1
 fi
 
+# each scenario keeps its issue logs and trace dumps in its own folder
 run_one() {
   name=$1
-  timeout 600 "$build/top/tb_top" +scenario="$name" +vec="$vectors" +plant="$plant" ${TB_ARGS:-} \
-    >"$build/$name.log" 2>&1
+  rm -rf "$build/$name"
+  mkdir -p "$build/$name"
+  timeout 600 "$build/top/tb_top" +scenario="$name" +vec="$vectors" +plant="$plant" +trace_dir="$build/$name" \
+    ${TB_ARGS:-} >"$build/$name.log" 2>&1
   grep "^SCENARIO" "$build/$name.log" || echo "SCENARIO $name FAIL (no verdict, see $build/$name.log)"
 }
 
-# three lanes, each running every third scenario in turn
+# four lanes, each running every fourth scenario in turn
 lane() {
   index=0
   for name in $others; do
-    [ $((index % 3)) -eq "$1" ] && run_one "$name"
+    [ $((index % 4)) -eq "$1" ] && run_one "$name"
     index=$((index + 1))
   done
 }
 lane 0 &
 lane 1 &
 lane 2 &
+lane 3 &
 wait
 
 for name in $others; do

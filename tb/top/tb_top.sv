@@ -37,6 +37,8 @@ module tb_top;
   localparam logic [11:0] A_FRAME_ERRORS = 12'h80C;
   localparam logic [11:0] A_TRACE_CONTROL = 12'h810;
   localparam logic [11:0] A_RESET_REQUEST = 12'h818;
+  localparam logic [11:0] A_TRACE_DROPPED = 12'h814;
+  localparam logic [11:0] A_TRACE_STATUS = 12'h81C;
 
   localparam logic [383:0] P = 384'h1a0111ea397fe69a4b1ba7b6434bacd764774b84f38512bf6730d2a0f6b0f6241eabfffeb153ffffb9feffffffffaaab;
 
@@ -175,6 +177,10 @@ module tb_top;
   assign sdram_we_n = 1'b1;
 `else
   nandina_fexp_top dut (.*);
+
+  sdram_model #(.STOP_AFTER(0)) sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .a(sdram_a), .ba(sdram_ba), .dqm(sdram_dqm), .dq(sdram_dq));
 `endif
 
   // bridge chip
@@ -526,6 +532,33 @@ module tb_top;
       $display("%t LINK_ACK %0d sent, %0d frames to send again", $time, ack_number, replay_frames.size());
   endfunction
 
+  // trace readback: every TRACE_DATA frame of the present read as it came
+  string trace_dir = "";
+  logic [31:0] trace_frames[$];
+  int trace_read_tag = -1;
+  logic [23:0] trace_next_chunk;
+  int trace_chunks_left;
+  int trace_chunks_seen;
+  bit trace_read_cut;
+
+  task automatic handle_trace_data(input logic [31:0] frame[$]);
+    int tag;
+    tag = int'(frame[0][23:8]);
+    if (trace_chunks_left == 0) begin
+      fail($sformatf("TRACE_DATA tag %04h for word %06h with no trace read open", tag, frame[1]));
+      return;
+    end
+    if (tag != trace_read_tag)
+      fail($sformatf("TRACE_DATA tag %04h, the read has tag %04h", tag, trace_read_tag));
+    if (frame[1] != {8'h0, trace_next_chunk})
+      fail($sformatf("TRACE_DATA for word %08h, expected %06h", frame[1], trace_next_chunk));
+    foreach (frame[i])
+      trace_frames.push_back(frame[i]);
+    trace_next_chunk = trace_next_chunk + 24'd256;
+    trace_chunks_left--;
+    trace_chunks_seen++;
+  endtask
+
   task automatic handle_frame(input logic [31:0] frame[$]);
     logic [3:0] kind;
     kind = frame[0][27:24];
@@ -537,8 +570,14 @@ module tb_top;
     case (kind)
       T_RESULT: handle_result(frame);
       T_REG_DATA: handle_reg_data(frame);
+      T_TRACE_DATA: handle_trace_data(frame);
       T_ERROR: begin
         errors_seen++;
+        if (frame[1][7:0] == 8'd4 && trace_chunks_left > 0) begin
+          $display("%t trace read cut with %0d chunks left", $time, trace_chunks_left);
+          trace_read_cut = 1'b1;
+          trace_chunks_left = 0;
+        end
         if (expected_errors == 0)
           fail($sformatf("unexpected ERROR frame, reason %0d", frame[1][7:0]));
         else
@@ -628,6 +667,63 @@ module tb_top;
   always @(negedge dut.rst_core_n)
     if (!usb_clk_run)
       core_reset_while_stopped = 1'b1;
+
+  // issue log of the engine's records: cycle 0 is the first core cycle after the reset's release,
+  // and every release starts a new log
+  int issue_log;
+  int issue_epoch = -1;
+  longint core_cycle;
+  longint records_logged;
+  bit core_held = 1'b1;
+
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_core_n) begin
+      core_held = 1'b1;
+      core_cycle = 0;
+    end else begin
+      if (core_held) begin
+        core_held = 1'b0;
+        issue_epoch++;
+        if (issue_log != 0)
+          $fclose(issue_log);
+        issue_log = 0;
+        if (trace_dir != "")
+          issue_log = $fopen($sformatf("%s/issue.%0d.log", trace_dir, issue_epoch), "w");
+      end
+      if (dut.trace_valid) begin
+        records_logged++;
+        case (dut.trace_data[31:30])
+          2'd0: if (issue_log != 0)
+                  $fwrite(issue_log, "%0d issue %0d %03h\n", core_cycle, dut.trace_data[29:28],
+                          dut.trace_data[27:16]);
+          2'd1: if (issue_log != 0)
+                  $fwrite(issue_log, "%0d start %0d %04h\n", core_cycle, dut.trace_data[29:28],
+                          dut.trace_data[15:0]);
+          2'd2: if (issue_log != 0)
+                  $fwrite(issue_log, "%0d end %0d %04h\n", core_cycle, dut.trace_data[29:28],
+                          dut.trace_data[15:0]);
+          default: fail($sformatf("trace record %08h of kind 3 at core cycle %0d", dut.trace_data, core_cycle));
+        endcase
+      end
+      core_cycle++;
+    end
+  end
+
+  // the SDRAM pins stay inactive while their domain is in reset
+  // flops take their reset values only at the first edge in simulation, so the first edge of
+  // each reset is not checked
+  int sdram_pin_faults;
+  int sdram_reset_edges;
+
+  always @(posedge dut.clk_sdram) begin
+    sdram_reset_edges = dut.rst_sdram_n ? 0 : sdram_reset_edges + 1;
+    if (sdram_reset_edges > 1 && (sdram_cke !== 1'b0 || sdram_cs_n !== 1'b1 || sdram_ras_n !== 1'b1
+                                  || sdram_cas_n !== 1'b1 || sdram_we_n !== 1'b1)) begin
+      if (sdram_pin_faults == 0)
+        fail("SDRAM pins not held inactive during the SDRAM reset");
+      sdram_pin_faults++;
+    end
+  end
 
   int bridge_cycles_since_release = -1;
   longint bridge_words_at_release;
@@ -1013,10 +1109,134 @@ module tb_top;
     reg_expect(A_ID, SUBSYSTEM_ID);
     if (usb_reset_n !== 1'b1 || usb_siwu_n !== 1'b1)
       fail("usb_reset_n or usb_siwu_n not held high");
-    if (sdram_cke !== 1'b0 || sdram_cs_n !== 1'b1 || sdram_ras_n !== 1'b1 || sdram_cas_n !== 1'b1
-        || sdram_we_n !== 1'b1)
-      fail("SDRAM pins not held inactive");
     reg_read(A_LINK_STATUS, data);
+  endtask
+
+  // trace capture
+
+  function automatic logic [31:0] trace_control(input bit enable, input int size_log2, input bit stop = 1'b0,
+                                                 input bit hold = 1'b0);
+    return {19'h0, 5'(size_log2), 5'h0, hold, stop, enable};
+  endfunction
+
+  function automatic int ring_words(input int size_log2);
+    return 1 << (size_log2 < 8 ? 8 : size_log2 > 24 ? 24 : size_log2);
+  endfunction
+
+  task automatic wait_trace_ready(input real timeout_us);
+    logic [31:0] status;
+    realtime deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    reg_read(A_TRACE_STATUS, status);
+    while (!status[27] && $realtime < deadline) begin
+      wait_us(5.0);
+      reg_read(A_TRACE_STATUS, status);
+    end
+    if (!status[27])
+      fail($sformatf("TRACE_STATUS %08h: READY not set after %0.0f us", status, timeout_us));
+  endtask
+
+  task automatic trace_read(input logic [23:0] start, input int chunks);
+    logic [15:0] tag;
+    tag = new_tag();
+    trace_read_tag = int'(tag);
+    trace_next_chunk = {start[23:8], 8'h0};
+    trace_chunks_left = chunks;
+    trace_read_cut = 1'b0;
+    $display("%t TRACE_READ tag %04h from word %06h, %0d chunks", $time, tag, start, chunks);
+    void'(queue_frame(T_TRACE_READ, int'(tag), '{header(T_TRACE_READ, tag), {8'h0, start}, 32'(chunks)}, 1'b0));
+  endtask
+
+  task automatic wait_trace_read(input real timeout_us);
+    realtime deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while (trace_chunks_left > 0 && $realtime < deadline)
+      @(posedge clk_osc);
+    if (trace_chunks_left > 0)
+      fail($sformatf("trace read: %0d chunks still missing after %0.0f us", trace_chunks_left, timeout_us));
+  endtask
+
+  // a TRACE_READ that must be refused with ERROR reason 2
+  task automatic trace_read_refused(input logic [23:0] start, input int chunks);
+    int errors_before;
+    logic [15:0] tag;
+    errors_before = errors_seen;
+    expected_errors++;
+    expected_reason = 2;
+    tag = new_tag();
+    $display("%t TRACE_READ tag %04h from word %06h, %0d chunks, to be refused", $time, tag, start, chunks);
+    void'(queue_frame(T_TRACE_READ, int'(tag), '{header(T_TRACE_READ, tag), {8'h0, start}, 32'(chunks)}, 1'b0));
+    wait_errors(errors_before + 1, 2000.0);
+    while (host_busy())
+      @(posedge clk_osc);
+    expected_reason = 1;
+  endtask
+
+  // the part of the ring that holds a capture: the chunks below POINTER (whole ones only while the
+  // capture runs), or the whole ring once it has wrapped or filled
+  int decode_pointer;
+
+  task automatic read_ring(input logic [31:0] status, input int size_log2, input bit running = 1'b0);
+    int size;
+    int chunks;
+    size = ring_words(size_log2);
+    trace_frames = {};
+    if (status[24] || status[25]) begin
+      chunks = size / 256;
+      decode_pointer = int'(status[23:0]);
+    end else if (running) begin
+      chunks = int'(status[23:0]) / 256;
+      decode_pointer = chunks * 256;
+    end else begin
+      chunks = (int'(status[23:0]) + 255) / 256;
+      decode_pointer = int'(status[23:0]);
+    end
+    if (chunks > 0) begin
+      trace_read(24'h0, chunks);
+      wait_trace_read(200.0 + 5.0 * chunks);
+    end
+  endtask
+
+  // decode the frames read with the model and compare them with the issue log of a core epoch
+  task automatic check_trace(input string name, input logic [31:0] status, input int size_log2,
+                             input string compare_options = "", input int epoch = -1);
+    string dump;
+    string decoded;
+    string options;
+    int fd;
+    int code;
+    dump = $sformatf("%s/%s.frames", trace_dir, name);
+    decoded = $sformatf("%s/%s.decoded", trace_dir, name);
+    fd = $fopen(dump, "w");
+    if (fd == 0) begin
+      fail($sformatf("cannot write %s (+trace_dir= missing?)", dump));
+      return;
+    end
+    foreach (trace_frames[i])
+      $fwrite(fd, "%08h\n", trace_frames[i]);
+    $fclose(fd);
+`ifdef TOP_PROBES
+    if (issue_log != 0)
+      $fflush(issue_log);
+    if (epoch < 0)
+      epoch = issue_epoch;
+`endif
+    options = $sformatf("--pointer %0d --size-log2 %0d", decode_pointer, size_log2 < 8 ? 8 : size_log2);
+    if (status[24])
+      options = {options, " --wrapped"};
+    if (status[25])
+      options = {options, " --full"};
+    $display("%t trace %s: %0d frames, TRACE_STATUS %08h, decoding with %s", $time, name,
+             trace_frames.size() / 258, status, options);
+    $fflush();
+    code = $system($sformatf("PYTHONPATH=model python3 -m fexp.cli trace-decode --dump %s --frames %s --out %s",
+                             dump, options, decoded));
+    if (code != 0)
+      fail($sformatf("trace %s: decode failed (%0d)", name, code));
+    code = $system($sformatf("PYTHONPATH=model python3 -m fexp.cli trace-compare %s %s/issue.%0d.log %s",
+                             decoded, trace_dir, epoch, compare_options));
+    if (code != 0)
+      fail($sformatf("trace %s: decoded trace differs from the issue log (%0d)", name, code));
   endtask
 
   task automatic scenario_selftest();
@@ -1604,6 +1824,302 @@ module tb_top;
     wait_jobs(0, job_timeout_us);
   endtask
 
+  function automatic int image_with_id(input logic [7:0] id);
+    foreach (images[i])
+      if (images[i].id == id && images[i].count > 0)
+        return i;
+    return -1;
+  endfunction
+
+  // an image of the vector file by ID, loaded, and capture ready
+  task automatic trace_setup(input logic [7:0] id, output int image);
+    power_on();
+    need_vectors();
+    image = image_with_id(id);
+    if (image < 0) begin
+      fail($sformatf("no image %02h with jobs in the vector file", id));
+      return;
+    end
+    load_image(image);
+    wait_trace_ready(400.0);
+  endtask
+
+  task automatic trace_control_write(input logic [31:0] value);
+    reg_write(A_TRACE_CONTROL, value);
+    wait_regs(200.0);
+  endtask
+
+  // end a capture once the engine is quiet, and read what it left in the ring
+  task automatic trace_end(input int size_log2, output logic [31:0] status, output logic [31:0] dropped);
+    trace_control_write(trace_control(1'b0, size_log2));
+    wait_us(5.0);
+    reg_read(A_TRACE_STATUS, status);
+    reg_read(A_TRACE_DROPPED, dropped);
+    $display("%t capture ended: TRACE_STATUS %08h, TRACE_DROPPED %0d", $time, status, dropped);
+    read_ring(status, size_log2);
+  endtask
+
+  // short programs with capture on, twice, each capture read back whole
+  task automatic scenario_trace_capture();
+    int image;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    trace_setup(8'h02, image);
+    if (image < 0)
+      return;
+    stall_percent = 20;
+    for (int round = 0; round < 2; round++) begin
+      trace_control_write(trace_control(1'b1, 16));
+      run_image_jobs(image, 3);
+      trace_end(16, status, dropped);
+      if (status[26:24] != 3'b000 || dropped != 0)
+        fail($sformatf("capture %0d: TRACE_STATUS %08h, TRACE_DROPPED %0d", round, status, dropped));
+      check_trace($sformatf("capture%0d", round), status, 16, "--dropped 0");
+    end
+  endtask
+
+  // whole chunks read back while the capture is still writing
+  task automatic scenario_trace_live();
+    int image;
+    int tag;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    trace_setup(8'h04, image);
+    if (image < 0)
+      return;
+    trace_control_write(trace_control(1'b1, 16));
+    for (int i = 0; i < images[image].count; i++)
+      send_vector(images[image].first + i, 0, tag);
+    status = '0;
+    while (status[23:0] < 24'd768 && jobs_open() > 0) begin
+      wait_us(20.0);
+      reg_read(A_TRACE_STATUS, status);
+    end
+    read_ring(status, 16, 1'b1);
+    if (jobs_open() == 0)
+      fail("the jobs ended before the read did, so the read did not overlap the capture");
+    check_trace("live", status, 16, "--allow-tail");
+    wait_jobs(0, job_timeout_us);
+    trace_end(16, status, dropped);
+    check_trace("after", status, 16, "--dropped 0");
+  endtask
+
+  // the ring writer held until the trace buffer overflows, then released while the jobs go on
+  task automatic scenario_trace_overflow();
+    int image;
+    int tag;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    trace_setup(8'h05, image);
+    if (image < 0)
+      return;
+    trace_control_write(trace_control(1'b1, 16, 1'b0, 1'b1));
+    for (int i = 0; i < 30; i++) begin
+      wait_jobs(2, job_timeout_us);
+      send_vector(images[image].first, 0, tag);
+      if (i == 21) begin
+        reg_read(A_TRACE_DROPPED, dropped);
+        if (dropped == 0)
+          fail("no record dropped while the ring writer was held");
+        trace_control_write(trace_control(1'b1, 16));
+      end
+    end
+    wait_jobs(0, job_timeout_us);
+    trace_end(16, status, dropped);
+    if (dropped == 0)
+      fail("TRACE_DROPPED is 0 after the overflow");
+    check_trace("overflow", status, 16, $sformatf("--dropped %0d", dropped));
+  endtask
+
+  // a ring of 512 words that wraps, and one of 256 that stops when full
+  task automatic scenario_trace_wrap();
+    int image;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    trace_setup(8'h02, image);
+    if (image < 0)
+      return;
+    trace_control_write(trace_control(1'b1, 9));
+    run_image_jobs(image, 3);
+    trace_end(9, status, dropped);
+    if (!status[24] || status[25] || dropped != 0)
+      fail($sformatf("wrap mode: TRACE_STATUS %08h, TRACE_DROPPED %0d", status, dropped));
+    check_trace("wrap", status, 9, "--dropped 0");
+
+    trace_control_write(trace_control(1'b1, 8, 1'b1));
+    run_image_jobs(image, 3);
+    trace_end(8, status, dropped);
+    if (status[24] || !status[25] || dropped == 0)
+      fail($sformatf("stop mode: TRACE_STATUS %08h, TRACE_DROPPED %0d", status, dropped));
+    check_trace("stop", status, 8, "--allow-tail");
+  endtask
+
+  // SDRAM reset while a trace read runs and jobs go on: the read ends with ERROR reason 4, the
+  // results keep coming, and capture starts again with a gap once the SDRAM is ready
+  task automatic scenario_trace_read_reset();
+    int image;
+    int tag;
+    int errors_before;
+    int seen;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    trace_setup(8'h02, image);
+    if (image < 0)
+      return;
+    trace_control_write(trace_control(1'b1, 16));
+    run_image_jobs(image, 3);
+    stall_percent = 20;
+    for (int i = 0; i < images[image].count; i++)
+      send_vector(images[image].first + i, 0, tag);
+    trace_frames = {};
+    seen = trace_chunks_seen;
+    trace_read(24'h0, 64);
+    while (trace_chunks_seen == seen)
+      @(posedge clk_osc);
+    errors_before = errors_seen;
+    expected_errors++;
+    expected_reason = 4;
+    $display("%t reset request %0h", $time, 32'h2);
+    reg_write(A_RESET_REQUEST, 32'h2);
+    wait_errors(errors_before + 1, 500.0);
+    while (host_busy())
+      @(posedge clk_osc);
+    expected_reason = 1;
+    if (!trace_read_cut)
+      fail("the trace read was not cut by the SDRAM reset");
+    wait_jobs(0, job_timeout_us);
+    stall_percent = 0;
+    wait_trace_ready(400.0);
+    trace_end(16, status, dropped);
+    check_trace("restarted", status, 16, $sformatf("--dropped %0d", dropped));
+  endtask
+
+  // SDRAM reset alone while capture runs: the new stream starts at word 0 with a gap
+  task automatic scenario_trace_reset_sdram();
+    int image;
+    int tag;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    trace_setup(8'h02, image);
+    if (image < 0)
+      return;
+    trace_control_write(trace_control(1'b1, 16));
+    for (int i = 0; i < images[image].count; i++)
+      send_vector(images[image].first + i, 0, tag);
+    wait_context_running(2000.0);
+    wait_us(20.0);
+    $display("%t reset request %0h", $time, 32'h2);
+    reg_write(A_RESET_REQUEST, 32'h2);
+    wait_regs(200.0);
+    wait_trace_ready(400.0);
+    wait_jobs(0, job_timeout_us);
+    trace_end(16, status, dropped);
+    if (dropped == 0)
+      fail("TRACE_DROPPED is 0 after an SDRAM reset in mid-capture");
+    check_trace("restarted", status, 16, $sformatf("--dropped %0d", dropped));
+  endtask
+
+  // core reset alone while capture runs: CUT, the trace before it readable, no capture until ENABLE
+  // goes to 0 and back to 1
+  task automatic scenario_trace_cut();
+    int image;
+    int short_image;
+    int tag;
+    logic [31:0] status;
+    logic [31:0] after;
+    logic [31:0] dropped;
+    trace_setup(8'h02, image);
+    if (image < 0)
+      return;
+    trace_control_write(trace_control(1'b1, 16));
+    for (int i = 0; i < images[image].count; i++)
+      send_vector(images[image].first + i, ALLOW_CORE_RESET, tag);
+    wait_context_running(2000.0);
+    wait_us(60.0);
+    $display("%t reset request %0h", $time, 32'h1);
+    reg_write(A_RESET_REQUEST, 32'h1);
+    wait_jobs(0, job_timeout_us);
+    wait_regs(200.0);
+    wait_us(5.0);
+    reg_read(A_TRACE_STATUS, status);
+    if (!status[26] || status[23:0] == 0)
+      fail($sformatf("TRACE_STATUS %08h after a core reset in mid-capture, expected CUT and trace", status));
+    read_ring(status, 16);
+    check_trace("cut", status, 16, "--allow-tail", issue_epoch - 1);
+
+    // still enabled, but no new capture after the core reset
+    short_image = image_with_id(8'h03);
+    if (short_image < 0)
+      short_image = image;
+    load_image(short_image);
+    run_image_jobs(short_image, 3);
+    reg_read(A_TRACE_STATUS, after);
+    if (after != status)
+      fail($sformatf("TRACE_STATUS %08h after jobs with ENABLE left at 1, was %08h", after, status));
+
+    trace_control_write(trace_control(1'b0, 16));
+    trace_control_write(trace_control(1'b1, 16));
+    run_image_jobs(short_image, 3);
+    trace_end(16, status, dropped);
+    if (status[26])
+      fail("CUT still set after a new capture start");
+    check_trace("again", status, 16, "--dropped 0");
+  endtask
+
+  // bridge reset, or a stopped bridge clock, inside a trace read: the read is dropped with the link
+  // and read again for the chunks that did not come
+  task automatic scenario_trace_link(input bit clock);
+    int image;
+    int restarts;
+    int seen;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    logic [31:0] control;
+    trace_setup(8'h04, image);
+    if (image < 0)
+      return;
+    control = trace_control(1'b1, 16);
+    trace_control_write(control);
+    run_image_jobs(image, 3);
+    control = trace_control(1'b0, 16);
+    trace_control_write(control);
+    wait_us(5.0);
+    reg_read(A_TRACE_STATUS, status);
+    reg_read(A_TRACE_DROPPED, dropped);
+    if (dropped != 0)
+      fail($sformatf("TRACE_DROPPED %0d before the read", dropped));
+
+    // the read runs past POINTER so that the link restarts inside it
+    decode_pointer = int'(status[23:0]);
+    trace_frames = {};
+    seen = trace_chunks_seen;
+    trace_read(24'h0, 32);
+    while (trace_chunks_seen < seen + 2)
+      @(posedge clk_osc);
+    restarts = restarts_seen;
+    rx_sniff = 1'b1;
+    if (clock) begin
+      stop_bridge_clock(4.0);
+      wait_restart(restarts + 1, 2, 2000.0);
+    end else begin
+      restart_expected = 1'b1;
+      $display("%t reset request %0h", $time, 32'h4);
+      reg_write(A_RESET_REQUEST, 32'h4, 0, 1'b1);
+      wait_restart(restarts + 1, 3, 2000.0);
+    end
+    rx_frame = {};
+    rx_sniff = 1'b0;
+    if (trace_chunks_left == 0)
+      fail("the trace read ended before the link restarted");
+    else
+      trace_read(trace_next_chunk, trace_chunks_left);
+    wait_trace_read(500.0);
+    reg_expect(A_TRACE_CONTROL, control);
+    check_trace(clock ? "clock_stop" : "bridge_reset", status, 16, "--dropped 0");
+    if (trace_chunks_seen != seen + 32)
+      fail($sformatf("%0d chunks came for a read of 32", trace_chunks_seen - seen));
+  endtask
+
   // main
 
   real timeout_us;
@@ -1641,6 +2157,8 @@ module tb_top;
     if (!$value$plusargs("job_timeout_us=%f", job_timeout_us))
       job_timeout_us = 3000.0;
     next_tag = 16'($urandom());
+    if (!$value$plusargs("trace_dir=%s", trace_dir))
+      trace_dir = "";
     case (scenario)
       "selftest": begin
         stall_percent = 30;
@@ -1660,6 +2178,15 @@ module tb_top;
       "clock_stop": scenario_clock_stop();
       "restart_race": scenario_restart_race();
       "bridge_then_core": scenario_bridge_then_core();
+      "trace_capture": scenario_trace_capture();
+      "trace_live": scenario_trace_live();
+      "trace_overflow": scenario_trace_overflow();
+      "trace_wrap": scenario_trace_wrap();
+      "trace_read_reset": scenario_trace_read_reset();
+      "trace_reset_sdram": scenario_trace_reset_sdram();
+      "trace_cut": scenario_trace_cut();
+      "trace_bridge_reset": scenario_trace_link(1'b0);
+      "trace_clock_stop": scenario_trace_link(1'b1);
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase
 
@@ -1668,6 +2195,10 @@ module tb_top;
     foreach (job_status[tag])
       if ((job_flags[tag] & EXPECT_NONE) == 0 && job_answers[tag] == 0)
         fail($sformatf("tag %04h never answered", tag));
+`ifndef LOOPBACK
+    if (sdram.violations != 0)
+      fail($sformatf("%0d SDRAM rule violations", sdram.violations));
+`endif
     report();
     $finish;
   end
