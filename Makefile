@@ -7,7 +7,7 @@ SEEDS ?= 1 2 3 4
 
 .PHONY: test docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins synth \
         pack mutants \
-        pnr ooc full model coverage xcheck gate release clean
+        pnr ooc full full-trace model coverage xcheck gate release clean
 
 # continuous integration
 test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins synth pack \
@@ -87,6 +87,10 @@ full: images
 	BUILD_DIR=$(CURDIR)/build/full-top CXX_OPT=-Os CASES=ci_full \
 	  TB_ARGS="+job_timeout_us=30000 +timeout_us=40000" sh tb/top/run.sh jobs
 
+full-trace: images
+	BUILD_DIR=$(CURDIR)/build/full-trace CXX_OPT=-Os CASES="full_random full_special" RUN_TIMEOUT=7200 \
+	  TB_ARGS="+job_timeout_us=60000 +timeout_us=150000" sh tb/top/run.sh full_trace
+
 model:
 	sh formal/murphi/run.sh build/murphi
 
@@ -99,7 +103,7 @@ xcheck:
 gate: images
 	sh tb/gate/run.sh
 
-release: test pnr ooc full model coverage xcheck gate
+release: test pnr ooc full full-trace model coverage xcheck gate
 
 clean:
 	rm -rf build/*

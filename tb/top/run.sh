@@ -3,7 +3,7 @@
 # environment: CASES (case file names), CASE_DIR (default tests/cases), PLANT (testbench fault, 0 none),
 # RTL_OVERRIDE (folder of design files that replace those of the same name, for planted faults),
 # TB_ARGS (further plusargs, for example +job_timeout_us=30000 +timeout_us=60000 for full-program jobs),
-# CXX_OPT (g++ optimization of the model, default -O0)
+# CXX_OPT (g++ optimization of the model, default -O0), RUN_TIMEOUT (seconds per scenario, default 600)
 set -u
 
 cd "$(dirname "$0")/../.."
@@ -81,7 +81,7 @@ run_one() {
   name=$1
   rm -rf "$build/$name"
   mkdir -p "$build/$name"
-  timeout 600 "$build/top/tb_top" +scenario="$name" +vec="$vectors" +plant="$plant" +trace_dir="$build/$name" \
+  timeout "${RUN_TIMEOUT:-600}" "$build/top/tb_top" +scenario="$name" +vec="$vectors" +plant="$plant" +trace_dir="$build/$name" \
     ${TB_ARGS:-} >"$build/$name.log" 2>&1
   grep "^SCENARIO" "$build/$name.log" || echo "SCENARIO $name FAIL (no verdict, see $build/$name.log)"
 }

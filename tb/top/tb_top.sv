@@ -2120,6 +2120,71 @@ module tb_top;
       fail($sformatf("%0d chunks came for a read of 32", trace_chunks_seen - seen));
   endtask
 
+  // full-program jobs back to back with capture on all the way, outside CI
+  task automatic scenario_full_trace();
+    int image;
+    int tag;
+    int jobs;
+    realtime first_sent;
+    realtime last_answered;
+    realtime capture_start;
+    realtime capture_end;
+    longint edges_start;
+    longint writes_start;
+    longint reads_start;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    power_on();
+    need_vectors();
+    image = image_with_id(8'h01);
+    if (image < 0) begin
+      fail("no full-program image in the vector file");
+      return;
+    end
+    load_image(image);
+    wait_trace_ready(400.0);
+    trace_control_write(trace_control(1'b1, 20));
+    capture_start = $realtime;
+`ifndef LOOPBACK
+    edges_start = sdram.edges;
+    writes_start = sdram.write_beats;
+    reads_start = sdram.read_beats;
+`endif
+    first_sent = $realtime;
+    foreach (images[i])
+      if (images[i].id == 8'h01)
+        for (int j = 0; j < images[i].count; j++) begin
+          wait_jobs(4, job_timeout_us);
+          send_vector(images[i].first + j, 0, tag);
+          jobs++;
+        end
+    wait_jobs(0, job_timeout_us);
+    last_answered = $realtime;
+    trace_control_write(trace_control(1'b0, 20));
+    wait_us(5.0);
+    capture_end = $realtime;
+    reg_read(A_TRACE_STATUS, status);
+    reg_read(A_TRACE_DROPPED, dropped);
+    $display("%t full_trace: %0d jobs in %0.3f ms, %0.1f jobs/s", $time, jobs,
+             (last_answered - first_sent) / 1.0e6, jobs * 1.0e9 / (last_answered - first_sent));
+    $display("%t full_trace: %0d words of trace in %0.3f ms of capture, %0.2f MB/s, %0d records dropped",
+             $time, status[23:0], (capture_end - capture_start) / 1.0e6,
+             status[23:0] * 4.0e3 / (capture_end - capture_start), dropped);
+`ifndef LOOPBACK
+    $display("%t full_trace: SDRAM %0d cycles, %0d write beats (%0.2f %%), %0d read beats during the capture",
+             $time, sdram.edges - edges_start, sdram.write_beats - writes_start,
+             100.0 * (sdram.write_beats - writes_start) / (sdram.edges - edges_start),
+             sdram.read_beats - reads_start);
+`endif
+`ifdef TOP_PROBES
+    $display("%t full_trace: %0d engine records logged", $time, records_logged);
+`endif
+    if (status[26:24] != 3'b000)
+      fail($sformatf("TRACE_STATUS %08h at the end of the full run", status));
+    read_ring(status, 20);
+    check_trace("full", status, 20, $sformatf("--dropped %0d", dropped));
+  endtask
+
   // main
 
   real timeout_us;
@@ -2187,6 +2252,7 @@ module tb_top;
       "trace_cut": scenario_trace_cut();
       "trace_bridge_reset": scenario_trace_link(1'b0);
       "trace_clock_stop": scenario_trace_link(1'b1);
+      "full_trace": scenario_full_trace();
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase
 
