@@ -341,7 +341,12 @@ Self refresh and clock suspend are not modelled and are reported. A gap of more
 than 100 ns between clock edges is taken as a loss of the part's state, which
 is what an SDRAM-domain reset does at the pins (the forwarded clock stops). The
 model then clears its contents, drops the mode register and waits for the
-power-up sequence again, and it counts the loss in ``state_losses``.
+power-up sequence again, and it counts the loss in ``state_losses``. With
+``CKE_LOW_RESETS`` set, CKE low at any edge after the power-up wait is taken
+the same way instead of as power-down. The prototype's controller drops CKE
+only while its own domain is in reset and keeps the forwarded clock running,
+so the top-level testbench sets it, and every SDRAM reset must then be
+followed by the whole power-up sequence.
 
 Inputs are sampled as they stood before the edge's own time step, so a pin
 that the controller changes at the edge is read at its old value whatever
@@ -370,8 +375,12 @@ caught up, eight refreshes ahead and a row then held open for 90 us, bursts of
 4 at CAS latency 3, single-location writes, power-down, and a stopped clock
 followed by a new power-up in which every earlier word reads as unwritten.
 
-``tb/sdram/run.sh`` (``make sdram-model``) builds it twice and passes only if
-the legal sequence passes and each planted controller fault below stops the
+A second build sets ``CKE_LOW_RESETS`` and runs a shorter legal sequence: a
+written burst, CKE low for 50 cycles with the clock running, the power-up
+sequence again and a read that finds the burst gone.
+
+``tb/sdram/run.sh`` (``make sdram-model``) builds it three times and passes only
+if both legal sequences pass and each planted controller fault below stops the
 run with the rule named. Each fault changes one step of the legal sequence.
 tRC cannot be broken alone with these figures, because tRAS and tRP already
 add up to 60 ns, so its fault runs the legal sequence against a model built
@@ -409,6 +418,8 @@ contention       WRITE behind a read without the DQM mask       contention
 cke_exit         ACTIVE at the CKE exit edge                    power-down
 data             the testbench expects one bit flipped          read data
                                                                 (testbench)
+cke_reinit       ACTIVE 10 cycles after CKE returns, with       init
+                 ``CKE_LOW_RESETS``
 ===============  =============================================  ==============
 
 Status

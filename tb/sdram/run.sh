@@ -20,15 +20,19 @@ build() {
 
 build plain &
 build strict_rc -DSTRICT_RC &
+build cke_resets -DCKE_RESETS &
 wait
 
-# legal sequence
-if [ -x $out/plain/Vtb_sdram_model ] && timeout 120 $out/plain/Vtb_sdram_model > $out/legal.log 2>&1 &&
-   grep -q "^PASS" $out/legal.log && ! grep -q "ERROR" $out/legal.log; then
-  echo "legal: $(grep '^PASS' $out/legal.log)"
-else
-  echo "legal: FAIL (see $out/legal.log)"; grep "ERROR\|FAIL" $out/legal.log | head -5; status=1
-fi
+# legal sequences
+for binary in plain cke_resets; do
+  log=$out/legal_$binary.log
+  if [ -x $out/$binary/Vtb_sdram_model ] && timeout 120 $out/$binary/Vtb_sdram_model > $log 2>&1 &&
+     grep -q "^PASS" $log && ! grep -q "ERROR" $log; then
+    echo "legal $binary: $(grep '^PASS' $log)"
+  else
+    echo "legal $binary: FAIL (see $log)"; grep "ERROR\|FAIL" $log | head -5; status=1
+  fi
+done
 
 # planted faults: fault name, build, the rule of the first error
 while read -r fault binary rule; do
@@ -77,6 +81,7 @@ self_refresh plain power-down:
 contention plain contention:
 cke_exit plain power-down:
 data plain read data
+cke_reinit cke_resets init:
 EOF
 
 exit $status

@@ -1,6 +1,7 @@
 module sdram_model #(
   parameter int      STOP_AFTER = 1,            // violations before $fatal, 0 never stops
   parameter bit      CHECK_INPUT_TIMING = 1'b1,
+  parameter bit      CKE_LOW_RESETS = 1'b0,     // CKE low loses the state instead of entering power-down
   parameter int      INIT_REFRESHES = 2,
   parameter realtime T_INIT = 200000.0,
   parameter realtime T_RCD = 18.0,
@@ -386,6 +387,13 @@ module sdram_model #(
         violation("hold", hold_detail);
     end
     hold_pending = 1'b0;
+
+    // a controller that drops CKE only in its own reset must power the part up again after it
+    if (CKE_LOW_RESETS && !pin_cke && phase != WAIT_POWER_UP) begin
+      state_losses++;
+      $display("%0.1f ns sdram_model note: CKE low, contents lost, power-up sequence required", $realtime);
+      lose_state();
+    end
     if (CHECK_INPUT_TIMING && now - control_changed < T_IS - SLACK)
       violation("setup", $sformatf("command, address or DQM changed %0.3f ns before the edge",
                                    now - control_changed));

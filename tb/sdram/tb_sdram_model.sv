@@ -20,6 +20,11 @@ module tb_sdram_model;
 `else
   localparam realtime T_RC = 60.0;
 `endif
+`ifdef CKE_RESETS
+  localparam bit CKE_LOW_RESETS = 1'b1;
+`else
+  localparam bit CKE_LOW_RESETS = 1'b0;
+`endif
 
   string fault;
   int errors;
@@ -46,7 +51,7 @@ module tb_sdram_model;
 
   assign dq = dq_drive ? dq_out : 'z;
 
-  sdram_model #(.T_RC(T_RC)) memory (
+  sdram_model #(.T_RC(T_RC), .CKE_LOW_RESETS(CKE_LOW_RESETS)) memory (
     .clk, .cke, .cs_n, .ras_n, .cas_n, .we_n, .a, .ba, .dqm, .dq
   );
 
@@ -418,16 +423,44 @@ module tb_sdram_model;
     refresh();
   endtask
 
+  // CKE dropped as in a controller reset, with the clock running: the power-up sequence again
+  task automatic cke_reset();
+    activate(1, 20);
+    idle(1);
+    write(1, 0, 32'hAAAA0000);
+    idle(1);
+    cke_next = 1'b0;
+    idle(50);
+    shadow.delete();
+    if (fault == "cke_reinit") begin
+      cke_next = 1'b1;
+      idle(10);
+      activate(1, 20);
+    end
+    power_up();
+    activate(1, 20);
+    idle(1);
+    read(1, 0);
+    idle(9);
+    cycle(PRECHARGE, 0, ALL);
+    idle(1);
+    refresh();
+  endtask
+
   initial begin
     if (!$value$plusargs("fault=%s", fault))
       fault = "none";
     $display("fault %s", fault);
     power_up();
+`ifdef CKE_RESETS
+    cke_reset();
+`else
     bursts();
     refresh_limits();
     latency_three();
     shadow.delete();
     clock_stop();
+`endif
     idle(20);
     if (expect_data.size() != 0)
       fail($sformatf("%0d read beats never seen", expect_data.size()));
