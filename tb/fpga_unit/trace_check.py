@@ -41,24 +41,16 @@ def read_logs(path):
 
 
 def model_log(halfwords):
-    decoded = trace.decode(halfwords)
-    records = [(cycle, f"{cycle} issue {context} {pc:03x}") for cycle, context, pc in decoded.issues]
-    records += [(cycle, f"{cycle} {kind} {context} {tag:04x}") for cycle, context, kind, tag in decoded.events]
-    records.sort(key=lambda item: item[0])
-    issues_before = [0]
-    for _, text in records:
-        issues_before.append(issues_before[-1] + (" issue " in text))
-    lines, gaps = [], list(decoded.gaps)
-    for position, (_, text) in enumerate(records):
-        while gaps and gaps[0][0] == issues_before[position]:
-            lines.append(f"gap {gaps.pop(0)[1]}")
-        lines.append(text)
-    lines += [f"gap {count}" for _, count in gaps]
-    return lines
+    stream = trace.decode(halfwords)
+    if stream.problems:
+        raise ValueError("; ".join(stream.problems[:3]))
+    if stream.incomplete:
+        raise ValueError(stream.incomplete)
+    return [trace.format_entry(entry) for entry in stream.entries]
 
 
 def keyed(lines):
-    # the model places a gap by the count of issues before it, so a gap is compared at that count
+    # a gap is compared together with the count of issues before it
     records, gaps, issues = [], [], 0
     for line in lines:
         if line.startswith("gap"):
@@ -81,7 +73,7 @@ def main(argv):
     for number, (halfwords, expected) in enumerate(zip(streams, logs)):
         try:
             got = model_log(halfwords)
-        except trace.DecodeError as error:
+        except ValueError as error:
             sys.exit(f"trace_check: stream {number}: {error}")
         if keyed(got) != keyed(expected):
             for line_number, (mine, theirs) in enumerate(zip(got, expected)):
