@@ -266,7 +266,9 @@ reason 1 (power-on) and reading ID, and checks that ``usb_reset_n`` and
 ``usb_siwu_n`` are high. The SDRAM model of ``tb/sdram`` sits on the SDRAM
 pins, and a scenario fails on any SDRAM rule it reports. The SDRAM pins are
 checked for their inactive levels at every ``clk_sdram`` edge of an SDRAM
-reset, from its second edge on. It ends with 50 us of
+reset from its third edge on. The pin registers have no reset and take the
+controller's reset levels at the first edge, and after power-on the
+controller's own two-state flops reach their reset values only at that edge. It ends with 50 us of
 quiet in which a stray frame would fail it, and fails if any job stays
 unanswered. A scenario stops at 30 errors.
 

@@ -237,7 +237,7 @@ module sdram_model #(
         violation("bank state", $sformatf("%s with bank %0d open", what, bank));
         ok = 1'b0;
       end else if (now - precharged_at[bank] < T_RP - SLACK) begin
-        violation("tRP", $sformatf("%s %0.1f ns after the precharge of bank %0d", what,
+        violation("tRP", $sformatf("%s %0.3f ns after the precharge of bank %0d", what,
                                    now - precharged_at[bank], bank));
         ok = 1'b0;
       end
@@ -278,7 +278,7 @@ module sdram_model #(
     if (!bank_open[bank])
       return;
     if (now - activated_at[bank] < T_RAS - SLACK)
-      violation("tRAS", $sformatf("PRECHARGE of bank %0d %0.1f ns after its ACTIVE", bank, now - activated_at[bank]));
+      violation("tRAS", $sformatf("PRECHARGE of bank %0d %0.3f ns after its ACTIVE", bank, now - activated_at[bank]));
     if (edges - last_write_edge[bank] < WR_CYCLES)
       violation("tWR", $sformatf("PRECHARGE of bank %0d %0d cycle(s) after its last write data", bank,
                                  edges - last_write_edge[bank]));
@@ -437,7 +437,7 @@ module sdram_model #(
     // busy periods after refresh and mode register load
     if (command != C_NOP && command != C_DESELECT) begin
       if (now - refreshed_at < T_RFC - SLACK)
-        violation("tRFC", $sformatf("%s %0.1f ns after AUTO REFRESH", command_name(command), now - refreshed_at));
+        violation("tRFC", $sformatf("%s %0.3f ns after AUTO REFRESH", command_name(command), now - refreshed_at));
       if (edges - mode_edge < MRD_CYCLES)
         violation("tMRD", $sformatf("%s %0d cycle(s) after LOAD MODE REGISTER", command_name(command),
                                     edges - mode_edge));
@@ -479,13 +479,13 @@ module sdram_model #(
         if (bank_open[bank] || auto_pending[bank])
           violation("bank state", $sformatf("ACTIVE to bank %0d, which is open", bank));
         if (now - precharged_at[bank] < T_RP - SLACK)
-          violation("tRP", $sformatf("ACTIVE to bank %0d %0.1f ns after its precharge", bank,
+          violation("tRP", $sformatf("ACTIVE to bank %0d %0.3f ns after its precharge", bank,
                                      now - precharged_at[bank]));
         if (now - activated_at[bank] < T_RC - SLACK)
-          violation("tRC", $sformatf("ACTIVE to bank %0d %0.1f ns after its last ACTIVE", bank,
+          violation("tRC", $sformatf("ACTIVE to bank %0d %0.3f ns after its last ACTIVE", bank,
                                      now - activated_at[bank]));
         if (last_activate_bank >= 0 && last_activate_bank != bank && now - last_activate < T_RRD - SLACK)
-          violation("tRRD", $sformatf("ACTIVE to bank %0d %0.1f ns after ACTIVE to bank %0d", bank,
+          violation("tRRD", $sformatf("ACTIVE to bank %0d %0.3f ns after ACTIVE to bank %0d", bank,
                                       now - last_activate, last_activate_bank));
         bank_open[bank] = 1'b1;
         auto_pending[bank] = 1'b0;
@@ -507,7 +507,7 @@ module sdram_model #(
             violation("bank state", $sformatf("%s to bank %0d, which is idle", command_name(command), bank));
         end else begin
           if (now - activated_at[bank] < T_RCD - SLACK)
-            violation("tRCD", $sformatf("%s to bank %0d %0.1f ns after its ACTIVE", command_name(command), bank,
+            violation("tRCD", $sformatf("%s to bank %0d %0.3f ns after its ACTIVE", command_name(command), bank,
                                         now - activated_at[bank]));
           end_write_burst();
           if (command == C_READ) begin

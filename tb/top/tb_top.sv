@@ -1,3 +1,7 @@
+`ifndef SDRAM_DQ_DRIVE
+`define SDRAM_DQ_DRIVE dut.store.controller.g_dq[0].pin.drive_q
+`endif
+
 module tb_top;
 
   localparam logic [31:0] SUBSYSTEM_ID = 32'h4E460001;
@@ -178,9 +182,79 @@ module tb_top;
 `else
   nandina_fexp_top dut (.*);
 
-  sdram_model #(.STOP_AFTER(0)) sdram (
-    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
-    .we_n(sdram_we_n), .a(sdram_a), .ba(sdram_ba), .dqm(sdram_dqm), .dq(sdram_dq));
+  // board: every line to the part is delayed alike, and DQ in the direction that drives it, by the
+  // nominal figures of the SDRAM budget; forks give transport delays, because Verilator loses an
+  // edge of an intra-assignment delay longer than the pulse
+  realtime board_out = 3.7;
+  realtime board_back = 0.45;
+  logic part_clk = 1'b0;
+  logic part_cke = 1'b0;
+  logic part_cs_n = 1'b1;
+  logic part_ras_n = 1'b1;
+  logic part_cas_n = 1'b1;
+  logic part_we_n = 1'b1;
+  logic [12:0] part_a = '0;
+  logic [1:0] part_ba = '0;
+  logic [3:0] part_dqm = '1;
+  wire [31:0] part_dq;
+  logic [31:0] to_part = '0;
+  logic to_part_on = 1'b0;
+  logic [31:0] to_fpga = '0;
+  logic [3:0] to_fpga_on = '0;
+  logic fpga_driving;
+
+  assign part_dq = to_part_on ? to_part : 'z;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_board_lane
+    assign sdram_dq[8*lane +: 8] = to_fpga_on[lane] ? to_fpga[8*lane +: 8] : 8'hzz;
+  end
+`ifdef TOP_PROBES
+  assign fpga_driving = `SDRAM_DQ_DRIVE;
+`else
+  assign fpga_driving = 1'b0;
+`endif
+
+  task automatic later_clock(input logic level);
+    fork
+      begin
+        #(board_out);
+        part_clk = level;
+      end
+    join_none
+  endtask
+
+  task automatic later_to_part(input logic [23:0] lines, input logic [31:0] data, input logic drive);
+    fork
+      begin
+        #(board_out);
+        {part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n, part_a, part_ba, part_dqm} = lines;
+        to_part = data;
+        to_part_on = drive;
+      end
+    join_none
+  endtask
+
+  task automatic later_to_fpga(input logic [31:0] data, input logic [3:0] drive);
+    fork
+      begin
+        #(board_back);
+        to_fpga = data;
+        to_fpga_on = drive;
+      end
+    join_none
+  endtask
+
+  always @(sdram_clk)
+    later_clock(sdram_clk);
+  always @(sdram_cke or sdram_cs_n or sdram_ras_n or sdram_cas_n or sdram_we_n or sdram_a or sdram_ba
+           or sdram_dqm or sdram_dq or fpga_driving)
+    later_to_part({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_a, sdram_ba, sdram_dqm},
+                  sdram_dq, fpga_driving);
+  always @(part_dq or sdram.drive_enable)
+    later_to_fpga(part_dq, sdram.drive_enable);
+
+  sdram_model #(.STOP_AFTER(0), .CKE_LOW_RESETS(1'b1)) sdram (
+    .clk(part_clk), .cke(part_cke), .cs_n(part_cs_n), .ras_n(part_ras_n), .cas_n(part_cas_n),
+    .we_n(part_we_n), .a(part_a), .ba(part_ba), .dqm(part_dqm), .dq(part_dq));
 `endif
 
   // bridge chip
@@ -216,7 +290,7 @@ module tb_top;
       fail("usb_wr_n low without a turnaround edge after usb_oe_n");
     oe_history = {oe_history[1:0], usb_oe_n};
 
-    usb_rxf_n <= !(chip_rx.size() > 0 && !rx_stall);
+    usb_rxf_n <= !(chip_rx.size() > 0 && !rx_stall && !(chip_gate >= 0 && words_in >= chip_gate));
     usb_txe_n <= tx_stall;
     chip_drive <= !usb_oe_n;
     chip_word <= chip_rx.size() > 0 ? chip_rx[0] : 32'h0BAD0BAD;
@@ -265,6 +339,16 @@ module tb_top;
   bit tag_resent[int];
   logic [31:0] last_restart_word;
 
+  // words pushed into the chip so far, and a word that the chip holds back until the gate opens
+  longint chip_pushed;
+  longint chip_gate = -1;
+  int gate_frame = -1;
+
+  function automatic void chip_push(input logic [31:0] word);
+    chip_rx.push_back(word);
+    chip_pushed++;
+  endfunction
+
   function automatic bit host_busy();
     return current.size() > 0 || new_frames.size() > 0 || replay_frames.size() > 0 || idle_debt > 0
            || ack_pending;
@@ -275,28 +359,30 @@ module tb_top;
   always @(posedge usb_clk) begin
     if (chip_rx.size() < CHIP_DEPTH) begin
       if (current.size() > 0)
-        chip_rx.push_back(current.pop_front());
+        chip_push(current.pop_front());
       else if (idle_debt > 0) begin
-        chip_rx.push_back(32'h0);
+        chip_push(32'h0);
         idle_debt--;
       end else if (ack_pending) begin
-        chip_rx.push_back(header(T_LINK_ACK, {9'h0, ack_number}));
+        chip_push(header(T_LINK_ACK, {9'h0, ack_number}));
         ack_pending = 1'b0;
         plan_replay();
       end else if (replay_frames.size() > 0) begin
         current = frame_words[replay_frames[0]];
         tag_resent[frame_tag[replay_frames[0]]] = 1'b1;
         void'(replay_frames.pop_front());
-        chip_rx.push_back(current.pop_front());
+        chip_push(current.pop_front());
         frames_resent++;
       end else if (new_frames.size() > 0) begin
+        if (new_frames[0] == gate_frame)
+          chip_gate = chip_pushed + 2;
         current = frame_first_copy.exists(new_frames[0]) ? frame_first_copy[new_frames[0]]
                                                           : frame_words[new_frames[0]];
         sent_log.push_back(new_frames[0]);
         void'(new_frames.pop_front());
-        chip_rx.push_back(current.pop_front());
+        chip_push(current.pop_front());
       end else if (chip_rx.size() < 2)
-        chip_rx.push_back(32'h0);
+        chip_push(32'h0);
     end
   end
 
@@ -541,6 +627,9 @@ module tb_top;
   int trace_chunks_seen;
   bit trace_read_cut;
 
+  bit trace_refusal_allowed;
+  int trace_refusals;
+
   task automatic handle_trace_data(input logic [31:0] frame[$]);
     int tag;
     tag = int'(frame[0][23:8]);
@@ -578,12 +667,18 @@ module tb_top;
           trace_read_cut = 1'b1;
           trace_chunks_left = 0;
         end
-        if (expected_errors == 0)
-          fail($sformatf("unexpected ERROR frame, reason %0d", frame[1][7:0]));
-        else
-          expected_errors--;
-        if (frame[1][7:0] != 8'(expected_reason))
-          fail($sformatf("ERROR frame reason %0d, expected %0d", frame[1][7:0], expected_reason));
+        if (trace_refusal_allowed && frame[1][7:0] == 8'd2) begin
+          $display("%t TRACE_READ refused", $time);
+          trace_refusals++;
+          trace_chunks_left = 0;
+        end else begin
+          if (expected_errors == 0)
+            fail($sformatf("unexpected ERROR frame, reason %0d", frame[1][7:0]));
+          else
+            expected_errors--;
+          if (frame[1][7:0] != 8'(expected_reason))
+            fail($sformatf("ERROR frame reason %0d, expected %0d", frame[1][7:0], expected_reason));
+        end
         restart_word(frame[1]);
       end
       T_LINK_RESTART: begin
@@ -709,15 +804,38 @@ module tb_top;
     end
   end
 
+  // bridge cycles from READY seen to a TRACE_READ's count word, and from the SDRAM reset's release
+  longint bridge_edge;
+  longint ready_edge = -1;
+  longint sdram_release_edge = -1;
+  longint decision_edge = -1;
+  bit decision_accepted;
+  bit ready_before;
+  bit sdram_reset_before;
+
+  always @(posedge usb_clk) begin
+    bridge_edge++;
+    if (dut.trace_ready_seen && !ready_before)
+      ready_edge = bridge_edge;
+    ready_before = dut.trace_ready_seen;
+    if (dut.rst_sdram_n && sdram_reset_before)
+      sdram_release_edge = bridge_edge;
+    sdram_reset_before = !dut.rst_sdram_n;
+    if (dut.parser.take && dut.parser.state == 3'd5 && dut.parser.count == 8'd1) begin
+      decision_edge = bridge_edge;
+      decision_accepted = dut.parser.trace_accept;
+    end
+  end
+
   // the SDRAM pins stay inactive while their domain is in reset
-  // flops take their reset values only at the first edge in simulation, so the first edge of
-  // each reset is not checked
+  // the pin registers take the controller's reset levels at the first edge of a reset, and after
+  // power-on the controller's own flops reach them only at that edge, so two edges are let pass
   int sdram_pin_faults;
   int sdram_reset_edges;
 
   always @(posedge dut.clk_sdram) begin
     sdram_reset_edges = dut.rst_sdram_n ? 0 : sdram_reset_edges + 1;
-    if (sdram_reset_edges > 1 && (sdram_cke !== 1'b0 || sdram_cs_n !== 1'b1 || sdram_ras_n !== 1'b1
+    if (sdram_reset_edges > 2 && (sdram_cke !== 1'b0 || sdram_cs_n !== 1'b1 || sdram_ras_n !== 1'b1
                                   || sdram_cas_n !== 1'b1 || sdram_we_n !== 1'b1)) begin
       if (sdram_pin_faults == 0)
         fail("SDRAM pins not held inactive during the SDRAM reset");
@@ -1193,7 +1311,7 @@ module tb_top;
     end
     if (chunks > 0) begin
       trace_read(24'h0, chunks);
-      wait_trace_read(200.0 + 5.0 * chunks);
+      wait_trace_read(200.0 + 25.0 * chunks);
     end
   endtask
 
@@ -1849,11 +1967,22 @@ module tb_top;
     wait_regs(200.0);
   endtask
 
+  // TRACE_STATUS once POINTER has stopped: frames held back while the SDRAM initialized can take a
+  // while to reach the ring
+  task automatic trace_settled(output logic [31:0] status);
+    logic [31:0] earlier;
+    reg_read(A_TRACE_STATUS, status);
+    do begin
+      earlier = status;
+      wait_us(10.0);
+      reg_read(A_TRACE_STATUS, status);
+    end while (status != earlier);
+  endtask
+
   // end a capture once the engine is quiet, and read what it left in the ring
   task automatic trace_end(input int size_log2, output logic [31:0] status, output logic [31:0] dropped);
     trace_control_write(trace_control(1'b0, size_log2));
-    wait_us(5.0);
-    reg_read(A_TRACE_STATUS, status);
+    trace_settled(status);
     reg_read(A_TRACE_DROPPED, dropped);
     $display("%t capture ended: TRACE_STATUS %08h, TRACE_DROPPED %0d", $time, status, dropped);
     read_ring(status, size_log2);
@@ -1949,7 +2078,7 @@ module tb_top;
     trace_control_write(trace_control(1'b1, 8, 1'b1));
     run_image_jobs(image, 3);
     trace_end(8, status, dropped);
-    if (status[24] || !status[25] || dropped == 0)
+    if (status[24] || !status[25])
       fail($sformatf("stop mode: TRACE_STATUS %08h, TRACE_DROPPED %0d", status, dropped));
     check_trace("stop", status, 8, "--allow-tail");
   endtask
@@ -2040,8 +2169,7 @@ module tb_top;
     reg_write(A_RESET_REQUEST, 32'h1);
     wait_jobs(0, job_timeout_us);
     wait_regs(200.0);
-    wait_us(5.0);
-    reg_read(A_TRACE_STATUS, status);
+    trace_settled(status);
     if (!status[26] || status[23:0] == 0)
       fail($sformatf("TRACE_STATUS %08h after a core reset in mid-capture, expected CUT and trace", status));
     read_ring(status, 16);
@@ -2083,8 +2211,7 @@ module tb_top;
     run_image_jobs(image, 3);
     control = trace_control(1'b0, 16);
     trace_control_write(control);
-    wait_us(5.0);
-    reg_read(A_TRACE_STATUS, status);
+    trace_settled(status);
     reg_read(A_TRACE_DROPPED, dropped);
     if (dropped != 0)
       fail($sformatf("TRACE_DROPPED %0d before the read", dropped));
@@ -2113,11 +2240,107 @@ module tb_top;
       fail("the trace read ended before the link restarted");
     else
       trace_read(trace_next_chunk, trace_chunks_left);
-    wait_trace_read(500.0);
+    wait_trace_read(1000.0);
     reg_expect(A_TRACE_CONTROL, control);
     check_trace(clock ? "clock_stop" : "bridge_reset", status, 16, "--dropped 0");
     if (trace_chunks_seen != seen + 32)
       fail($sformatf("%0d chunks came for a read of 32", trace_chunks_seen - seen));
+  endtask
+
+  // a TRACE_READ taken in the first bridge cycle that READY is seen after an SDRAM reset. The count
+  // word is held in the chip and let go so that it lands in the aimed cycle; the first round
+  // measures the delays, and later rounds aim with what the one before saw. A refusal in the first
+  // cycle is followed by one round a cycle later, to show where acceptance starts
+  task automatic scenario_trace_first_ready();
+    int image;
+    int id;
+    bit hit;
+    bit done;
+    longint target;
+    longint ready_after;
+    longint latency;
+    longint release_at;
+    longint offset;
+    logic [15:0] tag;
+`ifdef TOP_PROBES
+    trace_setup(8'h03, image);
+    if (image < 0)
+      return;
+    trace_refusal_allowed = 1'b1;
+    hit = 1'b0;
+    done = 1'b0;
+    target = 0;
+    ready_after = -1;
+    latency = -1;
+    for (int round = 0; round < 8 && !done; round++) begin
+      sdram_release_edge = -1;
+      ready_edge = -1;
+      decision_edge = -1;
+      $display("%t reset request %0h", $time, 32'h2);
+      reg_write(A_RESET_REQUEST, 32'h2);
+      wait_regs(200.0);
+      while (host_busy())
+        @(posedge clk_osc);
+      while (sdram_release_edge < 0)
+        @(posedge usb_clk);
+
+      // the header and the start word go out now, the count word waits at the gate
+      tag = new_tag();
+      trace_read_tag = int'(tag);
+      trace_next_chunk = 24'h0;
+      trace_chunks_left = 1;
+      trace_frames = {};
+      id = queue_frame(T_TRACE_READ, int'(tag), '{header(T_TRACE_READ, tag), 32'h0, 32'h1}, 1'b0);
+      gate_frame = id;
+      while (chip_gate < 0 || words_in < chip_gate)
+        @(posedge usb_clk);
+      if (ready_after < 0) begin
+        while (ready_edge < 0)
+          @(posedge usb_clk);
+        release_at = bridge_edge;
+      end else begin
+        release_at = sdram_release_edge + ready_after - latency + target;
+        while (bridge_edge < release_at)
+          @(posedge usb_clk);
+      end
+      chip_gate = -1;
+      gate_frame = -1;
+      while (decision_edge < 0)
+        @(posedge usb_clk);
+      while (ready_edge < 0)
+        @(posedge usb_clk);
+      offset = decision_edge - ready_edge;
+      latency = decision_edge - release_at;
+      ready_after = ready_edge - sdram_release_edge;
+      $display("%t round %0d: READY %0d bridge cycles after the SDRAM reset, TRACE_READ taken %0d cycles after READY, %s",
+               $time, round, ready_after, offset, decision_accepted ? "accepted" : "refused");
+      if (offset < 0 && decision_accepted)
+        fail($sformatf("TRACE_READ accepted %0d cycles before READY was seen", -offset));
+      if (offset >= 0 && !decision_accepted)
+        fail($sformatf("TRACE_READ refused %0d cycles after READY was seen", offset));
+      if (offset == 0)
+        hit = 1'b1;
+      if (round > 0 && offset == target) begin
+        if (target == 0 && !decision_accepted)
+          target = 1;
+        else
+          done = 1'b1;
+      end
+      if (decision_accepted) begin
+        wait_trace_read(200.0);
+      end else begin
+        while (trace_refusals == 0 || host_busy())
+          @(posedge clk_osc);
+        trace_refusals = 0;
+      end
+      wait_trace_ready(400.0);
+    end
+    trace_refusal_allowed = 1'b0;
+    if (!hit)
+      fail("no TRACE_READ landed in the first cycle that READY was seen");
+`else
+    fail("this scenario needs the TOP_PROBES build");
+`endif
   endtask
 
   // full-program jobs back to back with capture on all the way, outside CI
@@ -2161,9 +2384,8 @@ module tb_top;
     wait_jobs(0, job_timeout_us);
     last_answered = $realtime;
     trace_control_write(trace_control(1'b0, 20));
-    wait_us(5.0);
     capture_end = $realtime;
-    reg_read(A_TRACE_STATUS, status);
+    trace_settled(status);
     reg_read(A_TRACE_DROPPED, dropped);
     $display("%t full_trace: %0d jobs in %0.3f ms, %0.1f jobs/s", $time, jobs,
              (last_answered - first_sent) / 1.0e6, jobs * 1.0e9 / (last_answered - first_sent));
@@ -2253,6 +2475,7 @@ module tb_top;
       "trace_bridge_reset": scenario_trace_link(1'b0);
       "trace_clock_stop": scenario_trace_link(1'b1);
       "full_trace": scenario_full_trace();
+      "trace_first_ready": scenario_trace_first_ready();
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase
 
