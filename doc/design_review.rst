@@ -57,8 +57,9 @@ Review of the architecture
      - major
      - Trace data in 256-word chunks, frames started only when wholly buffered,
        an interrupted read answered by an error frame.
-     - Not built yet: the SDRAM controller and trace readback come after the
-       first image.
+     - ``trace_read_reset`` (ERROR reason 4, results keep flowing), with
+       ``trace_reset_sdram`` and ``trace_first_ready`` for the SDRAM reset
+       alone
    * - 6
      - A replayed result was taken as the answer to a new job that reused its
        tag.
@@ -107,7 +108,9 @@ Review of the architecture
        decoder never saw.
      - minor
      - A timestamp record follows every drop.
-     - Model unit tests of the trace codec. The capture RTL is not built yet.
+     - ``trace_overflow`` (the decoder fails a gap that no timestamp follows,
+       and every gap takes exactly its count of the issue log), and the model
+       unit tests of the trace codec
 
 Later cases against the plan
 ----------------------------
@@ -168,4 +171,7 @@ Later cases against the plan
      - After any drop or capture reset the next issue record of each context
        takes the long form with its address. The encoder sits where drops are
        known.
-     - Model unit tests of the trace codec. The capture RTL is not built yet.
+     - ``trace_overflow`` (the decoder fails a short record of a context
+       before its long form in a chunk or after a gap, and every decoded
+       address is compared with the issue log), and the model unit tests of the
+       trace codec

@@ -131,7 +131,8 @@ Environment
 ========================  =====================================================
 Part                      Behaviour
 ========================  =====================================================
-oscillator                25 MHz, 35 ppm slow
+oscillator                25 MHz, its half period 35 ppm short, so every PLL
+                          clock runs 35 ppm fast
 ``pll_core``              simulation model of the same ports, outputs at twice
                           and four times the measured oscillator frequency,
                           ``locked`` after 100 oscillator cycles
@@ -157,6 +158,18 @@ host receive latency      the chip takes every word the device writes, and the
                           host can be made to read them later
 vectors                   ``image``, ``job``, ``in`` and ``out`` lines from
                           ``python3 -m fexp.cli vectors``
+SDRAM                     the model of ``tb/sdram`` with ``CKE_LOW_RESETS``,
+                          behind a board that delays every line to the part by
+                          3.7 ns and read data back by 0.45 ns (the nominal
+                          figures of the SDRAM budget in the FPGA manual)
+issue log                 every engine record on the subsystem's trace port,
+                          in the issue log format, one file per core reset
+                          epoch in the scenario's folder
+trace readback            TRACE_READ from word 0 for the chunks that hold the
+                          capture, each TRACE_DATA checked for its tag and
+                          word address, the frames written out and decoded
+                          with ``fexp.cli trace-decode --frames`` and compared
+                          with ``fexp.cli trace-compare``
 ========================  =====================================================
 
 The chip model fails the run when a word is read at the first edge of
@@ -252,14 +265,61 @@ bridge_then_core  four jobs in flight at 20 % stalls, then     review findings 1
                   and 1, CORE_RESETS and CLOCK_LOSSES up by
                   one, image invalid, then a reload and a
                   good job
+trace_capture     two captures of three fp12mul jobs at 20 %   trace capture
+                  stalls (SIZE 16), each read back whole,
+                  decoded and equal to the issue log, no flag
+                  set, TRACE_DROPPED 0
+trace_live        three csq jobs, the whole chunks below       readback during
+                  POINTER read while they run (the log may     capture
+                  go on past them), then the whole capture
+                  with no record dropped
+trace_overflow    30 loop jobs, HOLD set until the 22nd is     review rows 12 and 18
+                  sent, TRACE_DROPPED above 0 and equal to
+                  the decoded gaps; the decoder checks the
+                  timestamp after each gap and the long form
+                  of every context after it
+trace_wrap        a 512-word ring in wrap mode (WRAPPED set,   ring modes
+                  the decoded oldest chunks equal to a
+                  suffix of the log), then a 256-word ring in
+                  stop mode (FULL set, WRAPPED clear, a
+                  prefix of the log)
+trace_read_reset  SDRAM reset while a 64-chunk read runs and   review row 5, resets
+                  fp12mul jobs go on: ERROR reason 4, every
+                  result correct, then the new stream starts
+                  with a gap equal to TRACE_DROPPED
+trace_reset\_     SDRAM reset alone during capture: the        resets
+sdram             stream restarts at word 0 after the
+                  initialization, with a leading gap equal to
+                  TRACE_DROPPED
+trace_cut         core reset during capture: CUT set,          resets
+                  POINTER kept, the trace before the reset
+                  equal to the start of that epoch's log, no
+                  capture until ENABLE goes to 0 and 1, then
+                  a new capture with CUT clear
+trace_bridge\_    bridge reset during a 32-chunk read:         resets
+reset             LINK_RESTART reason 3, the missing chunks
+                  read again, TRACE_CONTROL unchanged, the
+                  whole capture equal to the log
+trace_clock_stop  the same with the bridge clock stopped for   resets
+                  4 us (reason 2)
+trace_first\_     SDRAM reset, then a TRACE_READ whose count   access in the first
+ready             word is held in the chip and let go so       cycle after a reset
+                  that the parser takes it in the first
+                  bridge cycle that READY is seen; it must be
+                  accepted there and refused in any cycle
+                  before
 ================  ===========================================  ======================
 
 The build defines ``TOP_PROBES``, which reads a few signals inside the top
 (``parser``, ``rst_core_n``, ``rst_bridge_n``, ``job_valid``, ``job_ready_core``,
-``res_valid``, ``psel``, ``reg_ce``). It fails the run when the subsystem job or
-result port is active while the core is in reset, and it reports how many
-cycles pass between the end of a core or bridge reset and the first transfer
-behind it. A rename of these signals breaks the build, and so fails the run.
+``res_valid``, ``psel``, ``reg_ce``, ``clk_core``, ``trace_valid``,
+``trace_data``, ``clk_sdram``, ``rst_sdram_n``, ``trace_ready_seen``, and the
+SDRAM controller's DQ drive). It fails the run when the subsystem job or result
+port is active while the core is in reset, and it reports how many cycles pass
+between the end of a core or bridge reset and the first transfer behind it. It
+also writes the issue log and measures, for ``trace_first_ready``, the bridge
+cycles between READY and the parser's decision on a TRACE_READ. A rename of
+these signals breaks the build, and so fails the run.
 
 Every scenario except ``selftest`` starts by waiting for LINK_RESTART with
 reason 1 (power-on) and reading ID, and checks that ``usb_reset_n`` and

@@ -2173,7 +2173,9 @@ module tb_top;
     if (!status[26] || status[23:0] == 0)
       fail($sformatf("TRACE_STATUS %08h after a core reset in mid-capture, expected CUT and trace", status));
     read_ring(status, 16);
+`ifdef TOP_PROBES
     check_trace("cut", status, 16, "--allow-tail", issue_epoch - 1);
+`endif
 
     // still enabled, but no new capture after the core reset
     short_image = image_with_id(8'h03);
