@@ -494,37 +494,57 @@ The model tests (132 tests) all pass on commit 2512dfe, in about 4 s. The
 planted faults of ``model/tests/planted.py`` (30, one for each test class) are
 all caught on the same commit.
 
-``tb/top/run.sh`` was run on the CI set with the design files present at the
-time. The build took 54 s and the whole run 3 min 41 s of wall time. The
-script runs the scenarios in three lanes, each taking every third scenario in
-turn, and the lane holding ``jobs`` takes the longest.
+``tb/top/run.sh`` was run on the CI set on commit e401eab, the first with the
+trace capture and readback RTL and the SDRAM model on the pins (run record
+"Trace capture at the top level"). The build took about 2 min and the run
+6 min 39 s of wall time in four lanes. Only ``selftest`` and ``reset_sdram``
+passed. Every other scenario failed on tRFC violations that the SDRAM model
+reports, because the controller waits exactly 6 cycles after AUTO REFRESH and
+the 35 ppm fast clock makes that 59.998 ns. ``trace_first_ready`` also fails
+on its own check. The same set was run with the controller's tRFC set to 7
+cycles in a scratch copy (``RTL_OVERRIDE``), and the second column gives that
+run.
 
-================  ========  ==========================================================
-Scenario          Status    Figures from the run
-================  ========  ==========================================================
-selftest          passing   60 frames of every type echoed unchanged
-jobs              passing   11 results (8 OK, 1 CYCLE_LIMIT, 1 ILLEGAL_WORD,
-                            1 INV_ZERO) with the model's status, cycle count and
-                            limbs
-malformed         passing   9 results (5 OK, 3 LIMB_RANGE, 1 ZERO_ELEMENT), 7 ERROR
-                            frames (one with reason 3), FRAME_ERRORS up by 7
-load_busy         passing   7 refused writes, 2 OK results
-no_image          passing   6 results (4 NO_IMAGE, 1 LIMB_RANGE, 1 OK)
-cycle_limit       passing   1 result, CYCLE_LIMIT after 3,003 cycles
-reset_core        passing   12 results (2 OK, 5 NO_IMAGE, 5 CORE_RESET), first
-                            register access 1,991 core cycles after the reset ended
-reset_sdram       passing   5 results (4 OK, 1 INV_ZERO), 40 reads answered
-reset_bridge      passing   5 results, LINK_RESTART reason 3, first word read 4
-                            bridge cycles after the reset ended
-clock_stop        passing   10 results (9 OK, 1 INV_ZERO), 4 LINK_RESTART frames
-                            with reason 2, 1 replay, the cut job and the cut reads
-                            sent again after LINK_ACK
-restart_race      passing   4 OK results, the first copy dropped and the copy sent
-                            after LINK_ACK answered, JOBS_ACCEPTED 4
-bridge_then_core  passing   5 results (4 CORE_RESET, 1 OK after the reload), core
-                            reset released while the bridge clock was stopped,
-                            first register access 6,509 core cycles after it
-================  ========  ==========================================================
+==================  ========  ========  ==============================================
+Scenario            e401eab   tRFC 7    Figures from the tRFC 7 run
+==================  ========  ========  ==============================================
+selftest            passing   passing   60 frames of every type echoed unchanged
+jobs                failing   passing   11 results (8 OK, 1 CYCLE_LIMIT, 1
+                                        ILLEGAL_WORD, 1 INV_ZERO) with the model's
+                                        status, cycle count and limbs
+malformed           failing   passing   9 results (5 OK, 3 LIMB_RANGE, 1
+                                        ZERO_ELEMENT), 7 ERROR frames (one with
+                                        reason 3), FRAME_ERRORS up by 7
+load_busy           failing   passing   7 refused writes, 2 OK results
+no_image            failing   passing   6 results (4 NO_IMAGE, 1 LIMB_RANGE, 1 OK)
+cycle_limit         failing   passing   1 result, CYCLE_LIMIT after 3,003 cycles
+reset_core          failing   passing   12 results (2 OK, 5 NO_IMAGE, 5 CORE_RESET)
+reset_sdram         passing   passing   5 results (4 OK, 1 INV_ZERO), 40 reads
+                                        answered
+reset_bridge        failing   passing   5 results, LINK_RESTART reason 3
+clock_stop          failing   passing   10 results (9 OK, 1 INV_ZERO), 5
+                                        LINK_RESTART frames, 1 replay
+restart_race        failing   passing   4 OK results, JOBS_ACCEPTED 4
+bridge_then_core    failing   passing   5 results (4 CORE_RESET, 1 OK after the
+                                        reload)
+trace_capture       failing   passing   two captures of 1,650 records, each equal
+                                        to the issue log
+trace_live          failing   passing   1,392 records read while capture ran, then
+                                        3,393 with none dropped
+trace_overflow      failing   passing   16,748 records and one gap of 3,322, equal
+                                        to TRACE_DROPPED
+trace_wrap          failing   passing   678 records in the wrapped 512-word ring, 455
+                                        in the full 256-word ring
+trace_read_reset    failing   passing   ERROR reason 4, 6 OK results, then 1,268
+                                        records after a leading gap of 14
+trace_reset_sdram   failing   passing   1,268 records after a leading gap of 7
+trace_cut           failing   passing   CUT, 780 records of the cut capture (15 lost
+                                        in the buffer), then a new capture of 21
+trace_bridge_reset  failing   passing   LINK_RESTART reason 3, 3,393 records
+trace_clock_stop    failing   passing   LINK_RESTART reason 2, 3,393 records
+trace_first_ready   failing   failing   TRACE_READ refused in the first cycle of
+                                        READY, accepted one cycle later
+==================  ========  ========  ==============================================
 
 The two full-program jobs of ``ci_full`` (a random element and an r-th power)
 were run once in the jobs scenario with the -Os build. Both results, both
@@ -562,7 +582,18 @@ intake range check never fires                         malformed         fails, 
                                                                          errors
 host header CRC off by one bit (``PLANT=1``)           selftest          fails
 one expected result bit flipped (``PLANT=2``)          jobs              fails
+SDRAM controller drives CKE high in its reset          reset_sdram       fails, 1
+                                                                         error
+encoder starts every delta at 2 instead of 1           trace_capture     fails, 4
+                                                                         errors
+encoder counts two records per drop in the gap         trace_overflow    fails, 1
+                                                                         error
+trace store names the next chunk in TRACE_DATA         trace_capture     fails, 12
+                                                                         errors
 =====================================================  ================  ==========
+
+The last four rows were run on commit e401eab with the controller's tRFC set
+to 7 cycles as well, so that the fault alone shows.
 
 The malformed scenario also caught a fault in the testbench itself. The host
 first inserted its idle run as soon as an ERROR arrived, which could be inside
@@ -572,20 +603,22 @@ framing errors. The idle run now waits for the end of the frame.
 Known gaps
 ----------
 
-* The SDRAM pins are checked only for their inactive levels. Trace capture,
-  TRACE_READ, the trace FIFO overflow of review finding 12 and the comparison
-  of decoded trace with the issue log are not tested at the top level, because
-  the SDRAM controller is not built.
-* Review finding 5 (SDRAM reset during a trace read) is not tested.
+* The readback share of the SDRAM (reads take at most every second burst while
+  capture runs) is not measured at the top level. ``trace_live`` shows only
+  that no record is dropped while whole chunks are read during a capture.
+* The SDRAM model's setup and hold checks run in a zero-delay simulation behind
+  a board of fixed delays, so they check the forwarded clock's phase and not
+  the budget itself.
 * The host never reuses a tag. Reuse is allowed only after 32,768 jobs, which
   is far beyond a simulation of this speed, so the tag-reuse case of review
   finding 6 is not tested.
 * An access in the first cycle after a reset ends is not reached from the pins.
   Requests are held at the ports during the core reset, but the bridge then
   answers the lost jobs before it takes new frames, and the first register
-  access reaches the subsystem 1,991 core cycles after the release. The SDRAM
-  domain has nothing to access until its controller is built. A test at the
-  subsystem ports would be needed for the first cycle itself.
+  access reaches the subsystem 1,991 core cycles after the release. A test at
+  the subsystem ports would be needed for the first cycle itself. For the SDRAM
+  reset the first cycle is reached: ``trace_first_ready`` lands a TRACE_READ in
+  the first bridge cycle in which READY is seen.
 * The restart race is reproduced by holding back the host's reading of words
   that the chip has already taken, which stands for the latency of the host's
   own receive path. No scenario restarts the link during an image load, so the

@@ -70,8 +70,8 @@ minutes.
 ### Open
 
 See Known issues. The routed image misses the bridge clock (82.9 of 100 MHz),
-the SDRAM controller and trace capture are not built, and parity is a later
-release.
+the SDRAM controller's refresh recovery has no margin, a TRACE_READ in the
+first cycle of READY is refused, and parity is a later release.
 
 ## Known issues
 
@@ -91,11 +91,13 @@ release.
    44,300 estimated on commit b96a6a1. The stores with their steering take
    11,973 LUT4 against 5,500, the add lanes 2,339 each against 1,500 and the
    inverter 5,204 against 4,500 (`runs/pnr-floorplan.md`).
-3. **The SDRAM controller and trace capture are not built.** The SDRAM pins are
-   held inactive, the engine's trace records are counted and dropped, and
-   TRACE_READ is answered with ERROR reason 2. Review rows 5, 12 and 18 are
-   covered only by the model's trace codec, and the trace rate is the model's
-   figure.
+3. **SDRAM refresh recovery has no margin.** The controller waits 6 cycles
+   after AUTO REFRESH, exactly the assumed tRFC of 60 ns at 100 MHz. With the
+   testbench's oscillator 35 ppm fast that is 59.998 ns, and the SDRAM model
+   reports a tRFC violation each time, so 20 of the 22 top-level scenarios fail
+   on commit e401eab. With a seventh cycle in a scratch copy of the controller
+   every scenario but `trace_first_ready` passes, and every decoded trace
+   equals the issue log (`runs/trace-top.md`).
 4. **Parity is not built.** Review row 17 stays open: parity on four operand
    buses and three write-back buses needs about 924 LUT4, more than a tenth of
    the affected units.
@@ -108,10 +110,11 @@ release.
    the 59 taps nextpnr writes for the mode are the setting the data sheet
    describes is not stated in any Lattice document read
    (`runs/bridge-input-hold.md`).
-6. **A reset's first-cycle access is not reached from the pins.** After a core
-   reset the bridge first answers the lost jobs, so the first register access
-   comes about 2,000 core cycles after release. The subsystem testbench and the
-   crossing buffer unit tests make the first-cycle access at their own ports.
+6. **A core reset's first-cycle access is not reached from the pins.** After a
+   core reset the bridge first answers the lost jobs, so the first register
+   access comes about 2,000 core cycles after release. The subsystem testbench
+   and the crossing buffer unit tests make the first-cycle access at their own
+   ports. After an SDRAM reset the first cycle is reached (item 14).
 7. **Protocol model scope.** The host link model leaves out framing errors,
    register frames and trace readback, and the cycle-level model of the result
    release pipeline was not written (the Protocol model manual).
@@ -147,3 +150,8 @@ release.
     If that holds for this net too, the path from the sequencer through the
     DCCA to the inverter flip-flops is timed optimistically. This was not
     checked.
+14. **A TRACE_READ in the first cycle of READY is refused.** The parser sees
+    READY one bridge cycle after TRACE_STATUS shows it, so a TRACE_READ taken in
+    that first cycle is answered with ERROR reason 2, which the Interface manual
+    allows only while READY is clear. `trace_first_ready` fails on it
+    (`runs/trace-top.md`).
