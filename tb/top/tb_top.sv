@@ -2409,6 +2409,211 @@ module tb_top;
     check_trace("full", status, 20, $sformatf("--dropped %0d", dropped));
   endtask
 
+  // one process per scenario: Verilator inlines every task into its caller, and a single process
+  // holding all of them becomes one function that g++ takes over an hour to optimize
+  bit scenario_go;
+  bit scenario_done;
+
+  initial begin
+    string names[$];
+    bit known;
+    names = '{"selftest", "jobs", "cycle_limit", "malformed", "load_busy", "no_image", "reset_core", "reset_sdram", "reset_bridge", "clock_stop", "restart_race", "bridge_then_core", "trace_capture", "trace_live", "trace_overflow", "trace_wrap", "trace_read_reset", "trace_reset_sdram", "trace_cut", "trace_bridge_reset", "trace_clock_stop", "trace_first_ready", "full_trace"};
+    wait (scenario_go);
+    foreach (names[i])
+      if (names[i] == scenario)
+        known = 1'b1;
+    if (!known) begin
+      fail($sformatf("unknown scenario %s", scenario));
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "selftest") begin
+      stall_percent = 30;
+      scenario_selftest();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "jobs") begin
+      stall_percent = 20;
+      scenario_jobs(1'b0);
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "cycle_limit") begin
+      scenario_jobs(1'b1);
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "malformed") begin
+      scenario_malformed();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "load_busy") begin
+      scenario_load_busy();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "no_image") begin
+      scenario_no_image();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "reset_core") begin
+      scenario_reset_core();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "reset_sdram") begin
+      scenario_reset_sdram();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "reset_bridge") begin
+      scenario_reset_bridge();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "clock_stop") begin
+      scenario_clock_stop();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "restart_race") begin
+      scenario_restart_race();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "bridge_then_core") begin
+      scenario_bridge_then_core();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "trace_capture") begin
+      scenario_trace_capture();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "trace_live") begin
+      scenario_trace_live();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "trace_overflow") begin
+      scenario_trace_overflow();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "trace_wrap") begin
+      scenario_trace_wrap();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "trace_read_reset") begin
+      scenario_trace_read_reset();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "trace_reset_sdram") begin
+      scenario_trace_reset_sdram();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "trace_cut") begin
+      scenario_trace_cut();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "trace_bridge_reset") begin
+      scenario_trace_link(1'b0);
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "trace_clock_stop") begin
+      scenario_trace_link(1'b1);
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "trace_first_ready") begin
+      scenario_trace_first_ready();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "full_trace") begin
+      scenario_full_trace();
+      scenario_done = 1'b1;
+    end
+  end
+
   // main
 
   real timeout_us;
@@ -2448,38 +2653,8 @@ module tb_top;
     next_tag = 16'($urandom());
     if (!$value$plusargs("trace_dir=%s", trace_dir))
       trace_dir = "";
-    case (scenario)
-      "selftest": begin
-        stall_percent = 30;
-        scenario_selftest();
-      end
-      "jobs": begin
-        stall_percent = 20;
-        scenario_jobs(1'b0);
-      end
-      "cycle_limit": scenario_jobs(1'b1);
-      "malformed": scenario_malformed();
-      "load_busy": scenario_load_busy();
-      "no_image": scenario_no_image();
-      "reset_core": scenario_reset_core();
-      "reset_sdram": scenario_reset_sdram();
-      "reset_bridge": scenario_reset_bridge();
-      "clock_stop": scenario_clock_stop();
-      "restart_race": scenario_restart_race();
-      "bridge_then_core": scenario_bridge_then_core();
-      "trace_capture": scenario_trace_capture();
-      "trace_live": scenario_trace_live();
-      "trace_overflow": scenario_trace_overflow();
-      "trace_wrap": scenario_trace_wrap();
-      "trace_read_reset": scenario_trace_read_reset();
-      "trace_reset_sdram": scenario_trace_reset_sdram();
-      "trace_cut": scenario_trace_cut();
-      "trace_bridge_reset": scenario_trace_link(1'b0);
-      "trace_clock_stop": scenario_trace_link(1'b1);
-      "full_trace": scenario_full_trace();
-      "trace_first_ready": scenario_trace_first_ready();
-      default: fail($sformatf("unknown scenario %s", scenario));
-    endcase
+    scenario_go = 1'b1;
+    wait (scenario_done);
 
     // stray frames show up here
     wait_us(50.0);
