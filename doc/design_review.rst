@@ -57,9 +57,10 @@ Review of the architecture
      - major
      - Trace data in 256-word chunks, frames started only when wholly buffered,
        an interrupted read answered by an error frame.
-     - ``trace_read_reset`` (ERROR reason 4, results keep flowing), with
-       ``trace_reset_sdram`` and ``trace_first_ready`` for the SDRAM reset
-       alone
+     - ``trace_read_reset`` (ERROR reason 4 while jobs run, results keep
+       flowing), with ``trace_reset_sdram`` and ``trace_first_ready`` for the
+       SDRAM reset alone, and ``tb_top_smoke`` in ``make fpga-unit`` (the chunks
+       sent come first and whole, then ERROR reason 4)
    * - 6
      - A replayed result was taken as the answer to a new job that reused its
        tag.

@@ -71,7 +71,8 @@ minutes.
 
 See Known issues. The routed image misses the bridge clock (82.9 of 100 MHz),
 the SDRAM controller's refresh recovery has no margin, a TRACE_READ in the
-first cycle of READY is refused, and parity is a later release.
+first cycle of READY is refused, the image with trace capture has not been
+placed and routed, and parity is a later release.
 
 ## Known issues
 
@@ -98,6 +99,7 @@ first cycle of READY is refused, and parity is a later release.
    on commit e401eab. With a seventh cycle in a scratch copy of the controller
    every scenario but `trace_first_ready` passes, and every decoded trace
    equals the issue log (`runs/trace-top.md`).
+   The whole image with the trace buffers has not been placed and routed.
 4. **Parity is not built.** Review row 17 stays open: parity on four operand
    buses and three write-back buses needs about 924 LUT4, more than a tenth of
    the affected units.
