@@ -114,6 +114,7 @@ and each scenario prints one ``SCENARIO <name> PASS`` or ``FAIL`` line.
 
    tb/top/run.sh                      # CI set
    tb/top/run.sh malformed clock_stop
+   make full-trace                    # 33 full-program jobs with capture on
    CXX_OPT=-Os CASES=ci_full TB_ARGS="+job_timeout_us=30000 +timeout_us=40000" \
        tb/top/run.sh jobs             # two full-program jobs, outside CI
 
@@ -545,6 +546,17 @@ trace_clock_stop    failing   passing   LINK_RESTART reason 2, 3,393 records
 trace_first_ready   failing   failing   TRACE_READ refused in the first cycle of
                                         READY, accepted one cycle later
 ==================  ========  ========  ==============================================
+
+``make full-trace`` runs the scenario ``full_trace`` outside CI with the -Os
+build: the 33 full-program jobs of ``tests/cases/full_random.json`` and
+``full_special.json`` with up to five in flight and capture on all the way
+(SIZE 20), then one TRACE_READ of the whole capture, decoded and compared with
+the issue log. On commit c16b31d it gave 475.7 jobs per second of simulated
+time, every result and cycle count equal to the model's, 28.68 MB/s of trace
+from the RTL with none dropped, write data on 7.17 % of the SDRAM cycles, and
+945,681 decoded records equal to the issue log, in 15 min of wall time (run
+record "Full-length trace run"). It fails on the tRFC violations of the SDRAM
+model alone.
 
 The two full-program jobs of ``ci_full`` (a random element and an r-th power)
 were run once in the jobs scenario with the -Os build. Both results, both

@@ -22,7 +22,8 @@ The test command is
 
 It checks the manuals, lints both builds, runs the model's unit tests,
 generates the microprogram images, runs the unit, engine, subsystem and
-top-level testbenches against the model, checks the pin plan, synthesizes the
+top-level testbenches against the model, checks the SDRAM model against planted
+controller faults, checks the pin plan, synthesizes the
 whole prototype and packs it for the device, and plants faults in copies of
 the design to show the checks catch them. `.ci/run` installs what it needs and
 calls it.
@@ -34,6 +35,7 @@ Full-size runs are outside `make test`:
 | `make pnr` | place and route of the whole image on four seeds side by side |
 | `make ooc` | out-of-context timing of the lanes, the inverter, the sequencer and the operand steering |
 | `make full` | full-length final exponentiations in Verilator |
+| `make full-trace` | 33 full-program jobs through the bridge pins with trace capture on, read back and compared with the issue log |
 | `make model` | the Murphi model of the host link (needs the `rumur` package) |
 | `make coverage` | line coverage of the testbenches, at least 90 % |
 | `make xcheck` | four-state run after reset in Icarus |
@@ -55,9 +57,10 @@ minutes.
 |---|---|---|
 | Result equals direct exponentiation by (p^12-1)/r | every case in `tests/cases` in the model; the full program on the engine RTL in one and three contexts, and two full-program jobs through the bridge pins, last run on commit dbb7fe8 | `runs/model-figures.md`, `runs/full-program-engine.md`, `make full` |
 | RTL cycle count equals the model's schedule | 315,015 cycles per full-program job in one and three contexts, every trace record at the model's cycle, last run on commit dbb7fe8; every short program in the CI testbenches | `runs/full-program-engine.md`, `make engine-test`, `make sim-top` |
-| 200 jobs per second with three contexts | 476 jobs per second at 50 MHz (315,015 cycles per job against the 750,000-cycle limit and the 450,000-cycle design budget); the routed image meets 50 MHz on one seed | `runs/model-figures.md` |
+| 200 jobs per second with three contexts | 476 jobs per second at 50 MHz (315,015 cycles per job against the 750,000-cycle limit and the 450,000-cycle design budget), and 475.7 per second of simulated time for 33 jobs through the bridge pins on commit c16b31d; the routed image meets 50 MHz on one seed | `runs/model-figures.md`, `runs/full-trace.md` |
 | Program size | 3,291 of 4,096 microprogram words | `runs/model-figures.md` |
-| Trace rate under 100 MB/s | 32.0 MB/s with three contexts back to back (model only, commit 2512dfe) | `runs/model-figures.md` |
+| Trace rate under 100 MB/s | 28.68 MB/s from the RTL over 33 full-program jobs through the bridge pins, none dropped, on commit c16b31d (the model gives 32.0 MB/s with three contexts back to back, commit 2512dfe) | `make full-trace` (`runs/full-trace.md`), `runs/model-figures.md` |
+| Decoded trace reproduces the simulation's issue sequence | 945,681 records of 33 full-program jobs equal to the issue log on commit c16b31d; every capture of the ten trace scenarios equal to its log on e401eab | `make full-trace` (`runs/full-trace.md`), `make sim-top` (`runs/trace-top.md`) |
 | Four-state run after reset | 6,018 samples without an unknown value, subsystem through Yosys, on commit a397287 | `make xcheck` (`runs/release-checks.md`) |
 | Malformed operands rejected, other contexts unaffected | limb equal to p, limb 2^384-1, zero element | `make sim-top` (`malformed`), `make subsys-test` |
 | Bridge clock stop mid-job, resume without reconfiguration | replay with the flag, every job answered once | `make sim-top` (`clock_stop`, `reset_bridge`) |

@@ -1,0 +1,47 @@
+# Full-length trace run
+
+`make full-trace` was run on commit c16b31d. It builds the top-level testbench at `-Os`, writes
+the vector file from `tests/cases/full_random.json` and `full_special.json` (33 full-program
+jobs), loads the full image over the bridge pins, turns capture on with a ring of 2^20 words, and
+sends the jobs as JOB frames with up to five in flight, so that the three contexts never wait for
+a job. Once the last result is in, it ends the capture, reads the ring back with one TRACE_READ,
+decodes it with `fexp.cli trace-decode --frames` and compares it with the issue log that the
+testbench wrote from the subsystem's trace port. The build took 3 min and the simulation 12 min
+(718 s for 97.2 ms of simulated time, 138 us per second).
+
+    71482.518 us full_trace: 33 jobs in 69.373 ms, 475.7 jobs/s
+    71482.518 us full_trace: 497392 words of trace in 69.373 ms of capture, 28.68 MB/s, 0 records dropped
+    71482.518 us full_trace: SDRAM 6938632 cycles, 497392 write beats (7.17 %), 0 read beats during the capture
+    71482.518 us full_trace: 945681 engine records logged
+    97180.219 us trace full: 1943 frames, TRACE_STATUS 080796f0, decoding with --pointer 497392 --size-log2 20
+    matched    945681
+    compare    match
+    97230.219 us ERROR 1429 SDRAM rule violations
+    SCENARIO full_trace FAIL errors=1
+
+| Figure | Value | Target |
+|---|---|---|
+| Jobs per second of simulated time, first job sent to last result | 475.7 | 200 |
+| Results and cycle counts equal to the model's | 33 of 33 (status, 315,015 cycles, 144 limb words each) | all |
+| Trace rate from the RTL, words written over the capture | 28.68 MB/s | 100 MB/s at most on average |
+| Records dropped (TRACE_DROPPED and decoded gaps) | 0 and 0 | |
+| SDRAM cycles carrying write data during the capture | 7.17 % (497,392 of 6,938,632) | |
+| Decoded records equal to the issue log | 945,681 of 945,681, no gap | all |
+
+The rate from the RTL is below the model's 32.00 MB/s for three contexts back to back
+(`runs/model-figures.md`), because here the capture also holds the time in which each job's
+operands come in and its result goes out, when its context issues nothing. The SDRAM model counted
+62,174 WRITE bursts of 8 words and 12,447 refreshes over the whole run. The readback of 1,943
+chunks took 25.7 ms of simulated time, about 13 us a chunk.
+
+## Failures
+
+The run fails, on 1,429 SDRAM model violations, all of them tRFC: the controller's 6 cycles after
+AUTO REFRESH are 59.998 ns with the 35 ppm fast oscillator (`runs/trace-top.md`). Nothing else
+failed. The figures above do not depend on it, but the run will pass only once the controller
+has a seventh cycle there.
+
+## Not run
+
+The run was made once, and the capture was read back only at the end, not while it was
+written. The image was not run on the placed and routed netlist.
