@@ -228,12 +228,14 @@ format, with the comment ``# from <cycle>`` first and ``# incomplete <where>``
 last when the stream is cut. The dump holds one hexadecimal word per line in
 address order from a chunk boundary, or with ``--frames`` the words that the
 device sent, of which the TRACE_DATA frames are used. ``--pointer``,
-``--wrapped`` and ``--size-log2`` take POINTER, WRAPPED and SIZE and decode the
-ring as the Interface manual says to read it. The command fails on any
+``--wrapped``, ``--full`` and ``--size-log2`` take POINTER, WRAPPED, FULL and
+SIZE and decode the ring as the Interface manual says to read it (a full ring
+from word 0). The command fails on any
 problem. ``cli trace-compare DECODED LOG`` fails unless the two match, and
 ``--allow-tail`` accepts log records after the end of the trace (a capture
 that a core reset cut, or one still running). ``--from CYCLE`` sets the start
-of the span instead of the stream's first timestamp. Both commands exit with 2
+of the span instead of the stream's first timestamp, and ``--dropped COUNT``
+(TRACE_DROPPED) fails unless the gaps add up to it. Both commands exit with 2
 on a line they cannot read.
 
 Frames

@@ -504,7 +504,9 @@ reports, because the controller waits exactly 6 cycles after AUTO REFRESH and
 the 35 ppm fast clock makes that 59.998 ns. ``trace_first_ready`` also fails
 on its own check. The same set was run with the controller's tRFC set to 7
 cycles in a scratch copy (``RTL_OVERRIDE``), and the second column gives that
-run.
+run. The CI set was run again on commit 5e407f5, after the next readback
+changes were merged, in 6 min 24 s, with the same outcome: the same two
+scenarios passed, every violation was tRFC and all 13 comparisons matched.
 
 ==================  ========  ========  ==============================================
 Scenario            e401eab   tRFC 7    Figures from the tRFC 7 run
