@@ -387,21 +387,21 @@ def compare(decoded, log, start=None, allow_tail=False, decoded_start=None):
     cycles = [entry.cycle for entry in records]
     if any(later <= earlier for earlier, later in zip(cycles, cycles[1:])):
         result.problems.append("the issue log is not in strictly increasing cycle order")
-    lead = 0
+    leading = 0
     for entry in decoded:
         if entry.kind != "gap":
             break
-        lead += entry.value
+        leading += entry.value
     first_record = next((entry for entry in decoded if entry.kind != "gap"), None)
     begin = start if start is not None else decoded_start
     if begin is None:
         begin = first_record.cycle if first_record else 0
     position = bisect.bisect_left(cycles, begin)
     if start is None:
-        if position < lead:
-            result.problems.append(f"a leading gap of {lead} records, but the log has only {position} before "
+        if position < leading:
+            result.problems.append(f"a leading gap of {leading} records, but the log has only {position} before "
                                    f"cycle {begin}")
-        position = max(0, position - lead)
+        position = max(0, position - leading)
     result.first = position
 
     for entry in decoded:

@@ -37,6 +37,7 @@ module sdram_model #(
 );
 
   localparam logic [31:0] UNWRITTEN = 32'hDEADDEAD;
+  // rounding of real time, not a timing margin
   localparam realtime SLACK = 0.001;
 
   typedef enum int {C_DESELECT, C_NOP, C_ACTIVE, C_READ, C_WRITE, C_TERMINATE, C_PRECHARGE, C_REFRESH,
