@@ -5,13 +5,13 @@ CACHED = $(PYTHON) tools/cached.py
 RTL = rtl/core rtl/asic rtl/fpga
 SEEDS ?= 1 2 3 4
 
-.PHONY: test docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sim-top pins synth pack mutants \
-        report-check \
-        pnr ooc ooc-bridge full model coverage xcheck gate release clean
+.PHONY: test docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins synth \
+        pack mutants report-check \
+        pnr ooc ooc-bridge full full-trace model coverage xcheck gate release clean
 
 # continuous integration
-test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sim-top pins synth pack mutants \
-      report-check
+test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins synth pack \
+      mutants report-check
 
 docs:
 	$(PYTHON) tools/check_docs.py doc/*.rst
@@ -49,8 +49,12 @@ subsys-test:
 fpga-unit:
 	$(CACHED) fpga-unit --in rtl/core rtl/fpga tb/fpga_unit tb/sdram model/fexp -- sh tb/fpga_unit/run.sh
 
+sdram-model:
+	$(CACHED) sdram-model --in tb/sdram -- sh tb/sdram/run.sh
+
 sim-top: images
-	$(CACHED) sim-top --in $(RTL) tb/top model/fexp tests/cases build/ucode -- sh tb/top/run.sh $(SCENARIO)
+	$(CACHED) sim-top --in $(RTL) tb/top tb/sdram/sdram_model.sv model/fexp tests/cases build/ucode -- \
+	  sh tb/top/run.sh $(SCENARIO)
 
 pins:
 	$(PYTHON) tools/check_pins.py --top rtl/fpga/nandina_fexp_top.sv fpga/pins.lpf fpga/timing.lpf
@@ -91,6 +95,10 @@ full: images
 	BUILD_DIR=$(CURDIR)/build/full-top CXX_OPT=-Os CASES=ci_full \
 	  TB_ARGS="+job_timeout_us=30000 +timeout_us=40000" sh tb/top/run.sh jobs
 
+full-trace: images
+	BUILD_DIR=$(CURDIR)/build/full-trace CXX_OPT=-Os CASES="full_random full_special" RUN_TIMEOUT=7200 \
+	  TB_ARGS="+job_timeout_us=60000 +timeout_us=150000" sh tb/top/run.sh full_trace
+
 model:
 	sh formal/murphi/run.sh build/murphi
 
@@ -103,7 +111,7 @@ xcheck:
 gate: images
 	sh tb/gate/run.sh
 
-release: test pnr ooc full model coverage xcheck gate
+release: test pnr ooc full full-trace model coverage xcheck gate
 
 clean:
 	rm -rf build/*

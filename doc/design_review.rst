@@ -57,11 +57,10 @@ Review of the architecture
      - major
      - Trace data in 256-word chunks, frames started only when wholly buffered,
        an interrupted read answered by an error frame.
-     - ``tb_top_smoke`` in ``make fpga-unit`` (an SDRAM reset during a read
-       of six chunks: the chunks sent come first and whole, then ERROR
-       reason 4, with the stand-in subsystem) and ``tb_trace_store`` (the
-       frame begun on the bridge side is completed and nothing stale
-       follows). The top-level scenario with jobs running is not written yet.
+     - ``trace_read_reset`` (ERROR reason 4 while jobs run, results keep
+       flowing), with ``trace_reset_sdram`` and ``trace_first_ready`` for the
+       SDRAM reset alone, and ``tb_top_smoke`` in ``make fpga-unit`` (the chunks
+       sent come first and whole, then ERROR reason 4)
    * - 6
      - A replayed result was taken as the answer to a new job that reused its
        tag.
@@ -110,7 +109,9 @@ Review of the architecture
        decoder never saw.
      - minor
      - A timestamp record follows every drop.
-     - Model unit tests of the trace codec. The capture RTL is not built yet.
+     - ``trace_overflow`` (the decoder fails a gap that no timestamp follows,
+       and every gap takes exactly its count of the issue log), and the model
+       unit tests of the trace codec
 
 Later cases against the plan
 ----------------------------
@@ -171,7 +172,10 @@ Later cases against the plan
      - After any drop or capture reset the next issue record of each context
        takes the long form with its address. The encoder sits where drops are
        known.
-     - Model unit tests of the trace codec. The capture RTL is not built yet.
+     - ``trace_overflow`` (the decoder fails a short record of a context
+       before its long form in a chunk or after a gap, and every decoded
+       address is compared with the issue log), and the model unit tests of the
+       trace codec
    * - 19
      - The four-state run after reset simulated the subsystem as Yosys had
        rewritten it, because Icarus 13 could not read the RTL, so an unknown

@@ -71,9 +71,21 @@ issue.CycleLimit       the abort slot for limits 30, 159, 161, 162, 173 and 174,
 issue.ThreeContexts    engine trace records of one job and of two interleaved jobs
 trace.Encoder          the halfword stream of one job, delta limits at 8,191 and
                        65,535, a 48-bit timestamp, drops with gap and timestamp, the
-                       long form in every context after a drop, packing into words
-trace.Decoder          round trips, a short delta above 4,095, malformed streams,
-                       three contexts back to back with 40 records dropped
+                       long form in every context after a drop, the idle pad after
+                       64 cycles and not after 63, start cycle, leading gap and end,
+                       a chunk filled exactly, a record that does not fit, a job
+                       event whose timestamp ends a chunk, packing into words
+trace.Decoder          round trips over several chunks with 40 records dropped, a
+                       chunk decoded alone, each rule break found, decoding going
+                       on in the next chunk, a record cut at the end
+trace.Ring             capture order of a ring dump, a wrapped ring decoding to a
+                       suffix of the issue log, words not read
+trace.Compare          a match with three gaps, a gap one too large or too small,
+                       a missing, changed or extra record, a tail, a leading gap,
+                       an explicit start, gap lines in the issue log
+trace.Commands         ``trace-decode`` and ``trace-compare`` on a word dump, on
+                       TRACE_DATA frames of a wrapped ring and on a cut stream, a
+                       mismatch, a rule break and lines that cannot be read
 frames.Crc             CRC-8 check value 0xF4 of "123456789" and seven header words,
                        two of them LINK_ACK
 frames.Lengths         payload lengths, job and result frames, register frames,
@@ -88,7 +100,7 @@ frames.Parser          idle words, resynchronization only on 160 idle words and 
 =====================  ==============================================================
 
 ``model/tests/planted.py`` copies the model under ``build/verif/plant``,
-changes one line for each test class above (26 faults, one per class), runs
+changes one line for each test class above (30 faults, one per class), runs
 that class and fails unless the class fails.
 
 Top-level testbench
@@ -104,6 +116,7 @@ and each scenario prints one ``SCENARIO <name> PASS`` or ``FAIL`` line.
 
    tb/top/run.sh                      # CI set
    tb/top/run.sh malformed clock_stop
+   make full-trace                    # 33 full-program jobs with capture on
    CXX_OPT=-Os CASES=ci_full TB_ARGS="+job_timeout_us=30000 +timeout_us=40000" \
        tb/top/run.sh jobs             # two full-program jobs, outside CI
 
@@ -121,7 +134,8 @@ Environment
 ========================  =====================================================
 Part                      Behaviour
 ========================  =====================================================
-oscillator                25 MHz, 35 ppm slow
+oscillator                25 MHz, its half period 35 ppm short, so every PLL
+                          clock runs 35 ppm fast
 ``pll_core``              simulation model of the same ports, outputs at twice
                           and four times the measured oscillator frequency,
                           ``locked`` after 100 oscillator cycles
@@ -147,6 +161,18 @@ host receive latency      the chip takes every word the device writes, and the
                           host can be made to read them later
 vectors                   ``image``, ``job``, ``in`` and ``out`` lines from
                           ``python3 -m fexp.cli vectors``
+SDRAM                     the model of ``tb/sdram`` with ``CKE_LOW_RESETS``,
+                          behind a board that delays every line to the part by
+                          3.7 ns and read data back by 0.45 ns (the nominal
+                          figures of the SDRAM budget in the FPGA manual)
+issue log                 every engine record on the subsystem's trace port,
+                          in the issue log format, one file per core reset
+                          epoch in the scenario's folder
+trace readback            TRACE_READ from word 0 for the chunks that hold the
+                          capture, each TRACE_DATA checked for its tag and
+                          word address, the frames written out and decoded
+                          with ``fexp.cli trace-decode --frames`` and compared
+                          with ``fexp.cli trace-compare``
 ========================  =====================================================
 
 The chip model fails the run when a word is read at the first edge of
@@ -285,31 +311,233 @@ first_bridge      after the oscillator reset and after a       first transfer af
                   setup phase is seen at the second bus edge
                   after the answer buffer opens (core cycle 5
                   or 6); every read correct
+trace_capture     two captures of three fp12mul jobs at 20 %   trace capture
+                  stalls (SIZE 16), each read back whole,
+                  decoded and equal to the issue log, no flag
+                  set, TRACE_DROPPED 0
+trace_live        three csq jobs, the whole chunks below       readback during
+                  POINTER read while they run (the log may     capture
+                  go on past them), then the whole capture
+                  with no record dropped
+trace_overflow    30 loop jobs, HOLD set until the 22nd is     review rows 12 and 18
+                  sent, TRACE_DROPPED above 0 and equal to
+                  the decoded gaps; the decoder checks the
+                  timestamp after each gap and the long form
+                  of every context after it
+trace_wrap        a 512-word ring in wrap mode (WRAPPED set,   ring modes
+                  the decoded oldest chunks equal to a
+                  suffix of the log), then a 256-word ring in
+                  stop mode (FULL set, WRAPPED clear, a
+                  prefix of the log)
+trace_read_reset  SDRAM reset while a 64-chunk read runs and   review row 5, resets
+                  fp12mul jobs go on: ERROR reason 4, every
+                  result correct, then the new stream starts
+                  with a gap equal to TRACE_DROPPED
+trace_reset\_     SDRAM reset alone during capture: the        resets
+sdram             stream restarts at word 0 after the
+                  initialization, with a leading gap equal to
+                  TRACE_DROPPED
+trace_cut         core reset during capture: CUT set,          resets
+                  POINTER kept, the trace before the reset
+                  equal to the start of that epoch's log, no
+                  capture until ENABLE goes to 0 and 1, then
+                  a new capture with CUT clear
+trace_bridge\_    bridge reset during a 32-chunk read:         resets
+reset             LINK_RESTART reason 3, the missing chunks
+                  read again, TRACE_CONTROL unchanged, the
+                  whole capture equal to the log
+trace_clock_stop  the same with the bridge clock stopped for   resets
+                  4 us (reason 2)
+trace_first\_     SDRAM reset, then a TRACE_READ whose count   access in the first
+ready             word is held in the chip and let go so       cycle after a reset
+                  that the parser takes it in the first
+                  bridge cycle that READY is seen; it must be
+                  accepted there and refused in any cycle
+                  before
 ================  ===========================================  ======================
 
 The build defines ``TOP_PROBES``, which reads signals inside the top: the
-resets ``rst_core_n``, ``rst_bridge_n`` and ``bridge_rst_src_n``, the
-subsystem port signals ``job_valid``, ``job_ready_core``, ``res_valid``,
-``psel`` and ``reg_ce``, the parser's held word, the open flags of the four
-crossing buffers' core sides (``job_buffer.rd_open``, ``result_open``,
-``request_buffer.rd_open``, ``answer_buffer.wr_open``, ``answer_ready``),
-``request_valid``, ``core_answer_valid``, the fill level of
-``register_record``, ``freeze``, ``cut``, ``builder_idle`` and the sequencer's
-``request_start``. It fails the run when the subsystem job or result port is
-active while the core is in reset. After every core or bridge reset it counts
-cycles in the port's clock as the Interface manual does (First transfer after
-a reset) and records the first transfer at each port, which ``first_core`` and
+resets ``rst_core_n``, ``rst_bridge_n``, ``bridge_rst_src_n`` and
+``rst_sdram_n``, the clocks ``clk_core`` and ``clk_sdram``, the subsystem port
+signals ``job_valid``, ``job_ready_core``, ``res_valid``, ``psel``, ``reg_ce``,
+``trace_valid`` and ``trace_data``, the parser's held word, the open flags of
+the four crossing buffers' core sides (``job_buffer.rd_open``,
+``result_open``, ``request_buffer.rd_open``, ``answer_buffer.wr_open``,
+``answer_ready``), ``request_valid``, ``core_answer_valid``, the fill level of
+``register_record``, ``freeze``, ``cut``, ``builder_idle``, the sequencer's
+``request_start``, ``trace_ready_seen`` and the SDRAM controller's DQ drive.
+It fails the run when the subsystem job or result port is active while the
+core is in reset. After every core or bridge reset it counts cycles in the
+port's clock as the Interface manual does (First transfer after a reset) and
+records the first transfer at each port, which ``first_core`` and
 ``first_bridge`` compare with the manual's figures. The access itself always
-enters at the bridge pins. A rename of these signals breaks the build, and so
+enters at the bridge pins. It also writes the issue log and measures, for
+``trace_first_ready``, the bridge cycles between READY and the parser's
+decision on a TRACE_READ. A rename of these signals breaks the build, and so
 fails the run.
 
 Every scenario except ``selftest`` starts by waiting for LINK_RESTART with
 reason 1 (power-on) and reading ID, and checks that ``usb_reset_n`` and
-``usb_siwu_n`` are high. Nothing is connected to the SDRAM pins, which the
-controller starts to drive once the SDRAM domain leaves its power-on reset. It
-ends with 50 us of
-quiet in which a stray frame would fail it, and fails if any job stays
-unanswered. A scenario stops at 30 errors.
+``usb_siwu_n`` are high. The SDRAM model of ``tb/sdram`` sits on the SDRAM
+pins, and a scenario fails on any SDRAM rule it reports. The SDRAM pins are
+checked for their inactive levels at every ``clk_sdram`` edge of an SDRAM
+reset from its third edge on. The pin registers have no reset and take the
+controller's reset levels at the first edge, and after power-on the
+controller's own two-state flops reach their reset values only at that edge.
+A scenario ends with 50 us of quiet in which a stray frame would fail it, and
+fails if any job stays unanswered. A scenario stops at 30 errors.
+
+SDRAM model
+-----------
+
+``tb/sdram/sdram_model.sv`` stands for the 512 Mbit part (16M x 32, 4 banks of
+8,192 rows and 512 columns) on the SDRAM pins. It samples the pins at every
+rising edge of ``sdram_clk``, keeps the state of each bank, stores written
+words sparsely (keyed by bank, row and column) and drives read data back on
+``sdram_dq``. A word never written since the last loss of state reads as
+0xDEADDEAD. It counts every broken rule in ``violations``, prints
+``sdram_model ERROR <rule>: <detail>`` and stops the run with ``$fatal`` once
+``STOP_AFTER`` violations have been seen (1 by default, 0 never stops, so that
+a testbench can check the count itself).
+
+The figures are parameters. Their defaults come from the usual -6 and -7 data
+sheets of this part and are assumptions (A):
+
+=================  ===========  ==================================================
+Figure             Default      Rule checked
+=================  ===========  ==================================================
+tRCD               18 ns (A)    ACTIVE to READ or WRITE in the same bank
+tRP                18 ns (A)    PRECHARGE (or the start of an auto precharge) to
+                                ACTIVE, AUTO REFRESH or LOAD MODE REGISTER
+tRAS               42 ns (A)    ACTIVE to PRECHARGE in the same bank
+tRAS max           100 us (A)   longest time a row stays open
+tRC                60 ns (A)    ACTIVE to ACTIVE in the same bank
+tRRD               12 ns (A)    ACTIVE to ACTIVE in different banks
+tWR                2 cycles     last write data to PRECHARGE of that bank
+                   (A)
+tRFC               60 ns (A)    AUTO REFRESH to any command
+tMRD               2 cycles     LOAD MODE REGISTER to any command
+                   (A)
+refresh            7.8125 us    one AUTO REFRESH owed per interval, at most 8
+                   (A)          owed, and at most 8 counted ahead
+power-up           200 us (A)   clock running and CKE high with only NOP or
+                                DESELECT, then PRECHARGE ALL, two AUTO REFRESH
+                                and LOAD MODE REGISTER before any ACTIVE
+tCK                10 ns at     shortest clock period
+                   CL2, 7 ns
+                   at CL3 (A)
+tAC                6.0 ns at    read data valid after the edge before the one at
+                   CL2, 5.4 ns  which the controller samples it
+                   at CL3 (A)
+tOH                2.5 ns (A)   read data held after the sampling edge
+tIS, tIH           1.5 ns,      setup and hold of every input at every edge, and
+                   0.8 ns (A)   of DQ at write edges (``CHECK_INPUT_TIMING``)
+=================  ===========  ==================================================
+
+The mode register accepts burst lengths 1, 2, 4 and 8, sequential bursts, CAS
+latency 2 or 3 and single-location writes (A9). Other codes, BA not zero and
+set reserved bits are violations. A READ or WRITE to an idle bank, an ACTIVE
+to an open bank, AUTO REFRESH or LOAD MODE REGISTER with a bank open or a
+burst running, and any command to a bank in its auto precharge burst are
+violations of bank state. A READ, WRITE, PRECHARGE or BURST TERMINATE cuts a
+running burst as the data sheets describe: read data stops CL - 1 edges after
+a PRECHARGE or BURST TERMINATE, and write data at the cutting edge is not
+stored. An auto precharge starts at the first edge that an explicit PRECHARGE
+could have used, delayed to meet tRAS.
+
+Read data for the edge k is driven from tOH after edge k - 1, first inverted
+and then, from tAC after edge k - 1, with its value, until tOH after edge k.
+DQM masks write data at its own edge and read data two edges later. A WRITE
+edge at which read data is still driven is a contention violation, so the
+controller must mask the read data at that edge with DQM.
+
+CKE low at an edge with every burst finished enters power-down, and the
+following edges carry no command until CKE is high again. The exit edge must
+carry NOP or DESELECT. The refresh check keeps running through power-down.
+Self refresh and clock suspend are not modelled and are reported. A gap of more
+than 100 ns between clock edges is taken as a loss of the part's state, which
+is what an SDRAM-domain reset does at the pins (the forwarded clock stops). The
+model then clears its contents, drops the mode register and waits for the
+power-up sequence again, and it counts the loss in ``state_losses``. With
+``CKE_LOW_RESETS`` set, CKE low at any edge after the power-up wait is taken
+the same way instead of as power-down. The prototype's controller drops CKE
+only while its own domain is in reset and keeps the forwarded clock running,
+so the top-level testbench sets it, and every SDRAM reset must then be
+followed by the whole power-up sequence.
+
+Inputs are sampled as they stood before the edge's own time step, so a pin
+that the controller changes at the edge is read at its old value whatever
+order the simulator runs the two processes in. With ``CHECK_INPUT_TIMING`` set
+such a change is a setup or hold violation. The check is made in simulated
+time, so it holds the forwarded clock's phase against the zero-delay outputs
+of the simulation and says nothing about the board's delays, which belong to
+the SDRAM timing budget of the FPGA manual.
+
+At the end of the run the model prints its counts of edges, commands, read and
+write beats, reads of unwritten words, losses of state and violations. The
+plusarg ``+sdram_log=FILE`` writes every command other than NOP and DESELECT
+with its time and edge number.
+
+Model testbench
+~~~~~~~~~~~~~~~
+
+``tb/sdram/tb_sdram_model.sv`` drives the model from a directed controller that
+changes the pins half a cycle ahead of each edge and checks every read beat
+against its own copy of the memory. The legal sequence runs the power-up,
+bursts of 8 at CAS latency 2 with masked write lanes, a burst that wraps in its
+block, seamless and interrupted reads, auto precharge in both directions,
+BURST TERMINATE, a WRITE that interrupts a read behind a DQM mask, the
+minimum ACTIVE, PRECHARGE and ACTIVE spacing, eight refreshes postponed and
+caught up, eight refreshes ahead and a row then held open for 90 us, bursts of
+4 at CAS latency 3, single-location writes, power-down, and a stopped clock
+followed by a new power-up in which every earlier word reads as unwritten.
+
+A second build sets ``CKE_LOW_RESETS`` and runs a shorter legal sequence: a
+written burst, CKE low for 50 cycles with the clock running, the power-up
+sequence again and a read that finds the burst gone.
+
+``tb/sdram/run.sh`` (``make sdram-model``) builds it three times and passes only
+if both legal sequences pass and each planted controller fault below stops the
+run with the rule named. Each fault changes one step of the legal sequence.
+tRC cannot be broken alone with these figures, because tRAS and tRP already
+add up to 60 ns, so its fault runs the legal sequence against a model built
+with tRC set to 80 ns.
+
+===============  =============================================  ==============
+Fault            Change                                         First error
+===============  =============================================  ==============
+trcd             READ one cycle after ACTIVE                    tRCD
+trp              ACTIVE one cycle after PRECHARGE ALL           tRP
+tras             PRECHARGE two cycles after ACTIVE              tRAS
+trc              ACTIVE, PRECHARGE, ACTIVE 70 ns apart, tRC     tRC
+                 of 80 ns
+trrd             ACTIVE to two banks one cycle apart            tRRD
+twr              PRECHARGE the cycle after the last write beat  tWR
+trfc             ACTIVE one cycle after AUTO REFRESH            tRFC
+tmrd             ACTIVE one cycle after LOAD MODE REGISTER      tMRD
+tras_max         row held open for 100.5 us                     tRAS max
+tck              9 ns clock period at CAS latency 2             tCK
+hold             address changed 0.5 ns after an edge           hold
+setup            address changed 1 ns before an edge            setup
+refresh          no refresh for 80 us                           refresh
+init_wait        PRECHARGE ALL after 150 us                     init
+init_order       ACTIVE before PRECHARGE ALL                    init
+init_refresh     one power-up refresh                           init
+mode_bad         burst length code 7 (full page)                mode register
+cl_bad           CAS latency code 1                             mode register
+read_idle        READ to an idle bank                           bank state
+act_open         ACTIVE to an open bank                         bank state
+refresh_open     AUTO REFRESH with a bank open                  bank state
+precharge_auto   PRECHARGE during an auto precharge burst       bank state
+suspend          CKE low during a read burst                    power-down
+self_refresh     AUTO REFRESH with CKE low                      power-down
+contention       WRITE behind a read without the DQM mask       contention
+cke_exit         ACTIVE at the CKE exit edge                    power-down
+data             the testbench expects one bit flipped          read data
+                                                                (testbench)
+cke_reinit       ACTIVE 10 cycles after CKE returns, with       init
+                 ``CKE_LOW_RESETS``
+===============  =============================================  ==============
 
 Status
 ------
@@ -317,63 +545,74 @@ Status
 The status below is that of the runs listed. The design was changing while
 they were made, so a rerun of ``tb/top/run.sh`` is the current verdict.
 
-The model tests (108 tests in 12 files) all pass, in about 4 s. The planted
-faults of ``model/tests/planted.py`` (27, one for each test class) are all
-caught.
+The model tests (132 tests) all pass on commit 2512dfe, in about 4 s. The
+planted faults of ``model/tests/planted.py`` (30, one for each test class) are
+all caught on the same commit.
 
-``tb/top/run.sh`` was last run on the CI set within ``make test`` on commit
-0f87098, and all 17 scenarios passed. On a shared machine with a load average
-near 20 the scenarios took 3 min 21 s of wall time after the build. The script
-runs them in three lanes, each taking every third scenario in turn, and the
-lane holding ``jobs`` (149 s) takes the longest. Each of the five scenarios
-added on that branch ran in 8 to 15 s. The figures below come from that run,
-and the earlier rows did not change from the run before it, which had a build
-of 54 s and a whole run of 3 min 41 s.
+``tb/top/run.sh`` was run on the CI set on commit e401eab, the first with the
+trace capture and readback RTL and the SDRAM model on the pins (run record
+"Trace capture at the top level"). The build took about 2 min and the run
+6 min 39 s of wall time in four lanes. Only ``selftest`` and ``reset_sdram``
+passed. Every other scenario failed on tRFC violations that the SDRAM model
+reports, because the controller waits exactly 6 cycles after AUTO REFRESH and
+the 35 ppm fast clock makes that 59.998 ns. ``trace_first_ready`` also fails
+on its own check. The same set was run with the controller's tRFC set to 7
+cycles in a scratch copy (``RTL_OVERRIDE``), and the second column gives that
+run. The CI set was run again on commit 5e407f5, after the next readback
+changes were merged, in 6 min 24 s, with the same outcome: the same two
+scenarios passed, every violation was tRFC and all 13 comparisons matched.
 
-================  ========  ==========================================================
-Scenario          Status    Figures from the run
-================  ========  ==========================================================
-selftest          passing   60 frames of every type echoed unchanged
-jobs              passing   11 results (8 OK, 1 CYCLE_LIMIT, 1 ILLEGAL_WORD,
-                            1 INV_ZERO) with the model's status, cycle count and
-                            limbs
-malformed         passing   9 results (5 OK, 3 LIMB_RANGE, 1 ZERO_ELEMENT), 7 ERROR
-                            frames (one with reason 3), FRAME_ERRORS up by 7
-load_busy         passing   7 refused writes, 2 OK results
-no_image          passing   6 results (4 NO_IMAGE, 1 LIMB_RANGE, 1 OK)
-cycle_limit       passing   1 result, CYCLE_LIMIT after 3,003 cycles
-reset_core        passing   12 results (2 OK, 5 NO_IMAGE, 5 CORE_RESET), one read
-                            answered as lost, first register access 1,987 core
-                            cycles after the reset ended (the CORE_RESET answers go
-                            first)
-reset_sdram       passing   5 results (4 OK, 1 INV_ZERO), 40 reads answered
-reset_bridge      passing   5 results, LINK_RESTART reason 3, first word read in
-                            bridge cycle 3 after the reset ended
-clock_stop        passing   10 results (9 OK, 1 INV_ZERO), 4 LINK_RESTART frames
-                            with reason 2, 1 replay, the cut job and the cut reads
-                            sent again after LINK_ACK
-restart_race      passing   4 OK results, the first copy dropped and the copy sent
-                            after LINK_ACK answered, JOBS_ACCEPTED 4
-bridge_then_core  passing   5 results (4 CORE_RESET, 1 OK after the reload), core
-                            reset released while the bridge clock was stopped,
-                            first register access 6,509 core cycles after it
-register_reset    passing   3 results (1 OK, 2 CORE_RESET), 36 core-bound requests
-                            around three core resets, 19 answered as lost and 17
-                            by the subsystem; 4, 7 and 9 requests were held when
-                            the resets hit
-reset_undrained   passing   5 results (4 OK, 1 INV_ZERO), bridge reset 4,101
-                            oscillator cycles after the request with the builder
-                            inside a REG_DATA frame, LINK_RESTART reason 3
-load_restart      passing   image load cut once and loaded again, 3 results (2 OK,
-                            1 INV_ZERO) with the model's status and cycle counts
-first_core        passing   register read presented in cycle 7, setup phase seen in
-                            cycle 9; job beat 0 presented and taken in cycle 79;
-                            every core-side buffer open in cycle 7
-first_bridge      passing   word read in cycle 3 and written in cycle 8 after
-                            power-on and after the requested reset; answer buffer
-                            open in core cycle 5 (not at a bus edge), setup phase
-                            seen in cycle 8
-================  ========  ==========================================================
+==================  ========  ========  ==============================================
+Scenario            e401eab   tRFC 7    Figures from the tRFC 7 run
+==================  ========  ========  ==============================================
+selftest            passing   passing   60 frames of every type echoed unchanged
+jobs                failing   passing   11 results (8 OK, 1 CYCLE_LIMIT, 1
+                                        ILLEGAL_WORD, 1 INV_ZERO) with the model's
+                                        status, cycle count and limbs
+malformed           failing   passing   9 results (5 OK, 3 LIMB_RANGE, 1
+                                        ZERO_ELEMENT), 7 ERROR frames (one with
+                                        reason 3), FRAME_ERRORS up by 7
+load_busy           failing   passing   7 refused writes, 2 OK results
+no_image            failing   passing   6 results (4 NO_IMAGE, 1 LIMB_RANGE, 1 OK)
+cycle_limit         failing   passing   1 result, CYCLE_LIMIT after 3,003 cycles
+reset_core          failing   passing   12 results (2 OK, 5 NO_IMAGE, 5 CORE_RESET)
+reset_sdram         passing   passing   5 results (4 OK, 1 INV_ZERO), 40 reads
+                                        answered
+reset_bridge        failing   passing   5 results, LINK_RESTART reason 3
+clock_stop          failing   passing   10 results (9 OK, 1 INV_ZERO), 5
+                                        LINK_RESTART frames, 1 replay
+restart_race        failing   passing   4 OK results, JOBS_ACCEPTED 4
+bridge_then_core    failing   passing   5 results (4 CORE_RESET, 1 OK after the
+                                        reload)
+trace_capture       failing   passing   two captures of 1,650 records, each equal
+                                        to the issue log
+trace_live          failing   passing   1,392 records read while capture ran, then
+                                        3,393 with none dropped
+trace_overflow      failing   passing   16,748 records and one gap of 3,322, equal
+                                        to TRACE_DROPPED
+trace_wrap          failing   passing   678 records in the wrapped 512-word ring, 455
+                                        in the full 256-word ring
+trace_read_reset    failing   passing   ERROR reason 4, 6 OK results, then 1,268
+                                        records after a leading gap of 14
+trace_reset_sdram   failing   passing   1,268 records after a leading gap of 7
+trace_cut           failing   passing   CUT, 780 records of the cut capture (15 lost
+                                        in the buffer), then a new capture of 21
+trace_bridge_reset  failing   passing   LINK_RESTART reason 3, 3,393 records
+trace_clock_stop    failing   passing   LINK_RESTART reason 2, 3,393 records
+trace_first_ready   failing   failing   TRACE_READ refused in the first cycle of
+                                        READY, accepted one cycle later
+==================  ========  ========  ==============================================
+
+``make full-trace`` runs the scenario ``full_trace`` outside CI with the -Os
+build: the 33 full-program jobs of ``tests/cases/full_random.json`` and
+``full_special.json`` with up to five in flight and capture on all the way
+(SIZE 20), then one TRACE_READ of the whole capture, decoded and compared with
+the issue log. On commit c16b31d it gave 475.7 jobs per second of simulated
+time, every result and cycle count equal to the model's, 28.68 MB/s of trace
+from the RTL with none dropped, write data on 7.17 % of the SDRAM cycles, and
+945,681 decoded records equal to the issue log, in 15 min of wall time (run
+record "Full-length trace run"). It fails on the tRFC violations of the SDRAM
+model alone.
 
 The two full-program jobs of ``ci_full`` (a random element and an r-th power)
 were run once in the jobs scenario with the -Os build. Both results, both
@@ -424,12 +663,23 @@ read side of a crossing buffer opens before the        first_core        fails, 
 acknowledge has dropped (``frame_fifo``)                                 errors
 register master starts one bus edge late               first_core,       fails, 1
 (``reg_master``)                                       first_bridge      error each
+SDRAM controller drives CKE high in its reset          reset_sdram       fails, 1
+                                                                         error
+encoder starts every delta at 2 instead of 1           trace_capture     fails, 4
+                                                                         errors
+encoder counts two records per drop in the gap         trace_overflow    fails, 1
+                                                                         error
+trace store names the next chunk in TRACE_DATA         trace_capture     fails, 12
+                                                                         errors
 =====================================================  ================  ==========
 
 The last six rows were run on the design of commit c28c235, the first three
 of them with its testbench and the last three with the testbench of commit
 0f87098. The crossing buffer fault passes ``first_bridge``, which checks only
 the write side of the answer buffer.
+
+The last four rows were run on commit e401eab with the controller's tRFC set
+to 7 cycles as well, so that the fault alone shows.
 
 The malformed scenario also caught a fault in the testbench itself. The host
 first inserted its idle run as soon as an ERROR arrived, which could be inside
@@ -439,21 +689,21 @@ framing errors. The idle run now waits for the end of the frame.
 Known gaps
 ----------
 
-* The top-level testbench has no SDRAM model on its pins. Trace capture,
-  TRACE_READ, the trace FIFO overflow of review finding 12 and the comparison
-  of decoded trace with the issue log are not tested at the top level. The
-  smoke test of the FPGA manual runs one short capture and the readback cases
-  with the stand-in subsystem.
-* Review finding 5 (SDRAM reset during a trace read) is tested only in the
-  smoke test, without jobs running.
+* The readback share of the SDRAM (reads take at most every second burst while
+  capture runs) is not measured at the top level. ``trace_live`` shows only
+  that no record is dropped while whole chunks are read during a capture.
+* The SDRAM model's setup and hold checks run in a zero-delay simulation behind
+  a board of fixed delays, so they check the forwarded clock's phase and not
+  the budget itself.
 * The host never reuses a tag. Reuse is allowed only after 32,768 jobs, which
   is far beyond a simulation of this speed, so the tag-reuse case of review
   finding 6 is not tested.
 * The first transfer after a reset is checked at the bridge pins and at the
   subsystem's job and register ports, but not at the result port, where no
   result can exist so soon, nor at the subsystem ports after the oscillator
-  reset, because the link needs 100 us to come up. The SDRAM domain has
-  nothing to access until its controller is built. The figures hold for
+  reset, because the link needs 100 us to come up. For the SDRAM reset,
+  ``trace_first_ready`` lands a TRACE_READ in the first bridge cycle in which
+  READY is seen. The figures hold for
   synchronizers that resolve at the first edge, and a late resolution in
   hardware is not simulated. The register port after a bridge reset is
   checked at the one phase of the two clocks that the run reaches.

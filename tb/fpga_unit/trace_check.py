@@ -2,11 +2,11 @@
 """usage: trace_check.py WORDS DECODED
 
 Decodes every stream that the encoder testbench captured with the model's trace decoder and compares the
-result with the testbench's own decoding. MODEL_DIR names another copy of the model."""
+result with the testbench's own decoding."""
 import os
 import sys
 
-sys.path.insert(0, os.environ.get("MODEL_DIR", os.path.join(os.path.dirname(__file__), "..", "..", "model")))
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 from fexp import trace  # noqa: E402
 
 
@@ -41,29 +41,16 @@ def read_logs(path):
 
 
 def model_log(halfwords):
-    decoded = trace.decode(halfwords)
-    if hasattr(decoded, "entries"):
-        # the decoder that checks the chunk rules keeps gaps in their place
-        if decoded.problems or decoded.incomplete:
-            raise ValueError("; ".join(decoded.problems + [decoded.incomplete or ""]).strip("; "))
-        return [trace.format_entry(entry) for entry in decoded.entries], True
-    records = [(cycle, f"{cycle} issue {context} {pc:03x}") for cycle, context, pc in decoded.issues]
-    records += [(cycle, f"{cycle} {kind} {context} {tag:04x}") for cycle, context, kind, tag in decoded.events]
-    records.sort(key=lambda item: item[0])
-    issues_before = [0]
-    for _, text in records:
-        issues_before.append(issues_before[-1] + (" issue " in text))
-    lines, gaps = [], list(decoded.gaps)
-    for position, (_, text) in enumerate(records):
-        while gaps and gaps[0][0] == issues_before[position]:
-            lines.append(f"gap {gaps.pop(0)[1]}")
-        lines.append(text)
-    lines += [f"gap {count}" for _, count in gaps]
-    return lines, False
+    stream = trace.decode(halfwords)
+    if stream.problems:
+        raise ValueError("; ".join(stream.problems[:3]))
+    if stream.incomplete:
+        raise ValueError(stream.incomplete)
+    return [trace.format_entry(entry) for entry in stream.entries]
 
 
 def keyed(lines):
-    # the model places a gap by the count of issues before it, so a gap is compared at that count
+    # a gap is compared together with the count of issues before it
     records, gaps, issues = [], [], 0
     for line in lines:
         if line.startswith("gap"):
@@ -85,10 +72,10 @@ def main(argv):
     records = 0
     for number, (halfwords, expected) in enumerate(zip(streams, logs)):
         try:
-            got, exact = model_log(halfwords)
+            got = model_log(halfwords)
         except ValueError as error:
             sys.exit(f"trace_check: stream {number}: {error}")
-        if (got != expected) if exact else (keyed(got) != keyed(expected)):
+        if keyed(got) != keyed(expected):
             for line_number, (mine, theirs) in enumerate(zip(got, expected)):
                 if mine != theirs:
                     sys.exit(f"trace_check: stream {number} line {line_number}: model '{mine}', "

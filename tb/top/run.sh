@@ -3,7 +3,7 @@
 # environment: CASES (case file names), CASE_DIR (default tests/cases), PLANT (testbench fault, 0 none),
 # RTL_OVERRIDE (folder of design files that replace those of the same name, for planted faults),
 # TB_ARGS (further plusargs, for example +job_timeout_us=30000 +timeout_us=60000 for full-program jobs),
-# CXX_OPT (g++ optimization of the model, default -O0)
+# CXX_OPT (g++ optimization of the model, default -O0), RUN_TIMEOUT (seconds per scenario, default 600)
 set -u
 
 cd "$(dirname "$0")/../.."
@@ -12,7 +12,9 @@ build=${BUILD_DIR:-$root/build/verif/top}
 mkdir -p "$build"
 
 ci="selftest jobs malformed load_busy no_image cycle_limit reset_core reset_sdram reset_bridge clock_stop
-  restart_race bridge_then_core register_reset reset_undrained load_restart first_core first_bridge"
+  restart_race bridge_then_core register_reset reset_undrained load_restart first_core first_bridge
+  trace_capture trace_live trace_overflow trace_wrap trace_read_reset trace_reset_sdram trace_cut
+  trace_bridge_reset trace_clock_stop trace_first_ready"
 scenarios=${*:-$ci}
 cases=${CASES:-ci_fp12mul ci_inv ci_csq ci_loop ci_bad}
 case_dir=${CASE_DIR:-tests/cases}
@@ -70,30 +72,34 @@ for file in $design; do
   sources="$sources $file"
 done
 if [ ! -f rtl/fpga/nandina_fexp_top.sv ] || ! verilate -DTOP_PROBES -Mdir "$build/top" -o tb_top \
-    $sources tb/top/pll_core.sv tb/top/tb_top.sv >"$build/top.log" 2>&1; then
+    $sources tb/top/pll_core.sv tb/sdram/sdram_model.sv tb/top/tb_top.sv >"$build/top.log" 2>&1; then
   echo "top-level build failed, see $build/top.log"
   for name in $others; do echo "SCENARIO $name FAIL (build)"; done
   exit 1
 fi
 
+# each scenario keeps its issue logs and trace dumps in its own folder
 run_one() {
   name=$1
-  timeout 600 "$build/top/tb_top" +scenario="$name" +vec="$vectors" +plant="$plant" ${TB_ARGS:-} \
-    >"$build/$name.log" 2>&1
+  rm -rf "$build/$name"
+  mkdir -p "$build/$name"
+  timeout "${RUN_TIMEOUT:-600}" "$build/top/tb_top" +scenario="$name" +vec="$vectors" +plant="$plant" +trace_dir="$build/$name" \
+    ${TB_ARGS:-} >"$build/$name.log" 2>&1
   grep "^SCENARIO" "$build/$name.log" || echo "SCENARIO $name FAIL (no verdict, see $build/$name.log)"
 }
 
-# three lanes, each running every third scenario in turn
+# four lanes, each running every fourth scenario in turn
 lane() {
   index=0
   for name in $others; do
-    [ $((index % 3)) -eq "$1" ] && run_one "$name"
+    [ $((index % 4)) -eq "$1" ] && run_one "$name"
     index=$((index + 1))
   done
 }
 lane 0 &
 lane 1 &
 lane 2 &
+lane 3 &
 wait
 
 for name in $others; do

@@ -36,6 +36,7 @@ Full-size runs are outside `make test`:
 | `make pnr` | place and route of the whole image on four seeds side by side |
 | `make ooc` | out-of-context timing of the lanes, the inverter, the sequencer and the operand steering |
 | `make full` | full-length final exponentiations in Verilator |
+| `make full-trace` | 33 full-program jobs through the bridge pins with trace capture on, read back and compared with the issue log |
 | `make model` | the Murphi model of the host link (needs the `rumur` package) |
 | `make coverage` | line coverage of the testbenches, at least 90 % |
 | `make xcheck` | four-state run after reset in Icarus |
@@ -58,7 +59,7 @@ on a shared machine.
 |---|---|---|
 | Result equals direct exponentiation by (p^12-1)/r | every case in `tests/cases` in the model; the full program on the engine RTL in one and three contexts, and two full-program jobs through the bridge pins, last run on commit dbb7fe8 | `runs/model-figures.md`, `runs/full-program-engine.md`, `make full` |
 | RTL cycle count equals the model's schedule | 315,015 cycles per full-program job in one and three contexts, every trace record at the model's cycle, last run on commit dbb7fe8; every short program in the CI testbenches | `runs/full-program-engine.md`, `make engine-test`, `make sim-top` |
-| 200 jobs per second with three contexts | 476 jobs per second at 50 MHz (315,015 cycles per job against the 750,000-cycle limit and the 450,000-cycle design budget); the routed image meets 50 MHz on one seed | `runs/model-figures.md` |
+| 200 jobs per second with three contexts | 476 jobs per second at 50 MHz (315,015 cycles per job against the 750,000-cycle limit and the 450,000-cycle design budget), and 475.7 per second of simulated time for 33 jobs through the bridge pins on commit c16b31d; the routed image meets 50 MHz on one seed | `runs/model-figures.md`, `runs/full-trace.md` |
 | Program size | 3,291 of 4,096 microprogram words | `runs/model-figures.md` |
 | Trace rate under 100 MB/s | 27.5 MB/s with three contexts back to back (model only) | `runs/model-figures.md` |
 | Four-state run after reset | 6,018 samples without an unknown value, every file as written except the sequencer (through Yosys), on commit 6420057 | `make xcheck` (`runs/rtl-xcheck-and-store.md`) |
@@ -75,8 +76,9 @@ on a shared machine.
 ### Open
 
 See Known issues. The routed image misses the bridge clock (82.9 of 100 MHz),
-trace capture is wired but not yet verified at the top level, and parity is a
-later release.
+the SDRAM controller's refresh recovery has no margin, a TRACE_READ in the
+first cycle of READY is refused, the image with trace capture has not been
+placed and routed, and parity is a later release.
 
 ## Known issues
 
@@ -102,14 +104,14 @@ later release.
    44,300 estimated on commit b96a6a1. The stores with their steering take
    11,973 LUT4 against 5,500, the add lanes 2,339 each against 1,500 and the
    inverter 5,204 against 4,500 (`runs/pnr-floorplan.md`).
-3. **Trace capture is not yet verified at the top level.** The trace encoder,
-   the trace store with its SDRAM controller and the readback path are wired
-   into the image and pass their unit testbenches and the smoke test with the
-   stand-in subsystem (one short capture, reads, refusals and a read cut by an
-   SDRAM reset). The top-level trace scenarios against the model and the whole
-   image placed and routed with the trace buffers have not been run. Review
-   rows 5, 12 and 18 are covered by those unit tests and the model's trace
-   codec, and the trace rate is the model's figure.
+3. **SDRAM refresh recovery has no margin.** The controller waits 6 cycles
+   after AUTO REFRESH, exactly the assumed tRFC of 60 ns at 100 MHz. With the
+   testbench's oscillator 35 ppm fast that is 59.998 ns, and the SDRAM model
+   reports a tRFC violation each time, so 20 of the 22 top-level scenarios fail
+   on commit e401eab. With a seventh cycle in a scratch copy of the controller
+   every scenario but `trace_first_ready` passes, and every decoded trace
+   equals the issue log (`runs/trace-top.md`).
+   The whole image with the trace buffers has not been placed and routed.
 4. **Parity is not built.** Review row 17 stays open: parity on four operand
    buses and three write-back buses needs about 924 LUT4, more than a tenth of
    the affected units.
