@@ -902,7 +902,7 @@ module tb_top;
   // first transfer at each port after a reset, in cycles of the port's clock: cycle 1 ends at
   // the first edge that samples the released reset high, and a transfer in cycle n is sampled
   // at the edge that ends it
-  int core_cycle = -1;
+  int release_cycle = -1;
   int core_setup_cycle;
   int core_offer_cycle;
   int core_beat_cycle;
@@ -913,32 +913,32 @@ module tb_top;
 
   always @(posedge dut.clk_core) begin
     if (!dut.rst_core_n) begin
-      core_cycle = 0;
+      release_cycle = 0;
       core_setup_cycle = 0;
       core_offer_cycle = 0;
       core_beat_cycle = 0;
       core_ready_cycle = 0;
       core_open_cycle = '{0, 0, 0, 0};
       core_request_cycle = 0;
-    end else if (core_cycle >= 0 && core_cycle < 100000) begin
-      core_cycle++;
-      if (core_cycle == 1)
+    end else if (release_cycle >= 0 && release_cycle < 100000) begin
+      release_cycle++;
+      if (release_cycle == 1)
         core_word_held = dut.parser.held && !dut.parser.take;
       if (core_setup_cycle == 0 && dut.psel && dut.reg_ce)
-        core_setup_cycle = core_cycle;
+        core_setup_cycle = release_cycle;
       if (core_ready_cycle == 0 && dut.job_ready_core)
-        core_ready_cycle = core_cycle;
+        core_ready_cycle = release_cycle;
       if (core_offer_cycle == 0 && dut.job_valid)
-        core_offer_cycle = core_cycle;
+        core_offer_cycle = release_cycle;
       if (core_beat_cycle == 0 && dut.job_valid && dut.job_ready_core)
-        core_beat_cycle = core_cycle;
+        core_beat_cycle = release_cycle;
       // core sides of the job, result, request and answer buffers
       foreach (core_open_cycle[i])
         if (core_open_cycle[i] == 0 && (i == 0 ? dut.job_buffer.rd_open : i == 1 ? dut.result_open :
                                         i == 2 ? dut.request_buffer.rd_open : dut.answer_buffer.wr_open))
-          core_open_cycle[i] = core_cycle;
+          core_open_cycle[i] = release_cycle;
       if (core_request_cycle == 0 && dut.request_valid)
-        core_request_cycle = core_cycle;
+        core_request_cycle = release_cycle;
     end
   end
 
