@@ -18,7 +18,10 @@ compiled() {
   for file in "$@"; do echo "$file"; done >>"$out/compiled.txt"
 }
 
-scenarios=${*:-jobs malformed load_busy no_image cycle_limit reset_core reset_sdram reset_bridge clock_stop}
+scenarios=${*:-jobs malformed load_busy no_image cycle_limit reset_core reset_sdram reset_bridge clock_stop
+  restart_race bridge_then_core register_reset reset_undrained load_restart first_core first_bridge
+  trace_capture trace_live trace_overflow trace_wrap trace_read_reset trace_reset_sdram trace_cut
+  trace_bridge_reset trace_clock_stop trace_first_ready}
 cases=${CASES:-ci_fp12mul ci_inv ci_csq ci_loop ci_bad}
 
 (ls rtl/core/*.sv rtl/core/*.hex rtl/asic/*.sv rtl/fpga/*.sv rtl/fpga/wrappers/*.sv | xargs sha256sum) \
@@ -50,7 +53,7 @@ case " $parts " in *" top "*)
   if ! verilator --binary --timing --timescale 1ns/1fs -O2 -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
       -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN --coverage-line \
       --top-module tb_top -DTOP_PROBES -Mdir "$out/top" -o tb_top \
-      $sources tb/top/pll_core.sv tb/top/tb_top.sv >"$out/top.log" 2>&1; then
+      $sources tb/top/pll_core.sv tb/sdram/sdram_model.sv tb/top/tb_top.sv >"$out/top.log" 2>&1; then
     echo "top: build failed, see $out/top.log"
     exit 1
   fi
@@ -58,7 +61,9 @@ case " $parts " in *" top "*)
   compiled $sources
 
   run_one() {
-    timeout 900 "$out/top/tb_top" +scenario="$1" +vec="$out/vectors.vec" +plant=0 \
+    rm -rf "$out/trace_$1"
+    mkdir -p "$out/trace_$1"
+    timeout 900 "$out/top/tb_top" +scenario="$1" +vec="$out/vectors.vec" +plant=0 +trace_dir="$out/trace_$1" \
       +verilator+coverage+file+"$out/top_$1.dat" >"$out/top_$1.log" 2>&1
   }
   start=$(date +%s)
