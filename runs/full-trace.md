@@ -41,6 +41,18 @@ AUTO REFRESH are 59.998 ns with the 35 ppm fast oscillator (`runs/trace-top.md`)
 failed. The figures above do not depend on it, but the run will pass only once the controller
 has a seventh cycle there.
 
+## Rerun with the seventh tRFC cycle
+
+`make full-trace` was run again on commit fee50a9, which has the controller's seventh cycle after
+AUTO REFRESH, the registered Gray decode of the crossing buffers and the registered inverter
+enable. It passed with the same figures: 33 results equal to the model's, 475.7 jobs per second,
+28.68 MB/s of trace with 0 records dropped, write data on 7.17 % of the SDRAM cycles (497,392 of
+6,938,652), 945,681 decoded records equal to the issue log, and no SDRAM rule broken.
+
+    71482.878 us full_trace: 33 jobs in 69.373 ms, 475.7 jobs/s
+    sdram_model: read_beats 497408 write_beats 497392 unwritten_reads 16 state_losses 0 violations 0
+    SCENARIO full_trace PASS results=33
+
 ## Not run
 
 The run was made once, and the capture was read back only at the end, not while it was
