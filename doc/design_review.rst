@@ -169,3 +169,17 @@ Later cases against the plan
        takes the long form with its address. The encoder sits where drops are
        known.
      - Model unit tests of the trace codec. The capture RTL is not built yet.
+   * - 19
+     - In the first complete route the request buffer's write side decoded
+       the synchronized Gray count and compared it in the cycle that enabled
+       its Gray register, and the buffer sat away from the bridge, so the
+       bridge clock reached 82.9 of 100 MHz with 9 of its 12 ns in routing.
+     - major
+     - Every crossing buffer registers the decoded count and its ready and
+       room, and stays safe because a stale count only understates. The
+       bridge domain is retimed to meet 133 MHz out of context, and the
+       bridge side of every buffer is kept in the bridge region with its
+       block RAMs at the left end of EBR row 70.
+     - Count checks of the crossing buffer unit test (``tb/fpga_unit``),
+       ``make ooc-bridge`` and ``make pnr`` on seeds 1 and 2 (the bridge
+       clock run record)

@@ -1,5 +1,4 @@
-// the bridge domain of nandina_fexp_top for out-of-context timing, wired as in the top; the far
-// side of each crossing buffer and the oscillator-domain handshakes are ports
+// the bridge domain wired as in nandina_fexp_top, for out-of-context timing
 module bridge_ooc (
   input  logic        usb_clk,
   input  logic        clk_core,

@@ -32,7 +32,8 @@ Full-size runs are outside `make test`:
 | Target | What it does |
 |---|---|
 | `make pnr` | place and route of the whole image on four seeds side by side |
-| `make ooc` | out-of-context timing of the lanes, the inverter, the sequencer and the operand steering |
+| `make ooc` | out-of-context timing of the lanes, the inverter, the sequencer, the operand steering and the bridge domain |
+| `make ooc-bridge` | the bridge domain alone at 133 MHz on four seeds |
 | `make full` | full-length final exponentiations in Verilator |
 | `make model` | the Murphi model of the host link (needs the `rumur` package) |
 | `make coverage` | line coverage of the testbenches, at least 90 % |
@@ -64,33 +65,37 @@ minutes.
 | Every port has its pin and I/O standard | 103 pins, bridge in banks 6 and 7, SDRAM in banks 2 and 3 | `make pins` |
 | Testbenches cover 90 % of the RTL's lines | 96.3 % of 1,709 lines on commit dbb7fe8, the store left out | `make coverage` (the method is in `runs/release-checks.md`) |
 | Smoke test on the synthesized netlist | one fp12mul job with the model's result on commit b96a6a1 (and all nine CI scenarios on an earlier netlist) | `runs/release-checks.md`, `make gate` |
-| Whole image placed and routed, core and SDRAM clocks | core clock 55.0 MHz (50 needed), SDRAM clock 102.1 MHz (100), one seed, netlist of b96a6a1 with the floorplan of dbb7fe8 | `runs/pnr-floorplan.md` (run T1), `make pnr` |
+| Whole image placed and routed, every clock | bridge clock 101.4 and 105.1 MHz (100 needed), core clock 55.4 and 55.7 MHz (50), SDRAM clock 106.4 and 104.4 MHz (100), seeds 1 and 2, netlist of ec6c4c0; hold not analysed, seeds 3 and 4 not run | `runs/bridge-clock.md`, `make pnr` |
+| Bridge domain out of context at 133 MHz | 135.0 to 141.8 MHz on seeds 1 to 4, commit ec6c4c0 (one of seeds 5 to 8 misses, at 132.6 MHz) | `runs/bridge-clock.md`, `make ooc-bridge` |
 | Unit timing out of context at 67 MHz | multiplier lane (`mul_array`) 96 to 104 MHz, shared resolve 112 to 117 MHz, add lane 79 to 81 MHz, inverter 76 to 79 MHz, sequencer 86 to 88 MHz, operand steering 173 to 174 MHz | `runs/ooc-mul-lane.md`, `runs/steering.md`, `runs/ooc-sweep.md`, `runs/ooc-add-inv.md` |
 
 ### Open
 
-See Known issues. The routed image misses the bridge clock (82.9 of 100 MHz),
+See Known issues. The routed image meets the bridge clock with little margin,
 the SDRAM controller and trace capture are not built, and parity is a later
 release.
 
 ## Known issues
 
-1. **The bridge clock misses in the routed image.** The first complete place
-   and route (`runs/pnr-floorplan.md`, run T1: netlist of commit b96a6a1, the
-   floorplan and router1 of the flow since dbb7fe8, seed 1) meets the core
-   clock at 55.0 MHz (50 MHz), the SDRAM clock at 102.1 MHz and the
-   oscillator clock, but the bridge clock reaches 82.9 MHz of 100 MHz. Its
-   worst path decodes the request buffer's synchronized Gray count and
-   compares it in one cycle, with 9 of its 12 ns in routing. The core clock
-   keeps 1.8 ns of slack, not the third of margin its units have out of
-   context. Only one seed has been routed (over an hour each), router2 does not
+1. **The bridge clock has little margin in the routed image.** The first
+   complete route (`runs/pnr-floorplan.md`, run T1, netlist of b96a6a1)
+   reached 82.9 MHz of 100 MHz on the bridge clock. With the crossing counts
+   registered, the bridge domain retimed and the buffers' bridge side kept in
+   the bridge region (`runs/bridge-clock.md`, netlist of ec6c4c0), seeds 1 and
+   2 meet every clock: the bridge clock at 101.4 and 105.1 MHz, the core
+   clock at 55.4 and 55.7 MHz and the SDRAM clock at 106.4 and 104.4 MHz. The
+   bridge margin is 1 to 5 %, against the third the domain keeps out of
+   context, on the parser's take decision into the job buffer with 7 of its
+   9.9 ns in routing, and the core clock keeps about 1.9 ns of slack. Seeds 3
+   and 4 have not been routed (over half an hour each), router2 does not
    converge on this design, and nextpnr printed no hold analysis, so hold is
    unchecked (the report script counts the missing hold line as zero). The
-   largest crossing delay is 7.49 ns, bridge to core.
-2. **Utilization is over the estimates.** 50,964 logic cells (61 %) against
-   44,300 estimated on commit b96a6a1. The stores with their steering take
-   11,973 LUT4 against 5,500, the add lanes 2,339 each against 1,500 and the
-   inverter 5,204 against 4,500 (`runs/pnr-floorplan.md`).
+   largest crossing delay is 4.91 ns, core to bridge.
+2. **Utilization is over the estimates.** 51,166 logic cells (61 %) against
+   44,300 estimated on commit ec6c4c0 (50,964 on b96a6a1). The stores with
+   their steering take 11,973 LUT4 against 5,500, the add lanes 2,339 each
+   against 1,500 and the inverter 5,204 against 4,500
+   (`runs/pnr-floorplan.md`).
 3. **The SDRAM controller and trace capture are not built.** The SDRAM pins are
    held inactive, the engine's trace records are counted and dropped, and
    TRACE_READ is answered with ERROR reason 2. Review rows 5, 12 and 18 are
@@ -132,8 +137,10 @@ release.
     With line coverage on, Verilator 5.046 builds a model whose store reads
     return zero, so `fexp_store.sv` is left out of the coverage figure.
 11. **Testbench reach.** The top-level testbench reads a few signals inside the
-    top, so renaming them breaks its build. The engine does not check the
-    assembler's word rules at run time.
+    top, so renaming them breaks its build. The crossing buffer and smoke
+    testbenches in `tb/fpga_unit` read registers inside their designs in the
+    same way. The engine does not check the assembler's word rules at run
+    time.
 12. **Store corner and flattened synthesis.** The store forwards an external
     write to an external read of the same word in the next cycle, but no
     committed test makes that access, which the ports never make in normal
@@ -147,3 +154,11 @@ release.
     If that holds for this net too, the path from the sequencer through the
     DCCA to the inverter flip-flops is timed optimistically. This was not
     checked.
+14. **Bridge domain out of context.** `fpga/flow/bridge_ooc.sv` repeats the
+    top's wiring of the bridge domain by hand, so a change of the top must be
+    repeated there, and out of context the pin registers sit in the fabric.
+    The retimed domain meets 133 MHz on the four seeds of `make ooc-bridge`
+    but misses on one of four further seeds (132.6 MHz), on the parser's take
+    decision (`runs/bridge-clock.md`). Registering the
+    decoded Gray count of the 32-bit trace drop counter made its decode a
+    prefix network of 146 LUT4.
