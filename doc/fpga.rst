@@ -569,22 +569,22 @@ Testbench              What it checks
 ``tb/fpga_unit/synth.sh`` synthesizes the image with the stand-in subsystem
 and places and routes it (seed 1). It is not a substitute for the top-level
 testbench, which runs the real subsystem against the model. With the stand-in
-the image uses 4 DP16KD, 1,622 fabric flip-flops and 3,940 LUTs, and 199
+the image uses 4 DP16KD, 2,128 fabric flip-flops and 3,931 LUTs, and 199
 flip-flops are packed into 100 IOLOGIC sites (every bridge and SDRAM pin
-except the two clock inputs and ``usb_wakeup_n``).
+except the two clock inputs and ``usb_wakeup_n``). The figures below are from
+commit ec6c4c0, seeds 2 and 3 placed and routed from the same netlist.
 
 ====  ===========  ============  =============  ===========
 Seed  ``usb_clk``  ``clk_core``  ``clk_sdram``  ``clk_osc``
 ====  ===========  ============  =============  ===========
-1     96.2 MHz     119.3 MHz     126.1 MHz      212.8 MHz
-2     101.0 MHz    124.2 MHz     119.2 MHz      198.1 MHz
-3     100.9 MHz    130.2 MHz     114.4 MHz      199.5 MHz
+1     139.5 MHz    123.9 MHz     133.9 MHz      238.9 MHz
+2     130.7 MHz    125.0 MHz     129.5 MHz      204.1 MHz
+3     121.4 MHz    125.1 MHz     132.9 MHz      230.4 MHz
 ====  ===========  ============  =============  ===========
 
-The bridge domain misses 100 MHz by 3.8 % on seed 1 and meets it on seeds 2
-and 3. Before the restart word and LINK_ACK were added it reached 99.6, 99.8
-and 103.9 MHz on the same seeds. Its critical paths run from the record of
-unanswered tags, the parser's take decision and the register request buffer's
-ready into the builder and the parser's kept registers, and from the result
-buffer's read port through the builder's data multiplexer to the pins. The longest routed cross-domain path
-is 2.8 ns.
+The bridge domain meets 100 MHz on every seed. On commit 2caa075, before the
+crossing counts were registered and the domain retimed, the same flow reached
+104.8, 93.5 and 95.2 MHz. The critical paths now run from the pin buffer's
+head word through the header check into the parser's flags, and from the
+parser's take decision back into the head word. The longest routed
+cross-domain path is 3.1 ns.
