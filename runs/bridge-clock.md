@@ -87,8 +87,8 @@ floorplan, seed 1; seeds 2 and 3 were placed and routed from its netlist by hand
 | 2f91e11 | 120.1 MHz | 133.3 MHz | 136.2 MHz | 2,128 | 3,924 |
 | ec6c4c0 | 139.5 MHz | 130.7 MHz | 121.4 MHz | 2,128 | 3,931 |
 
-The FPGA manual's figures for this flow (96.2, 101.0 and 100.9 MHz) come from an earlier commit;
-the same tools on 2caa075 give the first row.
+The figures the FPGA manual gave for this flow before (96.2, 101.0 and 100.9 MHz) came from an
+earlier commit; the same tools on 2caa075 give the first row.
 
 ## Floorplan
 
