@@ -1586,3 +1586,7 @@ The bridge domain alone out of context reaches 101 to 105 MHz on four seeds,
 against 133 MHz wanted, and its worst paths there are the parser's take
 decision and the record of unanswered tags (the trace readback run record).
 The longest routed cross-domain path is 3.7 ns.
+
+On commit ec6c4c0, with the crossing counts registered and the bridge domain
+retimed but before trace capture was wired, the same flow reached 139.5,
+130.7 and 121.4 MHz on the bridge clock (the bridge clock run record).

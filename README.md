@@ -34,7 +34,8 @@ Full-size runs are outside `make test`:
 | Target | What it does |
 |---|---|
 | `make pnr` | place and route of the whole image on four seeds side by side |
-| `make ooc` | out-of-context timing of the lanes, the inverter, the sequencer and the operand steering |
+| `make ooc` | out-of-context timing of the lanes, the inverter, the sequencer, the operand steering and the bridge domain |
+| `make ooc-bridge` | the bridge domain alone at 133 MHz on four seeds |
 | `make full` | full-length final exponentiations in Verilator |
 | `make full-trace` | 33 full-program jobs through the bridge pins with trace capture on, read back and compared with the issue log |
 | `make model` | the Murphi model of the host link (needs the `rumur` package) |
@@ -68,7 +69,8 @@ on a shared machine.
 | Every port has its pin and I/O standard | 103 pins, bridge in banks 6 and 7, SDRAM in banks 2 and 3 | `make pins` |
 | Testbenches cover 90 % of the RTL's lines | 96.5 % of 1,819 lines on commit 532db71, the store included | `make coverage` (the method is in the Verification manual) |
 | Smoke test on the synthesized netlist | one fp12mul job with the model's result on commit b96a6a1 (and all nine CI scenarios on an earlier netlist) | `runs/release-checks.md`, `make gate` |
-| Whole image placed and routed, core and SDRAM clocks | core clock 55.0 MHz (50 needed), SDRAM clock 102.1 MHz (100), one seed, netlist of b96a6a1 with the floorplan of dbb7fe8 | `runs/pnr-floorplan.md` (run T1), `make pnr` |
+| Whole image placed and routed, every clock | bridge clock 101.4 and 105.1 MHz (100 needed), core clock 55.4 and 55.7 MHz (50), SDRAM clock 106.4 and 104.4 MHz (100), seeds 1 and 2, netlist of ec6c4c0; hold not analysed, seeds 3 and 4 not run | `runs/bridge-clock.md`, `make pnr` |
+| Bridge domain out of context at 133 MHz | 135.0 to 141.8 MHz on seeds 1 to 4, commit ec6c4c0 (one of seeds 5 to 8 misses, at 132.6 MHz) | `runs/bridge-clock.md`, `make ooc-bridge` |
 | Unit timing out of context at 67 MHz | multiplier lane (`mul_array`) 96 to 104 MHz, shared resolve 112 to 117 MHz, add lane 79 to 81 MHz, inverter 76 to 79 MHz, sequencer 86 to 88 MHz, operand steering 173 to 174 MHz | `runs/ooc-mul-lane.md`, `runs/steering.md`, `runs/ooc-sweep.md`, `runs/ooc-add-inv.md` |
 | SDRAM controller and trace store out of context at 133 MHz | 143.9 to 152.3 MHz on four seeds, commit 109f603 | `runs/sdram-unit.md`, `make ooc` |
 | Trace capture bandwidth (unit) | 315 MB/s of capture alone (200 MB/s peak needed), 320 MB/s of capture and readback together with every turn changing the row (280 MB/s), commit 109f603 | `runs/sdram-unit.md`, `make fpga-unit` |
