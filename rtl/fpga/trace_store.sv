@@ -121,10 +121,13 @@ module trace_store #(
   assign ring_end     = frames == frame_mask;
   assign frames_next  = ring_end ? '0 : frames + 1'b1;
 
+  // the start mark comes from the trace buffer's block RAMs through their output multiplexer,
+  // too late to steer the buffer's next read address in the same cycle, so a frame to discard
+  // is first taken in the discard state and the idle state never reads
   always_comb begin
     frame_next = 1'b0;
     case (frame_state)
-      FRAME_IDLE:    frame_next = frame_here && !frame_kept;
+      FRAME_IDLE:    frame_next = 1'b0;
       FRAME_WRITE:   frame_next = write_take;
       FRAME_DISCARD: frame_next = 1'b1;
       default:       frame_next = 1'b0;

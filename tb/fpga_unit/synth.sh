@@ -11,7 +11,7 @@ rtl="rtl/fpga/ecp5_cells.sv rtl/fpga/header_crc.sv rtl/fpga/sync_bit.sv rtl/fpga
      rtl/fpga/bridge_clock_monitor.sv rtl/fpga/bridge_pins.sv rtl/fpga/frame_parser.sv
      rtl/fpga/frame_builder.sv rtl/fpga/frame_fifo.sv rtl/fpga/tag_record.sv rtl/fpga/proto_regs.sv
      rtl/fpga/core_ports.sv rtl/fpga/reg_master.sv rtl/fpga/trace_reader.sv rtl/fpga/trace_encoder.sv
-     rtl/fpga/trace_store.sv rtl/fpga/sdram_ctrl.sv
+     rtl/fpga/trace_store.sv rtl/fpga/sdram_ctrl.sv rtl/fpga/request_record.sv
      rtl/fpga/nandina_fexp_top.sv"
 
 yosys -q -l $out/synth.log -p "
