@@ -126,19 +126,24 @@ module frame_builder (
   // The sources are chosen by one-hot selects registered with the word, so the buffer data
   // pass a single and-or level on their way to the pins.
   logic [31:0] next_data, trace_word;
-  logic        changed, settle, recent;
+  logic [63:0] result_word;
+  logic        changed, settle, recent, advanced;
   logic        select_header, select_first, select_second, select_low, select_high, select_trace;
 
   // the readback buffer may be placed far from the builder, so its words are registered once
   // more here and a trace word settles a cycle later than the others
   always_ff @(posedge clk) trace_word <= trace_data;
 
+  // the result buffer's block RAM output is slow as well, so its words are registered the same
+  // way; a result starts from that copy, so not in the two cycles after a read
+  always_ff @(posedge clk) result_word <= result_data;
+
   always_comb begin
     next_data = ({32{select_header}} & {4'hA, frame_type, tag, crc}) |
                 ({32{select_first}}  & small_payload[0]) |
                 ({32{select_second}} & small_payload[1]) |
-                ({32{select_low}}    & result_data[31:0]) |
-                ({32{select_high}}   & result_data[63:32]) |
+                ({32{select_low}}    & result_word[31:0]) |
+                ({32{select_high}}   & result_word[63:32]) |
                 ({32{select_trace}}  & trace_word);
   end
 
@@ -171,15 +176,17 @@ module frame_builder (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_data <= '0;
-      changed <= 1'b1;
-      settle  <= 1'b0;
-      recent  <= 1'b0;
+      tx_data  <= '0;
+      changed  <= 1'b1;
+      settle   <= 1'b0;
+      recent   <= 1'b0;
+      advanced <= 1'b0;
     end else begin
-      tx_data <= next_data;
-      changed <= kind == NONE || tx_taken || advance;
-      settle  <= changed && kind == TRACE;
-      recent  <= done;
+      tx_data  <= next_data;
+      changed  <= kind == NONE || tx_taken || advance;
+      settle   <= changed && (kind == TRACE || kind == RESULT);
+      recent   <= done;
+      advanced <= advance;
     end
   end
   assign idle        = kind == NONE;
@@ -189,7 +196,7 @@ module frame_builder (
 
   assign start_result = !restart_pending && !error_pending && !local_valid && !lost_valid &&
                         !core_valid && !(answer_valid && !recent) && result_valid && !freeze &&
-                        !advance;
+                        !advance && !advanced;
   assign done = tx_taken && word == last_word;
 
   // trace data go last, and only when no other frame waits. The pins receive only between
@@ -311,12 +318,12 @@ module frame_builder (
           frame_type       <= TYPE_RESULT;
           tag              <= answer_tag;
           small_payload[0] <= {16'h0, STATUS_CORE_RESET};
-        end else if (result_valid && !advance) begin
+        end else if (result_valid && !advance && !advanced) begin
           kind             <= RESULT;
           frame_type       <= TYPE_RESULT;
-          tag              <= result_data[15:0];
-          small_payload[0] <= {16'h0, result_data[31:16] | {14'h0, result_replay, 1'b0}};
-          small_payload[1] <= result_data[63:32];
+          tag              <= result_word[15:0];
+          small_payload[0] <= {16'h0, result_word[31:16] | {14'h0, result_replay, 1'b0}};
+          small_payload[1] <= result_word[63:32];
         end else if (start_trace) begin
           kind       <= TRACE;
           frame_type <= TYPE_TRACE;
