@@ -46,3 +46,15 @@ pins passed (`runs/full-program-top.md`). From the three-context log (FPGA wrapp
     done 319157 2 0 315015
 
 The whole of `make full` took 16 min of wall time, with place and route runs sharing the cores.
+
+## Rerun with the registered inverter enable
+
+`make full` was run again on the RTL of commit fee50a9, in which the sequencer forms the
+inverter's clock enable a cycle early and the clock gate wrapper registers it, the read-out
+compares over two cycles and the trace unit is in the image. All four engine runs passed with
+every trace record at the model's cycle and results equal to direct exponentiation, and both full
+jobs through the bridge pins passed. From the three-context log (FPGA wrappers):
+
+    done 319150 1 0 315015
+    done 319152 0 0 315015
+    done 319157 2 0 315015

@@ -1,0 +1,93 @@
+# Whole image on four seeds, before and after the trace unit
+
+Two place and route runs of the whole image were made on four seeds side by side with
+`make pnr` (nextpnr-ecp5 0.11.1, `--placer static`, router1, the floorplan of
+`fpga/flow/floorplan.py`, `fpga/pins.lpf` and `fpga/timing.lpf`, no allow-fail or
+allow-unconstrained option). Seed 1 is the committed seed. A third run on two seeds started
+from a later netlist and is described at the end.
+
+| Run | Netlist | What it holds |
+|---|---|---|
+| R1 | f9cfd6d | the first routed image (T1) with the read-out's pass compare split over two cycles; SDRAM pins idle, trace counted and dropped |
+| R2 | 39d26b3 | the trace encoder, trace store with the SDRAM controller, trace reader and the three trace buffers; registered Gray decode in every crossing buffer and the retimed bridge side; the registered inverter enable; the liveness record of register requests |
+
+## Figures
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | clk_osc (25) | Hold | Router1 |
+|---|---|---|---|---|---|---|
+| R1, 1 | 57.14 | 101.31 | 81.89 missed | 234.91 | 0 | 126 min |
+| R1, 2 | 58.23 | 102.79 | 76.82 missed | 235.90 | 0 | 102 min |
+| R1, 3 | 58.43 | 103.75 | 73.29 missed | 228.99 | 0 | 106 min |
+| R1, 4 | 58.84 | 102.40 | 80.28 missed | 231.86 | 0 | 109 min |
+| R2, 1 | 57.22 | 65.17 missed | 98.25 missed | 221.88 | 0 | 34 min |
+| R2, 2 | 58.29 | 66.80 missed | 93.29 missed | 220.90 | 0 | 35 min |
+| R2, 3 | 57.56 | 69.68 missed | 97.30 missed | 207.30 | 0 | 40 min |
+| R2, 4 | 58.13 | 66.94 missed | 95.90 missed | 223.41 | 0 | 34 min |
+
+Frequencies are in MHz. Hold is the count of violations in the post-route analysis, which the
+report step found in every log (the FPGA manual, Hold analysis). R1 ran before that step had
+its hold check and was checked afterwards with it. R1 routed on a machine loaded with about
+twenty other jobs, R2 with about ten, which explains most of the difference in router time.
+
+Every crossing of the FPGA manual's table was within its bound in R2, the worst at 5.25 ns
+against 10 ns (TRACE_STATUS flags, seed 2). The check first failed on R2, correctly, because
+the retimed crossing buffers synchronize the reader's reset levels in their own registers
+(`request_stages`, `ack_stages`) and no longer through the `sync_bit` instances that the table
+named. The table was corrected in 5f38b21.
+
+## Worst paths and their cause
+
+Core clock. In R1 and R2 the worst path is an add lane's 384-bit carry chain (17.0 to 17.5 ns of
+20 ns, 227 to 269 steps), or the inverter's first step after reset (17.2 ns in R2, seed 2). The
+read-out's store compare, the worst path of T1 (18.17 ns), is gone.
+
+SDRAM clock, R1. A synchronized reset fanned out to the far SDRAM pin registers, 9.6 to 9.9 ns
+with 9 ns of routing. R2 keeps the reset synchronizer in the SDRAM region.
+
+SDRAM clock, R2. Every seed has the same path, 14.4 to 15.3 ns:
+
+    trace_buffer.memory.0.7.DOB5 -> trace_buffer.memory.0.9.ADB9   15.34 ns (6.69 logic, 8.65 routing)
+
+The trace store decided in its idle state, from the start mark of the word at the buffer's read
+port, whether to discard that word, and the discard moved the buffer's read address in the
+same cycle. The start mark leaves a block RAM at 5 ns and passes the multiplexer of the 16
+block RAMs on its way. The out-of-context run of the trace store (`runs/sdram-unit.md`) did not
+have the buffer in it and could not see this loop. Fix (5f38b21): the idle state never reads,
+and a frame to discard is taken from its first beat in the discard state. The unit testbench
+still gives 314 MB/s for capture alone and 160 plus 160 MB/s with readback.
+
+Bridge clock, R2. The worst paths differ by seed:
+
+| Seed | Path | Delay |
+|---|---|---|
+| 1 | `request_buffer.wr_ready` to the job buffer's beat count clock enable, through the parser's take decision | 10.18 ns |
+| 2 | `readback_buffer.rd_ack` to `reader.busy`, the reader's test of a closing readback buffer | 10.72 ns |
+| 3 | `result_buffer.memory` DOA to `builder.tag` | 10.28 ns |
+| 4 | `result_buffer.memory` DOA to `builder.tag` | 10.43 ns |
+
+Seeds 3 and 4 start a result frame from the block RAM's output directly. The retimed builder of
+the bridge clock record had a register there, which was lost when its branch was merged with the
+trace readback builder. Fix (c3a7336): the result words are registered as the readback words
+are, and a result starts only from that copy. The other two paths were not changed. The
+reader's busy flag follows the readback buffer's closing in the same cycle, and the parser's
+take decision reaches every buffer it writes. Each is about 0.2 to 0.7 ns over.
+
+## Utilization, R2 (39d26b3)
+
+From `synth_ecp5 -nowidelut -noflatten` (`build/synth/units.txt`); LUT4 counts a CCU2C as two.
+
+| Unit | Estimate LUT | LUT4 | FF | EBR | MULT18 |
+|---|---|---|---|---|---|
+| Whole image | 44,300 | 53,146 | 46,278 | 115 | 96 |
+| Subsystem | | 47,324 | 42,428 | 93 | 96 |
+| SDRAM controller and trace capture: encoder 1,092, trace store with controller 708, trace buffer 351, readback request buffer 107, readback buffer 103, trace reader 196 | 4,500 | 2,557 | 1,449 | 18 | 0 |
+| Bridge: pins, parser, builder, tag record, request record, prototype registers, reset sequencer, clock monitor, register master and the four host buffers | part of 2,500 | 3,233 | 2,420 | 4 | 0 |
+
+The trace unit uses 18 EBR against 16, because the estimate counts the trace buffer alone and
+the readback buffer adds 2. Placed, R2 uses 115 of 208 DP16KD and 96 of 156 MULT18X18D.
+
+## Not done
+
+The fixes that R2 justified (c3a7336 and 5f38b21) have not been placed and routed. The two
+bridge paths left (reader busy, parser take) have no fix yet. Hold is checked only as nextpnr
+0.11.1 models it, with the maximum routing delay standing for the minimum (the FPGA manual).
