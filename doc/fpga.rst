@@ -985,18 +985,20 @@ Bandwidth
 ~~~~~~~~~
 
 Capture alone: the first word of a frame is visible in the trace buffer only
-when the last word of the frame before has been taken, and its request then
-passes the slot, so a WRITE is decided every 10 cycles, 8 words per 100 ns or
-320 MB/s. A row change costs 4 cycles every 64 frames and a refresh 9 cycles
-every 780, together 1.8 %, which leaves 314 MB/s.
+when the last word of the frame before has been taken, its start mark is
+registered in the next cycle, because it comes from the block RAMs too late for
+a decision in the same cycle, and its request then passes the slot, so a WRITE
+is decided every 11 cycles, 8 words per 110 ns or 291 MB/s. A row change costs
+4 cycles every 64 frames and a refresh 10 cycles every 780, together 1.9 %,
+which leaves 286 MB/s.
 
 With readback, the worst case has reads and writes in the same bank and in
 different rows, so that every turn changes the row. Counted from the first
-WRITE of a write access, the WRITEs come at cycles 0, 10, 20 and 30,
-PRECHARGE at 39 (the last WRITE plus 9), ACTIVE at 41 and the READs at 43, 51,
-59 and 67. PRECHARGE follows at 75 (the last READ plus 8), ACTIVE at 77 and
-the next WRITE at 79 (the ACTIVE plus 2 and the last READ plus 12). That is 64
-words in 79 cycles, 324 MB/s, half each way, and 319 MB/s after refresh. Where
+WRITE of a write access, the WRITEs come at cycles 0, 11, 22 and 33,
+PRECHARGE at 42 (the last WRITE plus 9), ACTIVE at 44 and the READs at 46, 54,
+62 and 70. PRECHARGE follows at 78 (the last READ plus 8), ACTIVE at 80 and
+the next WRITE at 82 (the ACTIVE plus 2 and the last READ plus 12). That is 64
+words in 82 cycles, 312 MB/s, half each way, and 307 MB/s after refresh. Where
 the two rows lie in different banks the turns need no PRECHARGE or ACTIVE and
 the figure is higher.
 
@@ -1009,21 +1011,22 @@ accesses of four bursts are used (Design review, row 24).
 =====================================  ==========  ==========  ===================
 Case                                   Derived     Measured    Requirement
 =====================================  ==========  ==========  ===================
-capture alone                          314 MB/s    315.2 MB/s  200 MB/s peak
-capture and readback, worst case       319 MB/s    320.0 MB/s  280 MB/s
-capture share of that                  160 MB/s    160.0 MB/s  at least half
+capture alone                          286 MB/s    286.4 MB/s  200 MB/s peak
+capture and readback, worst case       307 MB/s    308.0 MB/s  280 MB/s
+capture share of that                  154 MB/s    154.4 MB/s  at least half
 strict turns of single bursts          252 MB/s    254.0 MB/s  280 MB/s (missed)
 readback alone                         400 MB/s    not run     above the bridge's
                                                                80 MB/s
 =====================================  ==========  ==========  ===================
 
-The measured figures come from the unit testbench on commit 109f603
-(``runs/sdram-unit.md``). One 32-bit record per core cycle is 200 MB/s, below
-the 315 MB/s of capture alone. While readback runs in the worst case, capture
-keeps 160 MB/s, so during a peak the trace buffer fills at 40 MB/s and its
-32 kbyte last 0.8 ms before records are dropped. Readback alone is limited by
-the bridge, not by the SDRAM. The testbench fails below 300 MB/s for capture
-alone and below 310 MB/s for the worst shared case, so that a slower command
+The measured figures come from the unit testbench with the start mark taken
+from a register (the strict-turn row from commit 109f603, ``runs/sdram-unit.md``).
+One 32-bit record per core cycle is 200 MB/s, below the 286 MB/s of capture
+alone. While readback runs in the worst case, capture keeps 154 MB/s, so during
+a peak the trace buffer fills at 46 MB/s and its 32 kbyte last 0.7 ms before
+records are dropped. Readback alone is limited by the bridge, not by the SDRAM.
+The testbench fails below 280 MB/s for capture alone and below 300 MB/s for the
+worst shared case, so that a slower command
 spacing is caught as well as a missed requirement.
 
 Pins and resets

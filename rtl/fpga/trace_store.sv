@@ -108,22 +108,36 @@ module trace_store #(
   logic        capturing, stop_mode, frames_opened, frame_cut;
   logic [20:0] frames, frame_mask, frames_next;
   logic [2:0]  beat_count;
-  logic        frame_here, frame_start, frame_kept, ring_end;
+  logic        frame_here, frame_dropped, write_waiting, ring_end;
+  logic        start_held, idle_settled;
 
-  assign frame_here  = frame_state == FRAME_IDLE && frame_valid && frame_first && !hold_sync &&
-                       memory_ready;
-  assign frame_start = frame_data[32];
-  assign frame_kept  = frame_start || capturing;
+  // the start mark comes from the trace buffer's block RAMs through their output multiplexer,
+  // too late for a decision in the same cycle, so it is used from a register. The idle state
+  // never moves the read position, so from its second cycle the register holds the first beat's
+  // mark, and a frame is pushed or dropped only then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_held   <= 1'b0;
+      idle_settled <= 1'b0;
+    end else begin
+      start_held   <= frame_data[32];
+      idle_settled <= frame_state == FRAME_IDLE;
+    end
+  end
 
-  assign write_wanted = frame_here && frame_kept;
+  assign frame_here    = frame_state == FRAME_IDLE && frame_valid && frame_first && !hold_sync &&
+                         memory_ready;
+  assign frame_dropped = !capturing && idle_settled && !start_held;
+
+  // a frame waiting for its mark to settle keeps the write turn
+  assign write_wanted  = frame_here && idle_settled && (capturing || start_held);
+  assign write_waiting = frame_here && (capturing || !idle_settled || start_held);
   assign write_push   = access == ACCESS_WRITE && write_wanted && request_ready;
   assign write_mask   = frame_cut || !frame_valid;
   assign ring_end     = frames == frame_mask;
   assign frames_next  = ring_end ? '0 : frames + 1'b1;
 
-  // the start mark comes from the trace buffer's block RAMs through their output multiplexer,
-  // too late to steer the buffer's next read address in the same cycle, so a frame to discard
-  // is first taken in the discard state and the idle state never reads
+  // a frame to discard is taken from its first beat in the discard state
   always_comb begin
     frame_next = 1'b0;
     case (frame_state)
@@ -164,7 +178,7 @@ module trace_store #(
             frame_state <= FRAME_WRITE;
             beat_count  <= '0;
             frame_cut   <= 1'b0;
-            if (frame_start) begin
+            if (start_held) begin
               capturing    <= 1'b1;
               stop_mode    <= stop_sync;
               frame_mask   <= size_mask;
@@ -174,7 +188,7 @@ module trace_store #(
               full         <= 1'b0;
               cut          <= 1'b0;
             end
-          end else if (frame_here && !frame_kept) begin
+          end else if (frame_here && frame_dropped) begin
             frame_state <= FRAME_DISCARD;
           end
         end
@@ -262,7 +276,7 @@ module trace_store #(
         // four frames and a read never comes twice while frames wait
         ACCESS_NONE: begin
           access_count <= '0;
-          if ((write_wanted || frame_state == FRAME_WRITE) && (last_read || !read_wanted))
+          if ((write_waiting || frame_state == FRAME_WRITE) && (last_read || !read_wanted))
             access <= ACCESS_WRITE;
           else if (read_wanted && !(last_read && frame_state == FRAME_WRITE))
             access <= ACCESS_READ;
@@ -277,7 +291,7 @@ module trace_store #(
         ACCESS_WRITE: begin
           if (write_push) access_count <= access_count + 1'b1;
           if ((write_push && access_count == 3'(ACCESS_BURSTS - 1)) ||
-              (frame_state != FRAME_WRITE && !write_wanted)) begin
+              (frame_state != FRAME_WRITE && !write_waiting)) begin
             access    <= ACCESS_NONE;
             last_read <= 1'b0;
           end
@@ -289,7 +303,7 @@ module trace_store #(
 
   assign command_valid = write_push || read_push;
   assign command_write = access == ACCESS_WRITE;
-  assign command_burst = access == ACCESS_WRITE ? (frame_start ? '0 : frames) :
+  assign command_burst = access == ACCESS_WRITE ? (start_held ? '0 : frames) :
                                                   {chunk, bursts_asked[4:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -583,6 +583,19 @@ module tb_top_smoke;
       expect_trace(16'h0706, 24'h000000, 1, unused);
     end
 
+    // a prototype register answer and an ERROR both waiting while the builder is held inside a
+    // frame: the ERROR goes first and the answer must not be lost
+    host_full = 1;
+    send_register(16'h0710, 0, 12'h804, 0);
+    send_register(16'h0711, 0, 12'h804, 0);
+    to_device.push_back(32'hA1000000);
+    #5us;
+    host_full = 0;
+    wait_frames(3, 50us);
+    expect_error(8'd1, 16'h0000);
+    expect_register(16'h0710, 12'h804, 32'h1, 0);
+    expect_register(16'h0711, 12'h804, 32'h1, 0);
+
     if (frames.size() != 0) begin
       fail($sformatf("%0d unexpected frames at the end", frames.size()));
       foreach (frames[i]) $display("  frame type %h tag %04h word0 %08h", frames[i].kind, frames[i].tag, frames[i].payload[0]);
