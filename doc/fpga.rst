@@ -1152,9 +1152,11 @@ the router kept trading the same wires there and did not converge.
 
 The bridge side of a crossing buffer is found by clock: its flip-flops on
 ``usb_clk``, the logic that feeds them or only feeds the bridge, and carry
-chains that continue from them. The SDRAM side of the trace buffer and of
-the readback request buffer is found the same way on ``clk_sdram`` and goes
-in the SDRAM region. The far sides are left to the placer. Row 46 begins
+chains that continue from them. The SDRAM side of the trace buffer is found
+the same way on ``clk_sdram`` and goes in the SDRAM region. The readback
+request buffer keeps its bridge side by the bridge, because the parser's take
+decision reads its ready (run R3 of the place and route records placed that
+side away from the bridge). The far sides are left to the placer. Row 46 begins
 with store column 0 at the left edge, so the bridge buffers' block RAMs take
 row 70, the nearest free row to the bridge pins, and the readback buffer row
 82. The microprogram store is left to the placer.

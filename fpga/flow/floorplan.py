@@ -22,14 +22,15 @@ REGIONS = [
 # distributed memory, and the block RAMs take the EBR row given, from the first site counted from
 # the region's edge. Row 46 starts with store column 0 at the left edge, so the bridge buffers use
 # row 70 and the readback buffer row 82. The trace buffer's 16 block RAMs take row 70 from the
-# right edge, and its SDRAM side goes in the sdram region.
+# right edge, and its SDRAM side goes in the sdram region. The readback request buffer keeps its
+# bridge side by the bridge, because the parser's take decision reads its ready.
 CROSSINGS = [
     ("job_buffer", "bridge", (70, 0)),
     ("result_buffer", "bridge", (70, 2)),
     ("request_buffer", "bridge", None),
     ("answer_buffer", "bridge", None),
     ("readback_buffer", "bridge", (82, 0)),
-    ("readback_request_buffer", "sdram", None),
+    ("readback_request_buffer", "bridge", None),
     ("trace_buffer", "sdram", (70, 0)),
 ]
 
