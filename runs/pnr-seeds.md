@@ -86,8 +86,41 @@ From `synth_ecp5 -nowidelut -noflatten` (`build/synth/units.txt`); LUT4 counts a
 The trace unit uses 18 EBR against 16, because the estimate counts the trace buffer alone and
 the readback buffer adds 2. Placed, R2 uses 115 of 208 DP16KD and 96 of 156 MULT18X18D.
 
-## Not done
+## R3: the netlist of fee50a9 on seeds 1 and 2
 
-The fixes that R2 justified (c3a7336 and 5f38b21) have not been placed and routed. The two
-bridge paths left (reader busy, parser take) have no fix yet. Hold is checked only as nextpnr
-0.11.1 models it, with the maximum routing delay standing for the minimum (the FPGA manual).
+R3 was started from the working tree of 1fac880, whose RTL is that of fee50a9: R2 with the
+seventh tRFC cycle and a TRACE_READ accepted from READY's first cycle, but without the fixes
+above. It was placed and routed on seeds 1 and 2 in `build/synth-r3`.
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | Hold | Crossings | Router1 |
+|---|---|---|---|---|---|---|
+| R3, 1 | 57.20 | 69.57 missed | 83.12 missed | 0 | within bounds | 35 min |
+| R3, 2 | 58.68 | 67.48 missed | 86.01 missed | 0 | within bounds | 41 min |
+
+The SDRAM clock has the same loop as R2. The bridge clock is worse:
+
+    readback_request_buffer.wr_ack -> request_buffer.room_next      12.03 ns (2.33 logic, 9.70 routing)
+    readback_request_buffer.wr_request -> request_buffer.wr_beat CE  11.63 ns (2.33 logic, 9.29 routing)
+
+The floorplan put the readback request buffer's SDRAM side in the SDRAM region and left its
+bridge side to the placer, which put it away from the bridge, while the parser's take decision
+reads that buffer's ready. Fix (f6e943b): the buffer's bridge side goes in the bridge region.
+
+## A further fix and what is not done
+
+The discard fix of 5f38b21 left a second path from the start mark: the mark still steered the
+write request and the controller's command choice in the same cycle. In the image with the
+stand-in subsystem (`tb/fpga_unit/synth.sh`, seed 1, no floorplan) the SDRAM clock reached only
+70.64 MHz on commit 8403e58, from `trace_buffer.memory.0.7.DOB5` through the store's write
+request into the controller's `precharge_all` register (14.16 ns). Commit cf33c42 takes every
+decision on the start mark from a register, loaded in the idle state's first cycle, which costs
+a cycle per frame: capture alone falls from 314 to 286 MB/s and the worst shared case from 319
+to 307 MB/s, still above the 200 and 280 MB/s required (FPGA manual, Bandwidth). With it the
+same stand-in flow reaches 102.63 MHz on the SDRAM clock. The bridge clock there is 92.46 MHz,
+without a floorplan.
+
+None of c3a7336, cf33c42 and f6e943b has been placed and routed in the whole image. A fourth
+run (R4, netlist of 8403e58, four seeds) was started and had not finished routing when this
+record was written, and its figures are not recorded. The bridge paths through the parser's
+take decision and the reader's busy flag have no fix yet. Hold is checked only as nextpnr 0.11.1
+models it, with the maximum routing delay standing for the minimum (the FPGA manual).
