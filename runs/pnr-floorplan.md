@@ -88,7 +88,8 @@ to 45.1 MHz, the bridge clock 43 to 91 MHz and the SDRAM clock 64 to 101 MHz ove
 
 ## Placement
 
-`runs/placement-floorplan.png` is the placement of run T1. Red are the multiplier lanes along DSP rows 10 and 58, pink the shared resolve, orange the
+The picture of run T1 was replaced by that of run R2, seed 1 (`runs/placement.png`, described in
+the record of the four-seed runs). In T1, red are the multiplier lanes along DSP rows 10 and 58, pink the shared resolve, orange the
 add lanes, purple the inverter, mid and light blue the stores and the operand steering between EBR
 rows 22 and 46, dark blue the write-back, green the sequencer, yellow the rest of the subsystem and
 grey the bridge and the rest of the top level. Memories and multipliers are drawn darker. The

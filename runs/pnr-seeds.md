@@ -35,6 +35,11 @@ the retimed crossing buffers synchronize the reader's reset levels in their own 
 (`request_stages`, `ack_stages`) and no longer through the `sync_bit` instances that the table
 named. The table was corrected in 5f38b21.
 
+`runs/placement.png` is the placement of R2, seed 1, in the colours of the T1 record: red the
+multiplier lanes, pink the resolve, orange the add lanes, purple the inverter, blue the stores,
+their steering and the write-back, green the sequencer, yellow the rest of the subsystem and grey
+the top level, now with the trace buffer, the trace store and the SDRAM region at the right.
+
 ## Worst paths and their cause
 
 Core clock. In R1 and R2 the worst path is an add lane's 384-bit carry chain (17.0 to 17.5 ns of
