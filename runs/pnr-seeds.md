@@ -125,7 +125,7 @@ same stand-in flow reaches 102.63 MHz on the SDRAM clock. The bridge clock there
 without a floorplan.
 
 None of c3a7336, cf33c42 and f6e943b has been placed and routed in the whole image. A fourth
-run (R4, netlist of 8403e58, four seeds) was started and had not finished routing when this
-record was written, and its figures are not recorded. The bridge paths through the parser's
+run (R4, netlist of 8403e58, four seeds) was started and stopped during placement, because
+cf33c42 and f6e943b made its netlist and floorplan out of date. The bridge paths through the parser's
 take decision and the reader's busy flag have no fix yet. Hold is checked only as nextpnr 0.11.1
 models it, with the maximum routing delay standing for the minimum (the FPGA manual).
