@@ -51,8 +51,7 @@ Verilog, Python 3 (standard library and docutils) and Rumur.
 
 Figures below come from the runs recorded in `runs/`, each of which names the
 commit it ran on, and each figure below names its commit. `.ci/run` passed on
-a clean clone of commit cf33c42 in 11 minutes (the later commits change only
-documents, run records and the floorplan script).
+a clean clone of commit 2b4de13 in 10 minutes.
 
 ### Met
 
