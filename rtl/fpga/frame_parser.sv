@@ -181,58 +181,30 @@ module frame_parser #(
     end
   end
 
-  always_comb begin
-    job_start      = 1'b0;
-    job_write      = 1'b0;
-    job_commit     = 1'b0;
-    add_next       = 1'b0;
-    marked_next    = 1'b0;
-    core_reg_push  = 1'b0;
-    local_reg_push = 1'b0;
-    error_push     = cut_push;
-    frame_error    = 1'b0;
-    read_next      = 1'b0;
+  // each strobe is formed from the ready of its own port only. The shared take decision muxes
+  // every ready, and the synthesis of one module keeps that mux on the way to every port even
+  // where the state makes it a constant; that put a register ready on the path to another
+  // buffer's write counters. These give the same values as take && <state and word terms>.
+  logic go, in_header, in_job, in_address, in_data, trace_count_word;
 
-    if (take) begin
-      case (state)
-        HEADER: begin
-          if (job_header) begin
-            job_start = 1'b1;
-            job_write = 1'b1;
-          end else if (header_error) begin
-            frame_error = 1'b1;
-            error_push  = 1'b1;
-          end
-        end
-        JOB: begin
-          if (count[0] && !job_lost) job_write = 1'b1;
-          if (frame_done) begin
-            // a job cut by a core reset is answered like the jobs it lost
-            job_commit    = !job_lost;
-            add_next    = 1'b1;
-            marked_next = job_lost;
-          end
-        end
-        REG_ADDRESS: begin
-          if (frame_type == TYPE_READ) begin
-            core_reg_push  = !word[11];
-            local_reg_push = word[11];
-          end
-        end
-        REG_DATA: begin
-          core_reg_push  = to_core;
-          local_reg_push = !to_core;
-        end
-        TRACE: begin
-          if (count == 8'd1) begin
-            read_next  = trace_accept;
-            error_push = !trace_accept;
-          end
-        end
-        default: ;
-      endcase
-    end
-  end
+  assign go               = held && !freeze;
+  assign in_header        = go && state == HEADER;
+  assign in_job           = go && state == JOB;
+  assign in_address       = go && state == REG_ADDRESS && frame_type == TYPE_READ;
+  assign in_data          = go && state == REG_DATA;
+  assign trace_count_word = go && state == TRACE && count == 8'd1;
+
+  assign job_start      = in_header && job_header && job_ready && record_room && !record_hold;
+  assign job_write      = job_start || (in_job && count[0] && !job_lost);
+  assign job_commit     = in_job && frame_done && !job_lost;
+  assign add_next       = in_job && frame_done;
+  assign marked_next    = in_job && frame_done && job_lost;
+  assign core_reg_push  = ((in_address && !word[11]) || (in_data && to_core)) && core_reg_ready;
+  assign local_reg_push = ((in_address && word[11]) || (in_data && !to_core)) && local_reg_ready;
+  assign frame_error    = in_header && header_error && error_ready;
+  assign read_next      = trace_count_word && trace_accept;
+  assign error_push     = cut_push || frame_error ||
+                          (trace_count_word && !trace_accept && error_ready);
 
   // the record is written a cycle after the last word, well before the next job can end
   always_ff @(posedge clk or negedge rst_n) begin

@@ -33,6 +33,14 @@ module trace_reader (
   logic [31:0] to_request, to_send;
   logic        requesting, closing, active_next, cut_next;
 
+  // the builder's start is taken a cycle late, which keeps its frame choice off the reader's
+  // counters. The last chunk is then counted as sent in the cycle after its frame started,
+  // when the buffer may already show a closing that the frame no longer needs; the completed
+  // read goes first so that it is not cut.
+  logic started, last_started;
+
+  assign last_started = started && to_send == 32'd1;
+
   assign request_push = requesting && request_ready;
 
   // either buffer closing means the sdram side was reset and lost the requests
@@ -42,13 +50,13 @@ module trace_reader (
   always_comb begin
     active_next = active;
     cut_next    = cut && !cut_taken;
-    if (closing) begin
+    if (last_started) begin
+      active_next = 1'b0;
+    end else if (closing) begin
       active_next = 1'b0;
       cut_next    = 1'b1;
     end else if (read) begin
       active_next = 1'b1;
-    end else if (frame_started && to_send == 32'd1) begin
-      active_next = 1'b0;
     end
   end
 
@@ -59,6 +67,7 @@ module trace_reader (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy          <= 1'b0;
+      started       <= 1'b0;
       active        <= 1'b0;
       cut           <= 1'b0;
       requesting    <= 1'b0;
@@ -68,10 +77,11 @@ module trace_reader (
       to_send       <= '0;
     end else begin
       busy      <= active_next || cut_next;
+      started   <= frame_started;
       active    <= active_next;
       cut       <= cut_next;
 
-      if (closing) begin
+      if (closing && !last_started) begin
         requesting <= 1'b0;
       end else if (read) begin
         requesting    <= 1'b1;
@@ -85,7 +95,7 @@ module trace_reader (
           to_request    <= to_request - 1'b1;
           if (to_request == 32'd1) requesting <= 1'b0;
         end
-        if (frame_started) to_send <= to_send - 1'b1;
+        if (started) to_send <= to_send - 1'b1;
       end
     end
   end
