@@ -7,7 +7,7 @@ SEEDS ?= 1 2 3 4
 
 .PHONY: test docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins synth \
         pack mutants report-check \
-        pnr ooc ooc-bridge full full-trace model coverage xcheck gate release clean
+        pnr ooc ooc-bridge full full-trace model parser-equiv coverage xcheck gate release clean
 
 # continuous integration
 test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins synth pack \
@@ -102,6 +102,9 @@ full-trace: images
 model:
 	sh formal/murphi/run.sh build/murphi
 
+parser-equiv:
+	sh formal/parser_equiv/run.sh build/parser_equiv
+
 coverage: images
 	sh tb/coverage/run.sh
 
@@ -111,7 +114,7 @@ xcheck:
 gate: images
 	sh tb/gate/run.sh
 
-release: test pnr ooc full full-trace model coverage xcheck gate
+release: test pnr ooc full full-trace model parser-equiv coverage xcheck gate
 
 clean:
 	rm -rf build/*

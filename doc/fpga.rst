@@ -576,7 +576,10 @@ the parser to the resynchronizing state. A LINK_ACK there is treated the same
 way with reason 3. The rest of a broken frame, even a word that looks like a
 header, is discarded while the parser resynchronizes. The parser waits at a
 word that needs an ERROR frame until the builder can take one, so no ERROR is
-lost.
+lost. Each write strobe of the parser is formed from the ready of its own
+port and the state, not from the shared take decision, so that the ready of
+one buffer does not lie on the path to another buffer's write counters. The
+two forms are proved equal (Protocol model, Parser strobes).
 
 The parser also keeps the upper 24 bits of the restart word. The restart
 number steps when an ERROR frame is queued and once after every bridge reset,
@@ -631,8 +634,11 @@ because they change only when a later word is taken.
 The trace reader (``trace_reader``) holds one read: its tag, the next chunk
 number, the chunks still to request and the chunks whose frame has not
 started. It pushes chunk numbers into the readback request buffer while that
-has room, and it counts a chunk as sent when the builder starts its frame,
-because a started frame always completes. The builder starts TRACE_DATA only
+has room, and it counts a chunk as sent in the cycle after the builder
+starts its frame, because a started frame always completes. The start is
+registered to keep the builder's frame choice off the reader's counters, so a
+read stays busy for one cycle after its last frame has started, and a closing
+of either buffer seen in that cycle does not cut it. The builder starts TRACE_DATA only
 while a read is active, with the reader's tag.
 
 When either readback buffer closes while a read is active, the SDRAM side has
