@@ -636,9 +636,9 @@ number, the chunks still to request and the chunks whose frame has not
 started. It pushes chunk numbers into the readback request buffer while that
 has room, and it counts a chunk as sent in the cycle after the builder
 starts its frame, because a started frame always completes. The start is
-registered to keep the builder's frame choice off the reader's counters, so a
-read stays busy for one cycle after its last frame has started, and a closing
-of either buffer seen in that cycle does not cut it. The builder starts TRACE_DATA only
+registered to keep the builder's frame choice off the reader's counters. In
+the cycle after the last frame has started the read no longer counts as busy,
+and a closing of either buffer seen in that cycle does not cut it. The builder starts TRACE_DATA only
 while a read is active, with the reader's tag.
 
 When either readback buffer closes while a read is active, the SDRAM side has

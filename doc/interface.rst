@@ -615,7 +615,10 @@ chunk count is zero or when an earlier TRACE_READ still has chunks to send.
 A chunk remains until its TRACE_DATA frame has started, because a started
 frame is always completed. If the SDRAM domain is reset while chunks remain,
 the frame being sent is completed, the rest of the read is dropped and ERROR
-reason 4 is sent. Both ERROR frames carry the tag of the TRACE_READ. Like
+reason 4 is sent. When the reset reaches the bridge in the cycle in which the
+last chunk's frame starts, that frame is sent and ERROR reason 4 still
+follows, although no chunk is missing. Both ERROR frames carry the tag of the
+TRACE_READ. Like
 every ERROR, they put the parser in the resynchronizing state, so frames that
 the host sent after the TRACE_READ and that were not committed are discarded
 and sent again after LINK_ACK. A TRACE_READ cut by a bridge reset or a clock

@@ -37,9 +37,12 @@ module trace_reader (
   // counters. The last chunk is then counted as sent in the cycle after its frame started,
   // when the buffer may already show a closing that the frame no longer needs; the completed
   // read goes first so that it is not cut.
-  logic started, last_started;
+  logic started, one_left, last_started;
 
-  assign last_started = started && to_send == 32'd1;
+  assign last_started = started && one_left;
+
+  // no chunk remains in the cycle after the last start, so a read arriving then is taken
+  assign busy = cut || (active && !last_started);
 
   assign request_push = requesting && request_ready;
 
@@ -66,7 +69,7 @@ module trace_reader (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy          <= 1'b0;
+      one_left      <= 1'b0;
       started       <= 1'b0;
       active        <= 1'b0;
       cut           <= 1'b0;
@@ -76,7 +79,6 @@ module trace_reader (
       to_request    <= '0;
       to_send       <= '0;
     end else begin
-      busy      <= active_next || cut_next;
       started   <= frame_started;
       active    <= active_next;
       cut       <= cut_next;
@@ -89,13 +91,17 @@ module trace_reader (
         request_chunk <= read_chunk;
         to_request    <= read_count;
         to_send       <= read_count;
+        one_left      <= read_count == 32'd1;
       end else begin
         if (request_push) begin
           request_chunk <= request_chunk + 1'b1;
           to_request    <= to_request - 1'b1;
           if (to_request == 32'd1) requesting <= 1'b0;
         end
-        if (started) to_send <= to_send - 1'b1;
+        if (started) begin
+          to_send  <= to_send - 1'b1;
+          one_left <= to_send == 32'd2;
+        end
       end
     end
   end
