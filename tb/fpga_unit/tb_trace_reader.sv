@@ -1,0 +1,509 @@
+module tb_trace_reader;
+
+  logic clk = 0, rst_n = 0;
+  always #5 clk = ~clk;
+
+  logic        read = 0, sdram_ready = 0, request_ready = 0, request_open, readback_closed;
+  logic        frame_started = 0, cut_taken = 0;
+  logic [15:0] read_tag = '0, read_chunk = '0;
+  logic [31:0] read_count = '0;
+  logic        available, busy, request_push, active, cut;
+  logic [15:0] request_chunk, tag;
+
+  trace_reader dut (
+    .clk(clk), .rst_n(rst_n),
+    .read(read), .read_tag(read_tag), .read_chunk(read_chunk), .read_count(read_count),
+    .sdram_ready(sdram_ready), .available(available), .busy(busy),
+    .request_ready(request_ready), .request_open(request_open),
+    .request_push(request_push), .request_chunk(request_chunk),
+    .readback_closed(readback_closed),
+    .frame_started(frame_started), .active(active), .tag(tag),
+    .cut(cut), .cut_taken(cut_taken));
+
+  int cycle = 0;
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 30) $display("cycle %0d FAIL: %s", cycle, text);
+  endtask
+
+  // the read under way, as the monitor records it
+  bit          in_read = 0, read_unchecked = 0, read_allowed = 0;
+  logic [15:0] read_tag_seen, first_chunk, next_chunk, started_chunk;
+  logic [31:0] count;
+  int          read_cycle, pushes, starts, last_push, last_start, close_cycle, taken_cycle;
+  int          active_rise, active_fall, busy_rise, busy_fall, cut_rise, cut_fall;
+  int          active_edges, busy_edges, cut_edges;
+  bit          was_active = 0, was_busy = 0, was_cut = 0;
+  int          total_reads = 0, total_pushes = 0, total_starts = 0, total_cuts = 0;
+
+  // sdram side and frame builder
+  logic [15:0] chunk_queue [$];
+  int          chunk_ready_at [$];
+  int          fill_min = 20, fill_max = 300, frame_min = 290, frame_max = 330;
+  int          ready_percent = 70, fill_done = 0, builder_wait = 0;
+
+  typedef enum {CLOSE_NONE, CLOSE_AT_PUSH, CLOSE_AT_START} close_e;
+  close_e      close_when = CLOSE_NONE;
+  int          close_index = 0, close_offset = 0, close_at = -1;
+  bit          request_first = 0;
+  int          close_hold = 12, ready_wait = 30, reset_phase = -1;
+  int          cut_hold = 0, cut_up = 0;
+  bit          reset_closes = 1;
+  int          reopen_wait = 0;
+
+  // monitor
+  always @(posedge clk) begin
+    if (available != (sdram_ready && request_open && !readback_closed))
+      fail("available differs from READY with both buffers open");
+
+    if (!rst_n) begin
+      if (busy || active || cut || request_push) fail("reader output set in reset");
+      in_read = 0;
+    end else begin
+      if (busy != (active || cut))
+        fail($sformatf("busy %0d with active %0d and cut %0d", busy, active, cut));
+      if (active && cut) fail("active and cut together");
+      if ((busy || request_push) && !in_read) fail("reader busy or pushing with no read");
+      if (request_push && !(request_ready && active)) fail("push without ready or outside an active read");
+      if (busy && in_read && tag != read_tag_seen)
+        fail($sformatf("tag %04h during the read of tag %04h", tag, read_tag_seen));
+
+      // the parser and builder stand-ins must keep to the top level's rules
+      if (read && !read_allowed && !read_unchecked) fail("testbench: read passed while the parser refuses it");
+      if (cut_taken && !cut) fail("testbench: cut taken with none raised");
+      if (frame_started && !active) fail("testbench: frame started outside an active read");
+      if (frame_started && readback_closed) fail("testbench: frame started from a closed buffer");
+
+      if (read) begin
+        in_read        = 1;
+        read_unchecked = 0;
+        read_tag_seen  = read_tag;
+        first_chunk    = read_chunk;
+        next_chunk     = read_chunk;
+        count          = read_count;
+        read_cycle     = cycle;
+        pushes         = 0;
+        starts         = 0;
+        last_push      = -1;
+        last_start     = -1;
+        close_cycle    = -1;
+        taken_cycle    = -1;
+        active_rise    = -1;
+        active_fall    = -1;
+        busy_rise      = -1;
+        busy_fall      = -1;
+        cut_rise       = -1;
+        cut_fall       = -1;
+        active_edges   = 0;
+        busy_edges     = 0;
+        cut_edges      = 0;
+        total_reads++;
+      end
+
+      if (in_read) begin
+        if (active != was_active) begin
+          active_edges++;
+          if (active) active_rise = cycle;
+          else        active_fall = cycle;
+        end
+        if (busy != was_busy) begin
+          busy_edges++;
+          if (busy) busy_rise = cycle;
+          else      busy_fall = cycle;
+        end
+        if (cut != was_cut) begin
+          cut_edges++;
+          if (cut) cut_rise = cycle;
+          else     cut_fall = cycle;
+        end
+        if (active && (readback_closed || !request_open) && close_cycle < 0) close_cycle = cycle;
+        if (cut && cut_taken && taken_cycle < 0) taken_cycle = cycle;
+
+        // scoreboard of chunk requests
+        if (request_push) begin
+          if (request_chunk != next_chunk)
+            fail($sformatf("chunk %04h requested, expected %04h", request_chunk, next_chunk));
+          if (pushes == count) fail($sformatf("more than %0d chunk requests", count));
+          fill_done = (fill_done > cycle ? fill_done : cycle) + fill_min + int'($urandom % (fill_max - fill_min + 1));
+          chunk_queue.push_back(request_chunk);
+          chunk_ready_at.push_back(fill_done);
+          next_chunk++;
+          pushes++;
+          last_push = cycle;
+          total_pushes++;
+        end
+
+        if (frame_started) begin
+          if (started_chunk != first_chunk + 16'(starts))
+            fail($sformatf("frame of chunk %04h started, expected %04h", started_chunk, first_chunk + 16'(starts)));
+          starts++;
+          last_start = cycle;
+          total_starts++;
+        end
+      end
+    end
+
+    was_active   = rst_n && active;
+    was_busy     = rst_n && busy;
+    was_cut      = rst_n && cut;
+    read_allowed = rst_n && available && !busy;
+    cycle++;
+  end
+
+  // each buffer is closed while either side is in reset
+  bit sdram_request_closed = 0, sdram_readback_closed = 0, bridge_closed = 1;
+
+  assign request_open    = !sdram_request_closed && !bridge_closed;
+  assign readback_closed = sdram_readback_closed || bridge_closed;
+
+  function automatic void begin_sdram_reset();
+    reset_phase = 0;
+    if (request_first) sdram_request_closed = 1;
+    else               sdram_readback_closed = 1;
+  endfunction
+
+  always @(negedge clk) begin
+    frame_started = 0;
+    cut_taken     = 0;
+
+    // sdram reset: one buffer closes, then the other with READY, and READY returns last
+    if (reset_phase >= 0) begin
+      reset_phase++;
+      if (reset_phase == 2) begin
+        sdram_request_closed  = 1;
+        sdram_readback_closed = 1;
+        sdram_ready           = 0;
+      end
+      if (reset_phase == 2 + close_hold) begin
+        sdram_request_closed  = 0;
+        sdram_readback_closed = 0;
+      end
+      if (reset_phase == 2 + close_hold + ready_wait) begin
+        sdram_ready = 1;
+        reset_phase = -1;
+      end
+    end
+
+    if (!rst_n) begin
+      close_at      = -1;
+      close_when    = CLOSE_NONE;
+      builder_wait  = 0;
+      cut_up        = 0;
+      request_ready = 0;
+      if (reset_closes) begin
+        bridge_closed = 1;
+        reopen_wait   = 6;
+      end
+    end else begin
+      // both buffers reopen a few cycles after a bridge reset
+      if (reopen_wait > 0) begin
+        reopen_wait--;
+        if (reopen_wait == 0) bridge_closed = 0;
+      end
+
+      if (cycle == close_at) begin
+        close_at = -1;
+        begin_sdram_reset();
+      end
+      if (close_when == CLOSE_AT_PUSH && in_read && pushes >= close_index) begin
+        close_when = CLOSE_NONE;
+        begin_sdram_reset();
+      end
+
+      // builder: a frame per chunk wholly in the readback buffer, while the read is active
+      if (builder_wait > 0) begin
+        builder_wait--;
+      end else if (chunk_queue.size() > 0 && chunk_ready_at[0] <= cycle && active && !readback_closed &&
+                   ($urandom % 4) != 0) begin
+        frame_started = 1;
+        started_chunk = chunk_queue.pop_front();
+        void'(chunk_ready_at.pop_front());
+        builder_wait = frame_min + int'($urandom % (frame_max - frame_min + 1));
+        if (close_when == CLOSE_AT_START && starts + 1 == close_index) begin
+          close_when = CLOSE_NONE;
+          if (close_offset == 0) begin_sdram_reset();
+          else                   close_at = cycle + close_offset;
+        end
+      end
+    end
+
+    // a closed buffer has lost its chunks
+    if (readback_closed || !rst_n) begin
+      chunk_queue.delete();
+      chunk_ready_at.delete();
+      fill_done = 0;
+    end else if (!request_open) begin
+      while (chunk_ready_at.size() > 0 && chunk_ready_at[$] > cycle) begin
+        void'(chunk_queue.pop_back());
+        void'(chunk_ready_at.pop_back());
+      end
+      fill_done = 0;
+    end
+
+    if (rst_n) begin
+      request_ready = request_open && chunk_queue.size() < 8 && int'($urandom % 100) < ready_percent;
+
+      // parser: takes the cut when the builder can take an ERROR
+      if (cut) begin
+        cut_up++;
+        cut_taken = cut_up > cut_hold && ($urandom % 3) == 0;
+      end else begin
+        cut_up = 0;
+      end
+    end
+  end
+
+  // parser: the read follows the cycle in which its count word was taken
+  task automatic start_read(input logic [15:0] new_tag, input logic [15:0] chunk, input logic [31:0] chunks,
+                            input bit close_with_read = 0);
+    int waited = 0;
+    @(negedge clk);
+    while (!read_allowed) begin
+      if (++waited > 100000) begin
+        fail($sformatf("read of tag %04h never allowed", new_tag));
+        return;
+      end
+      @(negedge clk);
+    end
+    if (close_with_read) begin
+      close_at = cycle + 1;
+      @(negedge clk);
+    end
+    read       = 1;
+    read_tag   = new_tag;
+    read_chunk = chunk;
+    read_count = chunks;
+    @(negedge clk);
+    read       = 0;
+    read_tag   = 16'($urandom);
+    read_chunk = 16'($urandom);
+    read_count = $urandom;
+  endtask
+
+  task automatic wait_idle(input string name);
+    int waited = 0;
+    @(negedge clk);
+    while (busy) begin
+      if (++waited > 2000000) begin
+        fail($sformatf("%s: read never ended", name));
+        break;
+      end
+      @(negedge clk);
+    end
+    repeat (8) @(negedge clk);
+    if (close_when != CLOSE_NONE || close_at >= 0) fail($sformatf("%s: testbench: closing never placed", name));
+  endtask
+
+  // busy and active from the cycle after the read until the cycle after the last start
+  task automatic expect_complete(input string name);
+    wait_idle(name);
+    if (!in_read) begin
+      fail($sformatf("%s: read lost", name));
+      return;
+    end
+    if (pushes != count || starts != count)
+      fail($sformatf("%s: %0d requests and %0d frames for %0d chunks", name, pushes, starts, count));
+    if (active_rise != read_cycle + 1 || busy_rise != read_cycle + 1)
+      fail($sformatf("%s: active from %0d, busy from %0d, expected %0d", name, active_rise, busy_rise,
+                     read_cycle + 1));
+    if (active_fall != last_start + 2 || busy_fall != last_start + 2)
+      fail($sformatf("%s: active low from %0d, busy low from %0d, expected %0d (last start %0d)", name,
+                     active_fall, busy_fall, last_start + 2, last_start));
+    if (active_edges != 2 || busy_edges != 2 || cut_edges != 0)
+      fail($sformatf("%s: %0d active, %0d busy and %0d cut edges, expected 2, 2 and 0", name,
+                     active_edges, busy_edges, cut_edges));
+    $display("%s: read %0d, %0d chunks from %04h, last start %0d, idle from %0d", name, read_cycle, count,
+             first_chunk, last_start, busy_fall);
+    in_read = 0;
+  endtask
+
+  // cut from the cycle after the closing until the cycle after the parser took it
+  task automatic expect_cut(input string name);
+    wait_idle(name);
+    if (!in_read) begin
+      fail($sformatf("%s: read lost", name));
+      return;
+    end
+    if (close_cycle < 0) begin
+      fail($sformatf("%s: no closing seen while active", name));
+    end else begin
+      if (cut_rise != close_cycle + 1 || active_fall != close_cycle + 1)
+        fail($sformatf("%s: cut from %0d, active low from %0d, expected %0d (closing %0d)", name, cut_rise,
+                       active_fall, close_cycle + 1, close_cycle));
+      if (last_push > close_cycle)
+        fail($sformatf("%s: chunk requested in %0d, after the closing in %0d", name, last_push, close_cycle));
+    end
+    if (taken_cycle < 0)
+      fail($sformatf("%s: cut never taken", name));
+    else if (cut_fall != taken_cycle + 1 || busy_fall != taken_cycle + 1)
+      fail($sformatf("%s: cut low from %0d, busy low from %0d, expected %0d (taken %0d)", name, cut_fall,
+                     busy_fall, taken_cycle + 1, taken_cycle));
+    if (active_rise != read_cycle + 1 || busy_rise != read_cycle + 1)
+      fail($sformatf("%s: active from %0d, busy from %0d, expected %0d", name, active_rise, busy_rise,
+                     read_cycle + 1));
+    if (active_edges != 2 || busy_edges != 2 || cut_edges != 2)
+      fail($sformatf("%s: %0d active, %0d busy and %0d cut edges, expected 2 each", name, active_edges,
+                     busy_edges, cut_edges));
+    $display("%s: read %0d, %0d of %0d chunks requested, %0d started, closing %0d, cut %0d to %0d", name,
+             read_cycle, pushes, count, starts, close_cycle, cut_rise, cut_fall - 1);
+    total_cuts++;
+    in_read = 0;
+  endtask
+
+  task automatic close_on_start(input int index, input int offset, input bit request_side);
+    close_when    = CLOSE_AT_START;
+    close_index   = index;
+    close_offset  = offset;
+    request_first = request_side;
+  endtask
+
+  task automatic close_on_push(input int index, input bit request_side);
+    close_when    = CLOSE_AT_PUSH;
+    close_index   = index;
+    request_first = request_side;
+  endtask
+
+  // bridge reset, asserted and released just after an edge as the reset synchronizer does
+  task automatic bridge_reset(input int cycles);
+    @(posedge clk);
+    #1 rst_n = 0;
+    repeat (cycles) @(posedge clk);
+    #1 rst_n = 1;
+  endtask
+
+  task automatic fast_sdram(input bit fast);
+    fill_min  = fast ? 1 : 20;
+    fill_max  = fast ? 4 : 300;
+    frame_min = fast ? 2 : 290;
+    frame_max = fast ? 6 : 330;
+  endtask
+
+  initial begin
+    repeat (3) @(posedge clk);
+    #1 rst_n = 1;
+    repeat (20) @(posedge clk);
+    sdram_ready = 1;
+
+    // whole reads with request stalls
+    start_read(16'h0101, 16'h0010, 1);
+    expect_complete("one chunk");
+    start_read(16'h0102, 16'h00FF, 2);
+    expect_complete("two chunks");
+    ready_percent = 20;
+    start_read(16'h0103, 16'hFFFE, 5);
+    expect_complete("five chunks across the chunk wrap, ready one cycle in five");
+    ready_percent = 70;
+    fast_sdram(1);
+    start_read(16'h0104, 16'hFFF8, 70000);
+    expect_complete("70,000 chunks");
+    fast_sdram(0);
+
+    // a closing while idle is no cut, and reads wait for READY and both buffers
+    begin
+      int closing;
+      @(negedge clk);
+      closing  = cycle + 1;
+      close_at = closing;
+      repeat (3) @(negedge clk);
+      start_read(16'h0105, 16'h0200, 2);
+      if (read_cycle != closing + 2 + close_hold + ready_wait + 1)
+        fail($sformatf("read in %0d, expected the cycle after READY returned in %0d", read_cycle,
+                       closing + 2 + close_hold + ready_wait));
+    end
+    expect_complete("first read after an sdram reset");
+
+    // closings before the last frame started
+    cut_hold = 40;
+    close_on_push(2, 0);
+    start_read(16'h0201, 16'h0300, 6);
+    expect_cut("readback closing with requests left, cut held 40 cycles");
+    cut_hold = 0;
+    close_on_start(2, 5, 1);
+    start_read(16'h0202, 16'h0400, 4);
+    expect_cut("request buffer closing after the second of four starts");
+    if (pushes != 4) fail("testbench: closing came before every chunk was requested");
+    close_on_start(1, 1, 0);
+    start_read(16'h0203, 16'h0500, 3);
+    expect_cut("readback closing in the cycle after the first of three starts");
+    close_on_start(1, 0, 1);
+    start_read(16'h0206, 16'h1100, 3);
+    expect_cut("request buffer closing in the cycle of the first of three starts");
+    if (starts != 1 || close_cycle != last_start)
+      fail($sformatf("testbench: %0d frames started, last in %0d, closing %0d", starts, last_start, close_cycle));
+    request_first = 0;
+    start_read(16'h0204, 16'h0600, 2, 1);
+    expect_cut("readback closing in the cycle of the read");
+    fast_sdram(1);
+    close_on_push(12, 1);
+    start_read(16'h0205, 16'h0700, 32'hFFFF_FFFF);
+    expect_cut("request buffer closing in a read of 2^32-1 chunks");
+    fast_sdram(0);
+
+    // closings beside the last start
+    close_on_start(3, 1, 0);
+    start_read(16'h0301, 16'h0800, 3);
+    expect_complete("readback closing in the cycle after the last start");
+    close_on_start(1, 1, 1);
+    start_read(16'h0302, 16'h0900, 1);
+    expect_complete("request buffer closing in the cycle after the last start");
+    close_on_start(2, 0, 1);
+    start_read(16'h0303, 16'h0A00, 2);
+    expect_cut("request buffer closing in the cycle of the last start");
+    if (starts != 2 || close_cycle != last_start)
+      fail($sformatf("testbench: %0d frames started, last in %0d, closing %0d", starts, last_start, close_cycle));
+    close_on_start(2, 2, 0);
+    start_read(16'h0304, 16'h0B00, 2);
+    expect_complete("readback closing two cycles after the last start");
+
+    // bridge reset in the middle of a read; the buffers reopen and the next read follows at once
+    start_read(16'h0401, 16'h0C00, 8);
+    while (starts < 2 && busy) @(negedge clk);
+    if (starts < 2) fail("testbench: read ended before its second frame");
+    bridge_reset(3);
+    if (busy || active || cut || request_push) fail("reader still busy after the bridge reset");
+    start_read(16'h0402, 16'h0C00, 3);
+    expect_complete("read after a bridge reset in the middle of a read");
+
+    // the same with the buffers left open and a read in the first cycle after the release
+    reset_closes = 0;
+    start_read(16'h0403, 16'h0D00, 6);
+    while (pushes < 2 && busy) @(negedge clk);
+    bridge_reset(2);
+    @(negedge clk);
+    read_unchecked = 1;
+    read       = 1;
+    read_tag   = 16'h0404;
+    read_chunk = 16'h0E00;
+    read_count = 32'd2;
+    @(negedge clk);
+    read = 0;
+    expect_complete("read in the first cycle after a bridge reset");
+    reset_closes = 1;
+
+    // bridge reset while the cut waits for the parser
+    cut_hold = 100000;
+    close_on_push(1, 0);
+    start_read(16'h0405, 16'h0F00, 3);
+    while (!cut && busy) @(negedge clk);
+    if (!cut) fail("testbench: no cut to reset");
+    repeat (20) @(negedge clk);
+    bridge_reset(2);
+    if (cut || busy) fail("cut survived the bridge reset");
+    cut_hold = 0;
+    start_read(16'h0406, 16'h1000, 2);
+    expect_complete("read after a bridge reset that dropped a cut");
+
+    if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
+    $display("PASS: %0d reads, %0d chunk requests, %0d frame starts, %0d cuts, %0d cycles", total_reads,
+             total_pushes, total_starts, total_cuts, cycle);
+    $finish;
+  end
+
+  initial begin
+    wait (cycle > 5000000);
+    $fatal(1, "FAIL: time-out after %0d cycles", cycle);
+  end
+
+endmodule
