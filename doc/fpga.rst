@@ -1505,6 +1505,22 @@ Testbench              What it checks
                        outstanding; a cut read (reason 4) between frames,
                        inside a job, while resynchronizing and while the count
                        word of a TRACE_READ is held
+``tb_trace_reader``    the trace reader with stand-ins for the parser, both
+                       readback buffers and the builder, and request stalls:
+                       reads of 1, 2, 5 and 70,000 chunks (chunk numbers
+                       wrapping), every chunk requested once and in order,
+                       busy and active from the cycle after the read to the
+                       cycle after the last frame start, ``available`` in
+                       every cycle; closings while requests remain, after the
+                       last request, in the cycle of the read, in and after
+                       the cycle of a start that is not the last, and in a
+                       read of 2^32-1 chunks, each cut from the cycle after
+                       the closing to the cycle after the parser takes it,
+                       busy throughout and no request after the closing; a
+                       closing in the cycle after the last start completes the
+                       read, and one in the cycle of the last start cuts it;
+                       bridge resets in the middle of a read and of a cut, and
+                       a read in the first cycle after the release
 ``tb_trace_encoder``   the trace encoder with a trace buffer and a reader that
                        runs free, stalls or holds: random record streams with
                        bursts, idle stretches, deltas at both limits and job

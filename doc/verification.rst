@@ -718,6 +718,12 @@ Known gaps
 * The host never sends RESET_REQUEST again after a restart, because a second
   bridge reset would restart the link once more. The Interface manual does
   not yet list RESET_REQUEST beside UPROG_DATA2.
+* A closing of the readback request buffer seen in the cycle in which the
+  builder starts the last TRACE_DATA frame of a read cuts the read, so the
+  host receives every chunk and then ERROR reason 4 (``tb_trace_reader``).
+  One cycle later the same closing completes the read without an ERROR. The
+  Interface manual does not say that ERROR reason 4 can follow a complete
+  read, and no top-level scenario places a closing in that cycle.
 * Verilator is two-state, so the testbench cannot see a floating or contended
   data bus. Bus turnaround is checked through ``usb_oe_n`` and ``usb_wr_n``
   only.
