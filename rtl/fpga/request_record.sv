@@ -32,10 +32,16 @@ module request_record #(
   logic [INDEX_BITS:0] head, tail, marked;
   logic [27:0]         head_entry;
   logic                pop_core, pop, empty;
+  (* keep *) logic [INDEX_BITS:0] held, held_popped;
 
   assign empty    = head == tail;
   assign pop_core = core_taken && !empty && head_entry[27:12] == core_tag;
   assign pop      = pop_core || lost_taken;
+
+  // the count of held requests is worked out for both outcomes of the tag match, which only
+  // picks one, to keep the match off the subtraction; keep stops synthesis from merging them
+  assign held        = tail - head;
+  assign held_popped = tail - head - 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,14 +56,14 @@ module request_record #(
 
       // every request still held is lost while both buffers are closed, and none can
       // enter meanwhile because the request buffer shows full
-      if (core_closed)     marked <= tail - head - (INDEX_BITS+1)'(pop);
+      if (core_closed)     marked <= pop ? held_popped : held;
       else if (lost_taken) marked <= marked - 1'b1;
 
       lost_valid <= marked != '0 && !lost_taken;
 
       // lost requests stay until the builder has answered them while new ones come in, so
       // the parser waits when the queue is nearly full; one entry covers the push in flight
-      room <= (tail - head) < (INDEX_BITS+1)'(ENTRIES - 1);
+      room <= held < (INDEX_BITS+1)'(ENTRIES - 1);
     end
   end
 
