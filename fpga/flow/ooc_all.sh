@@ -2,7 +2,7 @@
 # usage: ooc_all.sh OUTDIR [GROUP]   (GROUP datapath, sdram or bridge, all by default)
 # the datapath units and the trace encoder alone at 67 MHz on two seeds, the SDRAM controller with
 # the trace store at 133 MHz on four, and the bridge domain at 133 MHz on four seeds with the far
-# sides of its buffers at 67 MHz, all runs side by side
+# sides of its buffers a third over their own clocks, all runs side by side
 set -eu
 out=$1
 group=${2:-all}
@@ -38,16 +38,18 @@ if [ "$group" = all ] || [ "$group" = sdram ]; then
   done
 fi
 
-# the bridge side as wired in the top; the core and register clocks are the far sides
-bridge="rtl/fpga/sync_bit.sv rtl/fpga/gray_sync.sv rtl/fpga/header_crc.sv rtl/fpga/io_in_reg.sv
-  rtl/fpga/io_out_reg.sv rtl/fpga/io_bidir_reg.sv rtl/fpga/bridge_pins.sv rtl/fpga/frame_parser.sv
-  rtl/fpga/frame_builder.sv rtl/fpga/frame_fifo.sv rtl/fpga/tag_record.sv rtl/fpga/proto_regs.sv
-  rtl/fpga/request_record.sv rtl/fpga/trace_reader.sv fpga/flow/bridge_ooc.sv"
+# the bridge side as wired in the top; the oscillator, core, register and sdram clocks are the far sides
+bridge="rtl/fpga/sync_bit.sv rtl/fpga/reset_sync.sv rtl/fpga/gray_sync.sv rtl/fpga/header_crc.sv
+  rtl/fpga/io_in_reg.sv rtl/fpga/io_out_reg.sv rtl/fpga/io_bidir_reg.sv rtl/fpga/bridge_clock_monitor.sv
+  rtl/fpga/bridge_pins.sv rtl/fpga/frame_parser.sv rtl/fpga/frame_builder.sv rtl/fpga/frame_fifo.sv
+  rtl/fpga/tag_record.sv rtl/fpga/proto_regs.sv rtl/fpga/request_record.sv rtl/fpga/trace_reader.sv
+  fpga/flow/bridge_ooc.sv"
 
 if [ "$group" = all ] || [ "$group" = bridge ]; then
   for seed in 1 2 3 4; do
-    (CLOCKS="usb_clk=133.33 clk_core=66.67 reg_clk=66.67 clk_sdram=133.33" HIERARCHY=keep SEED=$seed \
-      sh tools/ooc_timing.sh bridge_ooc 133.33 "$out/bridge-$seed" $bridge > "$out/bridge-$seed.txt" 2>&1
+    (CLOCKS="usb_clk=133.33 clk_osc=33.33 clk_core=66.67 reg_clk=66.67 clk_sdram=133.33" \
+      HIERARCHY=keep SEED=$seed sh tools/ooc_timing.sh bridge_ooc 133.33 "$out/bridge-$seed" $bridge \
+      > "$out/bridge-$seed.txt" 2>&1
      echo $? > "$out/bridge-$seed.rc") &
     runs="$runs bridge-$seed"
   done
