@@ -5,13 +5,13 @@ CACHED = $(PYTHON) tools/cached.py
 RTL = rtl/core rtl/asic rtl/fpga
 SEEDS ?= 1 2 3 4
 
-.PHONY: test docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins synth \
-        pack mutants report-check \
+.PHONY: test docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins harness \
+        synth pack mutants report-check \
         pnr ooc ooc-bridge full full-trace model coverage xcheck gate release clean
 
 # continuous integration
-test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins synth pack \
-      mutants report-check
+test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins harness \
+      synth pack mutants report-check
 
 docs:
 	$(PYTHON) tools/check_docs.py doc/*.rst
@@ -63,6 +63,9 @@ pins:
 	cmp build/pins/pins.lpf fpga/pins.lpf
 	grep -qx 'FREQUENCY PORT "clk_osc" 25 MHZ;' fpga/timing.lpf
 	grep -qx 'FREQUENCY PORT "usb_clk" 100 MHZ;' fpga/timing.lpf
+
+harness:
+	$(PYTHON) tools/check_harness.py --out build/harness
 
 synth:
 	$(CACHED) synth --in rtl/core rtl/fpga fpga/flow/synth.sh tools/unit_utilization.py \
