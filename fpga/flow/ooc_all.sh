@@ -20,8 +20,10 @@ if [ "$group" = all ] || [ "$group" = datapath ]; then
       *) sources="rtl/core/fexp_pkg.sv rtl/core/$unit.sv $wrappers" ;;
     esac
     for seed in 1 2; do
-      (SEED=$seed sh tools/ooc_timing.sh $unit 67 "$out/$unit-$seed" $sources > "$out/$unit-$seed.txt" 2>&1
-       echo $? > "$out/$unit-$seed.rc") &
+      (status=0
+       SEED=$seed sh tools/ooc_timing.sh $unit 67 "$out/$unit-$seed" $sources > "$out/$unit-$seed.txt" 2>&1 ||
+         status=$?
+       echo $status > "$out/$unit-$seed.rc") &
       runs="$runs $unit-$seed"
     done
   done
@@ -32,8 +34,10 @@ store="rtl/fpga/trace_store.sv rtl/fpga/sdram_ctrl.sv rtl/fpga/sync_bit.sv rtl/f
 
 if [ "$group" = all ] || [ "$group" = sdram ]; then
   for seed in 1 2 3 4; do
-    (SEED=$seed sh tools/ooc_timing.sh trace_store 133 "$out/trace_store-$seed" $store \
-      > "$out/trace_store-$seed.txt" 2>&1; echo $? > "$out/trace_store-$seed.rc") &
+    (status=0
+     SEED=$seed sh tools/ooc_timing.sh trace_store 133 "$out/trace_store-$seed" $store \
+       > "$out/trace_store-$seed.txt" 2>&1 || status=$?
+     echo $status > "$out/trace_store-$seed.rc") &
     runs="$runs trace_store-$seed"
   done
 fi
@@ -47,10 +51,11 @@ bridge="rtl/fpga/sync_bit.sv rtl/fpga/reset_sync.sv rtl/fpga/gray_sync.sv rtl/fp
 
 if [ "$group" = all ] || [ "$group" = bridge ]; then
   for seed in 1 2 3 4; do
-    (CLOCKS="usb_clk=133.33 clk_osc=33.33 clk_core=66.67 reg_clk=66.67 clk_sdram=133.33" \
-      HIERARCHY=keep SEED=$seed sh tools/ooc_timing.sh bridge_ooc 133.33 "$out/bridge-$seed" $bridge \
-      > "$out/bridge-$seed.txt" 2>&1
-     echo $? > "$out/bridge-$seed.rc") &
+    (status=0
+     CLOCKS="usb_clk=133.33 clk_osc=33.33 clk_core=66.67 reg_clk=66.67 clk_sdram=133.33" \
+       HIERARCHY=keep SEED=$seed sh tools/ooc_timing.sh bridge_ooc 133.33 "$out/bridge-$seed" $bridge \
+       > "$out/bridge-$seed.txt" 2>&1 || status=$?
+     echo $status > "$out/bridge-$seed.rc") &
     runs="$runs bridge-$seed"
   done
 fi
