@@ -1587,11 +1587,22 @@ parser's take decision into its input register, with about 10.5 ns of routing,
 because this flow has no floorplan and the placer puts the take logic near the
 middle of the die. The SDRAM domain's worst path starts at the trace buffer's
 block RAM output (5.05 ns) and runs through the trace store's control logic.
-The bridge domain alone out of context reaches 101 to 105 MHz on four seeds,
-against 133 MHz wanted, and its worst paths there are the parser's take
-decision and the record of unanswered tags (the trace readback run record).
 The longest routed cross-domain path is 3.7 ns.
 
 On commit ec6c4c0, with the crossing counts registered and the bridge domain
 retimed but before trace capture was wired, the same flow reached 139.5,
 130.7 and 121.4 MHz on the bridge clock (the bridge clock run record).
+
+Out of context, ``make ooc-bridge`` places and routes the bridge domain alone
+at 133.33 MHz, with the far sides of its buffers a third over their own
+clocks. ``fpga/flow/bridge_ooc.sv`` wires every bridge-clock instance and the
+bridge side of every crossing buffer as the top does, and ``make harness``
+(``tools/check_harness.py``) fails on any instance, connection or statement
+that differs from the top. On commit 15d06fd the domain reaches 128.9, 131.2,
+126.7 and 130.8 MHz on seeds 1 to 4 and misses 133.33 MHz on every seed by
+0.12 to 0.39 ns. Each seed fails on another path of six or seven logic levels
+with 5.5 to 6.2 ns of routing. These are the parser's take decision into the
+pin buffer's head word or the request buffer's ready, the request record's
+lost count behind its tag match, and the trace reader's last-chunk test (the
+bridge out-of-context run record). The figure of 101 to 105 MHz in the trace
+readback run record came from a harness kept outside the repository.

@@ -22,7 +22,8 @@ The test command is
 
 It checks the manuals, lints both builds, runs the model's unit tests,
 generates the microprogram images, runs the unit, engine, subsystem and
-top-level testbenches against the model, checks the pin plan, synthesizes the
+top-level testbenches against the model, checks the pin plan, checks that the
+out-of-context bridge harness is wired as the top, synthesizes the
 whole prototype and packs it for the device, plants faults in copies of the
 design to show the checks catch them, and routes small designs to show that
 the place and route report step fails on a hold violation, a crossing over its
@@ -110,11 +111,15 @@ whole image. Parity is a later release. See Known issues.
    2,339 each against 1,500 and the inverter 5,203 against 4,500. The trace
    unit takes 2,557 LUT4 against 4,500 but 18 EBR against 16, because the
    readback buffer adds two (`runs/pnr-seeds.md`).
-3. **The out-of-context bridge harness lags the top.** `fpga/flow/bridge_ooc.sv`
-   wires the bridge side as it was before trace readback and the record of
-   register requests were added, so `make ooc-bridge` times an older bridge.
-   Its last figures (135.0 to 141.8 MHz, `runs/bridge-clock.md`) are of commit
-   ec6c4c0.
+3. **The bridge domain misses 133 MHz out of context.** With
+   `fpga/flow/bridge_ooc.sv` wired as the top (commit 15d06fd, held there by
+   `make harness`), `make ooc-bridge` reaches 128.9, 131.2, 126.7 and
+   130.8 MHz on seeds 1 to 4 against 133.33 MHz. Each seed fails on another
+   path of six or seven logic levels with 5.5 to 6.2 ns of routing: the
+   parser's take decision into the pin buffer's head word or the request
+   buffer's ready, the request record's lost count behind its tag match, and
+   the trace reader's last-chunk test (`runs/bridge-ooc.md`). No fix has been
+   made.
 4. **Parity is not built.** Review row 17 stays open: parity on four operand
    buses and three write-back buses needs about 924 LUT4, more than a tenth of
    the affected units.

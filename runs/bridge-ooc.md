@@ -1,0 +1,139 @@
+# Bridge domain out of context with the harness wired as the top
+
+`fpga/flow/bridge_ooc.sv` had been written before trace readback and the record of register requests.
+It left the trace reader, the request record, both readback buffers, the SDRAM side of the prototype
+registers, the bridge reset synchronizers, the clock monitor and the forced quiesce out, and it fed the
+parser's register ready without the record's room. Yosys read it with 28 unconnected-port warnings,
+and `make ooc-bridge` could not pass, because the flow script names a `clk_sdram` target that the old
+harness has no clock for:
+
+    Warning: net 'clk_sdram' does not exist in design, ignoring clock constraint
+    ooc_timing: clock clk_sdram is not in the report
+
+Commit 15d06fd wires every bridge-clock instance of `nandina_fexp_top` and the bridge side of the job,
+register request, register answer, result, readback request and readback buffers as the top does. The
+far sides are ports of the harness on `clk_osc`, `clk_core`, `reg_clk` and `clk_sdram`, with their
+resets as ports. The bridge resets now come from the top's own two-flop synchronizers. Their release
+is timed as in the image, and the forced quiesce (`quiesce_force` through `sync_cut`) sets `freeze`
+and gates `tx_valid`. The flow script's file list gains `reset_sync.sv` and `bridge_clock_monitor.sv`,
+and `clk_osc` gets a target of 33.33 MHz, a third over its 25 MHz as for the other far sides.
+
+`tools/check_harness.py` (`make harness`, part of `make test`) keeps the harness there. Every harness
+instance must match the top's instance of the same name in module, parameters and every connection.
+Every instance of the top with a port on `clk_bridge` must be in the harness. Every assign and always
+block must agree both ways for the nets the harness declares. The harness must also elaborate from the
+flow script's own file list with no warning and pass `check -assert`. The check was seen to fail on the
+harness of f799c7c (44 differences, among them `sync_bridge runs on clk_bridge and is not in the
+harness`), on the flow script without `trace_reader.sv` (`unknown module 'trace_reader'`), on a
+harness without the `trace_sdram_ready` port (`Wire bridge_ooc.\trace_sdram_ready is used but has no
+driver`) and on a file list naming a missing file.
+
+## Run
+
+`make ooc-bridge` on commit 15d06fd. Yosys 0.69 maps each module alone and flattens the result.
+nextpnr-ecp5 0.11.1 then runs for the LFE5U-85F (CABGA554, grade 7) with `--out-of-context --placer
+static --freq 133.33`, one process a seed, four seeds side by side. The whole run took 1 min 27 s.
+The domain uses 3,309 TRELLIS_COMB, 2,587 TRELLIS_FF and 6 DP16KD (nextpnr's count).
+
+| Seed | `usb_clk` (133.33) | `clk_core` (66.67) | `reg_clk` (66.67) | `clk_sdram` (133.33) | `clk_osc` (33.33) |
+|---|---|---|---|---|---|
+| 1 | 128.85 MHz, missed | 155.81 MHz | 192.90 MHz | 256.34 MHz | 227.58 MHz |
+| 2 | 131.18 MHz, missed | 183.76 MHz | 201.69 MHz | 239.87 MHz | 214.04 MHz |
+| 3 | 126.74 MHz, missed | 203.79 MHz | 195.81 MHz | 226.65 MHz | 232.50 MHz |
+| 4 | 130.84 MHz, missed | 191.42 MHz | 220.95 MHz | 240.79 MHz | 241.66 MHz |
+
+The bridge clock misses 133.33 MHz on every seed, by 0.12 to 0.39 ns. Every far-side clock meets its
+target. A repeat on commit 9f69bb6 gave the same figures on every seed. That commit only changes the
+flow script so that a failing run writes its exit status (1) into its status file. Before it, the
+shell's exit-on-error ended the run's subshell first, and the verdict came from the missing file.
+The longest routed cross-domain path is 1.79 ns (seed 4, `usb_clk` to `reg_clk`).
+
+| Harness and RTL | LUT4 | FF | DP16KD | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| ec6c4c0, the harness of that commit (the bridge clock run record) | 2,399 | 1,916 | 4 | 134.97 | 137.34 | 141.84 | 140.04 |
+| f799c7c, the old harness | 2,534 | 2,013 | 4 | 120.00 | 134.39 | 120.13 | 131.48 |
+| 15d06fd, harness wired as the top | 3,309 | 2,587 | 6 | 128.85 | 131.18 | 126.74 | 130.84 |
+
+The second row shows what the old harness gave on the current RTL. Its run failed on the missing
+`clk_sdram` in any case, and its unconnected inputs leave parts of the parser and builder undriven, so
+that row is not a baseline for the domain.
+
+## Worst paths
+
+Each seed names another critical path. The `--detailed-timing-report` of the same placements counts
+4, 7, 28 and 6 bridge-clock endpoints over the 7.50 ns period. These are the pin buffer's head word
+enables (`bridge_pins.sv`, 24 on seed 3 and 6 on seed 2), the four bits of the request record's lost
+count (seeds 1 and 3), the request buffer's registered ready, the parser's frame state enables and
+the trace reader's chunk register enables.
+
+| Seed | Delay | Logic | Routing | Levels | From | To |
+|---|---|---|---|---|---|---|
+| 1 | 7.76 ns | 2.25 ns | 5.51 ns | 5 LUT4 and a carry step | `register_record` head entry | lost count `marked` (DI) |
+| 2 | 7.62 ns | 1.92 ns | 5.71 ns | 7 LUT4 | parser input word | request buffer's `wr_ready`/`wr_free` (DI) |
+| 3 | 7.89 ns | 1.71 ns | 6.18 ns | 6 LUT4 | parser state | pin buffer `head_word` (CE) |
+| 4 | 7.64 ns | 1.71 ns | 5.93 ns | 6 LUT4 | trace reader `to_send` | trace reader `request_chunk` (CE) |
+
+On seed 1 the registered head of the request record is compared with the tag of the answer at the
+answer buffer's output. That gives `pop`, which enters the carry chain of `tail - head - pop` in front
+of the lost count:
+
+    clk-to-q  0.46  0.46 Source register_record.head_entry_TRELLIS_FF_Q_26.Q
+     routing  1.19  1.65 Net lost_tag[0] (63,45) -> (62,43)
+     ...
+       logic  0.21  4.88 Source register_record.pop_LUT4_Z.F
+     routing  1.03  5.91 Net register_record.pop (64,43) -> (68,43)
+       logic  0.40  6.31 Source registers.request_..._CCU2C_COUT$CCU2_COMB0.FCO
+     ...
+       setup  0.00  7.76 Source reset_valid_..._TRELLIS_FF_Q_1.DI   (request_record.sv:40)
+
+On seeds 2 and 3 the path is the parser's take decision. The register request decode picks the core
+or local ready, the core ready is now the AND of the buffer's ready and the record's room, and the
+decision reaches the request buffer's commit and the pin buffer's pop:
+
+    clk-to-q  0.46  0.46 Source parser.state_TRELLIS_FF_Q_1.Q
+     routing  1.32  1.78 Net reg_request[60] (67,43) -> (66,48)
+     ...
+       logic  0.21  5.70 Source rx_ready_LUT4_Z.F
+     routing  1.03  6.73 Net rx_ready (66,50) -> (63,56)
+       logic  0.21  6.94 Source pins.rx_valid_LUT4_D.F
+     routing  0.95  7.89 Net pins.rx_valid_LUT4_D_Z (63,56) -> (65,53)
+       setup  0.00  7.89 Source pins.head_word_TRELLIS_FF_Q_25.CE
+
+On seed 4 the reader's 32-bit test `to_send == 1` forms `last_started`. That feeds the closing test,
+which gates the load and count of the chunk register:
+
+    clk-to-q  0.46  0.46 Source reader.active_next_..._TRELLIS_FF_Q_2.Q
+     ...
+     routing  1.12  5.16 Net reader.active_next_TRELLIS_FF_DI_Q[2] (76,49) -> (65,49)
+     ...
+     routing  1.36  7.64 Net reader.cut_next_LUT4_Z_D_LUT4_D_2_Z (69,48) -> (67,39)
+       setup  0.00  7.64 Source reader.request_chunk_TRELLIS_FF_Q.CE
+
+## What limits it
+
+The failing paths are six or seven logic levels deep. Routing is 71 to 78 % of each path, with 0.7 to
+0.9 ns on an average net and up to 1.36 ns on the longest. At 0.21 ns a LUT4 and about 0.85 ns a net,
+six levels fill the 7.5 ns period. On ec6c4c0 the take decision had four LUT4 and its consumers one or
+two (the bridge clock run record). The room term adds an input to that decision, and the request record
+and the trace reader bring paths of their own. The domain also has 38 % more LUT4 than at ec6c4c0.
+Each seed fails on a different path, by 0.12 to 0.39 ns, and a fix of one path leaves the
+others. The RTL was not changed for this run. These paths point to three fixes:
+
+- Request record: take `pop` out of the subtraction for the lost count, for example by comparing the
+  head tag with the answer buffer's tag a cycle ahead into a register, or by loading the count from
+  `tail - head` in the cycle after the pop. Either form must keep the count exact for an answer taken
+  in the cycle before the closure, as the FPGA manual requires.
+- Trace reader: keep `to_send == 1` as a flag that is registered beside `to_send`, so `last_started`
+  is one LUT4 from registers.
+- Parser: give the register path one registered ready (the request buffer's ready and the record's
+  room, worked out from their next values), which takes one level out of the take decision into
+  `rx_ready`, the pin buffer's head word and the request buffer's commit.
+
+## Not checked
+
+Out of context the pin registers sit in the fabric, not in the I/O logic, and nothing is floorplanned.
+`reg_clk` is a clock of its own here, while the image runs it on `clk_core`. Hold was not analysed,
+because nextpnr printed no hold figure. The whole image was not placed and routed for this record.
+The cell names in the report lines are those that Yosys gives after flattening. Where a name does
+not say which register a path ends at, the source line comes from the cell's `src` attribute in the
+netlist.
