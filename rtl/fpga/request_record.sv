@@ -32,7 +32,7 @@ module request_record #(
   logic [INDEX_BITS:0] head, tail, marked;
   logic [27:0]         head_entry;
   logic                pop_core, pop, empty;
-  (* keep *) logic [INDEX_BITS:0] held, held_popped;
+  (* keep *) logic [INDEX_BITS:0] held, held_popped, head_after;
 
   assign empty    = head == tail;
   assign pop_core = core_taken && !empty && head_entry[27:12] == core_tag;
@@ -42,6 +42,7 @@ module request_record #(
   // picks one, to keep the match off the subtraction; keep stops synthesis from merging them
   assign held        = tail - head;
   assign held_popped = tail - head - 1'b1;
+  assign head_after  = head + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,7 +53,7 @@ module request_record #(
       room       <= 1'b0;
     end else begin
       if (push) tail <= tail + 1'b1;
-      if (pop)  head <= head + 1'b1;
+      if (pop)  head <= head_after;
 
       // every request still held is lost while both buffers are closed, and none can
       // enter meanwhile because the request buffer shows full

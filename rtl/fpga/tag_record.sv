@@ -57,6 +57,7 @@ module tag_record #(
   // found in the cycle after that and its tag read in the next, so answer_valid is held low
   // for the three cycles after a removal, until every stage shows the entries without it
   logic [INDEX_BITS-1:0] answer_slot;
+  logic [ENTRIES-1:0]    free_select;
   logic                  answer_pending, removing, removed;
   logic [15:0]           removing_tag;
 
@@ -64,6 +65,7 @@ module tag_record #(
     if (!rst_n) begin
       room           <= 1'b0;
       free_slot      <= '0;
+      free_select    <= '0;
       answer_pending <= 1'b0;
       answer_slot    <= '0;
       removing       <= 1'b0;
@@ -74,6 +76,7 @@ module tag_record #(
     end else begin
       room           <= any_free;
       free_slot      <= free_index;
+      free_select    <= free_onehot;
       answer_pending <= any_marked;
       answer_slot    <= answer_index;
       removing       <= remove;
@@ -136,9 +139,11 @@ module tag_record #(
           marked[i] <= 1'b1;
         end
       end
-      if (add && room) begin
-        valid[free_slot]  <= 1'b1;
-        marked[free_slot] <= add_marked;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (add && room && free_select[i]) begin
+          valid[i]  <= 1'b1;
+          marked[i] <= add_marked;
+        end
       end
     end
   end

@@ -46,6 +46,14 @@ module trace_reader (
 
   assign request_push = requesting && request_ready;
 
+  // the counters step from values worked out ahead, so the push and the start only pick them
+  (* keep *) logic [31:0] to_request_less, to_send_less;
+  (* keep *) logic [15:0] chunk_after;
+
+  assign to_request_less = to_request - 1'b1;
+  assign to_send_less    = to_send - 1'b1;
+  assign chunk_after     = request_chunk + 1'b1;
+
   // either buffer closing means the sdram side was reset and lost the requests
   assign closing = active && (readback_closed || !request_open);
 
@@ -94,12 +102,12 @@ module trace_reader (
         one_left      <= read_count == 32'd1;
       end else begin
         if (request_push) begin
-          request_chunk <= request_chunk + 1'b1;
-          to_request    <= to_request - 1'b1;
+          request_chunk <= chunk_after;
+          to_request    <= to_request_less;
           if (to_request == 32'd1) requesting <= 1'b0;
         end
         if (started) begin
-          to_send  <= to_send - 1'b1;
+          to_send  <= to_send_less;
           one_left <= to_send == 32'd2;
         end
       end
