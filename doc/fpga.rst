@@ -621,10 +621,13 @@ Trace reads
 
 The parser takes a TRACE_READ at its chunk count word when the trace reader
 shows the trace side available (READY through its synchronizer, and both
-readback buffers open) and no read outstanding, and the count is not zero.
+readback buffers open in the cycle before) and no read outstanding, and the
+count is not zero. The buffers reopen long before READY returns after an
+SDRAM reset, and a read taken in the cycle in which they close is cut with
+ERROR reason 4 like a read taken earlier.
 It then stays synchronized. Otherwise it queues ERROR reason 2 with the
 read's tag and resynchronizes, since the host answers every ERROR with
-LINK_ACK. Both conditions are registers of the reader, and the zero test is
+LINK_ACK. Both conditions are formed from registers, and the zero test is
 the idle flag of the input register, so the take decision gains one input.
 The parser hands the read to the reader one cycle later from a register, with
 the count copied beside it, so the reader's counters do not load from the take

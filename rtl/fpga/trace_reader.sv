@@ -71,14 +71,19 @@ module trace_reader (
     end
   end
 
-  // taken from registers without one of its own, so that a read is accepted from the first
-  // cycle in which TRACE_STATUS shows READY
-  assign available = sdram_ready && request_open && !readback_closed;
+  // READY is used as it arrives, so that a read is accepted from the first cycle in which
+  // TRACE_STATUS shows it. The buffers reopen long before READY returns, so their state is
+  // taken a cycle late to keep their reset handshake off the parser's take decision. A read
+  // taken in the cycle in which they close is cut, as one taken just before
+  logic buffers_open;
+
+  assign available = sdram_ready && buffers_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       one_left      <= 1'b0;
       started       <= 1'b0;
+      buffers_open  <= 1'b0;
       active        <= 1'b0;
       cut           <= 1'b0;
       requesting    <= 1'b0;
@@ -88,6 +93,7 @@ module trace_reader (
       to_send       <= '0;
     end else begin
       started   <= frame_started;
+      buffers_open <= request_open && !readback_closed;
       active    <= active_next;
       cut       <= cut_next;
 
