@@ -1515,18 +1515,24 @@ Testbench              What it checks
                        readback buffers and the builder, and request stalls:
                        reads of 1, 2, 5 and 70,000 chunks (chunk numbers
                        wrapping), every chunk requested once and in order,
-                       busy and active from the cycle after the read to the
-                       cycle after the last frame start, ``available`` in
-                       every cycle; closings while requests remain, after the
-                       last request, in the cycle of the read, in and after
-                       the cycle of a start that is not the last, and in a
-                       read of 2^32-1 chunks, each cut from the cycle after
-                       the closing to the cycle after the parser takes it,
-                       busy throughout and no request after the closing; a
-                       closing in the cycle after the last start completes the
-                       read, and one in the cycle of the last start cuts it;
-                       bridge resets in the middle of a read and of a cut, and
-                       a read in the first cycle after the release
+                       busy from the cycle after the read to the cycle of the
+                       last frame start and active one cycle longer, and in
+                       every cycle busy exactly while ``cut`` is raised or the
+                       read is active with a frame not yet started;
+                       ``available`` in every cycle; three reads in a row,
+                       each with its count word taken in the cycle after the
+                       last start of the read before and accepted; closings
+                       while requests remain, after the last request, in the
+                       cycle of the read, in and after the cycle of a start
+                       that is not the last, and in a read of 2^32-1 chunks,
+                       each cut from the cycle after the closing to the cycle
+                       after the parser takes it, busy throughout and no
+                       request after the closing; a closing of either buffer
+                       in the cycle after the last start meets the read still
+                       active and completes it, and one in the cycle of the
+                       last start cuts it; bridge resets in the middle of a
+                       read and of a cut, and a read in the first cycle after
+                       the release
 ``tb_trace_encoder``   the trace encoder with a trace buffer and a reader that
                        runs free, stalls or holds: random record streams with
                        bursts, idle stretches, deltas at both limits and job

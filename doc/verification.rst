@@ -720,10 +720,12 @@ Known gaps
   not yet list RESET_REQUEST beside UPROG_DATA2.
 * A closing of the readback request buffer seen in the cycle in which the
   builder starts the last TRACE_DATA frame of a read cuts the read, so the
-  host receives every chunk and then ERROR reason 4 (``tb_trace_reader``).
-  One cycle later the same closing completes the read without an ERROR. The
-  Interface manual does not say that ERROR reason 4 can follow a complete
-  read, and no top-level scenario places a closing in that cycle.
+  host receives every chunk and then ERROR reason 4, as the Interface manual
+  states. One cycle later a closing of either buffer completes the read
+  without an ERROR. Only ``tb_trace_reader`` places a closing in these two
+  cycles. It is also the only testbench in which a TRACE_READ follows a
+  complete read in the earliest cycle allowed, with its count word in the
+  cycle after the last start. No top-level scenario reaches either case.
 * Verilator is two-state, so the testbench cannot see a floating or contended
   data bus. Bus turnaround is checked through ``usb_oe_n`` and ``usb_wr_n``
   only.

@@ -28,13 +28,19 @@ module tb_trace_reader;
     if (errors <= 30) $display("cycle %0d FAIL: %s", cycle, text);
   endtask
 
-  // the read under way, as the monitor records it
-  bit          in_read = 0, read_unchecked = 0, read_allowed = 0;
-  logic [15:0] read_tag_seen, first_chunk, next_chunk, started_chunk;
-  logic [31:0] count;
-  int          read_cycle, pushes, starts, last_push, last_start, close_cycle, taken_cycle;
-  int          active_rise, active_fall, busy_rise, busy_fall, cut_rise, cut_fall;
-  int          active_edges, busy_edges, cut_edges;
+  // reads as the monitor records them
+  typedef struct {
+    logic [15:0] tag, first_chunk, next_chunk;
+    logic [31:0] count;
+    int          read_cycle, pushes, starts, last_push, last_start, close_cycle, taken_cycle;
+    int          active_rise, active_fall, busy_rise, busy_fall, cut_rise, cut_fall;
+    int          active_edges, busy_edges, cut_edges;
+  } read_record_t;
+
+  // the previous record is kept when a read follows another without an idle check between them
+  read_record_t current, previous;
+  bit          in_read = 0, previous_valid = 0, read_unchecked = 0, read_allowed = 0;
+  logic [15:0] started_chunk;
   bit          was_active = 0, was_busy = 0, was_cut = 0;
   int          total_reads = 0, total_pushes = 0, total_starts = 0, total_cuts = 0;
 
@@ -62,13 +68,15 @@ module tb_trace_reader;
       if (busy || active || cut || request_push) fail("reader output set in reset");
       in_read = 0;
     end else begin
-      if (busy != (active || cut))
-        fail($sformatf("busy %0d with active %0d and cut %0d", busy, active, cut));
+      // a chunk remains until its frame has started, so busy falls in the cycle after the last start
+      if (busy != (cut || (active && in_read && current.starts < current.count)))
+        fail($sformatf("busy %0d with active %0d, cut %0d and %0d of %0d frames started before this cycle",
+                       busy, active, cut, current.starts, current.count));
       if (active && cut) fail("active and cut together");
-      if ((busy || request_push) && !in_read) fail("reader busy or pushing with no read");
+      if ((busy || active || request_push) && !in_read) fail("reader busy, active or pushing with no read");
       if (request_push && !(request_ready && active)) fail("push without ready or outside an active read");
-      if (busy && in_read && tag != read_tag_seen)
-        fail($sformatf("tag %04h during the read of tag %04h", tag, read_tag_seen));
+      if (busy && in_read && tag != current.tag)
+        fail($sformatf("tag %04h during the read of tag %04h", tag, current.tag));
 
       // the parser and builder stand-ins must keep to the top level's rules
       if (read && !read_allowed && !read_unchecked) fail("testbench: read passed while the parser refuses it");
@@ -76,72 +84,76 @@ module tb_trace_reader;
       if (frame_started && !active) fail("testbench: frame started outside an active read");
       if (frame_started && readback_closed) fail("testbench: frame started from a closed buffer");
 
-      if (read) begin
-        in_read        = 1;
-        read_unchecked = 0;
-        read_tag_seen  = read_tag;
-        first_chunk    = read_chunk;
-        next_chunk     = read_chunk;
-        count          = read_count;
-        read_cycle     = cycle;
-        pushes         = 0;
-        starts         = 0;
-        last_push      = -1;
-        last_start     = -1;
-        close_cycle    = -1;
-        taken_cycle    = -1;
-        active_rise    = -1;
-        active_fall    = -1;
-        busy_rise      = -1;
-        busy_fall      = -1;
-        cut_rise       = -1;
-        cut_fall       = -1;
-        active_edges   = 0;
-        busy_edges     = 0;
-        cut_edges      = 0;
-        total_reads++;
-      end
-
+      // edges in the cycle of a new read still belong to the read before it
       if (in_read) begin
         if (active != was_active) begin
-          active_edges++;
-          if (active) active_rise = cycle;
-          else        active_fall = cycle;
+          current.active_edges++;
+          if (active) current.active_rise = cycle;
+          else        current.active_fall = cycle;
         end
         if (busy != was_busy) begin
-          busy_edges++;
-          if (busy) busy_rise = cycle;
-          else      busy_fall = cycle;
+          current.busy_edges++;
+          if (busy) current.busy_rise = cycle;
+          else      current.busy_fall = cycle;
         end
         if (cut != was_cut) begin
-          cut_edges++;
-          if (cut) cut_rise = cycle;
-          else     cut_fall = cycle;
+          current.cut_edges++;
+          if (cut) current.cut_rise = cycle;
+          else     current.cut_fall = cycle;
         end
-        if (active && (readback_closed || !request_open) && close_cycle < 0) close_cycle = cycle;
-        if (cut && cut_taken && taken_cycle < 0) taken_cycle = cycle;
+        if (active && (readback_closed || !request_open) && current.close_cycle < 0) current.close_cycle = cycle;
+        if (cut && cut_taken && current.taken_cycle < 0) current.taken_cycle = cycle;
 
         // scoreboard of chunk requests
         if (request_push) begin
-          if (request_chunk != next_chunk)
-            fail($sformatf("chunk %04h requested, expected %04h", request_chunk, next_chunk));
-          if (pushes == count) fail($sformatf("more than %0d chunk requests", count));
+          if (request_chunk != current.next_chunk)
+            fail($sformatf("chunk %04h requested, expected %04h", request_chunk, current.next_chunk));
+          if (current.pushes == current.count) fail($sformatf("more than %0d chunk requests", current.count));
           fill_done = (fill_done > cycle ? fill_done : cycle) + fill_min + int'($urandom % (fill_max - fill_min + 1));
           chunk_queue.push_back(request_chunk);
           chunk_ready_at.push_back(fill_done);
-          next_chunk++;
-          pushes++;
-          last_push = cycle;
+          current.next_chunk++;
+          current.pushes++;
+          current.last_push = cycle;
           total_pushes++;
         end
 
         if (frame_started) begin
-          if (started_chunk != first_chunk + 16'(starts))
-            fail($sformatf("frame of chunk %04h started, expected %04h", started_chunk, first_chunk + 16'(starts)));
-          starts++;
-          last_start = cycle;
+          if (started_chunk != current.first_chunk + 16'(current.starts))
+            fail($sformatf("frame of chunk %04h started, expected %04h", started_chunk,
+                           current.first_chunk + 16'(current.starts)));
+          current.starts++;
+          current.last_start = cycle;
           total_starts++;
         end
+      end
+
+      if (read) begin
+        previous       = current;
+        previous_valid = in_read;
+        in_read        = 1;
+        read_unchecked = 0;
+        current.tag          = read_tag;
+        current.first_chunk  = read_chunk;
+        current.next_chunk   = read_chunk;
+        current.count        = read_count;
+        current.read_cycle   = cycle;
+        current.pushes       = 0;
+        current.starts       = 0;
+        current.last_push    = -1;
+        current.last_start   = -1;
+        current.close_cycle  = -1;
+        current.taken_cycle  = -1;
+        current.active_rise  = -1;
+        current.active_fall  = -1;
+        current.busy_rise    = -1;
+        current.busy_fall    = -1;
+        current.cut_rise     = -1;
+        current.cut_fall     = -1;
+        current.active_edges = 0;
+        current.busy_edges   = 0;
+        current.cut_edges    = 0;
+        total_reads++;
       end
     end
 
@@ -207,7 +219,7 @@ module tb_trace_reader;
         close_at = -1;
         begin_sdram_reset();
       end
-      if (close_when == CLOSE_AT_PUSH && in_read && pushes >= close_index) begin
+      if (close_when == CLOSE_AT_PUSH && in_read && current.pushes >= close_index) begin
         close_when = CLOSE_NONE;
         begin_sdram_reset();
       end
@@ -221,7 +233,7 @@ module tb_trace_reader;
         started_chunk = chunk_queue.pop_front();
         void'(chunk_ready_at.pop_front());
         builder_wait = frame_min + int'($urandom % (frame_max - frame_min + 1));
-        if (close_when == CLOSE_AT_START && starts + 1 == close_index) begin
+        if (close_when == CLOSE_AT_START && current.starts + 1 == close_index) begin
           close_when = CLOSE_NONE;
           if (close_offset == 0) begin_sdram_reset();
           else                   close_at = cycle + close_offset;
@@ -296,58 +308,89 @@ module tb_trace_reader;
     if (close_when != CLOSE_NONE || close_at >= 0) fail($sformatf("%s: testbench: closing never placed", name));
   endtask
 
-  // busy and active from the cycle after the read until the cycle after the last start
-  task automatic expect_complete(input string name);
+  // busy from the cycle after the read to the last start, active one cycle longer
+  task automatic check_complete(input string name, input read_record_t r, input bit closing_after_last = 0);
+    if (r.pushes != r.count || r.starts != r.count)
+      fail($sformatf("%s: %0d requests and %0d frames for %0d chunks", name, r.pushes, r.starts, r.count));
+    if (r.active_rise != r.read_cycle + 1 || r.busy_rise != r.read_cycle + 1)
+      fail($sformatf("%s: active from %0d, busy from %0d, expected %0d", name, r.active_rise, r.busy_rise,
+                     r.read_cycle + 1));
+    if (r.busy_fall != r.last_start + 1)
+      fail($sformatf("%s: busy low from %0d, expected %0d (last start %0d)", name, r.busy_fall,
+                     r.last_start + 1, r.last_start));
+    if (r.active_fall != r.last_start + 2)
+      fail($sformatf("%s: active low from %0d, expected %0d (last start %0d)", name, r.active_fall,
+                     r.last_start + 2, r.last_start));
+    if (r.active_edges != 2 || r.busy_edges != 2 || r.cut_edges != 0)
+      fail($sformatf("%s: %0d active, %0d busy and %0d cut edges, expected 2, 2 and 0", name,
+                     r.active_edges, r.busy_edges, r.cut_edges));
+
+    // a closing one cycle after the last start must meet the read while it is still active
+    if (closing_after_last && r.close_cycle != r.last_start + 1)
+      fail($sformatf("%s: closing seen while active in %0d, expected %0d (last start %0d)", name,
+                     r.close_cycle, r.last_start + 1, r.last_start));
+    if (!closing_after_last && r.close_cycle >= 0)
+      fail($sformatf("%s: closing seen while active in %0d", name, r.close_cycle));
+
+    $display("%s: read %0d, %0d chunks from %04h, last start %0d, busy low from %0d, active low from %0d",
+             name, r.read_cycle, r.count, r.first_chunk, r.last_start, r.busy_fall, r.active_fall);
+  endtask
+
+  task automatic expect_complete(input string name, input bit closing_after_last = 0);
     wait_idle(name);
     if (!in_read) begin
       fail($sformatf("%s: read lost", name));
       return;
     end
-    if (pushes != count || starts != count)
-      fail($sformatf("%s: %0d requests and %0d frames for %0d chunks", name, pushes, starts, count));
-    if (active_rise != read_cycle + 1 || busy_rise != read_cycle + 1)
-      fail($sformatf("%s: active from %0d, busy from %0d, expected %0d", name, active_rise, busy_rise,
-                     read_cycle + 1));
-    if (active_fall != last_start + 2 || busy_fall != last_start + 2)
-      fail($sformatf("%s: active low from %0d, busy low from %0d, expected %0d (last start %0d)", name,
-                     active_fall, busy_fall, last_start + 2, last_start));
-    if (active_edges != 2 || busy_edges != 2 || cut_edges != 0)
-      fail($sformatf("%s: %0d active, %0d busy and %0d cut edges, expected 2, 2 and 0", name,
-                     active_edges, busy_edges, cut_edges));
-    $display("%s: read %0d, %0d chunks from %04h, last start %0d, idle from %0d", name, read_cycle, count,
-             first_chunk, last_start, busy_fall);
+    check_complete(name, current, closing_after_last);
     in_read = 0;
+  endtask
+
+  // the read of tag new_tag must follow the read before it in the earliest cycle that the parser allows
+  task automatic start_next_read(input string name, input logic [15:0] new_tag, input logic [15:0] chunk,
+                                 input logic [31:0] chunks);
+    start_read(new_tag, chunk, chunks);
+    if (!previous_valid || current.tag != new_tag) begin
+      fail($sformatf("%s: read of tag %04h not seen after an earlier read", name, new_tag));
+      return;
+    end
+    if (current.read_cycle != previous.last_start + 2)
+      fail($sformatf("%s: read in %0d, expected %0d (last start %0d)", name, current.read_cycle,
+                     previous.last_start + 2, previous.last_start));
+    check_complete(name, previous);
   endtask
 
   // cut from the cycle after the closing until the cycle after the parser took it
   task automatic expect_cut(input string name);
+    read_record_t r;
     wait_idle(name);
     if (!in_read) begin
       fail($sformatf("%s: read lost", name));
       return;
     end
-    if (close_cycle < 0) begin
+    r = current;
+    if (r.close_cycle < 0) begin
       fail($sformatf("%s: no closing seen while active", name));
     end else begin
-      if (cut_rise != close_cycle + 1 || active_fall != close_cycle + 1)
-        fail($sformatf("%s: cut from %0d, active low from %0d, expected %0d (closing %0d)", name, cut_rise,
-                       active_fall, close_cycle + 1, close_cycle));
-      if (last_push > close_cycle)
-        fail($sformatf("%s: chunk requested in %0d, after the closing in %0d", name, last_push, close_cycle));
+      if (r.cut_rise != r.close_cycle + 1 || r.active_fall != r.close_cycle + 1)
+        fail($sformatf("%s: cut from %0d, active low from %0d, expected %0d (closing %0d)", name, r.cut_rise,
+                       r.active_fall, r.close_cycle + 1, r.close_cycle));
+      if (r.last_push > r.close_cycle)
+        fail($sformatf("%s: chunk requested in %0d, after the closing in %0d", name, r.last_push, r.close_cycle));
     end
-    if (taken_cycle < 0)
+    if (r.taken_cycle < 0)
       fail($sformatf("%s: cut never taken", name));
-    else if (cut_fall != taken_cycle + 1 || busy_fall != taken_cycle + 1)
-      fail($sformatf("%s: cut low from %0d, busy low from %0d, expected %0d (taken %0d)", name, cut_fall,
-                     busy_fall, taken_cycle + 1, taken_cycle));
-    if (active_rise != read_cycle + 1 || busy_rise != read_cycle + 1)
-      fail($sformatf("%s: active from %0d, busy from %0d, expected %0d", name, active_rise, busy_rise,
-                     read_cycle + 1));
-    if (active_edges != 2 || busy_edges != 2 || cut_edges != 2)
-      fail($sformatf("%s: %0d active, %0d busy and %0d cut edges, expected 2 each", name, active_edges,
-                     busy_edges, cut_edges));
+    else if (r.cut_fall != r.taken_cycle + 1 || r.busy_fall != r.taken_cycle + 1)
+      fail($sformatf("%s: cut low from %0d, busy low from %0d, expected %0d (taken %0d)", name, r.cut_fall,
+                     r.busy_fall, r.taken_cycle + 1, r.taken_cycle));
+    if (r.active_rise != r.read_cycle + 1 || r.busy_rise != r.read_cycle + 1)
+      fail($sformatf("%s: active from %0d, busy from %0d, expected %0d", name, r.active_rise, r.busy_rise,
+                     r.read_cycle + 1));
+    if (r.active_edges != 2 || r.busy_edges != 2 || r.cut_edges != 2)
+      fail($sformatf("%s: %0d active, %0d busy and %0d cut edges, expected 2 each", name, r.active_edges,
+                     r.busy_edges, r.cut_edges));
     $display("%s: read %0d, %0d of %0d chunks requested, %0d started, closing %0d, cut %0d to %0d", name,
-             read_cycle, pushes, count, starts, close_cycle, cut_rise, cut_fall - 1);
+             r.read_cycle, r.pushes, r.count, r.starts, r.close_cycle, r.cut_rise, r.cut_fall - 1);
     total_cuts++;
     in_read = 0;
   endtask
@@ -400,6 +443,12 @@ module tb_trace_reader;
     expect_complete("70,000 chunks");
     fast_sdram(0);
 
+    // reads whose count word is taken in the cycle after the last start of the read before
+    start_read(16'h0111, 16'h0020, 1);
+    start_next_read("one chunk followed at once", 16'h0112, 16'h0030, 3);
+    start_next_read("three chunks followed at once", 16'h0113, 16'h0040, 2);
+    expect_complete("two chunks after a read that was followed at once");
+
     // a closing while idle is no cut, and reads wait for READY and both buffers
     begin
       int closing;
@@ -408,8 +457,8 @@ module tb_trace_reader;
       close_at = closing;
       repeat (3) @(negedge clk);
       start_read(16'h0105, 16'h0200, 2);
-      if (read_cycle != closing + 2 + close_hold + ready_wait + 1)
-        fail($sformatf("read in %0d, expected the cycle after READY returned in %0d", read_cycle,
+      if (current.read_cycle != closing + 2 + close_hold + ready_wait + 1)
+        fail($sformatf("read in %0d, expected the cycle after READY returned in %0d", current.read_cycle,
                        closing + 2 + close_hold + ready_wait));
     end
     expect_complete("first read after an sdram reset");
@@ -423,15 +472,16 @@ module tb_trace_reader;
     close_on_start(2, 5, 1);
     start_read(16'h0202, 16'h0400, 4);
     expect_cut("request buffer closing after the second of four starts");
-    if (pushes != 4) fail("testbench: closing came before every chunk was requested");
+    if (current.pushes != 4) fail("testbench: closing came before every chunk was requested");
     close_on_start(1, 1, 0);
     start_read(16'h0203, 16'h0500, 3);
     expect_cut("readback closing in the cycle after the first of three starts");
     close_on_start(1, 0, 1);
     start_read(16'h0206, 16'h1100, 3);
     expect_cut("request buffer closing in the cycle of the first of three starts");
-    if (starts != 1 || close_cycle != last_start)
-      fail($sformatf("testbench: %0d frames started, last in %0d, closing %0d", starts, last_start, close_cycle));
+    if (current.starts != 1 || current.close_cycle != current.last_start)
+      fail($sformatf("testbench: %0d frames started, last in %0d, closing %0d", current.starts,
+                     current.last_start, current.close_cycle));
     request_first = 0;
     start_read(16'h0204, 16'h0600, 2, 1);
     expect_cut("readback closing in the cycle of the read");
@@ -444,23 +494,24 @@ module tb_trace_reader;
     // closings beside the last start
     close_on_start(3, 1, 0);
     start_read(16'h0301, 16'h0800, 3);
-    expect_complete("readback closing in the cycle after the last start");
+    expect_complete("readback closing in the cycle after the last start", 1);
     close_on_start(1, 1, 1);
     start_read(16'h0302, 16'h0900, 1);
-    expect_complete("request buffer closing in the cycle after the last start");
+    expect_complete("request buffer closing in the cycle after the last start", 1);
     close_on_start(2, 0, 1);
     start_read(16'h0303, 16'h0A00, 2);
     expect_cut("request buffer closing in the cycle of the last start");
-    if (starts != 2 || close_cycle != last_start)
-      fail($sformatf("testbench: %0d frames started, last in %0d, closing %0d", starts, last_start, close_cycle));
+    if (current.starts != 2 || current.close_cycle != current.last_start)
+      fail($sformatf("testbench: %0d frames started, last in %0d, closing %0d", current.starts,
+                     current.last_start, current.close_cycle));
     close_on_start(2, 2, 0);
     start_read(16'h0304, 16'h0B00, 2);
     expect_complete("readback closing two cycles after the last start");
 
     // bridge reset in the middle of a read; the buffers reopen and the next read follows at once
     start_read(16'h0401, 16'h0C00, 8);
-    while (starts < 2 && busy) @(negedge clk);
-    if (starts < 2) fail("testbench: read ended before its second frame");
+    while (current.starts < 2 && busy) @(negedge clk);
+    if (current.starts < 2) fail("testbench: read ended before its second frame");
     bridge_reset(3);
     if (busy || active || cut || request_push) fail("reader still busy after the bridge reset");
     start_read(16'h0402, 16'h0C00, 3);
@@ -469,7 +520,7 @@ module tb_trace_reader;
     // the same with the buffers left open and a read in the first cycle after the release
     reset_closes = 0;
     start_read(16'h0403, 16'h0D00, 6);
-    while (pushes < 2 && busy) @(negedge clk);
+    while (current.pushes < 2 && busy) @(negedge clk);
     bridge_reset(2);
     @(negedge clk);
     read_unchecked = 1;
