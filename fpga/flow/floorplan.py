@@ -18,20 +18,23 @@ REGIONS = [
     ("sdram", (102, 47, 124, 92), ["store.", "sync_sdram."], "clk_sdram", "right"),
 ]
 
-# crossing buffers: the side clocked by the region's clock goes in that region with the buffer's
-# distributed memory, and the block RAMs take the EBR row given, from the first site counted from
-# the region's edge. Row 46 starts with store column 0 at the left edge, so the bridge buffers use
-# row 70 and the readback buffer row 82. The trace buffer's 16 block RAMs take row 70 from the
-# right edge, and its SDRAM side goes in the sdram region. The readback request buffer keeps its
-# bridge side by the bridge, because the parser's take decision reads its ready.
+# crossing buffers: the side clocked by the region's clock goes in that region, with the buffer's
+# distributed memory where marked, and the block RAMs take the EBR row given, from the first site
+# counted from the region's edge. Row 46 starts with store column 0 at the left edge, so the
+# bridge buffers use row 70 and the readback buffer row 82. The trace buffer's 16 block RAMs take
+# row 70 from the right edge, and its SDRAM side goes in the sdram region. The readback request
+# buffer has a side in each region: its bridge side stays by the bridge, because the reader reads
+# its ready, and its memory goes with the SDRAM side, whose read address follows the trace
+# store's choice in the same cycle. Only registers reach the memory from the bridge.
 CROSSINGS = [
-    ("job_buffer", "bridge", (70, 0)),
-    ("result_buffer", "bridge", (70, 2)),
-    ("request_buffer", "bridge", None),
-    ("answer_buffer", "bridge", None),
-    ("readback_buffer", "bridge", (82, 0)),
-    ("readback_request_buffer", "bridge", None),
-    ("trace_buffer", "sdram", (70, 0)),
+    ("job_buffer", "bridge", (70, 0), True),
+    ("result_buffer", "bridge", (70, 2), True),
+    ("request_buffer", "bridge", None, True),
+    ("answer_buffer", "bridge", None, True),
+    ("readback_buffer", "bridge", (82, 0), True),
+    ("readback_request_buffer", "bridge", None, False),
+    ("readback_request_buffer", "sdram", None, True),
+    ("trace_buffer", "sdram", (70, 0), True),
 ]
 
 sites = {}
@@ -87,7 +90,7 @@ if unplaced:
 
 # crossing buffer block RAMs, in name order along the row from the region's edge
 edges = {name: edge for name, _, _, _, edge in REGIONS}
-for buffer, region, ebr in CROSSINGS:
+for buffer, region, ebr, _ in CROSSINGS:
     memories = sorted(name for name, kind in cells.items()
                       if kind == "DP16KD" and name.startswith(buffer + "."))
     if ebr is None:
@@ -123,7 +126,7 @@ def wiring(cell_name):
     return drivers, loads
 
 
-def side_cells(buffer, clock, prefixes):
+def side_cells(buffer, clock, prefixes, with_memory):
     members = {name: kind for name, kind in cells.items() if name.startswith(buffer + ".")}
     links = {name: wiring(name) for name in members}
     side = set()
@@ -131,8 +134,10 @@ def side_cells(buffer, clock, prefixes):
         drivers, _ = links[name]
         if kind == "TRELLIS_FF" and clock in drivers.get("CLK", (None, ""))[1]:
             side.add(name)
-        elif ".memory." in name and kind in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+        elif with_memory and ".memory." in name and kind in ("TRELLIS_COMB", "TRELLIS_RAMW"):
             side.add(name)
+    memory = {name for name, kind in members.items()
+              if ".memory." in name and kind in ("TRELLIS_COMB", "TRELLIS_RAMW")}
 
     def on_side(load):
         return load in side or any(load.startswith(prefix) for prefix in prefixes)
@@ -144,6 +149,8 @@ def side_cells(buffer, clock, prefixes):
             if name in side or kind != "TRELLIS_COMB":
                 continue
             drivers, loads = links[name]
+            if name in memory:
+                continue
             chained = drivers.get("FCI", (None, ""))[0] in side
             if chained or any(load in side for load in loads) or (loads and all(map(on_side, loads))):
                 side.add(name)
@@ -164,12 +171,15 @@ for cell_name in cells:
             break
 
 regions = {name: (prefixes, clock) for name, _, prefixes, clock, _ in REGIONS}
-for buffer, region, _ in CROSSINGS:
+sides = {}
+for buffer, region, _, with_memory in CROSSINGS:
     prefixes, clock = regions[region]
-    side = side_cells(buffer, clock, prefixes)
+    side = side_cells(buffer, clock, prefixes, with_memory)
     if not any(cells[name] == "TRELLIS_FF" for name in side):
         raise RuntimeError(f"floorplan: {buffer} has no flip-flop on {clock}")
     for cell_name in side:
+        if sides.setdefault(cell_name, region) != region:
+            raise RuntimeError(f"floorplan: {cell_name} falls in regions {sides[cell_name]} and {region}")
         ctx.constrainCellToRegion(cell_name, region)
     counts[region] += len(side)
     print(f"floorplan: {len(side)} cells of {buffer} in region {region}")
