@@ -1521,16 +1521,28 @@ Testbench              What it checks
                        busy from the cycle after the read to the cycle of the
                        last frame start and active one cycle longer, and in
                        every cycle busy exactly while ``cut`` is raised or the
-                       read is active with a frame not yet started;
-                       ``available`` in every cycle; three reads in a row,
-                       each with its count word taken in the cycle after the
-                       last start of the read before and accepted; closings
+                       read is active with a frame not yet started,
+                       ``available`` equal to READY with both buffers open in
+                       the cycle before (low in reset), and no chunk pushed
+                       into a closed request buffer; no read passed after a
+                       count word taken while busy, with at least one count
+                       word in the first cycle after busy fell; three reads
+                       in a row, each with its count word taken in the cycle
+                       after the last start of the read before and accepted;
+                       after an SDRAM reset with READY 30 cycles after the
+                       buffers reopen, in the same cycle and one cycle after,
+                       the count word taken in the first cycle in which
+                       ``available`` is up and the read complete; closings
                        while requests remain, after the last request, in the
                        cycle of the read, in and after the cycle of a start
                        that is not the last, and in a read of 2^32-1 chunks,
                        each cut from the cycle after the closing to the cycle
                        after the parser takes it, busy throughout and no
-                       request after the closing; a closing of either buffer
+                       request after the closing; a count word taken in the
+                       cycle in which the first buffer closes (either buffer
+                       first) accepted, the closing seen in the one cycle in
+                       which the read is active, the read cut and no chunk
+                       requested; a closing of either buffer
                        in the cycle after the last start meets the read still
                        active and completes it, and one in the cycle of the
                        last start cuts it; bridge resets in the middle of a

@@ -726,6 +726,16 @@ Known gaps
   cycles. It is also the only testbench in which a TRACE_READ follows a
   complete read in the earliest cycle allowed, with its count word in the
   cycle after the last start. No top-level scenario reaches either case.
+* A TRACE_READ whose count word is taken in the cycle in which the readback
+  buffers close is accepted and then cut with ERROR reason 4, because
+  ``available`` takes the buffers' state a cycle late. Only
+  ``tb_trace_reader`` lands a count word in that cycle, and only there does
+  READY return in the cycle in which the buffers reopen or one cycle later.
+  In the top level READY returns long after the buffers reopen. The stand-in
+  for the parser in that testbench is checked never to pass a read whose
+  count word came while the reader was busy, which the reader relies on.
+  That check covers the stand-in, not ``frame_parser``, whose refusal of a
+  TRACE_READ while a read is outstanding is checked in ``tb_frame_parser``.
 * Verilator is two-state, so the testbench cannot see a floating or contended
   data bus. Bus turnaround is checked through ``usb_oe_n`` and ``usb_wr_n``
   only.

@@ -41,8 +41,10 @@ module tb_trace_reader;
   read_record_t current, previous;
   bit          in_read = 0, previous_valid = 0, read_unchecked = 0, read_allowed = 0;
   logic [15:0] started_chunk;
-  bit          was_active = 0, was_busy = 0, was_cut = 0;
+  bit          was_active = 0, was_busy = 0, was_cut = 0, busy_before_count = 0, was_available = 0,
+               buffers_were_open = 0;
   int          total_reads = 0, total_pushes = 0, total_starts = 0, total_cuts = 0;
+  int          reads_checked = 0, reads_after_busy = 0;
 
   // sdram side and frame builder
   logic [15:0] chunk_queue [$];
@@ -58,11 +60,16 @@ module tb_trace_reader;
   int          cut_hold = 0, cut_up = 0;
   bit          reset_closes = 1;
   int          reopen_wait = 0;
+  int          closing_cycle = -1, reopen_cycle = -1, ready_cycle = -1;
 
   // monitor
   always @(posedge clk) begin
-    if (available != (sdram_ready && request_open && !readback_closed))
-      fail("available differs from READY with both buffers open");
+    // READY counts in its own cycle, the buffers' state in the cycle after
+    if (!rst_n && available)
+      fail("available in reset");
+    else if (rst_n && available != (sdram_ready && buffers_were_open))
+      fail($sformatf("available %0d with READY %0d and both buffers open %0d in the cycle before", available,
+                     sdram_ready, buffers_were_open));
 
     if (!rst_n) begin
       if (busy || active || cut || request_push) fail("reader output set in reset");
@@ -75,11 +82,19 @@ module tb_trace_reader;
       if (active && cut) fail("active and cut together");
       if ((busy || active || request_push) && !in_read) fail("reader busy, active or pushing with no read");
       if (request_push && !(request_ready && active)) fail("push without ready or outside an active read");
+      if (request_push && !request_open) fail("chunk pushed into a closed request buffer");
       if (busy && in_read && tag != current.tag)
         fail($sformatf("tag %04h during the read of tag %04h", tag, current.tag));
 
+      // the reader relies on the parser never passing a read whose count word came while busy
+      if (read && !read_unchecked) begin
+        reads_checked++;
+        if (was_busy) fail("read passed after a count word taken while busy");
+        if (busy_before_count) reads_after_busy++;
+      end
+
       // the parser and builder stand-ins must keep to the top level's rules
-      if (read && !read_allowed && !read_unchecked) fail("testbench: read passed while the parser refuses it");
+      if (read && !read_unchecked && !was_available) fail("testbench: read passed while unavailable");
       if (cut_taken && !cut) fail("testbench: cut taken with none raised");
       if (frame_started && !active) fail("testbench: frame started outside an active read");
       if (frame_started && readback_closed) fail("testbench: frame started from a closed buffer");
@@ -157,10 +172,13 @@ module tb_trace_reader;
       end
     end
 
-    was_active   = rst_n && active;
-    was_busy     = rst_n && busy;
-    was_cut      = rst_n && cut;
-    read_allowed = rst_n && available && !busy;
+    busy_before_count = was_busy;
+    was_active        = rst_n && active;
+    was_busy          = rst_n && busy;
+    was_cut           = rst_n && cut;
+    was_available     = rst_n && available;
+    read_allowed      = rst_n && available && !busy;
+    buffers_were_open = rst_n && request_open && !readback_closed;
     cycle++;
   end
 
@@ -170,8 +188,21 @@ module tb_trace_reader;
   assign request_open    = !sdram_request_closed && !bridge_closed;
   assign readback_closed = sdram_readback_closed || bridge_closed;
 
+  // the stand-ins read the levels, since the assigns above settle only after the negedge block, and
+  // the request buffer's ready must fall in the cycle in which it closes, as in frame_fifo
+  function automatic bit request_buffer_open();
+    return !sdram_request_closed && !bridge_closed;
+  endfunction
+
+  function automatic bit readback_buffer_closed();
+    return sdram_readback_closed || bridge_closed;
+  endfunction
+
   function automatic void begin_sdram_reset();
-    reset_phase = 0;
+    reset_phase   = 0;
+    closing_cycle = cycle;
+    reopen_cycle  = -1;
+    ready_cycle   = -1;
     if (request_first) sdram_request_closed = 1;
     else               sdram_readback_closed = 1;
   endfunction
@@ -191,9 +222,11 @@ module tb_trace_reader;
       if (reset_phase == 2 + close_hold) begin
         sdram_request_closed  = 0;
         sdram_readback_closed = 0;
+        reopen_cycle          = cycle;
       end
       if (reset_phase == 2 + close_hold + ready_wait) begin
         sdram_ready = 1;
+        ready_cycle = cycle;
         reset_phase = -1;
       end
     end
@@ -227,7 +260,7 @@ module tb_trace_reader;
       // builder: a frame per chunk wholly in the readback buffer, while the read is active
       if (builder_wait > 0) begin
         builder_wait--;
-      end else if (chunk_queue.size() > 0 && chunk_ready_at[0] <= cycle && active && !readback_closed &&
+      end else if (chunk_queue.size() > 0 && chunk_ready_at[0] <= cycle && active && !readback_buffer_closed() &&
                    ($urandom % 4) != 0) begin
         frame_started = 1;
         started_chunk = chunk_queue.pop_front();
@@ -242,11 +275,11 @@ module tb_trace_reader;
     end
 
     // a closed buffer has lost its chunks
-    if (readback_closed || !rst_n) begin
+    if (readback_buffer_closed() || !rst_n) begin
       chunk_queue.delete();
       chunk_ready_at.delete();
       fill_done = 0;
-    end else if (!request_open) begin
+    end else if (!request_buffer_open()) begin
       while (chunk_ready_at.size() > 0 && chunk_ready_at[$] > cycle) begin
         void'(chunk_queue.pop_back());
         void'(chunk_ready_at.pop_back());
@@ -255,7 +288,7 @@ module tb_trace_reader;
     end
 
     if (rst_n) begin
-      request_ready = request_open && chunk_queue.size() < 8 && int'($urandom % 100) < ready_percent;
+      request_ready = request_buffer_open() && chunk_queue.size() < 8 && int'($urandom % 100) < ready_percent;
 
       // parser: takes the cut when the builder can take an ERROR
       if (cut) begin
@@ -267,9 +300,10 @@ module tb_trace_reader;
     end
   end
 
-  // parser: the read follows the cycle in which its count word was taken
+  // parser: the read follows the cycle in which its count word was taken. A closing can begin in the
+  // cycle of the count word (closing_lead 0) or of the read (1)
   task automatic start_read(input logic [15:0] new_tag, input logic [15:0] chunk, input logic [31:0] chunks,
-                            input bit close_with_read = 0);
+                            input int closing_lead = -1);
     int waited = 0;
     @(negedge clk);
     while (!read_allowed) begin
@@ -279,9 +313,19 @@ module tb_trace_reader;
       end
       @(negedge clk);
     end
-    if (close_with_read) begin
+    if (closing_lead == 1) begin
       close_at = cycle + 1;
       @(negedge clk);
+    end
+
+    // the count word is held back until the cycle in which the first buffer closes
+    if (closing_lead == 0) begin
+      close_at = cycle + 1;
+      repeat (2) @(negedge clk);
+      if (!read_allowed) begin
+        fail($sformatf("count word of tag %04h refused in the cycle in which the buffers close", new_tag));
+        return;
+      end
     end
     read       = 1;
     read_tag   = new_tag;
@@ -395,6 +439,44 @@ module tb_trace_reader;
     in_read = 0;
   endtask
 
+  // a closing while idle is no cut, and the next count word is taken in the first cycle in which READY
+  // is up and both buffers were open in the cycle before
+  task automatic read_after_sdram_reset(input string name, input logic [15:0] new_tag, input logic [15:0] chunk,
+                                        input int wait_for_ready);
+    int first_available;
+    ready_wait = wait_for_ready;
+    @(negedge clk);
+    close_at = cycle + 1;
+    repeat (3) @(negedge clk);
+    start_read(new_tag, chunk, 2);
+    first_available = (ready_cycle > reopen_cycle + 1) ? ready_cycle : reopen_cycle + 1;
+    if (reopen_cycle < 0 || ready_cycle < 0)
+      fail($sformatf("%s: testbench: sdram reset not over at the read", name));
+    else if (current.read_cycle != first_available + 1)
+      fail($sformatf("%s: read in %0d, expected %0d (buffers open from %0d, READY from %0d)", name,
+                     current.read_cycle, first_available + 1, reopen_cycle, ready_cycle));
+    expect_complete(name);
+    ready_wait = 30;
+  endtask
+
+  // count word taken in the cycle in which the first buffer closes, while available still shows them open.
+  // The read is active for one cycle, sees the closing there and is cut; no chunk is requested, because
+  // the request buffer is closed by then in either order
+  task automatic read_at_closing(input string name, input logic [15:0] new_tag, input logic [15:0] chunk,
+                                 input bit request_side);
+    int reads_before = total_reads;
+    request_first = request_side;
+    start_read(new_tag, chunk, 3, 0);
+    if (total_reads == reads_before) return;
+    expect_cut(name);
+    if (closing_cycle != current.read_cycle - 1)
+      fail($sformatf("%s: testbench: closing began in %0d, count word in %0d", name, closing_cycle,
+                     current.read_cycle - 1));
+    if (current.close_cycle != current.read_cycle + 1 || current.pushes != 0 || current.starts != 0)
+      fail($sformatf("%s: closing seen in %0d, %0d requests, %0d frames, expected %0d, 0 and 0", name,
+                     current.close_cycle, current.pushes, current.starts, current.read_cycle + 1));
+  endtask
+
   task automatic close_on_start(input int index, input int offset, input bit request_side);
     close_when    = CLOSE_AT_START;
     close_index   = index;
@@ -449,19 +531,10 @@ module tb_trace_reader;
     start_next_read("three chunks followed at once", 16'h0113, 16'h0040, 2);
     expect_complete("two chunks after a read that was followed at once");
 
-    // a closing while idle is no cut, and reads wait for READY and both buffers
-    begin
-      int closing;
-      @(negedge clk);
-      closing  = cycle + 1;
-      close_at = closing;
-      repeat (3) @(negedge clk);
-      start_read(16'h0105, 16'h0200, 2);
-      if (current.read_cycle != closing + 2 + close_hold + ready_wait + 1)
-        fail($sformatf("read in %0d, expected the cycle after READY returned in %0d", current.read_cycle,
-                       closing + 2 + close_hold + ready_wait));
-    end
-    expect_complete("first read after an sdram reset");
+    // reads after an sdram reset, with READY well after the buffers reopen, with them and one cycle after
+    read_after_sdram_reset("first read after an sdram reset", 16'h0105, 16'h0200, 30);
+    read_after_sdram_reset("READY in the cycle in which the buffers reopen", 16'h0106, 16'h0210, 0);
+    read_after_sdram_reset("READY one cycle after the buffers reopen", 16'h0107, 16'h0220, 1);
 
     // closings before the last frame started
     cut_hold = 40;
@@ -485,6 +558,8 @@ module tb_trace_reader;
     request_first = 0;
     start_read(16'h0204, 16'h0600, 2, 1);
     expect_cut("readback closing in the cycle of the read");
+    read_at_closing("readback closing in the cycle of the count word", 16'h0207, 16'h0610, 0);
+    read_at_closing("request buffer closing in the cycle of the count word", 16'h0208, 16'h0620, 1);
     fast_sdram(1);
     close_on_push(12, 1);
     start_read(16'h0205, 16'h0700, 32'hFFFF_FFFF);
@@ -547,6 +622,9 @@ module tb_trace_reader;
     expect_complete("read after a bridge reset that dropped a cut");
 
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
+    if (reads_after_busy == 0) $fatal(1, "FAIL: no count word taken in the first cycle after busy fell");
+    $display("%0d reads checked against busy at their count word, %0d of them in the first cycle after busy fell",
+             reads_checked, reads_after_busy);
     $display("PASS: %0d reads, %0d chunk requests, %0d frame starts, %0d cuts, %0d cycles", total_reads,
              total_pushes, total_starts, total_cuts, cycle);
     $finish;
