@@ -138,11 +138,13 @@ Parser strobes
 The parser's write strobes (job start, write and commit, the register
 pushes, the ERROR push and the trace read) are each formed from the ready of
 their own port, instead of from one take decision that muxes every ready
-(FPGA manual, Host protocol). ``make parser-equiv`` proves the rewritten
-parser equal to the parser of commit 6dcd2c7 with SymbiYosys, by k-induction
-at depth 4 with the Yices engine. Both are reset in the first cycle and then
+(FPGA manual, Host protocol), and the header CRC is computed as one parity
+per bit instead of bit-serially. ``make parser-equiv`` proves the rewritten
+parser with the new CRC equal to the parser and CRC of commit 6dcd2c7 with
+SymbiYosys, by k-induction at depth 4 with the Yices engine. Both are reset in the first cycle and then
 see the same inputs, and every output and state register of the two is
 asserted equal in every later cycle, with the invariant that a job header is
 a well-formed header and not LINK_ACK. The proof passes in about 2 s. With
 the job-lost term left out of the rewritten commit strobe, the induction step
-fails at the commit strobe.
+fails at the commit strobe, and with one tap of the first CRC bit dropped the
+base case fails at the second step.

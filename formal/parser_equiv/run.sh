@@ -1,17 +1,25 @@
 #!/bin/sh
-# usage: run.sh OUTDIR [PARSER]
-# proves the parser's strobes rewritten per port equal to those of the shared take decision
-# (the parser of 6dcd2c7), from reset, by k-induction; PARSER selects another file to compare
+# usage: run.sh OUTDIR [PARSER [CRC]]
+# proves the parser, with its strobes formed per port and the header crc as parities, equal to
+# the parser and bit-serial crc of 6dcd2c7, from reset, by k-induction; PARSER and CRC select
+# other files to compare
 set -eu
 out=$1
 parser=${2:-rtl/fpga/frame_parser.sv}
+crc=${3:-rtl/fpga/header_crc.sv}
 mkdir -p "$out"
 command -v sby > /dev/null || { echo "parser-equiv: sby is not installed" >&2; exit 1; }
-git show 6dcd2c7:rtl/fpga/frame_parser.sv | sed 's/^module frame_parser /module frame_parser_old /' \
+git show 6dcd2c7:rtl/fpga/frame_parser.sv |
+  sed -e 's/^module frame_parser /module frame_parser_old /' -e 's/^  header_crc check/  header_crc_old check/' \
   > "$out/frame_parser_old.sv"
+git show 6dcd2c7:rtl/fpga/header_crc.sv | sed 's/^module header_crc /module header_crc_old /' \
+  > "$out/header_crc_old.sv"
 grep -q "^module frame_parser_old " "$out/frame_parser_old.sv"
+grep -q "^  header_crc_old check" "$out/frame_parser_old.sv"
+grep -q "^module header_crc_old " "$out/header_crc_old.sv"
 cp "$parser" "$out/frame_parser.sv"
-cp rtl/fpga/header_crc.sv formal/parser_equiv/parser_miter.sv "$out/"
+cp "$crc" "$out/header_crc.sv"
+cp formal/parser_equiv/parser_miter.sv "$out/"
 
 cat > "$out/equiv.sby" <<SBY
 [options]
@@ -22,11 +30,12 @@ depth 4
 smtbmc yices
 
 [script]
-read_slang frame_parser_old.sv frame_parser.sv header_crc.sv parser_miter.sv --top parser_miter
+read_slang frame_parser_old.sv header_crc_old.sv frame_parser.sv header_crc.sv parser_miter.sv --top parser_miter
 prep -top parser_miter
 
 [files]
 frame_parser_old.sv
+header_crc_old.sv
 frame_parser.sv
 header_crc.sv
 parser_miter.sv

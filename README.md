@@ -40,7 +40,7 @@ Full-size runs are outside `make test`:
 | `make full` | full-length final exponentiations in Verilator |
 | `make full-trace` | 33 full-program jobs through the bridge pins with trace capture on, read back and compared with the issue log |
 | `make model` | the Murphi model of the host link (needs the `rumur` package) |
-| `make parser-equiv` | proof that the parser's per-port strobes equal those of its shared take decision (SymbiYosys) |
+| `make parser-equiv` | proof that the parser with per-port strobes and the parallel header CRC equals its earlier form (SymbiYosys) |
 | `make coverage` | line coverage of the testbenches, at least 90 % |
 | `make xcheck` | four-state run after reset in Icarus |
 | `make gate` | smoke test of the synthesized netlist |

@@ -137,3 +137,25 @@ because nextpnr printed no hold figure. The whole image was not placed and route
 The cell names in the report lines are those that Yosys gives after flattening. Where a name does
 not say which register a path ends at, the source line comes from the cell's `src` attribute in the
 netlist.
+
+## Fixes and reruns
+
+The first two of those fixes and two more were made, each keeping the values the bridge computes, and
+`make ooc-bridge` was run again after each step:
+
+| Commit | Change | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| 5fa58fd | request record: both lost counts and the head increment worked out ahead (c531473, 5fa58fd); reader: `one_left` flag and precomputed counter steps; tag record: one-hot free slot | 117.65 | 124.89 | 113.10 | 120.12 |
+| 6b34fb5 | reader: the readback buffers' open state taken a cycle late in `available` | 127.52 | 132.63 | 135.61 | 133.51 |
+| 034ad7f | header CRC as one parity per bit | 128.98 | 135.54 | 136.61 | 131.77 |
+
+After 5fa58fd every seed failed on one path, 8.0 to 8.8 ns with eight LUT4: the readback buffer's reset
+levels (`rd_request`, the synchronized `wr_ack`) through `rd_closed`, the reader's `available`, the
+parser's trace accept and take decision and `rx_ready` into the pin buffer's head word. The reader now
+uses READY as it arrives and the buffers' open state of the cycle before, which the FPGA manual states
+with the outcome of a read taken as the buffers close.
+
+On 034ad7f seeds 2 and 3 meet 133.33 MHz and seeds 1 and 4 miss by 0.25 and 0.09 ns. Their paths are
+the tag record's allocation (from the registered free slot through the entry enables, 7.75 ns, seven
+LUT4) and the builder's frame end through the tag record's removal into the transmit count (7.59 ns).
+The parser's register ready (the third fix above) was not changed.

@@ -129,3 +129,41 @@ run (R4, netlist of 8403e58, four seeds) was started and stopped during placemen
 cf33c42 and f6e943b made its netlist and floorplan out of date. The bridge paths through the parser's
 take decision and the reader's busy flag have no fix yet. Hold is checked only as nextpnr 0.11.1
 models it, with the maximum routing delay standing for the minimum (the FPGA manual).
+
+## R5: main at 6dcd2c7, four seeds
+
+R5 placed and routed main at 6dcd2c7, which holds the fixes c3a7336, cf33c42 and f6e943b, on
+seeds 1 to 4 side by side (`make pnr`, router1 32 to 34 min per seed on a lightly loaded machine).
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | clk_osc (25) | Hold | Crossings |
+|---|---|---|---|---|---|---|
+| R5, 1 | 56.20 | 73.36 missed | 97.72 missed | 221.04 | 0 | within bounds |
+| R5, 2 | 57.47 | 70.24 missed | 99.53 missed | 233.05 | 0 | within bounds |
+| R5, 3 | 55.74 | 76.05 missed | 101.43 | 212.13 | 0 | within bounds |
+| R5, 4 | 57.55 | 81.10 missed | 100.34 | 234.69 | 0 | within bounds |
+
+The trace buffer's start-mark loop is gone from the SDRAM clock. Every seed's worst SDRAM path is
+now the readback request buffer's read side, 12.3 to 14.2 ns with about 11 ns of routing:
+
+    readback_request_buffer.rd_ack -> rd_closed -> rd_valid -> store.chunk_start -> rd_next
+      -> send_next -> memory (DPRAM read address) -> rd_data                         14.24 ns (seed 2)
+
+The floorplan of f6e943b put the buffer's distributed memory with its bridge side at the left
+edge, so the trace store's choice of the next chunk request crossed the die to the memory's
+read address. Fix (034ad7f): the memory goes with the SDRAM side, and only the bridge-side
+registers stay by the bridge; the floorplan now fails on a cell that two regions claim.
+
+The bridge clock meets 100 MHz on seeds 3 and 4 and misses by 0.05 to 0.23 ns on seeds 1 and 2.
+The worst bridge paths are the parser's take decision (the readback buffer's reset levels through
+the reader's availability and the take decision into the job buffer's write counters, 9.86 to
+10.23 ns, 11 levels) and the header CRC (the pins' head word through the bit-serial CRC into the
+parser's header flags, 9.97 and 10.05 ns, 11 levels). Fixes: f799c7c forms each parser strobe
+from its own port's ready; 6b34fb5 takes the readback buffers' open state a cycle late in the
+reader's availability; 034ad7f maps the CRC as one parity per bit (4 levels instead of 11).
+
+The core clock's worst paths are the inverter's first step after reset and an add lane's carry
+chain, 17.4 to 17.9 ns of 20 ns.
+
+R6 (f799c7c) and R7 (c934f1e) were started on four seeds and stopped during placement, because
+the out-of-context bridge runs of the updated harness (`runs/bridge-ooc.md`) found further
+bridge paths whose fixes (c531473, 6b34fb5) made their netlists out of date.
