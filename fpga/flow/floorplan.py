@@ -25,17 +25,22 @@ REGIONS = [
 # row 70 from the right edge, and its SDRAM side goes in the sdram region. The readback request
 # buffer has a side in each region: its bridge side stays by the bridge, because the reader reads
 # its ready, and its memory goes with the SDRAM side, whose read address follows the trace
-# store's choice in the same cycle. Only registers reach the memory from the bridge.
+# store's choice in the same cycle. The readback buffer's write side goes with the trace store,
+# whose chunk choice drives it, and its block RAMs stay by the bridge, whose read address is the
+# slower path. A side without the memory leaves out the registers of the memory's write port, so
+# the placer can put them between the side and the memory.
 CROSSINGS = [
     ("job_buffer", "bridge", (70, 0), True),
     ("result_buffer", "bridge", (70, 2), True),
     ("request_buffer", "bridge", None, True),
     ("answer_buffer", "bridge", None, True),
     ("readback_buffer", "bridge", (82, 0), True),
+    ("readback_buffer", "sdram", None, False),
     ("readback_request_buffer", "bridge", None, False),
     ("readback_request_buffer", "sdram", None, True),
     ("trace_buffer", "sdram", (70, 0), True),
 ]
+WRITE_PORT = (".write_address", ".write_data", ".write_pending")
 
 sites = {}
 for bel in ctx.getBels():
@@ -133,7 +138,8 @@ def side_cells(buffer, clock, prefixes, with_memory):
     for name, kind in members.items():
         drivers, _ = links[name]
         if kind == "TRELLIS_FF" and clock in drivers.get("CLK", (None, ""))[1]:
-            side.add(name)
+            if with_memory or not any(part in name for part in WRITE_PORT):
+                side.add(name)
         elif with_memory and ".memory." in name and kind in ("TRELLIS_COMB", "TRELLIS_RAMW"):
             side.add(name)
     memory = {name for name, kind in members.items()
@@ -149,7 +155,7 @@ def side_cells(buffer, clock, prefixes, with_memory):
             if name in side or kind != "TRELLIS_COMB":
                 continue
             drivers, loads = links[name]
-            if name in memory:
+            if name in memory or not with_memory and any(part in name for part in WRITE_PORT):
                 continue
             chained = drivers.get("FCI", (None, ""))[0] in side
             if chained or any(load in side for load in loads) or (loads and all(map(on_side, loads))):
