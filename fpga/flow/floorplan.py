@@ -95,7 +95,9 @@ if unplaced:
 
 # crossing buffer block RAMs, in name order along the row from the region's edge
 edges = {name: edge for name, _, _, _, edge in REGIONS}
-for buffer, region, ebr, _ in CROSSINGS:
+for buffer, region, ebr, with_memory in CROSSINGS:
+    if not with_memory:
+        continue
     memories = sorted(name for name, kind in cells.items()
                       if kind == "DP16KD" and name.startswith(buffer + "."))
     if ebr is None:
