@@ -1134,14 +1134,20 @@ bridge pins, parser, builder,     region x 2 to 24, y 47 to 92, beside
 tag record, prototype registers,  banks 6 and 7
 clock monitor, trace reader
 bridge side of every crossing     the bridge region
-buffer, and the buffers'
-distributed memory
+buffer, and the distributed
+memory of the job, register and
+result buffers
 job and result buffer block RAMs  EBR row 70, the four sites at the left
                                   edge (x 4 to 10), job buffer first
 readback buffer block RAMs        EBR row 82, from the left edge
 trace buffer block RAMs           EBR row 70, from the right edge
 SDRAM controller, trace store     region x 102 to 124, y 47 to 92, beside
                                   banks 2 and 3
+SDRAM sides of the trace,         the SDRAM region
+readback request and readback
+buffers, and the readback
+request buffer's distributed
+memory
 ================================  ==========================================
 
 The architecture gives each lane half of a DSP row (rows 10 and 34). That
@@ -1161,11 +1167,17 @@ the router kept trading the same wires there and did not converge.
 
 The bridge side of a crossing buffer is found by clock: its flip-flops on
 ``usb_clk``, the logic that feeds them or only feeds the bridge, and carry
-chains that continue from them. The SDRAM side of the trace buffer is found
-the same way on ``clk_sdram`` and goes in the SDRAM region. The readback
-request buffer keeps its bridge side by the bridge, because the parser's take
-decision reads its ready (run R3 of the place and route records placed that
-side away from the bridge). The far sides are left to the placer. Row 46 begins
+chains that continue from them. The SDRAM sides of the trace, readback
+request and readback buffers are found the same way on ``clk_sdram`` and go
+in the SDRAM region. The readback request buffer keeps its bridge side by the
+bridge, because the reader reads its ready (run R3 of the place and route
+records placed that side away from the bridge), and its distributed memory
+goes with its SDRAM side, whose read address follows the trace store's choice
+in the same cycle (run R5). The readback buffer's block RAMs stay by the
+bridge, whose read address is the slower path, and its write side goes with
+the trace store, which drives it (run R8). Where the memory lies in the other
+region, the registers of its write port are left to the placer, so that they
+can sit between the two. The core sides are left to the placer. Row 46 begins
 with store column 0 at the left edge, so the bridge buffers' block RAMs take
 row 70, the nearest free row to the bridge pins, and the readback buffer row
 82. The microprogram store is left to the placer.
