@@ -283,9 +283,81 @@ Later cases against the plan
      - major
      - Every crossing buffer registers the decoded count and its ready and
        room, and stays safe because a stale count only understates. The
-       bridge domain is retimed to meet 133 MHz out of context, and the
+       bridge domain was retimed for 133 MHz out of context, and the
        bridge side of every buffer is kept in the bridge region with its
        block RAMs at the left end of EBR row 70.
      - Count checks of the crossing buffer unit test (``tb/fpga_unit``),
        ``make ooc-bridge`` and ``make pnr`` on seeds 1 and 2 (the bridge
-       clock run record)
+       clock run record); with the harness wired as the top, two of four
+       seeds reach 133.33 MHz out of context on 034ad7f (``runs/bridge-ooc.md``)
+   * - 30
+     - The trace store decided in its idle state, from the start mark at the
+       trace buffer's read port, whether to discard the word there, and
+       moved the buffer's read address in the same cycle, so the SDRAM clock
+       reached 65.2 to 69.7 MHz in run R2 (a loop from the block RAM output
+       back to its address, 14.4 to 15.3 ns).
+     - major
+     - The idle state never reads, a frame to discard is taken from its first
+       beat, and every decision on the start mark is taken from a register
+       loaded in the idle state's first cycle. Capture alone falls from 314 to
+       286 MB/s, still above the 200 MB/s required.
+     - ``tb_trace_store`` (bandwidth and every stored word), run R5: the loop
+       is gone from every seed's worst paths
+   * - 31
+     - Two seeds of run R2 started a result frame from the result buffer's
+       block RAM output directly, because the builder's register there was
+       lost in a merge (10.3 and 10.4 ns on the bridge clock).
+     - major
+     - The result words are registered as the readback words are, and a
+       result starts only from that copy, a settle cycle later.
+     - ``make sim-top``, run R5
+   * - 32
+     - The readback request buffer's bridge side was left to the placer and
+       put away from the bridge (run R3, 11.6 to 12.0 ns), and once it was
+       kept by the bridge its distributed memory went with it, so the trace
+       store's choice of the next chunk crossed the die to the memory's read
+       address (run R5, 12.3 to 14.2 ns on the SDRAM clock). The readback
+       buffer's write counters sat by its block RAMs at the bridge, away from
+       the trace store that drives them (run R8, 12.0 ns).
+     - major
+     - The floorplan keeps each buffer's side with the logic that drives it:
+       the request buffer's bridge side by the bridge and its memory with its
+       SDRAM side, the readback buffer's block RAMs by the bridge and its
+       write side with the trace store, and the registers of a memory's write
+       port between the two. It fails on a cell claimed by two regions.
+     - The routed runs after R8 (``runs/pnr-seeds.md``), ``make report-check``
+       for the crossing bounds
+   * - 33
+     - The parser's strobes were all formed from one take decision that muxed
+       every port's ready, so the ready of one buffer lay on the path to
+       another buffer's write counters (10.2 ns in R2, 9.9 to 10.2 ns in R5),
+       and the bit-serial header CRC mapped to an 11-level path into the
+       header flags (10.0 ns in R5).
+     - major
+     - Each strobe is formed from its own port's ready and the state, and the
+       CRC is written as one parity per bit, both with the same values.
+     - ``make parser-equiv`` (k-induction proof against the parser and CRC
+       of 6dcd2c7, fails on a dropped job-lost term or CRC tap), the CRC
+       vectors of ``make fpga-unit``
+   * - 34
+     - The trace reader's busy flag followed the builder's frame choice in the
+       same cycle (10.7 ns in R2), and out of context its 32-bit counters and
+       the readback buffers' reset levels lay behind its start and its
+       availability (8.0 to 8.8 ns of the 7.5 ns period).
+     - major
+     - The builder's start is counted a cycle late, with a registered
+       last-chunk flag so that busy still falls in the cycle after the last
+       start, the counter steps are worked out ahead, and the buffers' open
+       state enters the availability a cycle late while READY does not.
+     - Trace reader unit test (``tb_trace_reader``, fails on the readers of
+       6dcd2c7, f799c7c and c531473), ``make sim-top`` (``trace_first_ready``),
+       ``make ooc-bridge``
+   * - 35
+     - Out of context the request record's tag match ran into the subtraction
+       for the lost count and the head increment, and the tag record's
+       removal into the decode of the free slot (7.8 to 8.2 ns of 7.5).
+     - minor
+     - Both counts and the increment are worked out ahead and the match only
+       selects one; the free slot is also registered one-hot.
+     - ``make sim-top`` (``register_reset``, ``reset_core``,
+       ``bridge_then_core``), ``make ooc-bridge`` (``runs/bridge-ooc.md``)
