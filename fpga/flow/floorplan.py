@@ -77,6 +77,18 @@ for column in range(STORE_COLUMNS):
         pin(f"{engine}u_store.g_context[{context}].u_bank_b.memory.0.{column}", "DP16KD", 46, first + context)
     pin(f"{engine}u_rom.memory.0.{column}", "DP16KD", 46, first + 3)
 
+# microprogram store: the static placer at times left half of these block RAMs stacked for
+# thousands of iterations, so they take the 16 sites of row 82 from x 31, where a converged
+# placement put them, in name order
+uprog = sorted((name for name, kind in cells.items()
+                if kind == "DP16KD" and name.startswith(f"{engine}u_sequencer.u_uprog.")),
+               key=lambda name: int(name.rsplit(".", 1)[1]))
+if len(uprog) != 16:
+    raise RuntimeError(f"floorplan: the microprogram store has {len(uprog)} block RAMs")
+first = next(index for index, (x, _) in enumerate(sites[("DP16KD", 82)]) if x >= 31)
+for offset, name in enumerate(uprog):
+    pin(name, "DP16KD", 82, first + offset)
+
 # multiplier lanes: the quotient product first, then digit products 0 to 22
 for lane, (row, offset) in MUL_ROWS.items():
     prefix = f"{engine}g_mul[{lane}].u_mul."
