@@ -53,6 +53,21 @@ enable. It passed with the same figures: 33 results equal to the model's, 475.7 
     sdram_model: read_beats 497408 write_beats 497392 unwritten_reads 16 state_losses 0 violations 0
     SCENARIO full_trace PASS results=33
 
+## Rerun after the bridge and trace store timing fixes
+
+`make full-trace` was run on commit 93a40f2, whose RTL is that of 034ad7f: the registered result
+words of the builder, the trace store's start mark from a register, the parser's per-port strobes
+and parallel CRC, and the trace reader's and the request and tag records' retimed counters. It
+passed in 9 min 28 s of simulation: 33 results equal to the model's, 475.6 jobs per second,
+28.72 MB/s of trace with 0 records dropped, write data on 7.18 % of the SDRAM cycles (498,128 of
+6,939,236), 1,946 chunks read back and 945,681 decoded records equal to the issue log, and no SDRAM
+rule broken. The capture holds 736 words more than on fee50a9 for the same records, because the
+jobs arrive a few cycles later and the encoder writes more timestamps.
+
+    71488.718 us full_trace: 33 jobs in 69.379 ms, 475.6 jobs/s
+    sdram_model: read_beats 498176 write_beats 498128 unwritten_reads 48 state_losses 0 violations 0
+    SCENARIO full_trace PASS results=33
+
 ## Not run
 
 The run was made once, and the capture was read back only at the end, not while it was
