@@ -21,8 +21,10 @@ REGIONS = [
 # crossing buffers: the side clocked by the region's clock goes in that region, with the buffer's
 # distributed memory where marked, and the block RAMs take the EBR row given, from the first site
 # counted from the region's edge. Row 46 starts with store column 0 at the left edge, so the
-# bridge buffers use row 70 and the readback buffer row 82. The trace buffer's 16 block RAMs take
-# row 70 from the right edge, and its SDRAM side goes in the sdram region. The readback request
+# bridge buffers use row 70 and the readback buffer row 82. The trace buffer's 16 block RAMs are
+# cascaded in depth, so every one of them drives every SDRAM data pin through the output
+# multiplexer; they take eight sites from the right edge of rows 70 and 82 each, which keeps the
+# farthest near the pins, and its SDRAM side goes in the sdram region. The readback request
 # buffer has a side in each region: its bridge side stays by the bridge, because the reader reads
 # its ready, and its memory goes with the SDRAM side, whose read address follows the trace
 # store's choice in the same cycle. The readback buffer's write side goes with the trace store,
@@ -38,7 +40,7 @@ CROSSINGS = [
     ("readback_buffer", "sdram", None, False),
     ("readback_request_buffer", "bridge", None, False),
     ("readback_request_buffer", "sdram", None, True),
-    ("trace_buffer", "sdram", (70, 0), True),
+    ("trace_buffer", "sdram", [(70, 0), (82, 0)], True),
 ]
 WRITE_PORT = (".write_address", ".write_data", ".write_pending")
 
@@ -110,17 +112,20 @@ edges = {name: edge for name, _, _, _, edge in REGIONS}
 for buffer, region, ebr, with_memory in CROSSINGS:
     if not with_memory:
         continue
-    memories = sorted(name for name, kind in cells.items()
-                      if kind == "DP16KD" and name.startswith(buffer + "."))
+    memories = sorted((name for name, kind in cells.items()
+                       if kind == "DP16KD" and name.startswith(buffer + ".")),
+                      key=lambda name: int(name.rsplit(".", 1)[1]))
     if ebr is None:
         if memories:
             raise RuntimeError(f"floorplan: {buffer} has block RAMs {memories[:2]} but no row")
         continue
     if not memories:
         raise RuntimeError(f"floorplan: {buffer} has no block RAM")
-    row, first = ebr
+    rows = ebr if isinstance(ebr, list) else [ebr]
+    share = -(-len(memories) // len(rows))
     for offset, name in enumerate(memories):
-        index = first + offset
+        row, first = rows[offset // share]
+        index = first + offset % share
         pin(name, "DP16KD", row, index if edges[region] == "left" else -1 - index)
 print(f"floorplan: {len(placed)} memories and multipliers pinned")
 

@@ -108,30 +108,36 @@ module trace_store #(
   logic        capturing, stop_mode, frames_opened, frame_cut;
   logic [20:0] frames, frame_mask, frames_next;
   logic [2:0]  beat_count;
-  logic        frame_here, frame_dropped, write_waiting, ring_end;
+  logic        frame_at_port, frame_here, frame_seen, frame_dropped, write_waiting, ring_end;
   logic        start_held, idle_settled;
 
   // the start mark comes from the trace buffer's block RAMs through their output multiplexer,
   // too late for a decision in the same cycle, so it is used from a register. The idle state
   // never moves the read position, so from its second cycle the register holds the first beat's
   // mark, and a frame is pushed or dropped only then.
+  // the frame at the read port is also seen from a register, which keeps the buffer's count
+  // compare off the ring writer's decisions; it is read in the idle state, where nothing moves,
+  // and a buffer closed since is caught by the closed flag
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_held   <= 1'b0;
       idle_settled <= 1'b0;
+      frame_seen   <= 1'b0;
     end else begin
       start_held   <= frame_data[32];
       idle_settled <= frame_state == FRAME_IDLE;
+      frame_seen   <= frame_at_port;
     end
   end
 
-  assign frame_here    = frame_state == FRAME_IDLE && frame_valid && frame_first && !hold_sync &&
+  assign frame_at_port = frame_state == FRAME_IDLE && frame_valid && frame_first && !hold_sync &&
                          memory_ready;
+  assign frame_here    = frame_state == FRAME_IDLE && frame_seen && !frame_closed;
   assign frame_dropped = !capturing && idle_settled && !start_held;
 
   // a frame waiting for its mark to settle keeps the write turn
   assign write_wanted  = frame_here && idle_settled && (capturing || start_held);
-  assign write_waiting = frame_here && (capturing || !idle_settled || start_held);
+  assign write_waiting = frame_at_port && (capturing || !idle_settled || start_held);
   assign write_push   = access == ACCESS_WRITE && write_wanted && request_ready;
   assign write_mask   = frame_cut || !frame_valid;
   assign ring_end     = frames == frame_mask;
