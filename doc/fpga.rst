@@ -1140,7 +1140,9 @@ result buffers
 job and result buffer block RAMs  EBR row 70, the four sites at the left
                                   edge (x 4 to 10), job buffer first
 readback buffer block RAMs        EBR row 82, from the left edge
-trace buffer block RAMs           EBR row 70, from the right edge
+trace buffer block RAMs           EBR rows 70 and 82, eight sites each
+                                  from the right edge
+microprogram store block RAMs     EBR row 82, the 16 sites from x 31
 SDRAM controller, trace store     region x 102 to 124, y 47 to 92, beside
                                   banks 2 and 3
 SDRAM sides of the trace,         the SDRAM region
@@ -1180,7 +1182,13 @@ region, the registers of its write port are left to the placer, so that they
 can sit between the two. The core sides are left to the placer. Row 46 begins
 with store column 0 at the left edge, so the bridge buffers' block RAMs take
 row 70, the nearest free row to the bridge pins, and the readback buffer row
-82. The microprogram store is left to the placer.
+82. The trace buffer's 16 block RAMs are cascaded in depth, so each drives
+every SDRAM data pin through the output multiplexer, and they are split over
+two rows to keep the farthest near the pins (run R9). The microprogram
+store's block RAMs were left to the placer until the static placer kept half
+of the block RAM area stacked for thousands of iterations on two seeds (runs
+R9 and R10). They now take the sites where a converged placement had put
+them.
 
 Place and route report
 ----------------------
