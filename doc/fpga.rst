@@ -996,7 +996,11 @@ Bandwidth
 Capture alone: the first word of a frame is visible in the trace buffer only
 when the last word of the frame before has been taken, its start mark is
 registered in the next cycle, because it comes from the block RAMs too late for
-a decision in the same cycle, and its request then passes the slot, so a WRITE
+a decision in the same cycle, and its request then passes the slot. The
+buffer's valid flag is registered in that same cycle for the push and discard
+decisions, which keeps the buffer's count compare off the ring writer and
+costs no cycle, while the write turn is still claimed from the flag as it
+arrives. So a WRITE
 is decided every 11 cycles, 8 words per 110 ns or 291 MB/s. A row change costs
 4 cycles every 64 frames and a refresh 10 cycles every 780, together 1.9 %,
 which leaves 286 MB/s.
