@@ -59,21 +59,22 @@ a clean clone of commit 2b4de13 in 10 minutes.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Result equals direct exponentiation by (p^12-1)/r | every case in `tests/cases` in the model; 33 full-program jobs through the bridge pins with trace capture on, on commit fee50a9; the full program on the engine RTL in one and three contexts, and two full jobs through the bridge pins, on the RTL of fee50a9 | `runs/model-figures.md`, `runs/full-trace.md`, `runs/full-program-engine.md`, `make full-trace`, `make full` |
-| RTL cycle count equals the model's schedule | 315,015 cycles per full-program job for all 33 jobs of the full-length trace run (fee50a9), every short program in the CI testbenches | `runs/full-trace.md`, `make engine-test`, `make sim-top` |
-| 200 jobs per second with three contexts | 475.7 jobs per second of simulated time for 33 jobs sent back to back through the bridge pins, commit fee50a9 (315,015 cycles per job against the 750,000-cycle limit) | `runs/full-trace.md` |
+| Result equals direct exponentiation by (p^12-1)/r | every case in `tests/cases` in the model; 33 full-program jobs through the bridge pins with trace capture on, on commit fee50a9 and again on the RTL of 034ad7f; the full program on the engine RTL in one and three contexts, and two full jobs through the bridge pins, on the RTL of fee50a9 | `runs/model-figures.md`, `runs/full-trace.md`, `runs/full-program-engine.md`, `make full-trace`, `make full` |
+| RTL cycle count equals the model's schedule | 315,015 cycles per full-program job for all 33 jobs of the full-length trace run (fee50a9, and the RTL of 034ad7f), every short program in the CI testbenches | `runs/full-trace.md`, `make engine-test`, `make sim-top` |
+| 200 jobs per second with three contexts | 475.6 jobs per second of simulated time for 33 jobs sent back to back through the bridge pins on the RTL of 034ad7f (475.7 on fee50a9), 315,015 cycles per job against the 750,000-cycle limit | `runs/full-trace.md` |
 | Program size | 3,291 of 4,096 microprogram words | `runs/model-figures.md` |
-| Decoded trace reproduces the simulation's issue log | 945,681 records of the full-length run equal to the issue log with none dropped (fee50a9); 13 captures in CI, including a forced overflow, both ring modes, each reset during capture or readback | `runs/full-trace.md`, `runs/trace-top.md`, `make sim-top` |
-| Trace rate under 100 MB/s on average | 28.68 MB/s from the RTL over the full-length run (fee50a9); 32.00 MB/s in the model with three contexts back to back | `runs/full-trace.md`, `runs/model-figures.md` |
+| Decoded trace reproduces the simulation's issue log | 945,681 records of the full-length run equal to the issue log with none dropped (fee50a9 and the RTL of 034ad7f); 13 captures in CI, including a forced overflow, both ring modes, each reset during capture or readback | `runs/full-trace.md`, `runs/trace-top.md`, `make sim-top` |
+| Trace rate under 100 MB/s on average | 28.72 MB/s from the RTL over the full-length run (RTL of 034ad7f, 28.68 on fee50a9); 32.00 MB/s in the model with three contexts back to back | `runs/full-trace.md`, `runs/model-figures.md` |
 | Core clock 50 MHz in the routed image | 57.1 to 58.8 MHz on every seed of runs R1 (f9cfd6d), R2 (39d26b3) and R3 (fee50a9), hold analysed with no violation | `runs/pnr-seeds.md` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 28 rows of the crossing table checked by the report step, all within their bounds on every seed of R2, the worst 5.25 ns of 10 ns | `runs/pnr-seeds.md`, `runs/timing-checks.md`, `make report-check` |
-| Four-state run after reset | 6,018 samples without an unknown value, every file as written except the sequencer (through Yosys), on commit e1bd509 | `make xcheck` (`runs/rtl-xcheck-and-store.md`) |
+| Four-state run after reset | 6,018 samples without an unknown value, every file as written except the sequencer (through Yosys), on commits e1bd509 and 93a40f2 | `make xcheck` (`runs/rtl-xcheck-and-store.md`) |
+| Parser retimed without a change of behaviour | the parser with per-port strobes and the parallel header CRC proved equal to that of 6dcd2c7 by k-induction | `make parser-equiv` (the Protocol model manual) |
 | Malformed operands rejected, other contexts unaffected | limb equal to p, limb 2^384-1, zero element | `make sim-top` (`malformed`), `make subsys-test` |
 | Bridge clock stop mid-job, resume without reconfiguration | replay with the flag, every job answered once, a trace read cut and read again | `make sim-top` (`clock_stop`, `reset_bridge`, `trace_clock_stop`) |
 | Each reset alone in mid-traffic, first access after it | core, SDRAM, bridge and oscillator resets, with the first transfer checked in the cycle the Interface manual gives at every port the pins reach | `make sim-top` (`first_core`, `first_bridge`, `trace_first_ready` and the reset scenarios) |
 | Every port has its pin and I/O standard | 103 pins, bridge in banks 6 and 7, SDRAM in banks 2 and 3 | `make pins` |
-| Testbenches cover 90 % of the RTL's lines | 96.8 % of 2,486 lines on commit fee50a9, trace unit and store included | `make coverage` (the method is in the Verification manual) |
-| Unit timing out of context | multiplier lane 96 to 104 MHz, resolve 112 to 117, add lane 79 to 81, inverter 80 to 83, sequencer 87 to 92, operand steering 173 to 174, trace encoder 104 to 112 (67 MHz needed); SDRAM controller with trace store 143.9 to 152.3 MHz (133 needed) | `runs/ooc-mul-lane.md`, `runs/timing-checks.md`, `runs/steering.md`, `runs/ooc-add-inv.md`, `runs/trace-encoder.md`, `runs/sdram-unit.md` |
+| Testbenches cover 90 % of the RTL's lines | 96.7 % of 2,460 lines on commit 93a40f2 (96.8 % of 2,486 on fee50a9), trace unit and store included | `make coverage` (the method is in the Verification manual) |
+| Unit timing out of context | multiplier lane 96 to 104 MHz, resolve 112 to 117, add lane 79 to 81, inverter 80 to 83, sequencer 87 to 92, operand steering 173 to 174, trace encoder 104 to 112 (67 MHz needed); SDRAM controller with trace store 143.9 to 152.3 MHz (133 needed); bridge domain 129.0 to 136.6 MHz on commit 034ad7f, two of four seeds at the 133 MHz aimed for (see Known issues) | `runs/ooc-mul-lane.md`, `runs/timing-checks.md`, `runs/steering.md`, `runs/ooc-add-inv.md`, `runs/trace-encoder.md`, `runs/sdram-unit.md`, `runs/bridge-ooc.md` |
 | Trace capture bandwidth (unit) | 286 MB/s of capture alone (200 MB/s peak needed), 154 plus 154 MB/s with readback in the worst bank case (280 MB/s needed), readback held to half, commit cf33c42 | `runs/pnr-seeds.md`, the FPGA manual (Bandwidth), `make fpga-unit` |
 | Smoke test on the synthesized netlist | one fp12mul job with the model's result through the bridge pins, netlist of 8403e58 | `make gate` |
 | Bitstream packs | `make pack` packs the synthesized image in CI; `fpga/flow/pnr.sh` writes a bitstream only for a run that meets timing, so none of R2 or R3 | `make pack` |
@@ -112,15 +113,15 @@ whole image. Parity is a later release. See Known issues.
    2,339 each against 1,500 and the inverter 5,203 against 4,500. The trace
    unit takes 2,557 LUT4 against 4,500 but 18 EBR against 16, because the
    readback buffer adds two (`runs/pnr-seeds.md`).
-3. **The bridge domain misses 133 MHz out of context.** With
-   `fpga/flow/bridge_ooc.sv` wired as the top (commit 15d06fd, held there by
-   `make harness`), `make ooc-bridge` reaches 128.9, 131.2, 126.7 and
-   130.8 MHz on seeds 1 to 4 against 133.33 MHz. Each seed fails on another
-   path of six or seven logic levels with 5.5 to 6.2 ns of routing: the
-   parser's take decision into the pin buffer's head word or the request
-   buffer's ready, the request record's lost count behind its tag match, and
-   the trace reader's last-chunk test (`runs/bridge-ooc.md`). No fix has been
-   made.
+3. **The bridge domain misses 133 MHz out of context on two seeds.** With
+   `fpga/flow/bridge_ooc.sv` wired as the top (held there by `make harness`),
+   `make ooc-bridge` on commit 034ad7f reaches 129.0, 135.5, 136.6 and
+   131.8 MHz on seeds 1 to 4 against the 133.33 MHz aimed for, after four
+   rounds of fixes from 126.7 to 131.2 MHz on 15d06fd. Seeds 1 and 4 fail by
+   0.25 and 0.09 ns on the tag record's allocation and the builder's frame end
+   through the tag record's removal, seven logic levels with about 5.8 ns of
+   routing. The routed image meets the bridge clock's 100 MHz on every seed
+   since R8 (`runs/bridge-ooc.md`, `runs/pnr-seeds.md`).
 4. **Parity is not built.** Review row 17 stays open: parity on four operand
    buses and three write-back buses needs about 924 LUT4, more than a tenth of
    the affected units.

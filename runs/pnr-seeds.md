@@ -167,3 +167,51 @@ chain, 17.4 to 17.9 ns of 20 ns.
 R6 (f799c7c) and R7 (c934f1e) were started on four seeds and stopped during placement, because
 the out-of-context bridge runs of the updated harness (`runs/bridge-ooc.md`) found further
 bridge paths whose fixes (c531473, 6b34fb5) made their netlists out of date.
+
+## R8 and R9: the bridge fixes, then the readback request buffer's memory
+
+R8 placed and routed 6b34fb5 (the parser's per-port strobes, the reader's registered start, busy
+and availability, the request and tag records' retimed counts). R9 placed and routed 034ad7f, which
+adds the parallel header CRC and the readback request buffer's memory in the SDRAM region. R8's
+seed 3 was stopped late in routing with 78 wires still overused after 58 minutes, because R9 had
+replaced its netlist. R9's seed 3 never left the static placer's spreading (below).
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | clk_osc (25) | Hold | Crossings | Router1 |
+|---|---|---|---|---|---|---|---|
+| R8, 1 | 54.02 | 83.78 missed | 107.07 | 225.38 | 0 | within bounds | 36 min |
+| R8, 2 | 55.89 | 83.45 missed | 106.19 | 202.10 | 0 | within bounds | 32 min |
+| R8, 4 | 54.98 | 75.28 missed | 104.77 | 213.27 | 0 | within bounds | 38 min |
+| R9, 1 | 56.22 | 90.10 missed | 104.06 | 225.17 | 0 | within bounds | 35 min |
+| R9, 2 | 55.74 | 96.42 missed | 111.37 | 219.35 | 0 | within bounds | 43 min |
+| R9, 4 | 58.42 | 96.09 missed | 109.64 | 218.96 | 0 | within bounds | 31 min |
+
+The bridge clock meets 100 MHz on every routed seed of R8 and R9, with 4 to 11 % to spare. Its worst
+paths are now the result buffer's reset levels through the builder's frame choice (8.98 to 9.61 ns)
+and, on R8, the CRC into the header flags (9.34 ns), which R9 no longer shows.
+
+R8's SDRAM clock still had the readback request buffer's memory path of R5 (11.9 to 13.3 ns), and
+on seed 2 the trace store's chunk choice reached the readback buffer's write counters by its block
+RAMs at the bridge (11.98 ns, 10 ns of routing). R9 had moved the memory, and its SDRAM clock rose to
+90.1 to 96.4 MHz, limited by two paths:
+
+    seed 1: trace_buffer.rd_send -> rd_valid -> store.frame_here -> write_push
+              -> ring writer enables (wrapped)                          11.10 ns, 11 levels
+    seed 2: trace_buffer.memory.0.7.DOB4 (5.05) -> output multiplexer (2 LUT4)
+              -> store.controller.g_dq[31] output register (TXDATA0)    10.37 ns
+    seed 4: trace_buffer.memory.0.7.DOB0 -> ... -> g_dq[27] (TXDATA0)   10.41 ns
+
+Fixes: 8965e5c puts the readback buffer's write side in the SDRAM region and leaves the registers
+of its block RAMs' write port to the placer. f7b5110 takes the ring writer's push and discard from a
+registered view of the trace buffer's valid flag, loaded in the idle state, where the read position
+does not move, so the push still comes in the idle state's second cycle; and it spreads the 16
+depth-cascaded trace buffer block RAMs over the right-hand eight sites of rows 70 and 82.
+
+## Stalled placements and R10
+
+R10 placed 8965e5c (the RTL of R9 with the readback buffer's write side in the SDRAM region). Its
+seed 1, like R9's seed 3, stayed in the static placer's spreading with the block RAM group at 50 %
+overlap: 2,744 and 6,015 spreading iterations when they were stopped, where every other seed of R1
+to R10 had spread within 550 to 590. The only block RAMs the floorplan left to the placer were the
+microprogram store's 16. Fix (832325a): they take the 16 sites of row 82 from x 31, where R8's
+seed 1 had put them. R11 placed the same netlist with that floorplan, and on every seed the block
+RAM group shows no overlap from the first iteration.
