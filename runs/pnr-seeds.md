@@ -151,7 +151,10 @@ now the readback request buffer's read side, 12.3 to 14.2 ns with about 11 ns of
 The floorplan of f6e943b put the buffer's distributed memory with its bridge side at the left
 edge, so the trace store's choice of the next chunk request crossed the die to the memory's
 read address. Fix (034ad7f): the memory goes with the SDRAM side, and only the bridge-side
-registers stay by the bridge; the floorplan now fails on a cell that two regions claim.
+registers stay by the bridge; the floorplan now fails on a cell that two regions claim. With the
+memory given to both sides in a scratch copy, the pre-place script stopped on the netlist of R11:
+
+    RuntimeError: floorplan: readback_request_buffer.memory.0.3$DPRAM_COMB2 falls in regions bridge and sdram
 
 The bridge clock meets 100 MHz on seeds 3 and 4 and misses by 0.05 to 0.23 ns on seeds 1 and 2.
 The worst bridge paths are the parser's take decision (the readback buffer's reset levels through
