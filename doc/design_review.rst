@@ -361,3 +361,27 @@ Later cases against the plan
        selects one; the free slot is also registered one-hot.
      - ``make sim-top`` (``register_reset``, ``reset_core``,
        ``bridge_then_core``), ``make ooc-bridge`` (``runs/bridge-ooc.md``)
+   * - 36
+     - With the bridge paths fixed, the SDRAM clock stayed at 90.1 to
+       98.2 MHz in runs R9 and R10: the trace buffer's count compare ran
+       through the ring writer's push decision into its state enables
+       (11.1 ns, 11 levels), and the farthest of the trace buffer's 16
+       depth-cascaded block RAMs reached an SDRAM data pin's output register
+       through the output multiplexer (10.2 to 10.4 ns, 5.05 ns of it the
+       block RAM's clock to output).
+     - major
+     - The push and discard follow a registered view of the buffer's valid
+       flag, loaded in the idle state where the read position does not move,
+       so the push keeps its cycle. The block RAMs take the eight sites
+       nearest the pins on each of rows 70 and 82.
+     - ``tb_trace_store`` (same words and bandwidth), ``make sim-top``, the
+       routed runs after R10 (``runs/pnr-seeds.md``)
+   * - 37
+     - The static placer kept half of the block RAM area stacked for
+       thousands of iterations on two of eight seeds (R9 seed 3, R10 seed 1),
+       because the microprogram store's 16 block RAMs were the only ones left
+       to it.
+     - minor
+     - They are pinned at the sites of a converged placement (row 82 from
+       x 31).
+     - R11 and later: no block RAM overlap from the first iteration
