@@ -8,6 +8,8 @@
 # interleaved per row. The bridge logic sits at the left edge beside its pins and the
 # SDRAM logic at the right edge.
 
+import re
+
 STORE_COLUMNS = 11
 MUL_ROWS = {0: (10, 0), 1: (10, 1), 2: (58, 0), 3: (58, 1)}
 
@@ -21,10 +23,10 @@ REGIONS = [
 # crossing buffers: the side clocked by the region's clock goes in that region, with the buffer's
 # distributed memory where marked, and the block RAMs take the EBR row given, from the first site
 # counted from the region's edge. Row 46 starts with store column 0 at the left edge, so the
-# bridge buffers use row 70 and the readback buffer row 82. The trace buffer's 16 block RAMs are
-# cascaded in depth, so every one of them drives every SDRAM data pin through the output
-# multiplexer; they take eight sites from the right edge of rows 70 and 82 each, which keeps the
-# farthest near the pins, and its SDRAM side goes in the sdram region. The readback request
+# bridge buffers use row 70 and the readback buffer row 82. The trace buffer's 17 block RAMs hold
+# two bits each, in bit order, and drive the SDRAM data pins directly, whose low bits lie lowest on
+# the right edge; the first nine take row 70 from the right edge and the rest row 82. Its SDRAM
+# side goes in the sdram region. The readback request
 # buffer has a side in each region: its bridge side stays by the bridge, because the reader reads
 # its ready, and its memory goes with the SDRAM side, whose read address follows the trace
 # store's choice in the same cycle. The readback buffer's write side goes with the trace store,
@@ -114,7 +116,7 @@ for buffer, region, ebr, with_memory in CROSSINGS:
         continue
     memories = sorted((name for name, kind in cells.items()
                        if kind == "DP16KD" and name.startswith(buffer + ".")),
-                      key=lambda name: int(name.rsplit(".", 1)[1]))
+                      key=lambda name: [int(number) for number in re.findall(r"\d+", name)])
     if ebr is None:
         if memories:
             raise RuntimeError(f"floorplan: {buffer} has block RAMs {memories[:2]} but no row")

@@ -4,7 +4,8 @@ module frame_fifo #(
   parameter int BEAT_BITS   = 7,
   parameter int FRAME_BEATS = 73,
   parameter bit REPLAY      = 1'b0,
-  parameter bit DEFER       = 1'b0
+  parameter bit DEFER       = 1'b0,
+  parameter int SLICE       = WIDTH
 ) (
   // write side
   input  logic             wr_clk,
@@ -49,7 +50,6 @@ module frame_fifo #(
     return {slot, beat};
   endfunction
 
-  logic [WIDTH-1:0] memory [2**ADDR_BITS];
 
   // published frame counts, gray coded
   logic [COUNT_BITS-1:0] wr_gray, rd_gray;
@@ -185,7 +185,6 @@ module frame_fifo #(
   always_ff @(posedge wr_clk) begin
     write_address <= address(wr_frames[SLOT_BITS-1:0], write_beat);
     write_data    <= wr_data;
-    if (write_pending) memory[write_address] <= write_data;
   end
 
   // read side
@@ -260,9 +259,25 @@ module frame_fifo #(
     end
   end
 
-  // the data register always holds the word at the next send position
-  always_ff @(posedge rd_clk) begin
-    rd_data <= memory[address(send_next[SLOT_BITS-1:0], beat_next)];
+  // storage in slices of SLICE bits. A deep buffer kept as one memory is cascaded in depth and
+  // needs a multiplexer after its block RAMs' slow outputs; slices as narrow as a block RAM is at
+  // that depth need none. The data register always holds the word at the next send position.
+  logic [ADDR_BITS-1:0] read_address;
+
+  assign read_address = address(send_next[SLOT_BITS-1:0], beat_next);
+
+  for (genvar slice = 0; slice < WIDTH; slice += SLICE) begin : g_slice
+    localparam int BITS = WIDTH - slice < SLICE ? WIDTH - slice : SLICE;
+
+    logic [BITS-1:0] memory [2**ADDR_BITS];
+
+    always_ff @(posedge wr_clk) begin
+      if (write_pending) memory[write_address] <= write_data[slice +: BITS];
+    end
+
+    always_ff @(posedge rd_clk) begin
+      rd_data[slice +: BITS] <= memory[read_address];
+    end
   end
 
 endmodule

@@ -213,7 +213,7 @@ module nandina_fexp_top #(
   logic        trace_frame_valid, trace_frame_first, trace_frame_last, trace_frame_closed;
   logic        trace_frame_next;
 
-  frame_fifo #(.WIDTH(33), .SLOT_BITS(10), .BEAT_BITS(3), .FRAME_BEATS(8)) trace_buffer (
+  frame_fifo #(.WIDTH(33), .SLOT_BITS(10), .BEAT_BITS(3), .FRAME_BEATS(8), .SLICE(2)) trace_buffer (
     .wr_clk(clk_core), .wr_rst_n(rst_core_n), .wr_freeze(1'b0), .wr_hold(1'b0),
     .wr_start(trace_buffer_start), .wr_en(trace_buffer_write), .wr_data(trace_buffer_in),
     .wr_commit(trace_buffer_commit), .wr_ready(trace_buffer_ready), .wr_open(trace_buffer_open),

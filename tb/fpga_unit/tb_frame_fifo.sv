@@ -26,8 +26,15 @@ module tb_frame_fifo;
     rd_half = 9.1 + ($urandom % 13) * 0.1;
   end
 
+  // the sliced build keeps the words in memories of 7 bits, the last of 2
+`ifdef SLICED
+  localparam int SLICE = 7;
+`else
+  localparam int SLICE = 65;
+`endif
+
   frame_fifo #(.WIDTH(65), .SLOT_BITS(2), .BEAT_BITS(7), .FRAME_BEATS(BEATS), .REPLAY(REPLAY),
-               .DEFER(REPLAY)) dut (
+               .DEFER(REPLAY), .SLICE(SLICE)) dut (
     .wr_clk(wr_clk), .wr_rst_n(wr_rst_n), .wr_freeze(1'b0), .wr_hold(wr_hold),
     .wr_start(wr_start), .wr_en(wr_en), .wr_data(wr_data), .wr_commit(wr_commit),
     .wr_ready(wr_ready), .wr_open(wr_open), .wr_lost(wr_lost),

@@ -29,7 +29,7 @@ module tb_trace_encoder;
     .dropped_gray(dropped_gray));
 
   // verilator lint_off PINCONNECTEMPTY
-  frame_fifo #(.WIDTH(33), .SLOT_BITS(10), .BEAT_BITS(3), .FRAME_BEATS(8)) buffer (
+  frame_fifo #(.WIDTH(33), .SLOT_BITS(10), .BEAT_BITS(3), .FRAME_BEATS(8), .SLICE(2)) buffer (
     .wr_clk(clk), .wr_rst_n(rst_n), .wr_freeze(1'b0), .wr_hold(1'b0),
     .wr_start(buffer_start), .wr_en(buffer_write), .wr_data(buffer_data), .wr_commit(buffer_commit),
     .wr_ready(buffer_ready), .wr_open(buffer_open), .wr_lost(),

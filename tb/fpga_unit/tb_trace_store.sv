@@ -51,7 +51,7 @@ module tb_trace_store #(
   logic [32:0] frame_data;
 
   // verilator lint_off PINCONNECTEMPTY
-  frame_fifo #(.WIDTH(33), .SLOT_BITS(10), .BEAT_BITS(3), .FRAME_BEATS(8)) trace_buffer (
+  frame_fifo #(.WIDTH(33), .SLOT_BITS(10), .BEAT_BITS(3), .FRAME_BEATS(8), .SLICE(2)) trace_buffer (
     .wr_clk(clk_core), .wr_rst_n(rst_core_n), .wr_freeze(1'b0), .wr_hold(1'b0),
     .wr_start(trace_start), .wr_en(trace_write), .wr_data(trace_word), .wr_commit(trace_commit),
     .wr_ready(trace_ready), .wr_open(trace_open), .wr_lost(trace_lost),
