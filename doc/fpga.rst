@@ -450,6 +450,13 @@ pointer once per frame instead would change several Gray bits at once (a jump
 from 0 to 145 changes five) and could be sampled as a value that never
 existed.
 
+A buffer keeps its words in one memory, or in memories of a given number of
+bits. The trace buffer's 8,192 words of 33 bits kept as one memory map to 16
+block RAMs cascaded in depth, whose outputs pass a 16-way multiplexer after
+their 5.05 ns clock to output on the way to the SDRAM data pins (runs R9 to
+R11). It is kept in 17 memories of two bits instead, each one block RAM in its
+8K x 2 mode that drives two data pins' output registers with no logic between.
+
 Each side decodes the other side's synchronized Gray count into a register,
 behind the two synchronizer stages, so the compares that give full and empty
 start at a flip-flop. The writer stores each word in memory a cycle after its
@@ -1144,8 +1151,8 @@ result buffers
 job and result buffer block RAMs  EBR row 70, the four sites at the left
                                   edge (x 4 to 10), job buffer first
 readback buffer block RAMs        EBR row 82, from the left edge
-trace buffer block RAMs           EBR rows 70 and 82, eight sites each
-                                  from the right edge
+trace buffer block RAMs           EBR row 70, nine sites from the right
+                                  edge, then row 82, in bit order
 microprogram store block RAMs     EBR row 82, the 16 sites from x 31
 SDRAM controller, trace store     region x 102 to 124, y 47 to 92, beside
                                   banks 2 and 3
@@ -1186,9 +1193,9 @@ region, the registers of its write port are left to the placer, so that they
 can sit between the two. The core sides are left to the placer. Row 46 begins
 with store column 0 at the left edge, so the bridge buffers' block RAMs take
 row 70, the nearest free row to the bridge pins, and the readback buffer row
-82. The trace buffer's 16 block RAMs are cascaded in depth, so each drives
-every SDRAM data pin through the output multiplexer, and they are split over
-two rows to keep the farthest near the pins (run R9). The microprogram
+82. The trace buffer's 17 block RAMs each drive two SDRAM data pins, whose
+low bits lie lowest on the right edge, so they go in bit order from row 70
+to row 82. The microprogram
 store's block RAMs were left to the placer until the static placer kept half
 of the block RAM area stacked for thousands of iterations on two seeds (runs
 R9 and R10). They now take the sites where a converged placement had put
