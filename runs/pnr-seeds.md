@@ -1,15 +1,22 @@
-# Whole image on four seeds, before and after the trace unit
+# Whole image on four seeds, from the first trace unit to the release run
 
-Two place and route runs of the whole image were made on four seeds side by side with
+The place and route runs of the whole image below were made on four seeds side by side with
 `make pnr` (nextpnr-ecp5 0.11.1, `--placer static`, router1, the floorplan of
 `fpga/flow/floorplan.py`, `fpga/pins.lpf` and `fpga/timing.lpf`, no allow-fail or
-allow-unconstrained option). Seed 1 is the committed seed. A third run on two seeds started
-from a later netlist and is described at the end.
+allow-unconstrained option). Seed 1 is the committed seed. R12 is the first run in which the
+committed seed and another meet every clock; it is described at the end.
 
 | Run | Netlist | What it holds |
 |---|---|---|
 | R1 | f9cfd6d | the first routed image (T1) with the read-out's pass compare split over two cycles; SDRAM pins idle, trace counted and dropped |
 | R2 | 39d26b3 | the trace encoder, trace store with the SDRAM controller, trace reader and the three trace buffers; registered Gray decode in every crossing buffer and the retimed bridge side; the registered inverter enable; the liveness record of register requests |
+| R3 | fee50a9 | R2 with the seventh tRFC cycle, seeds 1 and 2 |
+| R5 | 6dcd2c7 | registered result words, the trace store's start mark from a register, the readback request buffer's bridge side by the bridge |
+| R8 | 6b34fb5 | the parser's per-port strobes, the reader's registered start and availability, the records' retimed counts |
+| R9 | 034ad7f | the parallel header CRC, the readback request buffer's memory in the SDRAM region |
+| R10 | 8965e5c | the readback buffer's write side in the SDRAM region |
+| R11 | 832325a | the microprogram store's block RAMs pinned |
+| R12 | f7b5110 | the ring writer's registered view of the trace buffer, its block RAMs over rows 70 and 82 |
 
 ## Figures
 
@@ -218,3 +225,47 @@ to R10 had spread within 550 to 590. The only block RAMs the floorplan left to t
 microprogram store's 16. Fix (832325a): they take the 16 sites of row 82 from x 31, where R8's
 seed 1 had put them. R11 placed the same netlist with that floorplan, and on every seed the block
 RAM group shows no overlap from the first iteration.
+
+R11's seeds 2 to 4 reached 95.3 to 97.8 MHz on the SDRAM clock, on the two paths of R9 that f7b5110
+fixes, and 104.9 to 115.7 MHz on the bridge clock; its seed 1 gave 97.9 and 114.8 MHz.
+
+## R12: every clock met on seeds 1, 2 and 3
+
+R12 placed and routed f7b5110 on seeds 1 to 4 side by side (router1 40 to 45 min per seed on a
+machine running two other four-seed runs).
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | clk_osc (25) | Hold | Crossings | Verdict |
+|---|---|---|---|---|---|---|---|
+| R12, 1 | 53.73 | 100.97 | 110.53 | 180.57 | 0 | within bounds, worst 5.55 of 10 ns | met |
+| R12, 2 | 54.96 | 100.48 | 111.57 | 199.40 | 0 | within bounds, worst 5.67 of 10 ns | met |
+| R12, 3 | 53.24 | 100.09 | 105.34 | 166.14 | 0 | within bounds, worst 5.59 of 10 ns | met |
+| R12, 4 | 57.37 | 96.76 missed | 110.71 | 198.53 | 0 | within bounds, worst 5.27 of 10 ns | not met |
+
+The committed seed and two others meet every clock with hold analysed and no violation, and every
+crossing of the FPGA manual's table within its bound, so this run meets the release condition.
+`fpga/flow/pnr.sh` wrote a bitstream for seeds 1 to 3. `runs/placement.png` is now the placement of
+R12, seed 1.
+
+The SDRAM clock's margin is small. On seeds 1 to 3 its worst path is still the farthest trace
+buffer block RAM through the output multiplexer into a data pin's output register, 9.90 to 9.99 ns:
+
+    trace_buffer.memory.0.7.DOB0 (5.05) -> rd_data mux (2 LUT4) -> g_dq[27] TXDATA0   9.90 ns (seed 1)
+
+On seed 4 it is the readback request buffer's reset levels through the trace store's chunk choice
+into the write address of the readback buffer's block RAMs (10.33 ns, 8.7 ns of routing), whose
+registers the floorplan of 8965e5c leaves to the placer and which it put by the block RAMs at the
+bridge. The bridge clock's worst paths are the builder's word into the data pins' output registers
+(8.96 and 9.05 ns) and the result buffer's reset levels into the builder's tag (9.49 ns). The core
+clock's is the inverter's reset into its first step, 18.2 to 18.8 ns of 20.
+
+## Utilization, R12 (f7b5110)
+
+| Unit | Estimate LUT | LUT4 | FF | EBR | MULT18 |
+|---|---|---|---|---|---|
+| Whole image | 44,300 | 53,138 | 46,363 | 115 | 96 |
+| Subsystem | | 47,329 | 42,428 | 93 | 96 |
+| SDRAM controller and trace capture: encoder 1,090, trace store with controller 706, trace buffer 351, readback request buffer 107, readback buffer 103, trace reader 211 | 4,500 | 2,568 | 1,453 | 18 | 0 |
+| Bridge: pins 240, parser 303, builder 535, tag record 708, request record 109, prototype registers 560, reset sequencer 107, clock monitor 53, register master 38 and the four host buffers 554 | part of 2,500 | 3,207 | 2,452 | 4 | 0 |
+
+The figures are those of `synth_ecp5 -nowidelut -noflatten` with a CCU2C counted as two LUT4.
+Placed, R12 uses 54,298 TRELLIS_COMB of 83,640 and 115 of 208 DP16KD.
