@@ -226,6 +226,11 @@ microprogram store's 16. Fix (832325a): they take the 16 sites of row 82 from x 
 seed 1 had put them. R11 placed the same netlist with that floorplan, and on every seed the block
 RAM group shows no overlap from the first iteration.
 
+R10's seeds 2 to 4 routed: core clock 54.7 to 55.1 MHz, SDRAM clock 95.9 to 98.2 MHz, bridge clock
+106.5 to 120.1 MHz, hold without violation and every crossing within its bound. The readback
+buffer's write counters no longer appear; each seed's worst SDRAM path is the trace buffer's
+block RAM `memory.0.7` through the output multiplexer into a data pin (10.19 to 10.43 ns).
+
 R11's seeds 2 to 4 reached 95.3 to 97.8 MHz on the SDRAM clock, on the two paths of R9 that f7b5110
 fixes, and 104.9 to 115.7 MHz on the bridge clock; its seed 1 gave 97.9 and 114.8 MHz.
 
