@@ -77,7 +77,7 @@ a clean clone of commit 40c2840 in 11 minutes.
 | Testbenches cover 90 % of the RTL's lines | 96.7 % of 2,460 lines on commit 93a40f2 (96.8 % of 2,486 on fee50a9), trace unit and store included | `make coverage` (the method is in the Verification manual) |
 | Unit timing out of context | multiplier lane 96 to 104 MHz, resolve 112 to 117, add lane 79 to 81, inverter 80 to 83, sequencer 87 to 92, operand steering 173 to 174, trace encoder 104 to 112 (67 MHz needed); SDRAM controller with trace store 143.9 to 152.3 MHz (133 needed); bridge domain 129.0 to 136.6 MHz on commit 034ad7f, two of four seeds at the 133 MHz aimed for (see Known issues) | `runs/ooc-mul-lane.md`, `runs/timing-checks.md`, `runs/steering.md`, `runs/ooc-add-inv.md`, `runs/trace-encoder.md`, `runs/sdram-unit.md`, `runs/bridge-ooc.md` |
 | Trace capture bandwidth (unit) | 286 MB/s of capture alone (200 MB/s peak needed), 154 plus 154 MB/s with readback in the worst bank case (280 MB/s needed), readback held to half, commit cf33c42 | `runs/pnr-seeds.md`, the FPGA manual (Bandwidth), `make fpga-unit` |
-| Smoke test on the synthesized netlist | one fp12mul job with the model's result through the bridge pins, netlist of 8403e58 | `make gate` |
+| Smoke test on the synthesized netlist | one fp12mul job with the model's result through the bridge pins, netlists of 8403e58 and f7b5110 | `make gate` |
 | Bitstream packs | `make pack` packs the synthesized image in CI; `fpga/flow/pnr.sh` writes a bitstream only for a run that meets timing, which R12 did for seeds 1 to 3 | `make pack` |
 
 ### Open
