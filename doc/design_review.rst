@@ -372,10 +372,13 @@ Later cases against the plan
      - major
      - The push and discard follow a registered view of the buffer's valid
        flag, loaded in the idle state where the read position does not move,
-       so the push keeps its cycle. The block RAMs take the eight sites
-       nearest the pins on each of rows 70 and 82.
-     - ``tb_trace_store`` (same words and bandwidth), ``make sim-top``, the
-       routed runs after R10 (``runs/pnr-seeds.md``)
+       so the push keeps its cycle. The trace buffer is kept in 17 memories
+       of two bits, each one block RAM in its 8K x 2 mode that drives two data
+       pins with no multiplexer.
+     - ``tb_trace_store`` (same words and bandwidth), the sliced build of
+       ``tb_frame_fifo`` (fails with each slice written from the low bits),
+       ``make sim-top``, run R13: every clock met on all four seeds
+       (``runs/pnr-seeds.md``)
    * - 37
      - The static placer kept half of the block RAM area stacked for
        thousands of iterations on two of eight seeds (R9 seed 3, R10 seed 1),

@@ -1530,6 +1530,9 @@ Testbench              What it checks
 ``tb_frame_fifo``      result buffer configuration with releases and 42 rewinds:
 (replay)               the frames not released come again in order, flagged
                        exactly when they had been started
+``tb_frame_fifo``      the job buffer configuration with its words kept in
+(sliced)               memories of 7 bits, the last of 2, as the trace buffer
+                       keeps its words in memories of 2
 ``tb_frame_parser``    504 events and 7 record entries: jobs, register reads and
                        writes to both ranges, bad CRC, sync and type, a broken
                        frame holding a header-like word, a job one word short,

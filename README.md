@@ -65,9 +65,9 @@ a clean clone of commit 40c2840 in 11 minutes.
 | Program size | 3,291 of 4,096 microprogram words | `runs/model-figures.md` |
 | Decoded trace reproduces the simulation's issue log | 945,681 records of the full-length run equal to the issue log with none dropped (fee50a9 and the RTL of 034ad7f); 13 captures in CI, including a forced overflow, both ring modes, each reset during capture or readback | `runs/full-trace.md`, `runs/trace-top.md`, `make sim-top` |
 | Trace rate under 100 MB/s on average | 28.72 MB/s from the RTL over the full-length run (RTL of 034ad7f, 28.68 on fee50a9); 32.00 MB/s in the model with three contexts back to back | `runs/full-trace.md`, `runs/model-figures.md` |
-| Every clock met in the routed image, on the committed seed and another | run R12 (f7b5110): seeds 1, 2 and 3 meet the core clock at 53.2 to 55.0 MHz, the SDRAM clock at 100.1 to 101.0 MHz and the bridge clock at 105.3 to 111.6 MHz, hold analysed with no violation; seed 4 misses the SDRAM clock (96.8 MHz) | `runs/pnr-seeds.md`, `make pnr` |
-| Core clock 50 MHz in the routed image | 53.2 to 58.8 MHz on every seed of runs R1 to R12 | `runs/pnr-seeds.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 28 rows of the crossing table checked by the report step, all within their bounds on every routed seed of R2 to R12, the worst 5.67 ns of 10 ns in R12 | `runs/pnr-seeds.md`, `runs/timing-checks.md`, `make report-check` |
+| Every clock met in the routed image, on the committed seed and another | run R13 (8f13f5f): all four seeds meet the core clock at 53.5 to 57.1 MHz, the SDRAM clock at 101.2 to 111.6 MHz and the bridge clock at 103.0 to 116.9 MHz, hold analysed with no violation (R12 on f7b5110 met on seeds 1 to 3) | `runs/pnr-seeds.md`, `make pnr` |
+| Core clock 50 MHz in the routed image | 53.2 to 58.8 MHz on every seed of runs R1 to R13 | `runs/pnr-seeds.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 28 rows of the crossing table checked by the report step, all within their bounds on every routed seed of R2 to R13, the worst 5.83 ns of 10 ns in R13 | `runs/pnr-seeds.md`, `runs/timing-checks.md`, `make report-check` |
 | Four-state run after reset | 6,018 samples without an unknown value, every file as written except the sequencer (through Yosys), on commits e1bd509 and 93a40f2 | `make xcheck` (`runs/rtl-xcheck-and-store.md`) |
 | Parser retimed without a change of behaviour | the parser with per-port strobes and the parallel header CRC proved equal to that of 6dcd2c7 by k-induction | `make parser-equiv` (the Protocol model manual) |
 | Malformed operands rejected, other contexts unaffected | limb equal to p, limb 2^384-1, zero element | `make sim-top` (`malformed`), `make subsys-test` |
@@ -78,33 +78,33 @@ a clean clone of commit 40c2840 in 11 minutes.
 | Unit timing out of context | multiplier lane 96 to 104 MHz, resolve 112 to 117, add lane 79 to 81, inverter 80 to 83, sequencer 87 to 92, operand steering 173 to 174, trace encoder 104 to 112 (67 MHz needed); SDRAM controller with trace store 143.9 to 152.3 MHz (133 needed); bridge domain 129.0 to 136.6 MHz on commit 034ad7f, two of four seeds at the 133 MHz aimed for (see Known issues) | `runs/ooc-mul-lane.md`, `runs/timing-checks.md`, `runs/steering.md`, `runs/ooc-add-inv.md`, `runs/trace-encoder.md`, `runs/sdram-unit.md`, `runs/bridge-ooc.md` |
 | Trace capture bandwidth (unit) | 286 MB/s of capture alone (200 MB/s peak needed), 154 plus 154 MB/s with readback in the worst bank case (280 MB/s needed), readback held to half, commit cf33c42 | `runs/pnr-seeds.md`, the FPGA manual (Bandwidth), `make fpga-unit` |
 | Smoke test on the synthesized netlist | one fp12mul job with the model's result through the bridge pins, netlists of 8403e58 and f7b5110 | `make gate` |
-| Bitstream packs | `make pack` packs the synthesized image in CI; `fpga/flow/pnr.sh` writes a bitstream only for a run that meets timing, which R12 did for seeds 1 to 3 | `make pack` |
+| Bitstream packs | `make pack` packs the synthesized image in CI; `fpga/flow/pnr.sh` writes a bitstream only for a run that meets timing, which R13 did for all four seeds | `make pack` |
 
 ### Open
 
-The SDRAM clock meets 100 MHz in R12 by 0.01 to 0.1 ns only, and its seed 4
-misses. Parity is a later release. See Known issues.
+Parity is a later release. The bridge domain misses the 133 MHz aimed for out
+of context on two of four seeds. See Known issues.
 
 ## Known issues
 
-1. **The SDRAM clock's margin in the routed image is small.** Run R12
-   (f7b5110, `runs/pnr-seeds.md`) meets every clock on seeds 1, 2 and 3, but
-   the SDRAM clock only by 0.01 to 0.1 ns: its worst path runs from the
-   farthest of the trace buffer's 16 depth-cascaded block RAMs (5.05 ns clock
-   to output) through the output multiplexer into a data pin's output
-   register, 9.90 to 9.99 ns. Seed 4 misses at 96.8 MHz on the readback
-   request buffer's reset levels through the trace store's chunk choice into
-   the readback buffer's write address registers, which the floorplan leaves
-   to the placer and which it put by the block RAMs at the bridge. The bridge
-   clock has 5 to 12 % to spare and the core clock 6 to 10 %. The run
-   history from R1 to R12, with each miss's paths and fix, is in the same
-   record.
-2. **Utilization is over the estimates.** 53,138 LUT4 (CCU2C as two) and
-   46,363 flip-flops on commit f7b5110 against 44,300 LUTs estimated. The
+1. **Timing margins in the routed image.** Run R13 (8f13f5f,
+   `runs/pnr-seeds.md`) meets every clock on all four seeds, with 1.2 to
+   11.6 % to spare on the SDRAM clock, 3.0 to 16.9 % on the bridge clock and
+   7.0 to 14.2 % on the core clock. The SDRAM clock's worst paths run from the
+   trace buffer's reset levels into the data mask pins' output registers, and
+   the bridge clock's from the builder into the data pins. Before the trace
+   buffer was split into two-bit block RAMs, R12 (f7b5110) met the SDRAM
+   clock by 0.01 to 0.1 ns on three seeds and missed it on the fourth, where
+   the registers of the readback buffer's write port, which the floorplan
+   leaves to the placer, went by its block RAMs at the bridge. That path did
+   not appear in R13, and the floorplan still leaves those registers free.
+2. **Utilization is over the estimates.** 53,032 LUT4 (CCU2C as two) and
+   46,361 flip-flops on commit 8f13f5f against 44,300 LUTs estimated. The
    stores with their steering take 11,973 LUT4 against 5,500, the add lanes
    2,339 each against 1,500 and the inverter 5,203 against 4,500. The trace
-   unit takes 2,568 LUT4 against 4,500 but 18 EBR against 16, because the
-   readback buffer adds two (`runs/pnr-seeds.md`).
+   unit takes 2,467 LUT4 against 4,500 but 19 EBR against 16, because the
+   readback buffer adds two and the two-bit trace buffer one
+   (`runs/pnr-seeds.md`).
 3. **The bridge domain misses 133 MHz out of context on two seeds.** With
    `fpga/flow/bridge_ooc.sv` wired as the top (held there by `make harness`),
    `make ooc-bridge` on commit 034ad7f reaches 129.0, 135.5, 136.6 and

@@ -4,7 +4,8 @@ The place and route runs of the whole image below were made on four seeds side b
 `make pnr` (nextpnr-ecp5 0.11.1, `--placer static`, router1, the floorplan of
 `fpga/flow/floorplan.py`, `fpga/pins.lpf` and `fpga/timing.lpf`, no allow-fail or
 allow-unconstrained option). Seed 1 is the committed seed. R12 is the first run in which the
-committed seed and another meet every clock; it is described at the end.
+committed seed and another meet every clock, and R13, the release run, meets every clock on all
+four seeds; both are described at the end.
 
 | Run | Netlist | What it holds |
 |---|---|---|
@@ -17,6 +18,7 @@ committed seed and another meet every clock; it is described at the end.
 | R10 | 8965e5c | the readback buffer's write side in the SDRAM region |
 | R11 | 832325a | the microprogram store's block RAMs pinned |
 | R12 | f7b5110 | the ring writer's registered view of the trace buffer, its block RAMs over rows 70 and 82 |
+| R13 | 8f13f5f | the trace buffer in 17 two-bit block RAMs with no output multiplexer |
 
 ## Figures
 
@@ -248,8 +250,7 @@ machine running two other four-seed runs).
 
 The committed seed and two others meet every clock with hold analysed and no violation, and every
 crossing of the FPGA manual's table within its bound, so this run meets the release condition.
-`fpga/flow/pnr.sh` wrote a bitstream for seeds 1 to 3. `runs/placement.png` is now the placement of
-R12, seed 1.
+`fpga/flow/pnr.sh` wrote a bitstream for seeds 1 to 3.
 
 The SDRAM clock's margin is small. On seeds 1 to 3 its worst path is still the farthest trace
 buffer block RAM through the output multiplexer into a data pin's output register, 9.90 to 9.99 ns:
@@ -274,3 +275,45 @@ clock's is the inverter's reset into its first step, 18.2 to 18.8 ns of 20.
 
 The figures are those of `synth_ecp5 -nowidelut -noflatten` with a CCU2C counted as two LUT4.
 Placed, R12 uses 54,298 TRELLIS_COMB of 83,640 and 115 of 208 DP16KD.
+
+## R13: every clock met on all four seeds
+
+The trace buffer's block RAMs, cascaded in depth, still reached the data pins through a 16-way
+multiplexer after their 5.05 ns clock to output, which left the SDRAM clock in R12 with 0.01 to
+0.1 ns. Commit 8f13f5f keeps the buffer in memories of two bits (`frame_fifo`'s SLICE parameter),
+so each of 17 block RAMs, in its 8K x 2 mode, drives two data pins' output registers with no logic
+between, and the floorplan puts them in bit order on row 70 and then row 82 from the right edge.
+R13 placed and routed 8f13f5f on seeds 1 to 4 (router1 39 to 46 min per seed, two other runs
+sharing the machine).
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | clk_osc (25) | Hold | Crossings | Verdict |
+|---|---|---|---|---|---|---|---|
+| R13, 1 | 53.49 | 107.61 | 116.93 | 175.84 | 0 | within bounds, worst 5.69 of 10 ns | met |
+| R13, 2 | 55.80 | 111.57 | 103.01 | 229.57 | 0 | within bounds, worst 5.51 of 10 ns | met |
+| R13, 3 | 57.12 | 101.21 | 108.27 | 196.62 | 0 | within bounds, worst 5.53 of 10 ns | met |
+| R13, 4 | 55.28 | 103.50 | 109.59 | 177.59 | 0 | within bounds, worst 5.83 of 10 ns | met |
+
+Every seed meets every clock with hold analysed and no violation and every crossing within its
+bound, and `fpga/flow/pnr.sh` wrote a bitstream for each. `runs/placement.png` is now the placement
+of R13, seed 1. The SDRAM clock's worst paths are now the trace buffer's reset levels and last-beat
+flag into the data mask pins' output registers (8.96 to 9.66 ns) and, on seed 3, the controller's
+command register into a block RAM's read address (9.88 ns). The bridge clock's are the builder's
+word into the data pins' output registers (8.55 to 9.71 ns), and the core clock's the inverter's
+reset into its first step (17.5 to 18.7 ns of 20).
+
+R14 (b57dc5a, which kept the registers of a memory's write port on their side against the seed 4
+path of R12) was stopped during placement and routing once R13 had met on every seed, and its change was not
+kept. The path it addressed did not appear in R13.
+
+## Utilization, R13 (8f13f5f)
+
+| Unit | Estimate LUT | LUT4 | FF | EBR | MULT18 |
+|---|---|---|---|---|---|
+| Whole image | 44,300 | 53,032 | 46,361 | 116 | 96 |
+| Subsystem | | 47,329 | 42,428 | 93 | 96 |
+| SDRAM controller and trace capture: encoder 1,090, trace store with controller 706, trace buffer 250, readback request buffer 107, readback buffer 103, trace reader 211 | 4,500 | 2,467 | 1,451 | 19 | 0 |
+| Bridge, as in R12 | part of 2,500 | 3,207 | 2,452 | 4 | 0 |
+
+The two-bit trace buffer uses 17 block RAMs instead of 16 and 101 LUT4 fewer, so the trace unit
+holds 19 EBR against the 16 estimated. Placed, R13 uses 54,176 TRELLIS_COMB of 83,640 and 116 of
+208 DP16KD.
