@@ -117,11 +117,13 @@ module DP16KD (
 
   localparam WIDE = DATA_WIDTH_A == 36;
   localparam ASYNC = RESETMODE == "ASYNC";
+  localparam NARROW = DATA_WIDTH_A == DATA_WIDTH_B && (DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2);
 
   initial begin
     if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" ||
-        !(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36 ||
-          DATA_WIDTH_A == DATA_WIDTH_B && (DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18))) begin
+        !(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36 || NARROW ||
+          DATA_WIDTH_A == DATA_WIDTH_B && (DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18)) ||
+        NARROW && INIT != 20480'h0) begin
       $display("FATAL: DP16KD mode not modelled: widths %0d/%0d", DATA_WIDTH_A, DATA_WIDTH_B);
       $finish;
     end
@@ -138,6 +140,16 @@ module DP16KD (
   wire [17:0] old_a = DATA_WIDTH_A == 9 ? {9'h0, units[base_a]} : {units[base_a + 11'd1], units[base_a]};
   wire [17:0] old_b = DATA_WIDTH_B == 9 ? {9'h0, units[base_b]} : {units[base_b + 11'd1], units[base_b]};
   wire [35:0] old_wide = {units[base_b + 11'd3], units[base_b + 11'd2], units[base_b + 11'd1], units[base_b]};
+
+  // 1 and 2 bits: the eight data bits of each unit in address order, an initial value not modelled
+  wire [13:0] bit_a = DATA_WIDTH_A == 2 ? {ada[13:1], 1'b0} : ada;
+  wire [13:0] bit_b = DATA_WIDTH_B == 2 ? {adb[13:1], 1'b0} : adb;
+  wire [8:0] unit_a = units[bit_a[13:3]];
+  wire [8:0] unit_b = units[bit_b[13:3]];
+  wire [17:0] narrow_a = DATA_WIDTH_A == 2 ? {16'h0, unit_a[bit_a[2:0] + 3'd1], unit_a[bit_a[2:0]]}
+                                           : {17'h0, unit_a[bit_a[2:0]]};
+  wire [17:0] narrow_b = DATA_WIDTH_B == 2 ? {16'h0, unit_b[bit_b[2:0] + 3'd1], unit_b[bit_b[2:0]]}
+                                           : {17'h0, unit_b[bit_b[2:0]]};
 
   reg [17:0] out_a = 18'h0;
   reg [17:0] out_b = 18'h0;
@@ -157,6 +169,15 @@ module DP16KD (
         if (WEA && ada[1]) units[base_a + 11'd1] <= dia[17:9];
         if (WEA && ada[2]) units[base_a + 11'd2] <= dib[8:0];
         if (WEA && ada[3]) units[base_a + 11'd3] <= dib[17:9];
+      end else if (NARROW) begin
+        if (WEA) units[bit_a[13:3]][bit_a[2:0]] <= dia[0];
+        if (WEA && DATA_WIDTH_A == 2) units[bit_a[13:3]][bit_a[2:0] + 3'd1] <= dia[1];
+        if (RSTA)
+          out_a <= 18'h0;
+        else if (!WEA || WRITEMODE_A == "READBEFOREWRITE")
+          out_a <= narrow_a;
+        else if (WRITEMODE_A == "WRITETHROUGH")
+          out_a <= DATA_WIDTH_A == 2 ? {16'h0, dia[1:0]} : {17'h0, dia[0]};
       end else begin
         if (WEA && DATA_WIDTH_A == 9) units[base_a] <= dia[8:0];
         if (WEA && DATA_WIDTH_A == 18 && ada[0]) units[base_a] <= dia[8:0];
@@ -182,7 +203,14 @@ module DP16KD (
         out_wide <= 36'h0;
       end else if (WIDE)
         out_wide <= old_wide;
-      else begin
+      else if (NARROW) begin
+        if (WEB) units[bit_b[13:3]][bit_b[2:0]] <= dib[0];
+        if (WEB && DATA_WIDTH_B == 2) units[bit_b[13:3]][bit_b[2:0] + 3'd1] <= dib[1];
+        if (!WEB || WRITEMODE_B == "READBEFOREWRITE")
+          out_b <= narrow_b;
+        else if (WRITEMODE_B == "WRITETHROUGH")
+          out_b <= DATA_WIDTH_B == 2 ? {16'h0, dib[1:0]} : {17'h0, dib[0]};
+      end else begin
         if (WEB && DATA_WIDTH_B == 9) units[base_b] <= dib[8:0];
         if (WEB && DATA_WIDTH_B == 18 && adb[0]) units[base_b] <= dib[8:0];
         if (WEB && DATA_WIDTH_B == 18 && adb[1]) units[base_b + 11'd1] <= dib[17:9];

@@ -68,6 +68,10 @@ jobs arrive a few cycles later and the encoder writes more timestamps.
     sdram_model: read_beats 498176 write_beats 498128 unwritten_reads 48 state_losses 0 violations 0
     SCENARIO full_trace PASS results=33
 
+The same run on the RTL of 8f13f5f, with the ring writer's registered view of the trace buffer and
+the buffer kept in two-bit block RAMs, passed with the same figures in 12 min 10 s of simulation
+(498,128 words, 945,681 records equal, no SDRAM rule broken).
+
 ## Not run
 
 The run was made once, and the capture was read back only at the end, not while it was
