@@ -53,7 +53,7 @@ Verilog, Python 3 (standard library and docutils) and Rumur.
 
 Figures below come from the runs recorded in `runs/`, each of which names the
 commit it ran on, and each figure below names its commit. `.ci/run` passed on
-a clean clone of commit 40c2840 in 11 minutes.
+a clean clone of commit dad3ff8 in 9 minutes.
 
 ### Met
 
