@@ -148,3 +148,30 @@ a well-formed header and not LINK_ACK. The proof passes in about 2 s. With
 the job-lost term left out of the rewritten commit strobe, the induction step
 fails at the commit strobe, and with one tap of the first CRC bit dropped the
 base case fails at the second step.
+
+Builder selects and record removal
+----------------------------------
+
+The frame builder registers one select per source of the next word to send.
+Its selects are found for the present word and for the one after it, and
+``tx_taken`` picks one, so the word count's adder and compares do not lie
+behind the pins' handshake. The tag record compares every entry with the
+builder's tag in the cycle in which the builder asks for a removal, and an
+entry filled in that cycle is compared through the tag it takes, so the
+removal a cycle later is one gate from registers. ``make bridge-equiv``
+proves both units equal to those of commit d3d045f in the same way as the
+parser. Every output and state register is asserted equal from the cycle
+after reset. The builder is proved at depth 4 with Yices, with the invariant
+that the word never passes the frame's last word (a 9-bit count would
+otherwise wrap in an unreachable state). The record is proved at depth 2 with
+z3, with the invariants that the free entry's index and one-hot form agree
+and that a valid entry's early compare equals the compare with the held tag.
+Yices and abc pdr did not decide the record within five minutes, z3 takes
+about 15 s. The faults seen failing were the parity of the low result word's
+select inverted for a taken word (builder, induction step), the header
+select kept through a taken first word (builder, base case at the third
+step), the early compare without the entry filled in the same cycle and the
+removal applied without its request (record, induction step).
+
+No proof's cone holds a sum of 64 bits or more (the widest are the parser's
+8-bit and the builder's 9-bit word counts), so the engine is chosen for speed.

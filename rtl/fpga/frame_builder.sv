@@ -147,10 +147,20 @@ module frame_builder (
                 ({32{select_trace}}  & trace_word);
   end
 
-  // selects for the word of the next cycle, within the frame of this one
-  logic [8:0] word_next;
+  // selects for the word of the next cycle, within the frame of this one. The next word is the
+  // present one or the one after it, so each select is found for both from the present word and
+  // tx_taken, which arrives late, only picks one; the frame end clears every select but the header
+  logic       ending, at_last;
+  logic       word_zero, word_one, word_two, word_above_one, word_above_two, word_above_three;
 
-  assign word_next = kind == NONE || done ? '0 : word + 9'(tx_taken);
+  assign at_last          = word == last_word;
+  assign ending           = kind == NONE || (tx_taken && at_last);
+  assign word_zero        = word == 9'd0;
+  assign word_one         = word == 9'd1;
+  assign word_two         = word == 9'd2;
+  assign word_above_one   = word >= 9'd2;
+  assign word_above_two   = word >= 9'd3;
+  assign word_above_three = word >= 9'd4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,12 +171,14 @@ module frame_builder (
       select_high   <= 1'b0;
       select_trace  <= 1'b0;
     end else begin
-      select_header <= word_next == '0;
-      select_first  <= word_next == 9'd1 && kind != TRACE;
-      select_second <= word_next == 9'd2 && kind != TRACE && kind != CORE_RESET;
-      select_low    <= word_next >= 9'd3 && word_next[0] && kind == RESULT;
-      select_high   <= word_next >= 9'd4 && !word_next[0] && kind == RESULT;
-      select_trace  <= word_next != '0 && kind == TRACE;
+      select_header <= ending || (!tx_taken && word_zero);
+      select_first  <= !ending && kind != TRACE && (tx_taken ? word_zero : word_one);
+      select_second <= !ending && kind != TRACE && kind != CORE_RESET && (tx_taken ? word_one : word_two);
+      select_low    <= !ending && kind == RESULT &&
+                       (tx_taken ? word_above_one && !word[0] : word_above_two && word[0]);
+      select_high   <= !ending && kind == RESULT &&
+                       (tx_taken ? word_above_two && word[0] : word_above_three && !word[0]);
+      select_trace  <= !ending && kind == TRACE && (tx_taken || !word_zero);
     end
   end
 
@@ -197,7 +209,7 @@ module frame_builder (
   assign start_result = !restart_pending && !error_pending && !local_valid && !lost_valid &&
                         !core_valid && !(answer_valid && !recent) && result_valid && !freeze &&
                         !advance && !advanced;
-  assign done = tx_taken && word == last_word;
+  assign done = tx_taken && at_last;
 
   // trace data go last, and only when no other frame waits. The pins receive only between
   // frames, so a pause after each TRACE_DATA frame lets the host's frames in during a long read.

@@ -313,6 +313,7 @@ module sdram_ctrl #(
       cke_q           <= 1'b0;
       mask_all_q      <= 1'b1;
       write_count     <= '0;
+      write_active    <= 1'b0;
     end else begin
       command_q       <= command;
       precharge_all_q <= precharge_all;
@@ -327,14 +328,15 @@ module sdram_ctrl #(
       else address_q <= {4'b0000, slot_column, 3'b000};
       bank_q <= phase == INIT_MODE ? 2'b00 : slot_bank;
 
-      // the data of a write leaves with its command
+      // the data of a write leaves with its command. The write flag is that command or a count
+      // left, worked out a cycle ahead, because it steps the trace buffer's read address
       if (command_q == COMMAND_WRITE) write_count <= 3'(BURST - 1);
       else if (write_count != '0) write_count <= write_count - 1'b1;
+      write_active <= command == COMMAND_WRITE || command_q == COMMAND_WRITE || write_count > 3'd1;
     end
   end
 
-  assign write_active = command_q == COMMAND_WRITE || write_count != '0;
-  assign write_take   = write_active;
+  assign write_take = write_active;
 
   // read beats come back after the capture delay
   logic [2:0]            read_count;

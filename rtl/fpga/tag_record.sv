@@ -55,11 +55,17 @@ module tag_record #(
   // registered for timing: only the parser allocates, at most one job in 145 words. A
   // removal reaches the entries a cycle after the builder asks for it, the next answer is
   // found in the cycle after that and its tag read in the next, so answer_valid is held low
-  // for the three cycles after a removal, until every stage shows the entries without it
+  // for the three cycles after a removal, until every stage shows the entries without it.
+  // The tags are compared with the builder's tag in the cycle of the request, and an entry
+  // filled in that cycle is compared through the tag it takes
   logic [INDEX_BITS-1:0] answer_slot;
-  logic [ENTRIES-1:0]    free_select;
-  logic                  answer_pending, removing, removed;
-  logic [15:0]           removing_tag;
+  logic [ENTRIES-1:0]    free_select, adding, matched;
+  logic                  answer_pending, removing, removed, added_match;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) adding[i] = add && room && free_select[i] && !freeze;
+  end
+  assign added_match = add_tag == remove_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,7 +75,7 @@ module tag_record #(
       answer_pending <= 1'b0;
       answer_slot    <= '0;
       removing       <= 1'b0;
-      removing_tag   <= '0;
+      matched        <= '0;
       removed        <= 1'b0;
       answer_valid   <= 1'b0;
       answer_tag     <= '0;
@@ -80,7 +86,8 @@ module tag_record #(
       answer_pending <= any_marked;
       answer_slot    <= answer_index;
       removing       <= remove;
-      removing_tag   <= remove_tag;
+      for (int i = 0; i < ENTRIES; i++)
+        matched[i] <= adding[i] ? added_match : valid[i] && tags[i] == remove_tag;
       removed        <= removing;
       answer_valid   <= answer_pending && !remove && !removing && !removed;
       answer_tag     <= tags[answer_slot];
@@ -132,7 +139,7 @@ module tag_record #(
       marked <= '0;
     end else if (!freeze) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (removing && valid[i] && tags[i] == removing_tag) begin
+        if (removing && valid[i] && matched[i]) begin
           valid[i]  <= 1'b0;
           marked[i] <= 1'b0;
         end else if (mark_all && valid[i]) begin
@@ -140,7 +147,7 @@ module tag_record #(
         end
       end
       for (int i = 0; i < ENTRIES; i++) begin
-        if (add && room && free_select[i]) begin
+        if (adding[i]) begin
           valid[i]  <= 1'b1;
           marked[i] <= add_marked;
         end

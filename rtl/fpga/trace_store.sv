@@ -139,7 +139,9 @@ module trace_store #(
   assign write_wanted  = frame_here && idle_settled && (capturing || start_held);
   assign write_waiting = frame_at_port && (capturing || !idle_settled || start_held);
   assign write_push   = access == ACCESS_WRITE && write_wanted && request_ready;
-  assign write_mask   = frame_cut || !frame_valid;
+  // a frame being written is whole in the buffer, so its beats go invalid only when the buffer
+  // closes, and the closed flag, a level of registers, stands in for the valid flag here
+  assign write_mask   = frame_cut || frame_closed;
   assign ring_end     = frames == frame_mask;
   assign frames_next  = ring_end ? '0 : frames + 1'b1;
 

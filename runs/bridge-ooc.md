@@ -148,6 +148,9 @@ The first two of those fixes and two more were made, each keeping the values the
 | 5fa58fd | request record: both lost counts and the head increment worked out ahead (c531473, 5fa58fd); reader: `one_left` flag and precomputed counter steps; tag record: one-hot free slot | 117.65 | 124.89 | 113.10 | 120.12 |
 | 6b34fb5 | reader: the readback buffers' open state taken a cycle late in `available` | 127.52 | 132.63 | 135.61 | 133.51 |
 | 034ad7f | header CRC as one parity per bit | 128.98 | 135.54 | 136.61 | 131.77 |
+| d3d045f | none (rerun before the fixes below) | 130.84 | 135.06 | 126.33 | 129.12 |
+| this record's next commit, builder only | builder: word selects found for both outcomes of `tx_taken` | 136.31 | 132.50 | 126.82 | 123.06 |
+| this record's next commit | tag record: removal compared a cycle early | 130.26 | 133.89 | 133.17 | 136.05 |
 
 After 5fa58fd every seed failed on one path, 8.0 to 8.8 ns with eight LUT4: the readback buffer's reset
 levels (`rd_request`, the synchronized `wr_ack`) through `rd_closed`, the reader's `available`, the
@@ -159,3 +162,19 @@ On 034ad7f seeds 2 and 3 meet 133.33 MHz and seeds 1 and 4 miss by 0.25 and 0.09
 the tag record's allocation (from the registered free slot through the entry enables, 7.75 ns, seven
 LUT4) and the builder's frame end through the tag record's removal into the transmit count (7.59 ns).
 The parser's register ready (the third fix above) was not changed.
+
+## Builder selects and record removal
+
+On d3d045f the builder's frame end led every failing seed: `done` into the word count's adder and
+the compares of the next word for the selects (a carry chain of 9 bits after four LUT4, 7.6 to
+7.9 ns). With the selects found for both outcomes of `tx_taken`, the next failing path on two seeds
+was the tag record's removal (the tag compare of 16 entries and the entry enables, seven LUT4). The
+record now compares in the cycle of the request, which leaves one LUT4 before the entries.
+`make bridge-equiv` proves both units equal to those of d3d045f (Protocol model manual, Builder
+selects and record removal).
+
+After both fixes seeds 2 and 4 meet 133.33 MHz, and seeds 1 and 3 miss by 0.18 and 0.01 ns. Every
+seed's worst path now ends in the parser's take decision: a header or frame word register through
+the take terms into `rx_ready` and the pin buffer's head word, or into the job buffer's write
+counters (7.35 to 7.68 ns, six to eight LUT4). That is the registered register-path ready listed
+above, which was not made, because it moves a handshake by a cycle and the release run follows.
