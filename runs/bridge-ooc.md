@@ -149,8 +149,8 @@ The first two of those fixes and two more were made, each keeping the values the
 | 6b34fb5 | reader: the readback buffers' open state taken a cycle late in `available` | 127.52 | 132.63 | 135.61 | 133.51 |
 | 034ad7f | header CRC as one parity per bit | 128.98 | 135.54 | 136.61 | 131.77 |
 | d3d045f | none (rerun before the fixes below) | 130.84 | 135.06 | 126.33 | 129.12 |
-| this record's next commit, builder only | builder: word selects found for both outcomes of `tx_taken` | 136.31 | 132.50 | 126.82 | 123.06 |
-| this record's next commit | tag record: removal compared a cycle early | 130.26 | 133.89 | 133.17 | 136.05 |
+| 2b96f6c, builder change alone (working tree) | builder: word selects found for both outcomes of `tx_taken` | 136.31 | 132.50 | 126.82 | 123.06 |
+| 2b96f6c | tag record: removal compared a cycle early | 130.26 | 133.89 | 133.17 | 136.05 |
 
 After 5fa58fd every seed failed on one path, 8.0 to 8.8 ns with eight LUT4: the readback buffer's reset
 levels (`rd_request`, the synchronized `wr_ack`) through `rd_closed`, the reader's `available`, the
