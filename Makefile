@@ -7,7 +7,7 @@ SEEDS ?= 1 2 3 4
 
 .PHONY: test docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins harness \
         synth pack mutants report-check \
-        pnr ooc ooc-bridge full full-trace model parser-equiv coverage xcheck gate release clean
+        pnr ooc ooc-bridge full full-trace model parser-equiv seq-equiv coverage xcheck gate release clean
 
 # continuous integration
 test: docs lint model-test images rom-check unit engine-test subsys-test fpga-unit sdram-model sim-top pins harness \
@@ -108,6 +108,9 @@ model:
 parser-equiv:
 	sh formal/parser_equiv/run.sh build/parser_equiv
 
+seq-equiv:
+	sh formal/seq_equiv/run.sh build/seq_equiv
+
 coverage: images
 	sh tb/coverage/run.sh
 
@@ -117,7 +120,7 @@ xcheck:
 gate: images
 	sh tb/gate/run.sh
 
-release: test pnr ooc full full-trace model parser-equiv coverage xcheck gate
+release: test pnr ooc full full-trace model parser-equiv seq-equiv coverage xcheck gate
 
 clean:
 	rm -rf build/*

@@ -148,3 +148,61 @@ a well-formed header and not LINK_ACK. The proof passes in about 2 s. With
 the job-lost term left out of the rewritten commit strobe, the induction step
 fails at the commit strobe, and with one tap of the first CRC bit dropped the
 base case fails at the second step.
+
+Sequencer record indexing
+-------------------------
+
+The sequencer keeps each context in a packed record whose array fields (the
+in-flight add-class writes, the multiplier lane counts and addresses, the loop
+counters, the return stack and the base registers) are indexed by loop
+variables and by fields of the microinstruction. Icarus 13 takes a variable
+index only as the last select of a plain variable, and it writes a part select
+of an array field of a record to the wrong bits. The sequencer therefore
+copies each such field to a plain variable, indexes and updates the copy, and
+writes the whole field back. The in-flight add-class writes are scanned
+through a one-dimensional copy, in which entry 2 × age + k is operation k of
+that age. The read-group swap of the issue packet is written as a choice
+between the two orders, and the two add-class entries of a word are inserted
+by two statements.
+
+``make seq-equiv`` proves the recoded sequencer equal to the sequencer of
+commit d3d045f, which is kept beside the proof as its reference. Both are read
+by read_slang into one miter, and their microprogram stores are removed, so
+that one input of the miter is the read data of both. After a reset in the
+first cycle, every output, the store's read address and every register of the
+two sequencers are asserted equal in every cycle. Because the whole state is
+asserted equal, the property is inductive, and SymbiYosys proves it by
+k-induction at depth 2 with the Yices engine in about 20 s. No sum or
+comparison in the proof reaches 64 bits (the widest is the 34-bit cycle
+count), and the script asserts this before it starts the engine. The store's
+instance is not in the proof, so the script also requires it to be the same
+text in both files.
+
+The proof covers the RTL as read_slang elaborates it, not as Icarus reads it.
+The same target therefore runs both sequencers in Icarus in lockstep for 30,000
+cycles, the recoded file as written and the reference as Yosys writes it back.
+The programs are random words of 256 entries, replaced every 1,000 cycles,
+with random job starts, unit flags and cycle limits and one reset in mid
+traffic. Every output and the store's read address must be identical
+(``!==``) in every cycle, and jobs must have ended normally, at the cycle
+limit, on an illegal word and on a stack fault. The whole target takes under
+a minute.
+
+Each of these changes to the recoded sequencer is caught:
+
+===========================================  ==========================================
+Change                                       Finding
+===========================================  ==========================================
+hazard check scans the add-class writes of   induction step fails at the outputs, the
+the newest age only                          read address and the check register
+multiplier destination taken from the other  induction step fails at the context ring
+operation of the word
+in-flight add-class writes aged in           induction step fails at the context ring
+ascending order
+whole add-write field written back as the    proof passes, lockstep differs in 26,703
+part select ``[ADD_WRITE-1:0]``              of 30,000 cycles
+store read enable tied to ``uprog_we``       store instance check fails
+===========================================  ==========================================
+
+The fourth change has the same meaning in SystemVerilog, so only the lockstep
+run can find it.

@@ -24,7 +24,8 @@ FPGA                   clocks, crossings, resets, pins, floorplan and the
                        place and route report checks of the prototype image
 Model                  the Python model, assembler, interpreter, issue model
                        and trace codec
-Protocol model         the Murphi model of the host link
+Protocol model         the Murphi model of the host link and the
+                       equivalence proofs of the parser and sequencer
 Verification           model unit tests, the top-level testbench, the
                        four-state run and line coverage
 Design review          failing cases found against the plan and their fixes

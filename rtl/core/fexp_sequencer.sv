@@ -106,6 +106,10 @@ module fexp_sequencer
     logic            inv;
   } check_t;
 
+  // Array fields of a record are copied to plain variables before a variable index or a part
+  // write, because Icarus takes a variable index only as the last select of a plain variable and
+  // writes a part of an array field of a record to the wrong bits.
+
   // ring position 0 holds the context of the current phase, 1 the next, 2 the one before
   context_t [2:0] ring;
   context_t       updated;
@@ -134,13 +138,19 @@ module fexp_sequencer
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */ function automatic logic no_writes_left(input context_t ctx); /* verilator lint_on UNUSEDSIGNAL */  // looks at the in-flight fields only
+    add_write_t [2*ADD_WRITE-1:0] writes;
+    /* verilator lint_off UNUSEDSIGNAL */ add_write_t entry; /* verilator lint_on UNUSEDSIGNAL */  // valid only
+    logic [MUL_LANES-1:0][5:0] mul_count;
     logic busy;
+    writes = ctx.add_write;
+    mul_count = ctx.mul_count;
     busy = ctx.mul_land || ctx.inv_land || ctx.inv_count != '0;
-    for (int age = 0; age < ADD_WRITE; age++)
-      for (int k = 0; k < 2; k++)
-        busy |= ctx.add_write[age][k].valid;
+    for (int n = 0; n < 2 * ADD_WRITE; n++) begin
+      entry = writes[n];
+      busy |= entry.valid;
+    end
     for (int lane = 0; lane < MUL_LANES; lane++)
-      busy |= ctx.mul_count[lane] != '0;
+      busy |= mul_count[lane] != '0;
     return !busy;
   endfunction
 
@@ -188,10 +198,17 @@ module fexp_sequencer
 
   always_comb begin
     context_t   ctx;
+    add_write_t [2*ADD_WRITE-1:0] writes;
+    add_write_t entry;
+    logic [MUL_LANES-1:0][5:0] mul_count;
+    logic [MUL_LANES-1:0][8:0] mul_addr;
+    logic [3:0][11:0] return_stack;
     logic       control;
     logic [3:0] cop;
     logic [1:0][3:0] code;
     logic [1:0] reads_a, reads_b, uses_flag, uses_inv;
+    logic [1:0] writes_dst, to_flag, add, inv_a, rom_b;
+    logic [1:0][1:0] add_lane;
     logic       illegal, stack_fault, limit, hazard, end_ok;
     logic [MUL_LANES-1:0] mul_free;
     logic [ADD_LANES-1:0] add_free;
@@ -201,6 +218,10 @@ module fexp_sequencer
     logic       group;
 
     ctx = ring[1];
+    writes = ctx.add_write;
+    mul_count = ctx.mul_count;
+    mul_addr = ctx.mul_addr;
+    return_stack = ctx.return_stack;
     check = '0;
     check.valid = ctx.state == RUN;
     check.pc = decode_pc;
@@ -215,6 +236,12 @@ module fexp_sequencer
     reads_b = '0;
     uses_flag = '0;
     uses_inv = '0;
+    writes_dst = '0;
+    to_flag = '0;
+    add = '0;
+    inv_a = '0;
+    rom_b = '0;
+    add_lane = '0;
     illegal = 1'b0;
     for (int k = 0; k < 2; k++) begin
       code[k] = decode_word[34*k+30 +: 4];
@@ -223,15 +250,15 @@ module fexp_sequencer
         OP_MUL: begin
           reads_a[k] = 1'b1;
           reads_b[k] = 1'b1;
-          check.writes_dst[k] = 1'b1;
+          writes_dst[k] = 1'b1;
           check.mul = 1'b1;
           check.mul_op = 1'(k);
         end
         OP_MULI: begin
           reads_b[k] = 1'b1;
           uses_inv[k] = 1'b1;
-          check.inv_a[k] = 1'b1;
-          check.writes_dst[k] = 1'b1;
+          inv_a[k] = 1'b1;
+          writes_dst[k] = 1'b1;
           check.mul = 1'b1;
           check.mul_op = 1'(k);
         end
@@ -244,30 +271,30 @@ module fexp_sequencer
         OP_ADD, OP_SUB: begin
           reads_a[k] = 1'b1;
           reads_b[k] = 1'b1;
-          check.writes_dst[k] = 1'b1;
-          check.add[k] = 1'b1;
+          writes_dst[k] = 1'b1;
+          add[k] = 1'b1;
         end
         OP_NEG, OP_DBL, OP_MOV: begin
           reads_a[k] = 1'b1;
-          check.writes_dst[k] = 1'b1;
-          check.add[k] = 1'b1;
+          writes_dst[k] = 1'b1;
+          add[k] = 1'b1;
         end
         OP_SEL: begin
           reads_a[k] = 1'b1;
           reads_b[k] = 1'b1;
           uses_flag[k] = 1'b1;
-          check.writes_dst[k] = 1'b1;
-          check.add[k] = 1'b1;
+          writes_dst[k] = 1'b1;
+          add[k] = 1'b1;
         end
         OP_TZ, OP_TZA: begin
           reads_a[k] = 1'b1;
           uses_flag[k] = 1'b1;
-          check.to_flag[k] = 1'b1;
-          check.add[k] = 1'b1;
+          to_flag[k] = 1'b1;
+          add[k] = 1'b1;
         end
         default: illegal = 1'b1;
       endcase
-      check.rom_b[k] = reads_b[k] && decode_word[34*k+7 +: 3] == 3'b111;
+      rom_b[k] = reads_b[k] && decode_word[34*k+7 +: 3] == 3'b111;
     end
     if (control)
       illegal = cop > COP_SETB;
@@ -275,23 +302,23 @@ module fexp_sequencer
     // pending writes
     hazard = 1'b0;
     flag_pending = 1'b0;
-    for (int age = 0; age < ADD_WRITE - 1; age++)
-      for (int j = 0; j < 2; j++) begin
-        if (ctx.add_write[age][j].valid && ctx.add_write[age][j].to_flag)
-          flag_pending = 1'b1;
-        if (ctx.add_write[age][j].valid && !ctx.add_write[age][j].to_flag)
-          for (int k = 0; k < 2; k++)
-            if ((reads_a[k] && ctx.add_write[age][j].addr == check.addr_a[k]) ||
-                (reads_b[k] && !check.rom_b[k] && ctx.add_write[age][j].addr == check.addr_b[k]) ||
-                (check.writes_dst[k] && ctx.add_write[age][j].addr == check.addr_dst[k]))
-              hazard = 1'b1;
-      end
-    for (int lane = 0; lane < MUL_LANES; lane++)
-      if (ctx.mul_count[lane] != '0)
+    for (int n = 0; n < 2 * (ADD_WRITE - 1); n++) begin
+      entry = writes[n];
+      if (entry.valid && entry.to_flag)
+        flag_pending = 1'b1;
+      if (entry.valid && !entry.to_flag)
         for (int k = 0; k < 2; k++)
-          if ((reads_a[k] && ctx.mul_addr[lane] == check.addr_a[k]) ||
-              (reads_b[k] && !check.rom_b[k] && ctx.mul_addr[lane] == check.addr_b[k]) ||
-              (check.writes_dst[k] && ctx.mul_addr[lane] == check.addr_dst[k]))
+          if ((reads_a[k] && entry.addr == decode_addr_a_q[k]) ||
+              (reads_b[k] && !rom_b[k] && entry.addr == decode_addr_b_q[k]) ||
+              (writes_dst[k] && entry.addr == decode_addr_dst_q[k]))
+            hazard = 1'b1;
+    end
+    for (int lane = 0; lane < MUL_LANES; lane++)
+      if (mul_count[lane] != '0)
+        for (int k = 0; k < 2; k++)
+          if ((reads_a[k] && mul_addr[lane] == decode_addr_a_q[k]) ||
+              (reads_b[k] && !rom_b[k] && mul_addr[lane] == decode_addr_b_q[k]) ||
+              (writes_dst[k] && mul_addr[lane] == decode_addr_dst_q[k]))
             hazard = 1'b1;
     if (|uses_flag && flag_pending)
       hazard = 1'b1;
@@ -302,7 +329,7 @@ module fexp_sequencer
 
     // multiplier lane: the lowest free one
     for (int lane = 0; lane < MUL_LANES; lane++)
-      mul_free[lane] = ctx.mul_count[lane] < 6'(MUL_WRITE - MUL_OCCUPANCY + 1);
+      mul_free[lane] = mul_count[lane] < 6'(MUL_WRITE - MUL_OCCUPANCY + 1);
     found = 1'b0;
     for (int lane = 0; lane < MUL_LANES; lane++)
       if (mul_free[lane] && !found) begin
@@ -313,17 +340,18 @@ module fexp_sequencer
       hazard = 1'b1;
 
     add_free = '1;
-    for (int age = 0; age < ADD_OCCUPANCY - 1; age++)
-      for (int j = 0; j < 2; j++)
-        if (ctx.add_write[age][j].valid)
-          add_free[ctx.add_write[age][j].lane] = 1'b0;
+    for (int n = 0; n < 2 * (ADD_OCCUPANCY - 1); n++) begin
+      entry = writes[n];
+      if (entry.valid)
+        add_free[entry.lane] = 1'b0;
+    end
     // The first add-class operation takes lane 0 or 1 and the second lane 2 or 3, so each lane sees
     // one operand group only. One of each pair is always free, because a lane is busy only in the
     // slot after it was taken and each group takes at most one lane per slot.
     group = 1'b0;
     for (int k = 0; k < 2; k++)
-      if (check.add[k]) begin
-        check.add_lane[k] = {group, !add_free[{group, 1'b0}]};
+      if (add[k]) begin
+        add_lane[k] = {group, !add_free[{group, 1'b0}]};
         group = 1'b1;
       end
 
@@ -331,17 +359,23 @@ module fexp_sequencer
     end_ok = no_writes_left(ctx);
     stack_fault = control && ((cop == COP_CALL && ctx.depth == 3'd4) || (cop == COP_RET && ctx.depth == 3'd0));
     limit = ctx.cycles > {2'b00, cycle_limit};
-    count_next = ctx.counter[decode_word[52]] - 12'd1;
+    count_next = (decode_word[52] ? ctx.counter[1] : ctx.counter[0]) - 12'd1;
     next_pc = decode_pc + 12'd1;
     if (control)
       case (cop)
         COP_JMP, COP_CALL: next_pc = decode_word[64:53];
-        COP_RET:           next_pc = ctx.return_stack[ctx.depth[1:0] - 2'd1];
+        COP_RET:           next_pc = return_stack[ctx.depth[1:0] - 2'd1];
         COP_DJNZ:          if (count_next != '0) next_pc = decode_word[64:53];
         COP_END:           next_pc = decode_pc;
         default: ;
       endcase
 
+    check.writes_dst = writes_dst;
+    check.to_flag = to_flag;
+    check.add = add;
+    check.inv_a = inv_a;
+    check.rom_b = rom_b;
+    check.add_lane = add_lane;
     check.aborted = limit || illegal || stack_fault;
     check.abort_error = limit ? ERR_CYCLE_LIMIT : illegal ? ERR_ILLEGAL_WORD : ERR_STACK_FAULT;
     if (check.aborted || (control ? (cop == COP_END && !end_ok) : hazard))
@@ -364,35 +398,53 @@ module fexp_sequencer
   assign issue_now = ring[0].state == RUN && check_q.valid;
 
   always_comb begin
+    add_write_t [ADD_WRITE-1:0][1:0] add_write;
+    add_write_t [1:0] landing;
+    /* verilator lint_off UNUSEDSIGNAL */ add_write_t entry; /* verilator lint_on UNUSEDSIGNAL */  // the address lands through land_add_addr
+    logic [MUL_LANES-1:0][5:0] mul_count;
+    logic [MUL_LANES-1:0][8:0] mul_addr;
+    logic [1:0][11:0] counter;
+    logic [3:0][11:0] return_stack;
+    logic [2:0][8:0] base, base_field;
     logic [3:0] cop;
     logic [2:0] mask;
 
     updated = ring[0];
+    add_write = ring[0].add_write;
+    landing = ring[0].add_write[ADD_WRITE-1];
+    mul_count = ring[0].mul_count;
+    mul_addr = ring[0].mul_addr;
+    counter = ring[0].counter;
+    return_stack = ring[0].return_stack;
+    base = ring[0].base;
+    base_field = check_q.word[36:10];
     cop = check_q.word[68:65];
     mask = check_q.word[39:37];
 
     // writes landing in this slot
-    for (int k = 0; k < 2; k++)
-      if (ring[0].add_write[ADD_WRITE-1][k].valid && ring[0].add_write[ADD_WRITE-1][k].to_flag)
-        updated.flag = add_flag[ring[0].add_write[ADD_WRITE-1][k].lane];
+    for (int k = 0; k < 2; k++) begin
+      entry = landing[k];
+      if (entry.valid && entry.to_flag)
+        updated.flag = add_flag[entry.lane];
+    end
     if (inv_done && inv_zero)
       updated.inv_zero = 1'b1;
 
     // age the in-flight writes
     for (int age = ADD_WRITE - 1; age > 0; age--)
-      updated.add_write[age] = ring[0].add_write[age-1];
-    updated.add_write[0] = '0;
+      add_write[age] = add_write[age-1];
+    add_write[0] = '0;
     updated.mul_land = 1'b0;
     updated.mul_land_addr = '0;
     updated.mul_land_lane = '0;
     for (int lane = 0; lane < MUL_LANES; lane++) begin
-      if (ring[0].mul_count[lane] == 6'd1) begin
+      if (mul_count[lane] == 6'd1) begin
         updated.mul_land = 1'b1;
-        updated.mul_land_addr = ring[0].mul_addr[lane];
+        updated.mul_land_addr = mul_addr[lane];
         updated.mul_land_lane = 2'(lane);
       end
-      if (ring[0].mul_count[lane] != '0)
-        updated.mul_count[lane] = ring[0].mul_count[lane] - 6'd1;
+      if (mul_count[lane] != '0)
+        mul_count[lane] = mul_count[lane] - 6'd1;
     end
     updated.inv_land = ring[0].inv_count == 10'd1;
     if (ring[0].inv_count != '0)
@@ -421,15 +473,15 @@ module fexp_sequencer
           if (check_q.valid && check_q.word[69]) begin
             for (int b = 0; b < 3; b++)
               if (mask[b])
-                updated.base[b] = check_q.word[10 + 9*b +: 9];
+                base[b] = base_field[b];
             case (cop)
               COP_CALL: begin
-                updated.return_stack[ring[0].depth[1:0]] = check_q.pc + 12'd1;
+                return_stack[ring[0].depth[1:0]] = check_q.pc + 12'd1;
                 updated.depth = ring[0].depth + 3'd1;
               end
               COP_RET:  updated.depth = ring[0].depth - 3'd1;
-              COP_LOOP: updated.counter[check_q.word[52]] = check_q.word[51:40];
-              COP_DJNZ: updated.counter[check_q.word[52]] = ring[0].counter[check_q.word[52]] - 12'd1;
+              COP_LOOP: counter[check_q.word[52]] = check_q.word[51:40];
+              COP_DJNZ: counter[check_q.word[52]] = counter[check_q.word[52]] - 12'd1;
               COP_END: begin
                 updated.state = FINISH;
                 updated.error = (ring[0].inv_zero || updated.inv_zero) ? ERR_INV_ZERO : ERR_OK;
@@ -437,18 +489,21 @@ module fexp_sequencer
               end
               default: ;
             endcase
+            updated.base = base;
+            updated.counter = counter;
+            updated.return_stack = return_stack;
           end
           if (check_q.valid && !check_q.word[69]) begin
             // entry 0 is the first add-class operation of the word, entry 1 the second
-            for (int k = 1; k >= 0; k--)
-              if (check_q.add[k]) begin
-                updated.add_write[0][1] = updated.add_write[0][0];
-                updated.add_write[0][0] = '{valid: 1'b1, to_flag: check_q.to_flag[k],
-                                            addr: check_q.addr_dst[k], lane: check_q.add_lane[k]};
-              end
+            if (check_q.add[1])
+              add_write[0][0] = {1'b1, check_q.to_flag[1], check_q.addr_dst[1], check_q.add_lane[1]};
+            if (check_q.add[0]) begin
+              add_write[0][1] = add_write[0][0];
+              add_write[0][0] = {1'b1, check_q.to_flag[0], check_q.addr_dst[0], check_q.add_lane[0]};
+            end
             if (check_q.mul) begin
-              updated.mul_count[check_q.mul_lane] = 6'(MUL_WRITE - 1);
-              updated.mul_addr[check_q.mul_lane] = check_q.addr_dst[check_q.mul_op];
+              mul_count[check_q.mul_lane] = 6'(MUL_WRITE - 1);
+              mul_addr[check_q.mul_lane] = check_q.mul_op ? check_q.addr_dst[1] : check_q.addr_dst[0];
             end
             if (check_q.inv)
               updated.inv_count = 10'(INV_WRITE - 1);
@@ -465,6 +520,9 @@ module fexp_sequencer
 
       default: updated.state = IDLE;
     endcase
+    updated.add_write = add_write;
+    updated.mul_count = mul_count;
+    updated.mul_addr = mul_addr;
   end
 
   // fetch for the next slot of context phase
@@ -500,23 +558,26 @@ module fexp_sequencer
     issue_mul      = check_q.mul;
     issue_mul_lane = check_q.mul_lane;
     issue_inv      = check_q.inv;
-    for (int g = 0; g < 2; g++) begin
-      issue_addr_a[g]   = check_q.addr_a[g ^ int'(swap)];
-      issue_addr_b[g]   = check_q.addr_b[g ^ int'(swap)];
-      issue_inv_a[g]    = check_q.inv_a[g ^ int'(swap)];
-      issue_rom_b[g]    = check_q.rom_b[g ^ int'(swap)];
-      issue_opcode[g]   = check_q.word[34*(g ^ int'(swap))+30 +: 4];
-      issue_add[g]      = check_q.add[g ^ int'(swap)];
-      issue_add_lane[g] = check_q.add_lane[g ^ int'(swap)];
-    end
+    issue_addr_a   = swap ? {check_q.addr_a[0], check_q.addr_a[1]} : check_q.addr_a;
+    issue_addr_b   = swap ? {check_q.addr_b[0], check_q.addr_b[1]} : check_q.addr_b;
+    issue_inv_a    = swap ? {check_q.inv_a[0], check_q.inv_a[1]} : check_q.inv_a;
+    issue_rom_b    = swap ? {check_q.rom_b[0], check_q.rom_b[1]} : check_q.rom_b;
+    issue_opcode   = swap ? {check_q.word[33:30], check_q.word[67:64]} : {check_q.word[67:64], check_q.word[33:30]};
+    issue_add      = swap ? {check_q.add[0], check_q.add[1]} : check_q.add;
+    issue_add_lane = swap ? {check_q.add_lane[0], check_q.add_lane[1]} : check_q.add_lane;
   end
 
-  always_comb
+  always_comb begin
+    add_write_t [1:0] landing;
+    add_write_t entry;
+    landing = ring[0].add_write[ADD_WRITE-1];
     for (int k = 0; k < 2; k++) begin
-      land_add_we[k]   = ring[0].add_write[ADD_WRITE-1][k].valid && !ring[0].add_write[ADD_WRITE-1][k].to_flag;
-      land_add_addr[k] = ring[0].add_write[ADD_WRITE-1][k].addr;
-      land_add_lane[k] = ring[0].add_write[ADD_WRITE-1][k].lane;
+      entry = landing[k];
+      land_add_we[k]   = entry.valid && !entry.to_flag;
+      land_add_addr[k] = entry.addr;
+      land_add_lane[k] = entry.lane;
     end
+  end
   assign land_mul_we   = ring[0].mul_land;
   assign land_mul_addr = ring[0].mul_land_addr;
   assign land_mul_lane = ring[0].mul_land_lane;
@@ -526,9 +587,9 @@ module fexp_sequencer
 
   // an inversion in flight in the ring as it stands after this edge; the clock gate registers it
   always_comb begin
-    inv_busy_next = updated.inv_count != '0 || updated.inv_land;
-    for (int c = 1; c < 3; c++)
-      inv_busy_next |= ring[c].inv_count != '0 || ring[c].inv_land;
+    inv_busy_next = updated.inv_count != '0 || updated.inv_land ||
+                    ring[1].inv_count != '0 || ring[1].inv_land ||
+                    ring[2].inv_count != '0 || ring[2].inv_land;
   end
 
   // job end and trace

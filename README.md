@@ -41,6 +41,7 @@ Full-size runs are outside `make test`:
 | `make full-trace` | 33 full-program jobs through the bridge pins with trace capture on, read back and compared with the issue log |
 | `make model` | the Murphi model of the host link (needs the `rumur` package) |
 | `make parser-equiv` | proof that the parser with per-port strobes and the parallel header CRC equals its earlier form (SymbiYosys) |
+| `make seq-equiv` | proof that the sequencer recoded for Icarus equals its earlier form (SymbiYosys), and the two in lockstep in Icarus |
 | `make coverage` | line coverage of the testbenches, at least 90 % |
 | `make xcheck` | four-state run after reset in Icarus |
 | `make gate` | smoke test of the synthesized netlist |
@@ -70,6 +71,7 @@ a clean clone of commit dad3ff8 in 9 minutes.
 | Every clock crossing listed, synchronized and bounded in the routed delays | 28 rows of the crossing table checked by the report step, all within their bounds on every routed seed of R2 to R13, the worst 5.83 ns of 10 ns in R13 | `runs/pnr-seeds.md`, `runs/timing-checks.md`, `make report-check` |
 | Four-state run after reset | 6,018 samples without an unknown value, every file as written except the sequencer (through Yosys), on commits e1bd509 and 93a40f2 | `make xcheck` (`runs/rtl-xcheck-and-store.md`) |
 | Parser retimed without a change of behaviour | the parser with per-port strobes and the parallel header CRC proved equal to that of 6dcd2c7 by k-induction | `make parser-equiv` (the Protocol model manual) |
+| Sequencer recoded for Icarus without a change of behaviour | proved equal to the sequencer of d3d045f by k-induction, and equal in every output over 30,000 cycles of random programs with the recoded file read by Icarus as written | `make seq-equiv` (the Protocol model manual, `runs/sequencer-icarus.md`) |
 | Malformed operands rejected, other contexts unaffected | limb equal to p, limb 2^384-1, zero element | `make sim-top` (`malformed`), `make subsys-test` |
 | Bridge clock stop mid-job, resume without reconfiguration | replay with the flag, every job answered once, a trace read cut and read again | `make sim-top` (`clock_stop`, `reset_bridge`, `trace_clock_stop`) |
 | Each reset alone in mid-traffic, first access after it | core, SDRAM, bridge and oscillator resets, with the first transfer checked in the cycle the Interface manual gives at every port the pins reach | `make sim-top` (`first_core`, `first_bridge`, `trace_first_ready` and the reset scenarios) |
