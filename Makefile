@@ -101,6 +101,11 @@ full: images
 full-trace: images
 	BUILD_DIR=$(CURDIR)/build/full-trace CXX_OPT=-Os CASES="full_random full_special" RUN_TIMEOUT=7200 \
 	  TB_ARGS="+job_timeout_us=60000 +timeout_us=150000" sh tb/top/run.sh full_trace
+	$(PYTHON) tools/trace_headroom.py tests/cases/trace_burst.log | grep -qx "headroom: FAIL, the queue can fill"
+	$(PYTHON) tools/trace_headroom.py build/full-trace/full_trace/issue.0.log \
+	  --ring build/full-trace/full_trace/full.frames \
+	  $$(sed -n 's/.*trace full: .*decoding with //p' build/full-trace/full_trace.log) \
+	  --peak $$(sed -n 's/.*trace encoder queue held at most \([0-9]*\) entries/\1/p' build/full-trace/full_trace.log)
 
 model:
 	sh formal/murphi/run.sh build/murphi

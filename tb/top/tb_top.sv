@@ -854,6 +854,15 @@ module tb_top;
     end
   end
 
+  // most entries the trace encoder's queue has held since the last core reset
+  int encoder_queue_peak;
+
+  always @(posedge dut.clk_core)
+    if (!dut.rst_core_n)
+      encoder_queue_peak = 0;
+    else if (6'(dut.encoder.write_pointer - dut.encoder.read_pointer) > encoder_queue_peak)
+      encoder_queue_peak = 6'(dut.encoder.write_pointer - dut.encoder.read_pointer);
+
   // bridge cycles from READY seen to a TRACE_READ's count word, and from the SDRAM reset's release
   longint bridge_edge;
   longint ready_edge = -1;
@@ -2855,6 +2864,7 @@ module tb_top;
 `endif
 `ifdef TOP_PROBES
     $display("%t full_trace: %0d engine records logged", $time, records_logged);
+    $display("%t full_trace: trace encoder queue held at most %0d entries", $time, encoder_queue_peak);
 `endif
     if (status[26:24] != 3'b000)
       fail($sformatf("TRACE_STATUS %08h at the end of the full run", status));
