@@ -420,9 +420,36 @@ in the receiving domain, and their reset inputs must see the release within
 one of its periods as well.
 
 Not timed. The PLL's LOCK output has no timing arc in nextpnr's ECP5 model,
-so there is no routed delay to bound. The level changes only when the PLL
-gains or loses lock and is then steady for many microseconds. The report
-step only checks that the synchronizer cells exist.
+so there is no routed delay to check, and the crossing needs none. LOCK is a
+level sampled by one synchronizer (``sequencer.sync_locked``) on ``clk_osc``,
+which comes from the oscillator pin and not from the PLL. No other bit has to
+be seen together with it and no handshake counts on its latency, so a longer
+route only moves the oscillator edge at which a change is seen. What the
+crossing needs instead is a level that lasts longer than one oscillator
+period (40 ns), so that an edge samples it, and a first stage that settles
+before the second samples it. The first stage has the oscillator period less
+the route to the second stage, an ordinary 25 MHz path that nextpnr times,
+and LOCK changes only when the PLL gains or loses lock, so a failure needs a
+metastable state lasting most of 40 ns at one of very few transitions. The
+report step only checks that the synchronizer cells exist.
+
+While the synchronized level is low, the sequencer holds the core and SDRAM
+resets (Resets), whose assertion does not wait for a clock from the PLL. A
+loss of lock asserts them at the third oscillator edge after LOCK falls, or
+the fourth if the first stage resolves to the old level, and keeps them
+asserted until LOCK has been seen high again. Every context is then aborted,
+the bridge answers with CORE_RESET every job that it had passed to the core
+and not seen answered, and a trace capture is cut. The bridge domain runs on
+its own clock and is not affected. A low pulse on LOCK that no oscillator edge
+samples has no effect, and one that is sampled resets both domains for at
+least one oscillator cycle, so a glitch either passes unseen or acts as a
+whole reset. In the cycles before
+the reset asserts, the core and SDRAM domains run on whatever the PLL gives.
+Their state is cleared by the reset that follows, except TRACE_DROPPED, which
+only the oscillator-domain reset clears, so its count is not defined across a
+loss of lock. The smoke test of the FPGA unit testbench takes the lock away
+for 3 us while a result is half sent at the pins and checks that the result
+completes and that the job behind it is answered with CORE_RESET.
 
 The report step fails on a row whose cells it cannot find or that no other
 clock reaches, and on any flip-flop reached from another clock that no row
@@ -745,13 +772,35 @@ Staging depth
 The queue is the encoder's whole staging. An entry holds a record with all that
 it can expand to, at most 17 halfwords (8 pads before a chunk boundary, a gap,
 a timestamp and a long issue), so a record that finds one entry free is kept
-whole and the engine is never held.
+whole and the engine is never held. Outside resets, a record is dropped only
+when it finds the queue full, or after that until the queue is half empty
+(Drop rule), so the 32 entries of the queue, counted in records, are the depth
+that decides drops. The trace buffer behind it does not, while
+capture runs without a readback. The encoder writes a frame in nine core
+cycles at the fastest and the ring writer takes one every 11 SDRAM cycles
+(5.5 core cycles, Bandwidth), so the 1,024 slots never fill and
+``buffer_ready`` stays high.
 
-The serializer takes one cycle for a record and falls behind the engine only
-by the extra cycles of the table above: two for a timestamp, two for a gap, up
-to four for pads, and one per frame when a word leaves in every cycle. At the
-engine's peak of one record per cycle the queue fills by these extra cycles
-alone, and 32 entries absorb any of the following at that rate:
+The queue takes at most one record per core cycle. The planner takes the next
+entry in the cycle in which the serializer finishes the one before, and the
+serializer sends at most two halfwords per cycle. The frame writer can stall
+it for one cycle after each frame of 16 halfwords, because frames written back to
+back take nine cycles, so the encoder drains at most 16 halfwords in 9 cycles.
+An entry therefore costs the serializer cycles of its pieces (the table above)
+and at most one further cycle per 16 halfwords:
+
+=====================================  =========  ============
+Entry                                  Halfwords  Drain cycles
+=====================================  =========  ============
+short issue                            1          1 1/16
+long issue                             2          1 1/8
+job event, with its timestamp          6          3 3/8
+timestamp and pads at a chunk start    4 to 12    2 1/4 to 6 3/4
+frame pads after 64 idle cycles        1 to 15    1 1/16 to 8 15/16
+=====================================  =========  ============
+
+At the engine's peak of one record per cycle the queue fills by the cycles
+above one per record, and 32 entries absorb any of the following at that rate:
 
 - short issues, which cost at most seven extra cycles per chunk of 512
   halfwords (timestamp, pads and one frame), for about four chunks or 2,000
@@ -759,12 +808,57 @@ alone, and 32 entries absorb any of the following at that rate:
 - long issues, which lose one cycle in nine, for about 250 records;
 - job events, which take three cycles each, for 16 in consecutive cycles.
 
-The engine averages about 0.2 records per cycle and gives two job events per
-job and context. The encoder has not been run on the trace of the full
-program. In the unit testbench a burst of 3,000 cycles with a record in every
-cycle (four contexts, 85 % at the next address, 0.5 % job events) and a reader
-that never stalls loses 55 of the 5,398 records of its capture
-(the trace encoder run record).
+In the unit testbench a burst of 3,000 cycles with a record in every cycle
+(four contexts, 85 % at the next address, 0.5 % job events) and a reader that
+never stalls loses 55 of the 5,398 records of its capture (the trace encoder
+run record).
+
+Margin on the full program
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whether the full program can drop records is decided from its issue log. When
+a record arrives, every entry waiting in the queue owes at least one drain
+cycle, so the entries waiting are at most the drain cycles owed by the records
+before it, plus two (the cycle from push to plan, and a frame stall left from
+before the window). The cycles owed are the largest excess, over any window of
+arrivals that ends there, of the window's drain cycles over its length. The
+bound charges a frame stall to every 16 halfwords even where the word register
+hides it, so it is conservative for short issues.
+
+``tools/trace_headroom.py`` replays the planner on an issue log, prices every
+entry as in the table above and prints the densest window and the margin. It
+fails when the bound reaches 32 entries, on a log that is missing, empty or
+not parsed, and, given the ring read back and the queue occupancy of the run,
+when the replayed stream differs from the ring in any word or the run held
+more entries than the bound (the full-length run reports the most entries
+that the queue held). ``make full-trace`` runs it on the log of the
+full-length run and on a planted burst of 400 long issues in consecutive
+cycles (``tests/cases/trace_burst.log``), which must fail.
+
+On the full-length run (33 jobs, three contexts, 945,681 records at 0.273 per
+cycle) the replayed stream equals the 498,128 words of the ring, and the
+figures are these:
+
+=============================================  ==========================================
+Figure                                         Value
+=============================================  ==========================================
+densest 33 records (the queue depth and one)   33 cycles, one record per cycle
+densest window of records                      98 records in 98 cycles, 100 halfwords,
+                                               104.25 drain cycles, 6.25 owed at its end
+worst moment                                   a record offered in the cycle in which 15
+                                               frame pads are planned, 8.94 cycles owed
+bound on the entries waiting                   10 of 32
+entries held in the run                        4 at most
+margin                                         22 entries
+=============================================  ==========================================
+
+The densest stretch of the run is about a hundred issues at one per cycle,
+almost all in the short form, and it leaves more than half of the queue free.
+The margin holds for the interleaving of this run. Every job's issues are the
+model's schedule shifted to the job's first issue, but the offsets between the
+jobs of the three contexts are set by the host, and other offsets line up
+other parts of the schedule. Those are not bounded here, and neither is a
+capture during which a readback runs.
 
 Drop rule
 ~~~~~~~~~

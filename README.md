@@ -144,10 +144,12 @@ of context on two of four seeds. See Known issues.
    encoder's serializer falls behind on timestamps, job events and chunk pads,
    and a 3,000-cycle burst at that rate drops 55 of 5,398 records with a reader
    that never stalls (`runs/trace-encoder.md`). The full-length run dropped
-   none. Records lost in the trace buffer at a core or SDRAM reset are not
-   counted, as the Interface manual states. The SDRAM model treats CKE low as
-   a reset of the part, and the readback share at the top level is not
-   measured.
+   none, and its densest window leaves 22 of the encoder's 32 queue entries
+   free. That margin is derived for the interleaving of the jobs in that run
+   only (the FPGA manual, Margin on the full program). Records lost in the
+   trace buffer at a core or SDRAM reset are not counted, as the Interface
+   manual states. The SDRAM model treats CKE low as a reset of the part, and
+   the readback share at the top level is not measured.
 10. **Arguments without proofs.** The inverter's bound of 761 steps before the
     doubling phase is argued in the Microarchitecture manual, and the longest
     simulated operand needed 760. The multiplier lane's digit bounds are argued
@@ -172,4 +174,6 @@ of context on two of four seeds. See Known issues.
 14. **Clock skew and hold margins are not modelled.** nextpnr gives the global
     networks no delay, so skew within a clock is not analysed, and its hold
     check uses the maximum routing delays (`runs/timing-checks.md`). The PLL
-    lock crossing has no timing arc and no bound.
+    lock has no timing arc. It needs no delay bound, only a level that lasts
+    longer than an oscillator period, but TRACE_DROPPED is not defined across
+    a loss of lock (the FPGA manual, Bounds on the routed delays).

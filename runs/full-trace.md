@@ -76,3 +76,78 @@ the buffer kept in two-bit block RAMs, passed with the same figures in 12 min 10
 
 The run was made once, and the capture was read back only at the end, not while it was
 written. The image was not run on the placed and routed netlist.
+
+## Staging margin of the encoder
+
+`make full-trace` was run again on commit d3d045f, whose RTL is that of 8f13f5f, to keep the issue
+log that the testbench writes (`build/full-trace/full_trace/issue.0.log`, cycle 0 at the core
+reset's release) and the TRACE_DATA frames of the ring (`full.frames`). It passed with the figures
+above in 11 min 57 s (2 min 42 s of build, 548 s of simulation): 33 results equal to the model's,
+475.6 jobs per second, 498,128 words of trace with 0 records dropped and 945,681 decoded records
+equal to the issue log.
+
+`tools/trace_headroom.py` replays the encoder's planner on that log and prices every entry in drain
+cycles (the FPGA manual, Staging depth). Its stream equals the ring in every word, so the forms,
+timestamps and pads it prices are those the RTL wrote. It took 17 s.
+
+    ring          498128 words equal to the replayed stream
+    records       945681 in cycles 104895 to 3573281, 0.273 per cycle
+    forms         frame pads 3376, job event 66, long issue 13813, short issue 931802
+    stream        996256 halfwords, 498128 words
+    densest       33 records in 33 cycles from cycle 105519, 1.000 per cycle
+    records       98 records and 0 other groups in 98 cycles from cycle 147330, 100 halfwords, 104.25 drain cycles, 6.25 owed at cycle 147428
+    window        0 records and 1 other groups in 0 cycles from cycle 1683280, 15 halfwords, 8.94 drain cycles, 8.94 owed at cycle 1683280
+    backlog       at most 10 entries in a queue of 32
+    margin        22 entries
+    headroom: ok
+
+The testbench then got a probe of the encoder's queue, reported by the scenario, and `make
+full-trace` was run once more, on the working copy that became commit 68b43a3, with the check as
+its last two steps: the planted burst below must fail, and the run's own log must pass with its
+ring and its queue peak. The target passed in 13 min 48 s (3 min 35 s of build, 588 s of
+simulation, 17 s of check). Only the usage text of the tool changed before the commit, and both
+steps were run again on the same outputs with the same result. The issue log and the frames
+were equal byte for byte to those of the run before, and the queue held at most 4 entries against
+the bound of 10.
+
+    71488.718 us full_trace: 945681 engine records logged
+    71488.718 us full_trace: trace encoder queue held at most 4 entries
+    SCENARIO full_trace PASS results=33
+    ...
+    backlog       at most 10 entries in a queue of 32
+    margin        22 entries
+    seen          4 entries at most in the run
+    headroom: ok
+
+Each of the 33 jobs issues the model's schedule of the full program (`fexp.cli issue --image
+build/ucode/full.hex --log`, 28,655 issues in 105,005 slots) at three cycles per slot from its
+first issue, so the log differs from the model only in where each job starts. Those start times
+come from the host and the bridge, which the model does not give, so the log of the run is used.
+
+| Figure | Before | After |
+|---|---|---|
+| Records dropped on the full program | 0, observed | 0, with the queue bound at 10 of 32 entries |
+| Most entries in the queue | not measured | 4 |
+| Densest 33 records | not measured | 33 cycles |
+| Densest window of records | not measured | 98 records in 98 cycles, 6.25 drain cycles owed |
+| Margin | not stated | 22 entries |
+
+## Failures seen
+
+The check was run on bad inputs, and each failed with a non-zero exit:
+
+| Input | Result |
+|---|---|
+| the log of the run with 400 long issues in consecutive cycles planted over cycles 2,000,000 to 2,000,399 | window of 399 records in 399 cycles, 54.38 cycles owed, bound 56 entries, margin -24, `headroom: FAIL, the queue can fill` |
+| `tests/cases/trace_burst.log`, the same burst between job events | bound 54 entries, margin -22, FAIL |
+| the log cut inside its line 733,719 | `not an issue log line: '2794861 issu'` |
+| a log path that does not exist | `no issue log at ...` |
+| the ring with one bit of one word flipped | `replayed stream differs from the ring at word 99224` |
+| the true ring with `--peak 11`, one above the bound | `headroom: FAIL, the run held more entries than the bound` |
+
+## Not checked
+
+The margin holds for the interleaving of this run. A different offset between the jobs of the
+three contexts lines up other parts of the schedule, and no bound over all offsets was derived. A
+capture during which a readback runs was not analysed, because the trace buffer can then hold the
+encoder back.
