@@ -137,6 +137,16 @@ refused with ``pslverr`` unless every context is idle and the intake is idle.
 Writing CONTROL with LOAD = 0 leaves load mode and sets image valid to the
 written VALID bit. Writing CONTROL outside load mode with LOAD = 0 has no
 effect. Every counter is 32 bits, wraps, and is cleared by the core reset only.
+A write to an RO register is answered without ``pslverr`` and has no effect,
+and a WO register reads as zero.
+
+A read returns the value a register holds in the core cycle in which the
+register target carries it out, so a counter read in the cycle of a count
+returns the value before it. JOBS_ACCEPTED counts at the intake's verdict.
+JOBS_PASSED, JOBS_REJECTED and JOBS_ABORTED count when the last beat of the
+result is accepted on the result port, which is also when the context
+becomes idle, so a read that the host sends after a RESULT has arrived counts
+that job and shows its context idle, unless a new job has taken it.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -156,6 +166,23 @@ Two contexts finishing in the same cycle      impossible, since a context finish
                                               issue cycle
 An engine completion and an intake            the engine's result is queued first
 rejection in the same cycle
+CONTROL LOAD sent after a JOB frame           refused with ``pslverr``. The job reaches the intake
+                                              at least two core cycles before the write reaches the
+                                              register target, or waits in the job buffer because
+                                              every context is busy
+A JOB frame sent after CONTROL LOAD           answered NO_IMAGE, because load mode is entered long
+                                              before the job's last beat. Writing CONTROL with
+                                              VALID = 1 and no new words makes the image in the
+                                              store valid again
+Two register requests to one address          carried out and answered in the order in which the
+                                              bridge received them. Between a request below 0x800
+                                              and one above it the order of the answers is free
+A write to a register that the hardware       answered without the error bit, with the written value
+updates (STATUS, the context status and       echoed, and the register keeps its value
+counter registers, LINK_STATUS, TRACE_STATUS
+and TRACE_DROPPED)
+A read of LINK_STATUS and an event in the     the value read does not show the event, and the event
+same bridge cycle                             sets its bit for the next read
 A result and a register answer ready for      the frame builder starts LINK_RESTART first, then
 the bridge together                           ERROR, then register answers and results in turn, and
                                               never interleaves the words of two frames
@@ -168,6 +195,54 @@ reset                                         its REG_DATA before the reset clos
 RESET_REQUEST bit 2 and a frame that the      the frame is cut 4,096 oscillator cycles after the
 host does not take                            request reaches the reset sequencer, and the reset
                                               goes ahead
+RESET_REQUEST bit 2 and its own answer        the REG_DATA is sent when the frame builder can start
+                                              it before the bridge quiesces, which it always can
+                                              when it is idle as the write is decoded. Otherwise it
+                                              is lost with the link, and the LINK_RESTART with
+                                              reason 3 stands for it
+A RESULT being sent when the core is reset    the frame is completed and answers its job. Results
+                                              not yet started are lost with the result buffer and
+                                              answered CORE_RESET
+A JOB frame sent right after RESET_REQUEST    cut when the core reset closes the job buffer, and
+bit 0                                         answered CORE_RESET. It never reaches the intake, and
+                                              the restart word counts it as committed
+A RESET_REQUEST while the same domain is in   the reset goes on until 64 oscillator cycles after the
+a requested reset                             later request, so the two make one reset
+Core resets that begin before the bridge      merged into one event, so CORE_RESETS counts one and
+has answered the jobs lost in an earlier one  LINK_STATUS bit 0 is set once
+A frame behind a JOB header that finds the    waits with the header in the parser. With three jobs
+job buffer full                               running and four waiting, a further job holds back
+                                              every later frame, register requests and TRACE_READ
+                                              included, until a context has finished. The bridge
+                                              reads no word while it sends, so such a request is
+                                              answered only after that context's RESULT
+Register requests below 0x800 in flight at a  answers already in the answer buffer are lost.
+bridge reset or clock loss                    Requests still in the request buffer are carried out
+                                              after the reset, and their REG_DATA follows
+                                              LINK_RESTART, usually before the host's LINK_ACK. A
+                                              request that the host sends again is carried out and
+                                              answered twice
+An ERROR queued when the bridge is reset or   the ERROR frame is lost, but the restart number keeps
+loses its clock                               its step, so the LINK_RESTART that follows carries a
+                                              number two above the last one the host saw.
+                                              FRAME_ERRORS still counts the framing error
+A LINK_STATUS read whose REG_DATA a bridge    the read has cleared the bits, so a core reset reported
+reset or clock loss cuts                      in them is lost. The read sent again shows neither bit,
+                                              except bit 1 when a clock loss cut the answer.
+                                              CORE_RESETS and CLOCK_LOSSES keep the count (a known
+                                              issue)
+A TRACE_READ while an earlier one still has   answered ERROR reason 2 with its own tag, and the
+chunks to send                                earlier read goes on
+An ERROR reason 4 while the parser waits for  the parser starts its count of idle words again and
+LINK_ACK                                      takes only a LINK_ACK with the new restart number
+STOP or SIZE written shortly after a capture  the ring writer samples them when the first frame of
+start                                         the capture reaches it, which can be some microseconds
+                                              after the start. SIZE crosses bit by bit, so a change
+                                              in that cycle can give a size that was never written.
+                                              They are written with ENABLE = 0, or in the write that
+                                              starts the capture
+A capture start while a TRACE_READ runs       each chunk holds the words that stand in the SDRAM
+                                              when it is read, old and new ones mixed
 ============================================  =====================================================
 
 Prototype registers
@@ -202,7 +277,9 @@ Address   Name             Access  Contents
 ========  ===============  ======  ===========================================
 
 Register reads have no side effects apart from LINK_STATUS. The counters are
-cleared only by the oscillator-domain reset.
+cleared only by the oscillator-domain reset. A write to an RO register is
+answered without the error bit and changes nothing, so only a read clears
+LINK_STATUS. RESET_REQUEST reads as zero.
 
 Prototype pins
 --------------
@@ -303,8 +380,11 @@ restart number in bits 14:8, a flag in bit 15 that is set when a job frame has
 been committed since power-on, and the tag of the last committed job frame in
 bits 31:16. ERROR reasons are 1 (bad header), 2 (trace unavailable), 3
 (unexpected LINK_ACK) and 4 (trace read cut by an SDRAM reset). LINK_RESTART reasons are 1 (power-on), 2 (clock loss)
-and 3 (bridge reset). The restart number counts every ERROR and LINK_RESTART
-modulo 128.
+and 3 (bridge reset). The restart number steps, modulo 128, once for every
+ERROR that the parser queues and once for every bridge reset or clock loss.
+It steps by one from frame to frame, except that an ERROR lost with the link,
+or a second bridge reset before LINK_RESTART is sent, makes it step by two, so
+the host acknowledges the number that the frame carries.
 
 Every REG_WRITE and REG_READ is answered by one REG_DATA frame with the same
 tag. For a write the data word echoes the written value. The error bit is set
@@ -331,7 +411,10 @@ are discarded. The acknowledgement is needed because a job sent after the
 link restarted but before the host saw LINK_RESTART would otherwise be
 committed and then sent again (the host link model in Murphi finds this case).
 A REG_WRITE to UPROG_DATA2 is not idempotent, so a host that loses the answer
-to one restarts the image load from CONTROL.
+to one restarts the image load from CONTROL. A REG_WRITE to RESET_REQUEST is
+never sent again, because a second one would reset the domains once more. The
+LINK_RESTART with reason 3 shows that a bridge reset took place, and
+CORE_RESETS that a core reset did.
 
 Results are sent in completion order. Tags must not repeat within 32,768
 jobs. After LINK_RESTART the bridge first sends, whole and in completion order,

@@ -311,6 +311,40 @@ first_bridge      after the oscillator reset and after a       first transfer af
                   setup phase is seen at the second bus edge
                   after the answer buffer opens (core cycle 5
                   or 6); every read correct
+meet_registers    requests that meet at the register target    requests that meet
+                  and the parser, with no stalls: CONTROL
+                  LOAD right after a job refused and the job
+                  passes; a job right after CONTROL LOAD
+                  answered NO_IMAGE, and CONTROL with VALID
+                  alone makes the image valid again; a write
+                  and a read of IMAGE_ID twice, and of
+                  TRACE_CONTROL twice, each read returning
+                  the write before it and each group answered
+                  in order; writes to 11 read-only registers
+                  echoed without the error bit and the
+                  registers unchanged, UPROG_DATA0 and
+                  RESET_REQUEST read as zero; a read behind
+                  eight jobs answered only after a RESULT; a
+                  job right after RESET_REQUEST bit 0
+                  answered CORE_RESET and JOBS_ACCEPTED 0
+                  afterwards; two RESET_REQUEST bit 0 back to
+                  back with three jobs running give one core
+                  reset and CORE_RESETS up by one; a write
+                  does not clear LINK_STATUS, a read does
+meet_link         a framing error with the bridge clock        requests that meet
+                  stopped between the parser queuing its
+                  ERROR and the builder taking it: no ERROR
+                  frame, LINK_RESTART reason 2 with a restart
+                  number two above the last, FRAME_ERRORS and
+                  CLOCK_LOSSES up by one; then a TRACE_READ
+                  of 8 chunks and a second one right behind
+                  it, refused with ERROR reason 2 while all 8
+                  chunks of the first arrive
+link_status_cut   outside the CI set, and failing: a core      known issue
+                  reset sets LINK_STATUS bit 0, a clock loss
+                  cuts the REG_DATA of the read of it, and
+                  the read sent again after LINK_ACK must
+                  still show bit 0; it shows bit 1 only
 trace_capture     two captures of three fp12mul jobs at 20 %   trace capture
                   stalls (SIZE 16), each read back whole,
                   decoded and equal to the issue log, no flag
@@ -364,8 +398,9 @@ signals ``job_valid``, ``job_ready_core``, ``res_valid``, ``psel``, ``reg_ce``,
 the four crossing buffers' core sides (``job_buffer.rd_open``,
 ``result_open``, ``request_buffer.rd_open``, ``answer_buffer.wr_open``,
 ``answer_ready``), ``request_valid``, ``core_answer_valid``, the fill level of
-``register_record``, ``freeze``, ``cut``, ``builder_idle``, the sequencer's
-``request_start``, ``trace_ready_seen`` and the SDRAM controller's DQ drive.
+``register_record``, ``freeze``, ``cut``, ``builder_idle``, the builder's
+``error_arrived``, the sequencer's ``request_start``, ``trace_ready_seen`` and
+the SDRAM controller's DQ drive.
 It fails the run when the subsystem job or result port is active while the
 core is in reset. After every core or bridge reset it counts cycles in the
 port's clock as the Interface manual does (First transfer after a reset) and
@@ -386,6 +421,180 @@ controller's reset levels at the first edge, and after power-on the
 controller's own two-state flops reach their reset values only at that edge.
 A scenario ends with 50 us of quiet in which a stray frame would fail it, and
 fails if any job stays unanswered. A scenario stops at 30 errors.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The table lists every case found in the RTL in which two requests meet on one
+address or resource, with the outcome in brief. The Interface manual states
+each outcome in the section named, most of them in its table of requests that
+meet. "None" means no testbench places the two requests together, for the
+reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 20 22
+
+   * - Case
+     - Outcome
+     - Stated in
+     - Test
+   * - CONTROL LOAD while a job is received or a context is busy
+     - refused
+     - Interface, Requests that meet
+     - ``load_busy``
+   * - CONTROL LOAD sent right after a JOB frame
+     - refused, the job runs
+     - Interface, Requests that meet
+     - ``meet_registers``
+   * - JOB sent right after CONTROL LOAD
+     - NO_IMAGE
+     - Interface, Requests that meet
+     - ``meet_registers``, ``no_image``
+   * - CONTROL with VALID alone after load mode
+     - the image in the store is valid again
+     - Interface, Requests that meet
+     - ``meet_registers``
+   * - register write and context allocation in one cycle
+     - independent
+     - Interface, Requests that meet
+     - none, the cycle cannot be chosen from the pins
+   * - two contexts finishing in one cycle
+     - impossible
+     - Interface, Requests that meet
+     - none needed
+   * - engine completion and intake rejection in one cycle
+     - the engine's result first
+     - Interface, Requests that meet
+     - ``tb_subsys``
+   * - a job while every context is busy
+     - waits in the job buffer
+     - Interface, Intake and read-out
+     - ``jobs``
+   * - two register requests to one address
+     - carried out and answered in order
+     - Interface, Requests that meet
+     - ``meet_registers``
+   * - requests below and above 0x800 in flight together
+     - order of answers free
+     - Interface, Requests that meet
+     - none needed
+   * - write to a register the hardware updates
+     - echoed without error, no effect
+     - Interface, Register map and Prototype registers
+     - ``meet_registers``
+   * - counter read in the cycle of a count
+     - the value before the count
+     - Interface, Register map
+     - none, the cycle cannot be chosen from the pins
+   * - counter or context status read after a RESULT
+     - counts the job, context idle
+     - Interface, Register map
+     - ``jobs``, ``load_restart``
+   * - LINK_STATUS read and an event in one cycle
+     - the event shows at the next read
+     - Interface, Requests that meet
+     - none, the cycle cannot be chosen from the pins
+   * - frames of several kinds ready to send
+     - builder priority, no interleaving
+     - Interface, Requests that meet
+     - ``trace_read_reset`` (results during a read)
+   * - JOB header finding the job buffer full
+     - every later frame waits
+     - Interface, Requests that meet
+     - ``meet_registers``
+   * - register request below 0x800 and a core reset
+     - answered once, or as lost
+     - Interface, Host protocol
+     - ``register_reset``, ``reset_core``
+   * - JOB frame right after RESET_REQUEST bit 0
+     - cut, CORE_RESET, never at the intake
+     - Interface, Requests that meet
+     - ``meet_registers``
+   * - RESULT being sent at a core reset
+     - completed, later ones CORE_RESET
+     - Interface, Requests that meet
+     - ``reset_core``, which accepts either answer for each job
+   * - RESET_REQUEST during a requested reset of its domain
+     - one longer reset
+     - Interface, Requests that meet
+     - ``meet_registers``
+   * - core reset before the jobs of an earlier one are answered
+     - one event, counted once
+     - Interface, Requests that meet
+     - none, the host cannot send a request between the CORE_RESET results
+   * - core reset while the bridge clock is stopped
+     - held until the link is back
+     - Interface, Host protocol
+     - ``bridge_then_core``
+   * - SDRAM reset during a trace read
+     - frame completed, ERROR reason 4
+     - Interface, Reading the ring
+     - ``trace_read_reset``
+   * - RESET_REQUEST bit 2 and a frame being sent
+     - completed, or cut at the time-out
+     - Interface, Host protocol
+     - ``reset_bridge``, ``reset_undrained``
+   * - RESET_REQUEST bit 2 and its own answer
+     - sent, or lost with the link and never sent again
+     - Interface, Requests that meet and Host protocol
+     - ``reset_undrained`` (answer cut)
+   * - host frames after an ERROR, LINK_RESTART or RESET_REQUEST bit 2
+     - discarded until LINK_ACK, then sent again
+     - Interface, Host protocol
+     - ``malformed``, ``reset_bridge``, ``restart_race``
+   * - register requests in flight at a bridge reset or clock loss
+     - answers lost, waiting requests carried out after it
+     - Interface, Requests that meet
+     - ``clock_stop``, which accepts either outcome for each read
+   * - JOB frame cut by a clock loss
+     - rolled back, sent again
+     - Interface, Host protocol
+     - ``clock_stop``
+   * - ERROR queued at a clock loss
+     - lost, restart number two up, error counted
+     - Interface, Requests that meet
+     - ``meet_link``
+   * - two bridge resets before LINK_RESTART is sent
+     - one LINK_RESTART, number two up
+     - Interface, Host protocol
+     - none, the second reset cannot be requested while the parser resynchronizes
+   * - LINK_STATUS read whose answer a clock loss cuts
+     - the core reset bit is lost (known issue)
+     - Interface, Requests that meet
+     - ``link_status_cut``, failing, outside the CI set
+   * - TRACE_READ while an earlier one has chunks to send
+     - ERROR reason 2, the earlier goes on
+     - Interface, Reading the ring
+     - ``meet_link``
+   * - ERROR reason 4 while the parser waits for LINK_ACK
+     - idle count restarts, new number
+     - Interface, Requests that meet
+     - ``tb_frame_parser``
+   * - LINK_ACK while synchronized
+     - ERROR reason 3
+     - FPGA, Host protocol
+     - ``malformed``
+   * - TRACE_CONTROL written during a capture
+     - STOP and SIZE at the next start, HOLD at once
+     - Interface, TRACE_CONTROL
+     - ``trace_overflow``, ``trace_wrap``
+   * - STOP or SIZE written shortly after a start
+     - may be taken by that start, SIZE may tear
+     - Interface, Requests that meet
+     - none, the sampling cycle cannot be chosen from the pins
+   * - capture start during a TRACE_READ
+     - old and new words mixed
+     - Interface, Requests that meet
+     - none
+   * - core reset during a capture
+     - capture cut, CUT set
+     - Interface, Resets and trace
+     - ``trace_cut``
+   * - a tag repeated within 32,768 jobs
+     - not allowed
+     - Interface, Host protocol
+     - none (see Known gaps)
 
 SDRAM model
 -----------
@@ -716,8 +925,8 @@ Known gaps
   own receive path. No scenario has two bridge resets close enough to share
   one LINK_RESTART.
 * The host never sends RESET_REQUEST again after a restart, because a second
-  bridge reset would restart the link once more. The Interface manual does
-  not yet list RESET_REQUEST beside UPROG_DATA2.
+  bridge reset would restart the link once more, as the Interface manual
+  states beside UPROG_DATA2.
 * A closing of the readback request buffer seen in the cycle in which the
   builder starts the last TRACE_DATA frame of a read cuts the read, so the
   host receives every chunk and then ERROR reason 4, as the Interface manual

@@ -451,6 +451,8 @@ module tb_top;
   bit reg_error[int];
   bit reg_allow_lost[int];
   bit reg_lost[int];
+  int reg_results_before[int];
+  int reg_arrivals[$];
   bit lost_window;
   int lost_answers;
 
@@ -458,6 +460,7 @@ module tb_top;
   int expected_reason = 1;
   int errors_seen;
   int restart_number = 0;
+  int restart_step = 1;
   bit reg_resent[int];
   bit reg_repeat_seen[int];
   int restarts_seen;
@@ -589,6 +592,8 @@ module tb_top;
     reg_done[tag] = 1'b1;
     reg_rdata[tag] = frame[2];
     reg_error[tag] = frame[1][31];
+    reg_results_before[tag] = tally_results;
+    reg_arrivals.push_back(tag);
   endtask
 
   // restart word: check it, drop the jobs it names as committed, and owe the idle run and LINK_ACK
@@ -597,8 +602,9 @@ module tb_top;
     int new_log[$];
     $display("%t restart word %08h: number %0d, committed %0d, last tag %04h", $time, word, word[14:8],
              word[15], word[31:16]);
-    if (int'(word[14:8]) != (restart_number + 1) % 128)
-      fail($sformatf("restart number %0d, expected %0d", word[14:8], (restart_number + 1) % 128));
+    if (int'(word[14:8]) != (restart_number + restart_step) % 128)
+      fail($sformatf("restart number %0d, expected %0d", word[14:8], (restart_number + restart_step) % 128));
+    restart_step = 1;
     restart_number = int'(word[14:8]);
     last_restart_word = word;
     if (word[15] && (!job_status.exists(int'(word[31:16])) || (job_flags[int'(word[31:16])] & EXPECT_NONE) != 0))
@@ -2862,6 +2868,245 @@ module tb_top;
     check_trace("full", status, 20, $sformatf("--dropped %0d", dropped));
   endtask
 
+  // requests that meet: the outcomes of the Interface manual's table, one case after another
+
+  bit stop_at_error;
+  int core_reset_count;
+
+`ifdef TOP_PROBES
+  // the clock stops between the parser queuing an ERROR and the builder taking it
+  always @(negedge usb_clk)
+    if (stop_at_error && dut.builder.error_arrived) begin
+      usb_clk_run = 1'b0;
+      stop_at_error = 1'b0;
+      $display("%t bridge clock stopped with an ERROR queued", $time);
+    end
+
+  always @(negedge dut.rst_core_n)
+    core_reset_count++;
+`endif
+
+  // each group of tags must be answered in the order it was sent
+  task automatic check_arrival_order(input int tags[$], input string what);
+    int seen[$];
+    foreach (reg_arrivals[i])
+      foreach (tags[j])
+        if (reg_arrivals[i] == tags[j])
+          seen.push_back(tags[j]);
+    if (seen.size() != tags.size())
+      fail($sformatf("%s: %0d of %0d answered", what, seen.size(), tags.size()));
+    else
+      foreach (tags[i])
+        if (seen[plant == 19 ? tags.size() - 1 - i : i] != tags[i]) begin
+          fail($sformatf("%s answered out of order", what));
+          break;
+        end
+  endtask
+
+  task automatic scenario_meet_registers();
+    int image;
+    int good;
+    int tag;
+    int core_tags[$];
+    int local_tags[$];
+    int read_tags[4];
+    logic [31:0] written[4];
+    logic [31:0] earlier[$];
+    logic [31:0] data;
+    logic [31:0] resets;
+    int results;
+    logic [11:0] read_only[$] = '{A_ID, A_STATUS, A_CTX0_STATUS, A_JOBS_ACCEPTED, A_JOBS_PASSED, A_PARITY_ERRORS,
+                                  A_CLOCK_LOSSES, A_CORE_RESETS, A_FRAME_ERRORS, A_TRACE_DROPPED, A_TRACE_STATUS};
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    good = images[image].first;
+    load_image(image);
+
+    // a job reaches the intake ahead of a CONTROL write sent after it
+    send_vector(good, 0, tag);
+    reg_write(A_CONTROL, 32'h1, plant == 11 ? 0 : 1);
+    wait_jobs(0, job_timeout_us);
+    wait_regs(500.0);
+
+    // load mode entered ahead of a job sent after the write
+    reg_write(A_CONTROL, 32'h1);
+    if (plant == 20)
+      send_vector(good, 0, tag);
+    else
+      send_job(vec_in[good], rejected_status(4'd3), 0, '0, 0, tag);
+    wait_jobs(0, job_timeout_us);
+
+    // requests to one address, sent back to back, are carried out in order
+    written = '{32'h11, 32'h22, 32'h00000A06, 32'h00000C00};
+    core_tags = {};
+    local_tags = {};
+    for (int i = 0; i < 4; i++) begin
+      reg_write(i < 2 ? A_IMAGE_ID : A_TRACE_CONTROL, written[i]);
+      if (i < 2)
+        core_tags.push_back(int'(next_tag) - 1);
+      else
+        local_tags.push_back(int'(next_tag) - 1);
+      reg_read_send(i < 2 ? A_IMAGE_ID : A_TRACE_CONTROL, read_tags[i]);
+      if (i < 2)
+        core_tags.push_back(read_tags[i]);
+      else
+        local_tags.push_back(read_tags[i]);
+    end
+    reg_write(A_IMAGE_ID, {24'h0, images[image].id});
+    reg_write(A_TRACE_CONTROL, 32'h0);
+    wait_regs(500.0);
+    if (plant == 12)
+      written = '{32'h22, 32'h11, 32'h00000C00, 32'h00000A06};
+    foreach (read_tags[i])
+      if (reg_done.exists(read_tags[i]) && reg_rdata[read_tags[i]] != written[i])
+        fail($sformatf("read %0d behind its write returned %08h, written %08h", i, reg_rdata[read_tags[i]],
+                       written[i]));
+    check_arrival_order(core_tags, "requests to IMAGE_ID");
+    check_arrival_order(local_tags, "requests to TRACE_CONTROL");
+
+    // leaving load mode with VALID takes the words already in the store
+    reg_write(A_CONTROL, 32'h2);
+    wait_regs(500.0);
+    if (plant == 21)
+      send_job(vec_in[good], rejected_status(4'd3), 0, '0, 0, tag);
+    else
+      send_vector(good, 0, tag);
+    wait_jobs(0, job_timeout_us);
+
+    // writes to read-only registers are echoed without the error bit and change nothing
+    earlier = {};
+    foreach (read_only[i]) begin
+      reg_read(read_only[i], data);
+      earlier.push_back(data);
+    end
+    foreach (read_only[i])
+      reg_write(read_only[i], 32'hFFFFFFFF, plant == 13 ? 1 : 0);
+    wait_regs(500.0);
+    foreach (read_only[i])
+      reg_expect(read_only[i], earlier[i], read_only[i] == A_TRACE_STATUS ? 32'hF7FFFFFF : 32'hFFFFFFFF);
+    reg_expect(A_UPROG_DATA0, 32'h0);
+    reg_expect(A_RESET_REQUEST, 32'h0);
+
+    // a job header waiting for a job buffer slot holds back the register read behind it
+    results = tally_results;
+    for (int i = 0; i < 8; i++)
+      send_vector(good, 0, tag);
+    reg_read_send(A_ID, tag);
+    wait_reg(tag, job_timeout_us);
+    if (reg_done.exists(tag)) begin
+      results = reg_results_before[tag] - results;
+      $display("%t read behind eight jobs answered after %0d of their results", $time, results);
+      if (plant == 14 ? results != 0 : results == 0)
+        fail($sformatf("read behind eight jobs answered after %0d of their results", results));
+    end
+    wait_jobs(0, job_timeout_us);
+
+    // a job frame that a core reset cuts is answered CORE_RESET and never reaches the intake
+    reg_read(A_LINK_STATUS, data);
+    reg_write(A_RESET_REQUEST, 32'h1);
+    if (plant == 15)
+      send_vector(good, 0, tag);
+    else
+      send_job(vec_in[good], 16'h0080, 0, '0, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    wait_regs(500.0);
+    reg_expect(A_JOBS_ACCEPTED, plant == 24 ? 32'h1 : 32'h0);
+    reg_read(A_CORE_RESETS, resets);
+    reg_read(A_LINK_STATUS, data);
+    load_image(image);
+
+    // a second RESET_REQUEST inside the first reset lengthens it, and the bridge sees one reset
+    for (int i = 0; i < 3; i++)
+      send_vector(good, ALLOW_CORE_RESET, tag);
+    wait_context_running(2000.0);
+    core_reset_count = 0;
+    reg_write(A_RESET_REQUEST, 32'h1);
+    reg_write(A_RESET_REQUEST, 32'h1);
+    wait_jobs(0, job_timeout_us);
+    wait_regs(500.0);
+    reg_expect(A_CORE_RESETS, resets + (plant == 16 ? 32'd2 : 32'd1));
+`ifdef TOP_PROBES
+    if (core_reset_count != 1)
+      fail($sformatf("%0d core resets asserted for two requests, expected one", core_reset_count));
+`endif
+
+    // only a read clears LINK_STATUS
+    reg_write(A_LINK_STATUS, 32'h3);
+    reg_expect(A_LINK_STATUS, plant == 17 ? 32'h0 : 32'h1, 32'h1);
+    reg_expect(A_LINK_STATUS, 32'h0, 32'h1);
+
+    load_image(image);
+    send_vector(good, 0, tag);
+    wait_jobs(0, job_timeout_us);
+  endtask
+
+  // an ERROR lost with the link still steps the restart number, and the frame error is counted;
+  // then two trace reads meet
+  task automatic scenario_meet_link();
+`ifdef TOP_PROBES
+    logic [31:0] frame_errors;
+    logic [31:0] losses;
+    power_on();
+    reg_read(A_FRAME_ERRORS, frame_errors);
+    reg_read(A_CLOCK_LOSSES, losses);
+    stop_at_error = 1'b1;
+    void'(queue_frame(4'h0, 0, '{32'h12345678}, 1'b0));
+    while (usb_clk_run)
+      @(posedge clk_osc);
+    wait_us(4.0);
+    rx_frame = {};
+    restart_expected = 1'b1;
+    restart_step = plant == 18 ? 1 : 2;
+    usb_clk_run = 1'b1;
+    wait_restart(2, 2, 2000.0);
+    reg_expect(A_FRAME_ERRORS, frame_errors + (plant == 22 ? 32'd0 : 32'd1));
+    reg_expect(A_CLOCK_LOSSES, losses + (plant == 23 ? 32'd0 : 32'd1));
+    reg_expect(A_ID, SUBSYSTEM_ID);
+
+    // a TRACE_READ while another still has chunks to send is refused, and the first goes on
+    wait_trace_ready(400.0);
+    trace_read(24'h0, 8);
+    if (plant == 25)
+      trace_chunks_left++;
+    trace_read_refused(24'h0, 1);
+    wait_trace_read(500.0);
+`else
+    fail("meet_link needs the TOP_PROBES build");
+`endif
+  endtask
+
+  // a LINK_STATUS read whose answer a clock loss cuts: the host reads it again and should still see
+  // the core reset (known issue: the first read has cleared the bit)
+  task automatic scenario_link_status_cut();
+    int tag;
+    power_on();
+    reg_write(A_RESET_REQUEST, 32'h1);
+    wait_regs(500.0);
+    wait_us(10.0);
+    stop_clock_type = T_REG_DATA;
+    stop_clock_at_word = 2;
+    stop_clock_address = A_LINK_STATUS;
+    stop_clock_by_address = 1'b1;
+    reg_read_send(A_LINK_STATUS, tag);
+    while (usb_clk_run)
+      @(posedge clk_osc);
+    stop_clock_by_address = 1'b0;
+    rx_frame = {};
+    wait_us(4.0);
+    restart_expected = 1'b1;
+    usb_clk_run = 1'b1;
+    wait_restart(2, 2, 2000.0);
+    wait_reg(tag, 500.0);
+    if (reg_done.exists(tag) && reg_rdata[tag][1:0] != 2'b11)
+      fail($sformatf("LINK_STATUS read again after the cut answer is %08h, the core reset bit is lost",
+                     reg_rdata[tag]));
+  endtask
+
   // one process per scenario: Verilator inlines every task into its caller, and a single process
   // holding all of them becomes one function that g++ takes over an hour to optimize
   bit scenario_go;
@@ -2871,7 +3116,8 @@ module tb_top;
     string names[$];
     bit known;
     names = '{"selftest", "jobs", "cycle_limit", "malformed", "load_busy", "no_image", "reset_core", "reset_sdram", "reset_bridge", "clock_stop", "restart_race", "bridge_then_core", "trace_capture", "trace_live", "trace_overflow", "trace_wrap", "trace_read_reset", "trace_reset_sdram", "trace_cut", "trace_bridge_reset", "trace_clock_stop", "trace_first_ready", "full_trace",
-             "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge"};
+             "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge",
+             "meet_registers", "meet_link", "link_status_cut"};
     wait (scenario_go);
     foreach (names[i])
       if (names[i] == scenario)
@@ -3104,6 +3350,30 @@ module tb_top;
     wait (scenario_go);
     if (scenario == "first_bridge") begin
       scenario_first_bridge();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "meet_registers") begin
+      scenario_meet_registers();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "meet_link") begin
+      scenario_meet_link();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "link_status_cut") begin
+      scenario_link_status_cut();
       scenario_done = 1'b1;
     end
   end

@@ -173,3 +173,10 @@ of context on two of four seeds. See Known issues.
     networks no delay, so skew within a clock is not analysed, and its hold
     check uses the maximum routing delays (`runs/timing-checks.md`). The PLL
     lock crossing has no timing arc and no bound.
+15. **A LINK_STATUS read lost with the link loses its bits.** The read clears
+    LINK_STATUS when the bridge decodes it, so a clock loss or bridge reset
+    that cuts its REG_DATA loses a core reset reported there, and the read
+    that the host sends again shows only the clock loss. CORE_RESETS and
+    CLOCK_LOSSES keep the count. `make sim-top SCENARIO=link_status_cut` shows
+    it and fails. It is not in the CI set (the Interface manual, Requests that
+    meet; `runs/requests-meet.md`).
