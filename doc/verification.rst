@@ -812,6 +812,11 @@ trace_first_ready   failing   failing   TRACE_READ refused in the first cycle of
                                         READY, accepted one cycle later
 ==================  ========  ========  ==============================================
 
+The CI set of 29 scenarios, ``meet_registers`` and ``meet_link`` among them,
+passed on commit a920d5e in 7 min 32 s of wall time with the build, held to
+three cores. ``link_status_cut`` fails there, as the Interface manual states
+(run record "Requests that meet").
+
 ``make full-trace`` runs the scenario ``full_trace`` outside CI with the -Os
 build: the 33 full-program jobs of ``tests/cases/full_random.json`` and
 ``full_special.json`` with up to five in flight and capture on all the way
