@@ -749,18 +749,85 @@ Four-state run
 
 ``make xcheck`` (``tb/xcheck/run.sh``) simulates ``nandina_fexp_top`` in
 Icarus Verilog 13, where every flip-flop without a reset or an initial value
-starts unknown. The testbench ``tb/xcheck/tb_xcheck.sv`` runs the oscillator
-and bridge clocks, waits until every reset is released and the PLL model is
-locked, and then plays the host: idle words, LINK_ACK with the restart number
-of the power-on LINK_RESTART, a register read of ID and one job before any
-image is loaded. For 40 us after the release it samples at every falling edge
-of the bridge and core clocks, and it fails on an unknown or floating value on
-any output pin, on a reset, on 53 bits of control signals in the top level
-(handshakes of every crossing buffer, the register bus, the parser state and
-the builder kind), on a last flag while its valid is set, and on a
-bidirectional bus that is driven to an unknown value. It also fails unless the
-device answers with LINK_RESTART, REG_DATA and RESULT and sends no other
-frame.
+starts unknown. The testbench ``tb/xcheck/tb_xcheck.sv`` plays the host at the
+bridge pins and the SDRAM behind a board with the nominal delays of the SDRAM
+budget (3.7 ns to the part, 0.45 ns back). The top is built with
+``SDRAM_INIT_CYCLES`` = 1,000, so the SDRAM controller waits 10 us after its
+reset instead of 201 us. Every other parameter keeps its default, and the
+bridge reset is still released 100 us after the bridge clock starts. The part
+model ``tb/xcheck/sdram_array.sv`` decodes commands, takes and returns bursts
+of eight with the CAS latency of the mode register and holds row 0 of each
+bank, which is enough for a ring of 2,048 words. Its timing rules are checked
+by the top-level testbench, not here.
+
+The job and its expected result come from the model. The script assembles the
+images and writes a vector file for ``tests/cases/ci_inv.json`` (another case
+file can be given in ``CASE``), and the testbench takes the first image and
+the first job of that file. The run goes through these phases and fails if
+any of them is not reached:
+
+===================  ===========================================================
+Phase                Reached when
+===================  ===========================================================
+link up              after LINK_ACK, a REG_READ of ID returns 0x4E460001
+SDRAM init done      the part has seen its one LOAD MODE REGISTER and
+                     TRACE_STATUS shows READY
+refresh seen         the part has seen two AUTO REFRESH commands after the LOAD
+                     MODE REGISTER
+capture on           the image is loaded, STATUS shows it valid, and
+                     TRACE_CONTROL reads back as capture enabled with a ring of
+                     256 words
+job done             the RESULT of the job arrives with the tag, status, cycle
+                     count and 144 limb words of the vector file
+read done            after capture is ended, one TRACE_READ from word 0 for
+                     every chunk below POINTER is answered by TRACE_DATA frames
+                     with its tag and the chunk addresses in order
+===================  ===========================================================
+
+Every REG_DATA must carry the request's address without the error or lost
+bit, and a write's answer must echo the data. The device must send no ERROR
+and no frame of an unknown type, and the part must see no access outside row 0
+and no DQ driven from both ends. The run ends 10 us after the last chunk. The
+script then decodes the chunks with ``fexp.cli trace-decode`` and compares
+them with ``fexp.cli trace-compare`` against the issue log that the testbench
+wrote from the subsystem's trace port, and fails on any difference.
+
+Signals are sampled at the falling edge of their own clock, from the first
+edge at which their domain's reset is seen released after it was seen
+asserted. Before the power-on reset the reset synchronizers can pass an
+unknown reset as a release, and those edges are not sampled.
+
+================  ===========  ==================================================
+Group             Clock        Signals
+================  ===========  ==================================================
+oscillator pins   oscillator   ``usb_reset_n``
+bridge pins       bridge       ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``,
+                               ``usb_siwu_n``, the output enables of ``usb_data``
+                               and ``usb_be``, and those pins while enabled
+SDRAM pins        SDRAM        ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``,
+                               ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``,
+                               ``sdram_a``, ``sdram_ba``, ``sdram_dqm``, the
+                               output enables of ``sdram_dq`` and those pins
+                               while enabled
+subsystem ports   core         ``job_valid``, ``job_ready``, ``res_valid``,
+                               ``res_ready``, ``trace_valid``, ``reg_ce``,
+                               ``psel``, ``penable``, ``pwrite``, ``pready``,
+                               ``pslverr``, and ``job_last`` and ``res_last``
+                               while their valid is high
+top controls      bridge       45 bits of the top level: the handshakes of every
+                               crossing buffer, the quiesce and freeze
+                               handshake, the parser state and the builder kind,
+                               once every reset is released
+resets            bridge       every domain reset and the PLL lock, which must
+                               stay high once all are released
+================  ===========  ==================================================
+
+A data pin (``usb_data``, ``usb_be``, ``sdram_dq``) may be unknown or floating
+only while its own output enable in the I/O register is low. While the enable
+is high the pin must be 0 or 1, so a contention with the far end fails too.
+Every output enable is itself checked in every sample, and ``usb_data`` and
+``usb_be`` are also checked whenever ``usb_wr_n`` is low. The testbench prints
+the number of samples and unknown samples per group.
 
 Every file of ``rtl/core``, ``rtl/fpga/wrappers`` and ``rtl/fpga`` is
 simulated as written, without ``SYNTHESIS``, except ``pll_core.sv``, which the
@@ -771,7 +838,7 @@ sequencer's context record is a packed struct of packed arrays that is indexed
 by loop variables throughout. The script therefore elaborates the sequencer
 alone with ``read_slang``, keeps ``sram_1r1w`` as a black box so that the
 microprogram store is the wrapper's RTL, and writes it back as plain Verilog.
-Icarus reports 210 constant selects in ``always_comb`` processes whose
+Icarus reports 239 constant selects in ``always_comb`` processes whose
 sensitivity it widens to the whole variable. The script accepts these and
 fails on any other limitation or error that Icarus reports.
 
@@ -787,22 +854,37 @@ read, so new code should too:
   index (a generate loop makes the index a constant),
 * a ``string`` parameter set from another parameter.
 
-The last run, on commit 6420057, passed with 6,018 samples in 25 s. The check
-was seen to fail on copies of design files given through ``RTL_OVERRIDE``:
+Two behaviours of Icarus 13 matter to testbenches. Every copy of an automatic
+task forked with ``join_none`` runs with the arguments of the task's latest
+call, so the PLL model delays the forwarded SDRAM clock with an
+intra-assignment delay under Icarus, and the xcheck board does the same for
+every line. A static task that several processes call at the same time step
+can run with another caller's arguments, so the sampling task is automatic.
 
-===========================================  ====================================
-Fault                                        Outcome
-===========================================  ====================================
-``phase_q`` not reset in the sequencer       fails, unknown control at every
-                                             sample
-``response_q`` not reset in the register     fails, no REG_DATA from the device
-target
-``state_q`` not reset in the read-out        passes (see below)
-===========================================  ====================================
+The first edge of the oscillator comes at 0.5 ns, before that of any other
+clock, so every domain reset is asserted before its clock runs, as after
+configuration. A flip-flop clocked while its reset is still unknown takes the
+else branch of ``if (!rst_n)`` in Icarus, which would give a register without
+a reset a known value before the check starts.
 
-The third fault is not visible in a four-state simulation. The unknown state
-matches no arm of the ``case``, the ``default`` arm loads IDLE at the first
-edge after the reset, and nothing else depends on it before then.
+The last run passed with 72,696 samples in 3 min 20 s, 217 us of simulated
+time. The check was seen to fail on copies of design files given through
+``RTL_OVERRIDE`` and on a wrong expected value:
+
+=============================================  ==================================
+Fault                                          Outcome
+=============================================  ==================================
+``command_q`` not reset in the SDRAM           fails, unknown ``sdram_cs_n`` to
+controller                                     ``sdram_we_n`` in the first two
+                                               samples after the SDRAM reset
+``alive_q`` not reset in the intake            fails, unknown ``job_ready`` in the
+                                               first core sample after the reset
+``request_push`` of the trace reader tied low  fails, no TRACE_DATA, phase read
+                                               done not reached
+one result limb changed in the vector file     fails, RESULT limbs differ, phase
+                                               job done not reached
+one cycle of the issue log changed             the trace compare fails
+=============================================  ==================================
 
 Line coverage
 -------------

@@ -1,6 +1,7 @@
 module nandina_fexp_top #(
-  parameter int LOSS_CYCLES    = 25,
-  parameter int RELEASE_CYCLES = 2500
+  parameter int LOSS_CYCLES       = 25,
+  parameter int RELEASE_CYCLES    = 2500,
+  parameter int SDRAM_INIT_CYCLES = 20100
 ) (
   input  logic        clk_osc,
   input  logic        usb_clk,
@@ -385,7 +386,7 @@ module nandina_fexp_top #(
     .dropped_gray(trace_dropped_gray));
 
   // sdram domain
-  trace_store store (
+  trace_store #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) store (
     .clk(clk_sdram), .clk_forward(clk_forward), .rst_n(rst_sdram_n),
     .stop_when_full(trace_stop), .hold(trace_hold), .size_log2(trace_size),
     .frame_valid(trace_frame_valid), .frame_data(trace_frame_word), .frame_first(trace_frame_first),

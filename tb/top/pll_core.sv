@@ -39,6 +39,11 @@ module pll_core (
     forever #(period / 8.0) clk_sdram = ~clk_sdram;
   end
 
+`ifdef __ICARUS__
+  // Icarus runs every forked copy of an automatic task with the arguments of the latest call, which
+  // would put the forwarded clock half a period later; its intra-assignment delay is a transport delay
+  always @(clk_sdram) clk_forward <= #(period * 0.171875) clk_sdram;
+`else
   // a transport delay: Verilator loses edges of an intra-assignment delay longer than the pulse
   task automatic forward_later(input logic level, input realtime delay);
     fork
@@ -50,5 +55,6 @@ module pll_core (
   endtask
 
   always @(clk_sdram) forward_later(clk_sdram, period * 0.171875);
+`endif
 
 endmodule

@@ -1,8 +1,9 @@
 #!/bin/sh
 # usage: tb/xcheck/run.sh
 # environment: XCHECK_DIR (default build/relcheck/xcheck), RTL_OVERRIDE (folder of design files that
-# replace those of the same name), TB_ARGS (plusargs, for example +link_ack=1 for a parser that waits
-# for LINK_ACK after LINK_RESTART)
+# replace those of the same name), CASE (case file of the job, default tests/cases/ci_inv.json),
+# TB_ARGS (plusargs, for example +link_ack=0 for a parser that does not wait for LINK_ACK after
+# LINK_RESTART)
 set -u
 cd "$(dirname "$0")/../.."
 out=${XCHECK_DIR:-build/relcheck/xcheck}
@@ -44,7 +45,17 @@ if ! yosys -q -l "$out/sequencer.log" -p "
   exit 1
 fi
 
-if ! iverilog -g2012 -o "$out/xcheck.vvp" -s tb_xcheck tb/xcheck/tb_xcheck.sv tb/top/pll_core.sv \
+# the job's image and expected result from the model
+case_file=${CASE:-tests/cases/ci_inv.json}
+if ! PYTHONPATH=model python3 -m fexp.ucode --out "$out/ucode" >"$out/vectors.log" 2>&1 ||
+    ! PYTHONPATH=model python3 -m fexp.cli vectors --cases "$case_file" --out "$out/job.vec" \
+      --image-dir "$out/ucode" >>"$out/vectors.log" 2>&1; then
+  echo "xcheck: FAIL, vector generation failed, see $out/vectors.log"
+  exit 1
+fi
+
+if ! iverilog -g2012 -o "$out/xcheck.vvp" -s tb_xcheck tb/xcheck/tb_xcheck.sv tb/xcheck/sdram_array.sv \
+    tb/top/pll_core.sv \
     $package "$out/sequencer_yosys.v" $core $wrappers $top >"$out/build.log" 2>&1; then
   echo "xcheck: FAIL, Icarus cannot build the design:"
   grep -E "error|sorry" "$out/build.log" | sort -u | head -20
@@ -62,8 +73,24 @@ if [ -n "$others" ]; then
 fi
 echo "xcheck: built, $widened constant selects with widened sensitivity"
 
-timeout 3600 vvp -n "$out/xcheck.vvp" ${TB_ARGS:-} >"$out/xcheck.log" 2>&1
+rm -f "$out/trace.frames" "$out/issue.log" "$out/trace.decoded"
+timeout 1800 vvp -n "$out/xcheck.vvp" +vec="$out/job.vec" +frames="$out/trace.frames" \
+  +issue_log="$out/issue.log" ${TB_ARGS:-} >"$out/xcheck.log" 2>&1
 verdict=$(grep -E "^(PASS|FAIL)" "$out/xcheck.log" | tail -1)
+grep -E "FAIL|phase|samples|device frames|SDRAM part|released|pointer" "$out/xcheck.log" | head -40
+
+# the chunks read back must decode to the engine's own issue records
+if [ "${verdict#PASS}" != "$verdict" ]; then
+  pointer=$(sed -n 's/.*trace pointer \([0-9][0-9]*\)$/\1/p' "$out/xcheck.log")
+  if [ -z "$pointer" ] ||
+      ! PYTHONPATH=model python3 -m fexp.cli trace-decode --dump "$out/trace.frames" --frames \
+        --pointer "$pointer" --size-log2 8 --out "$out/trace.decoded" >"$out/decode.log" 2>&1 ||
+      ! PYTHONPATH=model python3 -m fexp.cli trace-compare "$out/trace.decoded" "$out/issue.log" \
+        --dropped 0 >>"$out/decode.log" 2>&1; then
+    verdict="FAIL: the trace read back does not match the issue log, see $out/decode.log"
+  else
+    verdict="$verdict, trace of $(grep -c . "$out/issue.log") records read back and decoded"
+  fi
+fi
 echo "xcheck: ${verdict:-FAIL (no verdict, see $out/xcheck.log)}, $(( $(date +%s) - start )) s"
-grep -E "FAIL unknown|device frames|released" "$out/xcheck.log" | head -12
 case $verdict in PASS*) ;; *) exit 1 ;; esac

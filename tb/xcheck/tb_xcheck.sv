@@ -2,13 +2,34 @@
 
 module tb_xcheck;
 
+  // 10 us of power-up wait instead of 201 us; the part model does not time it
+  localparam integer SDRAM_INIT_CYCLES = 1000;
   localparam integer IDLE_WORDS = 200;
-  localparam integer JOB_WORDS = 144;
+  localparam integer RING_SIZE_LOG2 = 8;
 
-  // 25 MHz oscillator, 100 MHz bridge clock
+  localparam [3:0] T_JOB = 4'h1, T_REG_WRITE = 4'h2, T_REG_READ = 4'h3, T_TRACE_READ = 4'h4;
+  localparam [3:0] T_LINK_ACK = 4'h5, T_RESULT = 4'h8, T_REG_DATA = 4'h9, T_TRACE_DATA = 4'hA;
+  localparam [3:0] T_ERROR = 4'hB, T_LINK_RESTART = 4'hC;
+
+  localparam [11:0] A_ID = 12'h000, A_CONTROL = 12'h004, A_STATUS = 12'h008, A_IMAGE_ID = 12'h00C;
+  localparam [11:0] A_CYCLE_LIMIT = 12'h010, A_UPROG_ADDR = 12'h014, A_UPROG_DATA0 = 12'h018;
+  localparam [11:0] A_UPROG_DATA1 = 12'h01C, A_UPROG_DATA2 = 12'h020;
+  localparam [11:0] A_TRACE_CONTROL = 12'h810, A_TRACE_STATUS = 12'h81C;
+
+  // 25 MHz oscillator, 100 MHz bridge clock. The oscillator rises at 0.5 ns, ahead of every other
+  // clock, so that each domain reset is asserted before its first edge, as after configuration.
+  // A flip-flop clocked under an unknown reset takes the else branch of if (!rst_n) in Icarus,
+  // which would give a register without a reset a known value.
   reg clk_osc = 1'b0;
   reg usb_clk = 1'b0;
-  always #20 clk_osc = ~clk_osc;
+  initial begin
+    #0.5;
+    forever begin
+      clk_osc = 1'b1;
+      #20 clk_osc = 1'b0;
+      #20;
+    end
+  end
   always #5 usb_clk = ~usb_clk;
 
   wire [31:0] usb_data;
@@ -22,7 +43,7 @@ module tb_xcheck;
   wire [3:0] sdram_dqm;
   wire [31:0] sdram_dq;
 
-  nandina_fexp_top dut (
+  nandina_fexp_top #(.SDRAM_INIT_CYCLES(SDRAM_INIT_CYCLES)) dut (
     .clk_osc(clk_osc), .usb_clk(usb_clk), .usb_data(usb_data), .usb_be(usb_be),
     .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n),
     .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n), .usb_reset_n(usb_reset_n), .usb_wakeup_n(1'b1),
@@ -30,12 +51,65 @@ module tb_xcheck;
     .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
     .sdram_a(sdram_a), .sdram_ba(sdram_ba), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq));
 
-  // host words: idles, LINK_ACK where the link asks for it, a register read of ID, then one job
-  // before any image is loaded
-  reg [31:0] host_words [0:1023];
+  // output enables of the bidirectional pins
+  wire [31:0] usb_data_enable;
+  wire [3:0] usb_be_enable;
+  wire [31:0] sdram_dq_enable;
+
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : g_enable
+      assign usb_data_enable[bit_index] = dut.pins.g_data[bit_index].pin.drive_q;
+      assign sdram_dq_enable[bit_index] = dut.store.controller.g_dq[bit_index].pin.drive_q;
+    end
+    for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_be_enable
+      assign usb_be_enable[bit_index] = dut.pins.g_be[bit_index].pin.drive_q;
+    end
+  endgenerate
+
+  // board: every line to the part 3.7 ns later and DQ back 0.45 ns later, as transport delays
+  reg part_clk = 1'b0, part_cke = 1'b0, part_cs_n = 1'b1, part_ras_n = 1'b1, part_cas_n = 1'b1;
+  reg part_we_n = 1'b1;
+  reg [12:0] part_a = 13'h0;
+  reg [1:0] part_ba = 2'h0;
+  reg [3:0] part_dqm = 4'hF;
+  reg [31:0] to_part = 32'h0, to_fpga = 32'h0;
+  reg to_part_on = 1'b0, to_fpga_on = 1'b0;
+  wire [31:0] part_dq;
+  wire part_driving;
+
+  always @(sdram_clk) part_clk <= #3.7 sdram_clk;
+  always @(sdram_cke or sdram_cs_n or sdram_ras_n or sdram_cas_n or sdram_we_n or sdram_a or sdram_ba
+           or sdram_dqm)
+    {part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n, part_a, part_ba, part_dqm} <= #3.7
+      {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_a, sdram_ba, sdram_dqm};
+  always @(sdram_dq or sdram_dq_enable[0]) begin
+    to_part <= #3.7 sdram_dq;
+    to_part_on <= #3.7 sdram_dq_enable[0];
+  end
+  always @(part_dq or part_driving) begin
+    to_fpga <= #0.45 part_dq;
+    to_fpga_on <= #0.45 part_driving;
+  end
+
+  assign part_dq = to_part_on ? to_part : 32'hz;
+  assign sdram_dq = to_fpga_on ? to_fpga : 32'hz;
+
+  integer contentions = 0;
+  always @(posedge dut.clk_sdram) if (to_fpga_on && sdram_dq_enable[0] !== 1'b0) contentions = contentions + 1;
+
+  sdram_array part (
+    .clk(part_clk), .cke(part_cke), .cs_n(part_cs_n), .ras_n(part_ras_n), .cas_n(part_cas_n),
+    .we_n(part_we_n), .a(part_a), .ba(part_ba), .dqm(part_dqm), .dq(part_dq), .driving(part_driving));
+
+  integer refreshes_at_mode = -1;
+  always @(part.modes) if (refreshes_at_mode < 0) refreshes_at_mode = part.refreshes;
+
+  // host words, played by the bridge chip in order
+  reg [31:0] host_words [0:4095];
   integer host_count = 0;
   integer host_next = 0;
-  integer ack_slot;
+  reg [15:0] next_tag = 16'h0100;
 
   function [7:0] crc8(input [23:0] value);
     integer i;
@@ -59,23 +133,6 @@ module tb_xcheck;
     push({4'hA, kind, tag, crc8({4'hA, kind, tag})});
   endtask
 
-  integer i;
-  initial begin
-    for (i = 0; i < IDLE_WORDS; i = i + 1)
-      push(32'h0);
-    ack_slot = host_count;
-    push(32'h0);
-    push_header(4'h3, 16'h0101);
-    push(32'h0);
-    for (i = 0; i < 8; i = i + 1)
-      push(32'h0);
-    // the element one: limb 0 is one, every other limb zero
-    push_header(4'h1, 16'h0102);
-    push(32'h1);
-    for (i = 1; i < JOB_WORDS; i = i + 1)
-      push(32'h0);
-  end
-
   // bridge chip: data only after usb_oe_n has been low for an edge
   reg chip_drive = 1'b0;
   reg [31:0] chip_word = 32'h0;
@@ -91,124 +148,540 @@ module tb_xcheck;
     chip_word <= host_next < host_count ? host_words[host_next] : 32'h0;
   end
 
-  // device words, split into frames by their payload lengths
-  integer frame_left = 0;
-  integer restarts = 0, answers = 0, results = 0, others = 0;
-  reg [3:0] frame_kind;
+  // failures other than unknown values
+  integer failures = 0;
+
+  task automatic fail(input [8*80-1:0] text);
+    begin
+      failures = failures + 1;
+      $display("%t FAIL %0s", $time, text);
+    end
+  endtask
+
+  // device frames
+  reg [31:0] frame [0:257];
+  integer frame_fill = 0, frame_need = 0;
+  integer restarts = 0, answers = 0, results = 0, chunks = 0, errors = 0, others = 0;
   reg [6:0] restart_number;
 
+  reg reg_done [0:255];
+  reg [31:0] reg_info [0:255];
+  reg [31:0] reg_data [0:255];
+  reg [31:0] result [0:146];
+  reg [15:0] result_tag;
+
+  integer frames_file = 0;
+  reg [15:0] read_tag;
+  reg [23:0] read_next;
+  integer read_left = 0;
+
+  function integer payload_words(input [3:0] kind);
+    case (kind)
+      T_RESULT: payload_words = 146;
+      T_REG_DATA: payload_words = 2;
+      T_TRACE_DATA: payload_words = 257;
+      T_ERROR, T_LINK_RESTART: payload_words = 1;
+      default: payload_words = -1;
+    endcase
+  endfunction
+
+  integer word_index;
+
+  task take_frame;
+    begin
+      case (frame[0][27:24])
+        T_LINK_RESTART: begin
+          restarts = restarts + 1;
+          restart_number = frame[1][14:8];
+        end
+        T_ERROR: begin
+          errors = errors + 1;
+          restart_number = frame[1][14:8];
+          $display("%t ERROR frame, reason %0d", $time, frame[1][7:0]);
+        end
+        T_REG_DATA: begin
+          answers = answers + 1;
+          reg_done[frame[0][15:8]] = 1'b1;
+          reg_info[frame[0][15:8]] = frame[1];
+          reg_data[frame[0][15:8]] = frame[2];
+        end
+        T_RESULT: begin
+          results = results + 1;
+          result_tag = frame[0][23:8];
+          for (word_index = 0; word_index < 147; word_index = word_index + 1)
+            result[word_index] = frame[word_index];
+        end
+        T_TRACE_DATA: begin
+          chunks = chunks + 1;
+          if (read_left == 0 || frame[0][23:8] !== read_tag || frame[1] !== {8'h0, read_next})
+            fail("TRACE_DATA with a wrong tag or chunk address, or with no TRACE_READ open");
+          else begin
+            read_left = read_left - 1;
+            read_next = read_next + 24'd256;
+          end
+          if (frames_file != 0)
+            for (word_index = 0; word_index < 258; word_index = word_index + 1)
+              $fwrite(frames_file, "%08h\n", frame[word_index]);
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  // idle words between frames are skipped
   always @(posedge usb_clk) begin
     if (!usb_wr_n && !usb_txe_n) begin
-      if (frame_left > 0) begin
-        frame_left = frame_left - 1;
-        if (frame_kind == 4'hC)
-          restart_number = usb_data[14:8];
-        if (frame_left == 0)
-          case (frame_kind)
-            4'h8: results = results + 1;
-            4'h9: answers = answers + 1;
-            4'hC: restarts = restarts + 1;
-            default: ;
-          endcase
-      end else if (usb_data != 32'h0) begin
-        frame_kind = usb_data[27:24];
-        case (frame_kind)
-          4'h8: frame_left = 146;
-          4'h9: frame_left = 2;
-          4'hB, 4'hC: frame_left = 1;
-          default: others = others + 1;
-        endcase
-        if (frame_kind == 4'hB)
+      if (frame_fill > 0) begin
+        frame[frame_fill] = usb_data;
+        frame_fill = frame_fill + 1;
+        if (frame_fill == frame_need + 1) begin
+          take_frame;
+          frame_fill = 0;
+        end
+      end else if (usb_data !== 32'h0) begin
+        frame[0] = usb_data;
+        frame_need = payload_words(usb_data[27:24]);
+        if (usb_data[31:28] !== 4'hA || frame_need < 0)
           others = others + 1;
+        else
+          frame_fill = 1;
       end
     end
   end
 
-  // every output pin and the listed control signals
-  wire [26:0] pins = {usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, usb_reset_n, sdram_clk, sdram_cke,
-                      sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_a, sdram_ba};
-  wire [3:0] pins_dqm = sdram_dqm;
+  // issue log of the engine's records, core cycle 0 being the first after the core reset's release
+  integer issue_file = 0;
+  integer core_cycle = 0;
+
+  always @(posedge dut.clk_core) begin
+    if (dut.rst_core_n !== 1'b1)
+      core_cycle = 0;
+    else begin
+      if (dut.trace_valid === 1'b1 && issue_file != 0)
+        case (dut.trace_data[31:30])
+          2'd0: $fwrite(issue_file, "%0d issue %0d %03h\n", core_cycle, dut.trace_data[29:28],
+                        dut.trace_data[27:16]);
+          2'd1: $fwrite(issue_file, "%0d start %0d %04h\n", core_cycle, dut.trace_data[29:28],
+                        dut.trace_data[15:0]);
+          2'd2: $fwrite(issue_file, "%0d end %0d %04h\n", core_cycle, dut.trace_data[29:28],
+                        dut.trace_data[15:0]);
+          default: fail("engine trace record of kind 3");
+        endcase
+      core_cycle = core_cycle + 1;
+    end
+  end
+
+  // Unknown values. Every group is sampled at the falling edge of its own clock from the first
+  // edge at which its domain's reset is seen released after it was seen asserted; before the
+  // power-on reset the synchronizers can pass an unknown reset as a release. A data pin may be unknown or floating
+  // only while its own output enable is low: with the enable high the pin must be 0 or 1, which
+  // also fails a contention with the far end. The last flags belong to their beat and count
+  // only while the valid is high.
+  localparam integer GROUPS = 6;
+  localparam integer G_OSC = 0, G_BRIDGE = 1, G_SDRAM = 2, G_PORTS = 3, G_CONTROLS = 4, G_RESETS = 5;
+
+  integer samples [0:GROUPS-1];
+  integer unknowns [0:GROUPS-1];
+  integer unknown = 0;
+  reg osc_up = 1'b0, bridge_up = 1'b0, sdram_up = 1'b0, core_up = 1'b0, all_up = 1'b0;
+  reg osc_held = 1'b0, bridge_held = 1'b0, sdram_held = 1'b0, core_held = 1'b0, all_held = 1'b0;
+
+  function [8*16-1:0] group_name(input integer group);
+    case (group)
+      G_OSC: group_name = "oscillator pins";
+      G_BRIDGE: group_name = "bridge pins";
+      G_SDRAM: group_name = "SDRAM pins";
+      G_PORTS: group_name = "subsystem ports";
+      G_CONTROLS: group_name = "top controls";
+      default: group_name = "resets";
+    endcase
+  endfunction
+
+  task automatic check(input integer group, input known, input [127:0] value);
+    begin
+      samples[group] = samples[group] + 1;
+      if (!known) begin
+        unknowns[group] = unknowns[group] + 1;
+        unknown = unknown + 1;
+        if (unknown <= 10)
+          $display("%t FAIL unknown in %0s: %b", $time, group_name(group), value);
+      end
+    end
+  endtask
+
   wire [7:0] resets = {dut.rst_osc_n, dut.rst_core_n, dut.keep_core_n, dut.rst_reg_n, dut.rst_sdram_n,
                        dut.rst_bridge_n, dut.keep_bridge_n, dut.pll_locked};
-  wire [41:0] controls = {
-    dut.reg_ce, dut.bridge_alive, dut.quiesce_request, dut.quiesce, dut.freeze, dut.builder_idle,
+
+  wire [3:0] bridge_strobes = {usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n};
+  wire [35:0] bridge_enables = {usb_be_enable, usb_data_enable};
+  wire [35:0] bridge_driven = {usb_be, usb_data} & bridge_enables;
+
+  wire [25:0] sdram_commands = {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                                sdram_a, sdram_ba, sdram_dqm};
+  wire [31:0] sdram_driven = sdram_dq & sdram_dq_enable;
+
+  wire [10:0] ports = {dut.subsystem.job_valid, dut.subsystem.job_ready, dut.subsystem.res_valid,
+                       dut.subsystem.res_ready, dut.subsystem.trace_valid, dut.subsystem.reg_ce,
+                       dut.subsystem.psel, dut.subsystem.penable, dut.subsystem.pwrite,
+                       dut.subsystem.pready, dut.subsystem.pslverr};
+  wire [1:0] beat_flags = {dut.subsystem.job_valid & dut.subsystem.job_last,
+                           dut.subsystem.res_valid & dut.subsystem.res_last};
+
+  wire [31:0] controls = {
+    dut.bridge_alive, dut.quiesce_request, dut.quiesce, dut.freeze, dut.builder_idle,
     dut.rx_valid, dut.rx_ready, dut.tx_frame, dut.tx_valid, dut.tx_taken,
     dut.job_ready, dut.job_start, dut.job_write, dut.job_commit, dut.core_reg_push, dut.local_reg_push,
     dut.error_push, dut.frame_error, dut.record_add, dut.job_frame_valid, dut.request_valid,
     dut.answer_push, dut.core_answer_valid, dut.result_valid, dut.result_start, dut.result_write,
     dut.result_commit, dut.result_next, dut.result_release, dut.answer_valid, dut.remove,
-    dut.local_answer_valid, dut.restart_sent, dut.reset_valid, dut.core_event,
-    dut.job_valid, dut.job_ready_core, dut.res_valid, dut.res_ready, dut.psel, dut.penable};
-  wire [2:0] parser_state = dut.parser.state;
-  wire [2:0] builder_kind = dut.builder.kind;
-  wire [10:0] controls_more = {dut.pwrite, dut.pready, dut.pslverr, dut.trace_valid, dut.trace_enable,
-                               parser_state, builder_kind};
+    dut.local_answer_valid};
+  wire [12:0] controls_more = {dut.restart_sent, dut.reset_valid, dut.core_event, dut.trace_enable,
+                               dut.trace_frame_valid, dut.chunk_request_valid, dut.readback_valid,
+                               dut.parser.state, dut.builder.kind};
 
-  reg released = 1'b0;
-  integer samples = 0, unknown = 0;
+  always @(negedge clk_osc) begin
+    if (dut.rst_osc_n === 1'b0)
+      osc_held = 1'b1;
+    if (osc_held && dut.rst_osc_n === 1'b1)
+      osc_up = 1'b1;
+    if (osc_up)
+      check(G_OSC, usb_reset_n === 1'b0 || usb_reset_n === 1'b1, usb_reset_n);
+  end
 
-  task report_unknown(input [8*12-1:0] group, input [63:0] value);
+  always @(negedge usb_clk) begin
+    if (dut.rst_bridge_n === 1'b0)
+      bridge_held = 1'b1;
+    if (bridge_held && dut.rst_bridge_n === 1'b1)
+      bridge_up = 1'b1;
+    if (bridge_up) begin
+      check(G_BRIDGE, ^{bridge_strobes, bridge_enables, bridge_driven} !== 1'bx,
+            {bridge_strobes, bridge_enables, bridge_driven});
+      if (!usb_wr_n)
+        check(G_BRIDGE, ^{usb_be, usb_data} !== 1'bx, {usb_be, usb_data});
+    end
+  end
+
+  always @(negedge dut.clk_sdram) begin
+    if (dut.rst_sdram_n === 1'b0)
+      sdram_held = 1'b1;
+    if (sdram_held && dut.rst_sdram_n === 1'b1)
+      sdram_up = 1'b1;
+    if (sdram_up)
+      check(G_SDRAM, ^{sdram_commands, sdram_dq_enable, sdram_driven} !== 1'bx,
+            {sdram_commands, sdram_dq_enable, sdram_driven});
+  end
+
+  always @(negedge dut.clk_core) begin
+    if (dut.rst_core_n === 1'b0)
+      core_held = 1'b1;
+    if (core_held && dut.rst_core_n === 1'b1)
+      core_up = 1'b1;
+    if (core_up)
+      check(G_PORTS, ^{ports, beat_flags} !== 1'bx, {ports, beat_flags});
+  end
+
+  // internal handshakes and the resets, once every domain is out of reset
+  always @(negedge usb_clk) begin
+    if (dut.rst_osc_n === 1'b0)
+      all_held = 1'b1;
+    if (all_held && resets === 8'hFF)
+      all_up = 1'b1;
+    if (all_up) begin
+      check(G_CONTROLS, ^{controls, controls_more} !== 1'bx, {controls, controls_more});
+      check(G_RESETS, resets === 8'hFF, resets);
+    end
+  end
+
+  // test vector: the image and the first job of the vector file
+  reg [8*256-1:0] vec_path, image_path, frames_path, issue_path;
+  reg [8*8-1:0] keyword;
+  reg [7:0] image_id;
+  reg [31:0] image_limit;
+  integer image_length;
+  reg [71:0] image [0:4095];
+  reg [15:0] job_tag, job_status;
+  reg [31:0] job_cycles;
+  reg [383:0] job_in [0:11];
+  reg [383:0] job_out [0:11];
+  integer vec_file, code, limb, job_lines;
+
+  task read_vector;
     begin
-      unknown = unknown + 1;
-      if (unknown <= 10)
-        $display("%t FAIL unknown %0s %b", $time, group, value);
+      job_lines = 0;
+      image_length = 0;
+      vec_file = $fopen(vec_path, "r");
+      if (vec_file == 0)
+        fail("cannot open the vector file");
+      else begin
+        while (job_lines < 3 && $fscanf(vec_file, "%s", keyword) == 1) begin
+          if (keyword == "image") begin
+            code = $fscanf(vec_file, "%s %h %h %d", image_path, image_id, image_limit, image_length);
+            if (code != 4)
+              fail("unparsed image line in the vector file");
+          end else if (keyword == "job") begin
+            code = $fscanf(vec_file, "%h %h %d", job_tag, job_status, job_cycles);
+            job_lines = code == 3 ? 1 : 0;
+          end else if (keyword == "in" || keyword == "out") begin
+            for (limb = 0; limb < 12; limb = limb + 1)
+              if (keyword == "in")
+                code = $fscanf(vec_file, "%h", job_in[limb]);
+              else
+                code = $fscanf(vec_file, "%h", job_out[limb]);
+            job_lines = job_lines + 1;
+          end else
+            fail("unparsed line in the vector file");
+        end
+        $fclose(vec_file);
+        if (job_lines != 3 || image_length == 0)
+          fail("no image with a job in the vector file");
+        else
+          $readmemh(image_path, image, 0, image_length - 1);
+      end
     end
   endtask
 
-  task sample;
+  // register access: every answer must carry the address and no error, and a write its data
+  reg [15:0] reg_tag [0:255];
+  reg [11:0] reg_address [0:255];
+  reg reg_writes [0:255];
+  reg [31:0] reg_written [0:255];
+  integer requests = 0;
+
+  task reg_send(input write, input [11:0] address, input [31:0] data);
     begin
-      samples = samples + 1;
-      if (^pins === 1'bx || ^pins_dqm === 1'bx) report_unknown("output pin", {pins, pins_dqm});
-      if (^resets === 1'bx || resets != 8'hFF) report_unknown("reset", resets);
-      if (^controls === 1'bx) report_unknown("control", controls);
-      if (^controls_more === 1'bx) report_unknown("control", controls_more);
-      // the last flags belong to the beat, so they count only with their valid
-      if (dut.job_valid && dut.job_last === 1'bx || dut.res_valid && dut.res_last === 1'bx)
-        report_unknown("last flag", {dut.job_valid, dut.job_last, dut.res_valid, dut.res_last});
-      // bidirectional pins: never contended, and driven while the device writes
-      if (^usb_data === 1'bx && !(usb_data === 32'hz)) report_unknown("usb_data", usb_data);
-      if (!usb_wr_n && (^usb_data === 1'bx || ^usb_be === 1'bx)) report_unknown("usb_data", usb_data);
-      if (^sdram_dq === 1'bx && !(sdram_dq === 32'hz)) report_unknown("sdram_dq", sdram_dq);
+      reg_tag[requests] = next_tag;
+      reg_address[requests] = address;
+      reg_writes[requests] = write;
+      reg_written[requests] = data;
+      reg_done[next_tag[7:0]] = 1'b0;
+      push_header(write ? T_REG_WRITE : T_REG_READ, next_tag);
+      push({20'h0, address});
+      if (write)
+        push(data);
+      next_tag = next_tag + 16'd1;
+      requests = requests + 1;
     end
   endtask
 
-  always @(negedge usb_clk) if (released) sample;
-  always @(negedge dut.clk_core) if (released) sample;
+  integer request, waited, index;
 
-  real release_limit_us, run_us;
-  integer link_ack;
+  task wait_answers(input integer limit_us);
+    begin
+      waited = 0;
+      for (request = 0; request < requests; request = request + 1) begin
+        index = reg_tag[request][7:0];
+        while (!reg_done[index] && waited < limit_us * 10) begin
+          #100;
+          waited = waited + 1;
+        end
+        if (!reg_done[index])
+          fail("register request not answered");
+        else if (reg_info[index] !== {20'h0, reg_address[request]}
+                 || reg_writes[request] && reg_data[index] !== reg_written[request]) begin
+          $display("%t FAIL REG_DATA %08h %08h answers a %0s of %03h", $time, reg_info[index],
+                   reg_data[index], reg_writes[request] ? "write" : "read", reg_address[request]);
+          failures = failures + 1;
+        end
+      end
+    end
+  endtask
+
+  reg [31:0] read_value;
+
+  task reg_read(input [11:0] address);
+    begin
+      requests = 0;
+      reg_send(1'b0, address, 32'h0);
+      wait_answers(100);
+      read_value = reg_done[reg_tag[0][7:0]] ? reg_data[reg_tag[0][7:0]] : 32'hx;
+    end
+  endtask
+
+  // phases, each reached or failed
+  localparam integer PHASES = 6;
+  localparam integer P_LINK = 0, P_SDRAM = 1, P_REFRESH = 2, P_CAPTURE = 3, P_JOB = 4, P_READ = 5;
+  reg reached [0:PHASES-1];
+
+  function [8*16-1:0] phase_name(input integer phase);
+    case (phase)
+      P_LINK: phase_name = "link up";
+      P_SDRAM: phase_name = "SDRAM init done";
+      P_REFRESH: phase_name = "refresh seen";
+      P_CAPTURE: phase_name = "capture on";
+      P_JOB: phase_name = "job done";
+      default: phase_name = "read done";
+    endcase
+  endfunction
+
+  task automatic mark(input integer phase);
+    begin
+      reached[phase] = 1'b1;
+      $display("%t phase %0s", $time, phase_name(phase));
+    end
+  endtask
+
+  real release_limit_us;
+  integer link_ack, group, phase, word, pointer, read_chunks, limit;
+  reg result_good, limbs_good;
+
   initial begin
     if (!$value$plusargs("release_limit_us=%f", release_limit_us)) release_limit_us = 300.0;
-    if (!$value$plusargs("run_us=%f", run_us)) run_us = 40.0;
-    if (!$value$plusargs("link_ack=%d", link_ack)) link_ack = 0;
+    if (!$value$plusargs("link_ack=%d", link_ack)) link_ack = 1;
+    if ($value$plusargs("frames=%s", frames_path)) frames_file = $fopen(frames_path, "w");
+    if ($value$plusargs("issue_log=%s", issue_path)) issue_file = $fopen(issue_path, "w");
+    if (!$value$plusargs("vec=%s", vec_path)) vec_path = "";
     $timeformat(-6, 3, " us", 12);
+    for (group = 0; group < GROUPS; group = group + 1) begin
+      samples[group] = 0;
+      unknowns[group] = 0;
+    end
+    for (phase = 0; phase < PHASES; phase = phase + 1)
+      reached[phase] = 1'b0;
+    read_vector;
+
     while (resets !== 8'hFF && $realtime < release_limit_us * 1000.0)
       #10;
-    released = resets === 8'hFF;
-    if (released)
-      $display("%t every reset released", $time);
-    else begin
+    if (resets !== 8'hFF) begin
       $display("FAIL: resets %b not all released after %0.0f us", resets, release_limit_us);
       $finish;
     end
+    $display("%t every reset released", $time);
+
     // the acknowledgement carries the restart number of the LINK_RESTART frame
-    if (link_ack) begin
-      while (restarts == 0 && $realtime < release_limit_us * 1000.0)
-        #10;
-      host_words[ack_slot] = {4'hA, 4'h5, 9'h0, restart_number, crc8({4'hA, 4'h5, 9'h0, restart_number})};
-    end
+    while (restarts == 0 && $realtime < release_limit_us * 1000.0)
+      #10;
+    for (word = 0; word < IDLE_WORDS; word = word + 1)
+      push(32'h0);
+    if (link_ack)
+      push({4'hA, T_LINK_ACK, 9'h0, restart_number, crc8({4'hA, T_LINK_ACK, 9'h0, restart_number})});
     host_open = 1'b1;
-    #(run_us * 1000.0);
-    $display("%0d samples, device frames: %0d LINK_RESTART, %0d REG_DATA, %0d RESULT, %0d other",
-             samples, restarts, answers, results, others);
-    if (restarts == 0 || answers == 0 || results == 0)
-      $display("FAIL: the device did not answer with LINK_RESTART, REG_DATA and RESULT");
-    else if (others != 0)
-      $display("FAIL: unexpected frames from the device");
-    else if (unknown != 0)
+    reg_read(A_ID);
+    if (read_value === 32'h4E460001)
+      mark(P_LINK);
+
+    // SDRAM ready and refreshing, seen at the part and in TRACE_STATUS
+    limit = 0;
+    reg_read(A_TRACE_STATUS);
+    while (read_value[27] !== 1'b1 && limit < 40) begin
+      #5000;
+      reg_read(A_TRACE_STATUS);
+      limit = limit + 1;
+    end
+    if (read_value[27] === 1'b1 && part.modes == 1)
+      mark(P_SDRAM);
+    limit = 0;
+    while (part.refreshes - refreshes_at_mode < 2 && limit < 40) begin
+      #1000;
+      limit = limit + 1;
+    end
+    if (refreshes_at_mode >= 0 && part.refreshes - refreshes_at_mode >= 2)
+      mark(P_REFRESH);
+
+    // image load
+    requests = 0;
+    reg_send(1'b1, A_CONTROL, 32'h1);
+    reg_send(1'b1, A_IMAGE_ID, {24'h0, image_id});
+    reg_send(1'b1, A_CYCLE_LIMIT, image_limit);
+    reg_send(1'b1, A_UPROG_ADDR, 32'h0);
+    for (word = 0; word < image_length; word = word + 1) begin
+      reg_send(1'b1, A_UPROG_DATA0, image[word][31:0]);
+      reg_send(1'b1, A_UPROG_DATA1, image[word][63:32]);
+      reg_send(1'b1, A_UPROG_DATA2, {24'h0, image[word][71:64]});
+    end
+    reg_send(1'b1, A_CONTROL, 32'h2);
+    reg_send(1'b1, A_TRACE_CONTROL, {19'h0, 5'(RING_SIZE_LOG2), 8'h01});
+    reg_send(1'b0, A_STATUS, 32'h0);
+    reg_send(1'b0, A_TRACE_CONTROL, 32'h0);
+    wait_answers(200);
+    if (reg_data[reg_tag[requests - 2][7:0]][1:0] !== 2'b10)
+      fail("STATUS does not show a valid image after the load");
+    if (reg_data[reg_tag[requests - 1][7:0]] === {19'h0, 5'(RING_SIZE_LOG2), 8'h01})
+      mark(P_CAPTURE);
+
+    // one job with capture on
+    push_header(T_JOB, job_tag);
+    for (word = 0; word < 144; word = word + 1)
+      push(job_in[word / 12][32 * (word % 12) +: 32]);
+    limit = 0;
+    while (results == 0 && limit < 400) begin
+      #1000;
+      limit = limit + 1;
+    end
+    limbs_good = 1'b1;
+    for (word = 0; word < 144; word = word + 1)
+      if (result[3 + word] !== job_out[word / 12][32 * (word % 12) +: 32])
+        limbs_good = 1'b0;
+    result_good = results == 1 && result_tag === job_tag && (result[1][15:0] & 16'hFFF1) === job_status
+                  && result[2] === job_cycles && limbs_good;
+    if (results == 0)
+      fail("no RESULT from the device");
+    else if (!result_good) begin
+      $display("%t FAIL RESULT tag %04h status %04h cycles %0d, expected tag %04h status %04h cycles %0d%0s",
+               $time, result_tag, result[1][15:0], result[2], job_tag, job_status, job_cycles,
+               limbs_good ? "" : ", limbs differ");
+      failures = failures + 1;
+    end
+    if (result_good)
+      mark(P_JOB);
+
+    // end the capture and read back every chunk that holds some of it
+    #5000;
+    requests = 0;
+    reg_send(1'b1, A_TRACE_CONTROL, {19'h0, 5'(RING_SIZE_LOG2), 8'h00});
+    wait_answers(100);
+    #5000;
+    reg_read(A_TRACE_STATUS);
+    pointer = read_value[23:0];
+    $display("%t TRACE_STATUS %08h, trace pointer %0d", $time, read_value, pointer);
+    read_chunks = (pointer + 255) / 256;
+    if (read_value[27:24] !== 4'b1000 || read_chunks == 0)
+      fail("TRACE_STATUS after the capture is not READY with a pointer above zero");
+    else begin
+      read_tag = next_tag;
+      read_next = 24'h0;
+      read_left = read_chunks;
+      next_tag = next_tag + 16'd1;
+      push_header(T_TRACE_READ, read_tag);
+      push(32'h0);
+      push(read_chunks);
+      limit = 0;
+      while (read_left > 0 && limit < 100) begin
+        #1000;
+        limit = limit + 1;
+      end
+      if (read_left == 0)
+        mark(P_READ);
+    end
+    #10000;
+
+    for (group = 0; group < GROUPS; group = group + 1)
+      $display("%0s: %0d samples, %0d unknown", group_name(group), samples[group], unknowns[group]);
+    $display("device frames: %0d LINK_RESTART, %0d REG_DATA, %0d RESULT, %0d TRACE_DATA, %0d ERROR, %0d other",
+             restarts, answers, results, chunks, errors, others);
+    $display("SDRAM part: %0d MODE, %0d REFRESH (%0d after MODE), %0d ACTIVE, %0d WRITE, %0d READ, %0d outside row 0",
+             part.modes, part.refreshes, part.refreshes - refreshes_at_mode, part.activates, part.writes,
+             part.reads, part.outside);
+    for (phase = 0; phase < PHASES; phase = phase + 1)
+      if (!reached[phase]) begin
+        $display("FAIL phase not reached: %0s", phase_name(phase));
+        failures = failures + 1;
+      end
+    if (errors != 0 || others != 0)
+      fail("unexpected frames from the device");
+    if (part.outside != 0 || contentions != 0)
+      fail("SDRAM access outside row 0 or contention on DQ");
+    if (frames_file != 0)
+      $fclose(frames_file);
+    if (issue_file != 0)
+      $fclose(issue_file);
+    if (unknown != 0)
       $display("FAIL: %0d samples with an unknown value", unknown);
+    else if (failures != 0)
+      $display("FAIL: %0d failures", failures);
     else
-      $display("PASS: %0d samples without an unknown value after the reset release", samples);
+      $display("PASS: no unknown value in %0d samples after the reset release, every phase reached",
+               samples[G_OSC] + samples[G_BRIDGE] + samples[G_SDRAM] + samples[G_PORTS] + samples[G_CONTROLS]
+               + samples[G_RESETS]);
     $finish;
   end
 

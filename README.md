@@ -68,7 +68,7 @@ a clean clone of commit dad3ff8 in 9 minutes.
 | Every clock met in the routed image, on the committed seed and another | run R13 (8f13f5f): all four seeds meet the core clock at 53.5 to 57.1 MHz, the SDRAM clock at 101.2 to 111.6 MHz and the bridge clock at 103.0 to 116.9 MHz, hold analysed with no violation (R12 on f7b5110 met on seeds 1 to 3) | `runs/pnr-seeds.md`, `make pnr` |
 | Core clock 50 MHz in the routed image | 53.2 to 58.8 MHz on every seed of runs R1 to R13 | `runs/pnr-seeds.md` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 28 rows of the crossing table checked by the report step, all within their bounds on every routed seed of R2 to R13, the worst 5.83 ns of 10 ns in R13 | `runs/pnr-seeds.md`, `runs/timing-checks.md`, `make report-check` |
-| Four-state run after reset | 6,018 samples without an unknown value, every file as written except the sequencer (through Yosys), on commits e1bd509 and 93a40f2 | `make xcheck` (`runs/rtl-xcheck-and-store.md`) |
+| Four-state run after reset | 72,696 samples without an unknown value at the pins, the subsystem ports and 45 top-level controls over 217 us: SDRAM initialization, refreshes, an image load, one job with capture on and its trace read back and decoded; every file as written except the sequencer (through Yosys) | `make xcheck` (`runs/xcheck-long.md`) |
 | Parser retimed without a change of behaviour | the parser with per-port strobes and the parallel header CRC proved equal to that of 6dcd2c7 by k-induction | `make parser-equiv` (the Protocol model manual) |
 | Malformed operands rejected, other contexts unaffected | limb equal to p, limb 2^384-1, zero element | `make sim-top` (`malformed`), `make subsys-test` |
 | Bridge clock stop mid-job, resume without reconfiguration | replay with the flag, every job answered once, a trace read cut and read again | `make sim-top` (`clock_stop`, `reset_bridge`, `trace_clock_stop`) |
@@ -157,10 +157,11 @@ of context on two of four seeds. See Known issues.
     only as the last select of a packed variable, and the sequencer's context
     record is indexed that way throughout, so the four-state run simulates the
     sequencer as Yosys elaborates it. Every other file runs as written. The
-    run lasts 40 us after the reset release, before the SDRAM finishes its
-    initialization, and it cannot see an unknown state that a `case` default
-    clears at the first edge. The store's external forward is exercised only by
-    the store's unit test.
+    run shortens the SDRAM power-up wait to 10 us, runs one short job, resets
+    no domain alone, and cannot see an unknown state that a `case` default
+    clears at the first edge. Its SDRAM model returns data only, so the part's
+    timing rules are checked by the top-level testbench alone. The store's
+    external forward is exercised only by the store's unit test.
 12. **Testbench reach.** The top-level testbench reads a few signals inside the
     top, so renaming them breaks its build. The engine does not check the
     assembler's word rules at run time.
