@@ -1045,19 +1045,16 @@ the number of samples and unknown samples per group.
 
 Every file of ``rtl/core``, ``rtl/fpga/wrappers`` and ``rtl/fpga`` is
 simulated as written, without ``SYNTHESIS``, except ``pll_core.sv``, which the
-testbench's PLL model replaces, and ``fexp_sequencer.sv``.
-Icarus 13 accepts a variable index only as the last select of a packed
-variable, never before a member select or a further index, and the
-sequencer's context record is a packed struct of packed arrays that is indexed
-by loop variables throughout. The script therefore elaborates the sequencer
-alone with ``read_slang``, keeps ``sram_1r1w`` as a black box so that the
-microprogram store is the wrapper's RTL, and writes it back as plain Verilog.
-Icarus reports 239 constant selects in ``always_comb`` processes whose
-sensitivity it widens to the whole variable. The script accepts these and
-fails on any other limitation or error that Icarus reports.
+testbench's PLL model replaces. The sequencer copies each array field of its
+context record to a plain variable before indexing it, because Icarus 13
+accepts a variable index only as the last select of a plain variable (Protocol
+model manual, Sequencer record indexing). Icarus reports constant selects in
+``always_comb`` processes whose sensitivity it widens to the whole variable.
+The script accepts these and fails on any other limitation or error that
+Icarus reports.
 
-The rest of the subsystem RTL avoids the constructs that Icarus 13 cannot
-read, so new code should too:
+The subsystem RTL avoids the constructs that Icarus 13 cannot read, so new
+code should too:
 
 * assignment patterns with member names, and positional patterns assigned to
   an element of a packed array,

@@ -21,29 +21,9 @@ pick() {
 }
 
 package=$(pick rtl/core/fexp_pkg.sv)
-sequencer=$(pick rtl/core/fexp_sequencer.sv)
 wrappers=$(pick rtl/fpga/wrappers/*.sv)
-core=$(pick $(ls rtl/core/*.sv | grep -v -e fexp_pkg.sv -e fexp_sequencer.sv))
+core=$(pick $(ls rtl/core/*.sv | grep -v fexp_pkg.sv))
 top=$(pick $(ls rtl/fpga/*.sv | grep -v pll_core.sv))
-
-# Icarus 13 takes a variable index only as the last select of a packed variable, never before a
-# member or a further index. The sequencer's context record is a packed struct of packed arrays
-# indexed by loop variables on almost every line, so it is elaborated by read_slang and written
-# back as plain Verilog. Every other file is simulated as written. The microprogram store stays
-# a black box, so it is the wrapper's own RTL.
-if ! yosys -q -l "$out/sequencer.log" -p "
-    read_slang --top fexp_sequencer --blackboxed-module sram_1r1w $package $sequencer $wrappers
-    hierarchy -top fexp_sequencer
-    proc
-    bmuxmap
-    demuxmap
-    bwmuxmap
-    opt_clean
-    setparam -unset ADDR_BITS fexp_sequencer/u_uprog
-    write_verilog -noattr $out/sequencer_yosys.v" >/dev/null 2>&1; then
-  echo "xcheck: FAIL, conversion of the sequencer failed, see $out/sequencer.log"
-  exit 1
-fi
 
 # the job's image and expected result from the model
 case_file=${CASE:-tests/cases/ci_inv.json}
@@ -56,7 +36,7 @@ fi
 
 if ! iverilog -g2012 -o "$out/xcheck.vvp" -s tb_xcheck tb/xcheck/tb_xcheck.sv tb/xcheck/sdram_array.sv \
     tb/top/pll_core.sv \
-    $package "$out/sequencer_yosys.v" $core $wrappers $top >"$out/build.log" 2>&1; then
+    $package $core $wrappers $top >"$out/build.log" 2>&1; then
   echo "xcheck: FAIL, Icarus cannot build the design:"
   grep -E "error|sorry" "$out/build.log" | sort -u | head -20
   exit 1
