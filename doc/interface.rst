@@ -179,10 +179,12 @@ Two register requests to one address          carried out and answered in the or
                                               and one above it the order of the answers is free
 A write to a register that the hardware       answered without the error bit, with the written value
 updates (STATUS, the context status and       echoed, and the register keeps its value
-counter registers, LINK_STATUS, TRACE_STATUS
-and TRACE_DROPPED)
+counter registers, TRACE_STATUS and
+TRACE_DROPPED)
+A write of one to a LINK_STATUS bit and the   the bit stays set, so the event shows at the next read
+event that sets it in the same bridge cycle
 A read of LINK_STATUS and an event in the     the value read does not show the event, and the event
-same bridge cycle                             sets its bit for the next read
+same bridge cycle                             shows at the next read
 A result and a register answer ready for      the frame builder starts LINK_RESTART first, then
 the bridge together                           ERROR, then register answers and results in turn, and
                                               never interleaves the words of two frames
@@ -226,11 +228,9 @@ An ERROR queued when the bridge is reset or   the ERROR frame is lost, but the r
 loses its clock                               its step, so the LINK_RESTART that follows carries a
                                               number two above the last one the host saw.
                                               FRAME_ERRORS still counts the framing error
-A LINK_STATUS read whose REG_DATA a bridge    the read has cleared the bits, so a core reset reported
-reset or clock loss cuts                      in them is lost. The read sent again shows neither bit,
-                                              except bit 1 when a clock loss cut the answer.
-                                              CORE_RESETS and CLOCK_LOSSES keep the count (a known
-                                              issue)
+A LINK_STATUS read whose REG_DATA a bridge    a read clears nothing, so the read sent again after
+reset or clock loss cuts                      LINK_ACK shows every bit the lost answer held, and bit
+                                              1 as well when a clock loss cut the answer
 A TRACE_READ while an earlier one still has   answered ERROR reason 2 with its own tag, and the
 chunks to send                                earlier read goes on
 An ERROR reason 4 while the parser waits for  the parser starts its count of idle words again and
@@ -254,10 +254,9 @@ by the bridge without crossing to the core.
 ========  ===============  ======  ===========================================
 Address   Name             Access  Contents
 ========  ===============  ======  ===========================================
-0x800     LINK_STATUS      RO      bit 0 core reset seen since the last read
-                                   (cleared by the read), bit 1 bridge clock
-                                   lost since the last read (cleared by the
-                                   read)
+0x800     LINK_STATUS      W1C     bit 0 core reset seen, bit 1 bridge clock
+                                   lost; each bit is set by its event and
+                                   cleared by a write of one to it
 0x804     CLOCK_LOSSES     RO      count of declared bridge clock losses
 0x808     CORE_RESETS      RO      count of core resets seen by the bridge
 0x80C     FRAME_ERRORS     RO      count of dropped frames
@@ -276,10 +275,10 @@ Address   Name             Access  Contents
                                    SDRAM ready
 ========  ===============  ======  ===========================================
 
-Register reads have no side effects apart from LINK_STATUS. The counters are
-cleared only by the oscillator-domain reset. A write to an RO register is
-answered without the error bit and changes nothing, so only a read clears
-LINK_STATUS. RESET_REQUEST reads as zero.
+Register reads have no side effects, so a read whose answer is lost with the
+link can be sent again. The counters are cleared only by the
+oscillator-domain reset. A write to an RO register is answered without the
+error bit and changes nothing. RESET_REQUEST reads as zero.
 
 Prototype pins
 --------------

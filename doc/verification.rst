@@ -330,7 +330,8 @@ meet_registers    requests that meet at the register target    requests that mee
                   afterwards; two RESET_REQUEST bit 0 back to
                   back with three jobs running give one core
                   reset and CORE_RESETS up by one; a write
-                  does not clear LINK_STATUS, a read does
+                  of one clears only its LINK_STATUS bit and
+                  a read clears none
 meet_link         a framing error with the bridge clock        requests that meet
                   stopped between the parser queuing its
                   ERROR and the builder taking it: no ERROR
@@ -340,11 +341,10 @@ meet_link         a framing error with the bridge clock        requests that mee
                   of 8 chunks and a second one right behind
                   it, refused with ERROR reason 2 while all 8
                   chunks of the first arrive
-link_status_cut   outside the CI set, and failing: a core      known issue
-                  reset sets LINK_STATUS bit 0, a clock loss
-                  cuts the REG_DATA of the read of it, and
-                  the read sent again after LINK_ACK must
-                  still show bit 0; it shows bit 1 only
+link_status_cut   a core reset sets LINK_STATUS bit 0, a       requests that meet
+                  clock loss cuts the REG_DATA of the read of
+                  it, and the read sent again after LINK_ACK
+                  shows bits 0 and 1
 trace_capture     two captures of three fp12mul jobs at 20 %   trace capture
                   stalls (SIZE 16), each read back whole,
                   decoded and equal to the issue log, no flag
@@ -560,9 +560,9 @@ reason given.
      - Interface, Host protocol
      - none, the second reset cannot be requested while the parser resynchronizes
    * - LINK_STATUS read whose answer a clock loss cuts
-     - the core reset bit is lost (known issue)
+     - the read sent again shows every bit (a write of one clears a bit)
      - Interface, Requests that meet
-     - ``link_status_cut``, failing, outside the CI set
+     - ``link_status_cut``
    * - TRACE_READ while an earlier one has chunks to send
      - ERROR reason 2, the earlier goes on
      - Interface, Reading the ring
@@ -814,8 +814,9 @@ trace_first_ready   failing   failing   TRACE_READ refused in the first cycle of
 
 The CI set of 29 scenarios, ``meet_registers`` and ``meet_link`` among them,
 passed on commit a920d5e in 7 min 32 s of wall time with the build, held to
-three cores. ``link_status_cut`` fails there, as the Interface manual states
-(run record "Requests that meet").
+three cores. ``link_status_cut`` failed there, because a read then cleared
+LINK_STATUS (run record "Requests that meet"). LINK_STATUS has since become
+write-one-to-clear, and the scenario is in the CI set.
 
 ``make full-trace`` runs the scenario ``full_trace`` outside CI with the -Os
 build: the 33 full-program jobs of ``tests/cases/full_random.json`` and

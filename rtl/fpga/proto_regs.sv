@@ -54,10 +54,8 @@ module proto_regs (
   // counters and status, kept through bridge resets
   logic [1:0]  link_status;
   logic [31:0] clock_losses, core_resets, frame_errors;
-  logic        read_status, clock_lost, frame_error_seen;
+  logic        clock_lost, frame_error_seen;
   logic [7:0]  select;
-
-  assign read_status = pending && !write && select[0];
 
   // trace counts cross as gray codes
   logic [31:0] dropped_now, dropped_sample, dropped_last, trace_dropped;
@@ -117,7 +115,9 @@ module proto_regs (
       trace_hold   <= 1'b0;
       trace_size   <= '0;
     end else if (!freeze) begin
-      if (read_status) link_status <= '0;
+      // write one to clear, so a read answer lost with the link and read again still shows
+      // the events; an event in the cycle of the write is kept
+      if (pending && write && select[0]) link_status <= link_status & ~data[1:0];
       if (core_reset_seen) begin
         link_status[0] <= 1'b1;
         core_resets    <= core_resets + 1'b1;

@@ -466,6 +466,9 @@ module tb_top_smoke;
     expect_result(16'h0201, 16'h0001);
     expect_register(16'h0007, 12'h800, 32'h2, 0);
     expect_register(16'h0008, 12'h804, 32'h1, 0);
+    send_register(16'h000C, 1, 12'h800, 32'h3);
+    wait_frames(1, 100us);
+    expect_register(16'h000C, 12'h800, 32'h3, 0);
     if (frames.size() != 0) fail($sformatf("%0d unexpected frames after the clock loss", frames.size()));
 
     // core reset alone while jobs run: each gets a CORE_RESET result

@@ -1414,7 +1414,7 @@ module tb_top;
     reg_expect(A_ID, SUBSYSTEM_ID);
     if (usb_reset_n !== 1'b1 || usb_siwu_n !== 1'b1)
       fail("usb_reset_n or usb_siwu_n not held high");
-    reg_read(A_LINK_STATUS, data);
+    reg_write(A_LINK_STATUS, 32'h3);
   endtask
 
   // trace capture
@@ -1829,7 +1829,7 @@ module tb_top;
     end
     load_image(image);
     reg_read(A_CORE_RESETS, resets);
-    reg_read(A_LINK_STATUS, data);
+    reg_write(A_LINK_STATUS, 32'h3);
     stall_percent = 20;
     for (int i = 0; i < 5; i++)
       send_vector(images[image].first + i % images[image].count, ALLOW_CORE_RESET, tag);
@@ -1853,6 +1853,7 @@ module tb_top;
         fail($sformatf("ID read near the core reset returned %08h", reg_rdata[t]));
 
     reg_expect(A_LINK_STATUS, 32'h1, 32'h1);
+    reg_write(A_LINK_STATUS, 32'h1);
     reg_expect(A_LINK_STATUS, 32'h0, 32'h1);
     reg_expect(A_CORE_RESETS, resets + 32'd1);
     reg_expect(A_STATUS, 32'h0, 32'h3F);
@@ -2100,7 +2101,7 @@ module tb_top;
     load_image(image);
     reg_read(A_CORE_RESETS, resets);
     reg_read(A_CLOCK_LOSSES, losses);
-    reg_read(A_LINK_STATUS, data);
+    reg_write(A_LINK_STATUS, 32'h3);
     stall_percent = 20;
     for (int i = 0; i < 4; i++)
       send_vector(images[image].first + i % images[image].count, ALLOW_CORE_RESET, tag);
@@ -2149,7 +2150,7 @@ module tb_top;
     end
     load_image(image);
     reg_read(A_CORE_RESETS, resets);
-    reg_read(A_LINK_STATUS, data);
+    reg_write(A_LINK_STATUS, 32'h3);
     for (int i = 0; i < 2; i++)
       send_vector(images[image].first + i % images[image].count, ALLOW_CORE_RESET, tag);
     wait_context_running(2000.0);
@@ -3027,7 +3028,7 @@ module tb_top;
     wait_jobs(0, job_timeout_us);
 
     // a job frame that a core reset cuts is answered CORE_RESET and never reaches the intake
-    reg_read(A_LINK_STATUS, data);
+    reg_write(A_LINK_STATUS, 32'h3);
     reg_write(A_RESET_REQUEST, 32'h1);
     if (plant == 15)
       send_vector(good, 0, tag);
@@ -3037,7 +3038,7 @@ module tb_top;
     wait_regs(500.0);
     reg_expect(A_JOBS_ACCEPTED, plant == 24 ? 32'h1 : 32'h0);
     reg_read(A_CORE_RESETS, resets);
-    reg_read(A_LINK_STATUS, data);
+    reg_write(A_LINK_STATUS, 32'h3);
     load_image(image);
 
     // a second RESET_REQUEST inside the first reset lengthens it, and the bridge sees one reset
@@ -3055,9 +3056,11 @@ module tb_top;
       fail($sformatf("%0d core resets asserted for two requests, expected one", core_reset_count));
 `endif
 
-    // only a read clears LINK_STATUS
-    reg_write(A_LINK_STATUS, 32'h3);
+    // a write clears only the LINK_STATUS bits written as one, and a read clears none
+    reg_write(A_LINK_STATUS, 32'h2);
     reg_expect(A_LINK_STATUS, plant == 17 ? 32'h0 : 32'h1, 32'h1);
+    reg_expect(A_LINK_STATUS, 32'h1, 32'h1);
+    reg_write(A_LINK_STATUS, 32'h1);
     reg_expect(A_LINK_STATUS, 32'h0, 32'h1);
 
     load_image(image);
@@ -3100,8 +3103,8 @@ module tb_top;
 `endif
   endtask
 
-  // a LINK_STATUS read whose answer a clock loss cuts: the host reads it again and should still see
-  // the core reset (known issue: the first read has cleared the bit)
+  // a LINK_STATUS read whose answer a clock loss cuts: the host reads it again and still sees the
+  // core reset, because only a write clears the bits
   task automatic scenario_link_status_cut();
     int tag;
     power_on();

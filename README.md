@@ -180,10 +180,3 @@ of context on two of four seeds. See Known issues.
     lock has no timing arc. It needs no delay bound, only a level that lasts
     longer than an oscillator period, but TRACE_DROPPED is not defined across
     a loss of lock (the FPGA manual, Bounds on the routed delays).
-15. **A LINK_STATUS read lost with the link loses its bits.** The read clears
-    LINK_STATUS when the bridge decodes it, so a clock loss or bridge reset
-    that cuts its REG_DATA loses a core reset reported there, and the read
-    that the host sends again shows only the clock loss. CORE_RESETS and
-    CLOCK_LOSSES keep the count. `make sim-top SCENARIO=link_status_cut` shows
-    it and fails. It is not in the CI set (the Interface manual, Requests that
-    meet; `runs/requests-meet.md`).
