@@ -128,7 +128,9 @@ xcheck:
 gate: images
 	sh tb/gate/run.sh
 
-release: test pnr ooc full full-trace model parser-equiv bridge-equiv seq-equiv coverage xcheck gate
+# every full-size run of one commit, from a clean checkout; figures in build/release/summary.txt
+release:
+	sh tools/release.sh build/release
 
 clean:
 	rm -rf build/*
