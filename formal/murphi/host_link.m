@@ -1,6 +1,6 @@
 -- host link: jobs, results, acknowledgements, register requests and answers,
 -- clock loss and return, a requested bridge reset, link restart with its
--- acknowledgement, and core reset
+-- acknowledgement, core reset, and trace readback with its SDRAM reset
 
 const
   NCTX: 2;
@@ -14,6 +14,9 @@ const
   RQ: 1;
   LOSSES: 1;
   CORE_RESETS: 1;
+  TRACE_READS: 0;      -- 1 in the trace configuration
+  CHUNKS: 2;
+  SDRAM_RESETS: 0;     -- 1 in the trace configuration
 
 type
   ctx_t: 0..NCTX-1;
@@ -22,16 +25,21 @@ type
   reg_t: 0..NREG-1;
   restart_t: 0..3;
   host_state_t: enum { H_NEW, H_OUT, H_DONE };
-  wire_kind_t: enum { W_JOB, W_REG, W_RESET, W_ACK };
-  wire_t: record kind: wire_kind_t; job: job_t; reg: reg_t; restart: restart_t; end;
-  dq_kind_t: enum { D_RESULT, D_REG, D_RESTART };
+  chunk_t: 0..CHUNKS-1;
+  read_t: 0..3;
+  wire_kind_t: enum { W_JOB, W_REG, W_RESET, W_ACK, W_TRACE };
+  wire_t: record kind: wire_kind_t; job: job_t; reg: reg_t; restart: restart_t;
+                  read: read_t; chunk: chunk_t; end;
+  dq_kind_t: enum { D_RESULT, D_REG, D_RESTART, D_ERROR, D_TRACE };
   dq_t: record kind: dq_kind_t; job: job_t; replay: boolean; failed: boolean;
-                reg: reg_t; lost: boolean; restart: restart_t; last: jobx_t; end;
+                reg: reg_t; lost: boolean; restart: restart_t; last: jobx_t;
+                reason: 2..4; read: read_t; chunk: chunk_t; end;
   slot_t: record valid: boolean; job: job_t; sent: boolean; replay: boolean; end;
   ctx_state_t: record busy: boolean; job: job_t; end;
   -- the frame the builder is sending, which reaches the pins whole or not at all
   frame_t: record busy: boolean; kind: dq_kind_t; job: job_t; replay: boolean; failed: boolean;
-                  reg: reg_t; lost: boolean; end;
+                  reg: reg_t; lost: boolean; reason: 2..4; read: read_t; chunk: chunk_t;
+                  restart: restart_t; last: jobx_t; end;
 
 var
   -- host
@@ -43,6 +51,9 @@ var
   reset_sent: boolean;
   host_paused: boolean;
   pause_used: boolean;
+  host_read: host_state_t;      -- the host's one trace read
+  host_read_number: read_t;     -- counts the TRACE_READ frames the host has sent
+  host_chunks: 0..CHUNKS;       -- chunks received in order
 
   -- host to bridge chip and pins, in order
   wire: array [0..WIRE-1] of wire_t;
@@ -59,6 +70,24 @@ var
   builder: frame_t;
   recorded: array [reg_t] of boolean;     -- core-bound requests not yet answered, lost with the link
   reg_lost: array [reg_t] of boolean;
+  error_queued: boolean;
+  error_reason: 2..4;
+  error_read: read_t;
+
+  -- trace reader, readback buffer and the SDRAM side
+  read_active: boolean;
+  read_number: read_t;
+  read_next: chunk_t;           -- next chunk to fetch
+  read_fetch_left: 0..CHUNKS;
+  read_send_left: 0..CHUNKS;
+  read_cut: boolean;
+  cut_read: read_t;
+  readback_valid: boolean;      -- one whole chunk in the readback buffer
+  readback_sending: boolean;    -- the builder is sending it
+  readback_chunk: chunk_t;
+  readback_closed: boolean;     -- the SDRAM side is in reset
+  sdram_ready: boolean;
+  sdram_resets: 0..SDRAM_RESETS;
 
   -- bridge to core job fifo, whole frames only
   jobs: array [0..FIFO-1] of job_t;
@@ -147,6 +176,27 @@ begin
   wire_count := wire_count + 1;
 end;
 
+procedure wire_push_read(n: read_t; first: chunk_t);
+begin
+  if wire_count = WIRE then error "wire overflow"; endif;
+  wire[wire_count].kind := W_TRACE;
+  wire[wire_count].read := n;
+  wire[wire_count].chunk := first;
+  wire_count := wire_count + 1;
+end;
+
+-- a TRACE_READ is taken while the trace side is ready and no read is outstanding
+function read_accepted(): boolean;
+begin
+  return sdram_ready & !readback_closed & !read_active & !read_cut;
+end;
+
+procedure read_drop();
+begin
+  read_active := false;
+  undefine read_number; undefine read_next; undefine read_fetch_left; undefine read_send_left;
+end;
+
 procedure wire_pop();
 begin
   for i := 0 to WIRE-2 do
@@ -169,7 +219,8 @@ procedure builder_clear();
 begin
   builder.busy := false;
   undefine builder.kind; undefine builder.job; undefine builder.replay; undefine builder.failed;
-  undefine builder.reg; undefine builder.lost;
+  undefine builder.reg; undefine builder.lost; undefine builder.reason; undefine builder.read;
+  undefine builder.chunk; undefine builder.restart; undefine builder.last;
 end;
 
 procedure builder_result(j: job_t; replay: boolean; failed: boolean);
@@ -208,6 +259,14 @@ begin
   for i := 0 to RQ-1 do undefine answers[i]; endfor;
   answer_count := 0;
   for r: reg_t do recorded[r] := false; reg_lost[r] := false; endfor;
+  error_queued := false;
+  undefine error_reason; undefine error_read;
+  read_drop();
+  read_cut := false;
+  undefine cut_read;
+  readback_valid := false;
+  readback_sending := false;
+  undefine readback_chunk;
 end;
 
 startstate
@@ -221,6 +280,9 @@ begin
   reset_sent := false;
   host_paused := false;
   pause_used := false;
+  if TRACE_READS = 0 then host_read := H_DONE; else host_read := H_NEW; endif;
+  host_read_number := 0;
+  host_chunks := 0;
   undefine wire;
   wire_count := 0;
   clock_up := true;
@@ -250,6 +312,19 @@ begin
   answer_count := 0;
   undefine dq;
   dq_count := 0;
+  error_queued := false;
+  undefine error_reason;
+  undefine error_read;
+  read_active := false;
+  undefine read_number; undefine read_next; undefine read_fetch_left; undefine read_send_left;
+  read_cut := false;
+  undefine cut_read;
+  readback_valid := false;
+  readback_sending := false;
+  undefine readback_chunk;
+  readback_closed := false;
+  sdram_ready := true;
+  sdram_resets := 0;
 end;
 
 -- host
@@ -270,6 +345,14 @@ begin
   host_reg[next_reg] := H_OUT;
   wire_push(W_REG, 0, next_reg, 0);
   next_reg := next_reg + 1;
+end;
+
+rule "host sends a trace read"
+  host_read = H_NEW & wire_count < 2
+==>
+begin
+  host_read := H_OUT;
+  wire_push_read(host_read_number, 0);
 end;
 
 -- RESET_REQUEST is not sent again after a restart, and its own answer is not awaited
@@ -302,7 +385,7 @@ rule "host receives"
 ==>
 var t: 0..NTAG-1; owner: jobx_t;
 begin
-  if dq[0].kind = D_RESTART then
+  if dq[0].kind = D_RESTART | dq[0].kind = D_ERROR then
     -- idle run, acknowledgement, then every outstanding job after the last committed one
     -- and every register request not yet answered
     wire_push(W_ACK, 0, 0, dq[0].restart);
@@ -312,6 +395,24 @@ begin
     for r: reg_t do
       if host_reg[r] = H_OUT then wire_push(W_REG, 0, r, 0); reg_resent[r] := true; endif;
     endfor;
+    if dq[0].kind = D_ERROR then
+      -- reason 2 refuses the read and reason 4 ends it, also after its last chunk
+      if host_read = H_NEW | dq[0].read != host_read_number then
+        error "ERROR for a trace read that the host did not send";
+      endif;
+      host_read := H_DONE;
+    elsif host_read = H_OUT then
+      -- a read cut by the link is sent again for the chunks not received
+      host_read_number := (host_read_number + 1) % 4;
+      wire_push_read(host_read_number, host_chunks);
+    endif;
+  elsif dq[0].kind = D_TRACE then
+    if host_read != H_OUT | dq[0].read != host_read_number then
+      error "trace chunk for a read that is not outstanding";
+    endif;
+    if dq[0].chunk != host_chunks then error "trace chunk out of order"; endif;
+    host_chunks := host_chunks + 1;
+    if host_chunks = CHUNKS then host_read := H_DONE; endif;
   elsif dq[0].kind = D_REG then
     if host_reg[dq[0].reg] = H_NEW then error "answer to a register request never sent"; endif;
     if host_reg[dq[0].reg] = H_DONE & !reg_resent[dq[0].reg] then
@@ -340,7 +441,7 @@ rule "bridge takes a word"
   clock_up & !quiescing & wire_count > 0 &
   (wire[0].kind = W_ACK | !synchronized |
    (wire[0].kind = W_JOB & job_count < FIFO & !record_hold()) | (wire[0].kind = W_REG & request_count < RQ) |
-   wire[0].kind = W_RESET)
+   wire[0].kind = W_RESET | (wire[0].kind = W_TRACE & (read_accepted() | !error_queued)))
 ==>
 begin
   if wire[0].kind = W_ACK then
@@ -356,6 +457,21 @@ begin
       requests[request_count] := wire[0].reg;
       request_count := request_count + 1;
       recorded[wire[0].reg] := true;
+    elsif wire[0].kind = W_TRACE then
+      if read_accepted() then
+        read_active := true;
+        read_number := wire[0].read;
+        read_next := wire[0].chunk;
+        read_fetch_left := CHUNKS - wire[0].chunk;
+        read_send_left := CHUNKS - wire[0].chunk;
+      else
+        -- refused with ERROR reason 2, which the host acknowledges like any ERROR
+        error_queued := true;
+        error_reason := 2;
+        error_read := wire[0].read;
+        restart := (restart + 1) % 4;
+        synchronized := false;
+      endif;
     else
       quiescing := true;
     endif;
@@ -455,13 +571,57 @@ begin
   undefine answers[answer_count];
 end;
 
+rule "builder starts an ERROR"
+  clock_up & !quiescing & !builder.busy & error_queued
+==>
+begin
+  builder.busy := true;
+  builder.kind := D_ERROR;
+  builder.reason := error_reason;
+  builder.read := error_read;
+  builder.restart := restart;
+  builder.last := last_committed;
+  error_queued := false;
+  undefine error_reason;
+  undefine error_read;
+end;
+
+-- TRACE_DATA goes last, and only from a whole chunk
+rule "builder starts a trace chunk"
+  clock_up & !quiescing & !builder.busy & read_active & readback_valid & !readback_sending &
+  result_count = 0 & answer_count = 0 & !error_queued &
+  !exists j: job_t do error_pending[j] endexists & !exists r: reg_t do reg_lost[r] endexists
+==>
+begin
+  if result_count > 0 | answer_count > 0 then error "trace chunk started ahead of a waiting answer"; endif;
+  builder.busy := true;
+  builder.kind := D_TRACE;
+  builder.read := read_number;
+  builder.chunk := readback_chunk;
+  readback_sending := true;
+  read_send_left := read_send_left - 1;
+  if read_send_left = 0 then read_drop(); endif;
+end;
+
 -- a result is released and its tag leaves the record only when its last word is on the pins
 rule "builder finishes its frame"
-  clock_up & builder.busy & dq_count < DQ & (builder.kind = D_REG | builder.failed | ack_count < FIFO)
+  clock_up & builder.busy & dq_count < DQ & (builder.kind != D_RESULT | builder.failed | ack_count < FIFO) &
+  (builder.kind != D_TRACE | readback_valid)
 ==>
 begin
   dq[dq_count].kind := builder.kind;
-  if builder.kind = D_RESULT then
+  if builder.kind = D_ERROR then
+    dq[dq_count].reason := builder.reason;
+    dq[dq_count].read := builder.read;
+    dq[dq_count].restart := builder.restart;
+    dq[dq_count].last := builder.last;
+  elsif builder.kind = D_TRACE then
+    dq[dq_count].read := builder.read;
+    dq[dq_count].chunk := builder.chunk;
+    readback_valid := false;
+    readback_sending := false;
+    undefine readback_chunk;
+  elsif builder.kind = D_RESULT then
     dq[dq_count].job := builder.job;
     dq[dq_count].replay := builder.replay;
     dq[dq_count].failed := builder.failed;
@@ -478,6 +638,72 @@ begin
   endif;
   dq_count := dq_count + 1;
   builder_clear();
+end;
+
+-- trace reader and the SDRAM side
+
+rule "trace store fills the readback buffer"
+  read_active & read_fetch_left > 0 & !readback_valid & !readback_closed & sdram_ready
+==>
+begin
+  readback_valid := true;
+  readback_chunk := read_next;
+  read_fetch_left := read_fetch_left - 1;
+  if read_fetch_left > 0 then read_next := read_next + 1; endif;
+end;
+
+-- the readback buffer holds its reset acknowledge until the frame it is sending is complete
+rule "SDRAM reset alone"
+  sdram_resets < SDRAM_RESETS
+==>
+begin
+  sdram_resets := sdram_resets + 1;
+  sdram_ready := false;
+  readback_closed := true;
+  if !readback_sending then
+    readback_valid := false;
+    undefine readback_chunk;
+  endif;
+end;
+
+-- the SDRAM reset lasts 64 oscillator cycles, so the reader sees the buffers closed before they
+-- reopen, or the bridge clock has been lost and the read dropped with the bridge reset
+rule "readback buffers reopen"
+  readback_closed & !readback_sending & !read_active
+==>
+begin
+  readback_closed := false;
+  readback_valid := false;
+  undefine readback_chunk;
+end;
+
+rule "SDRAM initialized"
+  !readback_closed & !sdram_ready
+==>
+begin
+  sdram_ready := true;
+end;
+
+rule "reader sees the readback buffers close"
+  clock_up & read_active & readback_closed
+==>
+begin
+  read_cut := true;
+  cut_read := read_number;
+  read_drop();
+end;
+
+rule "parser queues the ERROR of a cut read"
+  clock_up & read_cut & !error_queued & !quiescing
+==>
+begin
+  read_cut := false;
+  error_queued := true;
+  error_reason := 4;
+  error_read := cut_read;
+  undefine cut_read;
+  restart := (restart + 1) % 4;
+  synchronized := false;
 end;
 
 -- core
@@ -594,7 +820,7 @@ end;
 
 rule "finished"
   next_job = NJOB & forall j: job_t do host[j] = H_DONE endforall &
-  next_reg = NREG & forall r: reg_t do host_reg[r] = H_DONE endforall
+  next_reg = NREG & forall r: reg_t do host_reg[r] = H_DONE endforall & host_read = H_DONE
 ==>
 begin
 end;
@@ -607,3 +833,6 @@ invariant "a job is held in one place"
 
 invariant "one answer per job"
   forall j: job_t do host[j] = H_DONE -> !(unanswered[j] & error_pending[j]) endforall;
+
+invariant "an answer never waits behind a trace chunk that cannot finish"
+  (builder.busy & builder.kind = D_TRACE) -> (readback_sending & readback_valid);
