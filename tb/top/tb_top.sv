@@ -286,6 +286,24 @@ module tb_top;
   bit core_reset_while_stopped;
   longint words_in;
   longint words_out;
+  int chip_frame_left;
+  logic [3:0] chip_tx_kind;
+  bit hold_result_end;
+  bit release_at_cut;
+  realtime osc_edge_time;
+  realtime usb_edge_time;
+  real osc_period = 40.0;
+  real usb_period = 10.0;
+
+  always @(posedge clk_osc) begin
+    osc_period = $realtime - osc_edge_time;
+    osc_edge_time = $realtime;
+  end
+
+  always @(posedge usb_clk) begin
+    usb_period = $realtime - usb_edge_time;
+    usb_edge_time = $realtime;
+  end
 
   assign usb_data = chip_drive ? chip_word : 'z;
   assign usb_be = chip_drive ? 4'hF : 'z;
@@ -300,7 +318,27 @@ module tb_top;
     if (!usb_wr_n && !usb_txe_n) begin
       chip_tx.push_back(usb_data);
       words_out++;
+      if (chip_frame_left > 0) begin
+        chip_frame_left--;
+      end else if (usb_data != 32'h0) begin
+        chip_frame_left = payload_length(usb_data[27:24]);
+        chip_tx_kind = usb_data[27:24];
+      end
+      if (hold_result_end && chip_tx_kind == T_RESULT && chip_frame_left == 1) begin
+        hold_result_end = 1'b0;
+        tx_block = 1'b1;
+      end
     end
+`ifdef TOP_PROBES
+    // the pins present a word two edges after they see txe_n low and learn its outcome two edges
+    // later, so the word is let go two edges before the one that samples the time-out
+    if (release_at_cut && dut.sequencer.quiesce_timer == QUIESCE_CYCLES && !dut.sequencer.quiesce_force
+        && $realtime + usb_period <= osc_edge_time + osc_period
+        && osc_edge_time + osc_period < $realtime + 2.0 * usb_period) begin
+      release_at_cut = 1'b0;
+      tx_block = 1'b0;
+    end
+`endif
     // flops reach their reset values only at the first edge in simulation
     if (usb_edges > 2 && !usb_wr_n && !(usb_oe_n && oe_history[1:0] == 2'b11))
       fail("usb_wr_n low without a turnaround edge after usb_oe_n");
@@ -898,6 +936,12 @@ module tb_top;
 
   always @(posedge dut.freeze)
     frame_cut_at_freeze = dut.cut && !dut.builder_idle;
+
+  bit last_word_at_cut;
+
+  always @(posedge usb_clk)
+    if (dut.builder.done && dut.result_busy && dut.cut && !dut.freeze)
+      last_word_at_cut = 1'b1;
 
   // first transfer at each port after a reset, in cycles of the port's clock: cycle 1 ends at
   // the first edge that samples the released reset high, and a transfer in cycle n is sampled
@@ -2226,6 +2270,51 @@ module tb_top;
     check_counters(5);
   endtask
 
+  // the release model's counterexample: the last word of a RESULT is taken in the cycle in which
+  // the quiesce time-out reaches the bridge, so the result is released as freeze rises, and its
+  // tag must leave the record too, or a later core reset answers the job a second time
+  task automatic scenario_release_cut();
+    int image;
+    int tag;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+`ifdef TOP_PROBES
+    hold_result_end = 1'b1;
+    send_vector(images[image].first, 0, tag);
+    wait (tx_block);
+
+    // the pins read no word inside a frame, so the bridge reset is requested at the sequencer's
+    // input, where the prototype registers raise RESET_REQUEST bit 2
+    restart_expected = 1'b1;
+    force dut.reset_valid = 1'b1;
+    force dut.reset_domains = 3'b100;
+    wait (dut.reset_ack);
+    release dut.reset_valid;
+    release dut.reset_domains;
+    release_at_cut = 1'b1;
+    wait_restart(2, 3, 2000.0);
+    if (!last_word_at_cut)
+      fail("the last word of the RESULT was not taken in the cycle the time-out reached the bridge");
+    wait_us(5.0);
+    if (dut.record.valid != '0)
+      fail($sformatf("the record of unanswered tags holds %b with every job answered", dut.record.valid));
+
+    reg_write(A_RESET_REQUEST, 32'h1, 0, 1'b1);
+    wait_us(20.0);
+    load_image(image);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+`else
+    fail("this scenario needs the TOP_PROBES build");
+`endif
+  endtask
+
   // an image load cut by a clock stop inside the answer of an UPROG_DATA2 write: the host
   // restarts the load from CONTROL and the jobs then give the model's results and cycles
   task automatic scenario_load_restart();
@@ -2871,7 +2960,7 @@ module tb_top;
     string names[$];
     bit known;
     names = '{"selftest", "jobs", "cycle_limit", "malformed", "load_busy", "no_image", "reset_core", "reset_sdram", "reset_bridge", "clock_stop", "restart_race", "bridge_then_core", "trace_capture", "trace_live", "trace_overflow", "trace_wrap", "trace_read_reset", "trace_reset_sdram", "trace_cut", "trace_bridge_reset", "trace_clock_stop", "trace_first_ready", "full_trace",
-             "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge"};
+             "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge", "release_cut"};
     wait (scenario_go);
     foreach (names[i])
       if (names[i] == scenario)
@@ -3104,6 +3193,14 @@ module tb_top;
     wait (scenario_go);
     if (scenario == "first_bridge") begin
       scenario_first_bridge();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "release_cut") begin
+      scenario_release_cut();
       scenario_done = 1'b1;
     end
   end
