@@ -79,7 +79,7 @@ module tag_record #(
       free_select    <= free_onehot;
       answer_pending <= any_marked;
       answer_slot    <= answer_index;
-      removing       <= remove;
+      removing       <= remove && !freeze;
       removing_tag   <= remove_tag;
       removed        <= removing;
       answer_valid   <= answer_pending && !remove && !removing && !removed;
@@ -125,22 +125,24 @@ module tag_record #(
     end
   end
 
-  // entries
+  // entries. A removal is taken in the cycle of the release and completes even if freeze has
+  // risen since, because a result whose last word meets the quiesce time-out is released
+  // while its removal is still on the way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid  <= '0;
       marked <= '0;
-    end else if (!freeze) begin
+    end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (removing && valid[i] && tags[i] == removing_tag) begin
           valid[i]  <= 1'b0;
           marked[i] <= 1'b0;
-        end else if (mark_all && valid[i]) begin
+        end else if (mark_all && valid[i] && !freeze) begin
           marked[i] <= 1'b1;
         end
       end
       for (int i = 0; i < ENTRIES; i++) begin
-        if (add && room && free_select[i]) begin
+        if (add && room && free_select[i] && !freeze) begin
           valid[i]  <= 1'b1;
           marked[i] <= add_marked;
         end
