@@ -289,6 +289,7 @@ module tb_top;
   int chip_frame_left;
   logic [3:0] chip_tx_kind;
   bit hold_result_end;
+  bit stop_at_result_end;
   bit release_at_cut;
   realtime osc_edge_time;
   realtime usb_edge_time;
@@ -327,6 +328,11 @@ module tb_top;
       if (hold_result_end && chip_tx_kind == T_RESULT && chip_frame_left == 1) begin
         hold_result_end = 1'b0;
         tx_block = 1'b1;
+      end
+      // stopped at this edge, the bridge never sees that the chip took the word
+      if (stop_at_result_end && chip_tx_kind == T_RESULT && chip_frame_left == 0) begin
+        stop_at_result_end = 1'b0;
+        usb_clk_run = 1'b0;
       end
     end
 `ifdef TOP_PROBES
@@ -478,6 +484,8 @@ module tb_top;
   int job_flags[int];
   int job_answers[int];
   logic [15:0] job_first_status[int];
+  int job_answer_restarts[int];
+  int late_core_resets;
 
   logic [11:0] reg_addr[int];
   bit reg_write_kind[int];
@@ -548,6 +556,13 @@ module tb_top;
     if (status[3:2] == 2'd3)
       fail($sformatf("tag %04h: context field is 3", tag));
     if (job_answers[tag] > 0) begin
+      // a RESULT whose last word reached the host as the link went down is kept, and a core
+      // reset before it is sent again answers the job once more with CORE_RESET
+      if (!replay && status[7:4] == 4'd8 && restarts_seen > job_answer_restarts[tag]) begin
+        $display("%t CORE_RESET for tag %04h after its RESULT, ignored", $time, tag);
+        late_core_resets++;
+        return;
+      end
       if (!replay)
         fail($sformatf("tag %04h answered twice without the replay flag", tag));
       else if ((status | 16'h0002) != (job_first_status[tag] | 16'h0002))
@@ -575,6 +590,7 @@ module tb_top;
     end
     job_answers[tag] = 1;
     job_first_status[tag] = status;
+    job_answer_restarts[tag] = restarts_seen;
     tally_results++;
     tally_code[status[7:4]]++;
     if (replay)
@@ -2315,6 +2331,58 @@ module tb_top;
 `endif
   endtask
 
+  // the release model's second counterexample: the chip takes the last word of a RESULT as the
+  // bridge clock stops, so the bridge never sees it and keeps the result, and a core reset during
+  // the stop clears it, so the job is answered again with CORE_RESET after the restart
+  task automatic scenario_release_unseen();
+    int image;
+    int tag;
+    realtime deadline;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+`ifdef TOP_PROBES
+    stop_at_result_end = 1'b1;
+    send_vector(images[image].first, 0, tag);
+    while (usb_clk_run)
+      @(posedge clk_osc);
+    $display("%t bridge clock stopped at the last word of a RESULT", $time);
+    if (dut.builder.result_busy != 1'b1)
+      fail("the bridge saw the last word of the RESULT before its clock stopped");
+
+    // no frame reaches the pins while the clock is stopped, so the core reset is requested at
+    // the sequencer's input, where the prototype registers raise RESET_REQUEST bit 0
+    force dut.reset_valid = 1'b1;
+    force dut.reset_domains = 3'b001;
+    wait (dut.reset_ack);
+    release dut.reset_valid;
+    release dut.reset_domains;
+    wait_us(4.0);
+    if (!core_reset_while_stopped)
+      fail("the core reset did not happen while the bridge clock was stopped");
+    restart_expected = 1'b1;
+    usb_clk_run = 1'b1;
+    wait_restart(2, 2, 2000.0);
+    deadline = $realtime + 200.0e3;
+    while (late_core_resets == 0 && $realtime < deadline)
+      @(posedge clk_osc);
+    if (late_core_resets != 1)
+      fail($sformatf("%0d CORE_RESET answers after the RESULT that the bridge did not see, expected 1",
+                     late_core_resets));
+
+    load_image(image);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+`else
+    fail("this scenario needs the TOP_PROBES build");
+`endif
+  endtask
+
   // an image load cut by a clock stop inside the answer of an UPROG_DATA2 write: the host
   // restarts the load from CONTROL and the jobs then give the model's results and cycles
   task automatic scenario_load_restart();
@@ -2960,7 +3028,7 @@ module tb_top;
     string names[$];
     bit known;
     names = '{"selftest", "jobs", "cycle_limit", "malformed", "load_busy", "no_image", "reset_core", "reset_sdram", "reset_bridge", "clock_stop", "restart_race", "bridge_then_core", "trace_capture", "trace_live", "trace_overflow", "trace_wrap", "trace_read_reset", "trace_reset_sdram", "trace_cut", "trace_bridge_reset", "trace_clock_stop", "trace_first_ready", "full_trace",
-             "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge", "release_cut"};
+             "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge", "release_cut", "release_unseen"};
     wait (scenario_go);
     foreach (names[i])
       if (names[i] == scenario)
@@ -3193,6 +3261,14 @@ module tb_top;
     wait (scenario_go);
     if (scenario == "first_bridge") begin
       scenario_first_bridge();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "release_unseen") begin
+      scenario_release_unseen();
       scenario_done = 1'b1;
     end
   end
