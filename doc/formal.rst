@@ -1,14 +1,33 @@
 Protocol model
 ==============
 
-The host link's replay rule, the ownership of job contexts, the answers to
-register requests and the bounded bridge reset are checked with a Murphi model
-(``formal/murphi/host_link.m``), run by ``make model`` with Rumur. The model is
-at the smallest size at which requests collide: two contexts, two tags, three
-jobs, one register request, a result buffer of two entries, crossing FIFOs of
-two words for jobs and results and of one word for register traffic, three
-frames in the bridge chip towards the host, one bridge clock loss, one
-requested bridge reset and one core reset.
+Two Murphi models are run by ``make model`` with Rumur, in three
+configurations listed in ``formal/murphi/models.txt``. The host link model
+(``formal/murphi/host_link.m``) follows jobs, results, register traffic and
+trace reads as messages between the host, the bridge and the core. The
+release model (``formal/murphi/release.m``) follows the result release
+pipeline of the bridge cycle by cycle. Each configuration is compiled with
+``-O2 -mcx16``, runs on three threads and must finish within five minutes,
+and every planted fault in ``formal/murphi/planted.txt`` must make its
+configuration fail.
+
+===================  ==========  ============================================  ===========  =========
+Configuration        Model       Size                                          States       Wall time
+===================  ==========  ============================================  ===========  =========
+``host_link``        host link   two contexts, two tags, three jobs, one       3,983,071    21 s
+                                 register request, no trace read
+``host_link_trace``  host link   as above with one job, one trace read of two  12,432,782   54 s
+                                 chunks and one SDRAM reset
+``release``          release     two result slots, two record entries, three   5,772,564    54 s
+                                 jobs on two tags
+===================  ==========  ============================================  ===========  =========
+
+The figures are from commit 46ba15d on three threads. ``make model`` with all
+fifteen planted faults took 5 minutes 32 seconds there, most of it in
+compiling the verifiers.
+
+Host link model
+---------------
 
 Each job is a message that moves from the host over the bridge pins, is
 committed whole into the job FIFO, is taken by a context, finishes into the
@@ -17,7 +36,11 @@ acknowledged back to the core, which releases it. A register request is
 committed into the request FIFO and into the bridge's record of core-bound
 requests, carried out by the register master into the answer FIFO, and sent by
 the builder as REG_DATA. The builder holds one frame at a time, and the frame
-reaches the host whole or not at all.
+reaches the host whole or not at all. Both host link configurations have one
+bridge clock loss, one requested bridge reset and one core reset, a result
+buffer of two entries, crossing FIFOs of two words for jobs and results and of
+one word for register traffic, and three frames in the bridge chip towards
+the host.
 
 A clock loss resets the bridge domain, both result crossings, the answer FIFO
 and the record of core-bound requests, and cuts the frame in progress. The
@@ -30,8 +53,21 @@ the result buffer and every crossing. The bridge then answers the jobs on its
 unanswered list with CORE_RESET, once the result it is sending has reached the
 pins, and the register requests on its record with REG_DATA marked as lost.
 
+In the trace configuration the host sends one TRACE_READ of two chunks. The
+parser takes it while READY is set, the readback buffers are open and no read
+is outstanding, and otherwise queues ERROR reason 2 and resynchronizes. The
+trace store fills the readback buffer one whole chunk at a time, and the
+builder starts TRACE_DATA only when no ERROR, result, CORE_RESET or register
+answer waits. The chunk stays in the readback buffer until its frame is
+complete. The SDRAM reset clears READY and closes the readback buffers, which
+keep the chunk being sent. The reader drops the read when it sees them
+closed, and the parser queues ERROR reason 4 with the read's tag. The host
+answers every ERROR as it answers LINK_RESTART. After a LINK_RESTART it sends
+the read again for the chunks it has not received, and an ERROR with reason 2
+or 4 ends the read.
+
 Checks
-------
+~~~~~~
 
 * The host takes every result as the answer of exactly the job that owns the
   tag (a ghost job number travels with each message), and a result for a tag
@@ -40,41 +76,19 @@ Checks
   second REG_DATA for a request that the host did not send again.
 * An acknowledgement that arrives while the parser is synchronized is an error.
 * A job is never held by two contexts, nor by a context and the result buffer.
-* Every state has an enabled rule until every job and every register request
-  has been answered (deadlock detection ``stuck``, with a final rule that is
-  enabled only when all are answered).
+* TRACE_DATA frames carry the chunks of the read that the host has
+  outstanding, in address order, and an ERROR names a read that the host
+  sent.
+* A trace chunk never starts while a result or register answer waits for the
+  builder, and a TRACE_DATA frame in the builder always has its whole chunk,
+  so an answer never waits behind a trace frame that cannot finish.
+* Every state has an enabled rule until every job, register request and trace
+  read has been answered (deadlock detection ``stuck``, with a final rule
+  that is enabled only when all are answered).
 
 The host reuses a tag as soon as no copy of an older job with that tag is held
 anywhere. This stands for the rule that tags do not repeat within 32,768 jobs,
 which is far more than the jobs the device can hold.
-
-Results
--------
-
-The model has 3,983,071 reachable states and passes in 7 s on 15 threads
-(65 s of processor time), on commit f2a9a48, which added its last two planted
-faults. ``make model`` with the six planted faults took 58 s there. Six planted faults, listed in ``formal/murphi/planted.txt``, are each
-caught:
-
-==============================  ==========================================  ====================
-Fault                           Finding                                     Testbench scenario
-==============================  ==========================================  ====================
-replay flag not set             result for a tag that is not outstanding    ``clock_stop``
-restart without LINK_ACK        acknowledgement while synchronized          ``restart_race``
-record cleared by bridge reset  deadlock (a job lost in a core reset is     ``bridge_then_core``
-                                never answered)
-no core-reset answers           deadlock                                    ``reset_core``
-no lost register answers        deadlock (a register request lost in a      ``register_reset``
-                                core reset is never answered)
-no quiesce time-out             deadlock (a requested bridge reset waits    ``reset_undrained``
-                                for a frame the host does not drain)
-==============================  ==========================================  ====================
-
-Each counterexample is a scenario of the top-level testbench. The first three
-were seen to fail with the matching fault planted in the RTL. For the fourth,
-a copy of the RTL without the tag record's marking failed the prototype's own
-smoke test, and ``reset_core`` was not run against it. The last two were
-found by the model before the design had the fix, as described below.
 
 Writing the model forced two decisions that are now in the Interface manual.
 First, the host needs to know which jobs were committed before a restart, so
@@ -116,21 +130,161 @@ clock loss would cut it and the reset goes ahead. The model lets the time-out
 fire at any point while the builder holds a frame, so it also covers a host
 that reads too slowly.
 
-What the model leaves out
+Result release model
+--------------------
+
+The release model follows the bridge clock. One rule is one bridge cycle, and
+it computes every register of the tag record, the read side of the result
+buffer, the frame builder and the pins from their values in that cycle and
+two inputs: whether the bridge chip can take a word (``usb_txe_n`` low) and
+whether the parser commits a job frame. The core side of the result buffer,
+the core reset, the bridge resets and the other sources of the builder (one
+ERROR or REG_DATA frame and one trace chunk) are separate rules that fire
+between cycles. Frames are shortened to a RESULT of five words with two
+beats, a REG_DATA of three words and a TRACE_DATA of two words, and the pause
+after TRACE_DATA is one cycle. Every other register and every stall and bypass
+is that of the RTL and the FPGA manual:
+
+* the builder's registered word with its one-hot selects, the ``changed`` and
+  ``settle`` cycles after each word and beat, and the pins, which present a
+  word two edges after they see the chip ready and learn its outcome two edges
+  after that;
+* the start of a RESULT from the registered copy of the buffer word, which is
+  held off in the two cycles after the read position moves (``advance`` and
+  ``advanced``);
+* the read side's send position, release count and replay count, with the
+  rewind on a bridge reset and the reset handshake that waits for a RESULT in
+  progress;
+* the record's entries with their registered free entry, room and next answer,
+  the three cycles without ``answer_valid`` after every removal, and the event
+  handshake with its wait for the result buffer's closure;
+* the two-stage synchronizers of the written count, the core reset request,
+  the core event and the quiesce request, each taken at its nominal two edges,
+  and the registered decode of the written count;
+* ``freeze``, the quiesce time-out and the bridge reset with its rewind.
+
+The model takes the following timing as given. The core reset lasts 64
+oscillator cycles, so the result buffer's writer leaves it only after the
+bridge has acknowledged the closure. A requested bridge reset asserts about 20
+bridge cycles after ``freeze``, when the outcome of the last word presented is
+known. A bridge reset lasts long enough for the result buffer to rewind. Job
+frames are at least two cycles apart.
+
+Checks
+~~~~~~
+
+* Ownership. The core writes a result slot only after the slot's last
+  result is released, a tag has at most one record entry, every job that is
+  in the core, in the result buffer or lost in a core reset has its entry, and
+  every entry belongs to such a job (or to a CORE_RESET that is sent again,
+  see below).
+* Data. Every word presented to the pins comes from the right source for its
+  position, and every beat of a RESULT from the result and the beat named by
+  its header. A released slot holds the result of the frame sent.
+* Order. Results are released in the order in which the core wrote them.
+* Answers. A RESULT is sent only for a job held in the result buffer, a second
+  RESULT for a job carries the replay flag, and a CORE_RESET answers exactly a
+  job lost in a core reset.
+* Deadlock. Deadlock detection ``stuttering`` reports a state in which every
+  enabled rule leaves the state unchanged. The sources are finite, so every
+  run ends in such a state, and only the state in which every job is
+  answered, every result released and the record empty has a rule that
+  changes it.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+The model found two cases against the design of commit d3d045f. Each is a
+scenario of the top-level testbench.
+
+*A tag left on the record.* The builder took the last word of a RESULT in the
+cycle in which ``cut`` arrived. The result was released in that cycle, but
+``freeze`` rose in the next one and stopped the record from taking the
+removal, so the tag stayed on the record. A later core reset then answered
+the job a second time with CORE_RESET. The ``release_cut`` scenario lets the
+chip take the last word two edges after it sees the time-out coming, and on
+commit d3d045f it failed with the entry still on the record and a second
+answer without the replay flag. The record now takes the removal in the same
+cycle as the release and completes it under ``freeze`` (FPGA manual, Core
+reset events), and the scenario passes.
+
+*A RESULT sent whole and answered again.* The chip took the last word of a
+RESULT at the last edge before the bridge clock stopped, so the bridge never
+saw it and kept the result for replay, and a core reset during the stop
+cleared it. After the restart the job was answered again with CORE_RESET,
+which the host cannot tell from an answer to an unfinished job. No design can
+avoid this, since the word leaves before the bridge can know it, so the
+Interface manual now states it and the host ignores a CORE_RESET for a tag
+whose answer it holds. The ``release_unseen`` scenario stops the clock at that
+edge and checks that the CORE_RESET comes and is ignored. With the host's old
+rule it failed with a second answer without the replay flag.
+
+Planted faults
+--------------
+
+==================================  ===================  ============================================
+Fault                               Configuration        Finding
+==================================  ===================  ============================================
+replay flag not set                 ``host_link``        result for a tag that is not outstanding
+restart without LINK_ACK            ``host_link``        acknowledgement while synchronized
+record cleared by bridge reset      ``host_link``        deadlock
+no core-reset answers               ``host_link``        deadlock
+no lost register answers            ``host_link``        deadlock
+no quiesce time-out                 ``host_link``        deadlock
+trace ahead of answers              ``host_link_trace``  trace chunk started ahead of a waiting answer
+chunk cut by the SDRAM reset        ``host_link_trace``  answer waits behind a trace chunk that cannot
+                                                         finish
+no ERROR for a cut read             ``host_link_trace``  deadlock (the host waits for the rest of the
+                                                         read)
+result started from a stale word    ``release``          result word of another result or beat
+answer in the cycles after removal  ``release``          CORE_RESET for a job whose result can still
+                                                         be sent
+acknowledge inside a RESULT         ``release``          result word of another result or beat
+no replay flag for a partial frame  ``release``          second answer without the replay flag
+removal frozen (commit d3d045f)     ``release``          record entry of no outstanding job
+no marking after the closure        ``release``          deadlock
+==================================  ===================  ============================================
+
+The first six have testbench scenarios (``clock_stop``, ``restart_race``,
+``bridge_then_core``, ``reset_core``, ``register_reset`` and
+``reset_undrained``). The first three were seen to fail with the matching
+fault planted in the RTL. For the fourth, a copy of the RTL without the tag
+record's marking failed the prototype's own smoke test, and ``reset_core`` was
+not run against it. The fifth and sixth were found by the host link model
+before the design had the fix, as described above, and the removal frozen is
+the design of commit d3d045f, on which ``release_cut`` failed. Every planted
+fault was caught on the run above, each in at most 18 s.
+
+What the models leave out
 -------------------------
 
-Frames are committed atomically, so partial frames appear only as frames that
-were never committed, and a frame cut on the way to the host never reaches
-it. Framing errors and the ERROR frame, trace readback and the SDRAM reset are
+In the host link model frames are committed atomically, so partial frames
+appear only as frames that were never committed, and a frame cut on the way
+to the host never reaches it. Framing errors and ERROR reasons 1 and 3 are
 not modelled. There is one register request, since two only add an order that
 the host does not depend on (it matches answers by tag), and RESET_REQUEST is
-not answered. With two register requests and two clock losses the fixed model
+not answered. With two register requests and two clock losses the model
 passed as well, with 79,536,646 states in 155 s on 15 threads (25 minutes of
 processor time), which is too long for ``make model``. The result buffer and
 the crossing FIFOs are modelled as queues, not as pointers, so Gray coding
-and the unit reset handshake are not covered here. The record of core-bound
+and the unit reset handshake are not covered there. The record of core-bound
 requests is modelled as a set, not as the first-in first-out queue of the RTL.
-A second, cycle-level model of the result release pipeline was not written.
+The trace configuration has one job, because with three it passed 97 million
+states in ten minutes without finishing. Its readback buffer holds one chunk
+(the RTL's holds two), the host sends one read and does not read again after
+an ERROR, and a closure seen in the cycle in which the last chunk's frame
+starts, which still gives ERROR reason 4, is accepted by the host but not
+produced. The bridge reads host words while it sends a frame, so the pause
+after TRACE_DATA is not checked here.
+
+The release model leaves out the job and register paths, the restart word
+and LINK_ACK, and the contents of frames other than RESULT. It has one core
+reset and one bridge reset, either requested or a clock loss, and each
+synchronizer resolves at its nominal edge, so the one-edge margins that a
+late first stage takes up are not covered. The core side of the result buffer
+writes a result in one step, and its view of the release count is any older
+value. A job frame cut by a core reset, which the record adds already
+marked, is not modelled.
 
 Parser strobes
 --------------

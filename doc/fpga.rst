@@ -180,6 +180,15 @@ because only the parser allocates (at most once in 145 words). A removal
 reaches the entries a cycle after the builder asks for it, the next entry to
 answer is found in the cycle after that and its tag read in the next, so
 ``answer_valid`` is held low for the three cycles after every removal.
+
+The builder's request for a removal is taken only in a cycle in which
+``freeze`` is low, which is the condition under which the result buffer counts
+the release, and the removal then completes in the next cycle even if
+``freeze`` has risen. Without this, a RESULT whose last word is taken in the
+cycle in which the quiesce time-out arrives is released while its tag stays
+on the record (the ``release_cut`` scenario). A word whose outcome arrives
+while ``freeze`` is high is neither released nor removed, and the result is
+sent again with the replay flag.
 ``hold`` is registered from the next state of the event handshake and equals
 ``state != IDLE`` at every edge, which ``tb_top_smoke`` checks.
 

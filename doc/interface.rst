@@ -350,6 +350,14 @@ the reset is never answered with CORE_RESET. The list is cleared only by the
 oscillator-domain reset, and a core reset that happens while the bridge clock
 is stopped is held until the bridge has sent these answers.
 
+The chip can take the last word of a frame at the last edge before the bridge
+clock stops, or at an edge after the bridge reset's time-out has frozen the
+bridge, and the bridge then never learns that the frame was sent. Such a RESULT is not released and
+is sent again with the replay flag. If a core reset clears it from the result
+buffer first, the job is answered again with CORE_RESET after the restart, and
+a CORE_RESET frame that ends this way is sent again unchanged. A host ignores
+a CORE_RESET for a tag whose answer it already holds.
+
 Register requests below 0x800 are treated in the same spirit. The bridge
 keeps each one from the moment it passes the request to the core until it
 starts the REG_DATA that answers it. When the core is reset alone, every
@@ -623,7 +631,8 @@ every ERROR, they put the parser in the resynchronizing state, so frames that
 the host sent after the TRACE_READ and that were not committed are discarded
 and sent again after LINK_ACK. A TRACE_READ cut by a bridge reset or a clock
 loss is not resumed. After LINK_ACK the host sends it again for the chunks it
-did not receive.
+did not receive. An ERROR with reason 2 or 4 ends the read instead, and the
+host sends no new TRACE_READ for it before TRACE_STATUS shows READY again.
 
 Resets and trace
 ~~~~~~~~~~~~~~~~

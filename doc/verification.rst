@@ -285,6 +285,20 @@ reset_undrained   four jobs in flight, RESET_REQUEST for the   review finding 20
                   the builder inside a frame, LINK_RESTART
                   reason 3 follows once the host reads again,
                   every job answered once or replayed
+release_cut       one job, the host holding the last word of   the release model's
+                  its RESULT, a bridge reset requested at the  counterexample
+                  sequencer's input, and the word let go so
+                  that it is taken in the cycle in which the
+                  time-out arrives; LINK_RESTART reason 3,
+                  the record empty, and after a core reset no
+                  second answer
+release_unseen    one job, the bridge clock stopped at the     the release model's
+                  edge at which the chip takes the last word   counterexample
+                  of its RESULT, and a core reset requested
+                  at the sequencer's input during the stop;
+                  LINK_RESTART reason 2 and exactly one
+                  CORE_RESET for the tag, which the host
+                  ignores
 load_restart      the bridge clock stopped inside the answer   the Interface manual's
                   to the first UPROG_DATA2 write of an image   rule for a lost
                   load; the host restarts the load from        UPROG_DATA2 answer
@@ -710,7 +724,10 @@ Known gaps
 * ``reset_undrained`` cuts the answer to the reset request itself. No scenario
   cuts a RESULT with the quiesce time-out, because the bridge reads no
   RESET_REQUEST while it sends a frame, so the request has to arrive before
-  the frame starts, which the host cannot arrange.
+  the frame starts, which the host cannot arrange. ``release_cut`` and
+  ``release_unseen`` therefore force the reset request at the sequencer's input
+  (``reset_valid`` and ``reset_domains``) from the testbench, in place of a
+  RESET_REQUEST write.
 * The restart race is reproduced by holding back the host's reading of words
   that the chip has already taken, which stands for the latency of the host's
   own receive path. No scenario has two bridge resets close enough to share

@@ -39,7 +39,7 @@ Full-size runs are outside `make test`:
 | `make ooc-bridge` | the bridge domain alone at 133 MHz on four seeds |
 | `make full` | full-length final exponentiations in Verilator |
 | `make full-trace` | 33 full-program jobs through the bridge pins with trace capture on, read back and compared with the issue log |
-| `make model` | the Murphi model of the host link (needs the `rumur` package) |
+| `make model` | the Murphi models of the host link and of the result release pipeline (needs the `rumur` package) |
 | `make parser-equiv` | proof that the parser with per-port strobes and the parallel header CRC equals its earlier form (SymbiYosys) |
 | `make coverage` | line coverage of the testbenches, at least 90 % |
 | `make xcheck` | four-state run after reset in Icarus |
@@ -131,15 +131,16 @@ of context on two of four seeds. See Known issues.
    nor are the subsystem ports after the oscillator reset, because the link
    needs 100 us to come up. The figures assume synchronizers that resolve at
    the first edge.
-7. **Protocol model scope.** The host link model leaves out framing errors and
-   trace readback, holds one register request and one clock loss, and the
-   cycle-level model of the result release pipeline was not written (the
-   Protocol model manual).
+7. **Protocol model scope.** The host link model leaves out framing errors,
+   holds one register request and one clock loss, and checks trace readback
+   with one job only. The release model takes each synchronizer at its nominal
+   edge (the Protocol model manual).
 8. **Bridge corner cases.** A bridge clock slower than about 16 MHz is seen as
    lost. The bridge reads nothing while it sends a frame, so a RESET_REQUEST
    that the host sends after it has stopped reading in the middle of a frame
    waits until the host reads again. The quiesce time-out has been seen to cut
-   a REG_DATA frame only, not a RESULT.
+   a REG_DATA frame, and to meet the last word of a RESULT (`release_cut`),
+   but not to cut a RESULT inside.
 9. **Trace capture limits.** At the engine's peak of one record per cycle the
    encoder's serializer falls behind on timestamps, job events and chunk pads,
    and a 3,000-cycle burst at that rate drops 55 of 5,398 records with a reader
