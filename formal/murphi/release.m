@@ -1,6 +1,4 @@
--- result release pipeline in the bridge clock domain, one rule firing per bridge cycle:
--- tag record, read side of the result buffer, frame builder and pins. The core side of the
--- result buffer, the core reset and the bridge reset are separate rules between cycles.
+-- result release pipeline of the bridge, one rule firing per bridge cycle
 
 const
   NJOB: 3;
@@ -104,7 +102,7 @@ var
   cut: boolean;
   freeze: boolean;
   in_reset: boolean;
-  reset_held: boolean;       -- the reset has lasted a bridge cycle
+  reset_held: boolean;       -- the reset has lasted a cycle without freeze
   bridge_resets: 0..BRIDGE_RESETS;
 
   -- other sources of the builder
@@ -192,7 +190,7 @@ begin
   queue[queue_count] := -1;
 end;
 
--- what the pins must carry as word w of the frame being sent
+-- what the pins must carry as this word of the frame
 procedure check_word(data: tx_data_t);
 begin
   if word = 0 then
@@ -265,7 +263,8 @@ begin
   removing := false; removing_tag := 0; removed := false; answer_valid := false; answer_tag := 0;
   state := IDLE; hold := false; event_stage := false; event_sync := false; last_add := false;
   core_event := false; core_resets := 0;
-  quiesce_request := false; quiesce_stage := false; quiesce := false; cut := false; freeze := false; in_reset := false; reset_held := false; bridge_resets := 0;
+  quiesce_request := false; quiesce_stage := false; quiesce := false; cut := false;
+  freeze := false; in_reset := false; reset_held := false; bridge_resets := 0;
   for j: job_t do phase[j] := P_NEW; host_answered[j] := false; endfor;
   next_job := 0;
   other := false; others_left := OTHER_FRAMES;
@@ -294,7 +293,6 @@ var
   n_on_pins, n_outcome_due, n_freeze, n_hold, n_answer_valid, ack_was: boolean;
   n_answer_tag: tag_t;
   n_state: state_t;
-  j: jobx_t;
 begin
   -- builder and pins
   result_valid := !(rd_ack | sees_request) & !in_reset & rd_send != rd_written;
