@@ -14,16 +14,16 @@ configuration fail.
 ===================  ==========  ============================================  ===========  =========
 Configuration        Model       Size                                          States       Wall time
 ===================  ==========  ============================================  ===========  =========
-``host_link``        host link   two contexts, two tags, three jobs, one       3,983,071    21 s
+``host_link``        host link   two contexts, two tags, three jobs, one       3,983,071    20 s
                                  register request, no trace read
-``host_link_trace``  host link   as above with one job, one trace read of two  12,432,782   54 s
+``host_link_trace``  host link   as above with one job, one trace read of two  12,432,782   56 s
                                  chunks and one SDRAM reset
-``release``          release     two result slots, two record entries, three   5,772,564    54 s
+``release``          release     two result slots, two record entries, three   5,772,564    53 s
                                  jobs on two tags
 ===================  ==========  ============================================  ===========  =========
 
-The figures are from commit 46ba15d on three threads. ``make model`` with all
-fifteen planted faults took 5 minutes 32 seconds there, most of it in
+The figures are from commit 21246f2 on three threads. ``make model`` with all
+fifteen planted faults took 5 minutes 27 seconds there, about half of it in
 compiling the verifiers.
 
 Host link model
@@ -253,7 +253,7 @@ record's marking failed the prototype's own smoke test, and ``reset_core`` was
 not run against it. The fifth and sixth were found by the host link model
 before the design had the fix, as described above, and the removal frozen is
 the design of commit d3d045f, on which ``release_cut`` failed. Every planted
-fault was caught on the run above, each in at most 18 s.
+fault was caught on the run above, each in at most 19 s.
 
 What the models leave out
 -------------------------

@@ -46,12 +46,12 @@ and with the rule of the Interface manual it passes with one CORE_RESET ignored.
 
 ## Figures
 
-| Configuration | Before | After (46ba15d) |
+| Configuration | Before | After (21246f2) |
 |---|---|---|
-| `host_link` | 3,983,071 states, 7 s on 15 threads (f2a9a48), no trace read | 3,983,071 states, 21 s on 3 threads |
-| `host_link_trace` | not modelled | 12,432,782 states, 54 s |
-| `release` | fails at 49,190 states on the record of d3d045f | 5,772,564 states, 54 s |
-| `make model` | 58 s, six faults (f2a9a48) | 5 min 32 s, fifteen faults, every one caught |
+| `host_link` | 3,983,071 states, 7 s on 15 threads (f2a9a48), no trace read | 3,983,071 states, 20 s on 3 threads |
+| `host_link_trace` | not modelled | 12,432,782 states, 56 s |
+| `release` | fails at 49,190 states on the record of d3d045f | 5,772,564 states, 53 s |
+| `make model` | 58 s, six faults (f2a9a48) | 5 min 27 s, fifteen faults, every one caught |
 
 | Scenario | d3d045f | ff65922 and later |
 |---|---|---|
@@ -64,4 +64,9 @@ first used Rumur's `liveness` property for deadlock. Its proof phase took 287 s 
 the model uses the `stuttering` deadlock check with finite sources instead, and the planted fault that leaves
 the record waiting for the closure shows that it reports a deadlock.
 
-Not run: the bridge domain's timing after the change to the tag record, and the coverage and gate-level runs.
+The bridge domain out of context (`tools/ooc_timing.sh bridge_ooc` with the clocks of `fpga/flow/ooc_all.sh`,
+seed 1 only) gave `usb_clk` 130.84 MHz with the record of d3d045f and 135.46 MHz with the fix, against the
+133.33 MHz aimed for. The top-level testbench passed every CI scenario, `release_cut` and `release_unseen`
+included, on the fixed RTL.
+
+Not run: the other three seeds of the bridge domain, the routed image, and the coverage and gate-level runs.
