@@ -67,6 +67,7 @@ the record waiting for the closure shows that it reports a deadlock.
 The bridge domain out of context (`tools/ooc_timing.sh bridge_ooc` with the clocks of `fpga/flow/ooc_all.sh`,
 seed 1 only) gave `usb_clk` 130.84 MHz with the record of d3d045f and 135.46 MHz with the fix, against the
 133.33 MHz aimed for. The top-level testbench passed every CI scenario, `release_cut` and `release_unseen`
-included, on the fixed RTL.
+included, on the fixed RTL, and so did the unit tests `top`, `top_subsystem` and `xcheck` of
+`tb/fpga_unit/run.sh`.
 
 Not run: the other three seeds of the bridge domain, the routed image, and the coverage and gate-level runs.
