@@ -64,7 +64,9 @@ keep the chunk being sent. The reader drops the read when it sees them
 closed, and the parser queues ERROR reason 4 with the read's tag. The host
 answers every ERROR as it answers LINK_RESTART. After a LINK_RESTART it sends
 the read again for the chunks it has not received, and an ERROR with reason 2
-or 4 ends the read.
+or 4 ends the read. The Interface manual did not say what a host does after
+those two ERROR frames, and it now states this rule, with the host waiting for
+READY before it reads again.
 
 Checks
 ~~~~~~
@@ -104,8 +106,8 @@ The register frames and the bridge reset request were first added without
 the fixes (commit 528a788), with two register requests and two clock losses.
 The model stopped at the first deadlock below in 1 s, and with the core reset
 taken out it stopped at the second in 4 s. Each fix was then modelled.
-Removing a fix again, as the last two planted faults do, gives the same kind
-of deadlock on the present model.
+Removing a fix again, as the fifth and sixth planted faults of ``host_link``
+do, gives the same kind of deadlock on the present model.
 
 *A register request lost in a core reset.* Both clock losses happen first,
 and the host's RESET_REQUEST is discarded while the parser resynchronizes.
