@@ -283,7 +283,17 @@ The release model leaves out the job and register paths, the restart word
 and LINK_ACK, and the contents of frames other than RESULT. It has one core
 reset and one bridge reset, either requested or a clock loss, and each
 synchronizer resolves at its nominal edge, so the one-edge margins that a
-late first stage takes up are not covered. The core side of the result buffer
+late first stage takes up are not covered. A variant in which the core
+event's synchronizer may resolve one edge late was run once and reached a
+deadlock: the event reaches the record one edge after the result buffer's
+closure, ``freeze`` rises at that edge and holds the record in IDLE, and the
+closure ends before ``freeze`` falls, so the record waits in WAIT for a
+closure that has passed and the parser holds job headers until power-on.
+The variant lets the closure end at once. In the design the core reset holds
+it for 64 oscillator cycles against about ten for ``freeze``, so the case
+needs the bridge clock to be lost while frozen for longer than the core
+reset. It is listed as a known issue and has no testbench scenario, because
+a zero-delay simulation does not resolve a synchronizer late. The core side of the result buffer
 writes a result in one step, and its view of the release count is any older
 value. A job frame cut by a core reset, which the record adds already
 marked, is not modelled.

@@ -70,4 +70,9 @@ seed 1 only) gave `usb_clk` 130.84 MHz with the record of d3d045f and 135.46 MHz
 included, on the fixed RTL, and so did the unit tests `top`, `top_subsystem` and `xcheck` of
 `tb/fpga_unit/run.sh`.
 
+A variant of the release model in which the core event's synchronizer may resolve one edge late reached a
+deadlock in 101,024 states: the record, held in IDLE by `freeze`, moved to WAIT after the result buffer's closure
+had ended. The variant lets the core reset end at once. In the design that needs a bridge clock lost while frozen
+for longer than the core reset, and it is listed as a known issue without a fix or a scenario.
+
 Not run: the other three seeds of the bridge domain, the routed image, and the coverage and gate-level runs.
