@@ -296,6 +296,25 @@ module tb_top;
   bit core_reset_while_stopped;
   longint words_in;
   longint words_out;
+  int chip_frame_left;
+  logic [3:0] chip_tx_kind;
+  bit hold_result_end;
+  bit stop_at_result_end;
+  bit release_at_cut;
+  realtime osc_edge_time;
+  realtime usb_edge_time;
+  real osc_period = 40.0;
+  real usb_period = 10.0;
+
+  always @(posedge clk_osc) begin
+    osc_period = $realtime - osc_edge_time;
+    osc_edge_time = $realtime;
+  end
+
+  always @(posedge usb_clk) begin
+    usb_period = $realtime - usb_edge_time;
+    usb_edge_time = $realtime;
+  end
 
   assign usb_data = chip_drive ? chip_word : 'z;
   assign usb_be = chip_drive ? 4'hF : 'z;
@@ -310,7 +329,32 @@ module tb_top;
     if (!usb_wr_n && !usb_txe_n) begin
       chip_tx.push_back(usb_data);
       words_out++;
+      if (chip_frame_left > 0) begin
+        chip_frame_left--;
+      end else if (usb_data != 32'h0) begin
+        chip_frame_left = payload_length(usb_data[27:24]);
+        chip_tx_kind = usb_data[27:24];
+      end
+      if (hold_result_end && chip_tx_kind == T_RESULT && chip_frame_left == 1) begin
+        hold_result_end = 1'b0;
+        tx_block = 1'b1;
+      end
+      // stopped at this edge, the bridge never sees that the chip took the word
+      if (stop_at_result_end && chip_tx_kind == T_RESULT && chip_frame_left == 0) begin
+        stop_at_result_end = 1'b0;
+        usb_clk_run = 1'b0;
+      end
     end
+`ifdef TOP_PROBES
+    // the pins present a word two edges after they see txe_n low and learn its outcome two edges
+    // later, so the word is let go two edges before the one that samples the time-out
+    if (release_at_cut && dut.sequencer.quiesce_timer == QUIESCE_CYCLES && !dut.sequencer.quiesce_force
+        && $realtime + usb_period <= osc_edge_time + osc_period
+        && osc_edge_time + osc_period < $realtime + 2.0 * usb_period) begin
+      release_at_cut = 1'b0;
+      tx_block = 1'b0;
+    end
+`endif
     // flops reach their reset values only at the first edge in simulation
     if (usb_edges > 2 && !usb_wr_n && !(usb_oe_n && oe_history[1:0] == 2'b11))
       fail("usb_wr_n low without a turnaround edge after usb_oe_n");
@@ -450,6 +494,8 @@ module tb_top;
   int job_flags[int];
   int job_answers[int];
   logic [15:0] job_first_status[int];
+  int job_answer_restarts[int];
+  int late_core_resets;
 
   logic [11:0] reg_addr[int];
   bit reg_write_kind[int];
@@ -523,6 +569,13 @@ module tb_top;
     if (status[3:2] == 2'd3)
       fail($sformatf("tag %04h: context field is 3", tag));
     if (job_answers[tag] > 0) begin
+      // a RESULT whose last word reached the host as the link went down is kept, and a core
+      // reset before it is sent again answers the job once more with CORE_RESET
+      if (!replay && status[7:4] == 4'd8 && restarts_seen > job_answer_restarts[tag]) begin
+        $display("%t CORE_RESET for tag %04h after its RESULT, ignored", $time, tag);
+        late_core_resets++;
+        return;
+      end
       if (!replay)
         fail($sformatf("tag %04h answered twice without the replay flag", tag));
       else if ((status | 16'h0002) != (job_first_status[tag] | 16'h0002))
@@ -550,6 +603,7 @@ module tb_top;
     end
     job_answers[tag] = 1;
     job_first_status[tag] = status;
+    job_answer_restarts[tag] = restarts_seen;
     tally_results++;
     tally_code[status[7:4]]++;
     if (replay)
@@ -923,6 +977,12 @@ module tb_top;
 
   always @(posedge dut.freeze)
     frame_cut_at_freeze = dut.cut && !dut.builder_idle;
+
+  bit last_word_at_cut;
+
+  always @(posedge usb_clk)
+    if (dut.builder.done && dut.result_busy && dut.cut && !dut.freeze)
+      last_word_at_cut = 1'b1;
 
   // first transfer at each port after a reset, in cycles of the port's clock: cycle 1 ends at
   // the first edge that samples the released reset high, and a transfer in cycle n is sampled
@@ -2252,6 +2312,103 @@ module tb_top;
     check_counters(5);
   endtask
 
+  // the release model's counterexample: the last word of a RESULT is taken in the cycle in which
+  // the quiesce time-out reaches the bridge, so the result is released as freeze rises, and its
+  // tag must leave the record too, or a later core reset answers the job a second time
+  task automatic scenario_release_cut();
+    int image;
+    int tag;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+`ifdef TOP_PROBES
+    hold_result_end = 1'b1;
+    send_vector(images[image].first, 0, tag);
+    wait (tx_block);
+
+    // the pins read no word inside a frame, so the bridge reset is requested at the sequencer's
+    // input, where the prototype registers raise RESET_REQUEST bit 2
+    restart_expected = 1'b1;
+    force dut.reset_valid = 1'b1;
+    force dut.reset_domains = 3'b100;
+    wait (dut.reset_ack);
+    release dut.reset_valid;
+    release dut.reset_domains;
+    release_at_cut = 1'b1;
+    wait_restart(2, 3, 2000.0);
+    if (!last_word_at_cut)
+      fail("the last word of the RESULT was not taken in the cycle the time-out reached the bridge");
+    wait_us(5.0);
+    if (dut.record.valid != '0)
+      fail($sformatf("the record of unanswered tags holds %b with every job answered", dut.record.valid));
+
+    reg_write(A_RESET_REQUEST, 32'h1, 0, 1'b1);
+    wait_us(20.0);
+    load_image(image);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+`else
+    fail("this scenario needs the TOP_PROBES build");
+`endif
+  endtask
+
+  // the release model's second counterexample: the chip takes the last word of a RESULT as the
+  // bridge clock stops, so the bridge never sees it and keeps the result, and a core reset during
+  // the stop clears it, so the job is answered again with CORE_RESET after the restart
+  task automatic scenario_release_unseen();
+    int image;
+    int tag;
+    realtime deadline;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+`ifdef TOP_PROBES
+    stop_at_result_end = 1'b1;
+    send_vector(images[image].first, 0, tag);
+    while (usb_clk_run)
+      @(posedge clk_osc);
+    $display("%t bridge clock stopped at the last word of a RESULT", $time);
+    if (dut.builder.result_busy != 1'b1)
+      fail("the bridge saw the last word of the RESULT before its clock stopped");
+
+    // no frame reaches the pins while the clock is stopped, so the core reset is requested at
+    // the sequencer's input, where the prototype registers raise RESET_REQUEST bit 0
+    force dut.reset_valid = 1'b1;
+    force dut.reset_domains = 3'b001;
+    wait (dut.reset_ack);
+    release dut.reset_valid;
+    release dut.reset_domains;
+    wait_us(4.0);
+    if (!core_reset_while_stopped)
+      fail("the core reset did not happen while the bridge clock was stopped");
+    restart_expected = 1'b1;
+    usb_clk_run = 1'b1;
+    wait_restart(2, 2, 2000.0);
+    deadline = $realtime + 200.0e3;
+    while (late_core_resets == 0 && $realtime < deadline)
+      @(posedge clk_osc);
+    if (late_core_resets != 1)
+      fail($sformatf("%0d CORE_RESET answers after the RESULT that the bridge did not see, expected 1",
+                     late_core_resets));
+
+    load_image(image);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+`else
+    fail("this scenario needs the TOP_PROBES build");
+`endif
+  endtask
+
   // an image load cut by a clock stop inside the answer of an UPROG_DATA2 write: the host
   // restarts the load from CONTROL and the jobs then give the model's results and cycles
   task automatic scenario_load_restart();
@@ -3140,7 +3297,7 @@ module tb_top;
     bit known;
     names = '{"selftest", "jobs", "cycle_limit", "malformed", "load_busy", "no_image", "reset_core", "reset_sdram", "reset_bridge", "clock_stop", "restart_race", "bridge_then_core", "trace_capture", "trace_live", "trace_overflow", "trace_wrap", "trace_read_reset", "trace_reset_sdram", "trace_cut", "trace_bridge_reset", "trace_clock_stop", "trace_first_ready", "full_trace",
              "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge",
-             "meet_registers", "meet_link", "link_status_cut"};
+             "meet_registers", "meet_link", "link_status_cut", "release_cut", "release_unseen"};
     wait (scenario_go);
     foreach (names[i])
       if (names[i] == scenario)
@@ -3397,6 +3554,22 @@ module tb_top;
     wait (scenario_go);
     if (scenario == "link_status_cut") begin
       scenario_link_status_cut();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "release_cut") begin
+      scenario_release_cut();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "release_unseen") begin
+      scenario_release_unseen();
       scenario_done = 1'b1;
     end
   end
