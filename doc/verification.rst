@@ -5,9 +5,9 @@ Verification has two layers. Unit tests check the Python model against the
 specification, with expectations worked out by hand or recomputed with plain
 integer arithmetic. A self-checking top-level testbench then drives the pins of
 ``nandina_fexp_top`` and compares everything the image sends back with results
-that the model writes into vector files. Two further checks run at a release,
-outside CI: a four-state run after reset in Icarus and the line coverage of
-the testbenches.
+that the model writes into vector files. Three further checks run at a
+release, outside CI: a four-state run after reset in Icarus, a smoke test of
+the synthesized netlist and the line coverage of the testbenches.
 
 Model unit tests
 ----------------
@@ -354,7 +354,29 @@ ready             word is held in the chip and let go so       cycle after a res
                   bridge cycle that READY is seen; it must be
                   accepted there and refused in any cycle
                   before
+trace_share       loop jobs until records are dropped behind   readback share
+                  HOLD, then HOLD cleared and six chunks read
+                  from word 0x100000 (another row of bank 0,
+                  so every turn changes the row); at the
+                  SDRAM part, inside each chunk, no run of
+                  READ or WRITE commands longer than four,
+                  and reads no more bursts and no more cycles
+                  than writes; then the whole capture equal
+                  to the issue log
+trace_job         one job with capture on, read back whole     gate-level run, not in
+                  and equal to the issue log, or to the log    the CI set
+                  that ``+issue_log=`` names
 ================  ===========================================  ======================
+
+In ``trace_share`` the trace buffer holds its 1,024 frames when HOLD is
+cleared, so a frame waits to be written until 1,024 WRITE commands have been
+seen, and the scenario fails if the last READ of the read comes later. Reads
+wait from the first READ of a chunk to its 32nd, so the turns are checked and
+the shares counted only inside chunks. Between chunks the readback buffer
+waits for the bridge, and capture may keep the SDRAM. A turn's cycles are
+counted from its first READ or WRITE to the first of the next turn, which is
+how the FPGA manual counts the shared case (Bandwidth). Commands are taken
+from the SDRAM model's own counts at every falling edge of the part's clock.
 
 The build defines ``TOP_PROBES``, which reads signals inside the top: the
 resets ``rst_core_n``, ``rst_bridge_n``, ``bridge_rst_src_n`` and
@@ -671,6 +693,10 @@ encoder counts two records per drop in the gap         trace_overflow    fails, 
                                                                          error
 trace store names the next chunk in TRACE_DATA         trace_capture     fails, 12
                                                                          errors
+trace store starts a read turn after a read while a    trace_share       fails, 7
+frame waits                                                              errors
+trace store ends a write turn after two bursts         trace_share       fails, 1
+                                                                         error
 =====================================================  ================  ==========
 
 The last six rows were run on the design of commit c28c235, the first three
@@ -678,8 +704,12 @@ of them with its testbench and the last three with the testbench of commit
 0f87098. The crossing buffer fault passes ``first_bridge``, which checks only
 the write side of the answer buffer.
 
-The last four rows were run on commit e401eab with the controller's tRFC set
-to 7 cycles as well, so that the fault alone shows.
+The last four rows before the two ``trace_share`` rows were run on commit
+e401eab with the controller's tRFC set to 7 cycles as well, so that the fault
+alone shows. The ``trace_share`` rows were run on the design of commit
+d3d045f. With the first fault every chunk is read in one run of 32 READ
+commands, and with the second the reads take 168 bursts and 1,530 cycles
+against 84 bursts and 901 cycles of capture.
 
 The malformed scenario also caught a fault in the testbench itself. The host
 first inserted its idle run as soon as an ERROR arrived, which could be inside
@@ -689,9 +719,10 @@ framing errors. The idle run now waits for the end of the frame.
 Known gaps
 ----------
 
-* The readback share of the SDRAM (reads take at most every second burst while
-  capture runs) is not measured at the top level. ``trace_live`` shows only
-  that no record is dropped while whole chunks are read during a capture.
+* The readback share is measured at the top level in one layout only, with
+  the reads in another row of the bank that capture writes, and over six
+  chunks. Between chunks the top level cannot tell whether a read waits, so
+  a long run of writes there is not checked.
 * The SDRAM model's setup and hold checks run in a zero-delay simulation behind
   a board of fixed delays, so they check the forwarded clock's phase and not
   the budget itself.
@@ -803,6 +834,86 @@ target
 The third fault is not visible in a four-state simulation. The unknown state
 matches no arm of the ``case``, the ``default`` arm loads IDLE at the first
 edge after the reset, and nothing else depends on it before then.
+
+Gate-level smoke test
+---------------------
+
+``make gate`` (``tb/gate/run.sh``) runs the top-level testbench on the
+synthesized netlist. ``tb/gate/synth.sh`` reads the sources of the image flow
+with the same Yosys script, flattens the design and writes it as a Verilog
+netlist. The cell library of the Yosys installation gives LUT4, CCU2C,
+TRELLIS_FF and TRELLIS_DPR16X4 their behaviour, and ``tb/gate/ecp5_models.v``
+models the cells it leaves as black boxes, for the modes this design uses:
+DP16KD (36-bit pseudo dual port, and 1, 2, 9 and 18-bit true dual port),
+MULT18X18D, ODDRX1F, EHXPLLL (the testbench's PLL model) and TRELLIS_IO. The
+testbench is built without ``TOP_PROBES``, because the netlist keeps no
+hierarchy. Two scenarios run side by side on the same build, each with the
+first job of ``tests/cases/ci_fp12mul.json``:
+
+==========  ===================================================================
+Scenario    Checks
+==========  ===================================================================
+jobs        power-on, ID, the image load and its read-back, the job's status,
+            cycle count and result, and the counters, with 20 % stalls and
+            capture off
+trace_job   the same job with capture on (SIZE 16) and no stalls, then one
+            TRACE_READ of the chunks that hold the capture. The decoded
+            records must equal the reference record for record, timestamps
+            included, with no gap, TRACE_DROPPED 0 and no flag in
+            TRACE_STATUS
+==========  ===================================================================
+
+The reference for ``trace_job`` is the model's issue sequence of the job
+(``fexp.cli contexts``), placed at the start cycle that the RTL gives for the
+same stimulus. The script first runs ``trace_job`` on the RTL through
+``tb/top/run.sh``, where it must pass against the issue log of the probes. It
+then takes the context, cycle and tag of every start record in that log, has
+the model write the log of those jobs, and stops unless the model's log and
+the RTL's are equal byte for byte. The netlist run compares its decoded trace
+with the model's log, which ``+issue_log=`` names in place of the probes' log.
+The two simulations keep the same timing because the scenario has no stalls,
+so the only random draws are the bridge clock's walk and the first tag, which
+both take in the same order. A netlist whose trace path, encoder timestamp or
+engine schedule differs from the RTL by one cycle therefore fails.
+
+The board model delays DQ in the direction that the FPGA drives. The RTL run
+takes the direction from the controller's drive register, and the netlist run
+from the tristate register of the DQ pin's I/O cell under its flattened name
+(``tb/gate/netlist_names.vh``), the one internal name that the netlist run
+reads.
+
+``make gate`` fails when either scenario fails, when the RTL run fails or its
+log differs from the model's, and when synthesis or the build fails. These
+settings help while the netlist stays the same:
+
+=================  =============================================================
+Setting            Effect
+=================  =============================================================
+``NETLIST``        a netlist written by ``tb/gate/synth.sh`` is used as it is
+``REUSE_BUILD=1``  the last simulation build is run again
+``REFERENCE``      an issue log is used in place of the RTL run's
+``PLANT``          a testbench fault, as for ``tb/top/run.sh``
+=================  =============================================================
+
+The check was seen to fail on two bad inputs, each run on the build of the
+netlist of d3d045f or of a copy of it:
+
+=============================================  ==============================
+Fault                                          Outcome
+=============================================  ==============================
+one timestamp of the reference one cycle late  ``trace_job`` fails on that
+                                               record, ``jobs`` passes
+bit 1 of the encoder's cycle counter reset to  ``trace_job`` fails, every
+0 instead of 1 (REGSET of its flip-flop in     timestamp two cycles early,
+a copy of the netlist)                         ``jobs`` passes
+=============================================  ==============================
+
+The second fault keeps the spacing of the records, so only a reference with
+the RTL's absolute timing catches it.
+
+The netlist has no timing, and every clock is ideal, so the run says nothing
+about the clock domain crossings. The cell models were written here and are
+checked only through this design.
 
 Line coverage
 -------------

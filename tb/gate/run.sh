@@ -3,7 +3,7 @@
 # environment: GATE_DIR (default build/relcheck/gate), NETLIST (reuse a netlist written by tb/gate/synth.sh),
 # CASE (case file whose first job is sent, default tests/cases/ci_fp12mul.json), TB_ARGS (plusargs),
 # CXX_OPT (default -O0), PLANT (testbench fault, as in tb/top/run.sh), REUSE_BUILD (1: keep the last
-# simulation build when there is one)
+# simulation build when there is one), REFERENCE (issue log for trace_job in place of the RTL run's)
 set -u
 cd "$(dirname "$0")/../.."
 out=${GATE_DIR:-build/relcheck/gate}
@@ -13,14 +13,6 @@ mkdir -p "$out"
 for file in "$cells/common_sim.vh" "$cells/ccu2c_sim.vh"; do
   test -f "$file" || { echo "gate: $file is missing"; exit 1; }
 done
-
-# netlist
-netlist=${NETLIST:-}
-if [ -z "$netlist" ]; then
-  tb/gate/synth.sh "$out" || { echo "gate: synthesis failed, see $out/synth.log"; exit 1; }
-  netlist=$out/netlist.v
-fi
-test -s "$netlist" || { echo "gate: no netlist at $netlist"; exit 1; }
 
 # one job of one image: the first job of the case file
 case_file=${CASE:-tests/cases/ci_fp12mul.json}
@@ -38,6 +30,42 @@ if ! PYTHONPATH=model python3 -m fexp.ucode --out "$out/ucode" >"$out/vectors.lo
   exit 1
 fi
 
+# reference for trace_job: the model's issue sequence of the job, placed at the start cycle that
+# the RTL gives for the same stimulus, once the RTL's own issue log has been found equal to it
+reference=${REFERENCE:-}
+if [ -z "$reference" ]; then
+  start=$(date +%s)
+  rtl=$(cd "$out" && pwd)/rtl
+  rm -rf "$rtl"
+  BUILD_DIR=$rtl CASE_DIR=$out/cases CASES=gate_smoke PLANT=0 RTL_OVERRIDE= \
+    sh tb/top/run.sh trace_job >"$out/rtl.log" 2>&1
+  grep "^SCENARIO" "$out/rtl.log" | sed "s/^/gate: RTL /"
+  rtl_log=$rtl/trace_job/issue.0.log
+  if ! grep -q "^SCENARIO trace_job PASS" "$out/rtl.log" || [ ! -s "$rtl_log" ] ||
+      [ -e "$rtl/trace_job/issue.1.log" ]; then
+    echo "gate: no reference, the RTL run of trace_job failed or did not leave one issue log (see $out/rtl.log)"
+    exit 1
+  fi
+  image=$(awk '$1 == "image" { print $2; exit }' "$out/smoke.vec")
+  jobs=$(awk '$2 == "start" { printf " --job %d:%d:0x%s", $3, $1 + 3, $4 }' "$rtl_log")
+  reference=$out/reference.log
+  if [ -z "$jobs" ] || ! PYTHONPATH=model python3 -m fexp.cli contexts --image "$image" $jobs \
+      --log "$reference" >"$out/reference.out" 2>&1 || ! cmp -s "$rtl_log" "$reference"; then
+    echo "gate: the RTL issue log $rtl_log differs from the model's ($reference)"
+    exit 1
+  fi
+  echo "gate: reference of $(wc -l <"$reference") records, equal to the RTL issue log, $(( $(date +%s) - start )) s"
+fi
+test -s "$reference" || { echo "gate: no reference issue log at $reference"; exit 1; }
+
+# netlist
+netlist=${NETLIST:-}
+if [ -z "$netlist" ]; then
+  tb/gate/synth.sh "$out" || { echo "gate: synthesis failed, see $out/synth.log"; exit 1; }
+  netlist=$out/netlist.v
+fi
+test -s "$netlist" || { echo "gate: no netlist at $netlist"; exit 1; }
+
 # the testbench without its probes, because the flattened netlist keeps no hierarchy
 start=$(date +%s)
 cxx_opt=${CXX_OPT:--O0}
@@ -47,7 +75,7 @@ elif ! verilator --binary --timing --timescale 1ns/1fs -O2 -j 3 -MAKEFLAGS "OPT_
     -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-MODDUP \
     --top-module tb_top -Mdir "$out/sim" -o tb_gate -I"$cells" \
     tb/gate/ecp5_models.v "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" tb/top/pll_core.sv \
-    "$netlist" tb/sdram/sdram_model.sv tb/top/tb_top.sv >"$out/build.log" 2>&1; then
+    "$netlist" tb/sdram/sdram_model.sv tb/gate/netlist_names.vh tb/top/tb_top.sv >"$out/build.log" 2>&1; then
   echo "gate: build failed after $(( $(date +%s) - start )) s, see $out/build.log"
   grep -m 10 "%Error" "$out/build.log"
   exit 1
@@ -55,9 +83,24 @@ else
   echo "gate: build $(( $(date +%s) - start )) s"
 fi
 
+# the smoke test, and one job with capture on, side by side
 start=$(date +%s)
-timeout 7200 "$out/sim/tb_gate" +scenario=jobs +vec="$out/smoke.vec" +plant="${PLANT:-0}" ${TB_ARGS:-} >"$out/smoke.log" 2>&1
-verdict=$(grep "^SCENARIO" "$out/smoke.log" || echo "SCENARIO jobs FAIL (no verdict, see $out/smoke.log)")
-echo "gate: $verdict, $(( $(date +%s) - start )) s"
-grep -E "ERROR|FATAL" "$out/smoke.log" | head -10
-case $verdict in "SCENARIO jobs PASS"*) exit 0 ;; *) exit 1 ;; esac
+rm -rf "$out/trace_job"
+mkdir -p "$out/trace_job"
+timeout 7200 "$out/sim/tb_gate" +scenario=jobs +vec="$out/smoke.vec" +plant="${PLANT:-0}" ${TB_ARGS:-} \
+  >"$out/smoke.log" 2>&1 &
+timeout 7200 "$out/sim/tb_gate" +scenario=trace_job +vec="$out/smoke.vec" +plant="${PLANT:-0}" \
+  +trace_dir="$out/trace_job" +issue_log="$reference" ${TB_ARGS:-} >"$out/trace_job.log" 2>&1 &
+wait
+
+failed=0
+for name in jobs trace_job; do
+  log=$out/trace_job.log
+  [ "$name" = jobs ] && log=$out/smoke.log
+  verdict=$(grep "^SCENARIO" "$log" || echo "SCENARIO $name FAIL (no verdict, see $log)")
+  echo "gate: $verdict"
+  grep -E "ERROR|FATAL|^problem" "$log" | head -10
+  case $verdict in "SCENARIO $name PASS"*) ;; *) failed=$((failed + 1)) ;; esac
+done
+echo "gate: $failed of 2 scenarios failed, $(( $(date +%s) - start )) s"
+exit $((failed > 0))

@@ -1,5 +1,10 @@
+// the FPGA's DQ direction for the board model, which the gate-level run takes from the netlist
 `ifndef SDRAM_DQ_DRIVE
+`ifdef TOP_PROBES
 `define SDRAM_DQ_DRIVE dut.store.controller.g_dq[0].pin.drive_q
+`else
+`define SDRAM_DQ_DRIVE 1'b0
+`endif
 `endif
 
 module tb_top;
@@ -222,11 +227,7 @@ module tb_top;
   for (genvar lane = 0; lane < 4; lane++) begin : g_board_lane
     assign sdram_dq[8*lane +: 8] = to_fpga_on[lane] ? to_fpga[8*lane +: 8] : 8'hzz;
   end
-`ifdef TOP_PROBES
   assign fpga_driving = `SDRAM_DQ_DRIVE;
-`else
-  assign fpga_driving = 1'b0;
-`endif
 
   task automatic later_clock(input logic level);
     fork
@@ -1483,6 +1484,7 @@ module tb_top;
     string dump;
     string decoded;
     string options;
+    string reference;
     int fd;
     int code;
     dump = $sformatf("%s/%s.frames", trace_dir, name);
@@ -1513,8 +1515,10 @@ module tb_top;
                              dump, options, decoded));
     if (code != 0)
       fail($sformatf("trace %s: decode failed (%0d)", name, code));
-    code = $system($sformatf("PYTHONPATH=model python3 -m fexp.cli trace-compare %s %s/issue.%0d.log %s",
-                             decoded, trace_dir, epoch, compare_options));
+    reference = $sformatf("%s/issue.%0d.log", trace_dir, epoch);
+    void'($value$plusargs("issue_log=%s", reference));
+    code = $system($sformatf("PYTHONPATH=model python3 -m fexp.cli trace-compare %s %s %s",
+                             decoded, reference, compare_options));
     if (code != 0)
       fail($sformatf("trace %s: decoded trace differs from the issue log (%0d)", name, code));
   endtask
@@ -2862,6 +2866,149 @@ module tb_top;
     check_trace("full", status, 20, $sformatf("--dropped %0d", dropped));
   endtask
 
+  // one job with capture on and its trace read back; on the netlist, which has no probes,
+  // +issue_log= names the reference log
+  task automatic scenario_trace_job();
+    int image;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no image with a job that ends OK in the vector file");
+      return;
+    end
+    load_image(image);
+    wait_trace_ready(400.0);
+    trace_control_write(trace_control(1'b1, 16));
+    run_image_jobs(image, 1);
+    trace_end(16, status, dropped);
+    if (status[26:24] != 3'b000 || dropped != 0)
+      fail($sformatf("TRACE_STATUS %08h, TRACE_DROPPED %0d", status, dropped));
+    check_trace("job", status, 16, "--dropped 0");
+  endtask
+
+  // READ (1) and WRITE (0) commands at the SDRAM part, with the part's clock edge
+  bit share_watch;
+  bit share_read[$];
+  longint share_edge[$];
+
+`ifndef LOOPBACK
+  longint share_reads_before;
+  longint share_writes_before;
+
+  always @(negedge part_clk) begin
+    if (share_watch && sdram.reads != share_reads_before) begin
+      share_read.push_back(1'b1);
+      share_edge.push_back(sdram.edges);
+    end
+    if (share_watch && sdram.writes != share_writes_before) begin
+      share_read.push_back(1'b0);
+      share_edge.push_back(sdram.edges);
+    end
+    share_reads_before = sdram.reads;
+    share_writes_before = sdram.writes;
+  end
+`endif
+
+  // the trace buffer is filled behind HOLD, then released with a read of chunks outside the ring
+  // (row 512 of bank 0, a row change at every turn). Writes are pending until the buffer's 1,024
+  // frames are written, and reads from a chunk's first READ to its last, so the turns and shares
+  // are taken inside chunks only. A turn's cycles run from its first command to the next turn's.
+  task automatic scenario_trace_share();
+    localparam int TURN_BURSTS = 4;
+    localparam int BUFFER_FRAMES = 1024;
+    localparam int CHUNKS = 6;
+    int image;
+    int tag;
+    int first;
+    int last;
+    int reads;
+    int run;
+    int read_turns;
+    int read_bursts;
+    int write_bursts;
+    longint read_cycles;
+    longint write_cycles;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    trace_setup(8'h05, image);
+    if (image < 0)
+      return;
+    stall_percent = 0;
+    trace_control_write(trace_control(1'b1, 16, 1'b0, 1'b1));
+    dropped = 0;
+    while (dropped == 0) begin
+      wait_jobs(2, job_timeout_us);
+      send_vector(images[image].first, 0, tag);
+      reg_read(A_TRACE_DROPPED, dropped);
+    end
+
+    share_read = {};
+    share_edge = {};
+    share_watch = 1'b1;
+    trace_control_write(trace_control(1'b1, 16));
+    trace_read(24'h100000, CHUNKS);
+    wait_trace_read(50.0 * CHUNKS);
+    share_watch = 1'b0;
+
+    // turns between the first and the last read
+    first = -1;
+    last = -1;
+    foreach (share_read[i])
+      if (share_read[i]) begin
+        if (first < 0)
+          first = i;
+        last = i;
+      end
+    if (first < 0) begin
+      fail("no READ command at the SDRAM during the trace read");
+      return;
+    end
+    for (int i = first; i < share_read.size(); i += run) begin
+      run = 1;
+      while (i + run < share_read.size() && share_read[i + run] == share_read[i])
+        run++;
+      if (share_read[i]) begin
+        reads += run;
+        if (run > TURN_BURSTS)
+          fail($sformatf("%0d READ commands in a row at SDRAM cycle %0d", run, share_edge[i]));
+        if (i + run <= last && reads % 32 != 0) begin
+          read_turns++;
+          read_bursts += run;
+          read_cycles += share_edge[i + run] - share_edge[i];
+        end
+      end else if (i < last && reads % 32 != 0) begin
+        if (run > TURN_BURSTS)
+          fail($sformatf("%0d WRITE commands in a row inside chunk %0d at SDRAM cycle %0d", run, reads / 32,
+                         share_edge[i]));
+        write_bursts += run;
+        write_cycles += share_edge[i + run] - share_edge[i];
+      end
+    end
+    $display("%t share: %0d read turns, reads %0d bursts in %0d cycles, writes %0d bursts in %0d cycles", $time,
+             read_turns, read_bursts, read_cycles, write_bursts, write_cycles);
+    $display("%t share: %0d writes from the release to the last read", $time, last + 1 - reads);
+
+    if (reads != 32 * CHUNKS)
+      fail($sformatf("%0d READ commands for a read of %0d chunks", reads, CHUNKS));
+    if (last + 1 >= share_read.size())
+      fail("no WRITE after the last READ, so capture did not wait to the end of the read");
+    if (last + 1 - reads >= BUFFER_FRAMES)
+      fail($sformatf("%0d writes before the last read, so the backlog of %0d frames may have run out",
+                     last + 1 - reads, BUFFER_FRAMES));
+    if (read_bursts > write_bursts || read_cycles > write_cycles)
+      fail($sformatf("readback took %0d bursts and %0d cycles against %0d and %0d of capture", read_bursts,
+                     read_cycles, write_bursts, write_cycles));
+    if (read_turns < CHUNKS * 32 / TURN_BURSTS - CHUNKS)
+      fail($sformatf("only %0d read turns for %0d bursts", read_turns, reads));
+
+    wait_jobs(0, job_timeout_us);
+    trace_end(16, status, dropped);
+    check_trace("share", status, 16, $sformatf("--dropped %0d", dropped));
+  endtask
+
   // one process per scenario: Verilator inlines every task into its caller, and a single process
   // holding all of them becomes one function that g++ takes over an hour to optimize
   bit scenario_go;
@@ -2871,7 +3018,8 @@ module tb_top;
     string names[$];
     bit known;
     names = '{"selftest", "jobs", "cycle_limit", "malformed", "load_busy", "no_image", "reset_core", "reset_sdram", "reset_bridge", "clock_stop", "restart_race", "bridge_then_core", "trace_capture", "trace_live", "trace_overflow", "trace_wrap", "trace_read_reset", "trace_reset_sdram", "trace_cut", "trace_bridge_reset", "trace_clock_stop", "trace_first_ready", "full_trace",
-             "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge"};
+             "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge",
+             "trace_job", "trace_share"};
     wait (scenario_go);
     foreach (names[i])
       if (names[i] == scenario)
@@ -3104,6 +3252,22 @@ module tb_top;
     wait (scenario_go);
     if (scenario == "first_bridge") begin
       scenario_first_bridge();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "trace_job") begin
+      scenario_trace_job();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "trace_share") begin
+      scenario_trace_share();
       scenario_done = 1'b1;
     end
   end
