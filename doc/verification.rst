@@ -895,8 +895,14 @@ Setting            Effect
 ``PLANT``          a testbench fault, as for ``tb/top/run.sh``
 =================  =============================================================
 
-The check was seen to fail on two bad inputs, each run on the build of the
-netlist of d3d045f or of a copy of it:
+The last run, on commit d8ddb31, passed in 21 min of wall time: 6 min of
+synthesis, 10 min to build the netlist model, and 3 min for the two scenarios
+side by side. ``trace_job`` decoded 550 records equal to the reference.
+
+The step that compares the RTL's log with the model's fails when the model's
+jobs are placed three cycles late. The netlist check was seen to fail on two
+bad inputs, each run on the build of the netlist of d3d045f or of a copy of
+it:
 
 =============================================  ==============================
 Fault                                          Outcome

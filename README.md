@@ -43,7 +43,7 @@ Full-size runs are outside `make test`:
 | `make parser-equiv` | proof that the parser with per-port strobes and the parallel header CRC equals its earlier form (SymbiYosys) |
 | `make coverage` | line coverage of the testbenches, at least 90 % |
 | `make xcheck` | four-state run after reset in Icarus |
-| `make gate` | smoke test of the synthesized netlist |
+| `make gate` | smoke test of the synthesized netlist, and one job captured on it with its trace compared |
 | `make release` | all of the above from a clean checkout |
 
 Tools: Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Icarus
@@ -63,7 +63,7 @@ a clean clone of commit dad3ff8 in 9 minutes.
 | RTL cycle count equals the model's schedule | 315,015 cycles per full-program job for all 33 jobs of the full-length trace run (fee50a9, and the RTL of 034ad7f), every short program in the CI testbenches | `runs/full-trace.md`, `make engine-test`, `make sim-top` |
 | 200 jobs per second with three contexts | 475.6 jobs per second of simulated time for 33 jobs sent back to back through the bridge pins on the RTL of 034ad7f and 8f13f5f (475.7 on fee50a9), 315,015 cycles per job against the 750,000-cycle limit | `runs/full-trace.md` |
 | Program size | 3,291 of 4,096 microprogram words | `runs/model-figures.md` |
-| Decoded trace reproduces the simulation's issue log | 945,681 records of the full-length run equal to the issue log with none dropped (fee50a9, and the RTL of 034ad7f and 8f13f5f); 13 captures in CI, including a forced overflow, both ring modes, each reset during capture or readback | `runs/full-trace.md`, `runs/trace-top.md`, `make sim-top` |
+| Decoded trace reproduces the simulation's issue log | 945,681 records of the full-length run equal to the issue log with none dropped (fee50a9, and the RTL of 034ad7f and 8f13f5f); 14 captures in CI, including a forced overflow, both ring modes, each reset during capture or readback; one job's 550 records on the synthesized netlist of d8ddb31 | `runs/full-trace.md`, `runs/trace-top.md`, `make sim-top` |
 | Trace rate under 100 MB/s on average | 28.72 MB/s from the RTL over the full-length run (RTL of 034ad7f, 28.68 on fee50a9); 32.00 MB/s in the model with three contexts back to back | `runs/full-trace.md`, `runs/model-figures.md` |
 | Every clock met in the routed image, on the committed seed and another | run R13 (8f13f5f): all four seeds meet the core clock at 53.5 to 57.1 MHz, the SDRAM clock at 101.2 to 111.6 MHz and the bridge clock at 103.0 to 116.9 MHz, hold analysed with no violation (R12 on f7b5110 met on seeds 1 to 3) | `runs/pnr-seeds.md`, `make pnr` |
 | Core clock 50 MHz in the routed image | 53.2 to 58.8 MHz on every seed of runs R1 to R13 | `runs/pnr-seeds.md` |
@@ -77,7 +77,8 @@ a clean clone of commit dad3ff8 in 9 minutes.
 | Testbenches cover 90 % of the RTL's lines | 96.7 % of 2,460 lines on commit 93a40f2 (96.8 % of 2,486 on fee50a9), trace unit and store included | `make coverage` (the method is in the Verification manual) |
 | Unit timing out of context | multiplier lane 96 to 104 MHz, resolve 112 to 117, add lane 79 to 81, inverter 80 to 83, sequencer 87 to 92, operand steering 173 to 174, trace encoder 104 to 112 (67 MHz needed); SDRAM controller with trace store 143.9 to 152.3 MHz (133 needed); bridge domain 129.0 to 136.6 MHz on commit 034ad7f, two of four seeds at the 133 MHz aimed for (see Known issues) | `runs/ooc-mul-lane.md`, `runs/timing-checks.md`, `runs/steering.md`, `runs/ooc-add-inv.md`, `runs/trace-encoder.md`, `runs/sdram-unit.md`, `runs/bridge-ooc.md` |
 | Trace capture bandwidth (unit) | 286 MB/s of capture alone (200 MB/s peak needed), 154 plus 154 MB/s with readback in the worst bank case (280 MB/s needed), readback held to half, commit cf33c42 | `runs/pnr-seeds.md`, the FPGA manual (Bandwidth), `make fpga-unit` |
-| Smoke test on the synthesized netlist | one fp12mul job with the model's result through the bridge pins, netlists of 8403e58, f7b5110 and 8f13f5f; capture stays off, so the trace buffer's block RAMs are not exercised | `make gate` |
+| Readback share at the top level | at the SDRAM pins, with frames waiting and six chunks read, 168 read and 168 write bursts in turns of four, 1,512 against 1,827 SDRAM cycles (commit d8ddb31) | `make sim-top` (`trace_share`), `runs/gate-trace.md` |
+| Smoke test on the synthesized netlist | one fp12mul job with the model's result through the bridge pins, netlists of 8403e58, f7b5110, 8f13f5f and d8ddb31; on d8ddb31 also the same job with capture on, its decoded records equal to the model's issue sequence at the RTL's start cycle, timestamps included | `make gate`, `runs/gate-trace.md` |
 | Bitstream packs | `make pack` packs the synthesized image in CI; `fpga/flow/pnr.sh` writes a bitstream only for a run that meets timing, which R13 did for all four seeds | `make pack` |
 
 ### Open
@@ -146,8 +147,8 @@ of context on two of four seeds. See Known issues.
    that never stalls (`runs/trace-encoder.md`). The full-length run dropped
    none. Records lost in the trace buffer at a core or SDRAM reset are not
    counted, as the Interface manual states. The SDRAM model treats CKE low as
-   a reset of the part, and the readback share at the top level is not
-   measured.
+   a reset of the part. The readback share is measured at the top level in
+   one address layout and inside chunks only.
 10. **Arguments without proofs.** The inverter's bound of 761 steps before the
     doubling phase is argued in the Microarchitecture manual, and the longest
     simulated operand needed 760. The multiplier lane's digit bounds are argued
