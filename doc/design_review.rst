@@ -388,3 +388,92 @@ Later cases against the plan
      - They are pinned at the sites of a converged placement (row 82 from
        x 31).
      - R11 and later: no block RAM overlap from the first iteration
+   * - 38
+     - A read of LINK_STATUS cleared it as the bridge decoded the read, so a
+       clock loss or bridge reset that cut the REG_DATA lost a core reset
+       reported there, and the read sent again after LINK_ACK showed only
+       the clock loss.
+     - major
+     - LINK_STATUS is write-one-to-clear and reads have no side effects.
+     - ``link_status_cut`` (failed with the clear on read), ``meet_registers``
+   * - 39
+     - The Interface manual said that the restart number steps for every
+       ERROR and LINK_RESTART. It steps for every ERROR queued and every
+       bridge reset, so an ERROR lost with the link makes the next
+       LINK_RESTART jump by two.
+     - minor
+     - The manual states the rule as the RTL has it, and the requests that
+       meet on one address or resource are listed with their outcomes in the
+       Interface manual and the Verification manual.
+     - ``meet_link``, ``meet_registers``
+   * - 40
+     - A RESULT whose last word the pins took in the cycle in which the
+       quiesce time-out arrived was released, but freeze blocked its removal
+       from the tag record a cycle later, so a later core reset answered the
+       job a second time with CORE_RESET.
+     - major
+     - The record takes a removal only in a cycle without freeze, the
+       condition under which the release counts, and completes it whatever
+       freeze does next.
+     - ``make model`` (result release model, fails on the record of d3d045f),
+       ``release_cut``
+   * - 41
+     - The chip can take a RESULT's last word at the last edge before the
+       bridge clock stops, so the bridge keeps the result. If a core reset
+       clears it first, the job is answered again with CORE_RESET after the
+       restart, which no RTL change can prevent.
+     - minor
+     - The Interface manual tells the host to ignore a CORE_RESET for a tag
+       whose answer it already holds.
+     - ``release_unseen``
+   * - 42
+     - Icarus 13 rejects a variable index on a field of a record and writes a
+       part select of an array field of a record to the wrong bits without an
+       error, so the four-state run simulated the sequencer only as Yosys
+       wrote it back.
+     - minor
+     - The sequencer copies each array field to a plain variable before it
+       indexes or updates it.
+     - ``make seq-equiv`` (proof against the sequencer of d3d045f and a
+       lockstep run in Icarus), ``make xcheck`` on every file as written
+   * - 43
+     - Without the probes the top-level testbench tied the board's DQ
+       direction to the input side, so on the netlist every trace write
+       reached the SDRAM model as zero and no capture could be checked there.
+     - minor
+     - The gate-level build takes the direction from the netlist's DQ
+       tristate register.
+     - ``make gate`` (``trace_job``, decoded trace equal to the model's issue
+       log of the same job)
+   * - 44
+     - R13 left 1.2 % on the SDRAM clock: the trace buffer's reset levels
+       reached the data mask pins' output registers through its valid flag
+       (six LUT4), and the controller's command register reached the trace
+       buffer's read address through the write flag. Out of context the
+       builder's frame end ran through the word count's adder into the
+       selects, and the tag record's removal through 16 tag compares into the
+       entry enables (seven LUT4), missing 133 MHz.
+     - minor
+     - The write flag is registered a cycle ahead, the mask uses the buffer's
+       closed flag, the selects are found for both outcomes of ``tx_taken``
+       and the record compares the removal's tag a cycle early, each with the
+       same values.
+     - Testbench assertions of the write flag and the mask in the top-level
+       build, ``make bridge-equiv``, ``make ooc-bridge``, ``make release``
+   * - 45
+     - TRACE_CONTROL's STOP and SIZE cross to the SDRAM clock bit by bit, so
+       a write that changes them as a capture starts can be taken in part,
+       and a ring size that was never written can result.
+     - minor
+     - None in the RTL. The Interface manual tells the host to write STOP and
+       SIZE with ENABLE at 0 or in the write that starts the capture, where
+       the start mark reaches the ring writer long after the bits settle.
+     - none, the cycle cannot be chosen from the pins
+   * - 46
+     - TRACE_DROPPED is cleared only by the oscillator-domain reset, so in the
+       few oscillator cycles between a loss of PLL lock and the reset it
+       causes, the count may take a partly crossed value.
+     - minor
+     - None. The FPGA manual states that TRACE_DROPPED is not defined across a
+       loss of lock.
+     - none
