@@ -470,9 +470,10 @@ Later cases against the plan
        the start mark reaches the ring writer long after the bits settle.
      - none, the cycle cannot be chosen from the pins
    * - 46
-     - TRACE_DROPPED is cleared only by the oscillator-domain reset, so in the
-       few oscillator cycles between a loss of PLL lock and the reset it
-       causes, the count may take a partly crossed value.
+     - Between a loss of PLL lock and the core reset it causes, the core
+       domain runs on whatever clock the PLL gives, and TRACE_DROPPED, which
+       only the oscillator-domain reset clears, can count records that were
+       never offered.
      - minor
      - None. The FPGA manual states that TRACE_DROPPED is not defined across a
        loss of lock.
