@@ -1,7 +1,7 @@
 Protocol model
 ==============
 
-Two Murphi models are run by ``make model`` with Rumur, in three
+Two Murphi models are run by ``make model`` with Rumur, in four
 configurations listed in ``formal/murphi/models.txt``. The host link model
 (``formal/murphi/host_link.m``) follows jobs, results, register traffic and
 trace reads as messages between the host, the bridge and the core. The
@@ -11,20 +11,22 @@ pipeline of the bridge cycle by cycle. Each configuration is compiled with
 and every planted fault in ``formal/murphi/planted.txt`` must make its
 configuration fail.
 
-===================  ==========  ============================================  ===========  =========
-Configuration        Model       Size                                          States       Wall time
-===================  ==========  ============================================  ===========  =========
-``host_link``        host link   two contexts, two tags, three jobs, one       3,983,071    20 s
-                                 register request, no trace read
-``host_link_trace``  host link   as above with one job, one trace read of two  12,432,782   56 s
-                                 chunks and one SDRAM reset
-``release``          release     two result slots, two record entries, three   5,772,564    53 s
-                                 jobs on two tags
-===================  ==========  ============================================  ===========  =========
+======================  ==========  ============================================  ===========  =========
+Configuration           Model       Size                                          States       Wall time
+======================  ==========  ============================================  ===========  =========
+``host_link``           host link   two contexts, two tags, three jobs, one       3,983,071    22 s
+                                    register request, no trace read
+``host_link_trace``     host link   as above with one job, one trace read of two  12,432,782   57 s
+                                    chunks and one SDRAM reset
+``release``             release     two result slots, two record entries, three   5,777,043    52 s
+                                    jobs on two tags
+``release_late_event``  release     as above with the core event raised at any    9,159,402    91 s
+                                    point of the core reset
+======================  ==========  ============================================  ===========  =========
 
-The figures are from commit 21246f2 on three threads. ``make model`` with all
-fifteen planted faults took 5 minutes 27 seconds there, about half of it in
-compiling the verifiers.
+The figures are from the run on three threads that added
+``release_late_event``. ``make model`` with all sixteen planted faults took 7
+minutes 13 seconds there, about half of it in compiling the verifiers.
 
 Host link model
 ---------------
@@ -163,11 +165,15 @@ is that of the RTL and the FPGA manual:
 * the two-stage synchronizers of the written count, the core reset request,
   the core event and the quiesce request, each taken at its nominal two edges,
   and the registered decode of the written count;
+* in the ``release_late_event`` configuration, the sequencer's raising of the
+  core event as a separate rule that fires at any point between the core
+  reset and the writer's release from it;
 * ``freeze``, the quiesce time-out and the bridge reset with its rewind.
 
 The model takes the following timing as given. The core reset lasts 64
 oscillator cycles, so the result buffer's writer leaves it only after the
-bridge has acknowledged the closure. A requested bridge reset asserts about 20
+bridge has acknowledged the closure, and in ``release_late_event`` only after
+the sequencer has raised the event. A requested bridge reset asserts about 20
 bridge cycles after ``freeze``, when the outcome of the last word presented is
 known. A bridge reset lasts long enough for the result buffer to rewind. Job
 frames are at least two cycles apart.
@@ -196,8 +202,9 @@ Checks
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-The model found two cases against the design of commit d3d045f. Each is a
-scenario of the top-level testbench.
+The model found two cases against the design of commit d3d045f and a third
+against that of commit 8be1967. Each is a scenario of the top-level
+testbench.
 
 *A tag left on the record.* The builder took the last word of a RESULT in the
 cycle in which ``cut`` arrived. The result was released in that cycle, but
@@ -221,31 +228,46 @@ whose answer it holds. The ``release_unseen`` scenario stops the clock at that
 edge and checks that the CORE_RESET comes and is ignored. With the host's old
 rule it failed with a second answer without the replay flag.
 
+*A closure that ended before the event.* With the event free to arrive after
+the closure has started, the record waited in WAIT for ever. The read side
+acknowledged the closure, and the bridge then ran no cycle, or ran frozen,
+until the core side had left its reset. In the first cycle after that, the
+record moved from IDLE to WAIT on the event as the acknowledge fell, so the
+closure it waited for had passed, and the parser held job headers until
+power-on. In the design the event comes an oscillator cycle after the core
+reset, so a bridge clock stopped in those cycles for longer than the core
+reset is enough. The ``late_core_event`` scenario stops the clock at the
+edge of the acknowledge, and with the record of commit 8be1967 it failed with
+every job unanswered and the record holding job headers. The record now keeps
+a closure seen while the event waits in IDLE (FPGA manual, Core reset events),
+and the scenario passes.
+
 Planted faults
 --------------
 
-==================================  ===================  ============================================
-Fault                               Configuration        Finding
-==================================  ===================  ============================================
-replay flag not set                 ``host_link``        result for a tag that is not outstanding
-restart without LINK_ACK            ``host_link``        acknowledgement while synchronized
-record cleared by bridge reset      ``host_link``        deadlock
-no core-reset answers               ``host_link``        deadlock
-no lost register answers            ``host_link``        deadlock
-no quiesce time-out                 ``host_link``        deadlock
-trace ahead of answers              ``host_link_trace``  trace chunk started ahead of a waiting answer
-chunk cut by the SDRAM reset        ``host_link_trace``  answer waits behind a trace chunk that cannot
-                                                         finish
-no ERROR for a cut read             ``host_link_trace``  deadlock (the host waits for the rest of the
-                                                         read)
-result started from a stale word    ``release``          result word of another result or beat
-answer in the cycles after removal  ``release``          CORE_RESET for a job whose result can still
-                                                         be sent
-acknowledge inside a RESULT         ``release``          result word of another result or beat
-no replay flag for a partial frame  ``release``          second answer without the replay flag
-removal frozen (commit d3d045f)     ``release``          record entry of no outstanding job
-no marking after the closure        ``release``          deadlock
-==================================  ===================  ============================================
+==================================  ======================  ============================================
+Fault                               Configuration           Finding
+==================================  ======================  ============================================
+replay flag not set                 ``host_link``           result for a tag that is not outstanding
+restart without LINK_ACK            ``host_link``           acknowledgement while synchronized
+record cleared by bridge reset      ``host_link``           deadlock
+no core-reset answers               ``host_link``           deadlock
+no lost register answers            ``host_link``           deadlock
+no quiesce time-out                 ``host_link``           deadlock
+trace ahead of answers              ``host_link_trace``     trace chunk started ahead of a waiting answer
+chunk cut by the SDRAM reset        ``host_link_trace``     answer waits behind a trace chunk that cannot
+                                                            finish
+no ERROR for a cut read             ``host_link_trace``     deadlock (the host waits for the rest of the
+                                                            read)
+result started from a stale word    ``release``             result word of another result or beat
+answer in the cycles after removal  ``release``             CORE_RESET for a job whose result can still
+                                                            be sent
+acknowledge inside a RESULT         ``release``             result word of another result or beat
+no replay flag for a partial frame  ``release``             second answer without the replay flag
+removal frozen (commit d3d045f)     ``release``             record entry of no outstanding job
+no marking after the closure        ``release``             deadlock
+closure not kept (commit 8be1967)   ``release_late_event``  deadlock
+==================================  ======================  ============================================
 
 The first six have testbench scenarios (``clock_stop``, ``restart_race``,
 ``bridge_then_core``, ``reset_core``, ``register_reset`` and
@@ -254,8 +276,9 @@ fault planted in the RTL. For the fourth, a copy of the RTL without the tag
 record's marking failed the prototype's own smoke test, and ``reset_core`` was
 not run against it. The fifth and sixth were found by the host link model
 before the design had the fix, as described above, and the removal frozen is
-the design of commit d3d045f, on which ``release_cut`` failed. Every planted
-fault was caught on the run above, each in at most 19 s.
+the design of commit d3d045f, on which ``release_cut`` failed. The closure not
+kept is the record of commit 8be1967, on which ``late_core_event`` failed.
+Every planted fault was caught on the run above, each in at most 11 s.
 
 What the models leave out
 -------------------------
@@ -283,17 +306,8 @@ The release model leaves out the job and register paths, the restart word
 and LINK_ACK, and the contents of frames other than RESULT. It has one core
 reset and one bridge reset, either requested or a clock loss, and each
 synchronizer resolves at its nominal edge, so the one-edge margins that a
-late first stage takes up are not covered. A variant in which the core
-event's synchronizer may resolve one edge late was run once and reached a
-deadlock: the event reaches the record one edge after the result buffer's
-closure, ``freeze`` rises at that edge and holds the record in IDLE, and the
-closure ends before ``freeze`` falls, so the record waits in WAIT for a
-closure that has passed and the parser holds job headers until power-on.
-The variant lets the closure end at once. In the design the core reset holds
-it for 64 oscillator cycles against about ten for ``freeze``, so the case
-needs the bridge clock to be lost while frozen for longer than the core
-reset. It is listed as a known issue and has no testbench scenario, because
-a zero-delay simulation does not resolve a synchronizer late. The core side of the result buffer
+late first stage takes up are not covered, except for the core event, whose
+late arrival ``release_late_event`` covers. The core side of the result buffer
 writes a result in one step, and its view of the release count is any older
 value. A job frame cut by a core reset, which the record adds already
 marked, is not modelled.
@@ -327,7 +341,10 @@ entry filled in that cycle is compared through the tag it takes, so the
 removal a cycle later is one gate from registers. ``make bridge-equiv`` proves
 the builder equal to that of commit d3d045f and the record equal to that of
 commit ff65922 (the record with the removal taken under freeze, see Result
-release model) in the same way as the parser. Every output and state register
+release model) in the same way as the parser. The kept closure of the event
+handshake is applied to that reference from
+``formal/bridge_equiv/record_closure.diff``, because it changes behaviour on
+purpose and lies outside the retimed removal. Every output and state register
 is asserted equal from the cycle after reset. The builder is proved at depth 4
 with Yices, with the invariant that the word never passes the frame's last
 word (a 9-bit count would otherwise wrap in an unreachable state). The record

@@ -192,6 +192,18 @@ sent again with the replay flag.
 ``hold`` is registered from the next state of the event handshake and equals
 ``state != IDLE`` at every edge, which ``tb_top_smoke`` checks.
 
+The sequencer raises ``core_event`` an oscillator cycle after it asserts the
+core reset, so the result buffer closes a few bridge cycles before the event
+reaches the record. If the bridge clock stops in those cycles, or ``freeze``
+rises in them, the record stays in IDLE while the closure goes on, and a stop
+longer than the core reset lets the closure end in the cycle in which the
+record moves to WAIT. The record therefore keeps a closure seen in IDLE while
+the synchronized event is high (``closure_seen``), and marks its entries on
+entering WAIT. The kept closure is updated under ``freeze`` too, which is safe
+because it depends only on kept state. It cannot outlive its event, since it
+is cleared when the record leaves WAIT, and jobs cannot be added between the
+end of the closure and the marking, because the bridge is then in reset.
+
 Register requests lost in a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

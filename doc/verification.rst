@@ -299,6 +299,15 @@ release_unseen    one job, the bridge clock stopped at the     the release model
                   LINK_RESTART reason 2 and exactly one
                   CORE_RESET for the tag, which the host
                   ignores
+late_core_event   three jobs in flight, a core reset           the release model's
+                  requested at the sequencer's input, and      counterexample with
+                  the bridge clock stopped for 6 us at the     the core event late
+                  edge at which the result buffer's read side
+                  acknowledges the closure, before the core
+                  event reaches the tag record; LINK_RESTART
+                  reason 2, every job answered with
+                  CORE_RESET, the record empty and not
+                  holding job headers, then a good job
 load_restart      the bridge clock stopped inside the answer   the Interface manual's
                   to the first UPROG_DATA2 write of an image   rule for a lost
                   load; the host restarts the load from        UPROG_DATA2 answer

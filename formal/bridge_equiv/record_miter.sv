@@ -35,6 +35,7 @@ module record_miter (
       assert (old_r.removed == new_r.removed);
       assert (old_r.state == new_r.state);
       assert (old_r.event_sync == new_r.event_sync);
+      assert (old_r.closure_seen == new_r.closure_seen);
       assert (new_r.room == |new_r.free_select);
       assert (new_r.free_select == 16'(new_r.room) << new_r.free_slot);
       for (int i = 0; i < 16; i++)

@@ -2,7 +2,8 @@
 # usage: run.sh OUTDIR [BUILDER [RECORD]]
 # proves the builder, with its word selects found for both outcomes of tx_taken, equal to the
 # builder of d3d045f, and the tag record, with its removal compared a cycle early, equal to the
-# record of ff65922, from reset, by k-induction; BUILDER and RECORD select other files to compare
+# record of ff65922 with the kept closure of record_closure.diff, from reset, by k-induction;
+# BUILDER and RECORD select other files to compare
 set -eu
 out=$1
 builder=${2:-rtl/fpga/frame_builder.sv}
@@ -11,8 +12,11 @@ mkdir -p "$out"
 command -v sby > /dev/null || { echo "bridge-equiv: sby is not installed" >&2; exit 1; }
 git show d3d045f:rtl/fpga/frame_builder.sv | sed 's/^module frame_builder /module frame_builder_old /' \
   > "$out/frame_builder_old.sv"
+command -v patch > /dev/null || { echo "bridge-equiv: patch is not installed" >&2; exit 1; }
 git show ff65922:rtl/fpga/tag_record.sv | sed 's/^module tag_record /module tag_record_old /' \
   > "$out/tag_record_old.sv"
+patch -s "$out/tag_record_old.sv" formal/bridge_equiv/record_closure.diff
+grep -q "closure_seen <=" "$out/tag_record_old.sv"
 grep -q "^module frame_builder_old " "$out/frame_builder_old.sv"
 grep -q "^module tag_record_old " "$out/tag_record_old.sv"
 cp "$builder" "$out/frame_builder.sv"

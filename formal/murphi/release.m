@@ -14,6 +14,7 @@ const
   OTHER_FRAMES: 1;       -- ERROR or REG_DATA frames offered to the builder
   TRACE_FRAMES: 1;       -- whole chunks in the readback buffer
   CORE_RESETS: 1;
+  EVENT_LATE: 0;         -- 1: the core event reaches the record any number of edges after the closure
 
 type
   job_t: 0..NJOB-1;
@@ -91,10 +92,12 @@ var
   hold: boolean;
   event_stage: boolean;
   event_sync: boolean;
+  closure_seen: boolean;
   last_add: boolean;
 
   -- resets
   core_event: boolean;
+  event_owed: boolean;       -- the sequencer has yet to raise the event of a core reset
   core_resets: 0..CORE_RESETS;
   quiesce_request: boolean;
   quiesce_stage: boolean;
@@ -262,6 +265,7 @@ begin
   room := true; free_slot := 0; answer_pending := false; answer_slot := 0;
   removing := false; removing_tag := 0; removed := false; answer_valid := false; answer_tag := 0;
   state := IDLE; hold := false; event_stage := false; event_sync := false; last_add := false;
+  closure_seen := false; event_owed := false;
   core_event := false; core_resets := 0;
   quiesce_request := false; quiesce_stage := false; quiesce := false; cut := false;
   freeze := false; in_reset := false; reset_held := false; bridge_resets := 0;
@@ -440,7 +444,7 @@ begin
     if !valid[i] then any_free := true; free_index := i; endif;
     if valid[i] & marked[i] then any_marked := true; answer_index := i; endif;
   endfor;
-  mark_all := state = WAIT & results_closed();
+  mark_all := state = WAIT & (results_closed() | closure_seen);
 
   n_answer_valid := answer_pending & !remove & !removing & !removed;
   n_answer_tag := tags[answer_slot];
@@ -449,7 +453,7 @@ begin
   n_state := state;
   switch state
     case IDLE: if event_sync then n_state := WAIT; endif;
-    case WAIT: if results_closed() then n_state := ANSWER; endif;
+    case WAIT: if results_closed() | closure_seen then n_state := ANSWER; endif;
     case ANSWER: if !any_marked then n_state := ACK; endif;
     case ACK: if !event_sync then n_state := IDLE; endif;
   endswitch;
@@ -462,6 +466,7 @@ begin
       marked[i] := true;
     endif;
   endfor;
+  closure_seen := (state = WAIT | (state = IDLE & event_sync)) & (closure_seen | results_closed());
   if !freeze then
     hold := n_hold;
     state := n_state;
@@ -590,7 +595,8 @@ rule "core reset"
 ==>
 begin
   core_resets := core_resets + 1;
-  core_event := true;
+  core_event := EVENT_LATE = 0;
+  event_owed := EVENT_LATE = 1;
   wr_request := true;
   wr_frames := 0;
   wr_released := 0;
@@ -598,9 +604,20 @@ begin
 end;
 
 
+-- the sequencer raises the event an oscillator cycle after the reset, and either
+-- synchronizer can resolve an edge late, so the event may reach the record after the closure
+-- has started, but never after the core reset ends
+rule "sequencer raises the core event"
+  event_owed
+==>
+begin
+  core_event := true;
+  event_owed := false;
+end;
+
 -- the writer leaves its reset once it has seen the acknowledge
 rule "writer sees the acknowledge"
-  wr_request & rd_ack
+  wr_request & rd_ack & !event_owed
 ==>
 begin
   wr_request := false;

@@ -97,12 +97,23 @@ module tag_record #(
   // core reset handling
   typedef enum logic [1:0] {IDLE, WAIT, ANSWER, ACK} state_e;
   state_e state;
-  logic   event_sync, mark_all;
+  logic   event_sync, closure_seen, closed, mark_all;
 
   sync_bit sync_event (.clk(clk), .rst_n(rst_n), .d(core_event), .q(event_sync));
 
+  // the event arrives an oscillator cycle after the core reset, and a bridge clock stop or freeze
+  // in that gap can keep the state in IDLE until the closure has ended. The closure is therefore
+  // kept once seen with the event, also under freeze, which is safe because its inputs are all
+  // kept state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) closure_seen <= 1'b0;
+    else        closure_seen <= (state == WAIT || state == IDLE && event_sync) &&
+                                (closure_seen || results_closed);
+  end
+
   // results already in the pins' path are sent before the marking, so no job gets two answers
-  assign mark_all   = state == WAIT && results_closed;
+  assign closed     = results_closed || closure_seen;
+  assign mark_all   = state == WAIT && closed;
   assign event_seen = state == IDLE && event_sync && !freeze;
 
   // hold is state != IDLE, registered from the next state because it feeds the parser's take
@@ -118,7 +129,7 @@ module tag_record #(
     end else if (!freeze) begin
       case (state)
         IDLE:    if (event_sync) state <= WAIT;
-        WAIT:    if (results_closed) state <= ANSWER;
+        WAIT:    if (closed) state <= ANSWER;
         ANSWER:  if (!any_marked) begin
                    state          <= ACK;
                    core_event_ack <= 1'b1;

@@ -2409,6 +2409,60 @@ module tb_top;
 `endif
   endtask
 
+  // the sequencer raises the core event an oscillator cycle after the core reset, so the result
+  // buffer closes a few bridge cycles before the event reaches the tag record. The bridge clock
+  // stops in that gap for longer than the core reset, so the closure has ended by the time the
+  // record moves to WAIT, and the jobs lost in the core must still be answered
+  task automatic scenario_late_core_event();
+    int image;
+    int tag;
+    logic [31:0] resets;
+    power_on();
+    need_vectors();
+    image = first_ok_image();
+    if (image < 0) begin
+      fail("no job ending OK in the vector file");
+      return;
+    end
+    load_image(image);
+    reg_read(A_CORE_RESETS, resets);
+    for (int i = 0; i < 3; i++)
+      send_vector(images[image].first + i % images[image].count, ALLOW_CORE_RESET, tag);
+    wait_context_running(2000.0);
+`ifdef TOP_PROBES
+    force dut.reset_valid = 1'b1;
+    force dut.reset_domains = 3'b001;
+    wait (dut.reset_ack);
+    release dut.reset_valid;
+    release dut.reset_domains;
+    wait (dut.result_buffer.rd_ack);
+    usb_clk_run = 1'b0;
+    $display("%t bridge clock stopped as the result buffer closed, core event %0s by the record", $time,
+             dut.record.event_sync || dut.record.hold ? "seen" : "not yet seen");
+    if (dut.record.event_sync || dut.record.hold)
+      fail("the core event reached the record before the result buffer closed");
+    if (dut.record.valid == '0)
+      fail("no job on the record at the core reset");
+    wait_us(6.0);
+    if (dut.result_buffer.wr_request)
+      fail("the core side of the result buffer did not leave its reset while the bridge clock was stopped");
+    restart_expected = 1'b1;
+    usb_clk_run = 1'b1;
+    wait_restart(2, 2, 2000.0);
+    wait_jobs(0, job_timeout_us);
+    if (dut.record.hold || dut.record.valid != '0)
+      fail($sformatf("the record holds %b, hold %b, after every job was answered", dut.record.valid,
+                     dut.record.hold));
+    reg_expect(A_CORE_RESETS, resets + 32'd1);
+
+    load_image(image);
+    send_vector(images[image].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+`else
+    fail("this scenario needs the TOP_PROBES build");
+`endif
+  endtask
+
   // an image load cut by a clock stop inside the answer of an UPROG_DATA2 write: the host
   // restarts the load from CONTROL and the jobs then give the model's results and cycles
   task automatic scenario_load_restart();
@@ -3297,7 +3351,8 @@ module tb_top;
     bit known;
     names = '{"selftest", "jobs", "cycle_limit", "malformed", "load_busy", "no_image", "reset_core", "reset_sdram", "reset_bridge", "clock_stop", "restart_race", "bridge_then_core", "trace_capture", "trace_live", "trace_overflow", "trace_wrap", "trace_read_reset", "trace_reset_sdram", "trace_cut", "trace_bridge_reset", "trace_clock_stop", "trace_first_ready", "full_trace",
              "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge",
-             "meet_registers", "meet_link", "link_status_cut", "release_cut", "release_unseen"};
+             "meet_registers", "meet_link", "link_status_cut", "release_cut", "release_unseen",
+             "late_core_event"};
     wait (scenario_go);
     foreach (names[i])
       if (names[i] == scenario)
@@ -3570,6 +3625,14 @@ module tb_top;
     wait (scenario_go);
     if (scenario == "release_unseen") begin
       scenario_release_unseen();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "late_core_event") begin
+      scenario_late_core_event();
       scenario_done = 1'b1;
     end
   end

@@ -136,10 +136,8 @@ of context on two of four seeds. See Known issues.
 7. **Protocol model scope.** The host link model leaves out framing errors,
    holds one register request and one clock loss, and checks trace readback
    with one job only. The release model takes each synchronizer at its nominal
-   edge. With the core event's synchronizer one edge late, a bridge clock lost
-   while frozen for longer than a core reset can leave the tag record waiting
-   for a closure that has passed, which is not fixed or simulated (the
-   Protocol model manual).
+   edge, except that one configuration lets the core event arrive at any point
+   of the core reset (the Protocol model manual).
 8. **Bridge corner cases.** A bridge clock slower than about 16 MHz is seen as
    lost. The bridge reads nothing while it sends a frame, so a RESET_REQUEST
    that the host sends after it has stopped reading in the middle of a frame

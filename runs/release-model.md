@@ -70,9 +70,46 @@ seed 1 only) gave `usb_clk` 130.84 MHz with the record of d3d045f and 135.46 MHz
 included, on the fixed RTL, and so did the unit tests `top`, `top_subsystem` and `xcheck` of
 `tb/fpga_unit/run.sh`.
 
+## Closure ended before the core event
+
 A variant of the release model in which the core event's synchronizer may resolve one edge late reached a
 deadlock in 101,024 states: the record, held in IDLE by `freeze`, moved to WAIT after the result buffer's closure
-had ended. The variant lets the core reset end at once. In the design that needs a bridge clock lost while frozen
-for longer than the core reset, and it is listed as a known issue without a fix or a scenario.
+had ended, and the parser then held job headers until power-on. The sequencer raises `core_event` an
+oscillator cycle after it asserts the core reset, so in the design the event reaches the record about three
+bridge cycles after the read side acknowledges the closure even with every synchronizer on time. A bridge
+clock stopped in those cycles for longer than the core reset is enough, with or without `freeze`.
+
+The `release_late_event` configuration raises the event in a rule of its own, at any point before the core
+side leaves its reset. With the record of 8be1967 (planted fault `closure-not-kept`):
+
+    release_late_event with fault closure-not-kept
+    	218338 states, 711059 rules fired in 2s. (2 s wall)
+    	deadlock
+
+The new `late_core_event` scenario requests a core reset at the sequencer's input with three jobs running and
+stops the bridge clock for 6 us at the edge at which `result_buffer.rd_ack` rises. On the record of 8be1967:
+
+    116.401 us bridge clock stopped as the result buffer closed, core event not yet seen by the record
+    3224.627 us ERROR 3 jobs unanswered after 3000 us
+    3224.627 us ERROR the record holds 0000000000000111, hold 1, after every job was answered
+
+The record now keeps a closure seen in IDLE while the synchronized event is high (`closure_seen`, one flop
+whose inputs are kept state, so it is updated under `freeze` as well) and leaves WAIT on it. The three jobs
+are then answered with CORE_RESET and a later job passes.
+
+| Check | 8be1967 | With the kept closure |
+|---|---|---|
+| `release_late_event` | deadlock at 218,338 states | 9,159,402 states, 91 s |
+| `release` | 5,772,564 states | 5,777,043 states, 52 s |
+| `late_core_event` | 3 jobs unanswered, record holding job headers | passes, 3 CORE_RESET and 1 result |
+| `make model` | 5 min 27 s, fifteen faults | 7 min 13 s, sixteen faults, every one caught |
+| `make sim-top`, 33 scenarios on 3 cores | not run | all pass, 6 min 49 s |
+
+`make bridge-equiv` compares the record with that of ff65922, which now differs on purpose. It failed in the
+induction step at the outputs and the state, and passes in about 15 s with the kept closure applied to the
+reference from `formal/bridge_equiv/record_closure.diff`. With `closure_seen` not updated under `freeze` in the
+record under test it fails again. The unit test `top` of `tb/fpga_unit/run.sh`, `make lint` and `make docs`
+pass. The bridge domain was not run out of context after the change. The new flop's inputs are registered,
+and `mark_all` gains one term from it.
 
 Not run: the other three seeds of the bridge domain, the routed image, and the coverage and gate-level runs.
