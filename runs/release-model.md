@@ -109,7 +109,22 @@ are then answered with CORE_RESET and a later job passes.
 induction step at the outputs and the state, and passes in about 15 s with the kept closure applied to the
 reference from `formal/bridge_equiv/record_closure.diff`. With `closure_seen` not updated under `freeze` in the
 record under test it fails again. The unit test `top` of `tb/fpga_unit/run.sh`, `make lint` and `make docs`
-pass. The bridge domain was not run out of context after the change. The new flop's inputs are registered,
-and `mark_all` gains one term from it.
+pass.
+
+The bridge domain out of context (`tools/ooc_timing.sh bridge_ooc` with the clocks and file list of
+`fpga/flow/ooc_all.sh`, `usb_clk` aimed at 133.33 MHz) met on every seed with the record of 8be1967 and on one
+of four with the kept closure:
+
+| Seed | 8be1967 | With the kept closure |
+|---|---|---|
+| 1 | 134.05 MHz | 131.10 MHz |
+| 2 | 134.14 MHz | 132.43 MHz |
+| 3 | 137.17 MHz | 136.24 MHz |
+| 4 | 133.67 MHz | 129.90 MHz |
+
+The worst `usb_clk` path on the three missed seeds runs through the parser, the trace reader and the pins'
+receive handshake (seeds 1 and 2) or the parser and the job buffer (seed 4), with 5.9 ns of the 7.6 ns in
+routing on seed 1, not through the record, whose new flop has registered inputs and adds one term to
+`mark_all`. The loss is left as found, and the routed image was not run.
 
 Not run: the other three seeds of the bridge domain, the routed image, and the coverage and gate-level runs.
