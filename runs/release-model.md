@@ -125,6 +125,7 @@ of four with the kept closure:
 The worst `usb_clk` path on the three missed seeds runs through the parser, the trace reader and the pins'
 receive handshake (seeds 1 and 2) or the parser and the job buffer (seed 4), with 5.9 ns of the 7.6 ns in
 routing on seed 1, not through the record, whose new flop has registered inputs and adds one term to
-`mark_all`. The loss is left as found, and the routed image was not run.
+`mark_all`. The loss is left as found.
 
-Not run: the other three seeds of the bridge domain, the routed image, and the coverage and gate-level runs.
+Not run for either change: the routed image, and the coverage and gate-level runs. For ff65922 the bridge
+domain was run on seed 1 only.
