@@ -317,3 +317,33 @@ kept. The path it addressed did not appear in R13.
 The two-bit trace buffer uses 17 block RAMs instead of 16 and 101 LUT4 fewer, so the trace unit
 holds 19 EBR against the 16 estimated. Placed, R13 uses 54,176 TRELLIS_COMB of 83,640 and 116 of
 208 DP16KD.
+
+## R15: the SDRAM and bridge path fixes, four seeds
+
+R15 placed and routed a21a5ec, which registers the SDRAM controller's write flag a cycle ahead, masks
+beats from the trace buffer's closed flag, and takes the builder's frame end and the tag record's
+removal off their long paths (review row 44), from a clean clone on seeds 1 to 4 (`make pnr`, router1
+30 to 42 min per seed, with the release run and other simulation runs sharing the machine for part
+of the time).
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | clk_osc (25) | Hold | Crossings | Verdict |
+|---|---|---|---|---|---|---|---|
+| R15, 1 | 59.22 | 110.44 | 109.91 | 201.13 | 0 | within bounds, worst 5.55 of 10 ns | met |
+| R15, 2 | 57.69 | 96.58 | 115.90 | 205.47 | 0 | within bounds, worst 5.54 of 10 ns | missed |
+| R15, 3 | 57.12 | 108.53 | 102.35 | 218.39 | 0 | within bounds, worst 5.57 of 10 ns | met |
+| R15, 4 | 57.60 | 109.16 | 109.75 | 195.31 | 0 | within bounds, worst 5.66 of 10 ns | met |
+
+The paths that the fixes addressed no longer appear. On the three seeds that meet, the SDRAM clock
+keeps 8.5 to 10.4 % against 1.2 to 11.6 % in R13. Seed 2 misses it by 0.35 ns on a path that R13 did
+not show at the top: the readback request buffer's reset levels through its valid flag, the ring
+store's chunk start and the buffer's next read position into its distributed memory and read
+register (10.35 ns, nine LUT4 with 6.9 ns of routing). On seeds 3 and 4 the next SDRAM path is the
+trace buffer's read count through its compare into the controller's request slot (9.16 to 9.21 ns),
+and on seed 1 the same readback request path (9.06 ns). The bridge clock's worst paths are the
+builder's word into the data pins (8.63 to 9.77 ns) and the core clock's the inverter's reset into
+its first step (17.3 to 17.5 ns of 20).
+
+The readback request buffer is popped once per chunk, and the store then reads the chunk for many
+cycles before it can pop again, so the buffer could read its memory from the registered read
+position instead of the next one, which takes the pop decision off that path. That change was not
+made for release 1.0, because the release run had started on adfa0c0.
