@@ -42,10 +42,11 @@ Full-size runs are outside `make test`:
 | `make model` | the Murphi models of the host link and of the result release pipeline (needs the `rumur` package) |
 | `make parser-equiv` | proof that the parser with per-port strobes and the parallel header CRC equals its earlier form (SymbiYosys) |
 | `make seq-equiv` | proof that the sequencer recoded for Icarus equals its earlier form (SymbiYosys), and the two in lockstep in Icarus |
+| `make bridge-equiv` | proof that the frame builder and the tag record, retimed, equal their earlier forms (SymbiYosys) |
 | `make coverage` | line coverage of the testbenches, at least 90 % |
 | `make xcheck` | four-state run after reset in Icarus |
 | `make gate` | smoke test of the synthesized netlist, and one job captured on it with its trace compared |
-| `make release` | all of the above from a clean checkout |
+| `make release` | all of the above on one commit, with a summary of verdicts, figures and wall times in `build/release/summary.txt`; run it from a clean checkout |
 
 Tools: Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Icarus
 Verilog, Python 3 (standard library and docutils) and Rumur.
@@ -69,7 +70,7 @@ a clean clone of commit dad3ff8 in 9 minutes.
 | Every clock met in the routed image, on the committed seed and another | run R13 (8f13f5f): all four seeds meet the core clock at 53.5 to 57.1 MHz, the SDRAM clock at 101.2 to 111.6 MHz and the bridge clock at 103.0 to 116.9 MHz, hold analysed with no violation (R12 on f7b5110 met on seeds 1 to 3) | `runs/pnr-seeds.md`, `make pnr` |
 | Core clock 50 MHz in the routed image | 53.2 to 58.8 MHz on every seed of runs R1 to R13 | `runs/pnr-seeds.md` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 28 rows of the crossing table checked by the report step, all within their bounds on every routed seed of R2 to R13, the worst 5.83 ns of 10 ns in R13 | `runs/pnr-seeds.md`, `runs/timing-checks.md`, `make report-check` |
-| Four-state run after reset | 72,696 samples without an unknown value at the pins, the subsystem ports and 45 top-level controls over 217 us: SDRAM initialization, refreshes, an image load, one job with capture on and its trace read back and decoded; every file as written except the sequencer (through Yosys) | `make xcheck` (`runs/xcheck-long.md`) |
+| Four-state run after reset | 72,696 samples without an unknown value at the pins, the subsystem ports and 45 top-level controls over 217 us: SDRAM initialization, refreshes, an image load, one job with capture on and its trace read back and decoded; every RTL file as written | `make xcheck` (`runs/xcheck-long.md`) |
 | Parser retimed without a change of behaviour | the parser with per-port strobes and the parallel header CRC proved equal to that of 6dcd2c7 by k-induction | `make parser-equiv` (the Protocol model manual) |
 | Sequencer recoded for Icarus without a change of behaviour | proved equal to the sequencer of d3d045f by k-induction, and equal in every output over 30,000 cycles of random programs with the recoded file read by Icarus as written | `make seq-equiv` (the Protocol model manual, `runs/sequencer-icarus.md`) |
 | Malformed operands rejected, other contexts unaffected | limb equal to p, limb 2^384-1, zero element | `make sim-top` (`malformed`), `make subsys-test` |
@@ -161,11 +162,11 @@ of context on two of four seeds. See Known issues.
     simulated operand needed 760. The multiplier lane's digit bounds are argued
     and simulated. The register-bus relation between the divided and the core
     clock is synchronous by construction and was not timed.
-11. **Four-state run and coverage reach.** Icarus 13 takes a variable index
-    only as the last select of a packed variable, and the sequencer's context
-    record is indexed that way throughout, so the four-state run simulates the
-    sequencer as Yosys elaborates it. Every other file runs as written. The
-    run shortens the SDRAM power-up wait to 10 us, runs one short job, resets
+11. **Four-state run and coverage reach.** Every RTL file runs as written in
+    Icarus, the sequencer through copies of its record's array fields because
+    Icarus 13 writes part selects of such fields wrongly without an error
+    (`make seq-equiv` checks the two forms against each other). The run
+    shortens the SDRAM power-up wait to 10 us, runs one short job, resets
     no domain alone, and cannot see an unknown state that a `case` default
     clears at the first edge. Its SDRAM model returns data only, so the part's
     timing rules are checked by the top-level testbench alone. The store's
