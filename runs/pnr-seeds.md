@@ -347,3 +347,37 @@ The readback request buffer is popped once per chunk, and the store then reads t
 cycles before it can pop again, so the buffer could read its memory from the registered read
 position instead of the next one, which takes the pop decision off that path. That change was not
 made for release 1.0, because the release run had started on adfa0c0.
+
+## R16: the release run, every clock met on all four seeds
+
+R16 is the place and route of `make release` on adfa0c0, from a clean clone with an empty build folder
+(`runs/release-1.0.md`). Beside R15's changes it holds the tag record's removal under freeze and its kept
+closure, LINK_STATUS as write-one-to-clear and the sequencer recoded for Icarus. Router1 took 34 to 50 min
+per seed, with the release run's simulations and R15 sharing the machine.
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | clk_osc (25) | Hold | Crossings | Verdict |
+|---|---|---|---|---|---|---|---|
+| R16, 1 | 56.94 | 114.60 | 110.11 | 172.53 | 0 | within bounds, worst 5.62 of 10 ns | met |
+| R16, 2 | 57.86 | 125.27 | 107.27 | 184.13 | 0 | within bounds, worst 5.49 of 10 ns | met |
+| R16, 3 | 59.77 | 110.55 | 103.04 | 209.03 | 0 | within bounds, worst 5.69 of 10 ns | met |
+| R16, 4 | 56.93 | 105.45 | 107.47 | 164.07 | 0 | within bounds, worst 5.66 of 10 ns | met |
+
+Every seed meets every clock with hold analysed and no violation and every crossing within its bound,
+and `fpga/flow/pnr.sh` wrote a bitstream for each. Seed 1 is the committed seed, and
+`runs/placement.png` is its placement. The SDRAM clock keeps 5.5 to 25.3 % (R13: 1.2 to 11.6 %). Its
+worst paths are the trace buffer's read count and reset levels through the count compare into the
+controller's request slot and the store's write decision (7.98 to 9.48 ns). The readback request
+buffer's path that made R15's seed 2 miss did not lead on any seed. The bridge clock's worst paths are
+still the builder's word into the data pins' output registers (9.08 to 9.70 ns, 3.0 to 10.1 % to
+spare) and the core clock's the inverter's reset into its first step (16.7 to 17.6 ns of 20).
+
+## Utilization, R16 (adfa0c0)
+
+| Unit | Estimate LUT | LUT4 | FF | EBR | MULT18 |
+|---|---|---|---|---|---|
+| Whole image | 44,300 | 53,038 | 46,363 | 116 | 96 |
+| Subsystem | | 47,315 | 42,428 | 93 | 96 |
+| Trace encoder, trace store with controller, trace buffer, readback buffers, trace reader | 4,500 | 2,457 | 1,452 | 19 | 0 |
+| Tag record | part of 2,500 | 741 | 358 | 0 | 0 |
+
+Placed, R16 uses 54,162 TRELLIS_COMB of 83,640 and 116 of 208 DP16KD.
