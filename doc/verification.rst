@@ -796,6 +796,13 @@ cke_reinit       ACTIVE 10 cycles after CKE returns, with       init
 Status
 ------
 
+The release run of commit adfa0c0 (``make release`` from a clean clone, run
+record "Release 1.0 run") passed every check of this manual: the CI set of 34
+top-level scenarios with the unit, engine and subsystem testbenches and every
+planted fault caught, the full-length runs, line coverage at 96.8 % of 2,524
+lines, the four-state run and both gate-level scenarios. The older runs below
+are kept for their figures.
+
 The status below is that of the runs listed. The design was changing while
 they were made, so a rerun of ``tb/top/run.sh`` is the current verdict.
 

@@ -51,73 +51,101 @@ Full-size runs are outside `make test`:
 Tools: Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Icarus
 Verilog, Python 3 (standard library and docutils) and Rumur.
 
+## Release 1.0
+
+Release 1.0 is commit adfa0c0, the complete prototype image without parity.
+`make release` ran on it from a clean clone with an empty build folder and
+passed every release condition in 83 minutes (`runs/release-1.0.md`): the
+CI set, place and route of four seeds with every clock met on all four (run
+R16, seed 1 committed), the full-length runs, the Murphi models, the three
+equivalence proofs, line coverage, the four-state run and the gate-level
+tests. The tables below give the figures, and each names its commit.
+
+Open in this release: parity on every temporary and microprogram word is the
+next release (Known issues 4). Out of context the bridge domain misses the
+133 MHz aimed for on three of four seeds, and one of the sequencer's two
+seeds stalled in the static placer (Known issues 3). The image meets its
+clocks on every seed, so neither limits the release.
+
 ## Status
 
 Figures below come from the runs recorded in `runs/`, each of which names the
-commit it ran on, and each figure below names its commit. `.ci/run` passed on
-a clean clone of commit dad3ff8 in 9 minutes.
+commit it ran on. `.ci/run` passed on a clean clone of commit f08789a in 14
+minutes.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Result equals direct exponentiation by (p^12-1)/r | every case in `tests/cases` in the model; 33 full-program jobs through the bridge pins with trace capture on, on commit fee50a9 and again on the RTL of 034ad7f and 8f13f5f; the full program on the engine RTL in one and three contexts, and two full jobs through the bridge pins, on the RTL of fee50a9 | `runs/model-figures.md`, `runs/full-trace.md`, `runs/full-program-engine.md`, `make full-trace`, `make full` |
-| RTL cycle count equals the model's schedule | 315,015 cycles per full-program job for all 33 jobs of the full-length trace run (fee50a9, and the RTL of 034ad7f), every short program in the CI testbenches | `runs/full-trace.md`, `make engine-test`, `make sim-top` |
-| 200 jobs per second with three contexts | 475.6 jobs per second of simulated time for 33 jobs sent back to back through the bridge pins on the RTL of 034ad7f and 8f13f5f (475.7 on fee50a9), 315,015 cycles per job against the 750,000-cycle limit | `runs/full-trace.md` |
+| Result equals direct exponentiation by (p^12-1)/r | every case in `tests/cases` in the model; 33 full-program jobs through the bridge pins with trace capture on, on commit fee50a9 and again on the RTL of 034ad7f, 8f13f5f and adfa0c0; the full program on the engine RTL in one and three contexts, and two full jobs through the bridge pins, on fee50a9 and adfa0c0 | `runs/model-figures.md`, `runs/full-trace.md`, `runs/full-program-engine.md`, `make full-trace`, `make full` |
+| RTL cycle count equals the model's schedule | 315,015 cycles per full-program job for all 33 jobs of the full-length trace run (fee50a9, the RTL of 034ad7f, and adfa0c0), every short program in the CI testbenches | `runs/full-trace.md`, `make engine-test`, `make sim-top` |
+| 200 jobs per second with three contexts | 475.6 jobs per second of simulated time for 33 jobs sent back to back through the bridge pins on adfa0c0 (and the RTL of 034ad7f and 8f13f5f; 475.7 on fee50a9), 315,015 cycles per job against the 750,000-cycle limit | `runs/full-trace.md` |
 | Program size | 3,291 of 4,096 microprogram words | `runs/model-figures.md` |
-| Decoded trace reproduces the simulation's issue log | 945,681 records of the full-length run equal to the issue log with none dropped (fee50a9, and the RTL of 034ad7f and 8f13f5f); 14 captures in CI, including a forced overflow, both ring modes, each reset during capture or readback; one job's 550 records on the synthesized netlist of d8ddb31 | `runs/full-trace.md`, `runs/trace-top.md`, `make sim-top` |
-| Trace rate under 100 MB/s on average | 28.72 MB/s from the RTL over the full-length run (RTL of 034ad7f, 28.68 on fee50a9); 32.00 MB/s in the model with three contexts back to back | `runs/full-trace.md`, `runs/model-figures.md` |
-| Every clock met in the routed image, on the committed seed and another | run R13 (8f13f5f): all four seeds meet the core clock at 53.5 to 57.1 MHz, the SDRAM clock at 101.2 to 111.6 MHz and the bridge clock at 103.0 to 116.9 MHz, hold analysed with no violation (R12 on f7b5110 met on seeds 1 to 3) | `runs/pnr-seeds.md`, `make pnr` |
-| Core clock 50 MHz in the routed image | 53.2 to 58.8 MHz on every seed of runs R1 to R13 | `runs/pnr-seeds.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 28 rows of the crossing table checked by the report step, all within their bounds on every routed seed of R2 to R13, the worst 5.83 ns of 10 ns in R13 | `runs/pnr-seeds.md`, `runs/timing-checks.md`, `make report-check` |
-| Four-state run after reset | 72,696 samples without an unknown value at the pins, the subsystem ports and 45 top-level controls over 217 us: SDRAM initialization, refreshes, an image load, one job with capture on and its trace read back and decoded; every RTL file as written | `make xcheck` (`runs/xcheck-long.md`) |
+| Decoded trace reproduces the simulation's issue log | 945,681 records of the full-length run equal to the issue log with none dropped (adfa0c0, and fee50a9, 034ad7f, 8f13f5f); 14 captures in CI, including a forced overflow, both ring modes, each reset during capture or readback; one job's 550 records on the synthesized netlists of d8ddb31 and adfa0c0 | `runs/full-trace.md`, `runs/trace-top.md`, `make sim-top` |
+| Trace rate under 100 MB/s on average | 28.72 MB/s from the RTL over the full-length run (adfa0c0 and 034ad7f, 28.68 on fee50a9); 32.00 MB/s in the model with three contexts back to back | `runs/full-trace.md`, `runs/model-figures.md` |
+| Every clock met in the routed image, on the committed seed and another | run R16, the release run (adfa0c0): all four seeds meet the core clock at 56.9 to 59.8 MHz, the SDRAM clock at 105.5 to 125.3 MHz and the bridge clock at 103.0 to 110.1 MHz, hold analysed with no violation; seed 1 is committed (R13 on 8f13f5f met on all four seeds, R15 on a21a5ec on three) | `runs/pnr-seeds.md`, `runs/release-1.0.md`, `make pnr` |
+| Core clock 50 MHz in the routed image | 53.2 to 59.8 MHz on every seed of runs R1 to R16 | `runs/pnr-seeds.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 28 rows of the crossing table checked by the report step, all within their bounds on every routed seed of R2 to R16, the worst 5.69 ns of 10 ns in R16 | `runs/pnr-seeds.md`, `runs/timing-checks.md`, `make report-check` |
+| Four-state run after reset | 72,696 samples without an unknown value at the pins, the subsystem ports and 45 top-level controls over 217 us: SDRAM initialization, refreshes, an image load, one job with capture on and its trace read back and decoded; every RTL file as written (adfa0c0) | `make xcheck` (`runs/xcheck-long.md`, `runs/release-1.0.md`) |
 | Parser retimed without a change of behaviour | the parser with per-port strobes and the parallel header CRC proved equal to that of 6dcd2c7 by k-induction | `make parser-equiv` (the Protocol model manual) |
 | Sequencer recoded for Icarus without a change of behaviour | proved equal to the sequencer of d3d045f by k-induction, and equal in every output over 30,000 cycles of random programs with the recoded file read by Icarus as written | `make seq-equiv` (the Protocol model manual, `runs/sequencer-icarus.md`) |
+| Bridge units retimed without a change of behaviour | the frame builder proved equal to that of d3d045f and the tag record to that of ff65922 with its closure change, by k-induction (adfa0c0) | `make bridge-equiv` (the Protocol model manual) |
+| Protocol models | host link with trace readback and the result release pipeline cycle by cycle, four configurations of 4.0 to 12.4 million states, each under two minutes, 16 planted faults caught (adfa0c0) | `make model` (the Protocol model manual, `runs/release-model.md`) |
 | Malformed operands rejected, other contexts unaffected | limb equal to p, limb 2^384-1, zero element | `make sim-top` (`malformed`), `make subsys-test` |
 | Bridge clock stop mid-job, resume without reconfiguration | replay with the flag, every job answered once, a trace read cut and read again | `make sim-top` (`clock_stop`, `reset_bridge`, `trace_clock_stop`) |
 | Each reset alone in mid-traffic, first access after it | core, SDRAM, bridge and oscillator resets, with the first transfer checked in the cycle the Interface manual gives at every port the pins reach | `make sim-top` (`first_core`, `first_bridge`, `trace_first_ready` and the reset scenarios) |
 | Every port has its pin and I/O standard | 103 pins, bridge in banks 6 and 7, SDRAM in banks 2 and 3 | `make pins` |
-| Testbenches cover 90 % of the RTL's lines | 96.7 % of 2,460 lines on commit 93a40f2 (96.8 % of 2,486 on fee50a9), trace unit and store included | `make coverage` (the method is in the Verification manual) |
-| Unit timing out of context | multiplier lane 96 to 104 MHz, resolve 112 to 117, add lane 79 to 81, inverter 80 to 83, sequencer 87 to 92, operand steering 173 to 174, trace encoder 104 to 112 (67 MHz needed); SDRAM controller with trace store 143.9 to 152.3 MHz (133 needed); bridge domain 129.0 to 136.6 MHz on commit 034ad7f, two of four seeds at the 133 MHz aimed for (see Known issues) | `runs/ooc-mul-lane.md`, `runs/timing-checks.md`, `runs/steering.md`, `runs/ooc-add-inv.md`, `runs/trace-encoder.md`, `runs/sdram-unit.md`, `runs/bridge-ooc.md` |
+| Testbenches cover 90 % of the RTL's lines | 96.8 % of 2,524 lines on adfa0c0 (96.7 % of 2,460 on 93a40f2), trace unit and store included | `make coverage` (the method is in the Verification manual) |
+| Unit timing out of context | on adfa0c0: multiplier lane 96.2 to 104.0 MHz, resolve 111.8 to 116.6, add lane 79.3 to 79.5, inverter 81.9 to 86.2, sequencer 85.5 (one seed, the other stalled), operand steering 156.6 to 157.8, trace encoder 109.1 to 112.0 (67 MHz aimed for); SDRAM controller with trace store 147.5 to 160.1 MHz (133); bridge domain 129.9 to 136.2 MHz, one of four seeds at the 133 MHz aimed for (see Known issues) | `runs/release-1.0.md`, `runs/ooc-mul-lane.md`, `runs/bridge-ooc.md`, `runs/sdram-unit.md` |
 | Trace capture bandwidth (unit) | 286 MB/s of capture alone (200 MB/s peak needed), 154 plus 154 MB/s with readback in the worst bank case (280 MB/s needed), readback held to half, commit cf33c42 | `runs/pnr-seeds.md`, the FPGA manual (Bandwidth), `make fpga-unit` |
 | Readback share at the top level | at the SDRAM pins, with frames waiting and six chunks read, 168 read and 168 write bursts in turns of four, 1,512 against 1,827 SDRAM cycles (commit d8ddb31) | `make sim-top` (`trace_share`), `runs/gate-trace.md` |
-| Smoke test on the synthesized netlist | one fp12mul job with the model's result through the bridge pins, netlists of 8403e58, f7b5110, 8f13f5f and d8ddb31; on d8ddb31 also the same job with capture on, its decoded records equal to the model's issue sequence at the RTL's start cycle, timestamps included | `make gate`, `runs/gate-trace.md` |
-| Bitstream packs | `make pack` packs the synthesized image in CI; `fpga/flow/pnr.sh` writes a bitstream only for a run that meets timing, which R13 did for all four seeds | `make pack` |
+| Smoke test on the synthesized netlist | one fp12mul job with the model's result through the bridge pins, netlists of 8403e58, f7b5110, 8f13f5f, d8ddb31 and adfa0c0; on d8ddb31 and adfa0c0 also the same job with capture on, its decoded records equal to the model's issue sequence at the RTL's start cycle, timestamps included | `make gate`, `runs/gate-trace.md`, `runs/release-1.0.md` |
+| Bitstream packs | `make pack` packs the synthesized image in CI; `fpga/flow/pnr.sh` writes a bitstream only for a run that meets timing, which R16 did for all four seeds | `make pack` |
 
 ### Open
 
-Parity is a later release. The bridge domain misses the 133 MHz aimed for out
-of context on two of four seeds. See Known issues.
+Parity is a later release. Out of context the bridge domain misses the
+133 MHz aimed for on three of four seeds, and one sequencer seed stalled in
+the static placer. See Known issues.
 
 ## Known issues
 
-1. **Timing margins in the routed image.** Run R13 (8f13f5f,
-   `runs/pnr-seeds.md`) meets every clock on all four seeds, with 1.2 to
-   11.6 % to spare on the SDRAM clock, 3.0 to 16.9 % on the bridge clock and
-   7.0 to 14.2 % on the core clock. The SDRAM clock's worst paths run from the
-   trace buffer's reset levels into the data mask pins' output registers, and
-   the bridge clock's from the builder into the data pins. Before the trace
-   buffer was split into two-bit block RAMs, R12 (f7b5110) met the SDRAM
-   clock by 0.01 to 0.1 ns on three seeds and missed it on the fourth, where
-   the registers of the readback buffer's write port, which the floorplan
-   leaves to the placer, went by its block RAMs at the bridge. That path did
-   not appear in R13, and the floorplan still leaves those registers free.
-2. **Utilization is over the estimates.** 53,032 LUT4 (CCU2C as two) and
-   46,361 flip-flops on commit 8f13f5f against 44,300 LUTs estimated. The
-   stores with their steering take 11,973 LUT4 against 5,500, the add lanes
-   2,339 each against 1,500 and the inverter 5,203 against 4,500. The trace
-   unit takes 2,467 LUT4 against 4,500 but 19 EBR against 16, because the
+1. **Timing margins in the routed image.** Run R16, the release run (adfa0c0,
+   `runs/pnr-seeds.md`), meets every clock on all four seeds, with 5.5 to
+   25.3 % to spare on the SDRAM clock, 3.0 to 10.1 % on the bridge clock and
+   13.9 to 19.5 % on the core clock. The SDRAM clock's worst paths run from
+   the trace buffer's read count and reset levels through its count compare
+   into the controller's request slot, the bridge clock's from the builder
+   into the data pins, and the core clock's from the inverter's reset into its
+   first step. R15 (a21a5ec), with the same SDRAM fixes, missed the SDRAM
+   clock by 0.35 ns on seed 2 on the readback request buffer's pop into its
+   distributed memory's read register. That path did not lead in R16, and the
+   change that would take it off (reading the memory from the registered read
+   position, since a pop is never followed by another within a chunk) is not
+   made. The floorplan still leaves the readback buffer's write-port registers
+   to the placer, which cost R12 its seed 4.
+2. **Utilization is over the estimates.** 53,038 LUT4 (CCU2C as two) and
+   46,363 flip-flops on adfa0c0 against 44,300 LUTs estimated. The stores
+   with their steering take 11,973 LUT4 against 5,500 (8f13f5f), the add lanes
+   2,339 each against 1,500 and the inverter 5,204 against 4,500. The trace
+   unit takes 2,457 LUT4 against 4,500 but 19 EBR against 16, because the
    readback buffer adds two and the two-bit trace buffer one
    (`runs/pnr-seeds.md`).
-3. **The bridge domain misses 133 MHz out of context on two seeds.** With
-   `fpga/flow/bridge_ooc.sv` wired as the top (held there by `make harness`),
-   `make ooc-bridge` on commit 034ad7f reaches 129.0, 135.5, 136.6 and
-   131.8 MHz on seeds 1 to 4 against the 133.33 MHz aimed for, after four
-   rounds of fixes from 126.7 to 131.2 MHz on 15d06fd. Seeds 1 and 4 fail by
-   0.25 and 0.09 ns on the tag record's allocation and the builder's frame end
-   through the tag record's removal, seven logic levels with about 5.8 ns of
-   routing. The routed image meets the bridge clock's 100 MHz on every seed
-   since R8 (`runs/bridge-ooc.md`, `runs/pnr-seeds.md`).
+3. **Out-of-context aims missed on the bridge domain and one sequencer
+   seed.** With `fpga/flow/bridge_ooc.sv` wired as the top (held there by
+   `make harness`), the bridge domain reaches 131.1, 132.4, 136.2 and
+   129.9 MHz on seeds 1 to 4 of the release run against the 133.33 MHz aimed
+   for. Three rounds of fixes took it from 126.7 to 131.2 MHz on 15d06fd to
+   129.0 to 136.6 on 034ad7f and 130.3 to 136.1 on 2b96f6c, each from the
+   worst paths then reported. Every seed now fails on the parser's take
+   decision, a header or frame word register through the take terms into the
+   pin buffer's head word or the job buffer's write counters (7.5 to 7.7 ns,
+   six to eight LUT4); a registered ready for the register path is the next
+   fix. The routed image meets the bridge clock's 100 MHz on every seed since
+   R8 (`runs/bridge-ooc.md`, `runs/release-1.0.md`). The sequencer's second
+   out-of-context seed stalled in the static placer with half of its 16
+   block RAMs stacked and was stopped after 43 minutes; its first seed
+   reached 85.5 MHz, and the image pins those block RAMs.
 4. **Parity is not built.** Review row 17 stays open: parity on four operand
    buses and three write-back buses needs about 924 LUT4, more than a tenth of
    the affected units.
