@@ -83,3 +83,10 @@ the cycle of an event, STOP or SIZE in the sampling cycle), a core reset landing
 earlier one are sent, two bridge resets before one LINK_RESTART and a capture start during a read have no test.
 `reset_core` and `clock_stop` accept either outcome for each job or read around the reset, so the outcomes of a
 RESULT being sent at a core reset and of register requests in flight at a clock loss are covered only loosely.
+
+## Fix that followed
+
+Commit 20942ef made LINK_STATUS write-one-to-clear: reads have no side effect, a write of one clears a bit, and
+an event in the cycle of the write keeps its bit. The testbenches clear it by writing, the `meet_registers` check
+that a write did not clear it (`PLANT=17`) now checks that a write of one clears only its bit and a read clears
+none, and `link_status_cut` passes and is in the CI set. The release run of adfa0c0 passed both.
