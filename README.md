@@ -70,7 +70,7 @@ clocks on every seed, so neither limits the release.
 ## Status
 
 Figures below come from the runs recorded in `runs/`, each of which names the
-commit it ran on. `.ci/run` passed on a clean clone of commit f08789a in 14
+commit it ran on. `.ci/run` passed on a clean clone of commit 7589c3d in 9
 minutes.
 
 ### Met
