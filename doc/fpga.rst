@@ -1622,6 +1622,29 @@ after. After a WRITE the FPGA stops driving at the edge after its last beat,
 two cycles before the part can drive the data of a READ that follows.
 
 
+Parity timing
+-------------
+
+Parity generators sit in the three write positions on the way to the store's
+bank write ports (Parity manual). The slack of those paths was taken from the
+detailed routed reports of release 1.0 (commit adfa0c0, run R16) with
+``tools/endpoint_slack.py``, over the 2,376 data inputs of the 66 store block
+RAMs, before the block RAM's setup time.
+
+=====  ====================  ==========================================
+Seed   Worst slack at 20 ns  Endpoint
+=====  ====================  ==========================================
+1      9.10 ns               context 1, bank A, column 0, DIB2
+2      9.02 ns               context 1, bank A, column 0, DIA3
+3      8.89 ns               context 0, bank A, column 9, DIB14
+4      8.92 ns               context 0, bank A, column 1, DIB13
+=====  ====================  ==========================================
+
+A 32-input XOR tree is three LUT4 levels, about 2 to 3 ns with routing on
+grade 7, which leaves more than 5.8 ns on every seed. The generators therefore
+work in the write cycle, the bank write keeps its cycle, and the forward route
+is not changed.
+
 Verification
 ------------
 

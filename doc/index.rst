@@ -16,6 +16,8 @@ Microprogram           the full program, its store map, routines and test
                        programs
 Interface              subsystem ports, job and result streams, register map,
                        prototype pins, host protocol and trace format
+Parity                 parity groups, checks, error responses, registers
+                       and injection
 Engine                 sequencer, scoreboard, stores, operand and write-back
                        steering, wrappers
 Subsystem              context table, job intake, result read-out and

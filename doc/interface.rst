@@ -78,6 +78,7 @@ Code   Name            Cause                                        Cycle count
 6      STACK_FAULT     return stack overflow or underflow           ``3*(m1-m0+1)``
 7      INV_ZERO        an INV of zero was executed                  ``3*(m1-m0+1)``
 8      CORE_RESET      the core was reset before the job answered   0
+9      PARITY          a parity check failed (Parity manual)        ``3*(m1-m0+1)``
 =====  ==============  ===========================================  ============
 
 Codes 1 to 3 are found at intake and the job never runs. When more than one
@@ -128,8 +129,13 @@ Address   Name            Access  Contents
 0x050     JOBS_ACCEPTED   RO      jobs taken by the intake
 0x054     JOBS_PASSED     RO      jobs finished with the pass flag set
 0x058     JOBS_REJECTED   RO      jobs answered with codes 1 to 3
-0x05C     JOBS_ABORTED    RO      jobs answered with codes 4 to 7
-0x060     PARITY_ERRORS   RO      zero (parity is a later release)
+0x05C     JOBS_ABORTED    RO      jobs answered with codes 4 to 7 and 9
+0x060     PARITY_ERRORS   RO      parity events counted (Parity manual)
+0x064     PARITY_STATUS   RW1C    sticky parity errors by source and context
+0x068     PARITY_CAPTURE  RW1C    first parity error: source, context, address,
+                                  group
+0x06C     PARITY_INJECT   RW      parity injection key and armed bit
+0x070     INJECT_COUNT    RW      occurrence of the parity injection key
 ========  ==============  ======  ==============================================
 
 Writing CONTROL with LOAD = 1 enters load mode and clears image valid. It is

@@ -16,9 +16,9 @@ never delay another.
 Microinstruction format
 -----------------------
 
-A microprogram word is 72 bits. Bits 69 to 0 carry the instruction and bits 71
-and 70 are reserved (written as zero, later used for parity). Bit 69 selects
-the kind of word.
+A microprogram word is 72 bits. Bits 69 to 0 carry the instruction. Bit 70 is
+the odd parity of bits 34:0 and bit 71 the odd parity of bits 69:35 (Parity
+manual). Bit 69 selects the kind of word.
 
 Operation word (bit 69 = 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
