@@ -229,7 +229,7 @@ def assemble(text, filename="<text>"):
             isa.check(word)
         except (AsmError, IsaError) as error:
             raise AsmError(f"{filename}:{number}: {error}") from None
-        words.append(word.encode())
+        words.append(isa.with_parity(word.encode()))
         source.append(line)
     return Image(meta["name"], meta["id"], meta["limit"], words, labels, source)
 

@@ -190,15 +190,33 @@ class Control:
         return " ".join(parts)
 
 
+def parity_bits(word):
+    """Bits 71 and 70 for the instruction in bits 69:0: odd parity of bits 69:35 and of 34:0."""
+    low = bin(word & ((1 << 35) - 1)).count("1") & 1
+    high = bin((word >> 35) & ((1 << 35) - 1)).count("1") & 1
+    return (high ^ 1) << 1 | (low ^ 1)
+
+
+def with_parity(word):
+    word &= (1 << 70) - 1
+    return parity_bits(word) << 70 | word
+
+
+def parity_groups(word):
+    """Failing groups of a 72-bit word: bit 0 for bits 34:0 with bit 70, bit 1 for 69:35 with 71."""
+    return (word >> 70) ^ parity_bits(word)
+
+
 def decode(word):
+    """Instruction in bits 69:0; the parity bits are not part of it."""
     if not 0 <= word < 1 << WORD_BITS:
         raise IsaError(f"word {word:#x} is wider than 72 bits")
+    word &= (1 << 70) - 1
     if (word >> 69) & 1:
         mask = (word >> 37) & 0b111
         bases = tuple(((word >> (10 + 9 * k)) & 0x1FF) if mask >> k & 1 else None for k in range(3))
-        reserved = (word & 0x3FF) | ((word >> 70) << 70)
         return Control((word >> 65) & 0xF, (word >> 53) & 0xFFF, (word >> 52) & 1, (word >> 40) & 0xFFF,
-                       bases, reserved)
+                       bases, word & 0x3FF)
     return Operation(Op.decode(word & ((1 << 34) - 1)), Op.decode((word >> 34) & ((1 << 34) - 1)), word >> 68)
 
 

@@ -23,11 +23,14 @@ sub: twice:
 """
 
 
+INSTRUCTION = (1 << 70) - 1
+
+
 class Syntax(unittest.TestCase):
     def test_words(self):
         image = asm.assemble(SOURCE)
         self.assertEqual((image.name, image.image_id, image.cycle_limit), ("syntax", 0x2C, 0x1000))
-        self.assertEqual(image.words, [
+        self.assertEqual([word & INSTRUCTION for word in image.words], [
             0x480E8401C40C00383,
             0x81400384,
             0x22010000E240C03000,
@@ -42,7 +45,15 @@ class Syntax(unittest.TestCase):
 
     def test_base_offsets(self):
         image = asm.assemble(".image id=1 limit=10 name=a\nADD b2+100, b1+64, r7\nMOV b0, r511\n")
-        self.assertEqual(image.words, [0x1364B0007, 0x2E007FC00])
+        self.assertEqual([word & INSTRUCTION for word in image.words], [0x1364B0007, 0x2E007FC00])
+
+    def test_parity_bits(self):
+        # bit 70 makes bits 34:0 with it odd, bit 71 bits 69:35
+        image = asm.assemble(".image id=1 limit=10 name=a\nNOP\nADD b2+100, b1+64, r7\nEND\n")
+        self.assertEqual([word >> 70 for word in image.words], [0b11, 0b11, 0b01])
+        for word in image.words:
+            self.assertEqual(bin(word & (1 << 35) - 1 | (word >> 70 & 1) << 35).count("1") % 2, 1)
+            self.assertEqual(bin(word >> 35 & (1 << 35) - 1 | (word >> 71) << 35).count("1") % 2, 1)
 
     def test_spelling(self):
         a = asm.assemble(".image id=1 limit=10 name=a\nadd r1,r2,r3\n")

@@ -115,10 +115,18 @@ class WordRules(unittest.TestCase):
         self.assert_illegal(op_word(Op(0x9, 0, 1, 0), Op(0xA, 0, 2, 0)))
 
     def test_reserved_bits(self):
-        for bit in (68, 70, 71):
-            self.assert_illegal(isa.decode(1 << bit))
+        self.assert_illegal(isa.decode(1 << 68))
         self.assert_illegal(isa.decode(0x2A0000000000000000 | 1))
-        self.assert_illegal(isa.decode(0x2A0000000000000000 | 1 << 70))
+
+    def test_parity_bits(self):
+        # bits 71 and 70 carry parity and are not part of the instruction
+        self.assertEqual(isa.decode(0b11 << 70), isa.Operation())
+        self.assertEqual(isa.with_parity(0), 0b11 << 70)
+        self.assertEqual(isa.parity_groups(isa.with_parity(0x2A0000000000000000)), 0)
+        self.assertEqual(isa.parity_groups(0x2A0000000000000000), 0b01)
+        self.assertEqual(isa.parity_groups(isa.with_parity(1 << 40) ^ 1 << 3), 0b01)
+        self.assertEqual(isa.parity_groups(isa.with_parity(1 << 40) ^ 1 << 71), 0b10)
+        self.assertEqual(isa.parity_groups(isa.with_parity(1 << 40) ^ 0b11 << 34), 0b11)
 
     def test_illegal_codes(self):
         for code in range(0xC, 0x10):
