@@ -4,7 +4,7 @@ import os
 import random
 import sys
 
-from . import field
+from . import asm, field, issue, parity
 from .field import Fp2, Fp6, Fp12, p, r
 
 GENERATOR = "python3 -m fexp.cases"
@@ -204,14 +204,100 @@ def generate(directory):
                                 out.job([1] + [0] * 11, "one, g2 = g3 = 0")])
     out.write("ci_loop", "loop", [out.job(field.to_limbs(random_fp12(rng)), "never ends, CYCLE_LIMIT")])
     out.write("ci_bad", "bad", [out.job(field.to_limbs(random_fp12(rng)), "word 1 illegal, ILLEGAL_WORD")])
+
+    from .ucode.program import full_program
+    from .ucode.shorts import csq_program
+    rng = random.Random(SEED + 1)
+    out.write("ci_parity", "csq", parity_jobs(out, asm.assemble(csq_program().text()), rng))
+    full = asm.assemble(full_program().text())
+    last = parity.last_output_write(full)
+    job = out.job(field.to_limbs(random_fp12(rng)), "last conversion-out write flipped, read-out PARITY")
+    job.update(context=1, inject=key_of(last, 1, 9), others=[other(out, rng, 0), other(out, rng, 2)])
+    out.write("full_parity", "full", [job])
     return out.files
 
 
+def key_of(write, context, group):
+    return {"kind": 1, "context": context, "address": write.pc, "operation": write.operation,
+            "occurrence": write.occurrence, "group": group}
+
+
+def other(out, rng, context):
+    out.tag += 1
+    return {"context": context, "tag": out.tag, "limbs": limbs_hex(field.to_limbs(random_fp12(rng)))}
+
+
+def parity_jobs(out, image, rng):
+    """Injection cases found in the image's own operand traffic, so that they follow the generator."""
+    walk = parity.walk(image, issue.schedule(image))
+    readers = {}
+    for read in walk.reads:
+        if read.write is not None and read.write >= 0:
+            readers.setdefault(read.write, []).append(read)
+    last_write = {w.address: index for index, w in enumerate(walk.writes)}
+
+    def first_bank(index):
+        reads = readers.get(index, [])
+        return next((read for read in reads if not read.forwarded), None)
+
+    def find(test):
+        return next(index for index, write in enumerate(walk.writes) if test(index, write))
+
+    def squaring(index, write):
+        read = first_bank(index)
+        return read is not None and sum(r.slot == read.slot and r.operation == read.operation and not r.forwarded
+                                         for r in readers[index]) == 2
+
+    def forwarded_only(index, write):
+        reads = readers.get(index, [])
+        return reads and all(r.forwarded for r in reads) and (write.address >= 12 or last_write[write.address] != index)
+
+    def same_slot(index, write):
+        return any(not r.forwarded and r.slot == write.land for r in readers.get(index, []))
+
+    operand = find(lambda index, write: first_bank(index) is not None)
+    shared = find(squaring)
+    passed = find(forwarded_only)
+    repeated = find(lambda index, write: write.occurrence == 5 and first_bank(index) is not None)
+    issues = sum(pc == walk.writes[repeated].pc for _, pc in walk.log)
+    writes = walk.writes
+    cases = [
+        (key_of(writes[operand], 0, 3), 0, "operand read from the bank after a flipped write, PARITY"),
+        (key_of(writes[shared], 2, 11), 2, "flipped word read as both operands of one operation, PARITY"),
+        (key_of(writes[passed], 1, 0), 1, "flipped write only ever forwarded, then overwritten, OK"),
+        (key_of(writes[repeated], 0, 6), 0, "fifth issue of a word in the loop body flipped, PARITY"),
+        (dict(key_of(writes[repeated], 0, 6), occurrence=issues + 1), 0,
+         "occurrence past the last issue, not fired, OK"),
+        ({"kind": 2, "context": 1, "occurrence": 2, "group": 4}, 1, "second INV result flipped, PARITY"),
+        ({"kind": 3, "context": 2, "address": 7, "group": 10}, 2, "intake limb 7 flipped, PARITY"),
+        (key_of(parity.last_output_write(image), 1, 2), 1, "last conversion-out write flipped, read-out PARITY"),
+        ({"kind": 4, "address": writes[repeated].pc, "group": 1}, 0,
+         "microprogram word damaged in bit 71, PARITY, image valid cleared"),
+    ]
+    if any(same_slot(index, write) for index, write in enumerate(writes)):
+        index = find(same_slot)
+        cases.insert(3, (key_of(writes[index], 2, 1), 2,
+                         "group 1 read of a position 0 write in its landing slot, from the bank, PARITY"))
+    jobs = []
+    for key, context, note in cases:
+        job = out.job(field.to_limbs(random_fp12(rng)), note)
+        job.update(context=context, inject=key)
+        jobs.append(job)
+    return jobs
+
+
 def load(path):
+    """Image name and the (tag, limbs, note) of every job without an injection key."""
     with open(path) as handle:
         data = json.load(handle)
     return data["image"], [(job["tag"], [int(limb, 16) for limb in job["limbs"]], job["note"])
-                           for job in data["jobs"]]
+                           for job in data["jobs"] if "inject" not in job]
+
+
+def load_injections(path):
+    with open(path) as handle:
+        data = json.load(handle)
+    return data["image"], [job for job in data["jobs"] if "inject" in job]
 
 
 def main(argv=None):

@@ -1,9 +1,10 @@
 import argparse
+import json
 import random
 import sys
 import time
 
-from . import asm, field, frames, interp, issue, rom, selftest, trace, vectors
+from . import asm, field, frames, interp, issue, parity, rom, selftest, trace, vectors
 
 
 def parse_limbs(texts):
@@ -74,6 +75,82 @@ def command_run(args):
 def command_vectors(args):
     count = vectors.write(args.cases, args.out, args.image_dir or ["build/ucode"], args.check)
     print(f"wrote {args.out} ({count} jobs)")
+
+
+def parity_scenario(args):
+    """Image, job, key and other jobs from a cases file entry or from the command line."""
+    if args.case:
+        block, entry = find_case(args.case, args.tag)
+        image = load(args.image or vectors.resolve_image(block["image"], args.case, args.image_dir or ["build/ucode"]))
+        job, key, others = vectors.parity_job(entry)
+        return image, job, key, others
+    if not args.image:
+        raise ValueError("--image or --case is needed")
+    image = load(args.image)
+    if args.random is not None:
+        limbs = field.to_limbs(field.random_element(random.Random(args.random)))
+    elif len(args.limbs) == 12:
+        limbs = parse_limbs(args.limbs)
+    else:
+        raise ValueError("give 12 limbs or --random SEED")
+    job = parity.Job(limbs, int(args.tag, 0) if args.tag else 0, args.context, args.start)
+    others = []
+    for text in args.other:
+        fields = [int(value, 0) for value in text.split(":")]
+        if not 1 <= len(fields) <= 3:
+            raise ValueError(f"--other {text}: expected CONTEXT[:START[:TAG]]")
+        context, start, tag = fields[0], fields[1] if len(fields) > 1 else None, fields[2] if len(fields) > 2 else 0
+        others.append(parity.Job(limbs, tag, context, start))
+    key = None
+    if args.kind:
+        word = int(args.word, 16) if args.word else None
+        key = parity.Key(args.kind, args.key_context if args.key_context is not None else args.context,
+                         args.address, args.operation, args.occurrence, args.group, word)
+    return image, job, key, others
+
+
+def find_case(path, tag):
+    if tag is None:
+        raise ValueError("--case needs --tag")
+    wanted = vectors.parse_tag(tag)
+    for block in vectors.blocks(path):
+        for entry in block["jobs"]:
+            if vectors.parse_tag(entry["tag"]) == wanted:
+                return block, entry
+    raise ValueError(f"{path}: no job with tag {tag}")
+
+
+def command_parity(args):
+    image, job, key, others = parity_scenario(args)
+    fill = args.fill if args.fill == "zeros" else int(args.fill, 0)
+    outcome = parity.run(image, job, others, key, fill, strict=not args.allow_unwritten)
+    result = outcome.as_dict()
+    result["image"] = image.name
+    if not args.limbs_out:
+        for entry in result["jobs"]:
+            entry.pop("limbs")
+    print(json.dumps(result, indent=1))
+    if args.log or args.records:
+        log, records = outcome.records()
+        if args.log:
+            trace.write_log(args.log, trace.log_entries(records))
+        if args.records:
+            with open(args.records, "w") as out:
+                out.writelines(f"{cycle} {record:08x}\n" for cycle, record in records)
+
+
+def command_reads(args):
+    failed = 0
+    for path in args.image:
+        unwritten = parity.unwritten_reads(load(path))
+        for slot, pc, operation, port, address in unwritten[:10]:
+            what = "INV" if address == parity.INV_ADDRESS else f"r{address}"
+            print(f"{path}: slot {slot} pc {pc:#05x} op{operation} port {port} reads {what} before it is written")
+        print(f"{path}: {len(unwritten)} unwritten reads")
+        failed += bool(unwritten)
+    if args.expect_fail:
+        return 0 if failed == len(args.image) else 1
+    return 1 if failed else 0
 
 
 def command_trace(args):
@@ -277,6 +354,37 @@ def main(argv=None):
                        help="accept log records after the end of the trace (cut or running capture)")
     p_cmp.add_argument("--dropped", type=int, help="TRACE_DROPPED, which the gaps must add up to")
     p_cmp.set_defaults(func=command_trace_compare)
+
+    p_par = sub.add_parser("parity", help="outcome, events and parity registers of a job under an injection key")
+    p_par.add_argument("--image", help="image (.hex or .asm); with --case, overrides the case's image")
+    p_par.add_argument("--image-dir", action="append", help="where case image names are looked up (build/ucode)")
+    p_par.add_argument("--case", help="cases file holding the job, its key and the other contexts' jobs")
+    p_par.add_argument("--tag", help="job tag (selects the job with --case)")
+    p_par.add_argument("--random", type=int, metavar="SEED", help="random job limbs")
+    p_par.add_argument("--context", type=int, default=0)
+    p_par.add_argument("--start", type=int, help="core cycle of the job's first slot (default 3 + context)")
+    p_par.add_argument("--other", action="append", default=[], metavar="CONTEXT[:START[:TAG]]",
+                       help="a job of another context with the same limbs")
+    p_par.add_argument("--kind", type=int, choices=[1, 2, 3, 4])
+    p_par.add_argument("--key-context", type=int, help="context of the key (default --context)")
+    p_par.add_argument("--address", type=lambda text: int(text, 0), default=0,
+                       help="pc (kind 1), limb (kind 3) or microprogram address (kind 4)")
+    p_par.add_argument("--operation", type=int, default=0, choices=[0, 1])
+    p_par.add_argument("--occurrence", type=lambda text: int(text, 0), default=1)
+    p_par.add_argument("--group", type=int, default=0)
+    p_par.add_argument("--word", help="damaged microprogram word in hex (kind 4; default flips bit 70 + group)")
+    p_par.add_argument("--fill", default="zeros", help="store's initial contents: zeros or a random seed")
+    p_par.add_argument("--allow-unwritten", action="store_true", help="report reads of unwritten words")
+    p_par.add_argument("--limbs-out", action="store_true", help="print the result limbs")
+    p_par.add_argument("--log", help="issue log of every job")
+    p_par.add_argument("--records", help="engine trace records (cycle record)")
+    p_par.add_argument("limbs", nargs="*")
+    p_par.set_defaults(func=command_parity)
+
+    p_reads = sub.add_parser("reads", help="fail if an image reads a store word or INV before writing it")
+    p_reads.add_argument("image", nargs="+")
+    p_reads.add_argument("--expect-fail", action="store_true", help="fail unless every image has such a read")
+    p_reads.set_defaults(func=command_reads)
 
     p_self = sub.add_parser("selftest", help="quick self-checks of the model")
     p_self.set_defaults(func=command_selftest)

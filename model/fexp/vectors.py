@@ -1,7 +1,7 @@
 import json
 import os
 
-from . import asm, field, interp, issue
+from . import asm, field, interp, issue, parity
 
 
 def resolve_image(name, cases_path, image_dirs):
@@ -37,6 +37,44 @@ class ReferenceMismatch(ValueError):
     pass
 
 
+def parse_limbs(texts):
+    if len(texts) != 12:
+        raise ValueError(f"a job has 12 limbs, not {len(texts)}")
+    return [int(text, 16) for text in texts]
+
+
+def parity_job(entry, limbs=None):
+    """Model job, injection key and other contexts' jobs of a case entry."""
+    limbs = parse_limbs(entry["limbs"]) if limbs is None else limbs
+    job = parity.Job(limbs, parse_tag(entry["tag"]), int(entry.get("context", 0)), entry.get("start"))
+    key = parity.Key.from_dict(entry["inject"]) if "inject" in entry else None
+    others = []
+    for other in entry.get("others", []):
+        other_limbs = parse_limbs(other["limbs"]) if "limbs" in other else limbs
+        others.append(parity.Job(other_limbs, parse_tag(other.get("tag", 0)), int(other["context"]),
+                                 other.get("start")))
+    return job, key, others
+
+
+def parity_lines(image, entry, limbs):
+    """Records of a job with an injection key; every outcome is checked to be the same for two store fills."""
+    job, key, others = parity_job(entry, limbs)
+    outcome = parity.run(image, job, others, key, fill="zeros")
+    again = parity.run(image, job, others, key, fill=job.tag + 1)
+    if (outcome.main.status, outcome.main.cycles, outcome.registers()) != \
+            (again.main.status, again.main.cycles, again.registers()):
+        raise interp.ModelError(f"job {job.tag:#06x}: the outcome depends on the store's initial contents")
+    main = outcome.main
+    registers = outcome.registers()
+    lines = [f"job {job.tag:04x} {main.status & ~0xC:04x} {main.cycles}",
+             f"inject {key.inject_register():08x} {key.count_register():04x} {job.context}"]
+    if key.kind == 4:
+        lines.append(f"damage {key.address:03x} {key.damaged_word(image):018x}")
+    lines.append(f"parity {registers['PARITY_ERRORS']} {registers['PARITY_STATUS']:08x} "
+                 f"{registers['PARITY_CAPTURE']:08x} {int(registers['image_valid'])}")
+    return lines, main
+
+
 def vector_lines(cases_path, image_dirs=(), check=False):
     lines = []
     for block in blocks(cases_path):
@@ -47,6 +85,12 @@ def vector_lines(cases_path, image_dirs=(), check=False):
         for job in block["jobs"]:
             tag = parse_tag(job["tag"])
             limbs = [int(text, 16) for text in job["limbs"]]
+            if "inject" in job:
+                records, main = parity_lines(image, job, limbs)
+                lines += records
+                lines.append(f"in {limb_text(limbs)}")
+                lines.append(f"out {limb_text(main.limbs)}")
+                continue
             result = interp.run_job(image, limbs, image_valid=job.get("image_valid", True), schedule=sched)
             if check and result.error == interp.OK:
                 expected = field.to_limbs(field.final_exp_reference(field.from_limbs(limbs)))

@@ -3,7 +3,7 @@ import glob
 import os
 import sys
 
-from .. import asm, cases, field, interp, issue, rom
+from .. import asm, cases, field, interp, issue, parity, rom, vectors
 from ..field import p
 from .mini import Machine
 from .program import full_program
@@ -15,7 +15,7 @@ WORD_BUDGET = 4096
 SHORT_BUDGET = 60_000
 EXPECTED_ERROR = {"LIMB_RANGE": interp.LIMB_RANGE, "ZERO_ELEMENT": interp.ZERO_ELEMENT,
                   "INV_ZERO": interp.INV_ZERO, "CYCLE_LIMIT": interp.CYCLE_LIMIT,
-                  "ILLEGAL_WORD": interp.ILLEGAL_WORD}
+                  "ILLEGAL_WORD": interp.ILLEGAL_WORD, "PARITY": interp.PARITY}
 
 
 class Checker:
@@ -173,6 +173,7 @@ def run(images, case_dir, quick=False, plant=None):
                     reached.setdefault((image_name, branch), []).append((tag, index, area))
     for name, count in sorted(per_image.items()):
         check.expect(count > 0, "no case runs image %s" % name)
+    parity_checks(check, loaded, case_dir, quick, plant)
     check.expect(quick or random_full >= 20, "only %d random full-program jobs" % random_full)
     for image_name in ("csq",) if quick else ("full", "csq"):
         for branch in (1, 2, 3):
@@ -184,13 +185,45 @@ def run(images, case_dir, quick=False, plant=None):
     return check
 
 
+def parity_checks(check, loaded, case_dir, quick, plant):
+    # ASIC SRAM powers up random, so no image may read a word or INV before writing it
+    for name, image in sorted(loaded.items()):
+        unwritten = parity.unwritten_reads(image)
+        check.expect(not unwritten, "%s reads before writing: %s" % (name, unwritten[:3]))
+    planted = sorted(glob.glob(os.path.join(case_dir, "unwritten_*.asm")))
+    check.expect(bool(planted), "no planted unwritten-read program in %s" % case_dir)
+    for path in planted:
+        image = asm.assemble_file(path)
+        if plant == "blind-reads":
+            image = asm.assemble(".image id=1 limit=0xFFFFFFFF name=blind\nEND\n")
+        check.expect(bool(parity.unwritten_reads(image)), "%s: no unwritten read found" % path)
+
+    for path in sorted(glob.glob(os.path.join(case_dir, "*.json"))):
+        if quick and not os.path.basename(path).startswith("ci_"):
+            continue
+        image_name, entries = cases.load_injections(path)
+        for entry in entries:
+            job, key, others = vectors.parity_job(entry)
+            outcome = parity.run(loaded[image_name], job, others, key)
+            label = "%s tag %d (%s)" % (os.path.basename(path), job.tag, entry["note"])
+            error = expected_error(entry["note"])
+            if plant == "parity-expect":
+                error = interp.OK
+            main = outcome.main
+            check.expect(main.error == error, "%s: error %d, expected %d" % (label, main.error, error))
+            check.expect(main.walk is None or main.walk.fired == ("not fired" not in entry["note"]),
+                         "%s: injection fired %s" % (label, main.walk and main.walk.fired))
+            readout = any(event.source == parity.READOUT for event in outcome.events)
+            check.expect(readout == ("read-out" in entry["note"]), "%s: read-out event %s" % (label, readout))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m fexp.ucode.check")
     parser.add_argument("--images", default="build/ucode")
     parser.add_argument("--cases", default="tests/cases")
     parser.add_argument("--quick", action="store_true", help="continuous integration cases only")
     parser.add_argument("--plant", choices=["swap-op", "drop-branch", "short-expect", "stale", "budget", "rom",
-                                                "few-random", "timing", "error-limbs"])
+                                                "few-random", "timing", "error-limbs", "blind-reads", "parity-expect"])
     args = parser.parse_args(argv)
     check = run(args.images, args.cases, args.quick, args.plant)
     print("%d checks passed, %d failed" % (check.passed, len(check.failures)))
