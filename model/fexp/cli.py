@@ -279,6 +279,8 @@ def command_trace_compare(args):
 
 
 def command_selftest(args):
+    if args.plants:
+        return 1 if selftest.run_plants(args.plants) else 0
     try:
         selftest.run()
     except Exception as error:
@@ -387,6 +389,8 @@ def main(argv=None):
     p_reads.set_defaults(func=command_reads)
 
     p_self = sub.add_parser("selftest", help="quick self-checks of the model")
+    p_self.add_argument("--plants", metavar="SCRATCH",
+                        help="run the parity self-checks on copies of the model with planted faults")
     p_self.set_defaults(func=command_selftest)
 
     args = parser.parse_args(argv)

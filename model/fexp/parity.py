@@ -13,8 +13,9 @@ STORE, INV_REGISTER, MICROPROGRAM, READOUT, COMMIT = range(5)
 SOURCE_NAMES = ["store", "inv", "microprogram", "readout", "commit"]
 STATUS_BIT = {STORE: 0, INV_REGISTER: 4, MICROPROGRAM: 8, READOUT: 12}
 
-# an operand read by a word issued at core cycle T raises its event at T+5
+# an operand read by a word issued at core cycle T in slot m raises its event at T+5 and aborts in m+2
 OPERAND_DELAY = 5
+ABORT_DELAY = 2
 
 # The read-out timing is not fixed yet: word k is taken to be scanned READOUT_FIRST + k * READOUT_STEP
 # cycles after the end record and its events come READOUT_DELAY cycles after the scan. Only the
@@ -286,8 +287,8 @@ def walk(image, sched, context=0, start=3, key=None, fill="zeros", damaged=None)
                     events.append(Event(cycle + OPERAND_DELAY, context, STORE, order, address, lowest(failing),
                                         start))
                     failed = True
-        if failed and _later(slot + 2, PARITY, stop_slot, stop_code):
-            stop_slot, stop_code = slot + 2, PARITY
+        if failed and _later(slot + ABORT_DELAY, PARITY, stop_slot, stop_code):
+            stop_slot, stop_code = slot + ABORT_DELAY, PARITY
 
         issues[pc] = issues.get(pc, 0) + 1
         for i, op in enumerate(ops):

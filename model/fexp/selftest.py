@@ -1,6 +1,12 @@
+import json
+import os
 import random
+import shutil
+import subprocess
+import sys
+import tempfile
 
-from . import asm, field, frames, interp, isa, issue, rom, trace
+from . import asm, field, frames, interp, isa, issue, parity, rom, trace, vectors
 from .field import p, r, x
 
 SMOKE = """
@@ -268,6 +274,174 @@ def frame_checks():
     check([getattr(i, "tag", i) for i in items] == [2, ("error", 145, 1), 3], "parser resync")
 
 
+PARITY_PROGRAM = """
+.image id=0x09 limit=0xFFFFFFFF name=parity
+        MUL r20, r0, #R2
+        ADD r21, r1, r2 | ADD r22, r3, r4
+        MUL r23, r21, r22 | ADD r24, r21, r5
+        ADD r25, r21, r22
+        MUL r26, r20, r20
+        MUL r27, r20, r20
+        INV r24
+        MULI r28, #INV_CORR
+        MUL r0, r28, #ONE_RAW
+        ADD r1, r26, r27 | TZ r23
+        END
+"""
+
+# issue slots worked by hand as for the smoke program
+PARITY_SLOTS = [(0, 0), (1, 1), (4, 2), (5, 3), (53, 4), (54, 5), (55, 6), (818, 7), (871, 8), (872, 9), (925, 10)]
+
+
+def capture(source, context, group, address):
+    return 1 << 31 | source << 28 | context << 26 | group << 20 | address
+
+
+def parity_checks():
+    image = asm.assemble(PARITY_PROGRAM, "parity")
+    check(issue.schedule(image).log == PARITY_SLOTS, "parity program slots")
+    limbs = [3, 5, 7, 11, 13, 17] + [0] * 6
+
+    def outcome(key, context=1, others=(), limit=None):
+        job_image = image if limit is None else asm.Image("limited", 9, limit, image.words)
+        return parity.run(job_image, parity.Job(limbs, 0x42, context), others, key)
+
+    def events(result):
+        return [(e.cycle - e.job_start, e.source, e.address, e.group, e.order) for e in result.events]
+
+    # r21 lands at position 0 of slot 4: the group 1 read of pc 2 takes it from the bank and the group 0
+    # read beside it is forwarded; pc 3 in slot 5 still issues and is checked, the job aborts in slot 6
+    result = outcome(parity.Key(1, 1, 1, 0, 1, 5))
+    check(events(result) == [(17, 0, 21, 5, 2), (20, 0, 21, 5, 0)], f"parity bank and forward {events(result)}")
+    check((result.main.error, result.main.cycles, result.main.abort_slot) == (interp.PARITY, 21, 6),
+          "parity abort two slots after the read")
+    check(result.main.schedule.log == PARITY_SLOTS[:4], "parity issue log truncated")
+    check(result.registers() == {"PARITY_ERRORS": 2, "PARITY_STATUS": 0x2,
+                                 "PARITY_CAPTURE": capture(0, 1, 5, 21), "image_valid": True},
+          f"parity registers {result.registers()}")
+    _, records = result.records()
+    check(records[-1] == (4 + 21, 2 << 30 | 1 << 28 | 9 << 24 | 0x42), "parity end record")
+
+    # r22 lands at position 1: forwarded to the group 1 read of its landing slot
+    result = outcome(parity.Key(1, 1, 1, 1, 1, 0))
+    check(events(result) == [(20, 0, 22, 0, 1)] and result.main.cycles == 24, "parity position 1 forwarded")
+
+    # r20 lands at position 2 of slot 53: forwarded to pc 4, then read twice from the bank by pc 5
+    result = outcome(parity.Key(1, 1, 0, 0, 1, 0))
+    check(events(result) == [(167, 0, 20, 0, 2), (167, 0, 20, 0, 3)], f"parity squaring {events(result)}")
+    check(result.registers()["PARITY_ERRORS"] == 2 and result.main.cycles == 171, "parity squaring count")
+
+    result = outcome(parity.Key(2, 1, 0, 0, 1, 3))
+    check(events(result) == [(3 * 818 + 5, 1, 0, 3, 2)] and result.main.cycles == 3 * 821, "parity INV result")
+    check(result.registers()["PARITY_STATUS"] == 0x20, "parity INV status bit")
+
+    result = outcome(parity.Key(3, 1, 0, 0, 1, 11))
+    check(events(result) == [(5, 0, 0, 11, 2)] and result.main.cycles == 9, "parity intake limb")
+
+    # read-out of a job that ended OK, with the END count
+    result = outcome(parity.Key(1, 1, 9, 0, 1, 7))
+    check(result.main.error == interp.PARITY and result.main.cycles == 2778 and not any(result.main.limbs)
+          and not result.main.pass_flag and result.main.abort_slot is None, "parity read-out status")
+    check(events(result) == [(2778 + parity.READOUT_FIRST + parity.READOUT_STEP + parity.READOUT_DELAY,
+                              3, 1, 7, 0)], f"parity read-out event {events(result)}")
+    check(result.registers()["PARITY_CAPTURE"] == capture(3, 1, 7, 1), "parity read-out capture")
+    _, records = result.records()
+    check(records[-1][1] >> 24 & 0xF == 0, "read-out leaves the end record OK")
+
+    for key in (parity.Key(1, 1, 1, 0, 2, 5), parity.Key(1, 1, 9, 1, 1, 0), parity.Key(1, 0, 1, 0, 1, 5)):
+        result = outcome(key)
+        check(not result.main.walk.fired and result.main.error == interp.OK and not result.events,
+              f"parity key {key} must not fire")
+
+    # a damaged word aborts where it would issue and clears image valid, in every context that reaches it
+    others = [parity.Job(limbs, 1, 0), parity.Job(limbs, 2, 2)]
+    result = outcome(parity.Key(4, address=6, group=0), others=others)
+    check(events(result) == [(165, 2, 6, 0, 0)] * 3 and result.main.cycles == 168, "parity damaged word")
+    check(result.registers() == {"PARITY_ERRORS": 3, "PARITY_STATUS": 0x700,
+                                 "PARITY_CAPTURE": capture(2, 0, 0, 6), "image_valid": False},
+          f"parity damaged word registers {result.registers()}")
+    illegal = image.words[6] | 0xF << 30
+    result = outcome(parity.Key(4, address=6, word=illegal ^ 1 << 71))
+    check(result.main.error == interp.ILLEGAL_WORD and not result.events, "damaged illegal word")
+
+    # the cycle limit wins a slot it shares with a parity abort, and later reads still count
+    result = outcome(parity.Key(1, 1, 1, 0, 1, 5), limit=18)
+    check(result.main.error == interp.CYCLE_LIMIT and len(result.events) == 2, "cycle limit over parity")
+    result = outcome(parity.Key(1, 1, 1, 0, 1, 5), limit=15)
+    check(result.main.error == interp.CYCLE_LIMIT and result.main.cycles == 18 and len(result.events) == 1,
+          "parity event after a cycle-limit abort")
+
+    # the store's power-up contents reach an outcome only through a read of an unwritten word
+    planted = asm.assemble(".image id=1 limit=0xFFFFFFFF name=planted\nADD r20, r0, r40\nMOV r0, r20\nEND\n")
+    check([entry[4] for entry in parity.unwritten_reads(planted)] == [40], "unwritten read found")
+    check(not parity.unwritten_reads(image), "parity program reads only written words")
+    fills = [parity.run(planted, parity.Job(limbs), fill=fill, strict=False).registers() for fill in ("zeros", 1, 2)]
+    check(fills[0] != fills[1] or fills[0] != fills[2], "planted read depends on the fill")
+    try:
+        parity.run(planted, parity.Job(limbs))
+    except interp.ModelError:
+        pass
+    else:
+        raise AssertionError("an unwritten read must stop the parity model")
+
+    with tempfile.TemporaryDirectory() as folder:
+        hex_path = os.path.join(folder, "parity.hex")
+        image.write(hex_path)
+        cases = os.path.join(folder, "cases.json")
+        entry = {"tag": "42", "limbs": [f"{v:x}" for v in limbs], "note": "", "context": 1,
+                 "inject": {"kind": 1, "context": 1, "address": 1, "operation": 0, "occurrence": 1, "group": 5}}
+        with open(cases, "w") as handle:
+            json.dump({"image": "parity", "jobs": [entry]}, handle)
+        lines = vectors.vector_lines(cases, image_dirs=[folder])
+    check(lines[1:4] == ["job 0042 0990 21", "inject 00010511 0001 1", f"parity 2 00000002 {capture(0, 1, 5, 21):08x} 1"],
+          f"parity vector records {lines[1:4]}")
+
+
+# faults that the parity checks above must each catch: (file, text, replacement)
+PLANTS = [
+    ("parity.py", "if entry.land == slot and entry.position >= group:", "if entry.land == slot and entry.position > group:"),
+    ("parity.py", "position = 2 if mul else 0 if i == first_add else 1", "position = 2 if mul else 0"),
+    ("parity.py", "ABORT_DELAY = 2", "ABORT_DELAY = 3"),
+    ("parity.py", "OPERAND_DELAY = 5", "OPERAND_DELAY = 4"),
+    ("parity.py", "order = 2 * group + (port == \"b\")", "order = 2 * group + (port == \"a\")"),
+    ("parity.py", "ABORT_ORDER = (CYCLE_LIMIT, PARITY,", "ABORT_ORDER = (PARITY, CYCLE_LIMIT,"),
+    ("parity.py", "        if any(result.result_groups):", "        if False:"),
+    ("parity.py", "if index is None:\n                    unwritten.append", "if index is None and False:\n                    unwritten.append"),
+    ("parity.py", "0 if failing & 1 else 1", "1 if failing & 1 else 0"),
+    ("parity.py", "inversions == key.occurrence", "inversions == key.occurrence + 1"),
+    ("parity.py", "INV_REGISTER: 4,", "INV_REGISTER: 5,"),
+    ("parity.py", "if event.source != COMMIT", "if event.source == COMMIT"),
+    ("vectors.py", "{main.status & ~0xC:04x}", "{main.status:04x}"),
+]
+
+
+def run_plants(scratch):
+    """Run the self-checks on copies of the model with each planted fault; every one must fail."""
+    here = os.path.dirname(os.path.abspath(__file__))
+    missed = 0
+    for name, text, replacement in PLANTS:
+        copy = os.path.join(scratch, "fexp")
+        shutil.rmtree(copy, ignore_errors=True)
+        shutil.copytree(here, copy, ignore=shutil.ignore_patterns("__pycache__"))
+        path = os.path.join(copy, name)
+        with open(path) as handle:
+            source = handle.read()
+        if source.count(text) != 1:
+            print(f"NOT PLANTED {name}: {text!r} not found once")
+            missed += 1
+            continue
+        with open(path, "w") as handle:
+            handle.write(source.replace(text, replacement))
+        done = subprocess.run([sys.executable, "-m", "fexp.cli", "selftest"], env=dict(os.environ, PYTHONPATH=scratch),
+                              capture_output=True, text=True, timeout=600)
+        caught = done.returncode == 1 and "selftest failed" in done.stderr
+        print(f"{'caught' if caught else 'MISSED'} {name}: {replacement.strip()}"
+              + (f" ({done.stderr.strip().splitlines()[-1][:100]})" if caught else ""))
+        missed += not caught
+    print(f"{len(PLANTS) - missed} of {len(PLANTS)} planted faults caught")
+    return missed
+
+
 def run(verbose=print):
     rng = random.Random(2026)
     for name, step in (("field", lambda: field_checks(rng)), ("rom", rom_checks), ("isa", lambda: isa_checks(rng)),
@@ -280,3 +454,5 @@ def run(verbose=print):
     verbose("stepped  ok")
     trace_checks(sched)
     verbose("trace    ok")
+    parity_checks()
+    verbose("parity   ok")
