@@ -29,6 +29,8 @@ Module          Contents
 ``trace``       trace storage encoder and decoder, trace rate
 ``frames``      host protocol frames, subsystem job and result beats
 ``vectors``     testbench vector files
+``parity``      operand traffic, parity checks and injection outcomes
+``cases``       generator of the cases files in ``tests/cases``
 ``cli``         command line
 ``selftest``    quick self-checks behind ``cli selftest``
 ==============  ==============================================================
@@ -267,6 +269,202 @@ The context field (status bits 3 and 2) is written as zero because the
 context that runs a job depends on intake timing, so the testbench must mask
 it or check it against the context it observed.
 
+Parity
+------
+
+``parity`` follows the operand traffic of a job through its issue schedule
+and carries, for every store word, the INV register and every result word,
+the set of groups whose parity bit is wrong. It applies the checks of the
+Parity manual at the points where that manual places them and gives the
+job's outcome, the events and the parity registers under one injection key.
+A job without a key keeps the outcome of ``interp.run_job``.
+
+Operand traffic
+~~~~~~~~~~~~~~~
+
+``parity.walk`` replays the issue log with the bases and lists every store
+read and write. Group 0 of a word is its first add-class operation and
+group 1 the other one, so MUL, MULI and INV are always in group 1. A write
+lands in slot ``m+3`` (add class) or ``m+53`` (MUL, MULI) at write position
+0 for a group 0 add-class result, 1 for a group 1 add-class result and 2 for
+a multiplication. A read in slot ``m`` takes the last write of its word. That
+write is forwarded, and not checked, when it landed in slot ``m`` at a
+position equal to or above the read group, and is read from the bank and
+checked otherwise. Words 0 to 11 count as written by the intake before slot
+``m0``. MULI reads the INV register and is always checked. A read whose word
+has a write still pending stops the model with ``ModelError``, because the
+issue rules exclude it.
+
+Reads before writes
+~~~~~~~~~~~~~~~~~~~
+
+No job may read a store word through an operand port that its opcode reads,
+or INV through MULI, before the job has written it or the intake has loaded
+it. ROM operands and unused ports do not count. Control flow never depends on
+data, so the rule is checked once per image over every issued word.
+``fexp.ucode.check`` (also with ``--quick``, as ``make model-test`` runs it)
+checks every image in ``build/ucode``. It also assembles every
+``tests/cases/unwritten_*.asm`` and fails unless each of them shows such a
+read. ``tests/cases/unwritten_read.asm`` reads r40 and INV unwritten.
+``cli reads IMAGE...`` prints the offending reads and fails on any of them,
+and with ``--expect-fail`` fails unless every image has one.
+
+Because every outcome then depends only on written words, the store's
+initial contents (zeros, as after an FPGA configuration, or the random state
+of ASIC SRAM) never change an outcome. The model enforces this in two ways.
+``parity.run`` stops with ``ModelError`` on a read of an unwritten word
+(``strict=False`` reports it instead), and ``cli vectors`` computes every job
+with a key twice, with a store of zeros and with random contents seeded by
+the tag, and fails unless status, cycle count and registers agree. An
+unwritten word reads with all twelve groups failing for the zero fill and
+with the parity of a random 396-bit word otherwise.
+
+Injection keys
+~~~~~~~~~~~~~~
+
+``parity.Key`` holds the fields of PARITY_INJECT and INJECT_COUNT.
+
+=====  ===============================================  ==========================================
+Kind   Fields                                           Where it fires
+=====  ===============================================  ==========================================
+1      context, address (pc), operation (0 or 1),       the store write of that operation at its
+       occurrence, group 0 to 11                        ``n``-th issue in the job
+2      context, occurrence, group 0 to 11               the ``n``-th INV result of the job
+3      context, address (limb 0 to 11), group 0 to 11   the intake's write of that limb
+4      address, group 0 or 1, or the damaged word       the image word at that address, for every
+                                                        context
+=====  ===============================================  ==========================================
+
+For kind 4 the damaged word defaults to the image word with bit ``70+group``
+flipped. The damaged image is scheduled as it stands, so a damage that also
+changes the instruction bits moves the schedule as the engine would. Kinds 1
+to 3 act only on the job of the keyed context. ``Key.inject_register`` and
+``Key.count_register`` give the register values that arm the key.
+
+Outcome
+~~~~~~~
+
+``parity.run(image, job, others, key, fill)`` takes a ``parity.Job`` (limbs,
+tag, context and start cycle, by default ``3 + context``), the jobs of the
+other contexts and the key. Every job is taken as accepted before image valid
+could be cleared. The operand aborts follow the Parity manual. An operand read
+that fails in slot ``m`` aborts the job in slot ``m+2`` with PARITY, and every
+word issued before the abort slot is still checked. A damaged word aborts in
+the slot where it would issue. Aborts in one slot take the code of the first
+of CYCLE_LIMIT, PARITY, ILLEGAL_WORD and STACK_FAULT. A job that reaches END
+without INV_ZERO has its words 0 to 11 checked by the read-out.
+
+=====================  ======================================================
+Result                 Meaning
+=====================  ======================================================
+``error``, ``status``  error code and status word of the result
+``cycles``             ``3*(m1-m0+1)``, where ``m1`` is the abort slot, or
+                       the END slot for a read-out PARITY
+``pass``               pass flag, clear for every error
+``abort_slot``         slot offset of the abort, none for a job that reached
+                       END
+``fired``              whether the key fired in this job, and in which slot
+                       (none for kind 3, which fires at the intake)
+``events``             source, context, address, group and core cycle of
+                       every event, also relative to the job's start cycle
+``log``, records       issue log truncated at the abort, and the engine trace
+                       records with the end record's error code
+``registers``          PARITY_ERRORS increase, PARITY_STATUS, PARITY_CAPTURE
+                       and image valid after every given job has ended
+=====================  ======================================================
+
+Event cycles are those of the Events table of the Parity manual. The register
+values assume that PARITY_STATUS and PARITY_CAPTURE were cleared before the
+jobs started. The capture takes the first event by cycle, then the lowest
+context, then the lowest source, then the operand order group 0 A, group 0 B,
+group 1 A, group 1 B.
+
+The model makes these choices where the Parity manual leaves them open:
+
+* A damaged word whose slot is also the slot of an operand abort would not
+  issue anyway, so it is not checked and image valid stays set.
+* A read-out PARITY is found after the end record, so the end record carries
+  OK (or the engine's own code) and only the result status carries PARITY.
+* The read-out timing is a parameter. Word ``k`` is scanned
+  ``READOUT_FIRST + k*READOUT_STEP`` core cycles after the end record (1 and
+  1) and its events come ``READOUT_DELAY`` cycles later (2). There is one
+  event per failing 64-bit beat, each with the lowest failing group of the
+  word. These figures only decide the capture between contexts.
+* For a job rejected at the intake no events are given and ``fired`` is not
+  stated.
+
+``cli parity`` prints the outcome as JSON. The job comes from ``--case FILE
+--tag TAG`` (the tag in hex, as in the vector file, with the job's key and
+other jobs), or from ``--image``, 12 limbs or
+``--random SEED``, ``--context``, ``--start`` and ``--other
+CONTEXT[:START[:TAG]]`` (jobs with the same limbs) with the key given by
+``--kind``, ``--key-context``, ``--address``, ``--operation``,
+``--occurrence``, ``--group`` and ``--word``. ``--fill`` sets the store fill
+(``zeros`` or a seed), ``--log`` and ``--records`` write the issue log and
+the engine trace records of every job, and ``--limbs-out`` adds the result
+limbs. The command exits with 2 on a model error, including a read of an
+unwritten word unless ``--allow-unwritten`` is given.
+
+Cases and vectors
+~~~~~~~~~~~~~~~~~
+
+A job in a cases file may carry ``"context"``, ``"start"``, ``"inject"`` (the
+key fields as above, with ``"word"`` as 18 hex digits for kind 4) and
+``"others"`` (jobs of other contexts with ``"context"``, ``"tag"``,
+``"limbs"`` and ``"start"``, the limbs defaulting to the job's own). A job
+with ``"inject"`` writes three further record types between its ``job`` and
+``in`` lines, and its ``job`` line holds the status (pass flag in bit 0) and
+cycle count under the key.
+
+::
+
+    inject <PARITY_INJECT hex, 8 digits> <INJECT_COUNT hex, 4 digits> <context dec>
+    damage <address hex, 3 digits> <word hex, 18 digits>
+    parity <PARITY_ERRORS increase dec> <PARITY_STATUS hex, 8 digits> <PARITY_CAPTURE hex, 8 digits> <image valid 0 or 1>
+
+``damage`` is written for kind 4 only, and the testbench commits that word at
+that address with kind 4 armed and reloads the image after the job. The job
+must run in the context of the ``inject`` line. The ``parity`` values cover
+the job alone, which matches a run in which the other contexts carry jobs
+without keys, except that for kind 4 every other job that reaches the damaged
+word adds its own event. Jobs without a key are written as before, so older
+vector files do not change.
+
+``python3 -m fexp.cases`` writes ``tests/cases/ci_parity.json`` on the ``csq``
+image and ``tests/cases/full_parity.json`` on the full program, with keys
+found in each image's own operand traffic: a bank read after a flipped write,
+one word read as both operands of a multiplication (two events), a write
+that is only ever forwarded (no event), the group 1 read of a position 0
+write in its landing slot (checked), a fifth issue in the squaring loop, an
+occurrence past the last issue (not fired), the second INV result, intake
+limb 7, the last conversion-out write, and a damaged word in bit 71.
+``fexp.ucode.check`` runs every job with a key and compares the error code,
+whether the key fired and whether a read-out event occurred with the job's
+note, so a key that no longer fits its image after a generator change fails
+there.
+
+Conversion-out keys
+~~~~~~~~~~~~~~~~~~~
+
+The last write to words 0 to 11 before END is the last conversion-out
+multiplication. Nothing reads that word again, so a flip there is seen only
+by the read-out. ``parity.last_output_write`` finds it. For the images of this
+revision, keyed to context 1 with group ``g``:
+
+=========  =======  =========  ==========  ====  ==============  ===========  ==========
+Image      pc       Operation  Occurrence  Word  PARITY_INJECT   Issue, land  END slot
+=========  =======  =========  ==========  ====  ==============  ===========  ==========
+full       0x55b    op0        1           11    0x055b0g11      104950,      105004
+                                                                 105003
+csq        0x2c1    op0        1           11    0x02c10g11      6735, 6788   6789
+fp12mul    0x222    op0        1           11    0x02220g11      2407, 2460   2461
+=========  =======  =========  ==========  ====  ==============  ===========  ==========
+
+Each is ``MUL r11, rN, #ONE_RAW``. With two other contexts busy the model
+gives PARITY with the END cycle count (315,015, 20,370 and 7,386), a
+PARITY_ERRORS increase of 1, PARITY_STATUS 0x00002000 and PARITY_CAPTURE
+``0xB4g0000B``. The other two jobs end OK.
+
 Self-checks
 -----------
 
@@ -276,4 +474,12 @@ against the split exponentiation, every ROM word, word round trips and
 rules, a small program's issue slots and results worked out by hand, the
 intake precedence, the cycle-limit, illegal-word and stack-fault aborts, the
 slot-by-slot comparison, the trace round trip with drops and a delta
-overflow, and the CRC-8 check value.
+overflow, and the CRC-8 check value. Its parity checks run a short program
+whose slots are worked out by hand under keys of every kind: forwarding by
+write position, the abort two slots after the read, a squaring whose shared
+operand fails (two events), the read-out, a damaged word in three contexts,
+a damaged word that is also illegal, the cycle limit in the slot of a parity
+abort and after it, the fill dependence of a planted unwritten read, and the
+vector records. ``cli selftest --plants SCRATCH`` runs the self-checks on
+copies of the model with 13 planted faults in ``parity`` and ``vectors`` and
+fails unless every one is caught.

@@ -93,7 +93,7 @@ def parity_scenario(args):
         limbs = parse_limbs(args.limbs)
     else:
         raise ValueError("give 12 limbs or --random SEED")
-    job = parity.Job(limbs, int(args.tag, 0) if args.tag else 0, args.context, args.start)
+    job = parity.Job(limbs, vectors.parse_tag(args.tag) if args.tag else 0, args.context, args.start)
     others = []
     for text in args.other:
         fields = [int(value, 0) for value in text.split(":")]
@@ -361,7 +361,7 @@ def main(argv=None):
     p_par.add_argument("--image", help="image (.hex or .asm); with --case, overrides the case's image")
     p_par.add_argument("--image-dir", action="append", help="where case image names are looked up (build/ucode)")
     p_par.add_argument("--case", help="cases file holding the job, its key and the other contexts' jobs")
-    p_par.add_argument("--tag", help="job tag (selects the job with --case)")
+    p_par.add_argument("--tag", help="job tag in hex (selects the job with --case)")
     p_par.add_argument("--random", type=int, metavar="SEED", help="random job limbs")
     p_par.add_argument("--context", type=int, default=0)
     p_par.add_argument("--start", type=int, help="core cycle of the job's first slot (default 3 + context)")

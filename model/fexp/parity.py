@@ -17,9 +17,8 @@ STATUS_BIT = {STORE: 0, INV_REGISTER: 4, MICROPROGRAM: 8, READOUT: 12}
 OPERAND_DELAY = 5
 ABORT_DELAY = 2
 
-# The read-out timing is not fixed yet: word k is taken to be scanned READOUT_FIRST + k * READOUT_STEP
-# cycles after the end record and its events come READOUT_DELAY cycles after the scan. Only the
-# capture's choice between contexts depends on these three figures.
+# read-out scan of word k at READOUT_FIRST + k * READOUT_STEP cycles after the end record, its events
+# READOUT_DELAY cycles later; only the capture's choice between contexts depends on these figures
 READOUT_FIRST, READOUT_STEP, READOUT_DELAY = 1, 1, 2
 
 # several aborts in one slot: the first of these wins
@@ -198,7 +197,7 @@ def fill_groups(fill, address):
     return store_groups(rng.getrandbits(33 * GROUPS))
 
 
-def _later(slot, code, stop_slot, stop_code):
+def _takes_over(slot, code, stop_slot, stop_code):
     """Whether an abort (slot, code) takes the place of the current stop; None stands for END."""
     if slot != stop_slot:
         return slot < stop_slot
@@ -287,7 +286,7 @@ def walk(image, sched, context=0, start=3, key=None, fill="zeros", damaged=None)
                     events.append(Event(cycle + OPERAND_DELAY, context, STORE, order, address, lowest(failing),
                                         start))
                     failed = True
-        if failed and _later(slot + ABORT_DELAY, PARITY, stop_slot, stop_code):
+        if failed and _takes_over(slot + ABORT_DELAY, PARITY, stop_slot, stop_code):
             stop_slot, stop_code = slot + ABORT_DELAY, PARITY
 
         issues[pc] = issues.get(pc, 0) + 1
