@@ -167,8 +167,9 @@ An operation word issues in slot ``m`` when all of the following hold:
 Rule 6 can never fail with the latencies above, because one slot receives at
 most two add-class writes (issued three slots before) and one mul-class write
 (issued 53 slots before). The issue model checks it as an invariant and the
-engine has fixed write positions: op0's add result, op1's add result and the
-mul result use the first, second and third cycle of the write slot.
+engine has fixed write positions: the first add-class result of a word, its
+second add-class result and the mul result use the first, second and third
+cycle of the write slot.
 
 A control word other than END always issues in its slot. END issues in slot
 ``m`` when the context has no write scheduled for slot ``m`` or later and its
