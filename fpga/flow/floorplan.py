@@ -8,9 +8,13 @@
 # interleaved per row. The bridge logic sits at the left edge beside its pins and the
 # SDRAM logic at the right edge.
 
+import os
 import re
+import sys
 
-STORE_COLUMNS = 11
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from block_rams import microprogram_sites, store_sites
+
 MUL_ROWS = {0: (10, 0), 1: (10, 1), 2: (58, 0), 3: (58, 1)}
 
 # region, box, cells by name, the clock of its side of a crossing buffer, and the edge it sits on
@@ -72,26 +76,12 @@ cells = {}
 for cell_name, cell in ctx.cells:
     cells[cell_name] = cell.type
 
-# store and ROM columns
+# store and ROM columns, and the microprogram store
 engine = "subsystem.u_engine."
-for column in range(STORE_COLUMNS):
-    first = round(column * 52 / STORE_COLUMNS)
-    for context in range(3):
-        pin(f"{engine}u_store.g_context[{context}].u_bank_a.memory.0.{column}", "DP16KD", 22, first + context)
-        pin(f"{engine}u_store.g_context[{context}].u_bank_b.memory.0.{column}", "DP16KD", 46, first + context)
-    pin(f"{engine}u_rom.memory.0.{column}", "DP16KD", 46, first + 3)
-
-# microprogram store: the static placer at times left half of these block RAMs stacked for
-# thousands of iterations, so they take the 16 sites of row 82 from x 31, where a converged
-# placement put them, in name order
-uprog = sorted((name for name, kind in cells.items()
-                if kind == "DP16KD" and name.startswith(f"{engine}u_sequencer.u_uprog.")),
-               key=lambda name: int(name.rsplit(".", 1)[1]))
-if len(uprog) != 16:
-    raise RuntimeError(f"floorplan: the microprogram store has {len(uprog)} block RAMs")
-first = next(index for index, (x, _) in enumerate(sites[("DP16KD", 82)]) if x >= 31)
-for offset, name in enumerate(uprog):
-    pin(name, "DP16KD", 82, first + offset)
+for cell_name, row, index in store_sites(f"{engine}u_store.", f"{engine}u_rom."):
+    pin(cell_name, "DP16KD", row, index)
+for cell_name, row, index in microprogram_sites(cells, f"{engine}u_sequencer.u_uprog.", sites[("DP16KD", 82)]):
+    pin(cell_name, "DP16KD", row, index)
 
 # multiplier lanes: the quotient product first, then digit products 0 to 22
 for lane, (row, offset) in MUL_ROWS.items():
