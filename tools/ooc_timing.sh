@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: tools/ooc_timing.sh TOP FREQ_MHZ OUTDIR FILE...   (SEED=N picks the nextpnr seed, default 1;
 #        CLOCKS="NAME=MHZ ..." gives those clock ports their own targets; HIERARCHY=keep maps each
-#        module alone and flattens afterwards, as the image flow does)
+#        module alone and flattens afterwards, as the image flow does; FLOORPLAN=SCRIPT is run
+#        before placement)
 set -eu
 
 if [ $# -lt 4 ]; then
@@ -32,12 +33,14 @@ rm -f "$out/$top.json" "$out/report.json" "$out/nextpnr.log" "$out/clocks.py"
 
 # SYNTHESIS as in the image flow, so that the FPGA wrappers take their primitives; OUT_OF_CONTEXT turns
 # the pin registers into fabric flip-flops, since a run without I/O sites cannot place I/O logic, and a
-# pad's tristate becomes logic
+# pad's tristate becomes logic. read_slang inlines every module unless told to keep them.
+read="read_slang -D SYNTHESIS -D OUT_OF_CONTEXT"
 map="synth_ecp5 -top $top -nowidelut -json $out/$top.json"
 if [ "${HIERARCHY:-}" = keep ]; then
+  read="$read --keep-hierarchy --top $top"
   map="synth_ecp5 -top $top -nowidelut -noflatten; flatten; opt_clean; write_json $out/$top.json"
 fi
-yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS -D OUT_OF_CONTEXT $package $cells $sources
+yosys -q -l "$out/yosys.log" -p "$read $package $cells $sources
   hierarchy -top $top; proc; tribuf -formal
   $map" || {
   echo "ooc_timing: synthesis failed, see $out/yosys.log" >&2
@@ -52,9 +55,15 @@ if [ -n "${CLOCKS:-}" ]; then
   clocks="--pre-pack $out/clocks.py"
 fi
 
+floorplan=""
+if [ -n "${FLOORPLAN:-}" ]; then
+  [ -f "$FLOORPLAN" ] || { echo "ooc_timing: missing floorplan $FLOORPLAN" >&2; exit 1; }
+  floorplan="--pre-place $FLOORPLAN"
+fi
+
 pnr=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq "$freq" --placer static \
-  --json "$out/$top.json" --report "$out/report.json" --seed "$seed" $clocks \
+  --json "$out/$top.json" --report "$out/report.json" --seed "$seed" $clocks $floorplan \
   --log "$out/nextpnr.log" --quiet || pnr=$?
 
 python3 - "$out" "$top" "$freq" "$seed" "$pnr" "${CLOCKS:-}" <<'EOF'
@@ -88,6 +97,23 @@ if os.path.exists(path):
         verdict = "met" if achieved >= target else "MISSED"
         print(f"  Fmax {clock}: {achieved:.2f} MHz of {target:g} ({verdict})")
         failed |= achieved < target
+    timed = set()
+    for entry in report.get("critical_paths", []):
+        if entry["from"] != entry["to"]:
+            continue
+        timed.add(entry["to"].split()[-1])
+        steps = entry["path"]
+        total = sum(step["delay"] for step in steps)
+        routing = sum(step["delay"] for step in steps if step["type"] == "routing")
+        levels = sum(step["type"] == "logic" for step in steps)
+        start, end = steps[0]["from"], steps[-1]["to"]
+        net = next((step["net"] for step in reversed(steps) if "net" in step), "")
+        print(f"  worst path {entry['to'].split()[-1]}: {total:.2f} ns, {routing:.2f} ns routing, "
+              f"{levels} logic steps, {start['cell']}.{start['port']} to {end['cell']}.{end['port']} ({net})")
+    for clock in clocks:
+        if clock not in timed:
+            print(f"ooc_timing: no critical path of clock {clock} in the report", file=sys.stderr)
+            failed = True
     for clock in named:
         if clock not in clocks:
             print(f"ooc_timing: clock {clock} is not in the report", file=sys.stderr)
