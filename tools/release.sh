@@ -39,7 +39,7 @@ lane_a=$!
   target xcheck make xcheck
   target seq-equiv make seq-equiv
   target bridge-equiv make bridge-equiv
-  target ooc make ooc ) &
+  target ooc env OOC_JOBS=8 make ooc ) &
 lane_b=$!
 
 wait $lane_a $lane_b $pnr
@@ -55,7 +55,7 @@ key() {
     gate) grep -E "^gate:" "$out/gate.log" ;;
     xcheck) grep -E "^xcheck:" "$out/xcheck.log" ;;
     model) grep -E "states|PASS|FAIL|caught|error" "$out/model.log" | tail -12 ;;
-    ooc) grep -E "Fmax|MISSED" "$out/ooc.log" | tail -30 ;;
+    ooc) grep -E "^[a-z_0-9]+-[0-9]+: |Fmax|last logged" "$out/ooc.log" ;;
     *) tail -4 "$out/$1.log" ;;
   esac
 }
@@ -89,7 +89,13 @@ failed=0
           failed=1
         fi ;;
       # out of context the units are timed a third over their clocks, an aim and not a release condition
-      ooc) [ "$rc" = 0 ] || verdict="aim missed (exit $rc)" ;;
+      ooc)
+        if [ "$rc" != 0 ]; then
+          reasons=$(awk '/^[a-z_0-9]+-[0-9]+: / { run = $1 }
+                         /^[a-z_0-9]+-[0-9]+: (timed out|failed|did not run)/ { print $0 }
+                         /MISSED/ { print run " below its aim" }' "$out/ooc.log" | tr -d ":" | sort -u | paste -sd ";" - | sed "s/;/; /g")
+          verdict="aim missed (exit $rc${reasons:+; $reasons})"
+        fi ;;
       *) [ "$rc" = 0 ] || { verdict="FAIL (exit $rc)"; failed=1; } ;;
     esac
     echo "== $name: $verdict, $(cat "$out/$name.time") s"
