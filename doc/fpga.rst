@@ -1314,7 +1314,10 @@ to row 82. The microprogram
 store's block RAMs were left to the placer until the static placer kept half
 of the block RAM area stacked for thousands of iterations on two seeds (runs
 R9 and R10). They now take the sites where a converged placement had put
-them.
+them. The sites of the store, ROM and microprogram block RAMs are given in
+``fpga/flow/block_rams.py``, and the out-of-context runs of the sequencer and
+the store unit (``make ooc``) pin their block RAMs to the same sites through
+``fpga/flow/ooc_floorplan.py``.
 
 Place and route report
 ----------------------

@@ -35,7 +35,7 @@ Full-size runs are outside `make test`:
 | Target | What it does |
 |---|---|
 | `make pnr` | place and route of the whole image on four seeds side by side |
-| `make ooc` | out-of-context timing of the lanes, the inverter, the sequencer, the operand steering and the bridge domain |
+| `make ooc` | out-of-context timing of the lanes, the inverter, the sequencer, the store unit with its steering, the write-back, the register target, the trace units and the bridge domain, each seed stopped as failed after 40 minutes |
 | `make ooc-bridge` | the bridge domain alone at 133 MHz on four seeds |
 | `make full` | full-length final exponentiations in Verilator |
 | `make full-trace` | 33 full-program jobs through the bridge pins with trace capture on, read back and compared with the issue log |
@@ -96,7 +96,7 @@ minutes.
 | Each reset alone in mid-traffic, first access after it | core, SDRAM, bridge and oscillator resets, with the first transfer checked in the cycle the Interface manual gives at every port the pins reach | `make sim-top` (`first_core`, `first_bridge`, `trace_first_ready` and the reset scenarios) |
 | Every port has its pin and I/O standard | 103 pins, bridge in banks 6 and 7, SDRAM in banks 2 and 3 | `make pins` |
 | Testbenches cover 90 % of the RTL's lines | 96.8 % of 2,524 lines on adfa0c0 (96.7 % of 2,460 on 93a40f2), trace unit and store included | `make coverage` (the method is in the Verification manual) |
-| Unit timing out of context | on adfa0c0: multiplier lane 96.2 to 104.0 MHz, resolve 111.8 to 116.6, add lane 79.3 to 79.5, inverter 81.9 to 86.2, sequencer 85.5 (one seed, the other stalled), operand steering 156.6 to 157.8, trace encoder 109.1 to 112.0 (67 MHz aimed for); SDRAM controller with trace store 147.5 to 160.1 MHz (133); bridge domain 129.9 to 136.2 MHz, one of four seeds at the 133 MHz aimed for (see Known issues) | `runs/release-1.0.md`, `runs/ooc-mul-lane.md`, `runs/bridge-ooc.md`, `runs/sdram-unit.md` |
+| Unit timing out of context | on adfa0c0: multiplier lane 96.2 to 104.0 MHz, resolve 111.8 to 116.6, add lane 79.3 to 79.5, inverter 81.9 to 86.2, sequencer 85.5 (one seed, the other stalled), operand steering 156.6 to 157.8, trace encoder 109.1 to 112.0 (67 MHz aimed for); SDRAM controller with trace store 147.5 to 160.1 MHz (133); bridge domain 129.9 to 136.2 MHz, one of four seeds at the 133 MHz aimed for (see Known issues); on 061c2cc with the RTL of adfa0c0, also the sequencer 90.6 and 89.6 MHz, the store unit with its steering 105.9 and 104.6, the write-back 760 and 947, the register target 160.5 and 141.5 | `runs/release-1.0.md`, `runs/ooc-units.md`, `runs/ooc-mul-lane.md`, `runs/bridge-ooc.md`, `runs/sdram-unit.md` |
 | Trace capture bandwidth (unit) | 286 MB/s of capture alone (200 MB/s peak needed), 154 plus 154 MB/s with readback in the worst bank case (280 MB/s needed), readback held to half, commit cf33c42 | `runs/pnr-seeds.md`, the FPGA manual (Bandwidth), `make fpga-unit` |
 | Readback share at the top level | at the SDRAM pins, with frames waiting and six chunks read, 168 read and 168 write bursts in turns of four, 1,512 against 1,827 SDRAM cycles (commit d8ddb31) | `make sim-top` (`trace_share`), `runs/gate-trace.md` |
 | Smoke test on the synthesized netlist | one fp12mul job with the model's result through the bridge pins, netlists of 8403e58, f7b5110, 8f13f5f, d8ddb31 and adfa0c0; on d8ddb31 and adfa0c0 also the same job with capture on, its decoded records equal to the model's issue sequence at the RTL's start cycle, timestamps included | `make gate`, `runs/gate-trace.md`, `runs/release-1.0.md` |
@@ -105,8 +105,7 @@ minutes.
 ### Open
 
 Parity is a later release. Out of context the bridge domain misses the
-133 MHz aimed for on three of four seeds, and one sequencer seed stalled in
-the static placer. See Known issues.
+133 MHz aimed for on three of four seeds. See Known issues.
 
 ## Known issues
 
@@ -131,21 +130,25 @@ the static placer. See Known issues.
    unit takes 2,457 LUT4 against 4,500 but 19 EBR against 16, because the
    readback buffer adds two and the two-bit trace buffer one
    (`runs/pnr-seeds.md`).
-3. **Out-of-context aims missed on the bridge domain and one sequencer
-   seed.** With `fpga/flow/bridge_ooc.sv` wired as the top (held there by
-   `make harness`), the bridge domain reaches 131.1, 132.4, 136.2 and
-   129.9 MHz on seeds 1 to 4 of the release run against the 133.33 MHz aimed
-   for. Three rounds of fixes took it from 126.7 to 131.2 MHz on 15d06fd to
-   129.0 to 136.6 on 034ad7f and 130.3 to 136.1 on 2b96f6c, each from the
-   worst paths then reported. Every seed now fails on the parser's take
-   decision, a header or frame word register through the take terms into the
-   pin buffer's head word or the job buffer's write counters (7.5 to 7.7 ns,
-   six to eight LUT4); a registered ready for the register path is the next
-   fix. The routed image meets the bridge clock's 100 MHz on every seed since
-   R8 (`runs/bridge-ooc.md`, `runs/release-1.0.md`). The sequencer's second
-   out-of-context seed stalled in the static placer with half of its 16
-   block RAMs stacked and was stopped after 43 minutes; its first seed
-   reached 85.5 MHz, and the image pins those block RAMs.
+3. **Out-of-context aim missed on the bridge domain.** With
+   `fpga/flow/bridge_ooc.sv` wired as the top (held there by `make harness`),
+   the bridge domain reached 131.1, 132.4, 136.2 and 129.9 MHz on seeds 1 to 4
+   of the release run against the 133.33 MHz aimed for. Three rounds of fixes
+   took it from 126.7 to 131.2 MHz on 15d06fd to 129.0 to 136.6 on 034ad7f and
+   130.3 to 136.1 on 2b96f6c, each from the worst paths then reported. In the
+   release run the seeds that missed failed on the parser's take decision, a
+   header or frame word register through the take terms into the pin
+   buffer's head word or the job buffer's write counters (7.5 to 7.7 ns, six
+   to eight LUT4); a registered ready for the register path is the next fix.
+   The routed image meets the bridge clock's 100 MHz on every seed since R8
+   (`runs/bridge-ooc.md`, `runs/release-1.0.md`). Those runs had the harness
+   inlined by `read_slang`. Mapped module by module, as the image is, the
+   same RTL reaches 127.0, 114.1, 114.1 and 134.8 MHz, and seeds 2 and 3 fail
+   on the result buffer's send count into the builder's freeze enable
+   (8.8 ns, eight logic steps, `runs/ooc-units.md`). In the release run the
+   sequencer's second seed stalled in the static placer with half of its 16
+   block RAMs stacked. Out-of-context runs now pin those block RAMs, and the
+   store's, as the image does, and the sequencer reaches 90.6 and 89.6 MHz.
 4. **Parity is not built.** Review row 17 stays open: parity on four operand
    buses and three write-back buses needs about 924 LUT4, more than a tenth of
    the affected units.
