@@ -1,8 +1,8 @@
 #!/bin/sh
 # usage: run.sh OUTDIR [SEQUENCER]
 # proves the sequencer (or SEQUENCER) equal to the sequencer of d3d045f from reset by k-induction,
-# with the read port of the microprogram store as an input shared by both, then runs the same file
-# in Icarus in lockstep with the reference
+# with the read port of the microprogram store as an input shared by both and the parity inputs tied
+# to no error and no injection, then runs the same file in Icarus in lockstep with the reference
 set -eu
 out=$1
 sequencer=${2:-rtl/core/fexp_sequencer.sv}
@@ -13,7 +13,7 @@ for tool in sby yosys iverilog vvp; do
 done
 grep -q "^module fexp_sequencer_ref$" $reference
 cp $reference formal/seq_equiv/seq_miter.sv formal/seq_equiv/seq_lockstep.sv rtl/core/fexp_pkg.sv \
-  rtl/asic/sram_1r1w.sv "$out/"
+  rtl/core/parity_check.sv rtl/asic/sram_1r1w.sv "$out/"
 cp "$sequencer" "$out/fexp_sequencer.sv"
 
 # The proof cuts both stores loose and compares only their read address, so the store instance
@@ -36,7 +36,7 @@ depth 2
 $engine
 
 [script]
-read_slang --blackboxed-module sram_1r1w fexp_pkg.sv fexp_sequencer_ref.sv fexp_sequencer.sv sram_1r1w.sv seq_miter.sv --top seq_miter
+read_slang --blackboxed-module sram_1r1w fexp_pkg.sv fexp_sequencer_ref.sv fexp_sequencer.sv parity_check.sv sram_1r1w.sv seq_miter.sv --top seq_miter
 prep -top seq_miter
 select -assert-count 2 t:sram_1r1w
 delete seq_miter/ref_seq.u_uprog seq_miter/new_seq.u_uprog
@@ -53,6 +53,7 @@ select -assert-none t:\$lt t:\$le t:\$gt t:\$ge %u %u %u r:A_WIDTH>=64 %i
 fexp_pkg.sv
 fexp_sequencer_ref.sv
 fexp_sequencer.sv
+parity_check.sv
 sram_1r1w.sv
 seq_miter.sv
 SBY
@@ -85,7 +86,7 @@ if ! (cd "$out" && yosys -q -l reference.log -p "
   exit 1
 fi
 if ! (cd "$out" && iverilog -g2012 -o lockstep.vvp -s seq_lockstep fexp_pkg.sv seq_lockstep.sv reference.v \
-    fexp_sequencer.sv sram_1r1w.sv > iverilog.log 2>&1); then
+    fexp_sequencer.sv parity_check.sv sram_1r1w.sv > iverilog.log 2>&1); then
   grep -E "error|sorry" "$out/iverilog.log" | sort -u | head -10
   echo "seq-equiv: Icarus cannot build the lockstep run" >&2
   exit 1

@@ -30,7 +30,9 @@ module seq_lockstep;
   fexp_sequencer new_seq (
     .clk(clk), .rst_n(rst_n), .ctx_start(ctx_start), .start_tag(start_tag), .cycle_limit(cycle_limit),
     .uprog_we(1'b0), .uprog_waddr(12'h000), .uprog_wdata(72'h0), .add_flag(add_flag),
-    .inv_done(inv_done), .inv_zero(inv_zero));
+    .inv_done(inv_done), .inv_zero(inv_zero), .operand_parity_error(1'b0), .inject_armed(1'b0),
+    .inject_kind(3'd0), .inject_ctx(2'd0), .inject_op(1'b0), .inject_group(4'd0), .inject_addr(12'h000),
+    .inject_count(16'h0000), .inject_write(1'b0));
 
   // random program: operands in a small window so that hazards are frequent, a few undefined codes
   function [33:0] operation();
@@ -98,11 +100,14 @@ module seq_lockstep;
 
   // Both stores are loaded behind the port, because a read of the word written in the same cycle
   // is unknown and the two codings need not spread an unknown value alike. Control flow does not
-  // depend on the inputs, so the program is replaced every thousand cycles to vary the paths.
+  // depend on the inputs, so the program is replaced every thousand cycles to vary the paths. Every
+  // word gets good parity.
   task load_program(input integer words);
     reg [71:0] word;
     for (integer address = 0; address < words; address = address + 1) begin
       word = address < PROGRAM_WORDS ? program_word(address) : 72'h0;
+      word[70] = ~^word[34:0];
+      word[71] = ~^word[69:35];
       ref_seq.u_uprog.memory[address] = word;
       new_seq.u_uprog.memory[address] = word;
     end
@@ -149,6 +154,10 @@ module seq_lockstep;
       mismatches <= mismatches + 1;
       if (mismatches < 5)
         $display("%0d: outputs differ\n  ref %h\n  new %h", cycles, `SEQ_OUTPUTS(ref_seq), `SEQ_OUTPUTS(new_seq));
+    end
+    if (rst_n && (new_seq.parity_word_error !== 1'b0 || new_seq.inject_clear !== 1'b0)) begin
+      mismatches <= mismatches + 1;
+      $display("%0d: parity event without a damaged word", cycles);
     end
     if (ref_seq.issue_valid)
       issues <= issues + 1;

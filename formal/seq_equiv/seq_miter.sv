@@ -62,9 +62,14 @@ module seq_miter
     .done_cycles(ref_out.done_cycles), .trace_valid(ref_out.trace_valid), .trace_data(ref_out.trace_data)
   );
 
+  // parity inputs tied to no error and no injection
   fexp_sequencer new_seq (
     .clk, .rst_n, .ctx_start, .start_tag, .cycle_limit, .uprog_we, .uprog_waddr, .uprog_wdata,
     .add_flag, .inv_done, .inv_zero,
+    .operand_parity_error(1'b0), .inject_armed(1'b0), .inject_kind(3'd0), .inject_ctx(2'd0), .inject_op(1'b0),
+    .inject_group(4'd0), .inject_addr(12'd0), .inject_count(16'd0), .inject_write(1'b0),
+    .land_add_inject(), .land_mul_inject(), .land_inv_inject(), .land_inject_group(),
+    .parity_word_error(), .parity_word_ctx(), .parity_word_pc(), .parity_word_group(), .inject_clear(),
     .phase(new_out.phase), .issue_valid(new_out.issue_valid), .issue_addr_a(new_out.issue_addr_a),
     .issue_addr_b(new_out.issue_addr_b), .issue_inv_a(new_out.issue_inv_a), .issue_rom_b(new_out.issue_rom_b),
     .issue_rom_addr(new_out.issue_rom_addr), .issue_opcode(new_out.issue_opcode), .issue_add(new_out.issue_add),
@@ -77,13 +82,21 @@ module seq_miter
   );
 
   // Reset in the first cycle. Every register of the two is asserted equal as well, so that the
-  // induction step starts only from states that both sequencers share.
+  // induction step starts only from states that both sequencers share, and the parity state of the
+  // new one is asserted idle. The microprogram words carry good parity.
   logic started = 1'b0;
   always_ff @(posedge clk) started <= 1'b1;
 
   always_comb begin
     if (!started) assume (!rst_n);
+    assume (store_data[70] == ~^store_data[34:0]);
+    assume (store_data[71] == ~^store_data[69:35]);
     if (started) begin
+      assert (new_seq.word_error == '0);
+      assert (!new_seq.key_active);
+      assert (new_seq.mark == '0);
+      assert (!new_seq.parity_word_error);
+      assert (!new_seq.inject_clear);
       assert (ref_out == new_out);
       assert (ref_seq.fetch_addr == new_seq.fetch_addr);
       assert (ref_seq.phase_q == new_seq.phase_q);

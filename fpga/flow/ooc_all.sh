@@ -17,7 +17,7 @@ if [ "$group" = all ] || [ "$group" = datapath ]; then
   for unit in mul_array mul_resolve add_lane inverter fexp_sequencer fexp_operand trace_encoder; do
     case $unit in
       trace_encoder) sources="rtl/fpga/trace_encoder.sv rtl/fpga/sync_bit.sv" ;;
-      *) sources="rtl/core/fexp_pkg.sv rtl/core/$unit.sv $wrappers" ;;
+      *) sources="rtl/core/fexp_pkg.sv rtl/core/$unit.sv rtl/core/parity_gen.sv rtl/core/parity_check.sv $wrappers" ;;
     esac
     for seed in 1 2; do
       (status=0

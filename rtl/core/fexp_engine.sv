@@ -14,16 +14,36 @@ module fexp_engine
   input  logic           ext_we,
   input  logic [1:0]     ext_wctx,
   input  logic [8:0]     ext_waddr,
-  input  logic [383:0]   ext_wdata,
+  input  logic [395:0]   ext_wdata,
   input  logic           ext_re,
   input  logic [1:0]     ext_rctx,
   input  logic [8:0]     ext_raddr,
-  output logic [383:0]   ext_rdata,
+  output logic [395:0]   ext_rdata,
   input  logic           uprog_we,
   input  logic [11:0]    uprog_waddr,
   input  logic [71:0]    uprog_wdata,
   output logic           trace_valid,
-  output logic [31:0]    trace_data
+  output logic [31:0]    trace_data,
+
+  output logic [3:0]       parity_operand_error,
+  output logic [1:0]       parity_operand_ctx,
+  output logic [3:0][8:0]  parity_operand_addr,
+  output logic [3:0][3:0]  parity_operand_group,
+  output logic             parity_operand_inv,
+  output logic             parity_word_error,
+  output logic [1:0]       parity_word_ctx,
+  output logic [11:0]      parity_word_pc,
+  output logic             parity_word_group,
+
+  input  logic           inject_armed,
+  input  logic [2:0]     inject_kind,
+  input  logic [1:0]     inject_ctx,
+  input  logic           inject_op,
+  input  logic [3:0]     inject_group,
+  input  logic [11:0]    inject_addr,
+  input  logic [15:0]    inject_count,
+  input  logic           inject_write,
+  output logic           inject_clear
 );
 
   logic [1:0]                         phase;
@@ -44,16 +64,23 @@ module fexp_engine
   // the finish pulse of the lane picks its result, so the landing lane is not looked at
   /* verilator lint_off UNUSEDSIGNAL */ logic [1:0] land_mul_lane; /* verilator lint_on UNUSEDSIGNAL */
   logic                               flag, inv_busy_next, job_start;
+  logic [1:0]                         land_add_inject;
+  logic                               land_mul_inject, land_inv_inject;
+  logic [3:0]                         land_inject_group;
 
   logic                               read0_enable, read1_enable;
   logic [8:0]                         read0_addr_a, read0_addr_b, read1_addr_a, read1_addr_b;
   logic [FP_BITS-1:0]                 data0_a, data0_b, data1_a, data1_b;
+  logic [11:0]                        parity0_a, parity0_b, parity1_a, parity1_b;
+  logic [3:0]                         read_from_bank;
   logic                               rom_enable;
   logic [8:0]                         rom_addr;
   logic [STORE_BITS-1:0]              rom_data;
   logic [2:0]                         write_enable;
   logic [2:0][8:0]                    write_addr;
   logic [2:0][FP_BITS-1:0]            write_data;
+  logic [2:0]                         write_inject;
+  logic [2:0][3:0]                    write_inject_group;
   logic [2:1]                         forward_valid;
   logic [2:1][8:0]                    forward_addr;
   logic [2:1][FP_BITS-1:0]            forward_data;
@@ -72,6 +99,7 @@ module fexp_engine
   logic                               add_flag_in;
   logic                               inv_start, inv_done, inv_zero;
   logic [FP_BITS-1:0]                 inv_result;
+  logic [11:0]                        inv_result_parity;
   logic                               inv_clk;
   logic [INV_ENABLES-1:0]             inv_ce;
 
@@ -87,6 +115,15 @@ module fexp_engine
     .add_flag       (add_flag_out),
     .inv_done       (inv_done),
     .inv_zero       (inv_zero),
+    .operand_parity_error (|parity_operand_error),
+    .inject_armed   (inject_armed),
+    .inject_kind    (inject_kind),
+    .inject_ctx     (inject_ctx),
+    .inject_op      (inject_op),
+    .inject_group   (inject_group),
+    .inject_addr    (inject_addr),
+    .inject_count   (inject_count),
+    .inject_write   (inject_write),
     .phase          (phase),
     .issue_valid    (issue_valid),
     .issue_addr_a   (issue_addr_a),
@@ -106,6 +143,10 @@ module fexp_engine
     .land_mul_we    (land_mul_we),
     .land_mul_addr  (land_mul_addr),
     .land_mul_lane  (land_mul_lane),
+    .land_add_inject   (land_add_inject),
+    .land_mul_inject   (land_mul_inject),
+    .land_inv_inject   (land_inv_inject),
+    .land_inject_group (land_inject_group),
     .flag           (flag),
     .inv_busy_next  (inv_busy_next),
     .job_start      (job_start),
@@ -113,7 +154,12 @@ module fexp_engine
     .done_error     (done_error),
     .done_cycles    (done_cycles),
     .trace_valid    (trace_valid),
-    .trace_data     (trace_data)
+    .trace_data     (trace_data),
+    .parity_word_error (parity_word_error),
+    .parity_word_ctx   (parity_word_ctx),
+    .parity_word_pc    (parity_word_pc),
+    .parity_word_group (parity_word_group),
+    .inject_clear      (inject_clear)
   );
 
   fexp_store u_store (
@@ -130,9 +176,16 @@ module fexp_engine
     .data0_b       (data0_b),
     .data1_a       (data1_a),
     .data1_b       (data1_b),
+    .parity0_a     (parity0_a),
+    .parity0_b     (parity0_b),
+    .parity1_a     (parity1_a),
+    .parity1_b     (parity1_b),
+    .read_from_bank (read_from_bank),
     .write_enable  (write_enable),
     .write_addr    (write_addr),
     .write_data    (write_data),
+    .write_inject  (write_inject),
+    .write_inject_group (write_inject_group),
     .ext_we        (ext_we),
     .ext_wctx      (ext_wctx),
     .ext_waddr     (ext_waddr),
@@ -153,6 +206,7 @@ module fexp_engine
   fexp_operand u_operand (
     .clk            (clk),
     .rst_n          (rst_n),
+    .phase          (phase),
     .issue_valid    (issue_valid),
     .issue_addr_a   (issue_addr_a),
     .issue_addr_b   (issue_addr_b),
@@ -175,6 +229,11 @@ module fexp_engine
     .data0_b        (data0_b),
     .data1_a        (data1_a),
     .data1_b        (data1_b),
+    .parity0_a      (parity0_a),
+    .parity0_b      (parity0_b),
+    .parity1_a      (parity1_a),
+    .parity1_b      (parity1_b),
+    .read_from_bank (read_from_bank),
     .rom_enable     (rom_enable),
     .rom_addr       (rom_addr),
     .rom_data       (rom_data),
@@ -183,6 +242,9 @@ module fexp_engine
     .forward_data   (forward_data),
     .inv_done       (inv_done),
     .inv_result     (inv_result),
+    .inv_result_parity (inv_result_parity),
+    .inv_inject     (land_inv_inject),
+    .inv_inject_group (land_inject_group),
     .job_start      (job_start),
     .flag           (flag),
     .mul_start      (mul_start),
@@ -193,7 +255,12 @@ module fexp_engine
     .add_op         (add_op),
     .add_a          (add_a),
     .add_b          (add_b),
-    .add_flag       (add_flag_in)
+    .add_flag       (add_flag_in),
+    .parity_operand_error (parity_operand_error),
+    .parity_operand_ctx   (parity_operand_ctx),
+    .parity_operand_addr  (parity_operand_addr),
+    .parity_operand_group (parity_operand_group),
+    .parity_operand_inv   (parity_operand_inv)
   );
 
   fexp_writeback u_writeback (
@@ -204,11 +271,16 @@ module fexp_engine
     .add_lane      (land_add_lane),
     .mul_we        (land_mul_we),
     .mul_addr      (land_mul_addr),
+    .add_inject    (land_add_inject),
+    .mul_inject    (land_mul_inject),
+    .inject_group  (land_inject_group),
     .add_result    (add_result),
     .mul_result    (mul_result),
     .write_enable  (write_enable),
     .write_addr    (write_addr),
     .write_data    (write_data),
+    .write_inject  (write_inject),
+    .write_inject_group (write_inject_group),
     .forward_valid (forward_valid),
     .forward_addr  (forward_addr),
     .forward_data  (forward_data)
@@ -271,6 +343,7 @@ module fexp_engine
     .a      (mul_a),
     .done   (inv_done),
     .result (inv_result),
+    .result_parity (inv_result_parity),
     .zero   (inv_zero)
   );
 

@@ -3,6 +3,7 @@ module fexp_operand
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic [1:0]                    phase,
 
   // word issued in this cycle by context phase; group 0 is read first and holds the first add-class
   // operation, group 1 holds the mul-class or inverter operation if there is one
@@ -30,6 +31,11 @@ module fexp_operand
   input  logic [FP_BITS-1:0]            data0_b,
   input  logic [FP_BITS-1:0]            data1_a,
   input  logic [FP_BITS-1:0]            data1_b,
+  input  logic [11:0]                   parity0_a,
+  input  logic [11:0]                   parity0_b,
+  input  logic [11:0]                   parity1_a,
+  input  logic [11:0]                   parity1_b,
+  input  logic [3:0]                    read_from_bank,
   output logic                          rom_enable,
   output logic [8:0]                    rom_addr,
   input  logic [STORE_BITS-1:0]         rom_data,
@@ -41,6 +47,9 @@ module fexp_operand
 
   input  logic                          inv_done,
   input  logic [FP_BITS-1:0]            inv_result,
+  input  logic [11:0]                   inv_result_parity,
+  input  logic                          inv_inject,
+  input  logic [3:0]                    inv_inject_group,
   input  logic                          job_start,
   input  logic                          flag,
 
@@ -53,11 +62,19 @@ module fexp_operand
   output logic [ADD_LANES-1:0][3:0]     add_op,
   output logic [ADD_LANES-1:0][FP_BITS-1:0] add_a,
   output logic [ADD_LANES-1:0][FP_BITS-1:0] add_b,
-  output logic                          add_flag
+  output logic                          add_flag,
+
+  // failing operands of the word issued five cycles ago, numbered 0a, 0b, 1a, 1b
+  output logic [3:0]                    parity_operand_error,
+  output logic [1:0]                    parity_operand_ctx,
+  output logic [3:0][8:0]               parity_operand_addr,
+  output logic [3:0][3:0]               parity_operand_group,
+  output logic                          parity_operand_inv
 );
 
   typedef struct packed {
     logic            valid;
+    logic [1:0]      ctx;
     logic [1:0][8:0] addr_a;
     logic [1:0][8:0] addr_b;
     logic [1:0]      inv_a;
@@ -75,13 +92,20 @@ module fexp_operand
   localparam int unsigned COLUMNS = FP_BITS / COLUMN_BITS;
 
   packet_t                 issued, stage1, stage2;
-  /* verilator lint_off UNUSEDSIGNAL */ packet_t stage3; /* verilator lint_on UNUSEDSIGNAL */  // addresses are spent by then
+  /* verilator lint_off UNUSEDSIGNAL */ packet_t stage3, stage4; /* verilator lint_on UNUSEDSIGNAL */  // only the event fields are left
   logic [FP_BITS-1:0]      hold_a, hold_b, rom_value;
   logic [1:0][FP_BITS-1:0] operand_a, operand_b, next_a, next_b;
   logic [2:0][FP_BITS-1:0] inv_ring;
+  logic [11:0]             hold_parity_a, hold_parity_b;
+  logic [1:0]              hold_from_bank;
+  logic [1:0][11:0]        operand_parity_a, operand_parity_b, next_parity_a, next_parity_b;
+  logic [2:0][11:0]        inv_parity_ring;
+  logic [3:0]              check_next, check_q;
+  logic [3:0][11:0]        group_error;
 
   always_comb begin
     issued.valid    = issue_valid;
+    issued.ctx      = phase;
     issued.addr_a   = issue_addr_a;
     issued.addr_b   = issue_addr_b;
     issued.inv_a    = issue_inv_a;
@@ -163,10 +187,12 @@ module fexp_operand
       stage1 <= '0;
       stage2 <= '0;
       stage3 <= '0;
+      stage4 <= '0;
     end else begin
       stage1 <= issued;
       stage2 <= stage1;
       stage3 <= stage2;
+      stage4 <= stage3;
     end
 
   // Data registers have no reset: the operand registers are loaded in every cycle, and an INV
@@ -182,6 +208,103 @@ module fexp_operand
     inv_ring[1] <= inv_ring[2];
     inv_ring[2] <= inv_done ? inv_result : job_start ? '0 : inv_ring[0];
   end
+
+  // Parity beside the data. Forwarded and ROM values are never checked, so only bank and INV parity
+  // is carried. A job start clears INV to zero with the parity of zero, which a MULI may read.
+  always_comb begin
+    next_parity_a[0] = hold_parity_a;
+    next_parity_b[0] = hold_parity_b;
+    next_parity_a[1] = stage2.inv_a[1] ? inv_parity_ring[1] : parity1_a;
+    next_parity_b[1] = parity1_b;
+  end
+
+  always_ff @(posedge clk) begin
+    hold_parity_a    <= parity0_a;
+    hold_parity_b    <= parity0_b;
+    operand_parity_a <= next_parity_a;
+    operand_parity_b <= next_parity_b;
+
+    inv_parity_ring[0] <= inv_parity_ring[1];
+    inv_parity_ring[1] <= inv_parity_ring[2];
+    inv_parity_ring[2] <= inv_done ? inv_result_parity ^ flip_mask(inv_inject, inv_inject_group) :
+                          job_start ? '1 : inv_parity_ring[0];
+  end
+
+  // An operand is checked when the issued operation reads it and it came from a bank or the INV
+  // register: not from the ROM, the store's landed copy or a forward compare in this cycle.
+  function automatic logic reads_a(input logic [3:0] opcode);
+    case (opcode)
+      OP_MUL, OP_INV, OP_ADD, OP_SUB, OP_NEG, OP_DBL, OP_SEL, OP_TZ, OP_TZA, OP_MOV: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic reads_b(input logic [3:0] opcode);
+    case (opcode)
+      OP_MUL, OP_MULI, OP_ADD, OP_SUB, OP_SEL: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic forwarded(input logic [2:1] valid, input logic [2:1][8:0] addr,
+                                     input logic [8:0] read_addr, input logic group);
+    return (valid[2] && addr[2] == read_addr) || (!group && valid[1] && addr[1] == read_addr);
+  endfunction
+
+  always_comb begin
+    check_next[0] = stage2.valid && reads_a(stage2.opcode[0]) && hold_from_bank[0] &&
+                    !forwarded(forward_valid, forward_addr, stage2.addr_a[0], 1'b0);
+    check_next[1] = stage2.valid && reads_b(stage2.opcode[0]) && !stage2.rom_b[0] && hold_from_bank[1] &&
+                    !forwarded(forward_valid, forward_addr, stage2.addr_b[0], 1'b0);
+    check_next[2] = stage2.valid && (stage2.inv_a[1] ||
+                    reads_a(stage2.opcode[1]) && read_from_bank[2] &&
+                    !forwarded(forward_valid, forward_addr, stage2.addr_a[1], 1'b1));
+    check_next[3] = stage2.valid && reads_b(stage2.opcode[1]) && !stage2.rom_b[1] && read_from_bank[3] &&
+                    !forwarded(forward_valid, forward_addr, stage2.addr_b[1], 1'b1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      hold_from_bank <= '0;
+      check_q        <= '0;
+    end else begin
+      hold_from_bank <= read_from_bank[1:0];
+      check_q        <= check_next;
+    end
+
+  // checkers beside the operand registers
+  parity_check u_check0_a (.clk, .rst_n, .enable(check_q[0]), .data(operand_a[0]), .parity(operand_parity_a[0]),
+                           .error_q(group_error[0]));
+  parity_check u_check0_b (.clk, .rst_n, .enable(check_q[1]), .data(operand_b[0]), .parity(operand_parity_b[0]),
+                           .error_q(group_error[1]));
+  parity_check u_check1_a (.clk, .rst_n, .enable(check_q[2]), .data(operand_a[1]), .parity(operand_parity_a[1]),
+                           .error_q(group_error[2]));
+  parity_check u_check1_b (.clk, .rst_n, .enable(check_q[3]), .data(operand_b[1]), .parity(operand_parity_b[1]),
+                           .error_q(group_error[3]));
+
+  // events: one per failing operand, with its lowest failing group
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      parity_operand_error <= '0;
+      parity_operand_ctx   <= '0;
+      parity_operand_addr  <= '0;
+      parity_operand_group <= '0;
+      parity_operand_inv   <= 1'b0;
+    end else begin
+      parity_operand_ctx <= |group_error ? stage4.ctx : 2'd0;
+      parity_operand_inv <= |group_error[2] && stage4.inv_a[1];
+      for (int o = 0; o < 4; o++) begin
+        parity_operand_error[o] <= |group_error[o];
+        parity_operand_group[o] <= '0;
+        for (int g = 11; g >= 0; g--)
+          if (group_error[o][g])
+            parity_operand_group[o] <= 4'(g);
+      end
+      parity_operand_addr[0] <= |group_error[0] ? stage4.addr_a[0] : '0;
+      parity_operand_addr[1] <= |group_error[1] ? stage4.addr_b[0] : '0;
+      parity_operand_addr[2] <= |group_error[2] && !stage4.inv_a[1] ? stage4.addr_a[1] : '0;
+      parity_operand_addr[3] <= |group_error[3] ? stage4.addr_b[1] : '0;
+    end
 
   // lane inputs: lanes 0 and 1 take group 0, lanes 2 and 3 group 1
   always_comb begin

@@ -68,6 +68,7 @@ package fexp_pkg;
   localparam logic [3:0] ERR_STACK_FAULT  = 4'd6;
   localparam logic [3:0] ERR_INV_ZERO     = 4'd7;
   localparam logic [3:0] ERR_CORE_RESET   = 4'd8;
+  localparam logic [3:0] ERR_PARITY       = 4'd9;
 
   /* verilator lint_on UNUSEDPARAM */
 
@@ -85,6 +86,30 @@ package fexp_pkg;
     for (int group = 0; group < 12; group++)
       value[group*32 +: 32] = word[group*33 +: 32];
     return value;
+  endfunction
+
+  // store word with its parity bits, one after each 32-bit group
+  function automatic logic [STORE_BITS-1:0] to_store_parity(input logic [FP_BITS-1:0] value,
+                                                            input logic [11:0] parity);
+    logic [STORE_BITS-1:0] word;
+    for (int group = 0; group < 12; group++)
+      word[group*33 +: 33] = {parity[group], value[group*32 +: 32]};
+    return word;
+  endfunction
+
+  function automatic logic [11:0] store_parity(input logic [STORE_BITS-1:0] word);
+    logic [11:0] parity;
+    for (int group = 0; group < 12; group++)
+      parity[group] = word[group*33 + 32];
+    return parity;
+  endfunction
+
+  // injection flip: one group's parity bit
+  function automatic logic [11:0] flip_mask(input logic enable, input logic [3:0] group);
+    logic [11:0] mask;
+    for (int g = 0; g < 12; g++)
+      mask[g] = enable && group == 4'(g);
+    return mask;
   endfunction
 
 endpackage

@@ -14,6 +14,18 @@ module fexp_sequencer
   input  logic [ADD_LANES-1:0]  add_flag,
   input  logic                  inv_done,
   input  logic                  inv_zero,
+  // an operand of the word that context phase + 1 issued five cycles ago failed its check
+  input  logic                  operand_parity_error,
+
+  // injection key from the register target
+  input  logic                  inject_armed,
+  input  logic [2:0]            inject_kind,
+  input  logic [1:0]            inject_ctx,
+  input  logic                  inject_op,
+  input  logic [3:0]            inject_group,
+  input  logic [11:0]           inject_addr,
+  input  logic [15:0]           inject_count,
+  input  logic                  inject_write,
 
   output logic [1:0]            phase,
 
@@ -38,6 +50,10 @@ module fexp_sequencer
   output logic                  land_mul_we,
   output logic [8:0]            land_mul_addr,
   output logic [1:0]            land_mul_lane,
+  output logic [1:0]            land_add_inject,
+  output logic                  land_mul_inject,
+  output logic                  land_inv_inject,
+  output logic [3:0]            land_inject_group,
 
   output logic                  flag,
   output logic                  inv_busy_next,
@@ -47,7 +63,13 @@ module fexp_sequencer
   output logic [3:0]            done_error,
   output logic [31:0]           done_cycles,
   output logic                  trace_valid,
-  output logic [31:0]           trace_data
+  output logic [31:0]           trace_data,
+
+  output logic                  parity_word_error,
+  output logic [1:0]            parity_word_ctx,
+  output logic [11:0]           parity_word_pc,
+  output logic                  parity_word_group,
+  output logic                  inject_clear
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -106,6 +128,16 @@ module fexp_sequencer
     logic            inv;
   } check_t;
 
+  // writes that carry the injection flip, aged like the scoreboard entries they belong to
+  typedef struct packed {
+    logic [ADD_WRITE-1:0][1:0]  add;
+    logic [MUL_LANES-1:0]       mul;
+    logic                       mul_land;
+    logic                       inv;
+    logic                       inv_land;
+    logic [3:0]                 group;
+  } mark_t;
+
   // Array fields of a record are copied to plain variables before a variable index or a part
   // write, because Icarus takes a variable index only as the last select of a plain variable and
   // writes a part of an array field of a record to the wrong bits.
@@ -114,7 +146,7 @@ module fexp_sequencer
   context_t [2:0] ring;
   context_t       updated;
   check_t         check;
-  /* verilator lint_off UNUSEDSIGNAL */ check_t check_q; /* verilator lint_on UNUSEDSIGNAL */  // writes_dst is for the check only
+  check_t         check_q;
   logic [1:0]     phase_q;
   logic [2:0]     start_pending;
   logic [2:0][15:0] start_tag_q;
@@ -125,6 +157,16 @@ module fexp_sequencer
   logic [1:0][8:0] decode_addr_a, decode_addr_b, decode_addr_dst;
   logic [1:0][8:0] decode_addr_a_q, decode_addr_b_q, decode_addr_dst_q;
   logic           issue_now, start_now;
+  mark_t [2:0]    mark;
+  mark_t          marked;
+  logic [1:0]     word_error;
+  logic           word_abort;
+  logic           key_active, key_inv, key_op;
+  logic [1:0]     key_ctx;
+  logic [3:0]     key_group;
+  logic [11:0]    key_addr;
+  logic [15:0]    key_left;
+  logic           key_counted, key_fire, key_take, key_end;
 
   assign phase = phase_q;
 
@@ -174,6 +216,16 @@ module fexp_sequencer
       decode_addr_a[k]   = resolve(uprog_data[34*k+10 +: 10], ring[2].base);
       decode_addr_b[k]   = resolve(uprog_data[34*k +: 10], ring[2].base);
     end
+
+  // word parity, registered with the word
+  parity_check #(.GROUPS(2), .GROUP_BITS(35)) u_word_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (1'b1),
+    .data    (uprog_data[69:0]),
+    .parity  (uprog_data[71:70]),
+    .error_q (word_error)
+  );
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -376,8 +428,12 @@ module fexp_sequencer
     check.inv_a = inv_a;
     check.rom_b = rom_b;
     check.add_lane = add_lane;
-    check.aborted = limit || illegal || stack_fault;
-    check.abort_error = limit ? ERR_CYCLE_LIMIT : illegal ? ERR_ILLEGAL_WORD : ERR_STACK_FAULT;
+    // a damaged word counts only where it would issue otherwise
+    word_abort = check.valid && |word_error && !(limit || operand_parity_error || illegal || stack_fault) &&
+                 !(control ? (cop == COP_END && !end_ok) : hazard);
+    check.aborted = limit || operand_parity_error || word_abort || illegal || stack_fault;
+    check.abort_error = limit ? ERR_CYCLE_LIMIT : (operand_parity_error || word_abort) ? ERR_PARITY :
+                        illegal ? ERR_ILLEGAL_WORD : ERR_STACK_FAULT;
     if (check.aborted || (control ? (cop == COP_END && !end_ok) : hazard))
       check.valid = 1'b0;
     check.fetch_pc = check.valid ? next_pc : decode_pc;
@@ -525,6 +581,103 @@ module fexp_sequencer
     updated.mul_addr = mul_addr;
   end
 
+  // injection key: taken at a job start in its context, counted at the issues of that job
+
+  assign key_take = start_now && inject_armed && (inject_kind == 3'd1 || inject_kind == 3'd2) &&
+                    inject_ctx == phase_q && !inject_write && !key_active;
+  assign key_counted = issue_now && key_active && key_ctx == phase_q && key_left != '0 &&
+                       (key_inv ? check_q.inv : check_q.pc == key_addr);
+  assign key_fire = key_counted && key_left == 16'd1;
+  assign key_end = key_active && ctx_done[key_ctx];
+
+  always_comb begin
+    logic [ADD_WRITE-1:0][1:0] add;
+    logic [MUL_LANES-1:0] mul;
+    logic [MUL_LANES-1:0][5:0] mul_count;
+    logic [1:0] writes_dst, add_ops;
+    logic mul_write, add_write;
+
+    marked = mark[0];
+    add = mark[0].add;
+    mul = mark[0].mul;
+    mul_count = ring[0].mul_count;
+    writes_dst = check_q.writes_dst;
+    add_ops = check_q.add;
+    for (int age = ADD_WRITE - 1; age > 0; age--)
+      add[age] = add[age-1];
+    add[0] = '0;
+    marked.mul_land = 1'b0;
+    for (int lane = 0; lane < MUL_LANES; lane++)
+      if (mul_count[lane] == 6'd1) begin
+        marked.mul_land = mul[lane];
+        mul[lane] = 1'b0;
+      end
+    marked.inv_land = mark[0].inv && ring[0].inv_count == 10'd1;
+    if (ring[0].inv_count == 10'd1)
+      marked.inv = 1'b0;
+
+    // only an operation that writes a store word is flipped; add-class writes are numbered in word order
+    mul_write = check_q.mul && check_q.mul_op == key_op && writes_dst[key_op];
+    add_write = add_ops[key_op] && writes_dst[key_op];
+    if (issue_now && !check_q.word[69]) begin
+      if (check_q.mul)
+        mul[check_q.mul_lane] = key_fire && !key_inv && mul_write;
+      if (check_q.inv)
+        marked.inv = key_fire && key_inv;
+      if (key_fire && !key_inv && add_write)
+        add[0][key_op && add_ops[0]] = 1'b1;
+    end
+    if (key_fire)
+      marked.group = key_group;
+    marked.add = add;
+    marked.mul = mul;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      mark       <= '0;
+      key_active <= 1'b0;
+      key_inv    <= 1'b0;
+      key_op     <= 1'b0;
+      key_ctx    <= '0;
+      key_group  <= '0;
+      key_addr   <= '0;
+      key_left   <= '0;
+    end else begin
+      mark[0] <= mark[1];
+      mark[1] <= mark[2];
+      mark[2] <= marked;
+      if (inject_write || key_fire || key_end)
+        key_active <= 1'b0;
+      else if (key_take) begin
+        key_active <= 1'b1;
+        key_inv    <= inject_kind == 3'd2;
+        key_op     <= inject_op;
+        key_ctx    <= inject_ctx;
+        key_group  <= inject_group;
+        key_addr   <= inject_addr;
+        key_left   <= inject_count;
+      end
+      if (key_counted)
+        key_left <= key_left - 16'd1;
+    end
+
+  // events, registered for the cycle of the slot in which the word would have issued
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      parity_word_error <= 1'b0;
+      parity_word_ctx   <= '0;
+      parity_word_pc    <= '0;
+      parity_word_group <= 1'b0;
+      inject_clear      <= 1'b0;
+    end else begin
+      parity_word_error <= word_abort;
+      parity_word_ctx   <= word_abort ? (phase_q == 2'd2 ? 2'd0 : phase_q + 2'd1) : 2'd0;
+      parity_word_pc    <= word_abort ? decode_pc : '0;
+      parity_word_group <= word_abort && !word_error[0];
+      inject_clear      <= (key_fire || key_end) && !inject_write;
+    end
+
   // fetch for the next slot of context phase
   assign fetch_addr = start_now ? 12'd0 : check_q.fetch_pc;
 
@@ -581,6 +734,11 @@ module fexp_sequencer
   assign land_mul_we   = ring[0].mul_land;
   assign land_mul_addr = ring[0].mul_land_addr;
   assign land_mul_lane = ring[0].mul_land_lane;
+
+  assign land_add_inject   = mark[0].add[ADD_WRITE-1];
+  assign land_mul_inject   = mark[0].mul_land;
+  assign land_inv_inject   = mark[0].inv_land;
+  assign land_inject_group = mark[0].group;
 
   assign flag = ring[0].flag;
   assign job_start = start_now;

@@ -16,20 +16,28 @@ module fexp_store
   output logic [FP_BITS-1:0]    data0_b,
   output logic [FP_BITS-1:0]    data1_a,
   output logic [FP_BITS-1:0]    data1_b,
+  output logic [11:0]           parity0_a,
+  output logic [11:0]           parity0_b,
+  output logic [11:0]           parity1_a,
+  output logic [11:0]           parity1_b,
+  // reads numbered 0a, 0b, 1a, 1b: the data came from a bank, not from a landed copy
+  output logic [3:0]            read_from_bank,
 
   // write position k serves context phase - k
   input  logic [2:0]            write_enable,
   input  logic [2:0][8:0]       write_addr,
   input  logic [2:0][FP_BITS-1:0] write_data,
+  input  logic [2:0]            write_inject,
+  input  logic [2:0][3:0]       write_inject_group,
 
   input  logic                  ext_we,
   input  logic [1:0]            ext_wctx,
   input  logic [8:0]            ext_waddr,
-  input  logic [FP_BITS-1:0]    ext_wdata,
+  input  logic [STORE_BITS-1:0] ext_wdata,
   input  logic                  ext_re,
   input  logic [1:0]            ext_rctx,
   input  logic [8:0]            ext_raddr,
-  output logic [FP_BITS-1:0]    ext_rdata
+  output logic [STORE_BITS-1:0] ext_rdata
 );
 
   // one select copy per 36-bit EBR column of a bank
@@ -43,6 +51,7 @@ module fexp_store
   logic [2:0][8:0]             bank_raddr_a, bank_raddr_b;
   logic [2:0][STORE_BITS-1:0]  bank_rdata_a, bank_rdata_b;
   logic [2:0][STORE_BITS-1:0]  position_word;
+  logic [2:0][11:0]            position_parity;
   logic [STORE_BITS-1:0]       landed0, landed1;
   logic [STORE_BITS-1:0]       read0_word_a, read0_word_b, read1_word_a, read1_word_b, ext_read_word;
   logic                        ext_pending;
@@ -83,7 +92,7 @@ module fexp_store
     end
 
   always_ff @(posedge clk) begin
-    ext_pending_word <= to_store(ext_wdata);
+    ext_pending_word <= ext_wdata;
     ext_landed       <= ext_pending_word;
   end
 
@@ -117,9 +126,16 @@ module fexp_store
       end
     end
 
-  always_comb
-    for (int k = 0; k < 3; k++)
-      position_word[k] = to_store(write_data[k]);
+  // parity for the bank write ports, in the write cycle
+  for (genvar k = 0; k < 3; k++) begin : g_position
+    parity_gen u_parity (
+      .data   (write_data[k]),
+      .parity (position_parity[k])
+    );
+
+    assign position_word[k] = to_store_parity(write_data[k],
+      position_parity[k] ^ flip_mask(write_inject[k], write_inject_group[k]));
+  end
 
   // Read data for the next cycle: the bank of the context, or code 3 for the write that lands at the
   // edge of the read. That read returns undefined data, so the landed value is taken from a register.
@@ -135,6 +151,13 @@ module fexp_store
     landed0 <= position_word[0];
     landed1 <= position_word[1];
   end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      read_from_bank <= '0;
+    else
+      for (int r = 0; r < 4; r++)
+        read_from_bank[r] <= read_code[r] != 2'd3;
 
   // write data for the next cycle, whose phase is behind(phase, 2): the position of the context, or
   // code 3 for the external write
@@ -244,10 +267,14 @@ module fexp_store
     );
   end
 
-  assign data0_a = from_store(read0_word_a);
-  assign data0_b = from_store(read0_word_b);
-  assign data1_a = from_store(read1_word_a);
-  assign data1_b = from_store(read1_word_b);
-  assign ext_rdata = from_store(ext_read_word);
+  assign data0_a   = from_store(read0_word_a);
+  assign data0_b   = from_store(read0_word_b);
+  assign data1_a   = from_store(read1_word_a);
+  assign data1_b   = from_store(read1_word_b);
+  assign parity0_a = store_parity(read0_word_a);
+  assign parity0_b = store_parity(read0_word_b);
+  assign parity1_a = store_parity(read1_word_a);
+  assign parity1_b = store_parity(read1_word_b);
+  assign ext_rdata = ext_read_word;
 
 endmodule

@@ -6,6 +6,7 @@ module inverter import fexp_pkg::*; (
   input  logic [383:0] a,
   output logic         done,
   output logic [383:0] result,
+  output logic [11:0]  result_parity,
   output logic         zero
 );
 
@@ -270,6 +271,11 @@ module inverter import fexp_pkg::*; (
   // Only the doubling choices are therefore resolved at the output.
   assign result = {s[2][382:0], 1'b0} & {384{control[2].choice.s_shift}}
                 | {t[2][382:0], 1'b1} & {384{control[2].choice.s_sum_shift}};
+
+  parity_gen u_result_parity (
+    .data   (result),
+    .parity (result_parity)
+  );
 
   assign done = ce[3] && control[2].active && control[2].last;
   assign zero = control[2].zero;

@@ -108,7 +108,7 @@ case " $parts " in *" engine "*)
     engine="rtl/core/fexp_pkg.sv rtl/core/fexp_engine.sv rtl/core/fexp_sequencer.sv rtl/core/fexp_store.sv
       rtl/core/fexp_operand.sv rtl/core/fexp_writeback.sv $wrappers/sram_1r1w.sv $wrappers/rom_512x396.sv
       $wrappers/clk_gate.sv $wrappers/mul17x17_reg.sv rtl/core/mul_array.sv rtl/core/mul_resolve.sv
-      rtl/core/add_lane.sv rtl/core/inverter.sv"
+      rtl/core/add_lane.sv rtl/core/inverter.sv rtl/core/parity_gen.sv rtl/core/parity_check.sv"
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -O3 --coverage-line \
         --top-module tb_engine -DROM_INIT="\"$root/$rom\"" -Mdir "$obj" -o Vtb_engine \
         $engine tb/engine/tb_engine.sv >"$out/engine_$kind.log" 2>&1; then

@@ -51,7 +51,7 @@ def read_jobs(path):
 
 
 def read_log(path):
-    log = {"trace": [], "done": [], "start": [], "word": {}, "finished": False}
+    log = {"trace": [], "done": [], "start": [], "word": {}, "parity": [], "finished": False}
     with open(path) as f:
         for number, line in enumerate(f, 1):
             parts = line.split()
@@ -67,6 +67,8 @@ def read_log(path):
             elif key == "word":
                 ctx, tag, address = (int(x) for x in parts[1:4])
                 log["word"][(ctx, tag, address)] = int(parts[4], 16)
+            elif key == "parity" and len(parts) >= 3 and parts[1] in ("operand", "word", "clear"):
+                log["parity"].append((int(parts[2]), " ".join(parts[1:])))
             elif key == "finished":
                 log["finished"] = True
             elif key not in ("loaded", "timeout", "reset"):
@@ -122,6 +124,9 @@ def check(image, jobs, rom, limit, log):
     if not log["finished"]:
         errors.append("testbench did not finish")
     results, used_model = expected_jobs(image, jobs, rom, limit, errors)
+    # nothing is injected, so every parity event is an error
+    for cycle, event in log["parity"]:
+        errors.append(f"parity event at {cycle}: {event}")
 
     # split the trace per context and job
     per_ctx = {0: [], 1: [], 2: []}
@@ -220,13 +225,14 @@ def main():
     image = read_image(f"{args.case}/image.hex")
     jobs = read_jobs(f"{args.case}/jobs.txt")
     limit = int(open(f"{args.case}/limit.txt").read())
-    errors, results, used_model = check(image, jobs, read_rom(args.rom), limit, read_log(args.log))
+    log = read_log(args.log)
+    errors, results, used_model = check(image, jobs, read_rom(args.rom), limit, log)
     slots = sum(len(r["log"]) for r in results)
     for e in errors[:20]:
         print(f"  {e}")
     source = "model" if used_model else "local reference only"
     print(f"{args.case.rstrip('/').split('/')[-1]}: {len(jobs)} jobs, {slots} issues, "
-          f"{'FAIL' if errors else 'pass'} ({source})")
+          f"{len(log['parity'])} parity events, {'FAIL' if errors else 'pass'} ({source})")
     sys.exit(1 if errors else 0)
 
 

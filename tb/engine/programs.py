@@ -22,6 +22,13 @@ def control(cop, target=0, counter=0, count=0, mask=0, bases=(0, 0, 0)):
             | (bases[2] << 28) | (bases[1] << 19) | (bases[0] << 10))
 
 
+def with_parity(value):
+    """Bits 70 and 71: odd parity of bits 34:0 and of bits 69:35."""
+    low = value & ((1 << 35) - 1)
+    high = (value >> 35) & ((1 << 35) - 1)
+    return value | (bin(low).count("1") + 1) % 2 << 70 | (bin(high).count("1") + 1) % 2 << 71
+
+
 def rom(index):
     return (7 << 7) | index
 
@@ -42,7 +49,7 @@ class Program:
         return len(self.words) - 1
 
     def image(self):
-        return list(self.words)
+        return [with_parity(value) for value in self.words]
 
 
 # random straight-line blocks

@@ -47,7 +47,8 @@ for kind in ${ENGINE_WRAPPERS:-asic fpga}; do
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -O3 \
     --top-module tb_engine -DROM_INIT="\"$root/$rom\"" -Mdir "$out/obj" -o Vtb_engine \
     rtl/core/fexp_pkg.sv "$rtl/fexp_engine.sv" "$rtl/fexp_sequencer.sv" "$rtl/fexp_store.sv" \
-    "$rtl/fexp_operand.sv" "$rtl/fexp_writeback.sv" "$rtl/mul_resolve.sv" "$wrappers/sram_1r1w.sv" \
+    "$rtl/fexp_operand.sv" "$rtl/fexp_writeback.sv" "$rtl/mul_resolve.sv" rtl/core/parity_gen.sv \
+    rtl/core/parity_check.sv "$wrappers/sram_1r1w.sv" \
     "$wrappers/rom_512x396.sv" "$wrappers/clk_gate.sv" "$wrappers/mul17x17_reg.sv" $units tb/engine/tb_engine.sv > "$out/verilate.log" 2>&1 \
     || { tail -30 "$out/verilate.log"; echo "engine: $kind build failed" >&2; exit 1; }
 

@@ -15,12 +15,14 @@ endmodule
 endmodule
 (* blackbox *) module inverter (input logic clk, input logic [3:0] ce, input logic rst_n, start,
                                 input logic [383:0] a, output logic done,
-                                output logic [383:0] result, output logic zero);
+                                output logic [383:0] result, output logic [11:0] result_parity,
+                                output logic zero);
 endmodule
 SV
 
 sources="rtl/core/fexp_pkg.sv rtl/core/fexp_engine.sv rtl/core/fexp_sequencer.sv rtl/core/fexp_store.sv"
 sources="$sources rtl/core/fexp_operand.sv rtl/core/fexp_writeback.sv rtl/core/mul_resolve.sv"
+sources="$sources rtl/core/parity_gen.sv rtl/core/parity_check.sv"
 sources="$sources rtl/fpga/wrappers/sram_1r1w.sv"
 sources="$sources rtl/fpga/wrappers/rom_512x396.sv rtl/fpga/wrappers/clk_gate.sv $build/blackboxes.sv"
 

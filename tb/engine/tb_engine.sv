@@ -15,7 +15,7 @@ module tb_engine;
   logic         ext_we;
   logic [1:0]   ext_wctx;
   logic [8:0]   ext_waddr;
-  logic [383:0] ext_wdata;
+  logic [395:0] ext_wdata;
   logic         ext_re;
   logic [1:0]   ext_rctx;
   logic [8:0]   ext_raddr;
@@ -35,16 +35,46 @@ module tb_engine;
     ext_re = 1'b0; ext_rctx = '0; ext_raddr = '0;
     for (int c = 0; c < 3; c++) begin
       if (start_c[c]) begin ctx_start[c] = 1'b1; start_tag = tag_c[c]; end
-      if (we_c[c]) begin ext_we = 1'b1; ext_wctx = 2'(c); ext_waddr = waddr_c[c]; ext_wdata = wdata_c[c]; end
+      if (we_c[c]) begin
+        ext_we = 1'b1; ext_wctx = 2'(c); ext_waddr = waddr_c[c]; ext_wdata = with_parity(wdata_c[c]);
+      end
       if (re_c[c]) begin ext_re = 1'b1; ext_rctx = 2'(c); ext_raddr = raddr_c[c]; end
     end
   end
-  logic [383:0] ext_rdata;
+  logic [395:0] ext_rdata;
   logic         uprog_we = 1'b0;
   logic [11:0]  uprog_waddr = '0;
   logic [71:0]  uprog_wdata = '0;
   logic         trace_valid;
   logic [31:0]  trace_data;
+
+  // parity: every event is logged, and +inject arms one key before the jobs as the register target would
+  logic [3:0]       parity_operand_error;
+  logic [1:0]       parity_operand_ctx;
+  logic [3:0][8:0]  parity_operand_addr;
+  logic [3:0][3:0]  parity_operand_group;
+  logic             parity_operand_inv;
+  logic             parity_word_error;
+  logic [1:0]       parity_word_ctx;
+  logic [11:0]      parity_word_pc;
+  logic             parity_word_group;
+  logic             inject_armed = 1'b0;
+  logic [2:0]       inject_kind = '0;
+  logic [1:0]       inject_ctx = '0;
+  logic             inject_op = 1'b0;
+  logic [3:0]       inject_group = '0;
+  logic [11:0]      inject_addr = '0;
+  logic [15:0]      inject_count = '0;
+  logic             inject_write = 1'b0;
+  logic             inject_clear;
+
+  // the intake's store layout: odd parity after every 32 bits
+  function automatic logic [395:0] with_parity(input logic [383:0] value);
+    logic [395:0] word;
+    for (int g = 0; g < 12; g++)
+      word[33*g +: 33] = {~^value[32*g +: 32], value[32*g +: 32]};
+    return word;
+  endfunction
 
   fexp_engine #(.ROM_INIT(`ROM_INIT)) dut (.*);
 
@@ -61,6 +91,10 @@ module tb_engine;
   logic [71:0]  image [4096];
 
   int           out;
+
+  always @(posedge clk)
+    if (inject_clear)
+      inject_armed <= 1'b0;
   longint       cycle = 0;
   longint       last_start = -1;
 
@@ -100,6 +134,14 @@ module tb_engine;
         if ($countones(ctx_done) != 1) $fatal(1, "ctx_done %b", ctx_done);
         $fwrite(out, "done %0d %0d %0d %0d\n", cycle, $clog2(ctx_done), done_error, done_cycles);
       end
+      if (parity_operand_error != '0)
+        $fwrite(out, "parity operand %0d %0d %b %0d %0d %0d %0d %0d\n", cycle, parity_operand_ctx,
+                parity_operand_error, parity_operand_inv, parity_operand_addr[0], parity_operand_addr[1],
+                parity_operand_addr[2], parity_operand_addr[3]);
+      if (parity_word_error)
+        $fwrite(out, "parity word %0d %0d %0d %0d\n", cycle, parity_word_ctx, parity_word_pc, parity_word_group);
+      if (inject_clear)
+        $fwrite(out, "parity clear %0d\n", cycle);
     end
 
   // one context's sequence of jobs: load, start, wait, read out
@@ -128,7 +170,7 @@ module tb_engine;
         re_c[ctx] = 1'b1; raddr_c[ctx] = 9'(i);
         @(negedge clk);
         re_c[ctx] = 1'b0;
-        $fwrite(out, "word %0d %0d %0d %096x\n", ctx, job_tag[j], i, ext_rdata);
+        $fwrite(out, "word %0d %0d %0d %096x\n", ctx, job_tag[j], i, from_store(ext_rdata));
       end
     end
   endtask
@@ -136,6 +178,7 @@ module tb_engine;
   initial begin
     string image_path, jobs_path, out_path;
     longint limit, limit_value;
+    logic [63:0] key;
     if (!$value$plusargs("image=%s", image_path)) $fatal(1, "+image missing");
     if (!$value$plusargs("jobs=%s", jobs_path)) $fatal(1, "+jobs missing");
     if (!$value$plusargs("out=%s", out_path)) $fatal(1, "+out missing");
@@ -171,6 +214,13 @@ module tb_engine;
       $fwrite(out, "reset %0d\n", limit);
     end
     cycle_limit = 32'(limit_value);
+    if ($value$plusargs("inject=%h", key)) begin
+      {inject_kind, inject_ctx, inject_op, inject_group, inject_addr, inject_count} = key[37:0];
+      inject_write = 1'b1;
+      inject_armed = 1'b1;
+      @(negedge clk);
+      inject_write = 1'b0;
+    end
     logging = 1'b1;
     $fwrite(out, "loaded %0d\n", cycle);
 

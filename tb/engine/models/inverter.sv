@@ -9,6 +9,7 @@ module inverter
   input  logic [383:0] a,
   output logic         done,
   output logic [383:0] result,
+  output logic [11:0]  result_parity,
   output logic         zero
 );
 
@@ -57,6 +58,10 @@ module inverter
         result = value[i];
         zero = is_zero[i];
       end
+  end
+
+  for (genvar g = 0; g < 12; g++) begin : g_parity
+    assign result_parity[g] = ~^result[32*g +: 32];
   end
 
   // the copies of the clock enable come from one register each and must agree

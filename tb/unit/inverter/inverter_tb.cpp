@@ -154,11 +154,15 @@ int main(int argc, char** argv) {
       checked++;
       bool bad = unit->zero != s.zero;
       for (int i = 0; i < kWords; i++) bad |= unit->result[i] != s.result[i];
+      // odd parity of each 32-bit group
+      for (int i = 0; i < kWords; i++)
+        bad |= ((unit->result_parity >> i) & 1) != ((__builtin_popcount(unit->result[i]) & 1) ^ 1);
       if (bad && errors++ < 10) {
         uint32_t got[kWords];
         for (int i = 0; i < kWords; i++) got[i] = unit->result[i];
-        std::printf("line %d (start %llu): result %s zero %d\n  expected %s zero %u\n", s.line,
-                    (unsigned long long)s.cycle, hex(got).c_str(), unit->zero, hex(s.result).c_str(), s.zero);
+        std::printf("line %d (start %llu): result %s zero %d parity %03x\n  expected %s zero %u\n", s.line,
+                    (unsigned long long)s.cycle, hex(got).c_str(), unit->zero, unit->result_parity,
+                    hex(s.result).c_str(), s.zero);
       }
     }
     if (expect) due.erase(found);

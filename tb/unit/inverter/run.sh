@@ -14,7 +14,7 @@ python3 "$here/vectors.py" "$out/vectors.txt" --count "${INV_TB_COUNT:-120}" --s
 rm -rf "$out/obj"
 verilator --cc --exe --build -j 4 -Wall -Wno-UNUSEDPARAM --top-module inverter \
   -Mdir "$out/obj" -CFLAGS "-O2 -std=c++17" \
-  "$root/rtl/core/fexp_pkg.sv" "$rtl" "$here/inverter_tb.cpp" >"$out/build.log" 2>&1 || {
+  "$root/rtl/core/fexp_pkg.sv" "$rtl" "$root/rtl/core/parity_gen.sv" "$here/inverter_tb.cpp" >"$out/build.log" 2>&1 || {
   cat "$out/build.log"
   echo "inverter: FAIL (build)"
   exit 1

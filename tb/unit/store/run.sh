@@ -17,7 +17,8 @@ for kind in asic fpga; do
   esac
   rm -rf "$out/$kind"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_store -Mdir "$out/$kind" \
-      -o Vtb_store "$root/rtl/core/fexp_pkg.sv" "$rtl" "$wrappers/sram_1r1w.sv" "$here/tb_store.sv" \
+      -o Vtb_store "$root/rtl/core/fexp_pkg.sv" "$rtl" "$root/rtl/core/parity_gen.sv" "$wrappers/sram_1r1w.sv" \
+      "$here/tb_store.sv" \
       >"$out/$kind.build.log" 2>&1; then
     tail -20 "$out/$kind.build.log"
     echo "store $kind: FAIL (build)"

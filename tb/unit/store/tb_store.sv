@@ -7,17 +7,21 @@ module tb_store;
   logic                     read0_enable = 1'b0, read1_enable = 1'b0;
   logic [8:0]               read0_addr_a = '0, read0_addr_b = '0, read1_addr_a = '0, read1_addr_b = '0;
   logic [FP_BITS-1:0]       data0_a, data0_b, data1_a, data1_b;
+  logic [11:0]              parity0_a, parity0_b, parity1_a, parity1_b;
+  logic [3:0]               read_from_bank;
   logic [2:0]               write_enable = '0;
   logic [2:0][8:0]          write_addr = '0;
   logic [2:0][FP_BITS-1:0]  write_data = '0;
+  logic [2:0]               write_inject = '0;
+  logic [2:0][3:0]          write_inject_group = '0;
   logic                     ext_we = 1'b0;
   logic [1:0]               ext_wctx = '0;
   logic [8:0]               ext_waddr = '0;
-  logic [FP_BITS-1:0]       ext_wdata = '0;
+  logic [STORE_BITS-1:0]    ext_wdata = '0;
   logic                     ext_re = 1'b0;
   logic [1:0]               ext_rctx = '0;
   logic [8:0]               ext_raddr = '0;
-  logic [FP_BITS-1:0]       ext_rdata;
+  logic [STORE_BITS-1:0]    ext_rdata;
 
   fexp_store dut (.*);
 
@@ -32,16 +36,19 @@ module tb_store;
   int forwards = 0;
 
   // contents as the ports must show them once a write has landed
-  logic [FP_BITS-1:0] shadow [3][8];
+  logic [STORE_BITS-1:0] shadow [3][8];
   int version = 0;
 
-  // a new value for every write, different in every limb
-  function automatic logic [FP_BITS-1:0] fresh(input int ctx, input int addr);
-    logic [FP_BITS-1:0] result;
+  // a new value for every write, different in every limb, with its parity bits
+  function automatic logic [STORE_BITS-1:0] fresh(input int ctx, input int addr);
+    logic [FP_BITS-1:0] value;
+    logic [11:0] parity;
     version++;
     for (int limb = 0; limb < 6; limb++)
-      result[64*limb +: 64] = {8'(ctx + 1), 8'(addr), 16'(version), 8'(limb), 24'hC30F69};
-    return result;
+      value[64*limb +: 64] = {8'(ctx + 1), 8'(addr), 16'(version), 8'(limb), 24'hC30F69};
+    for (int g = 0; g < 12; g++)
+      parity[g] = ~^value[32*g +: 32];
+    return to_store_parity(value, parity);
   endfunction
 
   // inputs change after the falling edge, and a read's data is checked after the next one
@@ -65,17 +72,17 @@ module tb_store;
     ext_raddr = 9'(addr);
   endtask
 
-  task automatic expect_data(input string name, input logic [FP_BITS-1:0] expected);
+  task automatic expect_data(input string name, input logic [STORE_BITS-1:0] expected);
     checks++;
     if (ext_rdata !== expected) begin
       errors++;
       if (errors <= 10)
-        $display("FAIL %s: limb 0 %h, expected %h", name, ext_rdata[63:0], expected[63:0]);
+        $display("FAIL %s: bits 65:0 %h, expected %h", name, ext_rdata[65:0], expected[65:0]);
     end
   endtask
 
   initial begin
-    logic [FP_BITS-1:0] old;
+    logic [STORE_BITS-1:0] old;
 
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
