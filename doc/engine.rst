@@ -25,6 +25,8 @@ File                   Contents
                        starts
 ``fexp_writeback.sv``  result selection, write positions, forwarding
                        sources
+``parity_gen.sv``      odd parity per group, without a register
+``parity_check.sv``    parity check per group, its result registered
 =====================  ===============================================
 
 Ports
@@ -45,17 +47,55 @@ Port                Dir    Width   Description
 ``ext_we``          in     1       store write for an idle context
 ``ext_wctx``        in     2       context of the write
 ``ext_waddr``       in     9       store word
-``ext_wdata``       in     384     value
+``ext_wdata``       in     396     value in the store layout with its parity
+                                   bits, written unchanged
 ``ext_re``          in     1       store read for an idle context
 ``ext_rctx``        in     2       context of the read
 ``ext_raddr``       in     9       store word
-``ext_rdata``       out    384     value, in the cycle after ``ext_re``
+``ext_rdata``       out    396     value in the store layout with the parity
+                                   bits as stored, in the cycle after ``ext_re``
 ``uprog_we``        in     1       microprogram write, only while no context runs
 ``uprog_waddr``     in     12      microprogram address
 ``uprog_wdata``     in     72      microprogram word
 ``trace_valid``     out    1       trace record valid
 ``trace_data``      out    32      engine trace record
 ==================  =====  ======  ==============================================
+
+The parity ports follow. Every output is registered and is zero in a cycle
+without an event. The inputs come from the register target on the core clock.
+
+==========================  =====  ======  ======================================
+Port                        Dir    Width   Description
+==========================  =====  ======  ======================================
+``parity_operand_error``    out    4       failing operands, bit 0 group 0 A,
+                                           1 group 0 B, 2 group 1 A, 3 group 1 B,
+                                           at ``T+5`` for the word issued at ``T``
+``parity_operand_ctx``      out    2       context of those operands
+``parity_operand_addr``     out    4 x 9   resolved store word address of each
+                                           failing operand (zero for INV)
+``parity_operand_group``    out    4 x 4   lowest failing group of each
+``parity_operand_inv``      out    1       the operand of bit 2 was the INV
+                                           register
+``parity_word_error``       out    1       a word that would have issued failed,
+                                           in the issue cycle of its slot
+``parity_word_ctx``         out    2       context of the word
+``parity_word_pc``          out    12      its microprogram address
+``parity_word_group``       out    1       0 when bits 34:0 with bit 70 fail, 1
+                                           when only bits 69:35 with bit 71 fail
+``inject_armed``            in     1       an injection key is armed
+``inject_kind``             in     3       kind of the key; the engine acts on 1
+                                           (operation write) and 2 (INV result)
+``inject_ctx``              in     2       context of the key
+``inject_op``               in     1       0 for op0, 1 for op1 (kind 1)
+``inject_group``            in     4       group whose parity bit is flipped
+``inject_addr``             in     12      pc of the issuing word (kind 1)
+``inject_count``            in     16      occurrence, from 1; 0 never fires
+``inject_write``            in     1       PARITY_INJECT or INJECT_COUNT was
+                                           written: any active key is dropped
+``inject_clear``            out    1       pulse one cycle after the key fires,
+                                           or after ``ctx_done`` of the job it was
+                                           active for if it never fired
+==========================  =====  ======  ======================================
 
 A context is idle from reset and from the cycle after its ``ctx_done`` until
 its next ``ctx_start``. The store port and the start are only used for an idle
@@ -72,7 +112,7 @@ cycle at ``S + 3*(m - m0 + 1)``. The first word is fetched in cycle ``S``.
 
 A job that issues END in slot ``m1`` emits the end record and pulses
 ``ctx_done`` in the next issue cycle of its context, ``S + 3*(m1 - m0 + 2)``.
-A job that aborts in slot ``m1`` (cycle limit, illegal word or stack fault)
+A job that aborts in slot ``m1`` (cycle limit, parity, illegal word or stack fault)
 issues nothing in that slot or later and emits its end record in the same
 cycle, ``S + 3*(m1 - m0 + 2)``. It pulses ``ctx_done`` only in the first issue
 cycle, from that one on, in which no write of the context is scheduled for the
@@ -101,7 +141,9 @@ Cycle       Step
             group 0 operands addressed in the store
 ``T+1``     group 1 operands and the ROM word addressed, group 0 data held
 ``T+2``     operand registers loaded, with forwarding
-``T+3``     every unit of the word started
+``T+3``     every unit of the word started, operand parity checked
+``T+4``     checker results registered
+``T+5``     operand parity events, combined per operand
 ``T+9``     add-class results leave their lanes (slot ``m+3``)
 ``T+154``   multiplier lane raises ``finish`` with its raw accumulator
 ``T+159``   multiplier results leave the shared resolve (slot ``m+53``)
@@ -210,6 +252,15 @@ The INV registers form a ring of three that rotates with the phase, so the
 register of the current context is always at one position and no selector by
 context is needed. MULI reads it at ``T+2``.
 
+A forwarded value never passed through a bank and carries no parity, so the
+forward route has no parity bits at all. The operand registers carry the
+parity of the bank word or the INV register beside the data, and a per-operand
+flag, set in ``T+2``, says whether the check counts. It is set for an operand
+that the issued operation reads (A and B for MUL, ADD, SUB and SEL, B and INV
+for MULI, A for INV, NEG, DBL, MOV, TZ and TZA) and that did not come from the
+ROM, from the store's landed copy or from a forward compare of ``T+2``. The
+compares are made once more for the flag, beside the per-column copies.
+
 Scoreboard
 ----------
 
@@ -235,6 +286,14 @@ nothing scheduled           every entry empty, including the add writes of
                             slot ``m-3`` and the landing multiplication and
                             INV write
 ==========================  ================================================
+
+Each scoreboard entry that holds a store write has an injection mark beside
+it, in a ring of its own that rotates and ages with the context ring: one bit
+per add-class entry, one per multiplier lane with the mark of the landing
+multiplication, and one for the inversion with the mark of the landing INV
+write. The marks of the landing slot go out with ``land_add_we``,
+``land_mul_we`` and the INV write, together with the context's injection group.
+Nothing else reads them, so the issue rules see the same table as before.
 
 A context has at most eight store writes pending at a time (two add-class
 operations in each of two slots and one per multiplier lane), so the table
@@ -268,6 +327,16 @@ level passes the low select bit on when the high bit is set, and the second
 level takes its own copy of the high bit, which stops synthesis from folding
 both levels back into a three-LUT multiplexer.
 
+Each write position has a parity generator on its data in the write cycle, and
+the injection flip is applied to one group's parity bit when the landing write
+is marked. The bank write ports and the landed copies therefore carry all 396
+bits. For each of the four read words the store registers whether the data
+came from a bank (read code other than 3), and the operand steering takes that
+as part of its check flag. The generators add three LUT4 levels to the parity
+bits only. The routed reports of release 1.0 left at least 8.89 ns of slack on
+the bank write data (FPGA manual, Parity timing), so the bank write keeps its
+cycle.
+
 The external write is registered and written to its bank one cycle after
 ``ext_we``, so that its select is registered like the others. It only
 addresses an idle context, which has no write landing and no operand read. An
@@ -282,6 +351,68 @@ the ``ROM_INIT`` parameter (``rtl/core/rom_init.hex``).
 The microprogram store (4,096 words of 72 bits) is read in every cycle for the
 context of the phase. It is written through ``uprog_we`` only while no context
 runs, and a word written during a job would change the running program.
+
+Parity
+------
+
+The engine makes and checks the parity of the Parity manual on its own
+datapath. The intake and the read-out make and check it at the external store
+port, and the register target keeps the status, capture, count and injection
+key.
+
+======================  ==========================================  =========================
+Value                   Made                                        Checked
+======================  ==========================================  =========================
+store word              at the write positions (``fexp_store``)     four operand registers
+INV register            at the inverter's output (``inverter``)     operand register 1a,
+                                                                    for MULI
+microprogram word       by the assembler                            in the sequencer, when
+                                                                    the word would issue
+======================  ==========================================  =========================
+
+The four operand checkers are ``parity_check`` leaves beside the operand
+registers. Their results are registered at the edge that ends ``T+3``, and each
+operand's groups are combined (any group, lowest group) into the event
+registers at the edge that ends ``T+4``. The sequencer takes the OR of the four
+events in ``T+5``, which is the check cycle of slot ``m+2`` of the same context,
+and aborts that slot with PARITY (9). A word's own parity is checked by a
+``parity_check`` of two 35-bit groups on the store's read data, registered with
+the word, and counts only if the word would issue otherwise. It then aborts the
+job in the slot in which it would have issued, and the event appears in the
+issue cycle of that slot. When several aborts fall in one slot the code is the
+first of CYCLE_LIMIT, PARITY, ILLEGAL_WORD and STACK_FAULT, and a word in the
+slot of an operand abort is not checked, because it would not have issued.
+
+A job start clears its INV register to zero together with the parity of zero,
+so a MULI that reads INV before the job's first inversion sees no error, as
+before.
+
+Injection
+~~~~~~~~~
+
+At a job start in ``inject_ctx`` with ``inject_armed`` set and a kind of 1 or
+2, the sequencer takes the key (kind, operation, group, address and count) and
+holds it as active for that job. A write of ``inject_write`` in the same cycle
+keeps the key waiting for the next job start. While the key is active, every
+issue of the word at ``inject_addr`` (kind 1) or of an INV (kind 2) in that
+job counts down. The issue at which the count reaches zero fires the key,
+pulses ``inject_clear`` in the next cycle and marks the keyed write.
+
+=============================  ==========================================
+Keyed operation                Write that is flipped
+=============================  ==========================================
+first add-class operation      write position 0
+second add-class operation     write position 1
+MUL or MULI                    write position 2, through its lane's mark
+INV (kind 2)                   INV register, as the result enters it
+NOP, TZ, TZA, INV (kind 1),    none, the key fires without a flip
+control word
+=============================  ==========================================
+
+A key that has not fired when its job's ``ctx_done`` pulses is dropped and
+``inject_clear`` is pulsed in the next cycle. Only one key can be active, and a
+context can fire at most once per job, so the one group register per context
+is enough for its marked writes.
 
 Wrappers
 --------
@@ -338,6 +469,13 @@ ROM                                    11              300 and 11
 Engine                 45,594  40,942  93      96
 =====================  ======  ======  ======  ======  ========================
 
+Parity grows the five units it touches by 1,354 LUT4 (7.1 %) and 476
+flip-flops in the image flow, with no EBR: the store by 762 LUT4, the operand
+steering by 320, the write-back by 3, the sequencer by 137 and the inverter by
+132. The same RTL synthesized as the engine alone maps the operand steering's
+unchanged selectors 396 LUT4 larger, so the growth there is 1,744 LUT4
+(9.2 %).
+
 A flattened run of the engine (``tb/engine/synth_check.sh``) reports the
 write ports of the store banks as non-transparent and emulates read-first
 behaviour with 3,526 flip-flops and their selectors. The image flow keeps
@@ -372,6 +510,13 @@ context 1 and reset the engine in its middle, so the later jobs also show that
 a reset leaves no state behind. Every case runs once with the ASIC models of
 the wrappers and once with the FPGA wrappers.
 
+The testbench writes the job values with their parity bits, logs every parity
+event and ``inject_clear``, and arms no key unless ``+inject`` gives one.
+``compare.py`` fails a case on any parity event, so every case also shows that
+no check fires on a job without a damaged word. A copy of the store that makes
+even parity at its write positions fails 16 of the 34 cases with the ASIC
+wrappers, every one on its parity events.
+
 For every job, ``compare.py`` checks the store words 0 to 15 after
 ``ctx_done`` against the interpreter, ``done_error`` and ``done_cycles``
 against the issue model, and every trace record against the issue log shifted
@@ -394,6 +539,12 @@ Variable                  Effect on ``run.sh``
 ``ENGINE_BUILD=dir``      build folder (default ``build/engine``)
 ========================  ===================================================
 
+The testbench's ``+inject=key`` arms one key before the jobs and drops it on
+``inject_clear``, as the register target would. The key is a hexadecimal
+number whose bits 37:35 are the kind, 34:33 the context, 32 the operation,
+31:28 the group, 27:16 the address and 15:0 the count. ``compare.py`` does
+not know the key, so such a run is read from its log.
+
 ``tb/unit/store/run.sh`` (in ``make unit``) tests the store alone at its
 ports, once with each wrapper set, while its own contexts are idle. It writes
 every word it reads through the external port first and then, in nine rounds
@@ -413,6 +564,7 @@ another word of the same context, in
 the cycle after a write
 =====================================  ======================================
 
+Every value is written with its parity bits and must read back with them.
 Of its 105 reads, 27 are forwarded. A copy of the store whose external read
 select ignores the pending write (``ext_read_code`` always the read context)
 fails exactly those 27 reads with both wrapper sets. The argument is a store

@@ -383,8 +383,20 @@ commit d3d045f, which is kept beside the proof as its reference. Both are read
 by read_slang into one miter, and their microprogram stores are removed, so
 that one input of the miter is the read data of both. After a reset in the
 first cycle, every output, the store's read address and every register of the
-two sequencers are asserted equal in every cycle. Because the whole state is
-asserted equal, the property is inductive, and SymbiYosys proves it by
+two sequencers are asserted equal in every cycle.
+
+The sequencer has since gained parity (Parity manual): the word check, the
+operand abort input and the injection key with its marks. The reference has
+none of these, so the proof ties the new sequencer's parity inputs to no error
+and no injection (``operand_parity_error``, ``inject_armed`` and
+``inject_write`` low) and assumes that the store's read data carries good
+parity in bits 71 and 70. Under these conditions it shows that the parity
+logic leaves every old output and register unchanged. It also asserts that
+the new state stays idle in every cycle: the registered word check, the key's
+active bit, every injection mark, ``parity_word_error`` and ``inject_clear``.
+What the parity logic does when it is used is not part of the proof and is
+left to the testbenches. Because the whole state is asserted equal, the
+property is inductive, and SymbiYosys proves it by
 k-induction at depth 2 with the Yices engine in about 20 s. No sum or
 comparison in the proof reaches 64 bits (the widest is the 34-bit cycle
 count), and the script asserts this before it starts the engine. The store's
@@ -396,9 +408,11 @@ The same target therefore runs both sequencers in Icarus in lockstep for 30,000
 cycles, the recoded file as written and the reference as Yosys writes it back.
 The programs are random words of 256 entries, replaced every 1,000 cycles,
 with random job starts, unit flags and cycle limits and one reset in mid
-traffic. Every output and the store's read address must be identical
-(``!==``) in every cycle, and jobs must have ended normally, at the cycle
-limit, on an illegal word and on a stack fault. The whole target takes under
+traffic. Every word is loaded with good parity and the parity inputs are tied
+as in the proof. Every output and the store's read address must be identical
+(``!==``) in every cycle, ``parity_word_error`` and ``inject_clear`` must stay
+low, and jobs must have ended normally, at the cycle limit, on an illegal word
+and on a stack fault. The whole target takes under
 a minute.
 
 Each of these changes to the recoded sequencer is caught:
@@ -415,6 +429,8 @@ ascending order
 whole add-write field written back as the    proof passes, lockstep differs in 26,703
 part select ``[ADD_WRITE-1:0]``              of 30,000 cycles
 store read enable tied to ``uprog_we``       store instance check fails
+word check given bits 70 and 71 swapped      induction step fails at the idle word
+                                             check
 ===========================================  ==========================================
 
 The fourth change has the same meaning in SystemVerilog, so only the lockstep

@@ -283,28 +283,35 @@ module fexp_operand
                            .error_q(group_error[3]));
 
   // events: one per failing operand, with its lowest failing group
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      parity_operand_error <= '0;
-      parity_operand_ctx   <= '0;
-      parity_operand_addr  <= '0;
-      parity_operand_group <= '0;
-      parity_operand_inv   <= 1'b0;
-    end else begin
-      parity_operand_ctx <= |group_error ? stage4.ctx : 2'd0;
-      parity_operand_inv <= |group_error[2] && stage4.inv_a[1];
-      for (int o = 0; o < 4; o++) begin
-        parity_operand_error[o] <= |group_error[o];
-        parity_operand_group[o] <= '0;
-        for (int g = 11; g >= 0; g--)
-          if (group_error[o][g])
-            parity_operand_group[o] <= 4'(g);
-      end
-      parity_operand_addr[0] <= |group_error[0] ? stage4.addr_a[0] : '0;
-      parity_operand_addr[1] <= |group_error[1] ? stage4.addr_b[0] : '0;
-      parity_operand_addr[2] <= |group_error[2] && !stage4.inv_a[1] ? stage4.addr_a[1] : '0;
-      parity_operand_addr[3] <= |group_error[3] ? stage4.addr_b[1] : '0;
+  logic [3:0]      operand_fail;
+  logic [3:0][3:0] lowest_group;
+
+  always_comb
+    for (int o = 0; o < 4; o++) begin
+      operand_fail[o] = |group_error[o];
+      lowest_group[o] = '0;
+      for (int g = 11; g >= 0; g--)
+        if (group_error[o][g])
+          lowest_group[o] = 4'(g);
     end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      parity_operand_error <= '0;
+    else
+      parity_operand_error <= operand_fail;
+
+  // The event fields are cleared by the clock, not by the reset, so that the clear maps to the
+  // flip-flop's own reset input. Every field is zero one cycle after a reset.
+  always_ff @(posedge clk) begin
+    parity_operand_ctx     <= |operand_fail ? stage4.ctx : 2'd0;
+    parity_operand_inv     <= operand_fail[2] && stage4.inv_a[1];
+    parity_operand_group   <= lowest_group;
+    parity_operand_addr[0] <= operand_fail[0] ? stage4.addr_a[0] : '0;
+    parity_operand_addr[1] <= operand_fail[1] ? stage4.addr_b[0] : '0;
+    parity_operand_addr[2] <= operand_fail[2] && !stage4.inv_a[1] ? stage4.addr_a[1] : '0;
+    parity_operand_addr[3] <= operand_fail[3] ? stage4.addr_b[1] : '0;
+  end
 
   // lane inputs: lanes 0 and 1 take group 0, lanes 2 and 3 group 1
   always_comb begin
