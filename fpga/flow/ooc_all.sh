@@ -31,6 +31,7 @@ if [ "$group" = --seed ]; then
   clocks=""
   hierarchy=""
   floorplan=""
+  parity="rtl/core/parity_gen.sv rtl/core/parity_check.sv"
   case $unit in
     trace_encoder)
       sources="rtl/fpga/trace_encoder.sv rtl/fpga/sync_bit.sv" ;;
@@ -39,16 +40,16 @@ if [ "$group" = --seed ]; then
     store)
       top=store_ooc
       sources="rtl/core/fexp_pkg.sv rtl/core/fexp_store.sv rtl/core/fexp_operand.sv rtl/core/fexp_writeback.sv
-        $wrappers fpga/flow/store_ooc.sv"
+        $parity $wrappers fpga/flow/store_ooc.sv"
       hierarchy=keep
       floorplan=fpga/flow/ooc_floorplan.py ;;
     fexp_sequencer)
-      sources="rtl/core/fexp_pkg.sv rtl/core/fexp_sequencer.sv $wrappers"
+      sources="rtl/core/fexp_pkg.sv rtl/core/fexp_sequencer.sv $parity $wrappers"
       hierarchy=keep
       floorplan=fpga/flow/ooc_floorplan.py ;;
     fexp_regs)
       top=regs_ooc
-      sources="rtl/core/fexp_pkg.sv rtl/core/fexp_regs.sv rtl/fpga/wrappers/clk_div2.sv fpga/flow/regs_ooc.sv"
+      sources="rtl/core/fexp_pkg.sv rtl/core/fexp_regs.sv $parity rtl/fpga/wrappers/clk_div2.sv fpga/flow/regs_ooc.sv"
       hierarchy=keep ;;
     trace_store)
       freq=133
@@ -60,7 +61,7 @@ if [ "$group" = --seed ]; then
       hierarchy=keep
       sources=$bridge ;;
     *)
-      sources="rtl/core/fexp_pkg.sv rtl/core/$unit.sv $wrappers" ;;
+      sources="rtl/core/fexp_pkg.sv rtl/core/$unit.sv $parity $wrappers" ;;
   esac
 
   # timeout ends the whole process group, so nextpnr goes with the script
