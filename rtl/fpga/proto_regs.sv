@@ -21,7 +21,8 @@ module proto_regs (
   input  logic        core_reset_seen,
   input  logic [31:0] trace_dropped_gray,
 
-  // trace capture: TRACE_CONTROL out, TRACE_STATUS in from the sdram domain
+  // trace capture: TRACE_CONTROL out, TRACE_STATUS in from the sdram domain. STOP and SIZE are
+  // those of the last capture start, not the last write
   output logic        trace_enable,
   output logic        trace_stop,
   output logic        trace_hold,
@@ -56,6 +57,10 @@ module proto_regs (
   logic [31:0] clock_losses, core_resets, frame_errors;
   logic        clock_lost, frame_error_seen;
   logic [7:0]  select;
+
+  // TRACE_CONTROL as written
+  logic        control_stop;
+  logic [4:0]  control_size;
 
   // trace counts cross as gray codes
   logic [31:0] dropped_now, dropped_sample, dropped_last, trace_dropped;
@@ -114,6 +119,8 @@ module proto_regs (
       trace_stop   <= 1'b0;
       trace_hold   <= 1'b0;
       trace_size   <= '0;
+      control_stop <= 1'b0;
+      control_size <= '0;
     end else if (!freeze) begin
       // write one to clear, so a read answer lost with the link and read again still shows
       // the events; an event in the cycle of the write is kept
@@ -129,9 +136,16 @@ module proto_regs (
       if (frame_error_seen) frame_errors <= frame_errors + 1'b1;
       if (pending && write && select[4]) begin
         trace_enable <= data[0];
-        trace_stop   <= data[1];
+        control_stop <= data[1];
         trace_hold   <= data[2];
-        trace_size   <= data[12:8];
+        control_size <= data[12:8];
+
+        // STOP and SIZE cross bit by bit and are taken at the start mark, so they are held from
+        // the write that starts a capture to the next such write
+        if (data[0] && !trace_enable) begin
+          trace_stop <= data[1];
+          trace_size <= data[12:8];
+        end
       end
     end
   end
@@ -150,7 +164,7 @@ module proto_regs (
 
   assign read_data = ({32{select[0]}} & {30'h0, link_status}) | ({32{select[1]}} & clock_losses) |
                      ({32{select[2]}} & core_resets) | ({32{select[3]}} & frame_errors) |
-                     ({32{select[4]}} & {19'h0, trace_size, 5'h0, trace_hold, trace_stop, trace_enable}) |
+                     ({32{select[4]}} & {19'h0, control_size, 5'h0, trace_hold, control_stop, trace_enable}) |
                      ({32{select[5]}} & trace_dropped) |
                      ({32{select[7]}} & {4'h0, trace_ready_seen, cut_seen, full_seen, wrapped_seen,
                                          trace_pointer, 3'h0});

@@ -7,7 +7,7 @@ module trace_store #(
   input  logic        clk_forward,
   input  logic        rst_n,
 
-  // TRACE_CONTROL levels from the bridge domain
+  // TRACE_CONTROL from the bridge domain: HOLD as written, STOP and SIZE of the last capture start
   input  logic        stop_when_full,
   input  logic        hold,
   input  logic [4:0]  size_log2,
@@ -68,12 +68,28 @@ module trace_store #(
     sync_bit sync (.clk(clk), .rst_n(rst_n), .d(size_log2[i]), .q(size_sync[i]));
   end
 
-  // ring of 2^size words, from 2^8 to 2^24, as a mask of frame numbers
+  // STOP and SIZE for the next start mark, the ring of 2^size words (2^8 to 2^24) as a mask of
+  // frame numbers. They change only at a capture start, long before that capture's mark arrives,
+  // but a mark of an earlier capture still in the trace buffer can arrive just then, so a value is
+  // kept only when two samples in a row agree.
+  logic        stop_last, stop_start;
+  logic [4:0]  size_last;
   logic [20:0] size_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) size_mask <= '1;
-    else        size_mask <= ring_mask(size_sync);
+    if (!rst_n) begin
+      stop_last  <= 1'b0;
+      size_last  <= '0;
+      stop_start <= 1'b0;
+      size_mask  <= '1;
+    end else begin
+      stop_last <= stop_sync;
+      size_last <= size_sync;
+      if (stop_sync == stop_last && size_sync == size_last) begin
+        stop_start <= stop_sync;
+        size_mask  <= ring_mask(size_sync);
+      end
+    end
   end
 
   // controller
@@ -188,7 +204,7 @@ module trace_store #(
             frame_cut   <= 1'b0;
             if (start_held) begin
               capturing    <= 1'b1;
-              stop_mode    <= stop_sync;
+              stop_mode    <= stop_start;
               frame_mask   <= size_mask;
               frames       <= '0;
               pointer_gray <= '0;

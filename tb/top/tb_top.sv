@@ -3501,7 +3501,8 @@ module tb_top;
     names = '{"selftest", "jobs", "cycle_limit", "malformed", "load_busy", "no_image", "reset_core", "reset_sdram", "reset_bridge", "clock_stop", "restart_race", "bridge_then_core", "trace_capture", "trace_live", "trace_overflow", "trace_wrap", "trace_read_reset", "trace_reset_sdram", "trace_cut", "trace_bridge_reset", "trace_clock_stop", "trace_first_ready", "full_trace",
              "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge",
              "meet_registers", "meet_link", "link_status_cut", "release_cut", "release_unseen",
-             "trace_job", "trace_share", "late_core_event"};
+             "trace_job", "trace_share", "late_core_event",
+             "trace_control_live", "trace_control_start"};
     wait (scenario_go);
     foreach (names[i])
       if (names[i] == scenario)
@@ -3801,6 +3802,8 @@ module tb_top;
       scenario_done = 1'b1;
     end
   end
+
+`include "tb/top/trace_control.svh"
 
   // main
 
