@@ -15,7 +15,7 @@ ci="selftest jobs malformed load_busy no_image cycle_limit reset_core reset_sdra
   restart_race bridge_then_core register_reset reset_undrained load_restart first_core first_bridge
   trace_capture trace_live trace_overflow trace_wrap trace_read_reset trace_reset_sdram trace_cut
   trace_bridge_reset trace_clock_stop trace_first_ready trace_share meet_registers meet_link
-  link_status_cut release_cut release_unseen late_core_event"
+  link_status_cut release_cut release_unseen late_core_event trace_control_live trace_control_start"
 scenarios=${*:-$ci}
 cases=${CASES:-ci_fp12mul ci_inv ci_csq ci_loop ci_bad}
 case_dir=${CASE_DIR:-tests/cases}
