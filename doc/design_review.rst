@@ -465,10 +465,16 @@ Later cases against the plan
        a write that changes them as a capture starts can be taken in part,
        and a ring size that was never written can result.
      - minor
-     - None in the RTL. The Interface manual tells the host to write STOP and
-       SIZE with ENABLE at 0 or in the write that starts the capture, where
-       the start mark reaches the ring writer long after the bits settle.
-     - none, the cycle cannot be chosen from the pins
+     - Fixed in the RTL, with no rule for the host. The prototype registers
+       hold the STOP and SIZE of the write that starts a capture until the
+       next start, and the ring writer takes them at the start mark, at least
+       240 ns after the write and 180 ns after they settle. The trace store
+       keeps a value only when two samples agree, so a mark of an earlier
+       capture that arrives during a change takes the old or the new value.
+     - ``trace_control_live`` (STOP and SIZE written while the mark waits
+       behind HOLD and while jobs run, fails on the RTL before the fix),
+       ``trace_control_start``, and the testbench assertions on the held
+       bits and on every mark
    * - 46
      - Between a loss of PLL lock and the core reset it causes, the core
        domain runs on whatever clock the PLL gives, and TRACE_DROPPED, which

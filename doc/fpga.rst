@@ -380,7 +380,7 @@ below. Synchronizer flip-flops carry the ``async_reg`` attribute.
    * - TRACE_CONTROL STOP, HOLD, SIZE
      - bridge
      - SDRAM
-     - two-flop synchronizer per bit, STOP and SIZE sampled at a start mark
+     - two-flop synchronizer per bit, STOP and SIZE held from a capture start and taken at its mark once two samples agree
      - receiving period, 10 ns
    * - TRACE_STATUS POINTER
      - SDRAM
@@ -403,13 +403,30 @@ prototype registers therefore take the decoded TRACE_DROPPED and POINTER
 only when two successive samples agree. A bit that changes near an edge is
 seen at that edge or the next, so a mixed value lasts one sample at most.
 
-SIZE has five bits and is sampled by the trace store at the start mark of a
-stream. The mark is the first word of a frame that the encoder writes after
-it has seen ENABLE rise through its own synchronizer, filled a frame, and
-passed it through the trace buffer's Gray count to the SDRAM side. That takes
-far longer than the SDRAM-side synchronizers need to settle after a write of
-TRACE_CONTROL, which sets SIZE and ENABLE together, so the store never samples
-a value that mixes the old and new SIZE.
+STOP and SIZE cross as a held value. The prototype registers change them only
+in the write that starts a capture, in the bridge cycle in which ENABLE rises,
+and keep them until the next start. The ring writer takes them when a start
+mark reaches it. The mark is the first word of a frame that the encoder writes
+only after it has seen ENABLE rise through its own synchronizer, and the frame
+passes the trace buffer's Gray count only when all 8 of its words are written.
+At least ten core cycles and four SDRAM cycles (240 ns) therefore lie between
+the write and the capture's mark, and the least seen in simulation is 304 ns.
+The six bits settle within six SDRAM cycles (60 ns) of the write, which covers
+one receiving period of routed delay, the two synchronizer stages with an edge
+lost to metastability, and two samples that agree. The held value is steady
+for the whole time that a capture's own mark is in flight, and the mark of the
+new stream after an SDRAM reset finds the same value.
+
+A capture start can change the value just as the mark of an earlier capture,
+still in the trace buffer, reaches the ring writer. The trace store takes a new
+value only when two successive samples agree, as the prototype registers do
+for the Gray counts, so that mark takes the old or the new value whole. Its
+frames are overwritten by the new capture, whose own mark follows and starts
+the ring again at word 0. Two starts are at least six bridge cycles apart,
+because a write with ENABLE = 0 lies between them, so the samples settle
+between changes. The top-level testbench asserts that the held bits change
+only in a start write and that every mark takes the held value, or the one
+before it within 60 ns of a change.
 
 Bounds on the routed delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -952,9 +969,10 @@ Port                Dir    Width  Description
 ``clk``             in     1      ``clk_sdram``
 ``clk_forward``     in     1      ``clk_forward``, for the SDRAM clock pin
 ``rst_n``           in     1      ``rst_sdram_n``
-``stop_when_full``  in     1      TRACE_CONTROL bit 1, a level from the bridge domain
+``stop_when_full``  in     1      STOP of the last capture start, held in the bridge
+                                  domain
 ``hold``            in     1      TRACE_CONTROL bit 2, a level from the bridge domain
-``size_log2``       in     5      TRACE_CONTROL bits 12:8, levels from the bridge
+``size_log2``       in     5      SIZE of the last capture start, held in the bridge
                                   domain
 ``frame_valid``     in     1      trace buffer ``rd_valid``
 ``frame_data``      in     33     trace buffer ``rd_data``, bit 32 of the first word
@@ -982,11 +1000,10 @@ Port                Dir    Width  Description
 ``sdram_*``         -      57     the SDRAM pins of the top level
 ==================  =====  =====  ===================================================
 
-The three control levels pass through a two-flop synchronizer each. STOP and
-SIZE are sampled only at a start mark, which reaches the SDRAM domain through
-the core domain and the trace buffer long after the levels have settled, so
-the bits of SIZE cannot be sampled from two different writes. The status
-outputs are registers, and the bridge synchronizes each bit.
+The three control inputs pass through a two-flop synchronizer each. STOP and
+SIZE are then kept only when two successive samples agree, and the ring writer
+takes them at a start mark (Clock domain crossings). The status outputs are
+registers, and the bridge synchronizes each bit.
 
 Address map and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1071,16 +1088,16 @@ Ring writer
 ~~~~~~~~~~~
 
 The ring writer takes a frame when it is whole in the trace buffer, READY is
-set and HOLD is clear. A frame whose first word carries the start mark begins
-a capture. STOP and SIZE are sampled (SIZE below 8 acts as 8, above 24 as 24),
-the frame count and WRAPPED, FULL and CUT are cleared, and the frame is written
-at word 0. While a capture runs, each frame is written at 8 times the frame
-count, and the count steps when the frame's last word has left for the SDRAM.
-The count wraps at 2^(SIZE-3) frames. In wrap mode the wrap sets WRAPPED, and
-in stop mode it sets FULL and ends the capture, so POINTER then reads 0 and
-the whole ring is valid. Frames that arrive while no capture runs are read
-from the buffer and discarded, so the frames of a stopped or cut capture never
-hold up the next one.
+set and HOLD is clear. A frame whose first word carries the start mark begins a
+capture. STOP and SIZE of the capture start are taken (SIZE below 8 acts as 8,
+above 24 as 24), the frame count and WRAPPED, FULL and CUT are cleared, and the
+frame is written at word 0. While a capture runs, each frame is written at 8
+times the frame count, and the count steps when the frame's last word has left
+for the SDRAM. The count wraps at 2^(SIZE-3) frames. In wrap mode the wrap sets
+WRAPPED, and in stop mode it sets FULL and ends the capture, so POINTER then
+reads 0 and the whole ring is valid. Frames that arrive while no capture runs
+are read from the buffer and discarded, so the frames of a stopped or cut
+capture never hold up the next one.
 
 The read side of the trace buffer shows closed from the ring writer's own reset
 until the buffer's unit reset is complete. A closing after it has been open

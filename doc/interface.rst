@@ -235,12 +235,12 @@ A TRACE_READ while an earlier one still has   answered ERROR reason 2 with its o
 chunks to send                                earlier read goes on
 An ERROR reason 4 while the parser waits for  the parser starts its count of idle words again and
 LINK_ACK                                      takes only a LINK_ACK with the new restart number
-STOP or SIZE written shortly after a capture  the ring writer samples them when the first frame of
-start                                         the capture reaches it, which can be some microseconds
-                                              after the start. SIZE crosses bit by bit, so a change
-                                              in that cycle can give a size that was never written.
-                                              They are written with ENABLE = 0, or in the write that
-                                              starts the capture
+STOP or SIZE written during a capture,        the capture keeps the STOP and SIZE of the write that
+before its first frame reaches the ring       started it. The new values take effect at the next
+writer                                        capture start if the starting write carries them
+A capture start while frames of an earlier    those frames are written with the earlier or the new
+capture are still in the trace buffer         STOP and SIZE, never a mixture, until the new
+                                              capture's first frame restarts the ring at word 0
 A capture start while a TRACE_READ runs       each chunk holds the words that stand in the SDRAM
                                               when it is read, old and new ones mixed
 ============================================  =====================================================
@@ -582,8 +582,16 @@ Bits   Field       Meaning
 =====  ==========  ==========================================================
 
 TRACE_CONTROL is reset by the oscillator-domain reset only. Its four fields
-read back as written and the other bits read as zero. STOP and SIZE are sampled by the ring writer at a capture start, so a
-change takes effect at the next start.
+read back as written and the other bits read as zero. HOLD acts as soon as it
+reaches the SDRAM domain. A capture uses the STOP and SIZE of the write that
+starts it, the one that changes ENABLE from 0 to 1, and keeps them until the
+next start, through an SDRAM reset as well. A write that starts no capture
+leaves them as they are, even while the capture's first frame has not yet
+reached the ring writer, and changes only ENABLE, HOLD and the value read back.
+STOP and SIZE written during a capture therefore apply from the next capture
+start, provided the write that starts it carries them again. While a capture
+runs, TRACE_CONTROL can read back values other than those in effect, which are
+the ones of the write that started it.
 
 A capture start clears TRACE_DROPPED, the write pointer and the wrapped,
 full and cut flags. The encoder then clears its record of each context's

@@ -420,6 +420,20 @@ trace_share       loop jobs until records are dropped behind   readback share
                   and reads no more bursts and no more cycles
                   than writes; then the whole capture equal
                   to the issue log
+trace_control\_   STOP and SIZE written twice during a         TRACE_CONTROL, review
+live              512-word capture in wrap mode, once while    row 45
+                  its start mark waits behind HOLD and once
+                  while jobs run: the ring still wraps at 512
+                  words with the decoded trace equal to the
+                  log, and the next start, which writes STOP
+                  1 and SIZE 8, fills a 256-word ring
+trace_control\_   three captures, each started by one write    TRACE_CONTROL, review
+start             that sets its own STOP and SIZE (SIZE 23,    row 45
+                  then STOP 1 and SIZE 8, which changes all
+                  six held bits, then SIZE 9), and a write of
+                  SIZE 12 with ENABLE at 0 before the second:
+                  the flags and the decoded trace fit each
+                  ring
 trace_job         one job with capture on, read back whole     gate-level run, not in
                   and equal to the issue log, or to the log    the CI set
                   that ``+issue_log=`` names
@@ -623,11 +637,19 @@ reason given.
    * - TRACE_CONTROL written during a capture
      - STOP and SIZE at the next start, HOLD at once
      - Interface, TRACE_CONTROL
-     - ``trace_overflow``, ``trace_wrap``
-   * - STOP or SIZE written shortly after a start
-     - may be taken by that start, SIZE may tear
+     - ``trace_overflow``, ``trace_wrap``, ``trace_control_live``
+   * - STOP or SIZE written before the capture's first frame reaches the ring writer
+     - the capture keeps the values of its starting write
      - Interface, Requests that meet
-     - none, the sampling cycle cannot be chosen from the pins
+     - ``trace_control_live``
+   * - STOP and SIZE in the write that starts a capture
+     - taken whole by that capture
+     - Interface, TRACE_CONTROL
+     - ``trace_control_start``
+   * - capture start while frames of an earlier capture are in the trace buffer
+     - those frames take the earlier or the new values, never a mixture
+     - Interface, Requests that meet
+     - the testbench assertion on every start mark. No scenario lands such a mark within 60 ns of a start, because the cycle cannot be chosen from the pins
    * - capture start during a TRACE_READ
      - old and new words mixed
      - Interface, Requests that meet
@@ -942,12 +964,36 @@ trace store starts a read turn after a read while a    trace_share       fails, 
 frame waits                                                              errors
 trace store ends a write turn after two bursts         trace_share       fails, 1
                                                                          error
+STOP and SIZE passed on at every write, as before      trace_control\_   fails, 4
+they were held (prototype registers and trace store)   live              errors
+the same                                               trace_control\_   fails, 1
+                                                       start             error
+held STOP and SIZE taken from the value written        trace_control\_   fails, 1
+before the starting write (``proto_regs``)             live              error
+the same                                               trace_control\_   fails, 3
+                                                       start             errors
+ring writer keeps the STOP and SIZE of a capture       trace_control\_   fails, 2
+still flagged as running (``trace_store``)             live              errors
+the same                                               trace_control\_   fails, 4
+                                                       start             errors
 =====================================================  ================  ==========
 
-The last six rows were run on the design of commit c28c235, the first three
-of them with its testbench and the last three with the testbench of commit
-0f87098. The crossing buffer fault passes ``first_bridge``, which checks only
-the write side of the answer buffer.
+The last six rows were run with the testbench of commit 825d218 on copies of
+its design. The first fault is the design before STOP and SIZE were held. It
+fails ``trace_control_live`` on the held-bit assertion and on WRAPPED, and
+``trace_control_start`` only on the held-bit assertion, because there the
+starting write's values reached the ring writer long before the mark. The
+second fault takes every capture's values one write late, and the third leaves
+a capture in wrap mode with the values of the one before it, which the
+assertion on every start mark reports. The CI set of 36 scenarios passed on
+commit 825d218 in 11 min 57 s of wall time with the build, held to three
+cores, and every start mark that the set reaches took the held value (run
+record "STOP and SIZE held across the crossing").
+
+The six rows before these were run on the design of commit c28c235, the first
+three of them with its testbench and the last three with the testbench of
+commit 0f87098. The crossing buffer fault passes ``first_bridge``, which checks
+only the write side of the answer buffer.
 
 The last four rows before the two ``trace_share`` rows were run on commit
 e401eab with the controller's tRFC set to 7 cycles as well, so that the fault
@@ -968,6 +1014,9 @@ Known gaps
   the reads in another row of the bank that capture writes, and over six
   chunks. Between chunks the top level cannot tell whether a read waits, so
   a long run of writes there is not checked.
+* The simulated synchronizers never give a mixed sample, so the trace store's
+  agreement of two samples of STOP and SIZE is argued in the FPGA manual
+  (Clock domain crossings) and not exercised.
 * The SDRAM model's setup and hold checks run in a zero-delay simulation behind
   a board of fixed delays, so they check the forwarded clock's phase and not
   the budget itself.
