@@ -14,6 +14,14 @@ module fexp_intake import fexp_pkg::*; (
   input  logic         load_mode,
   input  logic         image_valid,
 
+  input  logic         inject_armed,
+  input  logic [2:0]   inject_kind,
+  input  logic [1:0]   inject_ctx,
+  input  logic [3:0]   inject_group,
+  input  logic [3:0]   inject_limb,
+  input  logic         inject_write,
+  output logic         inject_clear,
+
   output logic         claim_valid,
   output logic [1:0]   claim_ctx,
   output logic [15:0]  claim_tag,
@@ -21,7 +29,7 @@ module fexp_intake import fexp_pkg::*; (
   output logic         ext_we,
   output logic [1:0]   ext_wctx,
   output logic [8:0]   ext_waddr,
-  output logic [383:0] ext_wdata,
+  output logic [STORE_BITS-1:0] ext_wdata,
 
   output logic         start_valid,
   output logic         reject_valid,
@@ -47,6 +55,8 @@ module fexp_intake import fexp_pkg::*; (
   logic [3:0]   limb_q;
   logic [2:0]   part_q;
   logic [383:0] shift_q;
+  logic [11:0]  parity_q;
+  logic         keyed_q;
   logic         below_q;
   logic         range_bad_q;
   logic         nonzero_q;
@@ -84,6 +94,20 @@ module fexp_intake import fexp_pkg::*; (
   assign limb_beat  = beat_taken && state_q == RECEIVE;
   assign last_part  = part_q == 3'd5;
 
+  // parity of the two groups in each beat
+  logic [1:0] beat_parity;
+  parity_gen #(.GROUPS(2), .GROUP_BITS(32)) u_beat_parity (
+    .data   (job_data),
+    .parity (beat_parity)
+  );
+
+  // limb injection, keyed at beat 0 of the next job for the context
+  logic keyed_next;
+  logic inject_fire;
+  assign keyed_next  = claim_valid && inject_armed && inject_kind == 3'd3 && inject_ctx == free_ctx;
+  assign inject_fire  = keyed_q && !inject_write && write_q && write_limb_q == inject_limb;
+  assign inject_clear = inject_fire || (keyed_q && !inject_write && state_q == START);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q      <= IDLE;
@@ -93,6 +117,8 @@ module fexp_intake import fexp_pkg::*; (
       limb_q       <= '0;
       part_q       <= '0;
       shift_q      <= '0;
+      parity_q     <= '0;
+      keyed_q      <= 1'b0;
       below_q      <= 1'b0;
       range_bad_q  <= 1'b0;
       nonzero_q    <= 1'b0;
@@ -114,6 +140,7 @@ module fexp_intake import fexp_pkg::*; (
         end
         RECEIVE: if (limb_beat) begin
           shift_q   <= {job_data, shift_q[383:64]};
+          parity_q  <= {beat_parity, parity_q[11:2]};
           below_q   <= below_next;
           nonzero_q <= nonzero_q || |job_data;
           if (last_part) begin
@@ -130,6 +157,11 @@ module fexp_intake import fexp_pkg::*; (
         FINISH:  state_q <= START;
         default: state_q <= IDLE;
       endcase
+
+      if (keyed_next)
+        keyed_q <= 1'b1;
+      else if (inject_write || inject_clear)
+        keyed_q <= 1'b0;
     end
   end
 
@@ -137,7 +169,11 @@ module fexp_intake import fexp_pkg::*; (
   assign ext_we    = write_q;
   assign ext_wctx  = ctx_q;
   assign ext_waddr = {5'd0, write_limb_q};
-  assign ext_wdata = shift_q;
+  always_comb begin
+    ext_wdata = to_store(shift_q);
+    for (int g = 0; g < 12; g++)
+      ext_wdata[33*g + 32] = parity_q[g] ^ (inject_fire && inject_group == 4'(g));
+  end
 
   // verdict, the cycle after the last limb is written
   always_comb begin

@@ -68,6 +68,7 @@ package fexp_pkg;
   localparam logic [3:0] ERR_STACK_FAULT  = 4'd6;
   localparam logic [3:0] ERR_INV_ZERO     = 4'd7;
   localparam logic [3:0] ERR_CORE_RESET   = 4'd8;
+  localparam logic [3:0] ERR_PARITY       = 4'd9;
 
   /* verilator lint_on UNUSEDPARAM */
 

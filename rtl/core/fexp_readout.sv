@@ -16,7 +16,7 @@ module fexp_readout import fexp_pkg::*; (
   output logic           ext_re,
   output logic [1:0]     ext_rctx,
   output logic [8:0]     ext_raddr,
-  input  logic [383:0]   ext_rdata,
+  input  logic [STORE_BITS-1:0] ext_rdata,
 
   output logic           res_valid,
   input  logic           res_ready,
@@ -26,7 +26,12 @@ module fexp_readout import fexp_pkg::*; (
   output logic           release_valid,
   output logic [1:0]     release_ctx,
   output logic           answer_pass,
-  output logic [3:0]     answer_error
+  output logic [3:0]     answer_error,
+
+  output logic [5:0]     parity_error,
+  output logic [1:0]     parity_ctx,
+  output logic [3:0]     parity_word,
+  output logic [3:0]     parity_group
 );
 
   typedef enum logic [2:0] {
@@ -52,6 +57,10 @@ module fexp_readout import fexp_pkg::*; (
   logic [6:0]   zeros_q;
   logic         pass_q;
   logic [383:0] limb_q;
+  logic [383:0] read_value;
+  logic         scan_failed;
+
+  assign read_value = from_store(ext_rdata);
 
   logic accept;
   logic last_beat;
@@ -102,6 +111,7 @@ module fexp_readout import fexp_pkg::*; (
         error_q[reject_ctx]  <= reject_error;
         cycles_q[reject_ctx] <= '0;
       end
+      if (scan_failed) error_q[ctx_q] <= ERR_PARITY;
     end
   end
 
@@ -120,8 +130,31 @@ module fexp_readout import fexp_pkg::*; (
     end else begin
       check_q <= scan_check;
       for (int group = 0; group < 12; group++)
-        group_match_q[group] <= ext_rdata[32*group +: 32] == expected[32*group +: 32];
+        group_match_q[group] <= read_value[32*group +: 32] == expected[32*group +: 32];
     end
+  end
+
+  // parity of each 64-bit beat of the word read in the cycle before
+  logic [11:0] group_error;
+  for (genvar b = 0; b < 6; b++) begin : g_beat
+    parity_check #(.GROUPS(2), .GROUP_BITS(32)) u_beat_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (scan_check),
+      .data    (read_value[64*b +: 64]),
+      .parity  ({ext_rdata[33*(2*b+1) + 32], ext_rdata[33*(2*b) + 32]}),
+      .error_q (group_error[2*b +: 2])
+    );
+    assign parity_error[b] = |group_error[2*b +: 2];
+  end
+
+  assign scan_failed = |parity_error;
+  assign parity_ctx  = ctx_q;
+  assign parity_word = word_q - 4'd2;
+  always_comb begin
+    parity_group = '0;
+    for (int g = 11; g >= 0; g--)
+      if (group_error[g]) parity_group = 4'(g);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -149,6 +182,7 @@ module fexp_readout import fexp_pkg::*; (
         end
         SCAN: begin
           if (check_q && !(&group_match_q)) pass_q <= 1'b0;
+          if (scan_failed) pass_q <= 1'b0;
           if (word_q == 4'd13) begin
             word_q  <= '0;
             state_q <= HEADER;
@@ -165,7 +199,7 @@ module fexp_readout import fexp_pkg::*; (
         end
         FETCH: state_q <= LOAD;
         LOAD: begin
-          limb_q  <= ext_rdata;
+          limb_q  <= read_value;
           part_q  <= '0;
           state_q <= SEND;
         end

@@ -25,13 +25,38 @@ module fexp_regs import fexp_pkg::*; (
   input  logic         answer_pass,
   input  logic [3:0]   answer_error,
 
+  input  logic [3:0]       parity_operand_error,
+  input  logic [1:0]       parity_operand_ctx,
+  input  logic [3:0][8:0]  parity_operand_addr,
+  input  logic [3:0][3:0]  parity_operand_group,
+  input  logic             parity_operand_inv,
+  input  logic             parity_word_error,
+  input  logic [1:0]       parity_word_ctx,
+  input  logic [11:0]      parity_word_pc,
+  input  logic             parity_word_group,
+  input  logic [5:0]       parity_readout_error,
+  input  logic [1:0]       parity_readout_ctx,
+  input  logic [3:0]       parity_readout_word,
+  input  logic [3:0]       parity_readout_group,
+  input  logic             inject_clear,
+  input  logic             intake_inject_clear,
+
   output logic         load_mode,
   output logic         image_valid,
   output logic [7:0]   image_id,
   output logic [31:0]  cycle_limit,
   output logic         uprog_we,
   output logic [11:0]  uprog_waddr,
-  output logic [71:0]  uprog_wdata
+  output logic [71:0]  uprog_wdata,
+
+  output logic         inject_armed,
+  output logic [2:0]   inject_kind,
+  output logic [1:0]   inject_ctx,
+  output logic         inject_op,
+  output logic [3:0]   inject_group,
+  output logic [11:0]  inject_addr,
+  output logic [15:0]  inject_count,
+  output logic         inject_write
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4E460001;
@@ -54,6 +79,12 @@ module fexp_regs import fexp_pkg::*; (
   localparam logic [9:0] A_REJECTED    = 10'h016;
   localparam logic [9:0] A_ABORTED     = 10'h017;
   localparam logic [9:0] A_PARITY      = 10'h018;
+  localparam logic [9:0] A_PAR_STATUS  = 10'h019;
+  localparam logic [9:0] A_PAR_CAPTURE = 10'h01A;
+  localparam logic [9:0] A_INJECT      = 10'h01B;
+  localparam logic [9:0] A_INJECT_COUNT = 10'h01C;
+
+  localparam logic [2:0] KIND_COMMIT = 3'd4;
 
   // bus side, on the divided clock
   logic        bus_busy_q;
@@ -113,6 +144,14 @@ module fexp_regs import fexp_pkg::*; (
   logic [31:0] passed_q;
   logic [31:0] rejected_q;
   logic [31:0] aborted_q;
+  logic [31:0] parity_count_q;
+  logic [16:0] parity_status_q;
+  logic        capture_valid_q;
+  logic [2:0]  capture_source_q;
+  logic [1:0]  capture_ctx_q;
+  logic [3:0]  capture_group_q;
+  logic [11:0] capture_addr_q;
+  logic        armed_q;
 
   // the bus-side request flops are read here without a synchronizer. They
   // change only at bus edges and are used at the next core edge, one core
@@ -150,7 +189,13 @@ module fexp_regs import fexp_pkg::*; (
       A_PASSED:      read_data = passed_q;
       A_REJECTED:    read_data = rejected_q;
       A_ABORTED:     read_data = aborted_q;
-      A_PARITY:      read_data = 32'd0;
+      A_PARITY:      read_data = parity_count_q;
+      A_PAR_STATUS:  read_data = {15'd0, parity_status_q};
+      A_PAR_CAPTURE: read_data = {capture_valid_q, capture_source_q, capture_ctx_q, 2'd0, capture_group_q,
+                                  8'd0, capture_addr_q};
+      A_INJECT:      read_data = {armed_q, 3'd0, inject_addr, 4'd0, inject_group, 1'b0, inject_op, inject_ctx,
+                                  1'b0, inject_kind};
+      A_INJECT_COUNT: read_data = {16'd0, inject_count};
       default:       read_data = '0;
     endcase
   end
@@ -175,6 +220,105 @@ module fexp_regs import fexp_pkg::*; (
   logic do_write;
   assign do_write = execute && request_write_q && !refused;
 
+  // microprogram commit check. The leaf's registered result is ready in the cycle after the
+  // request, and the response goes out one cycle later still, so that in the ASIC it never
+  // launches at the core edge that the divided clock follows.
+  logic       commit_request;
+  logic [1:0] commit_wait_q;
+  logic       commit_finish;
+  logic [1:0] commit_error;
+  logic       commit_through;
+  logic       commit_refused;
+  assign commit_request = do_write && request_addr_q == A_UPROG_DATA2;
+  assign commit_finish  = commit_wait_q == 2'd2;
+
+  parity_check #(.GROUPS(2), .GROUP_BITS(35)) u_commit_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (commit_wait_q == 2'd1),
+    .data    ({request_data_q[5:0], staged_high_q, staged_low_q}),
+    .parity  (request_data_q[7:6]),
+    .error_q (commit_error)
+  );
+
+  assign commit_through = armed_q && inject_kind == KIND_COMMIT;
+  assign commit_refused = commit_finish && |commit_error && !commit_through;
+
+  // injection key
+  assign inject_write = do_write && (request_addr_q == A_INJECT || request_addr_q == A_INJECT_COUNT);
+  assign inject_armed = armed_q && !inject_write;
+
+  logic arm_clear;
+  assign arm_clear = inject_clear || intake_inject_clear || (commit_finish && commit_through);
+
+  // parity events of this cycle, in capture order within a context
+  localparam int unsigned EVENTS = 7;
+  logic [EVENTS-1:0]        event_valid;
+  logic [EVENTS-1:0][2:0]   event_source;
+  logic [EVENTS-1:0][1:0]   event_ctx;
+  logic [EVENTS-1:0][11:0]  event_addr;
+  logic [EVENTS-1:0][3:0]   event_group;
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      event_valid[k]  = parity_operand_error[k];
+      event_source[k] = (k == 2 && parity_operand_inv) ? 3'd1 : 3'd0;
+      event_ctx[k]    = parity_operand_ctx;
+      event_addr[k]   = (k == 2 && parity_operand_inv) ? 12'd0 : {3'd0, parity_operand_addr[k]};
+      event_group[k]  = parity_operand_group[k];
+    end
+    event_valid[4]  = parity_word_error;
+    event_source[4] = 3'd2;
+    event_ctx[4]    = parity_word_ctx;
+    event_addr[4]   = parity_word_pc;
+    event_group[4]  = {3'd0, parity_word_group};
+    event_valid[5]  = |parity_readout_error;
+    event_source[5] = 3'd3;
+    event_ctx[5]    = parity_readout_ctx;
+    event_addr[5]   = {8'd0, parity_readout_word};
+    event_group[5]  = parity_readout_group;
+    event_valid[6]  = commit_refused;
+    event_source[6] = 3'd4;
+    event_ctx[6]    = 2'd0;
+    event_addr[6]   = uprog_addr_q;
+    event_group[6]  = {3'd0, !commit_error[0]};
+  end
+
+  // capture choice: lowest context, then lowest source, then operand order
+  logic       event_any;
+  logic [2:0] chosen;
+  always_comb begin
+    event_any = 1'b0;
+    chosen    = '0;
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int s = 0; s < 5; s++)
+        for (int k = 0; k < EVENTS; k++)
+          if (!event_any && event_valid[k] && event_ctx[k] == 2'(c) && event_source[k] == 3'(s)) begin
+            event_any = 1'b1;
+            chosen    = 3'(k);
+          end
+  end
+
+  // events counted and sticky bits set
+  logic [3:0]  event_count;
+  logic [16:0] status_set;
+  always_comb begin
+    event_count = 4'(commit_refused) + 4'(parity_word_error);
+    for (int k = 0; k < 4; k++) event_count = event_count + 4'(parity_operand_error[k]);
+    for (int b = 0; b < 6; b++) event_count = event_count + 4'(parity_readout_error[b]);
+    status_set = '0;
+    for (int k = 0; k < 5; k++)
+      if (event_valid[k]) status_set[4 * event_source[k] + 3'(event_ctx[k])] = 1'b1;
+    if (event_valid[5]) status_set[12 + 5'(parity_readout_ctx)] = 1'b1;
+    status_set[16] = commit_refused;
+  end
+
+  logic        status_clear_write;
+  logic        capture_clear;
+  logic [16:0] status_clear;
+  assign status_clear_write = do_write && request_addr_q == A_PAR_STATUS;
+  assign capture_clear      = do_write && request_addr_q == A_PAR_CAPTURE && request_data_q[31];
+  assign status_clear       = status_clear_write ? request_data_q[16:0] : 17'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen_q   <= 1'b0;
@@ -195,14 +339,50 @@ module fexp_regs import fexp_pkg::*; (
       passed_q         <= '0;
       rejected_q       <= '0;
       aborted_q        <= '0;
+      commit_wait_q    <= '0;
+      inject_kind      <= '0;
+      inject_ctx       <= '0;
+      inject_op        <= 1'b0;
+      inject_group     <= '0;
+      inject_addr      <= '0;
+      inject_count     <= '0;
+      armed_q          <= 1'b0;
+      parity_count_q   <= '0;
+      parity_status_q  <= '0;
+      capture_valid_q  <= 1'b0;
+      capture_source_q <= '0;
+      capture_ctx_q    <= '0;
+      capture_group_q  <= '0;
+      capture_addr_q   <= '0;
     end else begin
       uprog_we <= 1'b0;
 
-      if (execute) begin
-        request_seen_q   <= request_q;
+      if (execute)
+        request_seen_q <= request_q;
+
+      if (execute && !commit_request) begin
         response_q       <= ~response_q;
         response_data_q  <= request_write_q ? 32'd0 : read_data;
         response_error_q <= refused;
+      end
+
+      // commit, two cycles after the request
+      case (commit_wait_q)
+        2'd0:    if (commit_request) commit_wait_q <= 2'd1;
+        2'd1:    commit_wait_q <= 2'd2;
+        default: commit_wait_q <= 2'd0;
+      endcase
+
+      if (commit_finish) begin
+        response_q       <= ~response_q;
+        response_data_q  <= 32'd0;
+        response_error_q <= commit_refused;
+        if (!commit_refused) begin
+          uprog_we     <= 1'b1;
+          uprog_waddr  <= uprog_addr_q;
+          uprog_wdata  <= {request_data_q[7:0], staged_high_q, staged_low_q};
+          uprog_addr_q <= uprog_addr_q + 12'd1;
+        end
       end
 
       if (do_write) begin
@@ -221,14 +401,42 @@ module fexp_regs import fexp_pkg::*; (
           A_UPROG_ADDR:  uprog_addr_q  <= request_data_q[11:0];
           A_UPROG_DATA0: staged_low_q  <= request_data_q;
           A_UPROG_DATA1: staged_high_q <= request_data_q;
-          A_UPROG_DATA2: begin
-            uprog_we     <= 1'b1;
-            uprog_waddr  <= uprog_addr_q;
-            uprog_wdata  <= {request_data_q[7:0], staged_high_q, staged_low_q};
-            uprog_addr_q <= uprog_addr_q + 12'd1;
+          A_INJECT: begin
+            inject_kind  <= request_data_q[2:0];
+            inject_ctx   <= request_data_q[5:4];
+            inject_op    <= request_data_q[6];
+            inject_group <= request_data_q[11:8];
+            inject_addr  <= request_data_q[27:16];
           end
+          A_INJECT_COUNT: inject_count <= request_data_q[15:0];
           default: ;
         endcase
+      end
+
+      // a word that fails its check damages the image
+      if (parity_word_error) image_valid <= 1'b0;
+
+      // injection arm: a write of the key wins over a clear in the same cycle
+      if (do_write && request_addr_q == A_INJECT)
+        armed_q <= request_data_q[2:0] inside {3'd1, 3'd2, 3'd3, 3'd4};
+      else if (arm_clear && !inject_write)
+        armed_q <= 1'b0;
+
+      // parity registers: a set wins over a clear
+      parity_count_q  <= parity_count_q + 32'(event_count);
+      parity_status_q <= (parity_status_q & ~status_clear) | status_set;
+      if (event_any && (!capture_valid_q || capture_clear)) begin
+        capture_valid_q  <= 1'b1;
+        capture_source_q <= event_source[chosen];
+        capture_ctx_q    <= event_ctx[chosen];
+        capture_group_q  <= event_group[chosen];
+        capture_addr_q   <= event_addr[chosen];
+      end else if (capture_clear) begin
+        capture_valid_q  <= 1'b0;
+        capture_source_q <= '0;
+        capture_ctx_q    <= '0;
+        capture_group_q  <= '0;
+        capture_addr_q   <= '0;
       end
 
       // job counters
@@ -238,7 +446,7 @@ module fexp_regs import fexp_pkg::*; (
         case (answer_error)
           ERR_LIMB_RANGE, ERR_ZERO_ELEMENT, ERR_NO_IMAGE:
             rejected_q <= rejected_q + 32'd1;
-          ERR_CYCLE_LIMIT, ERR_ILLEGAL_WORD, ERR_STACK_FAULT, ERR_INV_ZERO:
+          ERR_CYCLE_LIMIT, ERR_ILLEGAL_WORD, ERR_STACK_FAULT, ERR_INV_ZERO, ERR_PARITY:
             aborted_q <= aborted_q + 32'd1;
           default: ;
         endcase

@@ -66,11 +66,11 @@ module fexp_subsystem import fexp_pkg::*; (
   logic         ext_we;
   logic [1:0]   ext_wctx;
   logic [8:0]   ext_waddr;
-  logic [383:0] ext_wdata;
+  logic [STORE_BITS-1:0] ext_wdata;
   logic         ext_re;
   logic [1:0]   ext_rctx;
   logic [8:0]   ext_raddr;
-  logic [383:0] ext_rdata;
+  logic [STORE_BITS-1:0] ext_rdata;
 
   logic [2:0]   ctx_start;
   logic [2:0]   ctx_done;
@@ -84,6 +84,31 @@ module fexp_subsystem import fexp_pkg::*; (
   logic         answer_pass;
   logic [3:0]   answer_error;
 
+  logic [3:0]       parity_operand_error;
+  logic [1:0]       parity_operand_ctx;
+  logic [3:0][8:0]  parity_operand_addr;
+  logic [3:0][3:0]  parity_operand_group;
+  logic             parity_operand_inv;
+  logic             parity_word_error;
+  logic [1:0]       parity_word_ctx;
+  logic [11:0]      parity_word_pc;
+  logic             parity_word_group;
+  logic [5:0]       parity_readout_error;
+  logic [1:0]       parity_readout_ctx;
+  logic [3:0]       parity_readout_word;
+  logic [3:0]       parity_readout_group;
+
+  logic         inject_armed;
+  logic [2:0]   inject_kind;
+  logic [1:0]   inject_ctx;
+  logic         inject_op;
+  logic [3:0]   inject_group;
+  logic [11:0]  inject_addr;
+  logic [15:0]  inject_count;
+  logic         inject_write;
+  logic         inject_clear;
+  logic         intake_inject_clear;
+
   // job intake
   fexp_intake u_intake (
     .clk          (clk),
@@ -95,6 +120,13 @@ module fexp_subsystem import fexp_pkg::*; (
     .ctx_idle     (ctx_idle),
     .load_mode    (load_mode),
     .image_valid  (image_valid),
+    .inject_armed (inject_armed),
+    .inject_kind  (inject_kind),
+    .inject_ctx   (inject_ctx),
+    .inject_group (inject_group),
+    .inject_limb  (inject_addr[3:0]),
+    .inject_write (inject_write),
+    .inject_clear (intake_inject_clear),
     .claim_valid  (claim_valid),
     .claim_ctx    (claim_ctx),
     .claim_tag    (claim_tag),
@@ -137,7 +169,26 @@ module fexp_subsystem import fexp_pkg::*; (
     .uprog_waddr (uprog_waddr),
     .uprog_wdata (uprog_wdata),
     .trace_valid (trace_valid),
-    .trace_data  (trace_data)
+    .trace_data  (trace_data),
+
+    .parity_operand_error (parity_operand_error),
+    .parity_operand_ctx   (parity_operand_ctx),
+    .parity_operand_addr  (parity_operand_addr),
+    .parity_operand_group (parity_operand_group),
+    .parity_operand_inv   (parity_operand_inv),
+    .parity_word_error    (parity_word_error),
+    .parity_word_ctx      (parity_word_ctx),
+    .parity_word_pc       (parity_word_pc),
+    .parity_word_group    (parity_word_group),
+    .inject_clear         (inject_clear),
+    .inject_armed         (inject_armed),
+    .inject_kind          (inject_kind),
+    .inject_ctx           (inject_ctx),
+    .inject_op            (inject_op),
+    .inject_group         (inject_group),
+    .inject_addr          (inject_addr),
+    .inject_count         (inject_count),
+    .inject_write         (inject_write)
   );
 
   assign done_valid = |ctx_done;
@@ -171,7 +222,11 @@ module fexp_subsystem import fexp_pkg::*; (
     .release_valid (release_valid),
     .release_ctx   (release_ctx),
     .answer_pass   (answer_pass),
-    .answer_error  (answer_error)
+    .answer_error  (answer_error),
+    .parity_error  (parity_readout_error),
+    .parity_ctx    (parity_readout_ctx),
+    .parity_word   (parity_readout_word),
+    .parity_group  (parity_readout_group)
   );
 
   // register target
@@ -202,7 +257,31 @@ module fexp_subsystem import fexp_pkg::*; (
     .cycle_limit  (cycle_limit),
     .uprog_we     (uprog_we),
     .uprog_waddr  (uprog_waddr),
-    .uprog_wdata  (uprog_wdata)
+    .uprog_wdata  (uprog_wdata),
+
+    .parity_operand_error (parity_operand_error),
+    .parity_operand_ctx   (parity_operand_ctx),
+    .parity_operand_addr  (parity_operand_addr),
+    .parity_operand_group (parity_operand_group),
+    .parity_operand_inv   (parity_operand_inv),
+    .parity_word_error    (parity_word_error),
+    .parity_word_ctx      (parity_word_ctx),
+    .parity_word_pc       (parity_word_pc),
+    .parity_word_group    (parity_word_group),
+    .parity_readout_error (parity_readout_error),
+    .parity_readout_ctx   (parity_readout_ctx),
+    .parity_readout_word  (parity_readout_word),
+    .parity_readout_group (parity_readout_group),
+    .inject_clear         (inject_clear),
+    .intake_inject_clear  (intake_inject_clear),
+    .inject_armed         (inject_armed),
+    .inject_kind          (inject_kind),
+    .inject_ctx           (inject_ctx),
+    .inject_op            (inject_op),
+    .inject_group         (inject_group),
+    .inject_addr          (inject_addr),
+    .inject_count         (inject_count),
+    .inject_write         (inject_write)
   );
 
   // context table
