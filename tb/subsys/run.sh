@@ -12,7 +12,7 @@ for tool in verilator yosys; do
   command -v $tool >/dev/null || { echo "missing tool: $tool"; exit 2; }
 done
 
-sources="$rtl/fexp_pkg.sv $rtl/fexp_intake.sv $rtl/fexp_readout.sv $rtl/fexp_regs.sv"
+sources="$rtl/fexp_pkg.sv $rtl/parity_gen.sv $rtl/parity_check.sv $rtl/fexp_intake.sv $rtl/fexp_readout.sv $rtl/fexp_regs.sv"
 flavours=${FLAVOURS:-asic fpga}
 if [ "${SIM_ONLY:-0}" != 1 ]; then
 

@@ -10,19 +10,95 @@ module fexp_engine import fexp_pkg::*; (
   input  logic         ext_we,
   input  logic [1:0]   ext_wctx,
   input  logic [8:0]   ext_waddr,
-  input  logic [383:0] ext_wdata,
+  input  logic [395:0] ext_wdata,
   input  logic         ext_re,
   input  logic [1:0]   ext_rctx,
   input  logic [8:0]   ext_raddr,
-  output logic [383:0] ext_rdata,
+  output logic [395:0] ext_rdata,
   input  logic         uprog_we,
   input  logic [11:0]  uprog_waddr,
   input  logic [71:0]  uprog_wdata,
   output logic         trace_valid,
-  output logic [31:0]  trace_data
+  output logic [31:0]  trace_data,
+
+  output logic [3:0]       parity_operand_error,
+  output logic [1:0]       parity_operand_ctx,
+  output logic [3:0][8:0]  parity_operand_addr,
+  output logic [3:0][3:0]  parity_operand_group,
+  output logic             parity_operand_inv,
+  output logic             parity_word_error,
+  output logic [1:0]       parity_word_ctx,
+  output logic [11:0]      parity_word_pc,
+  output logic             parity_word_group,
+  output logic             inject_clear,
+  input  logic             inject_armed,
+  input  logic [2:0]       inject_kind,
+  input  logic [1:0]       inject_ctx,
+  input  logic             inject_op,
+  input  logic [3:0]       inject_group,
+  input  logic [11:0]      inject_addr,
+  input  logic [15:0]      inject_count,
+  input  logic             inject_write
 );
 
-  logic [383:0] store [3][16];
+  // parity events driven by the testbench: set before a rising edge, shown for the cycle after it
+  logic [3:0]       drive_operand_error = '0;
+  logic [1:0]       drive_operand_ctx = '0;
+  logic [3:0][8:0]  drive_operand_addr = '0;
+  logic [3:0][3:0]  drive_operand_group = '0;
+  logic             drive_operand_inv = 1'b0;
+  logic             drive_word_error = 1'b0;
+  logic [1:0]       drive_word_ctx = '0;
+  logic [11:0]      drive_word_pc = '0;
+  logic             drive_word_group = 1'b0;
+  logic             drive_inject_clear = 1'b0;
+
+  // result words whose parity the stub damages: tag, word, groups
+  typedef struct {
+    logic [15:0] tag;
+    int          word;
+    logic [11:0] groups;
+  } damage_t;
+  damage_t      damages [$];
+
+  // store writes whose parity was wrong: context, word, groups
+  typedef struct {
+    logic [1:0]  ctx;
+    logic [8:0]  addr;
+    logic [11:0] groups;
+  } flip_t;
+  flip_t        intake_flips [$];
+
+  // kinds 1 and 2: key taken at a start, given back at the end of that job
+  bit           key_active [3];
+  int           keys_taken;
+  int           keys_dropped;
+  logic [2:0]   key_kind;
+  logic [1:0]   key_ctx;
+  logic         key_op;
+  logic [3:0]   key_group;
+  logic [11:0]  key_addr;
+  logic [15:0]  key_count;
+
+  function automatic logic [11:0] group_parity(logic [395:0] word);
+    logic [11:0] bad;
+    for (int g = 0; g < 12; g++) bad[g] = ~^word[33*g +: 33];
+    return bad;
+  endfunction
+
+  function automatic logic [395:0] with_parity(logic [383:0] value);
+    logic [395:0] word;
+    for (int g = 0; g < 12; g++) word[33*g +: 33] = {~^value[32*g +: 32], value[32*g +: 32]};
+    return word;
+  endfunction
+
+  function automatic logic [383:0] value_of(logic [395:0] word);
+    logic [383:0] value;
+    for (int g = 0; g < 12; g++) value[32*g +: 32] = word[33*g +: 32];
+    return value;
+  endfunction
+
+  logic [395:0] store [3][16];
   logic [71:0]  uprog [4096];
   int           remaining [3];
   bit           running [3];
@@ -82,9 +158,42 @@ module fexp_engine import fexp_pkg::*; (
       ext_rdata   <= '0;
       trace_valid <= 1'b0;
       trace_data  <= '0;
+      parity_operand_error <= '0;
+      parity_operand_ctx   <= '0;
+      parity_operand_addr  <= '0;
+      parity_operand_group <= '0;
+      parity_operand_inv   <= 1'b0;
+      parity_word_error    <= 1'b0;
+      parity_word_ctx      <= '0;
+      parity_word_pc       <= '0;
+      parity_word_group    <= 1'b0;
+      inject_clear         <= 1'b0;
+      for (int c = 0; c < 3; c++) key_active[c] = 0;
     end else begin
       ctx_done    <= '0;
       trace_valid <= 1'b0;
+
+      parity_operand_error <= drive_operand_error;
+      parity_operand_ctx   <= drive_operand_error != 0 ? drive_operand_ctx : 2'd0;
+      parity_operand_addr  <= drive_operand_error != 0 ? drive_operand_addr : '0;
+      parity_operand_group <= drive_operand_error != 0 ? drive_operand_group : '0;
+      parity_operand_inv   <= drive_operand_error[2] && drive_operand_inv;
+      parity_word_error    <= drive_word_error;
+      parity_word_ctx      <= drive_word_error ? drive_word_ctx : 2'd0;
+      parity_word_pc       <= drive_word_error ? drive_word_pc : '0;
+      parity_word_group    <= drive_word_error && drive_word_group;
+      inject_clear         <= drive_inject_clear;
+      drive_operand_error = '0;
+      drive_operand_inv   = 1'b0;
+      drive_word_error    = 1'b0;
+      drive_inject_clear  = 1'b0;
+
+      if (inject_write)
+        for (int c = 0; c < 3; c++)
+          if (key_active[c]) begin
+            key_active[c] = 0;
+            keys_dropped++;
+          end
 
       // contract checks
       if (ctx_start != 0 && !$onehot(ctx_start)) begin
@@ -112,7 +221,10 @@ module fexp_engine import fexp_pkg::*; (
       end
 
       // store port
-      if (ext_we && ext_wctx <= 2 && ext_waddr < 16) store[ext_wctx][ext_waddr[3:0]] = ext_wdata;
+      if (ext_we && ext_wctx <= 2 && ext_waddr < 16) begin
+        store[ext_wctx][ext_waddr[3:0]] = ext_wdata;
+        if (group_parity(ext_wdata) != 0) intake_flips.push_back('{ext_wctx, ext_waddr, group_parity(ext_wdata)});
+      end
       if (ext_re) ext_rdata <= (ext_rctx <= 2 && ext_raddr < 16) ? store[ext_rctx][ext_raddr[3:0]] : 'x;
 
       // job timing
@@ -121,7 +233,11 @@ module fexp_engine import fexp_pkg::*; (
           remaining[c]--;
           if (remaining[c] <= 0) begin
             finished[c] = 1;
-            for (int w = 0; w < 12; w++) store[c][w] = result_of(tag[c], w, store[c][w]);
+            for (int w = 0; w < 12; w++) store[c][w] = with_parity(result_of(tag[c], w, value_of(store[c][w])));
+            foreach (damages[i])
+              if (damages[i].tag == tag[c])
+                for (int g = 0; g < 12; g++)
+                  if (damages[i].groups[g]) store[c][damages[i].word][33*g + 32] ^= 1'b1;
           end
         end
       end
@@ -138,6 +254,10 @@ module fexp_engine import fexp_pkg::*; (
           done_tags.push_back(tag[c]);
           running[c]  = 0;
           finished[c] = 0;
+          if (key_active[c]) begin
+            key_active[c] = 0;
+            inject_clear <= 1'b1;
+          end
           break;
         end
       end
@@ -154,6 +274,16 @@ module fexp_engine import fexp_pkg::*; (
           limit[c]     = cycle_limit;
           remaining[c] = latency_of(start_tag);
           starts++;
+          if (inject_armed && inject_ctx == 2'(c) && inject_kind inside {3'd1, 3'd2}) begin
+            key_active[c] = 1;
+            keys_taken++;
+            key_kind  = inject_kind;
+            key_ctx   = inject_ctx;
+            key_op    = inject_op;
+            key_group = inject_group;
+            key_addr  = inject_addr;
+            key_count = inject_count;
+          end
         end
       end
     end

@@ -48,6 +48,10 @@ module tb_subsys;
   localparam logic [11:0] R_REJECTED    = 12'h058;
   localparam logic [11:0] R_ABORTED     = 12'h05C;
   localparam logic [11:0] R_PARITY      = 12'h060;
+  localparam logic [11:0] R_PAR_STATUS  = 12'h064;
+  localparam logic [11:0] R_PAR_CAPTURE = 12'h068;
+  localparam logic [11:0] R_INJECT      = 12'h06C;
+  localparam logic [11:0] R_INJECT_COUNT = 12'h070;
 
   int errors = 0;
 
@@ -96,6 +100,8 @@ module tb_subsys;
   int          tally_passed = 0;
   int          tally_rejected = 0;
   int          tally_aborted = 0;
+  int          tally_parity = 0;
+  int          expected_flips = 0;
 
   function automatic logic [383:0] random_below_p();
     logic [383:0] value;
@@ -155,20 +161,26 @@ module tb_subsys;
     return e;
   endfunction
 
-  task automatic send(job_t job, bit known_ctx = 0, logic [1:0] ctx = 0);
-    expect_job(job, known_ctx, ctx);
+  task automatic send(job_t job, bit known_ctx = 0, logic [1:0] ctx = 0, bit damaged = 0);
+    expect_job(job, known_ctx, ctx, damaged);
     job_queue.push_back(job);
   endtask
 
-  task automatic expect_job(job_t job, bit known_ctx, logic [1:0] ctx);
+  // a damaged result word turns a good job into PARITY with zero limbs and its cycle count
+  task automatic expect_job(job_t job, bit known_ctx, logic [1:0] ctx, bit damaged = 0);
     expect_t e;
     if (expected.exists(job.tag)) fail($sformatf("tb reuses tag %h", job.tag));
     e = predict(job, known_ctx, ctx);
+    if (damaged && e.error == ERR_OK) begin
+      e.error = ERR_PARITY;
+      e.pass = 0;
+      foreach (e.limbs[k]) e.limbs[k] = '0;
+    end
     expected[job.tag] = e;
     tally_accepted++;
     if (e.pass) tally_passed++;
     if (e.error inside {ERR_LIMB_RANGE, ERR_NO_IMAGE, ERR_ZERO_ELEMENT}) tally_rejected++;
-    if (e.error inside {ERR_CYCLE_LIMIT, ERR_ILLEGAL_WORD, ERR_STACK_FAULT, ERR_INV_ZERO}) tally_aborted++;
+    if (e.error inside {ERR_CYCLE_LIMIT, ERR_ILLEGAL_WORD, ERR_STACK_FAULT, ERR_INV_ZERO, ERR_PARITY}) tally_aborted++;
   endtask
 
   function automatic job_t make_job(logic [15:0] tag);
@@ -340,8 +352,13 @@ module tb_subsys;
     reg_check(R_PASSED, tally_passed);
     reg_check(R_REJECTED, tally_rejected);
     reg_check(R_ABORTED, tally_aborted);
-    reg_check(R_PARITY, 0);
+    reg_check(R_PARITY, tally_parity);
   endtask
+
+  // microprogram word with its parity bits: bit 70 over 34:0, bit 71 over 69:35
+  function automatic logic [71:0] uprog_word(logic [69:0] bits);
+    return {~^bits[69:35], ~^bits[34:0], bits};
+  endfunction
 
   // coverage of rare meetings
   int same_cycle_pushes = 0;
@@ -430,7 +447,420 @@ module tb_subsys;
     tally_passed = 0;
     tally_rejected = 0;
     tally_aborted = 0;
+    tally_parity = 0;
     repeat (4) @(negedge clk);
+  endtask
+
+
+  // parity events driven through the engine stand-in, set at a falling edge for the next cycle
+  task automatic drive_operand(logic [3:0] bits, logic [1:0] ctx, bit inv = 0);
+    dut.u_engine.drive_operand_error = bits;
+    dut.u_engine.drive_operand_ctx   = ctx;
+    for (int k = 0; k < 4; k++) begin
+      dut.u_engine.drive_operand_addr[k]  = 9'(9'h100 + 16 * k + 2 * ctx + 1);
+      dut.u_engine.drive_operand_group[k] = 4'(3 * k + ctx);
+    end
+    dut.u_engine.drive_operand_inv = inv;
+  endtask
+
+  function automatic logic [31:0] operand_capture(int k, logic [1:0] ctx);
+    return {1'b1, 3'd0, ctx, 2'd0, 4'(3 * k + ctx), 8'd0, 12'(9'h100 + 16 * k + 2 * ctx + 1)};
+  endfunction
+
+  task automatic drive_word(logic [1:0] ctx, logic [11:0] pc, bit group);
+    dut.u_engine.drive_word_error = 1'b1;
+    dut.u_engine.drive_word_ctx   = ctx;
+    dut.u_engine.drive_word_pc    = pc;
+    dut.u_engine.drive_word_group = group;
+  endtask
+
+  // a register request whose execute cycle meets an event: both wait for the same bus edge
+  task automatic apb_meeting(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             input int what, output logic [31:0] read_data, output bit error);
+    fork
+      apb(write, address, data, read_data, error);
+      begin
+        bus_edge();
+        case (what)
+          0: drive_operand(4'b0001, 0);
+          1: drive_operand(4'b0010, 0);
+          2: drive_word(0, 12'h3AB, 1);
+          3: dut.u_engine.drive_inject_clear = 1'b1;
+          default: ;
+        endcase
+      end
+    join
+  endtask
+
+  int meet_status_clear = 0;
+  int meet_capture_clear = 0;
+  int meet_read = 0;
+  int meet_inject_clear = 0;
+  int meet_load_word = 0;
+  int meet_inject_claim = 0;
+  always @(posedge clk) begin
+    if (dut.u_regs.status_clear_write && dut.u_regs.status_set != 0) meet_status_clear++;
+    if (dut.u_regs.capture_clear && dut.u_regs.event_any) meet_capture_clear++;
+    if (dut.u_regs.execute && !dut.u_regs.request_write_q && dut.u_regs.event_count != 0) meet_read++;
+    if (dut.inject_write && dut.inject_clear) meet_inject_clear++;
+    if (dut.u_regs.execute && dut.u_regs.request_addr_q == 10'h001 && dut.parity_word_error) meet_load_word++;
+    if (dut.inject_write && dut.u_intake.claim_valid) meet_inject_claim++;
+  end
+
+  // read-out events with their cycles, and the cycle of each engine completion
+  typedef struct {
+    int          cycle;
+    logic [1:0]  ctx;
+    logic [3:0]  word;
+    logic [5:0]  beats;
+    logic [3:0]  group;
+  } readout_event_t;
+  readout_event_t readout_events [$];
+  int             done_cycle [3];
+  always @(negedge clk) begin
+    #3;
+    for (int c = 0; c < 3; c++) if (dut.ctx_done[c]) done_cycle[c] = cycle;
+    if (dut.parity_readout_error != 0)
+      readout_events.push_back('{cycle, dut.parity_readout_ctx, dut.parity_readout_word,
+                                 dut.parity_readout_error, dut.parity_readout_group});
+  end
+
+  task automatic check_readout_event(int index, logic [1:0] ctx, int word, logic [5:0] beats, int group);
+    readout_event_t e;
+    if (index >= readout_events.size()) begin
+      fail($sformatf("read-out event %0d missing", index));
+      return;
+    end
+    e = readout_events[index];
+    if (e.ctx !== ctx || e.word !== 4'(word) || e.beats !== beats || e.group !== 4'(group))
+      fail($sformatf("read-out event %0d: context %0d word %0d beats %b group %0d, expected %0d %0d %b %0d",
+                     index, e.ctx, e.word, e.beats, e.group, ctx, word, beats, group));
+    if (e.cycle - done_cycle[ctx] != 4 + word)
+      fail($sformatf("read-out event of word %0d %0d cycles after ctx_done, expected %0d",
+                     word, e.cycle - done_cycle[ctx], 4 + word));
+  endtask
+
+  task automatic reload_image();
+    reg_write(R_CONTROL, 32'h1);
+    reg_write(R_CONTROL, 32'h2);
+    tb_image_valid = 1;
+  endtask
+
+  task automatic parity_tests();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          error;
+    job_t        job;
+    logic [71:0] word;
+    int          writes;
+
+    stall_percent = 20;
+    gap_percent = 0;
+    reg_check(R_STATUS, 32'h2);
+    reg_check(R_PAR_STATUS, 0);
+    reg_check(R_PAR_CAPTURE, 0);
+    reg_check(R_INJECT, 0);
+    reg_check(R_INJECT_COUNT, 0);
+
+    // operand events in each context on both phases of the bus clock
+    for (int c = 0; c < 3; c++)
+      for (int phase = 0; phase < 2; phase++) begin
+        do @(negedge clk); while ((reg_clk ^ reg_ce) != 1'(phase));
+        drive_operand(4'(1 << (c + phase)), 2'(c));
+        repeat (3) @(negedge clk);
+      end
+    tally_parity += 6;
+    check_counters();
+    reg_check(R_PAR_STATUS, 32'h7);
+    reg_check(R_PAR_CAPTURE, operand_capture(0, 0));
+    @(negedge clk) drive_operand(4'b0100, 1, 1);
+    @(negedge clk) drive_word(2, 12'hABC, 1);
+    tally_parity += 2;
+    check_counters();
+    reg_check(R_PAR_STATUS, 32'h427);
+    reg_check(R_STATUS, 32'h0);
+    tb_image_valid = 0;
+    job = make_job(16'h0700); send(job, 1, 0); wait_answers();
+    reload_image();
+    reg_write(R_PAR_STATUS, 32'h1FFFF);
+    reg_check(R_PAR_STATUS, 0);
+    reg_check(R_PAR_CAPTURE, operand_capture(0, 0));
+    reg_write(R_PAR_CAPTURE, 32'h7FFFFFFF);
+    reg_check(R_PAR_CAPTURE, operand_capture(0, 0));
+    reg_write(R_PAR_CAPTURE, 32'h80000000);
+    reg_check(R_PAR_CAPTURE, 0);
+
+    // one damaged word read as both operands of a squaring
+    @(negedge clk) drive_operand(4'b0011, 1);
+    tally_parity += 2;
+    check_counters();
+    reg_check(R_PAR_STATUS, 32'h2);
+    reg_check(R_PAR_CAPTURE, operand_capture(0, 1));
+
+    // capture order: context, then source, then operand
+    reg_write(R_PAR_CAPTURE, 32'h80000000);
+    @(negedge clk) begin drive_operand(4'b1100, 2, 1); drive_word(1, 12'h0F0, 0); end
+    tally_parity += 3;
+    check_counters();
+    reg_check(R_PAR_CAPTURE, {1'b1, 3'd2, 2'd1, 2'd0, 4'd0, 8'd0, 12'h0F0});
+    reg_check(R_PAR_STATUS, 32'h246);
+    reg_write(R_PAR_CAPTURE, 32'h80000000);
+    @(negedge clk) drive_operand(4'b1100, 0, 1);
+    tally_parity += 2;
+    reg_check(R_PAR_CAPTURE, operand_capture(3, 0));
+    reg_write(R_PAR_CAPTURE, 32'h80000000);
+    @(negedge clk) drive_operand(4'b0100, 0, 1);
+    tally_parity += 1;
+    reg_check(R_PAR_CAPTURE, {1'b1, 3'd1, 2'd0, 2'd0, 4'(6), 8'd0, 12'd0});
+    reg_write(R_PAR_CAPTURE, 32'h80000000);
+    @(negedge clk) drive_operand(4'b1110, 2);
+    tally_parity += 3;
+    reg_check(R_PAR_CAPTURE, operand_capture(1, 2));
+    check_counters();
+    reload_image();
+
+    // a set meets a clear: the set wins, for a status bit and for the capture
+    reg_write(R_PAR_STATUS, 32'h1FFFF);
+    reg_write(R_PAR_CAPTURE, 32'h80000000);
+    @(negedge clk) drive_operand(4'b0001, 0);
+    tally_parity += 1;
+    reg_check(R_PAR_STATUS, 32'h1);
+    apb_meeting(1, R_PAR_STATUS, 32'h1, 0, value, error);
+    tally_parity += 1;
+    reg_check(R_PAR_STATUS, 32'h1);
+    @(negedge clk) drive_operand(4'b0001, 1);
+    tally_parity += 1;
+    reg_check(R_PAR_STATUS, 32'h3);
+    apb_meeting(1, R_PAR_STATUS, 32'h2, 0, value, error);
+    tally_parity += 1;
+    reg_check(R_PAR_STATUS, 32'h1);
+    apb_meeting(1, R_PAR_CAPTURE, 32'h80000000, 2, value, error);
+    tally_parity += 1;
+    reg_check(R_PAR_CAPTURE, {1'b1, 3'd2, 2'd0, 2'd0, 4'd1, 8'd0, 12'h3AB});
+    reload_image();
+
+    // a read in the cycle of an event returns the value before it
+    reg_read(R_PARITY, value);
+    apb_meeting(0, R_PARITY, 0, 1, data, error);
+    if (data !== value) fail($sformatf("PARITY_ERRORS read %0d in the event cycle, expected %0d", data, value));
+    tally_parity += 1;
+    check_counters();
+    reg_write(R_PAR_STATUS, 32'h1FFFF);
+    apb_meeting(0, R_PAR_STATUS, 0, 1, data, error);
+    if (data !== 0) fail($sformatf("PARITY_STATUS read %h in the event cycle", data));
+    tally_parity += 1;
+    reg_check(R_PAR_STATUS, 32'h1);
+    if (meet_status_clear < 2 || meet_capture_clear < 1 || meet_read < 2)
+      fail($sformatf("meetings not reached: status %0d, capture %0d, read %0d", meet_status_clear, meet_capture_clear, meet_read));
+
+    // CONTROL LOAD and a word event in one cycle, with a job running
+    job = make_job(16'h1FC0); send(job, 1, 0);
+    do reg_read(R_CTX0_STATUS, data); while (data[1:0] != 2'd2);
+    apb_meeting(1, R_CONTROL, 32'h1, 2, data, error);
+    tally_parity += 1;
+    if (!error) fail("CONTROL LOAD accepted while a job runs");
+    if (meet_load_word == 0) fail("CONTROL LOAD did not meet the word event");
+    reg_check(R_STATUS, 32'h0, 32'h3);
+    tb_image_valid = 0;
+    wait_answers();
+    reload_image();
+
+    // read-out checks of good results
+    reg_write(R_PAR_STATUS, 32'h1FFFF);
+    reg_write(R_PAR_CAPTURE, 32'h80000000);
+    readout_events = {};
+    dut.u_engine.damages.push_back('{16'h1040, 5, 12'h008});
+    job = make_job(16'h1040); send(job, 1, 0, 1); wait_answers();
+    tally_parity += 1;
+    check_counters();
+    reg_check(R_PAR_STATUS, 32'h1000);
+    reg_check(R_PAR_CAPTURE, {1'b1, 3'd3, 2'd0, 2'd0, 4'd3, 8'd0, 12'd5});
+    check_readout_event(0, 0, 5, 6'b000010, 3);
+    if (readout_events.size() != 1) fail($sformatf("%0d read-out events, expected 1", readout_events.size()));
+
+    reg_write(R_PAR_CAPTURE, 32'h80000000);
+    readout_events = {};
+    dut.u_engine.damages.push_back('{16'h0041, 0, 12'h003});
+    dut.u_engine.damages.push_back('{16'h0041, 11, 12'h410});
+    job = make_job(16'h0041); send(job, 1, 0, 1); wait_answers();
+    tally_parity += 3;
+    check_counters();
+    reg_check(R_PAR_CAPTURE, {1'b1, 3'd3, 2'd0, 2'd0, 4'd0, 8'd0, 12'd0});
+    check_readout_event(0, 0, 0, 6'b000001, 0);
+    check_readout_event(1, 0, 11, 6'b100100, 4);
+    if (readout_events.size() != 2) fail($sformatf("%0d read-out event cycles, expected 2", readout_events.size()));
+
+    // an aborted job's store is not read, so its damage is never seen
+    readout_events = {};
+    dut.u_engine.damages.push_back('{16'h5042, 3, 12'hFFF});
+    job = make_job(16'h5042); send(job, 1, 0); wait_answers();
+    check_counters();
+    if (readout_events.size() != 0) fail("read-out checked an aborted job");
+
+    // context 1, behind a long job in context 0
+    reg_write(R_PAR_STATUS, 32'h1FFFF);
+    reg_write(R_PAR_CAPTURE, 32'h80000000);
+    readout_events = {};
+    dut.u_engine.damages.push_back('{16'h1043, 2, 12'h020});
+    job = make_job(16'h10C0); send(job, 1, 0);
+    job = make_job(16'h1043); send(job, 1, 1, 1);
+    wait_answers();
+    tally_parity += 1;
+    check_counters();
+    reg_check(R_PAR_STATUS, 32'h2000);
+    reg_check(R_PAR_CAPTURE, {1'b1, 3'd3, 2'd1, 2'd0, 4'd5, 8'd0, 12'd2});
+    check_readout_event(0, 1, 2, 6'b000100, 5);
+
+    // microprogram commit check
+    reg_write(R_PAR_STATUS, 32'h1FFFF);
+    reg_write(R_PAR_CAPTURE, 32'h80000000);
+    reg_write(R_CONTROL, 32'h1);
+    tb_image_valid = 0;
+    reg_write(R_UPROG_ADDR, 32'h200);
+    reg_write(R_UPROG_DATA0, 32'h89ABCDEF);
+    reg_write(R_UPROG_DATA1, 32'h01234567);
+    word = uprog_word(70'h15_01234567_89ABCDEF);
+    writes = dut.u_engine.uprog_writes;
+    for (int bad = 1; bad < 4; bad++) begin
+      reg_write(R_UPROG_DATA2, {24'd0, word[71:64] ^ 8'(bad << 6)}, 1);
+      tally_parity += 1;
+      if (dut.u_engine.uprog_writes != writes) fail("a commit with bad parity was written");
+      reg_check(R_UPROG_ADDR, 32'h200);
+      reg_check(R_PAR_CAPTURE, {1'b1, 3'd4, 2'd0, 2'd0, 4'(bad == 2), 8'd0, 12'h200});
+      reg_write(R_PAR_CAPTURE, 32'h80000000);
+    end
+    reg_check(R_PAR_STATUS, 32'h10000);
+    check_counters();
+    reg_write(R_UPROG_DATA2, {24'd0, word[71:64]});
+    if (dut.u_engine.uprog_writes != writes + 1 || dut.u_engine.last_uprog_data !== word)
+      fail("a good commit was not written");
+    reg_check(R_UPROG_ADDR, 32'h201);
+
+    // kind 4 lets exactly one commit through
+    reg_write(R_INJECT, 32'h00000004);
+    reg_check(R_INJECT, 32'h80000004);
+    reg_write(R_UPROG_DATA2, {24'd0, word[71:64] ^ 8'h40});
+    if (dut.u_engine.last_uprog_data !== (word ^ 72'h40_00000000_00000000)) fail("kind 4 commit not written as staged");
+    reg_check(R_INJECT, 32'h00000004);
+    reg_check(R_UPROG_ADDR, 32'h202);
+    reg_write(R_UPROG_DATA2, {24'd0, word[71:64] ^ 8'h40}, 1);
+    tally_parity += 1;
+    reg_write(R_INJECT, 32'h00000004);
+    reg_write(R_UPROG_DATA2, {24'd0, word[71:64]});
+    reg_check(R_INJECT, 32'h00000004);
+    reg_check(R_UPROG_ADDR, 32'h203);
+    check_counters();
+    reg_write(R_CONTROL, 32'h2);
+    tb_image_valid = 1;
+
+    // kind 3: the limb write of the next job loaded into the context
+    reg_write(R_INJECT, 32'h0004_0703);
+    reg_check(R_INJECT, 32'h8004_0703);
+    job = make_job(16'h0044); send(job, 1, 0); wait_answers();
+    expected_flips += 1;
+    if (dut.u_engine.intake_flips.size() != expected_flips ||
+        dut.u_engine.intake_flips[$].ctx != 0 || dut.u_engine.intake_flips[$].addr != 4 ||
+        dut.u_engine.intake_flips[$].groups != 12'h080)
+      fail("kind 3 injection did not flip group 7 of limb 4");
+    reg_check(R_INJECT, 32'h0004_0703);
+
+    reg_write(R_INJECT, 32'h000D_0203);
+    job = make_job(16'h0045); send(job, 1, 0); wait_answers();
+    reg_check(R_INJECT, 32'h000D_0203);
+
+    reg_write(R_INJECT, 32'h0002_0003);
+    reg_write(R_INJECT, 32'h0009_0B03);
+    job = make_job(16'h0046); send(job, 1, 0); wait_answers();
+    expected_flips += 1;
+    if (dut.u_engine.intake_flips.size() != expected_flips || dut.u_engine.intake_flips[$].addr != 9 ||
+        dut.u_engine.intake_flips[$].groups != 12'h800)
+      fail("a rewritten kind 3 key did not flip group 11 of limb 9 alone");
+
+    reg_write(R_INJECT, 32'h0000_0013);
+    job = make_job(16'h0047); send(job, 1, 0); wait_answers();
+    reg_check(R_INJECT, 32'h8000_0013);
+    job = make_job(16'h10C1); send(job, 1, 0);
+    job = make_job(16'h0048); send(job, 1, 1);
+    wait_answers();
+    expected_flips += 1;
+    if (dut.u_engine.intake_flips.size() != expected_flips || dut.u_engine.intake_flips[$].ctx != 1 ||
+        dut.u_engine.intake_flips[$].addr != 0 || dut.u_engine.intake_flips[$].groups != 12'h001)
+      fail("kind 3 injection keyed to context 1 missed");
+    reg_check(R_INJECT, 32'h0000_0013);
+
+    // a PARITY_INJECT write around beat 0: the job is keyed only if the write came first
+    begin
+      int outcomes [2] = '{0, 0};
+      for (int k = 0; k < 12; k++) begin
+        logic [31:0] unused;
+        bit refused;
+        int flips;
+        reg_write(R_INJECT, 32'h0);
+        flips = dut.u_engine.intake_flips.size();
+        job = make_job(16'h0510 + 16'(k));
+        fork
+          begin
+            repeat (k) @(negedge clk);
+            job_queue.push_back(job);
+          end
+          apb(1, R_INJECT, 32'h0000_0103, unused, refused);
+        join
+        expect_job(job, 1, 0);
+        wait_answers();
+        reg_read(R_INJECT, data);
+        if (dut.u_engine.intake_flips.size() == flips + 1) begin
+          expected_flips += 1;
+          outcomes[1]++;
+          if (data[31]) fail("kind 3 injection fired and stayed armed");
+        end else begin
+          outcomes[0]++;
+          if (!data[31]) fail("kind 3 injection cleared without firing");
+        end
+      end
+      reg_write(R_INJECT, 32'h0);
+      $display("PARITY_INJECT written around a first beat: %0d keyed, %0d left for the next job, %0d in the same cycle",
+               outcomes[1], outcomes[0], meet_inject_claim);
+      if (outcomes[0] == 0 || outcomes[1] == 0 || meet_inject_claim == 0)
+        fail("the PARITY_INJECT sweep did not see every outcome");
+    end
+
+    // kinds 1 and 2 pass to the engine at the job start, and the engine's clear disarms
+    reg_write(R_INJECT_COUNT, 32'hFFFF0007);
+    reg_check(R_INJECT_COUNT, 32'h0007);
+    reg_write(R_INJECT, 32'h0123_0541);
+    reg_check(R_INJECT, 32'h8123_0541);
+    writes = dut.u_engine.keys_taken;
+    job = make_job(16'h1049); send(job, 1, 0); wait_answers();
+    if (dut.u_engine.keys_taken != writes + 1) fail("kind 1 key not taken at the job start");
+    if (dut.u_engine.key_kind != 3'd1 || dut.u_engine.key_op != 1'b1 || dut.u_engine.key_group != 4'd5 ||
+        dut.u_engine.key_addr != 12'h123 || dut.u_engine.key_count != 16'd7)
+      fail("kind 1 key reached the engine wrong");
+    reg_check(R_INJECT, 32'h0123_0541);
+
+    reg_write(R_INJECT, 32'h0000_0022);
+    job = make_job(16'h104A); send(job, 1, 0); wait_answers();
+    reg_check(R_INJECT, 32'h8000_0022);
+    reg_write(R_INJECT, 32'h0000_0005);
+    reg_check(R_INJECT, 32'h0000_0005);
+
+    // a key rewrite drops the active key and keeps the arm
+    reg_write(R_INJECT, 32'h0000_0001);
+    writes = dut.u_engine.keys_dropped;
+    job = make_job(16'h10C2); send(job, 1, 0);
+    do reg_read(R_CTX0_STATUS, data); while (data[1:0] != 2'd2);
+    reg_write(R_INJECT_COUNT, 32'h3);
+    if (dut.u_engine.keys_dropped != writes + 1) fail("INJECT_COUNT write did not drop the active key");
+    wait_answers();
+    reg_check(R_INJECT, 32'h8000_0001);
+
+    // the engine's clear meets a key write: the write wins
+    apb_meeting(1, R_INJECT, 32'h0000_0002, 3, data, error);
+    if (meet_inject_clear == 0) fail("the engine's clear did not meet the key write");
+    reg_check(R_INJECT, 32'h8000_0002);
+    reg_write(R_INJECT, 32'h0);
+    reg_write(R_INJECT_COUNT, 32'h0);
+    reg_check(R_INJECT, 32'h0);
+    check_counters();
   endtask
 
   job_t       job;
@@ -543,17 +973,17 @@ module tb_subsys;
     reg_write(R_UPROG_DATA0, 32'h11111111);
     reg_write(R_UPROG_DATA1, 32'h22222222);
     if (dut.u_engine.uprog_writes != 0) fail("microprogram written before UPROG_DATA2");
-    reg_write(R_UPROG_DATA2, 32'hFFFFFFAB);
+    reg_write(R_UPROG_DATA2, {24'hFFFFFF, uprog_word(70'h2B_22222222_11111111)[71:64]});
     if (dut.u_engine.uprog_writes != 1) fail("UPROG_DATA2 did not commit one word");
-    if (dut.u_engine.last_uprog_addr !== 12'h123 || dut.u_engine.last_uprog_data !== 72'hAB_22222222_11111111)
+    if (dut.u_engine.last_uprog_addr !== 12'h123 || dut.u_engine.last_uprog_data !== uprog_word(70'h2B_22222222_11111111))
       fail($sformatf("committed %h at %h", dut.u_engine.last_uprog_data, dut.u_engine.last_uprog_addr));
     reg_check(R_UPROG_ADDR, 32'h124);
     reg_write(R_UPROG_DATA0, 32'h33333333);
-    reg_write(R_UPROG_DATA2, 32'h0CD);
-    if (dut.u_engine.last_uprog_addr !== 12'h124 || dut.u_engine.last_uprog_data !== 72'hCD_22222222_33333333)
+    reg_write(R_UPROG_DATA2, {24'd0, uprog_word(70'h0D_22222222_33333333)[71:64]});
+    if (dut.u_engine.last_uprog_addr !== 12'h124 || dut.u_engine.last_uprog_data !== uprog_word(70'h0D_22222222_33333333))
       fail($sformatf("second word %h at %h", dut.u_engine.last_uprog_data, dut.u_engine.last_uprog_addr));
     reg_write(R_UPROG_ADDR, 32'hFFF);
-    reg_write(R_UPROG_DATA2, 32'h001);
+    reg_write(R_UPROG_DATA2, {24'd0, uprog_word(70'h01_22222222_33333333)[71:64]});
     if (dut.u_engine.last_uprog_addr !== 12'hFFF) fail("commit at 0xFFF");
     reg_check(R_UPROG_ADDR, 32'h000);
     if (dut.u_engine.uprog_writes != 3) fail($sformatf("%0d microprogram words committed, expected 3", dut.u_engine.uprog_writes));
@@ -730,6 +1160,8 @@ module tb_subsys;
     if (trace_seen == 0 || trace_seen != dut.u_engine.trace_records)
       fail($sformatf("trace records %0d at the port, %0d from the engine", trace_seen, dut.u_engine.trace_records));
 
+    parity_tests();
+
     // core reset in mid-traffic, first job offered in the first cycle after it
     stall_percent = 30;
     gap_percent = 0;
@@ -748,7 +1180,13 @@ module tb_subsys;
     reg_check(R_CYCLE_LIMIT, 32'hFFFFFFFF);
     reg_check(R_IMAGE_ID, 0);
     check_counters();
+    reg_check(R_PAR_STATUS, 0);
+    reg_check(R_PAR_CAPTURE, 0);
+    reg_check(R_INJECT, 0);
+    reg_check(R_INJECT_COUNT, 0);
 
+    if (dut.u_engine.intake_flips.size() != expected_flips)
+      fail($sformatf("%0d store writes with wrong parity, %0d injected", dut.u_engine.intake_flips.size(), expected_flips));
     if (dut.u_engine.violations != 0) fail($sformatf("%0d engine port violations", dut.u_engine.violations));
 
     $display("%0d results checked, %0d errors", answered, errors);
