@@ -84,7 +84,10 @@ Code   Name            Cause                                        Cycle count
 Codes 1 to 3 are found at intake and the job never runs. When more than one
 of them applies, LIMB_RANGE takes precedence over NO_IMAGE, and NO_IMAGE over
 ZERO_ELEMENT. Code 8 is produced by
-the bridge.
+the bridge. Code 9 comes from the engine for a failing operand or microprogram
+word, and from the read-out for a job that ended OK and whose result words fail
+their check. Such a result keeps the cycle count of its END, has the pass flag
+clear and carries zero limbs.
 
 Intake and read-out
 ~~~~~~~~~~~~~~~~~~~
@@ -146,6 +149,16 @@ effect. Every counter is 32 bits, wraps, and is cleared by the core reset only.
 A write to an RO register is answered without ``pslverr`` and has no effect,
 and a WO register reads as zero.
 
+A write of UPROG_DATA2 in load mode commits the staged word only when its bits
+71 and 70 hold the odd parity of bits 69:35 and 34:0. A word that fails is
+refused with ``pslverr``, is not written and leaves UPROG_ADDR unchanged,
+unless a kind 4 injection is armed, which lets that one commit through. The
+answer to a write of UPROG_DATA2 comes one bus cycle later than that of any
+other request. PARITY_ERRORS to INJECT_COUNT are laid out in the Parity manual,
+section Registers. A write of PARITY_INJECT arms the injection for kinds 1 to 4
+and disarms it for kinds 0 and 5 to 7, and a write of INJECT_COUNT leaves the
+armed bit as it is. A commit event has context 0 in PARITY_CAPTURE.
+
 A read returns the value a register holds in the core cycle in which the
 register target carries it out, so a counter read in the cycle of a count
 returns the value before it. JOBS_ACCEPTED counts at the intake's verdict.
@@ -191,6 +204,33 @@ A write of one to a LINK_STATUS bit and the   the bit stays set, so the event sh
 event that sets it in the same bridge cycle
 A read of LINK_STATUS and an event in the     the value read does not show the event, and the event
 same bridge cycle                             shows at the next read
+A read of PARITY_ERRORS, PARITY_STATUS or     the value read is that before the event, and the event
+PARITY_CAPTURE and a parity event in the      shows at the next read. The event cycles are those of
+execute cycle                                 the Parity manual, section Events
+A write of one to a PARITY_STATUS bit and an  the bit stays set
+event that sets it in the same cycle
+A write of one to PARITY_CAPTURE bit 31 and   the capture takes the event of that cycle that the
+a parity event in the same cycle              capture order picks, and bit 31 stays set
+A PARITY_INJECT or INJECT_COUNT write and     the job is not keyed, because the armed bit is held low
+the start of a job in the keyed context in    to the engine and the intake in the write's execute
+the same cycle                                cycle. The start is the cycle of ``ctx_start`` for
+                                              kinds 1 and 2 and that of beat 0 for kind 3. The
+                                              written key waits for the next start
+A PARITY_INJECT or INJECT_COUNT write while   the written key replaces the old one. A key that a job
+armed                                         has already taken is dropped without a flip in the
+                                              write's cycle, and the written key waits for the next
+                                              start. A clear by the engine or the intake in the
+                                              write's cycle is ignored, so the armed bit follows
+                                              the write
+A microprogram commit and a kind 4 arm in     impossible, since both are register writes and the
+the same cycle                                target carries out one request at a time. A commit
+                                              after the PARITY_INJECT write is let through, one
+                                              before it is checked
+CONTROL with LOAD = 1 and a microprogram      the write is refused with ``pslverr``, because the job
+word event in the same cycle                  that issued the word is still running, and image
+                                              valid is cleared. In load mode no job runs, so a word
+                                              event cannot meet a CONTROL write that leaves load
+                                              mode
 A result and a register answer ready for      the frame builder starts LINK_RESTART first, then
 the bridge together                           ERROR, then register answers and results in turn, and
                                               never interleaves the words of two frames

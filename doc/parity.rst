@@ -138,7 +138,10 @@ Source             Event cycle                               Address, group
 2 microprogram     ``T`` of the slot in which the word       pc, 0 for bit 70 and 1 for
   word             would have issued                         bit 71 (0 when both fail)
 3 read-out         one event per failing 64-bit beat, in     word number, lowest failing
-                   the scan cycle of that word plus two      group of the word
+                   ``S+w+2`` for word ``w``, where ``S`` is  group of the word
+                   the scan cycle that reads word 0
+                   (``D+2`` after a ``ctx_done`` in ``D``
+                   when the read-out is idle)
 4 commit           the cycle in which the commit is refused  UPROG_ADDR, as for source 2
 =================  ========================================  ===========================
 

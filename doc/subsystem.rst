@@ -53,6 +53,10 @@ run as the beats arrive:
   limb is below p;
 * the zero check records whether any limb beat was non-zero.
 
+Each beat also gives the odd parity of its two 32-bit groups, which is shifted
+in beside the limb, so the store write of limb ``k`` carries its 12 parity bits
+in the store word layout (Parity manual, section Groups).
+
 After the beat that ends limb 11, the intake spends one cycle writing that limb
 and, in the following cycle, gives its verdict. The error code is chosen in
 this order:
@@ -76,6 +80,18 @@ last beat.
 the next job is taken three cycles after the last beat at the earliest, and a
 job occupies the port for at least 75 cycles.
 
+Limb injection
+~~~~~~~~~~~~~~
+
+A kind 3 injection is taken at beat 0 of the next job that claims the keyed
+context, if the armed bit is set in that cycle. In the write cycle of the keyed
+limb the parity bit of the keyed group is inverted, and the intake clears the
+armed bit. A limb number from 12 to 15 is never written, so the armed bit is
+cleared in the verdict cycle instead, and a group number from 12 to 15 clears
+the armed bit without a flip. A write of PARITY_INJECT or INJECT_COUNT drops a
+key that the intake holds, without a flip in the cycle of the write, and the
+written key waits for the next job.
+
 Result read-out
 ---------------
 
@@ -88,7 +104,8 @@ For the context at the head of the queue the read-out works in four steps.
 
 #. When the job finished without error, words 0 to 11 are read once, one per
    cycle, and the pass flag is set when word 0 is 1 and words 1 to 11 are 0.
-   A job with an error code has the pass flag clear and its store is not read.
+   The same scan checks the parity of every 64-bit beat. A job with an error
+   code has the pass flag clear and its store is not read.
 #. Beat 0 is offered with the tag, the status and the cycle count.
 #. For a good job each limb is read again from the store into a 384-bit
    register and sent as six beats, least significant first. A job with an
@@ -105,7 +122,8 @@ Bits    Source
 0       pass flag from the scan
 1       0
 3:2     context number
-7:4     ``done_error`` from the engine, or the intake's error code
+7:4     ``done_error`` from the engine, PARITY when the scan found a
+        failing beat, or the intake's error code
 15:8    image ID recorded when the job was started or rejected
 ======  ===========================================================
 
@@ -117,6 +135,23 @@ groups first, because the store's read path already takes most of a core cycle
 and no back-pressure, the last beat of a good result is accepted 112 cycles
 after the ``ctx_done`` cycle, and the last beat of an error result 74 cycles after the intake's
 verdict cycle.
+
+Parity of the result
+~~~~~~~~~~~~~~~~~~~~
+
+Word ``w`` is read in scan cycle ``S+w``, where ``S`` is the first scan cycle,
+and is in the read register in ``S+w+1``. Six checkers, one per 64-bit beat,
+take it there and register their result, so the word's events are presented to
+the register target in ``S+w+2``: one event per failing beat, with the word
+number and the lowest failing group of the word. When the read-out is idle at
+the ``ctx_done`` cycle ``D``, ``S`` is ``D+2``, so the events of word ``w`` fall
+in ``D+4+w``.
+
+Any failing beat sets the context's error code to PARITY and clears the pass
+flag, and the result is sent with 72 zero beats and the engine's cycle count.
+The events of word 11 fall in the last scan cycle, together with its pass
+compare, so beat 0 already carries the code and the read-out takes no extra
+cycle. The limbs are read again for sending and are not checked a second time.
 
 Register target
 ---------------
@@ -130,8 +165,9 @@ intake see only core-domain signals.
 Transfer sequence
 ~~~~~~~~~~~~~~~~~
 
-A transfer always has one wait state. The edges below are bus edges
-(``reg_clk`` rising with ``reg_ce`` high) and core edges.
+A transfer has one wait state, except a write of UPROG_DATA2, which has two
+(see Load mode and writes). The edges below are bus edges (``reg_clk`` rising
+with ``reg_ce`` high) and core edges.
 
 ==========================  ================================================
 Edge                        Action
@@ -174,9 +210,19 @@ decoded and read as zero.
 
 The staged microprogram word is held in two 32-bit registers written through
 UPROG_DATA0 and UPROG_DATA1. The UPROG_DATA2 write supplies bits 71:64 and
-raises ``uprog_we`` for one core cycle with the address from UPROG_ADDR, which
-then increments and wraps from 0xFFF to 0. The staging registers keep their
-contents after a commit, so a following word can change only part of them.
+commits the word. The staging registers keep their contents after a commit, so
+a following word can change only part of them.
+
+A commit is checked before it is written. In the execute cycle ``E`` the
+request is noted and no response is made. A checker over bits 34:0 with bit 70
+and bits 69:35 with bit 71 samples the staged word in ``E+1``. In ``E+2`` the
+word is either written, with ``uprog_we`` raised for one cycle and UPROG_ADDR
+incremented (it wraps from 0xFFF to 0), or refused with ``pslverr``, in which
+case nothing is written, UPROG_ADDR keeps its value and a commit event is
+raised. A kind 4 injection lets that one commit through unchecked and clears
+the armed bit in ``E+2``. The response launches at the core edge that ends
+``E+2``, because in the ASIC the core edge that ends ``E+1`` is followed at once
+by a bus edge, so a write of UPROG_DATA2 has two wait states.
 
 CYCLE_LIMIT and IMAGE_ID can be written only in load mode, which requires
 every context to be idle, so both are constant while any job runs.
@@ -191,11 +237,47 @@ JOBS_ACCEPTED   verdict cycles of the intake, good and bad jobs alike
 JOBS_PASSED     results with the pass flag set, when their last beat is
                 accepted
 JOBS_REJECTED   results with codes 1 to 3, when their last beat is accepted
-JOBS_ABORTED    results with codes 4 to 7, when their last beat is accepted
+JOBS_ABORTED    results with codes 4 to 7 and 9, when their last beat is
+                accepted
 ==============  ===========================================================
 
 A job counted in JOBS_ACCEPTED is in one of the other counters, or among the
 results without pass flag and error, once its result has left.
+
+Parity registers
+~~~~~~~~~~~~~~~~
+
+PARITY_ERRORS, PARITY_STATUS, PARITY_CAPTURE and the armed bit are updated at
+every core edge, whatever the phase of ``reg_clk``, and the bus reaches them
+only through the execute cycle. The events of a cycle come from four places.
+
+=================  =============================================  ==============
+Source             Signals                                        Events
+=================  =============================================  ==============
+0 and 1 operand    ``parity_operand_error`` and its context,      one per set
+                   addresses and groups from the engine, bit 2    bit
+                   as source 1 when ``parity_operand_inv``
+2 word             ``parity_word_error`` from the engine          one
+3 read-out         the read-out's six beat results                one per set
+                                                                  bit
+4 commit           the refusal in ``E+2`` of a commit             one
+=================  =============================================  ==============
+
+The count adds every event of the cycle (at most 12). Each event sets its
+status bit, and a write of one to a status bit in the same cycle leaves it set.
+The capture loads when it is not valid, or when a write of one to bit 31 falls
+in the same cycle, and takes the event of the lowest context, then the lowest
+source, then operand bits 0 to 3 in order. A commit event has context 0. A
+capture cleared without an event reads as zero. A word event also clears image
+valid in the same edge, after any CONTROL write of that cycle.
+
+The injection key is held as written. The armed bit is set by a write of
+PARITY_INJECT with a kind from 1 to 4 and cleared by a write with any other
+kind. It is cleared by the engine's ``inject_clear`` (kinds 1 and 2), by the
+intake (kind 3) and by the commit that it lets through (kind 4). A write of
+PARITY_INJECT or INJECT_COUNT raises ``inject_write`` in its execute cycle, and
+in that cycle ``inject_armed`` is held low and every clear is ignored, so the
+write wins and no unit takes the old or the new key in that cycle.
 
 Reset
 -----
@@ -210,7 +292,8 @@ the first bus edge after the release.
 
 A reset loses every job in the subsystem. Contexts return to idle, the result
 queue empties, load mode and image valid are cleared, IMAGE_ID returns to 0,
-CYCLE_LIMIT to 0xFFFFFFFF, UPROG_ADDR to 0 and every counter to 0. A job
+CYCLE_LIMIT to 0xFFFFFFFF, UPROG_ADDR to 0, every counter to 0, and the
+parity status, capture, injection key and armed bit to 0. A job
 offered right after a reset is therefore rejected with NO_IMAGE until an image
 is loaded again.
 
@@ -244,9 +327,13 @@ are missing). The package constants that only other units use are the one
 class of lint warning that the script passes over. The engine is replaced by a
 testbench model that ends each job after a latency taken from its tag, reports
 an error code and cycle count taken from the tag, and leaves a result pattern
-in its own copy of store words 0 to 15. The model also flags any store access
-to a running context, a start of a running context and a microprogram write
-while a context runs. The testbench covers:
+with correct parity in its own copy of store words 0 to 15, except for the
+groups that the testbench asks it to damage. The model also flags any store
+access to a running context, a start of a running context and a microprogram
+write while a context runs, records every store write whose parity is wrong,
+drives the engine's parity events in cycles that the testbench chooses, and
+takes kind 1 and 2 keys at a job start and clears them at its end. The
+testbench covers:
 
 * reset with a job and a bus access offered during it, and a job and a bus
   access in the first cycles after a reset in mid-traffic;
@@ -266,14 +353,33 @@ while a context runs. The testbench covers:
   check that results leave in the engine's completion order;
 * every register, microprogram staging with partial restaging and the address
   wrap, and the counters against the testbench's own tally;
-* the beat-0 spacing and the two read-out durations given above.
+* the beat-0 spacing and the two read-out durations given above;
+* parity events of every context on both phases of the bus clock, a squaring
+  whose shared operand is damaged, the capture order, a write of one to clear
+  and a read that meet an event, CONTROL LOAD meeting a word event, and image
+  valid cleared by a word event;
+* damaged result words in one and in several beats, in both contexts used,
+  with each event's cycle checked against ``D+4+w``, and an aborted job whose
+  damaged store is never read;
+* commits with bit 70, bit 71 and both wrong, a good commit, and kind 4 letting
+  exactly one bad commit through;
+* kind 3 keys (a limb that is written, one that is not, a rewritten key, a key
+  for another context), a sweep of PARITY_INJECT writes around beat 0 that
+  reaches the same cycle, kind 1 and 2 keys passed to the engine, a key
+  dropped by an INJECT_COUNT write, and the engine's clear meeting a key write;
+* every store write of the run carrying correct parity except the injected
+  ones.
 
 ``COVERAGE=1`` adds Verilator line coverage of the four files, and ``SEED``
 changes the random traffic.
 
-``tb/subsys/plant.sh`` plants six bugs in a copy of the RTL (range check,
-error precedence, pass flag, back-pressure, load-mode entry, context release)
-and fails unless the testbench catches every one. ``tb/subsys/real_engine.sh``
+``tb/subsys/plant.sh`` plants 16 bugs in copies of the RTL (range check,
+error precedence, pass flag, back-pressure, load-mode entry, context release,
+and for parity the set against a clear, the capture order, the commit check,
+kind 4, the image-valid clear, the JOBS_ABORTED code, even parity at the
+intake, the kind 3 context, the read-out event's word and the read-out
+checker's enable) and fails unless the testbench catches every one. ``JOBS``
+sets how many copies run at once (3 by default). ``tb/subsys/real_engine.sh``
 lints and reads the subsystem around the real engine with the ASIC and the FPGA
 wrappers. The engine's own timing is not checked by these scripts, and the
 testbench drives the register bus only as a well-behaved APB master that is not

@@ -251,54 +251,16 @@ module fexp_regs import fexp_pkg::*; (
   logic arm_clear;
   assign arm_clear = inject_clear || intake_inject_clear || (commit_finish && commit_through);
 
-  // parity events of this cycle, in capture order within a context
-  localparam int unsigned EVENTS = 7;
-  logic [EVENTS-1:0]        event_valid;
-  logic [EVENTS-1:0][2:0]   event_source;
-  logic [EVENTS-1:0][1:0]   event_ctx;
-  logic [EVENTS-1:0][11:0]  event_addr;
-  logic [EVENTS-1:0][3:0]   event_group;
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      event_valid[k]  = parity_operand_error[k];
-      event_source[k] = (k == 2 && parity_operand_inv) ? 3'd1 : 3'd0;
-      event_ctx[k]    = parity_operand_ctx;
-      event_addr[k]   = (k == 2 && parity_operand_inv) ? 12'd0 : {3'd0, parity_operand_addr[k]};
-      event_group[k]  = parity_operand_group[k];
-    end
-    event_valid[4]  = parity_word_error;
-    event_source[4] = 3'd2;
-    event_ctx[4]    = parity_word_ctx;
-    event_addr[4]   = parity_word_pc;
-    event_group[4]  = {3'd0, parity_word_group};
-    event_valid[5]  = |parity_readout_error;
-    event_source[5] = 3'd3;
-    event_ctx[5]    = parity_readout_ctx;
-    event_addr[5]   = {8'd0, parity_readout_word};
-    event_group[5]  = parity_readout_group;
-    event_valid[6]  = commit_refused;
-    event_source[6] = 3'd4;
-    event_ctx[6]    = 2'd0;
-    event_addr[6]   = uprog_addr_q;
-    event_group[6]  = {3'd0, !commit_error[0]};
-  end
+  // parity events of this cycle
+  logic [3:0] store_error;
+  logic       inv_error;
+  logic       operand_any;
+  logic       readout_any;
+  assign inv_error   = parity_operand_error[2] && parity_operand_inv;
+  assign store_error = parity_operand_error & ~{1'b0, inv_error, 2'b0};
+  assign operand_any = |parity_operand_error;
+  assign readout_any = |parity_readout_error;
 
-  // capture choice: lowest context, then lowest source, then operand order
-  logic       event_any;
-  logic [2:0] chosen;
-  always_comb begin
-    event_any = 1'b0;
-    chosen    = '0;
-    for (int c = 0; c < CONTEXTS; c++)
-      for (int s = 0; s < 5; s++)
-        for (int k = 0; k < EVENTS; k++)
-          if (!event_any && event_valid[k] && event_ctx[k] == 2'(c) && event_source[k] == 3'(s)) begin
-            event_any = 1'b1;
-            chosen    = 3'(k);
-          end
-  end
-
-  // events counted and sticky bits set
   logic [3:0]  event_count;
   logic [16:0] status_set;
   always_comb begin
@@ -306,10 +268,58 @@ module fexp_regs import fexp_pkg::*; (
     for (int k = 0; k < 4; k++) event_count = event_count + 4'(parity_operand_error[k]);
     for (int b = 0; b < 6; b++) event_count = event_count + 4'(parity_readout_error[b]);
     status_set = '0;
-    for (int k = 0; k < 5; k++)
-      if (event_valid[k]) status_set[4 * event_source[k] + 3'(event_ctx[k])] = 1'b1;
-    if (event_valid[5]) status_set[12 + 5'(parity_readout_ctx)] = 1'b1;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      status_set[c]      = |store_error && parity_operand_ctx == 2'(c);
+      status_set[4 + c]  = inv_error && parity_operand_ctx == 2'(c);
+      status_set[8 + c]  = parity_word_error && parity_word_ctx == 2'(c);
+      status_set[12 + c] = readout_any && parity_readout_ctx == 2'(c);
+    end
     status_set[16] = commit_refused;
+  end
+
+  // capture choice: lowest context, then lowest source, then operand order
+  logic [1:0]  lowest_ctx;
+  logic        event_any;
+  logic [2:0]  event_source;
+  logic [1:0]  event_ctx;
+  logic [3:0]  event_group;
+  logic [11:0] event_addr;
+  always_comb begin
+    lowest_ctx = 2'd0;
+    for (int c = CONTEXTS - 1; c >= 0; c--)
+      if (status_set[c] || status_set[4 + c] || status_set[8 + c] || status_set[12 + c]) lowest_ctx = 2'(c);
+    event_any    = |status_set;
+    event_source = 3'd4;
+    event_ctx    = 2'd0;
+    event_group  = {3'd0, !commit_error[0]};
+    event_addr   = uprog_addr_q;
+    if (readout_any && parity_readout_ctx == lowest_ctx) begin
+      event_source = 3'd3;
+      event_ctx    = parity_readout_ctx;
+      event_group  = parity_readout_group;
+      event_addr   = {8'd0, parity_readout_word};
+    end
+    if (parity_word_error && parity_word_ctx == lowest_ctx) begin
+      event_source = 3'd2;
+      event_ctx    = parity_word_ctx;
+      event_group  = {3'd0, parity_word_group};
+      event_addr   = parity_word_pc;
+    end
+    if (operand_any && parity_operand_ctx == lowest_ctx) begin
+      event_ctx = parity_operand_ctx;
+      if (|store_error) begin
+        event_source = 3'd0;
+        for (int k = 3; k >= 0; k--)
+          if (store_error[k]) begin
+            event_group = parity_operand_group[k];
+            event_addr  = {3'd0, parity_operand_addr[k]};
+          end
+      end else begin
+        event_source = 3'd1;
+        event_group  = parity_operand_group[2];
+        event_addr   = '0;
+      end
+    end
   end
 
   logic        status_clear_write;
@@ -427,10 +437,10 @@ module fexp_regs import fexp_pkg::*; (
       parity_status_q <= (parity_status_q & ~status_clear) | status_set;
       if (event_any && (!capture_valid_q || capture_clear)) begin
         capture_valid_q  <= 1'b1;
-        capture_source_q <= event_source[chosen];
-        capture_ctx_q    <= event_ctx[chosen];
-        capture_group_q  <= event_group[chosen];
-        capture_addr_q   <= event_addr[chosen];
+        capture_source_q <= event_source;
+        capture_ctx_q    <= event_ctx;
+        capture_group_q  <= event_group;
+        capture_addr_q   <= event_addr;
       end else if (capture_clear) begin
         capture_valid_q  <= 1'b0;
         capture_source_q <= '0;

@@ -8,10 +8,20 @@ rm -rf "$work"; mkdir -p "$work"
 plants=(
   "range|fexp_intake.sv|(job_data < p_part)|(job_data <= p_part)"
   "precedence|fexp_intake.sv|if (range_bad_q)                   reject_error = ERR_LIMB_RANGE;|if (range_bad_q \&\& !load_mode)     reject_error = ERR_LIMB_RANGE;"
-  "pass|fexp_readout.sv|assign scan_check = state_q == SCAN \&\& word_q != 4'd0;|assign scan_check = state_q == SCAN \&\& word_q != 4'd0 \&\& word_q != 4'd12;"
+  "pass|fexp_readout.sv|word_q != 4'd0 \&\& word_q != 4'd13;|word_q != 4'd0 \&\& word_q != 4'd12;"
   "ready|fexp_readout.sv|HEADER: if (accept) begin|HEADER: if (res_valid) begin"
   "loadentry|fexp_regs.sv|all_idle = !intake_busy \&\& !intake_beat;|all_idle = !intake_busy;"
   "release|fexp_subsystem.sv|if (release_valid \&\& release_ctx == 2'(c))|if (release_valid \&\& 2'd0 == 2'(c))"
+  "setwins|fexp_regs.sv|(parity_status_q \& ~status_clear) {OR} status_set|(parity_status_q {OR} status_set) \& ~status_clear"
+  "capture|fexp_regs.sv|for (int c = CONTEXTS - 1; c >= 0; c--)|for (int c = 0; c < CONTEXTS; c++)"
+  "commit|fexp_regs.sv|commit_finish \&\& {OR}commit_error|commit_finish \&\& \&commit_error"
+  "through|fexp_regs.sv|assign commit_through = armed_q \&\& inject_kind == KIND_COMMIT;|assign commit_through = armed_q;"
+  "damaged|fexp_regs.sv|if (parity_word_error) image_valid <= 1'b0;|if (1'b0) image_valid <= 1'b0;"
+  "aborted|fexp_regs.sv|ERR_INV_ZERO, ERR_PARITY:|ERR_INV_ZERO:"
+  "even|fexp_intake.sv|ext_wdata[33*g + 32] = parity_q[g]|ext_wdata[33*g + 32] = !parity_q[g]"
+  "keyctx|fexp_intake.sv|inject_kind == 3'd3 \&\& inject_ctx == free_ctx|inject_kind == 3'd3"
+  "word|fexp_readout.sv|assign parity_word = word_q - 4'd2;|assign parity_word = word_q - 4'd1;"
+  "enable|fexp_readout.sv|.enable  (scan_check),|.enable  (check_q),"
 )
 
 run_plant() {
@@ -21,7 +31,7 @@ run_plant() {
   cp "$root"/rtl/core/*.sv "$copy/rtl/"
   python3 - "$copy/rtl/$file" "$old" "$new" <<'PY' || { echo "$name: plant did not apply"; return 2; }
 import sys
-path, old, new = sys.argv[1], sys.argv[2].replace('\\&', '&'), sys.argv[3].replace('\\&', '&')
+path, old, new = [arg.replace('\\&', '&').replace('{OR}', '|') for arg in sys.argv[1:4]]
 text = open(path).read()
 if text.count(old) != 1:
     sys.exit(1)
@@ -41,7 +51,7 @@ for entry in "${plants[@]}"; do
   IFS='|' read -r name file old new <<< "$entry"
   run_plant "$name" "$file" "$old" "$new" > "$work/$name.result" &
   pids+=($!)
-  if [ ${#pids[@]} -ge 3 ]; then
+  if [ ${#pids[@]} -ge ${JOBS:-3} ]; then
     wait "${pids[0]}" || status=1
     pids=("${pids[@]:1}")
   fi
