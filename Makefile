@@ -39,6 +39,7 @@ unit:
 	$(CACHED) unit-inv --in rtl/core tb/unit/inverter -- sh tb/unit/inverter/run.sh
 	$(CACHED) unit-store --in rtl/core/fexp_pkg.sv rtl/core/fexp_store.sv rtl/asic/sram_1r1w.sv \
 	  rtl/fpga/wrappers/sram_1r1w.sv tb/unit/store -- sh tb/unit/store/run.sh
+	$(CACHED) unit-parity --in rtl/core/parity_gen.sv rtl/core/parity_check.sv tb/unit/parity -- sh tb/unit/parity/run.sh
 
 engine-test: images
 	$(CACHED) engine-test --in rtl/core rtl/asic tb/engine model/fexp build/ucode -- sh tb/engine/run.sh
