@@ -50,6 +50,14 @@ PLANTS = [
     ("test_frames.Lengths", "frames.py", "DEVICE_TO_HOST = {RESULT: 146,", "DEVICE_TO_HOST = {RESULT: 145,"),
     ("test_frames.Parser", "frames.py", "RESYNC_IDLES = 160", "RESYNC_IDLES = 159"),
     ("test_vectors.VectorFile", "vectors.py", "{image.cycle_limit:08x}", "{image.cycle_limit:x}"),
+    ("test_parity.Forwarding", "parity.py", "if entry.land == slot and entry.position >= group:",
+     "if entry.land == slot and entry.position > group:"),
+    ("test_parity.Abort", "parity.py", "ABORT_DELAY = 2", "ABORT_DELAY = 3"),
+    ("test_parity.Events", "parity.py", "order = 2 * group + (port == \"b\")", "order = 2 * group + (port == \"a\")"),
+    ("test_parity.Readout", "parity.py", "    if finished.error == OK:\n", "    if True:\n"),
+    ("test_parity.DamagedWord", "parity.py", "0 if failing & 1 else 1", "1 if failing & 1 else 0"),
+    ("test_parity.Injection", "parity.py", "(pc, i, issues[pc]) == (key.address, key.operation, key.occurrence)",
+     "(pc, i, issues[pc]) == (key.address, key.operation, max(key.occurrence, 1))"),
 ]
 
 
