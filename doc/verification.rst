@@ -97,11 +97,90 @@ frames.Parser          idle words, resynchronization only on 160 idle words and 
                        run are not enough), LINK_ACK while synchronized, the number
                        wrapping at 128, a short job taking the next header as its
                        last word
+parity.Forwarding      a damaged write read in its landing slot from each write
+                       position by each read group, checked only for position 0 read
+                       by group 1, a write of an earlier slot, an intake limb, the INV
+                       register read by MULI
+parity.Abort           abort in slot m+2 with the read of slot m+1 checked and the
+                       word of m+2 cut, other contexts unchanged, the first abort
+                       kept for cycle limits 12, 15, 17 and 18, PARITY ahead of
+                       ILLEGAL_WORD in one slot
+parity.Events          two events for a squaring of a damaged word, the store operand
+                       captured ahead of the INV register, the operand order, the
+                       first event captured, a read of an unwritten word refused
+parity.Readout         PARITY with zero limbs and the END count for a damaged result
+                       word or intake limb of a job that ended OK, no read-out for a
+                       job ended by the cycle limit or INV_ZERO or rejected
+parity.DamagedWord     abort where the word would issue, image valid cleared, the
+                       group of bits 70 and 71, every context reaching it, a damaged
+                       illegal word keeping the image, a word after END unchecked
+parity.Injection       occurrences 0, 1 and 2, operations that write no store word
+                       (TZ, NOP, INV), a key for another context, PARITY_INJECT and
+                       INJECT_COUNT values
 =====================  ==============================================================
 
+The parity tests use the model's ``fexp.parity`` interface. Where a test needs
+two damaged words it reads a word that the job never wrote, with the store
+filled with zeros, so every group of that word fails and the lowest failing
+group is 0. Two contexts never raise operand events in one cycle, because
+their slots fall in different cycles modulo 3, so the capture's rule for the
+lowest context is not tested.
+
 ``model/tests/planted.py`` copies the model under ``build/verif/plant``,
-changes one line for each test class above (30 faults, one per class), runs
+changes one line for each test class above (36 faults, one per class), runs
 that class and fails unless the class fails.
+
+Parity leaf test
+----------------
+
+``tb/unit/parity/run.sh`` (in ``make unit``) tests ``parity_gen`` and
+``parity_check`` in Verilator for the three shapes that the design uses: 12
+groups of 32 bits for a store word, 2 groups of 32 bits for a read-out beat and
+2 groups of 35 bits for a microprogram word. The testbench counts the ones of
+each group itself and compares every generated parity bit with that count.
+Each check applies a word after a falling edge, requires the registered error
+to keep its old value until the next rising edge and then to show exactly the
+expected groups.
+
+===========================  ================================================
+Case                         Expected error
+===========================  ================================================
+correct word (204 per shape  none
+from the generator)
+every single flip of a data  that group alone, for four base words (zeros,
+bit or the parity bit        ones, every third bit and random)
+one group all zero, parity   that group alone; a whole word of zeros fails
+bit included                 every group
+every pair of flips in one   none
+group
+one flip in each of two      both groups
+groups, for every pair
+20,000 random words, each    the groups with an odd number of flips
+with 0 to 3 x groups flips
+at random places
+enable low                   none, for damaged words and a word of zeros
+reset asserted between       cleared at once and held at a rising edge, set
+edges                        again at the first edge after the release
+===========================  ================================================
+
+One parity bit per group detects every odd number of flipped bits in the
+group and misses every even number, so two flips in one group are never
+detected, which the fourth row confirms.
+
+The last run took 143,654 checks (56,646 for the store word, 43,276 for the
+read-out beat and 43,732 for the microprogram word), in 22 s with the build.
+The test failed on copies of the two files given as ``run.sh RTL_DIR``:
+
+==========================================  ========================================
+Fault                                       Outcome
+==========================================  ========================================
+even parity in the generator and checker    fails on 142,374 checks, starting with
+                                            the generator's bits for a correct word
+checker output taken without its register   fails on 49,341 checks, the error seen
+                                            before the clock edge
+enable ignored in the checker               fails on 41 checks, every one of them
+                                            with the enable low
+==========================================  ========================================
 
 Top-level testbench
 -------------------
