@@ -1140,20 +1140,55 @@ job done             the RESULT of the job arrives with the tag, status, cycle
 read done            after capture is ended, one TRACE_READ from word 0 for
                      every chunk below POINTER is answered by TRACE_DATA frames
                      with its tag and the chunk addresses in order
+SDRAM reset in       with capture on again and the job sent under a new tag,
+capture              RESET_REQUEST bit 1 is held in the chip until the part sees
+                     a WRITE of the job's records. The SDRAM reset must fall
+                     before the RESULT, which must still match the vector file,
+                     and TRACE_STATUS must show READY again after a second LOAD
+                     MODE REGISTER
+core reset in a job  RESET_REQUEST bit 0 is sent 5 us after the job's start
+                     record. The core reset must fall before the RESULT, the job
+                     must be answered CORE_RESET with no cycles and zero limbs,
+                     and STATUS must show no valid image
+core reset in a      after a reload, RESET_REQUEST bit 0 is held in the chip
+read-out             until the first result beat leaves the subsystem. The core
+                     reset must fall after 1 to 72 beats, and the job must be
+                     answered once, with CORE_RESET or with its result
+bridge clock stop    after a reload, the bridge clock is stopped low after 60
+                     words of the job's RESULT and started again 4 us later.
+                     LINK_RESTART must come with reason 2, and after LINK_ACK
+                     the RESULT must come whole with the replay flag. LINK_STATUS
+                     must read 3, CLOCK_LOSSES one more than before the stop and
+                     CORE_RESETS 2
 ===================  ===========================================================
 
 Every REG_DATA must carry the request's address without the error or lost
-bit, and a write's answer must echo the data. The device must send no ERROR
-and no frame of an unknown type, and the part must see no access outside row 0
-and no DQ driven from both ends. The run ends 10 us after the last chunk. The
-script then decodes the chunks with ``fexp.cli trace-decode`` and compares
-them with ``fexp.cli trace-compare`` against the issue log that the testbench
-wrote from the subsystem's trace port, and fails on any difference.
+bit, and a write's answer must echo the data. Each job sent must be answered
+by exactly one whole RESULT with its tag, and a RESULT while no job awaits one
+fails the run. The device must send no ERROR and no frame of an unknown type,
+and the part must see no access outside row 0 and no DQ driven from both ends.
+The script decodes the chunks read back with
+``fexp.cli trace-decode`` and compares them with ``fexp.cli trace-compare``
+against the issue log that the testbench wrote from the subsystem's trace port
+up to the end of the read, and fails on any difference.
+
+The resets after power-up are requested as the top-level scenarios request
+them, through RESET_REQUEST and by stopping the bridge clock, so each resets
+its own domain alone while traffic runs. The testbench counts the falling
+edges of ``rst_core_n``, ``rst_sdram_n`` and ``rst_bridge_n`` after every reset
+was first released and fails unless there are exactly two, one and one. At
+each phase of a reset it prints the samples that every group took after that
+reset's release. The parity registers (0x060 to 0x070) are read after the
+read, after each core reset and after the clock stop. They must carry no
+unknown bit, PARITY_ERRORS and PARITY_STATUS must be zero and the capture's
+valid bit clear, because no job of the run meets a parity error.
 
 Signals are sampled at the falling edge of their own clock, from the first
 edge at which their domain's reset is seen released after it was seen
 asserted. Before the power-on reset the reset synchronizers can pass an
-unknown reset as a release, and those edges are not sampled.
+unknown reset as a release, and those edges are not sampled. Sampling goes on
+through the later resets, so each group is also checked while its domain is
+held in reset and after the release.
 
 ================  ===========  ==================================================
 Group             Clock        Signals
@@ -1176,8 +1211,10 @@ top controls      bridge       45 bits of the top level: the handshakes of every
                                crossing buffer, the quiesce and freeze
                                handshake, the parser state and the builder kind,
                                once every reset is released
-resets            bridge       every domain reset and the PLL lock, which must
-                               stay high once all are released
+resets            bridge       every domain reset and the PLL lock, each known
+                               in every sample once all are released. The
+                               oscillator reset, ``keep_core_n``,
+                               ``keep_bridge_n`` and the lock must stay high
 ================  ===========  ==================================================
 
 A data pin (``usb_data``, ``usb_be``, ``sdram_dq``) may be unknown or floating
@@ -1222,9 +1259,13 @@ configuration. A flip-flop clocked while its reset is still unknown takes the
 else branch of ``if (!rst_n)`` in Icarus, which would give a register without
 a reset a known value before the check starts.
 
-The last run passed with 72,696 samples in 3 min 20 s, 217 us of simulated
-time. The check was seen to fail on copies of design files given through
-``RTL_OVERRIDE`` and on a wrong expected value:
+The last run passed with 240,115 samples over 570 us of simulated time, in 13
+to 18 min of wall time with a second four-state run beside it. The SDRAM reset
+fell 214 ns after a WRITE of the job's records, and the core reset in the
+read-out after 11 of the 73 result beats, which the bridge answered with
+CORE_RESET. Before the reset phases were added the run took 3 min 20 s for 217
+us of simulated time. The check was seen to fail on copies of design files
+given through ``RTL_OVERRIDE`` and on a wrong expected value:
 
 =============================================  ==================================
 Fault                                          Outcome
@@ -1239,7 +1280,24 @@ controller                                     ``sdram_we_n`` in the first two
 one result limb changed in the vector file     fails, RESULT limbs differ, phase
                                                job done not reached
 one cycle of the issue log changed             the trace compare fails
+``state_q`` not reset in the read-out          no unknown sample, because the
+(``fexp_readout``)                             case statement takes the unknown
+                                               state as idle. The state outlives
+                                               the core reset inside the
+                                               read-out, and four RESULT frames
+                                               with tag 0 that no job awaits fail
+                                               the run
+``pready`` not reset in the register target    fails, unknown ``pready`` from the
+(``fexp_regs``)                                first core sample after power-on,
+                                               and no register request below
+                                               0x800 is answered, so the run was
+                                               stopped after 16 min
 =============================================  ==================================
+
+A register without reset holds an unknown value only until it is first loaded
+after power-up. The reset phases therefore find such a register through what
+it does after a reset in mid-traffic, as ``state_q`` shows, and not through an
+unknown value.
 
 Gate-level smoke test
 ---------------------

@@ -57,7 +57,7 @@ rm -f "$out/trace.frames" "$out/issue.log" "$out/trace.decoded"
 timeout 1800 vvp -n "$out/xcheck.vvp" +vec="$out/job.vec" +frames="$out/trace.frames" \
   +issue_log="$out/issue.log" ${TB_ARGS:-} >"$out/xcheck.log" 2>&1
 verdict=$(grep -E "^(PASS|FAIL)" "$out/xcheck.log" | tail -1)
-grep -E "FAIL|phase|samples|device frames|SDRAM part|released|pointer" "$out/xcheck.log" | head -40
+grep -E "FAIL|phase|samples|device frames|SDRAM part|released|pointer|resets|stopped|parity|result beats" "$out/xcheck.log" | head -80
 
 # the chunks read back must decode to the engine's own issue records
 if [ "${verdict#PASS}" != "$verdict" ]; then

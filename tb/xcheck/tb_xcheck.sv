@@ -14,7 +14,11 @@ module tb_xcheck;
   localparam [11:0] A_ID = 12'h000, A_CONTROL = 12'h004, A_STATUS = 12'h008, A_IMAGE_ID = 12'h00C;
   localparam [11:0] A_CYCLE_LIMIT = 12'h010, A_UPROG_ADDR = 12'h014, A_UPROG_DATA0 = 12'h018;
   localparam [11:0] A_UPROG_DATA1 = 12'h01C, A_UPROG_DATA2 = 12'h020;
-  localparam [11:0] A_TRACE_CONTROL = 12'h810, A_TRACE_STATUS = 12'h81C;
+  localparam [11:0] A_PARITY_ERRORS = 12'h060, A_PARITY_STATUS = 12'h064, A_PARITY_CAPTURE = 12'h068;
+  localparam [11:0] A_PARITY_INJECT = 12'h06C, A_INJECT_COUNT = 12'h070;
+  localparam [11:0] A_LINK_STATUS = 12'h800, A_CLOCK_LOSSES = 12'h804, A_CORE_RESETS = 12'h808;
+  localparam [11:0] A_TRACE_CONTROL = 12'h810, A_RESET_REQUEST = 12'h818, A_TRACE_STATUS = 12'h81C;
+  localparam [3:0] OK = 4'd0, CORE_RESET = 4'd8;
 
   // 25 MHz oscillator, 100 MHz bridge clock. The oscillator rises at 0.5 ns, ahead of every other
   // clock, so that each domain reset is asserted before its first edge, as after configuration.
@@ -22,6 +26,7 @@ module tb_xcheck;
   // which would give a register without a reset a known value.
   reg clk_osc = 1'b0;
   reg usb_clk = 1'b0;
+  reg usb_clk_run = 1'b1;
   initial begin
     #0.5;
     forever begin
@@ -30,7 +35,7 @@ module tb_xcheck;
       #20;
     end
   end
-  always #5 usb_clk = ~usb_clk;
+  always #5 if (usb_clk_run || usb_clk) usb_clk = ~usb_clk;
 
   wire [31:0] usb_data;
   wire [3:0] usb_be;
@@ -169,6 +174,12 @@ module tb_xcheck;
   reg [31:0] reg_data [0:255];
   reg [31:0] result [0:146];
   reg [15:0] result_tag;
+  reg [7:0] restart_reason;
+  integer stop_at_word = 0;
+
+  // one RESULT for each job sent, with its tag
+  reg [15:0] awaited_tag;
+  reg awaiting = 1'b0;
 
   integer frames_file = 0;
   reg [15:0] read_tag;
@@ -193,6 +204,7 @@ module tb_xcheck;
         T_LINK_RESTART: begin
           restarts = restarts + 1;
           restart_number = frame[1][14:8];
+          restart_reason = frame[1][7:0];
         end
         T_ERROR: begin
           errors = errors + 1;
@@ -208,6 +220,12 @@ module tb_xcheck;
         T_RESULT: begin
           results = results + 1;
           result_tag = frame[0][23:8];
+          if (!awaiting || result_tag !== awaited_tag) begin
+            $display("%t FAIL RESULT with tag %04h, status %04h, while no job with that tag awaits one", $time,
+                     result_tag, frame[1][15:0]);
+            failures = failures + 1;
+          end
+          awaiting = 1'b0;
           for (word_index = 0; word_index < 147; word_index = word_index + 1)
             result[word_index] = frame[word_index];
         end
@@ -234,6 +252,11 @@ module tb_xcheck;
       if (frame_fill > 0) begin
         frame[frame_fill] = usb_data;
         frame_fill = frame_fill + 1;
+        if (stop_at_word > 0 && frame[0][27:24] == T_RESULT && frame_fill == stop_at_word) begin
+          usb_clk_run = 1'b0;
+          stop_at_word = 0;
+          $display("%t bridge clock stopped inside a RESULT after %0d words", $time, frame_fill);
+        end
         if (frame_fill == frame_need + 1) begin
           take_frame;
           frame_fill = 0;
@@ -252,11 +275,14 @@ module tb_xcheck;
   // issue log of the engine's records, core cycle 0 being the first after the core reset's release
   integer issue_file = 0;
   integer core_cycle = 0;
+  integer starts = 0;
 
   always @(posedge dut.clk_core) begin
     if (dut.rst_core_n !== 1'b1)
       core_cycle = 0;
     else begin
+      if (dut.trace_valid === 1'b1 && dut.trace_data[31:30] == 2'd1)
+        starts = starts + 1;
       if (dut.trace_valid === 1'b1 && issue_file != 0)
         case (dut.trace_data[31:30])
           2'd0: $fwrite(issue_file, "%0d issue %0d %03h\n", core_cycle, dut.trace_data[29:28],
@@ -380,7 +406,9 @@ module tb_xcheck;
       check(G_PORTS, ^{ports, beat_flags} !== 1'bx, {ports, beat_flags});
   end
 
-  // internal handshakes and the resets, once every domain is out of reset
+  // Internal handshakes and the resets, once every domain is out of reset. A domain reset that the
+  // run requests may then assert and release, but every reset must stay known, and the oscillator
+  // reset, the kept resets and the PLL lock must stay high.
   always @(negedge usb_clk) begin
     if (dut.rst_osc_n === 1'b0)
       all_held = 1'b1;
@@ -388,9 +416,61 @@ module tb_xcheck;
       all_up = 1'b1;
     if (all_up) begin
       check(G_CONTROLS, ^{controls, controls_more} !== 1'bx, {controls, controls_more});
-      check(G_RESETS, resets === 8'hFF, resets);
+      check(G_RESETS, ^resets !== 1'bx && (resets & 8'b1010_0011) === 8'b1010_0011, resets);
     end
   end
+
+  // result beats that leave the subsystem, to place a core reset inside the read-out
+  integer beats = 0;
+  always @(posedge dut.clk_core)
+    if (dut.subsystem.res_valid === 1'b1 && dut.subsystem.res_ready === 1'b1)
+      beats = beats + 1;
+
+  // domain resets after power-up, counted, and the samples taken since the last release
+  integer core_resets = 0, sdram_resets = 0, bridge_resets = 0;
+  integer at_release [0:GROUPS-1];
+
+  task automatic note_release(input [8*8-1:0] domain);
+    integer g;
+    begin
+      for (g = 0; g < GROUPS; g = g + 1)
+        at_release[g] = samples[g];
+      $display("%t %0s reset released", $time, domain);
+    end
+  endtask
+
+  integer results_at_reset = 0, beats_at_reset = 0, writes_at_reset = 0;
+  real write_time = 0.0, since_write = 0.0;
+
+  always @(part.writes)
+    write_time = $realtime;
+
+  always @(dut.rst_core_n)
+    if (all_up)
+      if (dut.rst_core_n === 1'b0) begin
+        core_resets = core_resets + 1;
+        results_at_reset = results;
+        beats_at_reset = beats;
+      end else
+        note_release("core");
+
+  always @(dut.rst_sdram_n)
+    if (all_up)
+      if (dut.rst_sdram_n === 1'b0) begin
+        sdram_resets = sdram_resets + 1;
+        since_write = $realtime - write_time;
+        results_at_reset = results;
+        writes_at_reset = part.writes;
+      end else
+        note_release("SDRAM");
+
+  always @(dut.rst_bridge_n)
+    if (all_up)
+      if (dut.rst_bridge_n === 1'b0)
+        bridge_resets = bridge_resets + 1;
+      else
+        note_release("bridge");
+
 
   // test vector: the image and the first job of the vector file
   reg [8*256-1:0] vec_path, image_path, frames_path, issue_path;
@@ -497,19 +577,137 @@ module tb_xcheck;
     end
   endtask
 
+  reg [15:0] sent_tag;
+  integer load_word, job_word;
+
+  task load_image;
+    begin
+      reg_send(1'b1, A_CONTROL, 32'h1);
+      reg_send(1'b1, A_IMAGE_ID, {24'h0, image_id});
+      reg_send(1'b1, A_CYCLE_LIMIT, image_limit);
+      reg_send(1'b1, A_UPROG_ADDR, 32'h0);
+      for (load_word = 0; load_word < image_length; load_word = load_word + 1) begin
+        reg_send(1'b1, A_UPROG_DATA0, image[load_word][31:0]);
+        reg_send(1'b1, A_UPROG_DATA1, image[load_word][63:32]);
+        reg_send(1'b1, A_UPROG_DATA2, {24'h0, image[load_word][71:64]});
+      end
+      reg_send(1'b1, A_CONTROL, 32'h2);
+    end
+  endtask
+
+  task reload_image;
+    begin
+      requests = 0;
+      load_image;
+      reg_send(1'b0, A_STATUS, 32'h0);
+      wait_answers(200);
+      if (reg_data[reg_tag[requests - 1][7:0]][1:0] !== 2'b10)
+        fail("STATUS does not show a valid image after the reload");
+    end
+  endtask
+
+  // parity registers: no unknown bit, and no event in a run without an error
+  reg [31:0] parity_value [0:4];
+
+  task read_parity(input [8*24-1:0] when);
+    begin
+      requests = 0;
+      reg_send(1'b0, A_PARITY_ERRORS, 32'h0);
+      reg_send(1'b0, A_PARITY_STATUS, 32'h0);
+      reg_send(1'b0, A_PARITY_CAPTURE, 32'h0);
+      reg_send(1'b0, A_PARITY_INJECT, 32'h0);
+      reg_send(1'b0, A_INJECT_COUNT, 32'h0);
+      wait_answers(100);
+      for (load_word = 0; load_word < 5; load_word = load_word + 1)
+        parity_value[load_word] = reg_done[reg_tag[load_word][7:0]] ? reg_data[reg_tag[load_word][7:0]] : 32'hx;
+      $display("%t parity registers %0s: %h %h %h %h %h", $time, when, parity_value[0], parity_value[1],
+               parity_value[2], parity_value[3], parity_value[4]);
+      if (^{parity_value[0], parity_value[1], parity_value[2], parity_value[3], parity_value[4]} === 1'bx)
+        fail("unknown bits in the parity registers");
+      else if (parity_value[0] !== 32'h0 || parity_value[1] !== 32'h0 || parity_value[2][31] !== 1'b0)
+        fail("parity event counted in a run without an error");
+    end
+  endtask
+
+  // later jobs carry the limbs of the first under a new tag
+  task send_job;
+    begin
+      sent_tag = next_tag;
+      next_tag = next_tag + 16'd1;
+      awaited_tag = sent_tag;
+      awaiting = 1'b1;
+      push_header(T_JOB, sent_tag);
+      for (job_word = 0; job_word < 144; job_word = job_word + 1)
+        push(job_in[job_word / 12][32 * (job_word % 12) +: 32]);
+    end
+  endtask
+
+  task wait_results(input integer count, input integer limit_us);
+    begin
+      waited = 0;
+      while (results < count && waited < limit_us * 10) begin
+        #100;
+        waited = waited + 1;
+      end
+      if (results < count)
+        fail("no RESULT from the device");
+    end
+  endtask
+
+  // the latest RESULT: the job's own, or CORE_RESET with no cycles and zero limbs where allowed
+  reg [3:0] answer_code;
+  reg answer_good;
+
+  task check_answer(input [15:0] tag, input allow_reset, input replay);
+    begin
+      answer_code = result[1][7:4];
+      answer_good = 1'b1;
+      for (job_word = 0; job_word < 144; job_word = job_word + 1)
+        if (result[3 + job_word] !== (answer_code == CORE_RESET ? 32'h0 :
+                                      job_out[job_word / 12][32 * (job_word % 12) +: 32]))
+          answer_good = 1'b0;
+      if (result_tag !== tag || result[1][1] !== replay)
+        answer_good = 1'b0;
+      else if (answer_code == CORE_RESET)
+        answer_good = answer_good && allow_reset && result[2] === 32'h0;
+      else
+        answer_good = answer_good && (result[1][15:0] & 16'hFFF1) === job_status && result[2] === job_cycles;
+      if (!answer_good) begin
+        $display("%t FAIL RESULT tag %04h status %04h cycles %0d, expected tag %04h%0s", $time, result_tag,
+                 result[1][15:0], result[2], tag, replay ? " with the replay flag" : "");
+        failures = failures + 1;
+      end
+    end
+  endtask
+
+  task wait_host;
+    begin
+      waited = 0;
+      while (host_next < host_count && waited < 1000) begin
+        #100;
+        waited = waited + 1;
+      end
+    end
+  endtask
+
   // phases, each reached or failed
-  localparam integer PHASES = 6;
+  localparam integer PHASES = 10;
   localparam integer P_LINK = 0, P_SDRAM = 1, P_REFRESH = 2, P_CAPTURE = 3, P_JOB = 4, P_READ = 5;
+  localparam integer P_SDRAM_RESET = 6, P_CORE_JOB = 7, P_CORE_RESULT = 8, P_CLOCK_STOP = 9;
   reg reached [0:PHASES-1];
 
-  function [8*16-1:0] phase_name(input integer phase);
+  function [8*24-1:0] phase_name(input integer phase);
     case (phase)
       P_LINK: phase_name = "link up";
       P_SDRAM: phase_name = "SDRAM init done";
       P_REFRESH: phase_name = "refresh seen";
       P_CAPTURE: phase_name = "capture on";
       P_JOB: phase_name = "job done";
-      default: phase_name = "read done";
+      P_READ: phase_name = "read done";
+      P_SDRAM_RESET: phase_name = "SDRAM reset in capture";
+      P_CORE_JOB: phase_name = "core reset in a job";
+      P_CORE_RESULT: phase_name = "core reset in a read-out";
+      default: phase_name = "bridge clock stop";
     endcase
   endfunction
 
@@ -520,8 +718,20 @@ module tb_xcheck;
     end
   endtask
 
+  // samples of every group since the reset of the phase was released
+  task automatic mark_after_reset(input integer phase);
+    integer g;
+    begin
+      mark(phase);
+      for (g = 0; g < GROUPS; g = g + 1)
+        $display("  %0s: %0d samples since the release", group_name(g), samples[g] - at_release[g]);
+    end
+  endtask
+
   real release_limit_us;
   integer link_ack, group, phase, word, pointer, read_chunks, limit;
+  integer first_writes, first_results, first_starts, first_beats, first_restarts;
+  reg [31:0] first_losses;
   reg result_good, limbs_good;
 
   initial begin
@@ -579,16 +789,7 @@ module tb_xcheck;
 
     // image load
     requests = 0;
-    reg_send(1'b1, A_CONTROL, 32'h1);
-    reg_send(1'b1, A_IMAGE_ID, {24'h0, image_id});
-    reg_send(1'b1, A_CYCLE_LIMIT, image_limit);
-    reg_send(1'b1, A_UPROG_ADDR, 32'h0);
-    for (word = 0; word < image_length; word = word + 1) begin
-      reg_send(1'b1, A_UPROG_DATA0, image[word][31:0]);
-      reg_send(1'b1, A_UPROG_DATA1, image[word][63:32]);
-      reg_send(1'b1, A_UPROG_DATA2, {24'h0, image[word][71:64]});
-    end
-    reg_send(1'b1, A_CONTROL, 32'h2);
+    load_image;
     reg_send(1'b1, A_TRACE_CONTROL, {19'h0, 5'(RING_SIZE_LOG2), 8'h01});
     reg_send(1'b0, A_STATUS, 32'h0);
     reg_send(1'b0, A_TRACE_CONTROL, 32'h0);
@@ -599,6 +800,8 @@ module tb_xcheck;
       mark(P_CAPTURE);
 
     // one job with capture on
+    awaited_tag = job_tag;
+    awaiting = 1'b1;
     push_header(T_JOB, job_tag);
     for (word = 0; word < 144; word = word + 1)
       push(job_in[word / 12][32 * (word % 12) +: 32]);
@@ -654,6 +857,150 @@ module tb_xcheck;
     end
     #10000;
 
+    // the issue log holds the capture that was read back, and nothing later
+    if (issue_file != 0)
+      $fclose(issue_file);
+    issue_file = 0;
+    read_parity("after power-up");
+
+    // SDRAM reset alone while capture writes and a job runs, the request let go at a WRITE burst of
+    // the job's records: the job is unaffected
+    requests = 0;
+    reg_send(1'b1, A_TRACE_CONTROL, {19'h0, 5'(RING_SIZE_LOG2), 8'h01});
+    wait_answers(100);
+    first_results = results;
+    send_job;
+    wait_host;
+    first_writes = part.writes;
+    host_open = 1'b0;
+    requests = 0;
+    reg_send(1'b1, A_RESET_REQUEST, 32'h2);
+    waited = 0;
+    while (part.writes == first_writes && waited < 1000) begin
+      #10;
+      waited = waited + 1;
+    end
+    host_open = 1'b1;
+    wait_answers(100);
+    wait_results(first_results + 1, 200);
+    check_answer(sent_tag, 1'b0, 1'b0);
+    $display("%t SDRAM reset %0.0f ns after the last WRITE", $time, since_write);
+    if (sdram_resets != 1 || results_at_reset != first_results || writes_at_reset == first_writes)
+      fail("the SDRAM reset did not fall while capture wrote during the job");
+    limit = 0;
+    reg_read(A_TRACE_STATUS);
+    while (read_value[27] !== 1'b1 && limit < 40) begin
+      #5000;
+      reg_read(A_TRACE_STATUS);
+      limit = limit + 1;
+    end
+    if (^read_value === 1'bx || read_value[27] !== 1'b1 || part.modes != 2)
+      fail("the SDRAM is not initialized again after its reset");
+    else if (answer_good && sdram_resets == 1)
+      mark_after_reset(P_SDRAM_RESET);
+
+    // core reset while a job runs: CORE_RESET, image invalid, parity registers known
+    wait_host;
+    first_results = results;
+    first_starts = starts;
+    send_job;
+    waited = 0;
+    while (starts == first_starts && waited < 1000) begin
+      #100;
+      waited = waited + 1;
+    end
+    #5000;
+    requests = 0;
+    reg_send(1'b1, A_RESET_REQUEST, 32'h1);
+    wait_answers(100);
+    wait_results(first_results + 1, 200);
+    check_answer(sent_tag, 1'b1, 1'b0);
+    if (core_resets != 1 || starts == first_starts || results_at_reset != first_results
+        || answer_code != CORE_RESET)
+      fail("the core reset did not fall while the job ran");
+    reg_read(A_STATUS);
+    if (read_value[1:0] !== 2'b00)
+      fail("STATUS shows a valid image after the core reset");
+    read_parity("after a core reset");
+    if (answer_good && core_resets == 1)
+      mark_after_reset(P_CORE_JOB);
+
+    // core reset while the subsystem reads out a result: the request waits in the chip until the
+    // first result beat leaves, so that the reset falls a few hundred nanoseconds later
+    reload_image;
+    first_results = results;
+    send_job;
+    wait_host;
+    host_open = 1'b0;
+    requests = 0;
+    reg_send(1'b1, A_RESET_REQUEST, 32'h1);
+    first_beats = beats;
+    waited = 0;
+    while (beats == first_beats && waited < 2000) begin
+      #100;
+      waited = waited + 1;
+    end
+    host_open = 1'b1;
+    wait_answers(100);
+    wait_results(first_results + 1, 200);
+    check_answer(sent_tag, 1'b1, 1'b0);
+    $display("%t core reset after %0d result beats, answered with code %0d", $time,
+             beats_at_reset - first_beats, answer_code);
+    if (core_resets != 2 || beats_at_reset == first_beats || beats_at_reset - first_beats >= 73)
+      fail("the core reset did not fall inside the read-out");
+    reg_read(A_STATUS);
+    if (read_value[1:0] !== 2'b00)
+      fail("STATUS shows a valid image after the core reset");
+    read_parity("after a core reset");
+    if (answer_good && core_resets == 2)
+      mark_after_reset(P_CORE_RESULT);
+
+    // bridge clock stopped inside a RESULT and started again: the bridge reset, LINK_RESTART with
+    // reason 2, and the result sent again whole with the replay flag
+    reload_image;
+    reg_read(A_CLOCK_LOSSES);
+    first_losses = read_value;
+    first_results = results;
+    first_restarts = restarts;
+    send_job;
+    stop_at_word = 60;
+    waited = 0;
+    while (usb_clk_run && waited < 2000) begin
+      #100;
+      waited = waited + 1;
+    end
+    #4000;
+    frame_fill = 0;
+    usb_clk_run = 1'b1;
+    waited = 0;
+    while (restarts == first_restarts && waited < release_limit_us * 10) begin
+      #100;
+      waited = waited + 1;
+    end
+    if (restarts == first_restarts || restart_reason !== 8'd2)
+      fail("no LINK_RESTART with reason 2 after the clock stop");
+    for (word = 0; word < IDLE_WORDS; word = word + 1)
+      push(32'h0);
+    push({4'hA, T_LINK_ACK, 9'h0, restart_number, crc8({4'hA, T_LINK_ACK, 9'h0, restart_number})});
+    wait_results(first_results + 1, 200);
+    check_answer(sent_tag, 1'b0, 1'b1);
+    requests = 0;
+    reg_send(1'b0, A_LINK_STATUS, 32'h0);
+    reg_send(1'b0, A_CLOCK_LOSSES, 32'h0);
+    reg_send(1'b0, A_CORE_RESETS, 32'h0);
+    wait_answers(100);
+    if (reg_data[reg_tag[0][7:0]] !== 32'h3 || reg_data[reg_tag[1][7:0]] !== first_losses + 32'd1
+        || reg_data[reg_tag[2][7:0]] !== 32'h2) begin
+      $display("%t FAIL LINK_STATUS %08h, CLOCK_LOSSES %0d, CORE_RESETS %0d, expected 3, %0d and 2", $time,
+               reg_data[reg_tag[0][7:0]], reg_data[reg_tag[1][7:0]], reg_data[reg_tag[2][7:0]],
+               first_losses + 32'd1);
+      failures = failures + 1;
+    end
+    read_parity("after the clock stop");
+    if (answer_good && bridge_resets == 1)
+      mark_after_reset(P_CLOCK_STOP);
+    #10000;
+
     for (group = 0; group < GROUPS; group = group + 1)
       $display("%0s: %0d samples, %0d unknown", group_name(group), samples[group], unknowns[group]);
     $display("device frames: %0d LINK_RESTART, %0d REG_DATA, %0d RESULT, %0d TRACE_DATA, %0d ERROR, %0d other",
@@ -670,6 +1017,10 @@ module tb_xcheck;
       fail("unexpected frames from the device");
     if (part.outside != 0 || contentions != 0)
       fail("SDRAM access outside row 0 or contention on DQ");
+    $display("domain resets after power-up: %0d core, %0d SDRAM, %0d bridge", core_resets, sdram_resets,
+             bridge_resets);
+    if (core_resets != 2 || sdram_resets != 1 || bridge_resets != 1)
+      fail("domain resets other than the two core, one SDRAM and one bridge reset requested");
     if (frames_file != 0)
       $fclose(frames_file);
     if (issue_file != 0)
