@@ -1292,6 +1292,11 @@ one cycle of the issue log changed             the trace compare fails
                                                and no register request below
                                                0x800 is answered, so the run was
                                                stopped after 16 min
+``pslverr`` not reset in the register target   fails, unknown ``pslverr`` in
+(``fexp_regs``)                                4,953 core samples, from the first
+                                               after power-on to the first
+                                               register answer, every phase
+                                               reached
 =============================================  ==================================
 
 A register without reset holds an unknown value only until it is first loaded
