@@ -97,11 +97,90 @@ frames.Parser          idle words, resynchronization only on 160 idle words and 
                        run are not enough), LINK_ACK while synchronized, the number
                        wrapping at 128, a short job taking the next header as its
                        last word
+parity.Forwarding      a damaged write read in its landing slot from each write
+                       position by each read group, checked only for position 0 read
+                       by group 1, a write of an earlier slot, an intake limb, the INV
+                       register read by MULI
+parity.Abort           abort in slot m+2 with the read of slot m+1 checked and the
+                       word of m+2 cut, other contexts unchanged, the first abort
+                       kept for cycle limits 12, 15, 17 and 18, PARITY ahead of
+                       ILLEGAL_WORD in one slot
+parity.Events          two events for a squaring of a damaged word, the store operand
+                       captured ahead of the INV register, the operand order, the
+                       first event captured, a read of an unwritten word refused
+parity.Readout         PARITY with zero limbs and the END count for a damaged result
+                       word or intake limb of a job that ended OK, no read-out for a
+                       job ended by the cycle limit or INV_ZERO or rejected
+parity.DamagedWord     abort where the word would issue, image valid cleared, the
+                       group of bits 70 and 71, every context reaching it, a damaged
+                       illegal word keeping the image, a word after END unchecked
+parity.Injection       occurrences 0, 1 and 2, operations that write no store word
+                       (TZ, NOP, INV), a key for another context, PARITY_INJECT and
+                       INJECT_COUNT values
 =====================  ==============================================================
 
+The parity tests use the model's ``fexp.parity`` interface. Where a test needs
+two damaged words it reads a word that the job never wrote, with the store
+filled with zeros, so every group of that word fails and the lowest failing
+group is 0. Two contexts never raise operand events in one cycle, because
+their slots fall in different cycles modulo 3, so the capture's rule for the
+lowest context is not tested.
+
 ``model/tests/planted.py`` copies the model under ``build/verif/plant``,
-changes one line for each test class above (30 faults, one per class), runs
+changes one line for each test class above (36 faults, one per class), runs
 that class and fails unless the class fails.
+
+Parity leaf test
+----------------
+
+``tb/unit/parity/run.sh`` (in ``make unit``) tests ``parity_gen`` and
+``parity_check`` in Verilator for the three shapes that the design uses: 12
+groups of 32 bits for a store word, 2 groups of 32 bits for a read-out beat and
+2 groups of 35 bits for a microprogram word. The testbench counts the ones of
+each group itself and compares every generated parity bit with that count.
+Each check applies a word after a falling edge, requires the registered error
+to keep its old value until the next rising edge and then to show exactly the
+expected groups.
+
+===========================  ================================================
+Case                         Expected error
+===========================  ================================================
+correct word (204 per shape  none
+from the generator)
+every single flip of a data  that group alone, for four base words (zeros,
+bit or the parity bit        ones, every third bit and random)
+one group all zero, parity   that group alone; a whole word of zeros fails
+bit included                 every group
+every pair of flips in one   none
+group
+one flip in each of two      both groups
+groups, for every pair
+20,000 random words, each    the groups with an odd number of flips
+with 0 to 3 x groups flips
+at random places
+enable low                   none, for damaged words and a word of zeros
+reset asserted between       cleared at once and held at a rising edge, set
+edges                        again at the first edge after the release
+===========================  ================================================
+
+One parity bit per group detects every odd number of flipped bits in the
+group and misses every even number, so two flips in one group are never
+detected, which the fourth row confirms.
+
+The last run took 143,654 checks (56,646 for the store word, 43,276 for the
+read-out beat and 43,732 for the microprogram word), in 22 s with the build.
+The test failed on copies of the two files given as ``run.sh RTL_DIR``:
+
+==========================================  ========================================
+Fault                                       Outcome
+==========================================  ========================================
+even parity in the generator and checker    fails on 142,374 checks, starting with
+                                            the generator's bits for a correct word
+checker output taken without its register   fails on 49,341 checks, the error seen
+                                            before the clock edge
+enable ignored in the checker               fails on 41 checks, every one of them
+                                            with the enable low
+==========================================  ========================================
 
 Top-level testbench
 -------------------
@@ -1110,20 +1189,55 @@ job done             the RESULT of the job arrives with the tag, status, cycle
 read done            after capture is ended, one TRACE_READ from word 0 for
                      every chunk below POINTER is answered by TRACE_DATA frames
                      with its tag and the chunk addresses in order
+SDRAM reset in       with capture on again and the job sent under a new tag,
+capture              RESET_REQUEST bit 1 is held in the chip until the part sees
+                     a WRITE of the job's records. The SDRAM reset must fall
+                     before the RESULT, which must still match the vector file,
+                     and TRACE_STATUS must show READY again after a second LOAD
+                     MODE REGISTER
+core reset in a job  RESET_REQUEST bit 0 is sent 5 us after the job's start
+                     record. The core reset must fall before the RESULT, the job
+                     must be answered CORE_RESET with no cycles and zero limbs,
+                     and STATUS must show no valid image
+core reset in a      after a reload, RESET_REQUEST bit 0 is held in the chip
+read-out             until the first result beat leaves the subsystem. The core
+                     reset must fall after 1 to 72 beats, and the job must be
+                     answered once, with CORE_RESET or with its result
+bridge clock stop    after a reload, the bridge clock is stopped low after 60
+                     words of the job's RESULT and started again 4 us later.
+                     LINK_RESTART must come with reason 2, and after LINK_ACK
+                     the RESULT must come whole with the replay flag. LINK_STATUS
+                     must read 3, CLOCK_LOSSES one more than before the stop and
+                     CORE_RESETS 2
 ===================  ===========================================================
 
 Every REG_DATA must carry the request's address without the error or lost
-bit, and a write's answer must echo the data. The device must send no ERROR
-and no frame of an unknown type, and the part must see no access outside row 0
-and no DQ driven from both ends. The run ends 10 us after the last chunk. The
-script then decodes the chunks with ``fexp.cli trace-decode`` and compares
-them with ``fexp.cli trace-compare`` against the issue log that the testbench
-wrote from the subsystem's trace port, and fails on any difference.
+bit, and a write's answer must echo the data. Each job sent must be answered
+by exactly one whole RESULT with its tag, and a RESULT while no job awaits one
+fails the run. The device must send no ERROR and no frame of an unknown type,
+and the part must see no access outside row 0 and no DQ driven from both ends.
+The script decodes the chunks read back with
+``fexp.cli trace-decode`` and compares them with ``fexp.cli trace-compare``
+against the issue log that the testbench wrote from the subsystem's trace port
+up to the end of the read, and fails on any difference.
+
+The resets after power-up are requested as the top-level scenarios request
+them, through RESET_REQUEST and by stopping the bridge clock, so each resets
+its own domain alone while traffic runs. The testbench counts the falling
+edges of ``rst_core_n``, ``rst_sdram_n`` and ``rst_bridge_n`` after every reset
+was first released and fails unless there are exactly two, one and one. At
+each phase of a reset it prints the samples that every group took after that
+reset's release. The parity registers (0x060 to 0x070) are read after the
+read, after each core reset and after the clock stop. They must carry no
+unknown bit, PARITY_ERRORS and PARITY_STATUS must be zero and the capture's
+valid bit clear, because no job of the run meets a parity error.
 
 Signals are sampled at the falling edge of their own clock, from the first
 edge at which their domain's reset is seen released after it was seen
 asserted. Before the power-on reset the reset synchronizers can pass an
-unknown reset as a release, and those edges are not sampled.
+unknown reset as a release, and those edges are not sampled. Sampling goes on
+through the later resets, so each group is also checked while its domain is
+held in reset and after the release.
 
 ================  ===========  ==================================================
 Group             Clock        Signals
@@ -1146,8 +1260,10 @@ top controls      bridge       45 bits of the top level: the handshakes of every
                                crossing buffer, the quiesce and freeze
                                handshake, the parser state and the builder kind,
                                once every reset is released
-resets            bridge       every domain reset and the PLL lock, which must
-                               stay high once all are released
+resets            bridge       every domain reset and the PLL lock, each known
+                               in every sample once all are released. The
+                               oscillator reset, ``keep_core_n``,
+                               ``keep_bridge_n`` and the lock must stay high
 ================  ===========  ==================================================
 
 A data pin (``usb_data``, ``usb_be``, ``sdram_dq``) may be unknown or floating
@@ -1192,9 +1308,13 @@ configuration. A flip-flop clocked while its reset is still unknown takes the
 else branch of ``if (!rst_n)`` in Icarus, which would give a register without
 a reset a known value before the check starts.
 
-The last run passed with 72,696 samples in 3 min 20 s, 217 us of simulated
-time. The check was seen to fail on copies of design files given through
-``RTL_OVERRIDE`` and on a wrong expected value:
+The last run passed with 240,115 samples over 570 us of simulated time, in 13
+to 18 min of wall time with a second four-state run beside it. The SDRAM reset
+fell 214 ns after a WRITE of the job's records, and the core reset in the
+read-out after 11 of the 73 result beats, which the bridge answered with
+CORE_RESET. Before the reset phases were added the run took 3 min 20 s for 217
+us of simulated time. The check was seen to fail on copies of design files
+given through ``RTL_OVERRIDE`` and on a wrong expected value:
 
 =============================================  ==================================
 Fault                                          Outcome
@@ -1209,7 +1329,29 @@ controller                                     ``sdram_we_n`` in the first two
 one result limb changed in the vector file     fails, RESULT limbs differ, phase
                                                job done not reached
 one cycle of the issue log changed             the trace compare fails
+``state_q`` not reset in the read-out          no unknown sample, because the
+(``fexp_readout``)                             case statement takes the unknown
+                                               state as idle. The state outlives
+                                               the core reset inside the
+                                               read-out, and four RESULT frames
+                                               with tag 0 that no job awaits fail
+                                               the run
+``pready`` not reset in the register target    fails, unknown ``pready`` from the
+(``fexp_regs``)                                first core sample after power-on,
+                                               and no register request below
+                                               0x800 is answered, so the run was
+                                               stopped after 16 min
+``pslverr`` not reset in the register target   fails, unknown ``pslverr`` in
+(``fexp_regs``)                                4,953 core samples, from the first
+                                               after power-on to the first
+                                               register answer, every phase
+                                               reached
 =============================================  ==================================
+
+A register without reset holds an unknown value only until it is first loaded
+after power-up. The reset phases therefore find such a register through what
+it does after a reset in mid-traffic, as ``state_q`` shows, and not through an
+unknown value.
 
 Gate-level smoke test
 ---------------------
