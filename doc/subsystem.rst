@@ -300,21 +300,27 @@ is loaded again.
 Resources
 ---------
 
-Yosys ``synth_ecp5`` run on each unit alone, outside the subsystem, gives the
-figures below. They include neither the engine nor the bridge FIFOs, which
-share the intake's line of the resource budget.
+Yosys ``read_slang --keep-hierarchy`` and ``synth_ecp5 -nowidelut
+-noflatten`` run on each unit alone, outside the subsystem, give the figures
+below, counted by ``tools/unit_utilization.py`` with a CCU2C as two LUT4 and
+the parity leaves included. They include neither the engine nor the bridge
+FIFOs, which share the intake's line of the resource budget.
 
-==============  =====  ====  =========  =====
-Unit            LUT4   CCU2  PFU muxes  FF
-==============  =====  ====  =========  =====
-fexp_intake     172    32    47         420
-fexp_readout    938    4     9          524
-fexp_regs       517    70    65         446
-==============  =====  ====  =========  =====
+==============  ============  ============  ===========  ===========
+Unit            LUT4 before   LUT4 parity   FF before    FF parity
+==============  ============  ============  ===========  ===========
+fexp_intake     216           267           420          433
+fexp_readout    927           1,097         537          549
+fexp_regs       485           788           446          561
+==============  ============  ============  ===========  ===========
 
 The read-out's share is dominated by the 384-bit limb register, which is
 loaded from the store or shifted by 64 bits, and by the comparison of a whole
-store word with one or zero.
+store word with one or zero. Its six beat checkers take 150 LUT4, since a
+whole word is checked in every scan cycle and 12 groups of 33 bits need at
+least 132. The register target's growth is spread over the 32-bit event count,
+the read multiplexer of the five new registers, the capture choice and the
+commit checker (25 LUT4).
 
 Testbench
 ---------
@@ -361,8 +367,9 @@ testbench covers:
 * damaged result words in one and in several beats, in both contexts used,
   with each event's cycle checked against ``D+4+w``, and an aborted job whose
   damaged store is never read;
-* commits with bit 70, bit 71 and both wrong, a good commit, and kind 4 letting
-  exactly one bad commit through;
+* commits with bit 70, bit 71 and both wrong, a good commit, a bad commit
+  refused while kind 3 is armed, and kind 4 letting exactly one bad commit
+  through;
 * kind 3 keys (a limb that is written, one that is not, a rewritten key, a key
   for another context), a sweep of PARITY_INJECT writes around beat 0 that
   reaches the same cycle, kind 1 and 2 keys passed to the engine, a key

@@ -49,6 +49,7 @@ status=0
 pids=()
 for entry in "${plants[@]}"; do
   IFS='|' read -r name file old new <<< "$entry"
+  if [ -n "${ONLY:-}" ] && [[ " $ONLY " != *" $name "* ]]; then continue; fi
   run_plant "$name" "$file" "$old" "$new" > "$work/$name.result" &
   pids+=($!)
   if [ ${#pids[@]} -ge ${JOBS:-3} ]; then

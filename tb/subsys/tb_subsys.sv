@@ -736,6 +736,13 @@ module tb_subsys;
       fail("a good commit was not written");
     reg_check(R_UPROG_ADDR, 32'h201);
 
+    // another kind armed leaves the commit checked
+    reg_write(R_INJECT, 32'h00000003);
+    reg_write(R_UPROG_DATA2, {24'd0, word[71:64] ^ 8'h40}, 1);
+    tally_parity += 1;
+    reg_check(R_INJECT, 32'h80000003);
+    reg_check(R_UPROG_ADDR, 32'h201);
+
     // kind 4 lets exactly one commit through
     reg_write(R_INJECT, 32'h00000004);
     reg_check(R_INJECT, 32'h80000004);
