@@ -37,7 +37,7 @@ unit:
 	$(CACHED) unit-mul --in rtl/core rtl/asic/mul17x17_reg.sv tb/unit/mul_lane -- sh tb/unit/mul_lane/run.sh
 	$(CACHED) unit-add --in rtl/core tb/unit/add_lane -- sh tb/unit/add_lane/run.sh
 	$(CACHED) unit-inv --in rtl/core tb/unit/inverter -- sh tb/unit/inverter/run.sh
-	$(CACHED) unit-store --in rtl/core/fexp_pkg.sv rtl/core/fexp_store.sv rtl/asic/sram_1r1w.sv \
+	$(CACHED) unit-store --in rtl/core/fexp_pkg.sv rtl/core/fexp_store.sv rtl/core/parity_gen.sv rtl/asic/sram_1r1w.sv \
 	  rtl/fpga/wrappers/sram_1r1w.sv tb/unit/store -- sh tb/unit/store/run.sh
 	$(CACHED) unit-parity --in rtl/core/parity_gen.sv rtl/core/parity_check.sv tb/unit/parity -- sh tb/unit/parity/run.sh
 

@@ -484,3 +484,71 @@ Later cases against the plan
      - None. The FPGA manual states that TRACE_DROPPED is not defined across a
        loss of lock.
      - none
+
+Review of the parity plan
+-------------------------
+
+The parity plan was reviewed in one round against the requirements before its
+RTL was written. Each finding changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 47
+     - Each parity bit went from the write-position select through a 32-input
+       XOR tree into the forward multiplexer and the registered operand copy,
+       three LUT4 levels on the forwarding loop of the core clock.
+     - major
+     - Forwarded values carry no parity and are not checked. The generators
+       feed the bank write ports only, and the slack of release 1.0 at those
+       ports (at least 8.89 ns on four seeds) keeps them in the write cycle.
+     - FPGA manual, Parity timing; the worst write-position and forward paths
+       of the parity commit's place and route on four seeds against release
+       1.0; ``make full`` (cycle counts equal to the model)
+   * - 48
+     - A checker's event is one core cycle long and the register target runs
+       on the divided phase, so half of the events were lost at the register
+       bus. A squaring with one damaged word as both operands had no defined
+       count or capture, and an inverter arm bit cleared only on the bus
+       phase flipped two results in a row.
+     - major
+     - Sticky bits, capture, count and arm bits are held on the core clock and
+       only read and written on the bus phase. Set wins over clear, the count
+       adds every event of a cycle and the capture has a fixed order.
+     - ``parity_phases``, ``parity_square``, ``parity_meet``; the subsystem
+       testbench's event-phase and capture-order tests
+   * - 49
+     - Injection on the next write landed on the first conversion-in product
+       when armed while idle, and at a point that depended on the bridge and
+       the clock drift when armed mid-job, so the read-out check was never
+       reached and neither the model nor the testbench knew the word hit.
+     - major
+     - Injection is keyed to the job and armed before it starts (context, pc,
+       operation, occurrence; inverter results by context and inversion
+       number), and the model takes the same key.
+     - ``parity_readout`` on three drift seeds, ``parity_positions``,
+       ``parity_sources``
+   * - 50
+     - A first job stopped by the cycle limit before its conversion-out had
+       its twelve unwritten result words checked, so the status followed the
+       SRAM's power-up contents and CYCLE_LIMIT turned into PARITY.
+     - minor
+     - The read-out checks only a job that ended OK. An aborted or rejected
+       job sends zero limbs without reading its store and keeps its first
+       error code.
+     - ``parity_first_jobs`` with the store filled with zeros and with random
+       contents
+   * - 51
+     - The budget left out the inverter's generator and the wider bank paths,
+       so the store unit alone could grow by 11 % against an aim of a tenth.
+     - minor
+     - Estimate restated with both items. The bar is the pooled growth of the
+       affected units and each unit's figure is reported.
+     - Per-unit LUT4, flip-flops and block RAM on release 1.0 and on the
+       parity commit from the same synthesis, in the run records
