@@ -30,3 +30,37 @@ The bar is therefore below 2,068 LUT4, 1,719 flip-flops and 8.2 block RAMs of
 growth, so no block RAM may be added. The store unit with its steering (store,
 operand steering and write-back, 11,965 LUT4) is aimed at less than 1,197 LUT4
 of growth.
+
+## Parity RTL (commit 19992a0)
+
+The same synthesis (`make synth`) on the RTL of 19992a0. Growth is measured
+against the baseline above.
+
+| Unit | LUT4 | FF | EBR | LUT4 growth | FF growth |
+|---|---|---|---|---|---|
+| store | 7,225 | 1,864 | 66 | +762 (11.8 %) | +52 |
+| operand steering | 5,056 | 3,981 | 0 | +323 (6.8 %) | +303 |
+| write-back | 772 | 1,587 | 0 | +3 (0.4 %) | +11 |
+| sequencer | 2,011 | 1,433 | 16 | +137 (7.3 %) | +110 |
+| inverter | 5,336 | 7,402 | 0 | +132 (2.5 %) | 0 |
+| intake | 262 | 433 | 0 | +50 (23.6 %) | +13 |
+| read-out | 1,096 | 549 | 0 | +174 (18.9 %) | +12 |
+| register target | 785 | 561 | 0 | +279 (55.1 %) | +115 |
+| total | 22,543 | 17,810 | 82 | +1,860 (8.99 %) | +616 (3.58 %) |
+
+The pooled growth is 8.99 % in LUT4, 3.58 % in flip-flops and zero in block
+RAM, under the bar of a tenth in all three. The store unit with its steering
+(store, operand steering and write-back) grows from 11,965 to 13,053 LUT4, by
+1,088 or 9.1 %, under its aim of a tenth. The store alone grows by 11.8 %: its
+three generators (about 400 LUT4) and the wider bank paths and landed copies
+sit there, while its checkers sit in the operand steering. The register target
+grows most in proportion, because its 32-bit count, five new registers on the
+read multiplexer, the capture and the commit check are large beside its 506
+LUT4. The whole image is 54,900 LUT4 and 46,992 flip-flops, from 53,038 and
+46,363.
+
+The same RTL synthesized as the engine alone gave the store unit 1,474 LUT4
+of growth (12.3 %), about 400 more than in the image run, almost all of it in
+ABC's mapping of the operand selectors that parity did not change. The figure
+of the image run above is the one the bar is judged on, because it is the
+synthesis the baseline came from.
