@@ -11,6 +11,11 @@ verilator --lint-only -Wall -DSYNTHESIS --top-module nandina_fexp_top $core $fpg
 verilator --lint-only -Wall --top-module trace_store $fpga
 verilator --lint-only -Wall -DSYNTHESIS --top-module trace_store $fpga
 
+# out-of-context harnesses, so that a unit's new port cannot be left open there
+for harness in store_ooc regs_ooc; do
+  verilator --lint-only -Wall -DSYNTHESIS -DOUT_OF_CONTEXT --top-module $harness $core $fpga fpga/flow/$harness.sv
+done
+
 yosys -q -p "read_slang --top fexp_subsystem $core $asic"
 yosys -q -p "read_slang -D SYNTHESIS --top nandina_fexp_top $core $fpga"
 yosys -q -p "read_slang -D SYNTHESIS --top trace_store $fpga"

@@ -2,7 +2,7 @@
 # usage: tools/ooc_timing.sh TOP FREQ_MHZ OUTDIR FILE...   (SEED=N picks the nextpnr seed, default 1;
 #        CLOCKS="NAME=MHZ ..." gives those clock ports their own targets; HIERARCHY=keep maps each
 #        module alone and flattens afterwards, as the image flow does; FLOORPLAN=SCRIPT is run
-#        before placement)
+#        before placement; DETAIL=1 adds the arrival at every net endpoint to report.json)
 set -eu
 
 if [ $# -lt 4 ]; then
@@ -61,9 +61,12 @@ if [ -n "${FLOORPLAN:-}" ]; then
   floorplan="--pre-place $FLOORPLAN"
 fi
 
+detail=""
+[ "${DETAIL:-}" = 1 ] && detail=--detailed-timing-report
+
 pnr=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq "$freq" --placer static \
-  --json "$out/$top.json" --report "$out/report.json" --seed "$seed" $clocks $floorplan \
+  --json "$out/$top.json" --report "$out/report.json" --seed "$seed" $clocks $floorplan $detail \
   --log "$out/nextpnr.log" --quiet || pnr=$?
 
 python3 - "$out" "$top" "$freq" "$seed" "$pnr" "${CLOCKS:-}" <<'EOF'

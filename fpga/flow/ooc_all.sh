@@ -31,6 +31,7 @@ if [ "$group" = --seed ]; then
   clocks=""
   hierarchy=""
   floorplan=""
+  detail=""
   parity="rtl/core/parity_gen.sv rtl/core/parity_check.sv"
   case $unit in
     trace_encoder)
@@ -42,7 +43,9 @@ if [ "$group" = --seed ]; then
       sources="rtl/core/fexp_pkg.sv rtl/core/fexp_store.sv rtl/core/fexp_operand.sv rtl/core/fexp_writeback.sv
         $parity $wrappers fpga/flow/store_ooc.sv"
       hierarchy=keep
-      floorplan=fpga/flow/ooc_floorplan.py ;;
+      floorplan=fpga/flow/ooc_floorplan.py
+      # the arrivals at the bank write ports, for tools/endpoint_slack.py
+      detail=1 ;;
     fexp_sequencer)
       sources="rtl/core/fexp_pkg.sv rtl/core/fexp_sequencer.sv $parity $wrappers"
       hierarchy=keep
@@ -67,7 +70,7 @@ if [ "$group" = --seed ]; then
   # timeout ends the whole process group, so nextpnr goes with the script
   begin=$(date +%s)
   status=0
-  CLOCKS=$clocks HIERARCHY=$hierarchy FLOORPLAN=$floorplan SEED=$seed \
+  CLOCKS=$clocks HIERARCHY=$hierarchy FLOORPLAN=$floorplan DETAIL=$detail SEED=$seed \
     timeout -k 60 "${limit}m" sh tools/ooc_timing.sh "$top" "$freq" "$out/$unit-$seed" $sources \
     > "$out/$unit-$seed.txt" 2>&1 || status=$?
   echo $(( $(date +%s) - begin )) > "$out/$unit-$seed.time"

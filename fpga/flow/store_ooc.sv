@@ -24,6 +24,10 @@ module store_ooc
   input  logic [1:0][1:0]               land_add_lane_in,
   input  logic                          land_mul_we_in,
   input  logic [8:0]                    land_mul_addr_in,
+  input  logic [1:0]                    land_add_inject_in,
+  input  logic                          land_mul_inject_in,
+  input  logic                          land_inv_inject_in,
+  input  logic [3:0]                    land_inject_group_in,
   input  logic                          flag_in,
   input  logic                          job_start_in,
 
@@ -31,15 +35,16 @@ module store_ooc
   input  logic [FP_BITS-1:0]            mul_result_in,
   input  logic                          inv_done_in,
   input  logic [FP_BITS-1:0]            inv_result_in,
+  input  logic [11:0]                   inv_result_parity_in,
 
   input  logic                          ext_we_in,
   input  logic [1:0]                    ext_wctx_in,
   input  logic [8:0]                    ext_waddr_in,
-  input  logic [383:0]                  ext_wdata_in,
+  input  logic [STORE_BITS-1:0]         ext_wdata_in,
   input  logic                          ext_re_in,
   input  logic [1:0]                    ext_rctx_in,
   input  logic [8:0]                    ext_raddr_in,
-  output logic [383:0]                  ext_rdata_out,
+  output logic [STORE_BITS-1:0]         ext_rdata_out,
 
   output logic [MUL_LANES-1:0]          mul_start,
   output logic [FP_BITS-1:0]            mul_a,
@@ -49,7 +54,13 @@ module store_ooc
   output logic [ADD_LANES-1:0][3:0]     add_op,
   output logic [ADD_LANES-1:0][FP_BITS-1:0] add_a,
   output logic [ADD_LANES-1:0][FP_BITS-1:0] add_b,
-  output logic                          add_flag
+  output logic                          add_flag,
+
+  output logic [3:0]                    parity_operand_error_out,
+  output logic [1:0]                    parity_operand_ctx_out,
+  output logic [3:0][8:0]               parity_operand_addr_out,
+  output logic [3:0][3:0]               parity_operand_group_out,
+  output logic                          parity_operand_inv_out
 );
 
   logic [1:0]                         phase;
@@ -67,32 +78,45 @@ module store_ooc
   logic [1:0][1:0]                    land_add_lane;
   logic                               land_mul_we;
   logic [8:0]                         land_mul_addr;
+  logic [1:0]                         land_add_inject;
+  logic                               land_mul_inject, land_inv_inject;
+  logic [3:0]                         land_inject_group;
   logic                               flag, job_start;
   logic [ADD_LANES-1:0][FP_BITS-1:0]  add_result;
   logic [FP_BITS-1:0]                 mul_result;
   logic                               inv_done;
   logic [FP_BITS-1:0]                 inv_result;
+  logic [11:0]                        inv_result_parity;
   logic                               ext_we, ext_re;
   logic [1:0]                         ext_wctx, ext_rctx;
   logic [8:0]                         ext_waddr, ext_raddr;
-  logic [383:0]                       ext_wdata, ext_rdata;
+  logic [STORE_BITS-1:0]              ext_wdata, ext_rdata;
 
   logic                               read0_enable, read1_enable;
   logic [8:0]                         read0_addr_a, read0_addr_b, read1_addr_a, read1_addr_b;
   logic [FP_BITS-1:0]                 data0_a, data0_b, data1_a, data1_b;
+  logic [11:0]                        parity0_a, parity0_b, parity1_a, parity1_b;
+  logic [3:0]                         read_from_bank;
   logic                               rom_enable;
   logic [8:0]                         rom_addr;
   logic [STORE_BITS-1:0]              rom_data;
   logic [2:0]                         write_enable;
   logic [2:0][8:0]                    write_addr;
   logic [2:0][FP_BITS-1:0]            write_data;
+  logic [2:0]                         write_inject;
+  logic [2:0][3:0]                    write_inject_group;
   logic [2:1]                         forward_valid;
   logic [2:1][8:0]                    forward_addr;
   logic [2:1][FP_BITS-1:0]            forward_data;
+  logic [3:0]                         parity_operand_error;
+  logic [1:0]                         parity_operand_ctx;
+  logic [3:0][8:0]                    parity_operand_addr;
+  logic [3:0][3:0]                    parity_operand_group;
+  logic                               parity_operand_inv;
 
-  // Every input and the external read data pass a register, as they leave or enter the sequencer,
-  // the lanes, the inverter, the intake and the read-out in the engine, so that the unit's paths
-  // from and to its neighbours are timed.
+  // Every input, the external read data and the parity events pass a register, as they leave or
+  // enter the sequencer, the lanes, the inverter, the intake, the read-out and the register target
+  // in the engine, so that the unit's paths from and to its neighbours are timed.
   always_ff @(posedge clk) begin
     phase          <= phase_in;
     issue_valid    <= issue_valid_in;
@@ -112,12 +136,17 @@ module store_ooc
     land_add_lane  <= land_add_lane_in;
     land_mul_we    <= land_mul_we_in;
     land_mul_addr  <= land_mul_addr_in;
+    land_add_inject   <= land_add_inject_in;
+    land_mul_inject   <= land_mul_inject_in;
+    land_inv_inject   <= land_inv_inject_in;
+    land_inject_group <= land_inject_group_in;
     flag           <= flag_in;
     job_start      <= job_start_in;
     add_result     <= add_result_in;
     mul_result     <= mul_result_in;
     inv_done       <= inv_done_in;
     inv_result     <= inv_result_in;
+    inv_result_parity <= inv_result_parity_in;
     ext_we         <= ext_we_in;
     ext_wctx       <= ext_wctx_in;
     ext_waddr      <= ext_waddr_in;
@@ -126,6 +155,11 @@ module store_ooc
     ext_rctx       <= ext_rctx_in;
     ext_raddr      <= ext_raddr_in;
     ext_rdata_out  <= ext_rdata;
+    parity_operand_error_out <= parity_operand_error;
+    parity_operand_ctx_out   <= parity_operand_ctx;
+    parity_operand_addr_out  <= parity_operand_addr;
+    parity_operand_group_out <= parity_operand_group;
+    parity_operand_inv_out   <= parity_operand_inv;
   end
 
   fexp_store u_store (
@@ -142,9 +176,16 @@ module store_ooc
     .data0_b       (data0_b),
     .data1_a       (data1_a),
     .data1_b       (data1_b),
+    .parity0_a     (parity0_a),
+    .parity0_b     (parity0_b),
+    .parity1_a     (parity1_a),
+    .parity1_b     (parity1_b),
+    .read_from_bank (read_from_bank),
     .write_enable  (write_enable),
     .write_addr    (write_addr),
     .write_data    (write_data),
+    .write_inject  (write_inject),
+    .write_inject_group (write_inject_group),
     .ext_we        (ext_we),
     .ext_wctx      (ext_wctx),
     .ext_waddr     (ext_waddr),
@@ -165,6 +206,7 @@ module store_ooc
   fexp_operand u_operand (
     .clk            (clk),
     .rst_n          (rst_n),
+    .phase          (phase),
     .issue_valid    (issue_valid),
     .issue_addr_a   (issue_addr_a),
     .issue_addr_b   (issue_addr_b),
@@ -187,6 +229,11 @@ module store_ooc
     .data0_b        (data0_b),
     .data1_a        (data1_a),
     .data1_b        (data1_b),
+    .parity0_a      (parity0_a),
+    .parity0_b      (parity0_b),
+    .parity1_a      (parity1_a),
+    .parity1_b      (parity1_b),
+    .read_from_bank (read_from_bank),
     .rom_enable     (rom_enable),
     .rom_addr       (rom_addr),
     .rom_data       (rom_data),
@@ -195,6 +242,9 @@ module store_ooc
     .forward_data   (forward_data),
     .inv_done       (inv_done),
     .inv_result     (inv_result),
+    .inv_result_parity (inv_result_parity),
+    .inv_inject     (land_inv_inject),
+    .inv_inject_group (land_inject_group),
     .job_start      (job_start),
     .flag           (flag),
     .mul_start      (mul_start),
@@ -205,7 +255,12 @@ module store_ooc
     .add_op         (add_op),
     .add_a          (add_a),
     .add_b          (add_b),
-    .add_flag       (add_flag)
+    .add_flag       (add_flag),
+    .parity_operand_error (parity_operand_error),
+    .parity_operand_ctx   (parity_operand_ctx),
+    .parity_operand_addr  (parity_operand_addr),
+    .parity_operand_group (parity_operand_group),
+    .parity_operand_inv   (parity_operand_inv)
   );
 
   fexp_writeback u_writeback (
@@ -216,11 +271,16 @@ module store_ooc
     .add_lane      (land_add_lane),
     .mul_we        (land_mul_we),
     .mul_addr      (land_mul_addr),
+    .add_inject    (land_add_inject),
+    .mul_inject    (land_mul_inject),
+    .inject_group  (land_inject_group),
     .add_result    (add_result),
     .mul_result    (mul_result),
     .write_enable  (write_enable),
     .write_addr    (write_addr),
     .write_data    (write_data),
+    .write_inject  (write_inject),
+    .write_inject_group (write_inject_group),
     .forward_valid (forward_valid),
     .forward_addr  (forward_addr),
     .forward_data  (forward_data)

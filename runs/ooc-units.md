@@ -107,6 +107,123 @@ The same source does not always give the same figure. `trace_store` seed 1 gave 
 in this checkout and 156.59 MHz in the release run from the same RTL and script. A difference of that
 size between the baseline and the parity commit says nothing about parity.
 
+## Parity commit
+
+`make ooc` ran again on the RTL of d06491b, which carries parity in the store, the operand
+steering, the write-back, the sequencer, the inverter and the register target, from 23:58 to 00:05
+UTC: 28 seeds, 450 s of wall time, with the same tools. `OOC_JOBS` was 10, and the two store seeds
+of the release 1.0 RTL below ran beside them, so no more than 12 nextpnr processes ran at once. The
+load average stood at about 21. Every seed took between half and three quarters of its baseline time, the
+units that did not change as well, so the times reflect the machine more than the netlists.
+
+The harnesses were brought up to the units' new ports. `store_ooc.sv` takes the 396-bit external
+words, the sequencer's injection marks (`land_add_inject`, `land_mul_inject`, `land_inv_inject`,
+`land_inject_group`) and the inverter's `inv_result_parity` from input registers. It wires the
+store's parity and `read_from_bank` outputs, the write-back's injection flips and the phase into the
+operand steering and the store as `fexp_engine` does, and registers the five event outputs of the
+operand steering. `regs_ooc.sv` takes the operand, word and read-out events and both injection clears
+from input registers, and registers the eight injection key outputs, because `inject_armed` and
+`inject_write` are decoded in the request cycle and go on into the sequencer and the intake.
+`tools/lint.sh` now lints both harnesses with Verilator `-Wall`, so a port that a unit gains and its
+harness leaves open fails the lint. The store runs add `--detailed-timing-report` (`DETAIL=1` of
+`tools/ooc_timing.sh`), which `tools/endpoint_slack.py` reads.
+
+| Unit | LUT4 | FF | EBR | Seed | Release 1.0 (MHz) | Parity (MHz) | Change | Worst path | ns (routing) | Time |
+|---|---|---|---|---|---|---|---|---|---|---|
+| store unit (`store_ooc`) | 12,907 | 10,733 | 77 | 1 | 105.94 | 91.94 | -13.2 % | sequencer's `land_add_lane` register through the lane select of write position 0, its parity generator and the bank write select into context 2, bank B, column 10, DIB17 (parity of group 11) | 10.88 (8.83) | 7 min |
+| | | | | 2 | 104.60 | 92.31 | -11.7 % | the same path into context 1, bank B, column 0, DIB14 (parity of group 0) | 10.83 (8.79) | 7 min |
+| `inverter` | 5,379 | 7,402 | 0 | 1 | 86.24 | 80.43 | -6.7 % | control register through the step choice and the 384-bit `e` chain into `e` | 12.43 (6.67) | 6 min |
+| | | | | 2 | 81.86 | 79.62 | -2.7 % | the same path | 12.56 (6.58) | 6 min |
+| `fexp_sequencer` | 2,143 | 1,433 | 16 | 1 | 90.60 | 88.46 | -2.4 % | microprogram block RAM read through the address base adder into `decode_addr_a_q` | 11.31 (4.72) | 2 min |
+| | | | | 2 | 89.59 | 89.89 | +0.3 % | the same path | 11.13 (4.54) | 2 min |
+| `fexp_operand` | 5,011 | 3,981 | 0 | 1 | 145.65 | 141.58 | -2.8 % | registered group error of operand 0a through the lowest-group encoder into the reset input of `parity_operand_ctx` | 7.06 (5.21) | 2 min |
+| | | | | 2 | 157.75 | 162.21 | +2.8 % | registered group error of operand 1a into the reset input of `parity_operand_addr` | 6.17 (4.31) | 2 min |
+| `fexp_writeback` | 773 | 1,587 | 0 | 1 | 760.46 | 947.87 | +24.6 % | `op1_data_q` into `fwd1_data_q` | 1.06 (0.60) | 31 s |
+| | | | | 2 | 946.97 | 929.37 | -1.9 % | `mul_data_q` into `mul_data_qq` | 1.08 (0.62) | 29 s |
+| register target (`regs_ooc`) | 816 | 803 | 0 | 1 | 160.46 | 113.70 | -29.1 % | request address through the write decode, the capture clear and the capture choice into `capture_addr_q` | 8.80 (6.46) | 44 s |
+| | | | | 2 | 141.48 | 119.65 | -15.4 % | the same path into another bit of `capture_addr_q` | 8.36 (6.03) | 49 s |
+
+The store unit's counts include the harness's 3,304 input and output registers. Every changed unit
+meets 67 MHz on both seeds. The endpoints of the register target were named by tracing the fan-in
+of the endpoint flip-flop in the synthesized netlist, whose names Yosys had replaced. The cone of
+seed 1 holds bit 4 of `uprog_addr_q`, `parity_word_pc` and each of the four operand addresses, and
+nothing else of that width, which only the capture address selects between.
+
+The units that parity did not change gave the following. The trace store and the prototype registers
+of the bridge domain changed since the baseline with the trace control (bf777ad), not with parity.
+
+| Unit | Seed | Release 1.0 (MHz) | Parity commit (MHz) | Time |
+|---|---|---|---|---|
+| `mul_array` | 1, 2 | 103.95, 96.17 | 103.95, 96.17 | 2 min, 3 min |
+| `mul_resolve` | 1, 2 | 116.59, 111.78 | 116.59, 111.78 | 4 min, 3 min |
+| `add_lane` | 1, 2 | 79.28, 79.50 | 79.28, 79.50 | 4 min, 4 min |
+| `trace_encoder` | 1, 2 | 112.04, 109.12 | 112.04, 109.12 | 1 min, 1 min |
+| `trace_store` | 1 to 4 | 145.37, 147.47, 160.08, 149.99 | 155.57, 158.03, 155.50, 147.62 | 44 s, 39 s, 38 s, 36 s |
+| bridge domain, usb_clk | 1 to 4 | 127.03, 114.10, 114.05, 134.77 | 130.74, 116.54, 123.27, 127.11 | 104 s, 98 s, 94 s, 97 s |
+
+The bridge clock now misses 133.33 MHz on all four seeds, so `make ooc` again exits with an error
+(exit 2). Its other four clocks meet their targets.
+
+### Store unit
+
+The worst path is now the parity bit of a write position on its way to the bank write ports. The
+first result of an add pair goes to the store in the cycle it leaves its lane, so `land_add_lane`
+selects one of two lane results, the 32-bit XOR tree of the group follows (three LUT4), then the
+injection flip and the two-level bank write select. Routing takes 8.8 ns of the 10.9 ns. The first
+hop alone, from `land_add_lane` to the lane select LUT4 of the 384 bits, takes 2.9 ns on seed 1 and
+3.4 ns on seed 2. Three steps of the critical path of seed 1 in `report.json` (delay, then arrival):
+
+    routing   2.88   3.34 land_add_lane_TRELLIS_FF_Q.Q -> u_writeback.write_data_LUT4_Z_354.B
+    routing   0.63   7.16 u_store.g_position[0].u_parity.parity_LUT4_Z.F -> u_store.position_word_LUT4_Z_9.C
+    routing   1.70  10.74 u_store.bank_wdata_LUT4_Z_394.F -> u_store.g_context[2].u_bank_b.memory.0.10.DIB17
+
+The data bits of the same ports and the operand reads moved by less than 0.5 ns (tables below), so
+the loss is the generator's. Two changes would shorten the path without changing the schedule. The
+sequencer can give the write-back one copy of `land_add_lane` per store column, as the store does for
+its own selects, to shorten the first hop. If more is needed, the generator can work from a register
+and the bank write follow a cycle later, with the forward route covering that cycle. At 67 MHz the
+unit keeps 4.0 ns, so neither was made.
+
+### Register target
+
+The capture registers load when an event arrives and the capture is empty or is being cleared, and
+they clear on a write of PARITY_CAPTURE with bit 31 set. The capture clear therefore puts the whole
+write decode in front of the capture choice: the request address, the refusal decode with the
+context states, `do_write` and the address compare, then the enable and the select of the capture
+address. That is nine LUT4 against five on the release 1.0 path into the staged word's enable, and
+6.5 ns of routing. The request fields change only at bus edges and are used one core cycle later, so
+the address can be decoded on the bus side into flags held with the request. Every write strobe then
+starts from a flip-flop and the cycle behaviour does not change. At 113.70 MHz the unit has 6.1 ns of
+slack at 67 MHz and needs no change.
+
+### Inverter
+
+Seed 1 lost 6.7 %. Its path is of the same kind as in the baseline, a control register through the
+step choice into a 384-bit carry chain (`e` now, `t` before), and parity is not on it. The result
+generator reads the result select that follows the `s` and `t` registers and drives only the
+inverter's output. The logic delay of the path is unchanged (5.30 ns against 5.34 ns) and the routing
+grew by 0.88 ns, in the fan-out of the step choice (`decided`, `entering`), which the placer moved
+when the generator's 144 LUT4 joined the netlist. Both seeds lie less than 2.3 MHz below the baseline's
+slower seed, and the inverter keeps 2.4 ns of slack at 67 MHz. Should more be needed, the step
+choice can be duplicated for each segment of the chain to shorten its fan-out.
+
+### Bank write ports
+
+`tools/endpoint_slack.py` over the 2,376 data inputs of the 66 store block RAMs at 14.93 ns, before
+the block RAM's setup time. The release 1.0 figures come from the store harness of commit 061c2cc
+rerun from an archive of that commit with only `DETAIL=1` added. It gave 105.94 and 104.60 MHz again,
+so these are the placements of the baseline.
+
+| Seed | Release 1.0, worst | Parity commit, worst | Parity commit, data bits only | Worst endpoint on the parity commit |
+|---|---|---|---|---|
+| 1 | 7.25 ns | 4.19 ns | 7.18 ns | context 2, bank B, column 10, DIB17 (parity of group 11) |
+| 2 | 7.68 ns | 4.23 ns | 7.23 ns | context 1, bank B, column 0, DIB14 (parity of group 0) |
+
+At release 1.0 the reserved bits were constant zero behind the write select and kept 9.48 ns or
+more. The parity bits now arrive 3.0 ns after the latest data bit on both seeds, the top of the
+2 to 3 ns that the FPGA manual (section Parity timing) assumes for the tree. The worst slack at the
+operand registers changed from 5.49 to 5.15 ns on seed 1 and from 5.37 to 4.97 ns on seed 2.
+
 ## Checks seen to fail
 
 - The time limit: `OOC_LIMIT=0.5 sh fpga/flow/ooc_all.sh build/ooc-limit bridge` printed
@@ -121,6 +238,12 @@ size between the baseline and the parity commit says nothing about parity.
   nextpnr wrote a report with an Fmax and no critical path.
 - The comparison of the floorplan's pinned sites before and after the change showed 16 differences when
   the microprogram store's first column was moved from x 31 to x 32 in a copy of `block_rams.py`.
+- `tools/lint.sh`, run in a copy of the tree with the release 1.0 `regs_ooc.sv`, failed with 25
+  `PINMISSING` warnings (`Instance has missing pin: 'parity_operand_error'` and on), exit 1. With a
+  `store_ooc.sv` whose register of `land_inv_inject_in` was deleted it failed on `UNDRIVEN`
+  (`land_inv_inject`) and `UNUSEDSIGNAL` (`land_inv_inject_in`), exit 1.
+- `tools/endpoint_slack.py` on the store report of the baseline run, which has no detailed timing,
+  stopped with `the report has no detailed net timings`, exit 1.
 
 ## What was left
 
@@ -131,3 +254,13 @@ size between the baseline and the parity commit says nothing about parity.
 - `make release` was not run with these changes. Only its out-of-context verdict was exercised, with
   the stand-in described above.
 - The cause of the run-to-run differences above was not looked into.
+- The inverter's result generator drives an output of the inverter run alone, and the store harness
+  takes `inv_result_parity` from an input register, so the path through the result select and the
+  generator into the operand steering's INV parity is not timed out of context. The sequencer's new
+  inputs (`operand_parity_error` into the abort choice, the injection key) are likewise ports of a
+  unit run alone.
+- The register target's harness registers only its new outputs. The release 1.0 outputs (`prdata`,
+  `uprog_we` and the others) stay direct so that the figures compare, and the paths into them are not
+  timed.
+- The image was not placed and routed on the parity RTL here, so the slack at the bank write ports at
+  20 ns is not measured.
