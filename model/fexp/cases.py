@@ -4,7 +4,7 @@ import os
 import random
 import sys
 
-from . import asm, field, issue, parity
+from . import asm, field, interp, isa, issue, parity, vectors
 from .field import Fp2, Fp6, Fp12, p, r
 
 GENERATOR = "python3 -m fexp.cases"
@@ -214,6 +214,8 @@ def generate(directory):
     job = out.job(field.to_limbs(random_fp12(rng)), "last conversion-out write flipped, read-out PARITY")
     job.update(context=1, inject=key_of(last, 1, 9), others=[other(out, rng, 0), other(out, rng, 2)])
     out.write("full_parity", "full", [job])
+
+    top_parity(out, random.Random(SEED + 2))
     return out.files
 
 
@@ -284,6 +286,132 @@ def parity_jobs(out, image, rng):
         job.update(context=context, inject=key)
         jobs.append(job)
     return jobs
+
+
+# keyed jobs of the top-level testbench; the high byte of a tag names the scenario that runs the job
+TOP_ROLES = {"sources": 0x71, "commit": 0x72, "meet": 0x73, "core_reset": 0x74, "positions": 0x75,
+             "phases": 0x76, "readout": 0x77, "square": 0x78, "first_jobs": 0x79}
+
+
+class CaseError(ValueError):
+    pass
+
+
+def top_parity(out, rng):
+    """Keys for the parity scenarios of tb/top, checked here against the property each scenario relies on."""
+    from .ucode import shorts
+    images = {name: asm.assemble(getattr(shorts, name + "_program")().text())
+              for name in ("inv", "fp12mul", "csq", "loop")}
+    counters = {}
+
+    def plain(role, note, limbs=None):
+        counters[role] = counters.get(role, 0) + 1
+        limbs = field.to_limbs(random_fp12(rng)) if limbs is None else limbs
+        return {"tag": TOP_ROLES[role] << 8 | counters[role], "limbs": limbs_hex(limbs), "note": note}
+
+    def job(role, image, key, context, note, others=True):
+        entry = plain(role, note)
+        tag = entry["tag"]
+        entry.update(context=context, inject=key)
+        contexts = [c for c in range(3) if c != context]
+        if others:
+            # the others start after the keyed job, in intake order, as in the testbench
+            entry["others"] = [{"context": c, "tag": tag | 0x80 | c, "start": 3 + c + 600 * (n + 1)}
+                               for n, c in enumerate(contexts)]
+        outcome = run_entry(images[image], entry)
+        return entry, outcome
+
+    def run_entry(image, entry):
+        parity_job, key, others = vectors.parity_job(entry)
+        return parity.run(image, parity_job, others, key)
+
+    def expect(condition, message):
+        if not condition:
+            raise CaseError("top-level parity cases: " + message)
+
+    def traffic(image):
+        walk = parity.walk(image, issue.schedule(image))
+        readers = {}
+        for read in walk.reads:
+            if read.write is not None and read.write >= 0 and not read.forwarded:
+                readers.setdefault(read.write, []).append(read)
+        return walk, readers
+
+    def others_ok(outcome):
+        return all(o.error == interp.OK for o in outcome.jobs[1:])
+
+    # inv: intake limb, INV result, damaged word, and the keys of meet and core_reset
+    inv_jobs = []
+    entry, outcome = job("sources", "inv", {"kind": 3, "context": 0, "address": 0, "group": 5}, 0,
+                         "intake limb 0 flipped, read by the first MUL, PARITY")
+    expect(outcome.main.error == interp.PARITY and outcome.events[0].source == parity.STORE and others_ok(outcome),
+           "inv limb 0 key")
+    inv_jobs.append(entry)
+    entry, outcome = job("sources", "inv", {"kind": 2, "context": 1, "occurrence": 1, "group": 9}, 1,
+                         "INV result flipped, read by MULI, PARITY")
+    expect(outcome.main.error == interp.PARITY and outcome.events[0].source == parity.INV_REGISTER
+           and others_ok(outcome), "inv INV key")
+    inv_jobs.append(entry)
+    entry, outcome = job("commit", "inv", {"kind": 4, "address": 2, "group": 1}, 0,
+                         "microprogram word 2 damaged in bit 71, PARITY, image valid cleared")
+    # every job that runs on the damaged image aborts at the same slot with its own event
+    expect(all(o.error == interp.PARITY and o.cycles == outcome.main.cycles for o in outcome.jobs)
+           and len(outcome.events) == 3 and min(outcome.events).context == 0, "inv damaged word")
+    inv_jobs.append(entry)
+    entry, outcome = job("meet", "inv", {"kind": 3, "context": 2, "address": 0, "group": 0}, 2,
+                         "intake limb 0 flipped in context 2, PARITY")
+    expect(outcome.main.error == interp.PARITY and len(outcome.events) == 1, "inv meet key")
+    inv_jobs.append(entry)
+    entry, outcome = job("core_reset", "inv", {"kind": 2, "context": 2, "occurrence": 1, "group": 3}, 2,
+                         "INV result flipped in context 2, PARITY")
+    expect(outcome.main.error == interp.PARITY and len(outcome.events) == 1, "inv core reset key")
+    inv_jobs.append(entry)
+    out.write("ci_top_inv", "inv", inv_jobs)
+
+    # fp12mul: a flip at each write position, two events a slot apart, and the read-out key
+    image = images["fp12mul"]
+    walk, readers = traffic(image)
+    fp_jobs = []
+    for position in range(3):
+        index = next(i for i, w in enumerate(walk.writes) if w.position == position and i in readers)
+        entry, outcome = job("positions", "fp12mul", key_of(walk.writes[index], position, 4 + position), position,
+                             "write position %d flipped, read from the bank, PARITY" % position)
+        expect(outcome.main.error == interp.PARITY and others_ok(outcome), "position %d key" % position)
+        fp_jobs.append(entry)
+    index = next(i for i, reads in readers.items() if any(r.slot == reads[0].slot + 1 for r in reads))
+    for context in range(3):
+        entry, outcome = job("phases", "fp12mul", key_of(walk.writes[index], context, 3 + context), context,
+                             "flipped word read in two slots in a row, PARITY")
+        cycles = {event.cycle % 2 for event in outcome.events}
+        expect(outcome.main.error == interp.PARITY and cycles == {0, 1}, "phases key")
+        fp_jobs.append(entry)
+    entry, outcome = job("readout", "fp12mul", key_of(parity.last_output_write(image), 1, 2), 1,
+                         "last conversion-out write flipped, read-out PARITY")
+    expect(outcome.main.error == interp.PARITY and [e.source for e in outcome.events] == [parity.READOUT]
+           and others_ok(outcome), "read-out key")
+    fp_jobs.append(entry)
+    out.write("ci_top_fp12mul", "fp12mul", fp_jobs)
+
+    # csq: a squaring whose shared operand is damaged
+    image = images["csq"]
+    walk, readers = traffic(image)
+    index = next(i for i, reads in readers.items()
+                 if sum(r.slot == reads[0].slot and r.operation == reads[0].operation for r in reads) == 2
+                 and image.fetch(reads[0].pc).ops()[reads[0].operation].code in isa.MUL_CLASS)
+    entry, outcome = job("square", "csq", key_of(walk.writes[index], 0, 7), 0,
+                         "squaring reads one flipped word as A and B, PARITY")
+    events = outcome.events
+    expect(outcome.main.error == interp.PARITY and len(events) == 2 and events[0].cycle == events[1].cycle
+           and others_ok(outcome), "squaring key")
+    out.write("ci_top_csq", "csq", [entry])
+
+    # loop: the first jobs after power-up, an operand injection and a limb above p
+    entry, outcome = job("first_jobs", "loop", {"kind": 3, "context": 1, "address": 0, "group": 2}, 1,
+                         "intake limb 0 flipped, PARITY", others=False)
+    expect(outcome.main.error == interp.PARITY, "loop limb key")
+    limbs = field.to_limbs(random_fp12(rng))
+    limbs[3] = p + 1 + rng.randrange(1 << 20)
+    out.write("ci_top_loop", "loop", [entry, plain("first_jobs", "limb 3 above p, LIMB_RANGE", limbs)])
 
 
 def load(path):
