@@ -15,9 +15,11 @@ ci="selftest jobs malformed load_busy no_image cycle_limit reset_core reset_sdra
   restart_race bridge_then_core register_reset reset_undrained load_restart first_core first_bridge
   trace_capture trace_live trace_overflow trace_wrap trace_read_reset trace_reset_sdram trace_cut
   trace_bridge_reset trace_clock_stop trace_first_ready trace_share meet_registers meet_link
-  link_status_cut release_cut release_unseen late_core_event"
+  link_status_cut release_cut release_unseen late_core_event
+  parity_positions parity_sources parity_readout parity_commit parity_phases parity_square parity_meet
+  parity_core_reset parity_first_jobs parity_first_random"
 scenarios=${*:-$ci}
-cases=${CASES:-ci_fp12mul ci_inv ci_csq ci_loop ci_bad}
+cases=${CASES:-ci_fp12mul ci_inv ci_csq ci_loop ci_bad ci_top_inv ci_top_fp12mul ci_top_csq ci_top_loop}
 case_dir=${CASE_DIR:-tests/cases}
 plant=${PLANT:-0}
 failed=0
@@ -84,8 +86,11 @@ run_one() {
   name=$1
   rm -rf "$build/$name"
   mkdir -p "$build/$name"
+  # the stores' power-up contents at random for this one
+  fill=""
+  [ "$name" = parity_first_random ] && fill="+sram_fill=20261226"
   timeout "${RUN_TIMEOUT:-600}" "$build/top/tb_top" +scenario="$name" +vec="$vectors" +plant="$plant" +trace_dir="$build/$name" \
-    ${TB_ARGS:-} >"$build/$name.log" 2>&1
+    $fill ${TB_ARGS:-} >"$build/$name.log" 2>&1
   grep "^SCENARIO" "$build/$name.log" || echo "SCENARIO $name FAIL (no verdict, see $build/$name.log)"
 }
 

@@ -50,6 +50,10 @@ module tb_top;
   localparam logic [11:0] A_JOBS_REJECTED = 12'h058;
   localparam logic [11:0] A_JOBS_ABORTED = 12'h05C;
   localparam logic [11:0] A_PARITY_ERRORS = 12'h060;
+  localparam logic [11:0] A_PARITY_STATUS = 12'h064;
+  localparam logic [11:0] A_PARITY_CAPTURE = 12'h068;
+  localparam logic [11:0] A_PARITY_INJECT = 12'h06C;
+  localparam logic [11:0] A_INJECT_COUNT = 12'h070;
   localparam logic [11:0] A_LINK_STATUS = 12'h800;
   localparam logic [11:0] A_CLOCK_LOSSES = 12'h804;
   localparam logic [11:0] A_CORE_RESETS = 12'h808;
@@ -416,6 +420,8 @@ module tb_top;
   longint chip_pushed;
   longint chip_gate = -1;
   int gate_frame = -1;
+  int gate_words = 2;
+  longint frame_first_word[int];
 
   function automatic void chip_push(input logic [31:0] word);
     chip_rx.push_back(word);
@@ -448,7 +454,8 @@ module tb_top;
         frames_resent++;
       end else if (new_frames.size() > 0) begin
         if (new_frames[0] == gate_frame)
-          chip_gate = chip_pushed + 2;
+          chip_gate = chip_pushed + gate_words;
+        frame_first_word[new_frames[0]] = chip_pushed;
         current = frame_first_copy.exists(new_frames[0]) ? frame_first_copy[new_frames[0]]
                                                           : frame_words[new_frames[0]];
         sent_log.push_back(new_frames[0]);
@@ -498,6 +505,7 @@ module tb_top;
   int job_answers[int];
   logic [15:0] job_first_status[int];
   int job_answer_restarts[int];
+  int job_context[int];
   int late_core_resets;
 
   logic [11:0] reg_addr[int];
@@ -604,6 +612,8 @@ module tb_top;
           $display("    limb %0d got %h expected %h", k, limbs[k*LIMB_BITS +: LIMB_BITS],
                    job_limbs[tag][k*LIMB_BITS +: LIMB_BITS]);
     end
+    if (job_context.exists(tag) && status[7:4] != 4'd8 && int'(status[3:2]) != job_context[tag])
+      fail($sformatf("tag %04h ran in context %0d, expected %0d", tag, status[3:2], job_context[tag]));
     job_answers[tag] = 1;
     job_first_status[tag] = status;
     job_answer_restarts[tag] = restarts_seen;
@@ -615,7 +625,7 @@ module tb_top;
       tally_passed++;
     if (status[7:4] >= 4'd1 && status[7:4] <= 4'd3)
       tally_rejected++;
-    if (status[7:4] >= 4'd4 && status[7:4] <= 4'd7)
+    if (status[7:4] >= 4'd4 && status[7:4] <= 4'd7 || status[7:4] == 4'd9)
       tally_aborted++;
   endtask
 
@@ -1246,6 +1256,28 @@ module tb_top;
   element_t vec_out[$];
   logic [7:0] current_image;
 
+  // jobs with an injection key, kept out of the image blocks so that no other scenario sends them
+  typedef struct {
+    int image;
+    logic [15:0] tag;
+    logic [15:0] status;
+    int unsigned cycles;
+    logic [31:0] inject;
+    logic [15:0] count;
+    int home;
+    bit damaged;
+    logic [11:0] damage_address;
+    logic [71:0] damage_word;
+    int increase;
+    logic [31:0] parity_status;
+    logic [31:0] parity_capture;
+    bit image_valid;
+  } keyed_t;
+
+  keyed_t keyed[$];
+  element_t keyed_in[$];
+  element_t keyed_out[$];
+
   task automatic parse_limbs(input string line, input string keyword, output element_t value);
     logic [383:0] limb[12];
     string word;
@@ -1264,9 +1296,12 @@ module tb_top;
     string line;
     string word;
     image_t image;
-    logic [15:0] tag;
-    logic [15:0] status;
-    int unsigned cycles;
+    keyed_t job;
+    bit open;
+    bit has_key;
+    bit has_in;
+    int valid;
+    element_t job_in;
     element_t value;
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -1277,7 +1312,14 @@ module tb_top;
       if (line.len() < 2 || line[0] == "#" || line[0] == "/")
         continue;
       void'($sscanf(line, "%s", word));
+      if (word != "job" && word != "image" && !open) begin
+        fail($sformatf("vector line outside a job: %s", line));
+        continue;
+      end
       if (word == "image") begin
+        if (open)
+          fail($sformatf("job %04h has no out line", job.tag));
+        open = 1'b0;
         count = $sscanf(line, "image %s %h %h %d", image.path, image.id, image.limit, image.words);
         if (count != 4)
           fail($sformatf("unparsed vector line: %s", line));
@@ -1285,27 +1327,60 @@ module tb_top;
         image.count = 0;
         images.push_back(image);
       end else if (word == "job") begin
-        count = $sscanf(line, "job %h %h %d", tag, status, cycles);
+        if (open)
+          fail($sformatf("job %04h has no out line", job.tag));
+        job = '{default: 0};
+        job.image = images.size() - 1;
+        count = $sscanf(line, "job %h %h %d", job.tag, job.status, job.cycles);
         if (count != 3 || images.size() == 0)
           fail($sformatf("unparsed vector line: %s", line));
-        vec_status.push_back(status);
-        vec_cycles.push_back(cycles);
-        images[images.size() - 1].count++;
+        open = 1'b1;
+        has_key = 1'b0;
+        has_in = 1'b0;
+      end else if (word == "inject") begin
+        count = $sscanf(line, "inject %h %h %d", job.inject, job.count, job.home);
+        if (count != 3 || has_in)
+          fail($sformatf("unparsed vector line: %s", line));
+        has_key = 1'b1;
+      end else if (word == "damage") begin
+        count = $sscanf(line, "damage %h %h", job.damage_address, job.damage_word);
+        if (count != 2 || !has_key)
+          fail($sformatf("unparsed vector line: %s", line));
+        job.damaged = 1'b1;
+      end else if (word == "parity") begin
+        count = $sscanf(line, "parity %d %h %h %d", job.increase, job.parity_status, job.parity_capture, valid);
+        if (count != 4 || !has_key)
+          fail($sformatf("unparsed vector line: %s", line));
+        job.image_valid = valid != 0;
       end else if (word == "in") begin
-        parse_limbs(line, "in", value);
-        vec_in.push_back(value);
+        parse_limbs(line, "in", job_in);
+        has_in = 1'b1;
       end else if (word == "out") begin
         parse_limbs(line, "out", value);
-        vec_out.push_back(value);
+        if (!has_in)
+          fail($sformatf("job %04h has no in line", job.tag));
+        if (has_key) begin
+          keyed.push_back(job);
+          keyed_in.push_back(job_in);
+          keyed_out.push_back(value);
+        end else begin
+          vec_status.push_back(job.status);
+          vec_cycles.push_back(job.cycles);
+          vec_in.push_back(job_in);
+          vec_out.push_back(value);
+          images[images.size() - 1].count++;
+        end
+        open = 1'b0;
       end else
         fail($sformatf("unparsed vector line: %s", line));
     end
     $fclose(fd);
-    if (vec_in.size() != vec_status.size() || vec_out.size() != vec_status.size())
-      fail("vector file has jobs without in or out lines");
+    if (open)
+      fail($sformatf("job %04h has no out line", job.tag));
     if (images.size() == 0)
       fail($sformatf("no image in vector file %s", path));
-    $display("%t read %0d images and %0d jobs from %s", $time, images.size(), vec_status.size(), path);
+    $display("%t read %0d images, %0d jobs and %0d keyed jobs from %s", $time, images.size(), vec_status.size(),
+             keyed.size(), path);
   endtask
 
   logic [71:0] image_words[4096];
@@ -1666,6 +1741,8 @@ module tb_top;
     need_vectors();
     foreach (images[i]) begin
       bit has_limit;
+      if (images[i].count == 0)
+        continue;
       has_limit = 1'b0;
       for (int j = 0; j < images[i].count; j++)
         if (vec_status[images[i].first + j][7:4] == 4'd4)
@@ -3490,6 +3567,692 @@ module tb_top;
     check_trace("share", status, 16, $sformatf("--dropped %0d", dropped));
   endtask
 
+  // parity: keyed jobs from the vector file, their registers, and the probes that place them in time
+
+  localparam int ROLE_SOURCES = 8'h71;
+  localparam int ROLE_COMMIT = 8'h72;
+  localparam int ROLE_MEET = 8'h73;
+  localparam int ROLE_CORE_RESET = 8'h74;
+  localparam int ROLE_POSITIONS = 8'h75;
+  localparam int ROLE_PHASES = 8'h76;
+  localparam int ROLE_READOUT = 8'h77;
+  localparam int ROLE_SQUARE = 8'h78;
+  localparam int ROLE_FIRST_JOBS = 8'h79;
+  localparam logic [31:0] STATUS_ALL = 32'h00017777;
+  localparam logic [31:0] CAPTURE_VALID = 32'h80000000;
+
+  bit parity_scenario;
+
+  // keyed jobs whose vector tag carries the scenario's role in its high byte
+  task automatic keyed_role(input int role, output int list[$]);
+    list = {};
+    foreach (keyed[k])
+      if (int'(keyed[k].tag[15:8]) == role)
+        list.push_back(k);
+    if (list.size() == 0)
+      fail($sformatf("no keyed job with role %02h in the vector file", role));
+  endtask
+
+  // the first block of the keyed job's image that holds jobs ending OK, for the other contexts
+  function automatic int plain_image(input int k);
+    foreach (images[i])
+      if (images[i].id == images[keyed[k].image].id && images[i].count > 0
+          && vec_status[images[i].first][7:4] == 4'd0)
+        return i;
+    return -1;
+  endfunction
+
+  int other_turn;
+
+  task automatic send_other(input int k, input int home, input int flags, output int tag);
+    int image;
+    int index;
+    image = plain_image(k);
+    if (image < 0) begin
+      fail($sformatf("no job ending OK on image %02h for the other contexts", images[keyed[k].image].id));
+      tag = -1;
+      return;
+    end
+    index = images[image].first + other_turn++ % images[image].count;
+    if (vec_status[index][7:4] != 4'd0)
+      index = images[image].first;
+    send_vector(index, flags, tag);
+    job_context[tag] = home;
+  endtask
+
+  // the keyed job in its own context with a job of the same image in each of the other two, sent
+  // in context order, so that the intake places each in the lowest idle context
+  task automatic send_keyed(input int k, input int flags, output int tag, output int others[$]);
+    others = {};
+    for (int c = 0; c < 3; c++)
+      if (c == keyed[k].home) begin
+        send_job(keyed_in[k], keyed[k].status, keyed[k].cycles, keyed_out[k], flags, tag);
+        job_context[tag] = c;
+      end else begin
+        int other;
+        send_other(k, c, flags, other);
+        others.push_back(other);
+      end
+  endtask
+
+  task automatic parity_clear(output logic [31:0] count);
+    reg_write(A_PARITY_STATUS, STATUS_ALL);
+    reg_write(A_PARITY_CAPTURE, CAPTURE_VALID);
+    reg_read(A_PARITY_ERRORS, count);
+    reg_expect(A_PARITY_STATUS, 32'h0);
+    reg_expect(A_PARITY_CAPTURE, 32'h0);
+  endtask
+
+  task automatic arm(input int k);
+    reg_write(A_INJECT_COUNT, {16'h0, keyed[k].count});
+    reg_write(A_PARITY_INJECT, keyed[k].inject);
+    wait_regs(500.0);
+    reg_expect(A_PARITY_INJECT, keyed[k].inject | CAPTURE_VALID);
+    reg_expect(A_INJECT_COUNT, {16'h0, keyed[k].count});
+  endtask
+
+  // the parity registers against the model once the keyed job and the other two have ended
+  task automatic check_keyed(input int k, input logic [31:0] count_before);
+    logic [31:0] capture;
+    capture = keyed[k].parity_capture;
+    if (plant == 31)
+      capture = capture ^ 32'h1;
+    reg_expect(A_PARITY_ERRORS, count_before + 32'(keyed[k].increase));
+    reg_expect(A_PARITY_STATUS, keyed[k].parity_status);
+    reg_expect(A_PARITY_CAPTURE, capture);
+    reg_expect(A_PARITY_INJECT, 32'h0, CAPTURE_VALID);
+    reg_expect(A_STATUS, {30'h0, keyed[k].image_valid, 1'b0}, 32'h2);
+  endtask
+
+  task automatic wait_tag(input int tag, input real timeout_us);
+    realtime deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while (job_answers[tag] == 0 && $realtime < deadline)
+      @(posedge clk_osc);
+    if (job_answers[tag] == 0)
+      fail($sformatf("tag %04h unanswered after %0.0f us", tag, timeout_us));
+  endtask
+
+  // one keyed job: registers cleared, key armed, the job run with both other contexts busy, and every
+  // parity register compared with the model
+  task automatic run_keyed(input int k);
+    logic [31:0] count_before;
+    int tag;
+    int others[$];
+    $display("%t keyed job %04h: PARITY_INJECT %08h, INJECT_COUNT %04h, context %0d", $time, keyed[k].tag,
+             keyed[k].inject, keyed[k].count, keyed[k].home);
+    parity_clear(count_before);
+    arm(k);
+    send_keyed(k, 0, tag, others);
+    wait_jobs(0, job_timeout_us);
+    check_keyed(k, count_before);
+  endtask
+
+  task automatic keyed_setup(input int role, output int list[$]);
+    power_on();
+    need_vectors();
+    keyed_role(role, list);
+    if (list.size() > 0)
+      load_image(keyed[list[0]].image);
+  endtask
+
+`ifdef TOP_PROBES
+  // core cycles from power-on, kept through core resets
+  longint parity_cycle;
+  realtime core_edge_time;
+  real core_period = 20.0;
+  int phase_seen[3][2];
+  int events_in_cycle_peak;
+  longint event_cycle[3];
+  longint execute_cycle = -1;
+  logic [11:0] execute_address;
+  bit execute_write;
+  logic [11:0] watch_address = 12'hFFF;
+  int watch_context = -1;
+  logic [11:0] watch_pc;
+  longint start_record_cycle[3];
+  longint watch_issue_cycle = -1;
+  longint end_record_cycle[3];
+  longint reset_fall_cycle = -1;
+  realtime reset_fall_time;
+
+  function automatic int ones(input logic [5:0] value);
+    ones = 0;
+    foreach (value[i])
+      ones += int'(value[i]);
+  endfunction
+
+  always @(posedge dut.clk_core) begin
+    int count;
+    int source_context;
+    parity_cycle++;
+    core_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+    if (dut.rst_core_n) begin
+      count = ones({2'b0, dut.subsystem.u_regs.parity_operand_error}) + int'(dut.subsystem.u_regs.parity_word_error)
+              + ones(dut.subsystem.u_regs.parity_readout_error);
+      if (count > events_in_cycle_peak)
+        events_in_cycle_peak = count;
+      for (int source = 0; source < 3; source++) begin
+        case (source)
+          0: source_context = |dut.subsystem.u_regs.parity_operand_error ? int'(dut.subsystem.u_regs.parity_operand_ctx) : -1;
+          1: source_context = dut.subsystem.u_regs.parity_word_error ? int'(dut.subsystem.u_regs.parity_word_ctx) : -1;
+          default: source_context = |dut.subsystem.u_regs.parity_readout_error ?
+                             int'(dut.subsystem.u_regs.parity_readout_ctx) : -1;
+        endcase
+        if (source_context >= 0 && source_context < 3) begin
+          phase_seen[source_context][dut.reg_ce]++;
+          event_cycle[source_context] = parity_cycle;
+        end
+      end
+      if (dut.subsystem.u_regs.execute && {dut.subsystem.u_regs.request_addr_q, 2'b00} == watch_address
+          && execute_cycle < 0) begin
+        execute_cycle = parity_cycle;
+        execute_write = dut.subsystem.u_regs.request_write_q;
+      end
+      if (dut.trace_valid) begin
+        if (dut.trace_data[31:30] == 2'd1)
+          start_record_cycle[dut.trace_data[29:28]] = parity_cycle;
+        if (dut.trace_data[31:30] == 2'd2)
+          end_record_cycle[dut.trace_data[29:28]] = parity_cycle;
+        if (dut.trace_data[31:30] == 2'd0 && int'(dut.trace_data[29:28]) == watch_context
+            && dut.trace_data[27:16] == watch_pc && watch_issue_cycle < 0)
+          watch_issue_cycle = parity_cycle;
+      end
+    end
+  end
+
+  always @(negedge dut.rst_core_n) begin
+    reset_fall_cycle = parity_cycle;
+    reset_fall_time = $realtime;
+  end
+
+  // random power-up contents for every SRAM model of the subsystem, as ASIC SRAM would hold
+  bit sram_filled;
+
+  function automatic logic [395:0] random_word();
+    logic [415:0] bits;
+    for (int i = 0; i < 13; i++)
+      bits[32*i +: 32] = $urandom();
+    return bits[395:0];
+  endfunction
+
+  initial begin
+    int seed;
+    if ($value$plusargs("sram_fill=%d", seed)) begin
+      void'($urandom(seed));
+      for (int a = 0; a < 512; a++) begin
+        dut.subsystem.u_engine.u_store.g_context[0].u_bank_a.memory[a] = random_word();
+        dut.subsystem.u_engine.u_store.g_context[0].u_bank_b.memory[a] = random_word();
+        dut.subsystem.u_engine.u_store.g_context[1].u_bank_a.memory[a] = random_word();
+        dut.subsystem.u_engine.u_store.g_context[1].u_bank_b.memory[a] = random_word();
+        dut.subsystem.u_engine.u_store.g_context[2].u_bank_a.memory[a] = random_word();
+        dut.subsystem.u_engine.u_store.g_context[2].u_bank_b.memory[a] = random_word();
+      end
+      for (int a = 0; a < 4096; a++)
+        dut.subsystem.u_engine.u_sequencer.u_uprog.memory[a] = 72'(random_word());
+      sram_filled = 1'b1;
+      $display("%t store and microprogram SRAMs filled at random, seed %0d", $time, seed);
+    end
+  end
+`endif
+
+  // a flip at each write position, read back from the bank
+  task automatic scenario_parity_positions();
+    int list[$];
+    keyed_setup(ROLE_POSITIONS, list);
+    foreach (list[i])
+      run_keyed(list[i]);
+  endtask
+
+  // a flip on a limb that the intake loaded and on an INV result
+  task automatic scenario_parity_sources();
+    int list[$];
+    keyed_setup(ROLE_SOURCES, list);
+    foreach (list[i])
+      run_keyed(list[i]);
+  endtask
+
+  // the last conversion-out write of context 1, seen only by the read-out, at three bridge clock drifts
+  task automatic scenario_parity_readout();
+    real drift[3] = '{310.0, -420.0, 85.0};
+    int list[$];
+    keyed_setup(ROLE_READOUT, list);
+    if (list.size() == 0)
+      return;
+    for (int seed = 0; seed < 3; seed++) begin
+      usb_ppm = drift[seed];
+      usb_wander = 0.0;
+      wait_us(1.0 + 0.37 * seed);
+      $display("%t drift seed %0d: bridge clock %0.0f ppm", $time, seed, usb_ppm);
+      run_keyed(list[0]);
+    end
+  endtask
+
+  // errors in the cycles with and without the bus phase, in every context
+  task automatic scenario_parity_phases();
+    int list[$];
+    keyed_setup(ROLE_PHASES, list);
+`ifdef TOP_PROBES
+    foreach (phase_seen[c, phase])
+      phase_seen[c][phase] = 0;
+    foreach (list[i])
+      run_keyed(list[i]);
+    if (plant == 32)
+      phase_seen[1][0] = 0;
+    for (int c = 0; c < 3; c++) begin
+      $display("%t context %0d: %0d events in cycles without the bus phase, %0d with it", $time, c,
+               phase_seen[c][0], phase_seen[c][1]);
+      if (phase_seen[c][0] == 0 || phase_seen[c][1] == 0)
+        fail($sformatf("context %0d: parity events seen on one phase of the divided clock only", c));
+    end
+`else
+    fail("parity_phases needs the TOP_PROBES build");
+`endif
+  endtask
+
+  // one squaring reads a damaged word as A and B: two events in one cycle
+  task automatic scenario_parity_square();
+    int list[$];
+    keyed_setup(ROLE_SQUARE, list);
+`ifdef TOP_PROBES
+    events_in_cycle_peak = 0;
+    foreach (list[i])
+      run_keyed(list[i]);
+    $display("%t at most %0d parity events in one core cycle", $time, events_in_cycle_peak);
+    if (events_in_cycle_peak != 2)
+      fail($sformatf("%0d events in one cycle for a squaring of a damaged word, expected 2", events_in_cycle_peak));
+`else
+    fail("parity_square needs the TOP_PROBES build");
+`endif
+  endtask
+
+  task automatic commit_word(input logic [11:0] address, input logic [71:0] word, input int expect_error);
+    reg_write(A_UPROG_ADDR, {20'h0, address});
+    reg_write(A_UPROG_DATA0, word[31:0]);
+    reg_write(A_UPROG_DATA1, word[63:32]);
+    reg_write(A_UPROG_DATA2, {24'h0, word[71:64]}, expect_error);
+    wait_regs(500.0);
+  endtask
+
+  // a commit with bad parity refused, then a damaged word let through and issued
+  task automatic scenario_parity_commit();
+    int list[$];
+    int k;
+    int image;
+    int tag;
+    int others[$];
+    logic [11:0] address;
+    logic [71:0] bad;
+    logic [31:0] count_before;
+    keyed_setup(ROLE_COMMIT, list);
+    if (list.size() == 0)
+      return;
+    k = list[0];
+    image = keyed[k].image;
+    address = keyed[k].damage_address;
+
+    // refused: the word is not written, UPROG_ADDR stays, and the commit is an event
+    bad = image_words[address] ^ {2'b01, 70'h0};
+    parity_clear(count_before);
+    reg_write(A_CONTROL, 32'h1);
+    commit_word(address, bad, 1);
+    reg_expect(A_UPROG_ADDR, {20'h0, address});
+    reg_expect(A_PARITY_ERRORS, count_before + 32'd1);
+    reg_expect(A_PARITY_STATUS, 32'h00010000);
+    reg_expect(A_PARITY_CAPTURE, CAPTURE_VALID | 32'h40000000 | {20'h0, address});
+    reg_write(A_CONTROL, 32'h2);
+    wait_regs(500.0);
+    for (int c = 0; c < 3; c++)
+      send_other(k, c, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    reg_expect(A_PARITY_ERRORS, count_before + 32'd1);
+
+    // let through with kind 4: the key is used up by the commit, which raises no event
+    parity_clear(count_before);
+    reg_write(A_PARITY_INJECT, keyed[k].inject);
+    reg_write(A_CONTROL, 32'h1);
+    wait_regs(500.0);
+    reg_expect(A_PARITY_INJECT, keyed[k].inject | CAPTURE_VALID);
+    commit_word(address, keyed[k].damage_word, 0);
+    reg_expect(A_UPROG_ADDR, {20'h0, address + 12'd1});
+    reg_expect(A_PARITY_INJECT, 32'h0, CAPTURE_VALID);
+    reg_expect(A_PARITY_ERRORS, count_before);
+    reg_write(A_CONTROL, 32'h2);
+    wait_regs(500.0);
+
+    // every job on the damaged image aborts at the damaged word, and image valid is cleared
+    send_keyed(k, 0, tag, others);
+    foreach (others[i]) begin
+      job_status[others[i]] = keyed[k].status;
+      job_cycles[others[i]] = keyed[k].cycles;
+      job_limbs[others[i]] = '0;
+    end
+    wait_jobs(0, job_timeout_us);
+    check_keyed(k, count_before);
+    send_job(vec_in[images[plain_image(k)].first], rejected_status(4'd3), 0, '0, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    load_image(image);
+    send_vector(images[plain_image(k)].first, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    reg_expect(A_PARITY_ERRORS, count_before + 32'(keyed[k].increase));
+  endtask
+
+`ifdef TOP_PROBES
+  // a register request whose last word the chip holds until the gate opens
+  task automatic gated_request(input logic [11:0] address, input bit write, input logic [31:0] data,
+                               output int tag);
+    logic [15:0] new_request;
+    new_request = new_tag();
+    tag = int'(new_request);
+    reg_addr[tag] = address;
+    reg_write_kind[tag] = write;
+    reg_wdata[tag] = data;
+    reg_expect_error[tag] = 0;
+    reg_may_drop[tag] = 1'b0;
+    reg_allow_lost[tag] = 1'b0;
+    gate_words = write ? 2 : 1;
+    if (write)
+      gate_frame = queue_frame(T_REG_WRITE, tag, '{header(T_REG_WRITE, new_request), {20'h0, address}, data},
+                               1'b1);
+    else
+      gate_frame = queue_frame(T_REG_READ, tag, '{header(T_REG_READ, new_request), {20'h0, address}}, 1'b1);
+  endtask
+
+  // a read of PARITY_STATUS (case 0), or a clear of PARITY_STATUS (1) or PARITY_CAPTURE (2), carried
+  // out in the core cycle of a new event. The request's last word is let go a number of bridge cycles
+  // after the keyed job's last word, and each round aims with the distance the one before saw
+  task automatic meet_case(input int k, input int which, inout longint aim, inout int batch_left,
+                           output bit met);
+    string names[3] = '{"read of PARITY_STATUS", "clear of PARITY_STATUS", "clear of PARITY_CAPTURE"};
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] count_before;
+    logic [31:0] value;
+    logic [31:0] status_bit;
+    int tag;
+    int request;
+    int others[$];
+    int job_frame;
+    longint end_edge;
+    longint distance;
+    met = 1'b0;
+    address = which == 2 ? A_PARITY_CAPTURE : A_PARITY_STATUS;
+    status_bit = 32'(1) << keyed[k].home;
+    for (int round = 0; round < 16 && !met; round++) begin
+      // both other contexts busy for the whole round
+      if (batch_left == 0) begin
+        wait_jobs(0, job_timeout_us);
+        for (int c = 0; c < 3; c++)
+          if (c != keyed[k].home) begin
+            int other;
+            send_other(k, c, 0, other);
+          end
+        batch_left = 2;
+      end
+      batch_left--;
+
+      if (which == 0)
+        parity_clear(count_before);
+      else
+        reg_read(A_PARITY_ERRORS, count_before);
+      arm(k);
+      while (host_busy())
+        @(posedge clk_osc);
+      send_job(keyed_in[k], keyed[k].status, keyed[k].cycles, keyed_out[k], 0, tag);
+      job_context[tag] = keyed[k].home;
+      job_frame = frame_count - 1;
+      data = which == 0 ? 32'h0 : which == 1 ? status_bit : CAPTURE_VALID;
+      gated_request(address, which != 0, data, request);
+      watch_address = address;
+      execute_cycle = -1;
+      event_cycle[keyed[k].home] = -1;
+      while (!frame_first_word.exists(job_frame) || words_in < frame_first_word[job_frame] + 145)
+        @(posedge usb_clk);
+      end_edge = bridge_edge;
+      while (bridge_edge < end_edge + aim)
+        @(posedge usb_clk);
+      chip_gate = -1;
+      gate_frame = -1;
+      wait_tag(tag, 500.0);
+      wait_reg(request, 500.0);
+      wait_regs(500.0);
+
+      distance = execute_cycle - event_cycle[keyed[k].home];
+      $display("%t meet %s, round %0d: let go %0d bridge cycles after the job, carried out %0d core cycles from the event",
+               $time, names[which], round, aim, distance);
+      if (execute_cycle < 0 || event_cycle[keyed[k].home] < 0) begin
+        fail($sformatf("meet %s: request or event not seen by the probes", names[which]));
+        return;
+      end
+      met = distance == 0;
+
+      // before, in or after the event's cycle, the outcomes of the Parity manual
+      reg_expect(A_PARITY_ERRORS, count_before + 32'd1);
+      case (which)
+        0: begin
+          value = reg_rdata[request];
+          if (plant == 33 && met)
+            value = value ^ status_bit;
+          if ((value & status_bit) != (distance > 0 ? status_bit : 32'h0))
+            fail($sformatf("PARITY_STATUS read %0d cycles from the event returned %08h", distance, value));
+          reg_expect(A_PARITY_STATUS, status_bit);
+        end
+        1: reg_expect(A_PARITY_STATUS, distance > 0 ? 32'h0 : status_bit, status_bit);
+        default: reg_expect(A_PARITY_CAPTURE, distance > 0 ? 32'h0 : keyed[k].parity_capture);
+      endcase
+      aim = aim - 2 * distance;
+      if (aim < 0)
+        aim = 0;
+    end
+    watch_address = 12'hFFF;
+    if (!met)
+      fail($sformatf("the %s never met an event in 16 rounds", names[which]));
+  endtask
+`endif
+
+  task automatic scenario_parity_meet();
+`ifdef TOP_PROBES
+    int list[$];
+    longint aim;
+    int batch_left;
+    bit met;
+    keyed_setup(ROLE_MEET, list);
+    if (list.size() == 0)
+      return;
+    aim = 160;
+    for (int which = 0; which < 3; which++)
+      meet_case(list[0], which, aim, batch_left, met);
+    wait_jobs(0, job_timeout_us);
+`else
+    fail("parity_meet needs the TOP_PROBES build");
+`endif
+  endtask
+
+`ifdef TOP_PROBES
+  // a core reset requested at the sequencer's input, where RESET_REQUEST bit 0 raises it
+  task automatic sequencer_core_reset();
+    force dut.reset_valid = 1'b1;
+    force dut.reset_domains = 3'b001;
+    wait (dut.reset_ack);
+    release dut.reset_valid;
+    release dut.reset_domains;
+    wait (!dut.rst_core_n);
+    wait (dut.rst_core_n);
+  endtask
+
+  // every register below 0x800 back at its reset value, and the core reset reported by the bridge
+  task automatic check_after_core_reset(input logic [31:0] resets);
+    wait_regs(500.0);
+    reg_expect(A_PARITY_ERRORS, plant == 34 ? 32'h1 : 32'h0);
+    reg_expect(A_PARITY_STATUS, 32'h0);
+    reg_expect(A_PARITY_CAPTURE, 32'h0);
+    reg_expect(A_PARITY_INJECT, 32'h0);
+    reg_expect(A_INJECT_COUNT, 32'h0);
+    reg_expect(A_STATUS, 32'h0, 32'h3);
+    reg_expect(A_CORE_RESETS, resets + 32'd1);
+    reg_expect(A_LINK_STATUS, 32'h1, 32'h1);
+    reg_write(A_LINK_STATUS, 32'h1);
+  endtask
+`endif
+
+  // a core reset between the failing read and the abort slot, and between the abort and the result
+  task automatic scenario_parity_core_reset();
+`ifdef TOP_PROBES
+    int list[$];
+    int k;
+    int image;
+    int tag;
+    int others[$];
+    longint issue_offset;
+    realtime latency;
+    realtime forced_at;
+    logic [31:0] resets;
+    keyed_setup(ROLE_CORE_RESET, list);
+    if (list.size() == 0)
+      return;
+    k = list[0];
+    image = keyed[k].image;
+    watch_context = keyed[k].home;
+    watch_pc = 12'h002;
+
+    // without a reset: the registers as the model gives them, and the reading word's issue cycle
+    watch_issue_cycle = -1;
+    run_keyed(k);
+    issue_offset = watch_issue_cycle - start_record_cycle[keyed[k].home];
+    $display("%t reading word issued %0d core cycles after its job's start record", $time, issue_offset);
+    if (watch_issue_cycle < 0) begin
+      fail("the probe did not see the reading word issue");
+      return;
+    end
+
+    // the sequencer's latency, from a reset while nothing runs
+    reg_read(A_CORE_RESETS, resets);
+    @(posedge clk_osc);
+    forced_at = $realtime;
+    sequencer_core_reset();
+    latency = reset_fall_time - forced_at;
+    $display("%t core reset asserted %0.1f ns after the request at the sequencer", $time, latency);
+    wait_us(20.0);
+    check_after_core_reset(resets);
+
+    for (int window = 0; window < 2; window++) begin
+      bit landed;
+      for (int round = 0; round < 4 && !landed; round++) begin
+        realtime target;
+        logic [31:0] data;
+        load_image(image);
+        reg_read(A_CORE_RESETS, resets);
+        arm(k);
+        watch_issue_cycle = -1;
+        start_record_cycle[keyed[k].home] = -1;
+        send_keyed(k, ALLOW_CORE_RESET, tag, others);
+        while (start_record_cycle[keyed[k].home] < 0)
+          @(posedge dut.clk_core);
+
+        // aimed between the reading word's issue and its abort slot, or ten cycles past the abort
+        target = $realtime + (issue_offset + (window == 0 ? 3.5 : 16.0)) * core_period - latency;
+        while ($realtime + 40.0 < target)
+          @(posedge clk_osc);
+        sequencer_core_reset();
+        wait_jobs(0, job_timeout_us);
+        wait_us(10.0);
+        $display("%t window %0d round %0d: core reset %0d core cycles after the reading word issued, answer %04h",
+                 $time, window, round, reset_fall_cycle - watch_issue_cycle, job_first_status[tag]);
+        landed = watch_issue_cycle >= 0 && (window == 0 ?
+                   reset_fall_cycle >= watch_issue_cycle + 1 && reset_fall_cycle <= watch_issue_cycle + 5 :
+                   reset_fall_cycle > watch_issue_cycle + 6) && job_first_status[tag][7:4] == 4'd8;
+        check_after_core_reset(resets);
+      end
+      if (!landed)
+        fail($sformatf("no core reset landed in window %0d in four rounds", window));
+    end
+
+    // after the resets: a reload, a good job, and no stale event
+    load_image(image);
+    for (int c = 0; c < 3; c++)
+      send_other(k, c, 0, tag);
+    wait_jobs(0, job_timeout_us);
+    reg_expect(A_PARITY_ERRORS, 32'h0);
+    reg_expect(A_PARITY_STATUS, 32'h0);
+`else
+    fail("parity_core_reset needs the TOP_PROBES build");
+`endif
+  endtask
+
+  // the first job of each context ends early: cycle limit in 0, an operand injection in 1, a limb
+  // above p in 2, with the stores holding zeros or, with +sram_fill, random words
+  task automatic scenario_parity_first_jobs(input bit random_fill);
+    int list[$];
+    int k;
+    int image;
+    int limit_job;
+    int range_job;
+    int tag;
+    int limit_tag;
+    logic [31:0] count_before;
+`ifdef TOP_PROBES
+    if (random_fill != sram_filled)
+      fail(random_fill ? "no +sram_fill= given for the random store" : "the stores were filled at random");
+`endif
+    keyed_setup(ROLE_FIRST_JOBS, list);
+    if (list.size() == 0)
+      return;
+    k = list[0];
+    image = keyed[k].image;
+    limit_job = -1;
+    range_job = -1;
+    foreach (images[i])
+      if (images[i].id == images[image].id)
+        for (int j = 0; j < images[i].count; j++) begin
+          if (vec_status[images[i].first + j][7:4] == 4'd4 && limit_job < 0)
+            limit_job = images[i].first + j;
+          if (vec_status[images[i].first + j][7:4] == 4'd1 && range_job < 0)
+            range_job = images[i].first + j;
+        end
+    if (limit_job < 0 || range_job < 0) begin
+      fail("no CYCLE_LIMIT or LIMB_RANGE job for the image of the first jobs");
+      return;
+    end
+    reg_expect(A_PARITY_ERRORS, 32'h0);
+    reg_expect(A_PARITY_STATUS, 32'h0);
+    reg_expect(A_PARITY_CAPTURE, 32'h0);
+    reg_expect(A_PARITY_INJECT, 32'h0);
+    count_before = 32'h0;
+    arm(k);
+
+    // context 0 runs into the cycle limit while 1 takes the keyed job
+    send_vector(limit_job, 0, limit_tag);
+    job_context[limit_tag] = 0;
+    send_job(keyed_in[k], keyed[k].status, keyed[k].cycles, keyed_out[k], 0, tag);
+    job_context[tag] = keyed[k].home;
+    wait_tag(tag, job_timeout_us);
+    check_keyed(k, count_before);
+
+    // context 1 is busy again, so the job with a limb above p is the first of context 2
+    send_vector(limit_job, 0, tag);
+    job_context[tag] = 1;
+    send_vector(range_job, 0, tag);
+    job_context[tag] = 2;
+    wait_jobs(0, job_timeout_us);
+    check_keyed(k, count_before);
+    check_counters(4);
+  endtask
+
+  // no false alarm: a scenario that ran jobs ends with no parity event
+  task automatic check_parity_quiet();
+    logic [31:0] count;
+    logic [31:0] status;
+    reg_read(A_PARITY_ERRORS, count);
+    reg_read(A_PARITY_STATUS, status);
+    if (plant == 30)
+      count = count + 32'd1;
+    $display("%t PARITY_ERRORS %0d, PARITY_STATUS %08h at the end", $time, count, status);
+    if (count != 0 || status != 0)
+      fail($sformatf("PARITY_ERRORS %0d and PARITY_STATUS %08h after jobs without a key", count, status));
+  endtask
+
+
   // one process per scenario: Verilator inlines every task into its caller, and a single process
   // holding all of them becomes one function that g++ takes over an hour to optimize
   bit scenario_go;
@@ -3502,6 +4265,8 @@ module tb_top;
              "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge",
              "meet_registers", "meet_link", "link_status_cut", "release_cut", "release_unseen",
              "trace_job", "trace_share", "late_core_event"};
+    names = {names, "parity_positions", "parity_sources", "parity_readout", "parity_commit", "parity_phases",
+             "parity_square", "parity_meet", "parity_core_reset", "parity_first_jobs", "parity_first_random"};
     wait (scenario_go);
     foreach (names[i])
       if (names[i] == scenario)
@@ -3802,6 +4567,96 @@ module tb_top;
     end
   end
 
+  initial begin
+    wait (scenario_go);
+    if (scenario == "parity_positions") begin
+      parity_scenario = 1'b1;
+      scenario_parity_positions();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "parity_sources") begin
+      parity_scenario = 1'b1;
+      scenario_parity_sources();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "parity_readout") begin
+      parity_scenario = 1'b1;
+      scenario_parity_readout();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "parity_commit") begin
+      parity_scenario = 1'b1;
+      scenario_parity_commit();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "parity_phases") begin
+      parity_scenario = 1'b1;
+      scenario_parity_phases();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "parity_square") begin
+      parity_scenario = 1'b1;
+      scenario_parity_square();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "parity_meet") begin
+      parity_scenario = 1'b1;
+      scenario_parity_meet();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "parity_core_reset") begin
+      parity_scenario = 1'b1;
+      scenario_parity_core_reset();
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "parity_first_jobs") begin
+      parity_scenario = 1'b1;
+      scenario_parity_first_jobs(1'b0);
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "parity_first_random") begin
+      parity_scenario = 1'b1;
+      scenario_parity_first_jobs(1'b1);
+      scenario_done = 1'b1;
+    end
+  end
+
   // main
 
   real timeout_us;
@@ -3849,6 +4704,10 @@ module tb_top;
     foreach (job_status[tag])
       if ((job_flags[tag] & EXPECT_NONE) == 0 && job_answers[tag] == 0)
         fail($sformatf("tag %04h never answered", tag));
+`ifndef LOOPBACK
+    if (job_status.size() > 0 && !parity_scenario)
+      check_parity_quiet();
+`endif
 `ifndef LOOPBACK
     if (sdram.violations != 0)
       fail($sformatf("%0d SDRAM rule violations", sdram.violations));
