@@ -437,7 +437,11 @@ one word read as both operands of a multiplication (two events), a write
 that is only ever forwarded (no event), the group 1 read of a position 0
 write in its landing slot (checked), a fifth issue in the squaring loop, an
 occurrence past the last issue (not fired), the second INV result, intake
-limb 7, the last conversion-out write, and a damaged word in bit 71.
+limb 7, the last conversion-out write, and a damaged word in bit 71. It
+also writes the keyed jobs of the top-level parity scenarios into
+``ci_top_inv.json``, ``ci_top_fp12mul.json``, ``ci_top_csq.json`` and
+``ci_top_loop.json`` (Verification manual, section Parity scenarios), and
+stops if a key no longer shows the property that its scenario needs.
 ``fexp.ucode.check`` runs every job with a key and compares the error code,
 whether the key fired and whether a read-out event occurred with the job's
 note, so a key that no longer fits its image after a generator change fails

@@ -122,7 +122,8 @@ and each scenario prints one ``SCENARIO <name> PASS`` or ``FAIL`` line.
 
 The script assembles the images with ``python3 -m fexp.ucode`` and writes the
 vector file from the case files ``tests/cases/ci_fp12mul.json``, ``ci_inv``,
-``ci_csq``, ``ci_loop`` and ``ci_bad``. The CI build uses g++ at -O0, because
+``ci_csq``, ``ci_loop``, ``ci_bad`` and the four ``ci_top`` files of the
+parity scenarios. The CI build uses g++ at -O0, because
 the design takes more than four minutes to compile at -Os. The simulation then
 runs at about 30 us of simulated time per second, against about 110 us at -Os.
 ``RTL_OVERRIDE`` names a folder of design files that replace those of the same
@@ -160,7 +161,8 @@ host                      frame encoder with CRC-8, idle words whenever nothing
 host receive latency      the chip takes every word the device writes, and the
                           host can be made to read them later
 vectors                   ``image``, ``job``, ``in`` and ``out`` lines from
-                          ``python3 -m fexp.cli vectors``
+                          ``python3 -m fexp.cli vectors``, and ``inject``,
+                          ``damage`` and ``parity`` lines for a keyed job
 SDRAM                     the model of ``tb/sdram`` with ``CKE_LOW_RESETS``,
                           behind a board that delays every line to the part by
                           3.7 ns and read data back by 0.45 ns (the nominal
@@ -420,6 +422,57 @@ trace_share       loop jobs until records are dropped behind   readback share
                   and reads no more bursts and no more cycles
                   than writes; then the whole capture equal
                   to the issue log
+parity_positions  a flip at each write position of fp12mul     review finding 13,
+                  (first and second add-class result, the      parity
+                  multiplication), each read back from a
+                  bank, with both other contexts busy; every
+                  result, then PARITY_ERRORS, PARITY_STATUS,
+                  PARITY_CAPTURE, the armed bit and image
+                  valid against the model
+parity_sources    the same for an intake limb (kind 3) and an  parity
+                  INV result (kind 2) on inv
+parity_readout    context 1's last conversion-out write of     review finding 15
+                  fp12mul, seen by the read-out alone, at
+                  bridge drifts of 310, -420 and 85 ppm
+parity_commit     a commit with bit 70 flipped refused with    parity, review
+                  ``pslverr``, UPROG_ADDR kept, the commit     finding 7
+                  event in the registers and three jobs then
+                  passing on the image as it was; then the
+                  word damaged in bit 71 let through with
+                  kind 4, the key used up, all three jobs
+                  aborted with PARITY at the model's cycle
+                  count, image valid clear, the next job
+                  answered NO_IMAGE, and a reload and a
+                  passing job
+parity_phases     a word read in two slots in a row flipped    review finding 14
+                  in each context, and the bus phase
+                  (``reg_ce``) seen at every event: each
+                  context must have events on both phases
+parity_square     a csq squaring reads one flipped word as A   review finding 14
+                  and B: two events in one cycle, count +2,
+                  the capture as the model gives it
+parity_meet       a read of PARITY_STATUS, a clear of          requests that meet,
+                  PARITY_STATUS and a clear of                 review finding 14
+                  PARITY_CAPTURE, each carried out by the
+                  register target in the core cycle of a new
+                  event; the read shows the value before the
+                  event, and the set wins over the clear
+parity_core\_     a core reset landing between the issue of    resets
+reset             the word that reads a flipped INV result
+                  and its abort slot, and another after the
+                  abort and before the result leaves; every
+                  job answered CORE_RESET, the parity
+                  registers and the key at zero, image
+                  invalid, LINK_STATUS and CORE_RESETS, then
+                  a reload and three good jobs with no event
+parity_first\_    the first job of each context after power-   review finding 16
+jobs              up ends early: CYCLE_LIMIT in context 0,
+                  a flipped intake limb in 1 and a limb
+                  above p in 2, on the loop image, with the
+                  SRAMs as simulation starts them (zeros);
+                  the registers after each against the model
+parity_first\_    the same with every store and microprogram   review finding 16
+random            SRAM word random (``+sram_fill``)
 trace_job         one job with capture on, read back whole     gate-level run, not in
                   and equal to the issue log, or to the log    the CI set
                   that ``+issue_log=`` names
@@ -435,6 +488,63 @@ counted from its first READ or WRITE to the first of the next turn, which is
 how the FPGA manual counts the shared case (Bandwidth). Commands are taken
 from the SDRAM model's own counts at every falling edge of the part's clock.
 
+Parity scenarios
+~~~~~~~~~~~~~~~~
+
+The parity scenarios take their jobs from ``tests/cases/ci_top_inv.json``,
+``ci_top_fp12mul``, ``ci_top_csq`` and ``ci_top_loop``, which ``python3 -m
+fexp.cases`` writes. The generator finds each key in the image's own operand
+traffic and checks it for the property that its scenario relies on, for
+example two events a slot apart for ``parity_phases``. A job with an
+``inject`` record is kept apart from the image blocks, so that no other
+scenario sends it, and the high byte of its tag in the cases file names the
+scenario that uses it (0x71 ``parity_sources`` to 0x79 ``parity_first_jobs``,
+as ``fexp.cases.TOP_ROLES`` lists them).
+
+Before a keyed job the scenario clears PARITY_STATUS and PARITY_CAPTURE,
+notes PARITY_ERRORS, writes INJECT_COUNT and PARITY_INJECT, and reads both
+back with the armed bit set. It then sends a job of the same image that ends
+OK for each context below the key's, the keyed job, and one for each context
+above, so that the intake places the keyed job in the key's context, and
+each result must come from the context it was placed in. Once all three have
+answered, PARITY_ERRORS must have risen by the model's figure, and
+PARITY_STATUS, PARITY_CAPTURE, the armed bit and image valid must equal the
+``parity`` record. On the damaged image every job reaches the damaged word,
+so the other two jobs are expected to abort as the keyed one does, which the
+generator checks with the model.
+
+``parity_meet`` holds the last word of the register request in the chip and
+lets it go a number of bridge cycles after the keyed job's last word has been
+read. The probes give the core cycle in which the register target carries
+out the request (``execute``) and the cycle in which the event reaches it,
+and each round aims with the distance that the round before saw, for up to
+16 rounds per request. The key flips intake limb 0 in context 2, so the event
+comes a few cycles after the job starts. Rounds that miss are checked as
+well: a read before the event shows the bit clear, a clear before or in the
+event's cycle leaves the bit (or the capture) set, and a clear after it
+leaves it clear. The scenario fails if a request never meets its event.
+
+``parity_core_reset`` first runs the keyed job without a reset, which gives
+the registers and the cycle at which the reading word issues after its job's
+start record, and then measures the sequencer's latency with a core reset
+while nothing runs. Each later round forces the reset request at the
+sequencer's input, as ``release_unseen`` does, at the oscillator edge that
+puts the assertion 3.5 core cycles after that issue, or 16 cycles after it
+(ten past the abort slot). A round counts only when the probes place the
+reset in its window and the keyed job is answered CORE_RESET, and each window
+gets four rounds.
+
+``+sram_fill=SEED`` writes a random word into every word of the six store
+banks and of the microprogram store at time zero, through the ``memory``
+arrays of the SRAM models. ``run.sh`` gives it to ``parity_first_random``
+only, and the scenario fails if the fill is missing, as
+``parity_first_jobs`` fails if it is present.
+
+Every other scenario that ran a job ends by reading PARITY_ERRORS and
+PARITY_STATUS and fails unless both are zero. ``make full`` and ``make
+full-trace`` run ``jobs`` and ``full_trace``, so the full-program jobs are
+checked in the same way.
+
 The build defines ``TOP_PROBES``, which reads signals inside the top: the
 resets ``rst_core_n``, ``rst_bridge_n``, ``bridge_rst_src_n`` and
 ``rst_sdram_n``, the clocks ``clk_core`` and ``clk_sdram``, the subsystem port
@@ -445,7 +555,11 @@ the four crossing buffers' core sides (``job_buffer.rd_open``,
 ``answer_ready``), ``request_valid``, ``core_answer_valid``, the fill level of
 ``register_record``, ``freeze``, ``cut``, ``builder_idle``, the builder's
 ``error_arrived``, the sequencer's ``request_start``, ``trace_ready_seen`` and
-the SDRAM controller's DQ drive.
+the SDRAM controller's DQ drive. For parity it reads the register target's
+event inputs (``parity_operand_error``, ``parity_word_error`` and
+``parity_readout_error`` with their contexts), ``execute``,
+``request_addr_q`` and ``request_write_q``, and writes the ``memory`` arrays
+of the store and microprogram SRAM models for ``+sram_fill``.
 It fails the run when the subsystem job or result port is active while the
 core is in reset. After every core or bridge reset it counts cycles in the
 port's clock as the Interface manual does (First transfer after a reset) and
@@ -636,6 +750,22 @@ reason given.
      - capture cut, CUT set
      - Interface, Resets and trace
      - ``trace_cut``
+   * - PARITY_STATUS read and a parity event in one cycle
+     - the value before the event
+     - Parity, Registers
+     - ``parity_meet``
+   * - clear of PARITY_STATUS or PARITY_CAPTURE and an event in one cycle
+     - the set wins
+     - Parity, Registers
+     - ``parity_meet``
+   * - two parity events in one cycle
+     - both counted, the capture by context, source and operand
+     - Parity, Registers
+     - ``parity_square``, ``parity_positions`` (fp12mul's position 2 word is read by two operations)
+   * - core reset during a parity abort
+     - CORE_RESET, parity registers and key cleared
+     - Interface, Host protocol, and Parity, Registers
+     - ``parity_core_reset``
    * - a tag repeated within 32,768 jobs
      - not allowed
      - Interface, Host protocol
