@@ -3627,7 +3627,7 @@ module tb_top;
     for (int c = 0; c < 3; c++)
       if (c == keyed[k].home) begin
         send_job(keyed_in[k], keyed[k].status, keyed[k].cycles, keyed_out[k], flags, tag);
-        job_context[tag] = c;
+        job_context[tag] = plant == 35 ? (c + 1) % 3 : c;
       end else begin
         int other;
         send_other(k, c, flags, other);
@@ -3860,8 +3860,9 @@ module tb_top;
     foreach (list[i])
       run_keyed(list[i]);
     $display("%t at most %0d parity events in one core cycle", $time, events_in_cycle_peak);
-    if (events_in_cycle_peak != 2)
-      fail($sformatf("%0d events in one cycle for a squaring of a damaged word, expected 2", events_in_cycle_peak));
+    if (events_in_cycle_peak != (plant == 36 ? 3 : 2))
+      fail($sformatf("%0d events in one cycle for a squaring of a damaged word, expected %0d", events_in_cycle_peak,
+                     plant == 36 ? 3 : 2));
 `else
     fail("parity_square needs the TOP_PROBES build");
 `endif
@@ -4025,7 +4026,7 @@ module tb_top;
         fail($sformatf("meet %s: request or event not seen by the probes", names[which]));
         return;
       end
-      met = distance == 0;
+      met = distance == 0 && plant != 37;
 
       // before, in or after the event's cycle, the outcomes of the Parity manual
       reg_expect(A_PARITY_ERRORS, count_before + 32'd1);
