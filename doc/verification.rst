@@ -310,6 +310,57 @@ late_core_event   three jobs in flight, a core reset           the release model
                   reason 2, every job answered with
                   CORE_RESET, the record empty and not
                   holding job headers, then a good job
+parity_positions  a flip at each write position of fp12mul     review finding 13,
+                  (first and second add-class result, the      parity
+                  multiplication), each read back from a
+                  bank, with both other contexts busy; every
+                  result, then PARITY_ERRORS, PARITY_STATUS,
+                  PARITY_CAPTURE, the armed bit and image
+                  valid against the model
+parity_sources    the same for an intake limb (kind 3) and an  parity
+                  INV result (kind 2) on inv
+parity_readout    context 1's last conversion-out write of     review finding 15
+                  fp12mul, seen by the read-out alone, at
+                  bridge drifts of 310, -420 and 85 ppm
+parity_commit     a commit with bit 70 flipped refused with    parity, review
+                  ``pslverr``, UPROG_ADDR kept, the commit     finding 7
+                  event in the registers and three jobs then
+                  passing on the image as it was; then the
+                  word damaged in bit 71 let through with
+                  kind 4, the key used up, all three jobs
+                  aborted with PARITY at the model's cycle
+                  count, image valid clear, the next job
+                  answered NO_IMAGE, and a reload and a
+                  passing job
+parity_phases     a word read in two slots in a row flipped    review finding 14
+                  in each context, and the bus phase
+                  (``reg_ce``) seen at every event: each
+                  context must have events on both phases
+parity_square     a csq squaring reads one flipped word as A   review finding 14
+                  and B: two events in one cycle, count +2,
+                  the capture as the model gives it
+parity_meet       a read of PARITY_STATUS, a clear of          requests that meet,
+                  PARITY_STATUS and a clear of                 review finding 14
+                  PARITY_CAPTURE, each carried out by the
+                  register target in the core cycle of a new
+                  event; the read shows the value before the
+                  event, and the set wins over the clear
+parity_core\_     a core reset landing between the issue of    resets
+reset             the word that reads a flipped INV result
+                  and its abort slot, and another after the
+                  abort and before the result leaves; every
+                  job answered CORE_RESET, the parity
+                  registers and the key at zero, image
+                  invalid, LINK_STATUS and CORE_RESETS, then
+                  a reload and three good jobs with no event
+parity_first\_    the first job of each context after power-   review finding 16
+jobs              up ends early: CYCLE_LIMIT in context 0,
+                  a flipped intake limb in 1 and a limb
+                  above p in 2, on the loop image, with the
+                  SRAMs as simulation starts them (zeros);
+                  the registers after each against the model
+parity_first\_    the same with every store and microprogram   review finding 16
+random            SRAM word random (``+sram_fill``)
 load_restart      the bridge clock stopped inside the answer   the Interface manual's
                   to the first UPROG_DATA2 write of an image   rule for a lost
                   load; the host restarts the load from        UPROG_DATA2 answer
@@ -422,57 +473,6 @@ trace_share       loop jobs until records are dropped behind   readback share
                   and reads no more bursts and no more cycles
                   than writes; then the whole capture equal
                   to the issue log
-parity_positions  a flip at each write position of fp12mul     review finding 13,
-                  (first and second add-class result, the      parity
-                  multiplication), each read back from a
-                  bank, with both other contexts busy; every
-                  result, then PARITY_ERRORS, PARITY_STATUS,
-                  PARITY_CAPTURE, the armed bit and image
-                  valid against the model
-parity_sources    the same for an intake limb (kind 3) and an  parity
-                  INV result (kind 2) on inv
-parity_readout    context 1's last conversion-out write of     review finding 15
-                  fp12mul, seen by the read-out alone, at
-                  bridge drifts of 310, -420 and 85 ppm
-parity_commit     a commit with bit 70 flipped refused with    parity, review
-                  ``pslverr``, UPROG_ADDR kept, the commit     finding 7
-                  event in the registers and three jobs then
-                  passing on the image as it was; then the
-                  word damaged in bit 71 let through with
-                  kind 4, the key used up, all three jobs
-                  aborted with PARITY at the model's cycle
-                  count, image valid clear, the next job
-                  answered NO_IMAGE, and a reload and a
-                  passing job
-parity_phases     a word read in two slots in a row flipped    review finding 14
-                  in each context, and the bus phase
-                  (``reg_ce``) seen at every event: each
-                  context must have events on both phases
-parity_square     a csq squaring reads one flipped word as A   review finding 14
-                  and B: two events in one cycle, count +2,
-                  the capture as the model gives it
-parity_meet       a read of PARITY_STATUS, a clear of          requests that meet,
-                  PARITY_STATUS and a clear of                 review finding 14
-                  PARITY_CAPTURE, each carried out by the
-                  register target in the core cycle of a new
-                  event; the read shows the value before the
-                  event, and the set wins over the clear
-parity_core\_     a core reset landing between the issue of    resets
-reset             the word that reads a flipped INV result
-                  and its abort slot, and another after the
-                  abort and before the result leaves; every
-                  job answered CORE_RESET, the parity
-                  registers and the key at zero, image
-                  invalid, LINK_STATUS and CORE_RESETS, then
-                  a reload and three good jobs with no event
-parity_first\_    the first job of each context after power-   review finding 16
-jobs              up ends early: CYCLE_LIMIT in context 0,
-                  a flipped intake limb in 1 and a limb
-                  above p in 2, on the loop image, with the
-                  SRAMs as simulation starts them (zeros);
-                  the registers after each against the model
-parity_first\_    the same with every store and microprogram   review finding 16
-random            SRAM word random (``+sram_fill``)
 trace_job         one job with capture on, read back whole     gate-level run, not in
                   and equal to the issue log, or to the log    the CI set
                   that ``+issue_log=`` names

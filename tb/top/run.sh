@@ -13,11 +13,11 @@ mkdir -p "$build"
 
 ci="selftest jobs malformed load_busy no_image cycle_limit reset_core reset_sdram reset_bridge clock_stop
   restart_race bridge_then_core register_reset reset_undrained load_restart first_core first_bridge
+  parity_positions parity_sources parity_readout parity_commit parity_phases parity_square parity_meet
+  parity_core_reset parity_first_jobs parity_first_random
   trace_capture trace_live trace_overflow trace_wrap trace_read_reset trace_reset_sdram trace_cut
   trace_bridge_reset trace_clock_stop trace_first_ready trace_share meet_registers meet_link
-  link_status_cut release_cut release_unseen late_core_event
-  parity_positions parity_sources parity_readout parity_commit parity_phases parity_square parity_meet
-  parity_core_reset parity_first_jobs parity_first_random"
+  link_status_cut release_cut release_unseen late_core_event"
 scenarios=${*:-$ci}
 cases=${CASES:-ci_fp12mul ci_inv ci_csq ci_loop ci_bad ci_top_inv ci_top_fp12mul ci_top_csq ci_top_loop}
 case_dir=${CASE_DIR:-tests/cases}

@@ -4264,10 +4264,10 @@ module tb_top;
     bit known;
     names = '{"selftest", "jobs", "cycle_limit", "malformed", "load_busy", "no_image", "reset_core", "reset_sdram", "reset_bridge", "clock_stop", "restart_race", "bridge_then_core", "trace_capture", "trace_live", "trace_overflow", "trace_wrap", "trace_read_reset", "trace_reset_sdram", "trace_cut", "trace_bridge_reset", "trace_clock_stop", "trace_first_ready", "full_trace",
              "register_reset", "reset_undrained", "load_restart", "first_core", "first_bridge",
+             "parity_positions", "parity_sources", "parity_readout", "parity_commit", "parity_phases",
+             "parity_square", "parity_meet", "parity_core_reset", "parity_first_jobs", "parity_first_random",
              "meet_registers", "meet_link", "link_status_cut", "release_cut", "release_unseen",
              "trace_job", "trace_share", "late_core_event"};
-    names = {names, "parity_positions", "parity_sources", "parity_readout", "parity_commit", "parity_phases",
-             "parity_square", "parity_meet", "parity_core_reset", "parity_first_jobs", "parity_first_random"};
     wait (scenario_go);
     foreach (names[i])
       if (names[i] == scenario)
@@ -4562,14 +4562,6 @@ module tb_top;
 
   initial begin
     wait (scenario_go);
-    if (scenario == "late_core_event") begin
-      scenario_late_core_event();
-      scenario_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (scenario_go);
     if (scenario == "parity_positions") begin
       parity_scenario = 1'b1;
       scenario_parity_positions();
@@ -4654,6 +4646,14 @@ module tb_top;
     if (scenario == "parity_first_random") begin
       parity_scenario = 1'b1;
       scenario_parity_first_jobs(1'b1);
+      scenario_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (scenario_go);
+    if (scenario == "late_core_event") begin
+      scenario_late_core_event();
       scenario_done = 1'b1;
     end
   end
