@@ -4267,7 +4267,8 @@ module tb_top;
              "parity_positions", "parity_sources", "parity_readout", "parity_commit", "parity_phases",
              "parity_square", "parity_meet", "parity_core_reset", "parity_first_jobs", "parity_first_random",
              "meet_registers", "meet_link", "link_status_cut", "release_cut", "release_unseen",
-             "trace_job", "trace_share", "late_core_event"};
+             "trace_job", "trace_share", "late_core_event",
+             "trace_control_live", "trace_control_start"};
     wait (scenario_go);
     foreach (names[i])
       if (names[i] == scenario)
@@ -4657,6 +4658,8 @@ module tb_top;
       scenario_done = 1'b1;
     end
   end
+
+`include "tb/top/trace_control.svh"
 
   // main
 
