@@ -3973,7 +3973,6 @@ module tb_top;
     logic [31:0] status_bit;
     int tag;
     int request;
-    int others[$];
     int job_frame;
     longint end_edge;
     longint distance;
