@@ -20,9 +20,11 @@ compiled() {
 
 scenarios=${*:-jobs malformed load_busy no_image cycle_limit reset_core reset_sdram reset_bridge clock_stop
   restart_race bridge_then_core register_reset reset_undrained load_restart first_core first_bridge
+  parity_positions parity_sources parity_readout parity_commit parity_phases parity_square parity_meet
+  parity_core_reset parity_first_jobs parity_first_random
   trace_capture trace_live trace_overflow trace_wrap trace_read_reset trace_reset_sdram trace_cut
-  trace_bridge_reset trace_clock_stop trace_first_ready}
-cases=${CASES:-ci_fp12mul ci_inv ci_csq ci_loop ci_bad}
+  trace_bridge_reset trace_clock_stop trace_first_ready trace_control_live trace_control_start}
+cases=${CASES:-ci_fp12mul ci_inv ci_csq ci_loop ci_bad ci_top_inv ci_top_fp12mul ci_top_csq ci_top_loop}
 
 (ls rtl/core/*.sv rtl/core/*.hex rtl/asic/*.sv rtl/fpga/*.sv rtl/fpga/wrappers/*.sv | xargs sha256sum) \
   > "$out/sources.sha256"
@@ -63,7 +65,9 @@ case " $parts " in *" top "*)
   run_one() {
     rm -rf "$out/trace_$1"
     mkdir -p "$out/trace_$1"
-    timeout 900 "$out/top/tb_top" +scenario="$1" +vec="$out/vectors.vec" +plant=0 +trace_dir="$out/trace_$1" \
+    fill=""
+    [ "$1" = parity_first_random ] && fill="+sram_fill=20261226"
+    timeout 900 "$out/top/tb_top" +scenario="$1" +vec="$out/vectors.vec" +plant=0 +trace_dir="$out/trace_$1" $fill \
       +verilator+coverage+file+"$out/top_$1.dat" >"$out/top_$1.log" 2>&1
   }
   start=$(date +%s)
