@@ -515,6 +515,16 @@ from the next value of the four reset levels, which the write side takes from
 the first stage of its own synchronizers, so ready falls in the cycle in which
 the buffer closes.
 
+The reader's data register holds the word at the next send position, so a
+frame can be taken in every cycle. The readback request buffer is built with
+``SPACED`` set instead. Its data register reads the memory at the registered
+send position, which keeps the trace store's take off the read address of the
+distributed memory (run R15, seed 2, missed the SDRAM clock on that path). The
+word then settles a cycle after a take, and ``rd_valid`` stays low in that
+cycle even when another frame waits. The trace store takes a chunk number only
+in its idle state, which it reaches three cycles after a take at the earliest,
+so it sees the same ports as before.
+
 =========================  ======================================  ==============================
 Change                     Seen as                                 Edge of the receiving clock
 =========================  ======================================  ==============================
@@ -1648,6 +1658,9 @@ Testbench              What it checks
 ``tb_frame_fifo``      the job buffer configuration with its words kept in
 (sliced)               memories of 7 bits, the last of 2, as the trace buffer
                        keeps its words in memories of 2
+``tb_frame_fifo``      one-word frames with ``SPACED`` set: every frame whole and
+(spaced)               in order, and ``rd_valid`` low in each cycle after a take,
+                       which in about 44,000 cycles had another frame waiting
 ``tb_frame_parser``    504 events and 7 record entries: jobs, register reads and
                        writes to both ranges, bad CRC, sync and type, a broken
                        frame holding a header-like word, a job one word short,

@@ -218,7 +218,8 @@ module bridge_ooc #(
   logic        chunk_request_ready, chunk_request_open, chunk_request_push;
   logic [15:0] chunk_request;
 
-  frame_fifo #(.WIDTH(16), .SLOT_BITS(3), .BEAT_BITS(1), .FRAME_BEATS(1)) readback_request_buffer (
+  frame_fifo #(.WIDTH(16), .SLOT_BITS(3), .BEAT_BITS(1), .FRAME_BEATS(1), .SPACED(1'b1))
+  readback_request_buffer (
     .wr_clk(clk_bridge), .wr_rst_n(rst_bridge_n), .wr_freeze(1'b0), .wr_hold(1'b0),
     .wr_start(chunk_request_push), .wr_en(chunk_request_push), .wr_data(chunk_request),
     .wr_commit(chunk_request_push), .wr_ready(chunk_request_ready), .wr_open(chunk_request_open),

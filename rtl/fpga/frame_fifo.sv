@@ -5,6 +5,7 @@ module frame_fifo #(
   parameter int FRAME_BEATS = 73,
   parameter bit REPLAY      = 1'b0,
   parameter bit DEFER       = 1'b0,
+  parameter bit SPACED      = 1'b0,
   parameter int SLICE       = WIDTH
 ) (
   // write side
@@ -201,7 +202,9 @@ module frame_fifo #(
   gray_sync #(.WIDTH(COUNT_BITS)) sync_written (
     .clk(rd_clk), .rst_n(rd_rst_n), .clear(rd_clear), .gray(wr_gray), .binary(rd_written));
 
-  assign rd_valid  = rd_open & ~rd_hold & (rd_send != rd_written);
+  logic moved;
+
+  assign rd_valid  = rd_open & ~rd_hold & (rd_send != rd_written) & ~(SPACED & moved);
   assign rd_first  = rd_beat == '0;
   assign rd_last   = rd_beat == LAST_BEAT;
   assign rd_replay = REPLAY && replay_count != '0;
@@ -250,21 +253,26 @@ module frame_fifo #(
       rd_frames    <= '0;
       rd_gray      <= '0;
       replay_count <= '0;
+      moved        <= 1'b0;
     end else begin
       rd_send      <= send_next;
       rd_beat      <= beat_next;
       rd_frames    <= release_next;
       rd_gray      <= to_gray(release_next);
       replay_count <= replay_next;
+      moved        <= rd_next;
     end
   end
 
   // storage in slices of SLICE bits. A deep buffer kept as one memory is cascaded in depth and
   // needs a multiplexer after its block RAMs' slow outputs; slices as narrow as a block RAM is at
-  // that depth need none. The data register always holds the word at the next send position.
+  // that depth need none. The data register holds the word at the next send position. SPACED
+  // reads the present position instead, which keeps the reader's take off the read address,
+  // and rd_valid then stays low in the cycle after a take while the register catches up.
   logic [ADDR_BITS-1:0] read_address;
 
-  assign read_address = address(send_next[SLOT_BITS-1:0], beat_next);
+  assign read_address = SPACED ? address(rd_send[SLOT_BITS-1:0], rd_beat)
+                               : address(send_next[SLOT_BITS-1:0], beat_next);
 
   for (genvar slice = 0; slice < WIDTH; slice += SLICE) begin : g_slice
     localparam int BITS = WIDTH - slice < SLICE ? WIDTH - slice : SLICE;

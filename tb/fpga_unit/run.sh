@@ -49,6 +49,8 @@ if want fifo; then
       $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv
   run fifo_sliced tb_frame_fifo --timescale 1ns/1ps -DSLICED tb/fpga_unit/tb_frame_fifo.sv \
       $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv
+  run fifo_spaced tb_frame_fifo --timescale 1ns/1ps -DSPACED_MODE tb/fpga_unit/tb_frame_fifo.sv \
+      $rtl/frame_fifo.sv $rtl/sync_bit.sv $rtl/gray_sync.sv
 fi
 want parser && run parser tb_frame_parser tb/fpga_unit/tb_frame_parser.sv $rtl/frame_parser.sv $rtl/header_crc.sv
 want reader && run reader tb_trace_reader tb/fpga_unit/tb_trace_reader.sv $rtl/trace_reader.sv

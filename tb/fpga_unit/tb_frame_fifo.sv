@@ -1,6 +1,15 @@
 module tb_frame_fifo;
 
+  // SPACED_MODE selects the readback request buffer configuration, frames of one word
+`ifdef SPACED_MODE
+  localparam int BEATS = 1;
+  localparam int BEAT_BITS = 1;
+  localparam bit SPACED = 1'b1;
+`else
   localparam int BEATS = 73;
+  localparam int BEAT_BITS = 7;
+  localparam bit SPACED = 1'b0;
+`endif
 
   // REPLAY selects the result buffer configuration
 `ifdef REPLAY_MODE
@@ -33,8 +42,8 @@ module tb_frame_fifo;
   localparam int SLICE = 65;
 `endif
 
-  frame_fifo #(.WIDTH(65), .SLOT_BITS(2), .BEAT_BITS(7), .FRAME_BEATS(BEATS), .REPLAY(REPLAY),
-               .DEFER(REPLAY), .SLICE(SLICE)) dut (
+  frame_fifo #(.WIDTH(65), .SLOT_BITS(2), .BEAT_BITS(BEAT_BITS), .FRAME_BEATS(BEATS), .REPLAY(REPLAY),
+               .DEFER(REPLAY), .SPACED(SPACED), .SLICE(SLICE)) dut (
     .wr_clk(wr_clk), .wr_rst_n(wr_rst_n), .wr_freeze(1'b0), .wr_hold(wr_hold),
     .wr_start(wr_start), .wr_en(wr_en), .wr_data(wr_data), .wr_commit(wr_commit),
     .wr_ready(wr_ready), .wr_open(wr_open), .wr_lost(wr_lost),
@@ -103,6 +112,16 @@ module tb_frame_fifo;
   always @(negedge wr_clk) if (wr_ready && !wr_open) fail("wr_ready while the buffer is closed");
   always @(negedge rd_clk) if (rd_valid && rd_closed) fail("rd_valid while the buffer is closed");
 
+  // a spaced buffer shows no frame in the cycle after a take, even with another one waiting
+  bit took = 0;
+  int spaced_waits = 0;
+
+  always @(posedge rd_clk) took <= rd_next && rd_rst_n;
+  always @(negedge rd_clk) if (SPACED && took && rd_rst_n) begin
+    if (rd_valid) fail("rd_valid in the cycle after a take");
+    if (!rd_closed && dut.rd_send != dut.rd_written) spaced_waits++;
+  end
+
   // synchronized counts only understate: the writer never sees more room, the reader never
   // more frames, than there are
   localparam int SLOTS = 4;
@@ -134,9 +153,14 @@ module tb_frame_fifo;
   always @(negedge rd_clk) check_counts();
 
   // a count reaches the far side's decoded register at the third edge after the change (two
-  // synchronizer stages, then the decode); the check reads it at the fourth
+  // synchronizer stages, then the decode); the check reads it at the fourth. The writer's count
+  // is compared as published, since one-word frames can be committed faster than it crosses.
   int wr_edges = 0, rd_edges = 0, late = 0;
   logic [2:0] last_wr_gray = '0, last_rd_gray = '0;
+
+  function automatic logic [2:0] from_gray(input logic [2:0] gray);
+    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
 
   always @(posedge rd_clk) begin
     if (dut.wr_gray != last_wr_gray) begin
@@ -144,7 +168,7 @@ module tb_frame_fifo;
       rd_edges = 0;
     end
     rd_edges++;
-    if (rd_edges == 4 && wr_open && !rd_closed && dut.rd_written != dut.wr_frames) late++;
+    if (rd_edges == 4 && wr_open && !rd_closed && dut.rd_written != from_gray(last_wr_gray)) late++;
   end
 
   always @(posedge wr_clk) begin
@@ -162,7 +186,8 @@ module tb_frame_fifo;
   int  started = 1;          // frames below this were started at least once
   bit  reset_gap = 0;
   int  current = -1;
-  int  current_resets = 0;   // resets before the current frame started
+  int  current_resets = 0;   // resets that had closed the buffer when the current frame started
+  int  closed_at = 0;        // resets counted when the reader last saw the buffer closed
   int  beat_seen = 0;
   int  pending_release [$];
 
@@ -173,6 +198,7 @@ module tb_frame_fifo;
       @(negedge rd_clk);
       rd_next = 0;
       rd_release = 0;
+      if (!rd_rst_n || rd_closed) closed_at = resets;
       // without deferral a reset from the far side ends the frame being read
       if (!rd_rst_n || rd_hold || (!REPLAY && rd_closed && current >= 0)) begin
         if (!REPLAY && current >= 0) reset_gap = 1;
@@ -202,7 +228,7 @@ module tb_frame_fifo;
               fail($sformatf("frame %0d read, %0d expected", s, expect_next));
           end
           current = s;
-          current_resets = resets;
+          current_resets = closed_at;
           beat_seen = 0;
           rd_busy = 1;
           if (s + 1 > started) started = s + 1;
@@ -217,7 +243,8 @@ module tb_frame_fifo;
           frames_read++;
           if ($test$plusargs("trace")) $display("%t frame %0d read", $time, s);
           expect_next = s + 1;
-          // a frame read across a far-side reset leaves the frames behind it lost
+          // a frame read across a far-side reset, or before the reset has closed the buffer,
+          // leaves the frames behind it lost
           if (current_resets == resets) reset_gap = 0;
           current = -1;
           rd_busy = 0;
@@ -273,9 +300,10 @@ module tb_frame_fifo;
     if (REPLAY && replays_seen == 0) fail("no replayed frame seen");
     if (late != 0) fail($sformatf("%0d counts seen late by the far side", late));
     if (stale_checks == 0) fail("synchronized counts never checked");
+    if (SPACED && spaced_waits == 0) fail("no frame waited behind a take");
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
-    $display("PASS: frames written %0d read %0d, resets %0d, rollbacks %0d, rewinds %0d, replays %0d, %0d count checks",
-             frames_written, frames_read, resets, rollbacks, rewinds, replays_seen, stale_checks);
+    $display("PASS: frames written %0d read %0d, resets %0d, rollbacks %0d, rewinds %0d, replays %0d, %0d count checks, %0d spaced waits",
+             frames_written, frames_read, resets, rollbacks, rewinds, replays_seen, stale_checks, spaced_waits);
     $finish;
   end
 

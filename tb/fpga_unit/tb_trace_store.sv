@@ -66,7 +66,8 @@ module tb_trace_store #(
   logic        request_valid, request_next;
   logic [15:0] request_chunk;
 
-  frame_fifo #(.WIDTH(16), .SLOT_BITS(3), .BEAT_BITS(1), .FRAME_BEATS(1)) request_buffer (
+  frame_fifo #(.WIDTH(16), .SLOT_BITS(3), .BEAT_BITS(1), .FRAME_BEATS(1), .SPACED(1'b1))
+  request_buffer (
     .wr_clk(clk_bridge), .wr_rst_n(rst_bridge_n), .wr_freeze(1'b0), .wr_hold(1'b0),
     .wr_start(ask_push), .wr_en(ask_push), .wr_data(ask_chunk), .wr_commit(ask_push),
     .wr_ready(ask_ready), .wr_open(), .wr_lost(),
