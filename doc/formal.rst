@@ -329,6 +329,18 @@ the job-lost term left out of the rewritten commit strobe, the induction step
 fails at the commit strobe, and with one tap of the first CRC bit dropped the
 base case fails at the second step.
 
+The parser now registers the core's register ready itself, from the next
+values of the request buffer's ready and the request record's room, where the
+top used to pass the AND of those two registers. The reference of 6dcd2c7 is
+kept, and the miter feeds its ``core_reg_ready`` from a register of the new
+parser's ``core_reg_ready_next``, reset with the parser. That is the signal the
+top gave the old parser, because both of its terms were registers of exactly
+these next values, so the proof still covers every input the parser sees in
+the image. The miter also asserts its register equal to the parser's. With
+the core push formed from the next value instead of the register, the
+induction step fails at the outputs, and with the register reset to one the
+base case fails at the first step.
+
 Builder selects and record removal
 ----------------------------------
 

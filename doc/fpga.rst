@@ -232,8 +232,9 @@ answered. An answer that still comes for a request that was taken off the
 record this way does not match the head and leaves the record unchanged.
 
 The parser waits at a register request below 0x800 while the record holds 15
-entries. The fill level it sees is registered, and one entry is kept for the
-request that can enter before it is updated. The record fills only when lost
+entries. The fill level it sees is registered (in the parser, with the
+request buffer's ready), and one entry is kept for the request that can enter
+before it is updated. The record fills only when lost
 requests wait for their answers while new ones arrive, or when the builder
 leaves the answer buffer full and the request buffer holds seven more.
 
@@ -644,7 +645,10 @@ word that needs an ERROR frame until the builder can take one, so no ERROR is
 lost. Each write strobe of the parser is formed from the ready of its own
 port and the state, not from the shared take decision, so that the ready of
 one buffer does not lie on the path to another buffer's write counters. The
-two forms are proved equal (Protocol model, Parser strobes).
+two forms are proved equal (Protocol model, Parser strobes). The ready of the
+core's register port is the request buffer's ready and the request record's
+room together. The parser registers it from their next values, so the take
+decision sees one flip-flop for both and no cycle moves.
 
 The parser also keeps the upper 24 bits of the restart word. The restart
 number steps when an ERROR frame is queued and once after every bridge reset,

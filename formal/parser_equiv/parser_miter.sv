@@ -1,10 +1,19 @@
 module parser_miter (
   input logic clk, rst_n, freeze, keep_rst_n, keep_freeze, rx_valid,
   input logic [31:0] rx_data,
-  input logic job_ready, job_lost, record_room, record_hold, core_reg_ready, local_reg_ready,
+  input logic job_ready, job_lost, record_room, record_hold, core_reg_ready_next, local_reg_ready,
   input logic error_ready, trace_available, trace_busy, trace_cut,
   input logic [15:0] trace_tag
 );
+  // the old parser takes the core register ready as the top gave it then, a register of its
+  // next value (the request buffer's ready and the record's room), which the new one holds
+  logic core_reg_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) core_reg_ready <= 1'b0;
+    else        core_reg_ready <= core_reg_ready_next;
+  end
+
   // every output of both parsers, in the same order
   logic [255:0] a, b;
   frame_parser_old old_p (.clk, .rst_n, .freeze, .keep_rst_n, .keep_freeze, .rx_valid, .rx_data,
@@ -19,7 +28,7 @@ module parser_miter (
   frame_parser new_p (.clk, .rst_n, .freeze, .keep_rst_n, .keep_freeze, .rx_valid, .rx_data,
     .rx_ready(b[0]), .job_ready, .job_lost, .job_start(b[1]), .job_write(b[2]), .job_data(b[67:3]),
     .job_commit(b[68]), .record_room, .record_hold, .record_add(b[69]), .record_marked(b[70]),
-    .record_tag(b[86:71]), .core_reg_ready, .core_reg_push(b[87]), .local_reg_ready,
+    .record_tag(b[86:71]), .core_reg_ready_next, .core_reg_push(b[87]), .local_reg_ready,
     .local_reg_push(b[88]), .reg_request(b[149:89]), .error_ready, .error_push(b[150]),
     .error_reason(b[158:151]), .error_tag(b[174:159]), .frame_error(b[175]), .trace_available,
     .trace_busy, .trace_read(b[176]), .trace_read_tag(b[192:177]), .trace_chunk(b[208:193]),
@@ -57,6 +66,7 @@ module parser_miter (
       assert (old_p.counted == new_p.counted);
       assert (old_p.trace_read == new_p.trace_read);
       assert (old_p.trace_count == new_p.trace_count);
+      assert (core_reg_ready == new_p.core_reg_ready);
       assert (!old_p.word_job || (old_p.word_good && !old_p.word_ack));
       assert (!new_p.word_job || (new_p.word_good && !new_p.word_ack));
     end

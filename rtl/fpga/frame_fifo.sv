@@ -18,6 +18,7 @@ module frame_fifo #(
   input  logic [WIDTH-1:0] wr_data,
   input  logic             wr_commit,
   output logic             wr_ready,
+  output logic             wr_ready_next,
   output logic             wr_open,
   output logic             wr_lost,
 
@@ -129,6 +130,7 @@ module frame_fifo #(
   assign room_next    = wr_clear || (wr_step ? room_stepped : room_kept);
   assign clear_next   = (wr_request && !wr_sees_ack) || wr_sees_request || request_stages[0] ||
                         ack_stages[0];
+  assign wr_ready_next = !clear_next && !wr_hold && room_next;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -136,7 +138,7 @@ module frame_fifo #(
       wr_ready <= 1'b0;
     end else begin
       wr_free  <= room_next;
-      wr_ready <= !clear_next && !wr_hold && room_next;
+      wr_ready <= wr_ready_next;
     end
   end
 

@@ -27,7 +27,7 @@ module frame_parser #(
   output logic [15:0] record_tag,
 
   // register requests: {write, address, data, tag}
-  input  logic        core_reg_ready,
+  input  logic        core_reg_ready_next,
   output logic        core_reg_push,
   input  logic        local_reg_ready,
   output logic        local_reg_push,
@@ -111,6 +111,15 @@ module frame_parser #(
     end else if (take) begin
       held <= 1'b0;
     end
+  end
+
+  // the core's register ready comes as the next value of the request buffer's ready and the
+  // record's room together, registered here, so the take decision sees one flip-flop for both
+  logic core_reg_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) core_reg_ready <= 1'b0;
+    else        core_reg_ready <= core_reg_ready_next;
   end
 
   // kept through bridge resets, under the same freeze as the buffers

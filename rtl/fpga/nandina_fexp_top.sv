@@ -115,8 +115,8 @@ module nandina_fexp_top #(
   logic [64:0] job_word_in;
   logic        record_room, record_hold, record_add, record_marked;
   logic [15:0] record_tag;
-  logic        core_reg_ready, core_reg_push, local_reg_ready, local_reg_push;
-  logic        request_room, request_ready;
+  logic        core_reg_ready_next, core_reg_push, local_reg_ready, local_reg_push;
+  logic        request_room_next, request_ready_next;
   logic [60:0] reg_request;
   logic        error_ready, error_push, frame_error;
   logic [7:0]  error_reason;
@@ -136,7 +136,7 @@ module nandina_fexp_top #(
     .job_data(job_word_in), .job_commit(job_commit),
     .record_room(record_room), .record_hold(record_hold), .record_add(record_add),
     .record_marked(record_marked), .record_tag(record_tag),
-    .core_reg_ready(request_ready), .core_reg_push(core_reg_push),
+    .core_reg_ready_next(request_ready_next), .core_reg_push(core_reg_push),
     .local_reg_ready(local_reg_ready), .local_reg_push(local_reg_push), .reg_request(reg_request),
     .error_ready(error_ready), .error_push(error_push), .error_reason(error_reason),
     .error_tag(error_tag), .frame_error(frame_error),
@@ -155,7 +155,7 @@ module nandina_fexp_top #(
   frame_fifo #(.WIDTH(65), .SLOT_BITS(2), .BEAT_BITS(7), .FRAME_BEATS(73)) job_buffer (
     .wr_clk(clk_bridge), .wr_rst_n(keep_bridge_n), .wr_freeze(freeze), .wr_hold(!rst_bridge_n),
     .wr_start(job_start), .wr_en(job_write), .wr_data(job_word_in), .wr_commit(job_commit),
-    .wr_ready(job_ready), .wr_open(), .wr_lost(job_lost),
+    .wr_ready(job_ready), .wr_ready_next(), .wr_open(), .wr_lost(job_lost),
     .rd_clk(clk_core), .rd_rst_n(rst_core_n), .rd_freeze(1'b0), .rd_hold(1'b0),
     .rd_next(job_next), .rd_release(1'b0), .rd_busy(1'b0),
     .rd_valid(job_frame_valid), .rd_data(job_word_out), .rd_first(job_first), .rd_last(),
@@ -165,12 +165,13 @@ module nandina_fexp_top #(
   logic        request_valid, request_next, requests_open;
   logic [60:0] request_word;
 
-  assign request_ready = core_reg_ready && request_room;
+  assign request_ready_next = core_reg_ready_next && request_room_next;
 
   frame_fifo #(.WIDTH(61), .SLOT_BITS(3), .BEAT_BITS(1), .FRAME_BEATS(1)) request_buffer (
     .wr_clk(clk_bridge), .wr_rst_n(keep_bridge_n), .wr_freeze(freeze), .wr_hold(!rst_bridge_n),
     .wr_start(core_reg_push), .wr_en(core_reg_push), .wr_data(reg_request),
-    .wr_commit(core_reg_push), .wr_ready(core_reg_ready), .wr_open(requests_open), .wr_lost(),
+    .wr_commit(core_reg_push), .wr_ready(), .wr_ready_next(core_reg_ready_next),
+    .wr_open(requests_open), .wr_lost(),
     .rd_clk(reg_clk), .rd_rst_n(rst_reg_n), .rd_freeze(1'b0), .rd_hold(1'b0),
     .rd_next(request_next), .rd_release(1'b0), .rd_busy(1'b0),
     .rd_valid(request_valid), .rd_data(request_word), .rd_first(), .rd_last(),
@@ -183,7 +184,7 @@ module nandina_fexp_top #(
   frame_fifo #(.WIDTH(61), .SLOT_BITS(3), .BEAT_BITS(1), .FRAME_BEATS(1)) answer_buffer (
     .wr_clk(reg_clk), .wr_rst_n(rst_reg_n), .wr_freeze(1'b0), .wr_hold(1'b0),
     .wr_start(answer_push), .wr_en(answer_push), .wr_data(answer_word), .wr_commit(answer_push),
-    .wr_ready(answer_ready), .wr_open(), .wr_lost(),
+    .wr_ready(answer_ready), .wr_ready_next(), .wr_open(), .wr_lost(),
     .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n), .rd_freeze(1'b0), .rd_hold(1'b0),
     .rd_next(core_answer_taken), .rd_release(1'b0), .rd_busy(1'b0),
     .rd_valid(core_answer_valid), .rd_data(core_answer), .rd_first(), .rd_last(),
@@ -200,7 +201,7 @@ module nandina_fexp_top #(
                .DEFER(1'b1)) result_buffer (
     .wr_clk(clk_core), .wr_rst_n(rst_core_n), .wr_freeze(1'b0), .wr_hold(1'b0),
     .wr_start(result_start), .wr_en(result_write), .wr_data(result_word_in),
-    .wr_commit(result_commit), .wr_ready(result_slot_ready), .wr_open(result_open),
+    .wr_commit(result_commit), .wr_ready(result_slot_ready), .wr_ready_next(), .wr_open(result_open),
     .wr_lost(result_lost),
     .rd_clk(clk_bridge), .rd_rst_n(keep_bridge_n), .rd_freeze(freeze), .rd_hold(!rst_bridge_n),
     .rd_next(result_next), .rd_release(result_release), .rd_busy(result_busy),
@@ -217,7 +218,8 @@ module nandina_fexp_top #(
   frame_fifo #(.WIDTH(33), .SLOT_BITS(10), .BEAT_BITS(3), .FRAME_BEATS(8), .SLICE(2)) trace_buffer (
     .wr_clk(clk_core), .wr_rst_n(rst_core_n), .wr_freeze(1'b0), .wr_hold(1'b0),
     .wr_start(trace_buffer_start), .wr_en(trace_buffer_write), .wr_data(trace_buffer_in),
-    .wr_commit(trace_buffer_commit), .wr_ready(trace_buffer_ready), .wr_open(trace_buffer_open),
+    .wr_commit(trace_buffer_commit), .wr_ready(trace_buffer_ready), .wr_ready_next(),
+    .wr_open(trace_buffer_open),
     .wr_lost(),
     .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n), .rd_freeze(1'b0), .rd_hold(1'b0),
     .rd_next(trace_frame_next), .rd_release(1'b0), .rd_busy(1'b0),
@@ -233,8 +235,8 @@ module nandina_fexp_top #(
   readback_request_buffer (
     .wr_clk(clk_bridge), .wr_rst_n(rst_bridge_n), .wr_freeze(1'b0), .wr_hold(1'b0),
     .wr_start(chunk_request_push), .wr_en(chunk_request_push), .wr_data(chunk_request),
-    .wr_commit(chunk_request_push), .wr_ready(chunk_request_ready), .wr_open(chunk_request_open),
-    .wr_lost(),
+    .wr_commit(chunk_request_push), .wr_ready(chunk_request_ready), .wr_ready_next(),
+    .wr_open(chunk_request_open), .wr_lost(),
     .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n), .rd_freeze(1'b0), .rd_hold(1'b0),
     .rd_next(chunk_request_next), .rd_release(1'b0), .rd_busy(1'b0),
     .rd_valid(chunk_request_valid), .rd_data(chunk_request_out), .rd_first(), .rd_last(),
@@ -250,7 +252,7 @@ module nandina_fexp_top #(
   readback_buffer (
     .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n), .wr_freeze(1'b0), .wr_hold(1'b0),
     .wr_start(chunk_start), .wr_en(chunk_write), .wr_data(chunk_data), .wr_commit(chunk_commit),
-    .wr_ready(chunk_ready), .wr_open(chunk_open), .wr_lost(),
+    .wr_ready(chunk_ready), .wr_ready_next(), .wr_open(chunk_open), .wr_lost(),
     .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n), .rd_freeze(1'b0), .rd_hold(1'b0),
     .rd_next(readback_next), .rd_release(1'b0), .rd_busy(readback_busy),
     .rd_valid(readback_valid), .rd_data(readback_word), .rd_first(), .rd_last(),
@@ -280,7 +282,7 @@ module nandina_fexp_top #(
   request_record register_record (
     .clk(clk_bridge), .rst_n(rst_bridge_n),
     .push(core_reg_push), .push_tag(reg_request[15:0]), .push_address(reg_request[59:48]),
-    .room(request_room),
+    .room_next(request_room_next),
     .core_taken(core_answer_taken), .core_tag(core_answer[60:45]),
     .core_closed(!requests_open && answers_closed),
     .lost_valid(lost_valid), .lost_tag(lost_tag), .lost_address(lost_address),

@@ -8,7 +8,7 @@ module request_record #(
   input  logic        push,
   input  logic [15:0] push_tag,
   input  logic [11:0] push_address,
-  output logic        room,
+  output logic        room_next,
 
   // answers from the core, taken by the builder
   input  logic        core_taken,
@@ -50,7 +50,6 @@ module request_record #(
       tail       <= '0;
       marked     <= '0;
       lost_valid <= 1'b0;
-      room       <= 1'b0;
     end else begin
       if (push) tail <= tail + 1'b1;
       if (pop)  head <= head_after;
@@ -61,12 +60,13 @@ module request_record #(
       else if (lost_taken) marked <= marked - 1'b1;
 
       lost_valid <= marked != '0 && !lost_taken;
-
-      // lost requests stay until the builder has answered them while new ones come in, so
-      // the parser waits when the queue is nearly full; one entry covers the push in flight
-      room <= held < (INDEX_BITS+1)'(ENTRIES - 1);
     end
   end
+
+  // lost requests stay until the builder has answered them while new ones come in, so the
+  // parser waits when the queue is nearly full; it registers this level together with the
+  // request buffer's ready, and one entry covers the push in flight
+  assign room_next = held < (INDEX_BITS+1)'(ENTRIES - 1);
 
   always_ff @(posedge clk) begin
     if (push) entries[tail[INDEX_BITS-1:0]] <= {push_tag, push_address};

@@ -10,7 +10,7 @@ module tb_frame_parser;
   logic [64:0] job_data;
   logic        record_add, record_marked;
   logic [15:0] record_tag;
-  logic        core_reg_ready, core_reg_push, local_reg_ready, local_reg_push;
+  logic        core_reg_ready_next, core_reg_push, local_reg_ready, local_reg_push;
   logic [60:0] reg_request;
   logic        error_ready, error_push, frame_error;
   logic [7:0]  error_reason;
@@ -29,7 +29,7 @@ module tb_frame_parser;
     .job_data(job_data), .job_commit(job_commit),
     .record_room(1'b1), .record_hold(1'b0), .record_add(record_add),
     .record_marked(record_marked), .record_tag(record_tag),
-    .core_reg_ready(core_reg_ready), .core_reg_push(core_reg_push),
+    .core_reg_ready_next(core_reg_ready_next), .core_reg_push(core_reg_push),
     .local_reg_ready(local_reg_ready), .local_reg_push(local_reg_push), .reg_request(reg_request),
     .error_ready(error_ready), .error_push(error_push), .error_reason(error_reason),
     .error_tag(error_tag), .frame_error(frame_error),
@@ -176,6 +176,15 @@ module tb_frame_parser;
     link_ack(number);
   endtask
 
+  // a register push only with the ready of its port, the core's registered from its next value
+  logic core_reg_ready = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && core_reg_push && !core_reg_ready) fail("core register push without ready");
+    if (rst_n && local_reg_push && !local_reg_ready) fail("local register push without ready");
+    core_reg_ready <= rst_n && core_reg_ready_next;
+  end
+
   // the pin buffer pops on rx_ready alone
   always @(negedge clk) if (rx_ready && !rx_valid) fail("rx_ready without rx_valid");
 
@@ -210,7 +219,7 @@ module tb_frame_parser;
   // downstream readiness stalls at random
   always @(negedge clk) begin
     job_ready       <= ($urandom % 4) != 0;
-    core_reg_ready  <= ($urandom % 3) != 0;
+    core_reg_ready_next <= ($urandom % 3) != 0;
     local_reg_ready <= ($urandom % 3) != 0;
     error_ready     <= ($urandom % 3) != 0;
   end
