@@ -341,6 +341,15 @@ the core push formed from the next value instead of the register, the
 induction step fails at the outputs, and with the register reset to one the
 base case fails at the first step.
 
+The parser also registers the state and count tests of its take decision
+(the header, job, read address, write data and TRACE_READ count word states,
+and the last job word) with the frame state, and forms the take decision with
+the trace reader's availability and busy flag at its last level. The miter
+asserts each registered test equal to the test on the state and count
+registers, which the induction step needs. The proof then passes in about
+10 s. With the idle test left out of the trace term of the take decision, or
+the count word flag set at a count of two, the induction step fails.
+
 Builder selects and record removal
 ----------------------------------
 

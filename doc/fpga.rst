@@ -648,7 +648,10 @@ one buffer does not lie on the path to another buffer's write counters. The
 two forms are proved equal (Protocol model, Parser strobes). The ready of the
 core's register port is the request buffer's ready and the request record's
 room together. The parser registers it from their next values, so the take
-decision sees one flip-flop for both and no cycle moves.
+decision sees one flip-flop for both and no cycle moves. The state and count
+tests of the take decision are registered with the frame state as well, and
+the trace reader's availability and busy flag, which settle last, enter the
+take decision and ``rx_ready`` at their last level.
 
 The parser also keeps the upper 24 bits of the restart word. The restart
 number steps when an ERROR frame is queued and once after every bridge reset,

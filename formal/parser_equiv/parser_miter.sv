@@ -67,6 +67,14 @@ module parser_miter (
       assert (old_p.trace_read == new_p.trace_read);
       assert (old_p.trace_count == new_p.trace_count);
       assert (core_reg_ready == new_p.core_reg_ready);
+      // the new parser's registered state tests (HEADER 1, JOB 2, REG_ADDRESS 3, REG_DATA 4,
+      // TRACE 5, READ type 3)
+      assert (new_p.at_header == (new_p.state == 3'd1));
+      assert (new_p.at_job == (new_p.state == 3'd2));
+      assert (new_p.at_read == (new_p.state == 3'd3 && new_p.frame_type == 4'h3));
+      assert (new_p.at_data == (new_p.state == 3'd4));
+      assert (new_p.at_count_word == (new_p.state == 3'd5 && new_p.count == 8'd1));
+      assert (new_p.frame_done == (new_p.count == 8'd143));
       assert (!old_p.word_job || (old_p.word_good && !old_p.word_ack));
       assert (!new_p.word_job || (new_p.word_good && !new_p.word_ack));
     end

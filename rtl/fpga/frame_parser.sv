@@ -91,7 +91,6 @@ module frame_parser #(
   assign known_type = rx_data[27:24] == TYPE_JOB || rx_data[27:24] == TYPE_WRITE ||
                       rx_data[27:24] == TYPE_READ || rx_data[27:24] == TYPE_TRACE ||
                       rx_data[27:24] == TYPE_ACK;
-  assign rx_ready   = rx_valid && (!held || take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,8 +130,11 @@ module frame_parser #(
   assign link_state   = {committed_tag, committed, restart_number};
   assign link_counted = counted;
 
+  // the state and count tests of the take decision are registered with the frame state
+  logic at_header, at_job, at_read, at_data, at_count_word, frame_done;
+
   // a word is taken only when everything it needs is free
-  logic job_header, ack_header, header_error, can_take, frame_done, to_core;
+  logic job_header, ack_header, header_error, stuck, to_core;
   logic add_next, marked_next, ack_match, trace_accept, read_next;
 
   assign job_header   = word_job;
@@ -140,39 +142,39 @@ module frame_parser #(
   assign header_error = (!word_good && !word_idle) || ack_header;
   assign ack_match    = ack_header && word[23:8] == {9'h0, restart_number} &&
                         count == 8'(RESYNC_IDLES);
-  assign frame_done   = count == 8'd143;
   assign to_core      = !address[11];
   assign trace_accept = trace_available && !trace_busy && !word_idle;
 
-  always_comb begin
-    can_take = 1'b1;
-    case (state)
-      HEADER: begin
-        if (job_header)   can_take = job_ready && record_room && !record_hold;
-        if (header_error) can_take = error_ready;
-      end
-      REG_DATA: can_take = to_core ? core_reg_ready : local_reg_ready;
-      REG_ADDRESS:
-        if (frame_type == TYPE_READ) can_take = word[11] ? local_reg_ready : core_reg_ready;
-      TRACE:    if (count == 8'd1) can_take = trace_accept || error_ready;
-      default:  can_take = 1'b1;
-    endcase
-  end
+  // a TRACE_READ count word can also be taken on an ERROR alone
+  assign stuck = (at_header && job_header && !(job_ready && record_room && !record_hold)) ||
+                 (at_header && header_error && !error_ready) ||
+                 (at_data && !(to_core ? core_reg_ready : local_reg_ready)) ||
+                 (at_read && !(word[11] ? local_reg_ready : core_reg_ready)) ||
+                 (at_count_word && !error_ready);
 
-  assign take = held && can_take && !freeze;
+  // the trace reader's availability settles last, so every other term is formed first and the
+  // reader's two signals enter at the last level; keep stops synthesis from merging them back
+  (* keep *) logic take_now, take_on_trace, pass_now, pass_on_trace;
+
+  assign take_now      = held && !freeze && !stuck;
+  assign take_on_trace = held && !freeze && at_count_word && !word_idle;
+  assign take          = take_now || (take_on_trace && trace_available && !trace_busy);
+  assign pass_now      = rx_valid && (!held || take_now);
+  assign pass_on_trace = rx_valid && take_on_trace;
+  assign rx_ready      = pass_now || (pass_on_trace && trace_available && !trace_busy);
 
   // a read cut by an sdram reset asks for LINK_ACK like any ERROR. The frame being received
   // is dropped, and the host sends it again after LINK_ACK. The ERROR waits only where the
   // word held could queue an ERROR of its own or change the frame state.
   logic cut_blocked, cut_push;
 
-  assign cut_blocked = held && ((state == HEADER && !word_idle) || (state == TRACE && count == 8'd1));
+  assign cut_blocked = held && ((at_header && !word_idle) || at_count_word);
   assign cut_push    = trace_cut && error_ready && !freeze && !cut_blocked;
   assign trace_cut_taken = cut_push;
 
 
   // outputs; the data do not wait for the take decision, since only the strobes use it
-  assign job_data     = state == HEADER ? {1'b0, 48'h0, word[23:8]} : {frame_done, word, low_word};
+  assign job_data     = at_header ? {1'b0, 48'h0, word[23:8]} : {frame_done, word, low_word};
   assign reg_request  = state == REG_DATA ? {1'b1, address, word, tag}
                                           : {1'b0, word[11:0], 32'h0, tag};
 
@@ -197,11 +199,11 @@ module frame_parser #(
   logic go, in_header, in_job, in_address, in_data, trace_count_word;
 
   assign go               = held && !freeze;
-  assign in_header        = go && state == HEADER;
-  assign in_job           = go && state == JOB;
-  assign in_address       = go && state == REG_ADDRESS && frame_type == TYPE_READ;
-  assign in_data          = go && state == REG_DATA;
-  assign trace_count_word = go && state == TRACE && count == 8'd1;
+  assign in_header        = go && at_header;
+  assign in_job           = go && at_job;
+  assign in_address       = go && at_read;
+  assign in_data          = go && at_data;
+  assign trace_count_word = go && at_count_word;
 
   assign job_start      = in_header && job_header && job_ready && record_room && !record_hold;
   assign job_write      = job_start || (in_job && count[0] && !job_lost);
@@ -257,67 +259,100 @@ module frame_parser #(
     end
   end
 
-  // frame state
+  // frame state after the word held is taken
+  state_e     state_taken;
+  logic [7:0] count_taken;
+  logic [3:0] type_taken;
+
+  always_comb begin
+    state_taken = state;
+    count_taken = count;
+    type_taken  = frame_type;
+    case (state)
+      // idle words saturate the count, and only the expected LINK_ACK may follow them
+      RESYNC: begin
+        if (word_idle) begin
+          if (count != 8'(RESYNC_IDLES)) count_taken = count + 1'b1;
+        end else begin
+          count_taken = '0;
+          if (ack_match) state_taken = HEADER;
+        end
+      end
+      HEADER: begin
+        count_taken = '0;
+        if (header_error) begin
+          state_taken = RESYNC;
+        end else if (word_good) begin
+          type_taken = word[27:24];
+          case (word[27:24])
+            TYPE_JOB:   state_taken = JOB;
+            TYPE_TRACE: state_taken = TRACE;
+            default:    state_taken = REG_ADDRESS;
+          endcase
+        end
+      end
+      JOB: begin
+        count_taken = count + 1'b1;
+        if (frame_done) state_taken = HEADER;
+      end
+      REG_ADDRESS: state_taken = frame_type == TYPE_WRITE ? REG_DATA : HEADER;
+      REG_DATA:    state_taken = HEADER;
+      // every ERROR asks the host for LINK_ACK, so the parser resynchronizes after a refusal
+      TRACE: begin
+        if (at_count_word) begin
+          count_taken = '0;
+          state_taken = trace_accept ? HEADER : RESYNC;
+        end else begin
+          count_taken = count + 1'b1;
+        end
+      end
+      default: state_taken = RESYNC;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= RESYNC;
-      count      <= '0;
-      frame_type <= '0;
-      tag        <= '0;
-      low_word   <= '0;
-      address    <= '0;
+      state         <= RESYNC;
+      count         <= '0;
+      frame_type    <= '0;
+      at_header     <= 1'b0;
+      at_job        <= 1'b0;
+      at_read       <= 1'b0;
+      at_data       <= 1'b0;
+      at_count_word <= 1'b0;
+      frame_done    <= 1'b0;
     end else if (cut_push) begin
-      count <= '0;
-      state <= RESYNC;
+      state         <= RESYNC;
+      count         <= '0;
+      at_header     <= 1'b0;
+      at_job        <= 1'b0;
+      at_read       <= 1'b0;
+      at_data       <= 1'b0;
+      at_count_word <= 1'b0;
+      frame_done    <= 1'b0;
     end else if (take) begin
-      case (state)
-        // idle words saturate the count, and only the expected LINK_ACK may follow them
-        RESYNC: begin
-          if (word_idle) begin
-            if (count != 8'(RESYNC_IDLES)) count <= count + 1'b1;
-          end else begin
-            count <= '0;
-            if (ack_match) state <= HEADER;
-          end
-        end
-        HEADER: begin
-          count <= '0;
-          if (header_error) begin
-            state <= RESYNC;
-          end else if (word_good) begin
-            frame_type <= word[27:24];
-            tag        <= word[23:8];
-            case (word[27:24])
-              TYPE_JOB:   state <= JOB;
-              TYPE_TRACE: state <= TRACE;
-              default:    state <= REG_ADDRESS;
-            endcase
-          end
-        end
-        JOB: begin
-          low_word <= word;
-          count    <= count + 1'b1;
-          if (frame_done) state <= HEADER;
-        end
-        REG_ADDRESS: begin
-          address <= word[11:0];
-          if (frame_type == TYPE_WRITE) state <= REG_DATA;
-          else                          state <= HEADER;
-        end
-        REG_DATA: state <= HEADER;
-        // every ERROR asks the host for LINK_ACK, so the parser resynchronizes after a refusal
-        TRACE: begin
-          if (count == 8'd1) begin
-            count <= '0;
-            if (trace_accept) state <= HEADER;
-            else              state <= RESYNC;
-          end else begin
-            low_word <= word;
-            count    <= count + 1'b1;
-          end
-        end
-        default: state <= RESYNC;
-      endcase
+      state         <= state_taken;
+      count         <= count_taken;
+      frame_type    <= type_taken;
+      at_header     <= state_taken == HEADER;
+      at_job        <= state_taken == JOB;
+      at_read       <= state_taken == REG_ADDRESS && type_taken == TYPE_READ;
+      at_data       <= state_taken == REG_DATA;
+      at_count_word <= state_taken == TRACE && count_taken == 8'd1;
+      frame_done    <= count_taken == 8'd143;
+    end
+  end
+
+  // frame contents
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag      <= '0;
+      low_word <= '0;
+      address  <= '0;
+    end else if (take && !cut_push) begin
+      if (state == HEADER && !header_error && word_good) tag <= word[23:8];
+      if (state == JOB || (state == TRACE && !at_count_word)) low_word <= word;
+      if (state == REG_ADDRESS) address <= word[11:0];
     end
   end
 
