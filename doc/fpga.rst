@@ -1290,9 +1290,10 @@ SDRAM controller, trace store     region x 102 to 124, y 47 to 92, beside
                                   banks 2 and 3
 SDRAM sides of the trace,         the SDRAM region
 readback request and readback
-buffers, and the readback
-request buffer's distributed
-memory
+buffers, the readback request
+buffer's distributed memory and
+the readback buffer's
+write-port registers
 ================================  ==========================================
 
 The architecture gives each lane half of a DSP row (rows 10 and 34). That
@@ -1320,9 +1321,16 @@ records placed that side away from the bridge), and its distributed memory
 goes with its SDRAM side, whose read address follows the trace store's choice
 in the same cycle (run R5). The readback buffer's block RAMs stay by the
 bridge, whose read address is the slower path, and its write side goes with
-the trace store, which drives it (run R8). Where the memory lies in the other
-region, the registers of its write port are left to the placer, so that they
-can sit between the two. The core sides are left to the placer. Row 46 begins
+the trace store, which drives it (run R8). The registers of its write port
+(address, data and write strobe) go with the write side as well, so the die
+is crossed by the net from each register to the block RAMs and by no logic.
+When they were left to the placer, it put nine of the ten address registers
+beside the block RAMs in every seed of run R16, behind the trace store's chunk
+start (6.1 to 8.7 ns to their reset input), while the registers that it put
+by the store reached the block RAMs 6.2 ns after the clock at most. On seed 4 of run
+R12 such a path missed the SDRAM clock (10.33 ns). The readback request
+buffer's bridge side still leaves the registers of its write port to the
+placer. The core sides are left to the placer. Row 46 begins
 with store column 0 at the left edge, so the bridge buffers' block RAMs take
 row 70, the nearest free row to the bridge pins, and the readback buffer row
 82. The trace buffer's 17 block RAMs each drive two SDRAM data pins, whose

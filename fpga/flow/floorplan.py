@@ -21,30 +21,37 @@ REGIONS = [
 ]
 
 # crossing buffers: the side clocked by the region's clock goes in that region, with the buffer's
-# distributed memory where marked, and the block RAMs take the EBR row given, from the first site
-# counted from the region's edge. Row 46 starts with store column 0 at the left edge, so the
-# bridge buffers use row 70 and the readback buffer row 82. The trace buffer's 17 block RAMs hold
-# two bits each, in bit order, and drive the SDRAM data pins directly, whose low bits lie lowest on
-# the right edge; the first nine take row 70 from the right edge and the rest row 82. Its SDRAM
-# side goes in the sdram region. The readback request
-# buffer has a side in each region: its bridge side stays by the bridge, because the reader reads
-# its ready, and its memory goes with the SDRAM side, whose read address follows the trace
-# store's choice in the same cycle. The readback buffer's write side goes with the trace store,
-# whose chunk choice drives it, and its block RAMs stay by the bridge, whose read address is the
-# slower path. A side without the memory leaves out the registers of the memory's write port, so
-# the placer can put them between the side and the memory.
+# distributed memory, or only the registers of the memory's write port, where marked, and the
+# block RAMs take the EBR row given, from the first site counted from the region's edge. Row 46
+# starts with store column 0 at the left edge, so the bridge buffers use row 70 and the readback
+# buffer row 82. The trace buffer's 17 block RAMs hold two bits each, in bit order, and drive the
+# SDRAM data pins directly, whose low bits lie lowest on the right edge; the first nine take row
+# 70 from the right edge and the rest row 82. Its SDRAM side goes in the sdram region. The
+# readback request buffer has a side in each region: its bridge side stays by the bridge, because
+# the reader reads its ready, and its memory goes with the SDRAM side, whose read address follows
+# the trace store's choice in the same cycle. The readback buffer's write side goes with the
+# trace store, whose chunk choice drives it, and its block RAMs stay by the bridge, whose read
+# address is the slower path. The registers of their write port stay with the trace store as
+# well, so that the crossing of the die is the one net from each register to the block RAMs
+# (the placer put most address registers by the block RAMs, behind the chunk choice). The
+# readback request buffer's bridge side leaves its write-port registers to the placer.
 CROSSINGS = [
-    ("job_buffer", "bridge", (70, 0), True),
-    ("result_buffer", "bridge", (70, 2), True),
-    ("request_buffer", "bridge", None, True),
-    ("answer_buffer", "bridge", None, True),
-    ("readback_buffer", "bridge", (82, 0), True),
-    ("readback_buffer", "sdram", None, False),
-    ("readback_request_buffer", "bridge", None, False),
-    ("readback_request_buffer", "sdram", None, True),
-    ("trace_buffer", "sdram", [(70, 0), (82, 0)], True),
+    ("job_buffer", "bridge", (70, 0), "memory"),
+    ("result_buffer", "bridge", (70, 2), "memory"),
+    ("request_buffer", "bridge", None, "memory"),
+    ("answer_buffer", "bridge", None, "memory"),
+    ("readback_buffer", "bridge", (82, 0), "memory"),
+    ("readback_buffer", "sdram", None, "write port"),
+    ("readback_request_buffer", "bridge", None, None),
+    ("readback_request_buffer", "sdram", None, "memory"),
+    ("trace_buffer", "sdram", [(70, 0), (82, 0)], "memory"),
 ]
 WRITE_PORT = (".write_address", ".write_data", ".write_pending")
+
+
+def write_port(cell_name):
+    return any(part in cell_name for part in WRITE_PORT)
+
 
 sites = {}
 for bel in ctx.getBels():
@@ -111,8 +118,8 @@ if unplaced:
 
 # crossing buffer block RAMs, in name order along the row from the region's edge
 edges = {name: edge for name, _, _, _, edge in REGIONS}
-for buffer, region, ebr, with_memory in CROSSINGS:
-    if not with_memory:
+for buffer, region, ebr, holds in CROSSINGS:
+    if holds != "memory":
         continue
     memories = sorted((name for name, kind in cells.items()
                        if kind == "DP16KD" and name.startswith(buffer + ".")),
@@ -152,17 +159,19 @@ def wiring(cell_name):
     return drivers, loads
 
 
-def side_cells(buffer, clock, prefixes, with_memory):
+def side_cells(buffer, clock, prefixes, holds):
     members = {name: kind for name, kind in cells.items() if name.startswith(buffer + ".")}
     links = {name: wiring(name) for name in members}
     side = set()
     for name, kind in members.items():
         drivers, _ = links[name]
         if kind == "TRELLIS_FF" and clock in drivers.get("CLK", (None, ""))[1]:
-            if with_memory or not any(part in name for part in WRITE_PORT):
+            if holds is not None or not write_port(name):
                 side.add(name)
-        elif with_memory and ".memory." in name and kind in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+        elif holds == "memory" and ".memory." in name and kind in ("TRELLIS_COMB", "TRELLIS_RAMW"):
             side.add(name)
+    if holds == "write port" and not any(cells[name] == "TRELLIS_FF" and write_port(name) for name in side):
+        raise RuntimeError(f"floorplan: {buffer} has no write-port register on {clock}")
     memory = {name for name, kind in members.items()
               if ".memory." in name and kind in ("TRELLIS_COMB", "TRELLIS_RAMW")}
 
@@ -176,7 +185,7 @@ def side_cells(buffer, clock, prefixes, with_memory):
             if name in side or kind != "TRELLIS_COMB":
                 continue
             drivers, loads = links[name]
-            if name in memory or not with_memory and any(part in name for part in WRITE_PORT):
+            if name in memory or holds is None and write_port(name):
                 continue
             chained = drivers.get("FCI", (None, ""))[0] in side
             if chained or any(load in side for load in loads) or (loads and all(map(on_side, loads))):
@@ -199,9 +208,9 @@ for cell_name in cells:
 
 regions = {name: (prefixes, clock) for name, _, prefixes, clock, _ in REGIONS}
 sides = {}
-for buffer, region, _, with_memory in CROSSINGS:
+for buffer, region, _, holds in CROSSINGS:
     prefixes, clock = regions[region]
-    side = side_cells(buffer, clock, prefixes, with_memory)
+    side = side_cells(buffer, clock, prefixes, holds)
     if not any(cells[name] == "TRELLIS_FF" for name in side):
         raise RuntimeError(f"floorplan: {buffer} has no flip-flop on {clock}")
     for cell_name in side:
