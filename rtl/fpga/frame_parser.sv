@@ -295,17 +295,13 @@ module frame_parser #(
         count_taken = count + 1'b1;
         if (frame_done) state_taken = HEADER;
       end
-      REG_ADDRESS: begin
-        if (frame_type == TYPE_WRITE) state_taken = REG_DATA;
-        else                          state_taken = HEADER;
-      end
-      REG_DATA: state_taken = HEADER;
+      REG_ADDRESS: state_taken = state_e'(frame_type == TYPE_WRITE ? REG_DATA : HEADER);
+      REG_DATA:    state_taken = HEADER;
       // every ERROR asks the host for LINK_ACK, so the parser resynchronizes after a refusal
       TRACE: begin
         if (at_count_word) begin
           count_taken = '0;
-          if (trace_accept) state_taken = HEADER;
-          else              state_taken = RESYNC;
+          state_taken = state_e'(trace_accept ? HEADER : RESYNC);
         end else begin
           count_taken = count + 1'b1;
         end
