@@ -145,7 +145,7 @@ module frame_parser #(
   assign to_core      = !address[11];
   assign trace_accept = trace_available && !trace_busy && !word_idle;
 
-  // a TRACE_READ count word can also be taken on an ERROR alone
+  // a word held back by its port; the trace side can still take a TRACE_READ count word
   assign stuck = (at_header && job_header && !(job_ready && record_room && !record_hold)) ||
                  (at_header && header_error && !error_ready) ||
                  (at_data && !(to_core ? core_reg_ready : local_reg_ready)) ||

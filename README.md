@@ -84,10 +84,10 @@ minutes.
 | Decoded trace reproduces the simulation's issue log | 945,681 records of the full-length run equal to the issue log with none dropped (adfa0c0, and fee50a9, 034ad7f, 8f13f5f); 14 captures in CI, including a forced overflow, both ring modes, each reset during capture or readback; one job's 550 records on the synthesized netlists of d8ddb31 and adfa0c0 | `runs/full-trace.md`, `runs/trace-top.md`, `make sim-top` |
 | Trace rate under 100 MB/s on average | 28.72 MB/s from the RTL over the full-length run (adfa0c0 and 034ad7f, 28.68 on fee50a9); 32.00 MB/s in the model with three contexts back to back | `runs/full-trace.md`, `runs/model-figures.md` |
 | Every clock met in the routed image, on the committed seed and another | run R16, the release run (adfa0c0): all four seeds meet the core clock at 56.9 to 59.8 MHz, the SDRAM clock at 105.5 to 125.3 MHz and the bridge clock at 103.0 to 110.1 MHz, hold analysed with no violation; seed 1 is committed (R13 on 8f13f5f met on all four seeds, R15 on a21a5ec on three) | `runs/pnr-seeds.md`, `runs/release-1.0.md`, `make pnr` |
-| Core clock 50 MHz in the routed image | 53.2 to 59.8 MHz on every seed of runs R1 to R16 | `runs/pnr-seeds.md` |
+| Core clock 50 MHz in the routed image | 53.2 to 59.8 MHz on every seed of runs R1 to R16, 51.2 and 52.6 MHz on the two seeds of R17 | `runs/pnr-seeds.md` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 28 rows of the crossing table checked by the report step, all within their bounds on every routed seed of R2 to R16, the worst 5.69 ns of 10 ns in R16 | `runs/pnr-seeds.md`, `runs/timing-checks.md`, `make report-check` |
 | Four-state run after reset | 72,696 samples without an unknown value at the pins, the subsystem ports and 45 top-level controls over 217 us: SDRAM initialization, refreshes, an image load, one job with capture on and its trace read back and decoded; every RTL file as written (adfa0c0) | `make xcheck` (`runs/xcheck-long.md`, `runs/release-1.0.md`) |
-| Parser retimed without a change of behaviour | the parser with per-port strobes and the parallel header CRC proved equal to that of 6dcd2c7 by k-induction | `make parser-equiv` (the Protocol model manual) |
+| Parser retimed without a change of behaviour | the parser with per-port strobes and the parallel header CRC, and since 60970b3 with its registered core ready and state tests, proved equal to that of 6dcd2c7 by k-induction | `make parser-equiv` (the Protocol model manual) |
 | Sequencer recoded for Icarus without a change of behaviour | proved equal to the sequencer of d3d045f by k-induction, and equal in every output over 30,000 cycles of random programs with the recoded file read by Icarus as written | `make seq-equiv` (the Protocol model manual, `runs/sequencer-icarus.md`) |
 | Bridge units retimed without a change of behaviour | the frame builder proved equal to that of d3d045f and the tag record to that of ff65922 with its closure change, by k-induction (adfa0c0) | `make bridge-equiv` (the Protocol model manual) |
 | Protocol models | host link with trace readback and the result release pipeline cycle by cycle, four configurations of 4.0 to 12.4 million states, each under two minutes, 16 planted faults caught (adfa0c0) | `make model` (the Protocol model manual, `runs/release-model.md`) |
@@ -96,7 +96,7 @@ minutes.
 | Each reset alone in mid-traffic, first access after it | core, SDRAM, bridge and oscillator resets, with the first transfer checked in the cycle the Interface manual gives at every port the pins reach | `make sim-top` (`first_core`, `first_bridge`, `trace_first_ready` and the reset scenarios) |
 | Every port has its pin and I/O standard | 103 pins, bridge in banks 6 and 7, SDRAM in banks 2 and 3 | `make pins` |
 | Testbenches cover 90 % of the RTL's lines | 96.8 % of 2,524 lines on adfa0c0 (96.7 % of 2,460 on 93a40f2), trace unit and store included | `make coverage` (the method is in the Verification manual) |
-| Unit timing out of context | on adfa0c0: multiplier lane 96.2 to 104.0 MHz, resolve 111.8 to 116.6, add lane 79.3 to 79.5, inverter 81.9 to 86.2, sequencer 85.5 (one seed, the other stalled), operand steering 156.6 to 157.8, trace encoder 109.1 to 112.0 (67 MHz aimed for); SDRAM controller with trace store 147.5 to 160.1 MHz (133); bridge domain 129.9 to 136.2 MHz, one of four seeds at the 133 MHz aimed for (see Known issues) | `runs/release-1.0.md`, `runs/ooc-mul-lane.md`, `runs/bridge-ooc.md`, `runs/sdram-unit.md` |
+| Unit timing out of context | on adfa0c0: multiplier lane 96.2 to 104.0 MHz, resolve 111.8 to 116.6, add lane 79.3 to 79.5, inverter 81.9 to 86.2, sequencer 85.5 (one seed, the other stalled), operand steering 156.6 to 157.8, trace encoder 109.1 to 112.0 (67 MHz aimed for); SDRAM controller with trace store 147.5 to 160.1 MHz (133); bridge domain 129.9 to 136.2 MHz, one of four seeds at the 133 MHz aimed for, and 135.9 to 150.1 MHz, all four, on 60970b3 (see Known issues) | `runs/release-1.0.md`, `runs/ooc-mul-lane.md`, `runs/bridge-ooc.md`, `runs/sdram-unit.md` |
 | Trace capture bandwidth (unit) | 286 MB/s of capture alone (200 MB/s peak needed), 154 plus 154 MB/s with readback in the worst bank case (280 MB/s needed), readback held to half, commit cf33c42 | `runs/pnr-seeds.md`, the FPGA manual (Bandwidth), `make fpga-unit` |
 | Readback share at the top level | at the SDRAM pins, with frames waiting and six chunks read, 168 read and 168 write bursts in turns of four, 1,512 against 1,827 SDRAM cycles (commit d8ddb31) | `make sim-top` (`trace_share`), `runs/gate-trace.md` |
 | Smoke test on the synthesized netlist | one fp12mul job with the model's result through the bridge pins, netlists of 8403e58, f7b5110, 8f13f5f, d8ddb31 and adfa0c0; on d8ddb31 and adfa0c0 also the same job with capture on, its decoded records equal to the model's issue sequence at the RTL's start cycle, timestamps included | `make gate`, `runs/gate-trace.md`, `runs/release-1.0.md` |
@@ -104,9 +104,8 @@ minutes.
 
 ### Open
 
-Parity is a later release. Out of context the bridge domain misses the
-133 MHz aimed for on three of four seeds, and one sequencer seed stalled in
-the static placer. See Known issues.
+Parity is a later release. Out of context one sequencer seed stalled in the
+static placer. See Known issues.
 
 ## Known issues
 
@@ -119,11 +118,12 @@ the static placer. See Known issues.
    into the data pins, and the core clock's from the inverter's reset into its
    first step. R15 (a21a5ec), with the same SDRAM fixes, missed the SDRAM
    clock by 0.35 ns on seed 2 on the readback request buffer's pop into its
-   distributed memory's read register. That path did not lead in R16, and the
-   change that would take it off (reading the memory from the registered read
-   position, since a pop is never followed by another within a chunk) is not
-   made. The floorplan still leaves the readback buffer's write-port registers
-   to the placer, which cost R12 its seed 4.
+   distributed memory's read register. Since f440092 that buffer reads its
+   memory from the registered send position, and since 523c217 the floorplan
+   keeps the readback buffer's write-port registers in the SDRAM region, where
+   R12's seed 4 had lost on them. R17 (60970b3, seeds 1 and 2 only) meets
+   every clock with both, the SDRAM clock at 121.9 and 119.3 MHz, but the core
+   clock keeps only 2.5 and 5.1 % on the inverter's reset path.
 2. **Utilization is over the estimates.** 53,038 LUT4 (CCU2C as two) and
    46,363 flip-flops on adfa0c0 against 44,300 LUTs estimated. The stores
    with their steering take 11,973 LUT4 against 5,500 (8f13f5f), the add lanes
@@ -131,18 +131,17 @@ the static placer. See Known issues.
    unit takes 2,457 LUT4 against 4,500 but 19 EBR against 16, because the
    readback buffer adds two and the two-bit trace buffer one
    (`runs/pnr-seeds.md`).
-3. **Out-of-context aims missed on the bridge domain and one sequencer
-   seed.** With `fpga/flow/bridge_ooc.sv` wired as the top (held there by
-   `make harness`), the bridge domain reaches 131.1, 132.4, 136.2 and
-   129.9 MHz on seeds 1 to 4 of the release run against the 133.33 MHz aimed
-   for. Three rounds of fixes took it from 126.7 to 131.2 MHz on 15d06fd to
-   129.0 to 136.6 on 034ad7f and 130.3 to 136.1 on 2b96f6c, each from the
-   worst paths then reported. Every seed now fails on the parser's take
-   decision, a header or frame word register through the take terms into the
-   pin buffer's head word or the job buffer's write counters (7.5 to 7.7 ns,
-   six to eight LUT4); a registered ready for the register path is the next
-   fix. The routed image meets the bridge clock's 100 MHz on every seed since
-   R8 (`runs/bridge-ooc.md`, `runs/release-1.0.md`). The sequencer's second
+3. **Out-of-context aim missed on one sequencer seed.** With
+   `fpga/flow/bridge_ooc.sv` wired as the top (held there by `make harness`),
+   the bridge domain reached 131.1, 132.4, 136.2 and 129.9 MHz on seeds 1 to 4
+   of the release run against the 133.33 MHz aimed for, failing on the
+   parser's take decision. On 60970b3, with the parser's core register ready
+   and the state tests of its take decision registered, it reaches 135.9,
+   143.3, 150.1 and 146.5 MHz. Seed 1 meets with 0.14 ns to spare, and an
+   equivalent coding of two assignments gave 131.2 MHz on seed 3, so the
+   margin lies within the placer's spread. The routed image meets the bridge
+   clock's 100 MHz on every seed since R8 (`runs/bridge-ooc.md`,
+   `runs/release-1.0.md`). The sequencer's second
    out-of-context seed stalled in the static placer with half of its 16
    block RAMs stacked and was stopped after 43 minutes; its first seed
    reached 85.5 MHz, and the image pins those block RAMs.

@@ -178,3 +178,67 @@ seed's worst path now ends in the parser's take decision: a header or frame word
 the take terms into `rx_ready` and the pin buffer's head word, or into the job buffer's write
 counters (7.35 to 7.68 ns, six to eight LUT4). That is the registered register-path ready listed
 above, which was not made, because it moves a handshake by a cycle and the release run follows.
+
+## Register ready and take decision after release 1.0
+
+The release run (adfa0c0) missed 133.33 MHz on three seeds, each by 0.05 to 0.20 ns on the parser's
+take decision. Seed 3 met. Every run below is `make ooc-bridge` as above (one process a seed, four
+side by side, 1.2 to 3 min for the whole run).
+
+| Commit | Change | LUT4 | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| adfa0c0 | release run | 3,343 | 2,605 | 131.10 | 132.43 | 136.24 | 129.90 |
+| a07e4f4 | parser: the core's register ready registered from the next values of the request buffer's ready and the record's room (with f440092, the readback request buffer read from its registered send position) | 3,366 | 2,605 | 128.14 | 132.14 | 127.89 | 126.41 |
+| 823eac3 | parser: the state and count tests of the take decision registered with the frame state, the trace reader's availability and busy flag at the last level | 3,437 | 2,614 | 135.91 | 143.33 | 150.11 | 146.52 |
+| fef46e9 | 823eac3 with two next-state choices written as if and else for Icarus | | | 145.96 | 136.09 | 131.22 | 134.84 |
+| 60970b3 | 823eac3 with those choices cast to the state type instead | 3,437 | 2,614 | 135.91 | 143.33 | 150.11 | 146.52 |
+
+Frequencies are the bridge clock's in MHz, LUT4 and FF nextpnr's TRELLIS_COMB and TRELLIS_FF. Every
+far-side clock met its target in every run, the SDRAM clock at 218 to 272 MHz against 133.33, and the
+longest cross-domain path on 60970b3 is 1.95 ns (`usb_clk` to `reg_clk`, seed 4).
+
+The registered ready of a07e4f4 took the AND of two registers out of the register path, but the
+run got worse. A rerun of its placements with `--detailed-timing-report` counted 32, 3, 29 and 11
+bridge endpoints over the period. On seed 1 the worst was still the take decision, from the parser's
+input register through the trace accept term into `rx_ready` and the pin buffer's head word (7.80 ns,
+six LUT4). On seeds 2 to 4 it was the builder's frame choice, from the reset levels or send position
+of the answer and result buffers through their valid flags into the frame kind, tag and payload
+registers (7.57 to 7.91 ns, seven LUT4). The same rerun of the release run's placements put the frame
+choice at 7.31 ns on seed 2 and the take decision at 7.55 to 7.63 ns on seeds 1, 2 and 4 (seed 4's
+worst, 7.70 ns, ended at the job buffer's write counters). The path of seed 1:
+
+    clk-to-q  0.46  0.46 Source parser.add_next_LUT4_Z_B_LUT4_A_B_TRELLIS_FF_Q_1.Q   (frame_parser.sv:96)
+       logic  0.21  1.99 Source reader.frame_started_TRELLIS_FF_DI_Q_LUT4_Z.F
+       logic  0.21  2.56 Source parser.read_next_LUT4_Z_C_LUT4_Z_1.F
+       ...
+       logic  0.21  5.87 Source rx_ready_LUT4_Z.F
+       logic  0.21  6.93 Source pins.rx_valid_LUT4_D.F
+       setup  0.00  7.80 Source pins.head_word_TRELLIS_FF_Q_31.CE                  (a07e4f4, seed 1)
+
+823eac3 is the one further fix. The parser's tests of the state, the frame type and the count
+(header, job, read address, write data, TRACE_READ count word, last job word) become registers
+loaded with the frame state from its value after a take, and the take decision and `rx_ready` take
+the trace reader's `available` and `busy`, which settle last, at their last LUT4. `make parser-equiv`
+still proves the parser equal to that of 6dcd2c7 (the Protocol model manual, Parser strobes). All
+four seeds then meet 133.33 MHz. Their worst paths are the tag record's free slot through the take
+decision into the head word (7.36 and 6.82 ns, seeds 1 and 4), the core push through the request
+buffer's room into the parser's ready register (6.98 ns, seed 2) and the answer buffer's reset levels
+through the builder's frame choice (6.66 ns, seed 3).
+
+For Icarus, which wants a cast on a ternary of state names, fef46e9 wrote the two choices as if and
+else. That is the same logic, yet the run missed on seed 3 (131.22 MHz, 7.62 ns from the parser's
+ready register through `take_now` and two LUT4 into the head word), and seed 1 moved up by 10 MHz.
+60970b3 casts the ternaries instead. Its run gives the figures of 823eac3 on every seed, so its
+placement is that of 823eac3.
+
+## What limits it now
+
+Seed 1 meets with 0.14 ns to spare, and a rewrite that leaves the logic unchanged moved one seed by
+19 MHz, so the aim is met within the spread of the placer. The next levels to take are the two LUT4
+between `take_now` and `rx_ready` (the pin buffer's `rx_valid` and `held` could be combined ahead of
+`stuck`) and the valid flags of the answer and result buffers in the builder's frame choice, which
+would need the buffers' read side to register `rd_valid` from the next values of its reset levels and
+decoded count. Neither was made.
+
+The out-of-context limits listed under Not checked still hold: no floorplan, pin registers in the
+fabric, `reg_clk` as a clock of its own and no hold analysis.

@@ -381,3 +381,50 @@ spare) and the core clock's the inverter's reset into its first step (16.7 to 17
 | Tag record | part of 2,500 | 741 | 358 | 0 | 0 |
 
 Placed, R16 uses 54,162 TRELLIS_COMB of 83,640 and 116 of 208 DP16KD.
+
+## R17: the readback request buffer's read position and the readback buffer's write port
+
+Two of the SDRAM paths named above are changed. Commit f440092 reads the readback request buffer's
+memory from the registered send position (`frame_fifo`'s SPACED parameter), so the trace store's take
+no longer reaches the distributed memory's read address, the path of R15's seed 2. The buffer then
+shows no frame in the cycle after a take, which the store, whose next take comes three cycles later
+at the earliest, does not see. Commit 523c217 keeps the readback buffer's write-port registers (10
+address, 32 data and the write strobe) in the SDRAM region with its write side. In R16 the placer had
+put nine of the ten address registers beside the block RAMs at the left edge on every seed, behind
+the store's chunk start (6.10 to 8.68 ns into their reset input), while the registers it put by the
+store reached the block RAMs 5.93 to 6.15 ns after the clock. R12's seed 4 missed on such a path.
+Pinning them next to the block RAMs instead would put the chunk start and the store's read data mux
+behind the crossing of the die on every seed (not run), so they follow the write side.
+
+`sh fpga/flow/ooc_all.sh build/ooc sdram` ran on 61b3f2d and again on f440092. Both runs gave
+149.77, 147.47, 160.08 and 149.99 MHz on seeds 1 to 4 (133 aimed for), the figures of the release run,
+because that group maps `trace_store` with the controller alone and holds neither buffer. It cannot
+show either change.
+
+The floorplan was loaded on the netlist of f440092 in nextpnr with a second pre-place script that
+lists the regions: the 43 write-port registers fall in the SDRAM region, the readback buffer's SDRAM
+side grows from 75 to 119 cells and the region from 1,548 to 1,592, and the bridge region keeps its
+5,465. With the write-port names misspelt in a scratch copy the script stops with `floorplan:
+readback_buffer has no write-port register on clk_sdram`, and with the readback request buffer's
+memory given to both regions with `falls in regions bridge and sdram`, as before.
+
+R17 placed and routed 60970b3, which also holds the parser's registered ready and state tests, on
+seeds 1 and 2 side by side (`fpga/flow/pnr.sh`, router1 33 and 54 min, with other runs sharing the
+machine). Seeds 3 and 4 were not run.
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | clk_osc (25) | Hold | Crossings | Verdict |
+|---|---|---|---|---|---|---|---|
+| R17, 1 | 51.24 | 121.88 | 109.25 | 186.57 | 0 | within bounds, worst 5.71 of 10 ns | met |
+| R17, 2 | 52.55 | 119.33 | 108.17 | 201.57 | 0 | within bounds, worst 5.42 of 10 ns | met |
+
+Every write-port register sits in the SDRAM region on both seeds. They are reached 6.16 to 6.59 ns
+after the clock and reach the block RAMs 5.99 ns after it at most. The readback request buffer's data
+register is reached at 2.62 ns (R16: 7.27 to 8.01 ns). The take still steps the buffer's release
+count, and its Gray register is now each seed's worst SDRAM path (8.20 and 8.38 ns):
+
+    setup  0.00  8.38 Source readback_request_buffer.rd_gray_TRELLIS_FF_Q.DI      (R17, seed 2)
+
+The bridge clock's worst paths are still the builder's word into the data pins (9.15 and 9.24 ns).
+The core clock keeps 2.5 and 5.1 % against 13.9 to 19.5 % in R16: its worst path is the inverter's
+reset into its first step, as before, now with 16.9 to 17.4 ns of routing (19.03 and 19.51 ns). The
+subsystem was not changed, so the loss is the placer's.
