@@ -232,8 +232,9 @@ answered. An answer that still comes for a request that was taken off the
 record this way does not match the head and leaves the record unchanged.
 
 The parser waits at a register request below 0x800 while the record holds 15
-entries. The fill level it sees is registered, and one entry is kept for the
-request that can enter before it is updated. The record fills only when lost
+entries. The fill level it sees is registered (in the parser, with the
+request buffer's ready), and one entry is kept for the request that can enter
+before it is updated. The record fills only when lost
 requests wait for their answers while new ones arrive, or when the builder
 leaves the answer buffer full and the request buffer holds seven more.
 
@@ -532,6 +533,16 @@ from the next value of the four reset levels, which the write side takes from
 the first stage of its own synchronizers, so ready falls in the cycle in which
 the buffer closes.
 
+The reader's data register holds the word at the next send position, so a
+frame can be taken in every cycle. The readback request buffer is built with
+``SPACED`` set instead. Its data register reads the memory at the registered
+send position, which keeps the trace store's take off the read address of the
+distributed memory (run R15, seed 2, missed the SDRAM clock on that path). The
+word then settles a cycle after a take, and ``rd_valid`` stays low in that
+cycle even when another frame waits. The trace store takes a chunk number only
+in its idle state, which it reaches three cycles after a take at the earliest,
+so it sees the same ports as before.
+
 =========================  ======================================  ==============================
 Change                     Seen as                                 Edge of the receiving clock
 =========================  ======================================  ==============================
@@ -651,7 +662,13 @@ word that needs an ERROR frame until the builder can take one, so no ERROR is
 lost. Each write strobe of the parser is formed from the ready of its own
 port and the state, not from the shared take decision, so that the ready of
 one buffer does not lie on the path to another buffer's write counters. The
-two forms are proved equal (Protocol model, Parser strobes).
+two forms are proved equal (Protocol model, Parser strobes). The ready of the
+core's register port is the request buffer's ready and the request record's
+room together. The parser registers it from their next values, so the take
+decision sees one flip-flop for both and no cycle moves. The state and count
+tests of the take decision are registered with the frame state as well, and
+the trace reader's availability and busy flag, which settle last, enter the
+take decision and ``rx_ready`` at their last level.
 
 The parser also keeps the upper 24 bits of the restart word. The restart
 number steps when an ERROR frame is queued and once after every bridge reset,
@@ -1290,9 +1307,10 @@ SDRAM controller, trace store     region x 102 to 124, y 47 to 92, beside
                                   banks 2 and 3
 SDRAM sides of the trace,         the SDRAM region
 readback request and readback
-buffers, and the readback
-request buffer's distributed
-memory
+buffers, the readback request
+buffer's distributed memory and
+the readback buffer's
+write-port registers
 ================================  ==========================================
 
 The architecture gives each lane half of a DSP row (rows 10 and 34). That
@@ -1320,9 +1338,16 @@ records placed that side away from the bridge), and its distributed memory
 goes with its SDRAM side, whose read address follows the trace store's choice
 in the same cycle (run R5). The readback buffer's block RAMs stay by the
 bridge, whose read address is the slower path, and its write side goes with
-the trace store, which drives it (run R8). Where the memory lies in the other
-region, the registers of its write port are left to the placer, so that they
-can sit between the two. The core sides are left to the placer. Row 46 begins
+the trace store, which drives it (run R8). The registers of its write port
+(address, data and write strobe) go with the write side as well, so the die
+is crossed by the net from each register to the block RAMs and by no logic.
+When they were left to the placer, it put nine of the ten address registers
+beside the block RAMs in every seed of run R16, behind the trace store's chunk
+start (6.1 to 8.7 ns to their reset input), while the registers that it put
+by the store reached the block RAMs 6.2 ns after the clock at most. On seed 4 of run
+R12 such a path missed the SDRAM clock (10.33 ns). The readback request
+buffer's bridge side still leaves the registers of its write port to the
+placer. The core sides are left to the placer. Row 46 begins
 with store column 0 at the left edge, so the bridge buffers' block RAMs take
 row 70, the nearest free row to the bridge pins, and the readback buffer row
 82. The trace buffer's 17 block RAMs each drive two SDRAM data pins, whose
@@ -1691,6 +1716,9 @@ Testbench              What it checks
 ``tb_frame_fifo``      the job buffer configuration with its words kept in
 (sliced)               memories of 7 bits, the last of 2, as the trace buffer
                        keeps its words in memories of 2
+``tb_frame_fifo``      one-word frames with ``SPACED`` set: every frame whole and
+(spaced)               in order, and ``rd_valid`` low in each cycle after a take,
+                       which in about 44,000 cycles had another frame waiting
 ``tb_frame_parser``    504 events and 7 record entries: jobs, register reads and
                        writes to both ranges, bad CRC, sync and type, a broken
                        frame holding a header-like word, a job one word short,

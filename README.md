@@ -84,10 +84,10 @@ minutes.
 | Decoded trace reproduces the simulation's issue log | 945,681 records of the full-length run equal to the issue log with none dropped (adfa0c0, and fee50a9, 034ad7f, 8f13f5f); 14 captures in CI, including a forced overflow, both ring modes, each reset during capture or readback; one job's 550 records on the synthesized netlists of d8ddb31 and adfa0c0 | `runs/full-trace.md`, `runs/trace-top.md`, `make sim-top` |
 | Trace rate under 100 MB/s on average | 28.72 MB/s from the RTL over the full-length run (adfa0c0 and 034ad7f, 28.68 on fee50a9); 32.00 MB/s in the model with three contexts back to back | `runs/full-trace.md`, `runs/model-figures.md` |
 | Every clock met in the routed image, on the committed seed and another | run R16, the release run (adfa0c0): all four seeds meet the core clock at 56.9 to 59.8 MHz, the SDRAM clock at 105.5 to 125.3 MHz and the bridge clock at 103.0 to 110.1 MHz, hold analysed with no violation; seed 1 is committed (R13 on 8f13f5f met on all four seeds, R15 on a21a5ec on three) | `runs/pnr-seeds.md`, `runs/release-1.0.md`, `make pnr` |
-| Core clock 50 MHz in the routed image | 53.2 to 59.8 MHz on every seed of runs R1 to R16 | `runs/pnr-seeds.md` |
+| Core clock 50 MHz in the routed image | 53.2 to 59.8 MHz on every seed of runs R1 to R16, 51.2 and 52.6 MHz on the two seeds of R17 | `runs/pnr-seeds.md` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 28 rows of the crossing table checked by the report step, all within their bounds on every routed seed of R2 to R16, the worst 5.69 ns of 10 ns in R16 | `runs/pnr-seeds.md`, `runs/timing-checks.md`, `make report-check` |
 | Four-state run after reset | 72,696 samples without an unknown value at the pins, the subsystem ports and 45 top-level controls over 217 us: SDRAM initialization, refreshes, an image load, one job with capture on and its trace read back and decoded; every RTL file as written (adfa0c0) | `make xcheck` (`runs/xcheck-long.md`, `runs/release-1.0.md`) |
-| Parser retimed without a change of behaviour | the parser with per-port strobes and the parallel header CRC proved equal to that of 6dcd2c7 by k-induction | `make parser-equiv` (the Protocol model manual) |
+| Parser retimed without a change of behaviour | the parser with per-port strobes and the parallel header CRC, and since 60970b3 with its registered core ready and state tests, proved equal to that of 6dcd2c7 by k-induction | `make parser-equiv` (the Protocol model manual) |
 | Sequencer recoded for Icarus without a change of behaviour | proved equal to the sequencer of d3d045f by k-induction, and equal in every output over 30,000 cycles of random programs with the recoded file read by Icarus as written | `make seq-equiv` (the Protocol model manual, `runs/sequencer-icarus.md`) |
 | Bridge units retimed without a change of behaviour | the frame builder proved equal to that of d3d045f and the tag record to that of ff65922 with its closure change, by k-induction (adfa0c0) | `make bridge-equiv` (the Protocol model manual) |
 | Protocol models | host link with trace readback and the result release pipeline cycle by cycle, four configurations of 4.0 to 12.4 million states, each under two minutes, 16 planted faults caught (adfa0c0) | `make model` (the Protocol model manual, `runs/release-model.md`) |
@@ -118,11 +118,12 @@ Parity is a later release. Out of context the bridge domain misses the
    into the data pins, and the core clock's from the inverter's reset into its
    first step. R15 (a21a5ec), with the same SDRAM fixes, missed the SDRAM
    clock by 0.35 ns on seed 2 on the readback request buffer's pop into its
-   distributed memory's read register. That path did not lead in R16, and the
-   change that would take it off (reading the memory from the registered read
-   position, since a pop is never followed by another within a chunk) is not
-   made. The floorplan still leaves the readback buffer's write-port registers
-   to the placer, which cost R12 its seed 4.
+   distributed memory's read register. Since f440092 that buffer reads its
+   memory from the registered send position, and since 523c217 the floorplan
+   keeps the readback buffer's write-port registers in the SDRAM region, where
+   R12's seed 4 had lost on them. R17 (60970b3, seeds 1 and 2 only) meets
+   every clock with both, the SDRAM clock at 121.9 and 119.3 MHz, but the core
+   clock keeps only 2.5 and 5.1 % on the inverter's reset path.
 2. **Utilization is over the estimates.** 53,038 LUT4 (CCU2C as two) and
    46,363 flip-flops on adfa0c0 against 44,300 LUTs estimated. The stores
    with their steering take 11,973 LUT4 against 5,500 (8f13f5f), the add lanes
