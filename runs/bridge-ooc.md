@@ -242,3 +242,27 @@ decoded count. Neither was made.
 
 The out-of-context limits listed under Not checked still hold: no floorplan, pin registers in the
 fabric, `reg_clk` as a clock of its own and no hold analysis.
+
+## Mapped module by module (53c559c)
+
+The runs above mapped the harness after `read_slang` had inlined it. Since 56ad861
+`tools/ooc_timing.sh` passes `--keep-hierarchy`, so the harness is mapped module by module as the
+image is, and the figures above no longer compare. `make ooc-bridge` on 53c559c, which holds the
+registered ready and state tests of 823eac3 and 60970b3, the trace-control change and the parity
+RTL (none of which reaches the bridge domain except through the register bus), gave:
+
+| Seed | usb_clk (133.33) | Worst path |
+|---|---|---|
+| 1 | 127.39 | result buffer's send count through the builder's result choice into its tag register (7.85 ns, 8 logic steps, 5.73 ns routing) |
+| 2 | 128.63 | builder's freeze flag into the result buffer's read Gray register (7.77 ns) |
+| 3 | 129.50 | pin buffer's head word through the parser's take decision into its job ready register (7.72 ns) |
+| 4 | 132.64 | result buffer's synchronized write count into the builder's freeze enable (7.54 ns) |
+
+On d06491b, before the parser change and mapped the same way, the seeds gave 130.74, 116.54,
+123.27 and 127.11 MHz (`runs/ooc-units.md`), and on the RTL of release 1.0 127.03, 114.10, 114.05 and
+134.77 MHz. The parser change lifts the two worst seeds by 6 to 12 MHz, but no seed reaches the
+133.33 MHz aimed for. Three of the four worst paths are now the builder's result choice and freeze
+flag against the result buffer's counts, which the inlined runs did not show. Registering the result
+buffer's `rd_valid` from the next values of its counts, as named under What limits it now, is the
+next fix, and it was not made. The routed image meets the bridge clock's 100 MHz with 6.6 to 9.9 %
+to spare on the parity RTL (the place and route record).
