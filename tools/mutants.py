@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: mutants.py draw TABLE COUNT SEED CHECK FILE...
+"""usage: mutants.py draw [--lines REGEX] TABLE COUNT SEED CHECK FILE...
        mutants.py run TABLE [ID...]"""
 import concurrent.futures
 import os
@@ -76,7 +76,7 @@ def read_table(path):
     return rows
 
 
-def draw(table, count, seed, check, files):
+def draw(table, count, seed, check, files, lines=None):
     rows = read_table(table) if os.path.exists(table) else []
     generator = random.Random(seed)
     candidates = []
@@ -88,6 +88,8 @@ def draw(table, count, seed, check, files):
                 seen[text.strip()] = instance + 1
                 code = code_part(text)
                 if not code.strip() or code.strip().startswith(("import", "package", "module", "parameter")):
+                    continue
+                if lines and not re.search(lines, code):
                     continue
                 for name, pattern, _ in OPERATORS:
                     hits = len(re.findall(pattern, code))
@@ -167,7 +169,10 @@ def run(table, only):
 
 
 def main(argv):
-    if len(argv) >= 6 and argv[0] == "draw":
+    if len(argv) >= 8 and argv[0] == "draw" and argv[1] == "--lines":
+        draw(argv[3], int(argv[4]), int(argv[5]), argv[6], argv[7:], lines=argv[2])
+        return 0
+    if len(argv) >= 6 and argv[0] == "draw" and not argv[1].startswith("--"):
         draw(argv[1], int(argv[2]), int(argv[3]), argv[4], argv[5:])
         return 0
     if len(argv) >= 2 and argv[0] == "run":
