@@ -1086,6 +1086,83 @@ first inserted its idle run as soon as an ERROR arrived, which could be inside
 a frame it was still sending, and the rest of that frame then caused further
 framing errors. The idle run now waits for the end of the frame.
 
+Planted design faults
+---------------------
+
+``make mutants`` runs ``tools/mutants.py run tests/mutants.tsv`` in CI. Each row
+names a file, a line, one operator from the script's fixed list and the check
+that must catch the fault. The script copies the checkout under
+``build/mutants/<id>``, changes that line in the copy and runs the check there,
+four rows at a time (``MUTANT_JOBS``). The run fails unless every row not
+listed as equivalent makes its check fail. ``tools/mutants.py draw`` adds rows:
+it shuffles every applicable line and operator of the files given with a fixed
+seed and takes the first ones not yet in the table. With ``--lines REGEX`` it
+keeps only lines whose code matches the pattern, so that a draw in a large unit
+stays inside one part of its logic. Rows are only added. A row whose fault is
+equivalent stays in the table with status ``equivalent``, is not run, and
+another row is drawn in its place.
+
+The parity rows were drawn in four groups, each with the check that CI already
+runs on that logic:
+
+=======  =====================  ================================  ===============================
+Draw     Files                  Lines                             Check
+=======  =====================  ================================  ===============================
+1        ``parity_check``       every line                        ``tb/unit/parity/run.sh``
+2        ``parity_gen``         every line                        ``tb/unit/parity/run.sh``
+3        ``fexp_store``,        ``parity``, ``word_error``,       ``tb/engine/run.sh`` with the
+         ``fexp_operand``,      ``group_error``,                  FPGA wrappers and two seeds
+         ``inverter``,          ``operand_fail``,
+         ``fexp_sequencer``     ``check_next``, ``check_q[``
+4        ``fexp_regs``,         ``parity``, ``inject``,           ``tb/subsys/run.sh``, ASIC
+         ``fexp_intake``,       ``scan_check``, ``check_q``,      divider only, simulation only
+         ``fexp_readout``       ``commit``, ``group_error``
+=======  =====================  ================================  ===============================
+
+The engine testbench injects nothing and fails on every parity event, so it
+catches a generator or checker that flags good data, but not a check that is
+dropped. Injection in the engine is reached only from the top level.
+
+=====  =========================================  ===========  =====================================
+Row    Fault                                      Status       Outcome
+=====  =========================================  ===========  =====================================
+m27    checker data input one bit narrow (bit 0   caught       the leaf test's ``-Wall`` build fails
+       of every group 0 lost)                                  on the port width. Built with
+                                                               ``-Wno-fatal`` the testbench fails
+                                                               118,676 of 143,654 checks
+m28    generator loop never runs (no parity bit   caught       the ``-Wall`` build fails on the
+       driven)                                                 undriven output. Built with
+                                                               ``-Wno-fatal`` the testbench fails
+                                                               1,512 checks, the generator giving
+                                                               zeros for a correct word
+m29    word check result one bit wide, so the     survives     no engine case issues a damaged
+       bit 71 error term is dropped                            word. A damaged word in bit 71 (the
+                                                               top-level ``parity_commit`` job
+                                                               0x7201) must abort with PARITY
+m30    write-position parity one bit wider        equivalent   the extra bit is never driven or
+                                                               read, because ``to_store_parity``
+                                                               takes 12 bits
+m31    operand parity arrays one element longer   equivalent   element 2 is never written or read
+m32    read-out error vector without bit 0, so    caught       ``tb_subsys`` fails 11 checks:
+       group 0 of word 0 is never flagged                      PARITY_ERRORS one low, the capture
+                                                               and the read-out events of word 0
+m33    read-out events subtracted from the        caught       ``tb_subsys`` fails 7 checks on
+       count                                                   PARITY_ERRORS
+m34    operand B check of group 0 enabled for     caught       every one of the 28 engine cases
+       every operand not forwarded, ROM and                    fails on operand events that no
+       unused ports included                                   injection caused
+m35    damaged word's group taken from the bit    survives     no case damages both bits 70 and
+       71 error instead of the bit 70 error                    71 of one word, where the Parity
+                                                               manual gives group 0
+=====  =========================================  ===========  =====================================
+
+m27 and m28 are caught by the build of their check, and a check that fails
+for any reason counts as catching the fault, so the outcomes above were read
+from each row's ``mutant.log``. m29 and m35 make ``make mutants`` fail until a
+test that reaches them is named in their rows. The live rows took 2 s (m27,
+m28), 42 to 53 s (m29, m34, m35) and 169 to 171 s (m32, m33) each, about 8
+min of one core in all, or about 2 min of wall time in the pool of four.
+
 Known gaps
 ----------
 
