@@ -3,7 +3,8 @@
 # environment: GATE_DIR (default build/relcheck/gate), NETLIST (reuse a netlist written by tb/gate/synth.sh),
 # CASE (case file whose first job is sent, default tests/cases/ci_fp12mul.json), TB_ARGS (plusargs),
 # CXX_OPT (default -O0), PLANT (testbench fault, as in tb/top/run.sh), REUSE_BUILD (1: keep the last
-# simulation build when there is one), REFERENCE (issue log for trace_job in place of the RTL run's)
+# simulation build when there is one), REFERENCE (issue log for trace_job in place of the RTL run's),
+# PARITY_VEC (vector file for parity_sources in place of the one written here)
 set -u
 cd "$(dirname "$0")/../.."
 out=${GATE_DIR:-build/relcheck/gate}
@@ -27,6 +28,33 @@ if ! PYTHONPATH=model python3 -m fexp.ucode --out "$out/ucode" >"$out/vectors.lo
     ! PYTHONPATH=model python3 -m fexp.cli vectors --cases "$out/cases/gate_smoke.json" --out "$out/smoke.vec" \
     --image-dir "$out/ucode" >>"$out/vectors.log" 2>&1; then
   echo "gate: vector generation failed, see $out/vectors.log"
+  exit 1
+fi
+
+# The same job with a kind 1 key in context 0 on the first write that a later operation reads from
+# a bank, so that the job aborts with PARITY on an operand check. The tag's high byte 0x71 makes it
+# a job of the parity_sources scenario, which runs it with the first job in the other two contexts.
+if ! PYTHONPATH=model python3 - "$out/cases/gate_smoke.json" "$out/ucode" "$out/cases/gate_parity.json" \
+      >>"$out/vectors.log" 2>&1 <<'PY' ||
+import json, os, sys
+from fexp import asm, issue, parity
+case = json.load(open(sys.argv[1]))
+image = asm.load_image(os.path.join(sys.argv[2], case["image"] + ".hex"))
+walk = parity.walk(image, issue.schedule(image))
+read = next(read for read in walk.reads if read.write is not None and read.write >= 0 and not read.forwarded)
+write = walk.writes[read.write]
+key = {"kind": 1, "context": 0, "address": write.pc, "operation": write.operation,
+       "occurrence": write.occurrence, "group": 4}
+first = case["jobs"][0]
+case["jobs"].append({"tag": 0x7101, "limbs": first["limbs"], "context": 0, "inject": key,
+                     "note": "operand read from the bank after a flipped write, PARITY"})
+json.dump(case, open(sys.argv[3], "w"), indent=1)
+print("gate: key", key, "read at pc", hex(read.pc), "in slot", read.slot)
+PY
+    ! PYTHONPATH=model python3 -m fexp.cli vectors --cases "$out/cases/gate_parity.json" --out "$out/parity.vec" \
+    --image-dir "$out/ucode" >>"$out/vectors.log" 2>&1 ||
+    ! grep -q "^parity " "$out/parity.vec"; then
+  echo "gate: vector generation for the keyed job failed, see $out/vectors.log"
   exit 1
 fi
 
@@ -83,7 +111,7 @@ else
   echo "gate: build $(( $(date +%s) - start )) s"
 fi
 
-# the smoke test, and one job with capture on, side by side
+# the smoke test, one job with capture on and the keyed job, side by side
 start=$(date +%s)
 rm -rf "$out/trace_job"
 mkdir -p "$out/trace_job"
@@ -91,16 +119,18 @@ timeout 7200 "$out/sim/tb_gate" +scenario=jobs +vec="$out/smoke.vec" +plant="${P
   >"$out/smoke.log" 2>&1 &
 timeout 7200 "$out/sim/tb_gate" +scenario=trace_job +vec="$out/smoke.vec" +plant="${PLANT:-0}" \
   +trace_dir="$out/trace_job" +issue_log="$reference" ${TB_ARGS:-} >"$out/trace_job.log" 2>&1 &
+timeout 7200 "$out/sim/tb_gate" +scenario=parity_sources +vec="${PARITY_VEC:-$out/parity.vec}" \
+  +plant="${PLANT:-0}" ${TB_ARGS:-} >"$out/parity_sources.log" 2>&1 &
 wait
 
 failed=0
-for name in jobs trace_job; do
-  log=$out/trace_job.log
+for name in jobs trace_job parity_sources; do
+  log=$out/$name.log
   [ "$name" = jobs ] && log=$out/smoke.log
   verdict=$(grep "^SCENARIO" "$log" || echo "SCENARIO $name FAIL (no verdict, see $log)")
   echo "gate: $verdict"
   grep -E "ERROR|FATAL|^problem" "$log" | head -10
   case $verdict in "SCENARIO $name PASS"*) ;; *) failed=$((failed + 1)) ;; esac
 done
-echo "gate: $failed of 2 scenarios failed, $(( $(date +%s) - start )) s"
+echo "gate: $failed of 3 scenarios failed, $(( $(date +%s) - start )) s"
 exit $((failed > 0))
