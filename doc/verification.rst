@@ -1245,10 +1245,23 @@ bank, which is enough for a ring of 2,048 words. Its timing rules are checked
 by the top-level testbench, not here.
 
 The job and its expected result come from the model. The script assembles the
-images and writes a vector file for ``tests/cases/ci_inv.json`` (another case
-file can be given in ``CASE``), and the testbench takes the first image and
-the first job of that file. The run goes through these phases and fails if
-any of them is not reached:
+images and takes the first image and the first job of
+``tests/cases/ci_inv.json`` (another case file can be given in ``CASE``). It
+adds two keyed jobs with the same limbs in context 0 and writes the vector
+file, with the ``inject`` and ``parity`` records of those jobs:
+
+========  ==========================================  ==========================
+Tag       Key                                         Model outcome for ci_inv
+========  ==========================================  ==========================
+0xA001    kind 3, limb 0, group 5. The first          PARITY after 9 cycles,
+          operation reads the limb from the bank      PARITY_STATUS 0x00000001,
+                                                      capture 0x80500000
+0xA002    kind 1 on the last conversion-out write     PARITY after 2,772 cycles,
+          (``fexp.parity.last_output_write``),        PARITY_STATUS 0x00001000,
+          group 2, seen only by the read-out          capture 0xB0200000
+========  ==========================================  ==========================
+
+The run goes through these phases and fails if any of them is not reached:
 
 ===================  ===========================================================
 Phase                Reached when
@@ -1266,14 +1279,27 @@ job done             the RESULT of the job arrives with the tag, status, cycle
 read done            after capture is ended, one TRACE_READ from word 0 for
                      every chunk below POINTER is answered by TRACE_DATA frames
                      with its tag and the chunk addresses in order
+operand abort        PARITY_STATUS and PARITY_CAPTURE cleared, INJECT_COUNT and
+                     PARITY_INJECT of job 0xA001 written and read back armed,
+                     the job's RESULT with the vector file's status, cycles and
+                     zero limbs, error code PARITY, then PARITY_ERRORS up by the
+                     record's count, PARITY_STATUS and PARITY_CAPTURE as
+                     recorded with source 0, the arm bit clear and image valid
+read-out error       the same for job 0xA002, with capture source 3
+commit refused       in load mode, word 0 staged with bit 70 flipped: the
+                     UPROG_DATA2 write answered with the error bit, UPROG_ADDR
+                     still 0, PARITY_ERRORS up by one, PARITY_STATUS 0x00010000,
+                     PARITY_CAPTURE 0xC0000000 and the arm bit clear, then the
+                     image loaded again and valid
 SDRAM reset in       with capture on again and the job sent under a new tag,
 capture              RESET_REQUEST bit 1 is held in the chip until the part sees
                      a WRITE of the job's records. The SDRAM reset must fall
                      before the RESULT, which must still match the vector file,
                      and TRACE_STATUS must show READY again after a second LOAD
                      MODE REGISTER
-core reset in a job  RESET_REQUEST bit 0 is sent 5 us after the job's start
-                     record. The core reset must fall before the RESULT, the job
+core reset in a job  PARITY_INJECT is armed with kind 2 for context 2, which no
+                     job uses, and RESET_REQUEST bit 0 is sent 5 us after the
+                     job's start record. The core reset must fall before the RESULT, the job
                      must be answered CORE_RESET with no cycles and zero limbs,
                      and STATUS must show no valid image
 core reset in a      after a reload, RESET_REQUEST bit 0 is held in the chip
@@ -1306,8 +1332,10 @@ was first released and fails unless there are exactly two, one and one. At
 each phase of a reset it prints the samples that every group took after that
 reset's release. The parity registers (0x060 to 0x070) are read after the
 read, after each core reset and after the clock stop. They must carry no
-unknown bit, PARITY_ERRORS and PARITY_STATUS must be zero and the capture's
-valid bit clear, because no job of the run meets a parity error.
+unknown bit, PARITY_ERRORS, PARITY_STATUS, PARITY_INJECT and INJECT_COUNT must
+be zero and the capture's valid bit clear. No error is injected before the
+first read, and the core reset must clear the events of the parity phases and
+the key armed before it.
 
 Signals are sampled at the falling edge of their own clock, from the first
 edge at which their domain's reset is seen released after it was seen
@@ -1341,7 +1369,25 @@ resets            bridge       every domain reset and the PLL lock, each known
                                in every sample once all are released. The
                                oscillator reset, ``keep_core_n``,
                                ``keep_bridge_n`` and the lock must stay high
+parity            core         the registered outputs of the four operand
+                               checkers, the six read-out beat checkers and the
+                               commit checker, and of the word checker outside
+                               load mode once the first image is loaded; every
+                               parity event at the
+                               register target with its context, address and
+                               group fields, the two arm clears and the refused
+                               commit; PARITY_ERRORS, PARITY_STATUS, the
+                               capture, the arm bit and the key
 ================  ===========  ==================================================
+
+The word checker checks every fetched word, and its result counts only for a
+word that issues. Until the first image load it reads unwritten words, which
+are unknown in Icarus, so its output was unknown in 5,045 core samples from
+power-on to the load. In load mode the idle fetch reads word 0 while the load
+writes it, and the block RAM model answers a read of the address being written
+with unknown data, which gave one unknown sample in each of the three later
+loads. The word event stayed known in every sample, so the word checker is
+sampled only outside load mode from the first load on.
 
 A data pin (``usb_data``, ``usb_be``, ``sdram_dq``) may be unknown or floating
 only while its own output enable in the I/O register is low. While the enable
@@ -1372,6 +1418,15 @@ code should too:
   index (a generate loop makes the index a constant),
 * a ``string`` parameter set from another parameter.
 
+The parity RTL of commit d06491b breaks two of these rules, so ``make xcheck``
+fails there with "inside expressions not supported" and then "Array index
+expressions must be constant here". The arm bit of PARITY_INJECT is set with
+``inside`` in ``fexp_regs``, and ``fexp_operand`` indexes ``group_error[o][g]``
+with two loop variables when it picks the lowest failing group. The runs
+recorded below used copies of those two files with only these lines recoded
+(the kind compared with 1 and 4, and the row copied to a plain variable
+before the bit select), given through ``RTL_OVERRIDE``.
+
 Two behaviours of Icarus 13 matter to testbenches. Every copy of an automatic
 task forked with ``join_none`` runs with the arguments of the task's latest
 call, so the PLL model delays the forwarded SDRAM clock with an
@@ -1385,13 +1440,19 @@ configuration. A flip-flop clocked while its reset is still unknown takes the
 else branch of ``if (!rst_n)`` in Icarus, which would give a register without
 a reset a known value before the check starts.
 
-The last run passed with 240,115 samples over 570 us of simulated time, in 13
-to 18 min of wall time with a second four-state run beside it. The SDRAM reset
-fell 214 ns after a WRITE of the job's records, and the core reset in the
-read-out after 11 of the 73 result beats, which the bridge answered with
-CORE_RESET. Before the reset phases were added the run took 3 min 20 s for 217
-us of simulated time. The check was seen to fail on copies of design files
-given through ``RTL_OVERRIDE`` and on a wrong expected value:
+The last run, on the RTL of commit d06491b with the two recoded lines above,
+passed with 320,500 samples (33,218 of them in the parity group) over 668 us
+of simulated time, in 16 min 13 s of wall time with three other simulations
+beside it. The parity phases add 97 us of simulated time, about 2 min 20 s.
+The keyed jobs gave PARITY_ERRORS 1 and then 2, PARITY_STATUS 0x00000001 and
+0x00001000 and the captures 0x80500000 and 0xB0200000, the refused commit took
+the count to 3, and every read after a core reset found all five registers
+zero. The SDRAM reset fell 214 ns after a WRITE of the job's records, and the
+core reset in the read-out after 11 of the 73 result beats, which the bridge
+answered with CORE_RESET. Before the parity phases were added the run passed
+with 240,115 samples over 570 us in 13 to 18 min, and before the reset phases
+it took 3 min 20 s for 217 us. The check was seen to fail on copies of design
+files given through ``RTL_OVERRIDE`` and on wrong expected values:
 
 =============================================  ==================================
 Fault                                          Outcome
@@ -1423,7 +1484,24 @@ one cycle of the issue log changed             the trace compare fails
                                                after power-on to the first
                                                register answer, every phase
                                                reached
+``capture_group_q`` not reset in the register  fails, the group bits unknown in
+target (``fexp_regs``)                         the parity group from the first
+                                               core sample after power-on until
+                                               the first capture, and
+                                               PARITY_CAPTURE read with unknown
+                                               bits after power-up
+expected PARITY_CAPTURE of job 0xA001 changed  fails, phase operand abort not
+to 0x80500001 in the vector file               reached
+the refused commit's error term dropped        fails, the UPROG_DATA2 write
+(``commit_refused`` without ``commit_error``   answered without the error bit,
+in ``fexp_regs``)                              UPROG_ADDR 1, no commit event,
+                                               phase commit refused not reached
 =============================================  ==================================
+
+The last three rows were run with the testbench before the word checker was
+left out of the samples in load mode, so they also show its one unknown
+sample in each later load. The last two were planted together in one run, and
+each failed its own phase.
 
 A register without reset holds an unknown value only until it is first loaded
 after power-up. The reset phases therefore find such a register through what
@@ -1442,7 +1520,7 @@ models the cells it leaves as black boxes, for the modes this design uses:
 DP16KD (36-bit pseudo dual port, and 1, 2, 9 and 18-bit true dual port),
 MULT18X18D, ODDRX1F, EHXPLLL (the testbench's PLL model) and TRELLIS_IO. The
 testbench is built without ``TOP_PROBES``, because the netlist keeps no
-hierarchy. Two scenarios run side by side on the same build, each with the
+hierarchy. Three scenarios run side by side on the same build, each with the
 first job of ``tests/cases/ci_fp12mul.json``:
 
 ==========  ===================================================================
@@ -1456,7 +1534,23 @@ trace_job   the same job with capture on (SIZE 16) and no stalls, then one
             records must equal the reference record for record, timestamps
             included, with no gap, TRACE_DROPPED 0 and no flag in
             TRACE_STATUS
+parity\_    the same limbs as a keyed job in context 0, the job itself in
+sources     contexts 1 and 2. After PARITY_STATUS and PARITY_CAPTURE are
+            cleared and the key is armed and read back, the keyed job's status
+            and cycle count, the other two results, and PARITY_ERRORS,
+            PARITY_STATUS, PARITY_CAPTURE, the arm bit and image valid must
+            equal the model's ``job`` and ``parity`` records
 ==========  ===================================================================
+
+The key is found by the script in the image's own operand traffic
+(``fexp.parity.walk``): kind 1 on the first write that a later operation reads
+from a bank, group 4. For the fp12mul image of this revision that is pc 0x002,
+op0, occurrence 1, read at pc 0x00c in slot 108, and the model gives PARITY
+after 333 cycles, two events (the word is read by both operands),
+PARITY_STATUS 0x00000001 and PARITY_CAPTURE 0x80400002. The tag 0x7101 marks
+the job for ``parity_sources``, the top-level scenario that reads the
+``inject`` and ``parity`` records, which the testbench gained with its parity
+scenarios.
 
 The reference for ``trace_job`` is the model's issue sequence of the job
 (``fexp.cli contexts``), placed at the start cycle that the RTL gives for the
@@ -1477,9 +1571,10 @@ from the tristate register of the DQ pin's I/O cell under its flattened name
 (``tb/gate/netlist_names.vh``), the one internal name that the netlist run
 reads.
 
-``make gate`` fails when either scenario fails, when the RTL run fails or its
-log differs from the model's, and when synthesis or the build fails. These
-settings help while the netlist stays the same:
+``make gate`` fails when any scenario fails, when the RTL run fails or its
+log differs from the model's, when the model writes no ``parity`` record for
+the keyed job, and when synthesis or the build fails. These settings help
+while the netlist stays the same:
 
 =================  =============================================================
 Setting            Effect
@@ -1488,11 +1583,20 @@ Setting            Effect
 ``REUSE_BUILD=1``  the last simulation build is run again
 ``REFERENCE``      an issue log is used in place of the RTL run's
 ``PLANT``          a testbench fault, as for ``tb/top/run.sh``
+``PARITY_VEC``     a vector file for ``parity_sources`` in place of the one
+                   written by the script
 =================  =============================================================
 
-The last run, on commit d8ddb31, passed in 21 min of wall time: 6 min of
-synthesis, 10 min to build the netlist model, and 3 min for the two scenarios
-side by side. ``trace_job`` decoded 550 records equal to the reference.
+The last run passed on the netlist of commit d06491b with the top-level
+testbench of commit f450dba, the first with the parity scenarios, in about 22
+min of wall time: 7 min of synthesis, 2 min 16 s for the RTL run of
+``trace_job``, 9 min 49 s to build the netlist model and 2 min 35 s for the
+three scenarios side by side. ``trace_job`` decoded 550 records equal to the
+reference, ``jobs`` and ``trace_job`` ended with PARITY_ERRORS 0, and in
+``parity_sources`` the keyed job ended PARITY after 333 cycles with every
+parity register equal to the model's, the other two jobs OK. With the
+testbench of d06491b, which reads no ``inject`` record, ``parity_sources``
+fails.
 
 The step that compares the RTL's log with the model's fails when the model's
 jobs are placed three cycles late. The netlist check was seen to fail on two
@@ -1511,6 +1615,20 @@ a copy of the netlist)                         ``jobs`` passes
 
 The second fault keeps the spacing of the records, so only a reference with
 the RTL's absolute timing catches it.
+
+The keyed job was seen to fail on two bad vector files given through
+``PARITY_VEC``, each run on the netlist build of the last run:
+
+=============================================  ==============================
+Fault                                          Outcome
+=============================================  ==============================
+the keyed job's expected status 0x0200 (OK)    ``parity_sources`` fails on
+in place of 0x0290                             the status, the other two
+                                               scenarios pass
+PARITY_CAPTURE expected 0x80400003 in place    ``parity_sources`` fails on
+of 0x80400002                                  the capture register, the
+                                               other two scenarios pass
+=============================================  ==============================
 
 The netlist has no timing, and every clock is ideal, so the run says nothing
 about the clock domain crossings. The cell models were written here and are

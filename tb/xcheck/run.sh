@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: tb/xcheck/run.sh
 # environment: XCHECK_DIR (default build/relcheck/xcheck), RTL_OVERRIDE (folder of design files that
-# replace those of the same name), CASE (case file of the job, default tests/cases/ci_inv.json),
+# replace those of the same name), CASE (case file of the job, default tests/cases/ci_inv.json, whose
+# first job also carries the two parity keys),
 # TB_ARGS (plusargs, for example +link_ack=0 for a parser that does not wait for LINK_ACK after
 # LINK_RESTART)
 set -u
@@ -25,10 +26,26 @@ wrappers=$(pick rtl/fpga/wrappers/*.sv)
 core=$(pick $(ls rtl/core/*.sv | grep -v fexp_pkg.sv))
 top=$(pick $(ls rtl/fpga/*.sv | grep -v pll_core.sv))
 
-# the job's image and expected result from the model
+# The job's image and expected result from the model, and two keyed jobs with the job's limbs in
+# context 0: a flipped intake limb read by the first operation (operand abort) and a flip of the
+# last conversion-out write (read-out error).
 case_file=${CASE:-tests/cases/ci_inv.json}
+mkdir -p "$out/cases"
 if ! PYTHONPATH=model python3 -m fexp.ucode --out "$out/ucode" >"$out/vectors.log" 2>&1 ||
-    ! PYTHONPATH=model python3 -m fexp.cli vectors --cases "$case_file" --out "$out/job.vec" \
+    ! PYTHONPATH=model python3 - "$case_file" "$out/ucode" "$out/cases/xcheck.json" >>"$out/vectors.log" 2>&1 <<'PY' ||
+import json, os, sys
+from fexp import asm, parity
+case = json.load(open(sys.argv[1]))
+first = case["jobs"][0]
+last = parity.last_output_write(asm.load_image(os.path.join(sys.argv[2], case["image"] + ".hex")))
+keys = [{"kind": 3, "context": 0, "address": 0, "group": 5},
+        {"kind": 1, "context": 0, "address": last.pc, "operation": last.operation,
+         "occurrence": last.occurrence, "group": 2}]
+case["jobs"] = [first] + [{"tag": 0xA001 + k, "limbs": first["limbs"], "context": 0, "inject": key}
+                          for k, key in enumerate(keys)]
+json.dump(case, open(sys.argv[3], "w"), indent=1)
+PY
+    ! PYTHONPATH=model python3 -m fexp.cli vectors --cases "$out/cases/xcheck.json" --out "$out/job.vec" \
       --image-dir "$out/ucode" >>"$out/vectors.log" 2>&1; then
   echo "xcheck: FAIL, vector generation failed, see $out/vectors.log"
   exit 1

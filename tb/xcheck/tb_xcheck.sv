@@ -303,8 +303,9 @@ module tb_xcheck;
   // only while its own output enable is low: with the enable high the pin must be 0 or 1, which
   // also fails a contention with the far end. The last flags belong to their beat and count
   // only while the valid is high.
-  localparam integer GROUPS = 6;
+  localparam integer GROUPS = 7;
   localparam integer G_OSC = 0, G_BRIDGE = 1, G_SDRAM = 2, G_PORTS = 3, G_CONTROLS = 4, G_RESETS = 5;
+  localparam integer G_PARITY = 6;
 
   integer samples [0:GROUPS-1];
   integer unknowns [0:GROUPS-1];
@@ -319,18 +320,19 @@ module tb_xcheck;
       G_SDRAM: group_name = "SDRAM pins";
       G_PORTS: group_name = "subsystem ports";
       G_CONTROLS: group_name = "top controls";
+      G_PARITY: group_name = "parity";
       default: group_name = "resets";
     endcase
   endfunction
 
-  task automatic check(input integer group, input known, input [127:0] value);
+  task automatic check(input integer group, input known, input [511:0] value);
     begin
       samples[group] = samples[group] + 1;
       if (!known) begin
         unknowns[group] = unknowns[group] + 1;
         unknown = unknown + 1;
         if (unknown <= 10)
-          $display("%t FAIL unknown in %0s: %b", $time, group_name(group), value);
+          $display("%t FAIL unknown in %0s: %h", $time, group_name(group), value);
       end
     end
   endtask
@@ -352,6 +354,32 @@ module tb_xcheck;
                        dut.subsystem.pready, dut.subsystem.pslverr};
   wire [1:0] beat_flags = {dut.subsystem.job_valid & dut.subsystem.job_last,
                            dut.subsystem.res_valid & dut.subsystem.res_last};
+
+  // The checkers' registered outputs, the events at the register target and the parity registers.
+  // The word checker checks every fetched word, but its result counts only for a word that issues.
+  // It is sampled from the first image load on and outside load mode, because before the load it
+  // reads unwritten words, and in load mode the idle fetch of word 0 meets the write of word 0,
+  // which the block RAM model answers with unknown data.
+  reg uprog_loaded = 1'b0;
+  wire [1:0] word_checker = dut.subsystem.u_engine.u_sequencer.word_error;
+  wire [61:0] parity_checkers = {dut.subsystem.u_engine.u_operand.group_error,
+                                 dut.subsystem.u_readout.group_error, dut.subsystem.u_regs.commit_error};
+  wire [93:0] parity_events = {
+    dut.subsystem.u_regs.parity_operand_error, dut.subsystem.u_regs.parity_operand_ctx,
+    dut.subsystem.u_regs.parity_operand_addr, dut.subsystem.u_regs.parity_operand_group,
+    dut.subsystem.u_regs.parity_operand_inv, dut.subsystem.u_regs.parity_word_error,
+    dut.subsystem.u_regs.parity_word_ctx, dut.subsystem.u_regs.parity_word_pc,
+    dut.subsystem.u_regs.parity_word_group, dut.subsystem.u_regs.parity_readout_error,
+    dut.subsystem.u_regs.parity_readout_ctx, dut.subsystem.u_regs.parity_readout_word,
+    dut.subsystem.u_regs.parity_readout_group, dut.subsystem.u_regs.inject_clear,
+    dut.subsystem.u_regs.intake_inject_clear, dut.subsystem.u_regs.commit_refused};
+  wire [109:0] parity_registers = {
+    dut.subsystem.u_regs.parity_count_q, dut.subsystem.u_regs.parity_status_q,
+    dut.subsystem.u_regs.capture_valid_q, dut.subsystem.u_regs.capture_source_q,
+    dut.subsystem.u_regs.capture_ctx_q, dut.subsystem.u_regs.capture_group_q,
+    dut.subsystem.u_regs.capture_addr_q, dut.subsystem.u_regs.armed_q, dut.subsystem.u_regs.inject_kind,
+    dut.subsystem.u_regs.inject_ctx, dut.subsystem.u_regs.inject_op, dut.subsystem.u_regs.inject_group,
+    dut.subsystem.u_regs.inject_addr, dut.subsystem.u_regs.inject_count};
 
   wire [31:0] controls = {
     dut.bridge_alive, dut.quiesce_request, dut.quiesce, dut.freeze, dut.builder_idle,
@@ -402,8 +430,12 @@ module tb_xcheck;
       core_held = 1'b1;
     if (core_held && dut.rst_core_n === 1'b1)
       core_up = 1'b1;
-    if (core_up)
+    if (core_up) begin
       check(G_PORTS, ^{ports, beat_flags} !== 1'bx, {ports, beat_flags});
+      check(G_PARITY, ^{parity_checkers, parity_events, parity_registers} !== 1'bx
+            && (!uprog_loaded || dut.subsystem.u_regs.load_mode !== 1'b0 || ^word_checker !== 1'bx),
+            {word_checker, parity_checkers, parity_events, parity_registers});
+    end
   end
 
   // Internal handshakes and the resets, once every domain is out of reset. A domain reset that the
@@ -472,7 +504,8 @@ module tb_xcheck;
         note_release("bridge");
 
 
-  // test vector: the image and the first job of the vector file
+  // test vector: the image, the first job and the two keyed jobs of the vector file
+  localparam integer KEYS = 2;
   reg [8*256-1:0] vec_path, image_path, frames_path, issue_path;
   reg [8*8-1:0] keyword;
   reg [7:0] image_id;
@@ -483,31 +516,81 @@ module tb_xcheck;
   reg [31:0] job_cycles;
   reg [383:0] job_in [0:11];
   reg [383:0] job_out [0:11];
-  integer vec_file, code, limb, job_lines;
+  reg [15:0] key_tag [0:KEYS-1];
+  reg [15:0] key_status [0:KEYS-1];
+  reg [31:0] key_cycles [0:KEYS-1];
+  reg [31:0] key_inject [0:KEYS-1];
+  reg [15:0] key_count [0:KEYS-1];
+  integer key_home [0:KEYS-1];
+  integer key_increase [0:KEYS-1];
+  reg [31:0] key_status_bits [0:KEYS-1];
+  reg [31:0] key_capture [0:KEYS-1];
+  integer key_valid [0:KEYS-1];
+  reg [383:0] key_in [0:KEYS*12-1];
+  reg [383:0] key_out [0:KEYS*12-1];
+  integer vec_file, code, limb, job_lines, jobs_read, key_lines, key;
+  reg [31:0] scan_a, scan_b, scan_c, scan_d;
+  reg [383:0] scan_limb;
 
   task read_vector;
     begin
       job_lines = 0;
+      key_lines = 0;
+      jobs_read = 0;
       image_length = 0;
       vec_file = $fopen(vec_path, "r");
       if (vec_file == 0)
         fail("cannot open the vector file");
       else begin
-        while (job_lines < 3 && $fscanf(vec_file, "%s", keyword) == 1) begin
+        while ($fscanf(vec_file, "%s", keyword) == 1) begin
           if (keyword == "image") begin
             code = $fscanf(vec_file, "%s %h %h %d", image_path, image_id, image_limit, image_length);
-            if (code != 4)
+            if (code != 4 || jobs_read != 0)
               fail("unparsed image line in the vector file");
           end else if (keyword == "job") begin
-            code = $fscanf(vec_file, "%h %h %d", job_tag, job_status, job_cycles);
-            job_lines = code == 3 ? 1 : 0;
-          end else if (keyword == "in" || keyword == "out") begin
-            for (limb = 0; limb < 12; limb = limb + 1)
-              if (keyword == "in")
-                code = $fscanf(vec_file, "%h", job_in[limb]);
+            jobs_read = jobs_read + 1;
+            if (jobs_read == 1) begin
+              code = $fscanf(vec_file, "%h %h %d", job_tag, job_status, job_cycles);
+              job_lines = code == 3 ? 1 : 0;
+            end else if (jobs_read <= KEYS + 1) begin
+              // Icarus scans into plain variables only
+              key = jobs_read - 2;
+              code = $fscanf(vec_file, "%h %h %d", scan_a, scan_b, scan_c);
+              key_tag[key] = scan_a;
+              key_status[key] = scan_b;
+              key_cycles[key] = scan_c;
+              key_lines = key_lines + (code == 3 ? 1 : 0);
+            end else
+              fail("more than one job and two keyed jobs in the vector file");
+          end else if (keyword == "inject" && jobs_read >= 2 && jobs_read <= KEYS + 1) begin
+            code = $fscanf(vec_file, "%h %h %d", scan_a, scan_b, scan_c);
+            key_inject[key] = scan_a;
+            key_count[key] = scan_b;
+            key_home[key] = scan_c;
+            key_lines = key_lines + (code == 3 ? 1 : 0);
+          end else if (keyword == "parity" && jobs_read >= 2 && jobs_read <= KEYS + 1) begin
+            code = $fscanf(vec_file, "%d %h %h %d", scan_a, scan_b, scan_c, scan_d);
+            key_increase[key] = scan_a;
+            key_status_bits[key] = scan_b;
+            key_capture[key] = scan_c;
+            key_valid[key] = scan_d;
+            key_lines = key_lines + (code == 4 ? 1 : 0);
+          end else if ((keyword == "in" || keyword == "out") && jobs_read >= 1 && jobs_read <= KEYS + 1) begin
+            for (limb = 0; limb < 12; limb = limb + 1) begin
+              code = $fscanf(vec_file, "%h", scan_limb);
+              if (jobs_read == 1 && keyword == "in")
+                job_in[limb] = scan_limb;
+              else if (jobs_read == 1)
+                job_out[limb] = scan_limb;
+              else if (keyword == "in")
+                key_in[12 * key + limb] = scan_limb;
               else
-                code = $fscanf(vec_file, "%h", job_out[limb]);
-            job_lines = job_lines + 1;
+                key_out[12 * key + limb] = scan_limb;
+            end
+            if (jobs_read == 1)
+              job_lines = job_lines + 1;
+            else
+              key_lines = key_lines + 1;
           end else
             fail("unparsed line in the vector file");
         end
@@ -516,6 +599,8 @@ module tb_xcheck;
           fail("no image with a job in the vector file");
         else
           $readmemh(image_path, image, 0, image_length - 1);
+        if (key_lines != 5 * KEYS)
+          fail("the vector file does not hold two keyed jobs with their inject and parity records");
       end
     end
   endtask
@@ -525,6 +610,7 @@ module tb_xcheck;
   reg [11:0] reg_address [0:255];
   reg reg_writes [0:255];
   reg [31:0] reg_written [0:255];
+  reg reg_refused [0:255];
   integer requests = 0;
 
   task reg_send(input write, input [11:0] address, input [31:0] data);
@@ -533,6 +619,7 @@ module tb_xcheck;
       reg_address[requests] = address;
       reg_writes[requests] = write;
       reg_written[requests] = data;
+      reg_refused[requests] = 1'b0;
       reg_done[next_tag[7:0]] = 1'b0;
       push_header(write ? T_REG_WRITE : T_REG_READ, next_tag);
       push({20'h0, address});
@@ -556,10 +643,11 @@ module tb_xcheck;
         end
         if (!reg_done[index])
           fail("register request not answered");
-        else if (reg_info[index] !== {20'h0, reg_address[request]}
+        else if (reg_info[index] !== {reg_refused[request], 19'h0, reg_address[request]}
                  || reg_writes[request] && reg_data[index] !== reg_written[request]) begin
-          $display("%t FAIL REG_DATA %08h %08h answers a %0s of %03h", $time, reg_info[index],
-                   reg_data[index], reg_writes[request] ? "write" : "read", reg_address[request]);
+          $display("%t FAIL REG_DATA %08h %08h answers a %0s of %03h%0s", $time, reg_info[index],
+                   reg_data[index], reg_writes[request] ? "write" : "read", reg_address[request],
+                   reg_refused[request] ? " that must be refused" : "");
           failures = failures + 1;
         end
       end
@@ -625,7 +713,128 @@ module tb_xcheck;
       if (^{parity_value[0], parity_value[1], parity_value[2], parity_value[3], parity_value[4]} === 1'bx)
         fail("unknown bits in the parity registers");
       else if (parity_value[0] !== 32'h0 || parity_value[1] !== 32'h0 || parity_value[2][31] !== 1'b0)
-        fail("parity event counted in a run without an error");
+        fail("parity event counted where no error was injected since the last core reset");
+      else if (parity_value[3] !== 32'h0 || parity_value[4] !== 32'h0)
+        fail("injection key or arm bit kept where the core reset must clear them");
+    end
+  endtask
+
+  // the answers of the current batch, unknown where none came
+  reg [31:0] got [0:15];
+  integer got_index;
+
+  task take_answers;
+    for (got_index = 0; got_index < 16; got_index = got_index + 1)
+      got[got_index] = got_index < requests && reg_done[reg_tag[got_index][7:0]] ?
+                       reg_data[reg_tag[got_index][7:0]] : 32'hx;
+  endtask
+
+  // A keyed job in context 0 with the other two idle: the registers cleared, the key armed and read
+  // back, the job's RESULT and then every parity register compared with the model's records. The
+  // error code must be PARITY and the capture must name the source, so a key that stops fitting
+  // the image fails here.
+  localparam [31:0] STATUS_ALL = 32'h00017777, CAPTURE_VALID = 32'h80000000;
+  localparam [3:0] PARITY = 4'd9;
+  reg [31:0] errors_before;
+  reg keyed_good, key_limbs;
+  integer key_word, key_results, failures_before;
+
+  task keyed_job(input integer k, input [2:0] source);
+    begin
+      failures_before = failures;
+      requests = 0;
+      reg_send(1'b1, A_PARITY_STATUS, STATUS_ALL);
+      reg_send(1'b1, A_PARITY_CAPTURE, CAPTURE_VALID);
+      reg_send(1'b0, A_PARITY_ERRORS, 32'h0);
+      reg_send(1'b1, A_INJECT_COUNT, {16'h0, key_count[k]});
+      reg_send(1'b1, A_PARITY_INJECT, key_inject[k]);
+      reg_send(1'b0, A_PARITY_INJECT, 32'h0);
+      reg_send(1'b0, A_INJECT_COUNT, 32'h0);
+      wait_answers(100);
+      take_answers;
+      errors_before = got[2];
+      keyed_good = got[5] === (key_inject[k] | CAPTURE_VALID) && got[6] === {16'h0, key_count[k]};
+      if (!keyed_good)
+        $display("%t FAIL PARITY_INJECT %08h and INJECT_COUNT %08h after arming, expected %08h and %04h", $time,
+                 got[5], got[6], key_inject[k] | CAPTURE_VALID, key_count[k]);
+      $display("%t keyed job %04h armed: PARITY_INJECT %08h, INJECT_COUNT %04h", $time, key_tag[k], got[5],
+               key_count[k]);
+
+      key_results = results;
+      awaited_tag = key_tag[k];
+      awaiting = 1'b1;
+      push_header(T_JOB, key_tag[k]);
+      for (key_word = 0; key_word < 144; key_word = key_word + 1)
+        push(key_in[12 * k + key_word / 12][32 * (key_word % 12) +: 32]);
+      wait_results(key_results + 1, 200);
+      key_limbs = 1'b1;
+      for (key_word = 0; key_word < 144; key_word = key_word + 1)
+        if (result[3 + key_word] !== key_out[12 * k + key_word / 12][32 * (key_word % 12) +: 32])
+          key_limbs = 1'b0;
+      if (results != key_results + 1 || result_tag !== key_tag[k] || (result[1][15:0] & 16'hFFF1) !== key_status[k]
+          || result[2] !== key_cycles[k] || !key_limbs || result[1][7:4] !== PARITY) begin
+        $display("%t FAIL RESULT tag %04h status %04h cycles %0d, expected tag %04h status %04h cycles %0d%0s", $time,
+                 result_tag, result[1][15:0], result[2], key_tag[k], key_status[k], key_cycles[k],
+                 key_limbs ? "" : ", limbs differ");
+        failures = failures + 1;
+        keyed_good = 1'b0;
+      end
+
+      requests = 0;
+      reg_send(1'b0, A_PARITY_ERRORS, 32'h0);
+      reg_send(1'b0, A_PARITY_STATUS, 32'h0);
+      reg_send(1'b0, A_PARITY_CAPTURE, 32'h0);
+      reg_send(1'b0, A_PARITY_INJECT, 32'h0);
+      reg_send(1'b0, A_STATUS, 32'h0);
+      wait_answers(100);
+      take_answers;
+      $display("%t parity registers after keyed job %04h: %h %h %h %h, STATUS %h", $time, key_tag[k], got[0],
+               got[1], got[2], got[3], got[4]);
+      if (got[0] !== errors_before + key_increase[k] || got[1] !== key_status_bits[k]
+          || got[2] !== key_capture[k] || got[3][31] !== 1'b0 || got[4][1] !== (key_valid[k] != 0)
+          || got[2][30:28] !== source) begin
+        $display("%t FAIL expected PARITY_ERRORS %08h, PARITY_STATUS %08h, PARITY_CAPTURE %08h (source %0d), %0s",
+                 $time, errors_before + key_increase[k], key_status_bits[k], key_capture[k], source,
+                 key_valid[k] != 0 ? "arm bit clear and image valid" : "arm bit clear and image invalid");
+        failures = failures + 1;
+      end
+      keyed_good = keyed_good && failures == failures_before;
+    end
+  endtask
+
+  // A staged word with bit 70 flipped, committed without a key: refused with pslverr, not written,
+  // UPROG_ADDR unchanged, and one commit event (source 4, group 0, address 0) in the registers.
+  reg commit_good;
+
+  task refused_commit;
+    begin
+      requests = 0;
+      reg_send(1'b1, A_PARITY_STATUS, STATUS_ALL);
+      reg_send(1'b1, A_PARITY_CAPTURE, CAPTURE_VALID);
+      reg_send(1'b0, A_PARITY_ERRORS, 32'h0);
+      reg_send(1'b1, A_CONTROL, 32'h1);
+      reg_send(1'b1, A_UPROG_ADDR, 32'h0);
+      reg_send(1'b1, A_UPROG_DATA0, image[0][31:0]);
+      reg_send(1'b1, A_UPROG_DATA1, image[0][63:32]);
+      reg_send(1'b1, A_UPROG_DATA2, {24'h0, image[0][71:64] ^ 8'h40});
+      reg_refused[requests - 1] = 1'b1;
+      reg_send(1'b0, A_UPROG_ADDR, 32'h0);
+      reg_send(1'b0, A_PARITY_ERRORS, 32'h0);
+      reg_send(1'b0, A_PARITY_STATUS, 32'h0);
+      reg_send(1'b0, A_PARITY_CAPTURE, 32'h0);
+      reg_send(1'b0, A_PARITY_INJECT, 32'h0);
+      failures_before = failures;
+      wait_answers(100);
+      take_answers;
+      $display("%t refused commit: UPROG_ADDR %h, parity registers %h %h %h %h", $time, got[8], got[9],
+               got[10], got[11], got[12]);
+      commit_good = failures == failures_before && got[8] === 32'h0 && got[9] === got[2] + 32'd1
+                    && got[10] === 32'h00010000 && got[11] === 32'hC0000000 && got[12][31] === 1'b0;
+      if (!commit_good) begin
+        $display("%t FAIL expected UPROG_ADDR 0, PARITY_ERRORS %08h, PARITY_STATUS 00010000, PARITY_CAPTURE c0000000, %0s",
+                 $time, got[2] + 32'd1, "the arm bit clear and the DATA2 write refused");
+        failures = failures + 1;
+      end
     end
   endtask
 
@@ -691,9 +900,10 @@ module tb_xcheck;
   endtask
 
   // phases, each reached or failed
-  localparam integer PHASES = 10;
+  localparam integer PHASES = 13;
   localparam integer P_LINK = 0, P_SDRAM = 1, P_REFRESH = 2, P_CAPTURE = 3, P_JOB = 4, P_READ = 5;
   localparam integer P_SDRAM_RESET = 6, P_CORE_JOB = 7, P_CORE_RESULT = 8, P_CLOCK_STOP = 9;
+  localparam integer P_OPERAND = 10, P_READOUT = 11, P_COMMIT = 12;
   reg reached [0:PHASES-1];
 
   function [8*24-1:0] phase_name(input integer phase);
@@ -707,6 +917,9 @@ module tb_xcheck;
       P_SDRAM_RESET: phase_name = "SDRAM reset in capture";
       P_CORE_JOB: phase_name = "core reset in a job";
       P_CORE_RESULT: phase_name = "core reset in a read-out";
+      P_OPERAND: phase_name = "operand abort";
+      P_READOUT: phase_name = "read-out error";
+      P_COMMIT: phase_name = "commit refused";
       default: phase_name = "bridge clock stop";
     endcase
   endfunction
@@ -796,6 +1009,7 @@ module tb_xcheck;
     wait_answers(200);
     if (reg_data[reg_tag[requests - 2][7:0]][1:0] !== 2'b10)
       fail("STATUS does not show a valid image after the load");
+    uprog_loaded = 1'b1;
     if (reg_data[reg_tag[requests - 1][7:0]] === {19'h0, 5'(RING_SIZE_LOG2), 8'h01})
       mark(P_CAPTURE);
 
@@ -863,6 +1077,19 @@ module tb_xcheck;
     issue_file = 0;
     read_parity("after power-up");
 
+    // parity: an operand abort, a read-out error and a refused commit, then the image loaded again
+    wait_host;
+    keyed_job(0, 3'd0);
+    if (keyed_good)
+      mark(P_OPERAND);
+    keyed_job(1, 3'd3);
+    if (keyed_good)
+      mark(P_READOUT);
+    refused_commit;
+    reload_image;
+    if (commit_good)
+      mark(P_COMMIT);
+
     // SDRAM reset alone while capture writes and a job runs, the request let go at a WRITE burst of
     // the job's records: the job is unaffected
     requests = 0;
@@ -899,7 +1126,15 @@ module tb_xcheck;
     else if (answer_good && sdram_resets == 1)
       mark_after_reset(P_SDRAM_RESET);
 
-    // core reset while a job runs: CORE_RESET, image invalid, parity registers known
+    // core reset while a job runs, with a key armed for an idle context: CORE_RESET, image invalid,
+    // parity registers and the key cleared
+    requests = 0;
+    reg_send(1'b1, A_INJECT_COUNT, 32'h1);
+    reg_send(1'b1, A_PARITY_INJECT, 32'h00000022);
+    reg_send(1'b0, A_PARITY_INJECT, 32'h0);
+    wait_answers(100);
+    if (reg_data[reg_tag[2][7:0]] !== 32'h80000022)
+      fail("PARITY_INJECT does not read back armed before the core reset");
     wait_host;
     first_results = results;
     first_starts = starts;
@@ -1032,7 +1267,7 @@ module tb_xcheck;
     else
       $display("PASS: no unknown value in %0d samples after the reset release, every phase reached",
                samples[G_OSC] + samples[G_BRIDGE] + samples[G_SDRAM] + samples[G_PORTS] + samples[G_CONTROLS]
-               + samples[G_RESETS]);
+               + samples[G_RESETS] + samples[G_PARITY]);
     $finish;
   end
 
