@@ -1159,9 +1159,18 @@ m35    damaged word's group taken from the bit    survives     no case damages b
 m27 and m28 are caught by the build of their check, and a check that fails
 for any reason counts as catching the fault, so the outcomes above were read
 from each row's ``mutant.log``. m29 and m35 make ``make mutants`` fail until a
-test that reaches them is named in their rows. The live rows took 2 s (m27,
-m28), 42 to 53 s (m29, m34, m35) and 169 to 171 s (m32, m33) each, about 8
-min of one core in all, or about 2 min of wall time in the pool of four.
+test that reaches them is named in their rows. The top-level scenario
+``parity_commit`` commits a word damaged in bit 71 and fails on m29 with 9
+errors (run on a copy of the design with that fault). It damages no word in
+both bits, so m35 still needs a job whose damaged word has bits 70 and 71
+flipped, with the capture's group 0.
+
+The last ``make mutants`` on commit 0cdf454 ran 27 rows in 15 min 42 s with
+two workers (``MUTANT_JOBS=2``), and failed on m29 and m35 alone. Every other
+row was caught. The parity rows took under 1 s (m27, m28), 38 to 42 s (m29,
+m34, m35) and 129 to 132 s (m32, m33), 6 min 21 s of the 30 min 54 s that the
+rows take one after another, so they add about 1 min 40 s with the four
+workers of CI and about 3 min 10 s with two.
 
 Known gaps
 ----------
