@@ -286,14 +286,17 @@ module fexp_operand
   logic [3:0]      operand_fail;
   logic [3:0][3:0] lowest_group;
 
-  always_comb
-    for (int o = 0; o < 4; o++) begin
-      operand_fail[o] = |group_error[o];
+  for (genvar o = 0; o < 4; o++) begin : g_operand_event
+    always_comb begin
+      logic [11:0] errors;
+      errors = group_error[o];
+      operand_fail[o] = |errors;
       lowest_group[o] = '0;
       for (int g = 11; g >= 0; g--)
-        if (group_error[o][g])
+        if (errors[g])
           lowest_group[o] = 4'(g);
     end
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)

@@ -428,7 +428,7 @@ module fexp_regs import fexp_pkg::*; (
 
       // injection arm: a write of the key wins over a clear in the same cycle
       if (do_write && request_addr_q == A_INJECT)
-        armed_q <= request_data_q[2:0] inside {3'd1, 3'd2, 3'd3, 3'd4};
+        armed_q <= request_data_q[2:0] != 3'd0 && request_data_q[2:0] <= 3'd4;
       else if (arm_clear && !inject_write)
         armed_q <= 1'b0;
 

@@ -428,3 +428,34 @@ The bridge clock's worst paths are still the builder's word into the data pins (
 The core clock keeps 2.5 and 5.1 % against 13.9 to 19.5 % in R16: its worst path is the inverter's
 reset into its first step, as before, now with 16.9 to 17.4 ns of routing (19.03 and 19.51 ns). The
 subsystem was not changed, so the loss is the placer's.
+
+## R18: the parity RTL
+
+R18 placed and routed 19992a0, the first commit with parity in the engine and the subsystem (before
+the parser and readback buffer changes of R17 were merged), on four seeds side by side with `make
+pnr` in a clean clone (router1, no allow-fail or allow-unconstrained option). Routing took 40 to 50
+minutes per seed with other runs sharing the machine.
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | clk_osc (25) | Hold | Crossings | Verdict |
+|---|---|---|---|---|---|---|---|
+| R18, 1 | 57.93 | 117.12 | 109.93 | 207.13 | 0 | within bounds, worst 5.65 of 10 ns | met |
+| R18, 2 | 55.95 | 118.22 | 106.58 | 192.98 | 0 | within bounds, worst 5.42 of 10 ns | met |
+| R18, 3 | 55.80 | 106.43 | 105.92 | 227.84 | 0 | within bounds, worst 5.53 of 10 ns | met |
+| R18, 4 | 54.38 | 122.74 | 111.71 | 229.10 | 0 | within bounds, worst 5.54 of 10 ns | met |
+
+Every clock is met on every seed. Parity costs the core clock nothing that the placer's spread does
+not hide (R16: 56.9 to 59.8 MHz). The core's worst path moved from the inverter's reset to the job
+buffer's read side through the intake into the store's registered external write (17.26 to 18.39 ns,
+3.6 to 3.8 ns of logic). The SDRAM clock's worst paths are the trace buffer's send count into the
+controller's request slot, as in R16, and on seed 3 the readback request buffer's acknowledge into
+the readback buffer's write address reset, which the pinning of R17 takes away. The bridge clock's
+are the builder's freeze flag into the data pins.
+
+The slack at the store's bank write ports (`tools/endpoint_slack.py` over the 2,376 block RAM data
+inputs, 20 ns) fell from 9.10 and 9.02 ns in R16 to 6.29 and 6.98 ns on seeds 1 and 2, the worst
+endpoint now a parity bit (bit 65, group 1). The operand registers at the end of the forward route
+keep 7.38 and 7.48 ns (R16: 6.98 to 7.67 ns on the four seeds), so the forward route gained nothing,
+as the Parity manual's plan intended. Seeds 3 and 4 were not read this way.
+
+Utilization: 56,018 logic cells (LUT4 and CCU2C as placed) and 46,741 flip-flops of 83,640, 116 of
+208 block RAMs, 96 of 156 multipliers, 103 pins.
