@@ -107,9 +107,12 @@ applies every word rule, and each error message names the file and line.
 
 ``cli asm X.asm`` writes ``X.hex`` and ``X.json``. The hex file has a comment
 line and then one 72-bit word per line (18 hex digits) from address 0, with
-only the words used. The sidecar holds ``name``, ``image_id``,
-``cycle_limit``, ``words`` and ``symbols`` (label addresses). Words past the
-end of an image read as zero, which is an operation word with two NOPs.
+only the words used. Each word carries its parity in bits 71 and 70 (odd
+parity of bits 69:35 and of 34:0, Parity manual), which the assembler writes and
+the decoder keeps apart from the instruction. The sidecar holds ``name``,
+``image_id``, ``cycle_limit``, ``words`` and ``symbols`` (label addresses).
+Words past the end of an image read as zero, which is an operation word with
+two NOPs and wrong parity in both groups.
 
 Interpreter
 -----------
