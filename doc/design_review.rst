@@ -103,7 +103,8 @@ Review of the architecture
      - minor
      - Estimate restated, parity generators on the write-back bus and checkers
        on the registered operand buses.
-     - Per-unit utilization in the run records. Parity is a later release.
+     - Per-unit utilization in the run records, and ``runs/parity-growth.md``
+       for parity.
    * - 12
      - Trace deltas after a dropped record were measured from a record the
        decoder never saw.
@@ -162,9 +163,11 @@ Later cases against the plan
      - Parity on four operand buses and three write-back buses needs about 924
        LUTs, over a tenth of the store unit.
      - major
-     - Not changed yet. Parity is a later release, and this case is listed in
-       the known issues so that the schedule is revisited before it.
-     - Not built yet
+     - Parity was built with the generators at the three write positions and
+       the checkers at the four operand registers, and the pooled growth of
+       the affected units is 8.99 % in LUT4, 3.58 % in flip-flops and zero in
+       block RAM (rows 47 and 51).
+     - ``runs/parity-growth.md``
    * - 18
      - After dropped records a short trace record decodes to a wrong address,
        because the decoder only adds one to the last address it saw.

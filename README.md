@@ -9,8 +9,9 @@ barrel processor with three job contexts over four Montgomery multiplier lanes,
 four add/sub lanes, one constant-time inverter and a microprogrammed addition
 chain in the curve parameter x. A bit-exact Python model checks every result
 by direct exponentiation and gives each job's cycle count, which the RTL must
-match exactly. The prototype image takes jobs over a 32-bit synchronous USB
-FIFO bridge.
+match exactly. Every temporary and microprogram word carries parity, and
+errors are reported over the register bus. The prototype image takes jobs
+over a 32-bit synchronous USB FIFO bridge and captures trace to SDR SDRAM.
 
 The manuals are in `doc/`, starting with the index page.
 
@@ -150,9 +151,17 @@ Parity is a later release. Out of context the bridge domain misses the
    sequencer's second seed stalled in the static placer with half of its 16
    block RAMs stacked. Out-of-context runs now pin those block RAMs, and the
    store's, as the image does, and the sequencer reaches 90.6 and 89.6 MHz.
-4. **Parity is not built.** Review row 17 stays open: parity on four operand
-   buses and three write-back buses needs about 924 LUT4, more than a tenth of
-   the affected units.
+4. **Parity's reach.** One parity bit per 32-bit group misses every even
+   number of flipped bits in a group (the Parity manual). Forwarded values
+   are not checked, by design, and a damaged word in the slot of an operand
+   abort is not checked because it would not have issued. A read-out PARITY
+   leaves the engine's trace end record at OK, since the engine ended the job
+   without error. The engine testbench injects nothing, so a dropped check in
+   the engine is caught at the top level only. The register target grew by 55 %
+   and the store alone by 11.8 %, within the pooled bar (`runs/parity-growth.md`).
+   TRACE_CONTROL reads back the value last written, not the STOP and SIZE in
+   effect, and the crossing's two-sample agreement is argued in the FPGA
+   manual and not exercised (`runs/trace-control.md`).
 5. **Interface budgets are hand calculations on assumed figures.** The bridge
    inputs are captured behind the input delay in its preset zero-hold mode
    (1.04 ns of setup and 0.5 ns of hold margin), and the SDRAM budget gives
