@@ -1694,7 +1694,7 @@ With parity built (run R18, commit 19992a0) the worst slack at those inputs is
 6.29 and 6.98 ns on seeds 1 and 2, on a parity bit, and the operand registers
 at the end of the forward route keep 7.38 and 7.48 ns against 6.98 to 7.67 ns
 in R16. Out of context at 67 MHz the parity bits reach the bank inputs 3.0 ns
-after the last data bit (`runs/ooc-units.md`).
+after the last data bit (``runs/ooc-units.md``).
 
 Verification
 ------------
