@@ -459,3 +459,20 @@ as the Parity manual's plan intended. Seeds 3 and 4 were not read this way.
 
 Utilization: 56,018 logic cells (LUT4 and CCU2C as placed) and 46,741 flip-flops of 83,640, 116 of
 208 block RAMs, 96 of 156 multipliers, 103 pins.
+
+## R19: the release 2.0 run
+
+R19 is the place and route of `make release` on 6bb072f (parity, the parser's registered ready, the
+readback request buffer's read position and the write-port pinning of R17, and the TRACE_CONTROL
+crossing), four seeds side by side in a clean clone (`runs/release-2.0.md`).
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | clk_osc (25) | Hold | Crossings | Verdict |
+|---|---|---|---|---|---|---|---|
+| R19, 1 | 54.12 | 114.77 | 107.42 | 224.97 | 0 | within bounds, worst 5.25 of 10 ns | met |
+| R19, 2 | 53.93 | 115.46 | 109.40 | 178.57 | 0 | within bounds, worst 5.39 of 10 ns | met |
+| R19, 3 | 55.04 | 109.52 | 115.78 | 188.18 | 0 | within bounds, worst 5.56 of 10 ns | met |
+| R19, 4 | 54.82 | 120.64 | 111.30 | 215.70 | 0 | within bounds, worst 5.75 of 10 ns | met |
+
+The core clock's worst path on seed 1 is the job buffer's read side through the intake into the
+store's registered external write (18.48 ns, 3.79 ns of logic), as in R18. Utilization: 56,094 logic
+cells and 46,750 flip-flops of 83,640, 116 block RAMs, 96 multipliers, 103 pins.
