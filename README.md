@@ -45,12 +45,34 @@ Full-size runs are outside `make test`:
 | `make seq-equiv` | proof that the sequencer recoded for Icarus equals its earlier form (SymbiYosys), and the two in lockstep in Icarus |
 | `make bridge-equiv` | proof that the frame builder and the tag record, retimed, equal their earlier forms (SymbiYosys) |
 | `make coverage` | line coverage of the testbenches, at least 90 % |
-| `make xcheck` | four-state run after reset in Icarus |
-| `make gate` | smoke test of the synthesized netlist, and one job captured on it with its trace compared |
+| `make xcheck` | four-state run in Icarus after power-up and after a reset of each domain alone, with parity errors driven |
+| `make gate` | smoke test of the synthesized netlist, one job captured on it with its trace compared, and a keyed parity job |
 | `make release` | all of the above on one commit, with a summary of verdicts, figures and wall times in `build/release/summary.txt`; run it from a clean checkout |
 
 Tools: Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Icarus
 Verilog, Python 3 (standard library and docutils) and Rumur.
+
+## Release 2.0
+
+Release 2.0 is commit 6bb072f. It adds odd parity to every temporary and
+microprogram word, with errors reported over the register bus (the Parity
+manual). `make release` ran on it from a clean clone with an empty build
+folder and passed every release condition in 79 minutes
+(`runs/release-2.0.md`): the CI set with the ten parity scenarios, place and
+route of four seeds with every clock met on all four (run R19, seed 1
+committed), the full-length runs with no parity event, the Murphi models,
+the three equivalence proofs, line coverage, the four-state run over the
+parity logic and per-domain resets, and the gate-level tests with a keyed
+parity job. The pooled growth of the units that parity touches is 8.99 % in
+LUT4, 3.58 % in flip-flops and zero in block RAM against the bar of a tenth,
+and the store unit with its steering grows by 9.1 % (`runs/parity-growth.md`).
+A job without an error keeps its schedule exactly: 315,015 cycles per
+full-program job, 475.6 jobs per second.
+
+Open in this release: out of context the bridge domain misses the 133 MHz
+aimed for on all four seeds once it is mapped module by module as the image
+is (Known issues 3). The image meets its clocks on every seed, so it does
+not limit the release.
 
 ## Release 1.0
 
@@ -62,8 +84,8 @@ R16, seed 1 committed), the full-length runs, the Murphi models, the three
 equivalence proofs, line coverage, the four-state run and the gate-level
 tests. The tables below give the figures, and each names its commit.
 
-Open in this release: parity on every temporary and microprogram word is the
-next release (Known issues 4). Out of context the bridge domain misses the
+Open in that release: parity on every temporary and microprogram word, built
+in release 2.0. Out of context the bridge domain misses the
 133 MHz aimed for on three of four seeds, and one of the sequencer's two
 seeds stalled in the static placer (Known issues 3). The image meets its
 clocks on every seed, so neither limits the release.
@@ -71,23 +93,26 @@ clocks on every seed, so neither limits the release.
 ## Status
 
 Figures below come from the runs recorded in `runs/`, each of which names the
-commit it ran on. `.ci/run` passed on a clean clone of commit 7589c3d in 9
-minutes.
+commit it ran on. `.ci/run` passed on a clean clone of commit 6bb072f, the
+release 2.0 commit, in 17 minutes.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Result equals direct exponentiation by (p^12-1)/r | every case in `tests/cases` in the model; 33 full-program jobs through the bridge pins with trace capture on, on commit fee50a9 and again on the RTL of 034ad7f, 8f13f5f and adfa0c0; the full program on the engine RTL in one and three contexts, and two full jobs through the bridge pins, on fee50a9 and adfa0c0 | `runs/model-figures.md`, `runs/full-trace.md`, `runs/full-program-engine.md`, `make full-trace`, `make full` |
-| RTL cycle count equals the model's schedule | 315,015 cycles per full-program job for all 33 jobs of the full-length trace run (fee50a9, the RTL of 034ad7f, and adfa0c0), every short program in the CI testbenches | `runs/full-trace.md`, `make engine-test`, `make sim-top` |
-| 200 jobs per second with three contexts | 475.6 jobs per second of simulated time for 33 jobs sent back to back through the bridge pins on adfa0c0 (and the RTL of 034ad7f and 8f13f5f; 475.7 on fee50a9), 315,015 cycles per job against the 750,000-cycle limit | `runs/full-trace.md` |
+| Result equals direct exponentiation by (p^12-1)/r | every case in `tests/cases` in the model; 33 full-program jobs through the bridge pins with trace capture on, on commit fee50a9 and again on the RTL of 034ad7f, 8f13f5f, adfa0c0 and 6bb072f (parity); the full program on the engine RTL in one and three contexts, and two full jobs through the bridge pins, on fee50a9 and adfa0c0 | `runs/model-figures.md`, `runs/full-trace.md`, `runs/full-program-engine.md`, `make full-trace`, `make full` |
+| RTL cycle count equals the model's schedule | 315,015 cycles per full-program job for all 33 jobs of the full-length trace run (fee50a9, the RTL of 034ad7f, adfa0c0, and 6bb072f with parity), every short program in the CI testbenches | `runs/full-trace.md`, `make engine-test`, `make sim-top` |
+| 200 jobs per second with three contexts | 475.6 jobs per second of simulated time for 33 jobs sent back to back through the bridge pins on 6bb072f and adfa0c0 (and the RTL of 034ad7f and 8f13f5f; 475.7 on fee50a9), 315,015 cycles per job against the 750,000-cycle limit | `runs/full-trace.md` |
+| Parity on every temporary and microprogram word, errors over the register bus | generators at the three write positions, the intake and the inverter, checkers at the four operand registers, the read-out, the commit and every issued word; ten top-level parity scenarios against the model (each write position, an intake limb, an INV result, the read-out on three drift settings, a refused and a let-through commit, both bus phases in every context, a damaged squaring operand, status and clear meeting an event, a core reset during an abort, first jobs ended early with zero and random stores), the subsystem testbench and the parity leaf test, on 6bb072f | `make sim-top`, `make subsys-test`, `make unit`, `runs/parity-top.md`, `runs/parity-subsystem.md` |
+| A job without an error keeps its schedule | 0 parity events and the model's cycle count on every engine case and full-length job, PARITY_ERRORS and PARITY_STATUS zero at the end of every top-level scenario without a key (6bb072f) | `make engine-test`, `make full`, `make full-trace` |
+| Parity growth under a tenth of the affected units | 8.99 % in LUT4, 3.58 % in flip-flops, no block RAM; store unit with its steering 9.1 % (19992a0 against adfa0c0, same synthesis) | `runs/parity-growth.md` |
 | Program size | 3,291 of 4,096 microprogram words | `runs/model-figures.md` |
 | Decoded trace reproduces the simulation's issue log | 945,681 records of the full-length run equal to the issue log with none dropped (adfa0c0, and fee50a9, 034ad7f, 8f13f5f); 14 captures in CI, including a forced overflow, both ring modes, each reset during capture or readback; one job's 550 records on the synthesized netlists of d8ddb31 and adfa0c0 | `runs/full-trace.md`, `runs/trace-top.md`, `make sim-top` |
 | Trace rate under 100 MB/s on average | 28.72 MB/s from the RTL over the full-length run (adfa0c0 and 034ad7f, 28.68 on fee50a9); 32.00 MB/s in the model with three contexts back to back | `runs/full-trace.md`, `runs/model-figures.md` |
-| Every clock met in the routed image, on the committed seed and another | run R16, the release run (adfa0c0): all four seeds meet the core clock at 56.9 to 59.8 MHz, the SDRAM clock at 105.5 to 125.3 MHz and the bridge clock at 103.0 to 110.1 MHz, hold analysed with no violation; seed 1 is committed (R13 on 8f13f5f met on all four seeds, R15 on a21a5ec on three) | `runs/pnr-seeds.md`, `runs/release-1.0.md`, `make pnr` |
-| Core clock 50 MHz in the routed image | 53.2 to 59.8 MHz on every seed of runs R1 to R16, 51.2 and 52.6 MHz on the two seeds of R17 | `runs/pnr-seeds.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 28 rows of the crossing table checked by the report step, all within their bounds on every routed seed of R2 to R16, the worst 5.69 ns of 10 ns in R16 | `runs/pnr-seeds.md`, `runs/timing-checks.md`, `make report-check` |
-| Four-state run after reset | 72,696 samples without an unknown value at the pins, the subsystem ports and 45 top-level controls over 217 us: SDRAM initialization, refreshes, an image load, one job with capture on and its trace read back and decoded; every RTL file as written (adfa0c0) | `make xcheck` (`runs/xcheck-long.md`, `runs/release-1.0.md`) |
+| Every clock met in the routed image, on the committed seed and another | run R19, the release 2.0 run (6bb072f): all four seeds meet the core clock at 53.9 to 55.0 MHz, the SDRAM clock at 109.5 to 120.6 MHz and the bridge clock at 107.4 to 115.8 MHz, hold analysed with no violation, seed 1 committed; R18 (19992a0, parity) met on all four seeds too; run R16, the release 1.0 run (adfa0c0): all four seeds meet the core clock at 56.9 to 59.8 MHz, the SDRAM clock at 105.5 to 125.3 MHz and the bridge clock at 103.0 to 110.1 MHz, hold analysed with no violation; seed 1 is committed (R13 on 8f13f5f met on all four seeds, R15 on a21a5ec on three) | `runs/pnr-seeds.md`, `runs/release-1.0.md`, `make pnr` |
+| Core clock 50 MHz in the routed image | 53.2 to 59.8 MHz on every seed of runs R1 to R16, 51.2 and 52.6 MHz on the two seeds of R17, 54.4 to 57.9 in R18 and 53.9 to 55.0 in R19 | `runs/pnr-seeds.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 28 rows of the crossing table checked by the report step, all within their bounds on every routed seed of R2 to R19, the worst 5.75 ns of 10 ns in R19 | `runs/pnr-seeds.md`, `runs/timing-checks.md`, `make report-check` |
+| Four-state run after reset | 320,500 samples without an unknown value at the pins, the subsystem ports, 45 top-level controls and the parity logic over 668 us (6bb072f): SDRAM initialization, refreshes, an image load, jobs with capture on and their trace read back and decoded, a reset of each domain alone in mid-traffic (core, SDRAM, bridge through a clock stop), an operand abort, a read-out error and a refused commit; every RTL file as written | `make xcheck` (`runs/xcheck-long.md`, `runs/release-1.0.md`) |
 | Parser retimed without a change of behaviour | the parser with per-port strobes and the parallel header CRC, and since 60970b3 with its registered core ready and state tests, proved equal to that of 6dcd2c7 by k-induction | `make parser-equiv` (the Protocol model manual) |
 | Sequencer recoded for Icarus without a change of behaviour | proved equal to the sequencer of d3d045f by k-induction, and equal in every output over 30,000 cycles of random programs with the recoded file read by Icarus as written | `make seq-equiv` (the Protocol model manual, `runs/sequencer-icarus.md`) |
 | Bridge units retimed without a change of behaviour | the frame builder proved equal to that of d3d045f and the tag record to that of ff65922 with its closure change, by k-induction (adfa0c0) | `make bridge-equiv` (the Protocol model manual) |
@@ -96,61 +121,54 @@ minutes.
 | Bridge clock stop mid-job, resume without reconfiguration | replay with the flag, every job answered once, a trace read cut and read again | `make sim-top` (`clock_stop`, `reset_bridge`, `trace_clock_stop`) |
 | Each reset alone in mid-traffic, first access after it | core, SDRAM, bridge and oscillator resets, with the first transfer checked in the cycle the Interface manual gives at every port the pins reach | `make sim-top` (`first_core`, `first_bridge`, `trace_first_ready` and the reset scenarios) |
 | Every port has its pin and I/O standard | 103 pins, bridge in banks 6 and 7, SDRAM in banks 2 and 3 | `make pins` |
-| Testbenches cover 90 % of the RTL's lines | 96.8 % of 2,524 lines on adfa0c0 (96.7 % of 2,460 on 93a40f2), trace unit and store included | `make coverage` (the method is in the Verification manual) |
-| Unit timing out of context | on adfa0c0: multiplier lane 96.2 to 104.0 MHz, resolve 111.8 to 116.6, add lane 79.3 to 79.5, inverter 81.9 to 86.2, sequencer 85.5 (one seed, the other stalled), operand steering 156.6 to 157.8, trace encoder 109.1 to 112.0 (67 MHz aimed for); SDRAM controller with trace store 147.5 to 160.1 MHz (133); bridge domain 129.9 to 136.2 MHz, one of four seeds at the 133 MHz aimed for (see Known issues); on 061c2cc with the RTL of adfa0c0, also the sequencer 90.6 and 89.6 MHz, the store unit with its steering 105.9 and 104.6, the write-back 760 and 947, the register target 160.5 and 141.5 | `runs/release-1.0.md`, `runs/ooc-units.md`, `runs/ooc-mul-lane.md`, `runs/bridge-ooc.md`, `runs/sdram-unit.md` |
+| Testbenches cover 90 % of the RTL's lines | 96.1 % of 2,827 lines on 6bb072f, 96.8 % of 2,524 lines on adfa0c0 (96.7 % of 2,460 on 93a40f2), trace unit and store included | `make coverage` (the method is in the Verification manual) |
+| Unit timing out of context | on 6bb072f (release 2.0): store unit with its steering 89.0 and 90.5 MHz, inverter 80.4 and 79.6, multiplier lane 104.0 and 96.2, resolve 116.6 and 111.8, add lane 79.3 and 79.5, sequencer 88.5 and 89.9, operand steering 164.7 and 156.6, write-back 947.9 and 929.4, register target 121.1 and 126.2, trace encoder 112.0 and 109.1 (67 MHz aimed for); SDRAM controller with trace store 147.6 to 158.0 MHz (133); bridge domain 127.4 to 132.6 MHz, below the 133.33 MHz aimed for on all four seeds (see Known issues); every seed finished; on adfa0c0 the figures of `runs/release-1.0.md` and `runs/ooc-units.md` | `runs/release-2.0.md`, `runs/ooc-units.md`, `runs/bridge-ooc.md`, `runs/release-1.0.md` |
 | Trace capture bandwidth (unit) | 286 MB/s of capture alone (200 MB/s peak needed), 154 plus 154 MB/s with readback in the worst bank case (280 MB/s needed), readback held to half, commit cf33c42 | `runs/pnr-seeds.md`, the FPGA manual (Bandwidth), `make fpga-unit` |
 | Readback share at the top level | at the SDRAM pins, with frames waiting and six chunks read, 168 read and 168 write bursts in turns of four, 1,512 against 1,827 SDRAM cycles (commit d8ddb31) | `make sim-top` (`trace_share`), `runs/gate-trace.md` |
-| Smoke test on the synthesized netlist | one fp12mul job with the model's result through the bridge pins, netlists of 8403e58, f7b5110, 8f13f5f, d8ddb31 and adfa0c0; on d8ddb31 and adfa0c0 also the same job with capture on, its decoded records equal to the model's issue sequence at the RTL's start cycle, timestamps included | `make gate`, `runs/gate-trace.md`, `runs/release-1.0.md` |
-| Bitstream packs | `make pack` packs the synthesized image in CI; `fpga/flow/pnr.sh` writes a bitstream only for a run that meets timing, which R16 did for all four seeds | `make pack` |
+| Smoke test on the synthesized netlist | one fp12mul job with the model's result through the bridge pins, netlists of 8403e58, f7b5110, 8f13f5f, d8ddb31, adfa0c0 and 6bb072f; on 6bb072f also a keyed parity job, its status, cycle count and parity registers equal to the model; on d8ddb31 and adfa0c0 also the same job with capture on, its decoded records equal to the model's issue sequence at the RTL's start cycle, timestamps included | `make gate`, `runs/gate-trace.md`, `runs/release-1.0.md` |
+| Bitstream packs | `make pack` packs the synthesized image in CI; `fpga/flow/pnr.sh` writes a bitstream only for a run that meets timing, which R16 and R19 did for all four seeds | `make pack` |
 
 ### Open
 
-Parity is a later release. Out of context the bridge domain misses the
-133 MHz aimed for on three of four seeds. See Known issues.
+Out of context the bridge domain misses the 133 MHz aimed for on all four
+seeds once it is mapped module by module as the image is. See Known issues.
 
 ## Known issues
 
-1. **Timing margins in the routed image.** Run R16, the release run (adfa0c0,
-   `runs/pnr-seeds.md`), meets every clock on all four seeds, with 5.5 to
-   25.3 % to spare on the SDRAM clock, 3.0 to 10.1 % on the bridge clock and
-   13.9 to 19.5 % on the core clock. The SDRAM clock's worst paths run from
-   the trace buffer's read count and reset levels through its count compare
-   into the controller's request slot, the bridge clock's from the builder
-   into the data pins, and the core clock's from the inverter's reset into its
-   first step. R15 (a21a5ec), with the same SDRAM fixes, missed the SDRAM
-   clock by 0.35 ns on seed 2 on the readback request buffer's pop into its
-   distributed memory's read register. Since f440092 that buffer reads its
-   memory from the registered send position, and since 523c217 the floorplan
-   keeps the readback buffer's write-port registers in the SDRAM region, where
-   R12's seed 4 had lost on them. R17 (60970b3, seeds 1 and 2 only) meets
-   every clock with both, the SDRAM clock at 121.9 and 119.3 MHz, but the core
-   clock keeps only 2.5 and 5.1 % on the inverter's reset path.
-2. **Utilization is over the estimates.** 53,038 LUT4 (CCU2C as two) and
-   46,363 flip-flops on adfa0c0 against 44,300 LUTs estimated. The stores
-   with their steering take 11,973 LUT4 against 5,500 (8f13f5f), the add lanes
-   2,339 each against 1,500 and the inverter 5,204 against 4,500. The trace
-   unit takes 2,457 LUT4 against 4,500 but 19 EBR against 16, because the
+1. **Timing margins in the routed image.** Run R19, the release 2.0 run
+   (6bb072f, `runs/pnr-seeds.md`), meets every clock on all four seeds, with
+   7.9 to 10.1 % to spare on the core clock, 9.5 to 20.6 % on the SDRAM clock
+   and 7.4 to 15.8 % on the bridge clock. The core's margin fell from 13.9 to
+   19.5 % in R16; its worst path is now the job buffer's read side through the
+   intake into the store's registered external write (18.48 ns on seed 1, 3.8
+   ns of logic, the rest routing across the die), and in R17 it was the
+   inverter's reset into its first step. The SDRAM clock's worst paths run
+   from the trace buffer's send count into the controller's request slot, and
+   the bridge clock's from the builder's freeze flag into the data pins. The
+   readback request buffer's pop path of R15 and the readback buffer's
+   write-port registers are fixed (R17).
+2. **Utilization is over the estimates.** 54,976 LUT4 (CCU2C as two) and
+   47,002 flip-flops on 6bb072f (53,038 and 46,363 on adfa0c0 before parity)
+   against 44,300 LUTs estimated. The stores with their steering take 13,053
+   LUT4 against 5,500, the add lanes 2,339 each against 1,500 and the inverter
+   5,336 against 4,500. The trace unit takes 19 EBR against 16, because the
    readback buffer adds two and the two-bit trace buffer one
-   (`runs/pnr-seeds.md`).
-3. **Out-of-context aim missed on the bridge domain.** With
-   `fpga/flow/bridge_ooc.sv` wired as the top (held there by `make harness`),
-   the bridge domain reached 131.1, 132.4, 136.2 and 129.9 MHz on seeds 1 to 4
-   of the release run against the 133.33 MHz aimed for. Three rounds of fixes
-   took it from 126.7 to 131.2 MHz on 15d06fd to 129.0 to 136.6 on 034ad7f and
-   130.3 to 136.1 on 2b96f6c, each from the worst paths then reported. In the
-   release run the seeds that missed failed on the parser's take decision, a
-   header or frame word register through the take terms into the pin
-   buffer's head word or the job buffer's write counters (7.5 to 7.7 ns, six
-   to eight LUT4); a registered ready for the register path is the next fix.
-   The routed image meets the bridge clock's 100 MHz on every seed since R8
-   (`runs/bridge-ooc.md`, `runs/release-1.0.md`). Those runs had the harness
-   inlined by `read_slang`. Mapped module by module, as the image is, the
-   same RTL reaches 127.0, 114.1, 114.1 and 134.8 MHz, and seeds 2 and 3 fail
-   on the result buffer's send count into the builder's freeze enable
-   (8.8 ns, eight logic steps, `runs/ooc-units.md`). In the release run the
-   sequencer's second seed stalled in the static placer with half of its 16
-   block RAMs stacked. Out-of-context runs now pin those block RAMs, and the
-   store's, as the image does, and the sequencer reaches 90.6 and 89.6 MHz.
+   (`runs/pnr-seeds.md`, `runs/parity-growth.md`).
+3. **Out-of-context aim missed on the bridge domain.** Mapped module by
+   module, as the image is, the bridge domain reaches 127.4, 128.6, 129.5 and
+   132.6 MHz on seeds 1 to 4 of the release 2.0 run against the 133.33 MHz
+   aimed for. Three rounds of fixes, each from the worst paths then reported,
+   went before it: the Gray decode and the builder's result words registered
+   (up to 2b96f6c), the builder's selects and the tag record's early compare
+   (adfa0c0), and the parser's registered ready and state tests (60970b3,
+   which lifted the worst seeds by 6 to 12 MHz). The worst paths are now the
+   builder's result choice and freeze flag against the result buffer's counts
+   (7.5 to 7.9 ns, eight logic steps); registering the result buffer's
+   `rd_valid` from the next values of its counts is the next fix. The routed
+   image meets the bridge clock's 100 MHz on every seed since R8
+   (`runs/bridge-ooc.md`, `runs/release-2.0.md`). Every out-of-context seed
+   now finishes: block RAMs are pinned as in the image, and each seed has a
+   40-minute limit.
 4. **Parity's reach.** One parity bit per 32-bit group misses every even
    number of flipped bits in a group (the Parity manual). Forwarded values
    are not checked, by design, and a damaged word in the slot of an operand
@@ -207,11 +225,16 @@ Parity is a later release. Out of context the bridge domain misses the
     Icarus, the sequencer through copies of its record's array fields because
     Icarus 13 writes part selects of such fields wrongly without an error
     (`make seq-equiv` checks the two forms against each other). The run
-    shortens the SDRAM power-up wait to 10 us, runs one short job, resets
-    no domain alone, and cannot see an unknown state that a `case` default
-    clears at the first edge. Its SDRAM model returns data only, so the part's
-    timing rules are checked by the top-level testbench alone. The store's
-    external forward is exercised only by the store's unit test.
+    shortens the SDRAM power-up wait to 10 us and cannot see an unknown state
+    that a `case` default clears at the first edge (an unreset read-out state
+    showed only through the one-result-per-job check after a mid-traffic core
+    reset). The microprogram word checker's output is unknown before the first
+    image load, because the memory model returns unknown data on a same-cycle
+    read and write, so it is sampled only once an image is loaded. Its SDRAM
+    model returns data only, so the part's timing rules are checked by the
+    top-level testbench alone. The store's external forward is exercised only
+    by the store's unit test. `tools/mutants.py` counts any failing check as
+    a catch, a failed build included, so each parity row's log was read.
 12. **Testbench reach.** The top-level testbench reads a few signals inside the
     top, so renaming them breaks its build. The engine does not check the
     assembler's word rules at run time.
