@@ -94,7 +94,8 @@ clocks on every seed, so neither limits the release.
 
 Figures below come from the runs recorded in `runs/`, each of which names the
 commit it ran on. `.ci/run` passed on a clean clone of commit 6bb072f, the
-release 2.0 commit, in 17 minutes.
+release 2.0 commit, in 17 minutes, and of b8ae4bb, which adds only run
+records, manual text and this README, in 20 minutes on a loaded machine.
 
 ### Met
 
