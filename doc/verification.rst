@@ -1265,10 +1265,9 @@ m28    generator loop never runs (no parity bit   caught       the ``-Wall`` bui
                                                                ``-Wno-fatal`` the testbench fails
                                                                1,512 checks, the generator giving
                                                                zeros for a correct word
-m29    word check result one bit wide, so the     survives     no engine case issues a damaged
-       bit 71 error term is dropped                            word. A damaged word in bit 71 (the
-                                                               top-level ``parity_commit`` job
-                                                               0x7201) must abort with PARITY
+m29    word check result one bit wide, so the     caught       ``parity_commit``: the word damaged
+       bit 71 error term is dropped                            in bit 71 (job 0x7201) no longer
+                                                               aborts with PARITY, 9 errors
 m30    write-position parity one bit wider        equivalent   the extra bit is never driven or
                                                                read, because ``to_store_parity``
                                                                takes 12 bits
@@ -1281,23 +1280,23 @@ m33    read-out events subtracted from the        caught       ``tb_subsys`` fai
 m34    operand B check of group 0 enabled for     caught       every one of the 28 engine cases
        every operand not forwarded, ROM and                    fails on operand events that no
        unused ports included                                   injection caused
-m35    damaged word's group taken from the bit    survives     no case damages both bits 70 and
-       71 error instead of the bit 70 error                    71 of one word, where the Parity
-                                                               manual gives group 0
+m35    damaged word's group taken from the bit    caught       ``parity_commit``: the word damaged
+       71 error instead of the bit 70 error                    in bit 71 alone is captured with
+                                                               group 0 instead of 1
 =====  =========================================  ===========  =====================================
 
 m27 and m28 are caught by the build of their check, and a check that fails
 for any reason counts as catching the fault, so the outcomes above were read
-from each row's ``mutant.log``. m29 and m35 make ``make mutants`` fail until a
-test that reaches them is named in their rows. The top-level scenario
-``parity_commit`` commits a word damaged in bit 71 and fails on m29 with 9
-errors (run on a copy of the design with that fault). It damages no word in
-both bits, so m35 still needs a job whose damaged word has bits 70 and 71
-flipped, with the capture's group 0.
+from each row's ``mutant.log``. m29 and m35 were drawn with the engine
+testbench as their check, which issues no damaged word, so both survived
+there. Their rows now name the top-level scenario ``parity_commit``, which
+commits a word damaged in bit 71 alone and fails on m29 with 9 errors and on
+m35 with 1 (the capture's group). No case damages both bits of one word.
 
-The last ``make mutants`` on commit 0cdf454 ran 27 rows in 15 min 42 s with
-two workers (``MUTANT_JOBS=2``), and failed on m29 and m35 alone. Every other
-row was caught. The parity rows took under 1 s (m27, m28), 38 to 42 s (m29,
+A ``make mutants`` on commit 0cdf454 ran 27 rows in 15 min 42 s with two
+workers (``MUTANT_JOBS=2``), and failed on m29 and m35 alone, before their
+checks were changed. Every other row was caught, and every row is caught in
+the CI set of 6bb072f. The parity rows took under 1 s (m27, m28), 38 to 42 s (m29,
 m34, m35) and 129 to 132 s (m32, m33), 6 min 21 s of the 30 min 54 s that the
 rows take one after another, so they add about 1 min 40 s with the four
 workers of CI and about 3 min 10 s with two.
