@@ -392,13 +392,16 @@ before.
 Injection
 ~~~~~~~~~
 
-At a job start in ``inject_ctx`` with ``inject_armed`` set and a kind of 1 or
-2, the sequencer takes the key (kind, operation, group, address and count) and
-holds it as active for that job. A write of ``inject_write`` in the same cycle
-keeps the key waiting for the next job start. While the key is active, every
-issue of the word at ``inject_addr`` (kind 1) or of an INV (kind 2) in that
-job counts down. The issue at which the count reaches zero fires the key,
-pulses ``inject_clear`` in the next cycle and marks the keyed write.
+In the cycle in which ``ctx_start`` rises for ``inject_ctx``, with
+``inject_armed`` set and a kind of 1 or 2, the sequencer takes the key (kind,
+operation, group, address and count) and holds it as active for the job that
+starts. ``inject_write`` in that cycle keeps the key waiting for the next
+``ctx_start`` of that context. While the key is active, every issue of the
+word at ``inject_addr`` (kind 1) or of an INV (kind 2) in that job counts
+down. The issue at which the count reaches zero fires the key, pulses
+``inject_clear`` in the next cycle and marks the keyed write. In a cycle with
+``inject_write`` the active key is dropped: that cycle's issue neither counts
+nor fires it.
 
 =============================  ==========================================
 Keyed operation                Write that is flipped

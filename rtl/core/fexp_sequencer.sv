@@ -581,11 +581,12 @@ module fexp_sequencer
     updated.mul_addr = mul_addr;
   end
 
-  // injection key: taken at a job start in its context, counted at the issues of that job
+  // injection key: taken in the cycle of ctx_start for its context, counted at the issues of that
+  // job; a key write drops the key in its cycle, so it neither counts nor fires then
 
-  assign key_take = start_now && inject_armed && (inject_kind == 3'd1 || inject_kind == 3'd2) &&
-                    inject_ctx == phase_q && !inject_write && !key_active;
-  assign key_counted = issue_now && key_active && key_ctx == phase_q && key_left != '0 &&
+  assign key_take = |(ctx_start & (3'b001 << inject_ctx)) && inject_armed &&
+                    (inject_kind == 3'd1 || inject_kind == 3'd2) && !inject_write && !key_active;
+  assign key_counted = issue_now && key_active && !inject_write && key_ctx == phase_q && key_left != '0 &&
                        (key_inv ? check_q.inv : check_q.pc == key_addr);
   assign key_fire = key_counted && key_left == 16'd1;
   assign key_end = key_active && ctx_done[key_ctx];
