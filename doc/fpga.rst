@@ -1065,8 +1065,10 @@ waits until it opens, and records offered meanwhile are dropped and counted.
 
 When ``buffer_open`` falls, the encoder discards its contents in the same way.
 When it rises again during a capture, a start entry is pushed with the count
-of records dropped meanwhile and of any earlier drops not yet reported, which
-becomes the gap at the head of the new stream. TRACE_DROPPED is not cleared.
+of records dropped meanwhile and of any earlier drops not yet reported. A
+count above zero becomes the gap at the head of the new stream, and with a
+count of zero the stream begins with a timestamp. TRACE_DROPPED is not
+cleared.
 
 Writing ENABLE = 0 stops the front end. The queue drains, and the last frame is
 filled with pads and committed.
@@ -1224,7 +1226,17 @@ waits 20,100 cycles (201 us, which keeps 0.5 % above the part's 200 us for
 the clock's tolerance). It then issues PRECHARGE ALL, eight AUTO REFRESH
 commands (enough for parts that ask for two and for those that ask for eight)
 and LOAD MODE REGISTER. The calibration starts with the mode register load,
-and READY is set when it has ended, 267.6 us after ``rst_n`` is released.
+and READY is set when it has ended.
+
+Counted as in the Interface manual (First transfer after a reset), CKE and the
+NOP reach the pins at the edge that ends cycle 2, PRECHARGE ALL at the edge
+that ends cycle 20,102, the first AUTO REFRESH 2 cycles later and the mode
+register load at the edge that ends cycle 20,160. A calibration in which
+every lane ends at tap 75 takes 6,391 cycles in ``tb_sdram_operations``, so
+READY is then set at the edge that ends cycle 26,551, 265.5 us after ``rst_n``
+is released. The final move to the chosen taps takes four cycles a tap, so on
+a board where other taps are chosen READY comes up to 3 us earlier or 2 us
+later.
 
 A timer that runs freely in operation asks for a refresh every 780 cycles
 (7.80 us). The part needs 8,192 refreshes in 64 ms, one every 7.8125 us (A), and
@@ -1524,8 +1536,8 @@ taps have reached their chosen values.
 One tap takes about 47 cycles: the four READs 8 cycles apart, the 14 cycles
 until the last beat of the last burst is back, the four-cycle step, the
 request's way through the engine register and the slot, and a share of the
-refreshes. The run down from 75 to 0 adds 300 cycles and the move to the
-chosen taps up to 508 (four cycles a step).
+refreshes. The load from 75 to tap 0 adds four cycles and the move to the
+chosen taps up to 508 (a load, then four cycles a step).
 
 Memory test engine
 ^^^^^^^^^^^^^^^^^^
@@ -1551,7 +1563,7 @@ the part and on from burst 0 to TEST_LAST.
 Times
 ^^^^^
 
-Measured with ``sh tb/fpga_unit/run.sh operations`` on commit 4350661, which
+Measured with ``sh tb/fpga_unit/run.sh operations`` on commit f3d32e9, which
 runs ``tb_sdram_operations`` against the SDRAM model at the nominal board, from
 READY's fall to its rise (the calibration after the initialization from the
 mode register load). The board model has no read window, so every tap passes
@@ -1561,22 +1573,22 @@ board, and only the final move to the chosen taps depends on the result.
 ==============================================  ==============  ==============
 Operation                                       SDRAM cycles    Time at 100 MHz
 ==============================================  ==============  ==============
-calibration, at initialization or asked for     6,594 to 6,597  66.0 us
-READY after the release of ``rst_n``                            267.6 us
-tap setting, every lane from 75 to 10, 20,      268             2.7 us
+calibration, at initialization or asked for     6,391 to 6,394  63.9 us
+READY after the release of ``rst_n``                            265.5 us
+tap setting, every lane from 75 to 10, 20,      216             2.2 us
 30 and 127
-memory test, 1 burst                            785             7.9 us
-memory test, 64 bursts                          2,822           28.2 us
-memory test, 256 bursts                         9,078           90.8 us
-memory test, 1,024 bursts                       34,027          340.3 us
+memory test, 1 burst                            772             7.7 us
+memory test, 64 bursts                          2,815           28.2 us
+memory test, 256 bursts                         9,070           90.7 us
+memory test, 1,024 bursts                       34,014          340.1 us
 memory test, whole part (2^21 bursts), from     68.1 million    0.68 s
 the line through the last two rows
 ==============================================  ==============  ==============
 
-The line through the runs of 256 and 1,024 bursts is 762 + 32.49 N cycles for
+The line through the runs of 256 and 1,024 bursts is 755 + 32.48 N cycles for
 N bursts. Phases 3 and 4 write and read every burst once each at one command
 every 8 cycles, 32 cycles a burst, and the row changes every 64 bursts and the
-refreshes add the rest. Phases 1 and 2 take most of the 762.
+refreshes add the rest. Phases 1 and 2 take most of the 755.
 
 Resources
 ^^^^^^^^^
@@ -1674,8 +1686,8 @@ multiplier lanes 0 and 1          DSP row 10, interleaved: lane 0 takes the
                                   then the digit products 0 to 22
 multiplier lanes 2 and 3          DSP row 58, interleaved in the same way
 bridge pins, parser, builder,     region x 2 to 24, y 47 to 92, beside
-tag record, prototype registers,  banks 6 and 7
-clock monitor, trace reader
+tag record, prototype registers,  bank 6. The bridge pins of bank 7 lie
+clock monitor, trace reader       nearer the top edge, at rows 11 to 41
 bridge side of every crossing     the bridge region
 buffer, and the distributed
 memory of the job, register and
@@ -1687,7 +1699,8 @@ trace buffer block RAMs           EBR row 70, nine sites from the right
                                   edge, then row 82, in bit order
 microprogram store block RAMs     EBR row 82, the 16 sites from x 31
 SDRAM controller, trace store     region x 102 to 124, y 47 to 92, beside
-                                  banks 2 and 3
+                                  bank 3. The SDRAM pins of bank 2 lie
+                                  nearer the top edge, at rows 11 to 41
 SDRAM sides of the trace,         the SDRAM region
 readback request and readback
 buffers, the readback request

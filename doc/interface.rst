@@ -77,7 +77,7 @@ Code   Name            Cause                                        Cycle count
 4      CYCLE_LIMIT     the cycle limit was exceeded                 ``3*(m1-m0+1)``
 5      ILLEGAL_WORD    an illegal operation or control code         ``3*(m1-m0+1)``
 6      STACK_FAULT     return stack overflow or underflow           ``3*(m1-m0+1)``
-7      INV_ZERO        an INV of zero was executed                  ``3*(m1-m0+1)``
+7      INV_ZERO        the job reached END after an INV of zero     ``3*(m1-m0+1)``
 8      CORE_RESET      the core was reset before the job answered   0
 9      PARITY          a parity check failed (Parity manual)        ``3*(m1-m0+1)``
 =====  ==============  ===========================================  ============
@@ -115,7 +115,9 @@ zero and ignore writes. Writes marked "load mode" are refused with
 Address   Name            Access  Contents
 ========  ==============  ======  ==============================================
 0x000     ID              RO      0x4E460001
-0x004     CONTROL         RW      bit 0 LOAD, bit 1 VALID (see below)
+0x004     CONTROL         RW      bit 0 LOAD, bit 1 VALID (see below). A read
+                                  returns load mode in bit 0 and image valid
+                                  in bit 1, as they stand
 0x008     STATUS          RO      bit 0 load mode, bit 1 image valid, bits 4:2
                                   context busy, bit 5 intake busy
 0x00C     IMAGE_ID        RW      bits 7:0, load mode
@@ -155,11 +157,12 @@ A write of UPROG_DATA2 in load mode commits the staged word only when its bits
 71 and 70 hold the odd parity of bits 69:35 and 34:0. A word that fails is
 refused with ``pslverr``, is not written and leaves UPROG_ADDR unchanged,
 unless a kind 4 injection is armed, which lets that one commit through. The
-answer to a write of UPROG_DATA2 comes one bus cycle later than that of any
-other request. PARITY_ERRORS to INJECT_COUNT are laid out in the Parity manual,
-section Registers. A write of PARITY_INJECT arms the injection for kinds 1 to 4
-and disarms it for kinds 0 and 5 to 7, and a write of INJECT_COUNT leaves the
-armed bit as it is. A commit event has context 0 in PARITY_CAPTURE.
+answer to a write of UPROG_DATA2 in load mode comes one bus cycle later than
+that of any other request. PARITY_ERRORS to INJECT_COUNT are laid out in the
+Parity manual, section Registers. A write of PARITY_INJECT arms the injection
+for kinds 1 to 4 and disarms it for kinds 0 and 5 to 7, and a write of
+INJECT_COUNT leaves the armed bit as it is. A commit event has context 0 in
+PARITY_CAPTURE.
 
 A read returns the value a register holds in the core cycle in which the
 register target carries it out, so a counter read in the cycle of a count
@@ -303,8 +306,11 @@ by the bridge without crossing to the core.
 Address   Name             Access  Contents
 ========  ===============  ======  ===========================================
 0x800     LINK_STATUS      W1C     bit 0 core reset seen, bit 1 bridge clock
-                                   lost; each bit is set by its event and
-                                   cleared by a write of one to it
+                                   lost. Each bit is set by its event and
+                                   cleared by a write of one to it. Power-on
+                                   sets neither bit and counts no loss in
+                                   CLOCK_LOSSES, also when the bridge clock
+                                   starts late
 0x804     CLOCK_LOSSES     RO      count of declared bridge clock losses
 0x808     CORE_RESETS      RO      count of core resets seen by the bridge
 0x80C     FRAME_ERRORS     RO      count of dropped frames
@@ -529,6 +535,15 @@ that the bridge reads no word from the host while it is sending a frame, so a
 RESET_REQUEST that the host sends after it has stopped reading in the middle
 of a frame is read only once the host reads again.
 
+Frames from the device carry no end marker. A host that has seen the bridge
+clock stop, or that has asked for a bridge reset and stopped reading, drops
+the frame it was receiving and discards every word up to the next LINK_RESTART
+header with a good CRC, which starts the next frame, since the bridge sends
+LINK_RESTART first after the restart. A payload word of the cut frame can look
+like that header (one random word in 65,536). A cut RESULT or CORE_RESET
+result is sent again as described above, and a cut REG_DATA or TRACE_DATA is
+recovered by sending its request again after LINK_ACK.
+
 First transfer after a reset
 ----------------------------
 
@@ -605,9 +620,27 @@ crossing buffers and hold for a bridge clock at twice the core clock (100 and
        as for the bridge reset. No job or request can reach these ports before
        the link has restarted, about 100 us later.
    * - SDRAM
-     - trace and SDRAM pins
-     - Specified with the SDRAM controller and trace capture, which are not
-       built yet.
+     - SDRAM pins
+     - CKE rises with a NOP at the edge that ends cycle 2, and PRECHARGE ALL
+       follows 20,100 cycles later. The initialization and the calibration
+       after it own the SDRAM until READY is set, 265.5 us after the release
+       on a board where every lane ends at tap 75 (FPGA manual,
+       Initialization and refresh). No trace frame is written and no chunk
+       is read before READY.
+   * - SDRAM
+     - bridge pins, trace and memory requests
+     - READY reaches the bridge through a two-flop synchronizer. A TRACE_READ
+       whose last word is taken before the first bridge cycle in which
+       TRACE_STATUS shows READY is answered with ERROR reason 2, and one
+       taken in that cycle or later is answered as in Reading the ring. A
+       start written to MEMORY_CONTROL before that cycle is refused.
+   * - SDRAM
+     - subsystem trace port
+     - Never waits. Records offered while the trace buffer is closed by the
+       reset are dropped and counted. The buffer opens when its unit reset
+       handshake has ended, a few cycles of each clock after the release,
+       and the new stream then waits in it until READY. Records are dropped
+       after that only if the buffer fills.
 
 A figure that depends on a crossing assumes that the synchronizer samples its
 input at the first receiving edge after the input changed. In hardware an
@@ -707,7 +740,7 @@ Bits   Field       Meaning
 
 POINTER moves when a frame's last word has been written to the SDRAM, so
 every word below it can be read back. When FULL is set the whole ring holds the
-capture and POINTER reads 0. READY is set about 268 us after the SDRAM domain
+capture and POINTER reads 0. READY is set about 266 us after the SDRAM domain
 leaves its reset, when the SDRAM has been initialized and calibrated (see SDRAM
 calibration and memory test). The status crosses from
 the SDRAM domain and may be a few cycles old. POINTER changes one bit at a time
@@ -834,14 +867,16 @@ core alone             the encoder and the core side of the trace buffer are res
                        ENABLE written to 0 and then 1
 SDRAM alone            the ring contents, POINTER and the flags are lost, READY
                        is clear until the SDRAM is initialized again, and records
-                       offered meanwhile are dropped and counted. Records that
-                       were waiting in the encoder or in the trace buffer are
-                       lost with the ring and are not counted. If capture is
-                       still enabled, the encoder then starts a new stream at
-                       word 0 as for a capture start, except that TRACE_DROPPED
-                       keeps counting and the stream begins with a gap record of
-                       the records dropped during the reset, together with any
-                       earlier drops not yet reported. A read in progress is
+                       offered while the trace buffer is closed by the reset are
+                       dropped and counted. Records that were waiting in the
+                       encoder or in the trace buffer are lost with the ring and
+                       are not counted. If capture is still enabled, the encoder
+                       then starts a new stream at word 0 as for a capture
+                       start, except that TRACE_DROPPED keeps counting. When any
+                       were dropped, the stream begins with a gap record of the
+                       records dropped during the reset together with any
+                       earlier drops not yet reported. Otherwise it begins with
+                       a timestamp, as at a capture start. A read in progress is
                        answered as above
 bridge alone           TRACE_CONTROL and the capture are unaffected. The readback
                        buffer is reset as a unit with the bridge and the read in
@@ -938,8 +973,10 @@ read calibration). When every lane has a tap, the lanes take their taps and
 CAL_FAILED is cleared. When any lane fails, every lane returns to the default
 tap and CAL_FAILED is set. In both cases READY is then set, so a failed
 calibration leaves the image reading as the earlier image did. A calibration
-takes about 6,600 SDRAM cycles with the refreshes that fall in it, from about
-6,400 when every lane ends at tap 127 to about 6,900 when a lane ends at tap 0.
+takes about 6,100 SDRAM cycles with the refreshes that fall in it when every
+lane ends at tap 0 or 127. A lane that ends at a tap between them adds four
+cycles a tap, so the calibration takes about 6,400 cycles when the lanes end
+at the default tap and about 6,600 when a lane ends at tap 126.
 
 Memory test
 ~~~~~~~~~~~
@@ -950,9 +987,9 @@ given below by its word address ``a`` (24 bits, burst ``a >> 3``).
 =====  ===============  ====================================================
 Phase  Name             Writes and reads
 =====  ===============  ====================================================
-1      data bus         eight bursts at burst TEST_FIRST, each written and
+1      data bus         burst TEST_FIRST eight times, each pass written and
                         read back before the next: word ``i`` of the 64
-                        (beat ``i mod 8`` of burst ``i / 8``) is ``1 << i``
+                        (beat ``i mod 8`` of pass ``i / 8``) is ``1 << i``
                         for ``i`` below 32 and ``~(1 << (i - 32))`` above
 2      address lines    burst 0, then each burst with one address bit set,
                         bits 0 to 20 in order (column A3 to A8, bank BA0 and

@@ -70,8 +70,7 @@ Code    Name    Class  Result                               Reads   Writes  Note
 
 Codes 0xC to 0xF are illegal. ``INV`` is the per-context inverter result
 register and ``FLAG`` the per-context condition bit. Every source is a value
-below p and every result is fully reduced below p. A NOP slot leaves its other
-fields zero.
+below p and every result is fully reduced below p.
 
 A word must satisfy these rules, which the assembler enforces:
 
@@ -82,6 +81,10 @@ A word must satisfy these rules, which the assembler enforces:
   FLAG;
 * the two operations may be in either order, and a word with op0 = NOP and
   op1 = NOP is legal.
+
+The word rules concern the fields that an operation uses, which are those of
+its Reads and Writes columns. The engine ignores the other fields, and the
+assembler writes them as zero.
 
 Control word (bit 69 = 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,8 +182,9 @@ An illegal operation or control code, or a stack fault, aborts the job in the
 slot where the word is examined, and nothing of that word issues. A job also
 aborts in the first slot ``m`` with ``3 * (m - m0 + 1) > cycle_limit``, where
 ``m0`` is the job's first slot, without examining the word. An INV of zero
-does not abort. It writes zero and makes the job end with the inverse-of-zero
-error status.
+does not abort. It writes zero, and a job that reaches END after it ends with
+the inverse-of-zero error status. A job that aborts after an INV of zero
+reports the abort's code.
 
 Cycle count
 ~~~~~~~~~~~
@@ -281,13 +285,13 @@ three kinds and the result read-out the fourth.
                                                             beat
 ===========  =============================================  ==========================
 
-The engine's records are emitted in the context's issue cycle of the stated
-slot. The end record carries the engine's code, so a job whose result fails
-the read-out ends with OK there, and the read-out record that follows gives
-the PARITY of its status. The read-out record falls after the end record and
-before the context can take a new job, in cycles in which the engine emits
-nothing for that context, so the two sources never meet (Subsystem manual,
-Result read-out).
+Bits not listed are zero. The engine's records are emitted in the context's
+issue cycle of the stated slot. The end record carries the engine's code, so a
+job whose result fails the read-out ends with OK there, and the read-out
+record that follows gives the PARITY of its status. The read-out record falls
+after the end record and before the context can take a new job, in cycles in
+which the engine emits nothing for that context, so the two sources never meet
+(Subsystem manual, Result read-out).
 
 Inverter
 --------

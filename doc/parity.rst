@@ -110,15 +110,15 @@ microprogram commit          refused with ``pslverr``. The word is not written a
                              does not advance
 ===========================  ====================================================================
 
-A job keeps its first error code. When several aborts fall in one slot, the
-code is the first of CYCLE_LIMIT, PARITY, ILLEGAL_WORD and STACK_FAULT. A word
-is checked only when it would issue otherwise, so a damaged word that decodes
-as illegal, or that meets a stack fault, aborts with that code and image valid
-stays set. An error detected after its job has already ended, for example in
-slot ``m+1`` of a job that the cycle limit stops in that slot, still counts as
-an event in the registers below. A rejected or aborted job sends zero limbs
-without reading its store, so the read-out never checks words that such a job
-did not write.
+A job keeps the code of its first abort. When several aborts fall in one slot,
+the code is the first of CYCLE_LIMIT, PARITY, ILLEGAL_WORD and STACK_FAULT. A
+word is checked only when it would issue otherwise, so a damaged word that
+decodes as illegal, or that meets a stack fault, aborts with that code and
+image valid stays set. An error detected after its job has already ended, for
+example in slot ``m+1`` of a job that the cycle limit stops in that slot,
+still counts as an event in the registers below. A rejected or aborted job
+sends zero limbs without reading its store, so the read-out never checks words
+that such a job did not write.
 
 The host reloads the image when every context is idle. A job that arrives
 while image valid is clear is answered NO_IMAGE.
@@ -211,7 +211,8 @@ commit. A write while armed replaces the key and waits for the next such
 start. The armed bit clears when the injection fires (the issue of the keyed
 operation or INV, the keyed limb's write, the commit) or when the keyed job
 ends without it firing. An operation that writes no store word (a NOP, TZ,
-TZA or INV) is never flipped, and an occurrence of zero never fires.
+TZA or INV) is never flipped, and an occurrence of zero never fires. A group
+from 12 to 15 fires the key without a flip, for kinds 1 to 3 alike.
 INJECT_COUNT is sampled with the key at the job start.
 
 Growth and timing

@@ -177,9 +177,9 @@ intake see only core-domain signals.
 Transfer sequence
 ~~~~~~~~~~~~~~~~~
 
-A transfer has one wait state, except a write of UPROG_DATA2, which has two
-(see Load mode and writes). The edges below are bus edges (``reg_clk`` rising
-with ``reg_ce`` high) and core edges.
+A transfer has one wait state, except a write of UPROG_DATA2 in load mode,
+which has two (see Load mode and writes). The edges below are bus edges
+(``reg_clk`` rising with ``reg_ce`` high) and core edges.
 
 ==========================  ================================================
 Edge                        Action
@@ -234,7 +234,7 @@ case nothing is written, UPROG_ADDR keeps its value and a commit event is
 raised. A kind 4 injection lets that one commit through unchecked and clears
 the armed bit in ``E+2``. The response launches at the core edge that ends
 ``E+2``, because in the ASIC the core edge that ends ``E+1`` is followed at once
-by a bus edge, so a write of UPROG_DATA2 has two wait states.
+by a bus edge, so a commit has two wait states.
 
 CYCLE_LIMIT and IMAGE_ID can be written only in load mode, which requires
 every context to be idle, so both are constant while any job runs.
