@@ -30,7 +30,7 @@ run_flavour() {
     fpga) wrappers=rtl/fpga/wrappers ;;
     *) echo "unknown wrappers $flavour"; return 1 ;;
   esac
-  rm -rf "$build/obj_$flavour"
+  rm -rf "$build/obj_$flavour" "$build/sim_$flavour.log"
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 \
         -CFLAGS -O1 --build-jobs "${BUILD_JOBS:-2}" --top-module tb_inject_timing \
         --Mdir "$build/obj_$flavour" -o tb_inject_timing \
