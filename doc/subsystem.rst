@@ -404,6 +404,8 @@ checker's enable and the read-out record emitted without waiting for its
 phase) and fails unless the testbench catches every one. ``JOBS``
 sets how many copies run at once (3 by default). ``tb/subsys/real_engine.sh``
 lints and reads the subsystem around the real engine with the ASIC and the FPGA
-wrappers. The engine's own timing is not checked by these scripts, and the
+wrappers. ``tb/subsys/inject_timing.sh`` runs the subsystem with the real
+engine for the cycles of kind 1 and 2 key writes (Verification manual,
+Injection key timing). The engine's own timing is not checked by these scripts, and the
 testbench drives the register bus only as a well-behaved APB master that is not
 reset in the middle of a transfer.

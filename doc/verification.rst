@@ -189,6 +189,95 @@ enable ignored in the checker               fails on 41 checks, every one of the
                                             with the enable low
 ==========================================  ========================================
 
+Injection key timing
+--------------------
+
+``tb/subsys/inject_timing.sh`` (in ``make subsys-test``) runs the subsystem
+with the real engine at its ports and places PARITY_INJECT and INJECT_COUNT
+writes in chosen core cycles around the start of a kind 1 or kind 2 keyed job.
+It builds the testbench ``tb_inject_timing`` twice, with the ASIC wrappers and
+with the FPGA wrappers, and runs the two builds side by side. The script fails
+on a missing tool, a build that fails, a test that does not print its verdict
+and any failed check.
+
+Each key has its own image in ``tests/cases``, listed with its key in
+``inject_timing.json``.
+
+==========  =========================================  ==========================
+Kind        Image                                      Flipped write and check
+==========  =========================================  ==========================
+1 (0x301)   ``inject_timing_mul``: MUL r20, r0, r1,    the MUL's store write,
+            60 NOP words, ADD r21, r20, r3,            group 3, fails the first
+            ADD r0, r21, r2, END                       ADD's operand check
+2 (0x302)   ``inject_timing_inv``: INV r0,             the INV result, group 3,
+            MULI r20, #INV_CORR, ADD r0, r20, r1, END  fails the MULI's check
+==========  =========================================  ==========================
+
+At test time ``tb/subsys/inject_timing.py`` assembles both images and writes,
+for every job, its limbs, the model's result without the key and the model's
+result under the key, with PARITY_ERRORS, PARITY_STATUS and PARITY_CAPTURE.
+The testbench loads each image through the register port and drives the job
+port without gaps, so the last beat falls in a planned cycle ``L`` and
+``ctx_start[0]`` in ``V = L + 2``. Context 0's start record then falls in
+``S``, the first cycle of phase 0 after ``V``, and word 0 issues in
+``F = S + 3`` (Engine manual, Job start and end). The phase is learnt from the
+start record of a first job without a key. A register write executes in the
+core cycle that begins at the bus edge of its setup phase (Subsystem manual,
+Transfer sequence), and bus edges fall every other core cycle, so the job is
+shifted by one to five cycles until the planned write lands on a bus edge.
+
+=====  ====================================================  ==================
+Mode   Write and placement                                   Start record
+=====  ====================================================  ==================
+1      PARITY_INJECT with the key unarmed, in ``V-5`` to     ``V+3``
+       ``V+5``
+2      INJECT_COUNT = 1 with the key armed before the job,   ``V+1``, so that
+       in ``V-5`` to ``V+5``                                 ``V+5`` is ``F+1``
+3      INJECT_COUNT = 1 with the key armed, in ``F-1`` to    either
+       ``F+2``
+=====  ====================================================  ==================
+
+Each of the 26 cases of each kind expects the outcome that the Interface
+manual (Requests that meet) and the Parity manual (Injection) give for the
+cycle ``E`` of the write.
+
+=============================  ======  =========================  ========
+Write                          Job     Armed after the job        Next job
+=============================  ======  =========================  ========
+``E`` before ``V``             PARITY  clear                      OK
+``E = V``                      OK      set                        PARITY
+mode 1, ``E`` after ``V``      OK      set                        PARITY
+modes 2 and 3, ``V < E <= F``  OK      set                        PARITY
+modes 2 and 3, ``E = F + 1``   PARITY  set, the clear is ignored  PARITY
+modes 2 and 3, ``E > F + 1``   PARITY  clear                      OK
+=============================  ======  =========================  ========
+
+Every case sends a second job into context 0 after the first has answered.
+For both jobs the testbench compares the status word, the cycle count and the
+limbs (zero for an abort) with the model, and the trace end record with
+``0x80000000`` or ``0x89000000`` and the tag. After each job it reads
+PARITY_INJECT (the written key and the armed bit), INJECT_COUNT, PARITY_ERRORS,
+PARITY_STATUS and PARITY_CAPTURE, and then clears the status and the capture.
+The cycles ``L``, ``S`` and ``F`` are checked at the job and trace ports and
+``E`` at the register port. Probes of ``ctx_start[0]`` and of the register
+target's ``inject_write`` must agree with ``V`` and ``E``.
+
+The two builds take about a minute with two build jobs each (about 1.5 minutes
+for the whole script on a shared machine), and each simulation about nine
+seconds. ``SEQUENCER`` names a sequencer file that
+replaces ``rtl/core/fexp_sequencer.sv``. With the sequencer of commit 0de98d1,
+which took the key in the start record cycle and counted an issue in the cycle
+of a key write, 12 of the 52 cases fail with both wrapper sets: mode 1 in
+``V``, ``V+1`` and ``V+2``, mode 2 in ``V`` and ``V+4`` (the fire cycle) and
+mode 3 in ``F``, for each kind. Each of them ends the first job with PARITY
+where OK is expected, for example::
+
+   FAIL 75730000: kind 1 mode 1 V+0 (V 7297, S 7300, F 7303, E 7297), job: status 5190 (error 9), expected 5100 (error 0)
+   FAIL 75730000: kind 1 mode 1 V+0 (V 7297, S 7300, F 7303, E 7297), job: cycle count 192, expected 207
+   FAIL 75800000: kind 1 mode 1 V+0 (V 7297, S 7300, F 7303, E 7297), after the job, PARITY_INJECT: 06c read 00000301, expected 80000301
+
+and then the next job ends OK where PARITY is expected.
+
 Top-level testbench
 -------------------
 
@@ -1076,6 +1165,14 @@ reason given.
      - both counted, the capture by context, source and operand
      - Parity, Registers
      - ``parity_square``, ``parity_positions`` (fp12mul's position 2 word is read by two operations)
+   * - PARITY_INJECT or INJECT_COUNT write in the cycle of a kind 1 or 2 job start in the keyed context
+     - the job is not keyed, the written key waits for the next start
+     - Interface, Requests that meet
+     - ``tb_inject_timing``
+   * - PARITY_INJECT or INJECT_COUNT write while a job holds the key, up to and after the fire
+     - the key is dropped without a flip up to the fire cycle, and the armed bit follows the write
+     - Interface, Requests that meet
+     - ``tb_inject_timing``
    * - core reset during a parity abort
      - CORE_RESET, parity registers and key cleared
      - Interface, Host protocol, and Parity, Registers
