@@ -414,7 +414,7 @@ NOP, TZ, TZA, INV (kind 1),    none, the key fires without a flip
 control word
 =============================  ==========================================
 
-A key that has not fired when its job's ``ctx_done`` pulses is dropped and
+An active key that has not fired when its job's ``ctx_done`` pulses is dropped and
 ``inject_clear`` is pulsed in the next cycle. Only one key can be active, and a
 context can fire at most once per job, so the one group register per context
 is enough for its marked writes.

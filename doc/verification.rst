@@ -262,21 +262,9 @@ The cycles ``L``, ``S`` and ``F`` are checked at the job and trace ports and
 ``E`` at the register port. Probes of ``ctx_start[0]`` and of the register
 target's ``inject_write`` must agree with ``V`` and ``E``.
 
-The two builds take about a minute with two build jobs each (about 1.5 minutes
-for the whole script on a shared machine), and each simulation about nine
-seconds. ``SEQUENCER`` names a sequencer file that
-replaces ``rtl/core/fexp_sequencer.sv``. With the sequencer of commit 0de98d1,
-which took the key in the start record cycle and counted an issue in the cycle
-of a key write, 12 of the 52 cases fail with both wrapper sets: mode 1 in
-``V``, ``V+1`` and ``V+2``, mode 2 in ``V`` and ``V+4`` (the fire cycle) and
-mode 3 in ``F``, for each kind. Each of them ends the first job with PARITY
-where OK is expected, for example::
-
-   FAIL 75730000: kind 1 mode 1 V+0 (V 7297, S 7300, F 7303, E 7297), job: status 5190 (error 9), expected 5100 (error 0)
-   FAIL 75730000: kind 1 mode 1 V+0 (V 7297, S 7300, F 7303, E 7297), job: cycle count 192, expected 207
-   FAIL 75800000: kind 1 mode 1 V+0 (V 7297, S 7300, F 7303, E 7297), after the job, PARITY_INJECT: 06c read 00000301, expected 80000301
-
-and then the next job ends OK where PARITY is expected.
+The two builds take about a minute with two build jobs each, and each
+simulation about nine seconds. ``SEQUENCER`` names a sequencer file that
+replaces ``rtl/core/fexp_sequencer.sv``, for a planted fault.
 
 Top-level testbench
 -------------------
@@ -2131,7 +2119,7 @@ Draw     Files                  Lines                             Check
 
 The engine testbench injects nothing and fails on every parity event, so it
 catches a generator or checker that flags good data, but not a check that is
-dropped. Injection in the engine is reached only from the top level, so m29
+dropped. The engine testbench does not reach injection in the engine, so m29
 and m35 were moved to the top-level scenario ``parity_commit`` after they
 survived the engine testbench. m44, drawn for m29, took that check from the
 start, survived it and every other parity scenario, and was moved to
