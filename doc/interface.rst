@@ -226,7 +226,9 @@ armed                                         has already taken is dropped witho
                                               write's cycle, and the written key waits for the next
                                               start. A clear by the engine or the intake in the
                                               write's cycle is ignored, so the armed bit follows
-                                              the write
+                                              the write: a PARITY_INJECT write sets or clears it
+                                              by its kind, and an INJECT_COUNT write keeps it as it
+                                              was before the clear
 A microprogram commit and a kind 4 arm in     impossible, since both are register writes and the
 the same cycle                                target carries out one request at a time. A commit
                                               after the PARITY_INJECT write is let through, one
