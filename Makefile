@@ -48,8 +48,7 @@ engine-test: images
 subsys-test:
 	$(CACHED) subsys-test --in rtl/core rtl/asic tb/subsys -- sh tb/subsys/run.sh
 	$(CACHED) subsys-inject --in rtl/core rtl/asic rtl/fpga/wrappers tb/subsys/inject_timing.sh \
-	  tb/subsys/inject_timing.py tb/subsys/tb_inject_timing.sv tests/cases/inject_timing.json \
-	  tests/cases/inject_timing_mul.asm tests/cases/inject_timing_inv.asm model/fexp -- bash tb/subsys/inject_timing.sh
+	  tb/subsys/inject_timing.py tb/subsys/tb_inject_timing.sv tests/cases/inject_timing model/fexp -- bash tb/subsys/inject_timing.sh
 
 fpga-unit:
 	$(CACHED) fpga-unit --in rtl/core rtl/fpga tb/fpga_unit tb/sdram model/fexp -- sh tb/fpga_unit/run.sh

@@ -200,16 +200,17 @@ with the FPGA wrappers, and runs the two builds side by side. The script fails
 on a missing tool, a build that fails, a test that does not print its verdict
 and any failed check.
 
-Each key has its own image in ``tests/cases``, listed with its key in
-``inject_timing.json``.
+Each key has its own image in ``tests/cases/inject_timing``, listed with its
+key in ``keys.json`` there, a folder of its own because the model's case check
+reads every case file directly in ``tests/cases``.
 
 ==========  =========================================  ==========================
 Kind        Image                                      Flipped write and check
 ==========  =========================================  ==========================
-1 (0x301)   ``inject_timing_mul``: MUL r20, r0, r1,    the MUL's store write,
+1 (0x301)   ``mul.asm``: MUL r20, r0, r1,              the MUL's store write,
             60 NOP words, ADD r21, r20, r3,            group 3, fails the first
             ADD r0, r21, r2, END                       ADD's operand check
-2 (0x302)   ``inject_timing_inv``: INV r0,             the INV result, group 3,
+2 (0x302)   ``inv.asm``: INV r0,                       the INV result, group 3,
             MULI r20, #INV_CORR, ADD r0, r20, r1, END  fails the MULI's check
 ==========  =========================================  ==========================
 

@@ -17,7 +17,7 @@ core="rtl/core/fexp_pkg.sv $(ls rtl/core/*.sv | grep -v -e fexp_pkg.sv -e fexp_s
 
 # expectations from the model
 rm -rf "$build/vectors"
-if ! PYTHONPATH=model python3 tb/subsys/inject_timing.py --cases tests/cases/inject_timing.json \
+if ! PYTHONPATH=model python3 tb/subsys/inject_timing.py --cases tests/cases/inject_timing/keys.json \
      --out "$build/vectors" > "$build/vectors.log" 2>&1; then
   echo "inject timing: vector generation FAIL"; cat "$build/vectors.log"; exit 1
 fi
