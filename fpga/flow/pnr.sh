@@ -1,5 +1,6 @@
 #!/bin/sh
-# usage: pnr.sh OUTDIR SEED [ROUTER] (after synth.sh OUTDIR); FLOORPLAN=0 leaves out the floorplan
+# usage: pnr.sh OUTDIR SEED [ROUTER] (after synth.sh OUTDIR); FLOORPLAN=0 leaves out the floorplan,
+# and PNR_LIMIT minutes (100) end a seed as failed
 set -eu
 out=$1
 seed=$2
@@ -16,12 +17,20 @@ python3 fpga/flow/settings.py "$out/top.json" "$run/input.json" router2/bbMargin
 # the report step reads hold from the log of this nextpnr release and the crossings from the
 # per-endpoint arrival times of the detailed report
 nextpnr-ecp5 --version > "$run/nextpnr-version.txt" 2>&1
+# a seed whose router stops converging would otherwise hold the run for hours; the seeds that
+# finished took 72 to 76 minutes beside a release run
+limit=${PNR_LIMIT:-100}
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+timeout -k 60 "${limit}m" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$run/input.json" --lpf fpga/pins.lpf --lpf fpga/timing.lpf \
   --placer static --router "$router" --seed "$seed" $floorplan \
   --textcfg "$run/top.config" --report "$run/report.json" --detailed-timing-report \
   --write "$run/routed.json" --log "$run/pnr.log" || status=$?
+if [ "$status" -eq 124 ]; then
+  echo "pnr: seed $seed stopped after $limit min"
+  echo "timing: not met (seed stopped after $limit min)"
+  exit 1
+fi
 
 python3 tools/report_figures.py "$run/report.json" --log "$run/pnr.log" \
   --tool-version "$run/nextpnr-version.txt" --crossings fpga/crossings.toml > "$run/figures.txt" 2>&1 || status=1
