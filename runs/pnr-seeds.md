@@ -567,3 +567,32 @@ buses (221 endpoints, 7.34 to 8.08 ns of 10 ns). Routing took 39 to 50 minutes a
 57,689 logic cells and 47,978 flip-flops of 83,640, 116 block RAMs, 96 multipliers, 103 pins, 100 I/O
 logic sites. `fpga/flow/pnr.sh` packed a bitstream for every seed (not committed); `runs/placement.png`
 is seed 1.
+
+## R23: the injection key taken at ctx_start, and a seed that stalled in the router
+
+R23 is `make pnr` on f3d32e9, in a clean clone, started as soon as the sequencer's injection key repair
+was written, to see its timing before the release run. The repair changes two terms of the key logic
+in the sequencer.
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | clk_osc (25) | Hold | Crossings | Verdict |
+|---|---|---|---|---|---|---|---|
+| R23, 1 | 51.90 | 120.06 | 113.65 | 183.82 | 0 | within bounds, worst 8.33 of 10 ns | met |
+| R23, 2 | 54.05 | 112.33 | 109.59 | 166.67 | 0 | within bounds, worst 7.27 of 10 ns | met |
+| R23, 3 | - | - | - | - | - | - | stopped by hand after 101 minutes in routing |
+| R23, 4 | 54.47 | 117.11 | 116.18 | 142.69 | 0 | within bounds, worst 7.05 of 10 ns | met |
+
+Seeds 1, 2 and 4 finished in 72 to 76 minutes (router1 50 to 54 minutes) beside a release run. Seed 3
+was still routing after 101 minutes: from about 725,000 iterations the overused wires stayed between
+137 and 744 while each thousand iterations took up to 455 s. `make pnr` waits for every seed, so
+such a seed holds the run, and with it `make release`, for as long as it runs. Fix ca393b0:
+`fpga/flow/pnr.sh` ends a seed after `PNR_LIMIT` minutes (100 by default) as failed, printing
+"timing: not met (seed stopped after 100 min)"; with `PNR_LIMIT=1` on R23's netlist the seed stopped
+and the script exited 1.
+
+The core clock's worst path on seed 1 is 19.27 ns (3.79 ns of logic): the job buffer's read side
+through the intake's beat, the register target's execute decision and `inject_write` into the
+intake's limb flip and the store's registered external write, the path of R22 with the register
+target on the way, now with 3.8 % to spare. Neither repaired term is on it. The SDRAM clock's worst
+path runs from the trace buffer's block RAM into the DQ write data, the bridge clock's from the
+builder's freeze flag, as in R22. Utilization: 58,059 logic cells and 47,978 flip-flops, 116 block
+RAMs, 96 multipliers.
