@@ -578,7 +578,7 @@ in the sequencer.
 |---|---|---|---|---|---|---|---|
 | R23, 1 | 51.90 | 120.06 | 113.65 | 183.82 | 0 | within bounds, worst 8.33 of 10 ns | met |
 | R23, 2 | 54.05 | 112.33 | 109.59 | 166.67 | 0 | within bounds, worst 7.27 of 10 ns | met |
-| R23, 3 | - | - | - | - | - | - | stopped by hand after 101 minutes in routing |
+| R23, 3 | - | - | - | - | - | - | still routing after 101 minutes, stopped by hand |
 | R23, 4 | 54.47 | 117.11 | 116.18 | 142.69 | 0 | within bounds, worst 7.05 of 10 ns | met |
 
 Seeds 1, 2 and 4 finished in 72 to 76 minutes (router1 50 to 54 minutes) beside a release run. Seed 3
