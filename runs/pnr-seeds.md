@@ -596,3 +596,21 @@ target on the way, now with 3.8 % to spare. Neither repaired term is on it. The 
 path runs from the trace buffer's block RAM into the DQ write data, the bridge clock's from the
 builder's freeze flag, as in R22. Utilization: 58,059 logic cells and 47,978 flip-flops, 116 block
 RAMs, 96 multipliers.
+
+## R24: the release 2.2 run
+
+R24 is the place and route of `make release` on ca393b0, the release 2.2 commit, whose RTL is that
+of f3d32e9 (R23). Synthesis gave the same netlist, and seeds 1, 2 and 4 repeat R23's figures to the
+last digit and the same placement (`runs/placement.png` is seed 1). Seed 3 was ended by the
+100-minute limit, still routing, as in R23.
+
+| Run, seed | clk_core (50) | clk_sdram (100) | usb_clk (100) | clk_osc (25) | Hold | Crossings | Verdict |
+|---|---|---|---|---|---|---|---|
+| R24, 1 | 51.90 | 120.06 | 113.65 | 183.82 | 0 | within bounds, worst 8.33 of 10 ns | met |
+| R24, 2 | 54.05 | 112.33 | 109.59 | 166.67 | 0 | within bounds, worst 7.27 of 10 ns | met |
+| R24, 3 | - | - | - | - | - | - | stopped after 100 minutes, not met |
+| R24, 4 | 54.47 | 117.11 | 116.18 | 142.69 | 0 | within bounds, worst 7.05 of 10 ns | met |
+
+The committed seed and two others meet every clock with hold, which is the release condition. Seeds
+1, 2 and 4 finished 80 to 84 minutes after the start (router1 50 to 53 minutes). The worst crossing
+is the calibration and memory test result buses, as before.
